@@ -1,0 +1,28 @@
+// Simulation model of fakeram7_128x64
+//
+// A write replaces the whole word and leaves rd_out unchanged. rd_out also
+// holds while ce_in is low, so a client that reads it late sees stale data
+// here but undefined data in the macro.
+
+module fakeram7_128x64 (
+    input             clk,
+    input             ce_in,
+    input             we_in,
+    input      [6:0]  addr_in,
+    input      [63:0] wd_in,
+    output reg [63:0] rd_out
+);
+
+    reg [63:0] mem [0:127];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end else begin
+                rd_out <= mem[addr_in];
+            end
+        end
+    end
+
+endmodule
