@@ -1,0 +1,640 @@
+#!/usr/bin/env python3
+"""Aalst-ENC reference model
+
+Bit-exact model of both passes at the ports and in memory, following the
+Aalst-ENC specification (sections Parse rules, Tokens, Histogram, Spill and
+group table, ANS tables and the second pass).
+
+Firmware normalization (not a function of the block). For each cluster with
+a nonzero total T of histogram counts, every token with count n > 0 gets
+f = max(1, floor(4096 n / T)). While the sum exceeds 4,096, the largest f
+above 1 (lowest token on a tie) is decremented. The remainder up to 4,096 is
+added to the token with the largest count (lowest token on a tie). Tokens
+with count 0 get entry 0. Cumulative starts follow in token order.
+
+Decisions where the specification leaves a choice:
+
+* An empty group's first group-table beat holds the spill address at which
+  its records would have started. Its stream is the 32-bit initial state
+  0x130000 alone, so its start address is the end address less 4.
+* The sum of the group's raw bits in the first group-table beat is the sum
+  of the nbits fields of its records, modulo 16.
+* A ``tlast`` beat whose ``tkeep`` is not one of the five listed values
+  gives as many residuals as there are byte pairs (1:0), (3:2), (5:4),
+  (7:6) that are both 1, counted from the lowest and stopping at the first
+  pair that is not.
+"""
+
+import argparse
+import glob
+import os
+import random
+import sys
+
+WINDOW_REACH = 8128
+MAX_CANDIDATES = 8
+MAX_COPY = 259
+MIN_COPY = 4
+ANS_INITIAL_STATE = 0x130000
+MEMORY_SIZE = 1 << 20
+ADDRESS_MASK = (1 << 40) - 1
+
+
+class ModelError(Exception):
+    pass
+
+
+# Hash and accept rule
+
+def rotl16(value, amount):
+    value &= 0xFFFF
+    return ((value << amount) | (value >> (16 - amount))) & 0xFFFF
+
+
+def bucket_hash(x0, x1, x2, x3):
+    v = (x0 & 0xFFFF) ^ rotl16(x1, 5) ^ rotl16(x2, 10) ^ rotl16(x3, 15)
+    return (v & 0x7FF) ^ (v >> 11)
+
+
+def accept(length, distance):
+    return length >= MIN_COPY
+
+
+# Parse of one group
+
+def walk(head, chain, i):
+    candidates = []
+    candidate = head
+    while candidate is not None and len(candidates) < MAX_CANDIDATES:
+        if i - candidate > WINDOW_REACH:
+            break
+        candidates.append(candidate)
+        candidate = chain.get(candidate)
+    return candidates
+
+
+def match_length(symbols, i, j, limit):
+    length = 0
+    while length < limit and symbols[i + length] == symbols[j + length]:
+        length += 1
+    return length
+
+
+def parse_group(symbols, searches=None):
+    """Return the parse steps of one group as (kind, position, length, distance).
+
+    When searches is a list, every even position with a hash, parsed or
+    inside a copy, appends (position, [(candidate, length)], committed).
+    """
+    n = len(symbols)
+    hashes = [None] * n
+    for position in range(0, n - 3, 2):
+        hashes[position] = bucket_hash(*symbols[position:position + 4])
+
+    head = {}
+    chain = {}
+    steps = []
+    i = 0
+    while i < n:
+        if i % 2 == 1 or i + 3 >= n:
+            steps.append(("literal", i, 1, 0))
+            i += 1
+            continue
+
+        # find candidates of the parse position
+        h = hashes[i]
+        candidates = walk(head.get(h), chain, i)
+        limit = min(8, n - i)
+        lengths = [(j, match_length(symbols, i, j, limit)) for j in candidates]
+        if searches is not None:
+            searches.append((i, lengths, True))
+
+        # choose longest, then nearest
+        best = None
+        for j, m in lengths:
+            if not accept(m, i - j):
+                continue
+            if best is None or m > best[1]:
+                best = (j, m)
+
+        # insert parse position
+        if h in head:
+            chain[i] = head[h]
+        head[h] = i
+
+        if best is None:
+            steps.append(("literal", i, 1, 0))
+            i += 1
+            continue
+
+        j, length = best
+        if length == 8:
+            length = match_length(symbols, i, j, min(MAX_COPY, n - i))
+        steps.append(("copy", i, length, i - j))
+
+        # record searches cancelled by the copy
+        if searches is not None:
+            for covered in range(i + 2, i + length, 2):
+                if covered + 3 < n:
+                    inner = walk(head.get(hashes[covered]), chain, covered)
+                    inner_limit = min(8, n - covered)
+                    searches.append((covered, [(c, match_length(symbols, covered, c, inner_limit)) for c in inner], False))
+        i += length
+    return steps
+
+
+# Tokens and records
+
+def hybrid(value):
+    if value < 16:
+        return value, 0, 0
+    e = value.bit_length() - 1
+    token = 16 + 2 * (e - 4) + ((value >> (e - 1)) & 1)
+    nbits = e - 1
+    return token, nbits, value & ((1 << nbits) - 1)
+
+
+def hybrid_nbits(token):
+    return 0 if token < 16 else 4 + (token - 16) // 2 - 1
+
+
+def unhybrid(token, raw):
+    if token < 16:
+        return token
+    e = 4 + (token - 16) // 2
+    return (1 << e) | (((token - 16) & 1) << (e - 1)) | raw
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def mapped(residual):
+    r = signed16(residual)
+    return 2 * r if r >= 0 else -2 * r - 1
+
+
+def unmapped(u):
+    r = u >> 1 if u % 2 == 0 else -((u + 1) >> 1)
+    return r & 0xFFFF
+
+
+def context_class(p):
+    for cluster, bound in enumerate((0, 2, 6, 14, 62, 254)):
+        if p <= bound:
+            return cluster
+    return 6
+
+
+def make_record(token, nbits, raw, cluster):
+    return raw | (nbits << 14) | (token << 18) | (cluster << 24)
+
+
+def split_record(record):
+    return (record >> 18) & 0x3F, (record >> 14) & 0xF, record & 0x3FFF, (record >> 24) & 0x7
+
+
+def tokenize(symbols, steps):
+    records = []
+    for kind, position, length, distance in steps:
+        p = mapped(symbols[position - 1]) if position > 0 else 0
+        cluster = context_class(p)
+        if kind == "literal":
+            token, nbits, raw = hybrid(mapped(symbols[position]))
+            records.append(make_record(token, nbits, raw, cluster))
+        else:
+            token, nbits, raw = hybrid(length - MIN_COPY)
+            records.append(make_record(40 + token, nbits, raw, cluster))
+            token, nbits, raw = hybrid(distance - 1)
+            records.append(make_record(token, nbits, raw, 7))
+    return records
+
+
+# Memory image
+
+class Memory:
+    def __init__(self, base):
+        self.base = base
+        self.data = bytearray(MEMORY_SIZE)
+
+    def offset(self, address, size):
+        offset = address - self.base
+        if offset < 0 or offset + size > MEMORY_SIZE:
+            raise ModelError("address %010x outside the memory window" % address)
+        return offset
+
+    def write(self, address, payload):
+        offset = self.offset(address, len(payload))
+        self.data[offset:offset + len(payload)] = payload
+
+    def read(self, address, size):
+        offset = self.offset(address, size)
+        return bytes(self.data[offset:offset + size])
+
+    def write_int(self, address, value, size):
+        self.write(address, value.to_bytes(size, "little"))
+
+    def read_int(self, address, size):
+        return int.from_bytes(self.read(address, size), "little")
+
+    def copy(self):
+        other = Memory(self.base)
+        other.data[:] = self.data
+        return other
+
+    def words(self):
+        result = {}
+        for index in range(0, MEMORY_SIZE // 16):
+            chunk = self.data[16 * index:16 * index + 16]
+            if any(chunk):
+                result[index] = int.from_bytes(chunk, "little")
+        return result
+
+
+# First pass
+
+class FirstPass:
+    def __init__(self, groups, spill_base, table_base, hist_init=None):
+        self.groups = groups
+        self.spill_base = spill_base
+        self.table_base = table_base
+        self.histogram = list(hist_init) if hist_init is not None else [0] * 512
+        self.records = []
+        self.steps = []
+        self.spill_addresses = []
+        self.searches = []
+        self.token_total = 0
+
+    def run(self, memory):
+        spill = self.spill_base & ADDRESS_MASK & ~0x3F
+        entry_base = self.table_base & ADDRESS_MASK & ~0x1F
+        for g, symbols in enumerate(self.groups):
+            searches = []
+            steps = parse_group(symbols, searches)
+            records = tokenize(symbols, steps)
+            self.steps.append(steps)
+            self.searches.append(searches)
+            self.records.append(records)
+
+            # count tokens
+            for record in records:
+                token, _, _, cluster = split_record(record)
+                index = 64 * cluster + token
+                self.histogram[index] = min(0xFFFF, self.histogram[index] + 1)
+
+            # spill records in 64-byte bursts
+            self.spill_addresses.append(spill)
+            if records:
+                padded = records + [0] * (-len(records) % 16)
+                payload = b"".join(r.to_bytes(4, "little") for r in padded)
+                memory.write(spill, payload)
+                spill = (spill + len(payload)) & ADDRESS_MASK
+
+            # write group-table beat 0
+            raw_mod16 = sum(split_record(r)[1] for r in records) % 16
+            beat = self.spill_addresses[g] | (raw_mod16 << 48) | (len(records) << 64) | (len(symbols) << 96)
+            memory.write_int((entry_base + 32 * g) & ADDRESS_MASK, beat, 16)
+            self.token_total += len(records)
+        return memory
+
+
+# Firmware normalization
+
+def normalize(histogram):
+    table = [0] * 512
+    for cluster in range(8):
+        counts = histogram[64 * cluster:64 * cluster + 64]
+        total = sum(counts)
+        if total == 0:
+            continue
+        freqs = [max(1, (4096 * n) // total) if n else 0 for n in counts]
+        while sum(freqs) > 4096:
+            largest = max(range(64), key=lambda t: (freqs[t], -t))
+            freqs[largest] -= 1
+        biggest = max(range(64), key=lambda t: (counts[t], -t))
+        freqs[biggest] += 4096 - sum(freqs)
+        cumulative = 0
+        for token in range(64):
+            if freqs[token]:
+                table[64 * cluster + token] = freqs[token] | (cumulative << 16)
+                cumulative += freqs[token]
+    return table
+
+
+def table_entry(table, cluster, token):
+    entry = table[64 * cluster + token]
+    return entry & 0x1FFF, (entry >> 16) & 0xFFF
+
+
+# ANS coder
+
+def ans_encode(records, table):
+    x = ANS_INITIAL_STATE
+    pieces = []
+    for record in reversed(records):
+        token, nbits, raw, cluster = split_record(record)
+        f, c = table_entry(table, cluster, token)
+        if f == 0:
+            raise ModelError("token %d of cluster %d has frequency 0" % (token, cluster))
+        pieces.append((raw, nbits))
+        if (x >> 20) >= f:
+            pieces.append((x & 0xFFFF, 16))
+            x >>= 16
+        x = ((x // f) << 12) + (x % f) + c
+    pieces.append((x, 32))
+
+    # pack forward, bits LSB first, zero padding at the top
+    accumulator = 0
+    width = 0
+    for value, nbits in reversed(pieces):
+        accumulator |= value << width
+        width += nbits
+    width += -width % 16
+    return accumulator.to_bytes(width // 8, "little")
+
+
+def second_pass(first, memory, table, stream_ends):
+    entry_base = first.table_base & ADDRESS_MASK & ~0x1F
+    starts = []
+    for g, records in enumerate(first.records):
+        entry = (entry_base + 32 * g) & ADDRESS_MASK
+        end = memory.read_int(entry + 16, 5) & ADDRESS_MASK
+        if end != stream_ends[g]:
+            raise ModelError("group %d end address %010x differs from firmware's" % (g, end))
+        stream = ans_encode(records, table)
+        start = (end - len(stream)) & ADDRESS_MASK
+        memory.write(start, stream)
+        memory.write_int(entry + 16, end | (start << 64), 16)
+        starts.append(start)
+    return starts
+
+
+# Decoder used as self-check
+
+class BitReader:
+    def __init__(self, payload):
+        self.value = int.from_bytes(payload, "little")
+        self.width = 8 * len(payload)
+        self.position = 0
+
+    def read(self, nbits):
+        if self.position + nbits > self.width:
+            raise ModelError("stream read past its end")
+        result = (self.value >> self.position) & ((1 << nbits) - 1)
+        self.position += nbits
+        return result
+
+
+def ans_decode(payload, token_count, table):
+    reader = BitReader(payload)
+    x = reader.read(32)
+    out = []
+    records = []
+    pending_copy = None
+    while len(records) < token_count:
+        if pending_copy is None:
+            cluster = context_class(mapped(out[-1]) if out else 0)
+        else:
+            cluster = 7
+
+        # find the token by cumulative slot
+        slot = x & 0xFFF
+        token = None
+        for t in range(64):
+            f, c = table_entry(table, cluster, t)
+            if f and c <= slot < c + f:
+                token = t
+                break
+        if token is None:
+            raise ModelError("slot %d of cluster %d has no token" % (slot, cluster))
+        x = f * (x >> 12) + slot - c
+        if x < (1 << 16):
+            x = (x << 16) | reader.read(16)
+        base_token = token - 40 if token >= 40 and pending_copy is None else token
+        nbits = hybrid_nbits(base_token)
+        raw = reader.read(nbits)
+        records.append(make_record(token, nbits, raw, cluster))
+        value = unhybrid(base_token, raw)
+
+        # rebuild residuals
+        if pending_copy is not None:
+            distance = value + 1
+            if distance > len(out):
+                raise ModelError("copy distance %d before the group start" % distance)
+            for _ in range(pending_copy):
+                out.append(out[-distance])
+            pending_copy = None
+        elif token >= 40:
+            pending_copy = value + MIN_COPY
+        else:
+            out.append(unmapped(value))
+    if pending_copy is not None:
+        raise ModelError("stream ends inside a copy")
+    if x != ANS_INITIAL_STATE:
+        raise ModelError("final state %x is not the initial state" % x)
+    if reader.width - reader.position >= 16 or reader.read(reader.width - reader.position):
+        raise ModelError("stream padding is wrong")
+    return out, records
+
+
+def check_streams(first, memory, table):
+    entry_base = first.table_base & ADDRESS_MASK & ~0x1F
+    for g, symbols in enumerate(first.groups):
+        entry = (entry_base + 32 * g) & ADDRESS_MASK
+        token_count = memory.read_int(entry + 8, 4)
+        residual_count = memory.read_int(entry + 12, 4)
+        end = memory.read_int(entry + 16, 5)
+        start = memory.read_int(entry + 24, 5)
+        if end < start or end - start > MEMORY_SIZE:
+            raise ModelError("group %d stream bounds %010x..%010x" % (g, start, end))
+        residuals, records = ans_decode(memory.read(start, end - start), token_count, table)
+        if residual_count != len(symbols) or residuals != list(symbols):
+            raise ModelError("group %d decodes to other residuals" % g)
+        if records != first.records[g]:
+            raise ModelError("group %d decodes to other tokens" % g)
+
+
+# Input beats
+
+def tkeep_count(tkeep):
+    count = 0
+    while count < 4 and (tkeep >> (2 * count)) & 3 == 3:
+        count += 1
+    return count
+
+
+def groups_to_beats(groups, rng=None):
+    beats = []
+    for symbols in groups:
+        n = len(symbols)
+        if n == 0:
+            filler = rng.getrandbits(64) if rng else 0
+            beats.append(filler | (1 << 72))
+            continue
+        for start in range(0, n, 4):
+            lanes = symbols[start:start + 4]
+            last = start + 4 >= n
+            data = 0
+            for k in range(4):
+                if k < len(lanes):
+                    value = lanes[k] & 0xFFFF
+                else:
+                    value = rng.getrandbits(16) if rng else 0
+                data |= value << (16 * k)
+            keep = (1 << (2 * len(lanes))) - 1
+            beats.append(data | (keep << 64) | (int(last) << 72))
+    return beats
+
+
+def beats_to_groups(beats, group_count):
+    groups = []
+    current = []
+    for beat in beats:
+        if len(groups) == group_count:
+            raise ModelError("beats after the last group")
+        data = beat & ((1 << 64) - 1)
+        keep = (beat >> 64) & 0xFF
+        last = (beat >> 72) & 1
+        count = tkeep_count(keep) if last else 4
+        current.extend((data >> (16 * k)) & 0xFFFF for k in range(count))
+        if last:
+            groups.append(current)
+            current = []
+    if len(groups) != group_count or current:
+        raise ModelError("beats give %d groups, expected %d" % (len(groups), group_count))
+    return groups
+
+
+# Case files
+
+def read_hex(path):
+    values = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            if line:
+                values.append(int(line, 16))
+    return values
+
+
+def read_sparse(path):
+    words = {}
+    index = 0
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            if not line:
+                continue
+            if line.startswith("@"):
+                index = int(line[1:], 16)
+                continue
+            words[index] = int(line, 16)
+            index += 1
+    return {k: v for k, v in words.items() if v}
+
+
+def run_case(groups, params, hist_init, table=None, stream_ends=None):
+    """Run both passes. Without a table or stream ends, firmware's are computed."""
+    memory = Memory(params["base"])
+    first = FirstPass(groups, params["spill_base"], params["table_base"], hist_init)
+    first.run(memory)
+    histogram = list(first.histogram)
+    if table is None:
+        table = normalize(histogram)
+
+    # code once to size each group's stream, then place the ends
+    streams = [ans_encode(records, table) for records in first.records]
+    if stream_ends is None:
+        cursor = params["stream_area"]
+        stream_ends = []
+        for stream in streams:
+            cursor += len(stream) + (-len(stream) % 16)
+            stream_ends.append(cursor)
+
+    entry_base = params["table_base"] & ADDRESS_MASK & ~0x1F
+    for g, end in enumerate(stream_ends):
+        memory.write_int((entry_base + 32 * g + 16) & ADDRESS_MASK, end, 5)
+    pass1 = memory.copy()
+    second_pass(first, memory, table, stream_ends)
+    check_streams(first, memory, table)
+    return first, histogram, table, stream_ends, pass1, memory
+
+
+def check_case(folder):
+    name = os.path.basename(folder.rstrip("/"))
+    params = read_hex(os.path.join(folder, "params.hex"))
+    if len(params) != 16:
+        raise ModelError("%s: params.hex has %d lines" % (name, len(params)))
+    beats = read_hex(os.path.join(folder, "beats.hex"))
+    if len(beats) != params[4]:
+        raise ModelError("%s: beat count %d, params say %d" % (name, len(beats), params[4]))
+    groups = beats_to_groups(beats, params[3])
+    hist_init = read_hex(os.path.join(folder, "hist_init.hex")) if params[7] else None
+    table = read_hex(os.path.join(folder, "table.hex"))
+    stream_ends = read_hex(os.path.join(folder, "stream_end.hex"))
+    if len(stream_ends) != params[3]:
+        raise ModelError("%s: stream_end.hex has %d lines" % (name, len(stream_ends)))
+
+    # rerun the model with firmware's table and ends
+    setup = {"base": params[0], "spill_base": params[1], "table_base": params[2]}
+    first, histogram, _, _, pass1, memory = run_case(groups, setup, hist_init, table, stream_ends)
+    if first.token_total != params[5] or sum(len(g) for g in groups) != params[6]:
+        raise ModelError("%s: token or residual total differs" % name)
+    if histogram != read_hex(os.path.join(folder, "hist.hex")):
+        raise ModelError("%s: histogram differs" % name)
+    if normalize(histogram) != table:
+        raise ModelError("%s: table differs from the normalization" % name)
+    if pass1.words() != read_sparse(os.path.join(folder, "memory_pass1.hex")):
+        raise ModelError("%s: first-pass memory image differs" % name)
+
+    # decode the streams of the expected image itself
+    expected = Memory(params[0])
+    for index, word in read_sparse(os.path.join(folder, "memory.hex")).items():
+        expected.write_int(params[0] + 16 * index, word, 16)
+    check_streams(first, expected, table)
+    if memory.words() != read_sparse(os.path.join(folder, "memory.hex")):
+        raise ModelError("%s: final memory image differs" % name)
+    return len(groups), sum(len(g) for g in groups), first.token_total
+
+
+def self_test(folders):
+    if not folders:
+        print("FAIL: no case folders found")
+        return 1
+    failures = 0
+    for folder in folders:
+        name = os.path.basename(folder.rstrip("/"))
+        try:
+            groups, residuals, tokens = check_case(folder)
+            print("PASS %-10s groups %5d residuals %6d tokens %6d, every stream decoded" % (name, groups, residuals, tokens))
+        except (ModelError, OSError, ValueError) as error:
+            print("FAIL %-10s %s" % (name, error))
+            failures += 1
+    print("self-test: %d of %d cases failed" % (failures, len(folders)))
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Aalst-ENC reference model")
+    parser.add_argument("--self-test", action="store_true", help="check every case folder and decode its streams")
+    parser.add_argument("--case", action="append", default=[], help="case folder to check (default: every folder in tests/cases)")
+    parser.add_argument("--estimate", action="store_true", help="cycle estimate of the first pass")
+    parser.add_argument("--lanes", type=int, action="append", help="lane counts for the estimate (default 3 and 4)")
+    parser.add_argument("--seed", type=int, default=1, help="arbitration seed for the estimate")
+    args = parser.parse_args()
+
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    folders = args.case or sorted(glob.glob(os.path.join(root, "tests", "cases", "*", "")))
+    if args.self_test:
+        return self_test(folders)
+    if args.estimate:
+        import throughput
+        return throughput.main(folders if args.case else [os.path.join(root, "tests", "cases", n) for n in ("workload", "worst")],
+                               args.lanes or [3, 4], args.seed)
+    parser.print_help()
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
