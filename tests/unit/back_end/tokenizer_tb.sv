@@ -1,4 +1,5 @@
 // Tokenizer unit testbench
+`timescale 1ns/1ps
 
 module tokenizer_tb;
   logic        core_clk = 1'b0;
