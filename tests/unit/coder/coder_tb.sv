@@ -1,0 +1,523 @@
+// Coder unit testbench
+
+`timescale 1ns/1ps
+
+module coder_tb;
+
+    localparam int WORDS = 65536;
+
+    logic core_clk = 1'b0;
+    logic core_rst_n = 1'b0;
+    logic reset;
+    logic ready;
+
+    always #0.5 core_clk = ~core_clk;
+
+    // Coder and master
+    logic         code_start;
+    logic [39:0]  group_table_base;
+    logic [15:0]  group_count;
+    logic         code_done;
+    logic         stat_slots_full;
+    logic         stat_token;
+    logic         fw_table_req;
+    logic         fw_table_write;
+    logic [8:0]   fw_table_index;
+    logic [31:0]  fw_table_wdata;
+    logic         fw_table_ack;
+    logic [31:0]  fw_table_rdata;
+
+    logic         rd_req_valid, rd_req_ready;
+    logic [39:0]  rd_req_addr;
+    logic [2:0]   rd_req_beats;
+    logic         rd_data_valid, rd_data_last, rd_error;
+    logic [127:0] rd_data;
+    logic         wr1_req_valid, wr1_req_ready, wr1_data_valid, wr1_data_ready, wr1_done, wr1_error;
+    logic [39:0]  wr1_req_addr;
+    logic [2:0]   wr1_req_beats;
+    logic [127:0] wr1_data;
+    logic [15:0]  wr1_strb;
+    logic         wr0_req_ready, wr0_data_ready, wr0_done, wr0_error;
+    logic         axi_error;
+
+    logic         m_axi_awvalid, m_axi_awready;
+    logic [39:0]  m_axi_awaddr;
+    logic [7:0]   m_axi_awlen;
+    logic [2:0]   m_axi_awsize;
+    logic [1:0]   m_axi_awburst;
+    logic         m_axi_wvalid, m_axi_wready, m_axi_wlast;
+    logic [127:0] m_axi_wdata;
+    logic [15:0]  m_axi_wstrb;
+    logic         m_axi_bvalid, m_axi_bready;
+    logic [1:0]   m_axi_bresp;
+    logic         m_axi_arvalid, m_axi_arready;
+    logic [39:0]  m_axi_araddr;
+    logic [7:0]   m_axi_arlen;
+    logic [2:0]   m_axi_arsize;
+    logic [1:0]   m_axi_arburst;
+    logic         m_axi_rvalid, m_axi_rready, m_axi_rlast;
+    logic [127:0] m_axi_rdata;
+    logic [1:0]   m_axi_rresp;
+
+    reset_tree u_reset_tree (
+        .clk  (core_clk),
+        .rst_n(core_rst_n),
+        .reset(reset),
+        .ready(ready)
+    );
+
+    ans_coder u_coder (
+        .core_clk, .reset, .scan_en(1'b0), .code_start, .group_table_base, .group_count,
+        .code_done, .stat_slots_full, .stat_token,
+        .fw_table_req, .fw_table_write, .fw_table_index, .fw_table_wdata, .fw_table_ack, .fw_table_rdata,
+        .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_beats,
+        .rd_data_valid, .rd_data, .rd_data_last, .rd_error,
+        .wr1_req_valid, .wr1_req_ready, .wr1_req_addr, .wr1_req_beats,
+        .wr1_data_valid, .wr1_data_ready, .wr1_data, .wr1_strb, .wr1_done, .wr1_error
+    );
+
+    // Client 0 stays quiet here
+    axi_master u_master (
+        .core_clk, .reset, .core_rst_n, .ready,
+        .wr0_req_valid(1'b0), .wr0_req_ready, .wr0_req_addr(40'd0), .wr0_req_beats(3'd1),
+        .wr0_data_valid(1'b0), .wr0_data_ready, .wr0_data(128'd0), .wr0_strb(16'd0),
+        .wr0_done, .wr0_error,
+        .wr1_req_valid, .wr1_req_ready, .wr1_req_addr, .wr1_req_beats,
+        .wr1_data_valid, .wr1_data_ready, .wr1_data, .wr1_strb, .wr1_done, .wr1_error,
+        .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_beats,
+        .rd_data_valid, .rd_data, .rd_data_last, .rd_error,
+        .axi_error,
+        .m_axi_awvalid, .m_axi_awready, .m_axi_awaddr, .m_axi_awlen, .m_axi_awsize, .m_axi_awburst,
+        .m_axi_wvalid, .m_axi_wready, .m_axi_wdata, .m_axi_wstrb, .m_axi_wlast,
+        .m_axi_bvalid, .m_axi_bready, .m_axi_bresp,
+        .m_axi_arvalid, .m_axi_arready, .m_axi_araddr, .m_axi_arlen, .m_axi_arsize, .m_axi_arburst,
+        .m_axi_rvalid, .m_axi_rready, .m_axi_rdata, .m_axi_rresp, .m_axi_rlast
+    );
+
+    // ------------------------------------------------------------------
+    // Run settings
+
+    string case_dir;
+    int latency;
+    int stall_percent;
+    int seed;
+    int errors_expected;
+    int failures;
+    longint cycle;
+
+    logic [63:0]  params [0:7];
+    logic [31:0]  table_entries [0:511];
+    logic [127:0] memory [0:WORDS-1];
+    logic [127:0] expected [0:WORDS-1];
+    longint memory_base;
+
+    function automatic void fail(input string message);
+        failures++;
+        $display("BENCH FAIL %s", message);
+    endfunction
+
+    always @(posedge core_clk) cycle <= cycle + 1;
+
+    // ------------------------------------------------------------------
+    // AXI memory model with latency, back-pressure and error responses
+
+    typedef struct {
+        longint address;
+        int     beats;
+    } burst_t;
+
+    typedef struct {
+        longint       due;
+        logic [127:0] data;
+        logic [1:0]   code;
+        logic         last;
+    } read_beat_t;
+
+    typedef struct {
+        longint     due;
+        logic [1:0] code;
+    } response_t;
+
+    typedef struct {
+        logic [127:0] data;
+        logic [15:0]  strb;
+        logic         last;
+    } write_beat_t;
+
+    burst_t      write_bursts [$];
+    write_beat_t write_beats [$];
+    response_t   responses [$];
+    read_beat_t  read_beats [$];
+    int          write_total;
+    int          read_total;
+    int          error_responses;
+    int          outstanding_writes;
+
+    function automatic int word_index(input longint address);
+        return int'((address - memory_base) >>> 4);
+    endfunction
+
+    function automatic void check_burst(input string kind, input longint address, input int len,
+                                        input logic [2:0] size, input logic [1:0] burst);
+        if (size != 3'b100 || burst != 2'b01) fail($sformatf("%s size %0d burst %0d", kind, size, burst));
+        if (len > 3) fail($sformatf("%s length %0d", kind, len + 1));
+        if (address[3:0] != 0) fail($sformatf("%s address %h not aligned", kind, address));
+        if ((address & 64'hFFF) + 16 * (len + 1) > 4096) fail($sformatf("%s at %h crosses 4 KB", kind, address));
+        if (address < memory_base || address + 16 * (len + 1) > memory_base + 16 * WORDS)
+            fail($sformatf("%s at %h outside the memory", kind, address));
+    endfunction
+
+    function automatic logic [1:0] error_code(input int count);
+        if (errors_expected == 0) return 2'b00;
+        if (count % 7 == 3) return 2'b10;
+        if (count % 11 == 5) return 2'b11;
+        return 2'b00;
+    endfunction
+
+    logic b_shown;
+    logic r_shown;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            m_axi_awready <= 1'b0;
+            m_axi_wready <= 1'b0;
+            m_axi_arready <= 1'b0;
+            m_axi_bvalid <= 1'b0;
+            m_axi_rvalid <= 1'b0;
+            b_shown = 1'b0;
+            r_shown = 1'b0;
+        end else begin
+            // take the handshakes of this edge
+            if (m_axi_awvalid && m_axi_awready) begin
+                check_burst("write", longint'(m_axi_awaddr), int'(m_axi_awlen), m_axi_awsize, m_axi_awburst);
+                write_bursts.push_back('{longint'(m_axi_awaddr), int'(m_axi_awlen) + 1});
+            end
+            if (m_axi_wvalid && m_axi_wready) begin
+                write_beats.push_back('{m_axi_wdata, m_axi_wstrb, m_axi_wlast});
+            end
+            if (m_axi_arvalid && m_axi_arready) begin
+                longint address;
+                logic [1:0] code;
+                check_burst("read", longint'(m_axi_araddr), int'(m_axi_arlen), m_axi_arsize, m_axi_arburst);
+                address = longint'(m_axi_araddr);
+                code = error_code(read_total);
+                if (code != 2'b00) error_responses += int'(m_axi_arlen) + 1;
+                read_total++;
+                for (int beat = 0; beat <= int'(m_axi_arlen); beat++) begin
+                    read_beats.push_back('{cycle + longint'(latency), memory[word_index(address + 16 * beat)],
+                                           code, beat == int'(m_axi_arlen)});
+                end
+            end
+            if (m_axi_bvalid && m_axi_bready) begin
+                void'(responses.pop_front());
+                outstanding_writes--;
+                b_shown = 1'b0;
+            end
+            if (m_axi_rvalid && m_axi_rready) begin
+                void'(read_beats.pop_front());
+                r_shown = 1'b0;
+            end
+
+            // complete a write once its beats are in
+            if (write_bursts.size() > 0 && write_beats.size() >= write_bursts[0].beats) begin
+                burst_t burst;
+                logic [1:0] code;
+                burst = write_bursts.pop_front();
+                for (int beat = 0; beat < burst.beats; beat++) begin
+                    write_beat_t item;
+                    int index;
+                    item = write_beats.pop_front();
+                    if (item.last != (beat == burst.beats - 1)) fail("wlast on the wrong beat");
+                    index = word_index(burst.address + 16 * beat);
+                    for (int b = 0; b < 16; b++) begin
+                        if (item.strb[b]) memory[index][8*b +: 8] = item.data[8*b +: 8];
+                    end
+                end
+                code = error_code(write_total);
+                if (code != 2'b00) error_responses++;
+                write_total++;
+                outstanding_writes++;
+                responses.push_back('{cycle + longint'(latency / 2), code});
+            end
+
+            // drive the next cycle
+            m_axi_awready <= ($urandom_range(99) >= stall_percent);
+            m_axi_wready <= ($urandom_range(99) >= stall_percent);
+            m_axi_arready <= ($urandom_range(99) >= stall_percent);
+            if (responses.size() > 0 && responses[0].due <= cycle
+                && (b_shown || $urandom_range(99) >= stall_percent)) begin
+                b_shown = 1'b1;
+                m_axi_bvalid <= 1'b1;
+                m_axi_bresp <= responses[0].code;
+            end else begin
+                m_axi_bvalid <= 1'b0;
+            end
+            if (read_beats.size() > 0 && read_beats[0].due <= cycle
+                && (r_shown || $urandom_range(99) >= stall_percent)) begin
+                r_shown = 1'b1;
+                m_axi_rvalid <= 1'b1;
+                m_axi_rdata <= read_beats[0].data;
+                m_axi_rresp <= read_beats[0].code;
+                m_axi_rlast <= read_beats[0].last;
+            end else begin
+                m_axi_rvalid <= 1'b0;
+            end
+        end
+    end
+
+    // Keep valid and payload until the handshake
+    logic         aw_pending;
+    logic [39:0]  aw_seen;
+    logic         w_pending;
+    logic [127:0] w_seen;
+
+    always @(posedge core_clk) begin
+        if (reset) begin
+            aw_pending <= 1'b0;
+            w_pending <= 1'b0;
+        end else begin
+            if (aw_pending && (!m_axi_awvalid || m_axi_awaddr != aw_seen)) fail("awvalid dropped before awready");
+            if (w_pending && (!m_axi_wvalid || m_axi_wdata != w_seen)) fail("wvalid dropped before wready");
+            aw_pending <= m_axi_awvalid && !m_axi_awready;
+            aw_seen <= m_axi_awaddr;
+            w_pending <= m_axi_wvalid && !m_axi_wready;
+            w_seen <= m_axi_wdata;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Counters
+
+    int tokens_coded;
+    int full_cycles;
+    int full_tokens;
+    int error_pulses;
+    int done_pulses;
+    int stall_cycles;
+
+    always @(posedge core_clk) begin
+        if (stat_token) tokens_coded++;
+        if (stat_slots_full) full_cycles++;
+        if (stat_slots_full && stat_token) full_tokens++;
+        if (axi_error) error_pulses++;
+        if (u_coder.running && !u_coder.advance) stall_cycles++;
+        if (code_done) begin
+            done_pulses++;
+            if (outstanding_writes != 0 || responses.size() != 0)
+                fail("code_done before every write response returned");
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Firmware access to the ANS tables
+
+    task automatic table_access(input logic write, input int index, input logic [31:0] data,
+                                output logic [31:0] result);
+        int waited;
+        @(posedge core_clk);
+        fw_table_req <= 1'b1;
+        fw_table_write <= write;
+        fw_table_index <= 9'(index);
+        fw_table_wdata <= data;
+        waited = 0;
+        do begin
+            @(posedge core_clk);
+            waited++;
+        end while (!fw_table_ack && waited < 100);
+        if (!fw_table_ack) fail("table access not acknowledged");
+        result = fw_table_rdata;
+        fw_table_req <= 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Stream decoder
+
+    function automatic int read_bits(inout longint position, input int count);
+        int result;
+        result = 0;
+        for (int i = 0; i < count; i++) begin
+            longint address;
+            logic [127:0] word;
+            address = position >>> 3;
+            word = memory[word_index(address)];
+            result |= int'(word[8 * int'(address & 15) + int'(position & 7)]) << i;
+            position++;
+        end
+        return result;
+    endfunction
+
+    task automatic decode_group(input int group);
+        logic [127:0] beat0;
+        logic [127:0] beat1;
+        longint table_entry_address;
+        longint spill;
+        longint stream_end;
+        longint stream_start;
+        longint position;
+        int token_count;
+        longint state;
+        table_entry_address = longint'(params[1]) + 32 * group;
+        beat0 = memory[word_index(table_entry_address)];
+        beat1 = memory[word_index(table_entry_address + 16)];
+        spill = longint'(beat0[39:0]);
+        token_count = int'(beat0[95:64]);
+        stream_end = longint'(beat1[39:0]);
+        stream_start = longint'(beat1[103:64]);
+        position = 8 * stream_start;
+        state = longint'(read_bits(position, 32)) & 64'hFFFF_FFFF;
+        for (int i = 0; i < token_count; i++) begin
+            logic [31:0] record;
+            int token, nbits, raw, cluster, slot, found, frequency, start;
+            longint record_address;
+            record_address = spill + 4 * i;
+            record = memory[word_index(record_address)][32 * int'((record_address >>> 2) & 3) +: 32];
+            token = int'(record[23:18]);
+            nbits = int'(record[17:14]);
+            raw = int'(record[13:0]);
+            cluster = int'(record[26:24]);
+            slot = int'(state & 4095);
+            found = -1;
+            frequency = 0;
+            start = 0;
+            for (int t = 0; t < 64; t++) begin
+                int f, c;
+                f = int'(table_entries[64 * cluster + t][12:0]);
+                c = int'(table_entries[64 * cluster + t][27:16]);
+                if (found < 0 && f != 0 && c <= slot && slot < c + f) begin
+                    found = t;
+                    frequency = f;
+                    start = c;
+                end
+            end
+            if (found != token) begin
+                fail($sformatf("group %0d token %0d decodes to %0d, expected %0d", group, i, found, token));
+                return;
+            end
+            state = longint'(frequency) * (state >>> 12) + longint'(slot - start);
+            if (state < 65536) state = (state << 16) | longint'(read_bits(position, 16));
+            if (read_bits(position, nbits) != raw) begin
+                fail($sformatf("group %0d token %0d raw bits differ", group, i));
+                return;
+            end
+        end
+        if (state != 64'h130000) fail($sformatf("group %0d final state %h", group, state));
+        if (8 * stream_end - position >= 16 || read_bits(position, int'(8 * stream_end - position)) != 0)
+            fail($sformatf("group %0d padding wrong", group));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Main sequence
+
+    task automatic run_pass(input int pass);
+        longint start_cycle;
+        longint first_token;
+        tokens_coded = 0;
+        full_cycles = 0;
+        full_tokens = 0;
+        done_pulses = 0;
+        stall_cycles = 0;
+        @(posedge core_clk);
+        code_start <= 1'b1;
+        start_cycle = cycle;
+        @(posedge core_clk);
+        code_start <= 1'b0;
+        while (!code_done && cycle - start_cycle < 2000000) @(posedge core_clk);
+        if (!code_done) begin
+            fail("code_done never came");
+            return;
+        end
+        $display("pass %0d: %0d cycles, %0d tokens, %0d cycles with eight slots busy, %0d tokens in them, %0d stalls",
+                 pass, cycle - start_cycle, tokens_coded, full_cycles, full_tokens, stall_cycles);
+        if (tokens_coded != int'(params[3])) fail($sformatf("coded %0d tokens, expected %0d", tokens_coded, params[3]));
+        if (full_cycles > 0)
+            $display("FIGURE coder_tokens_per_cycle %0.3f", real'(full_tokens) / real'(full_cycles));
+        repeat (20) @(posedge core_clk);
+        if (done_pulses != 1) fail($sformatf("code_done pulsed %0d times", done_pulses));
+    endtask
+
+    task automatic compare_memory();
+        int differences;
+        differences = 0;
+        for (int i = 0; i < WORDS; i++) begin
+            if (memory[i] !== expected[i]) begin
+                if (differences < 8)
+                    $display("  word %h at %h: %h, expected %h", i, memory_base + 16 * i, memory[i], expected[i]);
+                differences++;
+            end
+        end
+        if (differences != 0) fail($sformatf("%0d memory words differ", differences));
+        else $display("memory image matches");
+    endtask
+
+    initial begin
+        logic [31:0] readback;
+        int groups;
+        failures = 0;
+        cycle = 0;
+        code_start = 1'b0;
+        fw_table_req = 1'b0;
+        fw_table_write = 1'b0;
+        fw_table_index = '0;
+        fw_table_wdata = '0;
+        outstanding_writes = 0;
+        write_total = 0;
+        read_total = 0;
+        error_responses = 0;
+        error_pulses = 0;
+        if (!$value$plusargs("case=%s", case_dir)) case_dir = "build/coder/cases/mixed";
+        if (!$value$plusargs("latency=%d", latency)) latency = 20;
+        if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        void'($urandom(seed));
+        $display("case %s, latency %0d, stall %0d%%", case_dir, latency, stall_percent);
+
+        for (int i = 0; i < WORDS; i++) begin
+            memory[i] = '0;
+            expected[i] = '0;
+        end
+        $readmemh({case_dir, "/params.hex"}, params);
+        $readmemh({case_dir, "/table.hex"}, table_entries);
+        $readmemh({case_dir, "/memory_init.hex"}, memory);
+        $readmemh({case_dir, "/memory_expected.hex"}, expected);
+        memory_base = longint'(params[0]);
+        group_table_base = params[1][39:0];
+        group_count = params[2][15:0];
+        groups = int'(params[2]);
+        errors_expected = int'(params[4]);
+
+        // hold the reset for 20 cycles
+        repeat (20) @(posedge core_clk);
+        core_rst_n <= 1'b1;
+        while (!ready) @(posedge core_clk);
+
+        $display("loading 512 table entries");
+        for (int i = 0; i < 512; i++) table_access(1'b1, i, table_entries[i], readback);
+        for (int i = 0; i < 512; i++) begin
+            table_access(1'b0, i, 32'd0, readback);
+            if (readback != table_entries[i]) fail($sformatf("table entry %0d reads %h", i, readback));
+        end
+
+        run_pass(1);
+        compare_memory();
+        $display("decoding %0d streams", groups);
+        for (int g = 0; g < groups; g++) decode_group(g);
+
+        // run again on the original image to check that nothing is left over
+        $readmemh({case_dir, "/memory_init.hex"}, memory);
+        run_pass(2);
+        compare_memory();
+
+        if (errors_expected != 0) begin
+            if (error_pulses == 0 || error_pulses > error_responses)
+                fail($sformatf("%0d error pulses for %0d error responses", error_pulses, error_responses));
+            else $display("%0d error pulses for %0d error responses", error_pulses, error_responses);
+        end else if (error_pulses != 0) begin
+            fail("axi_error without an error response");
+        end
+
+        if (failures == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL %0d failures", failures);
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,45 @@
+#!/bin/sh
+# Build and run the coder unit testbench over every case and memory setting
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out="$root/build/coder"
+cd "$root"
+mkdir -p "$out"
+
+echo "making cases"
+python3 tests/unit/coder/make_coder_cases.py "$out/cases"
+
+echo "building the testbench"
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module coder_tb \
+    -Mdir "$out/obj" -o coder_tb \
+    rtl/lib/models/ICGx1_ASAP7_75t_R.sv "${RAM_MODEL:-rtl/mem/models/fakeram7_128x64.v}" \
+    rtl/lib/clock_gate.sv rtl/lib/reset_tree.sv rtl/mem/sram_128x64.sv \
+    rtl/axi_master.sv rtl/ans_coder.sv tests/unit/coder/coder_tb.sv > "$out/build.log" 2>&1 \
+    || { cat "$out/build.log"; echo "FAIL build"; exit 1; }
+
+failed=0
+run() {
+    name="$1"; shift
+    log="$out/run_$name.log"
+    printf "run %-28s" "$name"
+    if "$out/obj/coder_tb" "$@" > "$log" 2>&1 && grep -q "^BENCH PASS$" "$log" && ! grep -q "BENCH FAIL" "$log"; then
+        echo "pass $(grep FIGURE "$log" | head -n 1)"
+    else
+        echo "FAIL (see $log)"
+        failed=1
+    fi
+}
+
+for case in none empty single few mixed rawsweep errors; do
+    run "${case}_fast" +case="$out/cases/$case" +latency=2 +stall=0 +seed=1
+    run "${case}_slow" +case="$out/cases/$case" +latency=60 +stall=40 +seed=2
+done
+run full_latency20 +case="$out/cases/full" +latency=20 +stall=0 +seed=3
+run full_latency40 +case="$out/cases/full" +latency=40 +stall=0 +seed=4
+run full_stall30 +case="$out/cases/full" +latency=30 +stall=30 +seed=5
+
+if [ $failed -ne 0 ]; then
+    echo "coder unit tests FAILED"
+    exit 1
+fi
+echo "coder unit tests passed"
