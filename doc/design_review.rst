@@ -1,0 +1,192 @@
+Aalst-ENC design review
+=======================
+
+The plan was reviewed against the customer's requirements before design
+work began, and a second review added cases to it. Each finding below
+gives the failing case, its severity, the fix or the reason for none, and
+the test or run that shows it. Serious means that the design would miss a
+target or not work. The status column says where the design stands.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Head-table bandwidth. A literal and a 5-residual copy, repeated, at
+       two residuals a cycle needs 2.67 head accesses a cycle against 2 if
+       every position is searched and inserted.
+     - serious
+     - Only even positions are searched; insertion at commit, patched from
+       a commit history, so no second read. About 1.33 accesses a cycle.
+     - Model estimate (specification, section Throughput derivation);
+       bench run ``workload``
+   * - 2
+     - Worst case without margin. Eight-candidate walks with no copies
+       give 0.41 residuals a cycle over eight random banks, and a row
+       stride that is a multiple of 32 puts every candidate in one bank.
+     - serious
+     - Even-position search, bank index XOR-folded over the word address,
+       merged reads of one word.
+     - Bench run ``worst``, whose case has candidates at a row stride of
+       512
+   * - 3
+     - The first ECO cannot be decided. At alignment 3 two window words
+       show only five residuals of a candidate, so a six-residual rule
+       cannot tell 5 from 10.
+     - serious
+     - Exact length up to eight at every alignment (a third word when
+       needed); the accept rule is its own function of length and
+       distance, applied to each candidate before the best is chosen.
+     - Case ``align3`` (far 5-residual and near 4-residual candidates)
+   * - 4
+     - Copies cross group boundaries, and a 3-residual group is padded to
+       four.
+     - serious
+     - Walks stop before the group base; copies end at the group's last
+       residual; ``tkeep`` on the ``tlast`` beat gives the count; groups
+       start at a window word; empty groups are allowed.
+     - Case ``groups`` (groups of 0, 1, 3, 4 and 5 residuals, runs across
+       ``tlast``)
+   * - 5
+     - The register bridge loses its phase when one domain resets alone.
+     - serious
+     - Four-phase handshake that resets to idle on both sides, each side's
+       flops also reset by the other side's synchronized reset state.
+     - Bench run ``bridge_reset``
+   * - 6
+     - The first access after a fabric reset is lost behind a reset
+       synchronizer.
+     - serious
+     - Resets are released synchronously by the system; port logic takes
+       the reset directly, deeper logic through a registered tree.
+     - Bench runs ``reset_core`` and ``reset_fab`` (access in the first
+       cycle after each reset)
+   * - 7
+     - A combinational AXI ready cannot meet the 0.4 and 0.5 ns budgets.
+     - serious
+     - Every core-clock output is registered, ``s_axis_tready`` through a
+       skid buffer.
+     - Sign-off timing in ``func``; the early sign-off run in CI
+   * - 8
+     - The histogram cannot take two tokens of one bank in one cycle.
+     - serious
+     - Reorder-and-merge stage of eight entries, one update a cycle to
+       each bank, merged updates of one word.
+     - Bench run ``workload`` and the histogram unit test with only even
+       literal tokens at two tokens a cycle
+   * - 9
+     - Chain writes without a write mask overwrite the other entry of the
+       word, and a walk can read a chain word before it is written.
+     - serious
+     - Chain words assembled in flops and written whole; a word in
+       assembly is forwarded by one 2:1 mux in the loop.
+     - Bench run ``stalls``; case ``repeats`` (distances 2 and 4)
+   * - 10
+     - The ANS stream cannot be read by a JPEG XL decoder, because slots
+       are in cumulative order, not JPEG XL's alias order.
+     - serious
+     - None in this revision. The deviation is stated in the
+       specification and the README, and the model and bench decode
+       cumulative slots. See also case 1 of the second review.
+     - Model self-test and bench decode of every stream
+   * - 11
+     - ``scan_en`` held by case analysis in ``shift`` leaves gated leaves
+       untimed and keeps one value in every mode.
+     - moderate
+     - ``shift`` holds only ``test_mode``; ``func`` holds both at 0; the
+       flow's own constraints leave both free.
+     - Sign-off timing in mode ``shift``
+   * - 12
+     - A beat or an AXI address taken at the edge that samples the core
+       reset is lost.
+     - moderate
+     - A core reset aborts the pass and discards data in flight; the AXI
+       interconnect shares the core reset.
+     - Bench run ``reset_core``
+   * - 13
+     - A sweep clear is undone by a commit that writes back an older read.
+     - moderate
+     - Sweep clears enter the commit history as patches.
+     - Case ``sweep`` (past 65,536 positions)
+   * - 14
+     - A grid sized for the average power drops about 4.3% over the macro
+       rows.
+     - moderate
+     - Strap pitch per region, sized for the macro rows and register
+       files.
+     - Sign-off power and IR drop
+   * - 15
+     - The chain bank farthest from the lanes is about 210 um away.
+     - moderate
+     - Chain banks at the four centre positions of each row.
+     - Placed timing of the chain loop, recorded in runs/
+   * - 16
+     - The ring hop was planned on M7, which is vertical in ASAP7.
+     - minor
+     - The hop runs on M6 over the macro rows.
+     - Floorplan check (routing layers); sign-off routing
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 17
+     - A JPEG XL decoder reads the wrong token where cumulative and alias
+       slot order differ (frequencies 3,072 and 1,024: slot 64 codes token
+       0 but an alias table decodes token 1). The window and chain macros
+       are idle in the second pass and could hold an inverse alias map.
+     - serious
+     - Open. The alias mapping is not built in this revision, and the
+       item stays listed with review finding 10.
+     - Not yet run: a bench decode with the alias mapping
+   * - 18
+     - No copy at an odd distance is found, because only even positions are
+       searched and inserted. Rows of 1,001 residuals that repeat are coded
+       as literals.
+     - serious
+     - Open. The proposed fix searches and inserts the position of each
+       pair with the smaller hash, which keeps one search a pair.
+     - Not yet run: a case of repeated 1,001-residual rows
+   * - 19
+     - A copy cut at the group's end after the accept rule can fall below
+       four residuals.
+     - serious
+     - Each candidate's length is capped at the residuals left in the
+       group before the accept rule (specification, section Parse rules).
+     - Case ``groups``
+   * - 20
+     - A reset of one domain changes the bridge's address and data while
+       the other domain samples them.
+     - serious
+     - The bridge's address, write-data and read-data registers have no
+       reset and are not loaded while either domain is in reset.
+     - Bench run ``bridge_reset``
+   * - 21
+     - A 16-entry commit history is shorter than the searches that the
+       lookahead admits, so an insert can be lost after a stall.
+     - serious
+     - The history covers every search that can be outstanding (32 even
+       positions in the lookahead).
+     - Bench run ``stalls`` with long AXI stalls
+   * - 22
+     - A late commit makes the eight-candidate limit depend on stalls.
+     - serious
+     - The candidates are the newest eight committed positions, late
+       commits included (specification, section Parse rules).
+     - Bench run ``stalls``
