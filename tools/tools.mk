@@ -1,0 +1,46 @@
+# Aalst-ENC tool commands
+# The project's Makefile includes this file; every command line of the four tools stands here.
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# slow-corner Liberty, RVT first for the units, macros last
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
+MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# synthesis (gatesyn)
+SYNTH_EFFORT ?= 2
+SYNTH_LEAK_PRICE ?= 0.04
+define run_synthesis
+	SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_SDC=$(2) SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+		|| { tail -30 $(1)/synth.log; exit 1; }
+endef
+
+# layout steps (laypnr, with OpenROAD's commands)
+PNR := laypnr -threads $(THREADS) -no_splash -exit
+
+# picture (OpenROAD itself, since laypnr draws none)
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+
+# equivalence of the placed netlist with the RTL (eqcheck)
+EQUIV_WALL ?= 900
+define run_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top $(TOP) --lib $(MACRO_LIBS) --remove-port scan_out -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+		|| { tail -20 $(1)/ref.log; exit 1; }
+	python3 tools/equiv_netlist.py $(2) $(1)/in/net.v
+	cp -r $(3) $(1)/in/stages
+	python3 tools/equiv_job.py $(1) $(EQUIV_WALL) $(THREADS) $(SLOW_LIBS) $(MACRO_LIBS) > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -15 equiv.log; exit $$status
+endef
