@@ -1,0 +1,112 @@
+# Aalst-ENC build
+
+THREADS := 4
+TOP := aalst_enc
+FLOW_BUILD ?= build/flow
+RTL_FILES ?= $(shell python3 scripts/design_files.py)
+
+include tools/tools.mk
+
+export FLOW_BUILD THREADS SLOW_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS
+export FLOW_NETLIST := $(FLOW_BUILD)/synth/synth.v
+export FLOW_SDC := constraints/func.sdc
+
+.PHONY: all synth floorplan macros pins grid scan place stitch detail report picture check-floorplan \
+	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: report
+
+# content stamps: a stage reruns only when the content of one of its inputs changes
+hashed = $(patsubst %,$(FLOW_BUILD)/hash/%.md5,$(1))
+$(FLOW_BUILD)/hash/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# run one layout step with its log
+define layout_step
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@echo "== $(1)"
+	@start=$$(date +%s); $(PNR) -log $(FLOW_BUILD)/logs/$(1).log flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).out 2>&1 \
+		|| { tail -25 $(FLOW_BUILD)/logs/$(1).out; exit 1; }; \
+		echo "   $(1) took $$(( $$(date +%s) - start )) s"
+	@python3 tools/check_log.py $(FLOW_BUILD)/logs/$(1).out
+endef
+
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc constraints/crossings.sdc tools/tools.mk
+
+# synthesis
+synth: $(FLOW_BUILD)/synth/synth.v
+$(FLOW_BUILD)/synth/synth.v: $(call hashed,tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/crossings.sdc $(RTL_FILES))
+	@mkdir -p $(@D)
+	@echo "== synthesis"
+	@$(call run_synthesis,$(FLOW_BUILD)/synth,constraints/func.sdc)
+	@python3 scripts/check_synthesis.py $@
+
+# floorplan from the synthesized area
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+$(FLOW_BUILD)/1_floorplan.odb: $(call hashed,flow/floorplan.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/synth/synth.v)
+	$(call layout_step,1_floorplan,floorplan)
+
+macros: $(FLOW_BUILD)/2_macros.odb
+$(FLOW_BUILD)/2_macros.odb: $(call hashed,flow/macros.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/1_floorplan.odb)
+	$(call layout_step,2_macros,macros)
+
+pins: $(FLOW_BUILD)/3_pins.odb
+$(FLOW_BUILD)/3_pins.odb: $(call hashed,flow/pins.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/2_macros.odb)
+	$(call layout_step,3_pins,pins)
+
+grid: $(FLOW_BUILD)/4_grid.odb
+$(FLOW_BUILD)/4_grid.odb: $(call hashed,flow/grid.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/3_pins.odb)
+	$(call layout_step,4_grid,grid)
+
+scan: $(FLOW_BUILD)/5_scan.odb
+$(FLOW_BUILD)/5_scan.odb: $(call hashed,flow/scan_insert.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/4_grid.odb)
+	$(call layout_step,5_scan,scan_insert)
+
+place: $(FLOW_BUILD)/6_global.odb
+$(FLOW_BUILD)/6_global.odb: $(call hashed,flow/global_place.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/5_scan.odb)
+	$(call layout_step,6_global,global_place)
+
+stitch: $(FLOW_BUILD)/7_stitch.odb
+$(FLOW_BUILD)/7_stitch.odb: $(call hashed,flow/scan_stitch.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/6_global.odb)
+	$(call layout_step,7_stitch,scan_stitch)
+
+detail: $(FLOW_BUILD)/8_detail.odb
+$(FLOW_BUILD)/8_detail.odb: $(call hashed,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/7_stitch.odb)
+	$(call layout_step,8_detail,detail_place)
+
+# placed timing at the slow corner, DEF and netlist for the checks
+report: $(FLOW_BUILD)/placed.def
+$(FLOW_BUILD)/placed.def: $(call hashed,flow/report.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/8_detail.odb)
+	$(call layout_step,9_report,report)
+	@cat $(FLOW_BUILD)/reports/timing_summary.txt
+
+picture: $(FLOW_BUILD)/reports/layout.png
+$(FLOW_BUILD)/reports/layout.png: $(call hashed,flow/picture.tcl $(FLOW_BUILD)/placed.def)
+	@echo "== picture"
+	$(PICTURE) flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
+
+# the project's own floorplan and scan check
+check-floorplan: $(FLOW_BUILD)/placed.def
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --chains $(FLOW_BUILD)/reports/scan_chains.txt
+
+# prove that the check fails on a bad floorplan
+check-floorplan-fails:
+	python3 scripts/check_floorplan.py --expect-failure --def tests/cases/bad_floorplan.def --chains tests/cases/bad_scan_chains.txt
+
+# equivalence of the placed netlist with the RTL
+equiv: $(FLOW_BUILD)/placed.def
+	$(call run_equivalence,$(realpath $(FLOW_BUILD))/equiv,$(FLOW_BUILD)/placed.v,$(FLOW_BUILD)/synth/stages)
+
+# constraints and taps on the placed DEF
+early: $(FLOW_BUILD)/placed.def
+	signoff run signoff/aalst_enc.toml --early $(FLOW_BUILD)/placed.def
+
+signoff-ci:
+	signoff run signoff/aalst_enc.toml --only lock,design,bench
+
+ci: signoff-ci report equiv early check-floorplan check-floorplan-fails
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,107 @@
+# Aalst-ENC functional mode
+# Times are in ps and capacitances in fF.
+
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# fabric clock
+create_clock -name fab_clk -period 2000 [get_ports fab_clk]
+set_clock_uncertainty -setup 50 [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+
+# test pins
+if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
+    set_input_delay -clock core_clk -max 400 [get_ports {scan_en test_mode}]
+    set_input_delay -clock core_clk -min 0 [get_ports {scan_en test_mode}]
+} else {
+    # Hold scan_en at 0 because the scan multiplexers only shift in test.
+    set_case_analysis 0 [get_ports scan_en]
+    # Hold test_mode at 0 because functional operation never enters test.
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# drivers and loads on every port
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# macros with a typical view only
+set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
+# port budgets against the mean clock arrival
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fab_clk]
+
+# residual stream
+set_input_delay {*}$core -max 400 [get_ports {s_axis_tvalid s_axis_tdata s_axis_tkeep s_axis_tlast}]
+set_input_delay {*}$core -min 0 [get_ports {s_axis_tvalid s_axis_tdata s_axis_tkeep s_axis_tlast}]
+set_output_delay {*}$core -max 400 [get_ports s_axis_tready]
+set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
+
+# AXI4 master
+set axi_in [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp m_axi_arready m_axi_rvalid m_axi_rdata m_axi_rresp m_axi_rlast}]
+set axi_out [get_ports {m_axi_awvalid m_axi_awaddr m_axi_awlen m_axi_awsize m_axi_awburst m_axi_wvalid m_axi_wdata m_axi_wstrb m_axi_wlast m_axi_bready m_axi_arvalid m_axi_araddr m_axi_arlen m_axi_arsize m_axi_arburst m_axi_rready}]
+set_input_delay {*}$core -max 500 $axi_in
+set_input_delay {*}$core -min 0 $axi_in
+set_output_delay {*}$core -max 500 $axi_out
+set_output_delay {*}$core -min 0 $axi_out
+
+# core reset
+set_input_delay {*}$core -max 400 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+
+# AHB-Lite slave and interrupt
+set ahb_in [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hwdata ahb_hready}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata irq}]
+set_input_delay {*}$fabric -max 700 $ahb_in
+set_input_delay {*}$fabric -min 0 $ahb_in
+set_output_delay {*}$fabric -max 700 $ahb_out
+set_output_delay {*}$fabric -min 0 $ahb_out
+
+# fabric reset
+set_input_delay {*}$fabric -max 700 [get_ports fab_rst_n]
+set_input_delay {*}$fabric -min 0 [get_ports fab_rst_n]
+
+# ring
+set_input_delay {*}$fabric -max 900 [get_ports {ring_w_data ring_w_valid}]
+set_input_delay {*}$fabric -min 0 [get_ports {ring_w_data ring_w_valid}]
+set_output_delay {*}$fabric -max 900 [get_ports {ring_e_data ring_e_valid}]
+set_output_delay {*}$fabric -min 0 [get_ports {ring_e_data ring_e_valid}]
+
+# scan chains of the fabric clock
+set fabric_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set fabric_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$fabric -max 800 $fabric_scan_in
+set_input_delay {*}$fabric -min 0 $fabric_scan_in
+set_output_delay {*}$fabric -max 800 $fabric_scan_out
+set_output_delay {*}$fabric -min 0 $fabric_scan_out
+
+# scan chains of the core clock
+set core_chains {}
+for {set chain 3} {$chain < 32} {incr chain} {
+    lappend core_chains $chain
+}
+set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set_input_delay {*}$core -max 400 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# Cut scan_out in this mode: it carries only the chain tails, which nothing outside reads while scan_en is 0.
+set_false_path -to [get_ports scan_out*]
+
+# crossings between the clocks
+source [file join [file dirname [info script]] crossings.sdc]

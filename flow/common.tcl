@@ -1,0 +1,34 @@
+# Aalst-ENC common set-up for every layout step
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+
+# read the slow-corner libraries
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+}
+
+# open the previous checkpoint and its constraints
+proc open_step {name {constraints 1}} {
+    read_db $::build/$name.odb
+    if {$constraints} {
+        read_constraints
+    }
+}
+
+proc read_constraints {} {
+    set ::env(SDC_TEST_PINS_FREE) 1
+    read_sdc $::env(FLOW_SDC)
+    source $::platform/setRC.tcl
+}
+
+# write this step's checkpoint
+proc save_step {name} {
+    write_db $::build/$name.odb
+    puts "saved $::build/$name.odb"
+}

@@ -1,0 +1,9 @@
+# Aalst-ENC global placement
+
+source [file join [file dirname [info script]] common.tcl]
+open_step 5_scan
+
+# place timing-driven, with the pins fixed
+global_placement -timing_driven -density $place_density
+
+save_step 6_global
