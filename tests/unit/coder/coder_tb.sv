@@ -37,7 +37,11 @@ module coder_tb;
     logic [2:0]   wr1_req_beats;
     logic [127:0] wr1_data;
     logic [15:0]  wr1_strb;
-    logic         wr0_req_ready, wr0_data_ready, wr0_done, wr0_error;
+    logic         wr0_req_valid, wr0_req_ready, wr0_data_valid, wr0_data_ready, wr0_done, wr0_error;
+    logic [39:0]  wr0_req_addr;
+    logic [2:0]   wr0_req_beats;
+    logic [127:0] wr0_data;
+    logic [15:0]  wr0_strb;
     logic         axi_error;
 
     logic         m_axi_awvalid, m_axi_awready;
@@ -76,12 +80,10 @@ module coder_tb;
         .wr1_data_valid, .wr1_data_ready, .wr1_data, .wr1_strb, .wr1_done, .wr1_error
     );
 
-    // Client 0 stays quiet here
     axi_master u_master (
         .core_clk, .reset, .core_rst_n, .ready,
-        .wr0_req_valid(1'b0), .wr0_req_ready, .wr0_req_addr(40'd0), .wr0_req_beats(3'd1),
-        .wr0_data_valid(1'b0), .wr0_data_ready, .wr0_data(128'd0), .wr0_strb(16'd0),
-        .wr0_done, .wr0_error,
+        .wr0_req_valid, .wr0_req_ready, .wr0_req_addr, .wr0_req_beats,
+        .wr0_data_valid, .wr0_data_ready, .wr0_data, .wr0_strb, .wr0_done, .wr0_error,
         .wr1_req_valid, .wr1_req_ready, .wr1_req_addr, .wr1_req_beats,
         .wr1_data_valid, .wr1_data_ready, .wr1_data, .wr1_strb, .wr1_done, .wr1_error,
         .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_beats,
@@ -100,6 +102,10 @@ module coder_tb;
     string case_dir;
     int latency;
     int stall_percent;
+    int write_stall_percent;
+    int order_mode;
+    int client0_traffic;
+    int reset_at;
     int seed;
     int errors_expected;
     int failures;
@@ -186,6 +192,11 @@ module coder_tb;
             m_axi_rvalid <= 1'b0;
             b_shown = 1'b0;
             r_shown = 1'b0;
+            write_bursts.delete();
+            write_beats.delete();
+            responses.delete();
+            read_beats.delete();
+            outstanding_writes = 0;
         end else begin
             // take the handshakes of this edge
             if (m_axi_awvalid && m_axi_awready) begin
@@ -241,8 +252,18 @@ module coder_tb;
             end
 
             // drive the next cycle
-            m_axi_awready <= ($urandom_range(99) >= stall_percent);
-            m_axi_wready <= ($urandom_range(99) >= stall_percent);
+            begin
+                int beats_expected;
+                int bursts_received;
+                beats_expected = 0;
+                bursts_received = 0;
+                foreach (write_bursts[i]) beats_expected += write_bursts[i].beats;
+                foreach (write_beats[i]) if (write_beats[i].last) bursts_received++;
+                m_axi_awready <= ($urandom_range(99) >= write_stall_percent)
+                                 && (order_mode != 2 || bursts_received > write_bursts.size());
+                m_axi_wready <= ($urandom_range(99) >= write_stall_percent)
+                                && (order_mode != 1 || beats_expected > write_beats.size());
+            end
             m_axi_arready <= ($urandom_range(99) >= stall_percent);
             if (responses.size() > 0 && responses[0].due <= cycle
                 && (b_shown || $urandom_range(99) >= stall_percent)) begin
@@ -285,6 +306,75 @@ module coder_tb;
         end
     end
 
+    // Every valid and ready is low from the first edge that samples the reset
+    logic reset_sampled;
+
+    always @(posedge core_clk) reset_sampled <= !core_rst_n;
+
+    always @(negedge core_clk) begin
+        if (reset_sampled && (m_axi_awvalid || m_axi_wvalid || m_axi_bready || m_axi_arvalid || m_axi_rready))
+            fail("AXI valid or ready high in reset");
+    end
+
+    // ------------------------------------------------------------------
+    // Write client 0 traffic into the top 64 KB, checked against the expected image
+
+    typedef struct {
+        logic [127:0] data;
+        logic [15:0]  strb;
+    } client_beat_t;
+
+    client_beat_t client0_beats [$];
+    int           client0_requests;
+    int           client0_responses;
+    int           client0_block;
+    logic         client0_active;
+    logic [2:0]   client0_beats_next;
+
+    always @(posedge core_clk) begin
+        if (!ready) begin
+            wr0_req_valid <= 1'b0;
+            wr0_data_valid <= 1'b0;
+            client0_beats.delete();
+        end else begin
+            if (wr0_req_valid && wr0_req_ready) begin
+                longint address;
+                address = longint'(wr0_req_addr);
+                for (int beat = 0; beat < int'(wr0_req_beats); beat++) begin
+                    client_beat_t item;
+                    int index;
+                    item.data = {$urandom, $urandom, $urandom, $urandom};
+                    item.strb = 16'($urandom);
+                    index = word_index(address + 16 * beat);
+                    for (int b = 0; b < 16; b++) begin
+                        if (item.strb[b]) expected[index][8*b +: 8] = item.data[8*b +: 8];
+                    end
+                    client0_beats.push_back(item);
+                end
+                client0_requests++;
+                wr0_req_valid <= 1'b0;
+            end else if (!wr0_req_valid && client0_active && client0_block < 1024 && $urandom_range(99) < 20) begin
+                client0_beats_next = 3'($urandom_range(4, 1));
+                wr0_req_valid <= 1'b1;
+                wr0_req_addr <= 40'(memory_base + 64'hF0000 + 64 * longint'(client0_block));
+                wr0_req_beats <= client0_beats_next;
+                client0_block++;
+            end
+            if (wr0_data_valid && wr0_data_ready) void'(client0_beats.pop_front());
+            if (wr0_done) client0_responses++;
+        end
+    end
+
+    always @(negedge core_clk) begin
+        if (ready && client0_beats.size() > 0 && (wr0_data_valid || $urandom_range(99) < 70)) begin
+            wr0_data_valid <= 1'b1;
+            wr0_data <= client0_beats[0].data;
+            wr0_strb <= client0_beats[0].strb;
+        end else begin
+            wr0_data_valid <= 1'b0;
+        end
+    end
+
     // ------------------------------------------------------------------
     // Counters
 
@@ -294,6 +384,7 @@ module coder_tb;
     int error_pulses;
     int done_pulses;
     int stall_cycles;
+    int coder_writes_open;
 
     always @(posedge core_clk) begin
         if (stat_token) tokens_coded++;
@@ -301,10 +392,11 @@ module coder_tb;
         if (stat_slots_full && stat_token) full_tokens++;
         if (axi_error) error_pulses++;
         if (u_coder.running && !u_coder.advance) stall_cycles++;
+        if (!ready) coder_writes_open = 0;
+        else coder_writes_open += int'(wr1_req_valid && wr1_req_ready) - int'(wr1_done);
         if (code_done) begin
             done_pulses++;
-            if (outstanding_writes != 0 || responses.size() != 0)
-                fail("code_done before every write response returned");
+            if (coder_writes_open != 0) fail("code_done before every write response returned");
         end
     end
 
@@ -435,6 +527,11 @@ module coder_tb;
         if (done_pulses != 1) fail($sformatf("code_done pulsed %0d times", done_pulses));
     endtask
 
+    task automatic load_memory();
+        for (int i = 0; i < WORDS; i++) memory[i] = '0;
+        $readmemh({case_dir, "/memory_init.hex"}, memory);
+    endtask
+
     task automatic compare_memory();
         int differences;
         differences = 0;
@@ -468,16 +565,22 @@ module coder_tb;
         if (!$value$plusargs("latency=%d", latency)) latency = 20;
         if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (!$value$plusargs("wstall=%d", write_stall_percent)) write_stall_percent = stall_percent;
+        if (!$value$plusargs("order=%d", order_mode)) order_mode = 0;
+        if (!$value$plusargs("client0=%d", client0_traffic)) client0_traffic = 0;
+        if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+        client0_active = 1'b0;
+        client0_block = 0;
+        client0_requests = 0;
+        client0_responses = 0;
         void'($urandom(seed));
-        $display("case %s, latency %0d, stall %0d%%", case_dir, latency, stall_percent);
+        $display("case %s, latency %0d, stall %0d%%, write stall %0d%%, order %0d, client 0 %0d, reset at %0d",
+                 case_dir, latency, stall_percent, write_stall_percent, order_mode, client0_traffic, reset_at);
 
-        for (int i = 0; i < WORDS; i++) begin
-            memory[i] = '0;
-            expected[i] = '0;
-        end
+        for (int i = 0; i < WORDS; i++) expected[i] = '0;
         $readmemh({case_dir, "/params.hex"}, params);
         $readmemh({case_dir, "/table.hex"}, table_entries);
-        $readmemh({case_dir, "/memory_init.hex"}, memory);
+        load_memory();
         $readmemh({case_dir, "/memory_expected.hex"}, expected);
         memory_base = longint'(params[0]);
         group_table_base = params[1][39:0];
@@ -497,14 +600,39 @@ module coder_tb;
             if (readback != table_entries[i]) fail($sformatf("table entry %0d reads %h", i, readback));
         end
 
+        // cut a pass short with a core reset, then start over
+        if (reset_at > 0) begin
+            @(posedge core_clk);
+            code_start <= 1'b1;
+            @(posedge core_clk);
+            code_start <= 1'b0;
+            repeat (reset_at) @(posedge core_clk);
+            $display("core reset during the pass");
+            core_rst_n <= 1'b0;
+            repeat (20) @(posedge core_clk);
+            core_rst_n <= 1'b1;
+            while (!ready) @(posedge core_clk);
+            load_memory();
+            for (int i = 0; i < 512; i++) table_access(1'b1, i, table_entries[i], readback);
+        end
+
+        client0_active = client0_traffic != 0;
         run_pass(1);
+        client0_active = 1'b0;
+        while (client0_responses != client0_requests || wr0_req_valid) @(posedge core_clk);
+        if (client0_traffic != 0) $display("client 0 wrote %0d bursts", client0_requests);
         compare_memory();
         $display("decoding %0d streams", groups);
         for (int g = 0; g < groups; g++) decode_group(g);
 
         // run again on the original image to check that nothing is left over
-        $readmemh({case_dir, "/memory_init.hex"}, memory);
+        load_memory();
+        for (int i = WORDS - 4096; i < WORDS; i++) expected[i] = '0;
+        client0_block = 0;
+        client0_active = client0_traffic != 0;
         run_pass(2);
+        client0_active = 1'b0;
+        while (client0_responses != client0_requests || wr0_req_valid) @(posedge core_clk);
         compare_memory();
 
         if (errors_expected != 0) begin

@@ -37,6 +37,16 @@ done
 run full_latency20 +case="$out/cases/full" +latency=20 +stall=0 +seed=3
 run full_latency40 +case="$out/cases/full" +latency=40 +stall=0 +seed=4
 run full_stall30 +case="$out/cases/full" +latency=30 +stall=30 +seed=5
+run mixed_write_stall90 +case="$out/cases/mixed" +latency=10 +stall=10 +wstall=90 +seed=6
+run full_write_stall70 +case="$out/cases/full" +latency=20 +stall=0 +wstall=70 +seed=7
+run mixed_address_first +case="$out/cases/mixed" +latency=5 +stall=20 +order=1 +seed=8
+run mixed_data_first +case="$out/cases/mixed" +latency=5 +stall=20 +order=2 +seed=9
+run mixed_client0 +case="$out/cases/mixed" +latency=8 +stall=25 +client0=1 +seed=10
+run errors_client0 +case="$out/cases/errors" +latency=8 +stall=25 +client0=1 +order=2 +seed=11
+run full_client0 +case="$out/cases/full" +latency=20 +stall=10 +client0=1 +seed=12
+for at in 3 40 150 700; do
+    run "mixed_reset_$at" +case="$out/cases/mixed" +latency=6 +stall=20 +reset_at=$at +seed=$at
+done
 
 if [ $failed -ne 0 ]; then
     echo "coder unit tests FAILED"
