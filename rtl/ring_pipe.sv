@@ -1,0 +1,29 @@
+// Ring pipeline, west to east
+
+module ring_pipe (
+    input  logic         fab_clk,
+    input  logic         fab_rst_n,
+    input  logic [575:0] ring_w_data,
+    input  logic         ring_w_valid,
+    output logic [575:0] ring_e_data,
+    output logic         ring_e_valid
+);
+
+    logic [576:0] stage_west;
+    logic [576:0] stage_east;
+
+    // clear both stages and drop the input while the fabric port is in reset
+    always_ff @(posedge fab_clk) begin
+        if (!fab_rst_n) begin
+            stage_west <= '0;
+            stage_east <= '0;
+        end else begin
+            stage_west <= {ring_w_valid, ring_w_data};
+            stage_east <= stage_west;
+        end
+    end
+
+    assign ring_e_valid = stage_east[576];
+    assign ring_e_data  = stage_east[575:0];
+
+endmodule
