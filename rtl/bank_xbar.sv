@@ -1,0 +1,177 @@
+// Chain and window bank crossbar
+
+module bank_xbar #(
+    parameter int LANES = 4
+) (
+    input  logic                  core_clk,
+    input  logic                  reset,
+
+    input  logic                  chain_write_valid,
+    input  logic [13:0]           chain_write_word,
+    input  logic [63:0]           chain_write_data,
+    input  logic [LANES-1:0]      chain_request,
+    input  logic [LANES*14-1:0]   chain_word,
+    output logic [LANES-1:0]      chain_grant,
+    output logic [LANES*64-1:0]   chain_read_data,
+
+    input  logic                  window_write_valid,
+    input  logic [13:0]           window_write_word,
+    input  logic [63:0]           window_write_data,
+    input  logic                  select_request,
+    input  logic [13:0]           select_word,
+    output logic                  select_grant,
+    output logic [63:0]           select_read_data,
+    input  logic [LANES-1:0]      window_request,
+    input  logic [LANES*14-1:0]   window_word,
+    output logic [LANES-1:0]      window_grant,
+    output logic [LANES*64-1:0]   window_read_data,
+
+    output logic [7:0]            chain_mem_enable,
+    output logic [7:0]            chain_mem_write,
+    output logic [63:0]           chain_mem_address,
+    output logic [511:0]          chain_mem_write_data,
+    input  logic [511:0]          chain_mem_read_data,
+    output logic [7:0]            window_mem_enable,
+    output logic [7:0]            window_mem_write,
+    output logic [63:0]           window_mem_address,
+    output logic [511:0]          window_mem_write_data,
+    input  logic [511:0]          window_mem_read_data
+);
+
+    function automatic logic [2:0] bank_of(input logic [13:0] word);
+        bank_of = word[2:0] ^ word[5:3] ^ word[8:6] ^ {1'b0, word[10:9]};
+    endfunction
+
+    logic [1:0] rotate;
+
+    always_ff @(posedge core_clk) begin
+        if (reset)
+            rotate <= 2'd0;
+        else
+            rotate <= (rotate == 2'(LANES - 1)) ? 2'd0 : rotate + 2'd1;
+    end
+
+    // decode lane requests
+    logic [2:0] chain_bank  [0:LANES-1];
+    logic [2:0] window_bank [0:LANES-1];
+    logic [2:0] chain_write_bank;
+    logic [2:0] window_write_bank;
+    logic [2:0] select_bank;
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            chain_bank[l]  = bank_of(chain_word[l * 14 +: 14]);
+            window_bank[l] = bank_of(window_word[l * 14 +: 14]);
+        end
+    end
+
+    assign chain_write_bank  = bank_of(chain_write_word);
+    assign window_write_bank = bank_of(window_write_word);
+    assign select_bank       = bank_of(select_word);
+
+    // grant chain banks: commit write first, then one lane word, merged
+    always_comb begin
+        int lane;
+        lane                 = 0;
+        chain_mem_enable     = 8'd0;
+        chain_mem_write      = 8'd0;
+        chain_mem_address    = 64'd0;
+        chain_mem_write_data = 512'd0;
+        chain_grant          = '0;
+        for (int b = 0; b < 8; b++) begin
+            logic        found;
+            logic [7:0]  row;
+            found = 1'b0;
+            row   = 8'd0;
+            if (chain_write_valid && chain_write_bank == 3'(b)) begin
+                chain_mem_enable[b] = 1'b1;
+                chain_mem_write[b]  = 1'b1;
+                chain_mem_address[b * 8 +: 8] = chain_write_word[10:3];
+                chain_mem_write_data[b * 64 +: 64] = chain_write_data;
+            end else begin
+                for (int k = 0; k < LANES; k++) begin
+                    lane = (int'(rotate) + k) % LANES;
+                    if (!found && chain_request[lane] && chain_bank[lane] == 3'(b)) begin
+                        found = 1'b1;
+                        row   = chain_word[lane * 14 + 3 +: 8];
+                    end
+                end
+                if (found) begin
+                    chain_mem_enable[b] = 1'b1;
+                    chain_mem_address[b * 8 +: 8] = row;
+                    for (int l = 0; l < LANES; l++) begin
+                        if (chain_request[l] && chain_bank[l] == 3'(b) && chain_word[l * 14 + 3 +: 8] == row)
+                            chain_grant[l] = 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    // grant window banks: ingress write, then the selector, then lanes
+    always_comb begin
+        int lane;
+        lane                  = 0;
+        window_mem_enable     = 8'd0;
+        window_mem_write      = 8'd0;
+        window_mem_address    = 64'd0;
+        window_mem_write_data = 512'd0;
+        window_grant          = '0;
+        select_grant          = 1'b0;
+        for (int b = 0; b < 8; b++) begin
+            logic        found;
+            logic [7:0]  row;
+            found = 1'b0;
+            row   = 8'd0;
+            if (window_write_valid && window_write_bank == 3'(b)) begin
+                window_mem_enable[b] = 1'b1;
+                window_mem_write[b]  = 1'b1;
+                window_mem_address[b * 8 +: 8] = window_write_word[10:3];
+                window_mem_write_data[b * 64 +: 64] = window_write_data;
+            end else begin
+                if (select_request && select_bank == 3'(b)) begin
+                    found = 1'b1;
+                    row   = select_word[10:3];
+                    select_grant = 1'b1;
+                end
+                for (int k = 0; k < LANES; k++) begin
+                    lane = (int'(rotate) + k) % LANES;
+                    if (!found && window_request[lane] && window_bank[lane] == 3'(b)) begin
+                        found = 1'b1;
+                        row   = window_word[lane * 14 + 3 +: 8];
+                    end
+                end
+                if (found) begin
+                    window_mem_enable[b] = 1'b1;
+                    window_mem_address[b * 8 +: 8] = row;
+                    for (int l = 0; l < LANES; l++) begin
+                        if (window_request[l] && window_bank[l] == 3'(b) && window_word[l * 14 + 3 +: 8] == row)
+                            window_grant[l] = 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    // return read data in the next cycle
+    logic [2:0] chain_return  [0:LANES-1];
+    logic [2:0] window_return [0:LANES-1];
+    logic [2:0] select_return;
+
+    always_ff @(posedge core_clk) begin
+        for (int l = 0; l < LANES; l++) begin
+            chain_return[l]  <= chain_bank[l];
+            window_return[l] <= window_bank[l];
+        end
+        select_return <= select_bank;
+    end
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            chain_read_data[l * 64 +: 64]  = chain_mem_read_data[chain_return[l] * 64 +: 64];
+            window_read_data[l * 64 +: 64] = window_mem_read_data[window_return[l] * 64 +: 64];
+        end
+        select_read_data = window_mem_read_data[select_return * 64 +: 64];
+    end
+
+endmodule

@@ -1,0 +1,503 @@
+// LZ77 front end
+
+module front_end #(
+    parameter int LANES = 4
+) (
+    input  logic        core_clk,
+    input  logic        reset,
+    input  logic        core_rst_n,
+    input  logic        scan_en,
+    input  logic        ready,
+
+    input  logic        s_axis_tvalid,
+    output logic        s_axis_tready,
+    input  logic [63:0] s_axis_tdata,
+    input  logic [7:0]  s_axis_tkeep,
+    input  logic        s_axis_tlast,
+
+    input  logic        parse_start,
+    input  logic [15:0] group_count,
+    output logic        parse_busy,
+
+    output logic        step_valid,
+    input  logic        step_ready,
+    output logic [1:0]  step_kind,
+    output logic [15:0] step_symbol,
+    output logic [15:0] step_prev,
+    output logic [8:0]  step_length,
+    output logic [12:0] step_distance,
+    output logic [31:0] step_count
+);
+
+    localparam int CONTEXTS = 2 * LANES;
+
+    // lookahead and groups
+    logic          clearing;
+    logic [15:0]   resolved;
+    logic          window_write_valid;
+    logic [13:0]   window_write_word;
+    logic [63:0]   window_write_data;
+    logic [1023:0] ring_data;
+    logic [47:0]   ring_count;
+    logic [15:0]   ring_last;
+    logic [207:0]  ring_offset;
+    logic [13:0]   write_word;
+    logic          group_valid;
+    logic [31:0]   group_length;
+    logic          group_pop;
+
+    // searches
+    logic          alloc_valid;
+    logic          alloc_ready;
+    logic [15:0]   alloc_position;
+    logic [10:0]   alloc_hash;
+    logic          alloc_has_hash;
+    logic [3:0]    alloc_left;
+    logic [12:0]   alloc_limit;
+    logic          capture_valid;
+    logic [3:0]    capture_index;
+    logic [15:0]   capture_start;
+    logic [15:0]   capture_position;
+    logic          commit_valid;
+    logic [3:0]    commit_index;
+    logic [15:0]   commit_position;
+    logic          chain_valid;
+    logic [15:0]   chain_position;
+    logic [15:0]   chain_value;
+
+    // walks
+    logic [CONTEXTS-1:0]    dispatch_target;
+    logic [15:0]            dispatch_position;
+    logic [10:0]            dispatch_hash;
+    logic [15:0]            dispatch_start;
+    logic [12:0]            dispatch_limit;
+    logic [3:0]             dispatch_left;
+    logic [127:0]           dispatch_symbols;
+    logic                   restart_valid;
+    logic [10:0]            restart_hash;
+    logic [15:0]            restart_position;
+    logic [CONTEXTS-1:0]    context_busy;
+    logic [CONTEXTS-1:0]    result_valid;
+    logic [CONTEXTS*16-1:0] result_position;
+    logic [CONTEXTS*4-1:0]  result_length;
+    logic [CONTEXTS*13-1:0] result_distance;
+
+    // chain words
+    logic          assembly_valid;
+    logic [13:0]   assembly_word;
+    logic [63:0]   assembly_data;
+    logic          chain_write_valid;
+    logic [13:0]   chain_write_word;
+    logic [63:0]   chain_write_data;
+
+    // crossbar clients
+    logic                 select_request;
+    logic [13:0]          select_word;
+    logic                 select_grant;
+    logic [63:0]          select_read_data;
+    logic [LANES-1:0]     chain_request;
+    logic [LANES*14-1:0]  chain_word;
+    logic [LANES-1:0]     chain_grant;
+    logic [LANES*64-1:0]  chain_read_data;
+    logic [LANES-1:0]     window_request;
+    logic [LANES*14-1:0]  window_word;
+    logic [LANES-1:0]     window_grant;
+    logic [LANES*64-1:0]  window_read_data;
+
+    // memory ports
+    logic [1:0]    head_enable;
+    logic [1:0]    head_write;
+    logic [15:0]   head_address;
+    logic [127:0]  head_write_data;
+    logic [127:0]  head_read_data;
+    logic [7:0]    chain_enable;
+    logic [7:0]    chain_write;
+    logic [63:0]   chain_address;
+    logic [511:0]  chain_mem_write_data;
+    logic [511:0]  chain_mem_read_data;
+    logic [7:0]    window_enable;
+    logic [7:0]    window_write;
+    logic [63:0]   window_address;
+    logic [511:0]  window_mem_write_data;
+    logic [511:0]  window_mem_read_data;
+
+    ingress u_ingress (
+        .core_clk          (core_clk),
+        .reset             (reset),
+        .core_rst_n        (core_rst_n),
+        .ready             (ready),
+        .s_axis_tvalid     (s_axis_tvalid),
+        .s_axis_tready     (s_axis_tready),
+        .s_axis_tdata      (s_axis_tdata),
+        .s_axis_tkeep      (s_axis_tkeep),
+        .s_axis_tlast      (s_axis_tlast),
+        .parse_start       (parse_start),
+        .group_count       (group_count),
+        .clearing          (clearing),
+        .resolved_word     (resolved[15:2]),
+        .window_write_valid(window_write_valid),
+        .window_write_word (window_write_word),
+        .window_write_data (window_write_data),
+        .ring_data         (ring_data),
+        .ring_count        (ring_count),
+        .ring_last         (ring_last),
+        .ring_offset       (ring_offset),
+        .write_word        (write_word),
+        .group_valid       (group_valid),
+        .group_length      (group_length),
+        .group_pop         (group_pop)
+    );
+
+    hasher u_hasher (
+        .core_clk      (core_clk),
+        .reset         (reset),
+        .parse_start   (parse_start),
+        .ring_data     (ring_data),
+        .ring_count    (ring_count),
+        .ring_last     (ring_last),
+        .ring_offset   (ring_offset),
+        .write_word    (write_word),
+        .resolved      (resolved),
+        .alloc_valid   (alloc_valid),
+        .alloc_ready   (alloc_ready),
+        .alloc_position(alloc_position),
+        .alloc_hash    (alloc_hash),
+        .alloc_has_hash(alloc_has_hash),
+        .alloc_left    (alloc_left),
+        .alloc_limit   (alloc_limit)
+    );
+
+    head_table u_head_table (
+        .core_clk        (core_clk),
+        .reset           (reset),
+        .parse_start     (parse_start),
+        .clearing        (clearing),
+        .resolved        (resolved),
+        .alloc_valid     (alloc_valid),
+        .alloc_ready     (alloc_ready),
+        .alloc_position  (alloc_position),
+        .alloc_hash      (alloc_hash),
+        .alloc_has_hash  (alloc_has_hash),
+        .capture_valid   (capture_valid),
+        .capture_index   (capture_index),
+        .capture_start   (capture_start),
+        .capture_position(capture_position),
+        .commit_valid    (commit_valid),
+        .commit_index    (commit_index),
+        .commit_position (commit_position),
+        .chain_valid     (chain_valid),
+        .chain_position  (chain_position),
+        .chain_value     (chain_value),
+        .mem_enable      (head_enable),
+        .mem_write       (head_write),
+        .mem_address     (head_address),
+        .mem_write_data  (head_write_data),
+        .mem_read_data   (head_read_data)
+    );
+
+    selector #(
+        .LANES(LANES)
+    ) u_selector (
+        .core_clk         (core_clk),
+        .reset            (reset),
+        .parse_start      (parse_start),
+        .group_count      (group_count),
+        .clearing         (clearing),
+        .parse_busy       (parse_busy),
+        .ring_data        (ring_data),
+        .write_word       (write_word),
+        .group_valid      (group_valid),
+        .group_length     (group_length),
+        .group_pop        (group_pop),
+        .resolved         (resolved),
+        .alloc_take       (alloc_valid && alloc_ready),
+        .alloc_position   (alloc_position),
+        .alloc_hash       (alloc_hash),
+        .alloc_has_hash   (alloc_has_hash),
+        .alloc_left       (alloc_left),
+        .alloc_limit      (alloc_limit),
+        .capture_valid    (capture_valid),
+        .capture_index    (capture_index),
+        .capture_start    (capture_start),
+        .capture_position (capture_position),
+        .commit_valid     (commit_valid),
+        .commit_index     (commit_index),
+        .commit_position  (commit_position),
+        .chain_valid      (chain_valid),
+        .chain_position   (chain_position),
+        .chain_value      (chain_value),
+        .dispatch_target  (dispatch_target),
+        .dispatch_position(dispatch_position),
+        .dispatch_hash    (dispatch_hash),
+        .dispatch_start   (dispatch_start),
+        .dispatch_limit   (dispatch_limit),
+        .dispatch_left    (dispatch_left),
+        .dispatch_symbols (dispatch_symbols),
+        .restart_valid    (restart_valid),
+        .restart_hash     (restart_hash),
+        .restart_position (restart_position),
+        .context_busy     (context_busy),
+        .result_valid     (result_valid),
+        .result_position  (result_position),
+        .result_length    (result_length),
+        .result_distance  (result_distance),
+        .assembly_valid   (assembly_valid),
+        .assembly_word    (assembly_word),
+        .assembly_data    (assembly_data),
+        .chain_write_valid(chain_write_valid),
+        .chain_write_word (chain_write_word),
+        .chain_write_data (chain_write_data),
+        .select_request   (select_request),
+        .select_word      (select_word),
+        .select_grant     (select_grant),
+        .select_read_data (select_read_data),
+        .step_valid       (step_valid),
+        .step_ready       (step_ready),
+        .step_kind        (step_kind),
+        .step_symbol      (step_symbol),
+        .step_prev        (step_prev),
+        .step_length      (step_length),
+        .step_distance    (step_distance),
+        .step_count       (step_count)
+    );
+
+    // match lanes
+    for (genvar l = 0; l < LANES; l++) begin : gen_lane
+        match_lane u_match_lane (
+            .core_clk         (core_clk),
+            .reset            (reset),
+            .parse_start      (parse_start),
+            .resolved         (resolved),
+            .dispatch_valid   (|dispatch_target[2 * l +: 2]),
+            .dispatch_context (dispatch_target[2 * l + 1]),
+            .dispatch_position(dispatch_position),
+            .dispatch_hash    (dispatch_hash),
+            .dispatch_start   (dispatch_start),
+            .dispatch_limit   (dispatch_limit),
+            .dispatch_left    (dispatch_left),
+            .dispatch_symbols (dispatch_symbols),
+            .restart_valid    (restart_valid),
+            .restart_hash     (restart_hash),
+            .restart_position (restart_position),
+            .assembly_valid   (assembly_valid),
+            .assembly_word    (assembly_word),
+            .assembly_data    (assembly_data),
+            .chain_write_valid(chain_write_valid),
+            .chain_write_word (chain_write_word),
+            .chain_write_data (chain_write_data),
+            .chain_request    (chain_request[l]),
+            .chain_word       (chain_word[l * 14 +: 14]),
+            .chain_grant      (chain_grant[l]),
+            .chain_read_data  (chain_read_data[l * 64 +: 64]),
+            .window_request   (window_request[l]),
+            .window_word      (window_word[l * 14 +: 14]),
+            .window_grant     (window_grant[l]),
+            .window_read_data (window_read_data[l * 64 +: 64]),
+            .busy             (context_busy[2 * l +: 2]),
+            .result_valid     (result_valid[2 * l +: 2]),
+            .result_position  (result_position[32 * l +: 32]),
+            .result_length    (result_length[8 * l +: 8]),
+            .result_distance  (result_distance[26 * l +: 26])
+        );
+    end
+
+    bank_xbar #(
+        .LANES(LANES)
+    ) u_bank_xbar (
+        .core_clk             (core_clk),
+        .reset                (reset),
+        .chain_write_valid    (chain_write_valid),
+        .chain_write_word     (chain_write_word),
+        .chain_write_data     (chain_write_data),
+        .chain_request        (chain_request),
+        .chain_word           (chain_word),
+        .chain_grant          (chain_grant),
+        .chain_read_data      (chain_read_data),
+        .window_write_valid   (window_write_valid),
+        .window_write_word    (window_write_word),
+        .window_write_data    (window_write_data),
+        .select_request       (select_request),
+        .select_word          (select_word),
+        .select_grant         (select_grant),
+        .select_read_data     (select_read_data),
+        .window_request       (window_request),
+        .window_word          (window_word),
+        .window_grant         (window_grant),
+        .window_read_data     (window_read_data),
+        .chain_mem_enable     (chain_enable),
+        .chain_mem_write      (chain_write),
+        .chain_mem_address    (chain_address),
+        .chain_mem_write_data (chain_mem_write_data),
+        .chain_mem_read_data  (chain_mem_read_data),
+        .window_mem_enable    (window_enable),
+        .window_mem_write     (window_write),
+        .window_mem_address   (window_address),
+        .window_mem_write_data(window_mem_write_data),
+        .window_mem_read_data (window_mem_read_data)
+    );
+
+    // memories, named for the floorplan
+
+    sram_256x64 u_head_mem0 (
+        .clk       (core_clk),
+        .enable    (head_enable[0]),
+        .write     (head_write[0]),
+        .address   (head_address[7:0]),
+        .write_data(head_write_data[63:0]),
+        .read_data (head_read_data[63:0])
+    );
+
+    sram_256x64 u_head_mem1 (
+        .clk       (core_clk),
+        .enable    (head_enable[1]),
+        .write     (head_write[1]),
+        .address   (head_address[15:8]),
+        .write_data(head_write_data[127:64]),
+        .read_data (head_read_data[127:64])
+    );
+
+    sram_256x64 u_chain_mem0 (
+        .clk       (core_clk),
+        .enable    (chain_enable[0]),
+        .write     (chain_write[0]),
+        .address   (chain_address[7:0]),
+        .write_data(chain_mem_write_data[63:0]),
+        .read_data (chain_mem_read_data[63:0])
+    );
+
+    sram_256x64 u_chain_mem1 (
+        .clk       (core_clk),
+        .enable    (chain_enable[1]),
+        .write     (chain_write[1]),
+        .address   (chain_address[15:8]),
+        .write_data(chain_mem_write_data[127:64]),
+        .read_data (chain_mem_read_data[127:64])
+    );
+
+    sram_256x64 u_chain_mem2 (
+        .clk       (core_clk),
+        .enable    (chain_enable[2]),
+        .write     (chain_write[2]),
+        .address   (chain_address[23:16]),
+        .write_data(chain_mem_write_data[191:128]),
+        .read_data (chain_mem_read_data[191:128])
+    );
+
+    sram_256x64 u_chain_mem3 (
+        .clk       (core_clk),
+        .enable    (chain_enable[3]),
+        .write     (chain_write[3]),
+        .address   (chain_address[31:24]),
+        .write_data(chain_mem_write_data[255:192]),
+        .read_data (chain_mem_read_data[255:192])
+    );
+
+    sram_256x64 u_chain_mem4 (
+        .clk       (core_clk),
+        .enable    (chain_enable[4]),
+        .write     (chain_write[4]),
+        .address   (chain_address[39:32]),
+        .write_data(chain_mem_write_data[319:256]),
+        .read_data (chain_mem_read_data[319:256])
+    );
+
+    sram_256x64 u_chain_mem5 (
+        .clk       (core_clk),
+        .enable    (chain_enable[5]),
+        .write     (chain_write[5]),
+        .address   (chain_address[47:40]),
+        .write_data(chain_mem_write_data[383:320]),
+        .read_data (chain_mem_read_data[383:320])
+    );
+
+    sram_256x64 u_chain_mem6 (
+        .clk       (core_clk),
+        .enable    (chain_enable[6]),
+        .write     (chain_write[6]),
+        .address   (chain_address[55:48]),
+        .write_data(chain_mem_write_data[447:384]),
+        .read_data (chain_mem_read_data[447:384])
+    );
+
+    sram_256x64 u_chain_mem7 (
+        .clk       (core_clk),
+        .enable    (chain_enable[7]),
+        .write     (chain_write[7]),
+        .address   (chain_address[63:56]),
+        .write_data(chain_mem_write_data[511:448]),
+        .read_data (chain_mem_read_data[511:448])
+    );
+
+    sram_256x64 u_window_mem0 (
+        .clk       (core_clk),
+        .enable    (window_enable[0]),
+        .write     (window_write[0]),
+        .address   (window_address[7:0]),
+        .write_data(window_mem_write_data[63:0]),
+        .read_data (window_mem_read_data[63:0])
+    );
+
+    sram_256x64 u_window_mem1 (
+        .clk       (core_clk),
+        .enable    (window_enable[1]),
+        .write     (window_write[1]),
+        .address   (window_address[15:8]),
+        .write_data(window_mem_write_data[127:64]),
+        .read_data (window_mem_read_data[127:64])
+    );
+
+    sram_256x64 u_window_mem2 (
+        .clk       (core_clk),
+        .enable    (window_enable[2]),
+        .write     (window_write[2]),
+        .address   (window_address[23:16]),
+        .write_data(window_mem_write_data[191:128]),
+        .read_data (window_mem_read_data[191:128])
+    );
+
+    sram_256x64 u_window_mem3 (
+        .clk       (core_clk),
+        .enable    (window_enable[3]),
+        .write     (window_write[3]),
+        .address   (window_address[31:24]),
+        .write_data(window_mem_write_data[255:192]),
+        .read_data (window_mem_read_data[255:192])
+    );
+
+    sram_256x64 u_window_mem4 (
+        .clk       (core_clk),
+        .enable    (window_enable[4]),
+        .write     (window_write[4]),
+        .address   (window_address[39:32]),
+        .write_data(window_mem_write_data[319:256]),
+        .read_data (window_mem_read_data[319:256])
+    );
+
+    sram_256x64 u_window_mem5 (
+        .clk       (core_clk),
+        .enable    (window_enable[5]),
+        .write     (window_write[5]),
+        .address   (window_address[47:40]),
+        .write_data(window_mem_write_data[383:320]),
+        .read_data (window_mem_read_data[383:320])
+    );
+
+    sram_256x64 u_window_mem6 (
+        .clk       (core_clk),
+        .enable    (window_enable[6]),
+        .write     (window_write[6]),
+        .address   (window_address[55:48]),
+        .write_data(window_mem_write_data[447:384]),
+        .read_data (window_mem_read_data[447:384])
+    );
+
+    sram_256x64 u_window_mem7 (
+        .clk       (core_clk),
+        .enable    (window_enable[7]),
+        .write     (window_write[7]),
+        .address   (window_address[63:56]),
+        .write_data(window_mem_write_data[511:448]),
+        .read_data (window_mem_read_data[511:448])
+    );
+
+endmodule

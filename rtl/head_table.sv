@@ -1,0 +1,295 @@
+// Head table with search words and sweep
+
+module head_table #(
+    parameter int SEARCHES = 16
+) (
+    input  logic          core_clk,
+    input  logic          reset,
+    input  logic          parse_start,
+    output logic          clearing,
+    input  logic [15:0]   resolved,
+
+    input  logic          alloc_valid,
+    output logic          alloc_ready,
+    input  logic [15:0]   alloc_position,
+    input  logic [10:0]   alloc_hash,
+    input  logic          alloc_has_hash,
+
+    output logic          capture_valid,
+    output logic [3:0]    capture_index,
+    output logic [15:0]   capture_start,
+    output logic [15:0]   capture_position,
+
+    input  logic          commit_valid,
+    input  logic [3:0]    commit_index,
+    input  logic [15:0]   commit_position,
+    output logic          chain_valid,
+    output logic [15:0]   chain_position,
+    output logic [15:0]   chain_value,
+
+    output logic [1:0]    mem_enable,
+    output logic [1:0]    mem_write,
+    output logic [15:0]   mem_address,
+    output logic [127:0]  mem_write_data,
+    input  logic [127:0]  mem_read_data
+);
+
+    localparam logic [1:0] SWEEP_IDLE = 2'd0;
+    localparam logic [1:0] SWEEP_READ = 2'd1;
+    localparam logic [1:0] SWEEP_WAIT = 2'd2;
+    localparam logic [1:0] SWEEP_HOLD = 2'd3;
+
+    logic [10:0] entry_hash [0:SEARCHES-1];
+    logic [63:0] entry_word [0:SEARCHES-1];
+
+    // clear
+    logic [7:0]  clear_row;
+
+    // search read request
+    logic        request_valid;
+    logic [3:0]  request_index;
+    logic [15:0] request_position;
+    logic [15:0] read_position;
+    logic        request_issue;
+    logic        read_valid;
+    logic [3:0]  read_index;
+    logic [63:0] read_word;
+    logic [10:0] read_hash;
+
+    // commit write
+    logic        commit_pending;
+    logic [3:0]  commit_slot;
+    logic [15:0] commit_value;
+    logic [10:0] commit_hash;
+    logic [63:0] commit_word;
+
+    // sweep
+    logic [1:0]  sweep_state;
+    logic [8:0]  sweep_address;
+    logic [10:0] sweep_mark;
+    logic [10:0] sweep_credit;
+    logic        sweep_urgent;
+    logic [63:0] sweep_word;
+    logic [63:0] sweep_clean;
+    logic        sweep_change;
+    logic        sweep_read_grant;
+    logic        sweep_write_grant;
+    logic        sweep_done;
+    logic [15:0] null_value;
+
+    // bank ports
+    logic [1:0]  bank_busy_commit;
+    logic [1:0]  bank_sweep;
+    logic [1:0]  bank_read;
+
+    assign alloc_ready = !request_valid || request_issue;
+
+    // take allocations in order
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start) begin
+            request_valid <= 1'b0;
+        end else if (alloc_ready) begin
+            request_valid <= alloc_valid && alloc_has_hash;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (alloc_valid && alloc_ready) begin
+            request_index <= alloc_position[4:1];
+            request_position <= alloc_position;
+            entry_hash[alloc_position[4:1]] <= alloc_hash;
+        end
+    end
+
+    // register the commit
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start)
+            commit_pending <= 1'b0;
+        else
+            commit_pending <= commit_valid;
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (commit_valid) begin
+            commit_slot  <= commit_index;
+            commit_value <= commit_position;
+        end
+    end
+
+    assign commit_hash = entry_hash[commit_slot];
+
+    always_comb begin
+        commit_word = entry_word[commit_slot];
+        commit_word[{commit_hash[2:1], 4'd0} +: 16] = commit_value;
+    end
+
+    assign chain_valid    = commit_pending;
+    assign chain_position = commit_value;
+    assign chain_value    = entry_word[commit_slot][{commit_hash[2:1], 4'd0} +: 16];
+
+    // pace the sweep by positions resolved
+    assign sweep_credit = resolved[15:5] - sweep_mark;
+    assign sweep_urgent = (sweep_credit >= 11'd4);
+    assign null_value   = {~resolved[15], resolved[14:0]};
+
+    always_comb begin
+        sweep_clean  = sweep_word;
+        sweep_change = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+            if (16'(resolved - sweep_word[b * 16 +: 16]) >= 16'h8000) begin
+                sweep_clean[b * 16 +: 16] = null_value;
+                sweep_change = 1'b1;
+            end
+        end
+    end
+
+    // arbitrate each bank
+    logic [10:0] request_hash;
+    assign request_hash = entry_hash[request_index];
+
+    always_comb begin
+        mem_enable       = 2'b00;
+        mem_write        = 2'b00;
+        mem_address      = 16'd0;
+        mem_write_data   = 128'd0;
+        request_issue    = 1'b0;
+        sweep_read_grant = 1'b0;
+        sweep_write_grant = 1'b0;
+        for (int b = 0; b < 2; b++) begin
+            if (clearing) begin
+                mem_enable[b] = 1'b1;
+                mem_write[b]  = 1'b1;
+                mem_address[b * 8 +: 8] = clear_row;
+                mem_write_data[b * 64 +: 64] = {4{16'h8000}};
+            end else if (commit_pending && commit_hash[0] == b[0]) begin
+                mem_enable[b] = 1'b1;
+                mem_write[b]  = 1'b1;
+                mem_address[b * 8 +: 8] = commit_hash[10:3];
+                mem_write_data[b * 64 +: 64] = commit_word;
+            end else if (sweep_urgent && sweep_state == SWEEP_READ && sweep_address[0] == b[0]) begin
+                mem_enable[b] = 1'b1;
+                mem_address[b * 8 +: 8] = sweep_address[8:1];
+                sweep_read_grant = 1'b1;
+            end else if (sweep_urgent && sweep_state == SWEEP_HOLD && sweep_change && sweep_address[0] == b[0]) begin
+                mem_enable[b] = 1'b1;
+                mem_write[b]  = 1'b1;
+                mem_address[b * 8 +: 8] = sweep_address[8:1];
+                mem_write_data[b * 64 +: 64] = sweep_clean;
+                sweep_write_grant = 1'b1;
+            end else if (request_valid && request_hash[0] == b[0]) begin
+                mem_enable[b] = 1'b1;
+                mem_address[b * 8 +: 8] = request_hash[10:3];
+                request_issue = 1'b1;
+            end else if (sweep_state == SWEEP_READ && sweep_address[0] == b[0]) begin
+                mem_enable[b] = 1'b1;
+                mem_address[b * 8 +: 8] = sweep_address[8:1];
+                sweep_read_grant = 1'b1;
+            end else if (sweep_state == SWEEP_HOLD && sweep_change && sweep_address[0] == b[0]) begin
+                mem_enable[b] = 1'b1;
+                mem_write[b]  = 1'b1;
+                mem_address[b * 8 +: 8] = sweep_address[8:1];
+                mem_write_data[b * 64 +: 64] = sweep_clean;
+                sweep_write_grant = 1'b1;
+            end
+        end
+    end
+
+    // clear all buckets after a start
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            clearing  <= 1'b0;
+            clear_row <= 8'd0;
+        end else if (parse_start) begin
+            clearing  <= 1'b1;
+            clear_row <= 8'd0;
+        end else if (clearing) begin
+            clear_row <= clear_row + 8'd1;
+            if (clear_row == 8'd255)
+                clearing <= 1'b0;
+        end
+    end
+
+    // capture search reads, taking a write of the same cycle
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start)
+            read_valid <= 1'b0;
+        else
+            read_valid <= request_issue;
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (request_issue) begin
+            read_index    <= request_index;
+            read_position <= request_position;
+        end
+    end
+
+    assign read_hash = entry_hash[read_index];
+
+    always_comb begin
+        read_word = mem_read_data[read_hash[0] * 64 +: 64];
+        if (mem_write[read_hash[0]] && mem_address[read_hash[0] * 8 +: 8] == read_hash[10:3])
+            read_word = mem_write_data[read_hash[0] * 64 +: 64];
+    end
+
+    assign capture_valid = read_valid;
+    assign capture_index = read_index;
+    assign capture_position = read_position;
+    assign capture_start = read_word[{read_hash[2:1], 4'd0} +: 16];
+
+    // keep every search word current
+    always_ff @(posedge core_clk) begin
+        for (int e = 0; e < SEARCHES; e++) begin
+            if (read_valid && read_index == 4'(e))
+                entry_word[e] <= read_word;
+            else if (mem_write[entry_hash[e][0]] && !clearing
+                     && mem_address[entry_hash[e][0] * 8 +: 8] == entry_hash[e][10:3])
+                entry_word[e] <= mem_write_data[entry_hash[e][0] * 64 +: 64];
+        end
+    end
+
+    // sweep stale buckets
+    assign sweep_done = (sweep_state == SWEEP_HOLD) && (sweep_write_grant || !sweep_change);
+
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start) begin
+            sweep_state   <= SWEEP_IDLE;
+            sweep_address <= 9'd0;
+            sweep_mark    <= 11'd0;
+        end else begin
+            case (sweep_state)
+                SWEEP_IDLE: begin
+                    if (sweep_credit != 11'd0 && !clearing)
+                        sweep_state <= SWEEP_READ;
+                end
+                SWEEP_READ: begin
+                    if (sweep_read_grant)
+                        sweep_state <= SWEEP_WAIT;
+                end
+                SWEEP_WAIT: begin
+                    sweep_state <= SWEEP_HOLD;
+                end
+                default: begin
+                    if (sweep_done) begin
+                        sweep_state   <= SWEEP_IDLE;
+                        sweep_address <= sweep_address + 9'd1;
+                        sweep_mark    <= sweep_mark + 11'd1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (sweep_state == SWEEP_WAIT) begin
+            if (mem_write[sweep_address[0]] && mem_address[sweep_address[0] * 8 +: 8] == sweep_address[8:1])
+                sweep_word <= mem_write_data[sweep_address[0] * 64 +: 64];
+            else
+                sweep_word <= mem_read_data[sweep_address[0] * 64 +: 64];
+        end else if (sweep_state == SWEEP_HOLD && mem_write[sweep_address[0]]
+                     && mem_address[sweep_address[0] * 8 +: 8] == sweep_address[8:1]) begin
+            sweep_word <= mem_write_data[sweep_address[0] * 64 +: 64];
+        end
+    end
+
+endmodule

@@ -1,0 +1,194 @@
+// Residual ingress and lookahead
+
+module ingress (
+    input  logic          core_clk,
+    input  logic          reset,
+    input  logic          core_rst_n,
+    input  logic          ready,
+
+    input  logic          s_axis_tvalid,
+    output logic          s_axis_tready,
+    input  logic [63:0]   s_axis_tdata,
+    input  logic [7:0]    s_axis_tkeep,
+    input  logic          s_axis_tlast,
+
+    input  logic          parse_start,
+    input  logic [15:0]   group_count,
+    input  logic          clearing,
+    input  logic [13:0]   resolved_word,
+
+    output logic          window_write_valid,
+    output logic [13:0]   window_write_word,
+    output logic [63:0]   window_write_data,
+
+    output logic [1023:0] ring_data,
+    output logic [47:0]   ring_count,
+    output logic [15:0]   ring_last,
+    output logic [207:0]  ring_offset,
+    output logic [13:0]   write_word,
+
+    output logic          group_valid,
+    output logic [31:0]   group_length,
+    input  logic          group_pop
+);
+
+    localparam int GROUP_SLOTS = 8;
+
+    // skid buffer
+    logic [72:0] skid_entry [0:1];
+    logic        skid_head;
+    logic [1:0]  skid_count;
+    logic        skid_push;
+    logic        skid_pop;
+    logic [1:0]  skid_count_next;
+    logic        taking;
+    logic [15:0] groups_taken;
+    logic        last_group_beat;
+
+    // beat decode
+    logic [63:0] beat_data;
+    logic [7:0]  beat_keep;
+    logic        beat_last;
+    logic [2:0]  beat_count;
+    logic        ring_space;
+    logic        queue_space;
+    logic [31:0] group_residuals;
+
+    // group queue
+    logic [31:0] group_entry [0:GROUP_SLOTS-1];
+    logic [2:0]  group_head;
+    logic [2:0]  group_tail;
+    logic [3:0]  group_fill;
+    logic        group_push;
+
+    assign skid_push = s_axis_tvalid && s_axis_tready;
+    assign last_group_beat = skid_push && s_axis_tlast && (groups_taken + 16'd1 == group_count);
+
+    // decode the oldest beat
+    assign beat_data = skid_entry[skid_head][63:0];
+    assign beat_keep = skid_entry[skid_head][71:64];
+    assign beat_last = skid_entry[skid_head][72];
+
+    always_comb begin
+        beat_count = 3'd4;
+        if (beat_last) begin
+            if (beat_keep[1:0] != 2'b11)
+                beat_count = 3'd0;
+            else if (beat_keep[3:2] != 2'b11)
+                beat_count = 3'd1;
+            else if (beat_keep[5:4] != 2'b11)
+                beat_count = 3'd2;
+            else if (beat_keep[7:6] != 2'b11)
+                beat_count = 3'd3;
+        end
+    end
+
+    assign ring_space = (14'(write_word - resolved_word) < 14'd16);
+    assign queue_space = (group_fill < 4'(GROUP_SLOTS));
+
+    always_comb begin
+        skid_pop = 1'b0;
+        if (skid_count != 2'd0) begin
+            if (beat_count == 3'd0)
+                skid_pop = queue_space;
+            else
+                skid_pop = ring_space && (queue_space || !beat_last);
+        end
+    end
+
+    assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+    assign group_push = skid_pop && beat_last;
+
+    // hold the port ready in a register
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n || reset)
+            s_axis_tready <= 1'b0;
+        else
+            s_axis_tready <= ready && !clearing && !parse_start && taking && !last_group_beat
+                             && (skid_count_next < 2'd2);
+    end
+
+    // count groups at the port
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            taking       <= 1'b0;
+            groups_taken <= 16'd0;
+        end else if (parse_start) begin
+            taking       <= (group_count != 16'd0);
+            groups_taken <= 16'd0;
+        end else if (skid_push && s_axis_tlast) begin
+            groups_taken <= groups_taken + 16'd1;
+            if (last_group_beat)
+                taking <= 1'b0;
+        end
+    end
+
+    // fill and drain the skid buffer
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start) begin
+            skid_head  <= 1'b0;
+            skid_count <= 2'd0;
+        end else begin
+            skid_count <= skid_count_next;
+            if (skid_pop)
+                skid_head <= !skid_head;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (skid_push)
+            skid_entry[skid_head ^ skid_count[0]] <= {s_axis_tlast, s_axis_tkeep, s_axis_tdata};
+    end
+
+    // write the window word and the lookahead
+    assign window_write_valid = skid_pop && (beat_count != 3'd0);
+    assign window_write_word  = write_word;
+    assign window_write_data  = beat_data;
+
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start) begin
+            write_word      <= 14'd0;
+            group_residuals <= 32'd0;
+        end else if (skid_pop) begin
+            if (beat_count != 3'd0)
+                write_word <= write_word + 14'd1;
+            if (beat_last)
+                group_residuals <= 32'd0;
+            else
+                group_residuals <= group_residuals + 32'd4;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (window_write_valid) begin
+            ring_data[{write_word[3:0], 6'd0} +: 64]   <= beat_data;
+            ring_count[write_word[3:0] * 3 +: 3] <= beat_count;
+            ring_last[write_word[3:0]]                 <= beat_last;
+            ring_offset[write_word[3:0] * 13 +: 13]    <= (group_residuals >= 32'd8128) ? 13'd8128 : group_residuals[12:0];
+        end
+    end
+
+    // queue finished group lengths
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start) begin
+            group_head <= 3'd0;
+            group_tail <= 3'd0;
+            group_fill <= 4'd0;
+        end else begin
+            if (group_push)
+                group_tail <= group_tail + 3'd1;
+            if (group_pop)
+                group_head <= group_head + 3'd1;
+            group_fill <= group_fill + 4'(group_push) - 4'(group_pop);
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (group_push)
+            group_entry[group_tail] <= group_residuals + 32'(beat_count);
+    end
+
+    assign group_valid  = (group_fill != 4'd0);
+    assign group_length = group_entry[group_head];
+
+endmodule

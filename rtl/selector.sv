@@ -1,0 +1,543 @@
+// Parse selector: in-order commit, copy extension and search dispatch
+
+module selector #(
+    parameter int LANES    = 4,
+    parameter int SEARCHES = 16
+) (
+    input  logic                   core_clk,
+    input  logic                   reset,
+    input  logic                   parse_start,
+    input  logic [15:0]            group_count,
+    input  logic                   clearing,
+    output logic                   parse_busy,
+
+    input  logic [1023:0]          ring_data,
+    input  logic [13:0]            write_word,
+    input  logic                   group_valid,
+    input  logic [31:0]            group_length,
+    output logic                   group_pop,
+    output logic [15:0]            resolved,
+
+    input  logic                   alloc_take,
+    input  logic [15:0]            alloc_position,
+    input  logic [10:0]            alloc_hash,
+    input  logic                   alloc_has_hash,
+    input  logic [3:0]             alloc_left,
+    input  logic [12:0]            alloc_limit,
+
+    input  logic                   capture_valid,
+    input  logic [3:0]             capture_index,
+    input  logic [15:0]            capture_start,
+    input  logic [15:0]            capture_position,
+    output logic                   commit_valid,
+    output logic [3:0]             commit_index,
+    output logic [15:0]            commit_position,
+    input  logic                   chain_valid,
+    input  logic [15:0]            chain_position,
+    input  logic [15:0]            chain_value,
+
+    output logic [2*LANES-1:0]     dispatch_target,
+    output logic [15:0]            dispatch_position,
+    output logic [10:0]            dispatch_hash,
+    output logic [15:0]            dispatch_start,
+    output logic [12:0]            dispatch_limit,
+    output logic [3:0]             dispatch_left,
+    output logic [127:0]           dispatch_symbols,
+    output logic                   restart_valid,
+    output logic [10:0]            restart_hash,
+    output logic [15:0]            restart_position,
+    input  logic [2*LANES-1:0]     context_busy,
+    input  logic [2*LANES-1:0]     result_valid,
+    input  logic [2*LANES*16-1:0]  result_position,
+    input  logic [2*LANES*4-1:0]   result_length,
+    input  logic [2*LANES*13-1:0]  result_distance,
+
+    output logic                   assembly_valid,
+    output logic [13:0]            assembly_word,
+    output logic [63:0]            assembly_data,
+    output logic                   chain_write_valid,
+    output logic [13:0]            chain_write_word,
+    output logic [63:0]            chain_write_data,
+
+    output logic                   select_request,
+    output logic [13:0]            select_word,
+    input  logic                   select_grant,
+    input  logic [63:0]            select_read_data,
+
+    output logic                   step_valid,
+    input  logic                   step_ready,
+    output logic [1:0]             step_kind,
+    output logic [15:0]            step_symbol,
+    output logic [15:0]            step_prev,
+    output logic [8:0]             step_length,
+    output logic [12:0]            step_distance,
+    output logic [31:0]            step_count
+);
+
+    localparam int CONTEXTS = 2 * LANES;
+
+    localparam logic [2:0] STATE_FREE   = 3'd0;
+    localparam logic [2:0] STATE_NOHASH = 3'd1;
+    localparam logic [2:0] STATE_HEAD   = 3'd2;
+    localparam logic [2:0] STATE_READY  = 3'd3;
+    localparam logic [2:0] STATE_WALK   = 3'd4;
+    localparam logic [2:0] STATE_DONE   = 3'd5;
+
+    localparam logic [1:0] KIND_LITERAL = 2'd0;
+    localparam logic [1:0] KIND_COPY    = 2'd1;
+    localparam logic [1:0] KIND_END     = 2'd2;
+
+    function automatic logic [15:0] symbol_at(input logic [1023:0] ring, input logic [15:0] position);
+        symbol_at = ring[{position[5:0], 4'd0} +: 16];
+    endfunction
+
+    // search table
+    logic [2:0]  entry_state    [0:SEARCHES-1];
+    logic [15:0] entry_position [0:SEARCHES-1];
+    logic [10:0] entry_hash     [0:SEARCHES-1];
+    logic [15:0] entry_start    [0:SEARCHES-1];
+    logic [2:0]  entry_context  [0:SEARCHES-1];
+    logic [3:0]  entry_length   [0:SEARCHES-1];
+    logic [12:0] entry_distance [0:SEARCHES-1];
+    logic [3:0]  entry_left     [0:SEARCHES-1];
+    logic [12:0] entry_limit    [0:SEARCHES-1];
+    logic [SEARCHES-1:0] entry_live;
+
+    // parse position
+    logic [31:0] offset;
+    logic [15:0] previous;
+    logic [15:0] resolved_even;
+    logic [13:0] resolved_word;
+    logic [15:0] current_symbol;
+    logic        word_ready;
+    logic        group_end;
+    logic [3:0]  index;
+    logic        entry_match;
+
+    // output queue
+    logic [87:0] out_entry [0:3];
+    logic [1:0]  out_head;
+    logic [1:0]  out_tail;
+    logic [2:0]  out_count;
+    logic        out_space;
+    logic        out_push;
+    logic [87:0] out_word;
+    logic        out_pop;
+
+    // step decision
+    logic        step_take;
+    logic        step_insert;
+    logic        step_extend;
+    logic [15:0] step_next;
+    logic [31:0] offset_next;
+    logic [15:0] previous_next;
+
+    // extension
+    logic        extend_active;
+    logic        extend_tag;
+    logic [15:0] extend_start;
+    logic [31:0] extend_offset;
+    logic [12:0] extend_distance;
+    logic [15:0] extend_source;
+    logic [15:0] extend_prev;
+    logic [13:0] extend_issue;
+    logic [8:0]  extend_length;
+    logic [8:0]  extend_limit;
+    logic        extend_issue_ok;
+    logic        second_valid;
+    logic        second_tag;
+    logic [13:0] second_word;
+    logic        third_valid;
+    logic        third_tag;
+    logic [13:0] third_word;
+    logic [63:0] third_data;
+    logic        third_use;
+    logic [8:0]  compare_length;
+    logic        compare_stop;
+    logic [15:0] compare_last;
+    logic        extend_finish;
+    logic [15:0] extend_prev_symbol;
+
+    // group bookkeeping
+    logic [15:0] groups_total;
+    logic [15:0] groups_sent;
+
+    assign resolved_even  = {resolved[15:1], 1'b0};
+    assign resolved_word  = resolved[15:2];
+    assign current_symbol = symbol_at(ring_data, resolved);
+    assign word_ready     = (write_word != resolved_word);
+    assign group_end      = group_valid && (offset == group_length);
+    assign index          = resolved[4:1];
+    assign entry_match    = (entry_position[index] == resolved) && (entry_state[index] != STATE_FREE);
+    assign out_space      = (out_count <= 3'd2);
+
+    always_comb begin
+        for (int e = 0; e < SEARCHES; e++)
+            entry_live[e] = (entry_state[e] != STATE_FREE) && (16'(entry_position[e] - resolved_even) < 16'd32);
+    end
+
+    // decide the step at the parse position
+    always_comb begin
+        step_take     = 1'b0;
+        step_insert   = 1'b0;
+        step_extend   = 1'b0;
+        step_next     = resolved;
+        offset_next   = offset;
+        previous_next = previous;
+        out_push      = 1'b0;
+        out_word      = 88'd0;
+        group_pop     = 1'b0;
+        if (!extend_active && out_space && !clearing) begin
+            if (group_end) begin
+                step_take   = 1'b1;
+                out_push    = 1'b1;
+                out_word    = {KIND_END, 16'd0, 16'd0, 9'd0, 13'd0, group_length};
+                group_pop   = 1'b1;
+                step_next   = resolved + {14'd0, 2'(-resolved[1:0])};
+                offset_next = 32'd0;
+                previous_next = 16'd0;
+            end else if (word_ready && resolved[0]) begin
+                step_take   = 1'b1;
+                out_push    = 1'b1;
+                out_word    = {KIND_LITERAL, current_symbol, previous, 9'd0, 13'd0, 32'd0};
+                step_next   = resolved + 16'd1;
+                offset_next = offset + 32'd1;
+                previous_next = current_symbol;
+            end else if (word_ready && entry_match && entry_state[index] == STATE_NOHASH) begin
+                step_take   = 1'b1;
+                out_push    = 1'b1;
+                out_word    = {KIND_LITERAL, current_symbol, previous, 9'd0, 13'd0, 32'd0};
+                step_next   = resolved + 16'd1;
+                offset_next = offset + 32'd1;
+                previous_next = current_symbol;
+            end else if (word_ready && entry_match && entry_state[index] == STATE_DONE) begin
+                step_take   = 1'b1;
+                step_insert = 1'b1;
+                if (entry_length[index] == 4'd0) begin
+                    out_push    = 1'b1;
+                    out_word    = {KIND_LITERAL, current_symbol, previous, 9'd0, 13'd0, 32'd0};
+                    step_next   = resolved + 16'd1;
+                    offset_next = offset + 32'd1;
+                    previous_next = current_symbol;
+                end else if (entry_length[index] != 4'd8) begin
+                    out_push    = 1'b1;
+                    out_word    = {KIND_COPY, 16'd0, previous, 5'd0, entry_length[index], entry_distance[index], 32'd0};
+                    step_next   = resolved + 16'(entry_length[index]);
+                    offset_next = offset + 32'(entry_length[index]);
+                    previous_next = symbol_at(ring_data, resolved + 16'(entry_length[index]) - 16'd1);
+                end else begin
+                    step_extend = 1'b1;
+                    step_next   = resolved + 16'd8;
+                    offset_next = offset + 32'd8;
+                end
+            end
+        end
+        if (extend_finish) begin
+            out_push      = 1'b1;
+            out_word      = {KIND_COPY, 16'd0, extend_prev, compare_length, extend_distance, 32'd0};
+            step_next     = extend_start + 16'(compare_length);
+            offset_next   = extend_offset + 32'(compare_length);
+            previous_next = compare_last;
+        end else if (third_use) begin
+            step_next   = extend_start + 16'(compare_length);
+            offset_next = extend_offset + 32'(compare_length);
+        end
+    end
+
+    assign commit_valid    = step_insert;
+    assign commit_index    = index;
+    assign commit_position = resolved;
+
+    // advance the parse position
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start) begin
+            resolved <= 16'd0;
+            offset   <= 32'd0;
+            previous <= 16'd0;
+        end else begin
+            resolved <= step_next;
+            offset   <= offset_next;
+            previous <= previous_next;
+        end
+    end
+
+    // extend a copy of eight past the search window
+    assign extend_limit = (group_valid && (group_length - extend_offset) < 32'd259) ? 9'(group_length - extend_offset) : 9'd259;
+
+    always_comb begin
+        logic [15:0] first_offset;
+        logic [15:0] last_needed;
+        first_offset = {extend_issue, 2'b00} - extend_source;
+        last_needed  = {extend_issue, 2'b00} + 16'd3 + {3'd0, extend_distance};
+        extend_issue_ok = extend_active && first_offset < {7'd0, extend_limit}
+                          && (group_valid || 14'(last_needed[15:2] - resolved_word) < 14'(write_word - resolved_word));
+    end
+
+    assign select_request = extend_issue_ok;
+    assign select_word    = extend_issue;
+
+    // compare one window word of the source against the lookahead
+    always_comb begin
+        logic        run;
+        logic [15:0] relative;
+        logic [8:0]  length_now;
+        length_now     = 9'(16'(resolved - extend_start));
+        compare_length = length_now;
+        compare_last   = extend_prev_symbol;
+        run            = 1'b1;
+        for (int q = 0; q < 4; q++) begin
+            relative = {third_word, 2'b00} + 16'(q) - extend_source;
+            if (relative >= {7'd0, length_now} && relative < {7'd0, extend_limit}) begin
+                if (run && third_data[q * 16 +: 16] == symbol_at(ring_data, extend_start + relative)) begin
+                    compare_length = 9'(relative + 16'd1);
+                    compare_last   = third_data[q * 16 +: 16];
+                end else begin
+                    run = 1'b0;
+                end
+            end
+        end
+        third_use     = extend_active && third_valid && third_tag == extend_tag
+                        && third_word == 14'(16'(extend_source + {7'd0, length_now}) >> 2);
+        compare_stop  = !run || compare_length == extend_limit;
+        extend_finish = extend_active && ((third_use && compare_stop) || length_now == extend_limit);
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start) begin
+            extend_active <= 1'b0;
+            extend_tag    <= 1'b0;
+            second_valid  <= 1'b0;
+            third_valid   <= 1'b0;
+        end else begin
+            second_valid <= select_request && select_grant;
+            third_valid  <= second_valid;
+            if (step_extend) begin
+                extend_active <= 1'b1;
+                extend_tag    <= !extend_tag;
+            end else if (extend_finish) begin
+                extend_active <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (step_extend) begin
+            extend_start       <= resolved;
+            extend_offset      <= offset;
+            extend_distance    <= entry_distance[index];
+            extend_source      <= resolved - {3'd0, entry_distance[index]};
+            extend_issue       <= 14'(16'(resolved - {3'd0, entry_distance[index]} + 16'd8) >> 2);
+            extend_prev        <= previous;
+            extend_prev_symbol <= symbol_at(ring_data, resolved + 16'd7);
+        end else begin
+            if (select_request && select_grant)
+                extend_issue <= extend_issue + 14'd1;
+            if (third_use)
+                extend_prev_symbol <= compare_last;
+        end
+        second_tag  <= extend_tag;
+        second_word <= select_word;
+        third_tag   <= second_tag;
+        third_word  <= second_word;
+        third_data  <= select_read_data;
+    end
+
+    // queue the steps
+    assign out_pop = step_valid && step_ready;
+
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start) begin
+            out_head  <= 2'd0;
+            out_tail  <= 2'd0;
+            out_count <= 3'd0;
+        end else begin
+            if (out_push)
+                out_tail <= out_tail + 2'd1;
+            if (out_pop)
+                out_head <= out_head + 2'd1;
+            out_count <= out_count + 3'(out_push) - 3'(out_pop);
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (out_push)
+            out_entry[out_tail] <= out_word;
+    end
+
+    assign step_valid    = (out_count != 3'd0);
+    assign step_kind     = out_entry[out_head][87:86];
+    assign step_symbol   = out_entry[out_head][85:70];
+    assign step_prev     = out_entry[out_head][69:54];
+    assign step_length   = out_entry[out_head][53:45];
+    assign step_distance = out_entry[out_head][44:32];
+    assign step_count    = out_entry[out_head][31:0];
+
+    // stay busy until the last group end is sent
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            parse_busy   <= 1'b0;
+            groups_total <= 16'd0;
+            groups_sent  <= 16'd0;
+        end else if (parse_start) begin
+            parse_busy   <= 1'b1;
+            groups_total <= group_count;
+            groups_sent  <= 16'd0;
+        end else begin
+            if (out_pop && step_kind == KIND_END)
+                groups_sent <= groups_sent + 16'd1;
+            if (!clearing && groups_sent == groups_total)
+                parse_busy <= 1'b0;
+        end
+    end
+
+    // dispatch the oldest ready search to a free context
+    logic                found_entry;
+    logic [3:0]          chosen_entry;
+    logic                found_context;
+    logic [2:0]          chosen_context;
+    logic [CONTEXTS-1:0] context_free;
+
+    always_comb begin
+        found_entry  = 1'b0;
+        chosen_entry = 4'd0;
+        for (int k = 0; k < SEARCHES; k++) begin
+            logic [3:0] e;
+            e = resolved_even[4:1] + 4'(k);
+            if (!found_entry && entry_live[e] && entry_state[e] == STATE_READY) begin
+                found_entry  = 1'b1;
+                chosen_entry = e;
+            end
+        end
+        for (int x = 0; x < CONTEXTS; x++)
+            context_free[x] = !context_busy[x] && !dispatch_target[x];
+        found_context  = 1'b0;
+        chosen_context = 3'd0;
+        for (int x = CONTEXTS - 1; x >= 0; x--) begin
+            if (context_free[x]) begin
+                found_context  = 1'b1;
+                chosen_context = 3'(x);
+            end
+        end
+    end
+
+    logic dispatch_now;
+    assign dispatch_now = found_entry && found_context;
+
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start) begin
+            dispatch_target <= '0;
+        end else begin
+            dispatch_target <= '0;
+            if (dispatch_now)
+                dispatch_target[chosen_context] <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (dispatch_now) begin
+            dispatch_position <= entry_position[chosen_entry];
+            dispatch_hash     <= entry_hash[chosen_entry];
+            dispatch_start    <= entry_start[chosen_entry];
+            dispatch_limit    <= entry_limit[chosen_entry];
+            dispatch_left     <= entry_left[chosen_entry];
+            for (int q = 0; q < 8; q++)
+                dispatch_symbols[q * 16 +: 16] <= symbol_at(ring_data, entry_position[chosen_entry] + 16'(q));
+        end
+    end
+
+    // broadcast each insert to the walks of the same hash
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start)
+            restart_valid <= 1'b0;
+        else
+            restart_valid <= step_insert;
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (step_insert) begin
+            restart_hash     <= entry_hash[index];
+            restart_position <= resolved;
+        end
+    end
+
+    // update the search table
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start) begin
+            for (int e = 0; e < SEARCHES; e++)
+                entry_state[e] <= STATE_FREE;
+        end else begin
+            for (int e = 0; e < SEARCHES; e++) begin
+                logic restart;
+                logic result;
+                logic [3:0]  result_len;
+                logic [12:0] result_dist;
+                logic [2:0]  state_next;
+                restart = step_insert && e != int'(index) && entry_hash[e] == entry_hash[index]
+                          && entry_state[e] >= STATE_HEAD;
+                result      = 1'b0;
+                result_len  = 4'd0;
+                result_dist = 13'd0;
+                for (int x = 0; x < CONTEXTS; x++) begin
+                    if (result_valid[x] && entry_context[e] == 3'(x)
+                        && result_position[x * 16 +: 16] == entry_position[e]) begin
+                        result      = 1'b1;
+                        result_len  = result_length[x * 4 +: 4];
+                        result_dist = result_distance[x * 13 +: 13];
+                    end
+                end
+                if (alloc_take && alloc_position[4:1] == 4'(e)) begin
+                    entry_state[e]    <= alloc_has_hash ? STATE_HEAD : STATE_NOHASH;
+                    entry_position[e] <= alloc_position;
+                    entry_hash[e]     <= alloc_hash;
+                    entry_left[e]     <= alloc_left;
+                    entry_limit[e]    <= alloc_limit;
+                end else begin
+                    state_next = entry_state[e];
+                    if (capture_valid && capture_index == 4'(e) && capture_position == entry_position[e]
+                        && entry_state[e] == STATE_HEAD) begin
+                        state_next     = STATE_READY;
+                        entry_start[e] <= capture_start;
+                    end
+                    if (dispatch_now && chosen_entry == 4'(e)) begin
+                        state_next       = STATE_WALK;
+                        entry_context[e] <= chosen_context;
+                    end
+                    if (result && entry_state[e] == STATE_WALK) begin
+                        state_next        = STATE_DONE;
+                        entry_length[e]   <= result_len;
+                        entry_distance[e] <= result_dist;
+                    end
+                    if (restart) begin
+                        entry_start[e] <= resolved;
+                        if (state_next == STATE_DONE)
+                            state_next = STATE_READY;
+                    end
+                    entry_state[e] <= state_next;
+                end
+            end
+        end
+    end
+
+    // assemble chain words of inserted positions
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start) begin
+            assembly_valid    <= 1'b0;
+            chain_write_valid <= 1'b0;
+        end else begin
+            chain_write_valid <= 1'b0;
+            if (chain_valid) begin
+                if (assembly_valid && assembly_word == chain_position[15:2]) begin
+                    assembly_data[{chain_position[1], 5'd0} +: 16] <= chain_value;
+                end else begin
+                    chain_write_valid <= assembly_valid;
+                    chain_write_word  <= assembly_word;
+                    chain_write_data  <= assembly_data;
+                    assembly_valid    <= 1'b1;
+                    assembly_word     <= chain_position[15:2];
+                    assembly_data     <= chain_position[1] ? {16'd0, chain_value, 32'd0} : {48'd0, chain_value};
+                end
+            end
+        end
+    end
+
+endmodule

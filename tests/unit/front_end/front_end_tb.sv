@@ -1,0 +1,262 @@
+// Front-end unit testbench
+
+`timescale 1ns/1ps
+
+module front_end_tb;
+
+    parameter int LANES = 4;
+
+    logic        core_clk = 1'b0;
+    logic        core_rst_n = 1'b0;
+    logic        reset = 1'b1;
+    logic        ready = 1'b0;
+    logic        s_axis_tvalid = 1'b0;
+    logic        s_axis_tready;
+    logic [63:0] s_axis_tdata = 64'd0;
+    logic [7:0]  s_axis_tkeep = 8'd0;
+    logic        s_axis_tlast = 1'b0;
+    logic        parse_start = 1'b0;
+    logic [15:0] group_count = 16'd0;
+    logic        parse_busy;
+    logic        step_valid;
+    logic        step_ready = 1'b0;
+    logic [1:0]  step_kind;
+    logic [15:0] step_symbol;
+    logic [15:0] step_prev;
+    logic [8:0]  step_length;
+    logic [12:0] step_distance;
+    logic [31:0] step_count;
+
+    front_end #(.LANES(LANES)) dut (
+        .core_clk     (core_clk),
+        .reset        (reset),
+        .core_rst_n   (core_rst_n),
+        .scan_en      (1'b0),
+        .ready        (ready),
+        .s_axis_tvalid(s_axis_tvalid),
+        .s_axis_tready(s_axis_tready),
+        .s_axis_tdata (s_axis_tdata),
+        .s_axis_tkeep (s_axis_tkeep),
+        .s_axis_tlast (s_axis_tlast),
+        .parse_start  (parse_start),
+        .group_count  (group_count),
+        .parse_busy   (parse_busy),
+        .step_valid   (step_valid),
+        .step_ready   (step_ready),
+        .step_kind    (step_kind),
+        .step_symbol  (step_symbol),
+        .step_prev    (step_prev),
+        .step_length  (step_length),
+        .step_distance(step_distance),
+        .step_count   (step_count)
+    );
+
+    always #0.5 core_clk = !core_clk;
+
+    logic [31:0] params [0:2];
+    logic [75:0] beats [0:65535];
+    logic [87:0] steps [0:65535];
+    string       case_dir;
+    int          seed;
+    int          stall_in;
+    int          stall_out;
+    int          beat_total;
+    int          step_total;
+    int          beat_index;
+    int          step_index;
+    int          errors;
+    int          residuals;
+    longint      cycle;
+    longint      first_cycle;
+    longint      last_cycle;
+
+    initial begin
+        if (!$value$plusargs("case=%s", case_dir))
+            case_dir = "build/front_end/cases/groups";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("stall_in=%d", stall_in))
+            stall_in = 0;
+        if (!$value$plusargs("stall_out=%d", stall_out))
+            stall_out = 0;
+        $readmemh({case_dir, "/params.hex"}, params);
+        $readmemh({case_dir, "/beats.hex"}, beats);
+        $readmemh({case_dir, "/steps.hex"}, steps);
+        beat_total = params[1];
+        step_total = params[2];
+        void'($urandom(seed));
+        $display("front_end_tb: case %s, %0d groups, %0d beats, %0d steps, stalls in %0d%% out %0d%%",
+                 case_dir, params[0], beat_total, step_total, stall_in, stall_out);
+    end
+
+    // reset, then start one pass
+    initial begin
+        repeat (20) @(posedge core_clk);
+        core_rst_n <= 1'b1;
+        repeat (3) @(posedge core_clk);
+        reset <= 1'b0;
+        @(posedge core_clk);
+        ready <= 1'b1;
+        repeat (5) @(posedge core_clk);
+        parse_start <= 1'b1;
+        group_count <= params[0][15:0];
+        @(posedge core_clk);
+        parse_start <= 1'b0;
+    end
+
+    // drive beats with random gaps
+    always @(posedge core_clk) begin
+        cycle <= cycle + 1;
+        if (s_axis_tvalid && s_axis_tready) begin
+            if (beat_index == 0)
+                first_cycle <= cycle;
+            if (s_axis_tlast)
+                residuals <= residuals + 0;
+            beat_index = beat_index + 1;
+        end
+        if (!s_axis_tvalid || s_axis_tready) begin
+            if (beat_index < beat_total && ($urandom % 100) >= stall_in && !reset) begin
+                s_axis_tvalid <= 1'b1;
+                s_axis_tdata  <= beats[beat_index][63:0];
+                s_axis_tkeep  <= beats[beat_index][71:64];
+                s_axis_tlast  <= beats[beat_index][72];
+            end else begin
+                s_axis_tvalid <= 1'b0;
+            end
+        end
+        step_ready <= ($urandom % 100) >= stall_out;
+    end
+
+    initial begin
+        cycle = 0;
+        beat_index = 0;
+        step_index = 0;
+        errors = 0;
+        residuals = 0;
+    end
+
+    // check every step
+    always @(posedge core_clk) begin
+        if (step_valid && step_ready) begin
+            logic [87:0] got;
+            got = {step_kind, step_symbol, step_prev, step_length, step_distance, step_count};
+            if (step_index >= step_total) begin
+                $display("ERROR: extra step %022x", got);
+                errors = errors + 1;
+            end else if (got !== steps[step_index]) begin
+                $display("ERROR: step %0d got kind %0d sym %04x prev %04x len %0d dist %0d count %0d, expected kind %0d sym %04x prev %04x len %0d dist %0d count %0d",
+                         step_index, step_kind, step_symbol, step_prev, step_length, step_distance, step_count,
+                         steps[step_index][87:86], steps[step_index][85:70], steps[step_index][69:54],
+                         steps[step_index][53:45], steps[step_index][44:32], steps[step_index][31:0]);
+                errors = errors + 1;
+            end
+            if (step_kind == 2'd2)
+                residuals = residuals + step_count;
+            step_index = step_index + 1;
+            last_cycle = cycle;
+            if (step_index % 2000 == 0)
+                $display("front_end_tb: %0d steps checked", step_index);
+            if (errors > 5) begin
+                $display("FAIL: too many errors");
+                $finish;
+            end
+        end
+    end
+
+    // finish when the pass ends
+    initial begin
+        wait (parse_start);
+        @(posedge core_clk);
+        @(posedge core_clk);
+        wait (!parse_busy);
+        repeat (20) @(posedge core_clk);
+        if (step_index != step_total) begin
+            $display("ERROR: %0d steps, expected %0d", step_index, step_total);
+            errors = errors + 1;
+        end
+        if (beat_index != beat_total) begin
+            $display("ERROR: %0d beats taken, expected %0d", beat_index, beat_total);
+            errors = errors + 1;
+        end
+        $display("front_end_tb: %0d residuals in %0d cycles, %0.3f residuals a cycle",
+                 residuals, last_cycle - first_cycle + 1, real'(residuals) / real'(last_cycle - first_cycle + 1));
+        if (errors == 0)
+            $display("PASS");
+        else
+            $display("FAIL: %0d errors", errors);
+        $finish;
+    end
+
+    // optional trace of search events
+    int trace;
+    initial begin
+        if (!$value$plusargs("trace=%d", trace))
+            trace = 0;
+    end
+
+    always @(posedge core_clk) begin
+        if (trace != 0) begin
+            if (dut.u_selector.commit_valid)
+                $display("%0d commit %0d hash %03x len %0d dist %0d", cycle, dut.u_selector.resolved,
+                         dut.u_selector.entry_hash[dut.u_selector.index],
+                         dut.u_selector.entry_length[dut.u_selector.index], dut.u_selector.entry_distance[dut.u_selector.index]);
+            if (dut.u_selector.dispatch_now)
+                $display("%0d dispatch %0d start %0d ctx %0d", cycle, dut.u_selector.entry_position[dut.u_selector.chosen_entry],
+                         dut.u_selector.entry_start[dut.u_selector.chosen_entry], dut.u_selector.chosen_context);
+            if (dut.u_head_table.capture_valid)
+                $display("%0d capture %0d start %0d", cycle, dut.u_head_table.capture_position, dut.u_head_table.capture_start);
+            if (dut.u_selector.chain_valid)
+                $display("%0d chain %0d value %0d", cycle, dut.u_selector.chain_position, dut.u_selector.chain_value);
+            if (dut.u_selector.chain_write_valid)
+                $display("%0d chain write word %0d data %016x", cycle, dut.u_selector.chain_write_word, dut.u_selector.chain_write_data);
+            for (int x = 0; x < 2 * LANES; x++)
+                if (dut.result_valid[x])
+                    $display("%0d result ctx %0d pos %0d len %0d dist %0d", cycle, x, dut.result_position[x * 16 +: 16],
+                             dut.result_length[x * 4 +: 4], dut.result_distance[x * 13 +: 13]);
+        end
+    end
+
+    initial begin
+        #2000000;
+        $display("FAIL: watchdog at step %0d of %0d, beat %0d of %0d", step_index, step_total, beat_index, beat_total);
+        $finish;
+    end
+
+endmodule
+
+// lane trace, bound into every lane
+module lane_trace (
+    input logic        core_clk,
+    input logic        walk_push,
+    input logic        turn,
+    input logic [15:0] candidate0,
+    input logic [15:0] candidate1,
+    input logic [15:0] walk_distance,
+    input logic [1:0]  reading,
+    input logic [15:0] chain_entry
+);
+    int trace;
+    initial begin
+        if (!$value$plusargs("trace=%d", trace))
+            trace = 0;
+    end
+    always @(posedge core_clk) begin
+        if (trace != 0) begin
+            if (walk_push)
+                $display("  %m push ctx %0d cand %0d dist %0d", turn, turn ? candidate1 : candidate0, walk_distance);
+            if (reading[!turn])
+                $display("  %m load ctx %0d entry %0d", !turn, chain_entry);
+        end
+    end
+endmodule
+
+bind match_lane lane_trace u_lane_trace (
+    .core_clk     (core_clk),
+    .walk_push    (walk_push),
+    .turn         (turn),
+    .candidate0   (candidate[0]),
+    .candidate1   (candidate[1]),
+    .walk_distance(walk_distance),
+    .reading      (reading),
+    .chain_entry  (chain_entry)
+);
