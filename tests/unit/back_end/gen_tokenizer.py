@@ -16,6 +16,7 @@ def main():
     out_dir = sys.argv[1]
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
     rng = random.Random(seed)
+    os.makedirs(out_dir, exist_ok=True)
     edge_u = [0, 1, 2, 3, 6, 7, 14, 15, 16, 17, 31, 32, 62, 63, 254, 255, 256, 65534, 65535]
     steps, records, hists = [], [], []
     for group in range(60):
