@@ -157,20 +157,58 @@ def make_groups(name, rng):
     return groups
 
 
+def read_hex(path):
+    values = []
+    with open(path) as f:
+        for line in f:
+            line = line.strip()
+            if line and not line.startswith("//"):
+                values.append(int(line, 16))
+    return values
+
+
+def split_groups(beats, group_count):
+    groups = []
+    current = []
+    for data, keep, last in beats:
+        count = 4
+        if last:
+            count = 0
+            while count < 4 and (keep >> (2 * count)) & 3 == 3:
+                count += 1
+        current += [(data >> (16 * k)) & 0xFFFF for k in range(count)]
+        if last:
+            groups.append(current)
+            current = []
+    assert len(groups) == group_count and not current
+    return groups
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case")
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--project-case", action="store_true",
+                        help="read the beats of tests/cases/CASE instead of generating them")
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    groups = make_groups(args.case, rng)
     beats = []
     steps = []
-    for g in groups:
-        g = [x & 0xFFFF for x in g]
-        beats += beats_of_group(g, rng)
-        steps += parse_group(g)
+    if args.project_case:
+        folder = os.path.join("tests", "cases", args.case)
+        params = read_hex(os.path.join(folder, "params.hex"))
+        for value in read_hex(os.path.join(folder, "beats.hex")):
+            beats.append((value & ((1 << 64) - 1), (value >> 64) & 0xFF, (value >> 72) & 1))
+        groups = split_groups(beats, params[3])
+        for g in groups:
+            steps += parse_group(g)
+    else:
+        groups = make_groups(args.case, rng)
+        for g in groups:
+            g = [x & 0xFFFF for x in g]
+            beats += beats_of_group(g, rng)
+            steps += parse_group(g)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "beats.hex"), "w") as f:
         for data, keep, last in beats:
