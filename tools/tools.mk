@@ -36,11 +36,12 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -ex
 # equivalence of the placed netlist with the RTL (eqcheck)
 EQUIV_WALL ?= 900
 define run_equivalence
-	rm -rf $(1) && mkdir -p $(1)/in
-	gatesyn ref --top $(TOP) --lib $(MACRO_LIBS) --remove-port scan_out -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	@echo "== equivalence"
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
 		|| { tail -20 $(1)/ref.log; exit 1; }
-	python3 tools/equiv_netlist.py $(2) $(1)/in/net.v
-	cp -r $(3) $(1)/in/stages
-	python3 tools/equiv_job.py $(1) $(EQUIV_WALL) $(THREADS) $(SLOW_LIBS) $(MACRO_LIBS) > $(1)/job.yaml
-	cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -15 equiv.log; exit $$status
+	@python3 tools/equiv_netlist.py $(2) $(1)/in/net.v
+	@cp -r $(3) $(1)/in/hints
+	@python3 tools/equiv_job.py $(1) $(EQUIV_WALL) $(THREADS) $(SLOW_LIBS) $(MACRO_LIBS) > $(1)/job.yaml
+	@cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
 endef
