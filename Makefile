@@ -1,6 +1,8 @@
 # Aalst-ENC build
 
 THREADS := 4
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 TOP := aalst_enc
 FLOW_BUILD ?= build/flow
 RTL_FILES ?= $(shell python3 scripts/design_files.py)
@@ -89,7 +91,7 @@ $(FLOW_BUILD)/reports/layout.png: $(call hashed,flow/picture.tcl $(FLOW_BUILD)/p
 
 # the project's own floorplan and scan check
 check-floorplan: $(FLOW_BUILD)/placed.def
-	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --chains $(FLOW_BUILD)/reports/scan_chains.txt
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --chains $(FLOW_BUILD)/reports/scan_chains.txt --floorplan $(FLOW_BUILD)/reports/floorplan.txt
 
 # prove that the check fails on a bad floorplan
 check-floorplan-fails:
@@ -97,7 +99,7 @@ check-floorplan-fails:
 
 # equivalence of the placed netlist with the RTL
 equiv: $(FLOW_BUILD)/placed.def
-	$(call run_equivalence,$(realpath $(FLOW_BUILD))/equiv,$(FLOW_BUILD)/placed.v,$(FLOW_BUILD)/synth/stages)
+	$(call run_equivalence,$(realpath $(FLOW_BUILD))/equiv,$(FLOW_BUILD)/placed.v,$(FLOW_BUILD)/synth/hints)
 
 # constraints and taps on the placed DEF
 early: $(FLOW_BUILD)/placed.def

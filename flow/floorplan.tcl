@@ -30,15 +30,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
-# size a 2:1 core at the starting utilization, snapped to rows and sites
+# size a 2:1 die at the starting utilization, snapped to rows and sites
+# The core keeps a margin of rows all round, so its own aspect is a little over 2.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set row_height 0.27
-set site_width 0.054
-set core_height [expr {$row_height * round(sqrt($core_area / $die_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($die_aspect * $core_height / $site_width)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set margin [expr {2 * $core_margin}]
+set die_height [expr {(3 * $margin + sqrt($margin * $margin + 8 * $core_area)) / 4}]
+set core_height [expr {$row_height * round(($die_height - $margin) / $row_height)}]
+set die_height [expr {$core_height + $margin}]
+set die_width [expr {$die_aspect * $die_height}]
+set core_width [expr {$die_width - $margin}]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+# record the sizes for the floorplan check
+file mkdir $build/reports
+set report [open $build/reports/floorplan.txt w]
+puts $report [format "cell_area_um2 %.3f\nmacro_area_um2 %.3f\ncore_width_um %.3f\ncore_height_um %.3f" \
+    $cell_area $macro_area $core_width $core_height]
+close $report
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
