@@ -1,4 +1,8 @@
 // Simulation model of the ICGx1_ASAP7_75t_R clock gate
+//
+// Add this file to own testbenches only. The sign-off bench and gate-level
+// runs build their own model of every kit cell, so it is never listed with
+// the design or the top-level bench sources.
 
 module ICGx1_ASAP7_75t_R (
     input  logic CLK,
