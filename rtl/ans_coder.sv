@@ -40,8 +40,8 @@ module ans_coder (
 );
 
     localparam int SLOTS = 8;
-    localparam int CELLS = 6;
-    localparam int TAG_DEPTH = 8;
+    localparam int CELLS = 4;
+    localparam int TAG_DEPTH = 32;
     localparam logic [31:0] INITIAL_STATE = 32'h0013_0000;
 
     localparam logic [2:0] PHASE_IDLE = 3'd0;
@@ -56,22 +56,8 @@ module ans_coder (
     localparam logic [2:0] OP_FLUSH = 3'd3;
     localparam logic [2:0] OP_TABLE = 3'd4;
 
-    // Step a cell index around the record buffer
-    function automatic logic [2:0] cell_add(input logic [2:0] index, input logic [2:0] amount);
-        logic [3:0] sum;
-        sum = {1'b0, index} + {1'b0, amount};
-        return (sum >= 4'(CELLS)) ? 3'(sum - 4'(CELLS)) : sum[2:0];
-    endfunction
-
-    // Count the beats of a group's last burst, less one
-    function automatic logic [1:0] last_burst_beats(input logic [31:0] tokens);
-        logic [31:0] final_index;
-        final_index = tokens - 32'd1;
-        return final_index[3:2];
-    endfunction
-
-    function automatic logic [2:0] cell_before(input logic [2:0] index);
-        return (index == 3'd0) ? 3'(CELLS - 1) : index - 3'd1;
+    function automatic logic [1:0] cell_next(input logic [1:0] index);
+        return (index == 2'(CELLS - 1)) ? 2'd0 : index + 2'd1;
     endfunction
 
     // ------------------------------------------------------------------
@@ -87,8 +73,7 @@ module ans_coder (
     logic        fetch_busy;
     logic        staged_valid;
     logic [15:0] staged_group;
-    logic [33:0] staged_burst_addr;
-    logic [27:0] staged_bursts;
+    logic [35:0] staged_read_addr;
     logic [31:0] staged_tokens;
     logic [3:0]  staged_raw_mod16;
     logic [39:0] staged_end;
@@ -134,26 +119,22 @@ module ans_coder (
     // ------------------------------------------------------------------
     // Slot state
 
-    logic [SLOTS-1:0][2:0]  phase;
-    logic [SLOTS-1:0][15:0] slot_group;
-    logic [SLOTS-1:0][39:0] slot_end;
-    logic [SLOTS-1:0][39:0] slot_start;
-    logic [SLOTS-1:0][31:0] tokens_left;
-    logic [SLOTS-1:0][27:0] bursts_left;
-    logic [SLOTS-1:0][33:0] burst_addr;
-    logic [SLOTS-1:0]       first_burst;
-    logic [SLOTS-1:0][1:0]  first_beats;
-    logic [SLOTS-1:0][2:0]  read_cell;
-    logic [SLOTS-1:0][1:0]  read_lane;
-    logic [SLOTS-1:0][2:0]  write_cell;
-    logic [SLOTS-1:0][2:0]  cells_reserved;
-    logic [SLOTS-1:0][2:0]  cells_ready;
-    logic [SLOTS-1:0]       state_first;
-    logic [SLOTS-1:0][47:0] acc_bits;
-    logic [SLOTS-1:0][3:0]  acc_count;
+    logic [SLOTS-1:0][2:0]   phase;
+    logic [SLOTS-1:0][15:0]  slot_group;
+    logic [SLOTS-1:0][39:0]  slot_end;
+    logic [SLOTS-1:0][31:0]  tokens_left;
+    logic [SLOTS-1:0][35:0]  read_addr;
+    logic [SLOTS-1:0][1:0]   read_cell;
+    logic [SLOTS-1:0][1:0]   read_lane;
+    logic [SLOTS-1:0][1:0]   write_cell;
+    logic [SLOTS-1:0][2:0]   cells_reserved;
+    logic [SLOTS-1:0][2:0]   cells_ready;
+    logic [SLOTS-1:0]        state_first;
+    logic [SLOTS-1:0][15:0]  acc_bits;
+    logic [SLOTS-1:0][3:0]   acc_count;
     logic [SLOTS-1:0][127:0] line_data;
-    logic [SLOTS-1:0][2:0]  line_count;
-    logic [SLOTS-1:0][35:0] line_addr;
+    logic [SLOTS-1:0][2:0]   line_count;
+    logic [SLOTS-1:0][35:0]  line_addr;
     logic [SLOTS-1:0][CELLS-1:0][3:0][26:0] records;
 
     logic [SLOTS-1:0] slot_idle;
@@ -166,7 +147,7 @@ module ans_coder (
 
     assign all_idle = &slot_idle;
 
-    // Report occupancy and coded tokens
+    // Report occupancy
     always_ff @(posedge core_clk) begin
         if (reset) begin
             stat_slots_full <= 1'b0;
@@ -176,7 +157,7 @@ module ans_coder (
     end
 
     // ------------------------------------------------------------------
-    // Read requests: group-table entries and token bursts
+    // Read requests: group-table entries, and token records one beat at a time
 
     logic        request_load;
     logic        request_table;
@@ -184,28 +165,28 @@ module ans_coder (
     logic        request_found;
     logic [2:0]  request_pointer;
     logic [SLOTS-1:0] slot_wants;
-    logic [1:0]  request_beats_minus1;
-    logic [2:0]  request_top_cell;
     logic [34:0] table_entry_line;
     logic        fetch_wanted;
 
-    logic [TAG_DEPTH-1:0][8:0] tag_entries;
-    logic [2:0]  tag_head;
-    logic [2:0]  tag_tail;
-    logic [3:0]  tag_count;
+    logic [TAG_DEPTH-1:0][5:0] tag_entries;
+    logic [4:0]  tag_head;
+    logic [4:0]  tag_tail;
+    logic [5:0]  tag_count;
     logic        tag_pop;
     logic        tag_table;
     logic [2:0]  tag_slot;
-    logic [2:0]  tag_top_cell;
-    logic [1:0]  tag_beats_minus1;
+    logic [1:0]  tag_cell;
 
+    // A slot still has records to request while its token count exceeds the
+    // records held or in flight; only the first beat of a group is partial.
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
-            logic [2:0] needed;
-            needed = first_burst[s] ? {1'b0, first_beats[s]} + 3'd1 : 3'd4;
+            logic [4:0] held;
+            held = (cells_reserved[s] == 3'd0) ? 5'd0
+                 : {cells_reserved[s] - 3'd1, 2'd0} + {3'd0, read_lane[s]} + 5'd1;
             slot_wants[s] = (phase[s] == PHASE_CODE)
-                          & (bursts_left[s] != 28'd0)
-                          & (3'(CELLS) - cells_reserved[s] >= needed);
+                          & (cells_reserved[s] != 3'(CELLS))
+                          & ((tokens_left[s][31:5] != 27'd0) | (tokens_left[s][4:0] > held));
         end
     end
 
@@ -224,10 +205,8 @@ module ans_coder (
     end
 
     assign fetch_wanted = running & ~staged_valid & ~fetch_busy & (fetch_index != group_count);
-    assign request_load = ~rd_req_valid & (tag_count != 4'(TAG_DEPTH)) & (fetch_wanted | request_found);
+    assign request_load = ~rd_req_valid & (tag_count != 6'(TAG_DEPTH)) & (fetch_wanted | request_found);
     assign request_table = fetch_wanted;
-    assign request_beats_minus1 = first_burst[request_slot] ? first_beats[request_slot] : 2'd3;
-    assign request_top_cell = cell_add(write_cell[request_slot], {1'b0, request_beats_minus1});
     assign table_entry_line = group_table_base[39:5] + {19'd0, fetch_index};
 
     always_ff @(posedge core_clk) begin
@@ -252,8 +231,8 @@ module ans_coder (
                 rd_req_addr <= {table_entry_line, 5'd0};
                 rd_req_beats <= 3'd2;
             end else begin
-                rd_req_addr <= {burst_addr[request_slot], 6'd0};
-                rd_req_beats <= {1'b0, request_beats_minus1} + 3'd1;
+                rd_req_addr <= {request_read_addr_next, 4'd0};
+                rd_req_beats <= 3'd1;
             end
         end
     end
@@ -261,7 +240,7 @@ module ans_coder (
     // Queue one tag per request, in request order
     always_ff @(posedge core_clk) begin
         if (request_load) begin
-            tag_entries[tag_tail] <= {request_table, request_slot, request_top_cell, request_beats_minus1};
+            tag_entries[tag_tail] <= {request_table, request_slot, write_cell[request_slot]};
         end
     end
 
@@ -272,62 +251,46 @@ module ans_coder (
             tag_count <= '0;
         end else begin
             if (request_load) begin
-                tag_tail <= tag_tail + 3'd1;
+                tag_tail <= tag_tail + 5'd1;
             end
             if (tag_pop) begin
-                tag_head <= tag_head + 3'd1;
+                tag_head <= tag_head + 5'd1;
             end
-            tag_count <= tag_count + 4'(request_load) - 4'(tag_pop);
+            tag_count <= tag_count + 6'(request_load) - 6'(tag_pop);
         end
     end
 
-    assign {tag_table, tag_slot, tag_top_cell, tag_beats_minus1} = tag_entries[tag_head];
+    assign {tag_table, tag_slot, tag_cell} = tag_entries[tag_head];
     assign tag_pop = rd_data_valid & rd_data_last;
 
     // ------------------------------------------------------------------
     // Read data: group-table beats into the staging entry, records into slots
 
-    logic       receive_second;
-    logic       receive_first;
-    logic [2:0] receive_last_cell;
-    logic [2:0] receive_cell;
-    logic       receive_records;
-    logic       receive_done;
+    logic        receive_second;
+    logic        receive_records;
+    logic        take;
+    logic [2:0]  take_slot;
+    logic [31:0] beat_tokens;
 
-    assign receive_cell = receive_first ? tag_top_cell : cell_before(receive_last_cell);
     assign receive_records = rd_data_valid & ~tag_table;
-    assign receive_done = receive_records & rd_data_last;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
-            receive_first <= 1'b1;
             receive_second <= 1'b0;
         end else if (rd_data_valid) begin
-            receive_first <= rd_data_last;
             receive_second <= ~rd_data_last & tag_table;
         end
     end
 
     always_ff @(posedge core_clk) begin
         if (receive_records) begin
-            receive_last_cell <= receive_cell;
-        end
-    end
-
-    always_ff @(posedge core_clk) begin
-        if (receive_records) begin
             for (int lane = 0; lane < 4; lane++) begin
-                records[tag_slot][receive_cell][lane] <= rd_data[32*lane +: 27];
+                records[tag_slot][tag_cell][lane] <= rd_data[32*lane +: 27];
             end
         end
     end
 
-    // Stage the next group while the slots are busy
-    logic       take;
-    logic [2:0] take_slot;
-    logic [31:0] beat_tokens;
-    logic [31:0] beat_tokens_minus1;
-
+    // Stage the next group and give it to the lowest idle slot
     always_comb begin
         take_slot = '0;
         for (int s = SLOTS - 1; s >= 0; s--) begin
@@ -339,7 +302,6 @@ module ans_coder (
 
     assign take = staged_valid & |slot_idle;
     assign beat_tokens = rd_data[95:64];
-    assign beat_tokens_minus1 = beat_tokens - 32'd1;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -372,8 +334,7 @@ module ans_coder (
         if (rd_data_valid & tag_table & ~receive_second) begin
             staged_tokens <= beat_tokens;
             staged_raw_mod16 <= rd_data[51:48];
-            staged_burst_addr <= rd_data[39:6] + {6'd0, beat_tokens_minus1[31:4]};
-            staged_bursts <= (beat_tokens == 32'd0) ? 28'd0 : beat_tokens_minus1[31:4] + 28'd1;
+            staged_read_addr <= {rd_data[39:6], 2'd0} + {6'd0, beat_tokens[31:2]} + 36'(beat_tokens[1:0] != 2'd0);
         end
         if (rd_data_valid & tag_table & receive_second) begin
             staged_end <= rd_data[39:0];
@@ -392,7 +353,7 @@ module ans_coder (
         issue_op = OP_NONE;
         case (phase[turn])
             PHASE_CODE: begin
-                if (tokens_left[turn] == 32'd0) begin
+                if (issue_tokens == 32'd0) begin
                     issue_op = OP_FINISH;
                 end else if (cells_ready[turn] != 3'd0) begin
                     issue_op = OP_TOKEN;
@@ -404,8 +365,15 @@ module ans_coder (
         endcase
     end
 
+    logic [31:0] issue_tokens;
+    logic [31:0] issue_tokens_next;
+    logic [35:0] request_read_addr_next;
+
+    assign issue_tokens = tokens_left[turn];
+    assign issue_tokens_next = issue_tokens - 32'd1;
     assign issue_record = records[turn][read_cell[turn]][read_lane[turn]];
     assign issue_cell_done = read_lane[turn] == 2'd0;
+    assign request_read_addr_next = read_addr[request_slot] - 36'd1;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -646,6 +614,7 @@ module ans_coder (
     logic [2:0]  a2_slot;
     logic [31:0] a2_bits;
     logic [5:0]  a2_width;
+    logic        a2_push;
     logic [2:0]  a3_op;
     logic [2:0]  a3_slot;
     logic [1:0]  a3_words;
@@ -704,25 +673,24 @@ module ans_coder (
     end
 
     // Insert below the held bits and take whole words from the top
-    logic [47:0] held;
+    logic [15:0] held;
     logic [3:0]  held_count;
     logic [47:0] merged;
     logic [5:0]  total_bits;
     logic [1:0]  word_count;
-    logic [47:0] remaining;
+    logic [15:0] remaining;
     logic        a2_writes;
-    logic        a2_push;
     logic [2:0]  a2_line_count;
     logic [3:0]  a2_line_total;
 
     assign held = acc_bits[a2_slot];
     assign held_count = acc_count[a2_slot];
-    assign merged = held | ({a2_bits, 16'd0} >> held_count);
+    assign merged = {held, 32'd0} | ({a2_bits, 16'd0} >> held_count);
     assign total_bits = {2'd0, held_count} + a2_width;
     assign word_count = total_bits[5:4];
-    assign remaining = (word_count == 2'd2) ? {merged[15:0], 32'd0}
-                     : (word_count == 2'd1) ? {merged[31:0], 16'd0}
-                     : merged;
+    assign remaining = (word_count == 2'd2) ? merged[15:0]
+                     : (word_count == 2'd1) ? merged[31:16]
+                     : merged[47:32];
     assign a2_writes = advance & ((a2_op == OP_TOKEN) | (a2_op == OP_FINISH));
     assign a2_line_count = line_count[a2_slot];
     assign a2_line_total = {1'b0, a2_line_count} + {2'd0, word_count};
@@ -758,7 +726,8 @@ module ans_coder (
     logic [35:0]  push_addr;
     logic [127:0] push_data;
     logic [15:0]  push_strb;
-    logic [39:0]  flush_start;
+    logic [35:0]  line_addr_next;
+    logic [39:0]  stream_start;
     logic [34:0]  table_beat_line;
 
     assign a3_line_count = line_count[a3_slot];
@@ -782,8 +751,11 @@ module ans_coder (
         end
     end
 
-    assign flush_start = (a3_line_count == 3'd0) ? {a3_line_addr + 36'd1, 4'd0}
-                                                 : {a3_line_addr, 4'(5'd16 - {1'b0, a3_line_count, 1'b0})};
+    assign line_addr_next = a3_line_addr - 36'd1;
+
+    // Find the stream start after the final flush, which leaves the line as it was
+    assign stream_start = (a3_line_count == 3'd0) ? {a3_line_addr + 36'd1, 4'd0}
+                                                  : {a3_line_addr, 4'(5'd16 - {1'b0, a3_line_count, 1'b0})};
     assign table_beat_line = group_table_base[39:5] + {19'd0, slot_group[a3_slot]};
 
     always_comb begin
@@ -794,7 +766,7 @@ module ans_coder (
             push_strb = 16'(16'hFFFF << (5'd16 - {1'b0, a3_line_count, 1'b0}));
         end else if (a3_op == OP_TABLE) begin
             push_addr = {table_beat_line, 1'b1};
-            push_data = {24'd0, slot_start[a3_slot], 24'd0, slot_end[a3_slot]};
+            push_data = {24'd0, stream_start, 24'd0, slot_end[a3_slot]};
         end
     end
 
@@ -857,16 +829,12 @@ module ans_coder (
         logic request_here;
         logic receive_here;
         logic consume_cell;
-        logic [2:0] add_ready;
-        logic [2:0] add_reserved;
 
         assign issue_here = advance & (turn == 3'(s));
         assign take_here = take & (take_slot == 3'(s));
         assign request_here = request_load & ~request_table & (request_slot == 3'(s));
-        assign receive_here = receive_done & (tag_slot == 3'(s));
+        assign receive_here = receive_records & (tag_slot == 3'(s));
         assign consume_cell = issue_here & (issue_op == OP_TOKEN) & issue_cell_done;
-        assign add_ready = receive_here ? {1'b0, tag_beats_minus1} + 3'd1 : 3'd0;
-        assign add_reserved = request_here ? {1'b0, request_beats_minus1} + 3'd1 : 3'd0;
 
         // Move through the phases of a group
         always_ff @(posedge core_clk) begin
@@ -886,17 +854,14 @@ module ans_coder (
             end
         end
 
-        // Track the record buffer
+        // Count the cells requested and the cells arrived
         always_ff @(posedge core_clk) begin
-            if (reset) begin
-                cells_ready[s] <= '0;
-                cells_reserved[s] <= '0;
-            end else if (take_here) begin
+            if (reset | take_here) begin
                 cells_ready[s] <= '0;
                 cells_reserved[s] <= '0;
             end else begin
-                cells_ready[s] <= cells_ready[s] + add_ready - 3'(consume_cell);
-                cells_reserved[s] <= cells_reserved[s] + add_reserved - 3'(consume_cell);
+                cells_ready[s] <= cells_ready[s] + 3'(receive_here) - 3'(consume_cell);
+                cells_reserved[s] <= cells_reserved[s] + 3'(request_here) - 3'(consume_cell);
             end
         end
 
@@ -905,26 +870,21 @@ module ans_coder (
                 slot_group[s] <= staged_group;
                 slot_end[s] <= staged_end;
                 tokens_left[s] <= staged_tokens;
-                bursts_left[s] <= staged_bursts;
-                burst_addr[s] <= staged_burst_addr;
-                first_burst[s] <= 1'b1;
-                first_beats[s] <= last_burst_beats(staged_tokens);
+                read_addr[s] <= staged_read_addr;
                 read_cell[s] <= '0;
                 read_lane[s] <= staged_tokens[1:0] - 2'd1;
                 write_cell[s] <= '0;
                 state_first[s] <= 1'b1;
             end else begin
                 if (request_here) begin
-                    bursts_left[s] <= bursts_left[s] - 28'd1;
-                    burst_addr[s] <= burst_addr[s] - 34'd1;
-                    first_burst[s] <= 1'b0;
-                    write_cell[s] <= cell_add(write_cell[s], add_reserved);
+                    read_addr[s] <= request_read_addr_next;
+                    write_cell[s] <= cell_next(write_cell[s]);
                 end
                 if (issue_here & (issue_op == OP_TOKEN)) begin
-                    tokens_left[s] <= tokens_left[s] - 32'd1;
+                    tokens_left[s] <= issue_tokens_next;
                     read_lane[s] <= read_lane[s] - 2'd1;
                     if (issue_cell_done) begin
-                        read_cell[s] <= cell_add(read_cell[s], 3'd1);
+                        read_cell[s] <= cell_next(read_cell[s]);
                     end
                 end
                 if (issue_here & (issue_op != OP_NONE)) begin
@@ -949,11 +909,8 @@ module ans_coder (
                     line_data[s] <= line_next;
                     line_count[s] <= line_total[2:0];
                     if (line_full) begin
-                        line_addr[s] <= line_addr[s] - 36'd1;
+                        line_addr[s] <= line_addr_next;
                     end
-                end
-                if (advance & (a3_op == OP_FLUSH) & (a3_slot == 3'(s))) begin
-                    slot_start[s] <= flush_start;
                 end
             end
         end
