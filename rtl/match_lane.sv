@@ -74,6 +74,7 @@ module match_lane (
     logic [1:0]   abort;
     logic [1:0]   pending_ops;
     logic [1:0]   done;
+    logic [1:0]   full;
 
     // compare ops
     logic [OPS-1:0] op_valid;
@@ -85,6 +86,7 @@ module match_lane (
     logic [1:0]     op_word     [0:OPS-1];
     logic [3:0]     op_length   [0:OPS-1];
     logic [OPS-1:0] op_current;
+    logic [OPS-1:0] op_useful;
 
     logic           op_free;
     logic [1:0]     free_slot;
@@ -116,6 +118,15 @@ module match_lane (
                               && dispatch_position != restart_position
                               && 16'(dispatch_position - restart_position) < 16'h8000;
 
+    // older candidates cannot beat a match of eight
+    always_comb begin
+        for (int c = 0; c < 2; c++)
+            full[c] = (best_length[c] == 4'd8);
+        for (int o = 0; o < OPS; o++)
+            op_useful[o] = op_valid[o] && op_epoch[o] == epoch[op_context[o]]
+                           && !(full[op_context[o]] && op_distance[o] > best_distance[op_context[o]]);
+    end
+
     always_comb begin
         for (int c = 0; c < 2; c++) begin
             restart_hit[c] = busy[c] && restart_valid && hash[c] == restart_hash
@@ -129,15 +140,16 @@ module match_lane (
         for (int c = 0; c < 2; c++) begin
             pending_ops[c] = 1'b0;
             for (int o = 0; o < OPS; o++) begin
-                if (op_valid[o] && op_context[o] == c[0] && op_epoch[o] == epoch[c])
+                if (op_useful[o] && op_context[o] == c[0])
                     pending_ops[c] = 1'b1;
             end
-            done[c] = busy[c] && stopped[c] && !reading[c] && !pending_ops[c]
+            done[c] = busy[c] && (stopped[c] || full[c]) && !reading[c] && !pending_ops[c]
                       && !restart_hit[c] && !abort[c];
         end
     end
 
-    assign walk_active   = busy[turn] && !stopped[turn] && !reading[turn] && !restart_hit[turn] && !abort[turn];
+    assign walk_active   = busy[turn] && !stopped[turn] && !full[turn] && !reading[turn]
+                           && !restart_hit[turn] && !abort[turn];
     assign walk_distance = position[turn] - candidate[turn];
     assign walk_valid    = walk_distance != 16'd0 && walk_distance <= {3'd0, limit[turn]}
                            && walk_distance > {3'd0, last_distance[turn]} && count[turn] < 4'd8;
@@ -252,7 +264,7 @@ module match_lane (
             end
         end
         for (int o = 0; o < OPS; o++)
-            op_current[o] = op_valid[o] && busy[op_context[o]] && op_epoch[o] == epoch[op_context[o]];
+            op_current[o] = op_useful[o] && busy[op_context[o]];
         op_issue   = 1'b0;
         issue_slot = 2'd0;
         for (int o = OPS - 1; o >= 0; o--) begin
