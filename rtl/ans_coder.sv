@@ -40,7 +40,7 @@ module ans_coder (
 );
 
     localparam int SLOTS = 8;
-    localparam int CELLS = 4;
+    localparam int CELLS = 3;
     localparam int TAG_DEPTH = 32;
     localparam logic [31:0] INITIAL_STATE = 32'h0013_0000;
 

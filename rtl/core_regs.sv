@@ -97,7 +97,14 @@ module core_regs (
     logic [31:0] code_full_tokens;
     logic        busy;
 
-    assign busy = pass_running || parse_busy || hist_busy;
+    // register busy to keep the unit status off the command decode path
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            busy <= 1'b0;
+        end else begin
+            busy <= pass_running || parse_busy || hist_busy;
+        end
+    end
 
     // decode the captured access
     assign hist_window    = access_addr[12:11] == 2'b01;

@@ -81,6 +81,7 @@ module front_end #(
     logic [CONTEXTS*16-1:0] result_position;
     logic [CONTEXTS*4-1:0]  result_length;
     logic [CONTEXTS*13-1:0] result_distance;
+    logic [CONTEXTS*4-1:0]  result_count;
 
     // chain words
     logic          assembly_valid;
@@ -241,6 +242,7 @@ module front_end #(
         .result_position  (result_position),
         .result_length    (result_length),
         .result_distance  (result_distance),
+        .result_count     (result_count),
         .assembly_valid   (assembly_valid),
         .assembly_word    (assembly_word),
         .assembly_data    (assembly_data),
@@ -297,7 +299,8 @@ module front_end #(
             .result_valid     (result_valid[2 * l +: 2]),
             .result_position  (result_position[32 * l +: 32]),
             .result_length    (result_length[8 * l +: 8]),
-            .result_distance  (result_distance[26 * l +: 26])
+            .result_distance  (result_distance[26 * l +: 26]),
+            .result_count     (result_count[8 * l +: 8])
         );
     end
 

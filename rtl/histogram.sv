@@ -79,7 +79,7 @@ module histogram (
   // merge stage entries
   logic             entry_bank [ENTRIES];
   logic [5:0]       entry_row [ENTRIES];
-  logic [3:0][4:0]  entry_increment [ENTRIES];
+  logic [19:0]      entry_increment [ENTRIES];
   logic [ENTRIES-1:0] entry_closed;
   logic [ENTRIES-1:0] issue_select [2];
   logic [ENTRIES-1:0] issuing;
@@ -101,10 +101,12 @@ module histogram (
   // while it waits behind other entries of its bank.
   always_comb
     for (int entry = 0; entry < ENTRIES; entry++)
-      entry_closed[entry] = entry_increment[entry][0][4] | entry_increment[entry][1][4] |
-                            entry_increment[entry][2][4] | entry_increment[entry][3][4];
+      entry_closed[entry] = entry_increment[entry][4] | entry_increment[entry][9] |
+                            entry_increment[entry][14] | entry_increment[entry][19];
 
   // match the incoming tokens against open entries
+  // An entry that issues in this cycle still takes merges, and the read stage adds them to the
+  // issued increments, so that neither the match nor the issue waits for the other.
   logic [ENTRIES-1:0] match [2];
   logic [1:0]         hit;
   logic               same_word;
@@ -113,7 +115,7 @@ module histogram (
   always_comb
     for (int token = 0; token < 2; token++) begin
       for (int entry = 0; entry < ENTRIES; entry++)
-        match[token][entry] = input_valid[token] & entry_valid[entry] & ~issuing[entry] & ~entry_closed[entry] &
+        match[token][entry] = input_valid[token] & entry_valid[entry] & ~entry_closed[entry] &
                               (entry_bank[entry] == input_bank[token]) & (entry_row[entry] == input_row[token]);
       hit[token] = |match[token];
     end
@@ -141,6 +143,38 @@ module histogram (
   assign allocate[0] = need_entry[0] ? first_free : '0;
   assign allocate[1] = need_entry[1] ? (need_entry[0] ? second_free : first_free) : '0;
 
+  // add matched tokens to valid entries, and load fresh counts into free ones
+  // A free entry is loaded in every cycle whether it is allocated or not, which keeps the
+  // allocation off the select of the increments.
+  logic [19:0] fresh [2];
+  logic [19:0] increment_next [ENTRIES];
+
+  always_comb
+    for (int lane = 0; lane < 4; lane++) begin
+      fresh[0][5 * lane +: 5] = 5'(input_lane[0] == lane[1:0]) +
+                                5'(input_valid[1] & same_word & (input_lane[1] == lane[1:0]));
+      fresh[1][5 * lane +: 5] = 5'(input_lane[1] == lane[1:0]);
+    end
+
+  always_comb
+    for (int entry = 0; entry < ENTRIES; entry++)
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [4:0] count;
+        logic       lane0;
+        logic       lane1;
+        count = entry_increment[entry][5 * lane +: 5];
+        lane0 = match[0][entry] & (input_lane[0] == lane[1:0]);
+        lane1 = match[1][entry] & (input_lane[1] == lane[1:0]);
+        if (!entry_valid[entry])
+          increment_next[entry][5 * lane +: 5] = allocate[1][entry] ? fresh[1][5 * lane +: 5] : fresh[0][5 * lane +: 5];
+        else if (lane0 & lane1)
+          increment_next[entry][5 * lane +: 5] = count + 5'd2;
+        else if (lane0 | lane1)
+          increment_next[entry][5 * lane +: 5] = count + 5'd1;
+        else
+          increment_next[entry][5 * lane +: 5] = count;
+      end
+
   // update the entries
   always_ff @(posedge clk)
     if (reset)
@@ -150,22 +184,11 @@ module histogram (
 
   always_ff @(posedge clk)
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      logic add0;
-      logic add1;
-      add0 = match[0][entry] | allocate[0][entry];
-      add1 = match[1][entry] | allocate[1][entry] | (allocate[0][entry] & input_valid[1] & same_word);
-      if (allocate[0][entry]) begin
-        entry_bank[entry] <= input_bank[0];
-        entry_row[entry] <= input_row[0];
-      end else if (allocate[1][entry]) begin
-        entry_bank[entry] <= input_bank[1];
-        entry_row[entry] <= input_row[1];
+      if (!entry_valid[entry]) begin
+        entry_bank[entry] <= allocate[1][entry] ? input_bank[1] : input_bank[0];
+        entry_row[entry] <= allocate[1][entry] ? input_row[1] : input_row[0];
       end
-      for (int lane = 0; lane < 4; lane++)
-        if (add0 | add1)
-          entry_increment[entry][lane] <= (entry_valid[entry] ? entry_increment[entry][lane] : 5'd0) +
-                                          5'(add0 & (input_lane[0] == lane[1:0])) +
-                                          5'(add1 & (input_lane[1] == lane[1:0]));
+      entry_increment[entry] <= increment_next[entry];
     end
 
   // count free entries for the next two cycles of tokens
@@ -174,13 +197,19 @@ module histogram (
   logic       clear_starting;
   logic       clear_last;
 
-  always_comb begin
-    occupied = 4'd0;
-    for (int entry = 0; entry < ENTRIES; entry++)
-      occupied = occupied + 4'(entry_valid[entry]);
-  end
+  logic [3:0] occupied_next;
+  logic [1:0] issued;
 
-  assign occupied_bound = occupied - 4'((|issue_select[0])) - 4'((|issue_select[1])) +
+  assign issued = {|issue_select[1], |issue_select[0]};
+  assign occupied_next = occupied - 4'(issued[0]) - 4'(issued[1]) + 4'(need_entry[0]) + 4'(need_entry[1]);
+
+  always_ff @(posedge clk)
+    if (reset)
+      occupied <= 4'd0;
+    else
+      occupied <= occupied_next;
+
+  assign occupied_bound = occupied - 4'(issued[0]) - 4'(issued[1]) +
                           4'(input_valid[0]) + 4'(input_valid[1]) +
                           4'(hist_take & hist_valid[0]) + 4'(hist_take & hist_valid[1]);
 
@@ -255,11 +284,13 @@ module histogram (
   // read-modify-write pipeline of each bank
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [5:0]  issue_row;
-    logic [3:0][4:0] issue_increment;
+    logic [19:0] issue_increment;
+    logic [7:0]  issue_merge;
+    logic [1:0]  merge_hit;
     logic [5:0]  read_row;
-    logic [3:0][4:0] read_increment;
+    logic [19:0] read_increment;
     logic [5:0]  add_row;
-    logic [3:0][4:0] add_increment;
+    logic [19:0] add_increment;
     logic [63:0] add_word;
     logic        add_from_write;
     logic        add_from_history1;
@@ -288,6 +319,15 @@ module histogram (
           issue_increment <= entry_increment[entry];
         end
 
+    // note the tokens merged into the entry as it issues
+    assign merge_hit[0] = |(match[0] & issue_select[bank]);
+    assign merge_hit[1] = |(match[1] & issue_select[bank]);
+
+    always_ff @(posedge clk)
+      for (int lane = 0; lane < 4; lane++)
+        issue_merge[2 * lane +: 2] <= {merge_hit[1] & (input_lane[1] == lane[1:0]),
+                                       merge_hit[0] & (input_lane[0] == lane[1:0])};
+
     // read: compare against the words still in flight
     always_ff @(posedge clk)
       if (reset) begin
@@ -306,7 +346,9 @@ module histogram (
 
     always_ff @(posedge clk) begin
       read_row <= issue_row;
-      read_increment <= issue_increment;
+      for (int lane = 0; lane < 4; lane++)
+        read_increment[5 * lane +: 5] <= issue_increment[5 * lane +: 5] + 5'(issue_merge[2 * lane]) +
+                                         5'(issue_merge[2 * lane + 1]);
       add_row <= read_row;
       add_increment <= read_increment;
       add_word <= macro_read_data[bank];
@@ -325,9 +367,9 @@ module histogram (
     always_comb
       for (int lane = 0; lane < 4; lane++) begin
         logic [16:0] sum;
-        sum = {1'b0, base_word[16 * lane +: 16]} + 17'(add_increment[lane]);
+        sum = {1'b0, base_word[16 * lane +: 16]} + 17'(add_increment[5 * lane +: 5]);
         sum_word[16 * lane +: 16] = sum[16] ? 16'hFFFF : sum[15:0];
-        sum_mask[16 * lane +: 16] = {16{add_increment[lane] != 5'd0}};
+        sum_mask[16 * lane +: 16] = {16{add_increment[5 * lane +: 5] != 5'd0}};
       end
 
     always_ff @(posedge clk) begin

@@ -39,7 +39,8 @@ module match_lane (
     output logic [1:0]    result_valid,
     output logic [31:0]   result_position,
     output logic [7:0]    result_length,
-    output logic [25:0]   result_distance
+    output logic [25:0]   result_distance,
+    output logic [7:0]    result_count
 );
 
     localparam int OPS = 4;
@@ -359,6 +360,7 @@ module match_lane (
             result_position[c * 16 +: 16] = position[c];
             result_length[c * 4 +: 4]     = best_length[c];
             result_distance[c * 13 +: 13] = best_distance[c];
+            result_count[c * 4 +: 4]      = count[c];
         end
     end
 

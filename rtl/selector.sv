@@ -51,6 +51,7 @@ module selector #(
     input  logic [2*LANES*16-1:0]  result_position,
     input  logic [2*LANES*4-1:0]   result_length,
     input  logic [2*LANES*13-1:0]  result_distance,
+    input  logic [2*LANES*4-1:0]   result_count,
 
     output logic                   assembly_valid,
     output logic [13:0]            assembly_word,
@@ -82,6 +83,7 @@ module selector #(
     localparam logic [2:0] STATE_READY  = 3'd3;
     localparam logic [2:0] STATE_WALK   = 3'd4;
     localparam logic [2:0] STATE_DONE   = 3'd5;
+    localparam logic [2:0] STATE_NEAR   = 3'd6;
 
     localparam logic [1:0] KIND_LITERAL = 2'd0;
     localparam logic [1:0] KIND_COPY    = 2'd1;
@@ -101,6 +103,7 @@ module selector #(
     logic [12:0] entry_distance [0:SEARCHES-1];
     logic [3:0]  entry_left     [0:SEARCHES-1];
     logic [12:0] entry_limit    [0:SEARCHES-1];
+    logic [3:0]  entry_count    [0:SEARCHES-1];
     logic [SEARCHES-1:0] entry_live;
 
     // parse position
@@ -460,6 +463,48 @@ module selector #(
         end
     end
 
+    // compare the newest insert against finished searches of its hash
+    logic [127:0] near_symbols;
+    logic         near_found;
+    logic [3:0]   near_entry;
+    logic [3:0]   near_length;
+    logic [15:0]  near_distance;
+    logic         near_valid;
+    logic         near_better;
+
+    always_ff @(posedge core_clk) begin
+        if (step_insert) begin
+            for (int q = 0; q < 8; q++)
+                near_symbols[q * 16 +: 16] <= symbol_at(ring_data, resolved + 16'(q));
+        end
+    end
+
+    always_comb begin
+        logic run;
+        near_found = 1'b0;
+        near_entry = 4'd0;
+        for (int k = 0; k < SEARCHES; k++) begin
+            logic [3:0] e;
+            e = resolved_even[4:1] + 4'(k);
+            if (!near_found && entry_live[e] && entry_state[e] == STATE_NEAR) begin
+                near_found = 1'b1;
+                near_entry = e;
+            end
+        end
+        near_length = 4'd0;
+        run = 1'b1;
+        for (int q = 0; q < 8; q++) begin
+            if (run && 4'(q) < entry_left[near_entry]
+                && symbol_at(ring_data, entry_position[near_entry] + 16'(q)) == near_symbols[q * 16 +: 16])
+                near_length = 4'(q + 1);
+            else
+                run = 1'b0;
+        end
+        near_distance = entry_position[near_entry] - entry_start[near_entry];
+        near_valid    = near_distance <= {3'd0, entry_limit[near_entry]};
+        near_better   = near_valid && near_length >= 4'd4 && near_length >= entry_length[near_entry];
+    end
+
     // update the search table
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
@@ -472,8 +517,10 @@ module selector #(
                 logic [3:0]  result_len;
                 logic [12:0] result_dist;
                 logic [2:0]  state_next;
+                logic [3:0]  result_cnt;
                 restart = step_insert && e != int'(index) && entry_hash[e] == entry_hash[index]
                           && entry_state[e] >= STATE_HEAD;
+                result_cnt  = 4'd0;
                 result      = 1'b0;
                 result_len  = 4'd0;
                 result_dist = 13'd0;
@@ -483,6 +530,7 @@ module selector #(
                         result      = 1'b1;
                         result_len  = result_length[x * 4 +: 4];
                         result_dist = result_distance[x * 13 +: 13];
+                        result_cnt  = result_count[x * 4 +: 4];
                     end
                 end
                 if (alloc_take && alloc_position[4:1] == 4'(e)) begin
@@ -506,10 +554,24 @@ module selector #(
                         state_next        = STATE_DONE;
                         entry_length[e]   <= result_len;
                         entry_distance[e] <= result_dist;
+                        entry_count[e]    <= result_cnt;
+                    end
+                    if (near_found && near_entry == 4'(e)) begin
+                        state_next = STATE_DONE;
+                        if (near_valid)
+                            entry_count[e] <= entry_count[e] + 4'd1;
+                        if (near_better) begin
+                            entry_length[e]   <= near_length;
+                            entry_distance[e] <= near_distance[12:0];
+                        end
+                    end else if (step_insert && entry_state[e] == STATE_NEAR) begin
+                        state_next = STATE_READY;
                     end
                     if (restart) begin
                         entry_start[e] <= resolved;
-                        if (state_next == STATE_DONE)
+                        if (state_next == STATE_DONE && entry_state[e] == STATE_DONE && entry_count[e] < 4'd8)
+                            state_next = STATE_NEAR;
+                        else if (state_next == STATE_DONE || state_next == STATE_NEAR)
                             state_next = STATE_READY;
                     end
                     entry_state[e] <= state_next;

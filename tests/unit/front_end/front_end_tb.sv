@@ -187,6 +187,92 @@ module front_end_tb;
         $finish;
     end
 
+    // count why the selector waits
+    longint wait_count [0:7];
+    initial for (int k = 0; k < 8; k++) wait_count[k] = 0;
+    always @(posedge core_clk) begin
+        if (parse_busy && !dut.clearing && cycle > first_cycle && first_cycle != 0) begin
+            if (dut.u_selector.extend_active)
+                wait_count[0]++;
+            else if (dut.u_selector.step_take)
+                wait_count[1]++;
+            else if (!dut.u_selector.out_space)
+                wait_count[2]++;
+            else if (!dut.u_selector.word_ready)
+                wait_count[3]++;
+            else if (!dut.u_selector.entry_match)
+                wait_count[4]++;
+            else
+                wait_count[5 + (dut.u_selector.entry_state[dut.u_selector.index] == 3'd4)
+                           + (dut.u_selector.entry_state[dut.u_selector.index] == 3'd3) * 2]++;
+        end
+    end
+    longint dispatches = 0;
+    longint restarts = 0;
+    longint entry_restarts = 0;
+    longint pushes = 0;
+    always @(posedge core_clk) begin
+        if (dut.u_selector.dispatch_now)
+            dispatches++;
+        if (dut.u_selector.restart_valid)
+            restarts++;
+    end
+    longint busy_cycles = 0;
+    longint stopped_cycles = 0;
+    always @(posedge core_clk) begin
+        busy_cycles += $countones(dut.context_busy);
+    end
+    final $display("front_end_tb: dispatches %0d inserts %0d context busy %0d", dispatches, restarts, busy_cycles);
+    final $display("front_end_tb: cycles extend %0d step %0d full %0d input %0d unallocated %0d head %0d walk %0d ready %0d",
+                   wait_count[0], wait_count[1], wait_count[2], wait_count[3], wait_count[4], wait_count[5], wait_count[6], wait_count[7]);
+
+    longint gap_after [0:3];
+    longint gap_count [0:3];
+    longint last_take = 0;
+    int     last_kind = 0;
+    initial for (int k = 0; k < 4; k++) begin gap_after[k] = 0; gap_count[k] = 0; end
+    always @(posedge core_clk) begin
+        if (dut.u_selector.step_take || dut.u_selector.extend_finish) begin
+            gap_after[last_kind] += cycle - last_take;
+            gap_count[last_kind] += 1;
+            last_take = cycle;
+            last_kind = dut.u_selector.extend_finish ? 3 : dut.u_selector.step_extend ? 2 :
+                        (dut.u_selector.out_word[87:86] == 2'd1) ? 1 : 0;
+        end
+    end
+    final $display("front_end_tb: gaps after literal %0d/%0d copy %0d/%0d extend-start %0d/%0d extend-end %0d/%0d",
+                   gap_after[0], gap_count[0], gap_after[1], gap_count[1], gap_after[2], gap_count[2], gap_after[3], gap_count[3]);
+
+    // split waits at even positions by restarts
+    bit     was_restarted [0:15];
+    longint wait_restarted = 0;
+    longint wait_plain = 0;
+    longint count_restarted = 0;
+    longint count_plain = 0;
+    longint wait_start = 0;
+    always @(posedge core_clk) begin
+        for (int e = 0; e < 16; e++) begin
+            if (dut.u_selector.alloc_take && dut.u_selector.alloc_position[4:1] == e)
+                was_restarted[e] = 0;
+            else if (dut.u_selector.step_insert && e != dut.u_selector.index
+                     && dut.u_selector.entry_hash[e] == dut.u_selector.entry_hash[dut.u_selector.index]
+                     && dut.u_selector.entry_state[e] >= 3'd2)
+                was_restarted[e] = 1;
+        end
+        if (dut.u_selector.step_take && !dut.u_selector.resolved[0] && !dut.u_selector.group_end) begin
+            if (was_restarted[dut.u_selector.index]) begin
+                wait_restarted += cycle - wait_start;
+                count_restarted++;
+            end else begin
+                wait_plain += cycle - wait_start;
+                count_plain++;
+            end
+        end
+        if (dut.u_selector.step_take || dut.u_selector.extend_finish)
+            wait_start = cycle + 1;
+    end
+    final $display("front_end_tb: even waits restarted %0d/%0d plain %0d/%0d", wait_restarted, count_restarted, wait_plain, count_plain);
+
     // optional trace of search events
     int trace;
     initial begin
@@ -259,4 +345,47 @@ bind match_lane lane_trace u_lane_trace (
     .walk_distance(walk_distance),
     .reading      (reading),
     .chain_entry  (chain_entry)
+);
+
+module lane_stats (
+    input logic       core_clk,
+    input logic [1:0] busy,
+    input logic [1:0] stopped,
+    input logic [1:0] reading,
+    input logic       walk_push,
+    input logic       chain_request,
+    input logic       chain_grant,
+    input logic       window_request,
+    input logic       window_grant,
+    input logic       op_free
+);
+    longint busy_cycles = 0;
+    longint stopped_cycles = 0;
+    longint pushes = 0;
+    longint chain_denied = 0;
+    longint window_denied = 0;
+    longint op_full = 0;
+    always @(posedge core_clk) begin
+        busy_cycles += $countones(busy);
+        stopped_cycles += $countones(busy & stopped);
+        pushes += walk_push;
+        chain_denied += chain_request && !chain_grant;
+        window_denied += window_request && !window_grant;
+        op_full += !op_free;
+    end
+    final $display("  %m busy %0d stopped %0d pushes %0d chain denied %0d window denied %0d ops full %0d",
+                   busy_cycles, stopped_cycles, pushes, chain_denied, window_denied, op_full);
+endmodule
+
+bind match_lane lane_stats u_lane_stats (
+    .core_clk      (core_clk),
+    .busy          (busy),
+    .stopped       (stopped),
+    .reading       (reading),
+    .walk_push     (walk_push),
+    .chain_request (chain_request),
+    .chain_grant   (chain_grant),
+    .window_request(window_request),
+    .window_grant  (window_grant),
+    .op_free       (op_free)
 );
