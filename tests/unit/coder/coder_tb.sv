@@ -106,6 +106,7 @@ module coder_tb;
     int order_mode;
     int client0_traffic;
     int reset_at;
+    int corrupt;
     int seed;
     int errors_expected;
     int failures;
@@ -569,6 +570,7 @@ module coder_tb;
         if (!$value$plusargs("order=%d", order_mode)) order_mode = 0;
         if (!$value$plusargs("client0=%d", client0_traffic)) client0_traffic = 0;
         if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+        if (!$value$plusargs("corrupt=%d", corrupt)) corrupt = 0;
         client0_active = 1'b0;
         client0_block = 0;
         client0_requests = 0;
@@ -583,6 +585,16 @@ module coder_tb;
         load_memory();
         $readmemh({case_dir, "/memory_expected.hex"}, expected);
         memory_base = longint'(params[0]);
+
+        // spoil one stream word of the expected image to see the checks fail
+        if (corrupt != 0) begin
+            for (int i = WORDS / 2; i < WORDS; i++) begin
+                if (expected[i] != '0) begin
+                    expected[i][0] = ~expected[i][0];
+                    break;
+                end
+            end
+        end
         group_table_base = params[1][39:0];
         group_count = params[2][15:0];
         groups = int'(params[2]);

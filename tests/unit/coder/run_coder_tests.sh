@@ -48,6 +48,15 @@ for at in 3 40 150 700; do
     run "mixed_reset_$at" +case="$out/cases/mixed" +latency=6 +stall=20 +reset_at=$at +seed=$at
 done
 
+printf "run %-28s" "spoiled_expectation"
+if "$out/obj/coder_tb" +case="$out/cases/few" +corrupt=1 > "$out/run_spoiled.log" 2>&1 \
+    && grep -q "BENCH FAIL" "$out/run_spoiled.log" && ! grep -q "^BENCH PASS$" "$out/run_spoiled.log"; then
+    echo "pass (the testbench reports the spoiled word)"
+else
+    echo "FAIL (a spoiled expected image went unnoticed)"
+    failed=1
+fi
+
 if [ $failed -ne 0 ]; then
     echo "coder unit tests FAILED"
     exit 1
