@@ -144,9 +144,12 @@ module histogram (
   assign allocate[1] = need_entry[1] ? (need_entry[0] ? second_free : first_free) : '0;
 
   // add matched tokens to valid entries, and load fresh counts into free ones
-  // A free entry is loaded in every cycle whether it is allocated or not, which keeps the
-  // allocation off the select of the increments.
+  // A free entry is loaded in every cycle whether it is allocated or not. Token 1 can only take
+  // the second free entry, or the first when token 0 merged, so the load needs only need_entry[0].
   logic [19:0] fresh [2];
+  logic [ENTRIES-1:0] load_second;
+
+  assign load_second = second_free | {ENTRIES{~need_entry[0]}};
   logic [19:0] increment_next [ENTRIES];
 
   always_comb
@@ -166,7 +169,7 @@ module histogram (
         lane0 = match[0][entry] & (input_lane[0] == lane[1:0]);
         lane1 = match[1][entry] & (input_lane[1] == lane[1:0]);
         if (!entry_valid[entry])
-          increment_next[entry][5 * lane +: 5] = allocate[1][entry] ? fresh[1][5 * lane +: 5] : fresh[0][5 * lane +: 5];
+          increment_next[entry][5 * lane +: 5] = load_second[entry] ? fresh[1][5 * lane +: 5] : fresh[0][5 * lane +: 5];
         else if (lane0 & lane1)
           increment_next[entry][5 * lane +: 5] = count + 5'd2;
         else if (lane0 | lane1)
@@ -185,8 +188,8 @@ module histogram (
   always_ff @(posedge clk)
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (!entry_valid[entry]) begin
-        entry_bank[entry] <= allocate[1][entry] ? input_bank[1] : input_bank[0];
-        entry_row[entry] <= allocate[1][entry] ? input_row[1] : input_row[0];
+        entry_bank[entry] <= load_second[entry] ? input_bank[1] : input_bank[0];
+        entry_row[entry] <= load_second[entry] ? input_row[1] : input_row[0];
       end
       entry_increment[entry] <= increment_next[entry];
     end
@@ -364,11 +367,20 @@ module histogram (
                        add_from_history1 ? history1_word :
                        add_from_history2 ? history2_word : add_word;
 
+    // Add the low five bits and select the upper bits by their carry, so that the increment
+    // of the upper bits runs beside the low adder.
     always_comb
       for (int lane = 0; lane < 4; lane++) begin
-        logic [16:0] sum;
-        sum = {1'b0, base_word[16 * lane +: 16]} + 17'(add_increment[5 * lane +: 5]);
-        sum_word[16 * lane +: 16] = sum[16] ? 16'hFFFF : sum[15:0];
+        logic [5:0]  low_sum;
+        logic [10:0] upper;
+        logic [10:0] upper_plus_one;
+        low_sum = {1'b0, base_word[16 * lane +: 5]} + {1'b0, add_increment[5 * lane +: 5]};
+        upper = base_word[16 * lane + 5 +: 11];
+        upper_plus_one = upper + 11'd1;
+        if (low_sum[5] && upper == 11'h7FF)
+          sum_word[16 * lane +: 16] = 16'hFFFF;
+        else
+          sum_word[16 * lane +: 16] = {low_sum[5] ? upper_plus_one : upper, low_sum[4:0]};
         sum_mask[16 * lane +: 16] = {16{add_increment[5 * lane +: 5] != 5'd0}};
       end
 
