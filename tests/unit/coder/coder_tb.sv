@@ -112,7 +112,12 @@ module coder_tb;
     int failures;
     longint cycle;
 
-    logic [63:0]  params [0:7];
+    logic [63:0]  params [0:15];
+    int           model_case;
+    string        init_file;
+    string        expected_file;
+    longint       entry_base;
+    int           token_total;
     logic [31:0]  table_entries [0:511];
     logic [127:0] memory [0:WORDS-1];
     logic [127:0] expected [0:WORDS-1];
@@ -449,7 +454,7 @@ module coder_tb;
         longint position;
         int token_count;
         longint state;
-        table_entry_address = longint'(params[1]) + 32 * group;
+        table_entry_address = entry_base + 32 * group;
         beat0 = memory[word_index(table_entry_address)];
         beat1 = memory[word_index(table_entry_address + 16)];
         spill = longint'(beat0[39:0]);
@@ -521,7 +526,7 @@ module coder_tb;
         end
         $display("pass %0d: %0d cycles, %0d tokens, %0d cycles with eight slots busy, %0d tokens in them, %0d stalls",
                  pass, cycle - start_cycle, tokens_coded, full_cycles, full_tokens, stall_cycles);
-        if (tokens_coded != int'(params[3])) fail($sformatf("coded %0d tokens, expected %0d", tokens_coded, params[3]));
+        if (tokens_coded != token_total) fail($sformatf("coded %0d tokens, expected %0d", tokens_coded, token_total));
         if (full_cycles > 0)
             $display("FIGURE coder_tokens_per_cycle %0.3f", real'(full_tokens) / real'(full_cycles));
         repeat (20) @(posedge core_clk);
@@ -530,7 +535,7 @@ module coder_tb;
 
     task automatic load_memory();
         for (int i = 0; i < WORDS; i++) memory[i] = '0;
-        $readmemh({case_dir, "/memory_init.hex"}, memory);
+        $readmemh({case_dir, init_file}, memory);
     endtask
 
     task automatic compare_memory();
@@ -571,6 +576,7 @@ module coder_tb;
         if (!$value$plusargs("client0=%d", client0_traffic)) client0_traffic = 0;
         if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
         if (!$value$plusargs("corrupt=%d", corrupt)) corrupt = 0;
+        if (!$value$plusargs("model=%d", model_case)) model_case = 0;
         client0_active = 1'b0;
         client0_block = 0;
         client0_requests = 0;
@@ -580,11 +586,30 @@ module coder_tb;
                  case_dir, latency, stall_percent, write_stall_percent, order_mode, client0_traffic, reset_at);
 
         for (int i = 0; i < WORDS; i++) expected[i] = '0;
+        // read a case of this testbench, or one of the reference model after its first pass
+        for (int i = 0; i < 16; i++) params[i] = '0;
         $readmemh({case_dir, "/params.hex"}, params);
         $readmemh({case_dir, "/table.hex"}, table_entries);
-        load_memory();
-        $readmemh({case_dir, "/memory_expected.hex"}, expected);
         memory_base = longint'(params[0]);
+        if (model_case != 0) begin
+            init_file = "/memory_pass1.hex";
+            expected_file = "/memory.hex";
+            group_table_base = params[2][39:0];
+            group_count = params[3][15:0];
+            token_total = int'(params[5]);
+            errors_expected = 0;
+        end else begin
+            init_file = "/memory_init.hex";
+            expected_file = "/memory_expected.hex";
+            group_table_base = params[1][39:0];
+            group_count = params[2][15:0];
+            token_total = int'(params[3]);
+            errors_expected = int'(params[4]);
+        end
+        entry_base = longint'({group_table_base[39:5], 5'd0});
+        groups = int'(group_count);
+        load_memory();
+        $readmemh({case_dir, expected_file}, expected);
 
         // spoil one stream word of the expected image to see the checks fail
         if (corrupt != 0) begin
@@ -595,10 +620,6 @@ module coder_tb;
                 end
             end
         end
-        group_table_base = params[1][39:0];
-        group_count = params[2][15:0];
-        groups = int'(params[2]);
-        errors_expected = int'(params[4]);
 
         // hold the reset for 20 cycles
         repeat (20) @(posedge core_clk);
