@@ -544,11 +544,13 @@ module ans_coder (
     end
 
     // ------------------------------------------------------------------
-    // State ring: renormalization, then a restoring divider over seven stages
+    // State ring: renormalization, then a divider of three quotient bits a
+    // stage (one radix-4 and one radix-2 restoring step) over seven stages
 
     logic [8:1][12:0] ring_remainder;
     logic [8:1][19:0] ring_quotient;
-    logic [8:1][12:0] ring_frequency;
+    logic [7:1][12:0] ring_frequency;
+    logic [7:1][14:0] ring_triple;
     logic [8:1][11:0] ring_start;
 
     logic [11:0] state_low;
@@ -568,25 +570,48 @@ module ans_coder (
         ring_remainder[1] <= {1'b0, state_divided[31:20]};
         ring_quotient[1] <= state_divided[19:0];
         ring_frequency[1] <= is_token ? p3_frequency : 13'd4096;
+        ring_triple[1] <= is_token ? {2'd0, p3_frequency} + {1'b0, p3_frequency, 1'b0} : 15'd12288;
         ring_start[1] <= is_token ? p3_start : 12'd0;
     end
 
     for (genvar stage = 2; stage <= 8; stage++) begin : g_divide
-        localparam int STEPS = (stage == 8) ? 2 : 3;
         logic [12:0] remainder;
         logic [19:0] quotient;
 
         always_comb begin
-            logic [13:0] trial;
-            remainder = ring_remainder[stage-1];
-            quotient = ring_quotient[stage-1];
-            for (int step = 0; step < STEPS; step++) begin
-                trial = {remainder, quotient[19]};
-                if (trial >= {1'b0, ring_frequency[stage-1]}) begin
-                    remainder = 13'(trial - {1'b0, ring_frequency[stage-1]});
+            logic [14:0] trial;
+            logic [15:0] less_one;
+            logic [15:0] less_two;
+            logic [15:0] less_three;
+            logic [13:0] single;
+
+            // take two quotient bits against f, 2f and 3f
+            trial = {ring_remainder[stage-1], ring_quotient[stage-1][19:18]};
+            less_one = {1'b0, trial} - {3'd0, ring_frequency[stage-1]};
+            less_two = {1'b0, trial} - {2'd0, ring_frequency[stage-1], 1'b0};
+            less_three = {1'b0, trial} - {1'b0, ring_triple[stage-1]};
+            if (!less_three[15]) begin
+                remainder = less_three[12:0];
+                quotient = {ring_quotient[stage-1][17:0], 2'd3};
+            end else if (!less_two[15]) begin
+                remainder = less_two[12:0];
+                quotient = {ring_quotient[stage-1][17:0], 2'd2};
+            end else if (!less_one[15]) begin
+                remainder = less_one[12:0];
+                quotient = {ring_quotient[stage-1][17:0], 2'd1};
+            end else begin
+                remainder = trial[12:0];
+                quotient = {ring_quotient[stage-1][17:0], 2'd0};
+            end
+
+            // take one more bit, except in the last stage
+            if (stage < 8) begin
+                single = {remainder, quotient[19]};
+                if (single >= {1'b0, ring_frequency[stage-1]}) begin
+                    remainder = 13'(single - {1'b0, ring_frequency[stage-1]});
                     quotient = {quotient[18:0], 1'b1};
                 end else begin
-                    remainder = trial[12:0];
+                    remainder = single[12:0];
                     quotient = {quotient[18:0], 1'b0};
                 end
             end
@@ -595,8 +620,14 @@ module ans_coder (
         always_ff @(posedge pipeline_clk) begin
             ring_remainder[stage] <= remainder;
             ring_quotient[stage] <= quotient;
-            ring_frequency[stage] <= ring_frequency[stage-1];
             ring_start[stage] <= ring_start[stage-1];
+        end
+
+        if (stage < 8) begin : g_carry
+            always_ff @(posedge pipeline_clk) begin
+                ring_frequency[stage] <= ring_frequency[stage-1];
+                ring_triple[stage] <= ring_triple[stage-1];
+            end
         end
     end
 

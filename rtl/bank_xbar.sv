@@ -21,10 +21,10 @@ module bank_xbar #(
     input  logic [13:0]           select_word,
     output logic                  select_grant,
     output logic [63:0]           select_read_data,
-    input  logic [LANES-1:0]      window_request,
-    input  logic [LANES*14-1:0]   window_word,
-    output logic [LANES-1:0]      window_grant,
-    output logic [LANES*64-1:0]   window_read_data,
+    input  logic [2*LANES-1:0]    window_request,
+    input  logic [2*LANES*14-1:0] window_word,
+    output logic [2*LANES-1:0]    window_grant,
+    output logic [2*LANES*64-1:0] window_read_data,
 
     output logic [7:0]            chain_mem_enable,
     output logic [7:0]            chain_mem_write,
@@ -53,16 +53,16 @@ module bank_xbar #(
 
     // decode lane requests
     logic [2:0] chain_bank  [0:LANES-1];
-    logic [2:0] window_bank [0:LANES-1];
+    logic [2:0] window_bank [0:2*LANES-1];
     logic [2:0] chain_write_bank;
     logic [2:0] window_write_bank;
     logic [2:0] select_bank;
 
     always_comb begin
-        for (int l = 0; l < LANES; l++) begin
-            chain_bank[l]  = bank_of(chain_word[l * 14 +: 14]);
+        for (int l = 0; l < LANES; l++)
+            chain_bank[l] = bank_of(chain_word[l * 14 +: 14]);
+        for (int l = 0; l < 2 * LANES; l++)
             window_bank[l] = bank_of(window_word[l * 14 +: 14]);
-        end
     end
 
     assign chain_write_bank  = bank_of(chain_write_word);
@@ -134,8 +134,8 @@ module bank_xbar #(
                     row   = select_word[10:3];
                     select_grant = 1'b1;
                 end
-                for (int k = 0; k < LANES; k++) begin
-                    lane = (int'(rotate) + k) % LANES;
+                for (int k = 0; k < 2 * LANES; k++) begin
+                    lane = (2 * int'(rotate) + k) % (2 * LANES);
                     if (!found && window_request[lane] && window_bank[lane] == 3'(b)) begin
                         found = 1'b1;
                         row   = window_word[lane * 14 + 3 +: 8];
@@ -144,7 +144,7 @@ module bank_xbar #(
                 if (found) begin
                     window_mem_enable[b] = 1'b1;
                     window_mem_address[b * 8 +: 8] = row;
-                    for (int l = 0; l < LANES; l++) begin
+                    for (int l = 0; l < 2 * LANES; l++) begin
                         if (window_request[l] && window_bank[l] == 3'(b) && window_word[l * 14 + 3 +: 8] == row)
                             window_grant[l] = 1'b1;
                     end
@@ -155,22 +155,22 @@ module bank_xbar #(
 
     // return read data in the next cycle
     logic [2:0] chain_return  [0:LANES-1];
-    logic [2:0] window_return [0:LANES-1];
+    logic [2:0] window_return [0:2*LANES-1];
     logic [2:0] select_return;
 
     always_ff @(posedge core_clk) begin
-        for (int l = 0; l < LANES; l++) begin
-            chain_return[l]  <= chain_bank[l];
+        for (int l = 0; l < LANES; l++)
+            chain_return[l] <= chain_bank[l];
+        for (int l = 0; l < 2 * LANES; l++)
             window_return[l] <= window_bank[l];
-        end
         select_return <= select_bank;
     end
 
     always_comb begin
-        for (int l = 0; l < LANES; l++) begin
-            chain_read_data[l * 64 +: 64]  = chain_mem_read_data[chain_return[l] * 64 +: 64];
+        for (int l = 0; l < LANES; l++)
+            chain_read_data[l * 64 +: 64] = chain_mem_read_data[chain_return[l] * 64 +: 64];
+        for (int l = 0; l < 2 * LANES; l++)
             window_read_data[l * 64 +: 64] = window_mem_read_data[window_return[l] * 64 +: 64];
-        end
         select_read_data = window_mem_read_data[select_return * 64 +: 64];
     end
 

@@ -72,7 +72,7 @@ module front_end #(
     logic [15:0]            dispatch_start;
     logic [12:0]            dispatch_limit;
     logic [3:0]             dispatch_left;
-    logic [127:0]           dispatch_symbols;
+    logic [191:0]           dispatch_symbols;
     logic                   restart_valid;
     logic [10:0]            restart_hash;
     logic [15:0]            restart_position;
@@ -100,10 +100,10 @@ module front_end #(
     logic [LANES*14-1:0]  chain_word;
     logic [LANES-1:0]     chain_grant;
     logic [LANES*64-1:0]  chain_read_data;
-    logic [LANES-1:0]     window_request;
-    logic [LANES*14-1:0]  window_word;
-    logic [LANES-1:0]     window_grant;
-    logic [LANES*64-1:0]  window_read_data;
+    logic [CONTEXTS-1:0]    window_request;
+    logic [CONTEXTS*14-1:0] window_word;
+    logic [CONTEXTS-1:0]    window_grant;
+    logic [CONTEXTS*64-1:0] window_read_data;
 
     // memory ports
     logic [1:0]    head_enable;
@@ -291,10 +291,10 @@ module front_end #(
             .chain_word       (chain_word[l * 14 +: 14]),
             .chain_grant      (chain_grant[l]),
             .chain_read_data  (chain_read_data[l * 64 +: 64]),
-            .window_request   (window_request[l]),
-            .window_word      (window_word[l * 14 +: 14]),
-            .window_grant     (window_grant[l]),
-            .window_read_data (window_read_data[l * 64 +: 64]),
+            .window_request   (window_request[2 * l +: 2]),
+            .window_word      (window_word[28 * l +: 28]),
+            .window_grant     (window_grant[2 * l +: 2]),
+            .window_read_data (window_read_data[128 * l +: 128]),
             .busy             (context_busy[2 * l +: 2]),
             .result_valid     (result_valid[2 * l +: 2]),
             .result_position  (result_position[32 * l +: 32]),

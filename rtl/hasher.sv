@@ -31,15 +31,6 @@ module hasher (
     logic        load;
     logic        pending;
 
-    logic [13:0] word0;
-    logic [13:0] word1;
-    logic [13:0] word2;
-    logic        valid0;
-    logic        valid1;
-    logic        valid2;
-    logic [2:0]  count0;
-    logic [2:0]  count1;
-    logic [2:0]  count2;
     logic        known;
     logic [3:0]  left;
     logic [15:0] x0;
@@ -56,36 +47,32 @@ module hasher (
     assign position = next_position - resolved_even >= 16'h8000 ? resolved_even : next_position;
     assign in_range = (16'(position - resolved_even) < 16'd32);
 
-    // find the residuals left in the group, up to eight
-    assign word0 = position[15:2];
-    assign word1 = word0 + 14'd1;
-    assign word2 = word0 + 14'd2;
-    assign valid0 = 14'(word0 - resolved_word) < 14'(write_word - resolved_word);
-    assign valid1 = 14'(word1 - resolved_word) < 14'(write_word - resolved_word);
-    assign valid2 = 14'(word2 - resolved_word) < 14'(write_word - resolved_word);
-    assign count0 = ring_count[word0[3:0] * 3 +: 3];
-    assign count1 = ring_count[word1[3:0] * 3 +: 3];
-    assign count2 = ring_count[word2[3:0] * 3 +: 3];
-
+    // find the residuals left in the group, up to twelve
     always_comb begin
-        known = 1'b0;
-        left  = 4'd8;
-        if (valid0) begin
-            if (ring_last[word0[3:0]]) begin
-                known = 1'b1;
-                left  = (count0 > {1'b0, position[1], 1'b0}) ? 4'(count0 - {1'b0, position[1], 1'b0}) : 4'd0;
-            end else if (valid1) begin
-                if (ring_last[word1[3:0]]) begin
-                    known = 1'b1;
-                    left  = position[1] ? 4'(4'd2 + count1) : 4'(4'd4 + count1);
-                    if (left > 4'd8)
-                        left = 4'd8;
-                end else if (!position[1]) begin
-                    known = 1'b1;
-                end else if (valid2) begin
-                    known = 1'b1;
-                    if (ring_last[word2[3:0]] && count2 < 3'd2)
-                        left = 4'(4'd6 + count2);
+        logic        decided;
+        logic [13:0] word;
+        logic [2:0]  count;
+        logic [4:0]  reach;
+        known   = 1'b0;
+        left    = 4'd12;
+        decided = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+            word  = position[15:2] + 14'(k);
+            count = ring_count[word[3:0] * 3 +: 3];
+            reach = 5'(4 * k) + {2'd0, count} - {3'd0, position[1], 1'b0};
+            if (!decided) begin
+                if (14'(word - resolved_word) >= 14'(write_word - resolved_word)) begin
+                    decided = 1'b1;
+                end else if (ring_last[word[3:0]]) begin
+                    decided = 1'b1;
+                    known   = 1'b1;
+                    if (5'(4 * k) + {2'd0, count} <= {3'd0, position[1], 1'b0})
+                        left = 4'd0;
+                    else if (reach < 5'd12)
+                        left = reach[3:0];
+                end else if (5'(4 * k + 4) - {3'd0, position[1], 1'b0} >= 5'd12) begin
+                    decided = 1'b1;
+                    known   = 1'b1;
                 end
             end
         end
@@ -98,7 +85,7 @@ module hasher (
     assign x3 = ring_data[{position[5:0] + 6'd3, 4'd0} +: 16];
     assign mixed = x0 ^ {x1[10:0], x1[15:11]} ^ {x2[5:0], x2[15:6]} ^ {x3[0], x3[15:1]};
 
-    assign offset = ring_offset[word0[3:0] * 13 +: 13];
+    assign offset = ring_offset[position[5:2] * 13 +: 13];
 
     // hold one allocation until taken
     assign stale = 16'(alloc_position - resolved_even) >= 16'h8000;

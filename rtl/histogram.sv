@@ -154,9 +154,9 @@ module histogram (
 
   always_comb
     for (int lane = 0; lane < 4; lane++) begin
-      fresh[0][5 * lane +: 5] = 5'(input_lane[0] == lane[1:0]) +
-                                5'(input_valid[1] & same_word & (input_lane[1] == lane[1:0]));
-      fresh[1][5 * lane +: 5] = 5'(input_lane[1] == lane[1:0]);
+      fresh[0][5 * lane +: 5] = {4'd0, input_lane[0] == lane[1:0]} +
+                                {4'd0, input_valid[1] & same_word & (input_lane[1] == lane[1:0])};
+      fresh[1][5 * lane +: 5] = {4'd0, input_lane[1] == lane[1:0]};
     end
 
   always_comb
@@ -404,7 +404,8 @@ module histogram (
 
   end
 
-  // count memories, bank 0 for even tokens
+  // count memories, u_hist_mem0 for even tokens and u_hist_mem1 for odd ones
+  // The floorplan finds both macros by these instance names.
   regfile_64x64 u_hist_mem0 (
     .clk          (clk),
     .read_enable  (macro_read_enable[0]),

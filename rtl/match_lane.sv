@@ -1,4 +1,4 @@
-// Match lane: two interleaved chain walks and the candidate compare
+// Match lane: two interleaved chain walks and their candidate compares
 
 module match_lane (
     input  logic          core_clk,
@@ -13,7 +13,7 @@ module match_lane (
     input  logic [15:0]   dispatch_start,
     input  logic [12:0]   dispatch_limit,
     input  logic [3:0]    dispatch_left,
-    input  logic [127:0]  dispatch_symbols,
+    input  logic [191:0]  dispatch_symbols,
 
     input  logic          restart_valid,
     input  logic [10:0]   restart_hash,
@@ -30,10 +30,10 @@ module match_lane (
     output logic [13:0]   chain_word,
     input  logic          chain_grant,
     input  logic [63:0]   chain_read_data,
-    output logic          window_request,
-    output logic [13:0]   window_word,
-    input  logic          window_grant,
-    input  logic [63:0]   window_read_data,
+    output logic [1:0]    window_request,
+    output logic [27:0]   window_word,
+    input  logic [1:0]    window_grant,
+    input  logic [127:0]  window_read_data,
 
     output logic [1:0]    busy,
     output logic [1:0]    result_valid,
@@ -50,6 +50,11 @@ module match_lane (
         accept = (length >= 4'd4);
     endfunction
 
+    // lengths past eight only extend a copy, they never rank a candidate
+    function automatic logic [3:0] ranked(input logic [3:0] length);
+        ranked = (length > 4'd8) ? 4'd8 : length;
+    endfunction
+
     logic [15:0] resolved_even;
     assign resolved_even = {resolved[15:1], 1'b0};
 
@@ -58,7 +63,7 @@ module match_lane (
     logic [10:0]  hash      [0:1];
     logic [12:0]  limit     [0:1];
     logic [3:0]   left      [0:1];
-    logic [127:0] symbols   [0:1];
+    logic [191:0] symbols   [0:1];
     logic [15:0]  candidate [0:1];
     logic [1:0]   fresh;
     logic [1:0]   need_read;
@@ -69,92 +74,84 @@ module match_lane (
     logic [3:0]   best_length   [0:1];
     logic [12:0]  best_distance [0:1];
     logic [2:0]   epoch     [0:1];
+    logic [1:0]   prepend;
+    logic [15:0]  prepend_position [0:1];
     logic         turn;
 
     logic [1:0]   restart_hit;
+    logic [1:0]   restart_prepend;
     logic [1:0]   abort;
+    logic [1:0]   full;
     logic [1:0]   pending_ops;
     logic [1:0]   done;
-    logic [1:0]   full;
-
-    // compare ops
-    logic [OPS-1:0] op_valid;
-    logic [OPS-1:0] op_inflight;
-    logic           op_context  [0:OPS-1];
-    logic [2:0]     op_epoch    [0:OPS-1];
-    logic [15:0]    op_candidate [0:OPS-1];
-    logic [12:0]    op_distance [0:OPS-1];
-    logic [1:0]     op_word     [0:OPS-1];
-    logic [3:0]     op_length   [0:OPS-1];
-    logic [OPS-1:0] op_current;
-    logic [OPS-1:0] op_useful;
-
-    logic           op_free;
-    logic [1:0]     free_slot;
-    logic           op_issue;
-    logic [1:0]     issue_slot;
-
-    logic           second_valid;
-    logic [1:0]     second_slot;
-    logic           third_valid;
-    logic [1:0]     third_slot;
-    logic [63:0]    third_data;
-
-    logic         compare_context;
-    logic [3:0]   compare_left;
-    logic [3:0]   compare_length;
-    logic         compare_more;
-    logic         compare_best;
-    logic [127:0] compare_symbols;
     logic         dispatch_restart;
 
-    // check the candidate of the context whose turn it is
+    // compare ops, one table a context
+    logic [OPS-1:0] op_valid     [0:1];
+    logic [OPS-1:0] op_inflight  [0:1];
+    logic [OPS-1:0] op_useful    [0:1];
+    logic [2:0]     op_epoch     [0:1][0:OPS-1];
+    logic [15:0]    op_candidate [0:1][0:OPS-1];
+    logic [12:0]    op_distance  [0:1][0:OPS-1];
+    logic [1:0]     op_word      [0:1][0:OPS-1];
+    logic [3:0]     op_length    [0:1][0:OPS-1];
+    logic [1:0]     op_free;
+    logic [1:0]     free_slot    [0:1];
+    logic [1:0]     op_issue;
+    logic [1:0]     issue_slot   [0:1];
+
+    logic [1:0]     second_valid;
+    logic [1:0]     second_slot  [0:1];
+    logic [1:0]     third_valid;
+    logic [1:0]     third_slot   [0:1];
+    logic [63:0]    third_data   [0:1];
+    logic [3:0]     compare_length [0:1];
+    logic [1:0]     compare_more;
+    logic [1:0]     compare_best;
+
+    // the walk of the context whose turn it is
     logic        walk_active;
     logic [15:0] walk_distance;
     logic        walk_valid;
     logic        walk_push;
+    logic [15:0] prepend_distance;
+    logic        prepend_push;
+    logic        prepend_take;
 
     // a restart of the cycle of dispatch is not yet seen by the table
     assign dispatch_restart = restart_valid && restart_hash == dispatch_hash
                               && dispatch_position != restart_position
                               && 16'(dispatch_position - restart_position) < 16'h8000;
 
-    // older candidates cannot beat a match of eight
-    always_comb begin
-        for (int c = 0; c < 2; c++)
-            full[c] = (best_length[c] == 4'd8);
-        for (int o = 0; o < OPS; o++)
-            op_useful[o] = op_valid[o] && op_epoch[o] == epoch[op_context[o]]
-                           && !(full[op_context[o]] && op_distance[o] > best_distance[op_context[o]]);
-    end
-
+    // find restarts, aborts and finished walks
     always_comb begin
         for (int c = 0; c < 2; c++) begin
+            full[c] = (best_length[c] >= 4'd8);
+            for (int o = 0; o < OPS; o++)
+                op_useful[c][o] = op_valid[c][o] && op_epoch[c][o] == epoch[c]
+                                  && !(full[c] && op_distance[c][o] > best_distance[c]);
             restart_hit[c] = busy[c] && restart_valid && hash[c] == restart_hash
                              && position[c] != restart_position
                              && 16'(position[c] - restart_position) < 16'h8000;
+            restart_prepend[c] = !prepend[c] && count[c] < 4'd8;
             abort[c] = busy[c] && 16'(position[c] - resolved_even) >= 16'h8000;
-        end
-    end
-
-    always_comb begin
-        for (int c = 0; c < 2; c++) begin
-            pending_ops[c] = 1'b0;
-            for (int o = 0; o < OPS; o++) begin
-                if (op_useful[o] && op_context[o] == c[0])
-                    pending_ops[c] = 1'b1;
-            end
+            pending_ops[c] = |op_useful[c];
             done[c] = busy[c] && (stopped[c] || full[c]) && !reading[c] && !pending_ops[c]
-                      && !restart_hit[c] && !abort[c];
+                      && !prepend[c] && !restart_hit[c] && !abort[c];
         end
     end
 
+    // check one candidate, or the prepended insert, and read its chain entry
     assign walk_active   = busy[turn] && !stopped[turn] && !full[turn] && !reading[turn]
-                           && !restart_hit[turn] && !abort[turn];
+                           && !restart_hit[turn] && !abort[turn] && !prepend[turn];
     assign walk_distance = position[turn] - candidate[turn];
     assign walk_valid    = walk_distance != 16'd0 && walk_distance <= {3'd0, limit[turn]}
                            && walk_distance > {3'd0, last_distance[turn]} && count[turn] < 4'd8;
-    assign walk_push     = walk_active && fresh[turn] && walk_valid && op_free;
+    assign walk_push     = walk_active && fresh[turn] && walk_valid && op_free[turn];
+
+    assign prepend_distance = position[turn] - prepend_position[turn];
+    assign prepend_take     = busy[turn] && prepend[turn] && !restart_hit[turn] && !abort[turn] && op_free[turn];
+    assign prepend_push     = prepend_take && prepend_distance <= {3'd0, limit[turn]};
 
     assign chain_request = walk_active && (fresh[turn] || need_read[turn]);
     assign chain_word    = candidate[turn][15:2];
@@ -184,6 +181,7 @@ module match_lane (
             need_read <= 2'b00;
             reading   <= 2'b00;
             stopped   <= 2'b00;
+            prepend   <= 2'b00;
             turn      <= 1'b0;
             epoch[0]  <= 3'd0;
             epoch[1]  <= 3'd0;
@@ -202,26 +200,41 @@ module match_lane (
                     need_read[c]     <= 1'b0;
                     reading[c]       <= 1'b0;
                     stopped[c]       <= 1'b0;
+                    prepend[c]       <= 1'b0;
                     count[c]         <= 4'd0;
                     last_distance[c] <= 13'd0;
                     best_length[c]   <= 4'd0;
                     best_distance[c] <= 13'd0;
                     epoch[c]         <= epoch[c] + 3'd1;
                 end else if (abort[c] || done[c]) begin
-                    busy[c] <= 1'b0;
+                    busy[c]    <= 1'b0;
+                    prepend[c] <= 1'b0;
+                end else if (restart_hit[c] && restart_prepend[c]) begin
+                    // the insert goes in front of the walk, which keeps its candidates
+                    prepend[c]          <= 1'b1;
+                    prepend_position[c] <= restart_position;
+                    count[c]            <= count[c] + 4'd1;
+                    if (turn != c[0] && reading[c]) begin
+                        candidate[c] <= chain_entry;
+                        fresh[c]     <= 1'b1;
+                        reading[c]   <= 1'b0;
+                    end
                 end else if (restart_hit[c]) begin
                     candidate[c]     <= restart_position;
                     fresh[c]         <= 1'b1;
                     need_read[c]     <= 1'b0;
                     reading[c]       <= 1'b0;
                     stopped[c]       <= 1'b0;
+                    prepend[c]       <= 1'b0;
                     count[c]         <= 4'd0;
                     last_distance[c] <= 13'd0;
                     best_length[c]   <= 4'd0;
                     best_distance[c] <= 13'd0;
                     epoch[c]         <= epoch[c] + 3'd1;
                 end else if (turn == c[0]) begin
-                    if (walk_active && fresh[c]) begin
+                    if (prepend_take) begin
+                        prepend[c] <= 1'b0;
+                    end else if (walk_active && fresh[c]) begin
                         if (!walk_valid) begin
                             stopped[c] <= 1'b1;
                             fresh[c]   <= 1'b0;
@@ -245,118 +258,121 @@ module match_lane (
                     fresh[c]     <= 1'b1;
                     reading[c]   <= 1'b0;
                 end
-                if (third_valid && op_context[third_slot] == c[0] && compare_best && !restart_hit[c]
+                if (third_valid[c] && compare_best[c] && !(restart_hit[c] && !restart_prepend[c])
                     && !(dispatch_valid && dispatch_context == c[0])) begin
-                    best_length[c]   <= compare_length;
-                    best_distance[c] <= op_distance[third_slot];
+                    best_length[c]   <= compare_length[c];
+                    best_distance[c] <= op_distance[c][third_slot[c]];
                 end
             end
         end
     end
 
-    // find op slots
+    // pick op slots
     always_comb begin
-        op_free   = 1'b0;
-        free_slot = 2'd0;
-        for (int o = OPS - 1; o >= 0; o--) begin
-            if (!op_valid[o]) begin
-                op_free   = 1'b1;
-                free_slot = 2'(o);
+        for (int c = 0; c < 2; c++) begin
+            op_free[c]    = 1'b0;
+            free_slot[c]  = 2'd0;
+            op_issue[c]   = 1'b0;
+            issue_slot[c] = 2'd0;
+            for (int o = OPS - 1; o >= 0; o--) begin
+                if (!op_valid[c][o]) begin
+                    op_free[c]   = 1'b1;
+                    free_slot[c] = 2'(o);
+                end
+                if (op_useful[c][o] && busy[c] && !op_inflight[c][o]) begin
+                    op_issue[c]   = 1'b1;
+                    issue_slot[c] = 2'(o);
+                end
             end
-        end
-        for (int o = 0; o < OPS; o++)
-            op_current[o] = op_useful[o] && busy[op_context[o]];
-        op_issue   = 1'b0;
-        issue_slot = 2'd0;
-        for (int o = OPS - 1; o >= 0; o--) begin
-            if (op_current[o] && !op_inflight[o]) begin
-                op_issue   = 1'b1;
-                issue_slot = 2'(o);
-            end
+            window_request[c] = op_issue[c];
+            window_word[c * 14 +: 14] = op_candidate[c][issue_slot[c]][15:2] + 14'(op_word[c][issue_slot[c]]);
         end
     end
-
-    assign window_request = op_issue;
-    assign window_word    = op_candidate[issue_slot][15:2] + 14'(op_word[issue_slot]);
 
     // compare one window word against the searched residuals
-
     always_comb begin
-        logic        run;
-        logic signed [5:0] offset;
-        compare_context = op_context[third_slot];
-        compare_left    = left[compare_context];
-        compare_symbols = symbols[compare_context];
-        compare_length  = op_length[third_slot];
-        run             = 1'b1;
-        for (int q = 0; q < 4; q++) begin
-            offset = $signed({2'b00, op_word[third_slot], 2'b00}) + 6'(q) - $signed({3'b000, op_candidate[third_slot][1], 1'b0});
-            if (offset >= $signed({2'b00, op_length[third_slot]}) && offset < $signed({2'b00, compare_left})) begin
-                if (run && third_data[q * 16 +: 16] == compare_symbols[offset[2:0] * 16 +: 16])
-                    compare_length = 4'(offset + 6'sd1);
-                else
-                    run = 1'b0;
-            end
-        end
-        compare_more = run && compare_length < compare_left;
-        compare_best = !compare_more && op_epoch[third_slot] == epoch[compare_context]
-                       && accept(compare_length, op_distance[third_slot])
-                       && (compare_length > best_length[compare_context]
-                           || (compare_length == best_length[compare_context]
-                               && op_distance[third_slot] < best_distance[compare_context]));
-    end
-
-    // run the op table
-    always_ff @(posedge core_clk) begin
-        if (reset || parse_start) begin
-            op_valid     <= '0;
-            op_inflight  <= '0;
-            second_valid <= 1'b0;
-            third_valid  <= 1'b0;
-        end else begin
-            second_valid <= op_issue && window_grant;
-            third_valid  <= second_valid;
-            for (int o = 0; o < OPS; o++) begin
-                if (op_valid[o] && !op_inflight[o] && !op_current[o])
-                    op_valid[o] <= 1'b0;
-            end
-            if (op_issue && window_grant)
-                op_inflight[issue_slot] <= 1'b1;
-            if (third_valid) begin
-                op_inflight[third_slot] <= 1'b0;
-                if (compare_more) begin
-                    op_word[third_slot]   <= op_word[third_slot] + 2'd1;
-                    op_length[third_slot] <= compare_length;
-                end else begin
-                    op_valid[third_slot] <= 1'b0;
+        for (int c = 0; c < 2; c++) begin
+            logic        run;
+            logic signed [5:0] offset;
+            logic [1:0]  slot;
+            slot = third_slot[c];
+            compare_length[c] = op_length[c][slot];
+            run = 1'b1;
+            for (int q = 0; q < 4; q++) begin
+                offset = $signed({2'b00, op_word[c][slot], 2'b00}) + 6'(q)
+                         - $signed({3'b000, op_candidate[c][slot][1], 1'b0});
+                if (offset >= $signed({2'b00, op_length[c][slot]}) && offset < $signed({2'b00, left[c]})) begin
+                    if (run && third_data[c][q * 16 +: 16] == symbols[c][offset[3:0] * 16 +: 16])
+                        compare_length[c] = 4'(offset + 6'sd1);
+                    else
+                        run = 1'b0;
                 end
             end
-            if (walk_push) begin
-                op_valid[free_slot]     <= 1'b1;
-                op_inflight[free_slot]  <= 1'b0;
-                op_context[free_slot]   <= turn;
-                op_epoch[free_slot]     <= epoch[turn];
-                op_candidate[free_slot] <= candidate[turn];
-                op_distance[free_slot]  <= walk_distance[12:0];
-                op_word[free_slot]      <= 2'd0;
-                op_length[free_slot]    <= 4'd0;
+            compare_more[c] = run && compare_length[c] < left[c];
+            compare_best[c] = !compare_more[c] && op_epoch[c][slot] == epoch[c]
+                              && accept(ranked(compare_length[c]), op_distance[c][slot])
+                              && (ranked(compare_length[c]) > ranked(best_length[c])
+                                  || (ranked(compare_length[c]) == ranked(best_length[c])
+                                      && op_distance[c][slot] < best_distance[c]));
+        end
+    end
+
+    // run the op tables
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start) begin
+            for (int c = 0; c < 2; c++) begin
+                op_valid[c]    <= '0;
+                op_inflight[c] <= '0;
+            end
+            second_valid <= 2'b00;
+            third_valid  <= 2'b00;
+        end else begin
+            second_valid <= op_issue & window_grant;
+            third_valid  <= second_valid;
+            for (int c = 0; c < 2; c++) begin
+                for (int o = 0; o < OPS; o++) begin
+                    if (op_valid[c][o] && !op_inflight[c][o] && !(op_useful[c][o] && busy[c]))
+                        op_valid[c][o] <= 1'b0;
+                end
+                if (op_issue[c] && window_grant[c])
+                    op_inflight[c][issue_slot[c]] <= 1'b1;
+                if (third_valid[c]) begin
+                    op_inflight[c][third_slot[c]] <= 1'b0;
+                    if (compare_more[c]) begin
+                        op_word[c][third_slot[c]]   <= op_word[c][third_slot[c]] + 2'd1;
+                        op_length[c][third_slot[c]] <= compare_length[c];
+                    end else begin
+                        op_valid[c][third_slot[c]] <= 1'b0;
+                    end
+                end
+                if (turn == c[0] && (walk_push || prepend_push)) begin
+                    op_valid[c][free_slot[c]]     <= 1'b1;
+                    op_inflight[c][free_slot[c]]  <= 1'b0;
+                    op_epoch[c][free_slot[c]]     <= epoch[c];
+                    op_candidate[c][free_slot[c]] <= prepend_push ? prepend_position[c] : candidate[c];
+                    op_distance[c][free_slot[c]]  <= prepend_push ? prepend_distance[12:0] : walk_distance[12:0];
+                    op_word[c][free_slot[c]]      <= 2'd0;
+                    op_length[c][free_slot[c]]    <= 4'd0;
+                end
             end
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (op_issue && window_grant)
-            second_slot <= issue_slot;
-        if (second_valid) begin
-            third_slot <= second_slot;
-            third_data <= window_read_data;
+        for (int c = 0; c < 2; c++) begin
+            if (op_issue[c] && window_grant[c])
+                second_slot[c] <= issue_slot[c];
+            if (second_valid[c]) begin
+                third_slot[c] <= second_slot[c];
+                third_data[c] <= window_read_data[c * 64 +: 64];
+            end
         end
     end
 
     // report finished walks
     always_comb begin
         for (int c = 0; c < 2; c++) begin
-            result_valid[c]            = done[c] && !(dispatch_valid && dispatch_context == c[0]);
+            result_valid[c]               = done[c] && !(dispatch_valid && dispatch_context == c[0]);
             result_position[c * 16 +: 16] = position[c];
             result_length[c * 4 +: 4]     = best_length[c];
             result_distance[c * 13 +: 13] = best_distance[c];

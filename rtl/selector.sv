@@ -42,7 +42,7 @@ module selector #(
     output logic [15:0]            dispatch_start,
     output logic [12:0]            dispatch_limit,
     output logic [3:0]             dispatch_left,
-    output logic [127:0]           dispatch_symbols,
+    output logic [191:0]           dispatch_symbols,
     output logic                   restart_valid,
     output logic [10:0]            restart_hash,
     output logic [15:0]            restart_position,
@@ -88,6 +88,11 @@ module selector #(
     localparam logic [1:0] KIND_LITERAL = 2'd0;
     localparam logic [1:0] KIND_COPY    = 2'd1;
     localparam logic [1:0] KIND_END     = 2'd2;
+
+    // lengths past eight only extend a copy, they never rank a candidate
+    function automatic logic [3:0] ranked(input logic [3:0] length);
+        ranked = (length > 4'd8) ? 4'd8 : length;
+    endfunction
 
     function automatic logic [15:0] symbol_at(input logic [1023:0] ring, input logic [15:0] position);
         symbol_at = ring[{position[5:0], 4'd0} +: 16];
@@ -222,7 +227,7 @@ module selector #(
                     step_next   = resolved + 16'd1;
                     offset_next = offset + 32'd1;
                     previous_next = current_symbol;
-                end else if (entry_length[index] != 4'd8) begin
+                end else if (entry_length[index] != 4'd12) begin
                     out_push    = 1'b1;
                     out_word    = {KIND_COPY, 16'd0, previous, 5'd0, entry_length[index], entry_distance[index], 32'd0};
                     step_next   = resolved + 16'(entry_length[index]);
@@ -230,8 +235,8 @@ module selector #(
                     previous_next = symbol_at(ring_data, resolved + 16'(entry_length[index]) - 16'd1);
                 end else begin
                     step_extend = 1'b1;
-                    step_next   = resolved + 16'd8;
-                    offset_next = offset + 32'd8;
+                    step_next   = resolved + 16'd12;
+                    offset_next = offset + 32'd12;
                 end
             end
         end
@@ -329,9 +334,9 @@ module selector #(
             extend_offset      <= offset;
             extend_distance    <= entry_distance[index];
             extend_source      <= resolved - {3'd0, entry_distance[index]};
-            extend_issue       <= 14'(16'(resolved - {3'd0, entry_distance[index]} + 16'd8) >> 2);
+            extend_issue       <= 14'(16'(resolved - {3'd0, entry_distance[index]} + 16'd12) >> 2);
             extend_prev        <= previous;
-            extend_prev_symbol <= symbol_at(ring_data, resolved + 16'd7);
+            extend_prev_symbol <= symbol_at(ring_data, resolved + 16'd11);
         end else begin
             if (select_request && select_grant)
                 extend_issue <= extend_issue + 14'd1;
@@ -443,7 +448,7 @@ module selector #(
             dispatch_start    <= entry_start[chosen_entry];
             dispatch_limit    <= entry_limit[chosen_entry];
             dispatch_left     <= entry_left[chosen_entry];
-            for (int q = 0; q < 8; q++)
+            for (int q = 0; q < 12; q++)
                 dispatch_symbols[q * 16 +: 16] <= symbol_at(ring_data, entry_position[chosen_entry] + 16'(q));
         end
     end
@@ -464,7 +469,7 @@ module selector #(
     end
 
     // compare the newest insert against finished searches of its hash
-    logic [127:0] near_symbols;
+    logic [191:0] near_symbols;
     logic         near_found;
     logic [3:0]   near_entry;
     logic [3:0]   near_length;
@@ -474,7 +479,7 @@ module selector #(
 
     always_ff @(posedge core_clk) begin
         if (step_insert) begin
-            for (int q = 0; q < 8; q++)
+            for (int q = 0; q < 12; q++)
                 near_symbols[q * 16 +: 16] <= symbol_at(ring_data, resolved + 16'(q));
         end
     end
@@ -493,7 +498,7 @@ module selector #(
         end
         near_length = 4'd0;
         run = 1'b1;
-        for (int q = 0; q < 8; q++) begin
+        for (int q = 0; q < 12; q++) begin
             if (run && 4'(q) < entry_left[near_entry]
                 && symbol_at(ring_data, entry_position[near_entry] + 16'(q)) == near_symbols[q * 16 +: 16])
                 near_length = 4'(q + 1);
@@ -502,7 +507,8 @@ module selector #(
         end
         near_distance = entry_position[near_entry] - entry_start[near_entry];
         near_valid    = near_distance <= {3'd0, entry_limit[near_entry]};
-        near_better   = near_valid && near_length >= 4'd4 && near_length >= entry_length[near_entry];
+        near_better   = near_valid && near_length >= 4'd4
+                        && ranked(near_length) >= ranked(entry_length[near_entry]);
     end
 
     // update the search table

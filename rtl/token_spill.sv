@@ -369,6 +369,7 @@ module token_spill (
     end
 
   // staging memories, ping-pong by word
+  // The floorplan finds u_stage_mem0 and u_stage_mem1 by these instance names.
   logic [1:0] stage_enable;
   logic [1:0] stage_write;
   logic [7:0] stage_address [2];

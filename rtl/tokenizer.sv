@@ -239,6 +239,8 @@ module tokenizer (
     else if (advance & stage2_valid)
       raw_sum <= (stage2_kind == KIND_GROUP_END) ? 4'd0 : raw_sum + stage2_nbits0 + stage2_nbits1;
 
+  assign hist_cluster1 = 3'd7;
+
   // output register, each side released by its own handshake
   always_ff @(posedge clk)
     if (reset) begin
@@ -258,15 +260,14 @@ module tokenizer (
   always_ff @(posedge clk)
     if (advance & stage2_valid) begin
       hist_cluster0 <= cluster0;
-      hist_cluster1 <= 3'd7;
       hist_token0 <= token0;
       hist_token1 <= token1;
       rec_count <= (stage2_kind == KIND_GROUP_END) ? 2'd0 : (stage2_kind == KIND_COPY) ? 2'd2 : 2'd1;
       rec_data0 <= {5'd0, cluster0, token0, stage2_nbits0, raw0};
       rec_data1 <= (stage2_kind == KIND_COPY) ? {5'd0, 3'd7, token1, stage2_nbits1, raw1} : 32'd0;
       rec_group_end <= stage2_kind == KIND_GROUP_END;
-      rec_residuals <= (stage2_kind == KIND_GROUP_END) ? stage2_count : 32'd0;
-      rec_raw_mod16 <= (stage2_kind == KIND_GROUP_END) ? raw_sum : 4'd0;
+      rec_residuals <= stage2_count;
+      rec_raw_mod16 <= raw_sum;
     end
 
 endmodule

@@ -355,9 +355,9 @@ module lane_stats (
     input logic       walk_push,
     input logic       chain_request,
     input logic       chain_grant,
-    input logic       window_request,
-    input logic       window_grant,
-    input logic       op_free
+    input logic [1:0] window_request,
+    input logic [1:0] window_grant,
+    input logic [1:0] op_free
 );
     longint busy_cycles = 0;
     longint stopped_cycles = 0;
@@ -370,8 +370,8 @@ module lane_stats (
         stopped_cycles += $countones(busy & stopped);
         pushes += walk_push;
         chain_denied += chain_request && !chain_grant;
-        window_denied += window_request && !window_grant;
-        op_full += !op_free;
+        window_denied += $countones(window_request & ~window_grant);
+        op_full += $countones(~op_free);
     end
     final $display("  %m busy %0d stopped %0d pushes %0d chain denied %0d window denied %0d ops full %0d",
                    busy_cycles, stopped_cycles, pushes, chain_denied, window_denied, op_full);
