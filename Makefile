@@ -3,15 +3,13 @@
 THREADS := 4
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
-TOP := aalst_enc
-FLOW_BUILD ?= build/flow
-RTL_FILES ?= $(shell python3 scripts/design_files.py)
 
+include flow/config.mk
 include tools/tools.mk
 
 export FLOW_BUILD THREADS SLOW_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS
 export FLOW_NETLIST := $(FLOW_BUILD)/synth/synth.v
-export FLOW_SDC := constraints/func.sdc
+export FLOW_SDC
 
 .PHONY: all synth floorplan macros pins grid scan place stitch detail report picture check-floorplan \
 	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE
@@ -35,7 +33,7 @@ define layout_step
 	@python3 tools/check_log.py $(FLOW_BUILD)/logs/$(1).out
 endef
 
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc constraints/crossings.sdc tools/tools.mk
+LAYOUT_COMMON := flow/config.mk flow/common.tcl flow/settings.tcl constraints/func.sdc constraints/crossings.sdc tools/tools.mk
 
 # synthesis
 synth: $(FLOW_BUILD)/synth/synth.v

@@ -25,6 +25,7 @@ proc read_constraints {} {
     set ::env(SDC_TEST_PINS_FREE) 1
     read_sdc $::env(FLOW_SDC)
     source $::platform/setRC.tcl
+    set_dont_use $::dont_use_cells
 }
 
 # write this step's checkpoint

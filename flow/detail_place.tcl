@@ -4,9 +4,6 @@ source [file join [file dirname [info script]] common.tcl]
 open_step 7_stitch
 set block [ord::get_db_block]
 
-# keep repairs to the cells that synthesis may use
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
-
 # buffer the ports, then repair slew, load and fanout, which also builds the scan_en tree
 estimate_parasitics -placement
 buffer_ports

@@ -29,7 +29,27 @@ foreach clock $clock_nets {
     report_checks -path_delay max -path_group $clock -group_path_count 5 -fields {fanout cap slew} \
         -digits 1 > $reports/paths_$clock.txt
 }
-report_checks -path_delay max -group_path_count 50 -format end > $reports/worst_endpoints.txt
+
+# count the failing endpoints of each unit
+set units [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set name [get_full_name [$path pin]]
+    set unit [join [lrange [split $name .] 0 end-1] .]
+    if {$unit eq ""} {
+        set unit top
+    }
+    if {![dict exists $units $unit]} {
+        dict set units $unit [list 0 0.0]
+    }
+    lassign [dict get $units $unit] count worst
+    dict set units $unit [list [expr {$count + 1}] [expr {min($worst, [sta::time_sta_ui [$path slack]])}]]
+}
+set report [open $reports/failing_units.txt w]
+puts $report [format "%-48s %8s %10s" unit failing worst_ps]
+foreach {unit figures} [lsort -stride 2 -integer -decreasing -index {1 0} $units] {
+    puts $report [format "%-48s %8d %10.1f" $unit {*}$figures]
+}
+close $report
 report_tns > $reports/tns.txt
 report_wns > $reports/wns.txt
 

@@ -57,6 +57,11 @@ proc hilbert {x y} {
     return $distance
 }
 
+# name a register without the cell kind that synthesis appends
+proc register_name {name} {
+    return [regsub {\$.*$} $name ""]
+}
+
 # sort the scan flops by clock domain
 set die [$block getDieArea]
 set scale [expr {1023.0 / max([$die xMax], [$die yMax])}]
@@ -68,13 +73,13 @@ foreach inst [$block getInsts] {
     if {![dict exists $domains $clock]} {
         error "scan flop [$inst getName] is clocked from '$clock'"
     }
-    dict set flops [$inst getName] $inst
+    dict set flops [register_name [$inst getName]] $inst
     dict lappend domains $clock $inst
 }
 
 # keep each synchronizer's first stage in front of its second, so that no chain ends on a first stage
 proc second_stage {name} {
-    if {![regexp {^(.*[./])stage1(.*)$} $name -> head tail]} {
+    if {![regexp {^(.*[./])stage1((\\?\[[0-9]+\\?\])?)$} [register_name $name] -> head tail]} {
         return ""
     }
     return "${head}stage2$tail"
@@ -91,13 +96,13 @@ dict for {clock members} $domains {
             if {![dict exists $flops $partner]} {
                 error "synchronizer stage [$inst getName] has no second stage"
             }
-            dict set seconds $partner [$inst getName]
+            dict set seconds $partner [register_name [$inst getName]]
         }
     }
     set units {}
     foreach inst $members {
         set name [$inst getName]
-        if {[dict exists $seconds $name]} continue
+        if {[dict exists $seconds [register_name $name]]} continue
         set unit [list $inst]
         set partner [second_stage $name]
         if {$partner ne ""} {

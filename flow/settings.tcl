@@ -40,6 +40,8 @@ set scan_max_length 700
 set scan_cells {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
 
 # placement
+# Layout adds no SLVT cells, so the SLVT share stays where synthesis put it.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* ICG*}
 set place_density 0.62
 set hold_margin 10
 set max_fanout 24

@@ -388,7 +388,7 @@ def trace_chains(design, chains, check):
         clocks = {clock_of(inst) for inst in flops}
         check.expect(clocks <= {clock}, f"chain {chain} mixes clocks {sorted(str(c) for c in clocks)}")
         if flops:
-            check.expect(not re.search(r"[./]stage1(\[\d+\])?(\$|$)", flops[-1]), f"chain {chain} ends on the synchronizer stage {flops[-1]}")
+            check.expect(not re.search(r"[./]stage1(\\?\[\d+\\?\])?(\$|$)", flops[-1]), f"chain {chain} ends on the synchronizer stage {flops[-1]}")
     missing = len(scan_flops - visited)
     print(f"  traced {len(visited)} of {len(scan_flops)} scan flops on {len(chains)} chains")
     check.expect(missing == 0, f"{missing} scan flops are on no chain")
