@@ -29,7 +29,9 @@ module front_end #(
     output logic [31:0] step_count
 );
 
-    localparam int CONTEXTS = 2 * LANES;
+    localparam int CONTEXTS   = 2 * LANES;
+    localparam int SEARCHES   = 32;
+    localparam int INDEX_BITS = $clog2(SEARCHES);
 
     // lookahead and groups
     logic          clearing;
@@ -55,11 +57,11 @@ module front_end #(
     logic [3:0]    alloc_left;
     logic [12:0]   alloc_limit;
     logic          capture_valid;
-    logic [3:0]    capture_index;
+    logic [INDEX_BITS-1:0] capture_index;
     logic [15:0]   capture_start;
     logic [15:0]   capture_position;
     logic          commit_valid;
-    logic [3:0]    commit_index;
+    logic [INDEX_BITS-1:0] commit_index;
     logic [15:0]   commit_position;
     logic          chain_valid;
     logic [15:0]   chain_position;
@@ -149,7 +151,9 @@ module front_end #(
         .group_pop         (group_pop)
     );
 
-    hasher u_hasher (
+    hasher #(
+        .SEARCHES(SEARCHES)
+    ) u_hasher (
         .core_clk      (core_clk),
         .reset         (reset),
         .parse_start   (parse_start),
@@ -168,7 +172,9 @@ module front_end #(
         .alloc_limit   (alloc_limit)
     );
 
-    head_table u_head_table (
+    head_table #(
+        .SEARCHES(SEARCHES)
+    ) u_head_table (
         .core_clk        (core_clk),
         .reset           (reset),
         .parse_start     (parse_start),
@@ -197,7 +203,8 @@ module front_end #(
     );
 
     selector #(
-        .LANES(LANES)
+        .LANES   (LANES),
+        .SEARCHES(SEARCHES)
     ) u_selector (
         .core_clk         (core_clk),
         .reset            (reset),

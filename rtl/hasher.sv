@@ -1,6 +1,8 @@
 // Even-position hasher and search allocation
 
-module hasher (
+module hasher #(
+    parameter int SEARCHES = 16
+) (
     input  logic          core_clk,
     input  logic          reset,
     input  logic          parse_start,
@@ -45,7 +47,7 @@ module hasher (
 
     // skip positions that a copy has already covered
     assign position = next_position - resolved_even >= 16'h8000 ? resolved_even : next_position;
-    assign in_range = (16'(position - resolved_even) < 16'd32);
+    assign in_range = (16'(position - resolved_even) < 16'(2 * SEARCHES));
 
     // find the residuals left in the group, up to twelve
     always_comb begin

@@ -1,7 +1,8 @@
 // Head table with search words and sweep
 
 module head_table #(
-    parameter int SEARCHES = 16
+    parameter int SEARCHES = 16,
+    parameter int INDEX_BITS = $clog2(SEARCHES)
 ) (
     input  logic          core_clk,
     input  logic          reset,
@@ -16,12 +17,12 @@ module head_table #(
     input  logic          alloc_has_hash,
 
     output logic          capture_valid,
-    output logic [3:0]    capture_index,
+    output logic [INDEX_BITS-1:0] capture_index,
     output logic [15:0]   capture_start,
     output logic [15:0]   capture_position,
 
     input  logic          commit_valid,
-    input  logic [3:0]    commit_index,
+    input  logic [INDEX_BITS-1:0] commit_index,
     input  logic [15:0]   commit_position,
     output logic          chain_valid,
     output logic [15:0]   chain_position,
@@ -47,18 +48,18 @@ module head_table #(
 
     // search read request
     logic        request_valid;
-    logic [3:0]  request_index;
+    logic [INDEX_BITS-1:0] request_index;
     logic [15:0] request_position;
     logic [15:0] read_position;
     logic        request_issue;
     logic        read_valid;
-    logic [3:0]  read_index;
+    logic [INDEX_BITS-1:0] read_index;
     logic [63:0] read_word;
     logic [10:0] read_hash;
 
     // commit write
     logic        commit_pending;
-    logic [3:0]  commit_slot;
+    logic [INDEX_BITS-1:0] commit_slot;
     logic [15:0] commit_value;
     logic [10:0] commit_hash;
     logic [63:0] commit_word;
@@ -95,9 +96,9 @@ module head_table #(
 
     always_ff @(posedge core_clk) begin
         if (alloc_valid && alloc_ready) begin
-            request_index <= alloc_position[4:1];
+            request_index <= alloc_position[INDEX_BITS:1];
             request_position <= alloc_position;
-            entry_hash[alloc_position[4:1]] <= alloc_hash;
+            entry_hash[alloc_position[INDEX_BITS:1]] <= alloc_hash;
         end
     end
 
@@ -240,7 +241,7 @@ module head_table #(
     // keep every search word current
     always_ff @(posedge core_clk) begin
         for (int e = 0; e < SEARCHES; e++) begin
-            if (read_valid && read_index == 4'(e))
+            if (read_valid && read_index == INDEX_BITS'(e))
                 entry_word[e] <= read_word;
             else if (mem_write[entry_hash[e][0]] && !clearing
                      && mem_address[entry_hash[e][0] * 8 +: 8] == entry_hash[e][10:3])

@@ -2,7 +2,8 @@
 
 module selector #(
     parameter int LANES    = 4,
-    parameter int SEARCHES = 16
+    parameter int SEARCHES = 16,
+    parameter int INDEX_BITS = $clog2(SEARCHES)
 ) (
     input  logic                   core_clk,
     input  logic                   reset,
@@ -26,11 +27,11 @@ module selector #(
     input  logic [12:0]            alloc_limit,
 
     input  logic                   capture_valid,
-    input  logic [3:0]             capture_index,
+    input  logic [INDEX_BITS-1:0]  capture_index,
     input  logic [15:0]            capture_start,
     input  logic [15:0]            capture_position,
     output logic                   commit_valid,
-    output logic [3:0]             commit_index,
+    output logic [INDEX_BITS-1:0]  commit_index,
     output logic [15:0]            commit_position,
     input  logic                   chain_valid,
     input  logic [15:0]            chain_position,
@@ -119,7 +120,7 @@ module selector #(
     logic [15:0] current_symbol;
     logic        word_ready;
     logic        group_end;
-    logic [3:0]  index;
+    logic [INDEX_BITS-1:0] index;
     logic        entry_match;
 
     // output queue
@@ -175,13 +176,13 @@ module selector #(
     assign current_symbol = symbol_at(ring_data, resolved);
     assign word_ready     = (write_word != resolved_word);
     assign group_end      = group_valid && (offset == group_length);
-    assign index          = resolved[4:1];
+    assign index          = resolved[INDEX_BITS:1];
     assign entry_match    = (entry_position[index] == resolved) && (entry_state[index] != STATE_FREE);
     assign out_space      = (out_count <= 3'd2);
 
     always_comb begin
         for (int e = 0; e < SEARCHES; e++)
-            entry_live[e] = (entry_state[e] != STATE_FREE) && (16'(entry_position[e] - resolved_even) < 16'd32);
+            entry_live[e] = (entry_state[e] != STATE_FREE) && (16'(entry_position[e] - resolved_even) < 16'(2 * SEARCHES));
     end
 
     // decide the step at the parse position
@@ -400,17 +401,17 @@ module selector #(
 
     // dispatch the oldest ready search to a free context
     logic                found_entry;
-    logic [3:0]          chosen_entry;
+    logic [INDEX_BITS-1:0] chosen_entry;
     logic                found_context;
     logic [2:0]          chosen_context;
     logic [CONTEXTS-1:0] context_free;
 
     always_comb begin
         found_entry  = 1'b0;
-        chosen_entry = 4'd0;
+        chosen_entry = '0;
         for (int k = 0; k < SEARCHES; k++) begin
-            logic [3:0] e;
-            e = resolved_even[4:1] + 4'(k);
+            logic [INDEX_BITS-1:0] e;
+            e = resolved_even[INDEX_BITS:1] + INDEX_BITS'(k);
             if (!found_entry && entry_live[e] && entry_state[e] == STATE_READY) begin
                 found_entry  = 1'b1;
                 chosen_entry = e;
@@ -471,7 +472,7 @@ module selector #(
     // compare the newest insert against finished searches of its hash
     logic [191:0] near_symbols;
     logic         near_found;
-    logic [3:0]   near_entry;
+    logic [INDEX_BITS-1:0] near_entry;
     logic [3:0]   near_length;
     logic [15:0]  near_distance;
     logic         near_valid;
@@ -487,10 +488,10 @@ module selector #(
     always_comb begin
         logic run;
         near_found = 1'b0;
-        near_entry = 4'd0;
+        near_entry = '0;
         for (int k = 0; k < SEARCHES; k++) begin
-            logic [3:0] e;
-            e = resolved_even[4:1] + 4'(k);
+            logic [INDEX_BITS-1:0] e;
+            e = resolved_even[INDEX_BITS:1] + INDEX_BITS'(k);
             if (!near_found && entry_live[e] && entry_state[e] == STATE_NEAR) begin
                 near_found = 1'b1;
                 near_entry = e;
@@ -539,7 +540,7 @@ module selector #(
                         result_cnt  = result_count[x * 4 +: 4];
                     end
                 end
-                if (alloc_take && alloc_position[4:1] == 4'(e)) begin
+                if (alloc_take && alloc_position[INDEX_BITS:1] == INDEX_BITS'(e)) begin
                     entry_state[e]    <= alloc_has_hash ? STATE_HEAD : STATE_NOHASH;
                     entry_position[e] <= alloc_position;
                     entry_hash[e]     <= alloc_hash;
@@ -547,12 +548,12 @@ module selector #(
                     entry_limit[e]    <= alloc_limit;
                 end else begin
                     state_next = entry_state[e];
-                    if (capture_valid && capture_index == 4'(e) && capture_position == entry_position[e]
+                    if (capture_valid && capture_index == INDEX_BITS'(e) && capture_position == entry_position[e]
                         && entry_state[e] == STATE_HEAD) begin
                         state_next     = STATE_READY;
                         entry_start[e] <= capture_start;
                     end
-                    if (dispatch_now && chosen_entry == 4'(e)) begin
+                    if (dispatch_now && chosen_entry == INDEX_BITS'(e)) begin
                         state_next       = STATE_WALK;
                         entry_context[e] <= chosen_context;
                     end
@@ -562,7 +563,7 @@ module selector #(
                         entry_distance[e] <= result_dist;
                         entry_count[e]    <= result_cnt;
                     end
-                    if (near_found && near_entry == 4'(e)) begin
+                    if (near_found && near_entry == INDEX_BITS'(e)) begin
                         state_next = STATE_DONE;
                         if (near_valid)
                             entry_count[e] <= entry_count[e] + 4'd1;

@@ -273,6 +273,30 @@ module front_end_tb;
     end
     final $display("front_end_tb: even waits restarted %0d/%0d plain %0d/%0d", wait_restarted, count_restarted, wait_plain, count_plain);
 
+    // age of the search at R when the selector had to wait for it
+    longint alloc_cycle [0:63];
+    longint dispatch_cycle [0:63];
+    longint age_alloc = 0;
+    longint age_dispatch = 0;
+    longint age_count = 0;
+    longint waited_since = 0;
+    always @(posedge core_clk) begin
+        if (dut.u_selector.alloc_take)
+            alloc_cycle[dut.u_selector.alloc_position[5:1]] = cycle;
+        if (dut.u_selector.dispatch_now)
+            dispatch_cycle[dut.u_selector.entry_position[dut.u_selector.chosen_entry][5:1]] = cycle;
+        if (dut.u_selector.step_take && !dut.u_selector.resolved[0] && !dut.u_selector.group_end
+            && cycle - waited_since > 2) begin
+            age_alloc += waited_since - alloc_cycle[dut.u_selector.resolved[5:1]];
+            age_dispatch += waited_since - dispatch_cycle[dut.u_selector.resolved[5:1]];
+            age_count++;
+        end
+        if (dut.u_selector.step_take || dut.u_selector.extend_finish)
+            waited_since = cycle + 1;
+    end
+    final $display("front_end_tb: long waits %0d, mean age from allocation %0d, from last dispatch %0d",
+                   age_count, age_count ? age_alloc / age_count : 0, age_count ? age_dispatch / age_count : 0);
+
     // optional trace of search events
     int trace;
     initial begin
