@@ -60,8 +60,7 @@ module ans_coder (
         return (index == 2'(CELLS - 1)) ? 2'd0 : index + 2'd1;
     endfunction
 
-    // ------------------------------------------------------------------
-    // Pass control
+    // Control the pass
 
     logic        running;
     logic        advance;
@@ -116,8 +115,7 @@ module ans_coder (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Slot state
+    // Hold the state of each slot
 
     logic [SLOTS-1:0][2:0]   phase;
     logic [SLOTS-1:0][15:0]  slot_group;
@@ -156,8 +154,7 @@ module ans_coder (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Read requests: group-table entries, and token records one beat at a time
+    // Request group-table entries, and token records one beat at a time
 
     logic        request_load;
     logic        request_table;
@@ -263,8 +260,7 @@ module ans_coder (
     assign {tag_table, tag_slot, tag_cell} = tag_entries[tag_head];
     assign tag_pop = rd_data_valid & rd_data_last;
 
-    // ------------------------------------------------------------------
-    // Read data: group-table beats into the staging entry, records into slots
+    // Take group-table beats into the staging entry and records into the slots
 
     logic        receive_second;
     logic        receive_records;
@@ -341,8 +337,7 @@ module ans_coder (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Issue stage: one operation a cycle, the slots in turn
+    // Issue one operation a cycle, the slots in turn
 
     logic [2:0]  turn;
     logic [2:0]  issue_op;
@@ -383,8 +378,7 @@ module ans_coder (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Pipeline registers (gated clock)
+    // Advance the pipeline on the gated clock
 
     logic [2:0]  p1_op;
     logic [2:0]  p1_slot;
@@ -431,8 +425,7 @@ module ans_coder (
         p3_first <= p2_first;
     end
 
-    // ------------------------------------------------------------------
-    // ANS tables
+    // Look up the ANS tables
 
     logic [1:0]  table_enable;
     logic        table_write;
@@ -446,7 +439,7 @@ module ans_coder (
     logic [31:0] lookup_entry;
     logic [24:0] lookup_hold;
 
-    logic [1:0]  fw_step;
+    logic        fw_pending;
     logic        fw_bank;
     logic        fw_read;
     logic        fw_merge;
@@ -454,8 +447,8 @@ module ans_coder (
 
     assign lookup = advance & (p1_op == OP_TOKEN);
     assign fw_bank = fw_table_index[8];
-    assign fw_read = (fw_step == 2'd0) & fw_table_req & ~fw_table_ack & ~running;
-    assign fw_merge = (fw_step == 2'd1) & fw_table_write;
+    assign fw_read = ~fw_pending & fw_table_req & ~fw_table_ack & ~running;
+    assign fw_merge = fw_pending & fw_table_write;
     assign fw_word = fw_bank ? table_read_data1 : table_read_data0;
 
     always_comb begin
@@ -477,6 +470,7 @@ module ans_coder (
         end
     end
 
+    // Place clusters 0 to 3 in u_table_mem0 and clusters 4 to 7 in u_table_mem1
     sram_128x64 u_table_mem0 (
         .clk       (core_clk),
         .enable    (table_enable[0]),
@@ -495,22 +489,20 @@ module ans_coder (
         .read_data (table_read_data1)
     );
 
-    // Firmware access: read, then write back the merged word on a write
+    // Serve firmware between passes. The macros have no write mask, so a
+    // write reads the word and writes it back with the new entry merged.
     always_ff @(posedge core_clk) begin
         if (reset) begin
-            fw_step <= 2'd0;
+            fw_pending <= 1'b0;
             fw_table_ack <= 1'b0;
         end else begin
-            fw_table_ack <= fw_step == 2'd1;
-            case (fw_step)
-                2'd0: fw_step <= fw_read ? 2'd1 : 2'd0;
-                default: fw_step <= 2'd0;
-            endcase
+            fw_pending <= fw_read;
+            fw_table_ack <= fw_pending;
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (fw_step == 2'd1) begin
+        if (fw_pending) begin
             fw_table_rdata <= fw_table_index[0] ? fw_word[63:32] : fw_word[31:0];
         end
     end
@@ -543,9 +535,9 @@ module ans_coder (
         end
     end
 
-    // ------------------------------------------------------------------
-    // State ring: renormalization, then a divider of three quotient bits a
-    // stage (one radix-4 and one radix-2 restoring step) over seven stages
+    // Update the state in a ring of eight stages: renormalization, then three
+    // quotient bits a stage (one radix-4 and one radix-2 restoring step). A
+    // slot's state reaches the first stage again exactly with its next turn.
 
     logic [8:1][12:0] ring_remainder;
     logic [8:1][19:0] ring_quotient;
@@ -559,6 +551,8 @@ module ans_coder (
     logic        renormalize;
     logic [31:0] state_divided;
 
+    // Drop the carry of remainder plus start, because a valid table has
+    // c + f <= 4096 for every token, which keeps the sum below 4096.
     assign state_low = ring_remainder[8][11:0] + ring_start[8];
     assign state = p3_first ? INITIAL_STATE : {ring_quotient[8], state_low};
     assign is_token = p3_op == OP_TOKEN;
@@ -631,8 +625,7 @@ module ans_coder (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Bit packing: prepend raw bits, renormalization words and the final state
+    // Prepend raw bits, renormalization words and the final state
 
     logic [2:0]  a1_op;
     logic [2:0]  a1_slot;
@@ -742,8 +735,7 @@ module ans_coder (
         a3_word1 <= merged[31:16];
     end
 
-    // ------------------------------------------------------------------
-    // Line assembly: words fill each 16-byte line from the top down
+    // Fill each 16-byte line with words from the top down
 
     logic [2:0]   a3_line_count;
     logic [35:0]  a3_line_addr;
@@ -803,8 +795,7 @@ module ans_coder (
 
     assign queue_push = advance & a3_push;
 
-    // ------------------------------------------------------------------
-    // Write queue to the AXI master, one beat a request
+    // Queue lines for the AXI master, one beat a request
 
     logic [1:0][179:0] queue_entries;
     logic       queue_head;
@@ -851,8 +842,7 @@ module ans_coder (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Per-slot updates
+    // Update each slot
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         logic issue_here;
