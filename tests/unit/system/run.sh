@@ -52,6 +52,23 @@ for periods in "+core_period=1.0 +fab_period=2.0" "+core_period=1.0 +fab_period=
     grep -q "^PASS system_regs_tb" "$build/regs_run.log" || status=1
 done
 
+echo "building aalst_enc_regs_tb"
+# shellcheck disable=SC2086
+verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module aalst_enc_regs_tb --Mdir "$build/top" \
+    rtl/lib/models/ICGx1_ASAP7_75t_R.sv rtl/mem/models/*.v $design_files \
+    tests/unit/system/aalst_enc_regs_tb.sv > "$build/top_build.log" 2>&1 \
+    || { cat "$build/top_build.log"; echo "FAIL: build"; exit 1; }
+
+for fab_period in 2.0 1.937 2.11; do
+    echo "running aalst_enc_regs_tb +fab_period=$fab_period"
+    "$build/top/Vaalst_enc_regs_tb" "+fab_period=$fab_period" +period_ns=1.0 | tee "$build/top_run.log" \
+        | grep -E "^(test|BENCH|fabric|ring)" || true
+    if grep -q "BENCH FAIL" "$build/top_run.log" || ! grep -q "^BENCH PASS" "$build/top_run.log"; then
+        status=1
+    fi
+done
+
 if [ "$status" -eq 0 ]; then
     echo "PASS: system unit tests"
 else
