@@ -81,7 +81,7 @@ module ans_coder (
     logic        all_idle;
     logic        pass_finished;
 
-    assign pipeline_clear = reset | code_start;
+    assign pipeline_clear = reset | (code_start & ~running);
     assign advance = running & ~stall;
     assign pipeline_enable = advance | pipeline_clear;
 

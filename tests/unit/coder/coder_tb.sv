@@ -519,8 +519,16 @@ module coder_tb;
         start_cycle = cycle;
         @(posedge core_clk);
         code_start <= 1'b0;
-        while (!code_done && cycle - start_cycle < 2000000) @(posedge core_clk);
-        if (!code_done) begin
+
+        // a second start during the pass must change nothing
+        repeat (40) @(posedge core_clk);
+        if (done_pulses == 0) begin
+            code_start <= 1'b1;
+            @(posedge core_clk);
+            code_start <= 1'b0;
+        end
+        while (done_pulses == 0 && cycle - start_cycle < 2000000) @(posedge core_clk);
+        if (done_pulses == 0) begin
             fail("code_done never came");
             return;
         end
