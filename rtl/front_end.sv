@@ -49,17 +49,17 @@ module front_end #(
     logic          group_pop;
 
     // searches
-    logic          alloc_valid;
+    logic [1:0]    alloc_valid;
     logic          alloc_ready;
-    logic [15:0]   alloc_position;
-    logic [10:0]   alloc_hash;
-    logic          alloc_has_hash;
-    logic [3:0]    alloc_left;
-    logic [12:0]   alloc_limit;
-    logic          capture_valid;
-    logic [INDEX_BITS-1:0] capture_index;
-    logic [15:0]   capture_start;
-    logic [15:0]   capture_position;
+    logic [31:0]   alloc_position;
+    logic [21:0]   alloc_hash;
+    logic [1:0]    alloc_has_hash;
+    logic [7:0]    alloc_left;
+    logic [25:0]   alloc_limit;
+    logic [1:0]    capture_valid;
+    logic [2*INDEX_BITS-1:0] capture_index;
+    logic [31:0]   capture_start;
+    logic [31:0]   capture_position;
     logic          commit_valid;
     logic [INDEX_BITS-1:0] commit_index;
     logic [15:0]   commit_position;
@@ -68,13 +68,20 @@ module front_end #(
     logic [15:0]   chain_value;
 
     // walks
-    logic [CONTEXTS-1:0]    dispatch_target;
-    logic [15:0]            dispatch_position;
-    logic [10:0]            dispatch_hash;
-    logic [15:0]            dispatch_start;
-    logic [12:0]            dispatch_limit;
-    logic [3:0]             dispatch_left;
-    logic [191:0]           dispatch_symbols;
+    logic [2*CONTEXTS-1:0]  dispatch_target;
+    logic [31:0]            dispatch_position;
+    logic [21:0]            dispatch_hash;
+    logic [31:0]            dispatch_start;
+    logic [25:0]            dispatch_limit;
+    logic [7:0]             dispatch_left;
+    logic [383:0]           dispatch_symbols;
+    logic [CONTEXTS-1:0]    context_dispatch;
+    logic [CONTEXTS*16-1:0] context_position;
+    logic [CONTEXTS*11-1:0] context_hash;
+    logic [CONTEXTS*16-1:0] context_start;
+    logic [CONTEXTS*13-1:0] context_limit;
+    logic [CONTEXTS*4-1:0]  context_left;
+    logic [CONTEXTS*192-1:0] context_symbols;
     logic                   restart_valid;
     logic [10:0]            restart_hash;
     logic [15:0]            restart_position;
@@ -218,7 +225,7 @@ module front_end #(
         .group_length     (group_length),
         .group_pop        (group_pop),
         .resolved         (resolved),
-        .alloc_take       (alloc_valid && alloc_ready),
+        .alloc_take       (alloc_valid & {2{alloc_ready}}),
         .alloc_position   (alloc_position),
         .alloc_hash       (alloc_hash),
         .alloc_has_hash   (alloc_has_hash),
@@ -270,6 +277,21 @@ module front_end #(
         .step_count       (step_count)
     );
 
+    // route each dispatch bus to its context
+    always_comb begin
+        for (int x = 0; x < CONTEXTS; x++) begin
+            logic bus;
+            bus = dispatch_target[CONTEXTS + x];
+            context_dispatch[x]            = dispatch_target[x] || dispatch_target[CONTEXTS + x];
+            context_position[x * 16 +: 16] = dispatch_position[bus * 16 +: 16];
+            context_hash[x * 11 +: 11]     = dispatch_hash[bus * 11 +: 11];
+            context_start[x * 16 +: 16]    = dispatch_start[bus * 16 +: 16];
+            context_limit[x * 13 +: 13]    = dispatch_limit[bus * 13 +: 13];
+            context_left[x * 4 +: 4]       = dispatch_left[bus * 4 +: 4];
+            context_symbols[x * 192 +: 192] = dispatch_symbols[bus * 192 +: 192];
+        end
+    end
+
     // match lanes
     for (genvar l = 0; l < LANES; l++) begin : gen_lane
         match_lane u_match_lane (
@@ -277,14 +299,13 @@ module front_end #(
             .reset            (reset),
             .parse_start      (parse_start),
             .resolved         (resolved),
-            .dispatch_valid   (|dispatch_target[2 * l +: 2]),
-            .dispatch_context (dispatch_target[2 * l + 1]),
-            .dispatch_position(dispatch_position),
-            .dispatch_hash    (dispatch_hash),
-            .dispatch_start   (dispatch_start),
-            .dispatch_limit   (dispatch_limit),
-            .dispatch_left    (dispatch_left),
-            .dispatch_symbols (dispatch_symbols),
+            .dispatch_valid   (context_dispatch[2 * l +: 2]),
+            .dispatch_position(context_position[32 * l +: 32]),
+            .dispatch_hash    (context_hash[22 * l +: 22]),
+            .dispatch_start   (context_start[32 * l +: 32]),
+            .dispatch_limit   (context_limit[26 * l +: 26]),
+            .dispatch_left    (context_left[8 * l +: 8]),
+            .dispatch_symbols (context_symbols[384 * l +: 384]),
             .restart_valid    (restart_valid),
             .restart_hash     (restart_hash),
             .restart_position (restart_position),

@@ -10,16 +10,16 @@ module head_table #(
     output logic          clearing,
     input  logic [15:0]   resolved,
 
-    input  logic          alloc_valid,
+    input  logic [1:0]    alloc_valid,
     output logic          alloc_ready,
-    input  logic [15:0]   alloc_position,
-    input  logic [10:0]   alloc_hash,
-    input  logic          alloc_has_hash,
+    input  logic [31:0]   alloc_position,
+    input  logic [21:0]   alloc_hash,
+    input  logic [1:0]    alloc_has_hash,
 
-    output logic          capture_valid,
-    output logic [INDEX_BITS-1:0] capture_index,
-    output logic [15:0]   capture_start,
-    output logic [15:0]   capture_position,
+    output logic [1:0]    capture_valid,
+    output logic [2*INDEX_BITS-1:0] capture_index,
+    output logic [31:0]   capture_start,
+    output logic [31:0]   capture_position,
 
     input  logic          commit_valid,
     input  logic [INDEX_BITS-1:0] commit_index,
@@ -46,16 +46,19 @@ module head_table #(
     // clear
     logic [7:0]  clear_row;
 
-    // search read request
-    logic        request_valid;
-    logic [INDEX_BITS-1:0] request_index;
-    logic [15:0] request_position;
-    logic [15:0] read_position;
-    logic        request_issue;
-    logic        read_valid;
-    logic [INDEX_BITS-1:0] read_index;
-    logic [63:0] read_word;
-    logic [10:0] read_hash;
+    // search reads, queued by bank
+    localparam int QUEUE = 4;
+
+    logic [INDEX_BITS-1:0] queue_index    [0:1][0:QUEUE-1];
+    logic [15:0]           queue_position [0:1][0:QUEUE-1];
+    logic [2:0]            queue_count    [0:1];
+    logic [1:0]            request_issue;
+    logic [1:0]            read_valid;
+    logic [INDEX_BITS-1:0] read_index    [0:1];
+    logic [15:0]           read_position [0:1];
+    logic [63:0]           read_word     [0:1];
+    logic [10:0]           read_hash     [0:1];
+    logic [10:0]           request_hash  [0:1];
 
     // commit write
     logic        commit_pending;
@@ -83,22 +86,40 @@ module head_table #(
     logic [1:0]  bank_sweep;
     logic [1:0]  bank_read;
 
-    assign alloc_ready = !request_valid || request_issue;
+    assign alloc_ready = (queue_count[0] <= 3'(QUEUE - 2)) && (queue_count[1] <= 3'(QUEUE - 2));
 
-    // take allocations in order
+    // queue allocations with a hash by bank
     always_ff @(posedge core_clk) begin
-        if (reset || parse_start) begin
-            request_valid <= 1'b0;
-        end else if (alloc_ready) begin
-            request_valid <= alloc_valid && alloc_has_hash;
+        for (int s = 0; s < 2; s++) begin
+            if (alloc_valid[s] && alloc_ready)
+                entry_hash[alloc_position[s * 16 + 1 +: INDEX_BITS]] <= alloc_hash[s * 11 +: 11];
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (alloc_valid && alloc_ready) begin
-            request_index <= alloc_position[INDEX_BITS:1];
-            request_position <= alloc_position;
-            entry_hash[alloc_position[INDEX_BITS:1]] <= alloc_hash;
+        if (reset || parse_start) begin
+            queue_count[0] <= 3'd0;
+            queue_count[1] <= 3'd0;
+        end else begin
+            for (int b = 0; b < 2; b++) begin
+                logic [2:0] fill;
+                fill = queue_count[b];
+                if (request_issue[b]) begin
+                    for (int k = 0; k < QUEUE - 1; k++) begin
+                        queue_index[b][k]    <= queue_index[b][k + 1];
+                        queue_position[b][k] <= queue_position[b][k + 1];
+                    end
+                    fill = fill - 3'd1;
+                end
+                for (int s = 0; s < 2; s++) begin
+                    if (alloc_valid[s] && alloc_ready && alloc_has_hash[s] && alloc_hash[s * 11] == b[0]) begin
+                        queue_index[b][fill]    <= alloc_position[s * 16 + 1 +: INDEX_BITS];
+                        queue_position[b][fill] <= alloc_position[s * 16 +: 16];
+                        fill = fill + 3'd1;
+                    end
+                end
+                queue_count[b] <= fill;
+            end
         end
     end
 
@@ -145,15 +166,15 @@ module head_table #(
     end
 
     // arbitrate each bank
-    logic [10:0] request_hash;
-    assign request_hash = entry_hash[request_index];
+    assign request_hash[0] = entry_hash[queue_index[0][0]];
+    assign request_hash[1] = entry_hash[queue_index[1][0]];
 
     always_comb begin
         mem_enable       = 2'b00;
         mem_write        = 2'b00;
         mem_address      = 16'd0;
         mem_write_data   = 128'd0;
-        request_issue    = 1'b0;
+        request_issue    = 2'b00;
         sweep_read_grant = 1'b0;
         sweep_write_grant = 1'b0;
         for (int b = 0; b < 2; b++) begin
@@ -177,10 +198,10 @@ module head_table #(
                 mem_address[b * 8 +: 8] = sweep_address[8:1];
                 mem_write_data[b * 64 +: 64] = sweep_clean;
                 sweep_write_grant = 1'b1;
-            end else if (request_valid && request_hash[0] == b[0]) begin
+            end else if (queue_count[b] != 3'd0) begin
                 mem_enable[b] = 1'b1;
-                mem_address[b * 8 +: 8] = request_hash[10:3];
-                request_issue = 1'b1;
+                mem_address[b * 8 +: 8] = request_hash[b][10:3];
+                request_issue[b] = 1'b1;
             end else if (sweep_state == SWEEP_READ && sweep_address[0] == b[0]) begin
                 mem_enable[b] = 1'b1;
                 mem_address[b * 8 +: 8] = sweep_address[8:1];
@@ -213,36 +234,40 @@ module head_table #(
     // capture search reads, taking a write of the same cycle
     always_ff @(posedge core_clk) begin
         if (reset || parse_start)
-            read_valid <= 1'b0;
+            read_valid <= 2'b00;
         else
             read_valid <= request_issue;
     end
 
     always_ff @(posedge core_clk) begin
-        if (request_issue) begin
-            read_index    <= request_index;
-            read_position <= request_position;
+        for (int b = 0; b < 2; b++) begin
+            if (request_issue[b]) begin
+                read_index[b]    <= queue_index[b][0];
+                read_position[b] <= queue_position[b][0];
+            end
         end
     end
 
-    assign read_hash = entry_hash[read_index];
-
     always_comb begin
-        read_word = mem_read_data[read_hash[0] * 64 +: 64];
-        if (mem_write[read_hash[0]] && mem_address[read_hash[0] * 8 +: 8] == read_hash[10:3])
-            read_word = mem_write_data[read_hash[0] * 64 +: 64];
+        for (int b = 0; b < 2; b++) begin
+            read_hash[b] = entry_hash[read_index[b]];
+            read_word[b] = mem_read_data[b * 64 +: 64];
+            if (mem_write[b] && mem_address[b * 8 +: 8] == read_hash[b][10:3])
+                read_word[b] = mem_write_data[b * 64 +: 64];
+            capture_valid[b]                        = read_valid[b];
+            capture_index[b * INDEX_BITS +: INDEX_BITS] = read_index[b];
+            capture_position[b * 16 +: 16]          = read_position[b];
+            capture_start[b * 16 +: 16]             = read_word[b][{read_hash[b][2:1], 4'd0} +: 16];
+        end
     end
-
-    assign capture_valid = read_valid;
-    assign capture_index = read_index;
-    assign capture_position = read_position;
-    assign capture_start = read_word[{read_hash[2:1], 4'd0} +: 16];
 
     // keep every search word current
     always_ff @(posedge core_clk) begin
         for (int e = 0; e < SEARCHES; e++) begin
-            if (read_valid && read_index == INDEX_BITS'(e))
-                entry_word[e] <= read_word;
+            if (read_valid[0] && read_index[0] == INDEX_BITS'(e))
+                entry_word[e] <= read_word[0];
+            else if (read_valid[1] && read_index[1] == INDEX_BITS'(e))
+                entry_word[e] <= read_word[1];
             else if (mem_write[entry_hash[e][0]] && !clearing
                      && mem_address[entry_hash[e][0] * 8 +: 8] == entry_hash[e][10:3])
                 entry_word[e] <= mem_write_data[entry_hash[e][0] * 64 +: 64];

@@ -6,14 +6,13 @@ module match_lane (
     input  logic          parse_start,
     input  logic [15:0]   resolved,
 
-    input  logic          dispatch_valid,
-    input  logic          dispatch_context,
-    input  logic [15:0]   dispatch_position,
-    input  logic [10:0]   dispatch_hash,
-    input  logic [15:0]   dispatch_start,
-    input  logic [12:0]   dispatch_limit,
-    input  logic [3:0]    dispatch_left,
-    input  logic [191:0]  dispatch_symbols,
+    input  logic [1:0]    dispatch_valid,
+    input  logic [31:0]   dispatch_position,
+    input  logic [21:0]   dispatch_hash,
+    input  logic [31:0]   dispatch_start,
+    input  logic [25:0]   dispatch_limit,
+    input  logic [7:0]    dispatch_left,
+    input  logic [383:0]  dispatch_symbols,
 
     input  logic          restart_valid,
     input  logic [10:0]   restart_hash,
@@ -84,7 +83,7 @@ module match_lane (
     logic [1:0]   full;
     logic [1:0]   pending_ops;
     logic [1:0]   done;
-    logic         dispatch_restart;
+    logic [1:0]   dispatch_restart;
 
     // compare ops, one table a context
     logic [OPS-1:0] op_valid     [0:1];
@@ -119,9 +118,12 @@ module match_lane (
     logic        prepend_take;
 
     // a restart of the cycle of dispatch is not yet seen by the table
-    assign dispatch_restart = restart_valid && restart_hash == dispatch_hash
-                              && dispatch_position != restart_position
-                              && 16'(dispatch_position - restart_position) < 16'h8000;
+    always_comb begin
+        for (int c = 0; c < 2; c++)
+            dispatch_restart[c] = restart_valid && restart_hash == dispatch_hash[c * 11 +: 11]
+                                  && dispatch_position[c * 16 +: 16] != restart_position
+                                  && 16'(dispatch_position[c * 16 +: 16] - restart_position) < 16'h8000;
+    end
 
     // find restarts, aborts and finished walks
     always_comb begin
@@ -188,14 +190,14 @@ module match_lane (
         end else begin
             turn <= !turn;
             for (int c = 0; c < 2; c++) begin
-                if (dispatch_valid && dispatch_context == c[0]) begin
+                if (dispatch_valid[c]) begin
                     busy[c]          <= 1'b1;
-                    position[c]      <= dispatch_position;
-                    hash[c]          <= dispatch_hash;
-                    limit[c]         <= dispatch_limit;
-                    left[c]          <= dispatch_left;
-                    symbols[c]       <= dispatch_symbols;
-                    candidate[c]     <= dispatch_restart ? restart_position : dispatch_start;
+                    position[c]      <= dispatch_position[c * 16 +: 16];
+                    hash[c]          <= dispatch_hash[c * 11 +: 11];
+                    limit[c]         <= dispatch_limit[c * 13 +: 13];
+                    left[c]          <= dispatch_left[c * 4 +: 4];
+                    symbols[c]       <= dispatch_symbols[c * 192 +: 192];
+                    candidate[c]     <= dispatch_restart[c] ? restart_position : dispatch_start[c * 16 +: 16];
                     fresh[c]         <= 1'b1;
                     need_read[c]     <= 1'b0;
                     reading[c]       <= 1'b0;
@@ -259,7 +261,7 @@ module match_lane (
                     reading[c]   <= 1'b0;
                 end
                 if (third_valid[c] && compare_best[c] && !(restart_hit[c] && !restart_prepend[c])
-                    && !(dispatch_valid && dispatch_context == c[0])) begin
+                    && !dispatch_valid[c]) begin
                     best_length[c]   <= compare_length[c];
                     best_distance[c] <= op_distance[c][third_slot[c]];
                 end
@@ -372,7 +374,7 @@ module match_lane (
     // report finished walks
     always_comb begin
         for (int c = 0; c < 2; c++) begin
-            result_valid[c]               = done[c] && !(dispatch_valid && dispatch_context == c[0]);
+            result_valid[c]               = done[c] && !dispatch_valid[c];
             result_position[c * 16 +: 16] = position[c];
             result_length[c * 4 +: 4]     = best_length[c];
             result_distance[c * 13 +: 13] = best_distance[c];

@@ -19,17 +19,17 @@ module selector #(
     output logic                   group_pop,
     output logic [15:0]            resolved,
 
-    input  logic                   alloc_take,
-    input  logic [15:0]            alloc_position,
-    input  logic [10:0]            alloc_hash,
-    input  logic                   alloc_has_hash,
-    input  logic [3:0]             alloc_left,
-    input  logic [12:0]            alloc_limit,
+    input  logic [1:0]             alloc_take,
+    input  logic [31:0]            alloc_position,
+    input  logic [21:0]            alloc_hash,
+    input  logic [1:0]             alloc_has_hash,
+    input  logic [7:0]             alloc_left,
+    input  logic [25:0]            alloc_limit,
 
-    input  logic                   capture_valid,
-    input  logic [INDEX_BITS-1:0]  capture_index,
-    input  logic [15:0]            capture_start,
-    input  logic [15:0]            capture_position,
+    input  logic [1:0]             capture_valid,
+    input  logic [2*INDEX_BITS-1:0] capture_index,
+    input  logic [31:0]            capture_start,
+    input  logic [31:0]            capture_position,
     output logic                   commit_valid,
     output logic [INDEX_BITS-1:0]  commit_index,
     output logic [15:0]            commit_position,
@@ -37,13 +37,13 @@ module selector #(
     input  logic [15:0]            chain_position,
     input  logic [15:0]            chain_value,
 
-    output logic [2*LANES-1:0]     dispatch_target,
-    output logic [15:0]            dispatch_position,
-    output logic [10:0]            dispatch_hash,
-    output logic [15:0]            dispatch_start,
-    output logic [12:0]            dispatch_limit,
-    output logic [3:0]             dispatch_left,
-    output logic [191:0]           dispatch_symbols,
+    output logic [4*LANES-1:0]     dispatch_target,
+    output logic [31:0]            dispatch_position,
+    output logic [21:0]            dispatch_hash,
+    output logic [31:0]            dispatch_start,
+    output logic [25:0]            dispatch_limit,
+    output logic [7:0]             dispatch_left,
+    output logic [383:0]           dispatch_symbols,
     output logic                   restart_valid,
     output logic [10:0]            restart_hash,
     output logic [15:0]            restart_position,
@@ -399,58 +399,73 @@ module selector #(
         end
     end
 
-    // dispatch the oldest ready search to a free context
-    logic                found_entry;
-    logic [INDEX_BITS-1:0] chosen_entry;
-    logic                found_context;
-    logic [2:0]          chosen_context;
-    logic [CONTEXTS-1:0] context_free;
+    // dispatch the two oldest ready searches to free contexts
+    logic [1:0]            found_entry;
+    logic [INDEX_BITS-1:0] chosen_entry   [0:1];
+    logic [1:0]            found_context;
+    logic [2:0]            chosen_context [0:1];
+    logic [CONTEXTS-1:0]   context_free;
+    logic [1:0]            dispatch_now;
 
     always_comb begin
-        found_entry  = 1'b0;
-        chosen_entry = '0;
+        found_entry     = 2'b00;
+        chosen_entry[0] = '0;
+        chosen_entry[1] = '0;
         for (int k = 0; k < SEARCHES; k++) begin
             logic [INDEX_BITS-1:0] e;
             e = resolved_even[INDEX_BITS:1] + INDEX_BITS'(k);
-            if (!found_entry && entry_live[e] && entry_state[e] == STATE_READY) begin
-                found_entry  = 1'b1;
-                chosen_entry = e;
+            if (entry_live[e] && entry_state[e] == STATE_READY) begin
+                if (!found_entry[0]) begin
+                    found_entry[0]  = 1'b1;
+                    chosen_entry[0] = e;
+                end else if (!found_entry[1]) begin
+                    found_entry[1]  = 1'b1;
+                    chosen_entry[1] = e;
+                end
             end
         end
         for (int x = 0; x < CONTEXTS; x++)
-            context_free[x] = !context_busy[x] && !dispatch_target[x];
-        found_context  = 1'b0;
-        chosen_context = 3'd0;
-        for (int x = CONTEXTS - 1; x >= 0; x--) begin
+            context_free[x] = !context_busy[x] && !dispatch_target[x] && !dispatch_target[CONTEXTS + x];
+        found_context     = 2'b00;
+        chosen_context[0] = 3'd0;
+        chosen_context[1] = 3'd0;
+        for (int x = 0; x < CONTEXTS; x++) begin
             if (context_free[x]) begin
-                found_context  = 1'b1;
-                chosen_context = 3'(x);
+                if (!found_context[0]) begin
+                    found_context[0]  = 1'b1;
+                    chosen_context[0] = 3'(x);
+                end else if (!found_context[1]) begin
+                    found_context[1]  = 1'b1;
+                    chosen_context[1] = 3'(x);
+                end
             end
         end
+        dispatch_now = found_entry & found_context;
     end
-
-    logic dispatch_now;
-    assign dispatch_now = found_entry && found_context;
 
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
             dispatch_target <= '0;
         end else begin
             dispatch_target <= '0;
-            if (dispatch_now)
-                dispatch_target[chosen_context] <= 1'b1;
+            for (int k = 0; k < 2; k++) begin
+                if (dispatch_now[k])
+                    dispatch_target[k * CONTEXTS + int'(chosen_context[k])] <= 1'b1;
+            end
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (dispatch_now) begin
-            dispatch_position <= entry_position[chosen_entry];
-            dispatch_hash     <= entry_hash[chosen_entry];
-            dispatch_start    <= entry_start[chosen_entry];
-            dispatch_limit    <= entry_limit[chosen_entry];
-            dispatch_left     <= entry_left[chosen_entry];
-            for (int q = 0; q < 12; q++)
-                dispatch_symbols[q * 16 +: 16] <= symbol_at(ring_data, entry_position[chosen_entry] + 16'(q));
+        for (int k = 0; k < 2; k++) begin
+            if (dispatch_now[k]) begin
+                dispatch_position[k * 16 +: 16] <= entry_position[chosen_entry[k]];
+                dispatch_hash[k * 11 +: 11]     <= entry_hash[chosen_entry[k]];
+                dispatch_start[k * 16 +: 16]    <= entry_start[chosen_entry[k]];
+                dispatch_limit[k * 13 +: 13]    <= entry_limit[chosen_entry[k]];
+                dispatch_left[k * 4 +: 4]       <= entry_left[chosen_entry[k]];
+                for (int q = 0; q < 12; q++)
+                    dispatch_symbols[k * 192 + q * 16 +: 16] <= symbol_at(ring_data, entry_position[chosen_entry[k]] + 16'(q));
+            end
         end
     end
 
@@ -540,22 +555,32 @@ module selector #(
                         result_cnt  = result_count[x * 4 +: 4];
                     end
                 end
-                if (alloc_take && alloc_position[INDEX_BITS:1] == INDEX_BITS'(e)) begin
-                    entry_state[e]    <= alloc_has_hash ? STATE_HEAD : STATE_NOHASH;
-                    entry_position[e] <= alloc_position;
-                    entry_hash[e]     <= alloc_hash;
-                    entry_left[e]     <= alloc_left;
-                    entry_limit[e]    <= alloc_limit;
+                if (alloc_take[0] && alloc_position[1 +: INDEX_BITS] == INDEX_BITS'(e)) begin
+                    entry_state[e]    <= alloc_has_hash[0] ? STATE_HEAD : STATE_NOHASH;
+                    entry_position[e] <= alloc_position[15:0];
+                    entry_hash[e]     <= alloc_hash[10:0];
+                    entry_left[e]     <= alloc_left[3:0];
+                    entry_limit[e]    <= alloc_limit[12:0];
+                end else if (alloc_take[1] && alloc_position[17 +: INDEX_BITS] == INDEX_BITS'(e)) begin
+                    entry_state[e]    <= alloc_has_hash[1] ? STATE_HEAD : STATE_NOHASH;
+                    entry_position[e] <= alloc_position[31:16];
+                    entry_hash[e]     <= alloc_hash[21:11];
+                    entry_left[e]     <= alloc_left[7:4];
+                    entry_limit[e]    <= alloc_limit[25:13];
                 end else begin
                     state_next = entry_state[e];
-                    if (capture_valid && capture_index == INDEX_BITS'(e) && capture_position == entry_position[e]
-                        && entry_state[e] == STATE_HEAD) begin
-                        state_next     = STATE_READY;
-                        entry_start[e] <= capture_start;
+                    for (int b = 0; b < 2; b++) begin
+                        if (capture_valid[b] && capture_index[b * INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(e)
+                            && capture_position[b * 16 +: 16] == entry_position[e] && entry_state[e] == STATE_HEAD) begin
+                            state_next     = STATE_READY;
+                            entry_start[e] <= capture_start[b * 16 +: 16];
+                        end
                     end
-                    if (dispatch_now && chosen_entry == INDEX_BITS'(e)) begin
-                        state_next       = STATE_WALK;
-                        entry_context[e] <= chosen_context;
+                    for (int k = 0; k < 2; k++) begin
+                        if (dispatch_now[k] && chosen_entry[k] == INDEX_BITS'(e)) begin
+                            state_next       = STATE_WALK;
+                            entry_context[e] <= chosen_context[k];
+                        end
                     end
                     if (result && entry_state[e] == STATE_WALK) begin
                         state_next        = STATE_DONE;

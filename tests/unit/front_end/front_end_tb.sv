@@ -212,8 +212,7 @@ module front_end_tb;
     longint entry_restarts = 0;
     longint pushes = 0;
     always @(posedge core_clk) begin
-        if (dut.u_selector.dispatch_now)
-            dispatches++;
+        dispatches += $countones(dut.u_selector.dispatch_now);
         if (dut.u_selector.restart_valid)
             restarts++;
     end
@@ -252,7 +251,8 @@ module front_end_tb;
     longint wait_start = 0;
     always @(posedge core_clk) begin
         for (int e = 0; e < 16; e++) begin
-            if (dut.u_selector.alloc_take && dut.u_selector.alloc_position[4:1] == e)
+            if ((dut.u_selector.alloc_take[0] && dut.u_selector.alloc_position[4:1] == e)
+                || (dut.u_selector.alloc_take[1] && dut.u_selector.alloc_position[20:17] == e))
                 was_restarted[e] = 0;
             else if (dut.u_selector.step_insert && e != dut.u_selector.index
                      && dut.u_selector.entry_hash[e] == dut.u_selector.entry_hash[dut.u_selector.index]
@@ -281,10 +281,12 @@ module front_end_tb;
     longint age_count = 0;
     longint waited_since = 0;
     always @(posedge core_clk) begin
-        if (dut.u_selector.alloc_take)
-            alloc_cycle[dut.u_selector.alloc_position[5:1]] = cycle;
-        if (dut.u_selector.dispatch_now)
-            dispatch_cycle[dut.u_selector.entry_position[dut.u_selector.chosen_entry][5:1]] = cycle;
+        for (int k = 0; k < 2; k++) begin
+            if (dut.u_selector.alloc_take[k])
+                alloc_cycle[dut.u_selector.alloc_position[k * 16 + 1 +: 5]] = cycle;
+            if (dut.u_selector.dispatch_now[k])
+                dispatch_cycle[dut.u_selector.entry_position[dut.u_selector.chosen_entry[k]][5:1]] = cycle;
+        end
         if (dut.u_selector.step_take && !dut.u_selector.resolved[0] && !dut.u_selector.group_end
             && cycle - waited_since > 2) begin
             age_alloc += waited_since - alloc_cycle[dut.u_selector.resolved[5:1]];
@@ -310,11 +312,14 @@ module front_end_tb;
                 $display("%0d commit %0d hash %03x len %0d dist %0d", cycle, dut.u_selector.resolved,
                          dut.u_selector.entry_hash[dut.u_selector.index],
                          dut.u_selector.entry_length[dut.u_selector.index], dut.u_selector.entry_distance[dut.u_selector.index]);
-            if (dut.u_selector.dispatch_now)
-                $display("%0d dispatch %0d start %0d ctx %0d", cycle, dut.u_selector.entry_position[dut.u_selector.chosen_entry],
-                         dut.u_selector.entry_start[dut.u_selector.chosen_entry], dut.u_selector.chosen_context);
-            if (dut.u_head_table.capture_valid)
-                $display("%0d capture %0d start %0d", cycle, dut.u_head_table.capture_position, dut.u_head_table.capture_start);
+            for (int k = 0; k < 2; k++) begin
+                if (dut.u_selector.dispatch_now[k])
+                    $display("%0d dispatch %0d start %0d ctx %0d", cycle, dut.u_selector.entry_position[dut.u_selector.chosen_entry[k]],
+                             dut.u_selector.entry_start[dut.u_selector.chosen_entry[k]], dut.u_selector.chosen_context[k]);
+                if (dut.u_head_table.capture_valid[k])
+                    $display("%0d capture %0d start %0d", cycle, dut.u_head_table.capture_position[k * 16 +: 16],
+                             dut.u_head_table.capture_start[k * 16 +: 16]);
+            end
             if (dut.u_selector.chain_valid)
                 $display("%0d chain %0d value %0d", cycle, dut.u_selector.chain_position, dut.u_selector.chain_value);
             if (dut.u_selector.chain_write_valid)
