@@ -87,8 +87,11 @@ module match_lane (
 
     // compare ops, one table a context
     logic [OPS-1:0] op_valid     [0:1];
-    logic [OPS-1:0] op_inflight  [0:1];
+    logic [OPS-1:0] op_finished  [0:1];
     logic [OPS-1:0] op_useful    [0:1];
+    logic [1:0]     op_inflight  [0:1][0:OPS-1];
+    logic [1:0]     op_issue_word [0:1][0:OPS-1];
+    logic [1:0]     op_last      [0:1][0:OPS-1];
     logic [2:0]     op_epoch     [0:1][0:OPS-1];
     logic [15:0]    op_candidate [0:1][0:OPS-1];
     logic [12:0]    op_distance  [0:1][0:OPS-1];
@@ -130,7 +133,7 @@ module match_lane (
         for (int c = 0; c < 2; c++) begin
             full[c] = (best_length[c] >= 4'd8);
             for (int o = 0; o < OPS; o++)
-                op_useful[c][o] = op_valid[c][o] && op_epoch[c][o] == epoch[c]
+                op_useful[c][o] = op_valid[c][o] && !op_finished[c][o] && op_epoch[c][o] == epoch[c]
                                   && !(full[c] && op_distance[c][o] > best_distance[c]);
             restart_hit[c] = busy[c] && restart_valid && hash[c] == restart_hash
                              && position[c] != restart_position
@@ -269,25 +272,38 @@ module match_lane (
         end
     end
 
-    // pick op slots
+    // pick op slots, issuing a word past one in flight only when nothing else waits
     always_comb begin
         for (int c = 0; c < 2; c++) begin
+            logic found_next;
+            logic found_ahead;
+            logic [1:0] ahead_slot;
             op_free[c]    = 1'b0;
             free_slot[c]  = 2'd0;
-            op_issue[c]   = 1'b0;
+            found_next    = 1'b0;
+            found_ahead   = 1'b0;
             issue_slot[c] = 2'd0;
+            ahead_slot    = 2'd0;
             for (int o = OPS - 1; o >= 0; o--) begin
                 if (!op_valid[c][o]) begin
                     op_free[c]   = 1'b1;
                     free_slot[c] = 2'(o);
                 end
-                if (op_useful[c][o] && busy[c] && !op_inflight[c][o]) begin
-                    op_issue[c]   = 1'b1;
-                    issue_slot[c] = 2'(o);
+                if (op_useful[c][o] && busy[c] && op_issue_word[c][o] <= op_last[c][o]) begin
+                    if (op_inflight[c][o] == 2'd0) begin
+                        found_next    = 1'b1;
+                        issue_slot[c] = 2'(o);
+                    end else if (op_inflight[c][o] == 2'd1) begin
+                        found_ahead = 1'b1;
+                        ahead_slot  = 2'(o);
+                    end
                 end
             end
+            if (!found_next)
+                issue_slot[c] = ahead_slot;
+            op_issue[c] = found_next || found_ahead;
             window_request[c] = op_issue[c];
-            window_word[c * 14 +: 14] = op_candidate[c][issue_slot[c]][15:2] + 14'(op_word[c][issue_slot[c]]);
+            window_word[c * 14 +: 14] = op_candidate[c][issue_slot[c]][15:2] + 14'(op_issue_word[c][issue_slot[c]]);
         end
     end
 
@@ -311,7 +327,7 @@ module match_lane (
                 end
             end
             compare_more[c] = run && compare_length[c] < left[c];
-            compare_best[c] = !compare_more[c] && op_epoch[c][slot] == epoch[c]
+            compare_best[c] = !compare_more[c] && !op_finished[c][slot] && op_epoch[c][slot] == epoch[c]
                               && accept(ranked(compare_length[c]), op_distance[c][slot])
                               && (ranked(compare_length[c]) > ranked(best_length[c])
                                   || (ranked(compare_length[c]) == ranked(best_length[c])
@@ -322,10 +338,8 @@ module match_lane (
     // run the op tables
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
-            for (int c = 0; c < 2; c++) begin
-                op_valid[c]    <= '0;
-                op_inflight[c] <= '0;
-            end
+            for (int c = 0; c < 2; c++)
+                op_valid[c] <= '0;
             second_valid <= 2'b00;
             third_valid  <= 2'b00;
         end else begin
@@ -333,28 +347,42 @@ module match_lane (
             third_valid  <= second_valid;
             for (int c = 0; c < 2; c++) begin
                 for (int o = 0; o < OPS; o++) begin
-                    if (op_valid[c][o] && !op_inflight[c][o] && !(op_useful[c][o] && busy[c]))
+                    logic [1:0] inflight;
+                    logic       finished;
+                    inflight = op_inflight[c][o];
+                    finished = op_finished[c][o];
+                    if (op_issue[c] && window_grant[c] && issue_slot[c] == 2'(o)) begin
+                        inflight = inflight + 2'd1;
+                        op_issue_word[c][o] <= op_issue_word[c][o] + 2'd1;
+                    end
+                    if (third_valid[c] && third_slot[c] == 2'(o)) begin
+                        inflight = inflight - 2'd1;
+                        if (!finished) begin
+                            if (compare_more[c]) begin
+                                op_word[c][o]   <= op_word[c][o] + 2'd1;
+                                op_length[c][o] <= compare_length[c];
+                            end else begin
+                                finished = 1'b1;
+                            end
+                        end
+                    end
+                    op_inflight[c][o] <= inflight;
+                    op_finished[c][o] <= finished;
+                    if (op_valid[c][o] && inflight == 2'd0 && (finished || !(op_useful[c][o] && busy[c])))
                         op_valid[c][o] <= 1'b0;
                 end
-                if (op_issue[c] && window_grant[c])
-                    op_inflight[c][issue_slot[c]] <= 1'b1;
-                if (third_valid[c]) begin
-                    op_inflight[c][third_slot[c]] <= 1'b0;
-                    if (compare_more[c]) begin
-                        op_word[c][third_slot[c]]   <= op_word[c][third_slot[c]] + 2'd1;
-                        op_length[c][third_slot[c]] <= compare_length[c];
-                    end else begin
-                        op_valid[c][third_slot[c]] <= 1'b0;
-                    end
-                end
                 if (turn == c[0] && (walk_push || prepend_push)) begin
-                    op_valid[c][free_slot[c]]     <= 1'b1;
-                    op_inflight[c][free_slot[c]]  <= 1'b0;
-                    op_epoch[c][free_slot[c]]     <= epoch[c];
-                    op_candidate[c][free_slot[c]] <= prepend_push ? prepend_position[c] : candidate[c];
-                    op_distance[c][free_slot[c]]  <= prepend_push ? prepend_distance[12:0] : walk_distance[12:0];
-                    op_word[c][free_slot[c]]      <= 2'd0;
-                    op_length[c][free_slot[c]]    <= 4'd0;
+                    op_valid[c][free_slot[c]]      <= 1'b1;
+                    op_finished[c][free_slot[c]]   <= 1'b0;
+                    op_inflight[c][free_slot[c]]   <= 2'd0;
+                    op_epoch[c][free_slot[c]]      <= epoch[c];
+                    op_candidate[c][free_slot[c]]  <= prepend_push ? prepend_position[c] : candidate[c];
+                    op_distance[c][free_slot[c]]   <= prepend_push ? prepend_distance[12:0] : walk_distance[12:0];
+                    op_word[c][free_slot[c]]       <= 2'd0;
+                    op_issue_word[c][free_slot[c]] <= 2'd0;
+                    op_length[c][free_slot[c]]     <= 4'd0;
+                    op_last[c][free_slot[c]]       <= 2'(({3'd0, prepend_push ? prepend_position[c][1] : candidate[c][1], 1'b0}
+                                                          + {1'b0, left[c]} - 5'd1) >> 2);
                 end
             end
         end
