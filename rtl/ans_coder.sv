@@ -57,7 +57,11 @@ module ans_coder (
     localparam logic [2:0] OP_TABLE = 3'd4;
 
     function automatic logic [1:0] cell_next(input logic [1:0] index);
-        return (index == 2'(CELLS - 1)) ? 2'd0 : index + 2'd1;
+        if (index == CELLS - 1) begin
+            cell_next = 2'd0;
+        end else begin
+            cell_next = index + 2'd1;
+        end
     endfunction
 
     // Control the pass
