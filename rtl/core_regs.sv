@@ -260,13 +260,29 @@ module core_regs (
         end
     end
 
+    // hold the parse done event until the histogram has drained
+    logic parse_done_pending;
+    logic parse_done_event;
+
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            parse_done_pending <= 1'b0;
+        end else if (parse_done) begin
+            parse_done_pending <= 1'b1;
+        end else if (!hist_busy) begin
+            parse_done_pending <= 1'b0;
+        end
+    end
+
+    assign parse_done_event = parse_done_pending && !hist_busy;
+
     // update status, set events taking priority over clears
     always_ff @(posedge core_clk) begin
         if (reset) begin
             status <= '0;
         end else begin
             status <= (status & ~(status_write ? access_wdata[4:1] : 4'd0))
-                    | {start_refused, axi_error, code_done, parse_done};
+                    | {start_refused, axi_error, code_done, parse_done_event};
         end
     end
 
