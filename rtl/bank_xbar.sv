@@ -1,7 +1,8 @@
 // Chain and window bank crossbar
 
 module bank_xbar #(
-    parameter int LANES = 4
+    parameter int LANES   = 4,
+    parameter int WINDOWS = 2 * LANES
 ) (
     input  logic                  core_clk,
     input  logic                  reset,
@@ -21,10 +22,10 @@ module bank_xbar #(
     input  logic [13:0]           select_word,
     output logic                  select_grant,
     output logic [63:0]           select_read_data,
-    input  logic [2*LANES-1:0]    window_request,
-    input  logic [2*LANES*14-1:0] window_word,
-    output logic [2*LANES-1:0]    window_grant,
-    output logic [2*LANES*64-1:0] window_read_data,
+    input  logic [WINDOWS-1:0]    window_request,
+    input  logic [WINDOWS*14-1:0] window_word,
+    output logic [WINDOWS-1:0]    window_grant,
+    output logic [WINDOWS*64-1:0] window_read_data,
 
     output logic [7:0]            chain_mem_enable,
     output logic [7:0]            chain_mem_write,
@@ -53,7 +54,7 @@ module bank_xbar #(
 
     // decode lane requests
     logic [2:0] chain_bank  [0:LANES-1];
-    logic [2:0] window_bank [0:2*LANES-1];
+    logic [2:0] window_bank [0:WINDOWS-1];
     logic [2:0] chain_write_bank;
     logic [2:0] window_write_bank;
     logic [2:0] select_bank;
@@ -61,7 +62,7 @@ module bank_xbar #(
     always_comb begin
         for (int l = 0; l < LANES; l++)
             chain_bank[l] = bank_of(chain_word[l * 14 +: 14]);
-        for (int l = 0; l < 2 * LANES; l++)
+        for (int l = 0; l < WINDOWS; l++)
             window_bank[l] = bank_of(window_word[l * 14 +: 14]);
     end
 
@@ -134,8 +135,8 @@ module bank_xbar #(
                     row   = select_word[10:3];
                     select_grant = 1'b1;
                 end
-                for (int k = 0; k < 2 * LANES; k++) begin
-                    lane = (2 * int'(rotate) + k) % (2 * LANES);
+                for (int k = 0; k < WINDOWS; k++) begin
+                    lane = (int'(rotate) * WINDOWS / LANES + k) % WINDOWS;
                     if (!found && window_request[lane] && window_bank[lane] == 3'(b)) begin
                         found = 1'b1;
                         row   = window_word[lane * 14 + 3 +: 8];
@@ -144,7 +145,7 @@ module bank_xbar #(
                 if (found) begin
                     window_mem_enable[b] = 1'b1;
                     window_mem_address[b * 8 +: 8] = row;
-                    for (int l = 0; l < 2 * LANES; l++) begin
+                    for (int l = 0; l < WINDOWS; l++) begin
                         if (window_request[l] && window_bank[l] == 3'(b) && window_word[l * 14 + 3 +: 8] == row)
                             window_grant[l] = 1'b1;
                     end
@@ -155,13 +156,13 @@ module bank_xbar #(
 
     // return read data in the next cycle
     logic [2:0] chain_return  [0:LANES-1];
-    logic [2:0] window_return [0:2*LANES-1];
+    logic [2:0] window_return [0:WINDOWS-1];
     logic [2:0] select_return;
 
     always_ff @(posedge core_clk) begin
         for (int l = 0; l < LANES; l++)
             chain_return[l] <= chain_bank[l];
-        for (int l = 0; l < 2 * LANES; l++)
+        for (int l = 0; l < WINDOWS; l++)
             window_return[l] <= window_bank[l];
         select_return <= select_bank;
     end
@@ -169,7 +170,7 @@ module bank_xbar #(
     always_comb begin
         for (int l = 0; l < LANES; l++)
             chain_read_data[l * 64 +: 64] = chain_mem_read_data[chain_return[l] * 64 +: 64];
-        for (int l = 0; l < 2 * LANES; l++)
+        for (int l = 0; l < WINDOWS; l++)
             window_read_data[l * 64 +: 64] = window_mem_read_data[window_return[l] * 64 +: 64];
         select_read_data = window_mem_read_data[select_return * 64 +: 64];
     end

@@ -29,7 +29,8 @@ module front_end #(
     output logic [31:0] step_count
 );
 
-    localparam int CONTEXTS   = 2 * LANES;
+    localparam int WALKS      = 3;
+    localparam int CONTEXTS   = WALKS * LANES;
     localparam int SEARCHES   = 32;
     localparam int INDEX_BITS = $clog2(SEARCHES);
 
@@ -211,6 +212,7 @@ module front_end #(
 
     selector #(
         .LANES   (LANES),
+        .WALKS   (WALKS),
         .SEARCHES(SEARCHES)
     ) u_selector (
         .core_clk         (core_clk),
@@ -294,18 +296,20 @@ module front_end #(
 
     // match lanes
     for (genvar l = 0; l < LANES; l++) begin : gen_lane
-        match_lane u_match_lane (
+        match_lane #(
+            .WALKS(WALKS)
+        ) u_match_lane (
             .core_clk         (core_clk),
             .reset            (reset),
             .parse_start      (parse_start),
             .resolved         (resolved),
-            .dispatch_valid   (context_dispatch[2 * l +: 2]),
-            .dispatch_position(context_position[32 * l +: 32]),
-            .dispatch_hash    (context_hash[22 * l +: 22]),
-            .dispatch_start   (context_start[32 * l +: 32]),
-            .dispatch_limit   (context_limit[26 * l +: 26]),
-            .dispatch_left    (context_left[8 * l +: 8]),
-            .dispatch_symbols (context_symbols[384 * l +: 384]),
+            .dispatch_valid   (context_dispatch[WALKS * l +: WALKS]),
+            .dispatch_position(context_position[WALKS * 16 * l +: WALKS * 16]),
+            .dispatch_hash    (context_hash[WALKS * 11 * l +: WALKS * 11]),
+            .dispatch_start   (context_start[WALKS * 16 * l +: WALKS * 16]),
+            .dispatch_limit   (context_limit[WALKS * 13 * l +: WALKS * 13]),
+            .dispatch_left    (context_left[WALKS * 4 * l +: WALKS * 4]),
+            .dispatch_symbols (context_symbols[WALKS * 192 * l +: WALKS * 192]),
             .restart_valid    (restart_valid),
             .restart_hash     (restart_hash),
             .restart_position (restart_position),
@@ -319,21 +323,22 @@ module front_end #(
             .chain_word       (chain_word[l * 14 +: 14]),
             .chain_grant      (chain_grant[l]),
             .chain_read_data  (chain_read_data[l * 64 +: 64]),
-            .window_request   (window_request[2 * l +: 2]),
-            .window_word      (window_word[28 * l +: 28]),
-            .window_grant     (window_grant[2 * l +: 2]),
-            .window_read_data (window_read_data[128 * l +: 128]),
-            .busy             (context_busy[2 * l +: 2]),
-            .result_valid     (result_valid[2 * l +: 2]),
-            .result_position  (result_position[32 * l +: 32]),
-            .result_length    (result_length[8 * l +: 8]),
-            .result_distance  (result_distance[26 * l +: 26]),
-            .result_count     (result_count[8 * l +: 8])
+            .window_request   (window_request[WALKS * l +: WALKS]),
+            .window_word      (window_word[WALKS * 14 * l +: WALKS * 14]),
+            .window_grant     (window_grant[WALKS * l +: WALKS]),
+            .window_read_data (window_read_data[WALKS * 64 * l +: WALKS * 64]),
+            .busy             (context_busy[WALKS * l +: WALKS]),
+            .result_valid     (result_valid[WALKS * l +: WALKS]),
+            .result_position  (result_position[WALKS * 16 * l +: WALKS * 16]),
+            .result_length    (result_length[WALKS * 4 * l +: WALKS * 4]),
+            .result_distance  (result_distance[WALKS * 13 * l +: WALKS * 13]),
+            .result_count     (result_count[WALKS * 4 * l +: WALKS * 4])
         );
     end
 
     bank_xbar #(
-        .LANES(LANES)
+        .LANES  (LANES),
+        .WINDOWS(CONTEXTS)
     ) u_bank_xbar (
         .core_clk             (core_clk),
         .reset                (reset),

@@ -1,18 +1,20 @@
 // Match lane: two interleaved chain walks and their candidate compares
 
-module match_lane (
+module match_lane #(
+    parameter int WALKS = 2
+) (
     input  logic          core_clk,
     input  logic          reset,
     input  logic          parse_start,
     input  logic [15:0]   resolved,
 
-    input  logic [1:0]    dispatch_valid,
-    input  logic [31:0]   dispatch_position,
-    input  logic [21:0]   dispatch_hash,
-    input  logic [31:0]   dispatch_start,
-    input  logic [25:0]   dispatch_limit,
-    input  logic [7:0]    dispatch_left,
-    input  logic [383:0]  dispatch_symbols,
+    input  logic [WALKS-1:0]     dispatch_valid,
+    input  logic [WALKS*16-1:0]  dispatch_position,
+    input  logic [WALKS*11-1:0]  dispatch_hash,
+    input  logic [WALKS*16-1:0]  dispatch_start,
+    input  logic [WALKS*13-1:0]  dispatch_limit,
+    input  logic [WALKS*4-1:0]   dispatch_left,
+    input  logic [WALKS*192-1:0] dispatch_symbols,
 
     input  logic          restart_valid,
     input  logic [10:0]   restart_hash,
@@ -29,20 +31,21 @@ module match_lane (
     output logic [13:0]   chain_word,
     input  logic          chain_grant,
     input  logic [63:0]   chain_read_data,
-    output logic [1:0]    window_request,
-    output logic [27:0]   window_word,
-    input  logic [1:0]    window_grant,
-    input  logic [127:0]  window_read_data,
+    output logic [WALKS-1:0]     window_request,
+    output logic [WALKS*14-1:0]  window_word,
+    input  logic [WALKS-1:0]     window_grant,
+    input  logic [WALKS*64-1:0]  window_read_data,
 
-    output logic [1:0]    busy,
-    output logic [1:0]    result_valid,
-    output logic [31:0]   result_position,
-    output logic [7:0]    result_length,
-    output logic [25:0]   result_distance,
-    output logic [7:0]    result_count
+    output logic [WALKS-1:0]     busy,
+    output logic [WALKS-1:0]     result_valid,
+    output logic [WALKS*16-1:0]  result_position,
+    output logic [WALKS*4-1:0]   result_length,
+    output logic [WALKS*13-1:0]  result_distance,
+    output logic [WALKS*4-1:0]   result_count
 );
 
-    localparam int OPS = 4;
+    localparam int OPS  = 4;
+    localparam int WBITS = (WALKS > 1) ? $clog2(WALKS) : 1;
 
     // accept rule
     function automatic logic accept(input logic [3:0] length, input logic [12:0] distance);
@@ -58,60 +61,64 @@ module match_lane (
     assign resolved_even = {resolved[15:1], 1'b0};
 
     // walk contexts
-    logic [15:0]  position  [0:1];
-    logic [10:0]  hash      [0:1];
-    logic [12:0]  limit     [0:1];
-    logic [3:0]   left      [0:1];
-    logic [191:0] symbols   [0:1];
-    logic [15:0]  candidate [0:1];
-    logic [1:0]   fresh;
-    logic [1:0]   need_read;
-    logic [1:0]   reading;
-    logic [1:0]   stopped;
-    logic [3:0]   count     [0:1];
-    logic [12:0]  last_distance [0:1];
-    logic [3:0]   best_length   [0:1];
-    logic [12:0]  best_distance [0:1];
-    logic [2:0]   epoch     [0:1];
-    logic [1:0]   prepend;
-    logic [15:0]  prepend_position [0:1];
-    logic         turn;
+    logic [15:0]  position  [0:WALKS-1];
+    logic [10:0]  hash      [0:WALKS-1];
+    logic [12:0]  limit     [0:WALKS-1];
+    logic [3:0]   left      [0:WALKS-1];
+    logic [191:0] symbols   [0:WALKS-1];
+    logic [15:0]  candidate [0:WALKS-1];
+    logic [WALKS-1:0] fresh;
+    logic [WALKS-1:0] need_read;
+    logic [WALKS-1:0] reading;
+    logic [WALKS-1:0] stopped;
+    logic [3:0]   count     [0:WALKS-1];
+    logic [12:0]  last_distance [0:WALKS-1];
+    logic [3:0]   best_length   [0:WALKS-1];
+    logic [12:0]  best_distance [0:WALKS-1];
+    logic [2:0]   epoch     [0:WALKS-1];
+    logic [WALKS-1:0] prepend;
+    logic [15:0]  prepend_position [0:WALKS-1];
+    logic [WBITS-1:0] actor;
+    logic [WBITS-1:0] reader;
+    logic [WBITS-1:0] rotate;
+    logic             acting;
+    logic [WALKS-1:0] wants;
 
-    logic [1:0]   restart_hit;
-    logic [1:0]   restart_prepend;
-    logic [1:0]   abort;
-    logic [1:0]   full;
-    logic [1:0]   pending_ops;
-    logic [1:0]   done;
-    logic [1:0]   dispatch_restart;
+    logic [WALKS-1:0] restart_hit;
+    logic [WALKS-1:0] restart_prepend;
+    logic [WALKS-1:0] abort;
+    logic [WALKS-1:0] full;
+    logic [WALKS-1:0] pending_ops;
+    logic [WALKS-1:0] done;
+    logic [WALKS-1:0] dispatch_restart;
 
     // compare ops, one table a context
-    logic [OPS-1:0] op_valid     [0:1];
-    logic [OPS-1:0] op_finished  [0:1];
-    logic [OPS-1:0] op_useful    [0:1];
-    logic [1:0]     op_inflight  [0:1][0:OPS-1];
-    logic [1:0]     op_issue_word [0:1][0:OPS-1];
-    logic [1:0]     op_last      [0:1][0:OPS-1];
-    logic [2:0]     op_epoch     [0:1][0:OPS-1];
-    logic [15:0]    op_candidate [0:1][0:OPS-1];
-    logic [12:0]    op_distance  [0:1][0:OPS-1];
-    logic [1:0]     op_word      [0:1][0:OPS-1];
-    logic [3:0]     op_length    [0:1][0:OPS-1];
-    logic [1:0]     op_free;
-    logic [1:0]     free_slot    [0:1];
-    logic [1:0]     op_issue;
-    logic [1:0]     issue_slot   [0:1];
+    logic [OPS-1:0] op_valid     [0:WALKS-1];
+    logic [OPS-1:0] op_finished  [0:WALKS-1];
+    logic [OPS-1:0] op_useful    [0:WALKS-1];
+    logic [1:0]     op_inflight  [0:WALKS-1][0:OPS-1];
+    logic [1:0]     op_issue_word [0:WALKS-1][0:OPS-1];
+    logic [1:0]     op_last      [0:WALKS-1][0:OPS-1];
+    logic [2:0]     op_epoch     [0:WALKS-1][0:OPS-1];
+    logic [15:0]    op_candidate [0:WALKS-1][0:OPS-1];
+    logic [12:0]    op_distance  [0:WALKS-1][0:OPS-1];
+    logic [1:0]     op_word      [0:WALKS-1][0:OPS-1];
+    logic [3:0]     op_length    [0:WALKS-1][0:OPS-1];
+    logic [WALKS-1:0] op_free;
+    logic [1:0]     free_slot    [0:WALKS-1];
+    logic [WALKS-1:0] op_issue;
+    logic [1:0]     issue_slot   [0:WALKS-1];
 
-    logic [1:0]     second_valid;
-    logic [1:0]     second_slot  [0:1];
-    logic [1:0]     third_valid;
-    logic [1:0]     third_slot   [0:1];
-    logic [63:0]    third_data   [0:1];
-    logic [3:0]     compare_length [0:1];
-    logic [1:0]     compare_more;
-    logic [1:0]     compare_best;
+    logic [WALKS-1:0] second_valid;
+    logic [1:0]     second_slot  [0:WALKS-1];
+    logic [WALKS-1:0] third_valid;
+    logic [1:0]     third_slot   [0:WALKS-1];
+    logic [63:0]    third_data   [0:WALKS-1];
+    logic [3:0]     compare_length [0:WALKS-1];
+    logic [WALKS-1:0] compare_more;
+    logic [WALKS-1:0] compare_best;
 
-    // the walk of the context whose turn it is
+    // the walk of the acting context
     logic        walk_active;
     logic [15:0] walk_distance;
     logic        walk_valid;
@@ -122,7 +129,7 @@ module match_lane (
 
     // a restart of the cycle of dispatch is not yet seen by the table
     always_comb begin
-        for (int c = 0; c < 2; c++)
+        for (int c = 0; c < WALKS; c++)
             dispatch_restart[c] = restart_valid && restart_hash == dispatch_hash[c * 11 +: 11]
                                   && dispatch_position[c * 16 +: 16] != restart_position
                                   && 16'(dispatch_position[c * 16 +: 16] - restart_position) < 16'h8000;
@@ -130,7 +137,7 @@ module match_lane (
 
     // find restarts, aborts and finished walks
     always_comb begin
-        for (int c = 0; c < 2; c++) begin
+        for (int c = 0; c < WALKS; c++) begin
             full[c] = (best_length[c] >= 4'd8);
             for (int o = 0; o < OPS; o++)
                 op_useful[c][o] = op_valid[c][o] && !op_finished[c][o] && op_epoch[c][o] == epoch[c]
@@ -146,27 +153,41 @@ module match_lane (
         end
     end
 
+    // let one context a cycle check a candidate and read the chain, round robin
+    always_comb begin
+        for (int c = 0; c < WALKS; c++)
+            wants[c] = busy[c] && !reading[c] && !restart_hit[c] && !abort[c]
+                       && (prepend[c] || (!stopped[c] && !full[c] && (fresh[c] || need_read[c])));
+        acting = 1'b0;
+        actor  = '0;
+        for (int k = 0; k < WALKS; k++) begin
+            int c;
+            c = (int'(rotate) + k) % WALKS;
+            if (!acting && wants[c]) begin
+                acting = 1'b1;
+                actor  = WBITS'(c);
+            end
+        end
+    end
+
     // check one candidate, or the prepended insert, and read its chain entry
-    assign walk_active   = busy[turn] && !stopped[turn] && !full[turn] && !reading[turn]
-                           && !restart_hit[turn] && !abort[turn] && !prepend[turn];
-    assign walk_distance = position[turn] - candidate[turn];
-    assign walk_valid    = walk_distance != 16'd0 && walk_distance <= {3'd0, limit[turn]}
-                           && walk_distance > {3'd0, last_distance[turn]} && count[turn] < 4'd8;
-    assign walk_push     = walk_active && fresh[turn] && walk_valid && op_free[turn];
+    assign walk_active   = acting && busy[actor] && !stopped[actor] && !full[actor] && !reading[actor]
+                           && !restart_hit[actor] && !abort[actor] && !prepend[actor];
+    assign walk_distance = position[actor] - candidate[actor];
+    assign walk_valid    = walk_distance != 16'd0 && walk_distance <= {3'd0, limit[actor]}
+                           && walk_distance > {3'd0, last_distance[actor]} && count[actor] < 4'd8;
+    assign walk_push     = walk_active && fresh[actor] && walk_valid && op_free[actor];
 
-    assign prepend_distance = position[turn] - prepend_position[turn];
-    assign prepend_take     = busy[turn] && prepend[turn] && !restart_hit[turn] && !abort[turn] && op_free[turn];
-    assign prepend_push     = prepend_take && prepend_distance <= {3'd0, limit[turn]};
+    assign prepend_distance = position[actor] - prepend_position[actor];
+    assign prepend_take     = acting && busy[actor] && prepend[actor] && !restart_hit[actor] && !abort[actor] && op_free[actor];
+    assign prepend_push     = prepend_take && prepend_distance <= {3'd0, limit[actor]};
 
-    assign chain_request = walk_active && (fresh[turn] || need_read[turn]);
-    assign chain_word    = candidate[turn][15:2];
+    assign chain_request = walk_active && (fresh[actor] || need_read[actor]);
+    assign chain_word    = candidate[actor][15:2];
 
     // forward a chain word not yet written
     logic [63:0] chain_word_data;
     logic [15:0] chain_entry;
-    logic        reader;
-
-    assign reader = !turn;
 
     always_comb begin
         if (assembly_valid && assembly_word == candidate[reader][15:2])
@@ -181,18 +202,21 @@ module match_lane (
     // step each context
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
-            busy      <= 2'b00;
-            fresh     <= 2'b00;
-            need_read <= 2'b00;
-            reading   <= 2'b00;
-            stopped   <= 2'b00;
-            prepend   <= 2'b00;
-            turn      <= 1'b0;
-            epoch[0]  <= 3'd0;
-            epoch[1]  <= 3'd0;
+            busy      <= '0;
+            fresh     <= '0;
+            need_read <= '0;
+            reading   <= '0;
+            stopped   <= '0;
+            prepend   <= '0;
+            rotate    <= '0;
+            reader    <= '0;
+            for (int c = 0; c < WALKS; c++)
+                epoch[c] <= 3'd0;
         end else begin
-            turn <= !turn;
-            for (int c = 0; c < 2; c++) begin
+            if (acting)
+                rotate <= (int'(actor) == WALKS - 1) ? '0 : actor + WBITS'(1);
+            reader <= actor;
+            for (int c = 0; c < WALKS; c++) begin
                 if (dispatch_valid[c]) begin
                     busy[c]          <= 1'b1;
                     position[c]      <= dispatch_position[c * 16 +: 16];
@@ -219,7 +243,7 @@ module match_lane (
                     prepend[c]          <= 1'b1;
                     prepend_position[c] <= restart_position;
                     count[c]            <= count[c] + 4'd1;
-                    if (turn != c[0] && reading[c]) begin
+                    if (reading[c]) begin
                         candidate[c] <= chain_entry;
                         fresh[c]     <= 1'b1;
                         reading[c]   <= 1'b0;
@@ -236,7 +260,7 @@ module match_lane (
                     best_length[c]   <= 4'd0;
                     best_distance[c] <= 13'd0;
                     epoch[c]         <= epoch[c] + 3'd1;
-                end else if (turn == c[0]) begin
+                end else if (acting && int'(actor) == c) begin
                     if (prepend_take) begin
                         prepend[c] <= 1'b0;
                     end else if (walk_active && fresh[c]) begin
@@ -274,7 +298,7 @@ module match_lane (
 
     // pick op slots, issuing a word past one in flight only when nothing else waits
     always_comb begin
-        for (int c = 0; c < 2; c++) begin
+        for (int c = 0; c < WALKS; c++) begin
             logic found_next;
             logic found_ahead;
             logic [1:0] ahead_slot;
@@ -309,7 +333,7 @@ module match_lane (
 
     // compare one window word against the searched residuals
     always_comb begin
-        for (int c = 0; c < 2; c++) begin
+        for (int c = 0; c < WALKS; c++) begin
             logic        run;
             logic signed [5:0] offset;
             logic [1:0]  slot;
@@ -338,14 +362,14 @@ module match_lane (
     // run the op tables
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
-            for (int c = 0; c < 2; c++)
+            for (int c = 0; c < WALKS; c++)
                 op_valid[c] <= '0;
-            second_valid <= 2'b00;
-            third_valid  <= 2'b00;
+            second_valid <= '0;
+            third_valid  <= '0;
         end else begin
             second_valid <= op_issue & window_grant;
             third_valid  <= second_valid;
-            for (int c = 0; c < 2; c++) begin
+            for (int c = 0; c < WALKS; c++) begin
                 for (int o = 0; o < OPS; o++) begin
                     logic [1:0] inflight;
                     logic       finished;
@@ -371,7 +395,7 @@ module match_lane (
                     if (op_valid[c][o] && inflight == 2'd0 && (finished || !(op_useful[c][o] && busy[c])))
                         op_valid[c][o] <= 1'b0;
                 end
-                if (turn == c[0] && (walk_push || prepend_push)) begin
+                if (acting && int'(actor) == c && (walk_push || prepend_push)) begin
                     op_valid[c][free_slot[c]]      <= 1'b1;
                     op_finished[c][free_slot[c]]   <= 1'b0;
                     op_inflight[c][free_slot[c]]   <= 2'd0;
@@ -389,7 +413,7 @@ module match_lane (
     end
 
     always_ff @(posedge core_clk) begin
-        for (int c = 0; c < 2; c++) begin
+        for (int c = 0; c < WALKS; c++) begin
             if (op_issue[c] && window_grant[c])
                 second_slot[c] <= issue_slot[c];
             if (second_valid[c]) begin
@@ -401,7 +425,7 @@ module match_lane (
 
     // report finished walks
     always_comb begin
-        for (int c = 0; c < 2; c++) begin
+        for (int c = 0; c < WALKS; c++) begin
             result_valid[c]               = done[c] && !dispatch_valid[c];
             result_position[c * 16 +: 16] = position[c];
             result_length[c * 4 +: 4]     = best_length[c];

@@ -2,6 +2,7 @@
 
 module selector #(
     parameter int LANES    = 4,
+    parameter int WALKS    = 2,
     parameter int SEARCHES = 16,
     parameter int INDEX_BITS = $clog2(SEARCHES)
 ) (
@@ -37,7 +38,7 @@ module selector #(
     input  logic [15:0]            chain_position,
     input  logic [15:0]            chain_value,
 
-    output logic [4*LANES-1:0]     dispatch_target,
+    output logic [2*WALKS*LANES-1:0] dispatch_target,
     output logic [31:0]            dispatch_position,
     output logic [21:0]            dispatch_hash,
     output logic [31:0]            dispatch_start,
@@ -47,12 +48,12 @@ module selector #(
     output logic                   restart_valid,
     output logic [10:0]            restart_hash,
     output logic [15:0]            restart_position,
-    input  logic [2*LANES-1:0]     context_busy,
-    input  logic [2*LANES-1:0]     result_valid,
-    input  logic [2*LANES*16-1:0]  result_position,
-    input  logic [2*LANES*4-1:0]   result_length,
-    input  logic [2*LANES*13-1:0]  result_distance,
-    input  logic [2*LANES*4-1:0]   result_count,
+    input  logic [WALKS*LANES-1:0] context_busy,
+    input  logic [WALKS*LANES-1:0] result_valid,
+    input  logic [WALKS*LANES*16-1:0] result_position,
+    input  logic [WALKS*LANES*4-1:0] result_length,
+    input  logic [WALKS*LANES*13-1:0] result_distance,
+    input  logic [WALKS*LANES*4-1:0] result_count,
 
     output logic                   assembly_valid,
     output logic [13:0]            assembly_word,
@@ -76,7 +77,8 @@ module selector #(
     output logic [31:0]            step_count
 );
 
-    localparam int CONTEXTS = 2 * LANES;
+    localparam int CONTEXTS = WALKS * LANES;
+    localparam int CONTEXT_BITS = $clog2(CONTEXTS);
 
     localparam logic [2:0] STATE_FREE   = 3'd0;
     localparam logic [2:0] STATE_NOHASH = 3'd1;
@@ -104,7 +106,7 @@ module selector #(
     logic [15:0] entry_position [0:SEARCHES-1];
     logic [10:0] entry_hash     [0:SEARCHES-1];
     logic [15:0] entry_start    [0:SEARCHES-1];
-    logic [2:0]  entry_context  [0:SEARCHES-1];
+    logic [CONTEXT_BITS-1:0] entry_context [0:SEARCHES-1];
     logic [3:0]  entry_length   [0:SEARCHES-1];
     logic [12:0] entry_distance [0:SEARCHES-1];
     logic [3:0]  entry_left     [0:SEARCHES-1];
@@ -403,7 +405,7 @@ module selector #(
     logic [1:0]            found_entry;
     logic [INDEX_BITS-1:0] chosen_entry   [0:1];
     logic [1:0]            found_context;
-    logic [2:0]            chosen_context [0:1];
+    logic [CONTEXT_BITS-1:0] chosen_context [0:1];
     logic [CONTEXTS-1:0]   context_free;
     logic [1:0]            dispatch_now;
 
@@ -427,16 +429,16 @@ module selector #(
         for (int x = 0; x < CONTEXTS; x++)
             context_free[x] = !context_busy[x] && !dispatch_target[x] && !dispatch_target[CONTEXTS + x];
         found_context     = 2'b00;
-        chosen_context[0] = 3'd0;
-        chosen_context[1] = 3'd0;
+        chosen_context[0] = '0;
+        chosen_context[1] = '0;
         for (int x = 0; x < CONTEXTS; x++) begin
             if (context_free[x]) begin
                 if (!found_context[0]) begin
                     found_context[0]  = 1'b1;
-                    chosen_context[0] = 3'(x);
+                    chosen_context[0] = CONTEXT_BITS'(x);
                 end else if (!found_context[1]) begin
                     found_context[1]  = 1'b1;
-                    chosen_context[1] = 3'(x);
+                    chosen_context[1] = CONTEXT_BITS'(x);
                 end
             end
         end
@@ -547,7 +549,7 @@ module selector #(
                 result_len  = 4'd0;
                 result_dist = 13'd0;
                 for (int x = 0; x < CONTEXTS; x++) begin
-                    if (result_valid[x] && entry_context[e] == 3'(x)
+                    if (result_valid[x] && entry_context[e] == CONTEXT_BITS'(x)
                         && result_position[x * 16 +: 16] == entry_position[e]) begin
                         result      = 1'b1;
                         result_len  = result_length[x * 4 +: 4];

@@ -340,17 +340,31 @@ module front_end_tb;
 endmodule
 
 // lane trace, bound into every lane
-module lane_trace (
-    input logic        core_clk,
-    input logic        walk_push,
-    input logic        turn,
-    input logic [15:0] candidate0,
-    input logic [15:0] candidate1,
-    input logic [15:0] walk_distance,
-    input logic [1:0]  reading,
-    input logic [15:0] chain_entry
+module lane_trace #(
+    parameter int WALKS = 2
+) (
+    input logic             core_clk,
+    input logic             walk_push,
+    input logic [1:0]       actor,
+    input logic [15:0]      walk_candidate,
+    input logic [15:0]      walk_distance,
+    input logic [WALKS-1:0] reading,
+    input logic [15:0]      chain_entry,
+    input logic [WALKS-1:0] busy,
+    input logic [WALKS-1:0] stopped,
+    input logic             chain_request,
+    input logic             chain_grant,
+    input logic [WALKS-1:0] window_request,
+    input logic [WALKS-1:0] window_grant,
+    input logic [WALKS-1:0] op_free
 );
     int trace;
+    longint busy_cycles = 0;
+    longint stopped_cycles = 0;
+    longint pushes = 0;
+    longint chain_denied = 0;
+    longint window_denied = 0;
+    longint op_full = 0;
     initial begin
         if (!$value$plusargs("trace=%d", trace))
             trace = 0;
@@ -358,43 +372,10 @@ module lane_trace (
     always @(posedge core_clk) begin
         if (trace != 0) begin
             if (walk_push)
-                $display("  %m push ctx %0d cand %0d dist %0d", turn, turn ? candidate1 : candidate0, walk_distance);
-            if (reading[!turn])
-                $display("  %m load ctx %0d entry %0d", !turn, chain_entry);
+                $display("  %m push ctx %0d cand %0d dist %0d", actor, walk_candidate, walk_distance);
+            if (|reading)
+                $display("  %m load entry %0d", chain_entry);
         end
-    end
-endmodule
-
-bind match_lane lane_trace u_lane_trace (
-    .core_clk     (core_clk),
-    .walk_push    (walk_push),
-    .turn         (turn),
-    .candidate0   (candidate[0]),
-    .candidate1   (candidate[1]),
-    .walk_distance(walk_distance),
-    .reading      (reading),
-    .chain_entry  (chain_entry)
-);
-
-module lane_stats (
-    input logic       core_clk,
-    input logic [1:0] busy,
-    input logic [1:0] stopped,
-    input logic [1:0] reading,
-    input logic       walk_push,
-    input logic       chain_request,
-    input logic       chain_grant,
-    input logic [1:0] window_request,
-    input logic [1:0] window_grant,
-    input logic [1:0] op_free
-);
-    longint busy_cycles = 0;
-    longint stopped_cycles = 0;
-    longint pushes = 0;
-    longint chain_denied = 0;
-    longint window_denied = 0;
-    longint op_full = 0;
-    always @(posedge core_clk) begin
         busy_cycles += $countones(busy);
         stopped_cycles += $countones(busy & stopped);
         pushes += walk_push;
@@ -406,12 +387,16 @@ module lane_stats (
                    busy_cycles, stopped_cycles, pushes, chain_denied, window_denied, op_full);
 endmodule
 
-bind match_lane lane_stats u_lane_stats (
+bind match_lane lane_trace #(.WALKS(WALKS)) u_lane_trace (
     .core_clk      (core_clk),
+    .walk_push     (walk_push),
+    .actor         (2'(actor)),
+    .walk_candidate(candidate[actor]),
+    .walk_distance (walk_distance),
+    .reading       (reading),
+    .chain_entry   (chain_entry),
     .busy          (busy),
     .stopped       (stopped),
-    .reading       (reading),
-    .walk_push     (walk_push),
     .chain_request (chain_request),
     .chain_grant   (chain_grant),
     .window_request(window_request),
