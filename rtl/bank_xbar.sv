@@ -18,10 +18,10 @@ module bank_xbar #(
     input  logic                  window_write_valid,
     input  logic [13:0]           window_write_word,
     input  logic [63:0]           window_write_data,
-    input  logic                  select_request,
-    input  logic [13:0]           select_word,
-    output logic                  select_grant,
-    output logic [63:0]           select_read_data,
+    input  logic [1:0]            select_request,
+    input  logic [27:0]           select_word,
+    output logic [1:0]            select_grant,
+    output logic [127:0]          select_read_data,
     input  logic [WINDOWS-1:0]    window_request,
     input  logic [WINDOWS*14-1:0] window_word,
     output logic [WINDOWS-1:0]    window_grant,
@@ -57,7 +57,7 @@ module bank_xbar #(
     logic [2:0] window_bank [0:WINDOWS-1];
     logic [2:0] chain_write_bank;
     logic [2:0] window_write_bank;
-    logic [2:0] select_bank;
+    logic [2:0] select_bank [0:1];
 
     always_comb begin
         for (int l = 0; l < LANES; l++)
@@ -68,7 +68,8 @@ module bank_xbar #(
 
     assign chain_write_bank  = bank_of(chain_write_word);
     assign window_write_bank = bank_of(window_write_word);
-    assign select_bank       = bank_of(select_word);
+    assign select_bank[0]    = bank_of(select_word[13:0]);
+    assign select_bank[1]    = bank_of(select_word[27:14]);
 
     // grant chain banks: commit write first, then one lane word, merged
     always_comb begin
@@ -118,7 +119,7 @@ module bank_xbar #(
         window_mem_address    = 64'd0;
         window_mem_write_data = 512'd0;
         window_grant          = '0;
-        select_grant          = 1'b0;
+        select_grant          = 2'b00;
         for (int b = 0; b < 8; b++) begin
             logic        found;
             logic [7:0]  row;
@@ -130,10 +131,12 @@ module bank_xbar #(
                 window_mem_address[b * 8 +: 8] = window_write_word[10:3];
                 window_mem_write_data[b * 64 +: 64] = window_write_data;
             end else begin
-                if (select_request && select_bank == 3'(b)) begin
-                    found = 1'b1;
-                    row   = select_word[10:3];
-                    select_grant = 1'b1;
+                for (int k = 0; k < 2; k++) begin
+                    if (!found && select_request[k] && select_bank[k] == 3'(b)) begin
+                        found = 1'b1;
+                        row   = select_word[k * 14 + 3 +: 8];
+                        select_grant[k] = 1'b1;
+                    end
                 end
                 for (int k = 0; k < WINDOWS; k++) begin
                     lane = (int'(rotate) * WINDOWS / LANES + k) % WINDOWS;
@@ -157,14 +160,15 @@ module bank_xbar #(
     // return read data in the next cycle
     logic [2:0] chain_return  [0:LANES-1];
     logic [2:0] window_return [0:WINDOWS-1];
-    logic [2:0] select_return;
+    logic [2:0] select_return [0:1];
 
     always_ff @(posedge core_clk) begin
         for (int l = 0; l < LANES; l++)
             chain_return[l] <= chain_bank[l];
         for (int l = 0; l < WINDOWS; l++)
             window_return[l] <= window_bank[l];
-        select_return <= select_bank;
+        select_return[0] <= select_bank[0];
+        select_return[1] <= select_bank[1];
     end
 
     always_comb begin
@@ -172,7 +176,8 @@ module bank_xbar #(
             chain_read_data[l * 64 +: 64] = chain_mem_read_data[chain_return[l] * 64 +: 64];
         for (int l = 0; l < WINDOWS; l++)
             window_read_data[l * 64 +: 64] = window_mem_read_data[window_return[l] * 64 +: 64];
-        select_read_data = window_mem_read_data[select_return * 64 +: 64];
+        select_read_data[63:0]   = window_mem_read_data[select_return[0] * 64 +: 64];
+        select_read_data[127:64] = window_mem_read_data[select_return[1] * 64 +: 64];
     end
 
 endmodule

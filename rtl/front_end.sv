@@ -102,10 +102,10 @@ module front_end #(
     logic [63:0]   chain_write_data;
 
     // crossbar clients
-    logic                 select_request;
-    logic [13:0]          select_word;
-    logic                 select_grant;
-    logic [63:0]          select_read_data;
+    logic [1:0]           select_request;
+    logic [27:0]          select_word;
+    logic [1:0]           select_grant;
+    logic [127:0]         select_read_data;
     logic [LANES-1:0]     chain_request;
     logic [LANES*14-1:0]  chain_word;
     logic [LANES-1:0]     chain_grant;

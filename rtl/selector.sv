@@ -62,10 +62,10 @@ module selector #(
     output logic [13:0]            chain_write_word,
     output logic [63:0]            chain_write_data,
 
-    output logic                   select_request,
-    output logic [13:0]            select_word,
-    input  logic                   select_grant,
-    input  logic [63:0]            select_read_data,
+    output logic [1:0]             select_request,
+    output logic [27:0]            select_word,
+    input  logic [1:0]             select_grant,
+    input  logic [127:0]           select_read_data,
 
     output logic                   step_valid,
     input  logic                   step_ready,
@@ -154,14 +154,14 @@ module selector #(
     logic [13:0] extend_issue;
     logic [8:0]  extend_length;
     logic [8:0]  extend_limit;
-    logic        extend_issue_ok;
-    logic        second_valid;
+    logic [1:0]  extend_issue_ok;
+    logic [1:0]  second_valid;
     logic        second_tag;
     logic [13:0] second_word;
-    logic        third_valid;
+    logic [1:0]  third_valid;
     logic        third_tag;
     logic [13:0] third_word;
-    logic [63:0] third_data;
+    logic [127:0] third_data;
     logic        third_use;
     logic [8:0]  compare_length;
     logic        compare_stop;
@@ -275,19 +275,24 @@ module selector #(
     // extend a copy of eight past the search window
     assign extend_limit = (group_valid && (group_length - extend_offset) < 32'd259) ? 9'(group_length - extend_offset) : 9'd259;
 
+    // read two source words a cycle, the second only behind the first
     always_comb begin
+        logic [13:0] word;
         logic [15:0] first_offset;
         logic [15:0] last_needed;
-        first_offset = {extend_issue, 2'b00} - extend_source;
-        last_needed  = {extend_issue, 2'b00} + 16'd3 + {3'd0, extend_distance};
-        extend_issue_ok = extend_active && first_offset < {7'd0, extend_limit}
-                          && (group_valid || 14'(last_needed[15:2] - resolved_word) < 14'(write_word - resolved_word));
+        for (int k = 0; k < 2; k++) begin
+            word         = extend_issue + 14'(k);
+            first_offset = {word, 2'b00} - extend_source;
+            last_needed  = {word, 2'b00} + 16'd3 + {3'd0, extend_distance};
+            extend_issue_ok[k] = extend_active && first_offset < {7'd0, extend_limit}
+                                 && (group_valid || 14'(last_needed[15:2] - resolved_word) < 14'(write_word - resolved_word));
+        end
     end
 
-    assign select_request = extend_issue_ok;
-    assign select_word    = extend_issue;
+    assign select_request = {extend_issue_ok[1] && extend_issue_ok[0], extend_issue_ok[0]};
+    assign select_word    = {extend_issue + 14'd1, extend_issue};
 
-    // compare one window word of the source against the lookahead
+    // compare up to two source words against the lookahead
     always_comb begin
         logic        run;
         logic [15:0] relative;
@@ -296,9 +301,9 @@ module selector #(
         compare_length = length_now;
         compare_last   = extend_prev_symbol;
         run            = 1'b1;
-        for (int q = 0; q < 4; q++) begin
+        for (int q = 0; q < 8; q++) begin
             relative = {third_word, 2'b00} + 16'(q) - extend_source;
-            if (relative >= {7'd0, length_now} && relative < {7'd0, extend_limit}) begin
+            if (third_valid[q / 4] && relative >= {7'd0, length_now} && relative < {7'd0, extend_limit}) begin
                 if (run && third_data[q * 16 +: 16] == symbol_at(ring_data, extend_start + relative)) begin
                     compare_length = 9'(relative + 16'd1);
                     compare_last   = third_data[q * 16 +: 16];
@@ -307,7 +312,7 @@ module selector #(
                 end
             end
         end
-        third_use     = extend_active && third_valid && third_tag == extend_tag
+        third_use     = extend_active && third_valid[0] && third_tag == extend_tag
                         && third_word == 14'(16'(extend_source + {7'd0, length_now}) >> 2);
         compare_stop  = !run || compare_length == extend_limit;
         extend_finish = extend_active && ((third_use && compare_stop) || length_now == extend_limit);
@@ -317,10 +322,10 @@ module selector #(
         if (reset || parse_start) begin
             extend_active <= 1'b0;
             extend_tag    <= 1'b0;
-            second_valid  <= 1'b0;
-            third_valid   <= 1'b0;
+            second_valid  <= 2'b00;
+            third_valid   <= 2'b00;
         end else begin
-            second_valid <= select_request && select_grant;
+            second_valid <= select_request & select_grant & {select_grant[0], 1'b1};
             third_valid  <= second_valid;
             if (step_extend) begin
                 extend_active <= 1'b1;
@@ -341,13 +346,13 @@ module selector #(
             extend_prev        <= previous;
             extend_prev_symbol <= symbol_at(ring_data, resolved + 16'd11);
         end else begin
-            if (select_request && select_grant)
-                extend_issue <= extend_issue + 14'd1;
+            if (select_request[0] && select_grant[0])
+                extend_issue <= extend_issue + ((select_request[1] && select_grant[1]) ? 14'd2 : 14'd1);
             if (third_use)
                 extend_prev_symbol <= compare_last;
         end
         second_tag  <= extend_tag;
-        second_word <= select_word;
+        second_word <= extend_issue;
         third_tag   <= second_tag;
         third_word  <= second_word;
         third_data  <= select_read_data;
