@@ -835,6 +835,7 @@ module aalst_enc_tb;
 
     // fabric reset: a start command takes effect once or not at all
     program_case();
+    write_register(REG_GROUP_COUNT, 32'h1);
     for (int k = 0; k < span + 8; k++) begin
       int id;
       int check_id;
@@ -1020,7 +1021,7 @@ module aalst_enc_tb;
     if (!$value$plusargs("test=%s", test))
       fail("no +test given");
     $display("run %s", test);
-    limit = 2_000_000.0;
+    limit = 500_000.0;
     fork
       begin
         #(limit);
@@ -1056,7 +1057,8 @@ module aalst_enc_tb;
     endcase
     repeat (10) @(posedge core_clk);
     $display("run %s ended at %0.0f ns, core cycle %0d", test, $realtime, core_cycle);
-    $display("BENCH PASS");
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 

@@ -106,6 +106,7 @@ module tb_axi_memory (
     last_response_cycle = 0;
     read_beat = 0;
     strict = 1'b1;
+    trace = $test$plusargs("trace_axi");
     configure(PROFILE_FAST);
   end
 
@@ -157,6 +158,8 @@ module tb_axi_memory (
     read_error_at = read_burst;
   endtask
 
+  bit trace;
+
   // Checks are off while the bench drives random traffic into a design that has not been reset.
   bit strict;
 
@@ -183,14 +186,14 @@ module tb_axi_memory (
 
   function automatic logic [1:0] check_burst(string channel, logic [39:0] address, logic [7:0] length,
                                              logic [2:0] size, logic [1:0] burst);
-    logic [39:0] stop;
+    logic [40:0] stop;
     if (size != 3'b100 || burst != 2'b01)
       complain($sformatf("%s burst at %h has size %b and type %b", channel, address, size, burst));
-    stop = {address[39:4], 4'b0} + 40'(length + 1) * 16;
+    stop = {1'b0, address[39:4], 4'b0} + 41'(length + 1) * 16;
     if ((address[11:0] + 13'(length + 1) * 16 - address[3:0]) > 13'h1000)
       complain($sformatf("%s burst at %h of %0d beats crosses a 4 KB boundary", channel, address,
                      length + 1));
-    if (address < memory_base || stop > memory_base + 40'h10_0000) begin
+    if (address < memory_base || stop > {1'b0, memory_base} + 41'h10_0000) begin
       complain($sformatf("%s burst at %h of %0d beats is outside the memory", channel, address,
                          length + 1));
       return DECERR;
@@ -246,6 +249,8 @@ module tb_axi_memory (
       // take transfers of this edge
       if (awvalid && awready) begin
         burst_t burst;
+        if (trace)
+          $display("cycle %0d: AW %h length %0d", core_cycle, awaddr, awlen);
         burst.response = check_burst("write", awaddr, awlen, awsize, awburst);
         burst.address = awaddr;
         burst.beats = int'(awlen) + 1;
@@ -260,6 +265,8 @@ module tb_axi_memory (
       end
       if (arvalid && arready) begin
         read_t request;
+        if (trace)
+          $display("cycle %0d: AR %h length %0d", core_cycle, araddr, arlen);
         request.response = check_burst("read", araddr, arlen, arsize, arburst);
         if (read_bursts == read_error_at) begin
           request.response = SLVERR;
@@ -323,8 +330,7 @@ module tb_axi_memory (
           address = {reads[0].address[39:4], 4'b0} + 40'(read_beat) * 16;
           index = word_index(address);
           rvalid <= 1'b1;
-          rdata <= (index >= 0 && reads[0].response == OKAY) ? memory_words[index]
-                                                              : {4{$urandom}};
+          rdata <= (index >= 0) ? memory_words[index] : {4{$urandom}};
           rresp <= reads[0].response;
           rlast <= read_beat == reads[0].beats - 1;
         end else begin

@@ -83,7 +83,14 @@ package tb_pkg;
   // memory image behind the AXI slave
   logic [127:0] memory_words [0:MEMORY_WORDS-1];
 
+  // The simulator may finish the current time step after $finish, so only the first failure
+  // is printed and the pass line is withheld.
+  bit failed = 1'b0;
+
   function automatic void fail(string reason);
+    if (failed)
+      return;
+    failed = 1'b1;
     $display("BENCH FAIL %s", reason);
     $finish;
   endfunction
