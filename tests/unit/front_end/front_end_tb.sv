@@ -275,6 +275,8 @@ module front_end_tb;
 
     // age of the search at R when the selector had to wait for it
     longint alloc_cycle [0:63];
+    longint capture_cycle [0:63];
+    int     dispatch_times [0:63];
     longint dispatch_cycle [0:63];
     longint age_alloc = 0;
     longint age_dispatch = 0;
@@ -282,16 +284,27 @@ module front_end_tb;
     longint waited_since = 0;
     always @(posedge core_clk) begin
         for (int k = 0; k < 2; k++) begin
-            if (dut.u_selector.alloc_take[k])
+            if (dut.u_selector.alloc_take[k]) begin
                 alloc_cycle[dut.u_selector.alloc_position[k * 16 + 1 +: 5]] = cycle;
-            if (dut.u_selector.dispatch_now[k])
+                dispatch_times[dut.u_selector.alloc_position[k * 16 + 1 +: 5]] = 0;
+            end
+            if (dut.u_selector.capture_valid[k])
+                capture_cycle[dut.u_selector.capture_position[k * 16 + 1 +: 5]] = cycle;
+            if (dut.u_selector.dispatch_now[k]) begin
                 dispatch_cycle[dut.u_selector.entry_position[dut.u_selector.chosen_entry[k]][5:1]] = cycle;
+                dispatch_times[dut.u_selector.entry_position[dut.u_selector.chosen_entry[k]][5:1]]++;
+            end
         end
         if (dut.u_selector.step_take && !dut.u_selector.resolved[0] && !dut.u_selector.group_end
             && cycle - waited_since > 2) begin
             age_alloc += waited_since - alloc_cycle[dut.u_selector.resolved[5:1]];
             age_dispatch += waited_since - dispatch_cycle[dut.u_selector.resolved[5:1]];
             age_count++;
+            if ($test$plusargs("waits"))
+                $display("%0d long wait at %0d: waited %0d, alloc %0d capture %0d dispatch %0d (%0d dispatches)", cycle,
+                         dut.u_selector.resolved, cycle - waited_since, waited_since - alloc_cycle[dut.u_selector.resolved[5:1]],
+                         waited_since - capture_cycle[dut.u_selector.resolved[5:1]],
+                         waited_since - dispatch_cycle[dut.u_selector.resolved[5:1]], dispatch_times[dut.u_selector.resolved[5:1]]);
         end
         if (dut.u_selector.step_take || dut.u_selector.extend_finish)
             waited_since = cycle + 1;
