@@ -44,7 +44,8 @@ module match_lane #(
     output logic [WALKS*4-1:0]   result_count
 );
 
-    localparam int OPS  = 4;
+    localparam int OPS     = 4;
+    localparam int RECORDS = 8;
     localparam int WBITS = (WALKS > 1) ? $clog2(WALKS) : 1;
 
     // accept rule
@@ -75,6 +76,16 @@ module match_lane #(
     logic [12:0]  last_distance [0:WALKS-1];
     logic [3:0]   best_length   [0:WALKS-1];
     logic [12:0]  best_distance [0:WALKS-1];
+    logic [12:0]  full_distance [0:WALKS-1];
+
+    // one record per candidate of the current list, so that the oldest can be dropped
+    logic [RECORDS-1:0] record_valid [0:WALKS-1];
+    logic [RECORDS-1:0] record_done  [0:WALKS-1];
+    logic [1:0]   record_generation [0:WALKS-1][0:RECORDS-1];
+    logic [12:0]  record_distance   [0:WALKS-1][0:RECORDS-1];
+    logic [3:0]   record_length     [0:WALKS-1][0:RECORDS-1];
+    logic [2:0]   free_record   [0:WALKS-1];
+    logic [2:0]   oldest_record [0:WALKS-1];
     logic [2:0]   epoch     [0:WALKS-1];
     logic [WALKS-1:0] prepend;
     logic [15:0]  prepend_position [0:WALKS-1];
@@ -104,6 +115,8 @@ module match_lane #(
     logic [12:0]    op_distance  [0:WALKS-1][0:OPS-1];
     logic [1:0]     op_word      [0:WALKS-1][0:OPS-1];
     logic [3:0]     op_length    [0:WALKS-1][0:OPS-1];
+    logic [2:0]     op_record    [0:WALKS-1][0:OPS-1];
+    logic [1:0]     op_generation [0:WALKS-1][0:OPS-1];
     logic [WALKS-1:0] op_free;
     logic [1:0]     free_slot    [0:WALKS-1];
     logic [WALKS-1:0] op_issue;
@@ -138,18 +151,51 @@ module match_lane #(
     // find restarts, aborts and finished walks
     always_comb begin
         for (int c = 0; c < WALKS; c++) begin
-            full[c] = (best_length[c] >= 4'd8);
             for (int o = 0; o < OPS; o++)
                 op_useful[c][o] = op_valid[c][o] && !op_finished[c][o] && op_epoch[c][o] == epoch[c]
-                                  && !(full[c] && op_distance[c][o] > best_distance[c]);
+                                  && record_valid[c][op_record[c][o]]
+                                  && record_generation[c][op_record[c][o]] == op_generation[c][o]
+                                  && !(full[c] && op_distance[c][o] > full_distance[c]);
             restart_hit[c] = busy[c] && restart_valid && hash[c] == restart_hash
                              && position[c] != restart_position
                              && 16'(position[c] - restart_position) < 16'h8000;
-            restart_prepend[c] = !prepend[c] && count[c] < 4'd8;
+            restart_prepend[c] = !prepend[c];
             abort[c] = busy[c] && 16'(position[c] - resolved_even) >= 16'h8000;
             pending_ops[c] = |op_useful[c];
             done[c] = busy[c] && (stopped[c] || full[c]) && !reading[c] && !pending_ops[c]
                       && !prepend[c] && !restart_hit[c] && !abort[c];
+        end
+    end
+
+    // rank the finished candidates of each list
+    always_comb begin
+        for (int c = 0; c < WALKS; c++) begin
+            logic found_free;
+            logic [12:0] oldest;
+            best_length[c]   = 4'd0;
+            best_distance[c] = 13'd0;
+            free_record[c]   = 3'd0;
+            oldest_record[c] = 3'd0;
+            oldest           = 13'd0;
+            found_free       = 1'b0;
+            for (int r = 0; r < RECORDS; r++) begin
+                if (record_valid[c][r] && record_done[c][r]
+                    && accept(ranked(record_length[c][r]), record_distance[c][r])
+                    && (ranked(record_length[c][r]) > ranked(best_length[c])
+                        || (ranked(record_length[c][r]) == ranked(best_length[c])
+                            && record_distance[c][r] < best_distance[c]))) begin
+                    best_length[c]   = record_length[c][r];
+                    best_distance[c] = record_distance[c][r];
+                end
+                if (!record_valid[c][r] && !found_free) begin
+                    found_free     = 1'b1;
+                    free_record[c] = 3'(r);
+                end
+                if (record_valid[c][r] && record_distance[c][r] >= oldest) begin
+                    oldest           = record_distance[c][r];
+                    oldest_record[c] = 3'(r);
+                end
+            end
         end
     end
 
@@ -232,8 +278,8 @@ module match_lane #(
                     prepend[c]       <= 1'b0;
                     count[c]         <= 4'd0;
                     last_distance[c] <= 13'd0;
-                    best_length[c]   <= 4'd0;
-                    best_distance[c] <= 13'd0;
+                    record_valid[c]  <= '0;
+                    full[c]          <= 1'b0;
                     epoch[c]         <= epoch[c] + 3'd1;
                 end else if (abort[c] || done[c]) begin
                     busy[c]    <= 1'b0;
@@ -242,7 +288,10 @@ module match_lane #(
                     // the insert goes in front of the walk, which keeps its candidates
                     prepend[c]          <= 1'b1;
                     prepend_position[c] <= restart_position;
-                    count[c]            <= count[c] + 4'd1;
+                    if (count[c] == 4'd8)
+                        record_valid[c][oldest_record[c]] <= 1'b0;
+                    else
+                        count[c] <= count[c] + 4'd1;
                     if (reading[c]) begin
                         candidate[c] <= chain_entry;
                         fresh[c]     <= 1'b1;
@@ -257,8 +306,8 @@ module match_lane #(
                     prepend[c]       <= 1'b0;
                     count[c]         <= 4'd0;
                     last_distance[c] <= 13'd0;
-                    best_length[c]   <= 4'd0;
-                    best_distance[c] <= 13'd0;
+                    record_valid[c]  <= '0;
+                    full[c]          <= 1'b0;
                     epoch[c]         <= epoch[c] + 3'd1;
                 end else if (acting && int'(actor) == c) begin
                     if (prepend_take) begin
@@ -287,10 +336,19 @@ module match_lane #(
                     fresh[c]     <= 1'b1;
                     reading[c]   <= 1'b0;
                 end
-                if (third_valid[c] && compare_best[c] && !(restart_hit[c] && !restart_prepend[c])
-                    && !dispatch_valid[c]) begin
-                    best_length[c]   <= compare_length[c];
-                    best_distance[c] <= op_distance[c][third_slot[c]];
+                if (!(dispatch_valid[c] || (restart_hit[c] && !restart_prepend[c]))) begin
+                    full[c]          <= (best_length[c] >= 4'd8);
+                    full_distance[c] <= best_distance[c];
+                    if (acting && int'(actor) == c && (walk_push || prepend_push)) begin
+                        record_valid[c][free_record[c]]      <= 1'b1;
+                        record_done[c][free_record[c]]       <= 1'b0;
+                        record_generation[c][free_record[c]] <= record_generation[c][free_record[c]] + 2'd1;
+                        record_distance[c][free_record[c]]   <= prepend_push ? prepend_distance[12:0] : walk_distance[12:0];
+                    end
+                    if (third_valid[c] && compare_best[c]) begin
+                        record_done[c][op_record[c][third_slot[c]]]   <= 1'b1;
+                        record_length[c][op_record[c][third_slot[c]]] <= compare_length[c];
+                    end
                 end
             end
         end
@@ -352,10 +410,8 @@ module match_lane #(
             end
             compare_more[c] = run && compare_length[c] < left[c];
             compare_best[c] = !compare_more[c] && !op_finished[c][slot] && op_epoch[c][slot] == epoch[c]
-                              && accept(ranked(compare_length[c]), op_distance[c][slot])
-                              && (ranked(compare_length[c]) > ranked(best_length[c])
-                                  || (ranked(compare_length[c]) == ranked(best_length[c])
-                                      && op_distance[c][slot] < best_distance[c]));
+                              && record_valid[c][op_record[c][slot]]
+                              && record_generation[c][op_record[c][slot]] == op_generation[c][slot];
         end
     end
 
@@ -405,6 +461,8 @@ module match_lane #(
                     op_word[c][free_slot[c]]       <= 2'd0;
                     op_issue_word[c][free_slot[c]] <= 2'd0;
                     op_length[c][free_slot[c]]     <= 4'd0;
+                    op_record[c][free_slot[c]]     <= free_record[c];
+                    op_generation[c][free_slot[c]] <= record_generation[c][free_record[c]] + 2'd1;
                     op_last[c][free_slot[c]]       <= 2'(({3'd0, prepend_push ? prepend_position[c][1] : candidate[c][1], 1'b0}
                                                           + {1'b0, left[c]} - 5'd1) >> 2);
                 end
