@@ -89,8 +89,39 @@ module front_end_tb;
                  case_dir, params[0], beat_total, step_total, stall_in, stall_out);
     end
 
-    // reset, then start one pass
+    // reset, then run the passes, the first one cut by a reset when asked
+    int passes;
+    int abort_at;
+    int burst;
+    bit running;
+
     initial begin
+        if (!$value$plusargs("passes=%d", passes))
+            passes = 1;
+        if (!$value$plusargs("abort=%d", abort_at))
+            abort_at = 0;
+        burst = $test$plusargs("burst");
+        running = 1'b0;
+    end
+
+    task automatic start_pass();
+        beat_index = 0;
+        step_index = 0;
+        residuals  = 0;
+        first_cycle = 0;
+        parse_start <= 1'b1;
+        group_count <= params[0][15:0];
+        @(posedge core_clk);
+        parse_start <= 1'b0;
+        running = 1'b1;
+        @(posedge core_clk);
+    endtask
+
+    task automatic hold_reset();
+        core_rst_n <= 1'b0;
+        reset <= 1'b1;
+        ready <= 1'b0;
+        running = 1'b0;
         repeat (20) @(posedge core_clk);
         core_rst_n <= 1'b1;
         repeat (3) @(posedge core_clk);
@@ -98,24 +129,64 @@ module front_end_tb;
         @(posedge core_clk);
         ready <= 1'b1;
         repeat (5) @(posedge core_clk);
-        parse_start <= 1'b1;
-        group_count <= params[0][15:0];
-        @(posedge core_clk);
-        parse_start <= 1'b0;
+    endtask
+
+    initial begin
+        hold_reset();
+        if (abort_at != 0) begin
+            start_pass();
+            repeat (abort_at) @(posedge core_clk);
+            $display("front_end_tb: reset in the middle of the pass at step %0d, beat %0d", step_index, beat_index);
+            hold_reset();
+        end
+        for (int pass = 0; pass < passes; pass++) begin
+            start_pass();
+            wait (!parse_busy);
+            repeat (20) @(posedge core_clk);
+            if (step_index != step_total) begin
+                $display("ERROR: %0d steps, expected %0d", step_index, step_total);
+                errors = errors + 1;
+            end
+            if (beat_index != beat_total) begin
+                $display("ERROR: %0d beats taken, expected %0d", beat_index, beat_total);
+                errors = errors + 1;
+            end
+            if (s_axis_tready) begin
+                $display("ERROR: s_axis_tready high after the last group");
+                errors = errors + 1;
+            end
+            $display("front_end_tb: pass %0d, %0d residuals in %0d cycles, %0.3f residuals a cycle",
+                     pass, residuals, last_cycle - first_cycle + 1, real'(residuals) / real'(last_cycle - first_cycle + 1));
+        end
+        $display("front_end_tb: %0d residuals in %0d cycles, %0.3f residuals a cycle",
+                 residuals, last_cycle - first_cycle + 1, real'(residuals) / real'(last_cycle - first_cycle + 1));
+        if (errors == 0)
+            $display("PASS");
+        else
+            $display("FAIL: %0d errors", errors);
+        $finish;
     end
 
-    // drive beats with random gaps
+    // drive beats with random gaps, or in bursts
+    int stall_now_in;
+    int stall_now_out;
+
     always @(posedge core_clk) begin
         cycle <= cycle + 1;
-        if (s_axis_tvalid && s_axis_tready) begin
+        if (burst && cycle % 64 == 0) begin
+            stall_now_in  = ($urandom % 2) ? 95 : stall_in;
+            stall_now_out = ($urandom % 2) ? 95 : stall_out;
+        end else if (!burst) begin
+            stall_now_in  = stall_in;
+            stall_now_out = stall_out;
+        end
+        if (s_axis_tvalid && s_axis_tready && running) begin
             if (beat_index == 0)
                 first_cycle <= cycle;
-            if (s_axis_tlast)
-                residuals <= residuals + 0;
             beat_index = beat_index + 1;
         end
         if (!s_axis_tvalid || s_axis_tready) begin
-            if (beat_index < beat_total && ($urandom % 100) >= stall_in && !reset) begin
+            if (running && beat_index < beat_total && ($urandom % 100) >= stall_now_in) begin
                 s_axis_tvalid <= 1'b1;
                 s_axis_tdata  <= beats[beat_index][63:0];
                 s_axis_tkeep  <= beats[beat_index][71:64];
@@ -124,7 +195,7 @@ module front_end_tb;
                 s_axis_tvalid <= 1'b0;
             end
         end
-        step_ready <= ($urandom % 100) >= stall_out;
+        step_ready <= ($urandom % 100) >= stall_now_out;
     end
 
     initial begin
@@ -161,30 +232,6 @@ module front_end_tb;
                 $finish;
             end
         end
-    end
-
-    // finish when the pass ends
-    initial begin
-        wait (parse_start);
-        @(posedge core_clk);
-        @(posedge core_clk);
-        wait (!parse_busy);
-        repeat (20) @(posedge core_clk);
-        if (step_index != step_total) begin
-            $display("ERROR: %0d steps, expected %0d", step_index, step_total);
-            errors = errors + 1;
-        end
-        if (beat_index != beat_total) begin
-            $display("ERROR: %0d beats taken, expected %0d", beat_index, beat_total);
-            errors = errors + 1;
-        end
-        $display("front_end_tb: %0d residuals in %0d cycles, %0.3f residuals a cycle",
-                 residuals, last_cycle - first_cycle + 1, real'(residuals) / real'(last_cycle - first_cycle + 1));
-        if (errors == 0)
-            $display("PASS");
-        else
-            $display("FAIL: %0d errors", errors);
-        $finish;
     end
 
     // count why the selector waits
@@ -337,7 +384,7 @@ module front_end_tb;
                 $display("%0d chain %0d value %0d", cycle, dut.u_selector.chain_position, dut.u_selector.chain_value);
             if (dut.u_selector.chain_write_valid)
                 $display("%0d chain write word %0d data %016x", cycle, dut.u_selector.chain_write_word, dut.u_selector.chain_write_data);
-            for (int x = 0; x < 2 * LANES; x++)
+            for (int x = 0; x < $bits(dut.result_valid); x++)
                 if (dut.result_valid[x])
                     $display("%0d result ctx %0d pos %0d len %0d dist %0d", cycle, x, dut.result_position[x * 16 +: 16],
                              dut.result_length[x * 4 +: 4], dut.result_distance[x * 13 +: 13]);
@@ -345,7 +392,7 @@ module front_end_tb;
     end
 
     initial begin
-        #2000000;
+        #5000000;
         $display("FAIL: watchdog at step %0d of %0d, beat %0d of %0d", step_index, step_total, beat_index, beat_total);
         $finish;
     end
