@@ -81,10 +81,6 @@ module head_table #(
     logic        sweep_done;
     logic [15:0] null_value;
 
-    // bank ports
-    logic [1:0]  bank_busy_commit;
-    logic [1:0]  bank_sweep;
-    logic [1:0]  bank_read;
 
     assign alloc_ready = (queue_count[0] <= 3'(QUEUE - 2)) && (queue_count[1] <= 3'(QUEUE - 2));
 
@@ -113,8 +109,8 @@ module head_table #(
                 end
                 for (int s = 0; s < 2; s++) begin
                     if (alloc_valid[s] && alloc_ready && alloc_has_hash[s] && alloc_hash[s * 11] == b[0]) begin
-                        queue_index[b][fill]    <= alloc_position[s * 16 + 1 +: INDEX_BITS];
-                        queue_position[b][fill] <= alloc_position[s * 16 +: 16];
+                        queue_index[b][fill[1:0]]    <= alloc_position[s * 16 + 1 +: INDEX_BITS];
+                        queue_position[b][fill[1:0]] <= alloc_position[s * 16 +: 16];
                         fill = fill + 3'd1;
                     end
                 end

@@ -152,7 +152,6 @@ module selector #(
     logic [15:0] extend_source;
     logic [15:0] extend_prev;
     logic [13:0] extend_issue;
-    logic [8:0]  extend_length;
     logic [8:0]  extend_limit;
     logic [1:0]  extend_issue_ok;
     logic [1:0]  second_valid;
