@@ -88,10 +88,10 @@ module hasher #(
         end
 
         // hash four residuals
-        assign x0 = ring_data[{position[s][5:0] + 6'd0, 4'd0} +: 16];
-        assign x1 = ring_data[{position[s][5:0] + 6'd1, 4'd0} +: 16];
-        assign x2 = ring_data[{position[s][5:0] + 6'd2, 4'd0} +: 16];
-        assign x3 = ring_data[{position[s][5:0] + 6'd3, 4'd0} +: 16];
+        logic [127:0] words;
+        assign words[63:0]   = ring_data[{position[s][5:2], 6'd0} +: 64];
+        assign words[127:64] = ring_data[{position[s][5:2] + 4'd1, 6'd0} +: 64];
+        assign {x3, x2, x1, x0} = position[s][1] ? words[95:32] : words[63:0];
         assign mixed = x0 ^ {x1[10:0], x1[15:11]} ^ {x2[5:0], x2[15:6]} ^ {x3[0], x3[15:1]};
         assign hash[s] = mixed[10:0] ^ {6'd0, mixed[15:11]};
 

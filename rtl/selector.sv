@@ -101,6 +101,14 @@ module selector #(
         symbol_at = ring[{position[5:0], 4'd0} +: 16];
     endfunction
 
+    // fetch twelve residuals from an even position by whole words
+    function automatic logic [191:0] twelve_at(input logic [1023:0] ring, input logic [15:0] position);
+        logic [255:0] words;
+        for (int k = 0; k < 4; k++)
+            words[k * 64 +: 64] = ring[{position[5:2] + 4'(k), 6'd0} +: 64];
+        twelve_at = position[1] ? words[223:32] : words[191:0];
+    endfunction
+
     // search table
     logic [2:0]  entry_state    [0:SEARCHES-1];
     logic [15:0] entry_position [0:SEARCHES-1];
@@ -120,6 +128,7 @@ module selector #(
     logic [15:0] resolved_even;
     logic [13:0] resolved_word;
     logic [15:0] current_symbol;
+    logic [191:0] ahead_symbols;
     logic        word_ready;
     logic        group_end;
     logic [INDEX_BITS-1:0] index;
@@ -167,6 +176,7 @@ module selector #(
     logic [15:0] compare_last;
     logic        extend_finish;
     logic [15:0] extend_prev_symbol;
+    logic [191:0] target_side;
 
     // group bookkeeping
     logic [15:0] groups_total;
@@ -175,6 +185,7 @@ module selector #(
     assign resolved_even  = {resolved[15:1], 1'b0};
     assign resolved_word  = resolved[15:2];
     assign current_symbol = symbol_at(ring_data, resolved);
+    assign ahead_symbols  = twelve_at(ring_data, resolved_even);
     assign word_ready     = (write_word != resolved_word);
     assign group_end      = group_valid && (offset == group_length);
     assign index          = resolved[INDEX_BITS:1];
@@ -234,7 +245,7 @@ module selector #(
                     out_word    = {KIND_COPY, 16'd0, previous, 5'd0, entry_length[index], entry_distance[index], 32'd0};
                     step_next   = resolved + 16'(entry_length[index]);
                     offset_next = offset + 32'(entry_length[index]);
-                    previous_next = symbol_at(ring_data, resolved + 16'(entry_length[index]) - 16'd1);
+                    previous_next = ahead_symbols[(entry_length[index] - 4'd1) * 16 +: 16];
                 end else begin
                     step_extend = 1'b1;
                     step_next   = resolved + 16'd12;
@@ -297,13 +308,14 @@ module selector #(
         logic [15:0] relative;
         logic [8:0]  length_now;
         length_now     = 9'(16'(resolved - extend_start));
+        target_side    = twelve_at(ring_data, {third_word, 2'b00} + {3'd0, extend_distance});
         compare_length = length_now;
         compare_last   = extend_prev_symbol;
         run            = 1'b1;
         for (int q = 0; q < 8; q++) begin
             relative = {third_word, 2'b00} + 16'(q) - extend_source;
             if (third_valid[q / 4] && relative >= {7'd0, length_now} && relative < {7'd0, extend_limit}) begin
-                if (run && third_data[q * 16 +: 16] == symbol_at(ring_data, extend_start + relative)) begin
+                if (run && third_data[q * 16 +: 16] == target_side[q * 16 +: 16]) begin
                     compare_length = 9'(relative + 16'd1);
                     compare_last   = third_data[q * 16 +: 16];
                 end else begin
@@ -343,7 +355,7 @@ module selector #(
             extend_source      <= resolved - {3'd0, entry_distance[index]};
             extend_issue       <= 14'(16'(resolved - {3'd0, entry_distance[index]} + 16'd12) >> 2);
             extend_prev        <= previous;
-            extend_prev_symbol <= symbol_at(ring_data, resolved + 16'd11);
+            extend_prev_symbol <= ahead_symbols[191:176];
         end else begin
             if (select_request[0] && select_grant[0])
                 extend_issue <= extend_issue + ((select_request[1] && select_grant[1]) ? 14'd2 : 14'd1);
@@ -470,7 +482,7 @@ module selector #(
                 dispatch_limit[k * 13 +: 13]    <= entry_limit[chosen_entry[k]];
                 dispatch_left[k * 4 +: 4]       <= entry_left[chosen_entry[k]];
                 for (int q = 0; q < 12; q++)
-                    dispatch_symbols[k * 192 + q * 16 +: 16] <= symbol_at(ring_data, entry_position[chosen_entry[k]] + 16'(q));
+                    dispatch_symbols[k * 192 + q * 16 +: 16] <= twelve_at(ring_data, entry_position[chosen_entry[k]])[q * 16 +: 16];
             end
         end
     end
@@ -492,6 +504,7 @@ module selector #(
 
     // compare the newest insert against finished searches of its hash
     logic [191:0] near_symbols;
+    logic [191:0] near_side;
     logic         near_found;
     logic [INDEX_BITS-1:0] near_entry;
     logic [3:0]   near_length;
@@ -502,7 +515,7 @@ module selector #(
     always_ff @(posedge core_clk) begin
         if (step_insert) begin
             for (int q = 0; q < 12; q++)
-                near_symbols[q * 16 +: 16] <= symbol_at(ring_data, resolved + 16'(q));
+                near_symbols[q * 16 +: 16] <= ahead_symbols[q * 16 +: 16];
         end
     end
 
@@ -520,9 +533,10 @@ module selector #(
         end
         near_length = 4'd0;
         run = 1'b1;
+        near_side = twelve_at(ring_data, entry_position[near_entry]);
         for (int q = 0; q < 12; q++) begin
             if (run && 4'(q) < entry_left[near_entry]
-                && symbol_at(ring_data, entry_position[near_entry] + 16'(q)) == near_symbols[q * 16 +: 16])
+                && near_side[q * 16 +: 16] == near_symbols[q * 16 +: 16])
                 near_length = 4'(q + 1);
             else
                 run = 1'b0;
