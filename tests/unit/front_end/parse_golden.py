@@ -142,6 +142,17 @@ def make_groups(name, rng):
                     g.append(g[-d])
         groups.append(g)
         groups.append(g[:3000])
+    elif name == "huge":
+        # one group past 65,536 positions, so positions wrap inside it
+        g = []
+        while len(g) < 70000:
+            if rng.random() < 0.3 or len(g) < 64:
+                g += [rng.randrange(-3, 4) & 0xFFFF for _ in range(rng.randrange(1, 6))]
+            else:
+                d = rng.randrange(1, min(len(g), 8128) + 1)
+                for _ in range(rng.choice([20, 100, 259, 300])):
+                    g.append(g[-d])
+        groups.append(g[:70001])
     elif name == "worst":
         # eight distinct rows at a stride of 512, one hash each position pair
         g = []
