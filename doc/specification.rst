@@ -276,6 +276,133 @@ Figures are measured by the bench (see the verification section).
 The goals are half a symbol per lane per cycle on the sustained workload,
 0.5 on the worst case and one token per cycle in the coder.
 
+Workloads
+---------
+
+Two inputs set the throughput figures, and they stay fixed from the first
+throughput run on. Both are written with fixed seeds by
+``python3 model/make_cases.py`` into the cases ``workload`` and ``worst`` of
+``tests/cases/``, and the figures below are printed by that command.
+
+The sustained workload is a synthetic residual image of 64 rows of 128
+residuals, 8,192 residuals in 16 groups of four rows (512 residuals and 128
+beats a group). A row is built from runs of zero residuals (6 to 20), short
+textures of period 2, 3, 4 or 6 (6 to 18 residuals), stretches of the row
+above at the same column (6 to 16 residuals) and small residuals with a
+Laplacian spread (mean magnitude 2.5, 2 to 10 at a time). Four in ten rows
+after a group's first row repeat the row above or the one above that, an
+even stride of 128 or 256 residuals, with 4 to 12 residuals changed.
+
+The worst case has no copies and walks eight candidates. It holds 8,192
+residuals in four groups of 2,048. The even positions take 32 hashes that
+repeat every 64 positions, so after the first 512 positions of a group
+every search walks eight candidates at distances 64 to 512, the last one at
+a row stride of 512. The residual pairs are solved through the linearity of
+the hash, so that two positions of one hash never share four leading
+residuals. A candidate at alignment 0 matches at most one leading residual
+and one at alignment 2 matches two or three, which makes the compare read a
+second window word.
+
+=============================  =================  ===============
+Measured by the model          Sustained          Worst case
+=============================  =================  ===============
+residuals, groups, beats       8,192, 16, 2,048   8,192, 4, 2,048
+parse steps                    2,704              8,192
+S (residuals per parse step)   3.03               1.00
+literal share of steps         82.1 %             100 %
+literal share of residuals     27.1 %             100 %
+copies, mean length            484, 12.34         0
+copies of length 4             55                 0
+copies of length 5 to 7        101                0
+copies of length 8 to 15       221                0
+copies of length 16 to 63      105                0
+copies of length 64 to 259     2                  0
+tokens                         3,188              8,192
+even positions with a hash     4,080              4,092
+candidates per search          2.65               6.87
+candidates per parse search    1.38               6.87
+eight-candidate walks          658                3,068
+=============================  =================  ===============
+
+Candidates per search count every even position with a hash, including
+the positions inside copies, whose searches the hardware starts before the
+copy commits.
+
+Throughput derivation
+---------------------
+
+The first pass is limited by three budgets. Each is counted per dispatched
+search, that is, per even position whose head read finds it not yet
+covered by a committed copy. A search that a later commit covers is
+cancelled, and the accesses that it made until then are counted.
+
+Head accesses
+   Every even position with a hash reads its bucket once, in order, and
+   every committed even parse position writes its bucket once. The two
+   banks give two accesses a cycle, one a bank, chosen by hash bit 0.
+
+Chain reads
+   A walk of *c* candidates reads *c* chain entries, the last one to find
+   the stop, or seven when *c* is 8. Each lane has one chain port shared by
+   its two walks, and a read returns in two cycles. The eight chain banks
+   also take one whole-word write for every four committed positions.
+
+Window reads
+   The compare reads the window word that holds a candidate's first
+   residual, and the next word only when every residual of the previous
+   word matched. A candidate therefore costs one read when it fails early,
+   two at alignment 0 when four residuals match, and up to three at
+   alignment 2. The copy that commits past eight residuals costs one more
+   read for every four residuals of its extension. The eight window banks
+   also take one write a beat.
+
+At a rate of *R* residuals a cycle there are *R*/2 even positions a cycle.
+On the sustained workload at *R* = 2, a cycle holds one head read and 0.36
+commit writes (1,478 committed searches for 4,080 even positions), about
+2.3 chain reads against four lane ports and about 4.4 window reads against
+eight banks less 0.5 writes. On the worst case at *R* = 1, a cycle holds
+0.5 head reads and 0.5 writes, 3.06 chain reads (6.12 a search) and 5.2
+window reads (10.3 a search). Three lanes give only three chain ports, so
+the worst case with three lanes is bound by the chain at about 0.98
+residuals a cycle before bank conflicts.
+
+Banks are chosen by the folded word index, so conflicts are random rather
+than tied to a row stride. A bank serves one word a cycle, requests for one
+word are merged, and of different words one wins at random. The model's
+estimate replays the searches of the parse on 3 or 4 lanes of two walks
+with these rules, a 64-residual lookahead, at most 32 searches between head
+read and commit, and a selector that commits one parse step a cycle. It is
+an estimate of the budgets, not a cycle-accurate model of the RTL. The
+figures below are printed by ``python3 model/aalst_model.py --estimate``
+(arbitration seed 1, and seed 2 moves them by 0.02 at most).
+
+========  =====  ==========  ====  ==========  ===========  ======  =======  ====
+Input     Lanes  Residuals   Head  Chain       Window       Chain   Window   Goal
+                 a cycle           reads       reads        losses  losses
+========  =====  ==========  ====  ==========  ===========  ======  =======  ====
+workload  3      1.71        1.16  1.80        3.50         12.1 %  20.7 %   1.5
+workload  4      1.79        1.21  1.99        3.90         14.3 %  25.4 %   2.0
+worst     3      0.77        0.77  2.35        3.96         7.8 %   18.5 %   0.5
+worst     4      0.91        0.91  2.78        4.69         10.3 %  28.7 %   0.5
+========  =====  ==========  ====  ==========  ===========  ======  =======  ====
+
+Head, chain and window columns are accesses a cycle, and the losses are the
+share of requests that lost arbitration. Per dispatched search the
+sustained workload takes 1.37 head accesses, 2.25 chain reads and 4.40
+window reads with four lanes.
+
+The estimate meets the worst-case goal with either lane count and the
+sustained goal with three lanes. With four lanes it gives 1.79 against 2.0.
+No budget is full in that case (head 1.21 of 2, chain 1.99 of 4, window
+3.90 of 7.5), so the rate is set by latency. The 64-residual lookahead
+holds at most 32 searches ahead of the commit, a search takes the head
+read, two cycles a candidate in the chain loop and up to three dependent
+window reads, and 2,582 of the 4,060 dispatched searches are cancelled by
+copies after they used walks and window ports. With a 128-residual
+lookahead the estimate gives 1.93
+(``python3 model/aalst_model.py --estimate --lookahead 128 --lanes 4``).
+The testbench measures the real figures on the RTL.
+
 Unit interfaces
 ---------------
 

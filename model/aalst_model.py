@@ -28,7 +28,6 @@ Decisions where the specification leaves a choice:
 import argparse
 import glob
 import os
-import random
 import sys
 
 WINDOW_REACH = 8128
@@ -622,6 +621,7 @@ def main():
     parser.add_argument("--estimate", action="store_true", help="cycle estimate of the first pass")
     parser.add_argument("--lanes", type=int, action="append", help="lane counts for the estimate (default 3 and 4)")
     parser.add_argument("--seed", type=int, default=1, help="arbitration seed for the estimate")
+    parser.add_argument("--lookahead", type=int, default=64, help="input lookahead of the estimate in residuals")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -630,8 +630,10 @@ def main():
         return self_test(folders)
     if args.estimate:
         import throughput
-        return throughput.main(folders if args.case else [os.path.join(root, "tests", "cases", n) for n in ("workload", "worst")],
-                               args.lanes or [3, 4], args.seed)
+        throughput.LOOKAHEAD = args.lookahead
+        throughput.MAX_IN_FLIGHT = args.lookahead // 2
+        cases = folders if args.case else [os.path.join(root, "tests", "cases", name) for name in ("workload", "worst")]
+        return throughput.main(cases, args.lanes or [3, 4], args.seed)
     parser.print_help()
     return 1
 

@@ -186,7 +186,6 @@ def simulate(groups, lanes, seed):
             if search.candidates:
                 ready.append(search)
                 search.known = 1
-                compares[0].append(search)
                 search.window.append([compare_words(search, search.candidates[0]), cycle + LATENCY])
                 search.window_pending = 1
             else:
@@ -198,9 +197,7 @@ def simulate(groups, lanes, seed):
                 search = ready.pop(0)
                 walks[slot] = search
                 search.chain_ready = cycle
-                lane = slot // 2
-                compares[0].remove(search)
-                compares[lane].append(search)
+                compares[slot // 2].append(search)
 
         # chain reads, one port a lane
         chain_busy = set()
