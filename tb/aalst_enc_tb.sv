@@ -253,36 +253,45 @@ module aalst_enc_tb;
   // ---------------------------------------------------------------------------------------------
   // Resets
 
+  // Tasks change the resets a short hold time after the clock edge. A nonblocking write at
+  // the edge itself is seen at that edge by some processes and not by others in Verilator.
+  localparam realtime HOLD = 0.1;
+
   realtime core_release_time;
 
-  task automatic assert_core_reset();
+  task automatic set_core_reset(logic value);
     @(posedge core_clk);
-    core_rst_n <= 1'b0;
+    #(HOLD);
+    core_rst_n = value;
+  endtask
+
+  task automatic set_fab_reset(logic value);
+    @(posedge fab_clk);
+    #(HOLD);
+    fab_rst_n = value;
+    master_rst_n = value;
   endtask
 
   // Hold the core reset for a number of sampling edges. The stream source restarts with it.
   task automatic pulse_core_reset(int cycles);
-    @(posedge core_clk);
-    core_rst_n <= 1'b0;
+    set_core_reset(1'b0);
     core_release_time = $realtime + cycles * u_clocks.core_period;
     repeat (cycles / 2) @(posedge core_clk);
     u_stream.flush();
-    repeat (cycles - cycles / 2) @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    repeat (cycles - cycles / 2 - 1) @(posedge core_clk);
+    set_core_reset(1'b1);
   endtask
 
   // Hold the fabric reset. With early set, the master leaves reset one edge ahead, so that
   // an access it has queued is sampled in the first cycle after the reset.
   task automatic pulse_fab_reset(int cycles, bit early);
+    set_fab_reset(1'b0);
+    repeat (cycles - 2) @(posedge fab_clk);
     @(posedge fab_clk);
-    fab_rst_n <= 1'b0;
-    master_rst_n <= 1'b0;
-    repeat (cycles - 1) @(posedge fab_clk);
+    #(HOLD);
     if (early)
-      master_rst_n <= 1'b1;
-    @(posedge fab_clk);
-    fab_rst_n <= 1'b1;
-    master_rst_n <= 1'b1;
+      master_rst_n = 1'b1;
+    set_fab_reset(1'b1);
   endtask
 
   // Queue a transfer so that its address phase is sampled at the first fabric edge after
@@ -694,7 +703,7 @@ module aalst_enc_tb;
     fork
       pulse_fab_reset(FAB_RESET_CYCLES, 1'b1);
       begin
-        repeat (3) @(posedge fab_clk);
+        repeat (3) @(negedge fab_clk);
         id = u_ahb.push(REG_IRQ_ENABLE, 1'b1, 32'h1E, 3'b010, 2'b10, 3'b000);
       end
     join
@@ -750,34 +759,30 @@ module aalst_enc_tb;
     for (int b = 0; b < 64; b++)
       u_stream.push_beat({3'b0, 1'($urandom), 8'($urandom), $urandom, $urandom});
     u_ahb.random_mode = 1'b1;
-    @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    fab_rst_n <= 1'b1;
-    master_rst_n <= 1'b1;
+    set_core_reset(1'b1);
+    set_fab_reset(1'b1);
     repeat (200 + $urandom_range(100, 0)) @(posedge core_clk);
 
     // assert both together for the minimum length
     fork
       begin
-        @(posedge core_clk);
-        core_rst_n <= 1'b0;
-        core_release_time = $realtime + CORE_RESET_CYCLES * u_clocks.core_period;
+        set_core_reset(1'b0);
         repeat (4) @(posedge core_clk);
         monitor_enabled = 1'b1;
         u_stream.flush();
-        repeat (CORE_RESET_CYCLES - 4) @(posedge core_clk);
-        core_rst_n <= 1'b1;
+        repeat (CORE_RESET_CYCLES - 5) @(posedge core_clk);
+        set_core_reset(1'b1);
       end
       begin
-        @(posedge fab_clk);
-        fab_rst_n <= 1'b0;
-        master_rst_n <= 1'b0;
+        set_fab_reset(1'b0);
         u_ahb.random_mode = 1'b0;
-        repeat (FAB_RESET_CYCLES - 1) @(posedge fab_clk);
-        master_rst_n <= 1'b1;
+        repeat (FAB_RESET_CYCLES - 2) @(posedge fab_clk);
+        @(negedge fab_clk);
         id = u_ahb.push(REG_CAPABILITY, 1'b0, '0, 3'b010, 2'b10, 3'b000);
         @(posedge fab_clk);
-        fab_rst_n <= 1'b1;
+        #(HOLD);
+        master_rst_n = 1'b1;
+        set_fab_reset(1'b1);
       end
     join
     u_memory.strict = 1'b1;
@@ -849,6 +854,7 @@ module aalst_enc_tb;
         pulse_fab_reset(FAB_RESET_CYCLES, 1'b1);
         begin
           @(posedge fab_clk);
+          @(negedge fab_clk);
           check_id = u_ahb.push(REG_STATUS, 1'b0, '0, 3'b010, 2'b10, 3'b000);
         end
       join
@@ -1034,10 +1040,8 @@ module aalst_enc_tb;
       repeat (8) @(posedge core_clk);
       monitor_enabled = 1'b1;
       repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-      core_rst_n <= 1'b1;
-      @(posedge fab_clk);
-      fab_rst_n <= 1'b1;
-      master_rst_n <= 1'b1;
+      set_core_reset(1'b1);
+      set_fab_reset(1'b1);
       repeat (20) @(posedge core_clk);
     end
 
