@@ -481,8 +481,7 @@ module selector #(
                 dispatch_start[k * 16 +: 16]    <= entry_start[chosen_entry[k]];
                 dispatch_limit[k * 13 +: 13]    <= entry_limit[chosen_entry[k]];
                 dispatch_left[k * 4 +: 4]       <= entry_left[chosen_entry[k]];
-                for (int q = 0; q < 12; q++)
-                    dispatch_symbols[k * 192 + q * 16 +: 16] <= twelve_at(ring_data, entry_position[chosen_entry[k]])[q * 16 +: 16];
+                dispatch_symbols[k * 192 +: 192] <= twelve_at(ring_data, entry_position[chosen_entry[k]]);
             end
         end
     end
