@@ -373,6 +373,8 @@ module front_end #(
     );
 
     // memories, named for the floorplan
+    // u_head_mem0..1 hold the head banks by hash bit 0, u_chain_mem0..7 and
+    // u_window_mem0..7 the chain and window banks by folded word address.
 
     sram_256x64 u_head_mem0 (
         .clk       (core_clk),

@@ -146,6 +146,8 @@ module head_table #(
     assign chain_value    = entry_word[commit_slot][{commit_hash[2:1], 4'd0} +: 16];
 
     // pace the sweep by positions resolved
+    // One word every 32 positions renews all 512 words within 16,384 positions, so no
+    // bucket gets older than about 49,000 positions and distances never alias.
     assign sweep_credit = resolved[15:5] - sweep_mark;
     assign sweep_urgent = (sweep_credit >= 11'd4);
     assign null_value   = {~resolved[15], resolved[14:0]};
@@ -258,6 +260,8 @@ module head_table #(
     end
 
     // keep every search word current
+    // A commit writes back the word that its search read, so every write is copied
+    // into the held words of the same address instead of reading the bucket again.
     always_ff @(posedge core_clk) begin
         for (int e = 0; e < SEARCHES; e++) begin
             if (read_valid[0] && read_index[0] == INDEX_BITS'(e))

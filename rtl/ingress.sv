@@ -83,6 +83,7 @@ module ingress (
         end
     end
 
+    // take a beat only while its word is fewer than 16 words ahead of the parse
     assign ring_space = (14'(write_word - resolved_word) < 14'd16);
     assign queue_space = (group_fill < 4'(GROUP_SLOTS));
 

@@ -1,4 +1,4 @@
-// Match lane: two interleaved chain walks and their candidate compares
+// Match lane
 
 module match_lane #(
     parameter int WALKS = 2

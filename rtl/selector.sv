@@ -1,4 +1,4 @@
-// Parse selector: in-order commit, copy extension and search dispatch
+// Parse selector
 
 module selector #(
     parameter int LANES    = 4,
@@ -282,7 +282,7 @@ module selector #(
         end
     end
 
-    // extend a copy of eight past the search window
+    // extend a copy of twelve past the lane compare
     assign extend_limit = (group_valid && (group_length - extend_offset) < 32'd259) ? 9'(group_length - extend_offset) : 9'd259;
 
     // read two source words a cycle, the second only behind the first
@@ -487,6 +487,8 @@ module selector #(
     end
 
     // broadcast each insert to the walks of the same hash
+    // A search that read its bucket before an older position of its hash was inserted
+    // takes that position as its newest candidate, so the parse does not depend on timing.
     always_ff @(posedge core_clk) begin
         if (reset || parse_start)
             restart_valid <= 1'b0;
@@ -502,6 +504,8 @@ module selector #(
     end
 
     // compare the newest insert against finished searches of its hash
+    // Both sides are still in the lookahead, so a finished search with fewer than eight
+    // candidates adds the insert in front of its list here instead of walking again.
     logic [191:0] near_symbols;
     logic [191:0] near_side;
     logic         near_found;
