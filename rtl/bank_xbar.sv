@@ -44,12 +44,16 @@ module bank_xbar #(
     endfunction
 
     logic [1:0] rotate;
+    logic [3:0] window_start;
 
     always_ff @(posedge core_clk) begin
-        if (reset)
-            rotate <= 2'd0;
-        else
-            rotate <= (rotate == 2'(LANES - 1)) ? 2'd0 : rotate + 2'd1;
+        if (reset) begin
+            rotate       <= 2'd0;
+            window_start <= 4'd0;
+        end else begin
+            rotate       <= (rotate == 2'(LANES - 1)) ? 2'd0 : rotate + 2'd1;
+            window_start <= (rotate == 2'(LANES - 1)) ? 4'd0 : window_start + 4'(WINDOWS / LANES);
+        end
     end
 
     // decode lane requests
@@ -92,7 +96,9 @@ module bank_xbar #(
                 chain_mem_write_data[b * 64 +: 64] = chain_write_data;
             end else begin
                 for (int k = 0; k < LANES; k++) begin
-                    lane = (int'(rotate) + k) % LANES;
+                    lane = int'(rotate) + k;
+                    if (lane >= LANES)
+                        lane = lane - LANES;
                     if (!found && chain_request[lane] && chain_bank[lane] == 3'(b)) begin
                         found = 1'b1;
                         row   = chain_word[lane * 14 + 3 +: 8];
@@ -139,7 +145,9 @@ module bank_xbar #(
                     end
                 end
                 for (int k = 0; k < WINDOWS; k++) begin
-                    lane = (int'(rotate) * WINDOWS / LANES + k) % WINDOWS;
+                    lane = int'(window_start) + k;
+                    if (lane >= WINDOWS)
+                        lane = lane - WINDOWS;
                     if (!found && window_request[lane] && window_bank[lane] == 3'(b)) begin
                         found = 1'b1;
                         row   = window_word[lane * 14 + 3 +: 8];

@@ -208,7 +208,9 @@ module match_lane #(
         actor  = '0;
         for (int k = 0; k < WALKS; k++) begin
             int c;
-            c = (int'(rotate) + k) % WALKS;
+            c = int'(rotate) + k;
+            if (c >= WALKS)
+                c = c - WALKS;
             if (!acting && wants[c]) begin
                 acting = 1'b1;
                 actor  = WBITS'(c);
