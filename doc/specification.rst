@@ -413,18 +413,18 @@ held with its payload until the transfer.
 
 Parse steps, selector to tokenizer:
 
-=====================  =====  =============================================
-Signal                 Width  Meaning
-=====================  =====  =============================================
-step_valid, step_ready 1      handshake
-step_kind              2      0 literal, 1 copy, 2 group end
-step_symbol            16     literal residual
-step_prev              16     residual before the step's first position, 0
-                              at a group's first residual
-step_length            9      copy length (4 to 259)
-step_distance          13     copy distance (1 to 8,128)
-step_count             32     residual count of the group, at group end
-=====================  =====  =============================================
+========================  =====  =============================================
+Signal                    Width  Meaning
+========================  =====  =============================================
+step_valid, step_ready    1      handshake
+step_kind                 2      0 literal, 1 copy, 2 group end
+step_symbol               16     literal residual
+step_prev                 16     residual before the step's first position, 0
+                                 at a group's first residual
+step_length               9      copy length (4 to 259)
+step_distance             13     copy distance (1 to 8,128)
+step_count                32     residual count of the group, at group end
+========================  =====  =============================================
 
 Token updates, tokenizer to histogram: ``hist_valid[1:0]``,
 ``hist_cluster0/1[2:0]``, ``hist_token0/1[5:0]``, ``hist_ready``; both
