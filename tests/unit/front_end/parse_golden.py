@@ -142,6 +142,14 @@ def make_groups(name, rng):
                     g.append(g[-d])
         groups.append(g)
         groups.append(g[:3000])
+    elif name == "tiny":
+        # runs of empty and short groups that fill the group queue
+        for _ in range(6):
+            for _ in range(rng.randrange(5, 20)):
+                groups.append([])
+            for _ in range(rng.randrange(5, 20)):
+                groups.append([rng.randrange(3) for _ in range(rng.randrange(1, 9))])
+            groups.append([rng.randrange(2) for _ in range(rng.randrange(20, 60))])
     elif name == "huge":
         # one group past 65,536 positions, so positions wrap inside it
         g = []

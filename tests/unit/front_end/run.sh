@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 out=build/front_end
 mkdir -p $out
 lanes=${LANES:-4}
-own="groups repeats random_small mixed collide long worst huge"
+own="groups tiny repeats random_small mixed collide long worst huge"
 project="align3 groups repeats saturate small sweep workload worst"
 for c in $own; do
     python3 tests/unit/front_end/parse_golden.py $c $out/cases/$c
