@@ -645,6 +645,8 @@ module aalst_enc_tb;
                                PROFILE_W_FIRST, PROFILE_SLOW};
     foreach (profiles[p])
       run_case("small", profiles[p]);
+    run_case("groups", PROFILE_BURSTY);
+    run_case("groups", PROFILE_W_FIRST);
   endtask
 
   task automatic run_saturate();
@@ -803,7 +805,10 @@ module aalst_enc_tb;
     clear_memory();
     u_ahb.access(REG_STATUS, 1'b0, '0, 3'b010, result);
     span = int'(result.done_cycle - result.address_cycle);
-    $display("a register read takes %0d fabric cycles from its address phase", span);
+    u_ahb.access(REG_GROUP_COUNT, 1'b1, '0, 3'b010, result);
+    if (result.done_cycle - result.address_cycle > span)
+      span = int'(result.done_cycle - result.address_cycle);
+    $display("a register transfer takes up to %0d fabric cycles from its address phase", span);
 
     // core reset: a write takes effect once or ends with ERROR, and is never replayed
     for (int k = 0; k < 2 * span + 12; k++) begin
@@ -1060,7 +1065,8 @@ module aalst_enc_tb;
       default: fail($sformatf("unknown run %s", test));
     endcase
     repeat (10) @(posedge core_clk);
-    $display("run %s ended at %0.0f ns, core cycle %0d", test, $realtime, core_cycle);
+    $display("run %s ended at %0.0f ns, core cycle %0d, ring checked in %0d fabric cycles", test,
+             $realtime, core_cycle, u_monitor.ring_checks);
     if (!failed)
       $display("BENCH PASS");
     $finish;

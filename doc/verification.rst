@@ -1,0 +1,190 @@
+Aalst-ENC verification
+======================
+
+Testbench
+---------
+
+The top-level testbench ``aalst_enc_tb`` drives every port of ``aalst_enc``
+and checks every output. It was written from the Aalst-ENC specification and
+the Aalst-ENC interface alone, and it reaches the design only through its
+ports. Its inputs are the cases in ``tests/cases/``, which the reference
+model generates. On top of comparing memory images with the model, the
+testbench parses every case again by the parse rules and decodes every
+stream back to the input residuals, so a fault shared by the model and the
+RTL still shows.
+
+You build it with Verilator from the RTL files, the macro models and the
+file list ``tb/files.f``, and run it from the repository root:
+
+::
+
+    verilator --binary --timing -j 2 --timescale 1ns/1ps --top aalst_enc_tb \
+        -f tb/files.f RTL_FILES -o aalst_enc_tb
+    obj_dir/aalst_enc_tb +test=workload +period_ns=1.0
+
+``+period_ns`` sets the core clock period and defaults to 1.0.
+``+trace_axi`` prints every AXI address handshake. A run prints its
+progress and ends with ``BENCH PASS``, or with one ``BENCH FAIL`` line that
+gives the first mismatch (address, expected and received value). The same
+file list runs in the simulator through the make include in ``tools/``.
+
+Parts
+~~~~~
+
+==================  ==========================================================
+File                Contents
+==================  ==========================================================
+aalst_enc_tb.sv     Top, resets, firmware steps and the runs
+tb_clocks.sv        ``core_clk`` from ``+period_ns``, ``fab_clk`` at 2.0 ns
+                    starting 0.37 ns after ``core_clk``
+tb_stream_driver    AXI4-Stream source with random gaps or long stalls, and
+                    random data while ``s_axis_tvalid`` is 0
+tb_axi_memory       AXI4 slave with 1 MiB of 16-byte words at the case's
+                    memory base, random ready and latency on every channel,
+                    address before data or data before address, and SLVERR
+                    on a chosen burst
+tb_ahb_master       AHB-Lite master with single transfers of any size and
+                    incrementing bursts with IDLE and BUSY cycles
+tb_monitor          Protocol checks of every output port
+tb_decoder_pkg      Reference parse, token records, group table and stream
+                    decoder
+tb_pkg              Case reader, memory image and register map
+==================  ==========================================================
+
+The stall profiles set the stream gaps and the memory's ready rate and
+latency together:
+
+==========  ==================================================================
+Profile     Behaviour
+==========  ==================================================================
+fast        Input every cycle, every ready 1, responses after 2 cycles
+random      30% input gaps, ready 60% on each channel, latency 1 to 24
+bursty      Stalls of up to 120 cycles on the input and 150 on each channel
+aw_first    Write data is refused until its address has been taken
+w_first     A write address is refused until all of its data has arrived
+slow        70% input gaps, ready 25%, latency 10 to 60
+==========  ==================================================================
+
+Firmware steps
+~~~~~~~~~~~~~~
+
+Each case runs through the steps that firmware takes:
+
+#. Write the spill base, group table base, group count and interrupt
+   enables. For a ``KEEP_COUNTS`` case, write ``hist_init.hex`` into the
+   histogram.
+#. Queue the beats, check that none is taken, and set ``START_PARSE``.
+#. Wait for ``irq``, check ``STATUS``, clear it and see ``irq`` fall. Check
+   that exactly the case's beats were taken and that ``TOKEN_TOTAL`` is right.
+#. Read the 512 histogram counts and compare them with ``hist.hex``.
+#. Write the 512 entries of ``table.hex`` and the stream end addresses of
+   ``stream_end.hex`` into the group table, then compare the memory with
+   ``memory_pass1.hex``.
+#. Set ``START_CODE``, wait for ``irq``, compare the memory with
+   ``memory.hex``, and decode every group.
+
+The decoder checks each group-table entry (residual and token counts, spill
+address, raw-bit sum, stream start and end, reserved bits), each spilled
+record against its own parse, the padding records, and each stream. It
+reads the stream with cumulative slots, checks the final state 0x130000 and
+the zero padding, and rebuilds the residuals from literals and copies.
+
+Port checks
+~~~~~~~~~~~
+
+The monitor runs in every run once the first reset has acted:
+
+* ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_arvalid`` are held with
+  their payload until the handshake.
+* After an edge that sampled the core reset, ``s_axis_tready`` and every AXI
+  valid and ready are 0.
+* ``ring_e_valid`` repeats ``ring_w_valid`` two fabric cycles later, and
+  ``ring_e_data`` repeats valid data, while ``fab_rst_n`` was high at both
+  stages. Otherwise ``ring_e_valid`` is 0.
+* ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the fabric reset and in
+  every cycle without a data phase. An ERROR response takes two cycles.
+* No valid, ready, ``irq`` or AHB response is unknown.
+
+The memory model checks that every burst is INCR with 16-byte beats, lies
+inside the memory window, does not cross 4 KB, and has ``m_axi_wlast`` on
+its last beat only.
+
+Runs
+~~~~
+
+====================  ============  =================================================  ========
+Run                   Case          Checks                                             Review
+====================  ============  =================================================  ========
+``workload``          workload      Both passes at full rate, all figures, power       1, 8
+                                    activity
+``worst``             worst         Both passes, worst-case figure                     2
+``groups``            groups,       Groups of 0 to 5 residuals and runs across tlast;  3, 4, 9,
+                      align3,       far 5-residual and near 4-residual candidates at   19
+                      repeats       alignment 3; repeats at distances 2 and 4
+``stalls``            small,        Case small under the six stall profiles and case   9, 21, 22
+                      groups        groups under two, with the same memory image each
+                                    time
+``reset_core``        small         Core reset of 20 cycles in the head-table clear,   6, 12
+                                    in the input, in a write burst and in the second
+                                    pass; an access in the first fabric cycle after
+                                    each; register reset values; a clean run after
+``reset_fab``         small         Fabric reset of 10 cycles in each pass; the write  6
+                                    in the first cycle after it is taken; both passes
+                                    finish with the right memory; the ring recovers
+``reset_both``        small         Random traffic on every input before any reset,    5
+                                    both resets together, a read in the first cycle
+                                    after, register reset values, a clean run
+``bridge_reset``      small         Each reset in each cycle of a register transfer:   5, 20
+                                    a write takes effect once or ends with ERROR and
+                                    is never replayed, a start command is never taken
+                                    twice
+``saturate``          saturate      ``KEEP_COUNTS`` with counts saturating at 65,535
+``firmware``          small         Capability, reserved bits, unmapped addresses and
+                                    sizes, histogram and table access while busy,
+                                    start while busy, both start bits, W1C status,
+                                    interrupt enables, SLVERR on a write and a read
+``sweep``             sweep         Positions past 65,536                              13
+====================  ============  =================================================  ========
+
+The Review column gives the findings of the Aalst-ENC design review that
+each run covers.
+
+Figures
+~~~~~~~
+
+The figures follow the Aalst-ENC specification, section Throughput. The
+testbench cannot see ``PARSE_DONE`` itself, so a first-pass interval ends
+at the last AXI write response of the pass, which is the event that sets
+it. ``PASS_CYCLES`` is read as well and must lie between 256 and the
+cycles from the start write to the interrupt.
+
+=======================================  =========  ==========================================
+Figure                                   Run        Measured as
+=======================================  =========  ==========================================
+``match_lanes``                          workload   ``CAPABILITY`` bits [3:0]
+``first_pass_symbols_per_cycle``         workload   Residuals over core cycles from the first
+                                                    beat taken to the last write response
+``first_pass_worst_symbols_per_cycle``   worst      The same for case worst
+``coder_tokens_per_cycle``               workload   ``CODE_FULL_TOKENS`` over
+                                                    ``CODE_FULL_CYCLES``
+=======================================  =========  ==========================================
+
+Limits
+~~~~~~
+
+The testbench does not check the following:
+
+* Scan, ``test_mode`` and the ``shift`` mode. ``scan_en``, ``test_mode``
+  and ``scan_in`` stay 0 and ``scan_out`` is not read.
+* The time until the core is ready after its reset (at most 8 cycles), and
+  the 256-cycle head-table clear. Both show only as the time before the
+  first beat is taken.
+* The order of memory writes. Only the final image of each pass is
+  compared.
+* After a core reset, an access in the first fabric cycle may end with
+  ERROR while the fabric side still sees the core in reset. The testbench
+  takes OKAY or ERROR and checks that only an OKAY access had an effect.
+* Writes to read-only registers, for which the interface gives no response.
+* Exact values of ``CODE_FULL_CYCLES`` and ``CODE_FULL_TOKENS`` beyond
+  their ratio.
+* Ring data while ``ring_w_valid`` is 0.
