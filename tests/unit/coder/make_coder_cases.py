@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Coder unit cases
-
-Writes the inputs and the expected memory image of the second pass for the
-coder unit testbench: random ANS tables, token records spilled as the first
-pass leaves them, group-table entries with the stream end addresses, and the
-streams that the coder must write. Streams come from a local encoder, which
-is checked against the reference model's encoder and decoded back before a
-case is written.
-"""
+"""Coder unit cases"""
 
 import argparse
 import os
