@@ -246,6 +246,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("output", help="folder that receives one subfolder per case")
     args = parser.parse_args()
+    if aalst_model is None:
+        print("reference model not found: streams come from the local encoder alone")
+    else:
+        print("streams checked against the reference model's encoder")
     rng = random.Random(7)
     cases = {
         "none": dict(seed=1, counts=[]),
