@@ -123,7 +123,8 @@ Run                   Case          Checks                                      
                       repeats       alignment 3; repeats at distances 2 and 4
 ``stalls``            small,        Case small under the six stall profiles and case   9, 21, 22
                       groups        groups under two, with the same memory image each
-                                    time
+                                    time. The next pass's beats wait at the input
+                                    from the end of each first pass.
 ``reset_core``        small         Core reset of 20 cycles in the head-table clear,   6, 12
                                     in the input, in a write burst and in the second
                                     pass; an access in the first fabric cycle after

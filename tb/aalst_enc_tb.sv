@@ -233,6 +233,7 @@ module aalst_enc_tb;
     fab_rst_n = 1'b0;
     master_rst_n = 1'b0;
     monitor_enabled = 1'b0;
+    preloaded = 1'b0;
     ring_w_data = '0;
     ring_w_valid = 1'b0;
     scan_en = 1'b0;
@@ -477,13 +478,20 @@ module aalst_enc_tb;
   longint pass_start_cycle;
   longint pass_irq_cycle;
 
+  // Beats of the next first pass may be queued early. The design must leave them until
+  // START_PARSE.
+  bit preloaded;
+
   task automatic start_first_pass();
     logic [31:0] command;
-    u_stream.clear_counts();
     u_memory.last_response_cycle = 0;
     if (keep_counts)
       write_histogram(hist_init);
-    u_stream.load_case();
+    if (!preloaded) begin
+      u_stream.clear_counts();
+      u_stream.load_case();
+    end
+    preloaded = 1'b0;
     repeat (8) @(posedge fab_clk);
     if (u_stream.taken != 0)
       fail($sformatf("%0d beats taken before START_PARSE", u_stream.taken));
@@ -493,13 +501,18 @@ module aalst_enc_tb;
     $display("first pass of %s started at core cycle %0d", case_name, core_cycle);
   endtask
 
-  task automatic finish_first_pass(string what);
+  task automatic finish_first_pass(string what, bit preload_next = 1'b0);
     wait_irq(longint'(20000 + 12 * residual_total), what);
     pass_irq_cycle = core_cycle;
     pass_first_beat = u_stream.first_taken_cycle;
     pass_last_response = u_memory.last_response_cycle;
     if (u_stream.taken != beat_count)
       fail($sformatf("%s: %0d beats taken, the case has %0d", what, u_stream.taken, beat_count));
+    if (preload_next) begin
+      u_stream.clear_counts();
+      u_stream.load_case();
+      preloaded = 1'b1;
+    end
     clear_status(STATUS_PARSE_DONE, what);
     expect_register(REG_TOKEN_TOTAL, token_total, {what, ", TOKEN_TOTAL"});
     $display("%s done: %0d residuals from core cycle %0d to %0d", what, residual_total,
@@ -524,7 +537,7 @@ module aalst_enc_tb;
   endtask
 
   // Run both passes of a case on a fresh memory.
-  task automatic run_case(string name, profile_t profile);
+  task automatic run_case(string name, profile_t profile, bit preload_next = 1'b0);
     $display("--- case %s, stall profile %s", name, profile.name());
     load_case(name);
     clear_memory();
@@ -534,7 +547,7 @@ module aalst_enc_tb;
     u_ahb.busy_percent = (profile == PROFILE_FAST) ? 0 : 10;
     program_case();
     start_first_pass();
-    finish_first_pass({name, " first pass"});
+    finish_first_pass({name, " first pass"}, preload_next);
     between_passes({name, " first pass"});
     second_pass({name, " second pass"});
   endtask
@@ -644,8 +657,8 @@ module aalst_enc_tb;
     profile_t profiles [6] = '{PROFILE_FAST, PROFILE_RANDOM, PROFILE_BURSTY, PROFILE_AW_FIRST,
                                PROFILE_W_FIRST, PROFILE_SLOW};
     foreach (profiles[p])
-      run_case("small", profiles[p]);
-    run_case("groups", PROFILE_BURSTY);
+      run_case("small", profiles[p], p < 5);
+    run_case("groups", PROFILE_BURSTY, 1'b1);
     run_case("groups", PROFILE_W_FIRST);
   endtask
 
