@@ -92,6 +92,7 @@ module front_end #(
     logic [CONTEXTS*4-1:0]  result_length;
     logic [CONTEXTS*13-1:0] result_distance;
     logic [CONTEXTS*4-1:0]  result_count;
+    logic [CONTEXTS-1:0]    result_accept;
 
     // chain words
     logic          assembly_valid;
@@ -259,6 +260,7 @@ module front_end #(
         .result_length    (result_length),
         .result_distance  (result_distance),
         .result_count     (result_count),
+        .result_accept    (result_accept),
         .assembly_valid   (assembly_valid),
         .assembly_word    (assembly_word),
         .assembly_data    (assembly_data),
@@ -332,7 +334,8 @@ module front_end #(
             .result_position  (result_position[WALKS * 16 * l +: WALKS * 16]),
             .result_length    (result_length[WALKS * 4 * l +: WALKS * 4]),
             .result_distance  (result_distance[WALKS * 13 * l +: WALKS * 13]),
-            .result_count     (result_count[WALKS * 4 * l +: WALKS * 4])
+            .result_count     (result_count[WALKS * 4 * l +: WALKS * 4]),
+            .result_accept    (result_accept[WALKS * l +: WALKS])
         );
     end
 

@@ -41,7 +41,8 @@ module match_lane #(
     output logic [WALKS*16-1:0]  result_position,
     output logic [WALKS*4-1:0]   result_length,
     output logic [WALKS*13-1:0]  result_distance,
-    output logic [WALKS*4-1:0]   result_count
+    output logic [WALKS*4-1:0]   result_count,
+    input  logic [WALKS-1:0]     result_accept
 );
 
     localparam int OPS     = 4;
@@ -283,7 +284,7 @@ module match_lane #(
                     record_valid[c]  <= '0;
                     full[c]          <= 1'b0;
                     epoch[c]         <= epoch[c] + 3'd1;
-                end else if (abort[c] || done[c]) begin
+                end else if (abort[c] || (done[c] && result_accept[c])) begin
                     busy[c]    <= 1'b0;
                     prepend[c] <= 1'b0;
                 end else if (restart_hit[c] && restart_prepend[c]) begin

@@ -54,6 +54,7 @@ module selector #(
     input  logic [WALKS*LANES*4-1:0] result_length,
     input  logic [WALKS*LANES*13-1:0] result_distance,
     input  logic [WALKS*LANES*4-1:0] result_count,
+    output logic [WALKS*LANES-1:0] result_accept,
 
     output logic                   assembly_valid,
     output logic [13:0]            assembly_word,
@@ -550,6 +551,58 @@ module selector #(
                         && ranked(near_length) >= ranked(entry_length[near_entry]);
     end
 
+    // take two finished walks a cycle, the others hold their results
+    logic [1:0]              bus_valid;
+    logic [CONTEXT_BITS-1:0] bus_context  [0:1];
+    logic [15:0]             bus_position [0:1];
+    logic [3:0]              bus_length   [0:1];
+    logic [12:0]             bus_distance [0:1];
+    logic [3:0]              bus_count    [0:1];
+    logic [CONTEXT_BITS-1:0] result_start;
+
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start)
+            result_start <= '0;
+        else
+            result_start <= (int'(result_start) == CONTEXTS - 1) ? '0 : result_start + CONTEXT_BITS'(1);
+    end
+
+    always_comb begin
+        bus_valid     = 2'b00;
+        result_accept = '0;
+        for (int k = 0; k < 2; k++) begin
+            bus_context[k]  = '0;
+            bus_position[k] = 16'd0;
+            bus_length[k]   = 4'd0;
+            bus_distance[k] = 13'd0;
+            bus_count[k]    = 4'd0;
+        end
+        for (int j = 0; j < CONTEXTS; j++) begin
+            int x;
+            x = int'(result_start) + j;
+            if (x >= CONTEXTS)
+                x = x - CONTEXTS;
+            if (result_valid[x] && !bus_valid[1]) begin
+                if (!bus_valid[0]) begin
+                    bus_valid[0]    = 1'b1;
+                    bus_context[0]  = CONTEXT_BITS'(x);
+                    bus_position[0] = result_position[x * 16 +: 16];
+                    bus_length[0]   = result_length[x * 4 +: 4];
+                    bus_distance[0] = result_distance[x * 13 +: 13];
+                    bus_count[0]    = result_count[x * 4 +: 4];
+                end else begin
+                    bus_valid[1]    = 1'b1;
+                    bus_context[1]  = CONTEXT_BITS'(x);
+                    bus_position[1] = result_position[x * 16 +: 16];
+                    bus_length[1]   = result_length[x * 4 +: 4];
+                    bus_distance[1] = result_distance[x * 13 +: 13];
+                    bus_count[1]    = result_count[x * 4 +: 4];
+                end
+                result_accept[x] = 1'b1;
+            end
+        end
+    end
+
     // update the search table
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
@@ -569,13 +622,15 @@ module selector #(
                 result      = 1'b0;
                 result_len  = 4'd0;
                 result_dist = 13'd0;
-                for (int x = 0; x < CONTEXTS; x++) begin
-                    if (result_valid[x] && entry_context[e] == CONTEXT_BITS'(x)
-                        && result_position[x * 16 +: 16] == entry_position[e]) begin
+                // an index and the next position bit tell a search from the one 64 positions later
+                for (int k = 0; k < 2; k++) begin
+                    if (bus_valid[k] && bus_position[k][INDEX_BITS:1] == INDEX_BITS'(e)
+                        && bus_position[k][INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1]
+                        && entry_context[e] == bus_context[k]) begin
                         result      = 1'b1;
-                        result_len  = result_length[x * 4 +: 4];
-                        result_dist = result_distance[x * 13 +: 13];
-                        result_cnt  = result_count[x * 4 +: 4];
+                        result_len  = bus_length[k];
+                        result_dist = bus_distance[k];
+                        result_cnt  = bus_count[k];
                     end
                 end
                 if (alloc_take[0] && alloc_position[1 +: INDEX_BITS] == INDEX_BITS'(e)) begin
@@ -594,7 +649,8 @@ module selector #(
                     state_next = entry_state[e];
                     for (int b = 0; b < 2; b++) begin
                         if (capture_valid[b] && capture_index[b * INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(e)
-                            && capture_position[b * 16 +: 16] == entry_position[e] && entry_state[e] == STATE_HEAD) begin
+                            && capture_position[b * 16 + INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1]
+                            && entry_state[e] == STATE_HEAD) begin
                             state_next     = STATE_READY;
                             entry_start[e] <= capture_start[b * 16 +: 16];
                         end
