@@ -16,6 +16,10 @@ module aalst_enc_tb;
   logic master_rst_n;
   logic monitor_enabled;
 
+  // Beats of the next first pass may be queued early. The design must leave them until
+  // START_PARSE.
+  bit preloaded;
+
   logic         s_axis_tvalid;
   logic         s_axis_tready;
   logic [63:0]  s_axis_tdata;
@@ -251,7 +255,6 @@ module aalst_enc_tb;
       ring_w_data[32 * k +: 32] <= $urandom;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Resets
 
   // Tasks change the resets a short hold time after the clock edge. A nonblocking write at
@@ -309,7 +312,6 @@ module aalst_enc_tb;
     id = u_ahb.push(address, write, data, 3'b010, 2'b10, 3'b000);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Register access
 
   function automatic string outcome_name(int outcome);
@@ -394,7 +396,6 @@ module aalst_enc_tb;
     wait_irq_low(what);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Firmware
 
   task automatic program_case();
@@ -477,10 +478,6 @@ module aalst_enc_tb;
   longint pass_last_response;
   longint pass_start_cycle;
   longint pass_irq_cycle;
-
-  // Beats of the next first pass may be queued early. The design must leave them until
-  // START_PARSE.
-  bit preloaded;
 
   task automatic start_first_pass();
     logic [31:0] command;
@@ -608,7 +605,6 @@ module aalst_enc_tb;
     $display("FIGURE %s %0.4f", figure, rate);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Runs
 
   task automatic run_workload();
@@ -1036,7 +1032,6 @@ module aalst_enc_tb;
     u_memory.inject_errors(-1, -1);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Main
 
   initial begin

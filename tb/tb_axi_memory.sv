@@ -86,6 +86,10 @@ module tb_axi_memory (
   read_t reads [$];
   int read_beat;
 
+  // Checks are off while the bench drives random traffic into a design that has not been reset.
+  bit strict;
+  bit trace;
+
   initial begin
     awready = 1'b0;
     wready = 1'b0;
@@ -158,10 +162,6 @@ module tb_axi_memory (
     read_error_at = read_burst;
   endtask
 
-  bit trace;
-
-  // Checks are off while the bench drives random traffic into a design that has not been reset.
-  bit strict;
 
   function automatic void complain(string reason);
     if (strict)
