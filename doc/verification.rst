@@ -98,9 +98,9 @@ The monitor runs in every run once the first reset has acted:
   their payload until the handshake.
 * After an edge that sampled the core reset, ``s_axis_tready`` and every AXI
   valid and ready are 0.
-* ``ring_e_valid`` repeats ``ring_w_valid`` two fabric cycles later, and
-  ``ring_e_data`` repeats valid data, while ``fab_rst_n`` was high at both
-  stages. Otherwise ``ring_e_valid`` is 0.
+* ``ring_e_valid`` and ``ring_e_data`` repeat ``ring_w_valid`` and
+  ``ring_w_data`` two fabric cycles later while ``fab_rst_n`` was high at
+  both stages. Otherwise ``ring_e_valid`` is 0.
 * ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the fabric reset and in
   every cycle without a data phase. An ERROR response takes two cycles.
 * No valid, ready, ``irq`` or AHB response is unknown.
@@ -188,4 +188,4 @@ The testbench does not check the following:
 * Writes to read-only registers, for which the interface gives no response.
 * Exact values of ``CODE_FULL_CYCLES`` and ``CODE_FULL_TOKENS`` beyond
   their ratio.
-* Ring data while ``ring_w_valid`` is 0.
+* Ring data in the two cycles after a fabric reset.

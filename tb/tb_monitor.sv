@@ -120,7 +120,7 @@ module tb_monitor (
 
       // check the ring delay of two fabric cycles
       if (fab_reset_seen == 2'b00) begin
-        if (ring_e_valid !== ring_valid[1] || (ring_valid[1] && ring_e_data !== ring_data[1]))
+        if (ring_e_valid !== ring_valid[1] || ring_e_data !== ring_data[1])
           fail($sformatf("ring_e (valid %b) does not repeat ring_w of two cycles before (valid %b)",
                          ring_e_valid, ring_valid[1]));
         ring_checks++;
