@@ -31,7 +31,7 @@ check() {
 }
 cases="${CASES:-$(for c in $own; do printf '%s ' $c; done; for c in $project; do printf 'project_%s ' $c; done)}"
 for c in $cases; do
-    for stalls in "0 0" "30 0" "0 40" "50 50" "10 80"; do
+    for stalls in "0 0" "30 0" "0 40" "50 50" "10 80" "85 0"; do
         set -- $stalls
         check "$c stalls $1/$2" +case=$out/cases/$c +stall_in=$1 +stall_out=$2 +seed=$(( $1 * 7 + $2 + 3 ))
     done
