@@ -156,8 +156,15 @@ Figures
 The figures follow the Aalst-ENC specification, section Throughput. The
 testbench cannot see ``PARSE_DONE`` itself, so a first-pass interval ends
 at the last AXI write response of the pass, which is the event that sets
-it. ``PASS_CYCLES`` is read as well and must lie between 256 and the
-cycles from the start write to the interrupt.
+it.
+
+The statistics registers are checked after every pass. ``PASS_CYCLES``
+must lie between the span in which the pass must have run and the cycles
+from the start write to the interrupt. For the first pass that span runs
+from 256 cycles before the first beat to the last write response, and for
+the second from its first AXI request to its last write response.
+``CODE_FULL_TOKENS`` may not exceed ``CODE_FULL_CYCLES``, which may not
+exceed ``PASS_CYCLES``, and both are 0 for fewer than eight groups.
 
 =======================================  =========  ==========================================
 Figure                                   Run        Measured as

@@ -477,7 +477,6 @@ module aalst_enc_tb;
   longint pass_first_beat;
   longint pass_last_response;
   longint pass_start_cycle;
-  longint pass_irq_cycle;
 
   task automatic start_first_pass();
     logic [31:0] command;
@@ -498,9 +497,22 @@ module aalst_enc_tb;
     $display("first pass of %s started at core cycle %0d", case_name, core_cycle);
   endtask
 
+  // Check PASS_CYCLES against the time from the start write to the interrupt and against the
+  // span from the first cycle the pass must have run to its last write response.
+  task automatic check_pass_cycles(string what, longint start, longint first_active);
+    logic [31:0] cycles;
+    longint elapsed;
+    longint active;
+    elapsed = core_cycle - start;
+    active = u_memory.last_response_cycle - first_active;
+    read_register(REG_PASS_CYCLES, cycles);
+    if (longint'(cycles) > elapsed || longint'(cycles) < active)
+      fail($sformatf("%s: PASS_CYCLES %0d, expected between %0d and %0d", what, cycles, active,
+                     elapsed));
+  endtask
+
   task automatic finish_first_pass(string what, bit preload_next = 1'b0);
     wait_irq(longint'(20000 + 12 * residual_total), what);
-    pass_irq_cycle = core_cycle;
     pass_first_beat = u_stream.first_taken_cycle;
     pass_last_response = u_memory.last_response_cycle;
     if (u_stream.taken != beat_count)
@@ -510,6 +522,7 @@ module aalst_enc_tb;
       u_stream.load_case();
       preloaded = 1'b1;
     end
+    check_pass_cycles(what, pass_start_cycle, pass_first_beat - 256);
     clear_status(STATUS_PARSE_DONE, what);
     expect_register(REG_TOKEN_TOTAL, token_total, {what, ", TOKEN_TOTAL"});
     $display("%s done: %0d residuals from core cycle %0d to %0d", what, residual_total,
@@ -525,9 +538,27 @@ module aalst_enc_tb;
   endtask
 
   task automatic second_pass(string what);
+    longint start;
+    logic [31:0] cycles;
+    logic [31:0] full_cycles;
+    logic [31:0] full_tokens;
+    u_memory.first_request_cycle = 0;
+    start = core_cycle;
     write_register(REG_COMMAND, START_CODE);
     wait_irq(longint'(20000 + 12 * token_total), what);
+    check_pass_cycles(what, start, u_memory.first_request_cycle);
     clear_status(STATUS_CODE_DONE, what);
+
+    // check the coder statistics against the pass
+    read_register(REG_PASS_CYCLES, cycles);
+    read_register(REG_CODE_FULL_CYCLES, full_cycles);
+    read_register(REG_CODE_FULL_TOKENS, full_tokens);
+    if (full_tokens > full_cycles || full_cycles > cycles || full_tokens > token_total)
+      fail($sformatf("%s: CODE_FULL_TOKENS %0d, CODE_FULL_CYCLES %0d, PASS_CYCLES %0d and %0d tokens disagree",
+                     what, full_tokens, full_cycles, cycles, token_total));
+    if (group_count < 8 && (full_cycles != 0 || full_tokens != 0))
+      fail($sformatf("%s: %0d groups cannot keep eight slots busy, yet CODE_FULL_CYCLES is %0d",
+                     what, group_count, full_cycles));
     load_expected("memory.hex");
     compare_memory(what);
     check_streams();
@@ -599,9 +630,6 @@ module aalst_enc_tb;
     read_register(REG_PASS_CYCLES, cycles);
     $display("first pass: %0d residuals in %0d core cycles from the first beat to the last write response; PASS_CYCLES %0d",
              residual_total, pass_last_response - pass_first_beat + 1, cycles);
-    if (cycles < 256 || longint'(cycles) > pass_irq_cycle - pass_start_cycle)
-      fail($sformatf("PASS_CYCLES %0d lies outside the %0d cycles from the start write to the interrupt",
-                     cycles, pass_irq_cycle - pass_start_cycle));
     $display("FIGURE %s %0.4f", figure, rate);
   endtask
 

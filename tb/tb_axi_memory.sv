@@ -79,6 +79,7 @@ module tb_axi_memory (
   int write_errors;
   int read_errors;
   longint last_response_cycle;
+  longint first_request_cycle;
 
   burst_t write_addresses [$];
   beat_t write_beats [$];
@@ -108,6 +109,7 @@ module tb_axi_memory (
     write_errors = 0;
     read_errors = 0;
     last_response_cycle = 0;
+    first_request_cycle = 0;
     read_beat = 0;
     strict = 1'b1;
     trace = $test$plusargs("trace_axi");
@@ -247,6 +249,8 @@ module tb_axi_memory (
       int claimed;
 
       // take transfers of this edge
+      if (first_request_cycle == 0 && ((awvalid && awready) || (arvalid && arready)))
+        first_request_cycle = core_cycle;
       if (awvalid && awready) begin
         burst_t burst;
         if (trace)
