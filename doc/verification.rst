@@ -31,25 +31,25 @@ file list runs in the simulator through the make include in ``tools/``.
 Parts
 ~~~~~
 
-==================  ==========================================================
-File                Contents
-==================  ==========================================================
-aalst_enc_tb.sv     Top, resets, firmware steps and the runs
-tb_clocks.sv        ``core_clk`` from ``+period_ns``, ``fab_clk`` at 2.0 ns
-                    starting 0.37 ns after ``core_clk``
-tb_stream_driver    AXI4-Stream source with random gaps or long stalls, and
-                    random data while ``s_axis_tvalid`` is 0
-tb_axi_memory       AXI4 slave with 1 MiB of 16-byte words at the case's
-                    memory base, random ready and latency on every channel,
-                    address before data or data before address, and SLVERR
-                    on a chosen burst
-tb_ahb_master       AHB-Lite master with single transfers of any size and
-                    incrementing bursts with IDLE and BUSY cycles
-tb_monitor          Protocol checks of every output port
-tb_decoder_pkg      Reference parse, token records, group table and stream
-                    decoder
-tb_pkg              Case reader, memory image and register map
-==================  ==========================================================
+====================  ==========================================================
+File                  Contents
+====================  ==========================================================
+aalst_enc_tb.sv       Top, resets, firmware steps and the runs
+tb_clocks.sv          ``core_clk`` from ``+period_ns``, ``fab_clk`` at 2.0 ns
+                      starting 0.37 ns after ``core_clk``
+tb_stream_driver.sv   AXI4-Stream source with random gaps or long stalls, and
+                      random data while ``s_axis_tvalid`` is 0
+tb_axi_memory.sv      AXI4 slave with 1 MiB of 16-byte words at the case's
+                      memory base, random ready and latency on every channel,
+                      address before data or data before address, and SLVERR
+                      on a chosen burst
+tb_ahb_master.sv      AHB-Lite master with single transfers of any size and
+                      incrementing bursts with IDLE and BUSY cycles
+tb_monitor.sv         Protocol checks of every output port
+tb_decoder_pkg.sv     Reference parse, token records, group table and stream
+                      decoder
+tb_pkg.sv             Case reader, memory image and register map
+====================  ==========================================================
 
 The stall profiles set the stream gaps and the memory's ready rate and
 latency together:
