@@ -359,6 +359,9 @@ module aalst_enc_tb;
     for (int attempt = 0; attempt < 20; attempt++) begin
       u_ahb.access(address, 1'b0, '0, 3'b010, result);
       if (result.outcome == 0) begin
+        if (attempt > 0)
+          $display("read of %h after the reset ended with ERROR %0d times before OKAY", address,
+                   attempt);
         data = result.data;
         return;
       end
