@@ -43,16 +43,17 @@ module bank_xbar #(
         bank_of = word[2:0] ^ word[5:3] ^ word[8:6] ^ {1'b0, word[10:9]};
     endfunction
 
-    logic [1:0] rotate;
-    logic [3:0] window_start;
+    // rotate the first requester of each group, one-hot
+    logic [LANES-1:0]   chain_first;
+    logic [WINDOWS-1:0] window_first;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
-            rotate       <= 2'd0;
-            window_start <= 4'd0;
+            chain_first  <= LANES'(1);
+            window_first <= WINDOWS'(1);
         end else begin
-            rotate       <= (rotate == 2'(LANES - 1)) ? 2'd0 : rotate + 2'd1;
-            window_start <= (rotate == 2'(LANES - 1)) ? 4'd0 : window_start + 4'(WINDOWS / LANES);
+            chain_first  <= {chain_first[LANES-2:0], chain_first[LANES-1]};
+            window_first <= {window_first[WINDOWS-2:0], window_first[WINDOWS-1]};
         end
     end
 
@@ -77,40 +78,34 @@ module bank_xbar #(
 
     // grant chain banks: commit write first, then one lane word, merged
     always_comb begin
-        int lane;
-        lane                 = 0;
         chain_mem_enable     = 8'd0;
         chain_mem_write      = 8'd0;
         chain_mem_address    = 64'd0;
         chain_mem_write_data = 512'd0;
         chain_grant          = '0;
         for (int b = 0; b < 8; b++) begin
-            logic        found;
-            logic [7:0]  row;
-            found = 1'b0;
-            row   = 8'd0;
+            logic [LANES-1:0] want;
+            logic [LANES-1:0] upper;
+            logic [LANES-1:0] winner;
+            logic [7:0]       row;
+            for (int l = 0; l < LANES; l++)
+                want[l] = chain_request[l] && chain_bank[l] == 3'(b);
+            upper  = want & ~(chain_first - LANES'(1));
+            winner = (upper != '0) ? (upper & (~upper + LANES'(1))) : (want & (~want + LANES'(1)));
+            row    = 8'd0;
+            for (int l = 0; l < LANES; l++)
+                row = row | ({8{winner[l]}} & chain_word[l * 14 + 3 +: 8]);
             if (chain_write_valid && chain_write_bank == 3'(b)) begin
                 chain_mem_enable[b] = 1'b1;
                 chain_mem_write[b]  = 1'b1;
                 chain_mem_address[b * 8 +: 8] = chain_write_word[10:3];
                 chain_mem_write_data[b * 64 +: 64] = chain_write_data;
-            end else begin
-                for (int k = 0; k < LANES; k++) begin
-                    lane = int'(rotate) + k;
-                    if (lane >= LANES)
-                        lane = lane - LANES;
-                    if (!found && chain_request[lane] && chain_bank[lane] == 3'(b)) begin
-                        found = 1'b1;
-                        row   = chain_word[lane * 14 + 3 +: 8];
-                    end
-                end
-                if (found) begin
-                    chain_mem_enable[b] = 1'b1;
-                    chain_mem_address[b * 8 +: 8] = row;
-                    for (int l = 0; l < LANES; l++) begin
-                        if (chain_request[l] && chain_bank[l] == 3'(b) && chain_word[l * 14 + 3 +: 8] == row)
-                            chain_grant[l] = 1'b1;
-                    end
+            end else if (want != '0) begin
+                chain_mem_enable[b] = 1'b1;
+                chain_mem_address[b * 8 +: 8] = row;
+                for (int l = 0; l < LANES; l++) begin
+                    if (want[l] && chain_word[l * 14 + 3 +: 8] == row)
+                        chain_grant[l] = 1'b1;
                 end
             end
         end
@@ -118,8 +113,6 @@ module bank_xbar #(
 
     // grant window banks: ingress write, then the selector, then lanes
     always_comb begin
-        int lane;
-        lane                  = 0;
         window_mem_enable     = 8'd0;
         window_mem_write      = 8'd0;
         window_mem_address    = 64'd0;
@@ -127,39 +120,40 @@ module bank_xbar #(
         window_grant          = '0;
         select_grant          = 2'b00;
         for (int b = 0; b < 8; b++) begin
-            logic        found;
-            logic [7:0]  row;
-            found = 1'b0;
-            row   = 8'd0;
+            logic [WINDOWS-1:0] want;
+            logic [WINDOWS-1:0] upper;
+            logic [WINDOWS-1:0] winner;
+            logic [1:0]         select_want;
+            logic [7:0]         row;
+            for (int l = 0; l < WINDOWS; l++)
+                want[l] = window_request[l] && window_bank[l] == 3'(b);
+            for (int k = 0; k < 2; k++)
+                select_want[k] = select_request[k] && select_bank[k] == 3'(b);
+            upper  = want & ~(window_first - WINDOWS'(1));
+            winner = (upper != '0) ? (upper & (~upper + WINDOWS'(1))) : (want & (~want + WINDOWS'(1)));
+            row    = 8'd0;
+            if (select_want[0])
+                row = select_word[10:3];
+            else if (select_want[1])
+                row = select_word[24:17];
+            else
+                for (int l = 0; l < WINDOWS; l++)
+                    row = row | ({8{winner[l]}} & window_word[l * 14 + 3 +: 8]);
             if (window_write_valid && window_write_bank == 3'(b)) begin
                 window_mem_enable[b] = 1'b1;
                 window_mem_write[b]  = 1'b1;
                 window_mem_address[b * 8 +: 8] = window_write_word[10:3];
                 window_mem_write_data[b * 64 +: 64] = window_write_data;
-            end else begin
-                for (int k = 0; k < 2; k++) begin
-                    if (!found && select_request[k] && select_bank[k] == 3'(b)) begin
-                        found = 1'b1;
-                        row   = select_word[k * 14 + 3 +: 8];
-                        select_grant[k] = 1'b1;
-                    end
-                end
-                for (int k = 0; k < WINDOWS; k++) begin
-                    lane = int'(window_start) + k;
-                    if (lane >= WINDOWS)
-                        lane = lane - WINDOWS;
-                    if (!found && window_request[lane] && window_bank[lane] == 3'(b)) begin
-                        found = 1'b1;
-                        row   = window_word[lane * 14 + 3 +: 8];
-                    end
-                end
-                if (found) begin
-                    window_mem_enable[b] = 1'b1;
-                    window_mem_address[b * 8 +: 8] = row;
-                    for (int l = 0; l < WINDOWS; l++) begin
-                        if (window_request[l] && window_bank[l] == 3'(b) && window_word[l * 14 + 3 +: 8] == row)
-                            window_grant[l] = 1'b1;
-                    end
+            end else if (select_want != 2'b00 || want != '0) begin
+                window_mem_enable[b] = 1'b1;
+                window_mem_address[b * 8 +: 8] = row;
+                if (select_want[0])
+                    select_grant[0] = 1'b1;
+                else if (select_want[1])
+                    select_grant[1] = 1'b1;
+                for (int l = 0; l < WINDOWS; l++) begin
+                    if (want[l] && window_word[l * 14 + 3 +: 8] == row)
+                        window_grant[l] = 1'b1;
                 end
             end
         end
