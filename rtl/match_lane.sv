@@ -85,6 +85,7 @@ module match_lane #(
     logic [1:0]   record_generation [0:WALKS-1][0:RECORDS-1];
     logic [12:0]  record_distance   [0:WALKS-1][0:RECORDS-1];
     logic [3:0]   record_length     [0:WALKS-1][0:RECORDS-1];
+    logic [RECORDS-1:0] record_accept [0:WALKS-1];
     logic [2:0]   free_record   [0:WALKS-1];
     logic [2:0]   oldest_record [0:WALKS-1];
     logic [2:0]   epoch     [0:WALKS-1];
@@ -181,7 +182,7 @@ module match_lane #(
             found_free       = 1'b0;
             for (int r = 0; r < RECORDS; r++) begin
                 if (record_valid[c][r] && record_done[c][r]
-                    && accept(ranked(record_length[c][r]), record_distance[c][r])
+                    && record_accept[c][r]
                     && (ranked(record_length[c][r]) > ranked(best_length[c])
                         || (ranked(record_length[c][r]) == ranked(best_length[c])
                             && record_distance[c][r] < best_distance[c]))) begin
@@ -351,6 +352,8 @@ module match_lane #(
                     if (third_valid[c] && compare_best[c]) begin
                         record_done[c][op_record[c][third_slot[c]]]   <= 1'b1;
                         record_length[c][op_record[c][third_slot[c]]] <= compare_length[c];
+                        record_accept[c][op_record[c][third_slot[c]]] <= accept(ranked(compare_length[c]),
+                                                                                op_distance[c][third_slot[c]]);
                     end
                 end
             end

@@ -93,6 +93,11 @@ module selector #(
     localparam logic [1:0] KIND_COPY    = 2'd1;
     localparam logic [1:0] KIND_END     = 2'd2;
 
+    // accept rule, the same as in the match lanes
+    function automatic logic accept(input logic [3:0] length, input logic [12:0] distance);
+        accept = (length >= 4'd4);
+    endfunction
+
     // lengths past eight only extend a copy, they never rank a candidate
     function automatic logic [3:0] ranked(input logic [3:0] length);
         ranked = (length > 4'd8) ? 4'd8 : length;
@@ -547,7 +552,7 @@ module selector #(
         end
         near_distance = entry_position[near_entry] - entry_start[near_entry];
         near_valid    = near_distance <= {3'd0, entry_limit[near_entry]};
-        near_better   = near_valid && near_length >= 4'd4
+        near_better   = near_valid && accept(ranked(near_length), near_distance[12:0])
                         && ranked(near_length) >= ranked(entry_length[near_entry]);
     end
 
