@@ -41,8 +41,7 @@ module ans_coder (
 
     localparam int SLOTS = 8;
     localparam int CELLS = 3;
-    localparam int TAG_DEPTH = 32;
-    localparam logic [31:0] INITIAL_STATE = 32'h0013_0000;
+    localparam int TAG_DEPTH = 16;
 
     localparam logic [2:0] PHASE_IDLE = 3'd0;
     localparam logic [2:0] PHASE_CODE = 3'd1;
@@ -55,6 +54,10 @@ module ans_coder (
     localparam logic [2:0] OP_FINISH = 3'd2;
     localparam logic [2:0] OP_FLUSH = 3'd3;
     localparam logic [2:0] OP_TABLE = 3'd4;
+
+    localparam logic [1:0] PUSH_CHUNK = 2'd0;
+    localparam logic [1:0] PUSH_WORD = 2'd1;
+    localparam logic [1:0] PUSH_TABLE = 2'd2;
 
     function automatic logic [1:0] cell_next(input logic [1:0] index);
         if (index == CELLS - 1) begin
@@ -73,14 +76,10 @@ module ans_coder (
     logic        pipeline_enable;
     logic        pipeline_clk;
     logic [15:0] fetch_index;
+    logic [34:0] fetch_line;
     logic        fetch_busy;
     logic        staged_valid;
-    logic [15:0] staged_group;
-    logic [35:0] staged_read_addr;
-    logic [31:0] staged_tokens;
-    logic [3:0]  staged_raw_mod16;
-    logic [39:0] staged_end;
-    logic [2:0]  queue_count;
+    logic [1:0]  queue_count;
     logic [5:0]  writes_open;
     logic        all_idle;
     logic        pass_finished;
@@ -102,7 +101,7 @@ module ans_coder (
                          & ~fetch_busy
                          & ~staged_valid
                          & all_idle
-                         & (queue_count == 3'd0)
+                         & (queue_count == 2'd0)
                          & (writes_open == 6'd0);
 
     always_ff @(posedge core_clk) begin
@@ -121,23 +120,24 @@ module ans_coder (
 
     // Hold the state of each slot
 
-    logic [SLOTS-1:0][2:0]   phase;
-    logic [SLOTS-1:0][15:0]  slot_group;
-    logic [SLOTS-1:0][39:0]  slot_end;
-    logic [SLOTS-1:0][31:0]  tokens_left;
-    logic [SLOTS-1:0][35:0]  read_addr;
-    logic [SLOTS-1:0][1:0]   read_cell;
-    logic [SLOTS-1:0][1:0]   read_lane;
-    logic [SLOTS-1:0][1:0]   write_cell;
-    logic [SLOTS-1:0][2:0]   cells_reserved;
-    logic [SLOTS-1:0][2:0]   cells_ready;
-    logic [SLOTS-1:0]        state_first;
-    logic [SLOTS-1:0][15:0]  acc_bits;
-    logic [SLOTS-1:0][3:0]   acc_count;
-    logic [SLOTS-1:0][127:0] line_data;
-    logic [SLOTS-1:0][2:0]   line_count;
-    logic [SLOTS-1:0][35:0]  line_addr;
-    logic [SLOTS-1:0][CELLS-1:0][3:0][26:0] records;
+    logic [SLOTS-1:0][2:0]  phase;
+    logic [SLOTS-1:0][1:0]  read_cell;
+    logic [SLOTS-1:0]       read_lane;
+    logic [SLOTS-1:0][1:0]  write_cell;
+    logic [SLOTS-1:0][1:0]  fill_cell;
+    logic [SLOTS-1:0][1:0]  cells_reserved;
+    logic [SLOTS-1:0][1:0]  cells_ready;
+    logic [SLOTS-1:0]       request_more;
+    logic [SLOTS-1:0]       final_requested;
+    logic [SLOTS-1:0][1:0]  final_cell;
+    logic [SLOTS-1:0]       drained;
+    logic [SLOTS-1:0]       state_first;
+    logic [SLOTS-1:0][36:0] request_pair;
+    logic [SLOTS-1:0][30:0] request_left;
+    logic [SLOTS-1:0][31:0] bits_held;
+    logic [SLOTS-1:0][4:0]  bits_count;
+    logic [SLOTS-1:0][37:0] chunk_addr;
+    logic [SLOTS-1:0][15:0] slot_group;
 
     logic [SLOTS-1:0] slot_idle;
 
@@ -158,90 +158,120 @@ module ans_coder (
         end
     end
 
-    // Request group-table entries, and token records one beat at a time
+    // Pick a slot for the next record pair, or the next group-table entry
 
-    logic        request_load;
-    logic        request_table;
-    logic [2:0]  request_slot;
-    logic        request_found;
-    logic [2:0]  request_pointer;
+    logic             pick_valid;
+    logic             pick_table;
+    logic [2:0]       pick_slot;
+    logic             pick_found;
+    logic [2:0]       pick_candidate;
+    logic [2:0]       pick_pointer;
+    logic             pick_load;
+    logic             fetch_wanted;
     logic [SLOTS-1:0] slot_wants;
-    logic [34:0] table_entry_line;
-    logic        fetch_wanted;
+    logic             take;
+    logic [4:0]       tag_count;
 
-    logic [TAG_DEPTH-1:0][5:0] tag_entries;
-    logic [4:0]  tag_head;
-    logic [4:0]  tag_tail;
-    logic [5:0]  tag_count;
-    logic        tag_pop;
-    logic        tag_table;
-    logic [2:0]  tag_slot;
-    logic [1:0]  tag_cell;
-
-    // A slot still has records to request while its token count exceeds the
-    // records held or in flight; only the first beat of a group is partial.
+    // A slot wants a pair while its group has pairs left and a cell is free.
+    // The slot picked in the previous cycle is left out until its state is updated.
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
-            logic [4:0] held;
-            held = (cells_reserved[s] == 3'd0) ? 5'd0
-                 : {cells_reserved[s] - 3'd1, 2'd0} + {3'd0, read_lane[s]} + 5'd1;
             slot_wants[s] = (phase[s] == PHASE_CODE)
-                          & (cells_reserved[s] != 3'(CELLS))
-                          & ((tokens_left[s][31:5] != 27'd0) | (tokens_left[s][4:0] > held));
+                          & request_more[s]
+                          & (cells_reserved[s] != 2'(CELLS))
+                          & ~(pick_valid & (pick_slot == 3'(s)));
         end
     end
 
-    // Pick a slot round robin from the request pointer
     always_comb begin
-        request_found = 1'b0;
-        request_slot = request_pointer;
+        pick_found = 1'b0;
+        pick_candidate = pick_pointer;
         for (int i = 0; i < SLOTS; i++) begin
             logic [2:0] candidate;
-            candidate = request_pointer + 3'(i);
-            if (!request_found && slot_wants[candidate]) begin
-                request_found = 1'b1;
-                request_slot = candidate;
+            candidate = pick_pointer + 3'(i);
+            if (!pick_found && slot_wants[candidate]) begin
+                pick_found = 1'b1;
+                pick_candidate = candidate;
             end
         end
     end
 
-    assign fetch_wanted = running & ~staged_valid & ~fetch_busy & (fetch_index != group_count);
-    assign request_load = ~rd_req_valid & (tag_count != 6'(TAG_DEPTH)) & (fetch_wanted | request_found);
-    assign request_table = fetch_wanted;
-    assign table_entry_line = group_table_base[39:5] + {19'd0, fetch_index};
+    assign fetch_wanted = running
+                        & ~staged_valid
+                        & ~fetch_busy
+                        & ~(pick_valid & pick_table)
+                        & (fetch_index != group_count);
+
+    // Load the picked request into the read request register. A take uses the
+    // request-state bus of the slots, so the load waits for a cycle without one.
+    assign pick_load = pick_valid & (~rd_req_valid | rd_req_ready) & ~take;
+
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            pick_valid <= 1'b0;
+            pick_pointer <= '0;
+        end else if (~pick_valid | pick_load) begin
+            pick_valid <= running & (tag_count < 5'(TAG_DEPTH - 1)) & (fetch_wanted | pick_found);
+            if (~fetch_wanted & pick_found) begin
+                pick_pointer <= pick_candidate + 3'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (~pick_valid | pick_load) begin
+            pick_table <= fetch_wanted;
+            pick_slot <= pick_candidate;
+        end
+    end
+
+    // Form the read request of the picked slot
+
+    logic [36:0] picked_pair;
+    logic [30:0] picked_left;
+    logic [36:0] request_pair_next;
+    logic [30:0] request_left_next;
+
+    assign picked_pair = request_pair[pick_slot];
+    assign picked_left = request_left[pick_slot];
+    assign request_pair_next = picked_pair - 37'd1;
+    assign request_left_next = picked_left - 31'd1;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
             rd_req_valid <= 1'b0;
-            request_pointer <= '0;
-        end else begin
-            if (request_load) begin
-                rd_req_valid <= 1'b1;
-                if (!request_table) begin
-                    request_pointer <= request_slot + 3'd1;
-                end
-            end else if (rd_req_ready) begin
-                rd_req_valid <= 1'b0;
-            end
+        end else if (pick_load) begin
+            rd_req_valid <= 1'b1;
+        end else if (rd_req_ready) begin
+            rd_req_valid <= 1'b0;
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (request_load) begin
-            if (request_table) begin
-                rd_req_addr <= {table_entry_line, 5'd0};
+        if (pick_load) begin
+            if (pick_table) begin
+                rd_req_addr <= {fetch_line, 5'd0};
                 rd_req_beats <= 3'd2;
             end else begin
-                rd_req_addr <= {request_read_addr_next, 4'd0};
+                rd_req_addr <= {request_pair_next[36:1], 4'd0};
                 rd_req_beats <= 3'd1;
             end
         end
     end
 
     // Queue one tag per request, in request order
+
+    logic [TAG_DEPTH-1:0][4:0] tag_entries;
+    logic [3:0]  tag_head;
+    logic [3:0]  tag_tail;
+    logic        tag_pop;
+    logic        tag_table;
+    logic [2:0]  tag_slot;
+    logic        tag_half;
+
     always_ff @(posedge core_clk) begin
-        if (request_load) begin
-            tag_entries[tag_tail] <= {request_table, request_slot, write_cell[request_slot]};
+        if (pick_load) begin
+            tag_entries[tag_tail] <= {pick_table, pick_slot, request_pair_next[0]};
         end
     end
 
@@ -251,28 +281,36 @@ module ans_coder (
             tag_tail <= '0;
             tag_count <= '0;
         end else begin
-            if (request_load) begin
-                tag_tail <= tag_tail + 5'd1;
+            if (pick_load) begin
+                tag_tail <= tag_tail + 4'd1;
             end
             if (tag_pop) begin
-                tag_head <= tag_head + 5'd1;
+                tag_head <= tag_head + 4'd1;
             end
-            tag_count <= tag_count + 6'(request_load) - 6'(tag_pop);
+            tag_count <= tag_count + 5'(pick_load) - 5'(tag_pop);
         end
     end
 
-    assign {tag_table, tag_slot, tag_cell} = tag_entries[tag_head];
+    assign {tag_table, tag_slot, tag_half} = tag_entries[tag_head];
     assign tag_pop = rd_data_valid & rd_data_last;
 
-    // Take group-table beats into the staging entry and records into the slots
+    // Take group-table beats into the staging entry
 
     logic        receive_second;
     logic        receive_records;
-    logic        take;
-    logic [2:0]  take_slot;
     logic [31:0] beat_tokens;
+    logic [36:0] staged_pair;
+    logic [30:0] staged_left;
+    logic        staged_empty;
+    logic        staged_lane;
+    logic [3:0]  staged_padding;
+    logic [37:0] staged_chunk;
+    logic [15:0] staged_group;
+    logic [2:0]  take_slot;
+    logic [53:0] arriving_pair;
 
     assign receive_records = rd_data_valid & ~tag_table;
+    assign beat_tokens = rd_data[95:64];
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -283,27 +321,6 @@ module ans_coder (
     end
 
     always_ff @(posedge core_clk) begin
-        if (receive_records) begin
-            for (int lane = 0; lane < 4; lane++) begin
-                records[tag_slot][tag_cell][lane] <= rd_data[32*lane +: 27];
-            end
-        end
-    end
-
-    // Stage the next group and give it to the lowest idle slot
-    always_comb begin
-        take_slot = '0;
-        for (int s = SLOTS - 1; s >= 0; s--) begin
-            if (slot_idle[s]) begin
-                take_slot = 3'(s);
-            end
-        end
-    end
-
-    assign take = staged_valid & |slot_idle;
-    assign beat_tokens = rd_data[95:64];
-
-    always_ff @(posedge core_clk) begin
         if (reset) begin
             fetch_index <= '0;
             fetch_busy <= 1'b0;
@@ -311,10 +328,10 @@ module ans_coder (
         end else begin
             if (code_start & ~running) begin
                 fetch_index <= '0;
-            end else if (request_load & request_table) begin
+            end else if (pick_load & pick_table) begin
                 fetch_index <= fetch_index + 16'd1;
             end
-            if (request_load & request_table) begin
+            if (pick_load & pick_table) begin
                 fetch_busy <= 1'b1;
             end else if (rd_data_valid & tag_table & rd_data_last) begin
                 fetch_busy <= 1'b0;
@@ -328,16 +345,65 @@ module ans_coder (
     end
 
     always_ff @(posedge core_clk) begin
-        if (request_load & request_table) begin
+        if (code_start & ~running) begin
+            fetch_line <= group_table_base[39:5];
+        end else if (pick_load & pick_table) begin
+            fetch_line <= fetch_line + 35'd1;
+        end
+    end
+
+    // Point past the group's top record pair, and count its pairs less one
+    always_ff @(posedge core_clk) begin
+        if (pick_load & pick_table) begin
             staged_group <= fetch_index;
         end
         if (rd_data_valid & tag_table & ~receive_second) begin
-            staged_tokens <= beat_tokens;
-            staged_raw_mod16 <= rd_data[51:48];
-            staged_read_addr <= {rd_data[39:6], 2'd0} + {6'd0, beat_tokens[31:2]} + 36'(beat_tokens[1:0] != 2'd0);
+            staged_pair <= {rd_data[39:6], 3'd0} + {6'd0, beat_tokens[31:1]} + 37'(beat_tokens[0]);
+            staged_left <= beat_tokens[31:1] - {30'd0, ~beat_tokens[0]};
+            staged_empty <= beat_tokens == 32'd0;
+            staged_lane <= ~beat_tokens[0];
+            staged_padding <= 4'd0 - rd_data[51:48];
         end
         if (rd_data_valid & tag_table & receive_second) begin
-            staged_end <= rd_data[39:0];
+            staged_chunk <= {rd_data[39:4] - 36'd1, 2'b11};
+        end
+    end
+
+    // Give the staged group to the lowest idle slot
+    always_comb begin
+        take_slot = '0;
+        for (int s = SLOTS - 1; s >= 0; s--) begin
+            if (slot_idle[s]) begin
+                take_slot = 3'(s);
+            end
+        end
+    end
+
+    assign take = staged_valid & |slot_idle;
+
+    // Hold two records a cell, taken from either half of a beat
+    logic [SLOTS-1:0][CELLS-1:0][1:0][26:0] records;
+
+    assign arriving_pair = tag_half ? {rd_data[96 +: 27], rd_data[64 +: 27]}
+                                    : {rd_data[32 +: 27], rd_data[0 +: 27]};
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_records
+        for (genvar c = 0; c < CELLS; c++) begin : g_cell
+            logic cell_enable;
+            logic cell_clk;
+
+            assign cell_enable = receive_records & (tag_slot == 3'(s)) & (fill_cell[s] == 2'(c));
+
+            clock_gate u_cell_gate (
+                .clk      (core_clk),
+                .enable   (cell_enable),
+                .scan_en  (scan_en),
+                .gated_clk(cell_clk)
+            );
+
+            always_ff @(posedge cell_clk) begin
+                {records[s][c][1], records[s][c][0]} <= arriving_pair;
+            end
         end
     end
 
@@ -347,32 +413,27 @@ module ans_coder (
     logic [2:0]  issue_op;
     logic [26:0] issue_record;
     logic        issue_cell_done;
+    logic        issue_last;
 
     always_comb begin
         issue_op = OP_NONE;
         case (phase[turn])
             PHASE_CODE: begin
-                if (issue_tokens == 32'd0) begin
-                    issue_op = OP_FINISH;
-                end else if (cells_ready[turn] != 3'd0) begin
+                if (cells_ready[turn] != 2'd0) begin
                     issue_op = OP_TOKEN;
+                end else if (drained[turn]) begin
+                    issue_op = OP_FINISH;
                 end
             end
-            PHASE_FLUSH: issue_op = OP_FLUSH;
+            PHASE_FLUSH: issue_op = (bits_count[turn] != 5'd0) ? OP_FLUSH : OP_TABLE;
             PHASE_TABLE: issue_op = OP_TABLE;
             default: issue_op = OP_NONE;
         endcase
     end
 
-    logic [31:0] issue_tokens;
-    logic [31:0] issue_tokens_next;
-    logic [35:0] request_read_addr_next;
-
-    assign issue_tokens = tokens_left[turn];
-    assign issue_tokens_next = issue_tokens - 32'd1;
     assign issue_record = records[turn][read_cell[turn]][read_lane[turn]];
-    assign issue_cell_done = read_lane[turn] == 2'd0;
-    assign request_read_addr_next = read_addr[request_slot] - 36'd1;
+    assign issue_cell_done = ~read_lane[turn];
+    assign issue_last = issue_cell_done & final_requested[turn] & (read_cell[turn] == final_cell[turn]);
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -539,77 +600,63 @@ module ans_coder (
         end
     end
 
-    // Update the state in a ring of eight stages: renormalization, then three
-    // quotient bits a stage (one radix-4 and one radix-2 restoring step). A
-    // slot's state reaches the first stage again exactly with its next turn.
+    // Update the state in a ring of eight stages: renormalization, then
+    // restoring division, three quotient bits a stage and two in the last.
+    // A slot's state reaches the first stage again exactly with its next turn.
+    // The state leaves the ring as quotient, remainder and start, and the
+    // remainder plus start forms its low twelve bits.
 
-    logic [8:1][12:0] ring_remainder;
+    logic [8:1][11:0] ring_remainder;
     logic [8:1][19:0] ring_quotient;
     logic [7:1][12:0] ring_frequency;
-    logic [7:1][14:0] ring_triple;
     logic [8:1][11:0] ring_start;
 
+    logic [19:0] state_high;
     logic [11:0] state_low;
-    logic [31:0] state;
     logic        is_token;
     logic        renormalize;
-    logic [31:0] state_divided;
+    logic [31:0] piece_value;
+    logic [5:0]  piece_width;
 
     // Drop the carry of remainder plus start, because a valid table has
     // c + f <= 4096 for every token, which keeps the sum below 4096.
-    assign state_low = ring_remainder[8][11:0] + ring_start[8];
-    assign state = p3_first ? INITIAL_STATE : {ring_quotient[8], state_low};
+    assign state_high = p3_first ? 20'h00130 : ring_quotient[8];
+    assign state_low = p3_first ? 12'd0 : ring_remainder[8] + ring_start[8];
     assign is_token = p3_op == OP_TOKEN;
-    assign renormalize = is_token & ({1'b0, state[31:20]} >= p3_frequency);
-    assign state_divided = renormalize ? {16'd0, state[31:16]} : state;
+    assign renormalize = is_token & ({1'b0, state_high[19:8]} >= p3_frequency);
 
-    // Divide by 4096 without offset on idle turns, which keeps the state.
+    // Divide by 4096 without offset on other turns, which keeps the state.
     always_ff @(posedge pipeline_clk) begin
-        ring_remainder[1] <= {1'b0, state_divided[31:20]};
-        ring_quotient[1] <= state_divided[19:0];
+        if (renormalize) begin
+            ring_remainder[1] <= '0;
+            ring_quotient[1] <= {4'd0, state_high[19:4]};
+        end else begin
+            ring_remainder[1] <= state_high[19:8];
+            ring_quotient[1] <= {state_high[7:0], state_low};
+        end
         ring_frequency[1] <= is_token ? p3_frequency : 13'd4096;
-        ring_triple[1] <= is_token ? {2'd0, p3_frequency} + {1'b0, p3_frequency, 1'b0} : 15'd12288;
         ring_start[1] <= is_token ? p3_start : 12'd0;
     end
 
     for (genvar stage = 2; stage <= 8; stage++) begin : g_divide
-        logic [12:0] remainder;
+        localparam int STEPS = (stage == 8) ? 2 : 3;
+
+        logic [11:0] remainder;
         logic [19:0] quotient;
 
         always_comb begin
-            logic [14:0] trial;
-            logic [15:0] less_one;
-            logic [15:0] less_two;
-            logic [15:0] less_three;
-            logic [13:0] single;
-
-            // take two quotient bits against f, 2f and 3f
-            trial = {ring_remainder[stage-1], ring_quotient[stage-1][19:18]};
-            less_one = {1'b0, trial} - {3'd0, ring_frequency[stage-1]};
-            less_two = {1'b0, trial} - {2'd0, ring_frequency[stage-1], 1'b0};
-            less_three = {1'b0, trial} - {1'b0, ring_triple[stage-1]};
-            if (!less_three[15]) begin
-                remainder = less_three[12:0];
-                quotient = {ring_quotient[stage-1][17:0], 2'd3};
-            end else if (!less_two[15]) begin
-                remainder = less_two[12:0];
-                quotient = {ring_quotient[stage-1][17:0], 2'd2};
-            end else if (!less_one[15]) begin
-                remainder = less_one[12:0];
-                quotient = {ring_quotient[stage-1][17:0], 2'd1};
-            end else begin
-                remainder = trial[12:0];
-                quotient = {ring_quotient[stage-1][17:0], 2'd0};
-            end
-
-            // take one more bit, except in the last stage
-            if (stage < 8) begin
-                single = {remainder, quotient[19]};
-                if (single >= {1'b0, ring_frequency[stage-1]}) begin
-                    remainder = 13'(single - {1'b0, ring_frequency[stage-1]});
+            remainder = ring_remainder[stage-1];
+            quotient = ring_quotient[stage-1];
+            for (int step = 0; step < STEPS; step++) begin
+                logic [12:0] trial;
+                logic [13:0] difference;
+                trial = {remainder, quotient[19]};
+                difference = {1'b0, trial} - {1'b0, ring_frequency[stage-1]};
+                if (!difference[13]) begin
+                    remainder = difference[11:0];
                     quotient = {quotient[18:0], 1'b1};
                 end else begin
-                    remainder = single[12:0];
+                    remainder = trial[11:0];
                     quotient = {quotient[18:0], 1'b0};
                 end
             end
@@ -624,31 +671,43 @@ module ans_coder (
         if (stage < 8) begin : g_carry
             always_ff @(posedge pipeline_clk) begin
                 ring_frequency[stage] <= ring_frequency[stage-1];
-                ring_triple[stage] <= ring_triple[stage-1];
             end
         end
     end
 
     // Prepend raw bits, renormalization words and the final state
 
+    always_comb begin
+        piece_value = '0;
+        piece_width = '0;
+        if (p3_op == OP_TOKEN) begin
+            if (renormalize) begin
+                piece_value = {2'd0, p3_raw[13:0], state_high[3:0], state_low};
+                piece_width = {2'd0, p3_raw[17:14]} + 6'd16;
+            end else begin
+                piece_value = {18'd0, p3_raw[13:0]};
+                piece_width = {2'd0, p3_raw[17:14]};
+            end
+        end else if (p3_op == OP_FINISH) begin
+            piece_value = {state_high, state_low};
+            piece_width = 6'd32;
+        end
+    end
+
     logic [2:0]  a1_op;
     logic [2:0]  a1_slot;
-    logic [13:0] a1_raw;
-    logic [3:0]  a1_nbits;
-    logic        a1_renormalize;
-    logic [15:0] a1_word;
-    logic [31:0] a1_state;
+    logic [31:0] a1_value;
+    logic [5:0]  a1_width;
     logic [2:0]  a2_op;
     logic [2:0]  a2_slot;
     logic [31:0] a2_bits;
     logic [5:0]  a2_width;
-    logic        a2_push;
     logic [2:0]  a3_op;
     logic [2:0]  a3_slot;
-    logic [1:0]  a3_words;
-    logic [15:0] a3_word0;
-    logic [15:0] a3_word1;
     logic        a3_push;
+    logic [1:0]  a3_kind;
+    logic [37:0] a3_addr;
+    logic [39:0] a3_payload;
 
     always_ff @(posedge pipeline_clk) begin
         if (pipeline_clear) begin
@@ -666,159 +725,115 @@ module ans_coder (
 
     always_ff @(posedge pipeline_clk) begin
         a1_slot <= p3_slot;
-        a1_raw <= p3_raw[13:0];
-        a1_nbits <= p3_raw[17:14];
-        a1_renormalize <= renormalize;
-        a1_word <= state[15:0];
-        a1_state <= state;
+        a1_value <= piece_value;
+        a1_width <= piece_width;
     end
 
     // Left-align the new bits in 32
-    logic [31:0] piece;
-    logic [5:0]  piece_width;
-
-    always_comb begin
-        piece = '0;
-        piece_width = '0;
-        if (a1_op == OP_TOKEN) begin
-            if (a1_renormalize) begin
-                piece = {2'd0, a1_raw, a1_word};
-                piece_width = {2'd0, a1_nbits} + 6'd16;
-            end else begin
-                piece = {18'd0, a1_raw};
-                piece_width = {2'd0, a1_nbits};
-            end
-        end else if (a1_op == OP_FINISH) begin
-            piece = a1_state;
-            piece_width = 6'd32;
-        end
-    end
-
     always_ff @(posedge pipeline_clk) begin
         a2_slot <= a1_slot;
-        a2_bits <= 32'({piece, 32'd0} >> piece_width);
-        a2_width <= piece_width;
+        a2_bits <= 32'({a1_value, 32'd0} >> a1_width);
+        a2_width <= a1_width;
     end
 
-    // Insert below the held bits and take whole words from the top
-    logic [15:0] held;
-    logic [3:0]  held_count;
-    logic [47:0] merged;
-    logic [5:0]  total_bits;
-    logic [1:0]  word_count;
-    logic [15:0] remaining;
-    logic        a2_writes;
-    logic [2:0]  a2_line_count;
-    logic [3:0]  a2_line_total;
+    // Insert below the held bits and send whole 32-bit chunks
 
-    assign held = acc_bits[a2_slot];
-    assign held_count = acc_count[a2_slot];
-    assign merged = {held, 32'd0} | ({a2_bits, 16'd0} >> held_count);
-    assign total_bits = {2'd0, held_count} + a2_width;
-    assign word_count = total_bits[5:4];
-    assign remaining = (word_count == 2'd2) ? merged[15:0]
-                     : (word_count == 2'd1) ? merged[31:16]
-                     : merged[47:32];
+    logic [31:0] held;
+    logic [4:0]  held_count;
+    logic [37:0] held_addr;
+    logic [63:0] merged;
+    logic [5:0]  total_bits;
+    logic        a2_writes;
+    logic        a2_push;
+    logic        chunk_full;
+    logic [31:0] bits_next;
+    logic [37:0] addr_next;
+    logic [34:0] table_line;
+    logic [39:0] stream_start;
+
+    assign held = bits_held[a2_slot];
+    assign held_count = bits_count[a2_slot];
+    assign held_addr = chunk_addr[a2_slot];
+    assign merged = {held, 32'd0} | ({a2_bits, 32'd0} >> held_count);
+    assign total_bits = {1'b0, held_count} + a2_width;
+    assign chunk_full = total_bits[5];
+    assign bits_next = chunk_full ? merged[31:0] : merged[63:32];
+    assign addr_next = chunk_full ? held_addr - 38'd1 : held_addr;
     assign a2_writes = advance & ((a2_op == OP_TOKEN) | (a2_op == OP_FINISH));
-    assign a2_line_count = line_count[a2_slot];
-    assign a2_line_total = {1'b0, a2_line_count} + {2'd0, word_count};
+    assign table_line = group_table_base[39:5] + {19'd0, slot_group[a2_slot]};
+
+    // Find the stream start after the final flush, which leaves the bits as they were
+    assign stream_start = (held_count == 5'd0) ? {held_addr + 38'd1, 2'd0} : {held_addr, 2'b10};
 
     always_comb begin
         case (a2_op)
-            OP_TOKEN, OP_FINISH: a2_push = a2_line_total[3];
-            OP_FLUSH: a2_push = a2_line_count != 3'd0;
-            OP_TABLE: a2_push = 1'b1;
+            OP_TOKEN, OP_FINISH: a2_push = chunk_full;
+            OP_FLUSH, OP_TABLE: a2_push = 1'b1;
             default: a2_push = 1'b0;
         endcase
     end
 
     always_ff @(posedge pipeline_clk) begin
         a3_slot <= a2_slot;
-        a3_words <= word_count;
-        a3_word0 <= merged[47:32];
-        a3_word1 <= merged[31:16];
-    end
-
-    // Fill each 16-byte line with words from the top down
-
-    logic [2:0]   a3_line_count;
-    logic [35:0]  a3_line_addr;
-    logic [127:0] a3_line_data;
-    logic [127:0] line_merged;
-    logic [3:0]   line_total;
-    logic [127:0] line_next;
-    logic         line_full;
-    logic         a3_writes;
-    logic         queue_push;
-    logic [35:0]  push_addr;
-    logic [127:0] push_data;
-    logic [15:0]  push_strb;
-    logic [35:0]  line_addr_next;
-    logic [39:0]  stream_start;
-    logic [34:0]  table_beat_line;
-
-    assign a3_line_count = line_count[a3_slot];
-    assign a3_line_addr = line_addr[a3_slot];
-    assign a3_line_data = line_data[a3_slot];
-    assign line_total = {1'b0, a3_line_count} + {2'd0, a3_words};
-    assign line_full = line_total[3];
-    assign a3_writes = advance & ((a3_op == OP_TOKEN) | (a3_op == OP_FINISH));
-
-    always_comb begin
-        line_merged = a3_line_data;
-        if (a3_words != 2'd0) begin
-            line_merged[16*(7-a3_line_count) +: 16] = a3_word0;
-        end
-        if (a3_words == 2'd2 && a3_line_count != 3'd7) begin
-            line_merged[16*(6-a3_line_count) +: 16] = a3_word1;
-        end
-        line_next = line_merged;
-        if (line_total == 4'd9) begin
-            line_next[127:112] = a3_word1;
+        a3_addr <= held_addr;
+        a3_kind <= PUSH_CHUNK;
+        a3_payload <= {merged[39:32], merged[63:32]};
+        if (a2_op == OP_FLUSH) begin
+            a3_kind <= PUSH_WORD;
+            a3_payload <= {held[7:0], held};
+        end else if (a2_op == OP_TABLE) begin
+            a3_kind <= PUSH_TABLE;
+            a3_addr <= {table_line, 1'b1, 2'd0};
+            a3_payload <= stream_start;
         end
     end
 
-    assign line_addr_next = a3_line_addr - 36'd1;
+    // Queue writes for the AXI master, one beat a request
 
-    // Find the stream start after the final flush, which leaves the line as it was
-    assign stream_start = (a3_line_count == 3'd0) ? {a3_line_addr + 36'd1, 4'd0}
-                                                  : {a3_line_addr, 4'(5'd16 - {1'b0, a3_line_count, 1'b0})};
-    assign table_beat_line = group_table_base[39:5] + {19'd0, slot_group[a3_slot]};
-
-    always_comb begin
-        push_addr = a3_line_addr;
-        push_data = line_merged;
-        push_strb = 16'hFFFF;
-        if (a3_op == OP_FLUSH) begin
-            push_strb = 16'(16'hFFFF << (5'd16 - {1'b0, a3_line_count, 1'b0}));
-        end else if (a3_op == OP_TABLE) begin
-            push_addr = {table_beat_line, 1'b1};
-            push_data = {24'd0, stream_start, 24'd0, slot_end[a3_slot]};
-        end
-    end
-
-    assign queue_push = advance & a3_push;
-
-    // Queue lines for the AXI master, one beat a request
-
-    logic [1:0][179:0] queue_entries;
+    logic [1:0][79:0] queue_entries;
     logic       queue_head;
     logic       queue_tail;
+    logic       queue_sent;
+    logic [1:0] queue_unsent;
+    logic       queue_push;
     logic       queue_pop;
-    logic       request_sent;
+    logic [37:0] head_addr;
+    logic [39:0] head_payload;
+    logic [1:0]  head_kind;
+    logic [37:0] sent_addr;
+    logic [1:0]  sent_kind;
+    logic [39:0] sent_payload;
 
-    assign stall = a3_push & (queue_count == 3'd2);
+    assign queue_push = advance & a3_push;
+    assign stall = a3_push & (queue_count == 2'd2) & ~queue_pop;
     assign queue_pop = wr1_data_valid & wr1_data_ready;
-    assign wr1_req_valid = (queue_count != 3'd0) & ~request_sent;
-    assign wr1_req_addr = {queue_entries[queue_head][179:144], 4'd0};
+
+    // Requests may run one entry ahead of the data
+    assign {head_addr, head_kind, head_payload} = queue_entries[queue_sent];
+    assign {sent_addr, sent_kind, sent_payload} = queue_entries[queue_head];
+    assign wr1_req_valid = queue_unsent != 2'd0;
+    assign wr1_req_addr = {head_addr[37:2], 4'd0};
     assign wr1_req_beats = 3'd1;
-    assign wr1_data_valid = (queue_count != 3'd0) & request_sent;
-    assign wr1_data = queue_entries[queue_head][143:16];
-    assign wr1_strb = queue_entries[queue_head][15:0];
+    assign wr1_data_valid = queue_count != queue_unsent;
+
+    // Repeat the chunk in every word lane and let the strobes choose
+    always_comb begin
+        wr1_data = {sent_payload[31:8], sent_payload[39:0], sent_payload[31:8], sent_payload[7:0], sent_payload[31:0]};
+        wr1_strb = 16'(4'hF) << {sent_addr[1:0], 2'd0};
+        case (sent_kind)
+            PUSH_WORD: wr1_strb = 16'(4'hC) << {sent_addr[1:0], 2'd0};
+            PUSH_TABLE: begin
+                wr1_data[127:104] = '0;
+                wr1_data[63:40] = '0;
+                wr1_strb = 16'hFFE0;
+            end
+            default: ;
+        endcase
+    end
 
     always_ff @(posedge core_clk) begin
         if (queue_push) begin
-            queue_entries[queue_tail] <= {push_addr, push_data, push_strb};
+            queue_entries[queue_tail] <= {a3_addr, a3_kind, a3_payload};
         end
     end
 
@@ -826,8 +841,9 @@ module ans_coder (
         if (reset) begin
             queue_head <= 1'b0;
             queue_tail <= 1'b0;
+            queue_sent <= 1'b0;
             queue_count <= '0;
-            request_sent <= 1'b0;
+            queue_unsent <= '0;
             writes_open <= '0;
         end else begin
             if (queue_push) begin
@@ -836,17 +852,25 @@ module ans_coder (
             if (queue_pop) begin
                 queue_head <= ~queue_head;
             end
-            queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
             if (wr1_req_valid & wr1_req_ready) begin
-                request_sent <= 1'b1;
-            end else if (queue_pop) begin
-                request_sent <= 1'b0;
+                queue_sent <= ~queue_sent;
             end
+            queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+            queue_unsent <= queue_unsent + 2'(queue_push) - 2'(wr1_req_valid & wr1_req_ready);
             writes_open <= writes_open + 6'(wr1_req_valid & wr1_req_ready) - 6'(wr1_done);
         end
     end
 
     // Update each slot
+
+    logic        request_load;
+    logic [36:0] pair_update;
+    logic [30:0] left_update;
+
+    // Share one bus for takes and requests, which never fall in one cycle
+    assign request_load = pick_load & ~pick_table;
+    assign pair_update = take ? staged_pair : request_pair_next;
+    assign left_update = take ? staged_left : request_left_next;
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         logic issue_here;
@@ -854,12 +878,14 @@ module ans_coder (
         logic request_here;
         logic receive_here;
         logic consume_cell;
+        logic bits_here;
 
         assign issue_here = advance & (turn == 3'(s));
         assign take_here = take & (take_slot == 3'(s));
-        assign request_here = request_load & ~request_table & (request_slot == 3'(s));
+        assign request_here = request_load & (pick_slot == 3'(s));
         assign receive_here = receive_records & (tag_slot == 3'(s));
         assign consume_cell = issue_here & (issue_op == OP_TOKEN) & issue_cell_done;
+        assign bits_here = a2_writes & (a2_slot == 3'(s));
 
         // Move through the phases of a group
         always_ff @(posedge core_clk) begin
@@ -867,13 +893,12 @@ module ans_coder (
                 phase[s] <= PHASE_IDLE;
             end else if (take_here) begin
                 phase[s] <= PHASE_CODE;
-            end else if (issue_here) begin
-                case (issue_op)
-                    OP_FINISH: phase[s] <= PHASE_FLUSH;
-                    OP_FLUSH: phase[s] <= PHASE_TABLE;
-                    OP_TABLE: phase[s] <= PHASE_CLOSE;
-                    default: phase[s] <= phase[s];
-                endcase
+            end else if (issue_here & (issue_op == OP_FINISH)) begin
+                phase[s] <= PHASE_FLUSH;
+            end else if (issue_here & (issue_op == OP_FLUSH)) begin
+                phase[s] <= PHASE_TABLE;
+            end else if (issue_here & (issue_op == OP_TABLE)) begin
+                phase[s] <= PHASE_CLOSE;
             end else if (advance & (a3_op == OP_TABLE) & (a3_slot == 3'(s))) begin
                 phase[s] <= PHASE_IDLE;
             end
@@ -884,32 +909,41 @@ module ans_coder (
             if (reset | take_here) begin
                 cells_ready[s] <= '0;
                 cells_reserved[s] <= '0;
+                fill_cell[s] <= '0;
             end else begin
-                cells_ready[s] <= cells_ready[s] + 3'(receive_here) - 3'(consume_cell);
-                cells_reserved[s] <= cells_reserved[s] + 3'(request_here) - 3'(consume_cell);
+                cells_ready[s] <= cells_ready[s] + 2'(receive_here) - 2'(consume_cell);
+                cells_reserved[s] <= cells_reserved[s] + 2'(request_here) - 2'(consume_cell);
+                if (receive_here) begin
+                    fill_cell[s] <= cell_next(fill_cell[s]);
+                end
             end
         end
 
         always_ff @(posedge core_clk) begin
             if (take_here) begin
-                slot_group[s] <= staged_group;
-                slot_end[s] <= staged_end;
-                tokens_left[s] <= staged_tokens;
-                read_addr[s] <= staged_read_addr;
                 read_cell[s] <= '0;
-                read_lane[s] <= staged_tokens[1:0] - 2'd1;
+                read_lane[s] <= staged_lane;
                 write_cell[s] <= '0;
+                request_more[s] <= ~staged_empty;
+                final_requested[s] <= 1'b0;
+                drained[s] <= staged_empty;
                 state_first[s] <= 1'b1;
             end else begin
                 if (request_here) begin
-                    read_addr[s] <= request_read_addr_next;
                     write_cell[s] <= cell_next(write_cell[s]);
+                    if (picked_left == 31'd0) begin
+                        request_more[s] <= 1'b0;
+                        final_requested[s] <= 1'b1;
+                        final_cell[s] <= write_cell[s];
+                    end
                 end
                 if (issue_here & (issue_op == OP_TOKEN)) begin
-                    tokens_left[s] <= issue_tokens_next;
-                    read_lane[s] <= read_lane[s] - 2'd1;
+                    read_lane[s] <= ~read_lane[s];
                     if (issue_cell_done) begin
                         read_cell[s] <= cell_next(read_cell[s]);
+                    end
+                    if (issue_last) begin
+                        drained[s] <= 1'b1;
                     end
                 end
                 if (issue_here & (issue_op != OP_NONE)) begin
@@ -918,25 +952,25 @@ module ans_coder (
             end
         end
 
-        // Hold the bits and the line in assembly
+        // Take a new group or a request into the pair pointer
+        always_ff @(posedge core_clk) begin
+            if (take_here | request_here) begin
+                request_pair[s] <= pair_update;
+                request_left[s] <= left_update;
+            end
+        end
+
+        // Hold the bits waiting for a whole chunk
         always_ff @(posedge core_clk) begin
             if (take_here) begin
-                acc_bits[s] <= '0;
-                acc_count[s] <= 4'd0 - staged_raw_mod16;
-                line_count[s] <= '0;
-                line_addr[s] <= staged_end[39:4] - 36'd1;
-            end else begin
-                if (a2_writes & (a2_slot == 3'(s))) begin
-                    acc_bits[s] <= remaining;
-                    acc_count[s] <= total_bits[3:0];
-                end
-                if (a3_writes & (a3_slot == 3'(s))) begin
-                    line_data[s] <= line_next;
-                    line_count[s] <= line_total[2:0];
-                    if (line_full) begin
-                        line_addr[s] <= line_addr_next;
-                    end
-                end
+                bits_held[s] <= '0;
+                bits_count[s] <= {1'b0, staged_padding};
+                chunk_addr[s] <= staged_chunk;
+                slot_group[s] <= staged_group;
+            end else if (bits_here) begin
+                bits_held[s] <= bits_next;
+                bits_count[s] <= total_bits[4:0];
+                chunk_addr[s] <= addr_next;
             end
         end
     end

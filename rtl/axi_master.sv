@@ -67,7 +67,7 @@ module axi_master (
 );
 
     localparam int ORDER_DEPTH = 4;
-    localparam int RESPONSE_DEPTH = 8;
+    localparam int RESPONSE_DEPTH = 16;
 
     // The port registers take core_rst_n directly, so that every valid and
     // ready is low from the first edge that samples the reset.
@@ -92,9 +92,9 @@ module axi_master (
 
     // Response order queue
     logic [RESPONSE_DEPTH-1:0] response_client;
-    logic [2:0]                response_head;
-    logic [2:0]                response_tail;
-    logic [3:0]                response_count;
+    logic [3:0]                response_head;
+    logic [3:0]                response_tail;
+    logic [4:0]                response_count;
     logic                      response_pop;
 
     // Arbitrate the write requests round robin
@@ -104,11 +104,19 @@ module axi_master (
     logic [39:0] grant_addr;
     logic [2:0]  grant_beats;
 
+    // Take a request a cycle. The skid entry holds one while the address
+    // channel is stalled, so that no ready depends on m_axi_awready.
+    logic        aw_skid_valid;
+    logic [39:0] aw_skid_addr;
+    logic [7:0]  aw_skid_len;
+    logic        aw_free;
+
     assign write_accept = ready
-                        & ~m_axi_awvalid
+                        & ~aw_skid_valid
                         & (order_count != 3'(ORDER_DEPTH))
-                        & (response_count != 4'(RESPONSE_DEPTH))
+                        & (response_count != 5'(RESPONSE_DEPTH))
                         & (wr0_req_valid | wr1_req_valid);
+    assign aw_free = ~m_axi_awvalid | m_axi_awready;
     assign grant1 = wr1_req_valid & (~wr0_req_valid | ~last_grant1);
     assign wr0_req_ready = write_accept & ~grant1;
     assign wr1_req_ready = write_accept & grant1;
@@ -128,17 +136,28 @@ module axi_master (
     always_ff @(posedge core_clk) begin
         if (port_reset) begin
             m_axi_awvalid <= 1'b0;
+            aw_skid_valid <= 1'b0;
+        end else if (aw_free) begin
+            m_axi_awvalid <= write_accept | aw_skid_valid;
+            aw_skid_valid <= 1'b0;
         end else if (write_accept) begin
-            m_axi_awvalid <= 1'b1;
-        end else if (m_axi_awready) begin
-            m_axi_awvalid <= 1'b0;
+            aw_skid_valid <= 1'b1;
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (write_accept) begin
-            m_axi_awaddr <= grant_addr;
-            m_axi_awlen <= {6'd0, grant_beats[1:0] - 2'd1};
+        if (aw_free) begin
+            if (aw_skid_valid) begin
+                m_axi_awaddr <= aw_skid_addr;
+                m_axi_awlen <= aw_skid_len;
+            end else begin
+                m_axi_awaddr <= grant_addr;
+                m_axi_awlen <= {6'd0, grant_beats[1:0] - 2'd1};
+            end
+        end
+        if (write_accept & ~aw_free) begin
+            aw_skid_addr <= grant_addr;
+            aw_skid_len <= {6'd0, grant_beats[1:0] - 2'd1};
         end
     end
 
@@ -162,16 +181,16 @@ module axi_master (
         end else begin
             if (order_push) begin
                 order_tail <= order_tail + 2'd1;
-                response_tail <= response_tail + 3'd1;
+                response_tail <= response_tail + 4'd1;
             end
             if (order_pop) begin
                 order_head <= order_head + 2'd1;
             end
             if (response_pop) begin
-                response_head <= response_head + 3'd1;
+                response_head <= response_head + 4'd1;
             end
             order_count <= order_count + 3'(order_push) - 3'(order_pop);
-            response_count <= response_count + 4'(order_push) - 4'(response_pop);
+            response_count <= response_count + 5'(order_push) - 5'(response_pop);
         end
     end
 
@@ -266,23 +285,42 @@ module axi_master (
     assign wr0_error = wr0_done & response_bad;
     assign wr1_error = wr1_done & response_bad;
 
-    // Drive the read address channel
-    assign rd_req_ready = ready & ~m_axi_arvalid;
+    // Drive the read address channel, a request a cycle through a skid entry
+    logic        ar_skid_valid;
+    logic [39:0] ar_skid_addr;
+    logic [7:0]  ar_skid_len;
+    logic        ar_free;
+    logic        read_accept;
+
+    assign rd_req_ready = ready & ~ar_skid_valid;
+    assign read_accept = rd_req_valid & rd_req_ready;
+    assign ar_free = ~m_axi_arvalid | m_axi_arready;
 
     always_ff @(posedge core_clk) begin
         if (port_reset) begin
             m_axi_arvalid <= 1'b0;
-        end else if (rd_req_valid & rd_req_ready) begin
-            m_axi_arvalid <= 1'b1;
-        end else if (m_axi_arready) begin
-            m_axi_arvalid <= 1'b0;
+            ar_skid_valid <= 1'b0;
+        end else if (ar_free) begin
+            m_axi_arvalid <= read_accept | ar_skid_valid;
+            ar_skid_valid <= 1'b0;
+        end else if (read_accept) begin
+            ar_skid_valid <= 1'b1;
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (rd_req_valid & rd_req_ready) begin
-            m_axi_araddr <= rd_req_addr;
-            m_axi_arlen <= {6'd0, rd_req_beats[1:0] - 2'd1};
+        if (ar_free) begin
+            if (ar_skid_valid) begin
+                m_axi_araddr <= ar_skid_addr;
+                m_axi_arlen <= ar_skid_len;
+            end else begin
+                m_axi_araddr <= rd_req_addr;
+                m_axi_arlen <= {6'd0, rd_req_beats[1:0] - 2'd1};
+            end
+        end
+        if (read_accept & ~ar_free) begin
+            ar_skid_addr <= rd_req_addr;
+            ar_skid_len <= {6'd0, rd_req_beats[1:0] - 2'd1};
         end
     end
 
