@@ -48,6 +48,7 @@ tb_ahb_master.sv      AHB-Lite master with single transfers of any size and
 tb_monitor.sv         Protocol checks of every output port
 tb_decoder_pkg.sv     Reference parse, token records, group table and stream
                       decoder
+tb_generator_pkg.sv   Random cases, ANS tables from counts and stream placement
 tb_pkg.sv             Case reader, memory image and register map
 ====================  ==========================================================
 
@@ -145,10 +146,19 @@ Run                   Case          Checks                                      
                                     start while busy, both start bits, W1C status,
                                     interrupt enables, SLVERR on a write and a read
 ``sweep``             sweep         Positions past 65,536                              13
+``random``            generated     Two random cases of up to 20 groups, with sizes    4, 19
+                                    from 0 to 9,000, noise in the unused ``tkeep``
+                                    bits of tlast beats and repeats beyond the
+                                    maximum distance. The tables are built from the
+                                    counts, and the records, streams and the absence
+                                    of stray writes are checked against the bench's
+                                    own parse
 ====================  ============  =================================================  ========
 
 The Review column gives the findings of the Aalst-ENC design review that
-each run covers.
+each run covers. Run ``random`` draws a new case for each seed, so it has
+no expected memory image from the model and relies on the testbench's own
+parse and decoder.
 
 Figures
 ~~~~~~~

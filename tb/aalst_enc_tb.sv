@@ -5,6 +5,7 @@ module aalst_enc_tb;
 
   import tb_pkg::*;
   import tb_decoder_pkg::*;
+  import tb_generator_pkg::*;
 
   localparam int CORE_RESET_CYCLES = 20;
   localparam int FAB_RESET_CYCLES = 10;
@@ -540,7 +541,7 @@ module aalst_enc_tb;
     compare_memory(what);
   endtask
 
-  task automatic second_pass(string what);
+  task automatic second_pass(string what, bit compare = 1'b1);
     longint start;
     logic [31:0] cycles;
     logic [31:0] full_cycles;
@@ -562,8 +563,10 @@ module aalst_enc_tb;
     if (group_count < 8 && (full_cycles != 0 || full_tokens != 0))
       fail($sformatf("%s: %0d groups cannot keep eight slots busy, yet CODE_FULL_CYCLES is %0d",
                      what, group_count, full_cycles));
-    load_expected("memory.hex");
-    compare_memory(what);
+    if (compare) begin
+      load_expected("memory.hex");
+      compare_memory(what);
+    end
     check_streams();
   endtask
 
@@ -693,6 +696,37 @@ module aalst_enc_tb;
     run_case("saturate", PROFILE_RANDOM);
     if (!keep_counts)
       fail("case saturate does not set KEEP_COUNTS");
+  endtask
+
+  // Random groups checked against the bench's own parse. Firmware builds the tables from
+  // the counts, and the memory is checked for stray writes.
+  task automatic run_random_case(int groups, int residual_limit, profile_t profile);
+    int reference [0:511];
+    $display("--- random case, stall profile %s", profile.name());
+    make_random_case(groups, residual_limit);
+    clear_memory();
+    u_stream.configure(profile);
+    u_memory.configure(profile);
+    u_ahb.idle_percent = 30;
+    u_ahb.busy_percent = 10;
+    program_case();
+    start_first_pass();
+    finish_first_pass("random first pass");
+    reference_histogram(reference);
+    foreach (reference[k])
+      hist_expected[k] = (reference[k] > 65535) ? 16'hFFFF : 16'(reference[k]);
+    check_histogram("random first pass");
+    build_tables(hist_expected);
+    write_tables();
+    place_streams();
+    write_stream_ends();
+    second_pass("random second pass", 1'b0);
+    check_untouched();
+  endtask
+
+  task automatic run_random();
+    run_random_case(12, 12000, PROFILE_RANDOM);
+    run_random_case(20, 6000, PROFILE_W_FIRST);
   endtask
 
   task automatic run_sweep();
@@ -1101,6 +1135,7 @@ module aalst_enc_tb;
       "saturate": run_saturate();
       "firmware": run_firmware();
       "sweep": run_sweep();
+      "random": run_random();
       default: fail($sformatf("unknown run %s", test));
     endcase
     repeat (10) @(posedge core_clk);

@@ -1,0 +1,201 @@
+// Random case generator
+`timescale 1ns/1ps
+
+package tb_generator_pkg;
+
+  import tb_pkg::*;
+  import tb_decoder_pkg::*;
+
+  function automatic logic [15:0] random_residual();
+    int choice;
+    choice = $urandom_range(99, 0);
+    if (choice < 50)
+      return 16'($urandom_range(6, 0)) - 16'd3;
+    if (choice < 80)
+      return 16'($urandom_range(64, 0)) - 16'd32;
+    if (choice < 95)
+      return 16'($urandom_range(2000, 0)) - 16'd1000;
+    return 16'($urandom);
+  endfunction
+
+  // Fill one group with literals, runs and repeats of its own earlier residuals.
+  function automatic void fill_group(ref logic [15:0] values [$], input int count);
+    values.delete();
+    while (values.size() < count) begin
+      int kind;
+      int length;
+      kind = $urandom_range(9, 0);
+      length = $urandom_range(12, 1);
+      if (kind < 4 || values.size() < 4) begin
+        for (int k = 0; k < length; k++)
+          values.push_back(random_residual());
+      end else if (kind < 5) begin
+        logic [15:0] value;
+        value = random_residual();
+        length = $urandom_range(80, 4);
+        for (int k = 0; k < length; k++)
+          values.push_back(value);
+      end else begin
+        int distance;
+        int far;
+        far = (values.size() > 8200) ? 8200 : values.size();
+        distance = ($urandom_range(3, 0) == 0) ? $urandom_range(far, far > 8000 ? 8000 : 1)
+                                                 : $urandom_range(far > 64 ? 64 : far, 1);
+        length = $urandom_range(3, 0) == 0 ? $urandom_range(270, 4) : $urandom_range(10, 3);
+        for (int k = 0; k < length; k++)
+          values.push_back(values[values.size() - distance]);
+      end
+    end
+    while (values.size() > count)
+      void'(values.pop_back());
+  endfunction
+
+  // A tlast beat keeps its lowest whole pairs of ones, so any other tkeep bits are noise.
+  function automatic logic [7:0] last_keep(int lanes);
+    logic [7:0] keep;
+    keep = (lanes == 4) ? 8'hFF : (8'h01 << (2 * lanes)) - 8'h01;
+    if (lanes < 4 && $urandom_range(1, 0) == 1)
+      keep |= 8'($urandom) & ~((8'h04 << (2 * lanes)) - 8'h01) | (8'h01 << (2 * lanes));
+    return keep;
+  endfunction
+
+  // Make a case of random groups in the bench's own arrays, with the memory base above 4 GB.
+  function automatic void make_random_case(int groups, int residual_limit);
+    logic [15:0] values [$];
+    int total;
+    case_name = "random";
+    memory_base = {8'($urandom_range(254, 1)), 12'($urandom), 20'b0};
+    group_table_base = memory_base + 40'h100 + 40'($urandom_range(31, 0));
+    spill_base = memory_base + 40'h1_0000 + 40'($urandom_range(63, 0));
+    keep_counts = 1'b0;
+    group_count = groups;
+    beat_count = 0;
+    total = 0;
+    for (int g = 0; g < groups; g++) begin
+      int count;
+      int choice;
+      choice = $urandom_range(9, 0);
+      if (choice < 3)
+        count = $urandom_range(9, 0);
+      else if (choice < 9)
+        count = $urandom_range(1500, 10);
+      else
+        count = $urandom_range(9000, 8100);
+      if (total + count > residual_limit)
+        count = $urandom_range(9, 0);
+      total += count;
+      fill_group(values, count);
+
+      // pack four residuals a beat
+      for (int b = 0; b == 0 || 4 * b < count; b++) begin
+        logic [63:0] data;
+        int lanes;
+        bit last;
+        lanes = (count - 4 * b < 4) ? count - 4 * b : 4;
+        last = 4 * (b + 1) >= count;
+        data = {$urandom, $urandom};
+        for (int k = 0; k < lanes; k++)
+          data[16 * k +: 16] = values[4 * b + k];
+        beats[beat_count] = {3'b0, last, last ? last_keep(lanes) : 8'hFF, data};
+        beat_count++;
+      end
+    end
+    residual_total = total;
+    split_groups();
+    token_total = 0;
+    for (int g = 0; g < groups; g++) begin
+      logic [31:0] tokens [$];
+      reference_group(g, tokens);
+      token_total += tokens.size();
+    end
+    $display("case random: %0d beats, %0d groups, %0d residuals, %0d tokens, memory base %h",
+             beat_count, group_count, residual_total, token_total, memory_base);
+  endfunction
+
+  // Build one ANS table a cluster from the counts: every counted token gets at least one slot,
+  // and the most frequent takes up the rounding.
+  function automatic void build_tables(ref logic [15:0] counts [0:511]);
+    for (int c = 0; c < 8; c++) begin
+      int total;
+      int sum;
+      int largest;
+      int start;
+      int frequency [0:63];
+      total = 0;
+      foreach (frequency[t]) total += int'(counts[64 * c + t]);
+      sum = 0;
+      largest = 0;
+      foreach (frequency[t]) begin
+        frequency[t] = 0;
+        if (total == 0) begin
+          frequency[t] = (t == 0) ? 4096 : 0;
+        end else if (counts[64 * c + t] != 0) begin
+          frequency[t] = int'(longint'(counts[64 * c + t]) * 4096 / total);
+          if (frequency[t] == 0)
+            frequency[t] = 1;
+        end
+        sum += frequency[t];
+        if (frequency[t] > frequency[largest])
+          largest = t;
+      end
+      frequency[largest] += 4096 - sum;
+      start = 0;
+      foreach (frequency[t]) begin
+        ans_table[64 * c + t] = {4'b0, 12'(start), 3'b0, 13'(frequency[t])};
+        start += frequency[t];
+      end
+    end
+  endfunction
+
+  // Give each group room for its stream after the spill area. A token takes at most 30 bits.
+  function automatic void place_streams();
+    logic [39:0] next;
+    next = {spill_base[39:6], 6'b0};
+    for (int g = 0; g < group_count; g++) begin
+      logic [31:0] tokens [$];
+      reference_group(g, tokens);
+      next += 40'((tokens.size() + 15) / 16 * 64);
+    end
+    next = {next[39:4], 4'b0} + 40'h100;
+    for (int g = 0; g < group_count; g++) begin
+      logic [31:0] tokens [$];
+      reference_group(g, tokens);
+      next += 40'((4 * tokens.size() + 8 + 15) / 16 * 16 + 16 * $urandom_range(2, 0));
+      stream_end[g] = next;
+    end
+    if (next > memory_base + 40'h10_0000 - 40'h100)
+      fail("the random case does not fit the memory");
+  endfunction
+
+  // Check that nothing was written outside the group table, the records and the streams.
+  function automatic void check_untouched();
+    bit used [int];
+    logic [39:0] table_base;
+    logic [39:0] spill;
+    table_base = {group_table_base[39:5], 5'b0};
+    spill = {spill_base[39:6], 6'b0};
+    for (int g = 0; g < group_count; g++) begin
+      logic [31:0] tokens [$];
+      logic [127:0] entry1;
+      int first;
+      int last;
+      used[word_index(table_base + 40'(32 * g))] = 1'b1;
+      used[word_index(table_base + 40'(32 * g + 16))] = 1'b1;
+      reference_group(g, tokens);
+      for (int k = 0; k < (tokens.size() + 15) / 16 * 4; k++)
+        used[word_index(spill + 40'(16 * k))] = 1'b1;
+      spill += 40'((tokens.size() + 15) / 16 * 64);
+      entry1 = memory_words[word_index(table_base + 40'(32 * g + 16))];
+      first = word_index(entry1[103:64]);
+      last = word_index(stream_end[g] - 1);
+      for (int k = first; k >= 0 && k <= last; k++)
+        used[k] = 1'b1;
+    end
+    for (int i = 0; i < MEMORY_WORDS; i++)
+      if (!used.exists(i) && memory_words[i] != 0)
+        fail($sformatf("random case: stray write at %h: %h", memory_base + 40'(i) * 16,
+                       memory_words[i]));
+    $display("random case: no word outside the group table, records and streams was written");
+  endfunction
+
+endpackage
