@@ -62,11 +62,9 @@ module front_end #(
     logic [31:0]   capture_start;
     logic [31:0]   capture_position;
     logic          commit_valid;
-    logic [INDEX_BITS-1:0] commit_index;
+    logic [10:0]   commit_hash;
     logic [15:0]   commit_position;
-    logic          chain_valid;
-    logic [15:0]   chain_position;
-    logic [15:0]   chain_value;
+    logic          commit_space;
 
     // walks
     logic [2*CONTEXTS-1:0]  dispatch_target;
@@ -199,11 +197,9 @@ module front_end #(
         .capture_start   (capture_start),
         .capture_position(capture_position),
         .commit_valid    (commit_valid),
-        .commit_index    (commit_index),
+        .commit_hash     (commit_hash),
         .commit_position (commit_position),
-        .chain_valid     (chain_valid),
-        .chain_position  (chain_position),
-        .chain_value     (chain_value),
+        .commit_space    (commit_space),
         .mem_enable      (head_enable),
         .mem_write       (head_write),
         .mem_address     (head_address),
@@ -239,11 +235,9 @@ module front_end #(
         .capture_start    (capture_start),
         .capture_position (capture_position),
         .commit_valid     (commit_valid),
-        .commit_index     (commit_index),
+        .commit_hash      (commit_hash),
         .commit_position  (commit_position),
-        .chain_valid      (chain_valid),
-        .chain_position   (chain_position),
-        .chain_value      (chain_value),
+        .commit_space     (commit_space),
         .dispatch_target  (dispatch_target),
         .dispatch_position(dispatch_position),
         .dispatch_hash    (dispatch_hash),

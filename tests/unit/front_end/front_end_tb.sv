@@ -268,7 +268,15 @@ module front_end_tb;
     always @(posedge core_clk) begin
         busy_cycles += $countones(dut.context_busy);
     end
-    final $display("front_end_tb: dispatches %0d inserts %0d context busy %0d", dispatches, restarts, busy_cycles);
+    longint read_waits = 0;
+    longint hasher_held = 0;
+    always @(posedge core_clk) begin
+        for (int b = 0; b < 2; b++)
+            read_waits += (dut.u_head_table.queue_count[b] != 0) && !dut.u_head_table.request_issue[b];
+        hasher_held += dut.u_hasher.held;
+    end
+    final $display("front_end_tb: dispatches %0d inserts %0d context busy %0d head read waits %0d hasher held %0d",
+                   dispatches, restarts, busy_cycles, read_waits, hasher_held);
     final $display("front_end_tb: cycles extend %0d step %0d full %0d input %0d unallocated %0d head %0d walk %0d ready %0d",
                    wait_count[0], wait_count[1], wait_count[2], wait_count[3], wait_count[4], wait_count[5], wait_count[6], wait_count[7]);
 
@@ -380,8 +388,8 @@ module front_end_tb;
                     $display("%0d capture %0d start %0d", cycle, dut.u_head_table.capture_position[k * 16 +: 16],
                              dut.u_head_table.capture_start[k * 16 +: 16]);
             end
-            if (dut.u_selector.chain_valid)
-                $display("%0d chain %0d value %0d", cycle, dut.u_selector.chain_position, dut.u_selector.chain_value);
+            if (dut.u_selector.step_insert)
+                $display("%0d chain %0d value %0d", cycle, dut.u_selector.resolved, dut.u_selector.chain_value);
             if (dut.u_selector.chain_write_valid)
                 $display("%0d chain write word %0d data %016x", cycle, dut.u_selector.chain_write_word, dut.u_selector.chain_write_data);
             for (int x = 0; x < $bits(dut.result_valid); x++)
