@@ -24,7 +24,8 @@ s_axis_tlast      1      in         last beat of a group
 
 AXI4 master (``core_clk``, south edge, 0.5 ns). Every output comes from a
 register. IDs are not used, so all transfers are in order. Bursts are INCR,
-16 bytes a beat (``m_axi_awsize`` = ``m_axi_arsize`` = 3'b100).
+16 bytes a beat (``m_axi_awsize`` = ``m_axi_arsize`` = 3'b100), and never
+cross a 64-byte boundary.
 
 =====================================  =====  =========
 Port                                   Width  Direction
@@ -65,8 +66,8 @@ ahb_hburst      3      in         ignored
 ahb_hprot       4      in         ignored
 ahb_hwdata      32     in         write data
 ahb_hready      1      in         bus ready
-ahb_hreadyout   1      out        slave ready; may depend on the address phase
-ahb_hresp       1      out        ERROR when 1; may depend on the address phase
+ahb_hreadyout   1      out        slave ready, from a register
+ahb_hresp       1      out        ERROR when 1, from a register
 ahb_hrdata      32     out        read data, from a register
 irq             1      out        interrupt, from a register
 ==============  =====  =========  =============================================
@@ -102,8 +103,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Reserved bits read 0 and
-ignore writes. Every access except to ``CAPABILITY`` crosses into the core
-domain, so ``ahb_hreadyout`` is low for several fabric cycles.
+ignore writes. ``CAPABILITY`` is answered in the fabric domain with no wait
+state. Every other access crosses into the core domain, so
+``ahb_hreadyout`` is low for several fabric cycles. A write to a read-only
+register or field is ignored and ends OKAY.
 
 ========  ================  ======  ==========================================
 Offset    Name              Access  Contents
@@ -116,7 +119,8 @@ Offset    Name              Access  Contents
 0x008     STATUS            RO/W1C  [0] BUSY (RO), [1] PARSE_DONE,
                                     [2] CODE_DONE, [3] AXI_ERROR,
                                     [4] COMMAND_ERROR, [5] reserved for a
-                                    sticky histogram saturation flag (0)
+                                    sticky histogram saturation flag, reads
+                                    0
 0x00C     IRQ_ENABLE        RW      [4:1] enable of STATUS[4:1]
 0x010     SPILL_BASE_LO     RW      spill base [31:0]
 0x014     SPILL_BASE_HI     RW      spill base [39:32] in [7:0]
@@ -124,11 +128,11 @@ Offset    Name              Access  Contents
 0x01C     GROUP_TABLE_HI    RW      group table base [39:32] in [7:0]
 0x020     GROUP_COUNT       RW      groups for both passes, [15:0]
 0x024     TOKEN_TOTAL       RO      tokens spilled by the last first pass
-0x028     PASS_CYCLES       RO      core cycles of the last pass, from the
-                                    start command to the done bit
+0x028     PASS_CYCLES       RO      core cycles of the last pass, see below
 0x02C     CODE_FULL_CYCLES  RO      cycles of the last second pass in which
                                     all eight group slots were busy
-0x030     CODE_FULL_TOKENS  RO      tokens coded in those cycles
+0x030     CODE_FULL_TOKENS  RO      cycles counted in CODE_FULL_CYCLES in
+                                    which a token was coded
 0x800     HISTOGRAM[512]    RW      count of cluster c, token t at
                                     0x800 + 4(64c + t), in [15:0]
 0x1000    ANS_TABLE[512]    RW      entry of cluster c, token t at
@@ -136,7 +140,39 @@ Offset    Name              Access  Contents
                                     [27:16] cumulative start
 ========  ================  ======  ==========================================
 
-``irq`` is 1 while any STATUS bit in [4:1] is 1 together with its enable.
+Every other address below 0x2000 is unmapped. Address bits [31:13] and
+[1:0] are ignored.
+
+``irq`` is 1 while any STATUS bit in [4:1] is 1 together with its enable,
+a few fabric cycles after the bit changes.
+
+Register behaviour:
+
+* ``BUSY`` is a register of three terms: a pass is running, the front end
+  is parsing, or the histogram has updates in flight. It can stay 1 for a
+  cycle after ``PARSE_DONE`` or ``CODE_DONE`` is set.
+* ``PARSE_DONE`` is set when the last group-table write of the first pass
+  has its response and the histogram has written its last update.
+  ``CODE_DONE`` is set when the last write of the second pass has its
+  response. An event that arrives in the cycle of a write-one-to-clear sets
+  its bit.
+* ``PASS_CYCLES`` is cleared by an accepted start command and counts every
+  cycle after it up to and including the cycle in which the pass ends (the
+  last response of the first pass, or of the second). It does not include
+  the histogram's drain before ``PARSE_DONE``.
+* ``CODE_FULL_CYCLES`` and ``CODE_FULL_TOKENS`` are cleared by an accepted
+  ``START_CODE``. Both are 0 after a pass of fewer than eight groups.
+* ``TOKEN_TOTAL`` is cleared by ``START_PARSE`` and counts the token records
+  written, padding excluded.
+* ``KEEP_COUNTS`` acts only together with ``START_PARSE``.
+* ``HISTOGRAM`` writes take [15:0]. ``ANS_TABLE`` reads and writes are
+  masked to [27:16] and [12:0]. A table write reads the macro word and
+  writes it back with the entry merged, and a histogram or table access
+  takes a few core cycles beyond the crossing.
+* ``SPILL_BASE``, ``GROUP_TABLE`` and ``GROUP_COUNT`` are taken at
+  ``START_PARSE`` by the first pass. The second pass reads ``GROUP_TABLE``
+  and ``GROUP_COUNT`` while it runs, so you must not change them while
+  ``BUSY`` is 1.
 
 Access rules and conflicts
 --------------------------
@@ -144,16 +180,26 @@ Access rules and conflicts
 * An access to ``HISTOGRAM`` or ``ANS_TABLE`` while ``BUSY`` is 1 gets an
   ERROR response and has no effect, so firmware and a pass never meet on a
   macro.
-* An access to an unmapped address, or with ``ahb_hsize`` other than word,
-  gets an ERROR response.
+* An access with ``ahb_hsize`` other than word gets an ERROR response from
+  the fabric side and does not cross. An access to an unmapped address gets
+  an ERROR response from the core side. Neither has an effect.
 * Two tokens of one cycle on one histogram word are both counted; the order
   of the two increments is free, and the count is the same.
 * A commit and a search on one head word: the search sees the committed
   position if the committed position is older than the searched one, as
   the parse rules in the specification define, whatever their timing.
 * Spill writes and stream writes never meet on the AXI write channel,
-  since only one pass runs at a time. Group-table writes follow the spill
-  writes of their group.
+  since only one pass runs at a time. A group's group-table write is issued
+  after its last spill burst, without waiting for that burst's response.
+* Spill bursts are 4 beats with every strobe set, and a group-table beat 0
+  write is 1 beat with every strobe set. The second pass writes single
+  beats with partial strobes: 4 bytes for each 32-bit chunk of a stream, 2
+  bytes for a stream's last 16-bit word, and bytes 5 to 15 of beat 1.
+  Reads are 1-beat record reads and 2-beat group-table reads.
+* Up to 16 writes wait for their responses. An error response (SLVERR or
+  DECERR) on a write or a read beat sets ``AXI_ERROR`` and does not stop
+  the pass. The write counts as done, and read data with an error are used
+  as they are.
 * A write of ``COMMAND`` with both bits set starts nothing and sets
   ``COMMAND_ERROR``.
 
@@ -173,17 +219,24 @@ Core reset alone (``core_rst_n`` low):
 * Registers in the core domain return to their reset values: ``STATUS`` 0,
   ``IRQ_ENABLE`` 0, bases and counts 0. Histogram and table contents are
   undefined until written.
-* An AHB access to a core register while the core is in reset, or one whose
-  handshake the core reset cut, ends with an ERROR response. ``CAPABILITY``
-  is answered by the fabric side and is always OKAY.
+* An AHB access to a core register while the core is not ready, or one
+  whose handshake the core reset cut, ends with an ERROR response. A write
+  acknowledged in the very cycle in which the core first samples its reset
+  can end OKAY, and the reset then clears its effect. ``CAPABILITY`` is
+  answered by the fabric side and is always OKAY.
 
 Fabric reset alone (``fab_rst_n`` low):
 
 * The AHB slave and both ring stages clear; the ring drops its input while
   in reset and ``ring_e_valid`` is 0.
-* ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the reset; an access in
-  the first cycle after it ends is taken.
+* ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the reset. The AHB
+  slave takes ``fab_rst_n`` directly, so an access in the first cycle after
+  the reset ends is taken, and it waits with ``ahb_hreadyout`` low until the
+  fabric side of the bridge is ready.
 * The core finishes its pass; a status bit set meanwhile stays set and
   raises ``irq`` once the fabric side is out of reset.
-* A register access whose handshake the reset cut is not replayed and not
-  lost twice: a write reaches the core register once or not at all.
+* A register access whose handshake the reset cut is not replayed: a write
+  reaches the core register once or not at all.
+
+Both resets together clear both sides. Every access then starts from idle,
+and the core is ready at most 8 core cycles after ``core_rst_n`` rises.

@@ -9,10 +9,10 @@ counts the tokens per context cluster and spills them to memory through a
 pass reads each group's tokens back, last first, and writes its ANS stream
 downward in memory. The block is flat, in ASAP7, with 24 SRAM macros.
 
-This document makes the plan exact. The ports and registers are in the
-interface document (Aalst-ENC interface). Where this document and the
-reference model (``model/``) disagree, the disagreement is a defect of
-both and is fixed in both.
+This document gives the function, the structure of each unit and the
+physical design. The ports and registers are in the Aalst-ENC interface.
+Where this document and the reference model (``model/``) disagree, the
+disagreement is a defect of both and is fixed in both.
 
 Terms
 -----
@@ -24,30 +24,32 @@ residual                  one signed 16-bit input value, also called a symbol
 group                     the residuals up to and including a ``s_axis_tlast`` beat
 position                  16-bit stream position of a residual, wrapping at 65,536
 group base                position of a group's first residual, a multiple of four
+parse position            the position of the next parse step, held by the selector
 parse step                one literal or one copy, committed in order by the selector
 search                    the head read and chain walk of one even position
 candidate                 an earlier committed even position that a search compares
+insert                    the head and chain update of a committed searched position
 ========================  ==========================================================
 
 Normal operation
 ----------------
 
-#. Firmware writes the spill base, the group table base and the group count,
-   then sets ``START_PARSE`` in the command register.
+#. You write the spill base, the group table base and the group count,
+   then set ``START_PARSE`` in the command register.
 #. The block clears the histogram (unless ``KEEP_COUNTS`` is set) and the
-   head table (256 cycles) and then
-   raises ``s_axis_tready``. It takes exactly the programmed number of
-   groups. Beats after the last group's ``tlast`` are not taken until the
-   next first pass.
+   head table (256 cycles) and then raises ``s_axis_tready``. It takes
+   exactly the programmed number of groups. Beats after the last group's
+   ``tlast`` are not taken until the next first pass.
 #. For every group, the first pass spills the token records and writes the
-   group's first group-table beat. When the last group is written and every
-   AXI write response has returned, ``PARSE_DONE`` is set.
-#. Firmware reads the 512 histogram counts, builds one ANS table per
-   cluster, writes the 512 table entries, and writes each group's stream end
-   address into the second beat of its group-table entry.
-#. Firmware sets ``START_CODE``. The second pass codes every group and
-   writes each stream and the second group-table beat. ``CODE_DONE`` is set
-   when every write response has returned.
+   group's first group-table beat. When the last group is written, every
+   AXI write response has returned and the histogram has written its last
+   update, ``PARSE_DONE`` is set.
+#. You read the 512 histogram counts, build one ANS table per cluster,
+   write the 512 table entries, and write each group's stream end address
+   into the second beat of its group-table entry.
+#. You set ``START_CODE``. The second pass codes every group and writes
+   each stream and the second group-table beat. ``CODE_DONE`` is set when
+   every write response has returned.
 
 Only one pass runs at a time. A start command while ``BUSY`` is 1 sets
 ``COMMAND_ERROR`` and has no other effect.
@@ -59,14 +61,16 @@ Each beat carries four residuals, residual *k* in ``s_axis_tdata[16k+15:16k]``.
 On a beat with ``s_axis_tlast`` = 0 every ``s_axis_tkeep`` bit must be 1.
 On a ``tlast`` beat, ``s_axis_tkeep`` is 8'h00, 8'h03, 8'h0F, 8'h3F or 8'hFF,
 which gives 0 to 4 valid residuals, always the lowest ones. Any other
-``tkeep`` value on a ``tlast`` beat is taken as the number of its lowest
-contiguous pairs of ones. A group of *n* residuals therefore takes
-ceil(n/4) beats, or one beat for an empty group.
+``tkeep`` value on a ``tlast`` beat gives as many residuals as there are
+byte pairs (1:0), (3:2), (5:4), (7:6) with both bits 1, counted from the
+lowest pair up to the first pair that is not. A group of *n* residuals
+therefore takes ceil(n/4) beats, or one beat for an empty group.
 
 The position counter is 0 when ``START_PARSE`` is accepted. A group starts
 at the current counter, which is always a multiple of four. After a group of
-*n* residuals the counter advances by 4 x ceil(n/4). Residual *i* of a group
-(0 <= i < n) has position P = base + i, and its window slot is P[12:0].
+*n* residuals the counter advances by 4 x ceil(n/4), so an empty group does
+not move it. Residual *i* of a group (0 <= i < n) has position
+P = base + i, and its window slot is P[12:0].
 
 Window, chain and head memories
 -------------------------------
@@ -87,8 +91,13 @@ chain     16-bit entry for position 4W + k in bits [16k+15:16k]; even entries
           are written as 0 and never read
 head      bank = hash[0], row = hash[10:3], bucket = hash[2:1] in bits
           [16b+15:16b]; each bucket holds the newest committed even position
-          with that hash
+          with that hash, or a null entry
 ========  =====================================================================
+
+``START_PARSE`` writes every bucket with 16'h8000. A background sweep
+replaces every bucket that is 32,768 or more positions behind the parse
+position with the position exactly 32,768 behind it. Both are null entries,
+because the sweep keeps their distance from every search above 8,128.
 
 Hash
 ----
@@ -123,8 +132,8 @@ Parse of a group of *n* residuals, with i the parse position starting at 0:
    j of the same group with the same hash, j < i, and i - j <= 8,128,
    newest first, at most eight. (In hardware: the walk starts at the bucket,
    follows the chain, and stops at a null entry, at a candidate not older
-   than the previous one, at a candidate before the group base, at a
-   distance above 8,128, and after eight candidates.)
+   than the previous one, at a distance above min(i, 8,128), which excludes
+   every position before the group base, and after eight candidates.)
 #. For each candidate, the match length m is the count of leading k in
    0..7 with s[i+k] = s[j+k] and i + k < n. The length is capped at the
    residuals left in the group before the accept rule.
@@ -139,9 +148,15 @@ Parse of a group of *n* residuals, with i the parse position starting at 0:
    Positions inside a copy are neither searched nor inserted.
 #. i = i + L (or i + 1 after a literal). Repeat while i < n.
 
-Copies start at even positions only. The plan allowed a copy to start one
-residual early when that residual also matches; the design does not do
-this, which costs one literal in some copies that start at odd positions.
+The group-base rule uses the residual count from the group's first beat,
+which the hardware holds in 32 bits and caps at 8,128, so it is exact for
+groups of any length. Positions wrap at 65,536, and the sweep keeps every
+bucket younger than about 49,000 positions, so a 16-bit distance never
+aliases.
+
+Copies start at even positions only. A copy that could start one residual
+earlier, at an odd position, is not found, which costs one literal in some
+copies.
 
 The maximum distance is 8,192 less the 64-residual lookahead. The minimum
 copy length is 4 and the maximum 259.
@@ -189,18 +204,19 @@ Histogram
 
 The histogram holds one saturating 16-bit count per cluster and token
 (8 x 64 counts). ``START_PARSE`` clears it unless ``KEEP_COUNTS`` is set
-with it, so that firmware can add the counts of several first passes. Bank = token[0], row =
-{cluster, token[5:3]}, count lane = token[2:1]. Counts stop at 65,535.
-Two tokens in one cycle on the same word are both counted.
+with it, so that you can add the counts of several first passes. Bank =
+token[0], row = {cluster, token[5:3]}, count lane = token[2:1]. Counts stop
+at 65,535. Two tokens in one cycle on the same word are both counted.
 
 Spill and group table
 ---------------------
 
 Records are written little-endian, four bytes each, in token order, in
-64-byte bursts (four beats of 16 bytes). Group 0 starts at the spill base
-(bits [5:0] taken as 0). Each group starts at a 64-byte boundary after the
-previous group's last burst. A group's last burst is padded with zero
-records. An empty group writes no records and takes no space.
+64-byte bursts (four beats of 16 bytes) with every strobe set. Group 0
+starts at the spill base (bits [5:0] taken as 0). Each group starts at a
+64-byte boundary after the previous group's last burst. A group's last
+burst is padded with zero records. An empty group writes no records and
+takes no space.
 
 Each group has a 32-byte entry at group table base + 32g (bits [4:0] of the
 base taken as 0):
@@ -209,15 +225,18 @@ base taken as 0):
 Beat   Bits        Field
 =====  ==========  ============================================================
 0      [39:0]      spill address of the group's first record (first pass)
-0      [51:48]     sum of the group's raw bits, modulo 16 (first pass)
+0      [51:48]     sum of the nbits fields of the group's records, modulo 16
+                   (first pass)
 0      [95:64]     token count (first pass)
 0      [127:96]    residual count (first pass)
 1      [39:0]      stream end address, 16-byte aligned, exclusive (firmware)
 1      [103:64]    stream start address, 2-byte aligned (second pass)
 =====  ==========  ============================================================
 
-Other bits are written as 0. The second pass writes beat 1 whole, with the
-end address as read.
+Other bits are written as 0. The first pass writes beat 0 whole. The second
+pass writes bytes 5 to 15 of beat 1 and leaves the end address as you
+wrote it. An empty group's beat 0 holds the spill address at which its
+records would have started, and its token and residual counts are 0.
 
 ANS tables and the second pass
 ------------------------------
@@ -226,7 +245,10 @@ An ANS table entry holds a frequency f (1 to 4,096, bits [12:0]) and a
 cumulative start c (bits [27:16]); each cluster's frequencies add up to 4,096
 over the tokens that it codes. Bank = cluster[2], row = {cluster[1:0],
 token[5:1]}, entry = token[0] (bits [32e+31:32e]). A token with frequency 0
-gives an undefined stream; this is firmware's responsibility.
+gives an undefined stream; this is firmware's responsibility. The coder
+drops the carry of (x mod f) + c, which is exact while c + f <= 4,096 for
+every coded token. Any table whose frequencies add up to 4,096 in
+cumulative order meets this.
 
 The stream of a group, read forward from its start address as 16-bit
 little-endian words and their bits LSB first, is
@@ -249,11 +271,13 @@ A decoder reads x (32 bits), then for each token takes slot = x[11:0], finds
 the token t with c(t) <= slot < c(t) + f(t), sets x = f * (x >> 12) + slot - c,
 and if x < 2^16 reads 16 bits into x = (x << 16) | word, then reads the raw
 bits. The final state is 0x130000. Padding bits are zero and are
-written first, their count being (16 - raw bits mod 16) mod 16.
+written first, their count being (16 - raw bits mod 16) mod 16. An empty
+group's stream is the state 0x130000 alone, so its start address is its
+end address less 4.
 
 The slot order is cumulative, not JPEG XL's alias mapping. A JPEG XL decoder
 cannot read these streams. This is a known deviation of the design, listed in
-the README; the model and the bench decode with cumulative slots.
+the README; the model and the testbench decode with cumulative slots.
 
 The second pass codes the groups of the group table in order of start: it
 keeps eight group slots, starts groups 0 to 7, and gives a freed slot to the
@@ -261,10 +285,15 @@ next group. It takes one token a cycle from the slots in turn. Each group's
 stream is written downward from its end address. Memory writes of different
 groups can come in any order; only the final memory image is specified.
 
+The model's table normalization (frequencies from the counts, used to make
+the test cases) is the model's choice and not a function of the block. Any
+table that meets the rules above gives a decodable stream.
+
 Throughput
 ----------
 
-Figures are measured by the bench (see the verification section).
+Figures are measured by the testbench (see the Aalst-ENC verification
+document, section Figures).
 
 * ``first_pass_symbols_per_cycle``: residuals of the workload divided by core
   cycles from the first beat taken to ``PARSE_DONE``.
@@ -344,7 +373,7 @@ Head accesses
 Chain reads
    A walk of *c* candidates reads *c* chain entries, the last one to find
    the stop, or seven when *c* is 8. Each lane has one chain port shared by
-   its two walks, and a read returns in two cycles. The eight chain banks
+   its walks, and a read returns in two cycles. The eight chain banks
    also take one whole-word write for every four committed positions.
 
 Window reads
@@ -403,13 +432,341 @@ lookahead the estimate gives 1.93
 (``python3 model/aalst_model.py --estimate --lookahead 128 --lanes 4``).
 The testbench measures the real figures on the RTL.
 
+Structure
+---------
+
+The first pass runs through the front end (``ingress``, ``hasher``,
+``head_table``, ``match_lane`` x ``LANES``, ``bank_xbar``, ``selector``),
+then ``tokenizer``, ``histogram`` and ``token_spill``. The second pass runs
+``ans_coder``. Both passes reach memory through ``axi_master``. All of
+these run on ``core_clk``. ``ahb_regs`` and ``ring_pipe`` run on
+``fab_clk``, and ``reg_bridge`` joins ``ahb_regs`` to ``core_regs``.
+
+==============  ============================================  ========================
+Unit            Rate a cycle                                  Memories
+==============  ============================================  ========================
+ingress         one beat into the window and the lookahead    window (8), write
+hasher          two even positions hashed and allocated       none
+head_table      one access a head bank                        head (2)
+match_lane      one chain read a lane, one window read a      through the crossbar
+                walk context
+bank_xbar       one access a chain bank and a window bank     chain (8), window (8)
+selector        one parse step, two walk results, two         window, extension reads
+                dispatches, one near compare
+tokenizer       one parse step (one or two tokens)            none
+histogram       two token updates in, one update a bank       hist (2, 1R1W)
+token_spill     one record word packed, one AXI beat out      staging (2)
+ans_coder       one token coded, one read and one write       ANS tables (2)
+                request
+axi_master      one request a channel, one beat a channel     none
+==============  ============================================  ========================
+
+Every macro read returns its data in the cycle after the read, straight
+from the macro output. A unit that needs the data longer registers it.
+
+Memory port use
+~~~~~~~~~~~~~~~
+
+Each single-port macro does one access a cycle. The table gives the
+requesters of each macro in order of priority. The floorplan finds every
+macro by its instance name.
+
+============================  ====================================================
+Macros                        Requesters, highest priority first
+============================  ====================================================
+u_head_mem0, u_head_mem1      clear write (256 cycles after ``START_PARSE``),
+                              commit write, sweep read or write when the sweep
+                              is four words behind, search read, sweep read or
+                              write
+u_chain_mem0 to 7             chain word write, one lane's chain read (requests
+                              of other lanes for the same word are merged)
+u_window_mem0 to 7            ingress write, the selector's extension read, one
+                              walk context's window read (merged as above)
+u_stage_mem0, u_stage_mem1    packer write, reader read
+u_hist_mem0, u_hist_mem1      read port: update issue or firmware read; write
+                              port: clear, update write or firmware write
+u_table_mem0, u_table_mem1    token lookup during a pass, firmware read or
+                              merge write between passes
+============================  ====================================================
+
+Ingress
+~~~~~~~
+
+``s_axis_tready`` comes from a register and feeds a two-entry skid buffer.
+It is 0 in reset, while the core is not ready, while the head table is
+cleared, after the last group's ``tlast`` beat, and while the skid buffer
+would fill. Each cycle the oldest beat leaves the buffer when its window
+word is fewer than 16 words ahead of the parse position and, for a
+``tlast`` beat, when the eight-entry queue of group lengths has room. A beat
+with residuals writes one window word (the window write has the first claim
+on its bank) and one of the 16 words of the lookahead, a ring of 64
+residuals in flops that the hasher and selector read. Each lookahead word
+also holds its residual count, its ``tlast`` flag and its offset from the
+group base, capped at 8,128. An empty group's beat writes nothing and
+only queues its length.
+
+Hasher
+~~~~~~
+
+Each cycle the hasher takes the next two even positions that no committed
+copy covers, when both lie within 64 positions of the parse position (32
+searches) and the lookahead holds either four of their words or their
+group's end. It registers for each its position, hash, residuals left in the
+group (capped at 12), whether it has a hash, and its distance limit
+min(i, 8,128). A search whose position a copy has covered meanwhile is
+dropped.
+
+Head table
+~~~~~~~~~~
+
+Searches with a hash are queued by bank, four entries a bank, and issue
+one head read a cycle a bank in order. The read data, the search's start
+candidate, goes to the selector in the next cycle. A commit writes its
+bucket word one cycle after the selector commits the position, in the bank
+of its hash.
+
+A bucket update is a read-modify-write of a 64-bit word without a write
+mask. The head table does not read the word again for the commit. It keeps
+one held word for each of the 32 search slots, loaded by that search's head
+read and updated by every later write to the same word (commits and sweep
+writes). The commit writes its slot's held word with its own bucket
+replaced. Because the history has one word for every search that can be
+outstanding, no insert is lost after a stall. The bucket's old value in the
+held word is the chain entry of the committed position.
+
+The sweep reads one word every 32 positions that the parse passes, all 512
+words within 16,384 positions. It holds the word it read, takes into it
+every write to the same word until its own write, and writes it back only
+when a bucket changed. The sweep uses free cycles of its bank and takes
+priority over search reads when it is four words behind. Sweep writes enter
+the held words of the searches like commits, so a commit never undoes a
+sweep clear.
+
+Match lanes
+~~~~~~~~~~~
+
+Each lane holds three walk contexts, so ``LANES`` = 4 gives 12. One context
+a cycle, in turn, checks its candidate and requests its chain entry. The
+chain step is a loop of two cycles. In the first, the candidate register
+drives the bank decode, the crossbar arbitration and the row mux into the
+chain bank. In the second, the macro output passes the forwarding mux
+(chain word in assembly, then chain write in flight) and the entry select
+into the candidate register. A candidate is checked against the stop rules
+of the parse (null, not older than the last, above the distance limit,
+eight taken) and then becomes a compare of up to three window words.
+
+Each context has its own window port and a compare table of four entries.
+A compare reads the word that holds the candidate's first residual, and the
+next word only when every residual of the word matched, up to the
+residuals left in the group (at most 12). The word is read in the cycle
+after the grant and compared in the next. Each finished compare gets its
+exact length and the accept function ``accept(length, distance)``, the one
+function that the first change of the accept rule replaces. The best
+accepted candidate has the greatest length counted up to 8, then the
+smallest distance. Once a candidate of length 8 is accepted, farther
+candidates are dropped. A finished walk holds its result until the
+selector takes it.
+
+Crossbar
+~~~~~~~~
+
+For each of the eight chain banks the crossbar grants the chain word write
+first, then one lane word, picked by a rotating one-hot priority. Every
+lane that asks for the granted word is served by the same read. Window
+banks grant the ingress write first, then the selector's extension read,
+then one context's word with the same rotation and merge. Read data return
+in the next cycle, selected by the bank registered at the request.
+
+Selector
+~~~~~~~~
+
+The selector holds a table of 32 searches, indexed by position bits
+[5:1], and commits one parse step a cycle from the parse position: a
+literal for an odd position or one without a hash, the result of a
+finished search, or a group end. Each cycle it dispatches the two oldest
+searches whose start is known to free walk contexts and takes up to two
+finished walk results over a result bus. Steps leave through a queue of four
+entries. When a search's copy reached the compare's limit of 12 residuals,
+the selector extends it by reading two source words a cycle through the
+window banks and comparing them against the lookahead, up to 259 residuals
+or the group's end, and commits no other step meanwhile.
+
+Each committed searched position is inserted: its bucket is written in the
+head table and its chain entry enters the chain word in assembly, a
+64-bit word in flops. When an insert falls in another word, the assembled
+word is written whole to its chain bank, odd entries 0. Walks read a word
+in assembly or in writing through the forwarding mux, so no chain read
+returns an entry older than the commit.
+
+Late commits
+~~~~~~~~~~~~
+
+A search is started ahead of the parse, so an older position of the same
+hash can commit after the search read its bucket. The selector sends every
+insert to the searches and walks of its hash, one cycle after the commit:
+
+* A search still waiting for its head read or for a context takes the
+  insert as its start.
+* A running walk puts the insert in front of its candidates and compares it
+  without a chain read. If it already holds eight candidates, the one of
+  greatest distance is dropped. A second insert before the first is taken
+  restarts the walk from the newest insert.
+* A finished search with fewer than eight candidates compares the insert
+  directly from the lookahead (the near compare), one search a cycle, with
+  the same accept function. It becomes the best when it is accepted and its
+  length is at least the best length.
+* A finished search with eight candidates is walked again from the insert.
+
+The candidates of every search are therefore the newest eight committed
+positions, late commits included, and the parse does not depend on stalls.
+
+Tokenizer
+~~~~~~~~~
+
+The tokenizer takes a parse step into an input register with a one-entry
+skid, so ``step_ready`` comes from a flop. Stage 1 maps the values to code
+(u, L - 4, d - 1) and finds the context class, stage 2 finds the leading
+ones and nbits, and the output register forms the tokens, raw bits and
+records, four cycles after the step is taken. A copy gives two tokens and
+two records in the same cycle. The raw-bit sum of the group is kept modulo
+16 and sent with the group end.
+
+The histogram update and the records of one step leave in the same cycle,
+but each is held by its own valid and released by its own ready. The
+pipeline stalls while either is untaken. ``hist_cluster1`` is always 7, the
+distance cluster. These fields are don't-care: at a group end, the records,
+tokens and clusters; for a literal, ``hist_token1`` and ``rec_data1`` (sent
+as 0); and ``rec_residuals`` and ``rec_raw_mod16`` except at a group end.
+
+Histogram
+~~~~~~~~~
+
+The histogram takes both tokens of a cycle into an input register, then
+into a merge stage of eight entries. Each entry holds one count word (bank
+and row) and a 5-bit increment for each of its four counts. A token that
+finds an open entry of its word adds to it, otherwise it takes a free entry.
+An entry closes to merges once one increment reaches 16. Each bank issues
+its lowest entry each cycle into its own read-modify-write pipeline: read,
+add, write, and two cycles of written-word history. The add takes the newest
+copy of the word from the write stage or the history, because the macro
+read misses the three updates issued just before it. Counts saturate at
+65,535. The write is masked to the counts that changed.
+
+``hist_ready`` comes from a register. It is 1 only while two of the eight
+entries are sure to be free for the next pair of tokens, and it is 0 during
+the clear, which writes
+all 64 rows of both banks in 64 cycles after ``START_PARSE`` without
+``KEEP_COUNTS``. ``hist_busy`` is 1 during the clear and until every
+taken update is written plus two cycles. ``PARSE_DONE`` is set only after
+``hist_busy`` falls.
+
+Firmware reaches the counts through a request that is held until its
+acknowledge. A request is taken only while the histogram is idle and
+otherwise waits. A write is acknowledged two cycles after the request and a
+read three cycles after it, with the count.
+
+Token spill
+~~~~~~~~~~~
+
+The packer pairs records into 64-bit words. Word w of the pass goes to
+staging macro w[0] at row w[8:1], so the two words of one AXI beat sit in
+the same row of both macros, and the packer writes each macro at most every
+other cycle. A full burst (16 records) or a group end queues a command in an
+eight-entry command queue, and a group end also queues its residual count
+and raw-bit sum in a four-entry queue. ``rec_ready`` comes from a register
+and is 1 while both queues have room for a burst and a group end.
+
+The reader takes one command at a time. A burst command issues a 4-beat
+write request at the spill address and fills a two-entry beat queue, each
+beat from both staging macros in one cycle (zero past the burst's last
+record). A read waits for a cycle in which the packer does not write that
+macro. A group-end command issues a 1-beat request at table base + 32g
+with beat 0 of the group's entry. It follows its group's last burst request
+without waiting for that burst's response. Data beats are offered only for
+accepted requests, and every strobe is 1. A write with an error response
+ends like any other, and the error sets ``AXI_ERROR`` through the master.
+
+``spill_base``, ``group_table_base`` and ``group_count`` are taken at
+``START_PARSE``. ``parse_done`` is 1 for one cycle, two cycles after the
+``wr0_done`` of the last response when no request is pending and every
+group has been written. With a group count of 0 it comes two cycles after
+``START_PARSE``.
+
+ANS coder
+~~~~~~~~~
+
+The coder reads each group's 32-byte table entry as one 2-beat burst at
+base + 32g. It reads the next entry ahead into a staging register and gives
+it to the lowest free slot. A slot holds a group from taking its entry until
+its beat-1 write is queued. ``stat_slots_full`` is 1 in every cycle in which
+all eight slots hold a group.
+
+Each slot has three cells of two records. Token records are read as
+single 16-byte beats, one record pair a read, from the group's top pair
+downward, and the slot takes the half of the beat that holds its pair.
+Records of a pair are coded highest first, and the top pair of a group with
+an odd token count skips its padding record. A queue of 16 tags keeps the
+slot and half of every read in flight, in request order.
+
+The coding pipeline serves the slots in turn, one a cycle, so each slot
+gets one turn in eight cycles. A turn issues one operation: a token, the
+final state, the flush of a last 16-bit word, or the beat-1 write. A token
+reads its table entry (one macro read in the bank of its cluster), then its
+state enters a ring of eight stages: renormalization in the first, then a
+restoring divide by f, three quotient bits a stage and two in the last. The
+state comes back to the first stage exactly at the slot's next turn. The
+new bits (raw bits, a renormalization word, the final state) are
+left-aligned and joined below the slot's held bits. Every whole 32-bit
+chunk becomes a single-beat write with four strobes, downward from the end
+address. The flush writes the last 16-bit word with two strobes. The beat-1
+write carries the stream start and sets bytes 5 to 15. The write queue holds
+two entries, and the pipeline stalls while it is full.
+
+``group_table_base`` and ``group_count`` are read during the pass, so you
+must not change them while ``BUSY`` is 1. A start command during a pass is
+ignored by the coder and sets ``COMMAND_ERROR``. An AXI error response does
+not stop the pass, and read data with an error response are used as they
+are. The table port serves firmware only between passes. Its request is
+held until the acknowledge, which comes two cycles after the request. A
+write reads the word and writes it back with the new entry merged, because
+the macro has no write mask.
+
+AXI master
+~~~~~~~~~~
+
+The master takes one write request a cycle from its two write clients,
+round robin, and one read request a cycle, each through a skid entry in
+front of the address register, so no ready depends on a port input. Write
+beats are taken from the client at the head of a four-entry order queue and
+leave through a skid register. Up to 16 writes can wait for their
+responses. Responses and read data are registered, so ``wr_done`` and
+``rd_data_valid`` come one cycle after the handshake. ``m_axi_bready`` and
+``m_axi_rready`` are 1 whenever the core is ready. ``axi_error`` pulses for
+every error response and every read beat with an error.
+
+Registers and bridge
+~~~~~~~~~~~~~~~~~~~~
+
+``ahb_regs`` answers ``CAPABILITY`` and every wrong ``ahb_hsize`` itself,
+and passes every other access to the bridge, holding ``ahb_hreadyout`` low.
+``ahb_hreadyout`` and ``ahb_hresp`` come from registers. The bridge raises
+its request when the fabric side is ready, the core is ready, and the last
+acknowledge has fallen, and holds the address and data stable until the
+request falls. ``core_regs`` captures the access when the request arrives,
+executes it once, and raises the acknowledge. A histogram or table access
+waits for the unit's acknowledge. The read data and error are read in the
+fabric domain while the acknowledge is up.
+
+``BUSY`` is a register of pass running, parse busy and histogram busy.
+``PASS_CYCLES`` counts from the cycle after the accepted start command up to
+and including the cycle in which ``parse_done`` or ``code_done`` arrives.
+
 Unit interfaces
 ---------------
 
-All units run on ``core_clk`` except ``ahb_regs``, the fabric half of
-``reg_bridge`` and ``ring_pipe``. Valid and ready follow the AXI rule: a
-transfer takes place in a cycle where both are 1, and valid, once high, is
-held with its payload until the transfer.
+Valid and ready follow the AXI rule: a transfer takes place in a cycle where
+both are 1, and valid, once high, is held with its payload until the
+transfer.
 
 Parse steps, selector to tokenizer:
 
@@ -435,6 +792,12 @@ Records, tokenizer to token_spill: ``rec_valid``, ``rec_ready``,
 ``rec_data0/1[31:0]``, ``rec_group_end``, ``rec_residuals[31:0]`` and
 ``rec_raw_mod16[3:0]`` at a group end.
 
+Firmware windows, ``core_regs`` to ``histogram`` and ``ans_coder``:
+``fw_hist_req``, ``fw_hist_write``, ``fw_hist_index[8:0]`` (64c + t),
+``fw_hist_wdata[15:0]``, ``fw_hist_ack``, ``fw_hist_rdata[15:0]``, and the
+same for ``fw_table_*`` with 32-bit data. The request is held until the
+acknowledge, which is a one-cycle pulse.
+
 AXI clients, to ``axi_master``: a write client gives ``wr_req_valid``,
 ``wr_req_ready``, ``wr_req_addr[39:0]``, ``wr_req_beats[2:0]`` (1 to 4),
 then beats on ``wr_data_valid``, ``wr_data_ready``, ``wr_data[127:0]``,
@@ -446,18 +809,194 @@ then beats on ``wr_data_valid``, ``wr_data_ready``, ``wr_data[127:0]``,
 from the client. ``axi_master`` has two write clients (token_spill,
 ans_coder) and one read client (ans_coder).
 
-Clocks, resets and modes
-------------------------
+Clocks and crossings
+--------------------
 
-The clocks are asynchronous. The crossings are the register bridge (four-
-phase request and acknowledge, each through a two-flop synchronizer, with
-address and data held stable while the request is up), the interrupt, and
-each domain's reset state into the other domain.
+``core_clk`` (1.0 GHz) runs every unit except ``ahb_regs``, the fabric half
+of ``reg_bridge`` and ``ring_pipe``, which run on ``fab_clk`` (500 MHz).
+The clocks are asynchronous. Every crossing goes through a two-flop
+synchronizer (``synchronizer`` in ``rtl/lib/``) or is held stable while a
+synchronized signal qualifies it:
 
-Both resets are synchronous, asserted and released with the clock running.
-The minimum reset length is 20 ns, which is 20 core cycles and 10 fabric
-cycles; it covers the reset tree (three registered stages), the
-synchronizers of the other domain and the handshake's return to idle.
+================================  ===============  ==============================
+Signal                            Direction        Kind
+================================  ===============  ==============================
+bridge request                    fabric to core   synchronizer, reset by the
+                                                   core reset
+address, write flag, write data   fabric to core   held while the request is up
+acknowledge                       core to fabric   synchronizer, reset by the
+                                                   fabric reset
+read data, error                  core to fabric   held while the acknowledge is
+                                                   up
+interrupt sources, 4 bits         core to fabric   synchronizer per bit
+core ready                        core to fabric   synchronizer without reset
+fabric ready                      fabric to core   synchronizer without reset
+================================  ===============  ==============================
 
-In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
-clocks run at 100 MHz and ``test_mode`` is 1.
+Every path between the domains is bounded to one core period (1.0 ns) with
+``set_max_delay -ignore_clock_latency`` and has no hold check, so that a
+held word settles before the synchronized signal that qualifies it. An
+access takes the request synchronizer (up to three core cycles), the
+core's execution, and the acknowledge synchronizer (up to three fabric
+cycles) and its fall back again.
+
+Resets
+------
+
+Both resets are synchronous, active low, asserted and released with their
+clock running. Port registers take the port reset directly, so ports are
+idle from the first edge that samples the reset. Deeper logic takes the
+active-high ``reset`` of a ``reset_tree``, three registered stages after the
+port. The tree's ``ready`` falls at the first edge that sees the port reset
+and rises one cycle after ``reset`` falls, and every port stays not ready
+until then.
+
+The synchronizers that carry each side's ready state have no reset, so
+each side sees the other's true state in the first cycles after its own
+reset. The bridge's address, write-data and read-data registers have no
+reset and are loaded only while both domains are ready.
+
+The minimum length of either reset is 20 ns (20 core cycles, 10 fabric
+cycles). The longest chain that a reset must cover is a core reset during a
+register access. The core's ready falls at the first core edge, the fabric
+sees it within three fabric cycles (6 ns) and drops its request, and the
+fall reaches the core through the core's request synchronizer within one
+fabric and three core cycles (5 ns). Only then may the core leave reset, or
+it would execute the cut access. The chain is about 12 ns. For a fabric
+reset, the core must see the fabric not ready (three core cycles), finish
+its access (at most four cycles for a histogram read) and drop its
+acknowledge before the fabric's acknowledge synchronizer shows the true
+state again, about 9 ns. 20 ns covers both and the three stages of each tree.
+
+The effect of each reset at the ports, alone and together, is given in the
+Aalst-ENC interface, section Resets.
+
+Modes
+-----
+
+=======  ==============================  ==========================================
+Mode     Clocks                          Case analysis and timing
+=======  ==============================  ==========================================
+func     1.0 GHz and 500 MHz             ``scan_en`` = 0, ``test_mode`` = 0
+shift    both at 100 MHz                 ``test_mode`` = 1; ``scan_en`` timed at
+                                         the 4.0 ns tester budget, so that gated
+                                         leaves stay timed
+=======  ==============================  ==========================================
+
+The flow's own timing leaves ``scan_en`` and ``test_mode`` free, so that
+shift paths get hold repair. ``test_mode`` has no load in the RTL.
+
+Scan
+----
+
+The flow swaps every flop for its scan twin after the power grid and
+stitches the chains after global placement. There are 32 chains. Each holds
+flops of one clock domain and at most 700 flops. Chains 0 and 1 carry the
+``fab_clk`` flops and chains 2 to 31 the ``core_clk`` flops. Flops are
+ordered along a space-filling curve over the die and cut into chains of
+equal length, so that chains follow location. A synchronizer's first stage
+is always followed by its second stage, so no chain ends on a first stage.
+Clock gates pass the clock while ``scan_en`` is 1.
+
+Clock gating
+------------
+
+Clock gates are used only through the ``clock_gate`` wrapper in
+``rtl/lib/``, an ICG cell with its test enable on ``scan_en``. The RTL
+gates the tokenizer, the histogram (with its macros), the token spill (with
+its macros) while they hold no work, and the coder's pipeline while a pass
+is idle or stalled and each of its 24 record cells except when a read
+fills it. Synthesis can infer more gates. The flow joins the test enable of
+every inferred gate to ``scan_en``.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. Its size follows from the cell and macro area
+at 46% starting utilization, with a 2.16 um margin of rows round the core,
+so the core itself is a little over 2:1. The figures below come from the
+trial placement run (``make report``, written to
+``build/flow/reports/floorplan.txt`` and ``cells.txt``) and will move when
+the cell count moves. The outline is fixed at RTL freeze.
+
+==========================  ======================================
+Quantity                    Trial placement run
+==========================  ======================================
+cell area                   24,472 um2
+macro area                  15,235 um2
+core area at 46%            39,708 / 0.46 = 86,321 um2
+core (snapped to rows)      417.42 x 206.55 um
+die                         421.74 x 210.87 um
+cells by threshold          R 97,290, L 113,372, SL 11,284 (5.1%)
+==========================  ======================================
+
+The macro area is 20 macros of 256x64 (16.72 x 42.0 um, 702 um2), two of
+128x64 (16.72 x 21.6 um, 361 um2) and two register files of 64x64
+(8.36 x 28.0 um, 234 um2).
+
+::
+
+    north edge: ahb_* and irq (west of centre), s_axis_* (centre), clocks and test
+    +--------------------------------------------------------------------+
+    | W0 W1 . H0 C0 . C1 C2 . C3 H1 . W2 W3                  (north row)  |
+    |      ingress, lookahead, hasher, head control     regs, bridge       |
+    |R1  ====== match lanes and crossbar at the centre ======           R2|
+    |      selector, tokenizer, spill      T0 T1 G0 G1, coder             |
+    | W4 W5 . S0 C4 . C5 C6 . C7 S1 . W6 W7                  (south row)  |
+    +--------------------------------------------------------------------+
+    south edge: m_axi_* (centre), scan ports (east)
+    W window, C chain, H head, S staging, T ANS table, G histogram, R ring stage
+
+The twenty large macros stand in two rows flush with the north and south
+core edges, in five pairs a row. A pair stands pin to pin (MY on the left,
+R0 on the right) across a 14.04 um channel, and the pairs are spaced evenly
+with 10.8 um edge channels. A row is 10 x 16.72 + 5 x 14.04 = 237.4 um
+wide, which leaves 39.6 um between pairs in the trial core. The chain banks
+take the four positions nearest the centre in each row, with the head banks
+beside them in the north row and the staging macros in the south row. The
+middle band, 206.55 - 2 x 42.0 = 122.55 um high, holds the logic. The ANS
+tables and histogram macros stand in pin-to-pin pairs in the middle band
+east of the centre, one channel above the south row. Pair channels get soft
+blockages so that their wires reach the middle band, and rows keep a
+1.08 um halo round every macro.
+
+The residual stream, AHB-Lite slave, resets and clocks sit on the north
+edge, the AXI4 master and scan ports on the south edge. The 577 ring pins
+of each side spread over the whole west and east edges on M6, each bit at
+the same height on both sides, so the hop runs straight across on one
+layer. M6 is the horizontal layer above the macros' M4 obstruction. The
+ring's first stage sits at the west end of the middle band and the second
+at the east end. Signals route on M1 to M7.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps and M8 and
+M9 straps with the supply pins on M8 and M9. The strap pitch is set per
+region, from the power densities that the sign-off uses:
+
+=======================  ========  =========  ==========  ================
+Region                   Power     Area       Density     M5, M6 pitch
+=======================  ========  =========  ==========  ================
+logic                    average   core       about 3     21.6 um
+                                              W/mm2
+256x64 macro             3 mW      702 um2    4.3 W/mm2   10.8 um
+128x64 macro             1.5 mW    361 um2    4.2 W/mm2   10.8 um
+64x64 register file      1.5 mW    234 um2    6.4 W/mm2   10.8 um
+=======================  ========  =========  ==========  ================
+
+A grid sized for the logic average would drop about 4.3% over the macro
+rows against the 3% limit, since the drop grows with the current that a
+strap collects. Halving the strap pitch over the macros halves the current
+a strap carries there. The sign-off IR run checks the drop of every rail.
+
+ECO readiness
+-------------
+
+The first change replaces the accept rule, ``accept(length, distance)``.
+It is one small function of the exact length (up to 8) and the distance,
+applied in each lane to every finished compare and in the selector's near
+compare. Both copies are the same function, so the change edits that
+function in ``match_lane`` and in ``selector``. The second change adds a
+sticky histogram saturation flag. ``STATUS`` bit 5 is reserved for it and
+reads 0, and the status register already has its write-one-to-clear path
+in the core domain. The placement keeps free area round the lanes' accept
+logic, the selector's near compare and ``core_regs``, so that each change
+stays within 300 cells on existing clock leaves and scan chains.
