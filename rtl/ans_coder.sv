@@ -600,96 +600,162 @@ module ans_coder (
         end
     end
 
-    // Update the state in a ring of eight stages: renormalization, then
-    // restoring division, three quotient bits a stage and two in the last.
-    // A slot's state reaches the first stage again exactly with its next turn.
-    // The state leaves the ring as quotient, remainder and start, and the
-    // remainder plus start forms its low twelve bits.
+    // Divide in a line of stages: renormalization, ten radix-4 restoring
+    // stages and the sum of remainder and start. Consecutive operations of a
+    // slot are eight stages apart, so each stage takes the bits that it needs
+    // of the previous state from the operation eight stages ahead. The high
+    // quotient bits of that state are known early, which lets the next
+    // division start before the previous one has finished.
 
-    logic [8:1][11:0] ring_remainder;
-    logic [8:1][19:0] ring_quotient;
-    logic [7:1][12:0] ring_frequency;
-    logic [8:1][11:0] ring_start;
+    localparam logic [31:0] INITIAL_STATE = 32'h0013_0000;
 
-    logic [19:0] state_high;
-    logic [11:0] state_low;
+    logic [11:1][11:0] div_remainder;
+    logic [11:1][19:0] div_quotient;
+    logic [10:1][12:0] div_frequency;
+    logic [10:1][14:0] div_triple;
+    logic [11:1][11:0] div_start;
+    logic [4:1]        div_renormalize;
+    logic [4:1]        div_first;
+    logic [4:1][2:0]   div_op;
+    logic [4:1][2:0]   div_slot;
+    logic [4:1][17:0]  div_raw;
+    logic [19:0]       final_quotient;
+    logic [11:0]       final_low;
+
+    logic [11:0] previous_high;
+    logic [31:0] previous_state;
     logic        is_token;
     logic        renormalize;
     logic [31:0] piece_value;
     logic [5:0]  piece_width;
 
-    // Drop the carry of remainder plus start, because a valid table has
-    // c + f <= 4096 for every token, which keeps the sum below 4096.
-    assign state_high = p3_first ? 20'h00130 : ring_quotient[8];
-    assign state_low = p3_first ? 12'd0 : ring_remainder[8] + ring_start[8];
+    // Take the quotient bits [19:8] of the previous state, or of the initial state
+    assign previous_high = p3_first ? INITIAL_STATE[31:20] : div_quotient[8][13:2];
     assign is_token = p3_op == OP_TOKEN;
-    assign renormalize = is_token & ({1'b0, state_high[19:8]} >= p3_frequency);
+    assign renormalize = is_token & ({1'b0, previous_high} >= p3_frequency);
 
     // Divide by 4096 without offset on other turns, which keeps the state.
     always_ff @(posedge pipeline_clk) begin
-        if (renormalize) begin
-            ring_remainder[1] <= '0;
-            ring_quotient[1] <= {4'd0, state_high[19:4]};
-        end else begin
-            ring_remainder[1] <= state_high[19:8];
-            ring_quotient[1] <= {state_high[7:0], state_low};
-        end
-        ring_frequency[1] <= is_token ? p3_frequency : 13'd4096;
-        ring_start[1] <= is_token ? p3_start : 12'd0;
+        div_remainder[1] <= renormalize ? 12'd0 : previous_high;
+        div_quotient[1] <= '0;
+        div_frequency[1] <= is_token ? p3_frequency : 13'd4096;
+        div_triple[1] <= is_token ? {2'd0, p3_frequency} + {1'b0, p3_frequency, 1'b0} : 15'd12288;
+        div_start[1] <= is_token ? p3_start : 12'd0;
+        div_renormalize[1] <= renormalize;
+        div_first[1] <= p3_first;
+        div_op[1] <= p3_op;
+        div_slot[1] <= p3_slot;
+        div_raw[1] <= p3_raw;
     end
 
-    for (genvar stage = 2; stage <= 8; stage++) begin : g_divide
-        localparam int STEPS = (stage == 8) ? 2 : 3;
-
+    for (genvar stage = 1; stage <= 10; stage++) begin : g_divide
         logic [11:0] remainder;
         logic [19:0] quotient;
 
         always_comb begin
-            remainder = ring_remainder[stage-1];
-            quotient = ring_quotient[stage-1];
-            for (int step = 0; step < STEPS; step++) begin
-                logic [12:0] trial;
-                logic [13:0] difference;
-                trial = {remainder, quotient[19]};
-                difference = {1'b0, trial} - {1'b0, ring_frequency[stage-1]};
-                if (!difference[13]) begin
-                    remainder = difference[11:0];
-                    quotient = {quotient[18:0], 1'b1};
-                end else begin
-                    remainder = trial[11:0];
-                    quotient = {quotient[18:0], 1'b0};
+            logic [1:0]  pair;
+            logic [13:0] trial;
+            logic [15:0] less_one;
+            logic [15:0] less_two;
+            logic [15:0] less_three;
+            logic [1:0]  digit;
+
+            // take the next two dividend bits from the previous state
+            // until its low bits are copied in
+            pair = div_quotient[stage][19:18];
+            if (stage == 1) begin
+                pair = div_first[1] ? INITIAL_STATE[19:18] : div_quotient[9][3:2];
+                if (div_renormalize[1]) begin
+                    pair = 2'd0;
                 end
+            end else if (stage <= 3) begin
+                if (!div_renormalize[stage]) begin
+                    pair = div_first[stage] ? INITIAL_STATE[21 - 2 * stage -: 2] : div_quotient[stage + 8][3:2];
+                end
+            end else if (stage == 4) begin
+                if (!div_renormalize[4]) begin
+                    pair = div_first[4] ? INITIAL_STATE[13:12] : final_quotient[1:0];
+                end
+            end
+
+            // compare against f, 2f and 3f at once
+            trial = {div_remainder[stage], pair};
+            less_one = {2'd0, trial} - {3'd0, div_frequency[stage]};
+            less_two = {2'd0, trial} - {2'd0, div_frequency[stage], 1'b0};
+            less_three = {2'd0, trial} - {1'b0, div_triple[stage]};
+            if (!less_three[15]) begin
+                remainder = less_three[11:0];
+                digit = 2'd3;
+            end else if (!less_two[15]) begin
+                remainder = less_two[11:0];
+                digit = 2'd2;
+            end else if (!less_one[15]) begin
+                remainder = less_one[11:0];
+                digit = 2'd1;
+            end else begin
+                remainder = trial[11:0];
+                digit = 2'd0;
+            end
+
+            // shift in the digit, and copy in the rest of the dividend
+            quotient = {div_quotient[stage][17:0], digit};
+            if (stage == 1 && div_renormalize[1]) begin
+                quotient = {2'd0, div_first[1] ? INITIAL_STATE[31:16] : div_quotient[9][15:0], digit};
+            end
+            if (stage == 4 && !div_renormalize[4]) begin
+                quotient = {div_first[4] ? INITIAL_STATE[11:0] : final_low, div_quotient[4][5:0], digit};
             end
         end
 
         always_ff @(posedge pipeline_clk) begin
-            ring_remainder[stage] <= remainder;
-            ring_quotient[stage] <= quotient;
-            ring_start[stage] <= ring_start[stage-1];
+            div_remainder[stage + 1] <= remainder;
+            div_quotient[stage + 1] <= quotient;
+            div_start[stage + 1] <= div_start[stage];
         end
 
-        if (stage < 8) begin : g_carry
+        if (stage < 10) begin : g_divisor
             always_ff @(posedge pipeline_clk) begin
-                ring_frequency[stage] <= ring_frequency[stage-1];
+                div_frequency[stage + 1] <= div_frequency[stage];
+                div_triple[stage + 1] <= div_triple[stage];
+            end
+        end
+
+        if (stage < 4) begin : g_token
+            always_ff @(posedge pipeline_clk) begin
+                div_renormalize[stage + 1] <= div_renormalize[stage];
+                div_first[stage + 1] <= div_first[stage];
+                div_op[stage + 1] <= div_op[stage];
+                div_slot[stage + 1] <= div_slot[stage];
+                div_raw[stage + 1] <= div_raw[stage];
             end
         end
     end
 
-    // Prepend raw bits, renormalization words and the final state
+    // Drop the carry of remainder plus start, because a valid table has
+    // c + f <= 4096 for every token, which keeps the sum below 4096.
+    always_ff @(posedge pipeline_clk) begin
+        final_quotient <= div_quotient[11];
+        final_low <= div_remainder[11] + div_start[11];
+    end
+
+    // Prepend raw bits, renormalization words and the final state, once the
+    // previous state is whole
+
+    assign previous_state = div_first[4] ? INITIAL_STATE : {final_quotient, final_low};
 
     always_comb begin
         piece_value = '0;
         piece_width = '0;
-        if (p3_op == OP_TOKEN) begin
-            if (renormalize) begin
-                piece_value = {2'd0, p3_raw[13:0], state_high[3:0], state_low};
-                piece_width = {2'd0, p3_raw[17:14]} + 6'd16;
+        if (div_op[4] == OP_TOKEN) begin
+            if (div_renormalize[4]) begin
+                piece_value = {2'd0, div_raw[4][13:0], previous_state[15:0]};
+                piece_width = {2'd0, div_raw[4][17:14]} + 6'd16;
             end else begin
-                piece_value = {18'd0, p3_raw[13:0]};
-                piece_width = {2'd0, p3_raw[17:14]};
+                piece_value = {18'd0, div_raw[4][13:0]};
+                piece_width = {2'd0, div_raw[4][17:14]};
             end
-        end else if (p3_op == OP_FINISH) begin
-            piece_value = {state_high, state_low};
+        end else if (div_op[4] == OP_FINISH) begin
+            piece_value = previous_state;
             piece_width = 6'd32;
         end
     end
@@ -716,7 +782,7 @@ module ans_coder (
             a3_op <= OP_NONE;
             a3_push <= 1'b0;
         end else begin
-            a1_op <= p3_op;
+            a1_op <= div_op[4];
             a2_op <= a1_op;
             a3_op <= a2_op;
             a3_push <= a2_push;
@@ -724,7 +790,7 @@ module ans_coder (
     end
 
     always_ff @(posedge pipeline_clk) begin
-        a1_slot <= p3_slot;
+        a1_slot <= div_slot[4];
         a1_value <= piece_value;
         a1_width <= piece_width;
     end

@@ -292,14 +292,15 @@ module coder_tb;
         end
     end
 
-    // Keep valid and payload until the handshake
+    // Keep valid and payload until the handshake. The port reset may drop a
+    // valid at the first edge that samples it, before the internal reset.
     logic         aw_pending;
     logic [39:0]  aw_seen;
     logic         w_pending;
     logic [127:0] w_seen;
 
     always @(posedge core_clk) begin
-        if (reset) begin
+        if (reset || !core_rst_n) begin
             aw_pending <= 1'b0;
             w_pending <= 1'b0;
         end else begin
