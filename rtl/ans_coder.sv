@@ -133,7 +133,7 @@ module ans_coder (
     logic [SLOTS-1:0]       drained;
     logic [SLOTS-1:0]       state_first;
     logic [SLOTS-1:0][36:0] request_pair;
-    logic [SLOTS-1:0][30:0] request_left;
+    logic [SLOTS-1:0][33:0] request_first;
     logic [SLOTS-1:0][31:0] bits_held;
     logic [SLOTS-1:0][4:0]  bits_count;
     logic [SLOTS-1:0][37:0] chunk_addr;
@@ -170,16 +170,21 @@ module ans_coder (
     logic             fetch_wanted;
     logic [SLOTS-1:0] slot_wants;
     logic             take;
+    logic             chunk_sent;
     logic [4:0]       tag_count;
+    logic             update_valid;
+    logic [2:0]       update_slot;
+    logic             update_half;
 
     // A slot wants a pair while its group has pairs left and a cell is free.
-    // The slot picked in the previous cycle is left out until its state is updated.
+    // A picked slot is left out until its pair pointer is counted down.
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
             slot_wants[s] = (phase[s] == PHASE_CODE)
                           & request_more[s]
                           & (cells_reserved[s] != 2'(CELLS))
-                          & ~(pick_valid & (pick_slot == 3'(s)));
+                          & ~(pick_valid & (pick_slot == 3'(s)))
+                          & ~(update_valid & (update_slot == 3'(s)));
         end
     end
 
@@ -202,9 +207,8 @@ module ans_coder (
                         & ~(pick_valid & pick_table)
                         & (fetch_index != group_count);
 
-    // Load the picked request into the read request register. A take uses the
-    // request-state bus of the slots, so the load waits for a cycle without one.
-    assign pick_load = pick_valid & (~rd_req_valid | rd_req_ready) & ~take;
+    // Load the picked request into the read request register
+    assign pick_load = pick_valid & (~rd_req_valid | rd_req_ready);
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -228,14 +232,29 @@ module ans_coder (
     // Form the read request of the picked slot
 
     logic [36:0] picked_pair;
-    logic [30:0] picked_left;
+    logic        picked_final;
     logic [36:0] request_pair_next;
-    logic [30:0] request_left_next;
 
     assign picked_pair = request_pair[pick_slot];
-    assign picked_left = request_left[pick_slot];
-    assign request_pair_next = picked_pair - 37'd1;
-    assign request_left_next = picked_left - 31'd1;
+    assign picked_final = picked_pair == {request_first[pick_slot], 3'd0};
+
+    // Count the pointer down in the cycle after the load, from the request register
+    assign request_pair_next = {rd_req_addr[39:4], update_half} - 37'd1;
+
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            update_valid <= 1'b0;
+        end else begin
+            update_valid <= pick_load & ~pick_table;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (pick_load) begin
+            update_slot <= pick_slot;
+            update_half <= picked_pair[0];
+        end
+    end
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -253,7 +272,7 @@ module ans_coder (
                 rd_req_addr <= {fetch_line, 5'd0};
                 rd_req_beats <= 3'd2;
             end else begin
-                rd_req_addr <= {request_pair_next[36:1], 4'd0};
+                rd_req_addr <= {picked_pair[36:1], 4'd0};
                 rd_req_beats <= 3'd1;
             end
         end
@@ -271,7 +290,7 @@ module ans_coder (
 
     always_ff @(posedge core_clk) begin
         if (pick_load) begin
-            tag_entries[tag_tail] <= {pick_table, pick_slot, request_pair_next[0]};
+            tag_entries[tag_tail] <= {pick_table, pick_slot, picked_pair[0]};
         end
     end
 
@@ -300,7 +319,7 @@ module ans_coder (
     logic        receive_records;
     logic [31:0] beat_tokens;
     logic [36:0] staged_pair;
-    logic [30:0] staged_left;
+    logic [33:0] staged_first;
     logic        staged_empty;
     logic        staged_lane;
     logic [3:0]  staged_padding;
@@ -352,19 +371,21 @@ module ans_coder (
         end
     end
 
-    // Point past the group's top record pair, and count its pairs less one
+    // Point past the group's top record pair with the first beat, and at
+    // that pair with the second
     always_ff @(posedge core_clk) begin
         if (pick_load & pick_table) begin
             staged_group <= fetch_index;
         end
         if (rd_data_valid & tag_table & ~receive_second) begin
             staged_pair <= {rd_data[39:6], 3'd0} + {6'd0, beat_tokens[31:1]} + 37'(beat_tokens[0]);
-            staged_left <= beat_tokens[31:1] - {30'd0, ~beat_tokens[0]};
+            staged_first <= rd_data[39:6];
             staged_empty <= beat_tokens == 32'd0;
             staged_lane <= ~beat_tokens[0];
             staged_padding <= 4'd0 - rd_data[51:48];
         end
         if (rd_data_valid & tag_table & receive_second) begin
+            staged_pair <= staged_pair - 37'd1;
             staged_chunk <= {rd_data[39:4] - 36'd1, 2'b11};
         end
     end
@@ -379,7 +400,7 @@ module ans_coder (
         end
     end
 
-    assign take = staged_valid & |slot_idle;
+    assign take = staged_valid & |slot_idle & ~chunk_sent & ~update_valid;
 
     // Hold two records a cell, taken from either half of a beat
     logic [SLOTS-1:0][CELLS-1:0][1:0][26:0] records;
@@ -813,9 +834,6 @@ module ans_coder (
     logic        a2_push;
     logic        chunk_full;
     logic [31:0] bits_next;
-    logic [37:0] addr_next;
-    logic [34:0] table_line;
-    logic [39:0] stream_start;
 
     assign held = bits_held[a2_slot];
     assign held_count = bits_count[a2_slot];
@@ -824,12 +842,7 @@ module ans_coder (
     assign total_bits = {1'b0, held_count} + a2_width;
     assign chunk_full = total_bits[5];
     assign bits_next = chunk_full ? merged[31:0] : merged[63:32];
-    assign addr_next = chunk_full ? held_addr - 38'd1 : held_addr;
     assign a2_writes = advance & ((a2_op == OP_TOKEN) | (a2_op == OP_FINISH));
-    assign table_line = group_table_base[39:5] + {19'd0, slot_group[a2_slot]};
-
-    // Find the stream start after the final flush, which leaves the bits as they were
-    assign stream_start = (held_count == 5'd0) ? {held_addr + 38'd1, 2'd0} : {held_addr, 2'b10};
 
     always_comb begin
         case (a2_op)
@@ -849,10 +862,27 @@ module ans_coder (
             a3_payload <= {held[7:0], held};
         end else if (a2_op == OP_TABLE) begin
             a3_kind <= PUSH_TABLE;
-            a3_addr <= {table_line, 1'b1, 2'd0};
-            a3_payload <= stream_start;
+            a3_addr <= {22'd0, slot_group[a2_slot]};
+            a3_payload <= {held_count != 5'd0, 1'b0, held_addr};
         end
     end
+
+    // Form the table beat in the last stage, and count the chunk address down
+    // there, which keeps both adders off the slot multiplexers.
+    logic [37:0] push_addr;
+    logic [39:0] push_payload;
+    logic [34:0] table_line;
+    logic [39:0] stream_start;
+    logic [37:0] chunk_update;
+
+    assign table_line = group_table_base[39:5] + {19'd0, a3_addr[15:0]};
+
+    // Find the stream start after the final flush, which leaves the bits as they were
+    assign stream_start = a3_payload[39] ? {a3_payload[37:0], 2'b10} : {a3_payload[37:0] + 38'd1, 2'd0};
+    assign push_addr = (a3_kind == PUSH_TABLE) ? {table_line, 1'b1, 2'd0} : a3_addr;
+    assign push_payload = (a3_kind == PUSH_TABLE) ? stream_start : a3_payload;
+    assign chunk_sent = advance & a3_push & (a3_kind == PUSH_CHUNK);
+    assign chunk_update = take ? staged_chunk : a3_addr - 38'd1;
 
     // Queue writes for the AXI master, one beat a request
 
@@ -899,7 +929,7 @@ module ans_coder (
 
     always_ff @(posedge core_clk) begin
         if (queue_push) begin
-            queue_entries[queue_tail] <= {a3_addr, a3_kind, a3_payload};
+            queue_entries[queue_tail] <= {push_addr, a3_kind, push_payload};
         end
     end
 
@@ -931,12 +961,10 @@ module ans_coder (
 
     logic        request_load;
     logic [36:0] pair_update;
-    logic [30:0] left_update;
 
-    // Share one bus for takes and requests, which never fall in one cycle
+    // Share one bus for takes and pointer updates, which never fall in one cycle
     assign request_load = pick_load & ~pick_table;
     assign pair_update = take ? staged_pair : request_pair_next;
-    assign left_update = take ? staged_left : request_left_next;
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         logic issue_here;
@@ -997,7 +1025,7 @@ module ans_coder (
             end else begin
                 if (request_here) begin
                     write_cell[s] <= cell_next(write_cell[s]);
-                    if (picked_left == 31'd0) begin
+                    if (picked_final) begin
                         request_more[s] <= 1'b0;
                         final_requested[s] <= 1'b1;
                         final_cell[s] <= write_cell[s];
@@ -1018,11 +1046,13 @@ module ans_coder (
             end
         end
 
-        // Take a new group or a request into the pair pointer
+        // Take a new group or a counted-down pointer into the pair pointer
         always_ff @(posedge core_clk) begin
-            if (take_here | request_here) begin
+            if (take_here | (update_valid & (update_slot == 3'(s)))) begin
                 request_pair[s] <= pair_update;
-                request_left[s] <= left_update;
+            end
+            if (take_here) begin
+                request_first[s] <= staged_first;
             end
         end
 
@@ -1031,12 +1061,17 @@ module ans_coder (
             if (take_here) begin
                 bits_held[s] <= '0;
                 bits_count[s] <= {1'b0, staged_padding};
-                chunk_addr[s] <= staged_chunk;
                 slot_group[s] <= staged_group;
             end else if (bits_here) begin
                 bits_held[s] <= bits_next;
                 bits_count[s] <= total_bits[4:0];
-                chunk_addr[s] <= addr_next;
+            end
+        end
+
+        // Share one bus for takes and sent chunks, which never fall in one cycle
+        always_ff @(posedge core_clk) begin
+            if (take_here | (chunk_sent & (a3_slot == 3'(s)))) begin
+                chunk_addr[s] <= chunk_update;
             end
         end
     end
