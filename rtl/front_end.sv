@@ -62,9 +62,11 @@ module front_end #(
     logic [31:0]   capture_start;
     logic [31:0]   capture_position;
     logic          commit_valid;
-    logic [10:0]   commit_hash;
+    logic [INDEX_BITS-1:0] commit_index;
     logic [15:0]   commit_position;
-    logic          commit_space;
+    logic          chain_valid;
+    logic [15:0]   chain_position;
+    logic [15:0]   chain_value;
 
     // walks
     logic [2*CONTEXTS-1:0]  dispatch_target;
@@ -197,9 +199,11 @@ module front_end #(
         .capture_start   (capture_start),
         .capture_position(capture_position),
         .commit_valid    (commit_valid),
-        .commit_hash     (commit_hash),
+        .commit_index    (commit_index),
         .commit_position (commit_position),
-        .commit_space    (commit_space),
+        .chain_valid     (chain_valid),
+        .chain_position  (chain_position),
+        .chain_value     (chain_value),
         .mem_enable      (head_enable),
         .mem_write       (head_write),
         .mem_address     (head_address),
@@ -235,9 +239,11 @@ module front_end #(
         .capture_start    (capture_start),
         .capture_position (capture_position),
         .commit_valid     (commit_valid),
-        .commit_hash      (commit_hash),
+        .commit_index     (commit_index),
         .commit_position  (commit_position),
-        .commit_space     (commit_space),
+        .chain_valid      (chain_valid),
+        .chain_position   (chain_position),
+        .chain_value      (chain_value),
         .dispatch_target  (dispatch_target),
         .dispatch_position(dispatch_position),
         .dispatch_hash    (dispatch_hash),

@@ -22,9 +22,11 @@ module head_table #(
     output logic [31:0]   capture_position,
 
     input  logic          commit_valid,
-    input  logic [10:0]   commit_hash,
+    input  logic [INDEX_BITS-1:0] commit_index,
     input  logic [15:0]   commit_position,
-    output logic          commit_space,
+    output logic          chain_valid,
+    output logic [15:0]   chain_position,
+    output logic [15:0]   chain_value,
 
     output logic [1:0]    mem_enable,
     output logic [1:0]    mem_write,
@@ -38,6 +40,8 @@ module head_table #(
     localparam logic [1:0] SWEEP_WAIT = 2'd2;
     localparam logic [1:0] SWEEP_HOLD = 2'd3;
 
+    logic [10:0] entry_hash [0:SEARCHES-1];
+    logic [63:0] entry_word [0:SEARCHES-1];
 
     // clear
     logic [7:0]  clear_row;
@@ -47,30 +51,21 @@ module head_table #(
 
     logic [INDEX_BITS-1:0] queue_index    [0:1][0:QUEUE-1];
     logic [15:0]           queue_position [0:1][0:QUEUE-1];
-    logic [10:0]           queue_hash     [0:1][0:QUEUE-1];
-    logic [1:0]            request_pending;
-    logic [15:0]           request_newest [0:1];
-    logic [1:0]            read_pending;
-    logic [15:0]           read_newest   [0:1];
-    logic [3:0]            queue_count    [0:1];
+    logic [2:0]            queue_count    [0:1];
     logic [1:0]            request_issue;
     logic [1:0]            read_valid;
     logic [INDEX_BITS-1:0] read_index    [0:1];
     logic [15:0]           read_position [0:1];
+    logic [63:0]           read_word     [0:1];
     logic [10:0]           read_hash     [0:1];
     logic [10:0]           request_hash  [0:1];
 
-    // inserts, each a read and a write of its word
-    localparam int INSERTS = 4;
-
-    logic [10:0] insert_hash     [0:INSERTS-1];
-    logic [15:0] insert_position [0:INSERTS-1];
-    logic [2:0]  insert_count;
-    logic        insert_writing;
-    logic [10:0] write_hash;
-    logic [15:0] write_position;
-    logic        insert_read;
-    logic [63:0] insert_word;
+    // commit write
+    logic        commit_pending;
+    logic [INDEX_BITS-1:0] commit_slot;
+    logic [15:0] commit_value;
+    logic [10:0] commit_hash;
+    logic [63:0] commit_word;
 
     // sweep
     logic [1:0]  sweep_state;
@@ -87,31 +82,36 @@ module head_table #(
     logic [15:0] null_value;
 
 
-    assign alloc_ready = (queue_count[0] <= 4'(QUEUE - 2)) && (queue_count[1] <= 4'(QUEUE - 2));
+    assign alloc_ready = (queue_count[0] <= 3'(QUEUE - 2)) && (queue_count[1] <= 3'(QUEUE - 2));
 
     // queue allocations with a hash by bank
     always_ff @(posedge core_clk) begin
+        for (int s = 0; s < 2; s++) begin
+            if (alloc_valid[s] && alloc_ready)
+                entry_hash[alloc_position[s * 16 + 1 +: INDEX_BITS]] <= alloc_hash[s * 11 +: 11];
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
-            queue_count[0] <= 4'd0;
-            queue_count[1] <= 4'd0;
+            queue_count[0] <= 3'd0;
+            queue_count[1] <= 3'd0;
         end else begin
             for (int b = 0; b < 2; b++) begin
-                logic [3:0] fill;
+                logic [2:0] fill;
                 fill = queue_count[b];
                 if (request_issue[b]) begin
                     for (int k = 0; k < QUEUE - 1; k++) begin
                         queue_index[b][k]    <= queue_index[b][k + 1];
                         queue_position[b][k] <= queue_position[b][k + 1];
-                        queue_hash[b][k]     <= queue_hash[b][k + 1];
                     end
-                    fill = fill - 4'd1;
+                    fill = fill - 3'd1;
                 end
                 for (int s = 0; s < 2; s++) begin
                     if (alloc_valid[s] && alloc_ready && alloc_has_hash[s] && alloc_hash[s * 11] == b[0]) begin
-                        queue_index[b][fill[2:0]]    <= alloc_position[s * 16 + 1 +: INDEX_BITS];
-                        queue_position[b][fill[2:0]] <= alloc_position[s * 16 +: 16];
-                        queue_hash[b][fill[2:0]]     <= alloc_hash[s * 11 +: 11];
-                        fill = fill + 4'd1;
+                        queue_index[b][fill[1:0]]    <= alloc_position[s * 16 + 1 +: INDEX_BITS];
+                        queue_position[b][fill[1:0]] <= alloc_position[s * 16 +: 16];
+                        fill = fill + 3'd1;
                     end
                 end
                 queue_count[b] <= fill;
@@ -119,64 +119,31 @@ module head_table #(
         end
     end
 
-    // queue the inserts
-    // An insert reads its word and writes it back in the next cycle. A search that reads
-    // its bucket while an insert of its hash is still queued takes the newest such insert.
-    assign commit_space = (insert_count != 3'(INSERTS));
-
+    // register the commit
     always_ff @(posedge core_clk) begin
-        if (reset || parse_start) begin
-            insert_count   <= 3'd0;
-            insert_writing <= 1'b0;
-        end else begin
-            logic [2:0] fill;
-            fill = insert_count;
-            insert_writing <= insert_read;
-            if (insert_read) begin
-                for (int k = 0; k < INSERTS - 1; k++) begin
-                    insert_hash[k]     <= insert_hash[k + 1];
-                    insert_position[k] <= insert_position[k + 1];
-                end
-                fill = fill - 3'd1;
-            end
-            if (commit_valid) begin
-                insert_hash[fill[1:0]]     <= commit_hash;
-                insert_position[fill[1:0]] <= commit_position;
-                fill = fill + 3'd1;
-            end
-            insert_count <= fill;
-        end
+        if (reset || parse_start)
+            commit_pending <= 1'b0;
+        else
+            commit_pending <= commit_valid;
     end
 
     always_ff @(posedge core_clk) begin
-        if (insert_read) begin
-            write_hash     <= insert_hash[0];
-            write_position <= insert_position[0];
+        if (commit_valid) begin
+            commit_slot  <= commit_index;
+            commit_value <= commit_position;
         end
     end
 
-    // read the next insert while the last one writes, unless both use one bank
-    assign insert_read = (insert_count != 3'd0) && !clearing
-                         && !(insert_writing && write_hash[0] == insert_hash[0][0]);
+    assign commit_hash = entry_hash[commit_slot];
 
     always_comb begin
-        insert_word = mem_read_data[write_hash[0] * 64 +: 64];
-        insert_word[{write_hash[2:1], 4'd0} +: 16] = write_position;
+        commit_word = entry_word[commit_slot];
+        commit_word[{commit_hash[2:1], 4'd0} +: 16] = commit_value;
     end
 
-    always_comb begin
-        for (int b = 0; b < 2; b++) begin
-            request_hash[b]    = queue_hash[b][0];
-            request_pending[b] = insert_writing && write_hash == request_hash[b];
-            request_newest[b]  = write_position;
-            for (int k = 0; k < INSERTS; k++) begin
-                if (3'(k) < insert_count && insert_hash[k] == request_hash[b]) begin
-                    request_pending[b] = 1'b1;
-                    request_newest[b]  = insert_position[k];
-                end
-            end
-        end
-    end
+    assign chain_valid    = commit_pending;
+    assign chain_position = commit_value;
+    assign chain_value    = entry_word[commit_slot][{commit_hash[2:1], 4'd0} +: 16];
 
     // pace the sweep by positions resolved
     // One word every 32 positions renews all 512 words within 16,384 positions, so no
@@ -197,6 +164,8 @@ module head_table #(
     end
 
     // arbitrate each bank
+    assign request_hash[0] = entry_hash[queue_index[0][0]];
+    assign request_hash[1] = entry_hash[queue_index[1][0]];
 
     always_comb begin
         mem_enable       = 2'b00;
@@ -212,14 +181,11 @@ module head_table #(
                 mem_write[b]  = 1'b1;
                 mem_address[b * 8 +: 8] = clear_row;
                 mem_write_data[b * 64 +: 64] = {4{16'h8000}};
-            end else if (insert_writing && write_hash[0] == b[0]) begin
+            end else if (commit_pending && commit_hash[0] == b[0]) begin
                 mem_enable[b] = 1'b1;
                 mem_write[b]  = 1'b1;
-                mem_address[b * 8 +: 8] = write_hash[10:3];
-                mem_write_data[b * 64 +: 64] = insert_word;
-            end else if (insert_read && insert_hash[0][0] == b[0]) begin
-                mem_enable[b] = 1'b1;
-                mem_address[b * 8 +: 8] = insert_hash[0][10:3];
+                mem_address[b * 8 +: 8] = commit_hash[10:3];
+                mem_write_data[b * 64 +: 64] = commit_word;
             end else if (sweep_urgent && sweep_state == SWEEP_READ && sweep_address[0] == b[0]) begin
                 mem_enable[b] = 1'b1;
                 mem_address[b * 8 +: 8] = sweep_address[8:1];
@@ -230,7 +196,7 @@ module head_table #(
                 mem_address[b * 8 +: 8] = sweep_address[8:1];
                 mem_write_data[b * 64 +: 64] = sweep_clean;
                 sweep_write_grant = 1'b1;
-            end else if (queue_count[b] != 4'd0) begin
+            end else if (queue_count[b] != 3'd0) begin
                 mem_enable[b] = 1'b1;
                 mem_address[b * 8 +: 8] = request_hash[b][10:3];
                 request_issue[b] = 1'b1;
@@ -263,7 +229,7 @@ module head_table #(
         end
     end
 
-    // capture search reads
+    // capture search reads, taking a write of the same cycle
     always_ff @(posedge core_clk) begin
         if (reset || parse_start)
             read_valid <= 2'b00;
@@ -276,20 +242,35 @@ module head_table #(
             if (request_issue[b]) begin
                 read_index[b]    <= queue_index[b][0];
                 read_position[b] <= queue_position[b][0];
-                read_hash[b]     <= queue_hash[b][0];
-                read_pending[b]  <= request_pending[b];
-                read_newest[b]   <= request_newest[b];
             end
         end
     end
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin
-            capture_valid[b]                            = read_valid[b];
+            read_hash[b] = entry_hash[read_index[b]];
+            read_word[b] = mem_read_data[b * 64 +: 64];
+            if (mem_write[b] && mem_address[b * 8 +: 8] == read_hash[b][10:3])
+                read_word[b] = mem_write_data[b * 64 +: 64];
+            capture_valid[b]                        = read_valid[b];
             capture_index[b * INDEX_BITS +: INDEX_BITS] = read_index[b];
-            capture_position[b * 16 +: 16]              = read_position[b];
-            capture_start[b * 16 +: 16]                 = read_pending[b] ? read_newest[b]
-                                                          : mem_read_data[b * 64 + 16 * int'(read_hash[b][2:1]) +: 16];
+            capture_position[b * 16 +: 16]          = read_position[b];
+            capture_start[b * 16 +: 16]             = read_word[b][{read_hash[b][2:1], 4'd0} +: 16];
+        end
+    end
+
+    // keep every search word current
+    // A commit writes back the word that its search read, so every write is copied
+    // into the held words of the same address instead of reading the bucket again.
+    always_ff @(posedge core_clk) begin
+        for (int e = 0; e < SEARCHES; e++) begin
+            if (read_valid[0] && read_index[0] == INDEX_BITS'(e))
+                entry_word[e] <= read_word[0];
+            else if (read_valid[1] && read_index[1] == INDEX_BITS'(e))
+                entry_word[e] <= read_word[1];
+            else if (mem_write[entry_hash[e][0]] && !clearing
+                     && mem_address[entry_hash[e][0] * 8 +: 8] == entry_hash[e][10:3])
+                entry_word[e] <= mem_write_data[entry_hash[e][0] * 64 +: 64];
         end
     end
 

@@ -32,9 +32,11 @@ module selector #(
     input  logic [31:0]            capture_start,
     input  logic [31:0]            capture_position,
     output logic                   commit_valid,
-    output logic [10:0]            commit_hash,
+    output logic [INDEX_BITS-1:0]  commit_index,
     output logic [15:0]            commit_position,
-    input  logic                   commit_space,
+    input  logic                   chain_valid,
+    input  logic [15:0]            chain_position,
+    input  logic [15:0]            chain_value,
 
     output logic [2*WALKS*LANES-1:0] dispatch_target,
     output logic [31:0]            dispatch_position,
@@ -124,7 +126,6 @@ module selector #(
     logic [3:0]  entry_left     [0:SEARCHES-1];
     logic [12:0] entry_limit    [0:SEARCHES-1];
     logic [3:0]  entry_count    [0:SEARCHES-1];
-    logic [SEARCHES-1:0] entry_forced;
     logic [SEARCHES-1:0] entry_live;
 
     // parse position
@@ -236,7 +237,7 @@ module selector #(
                 step_next   = resolved + 16'd1;
                 offset_next = offset + 32'd1;
                 previous_next = current_symbol;
-            end else if (word_ready && entry_match && entry_state[index] == STATE_DONE && commit_space) begin
+            end else if (word_ready && entry_match && entry_state[index] == STATE_DONE) begin
                 step_take   = 1'b1;
                 step_insert = 1'b1;
                 if (entry_length[index] == 4'd0) begin
@@ -271,7 +272,7 @@ module selector #(
     end
 
     assign commit_valid    = step_insert;
-    assign commit_hash     = entry_hash[index];
+    assign commit_index    = index;
     assign commit_position = resolved;
 
     // advance the parse position
@@ -643,23 +644,20 @@ module selector #(
                     entry_hash[e]     <= alloc_hash[10:0];
                     entry_left[e]     <= alloc_left[3:0];
                     entry_limit[e]    <= alloc_limit[12:0];
-                    entry_forced[e]   <= 1'b0;
                 end else if (alloc_take[1] && alloc_position[17 +: INDEX_BITS] == INDEX_BITS'(e)) begin
                     entry_state[e]    <= alloc_has_hash[1] ? STATE_HEAD : STATE_NOHASH;
                     entry_position[e] <= alloc_position[31:16];
                     entry_hash[e]     <= alloc_hash[21:11];
                     entry_left[e]     <= alloc_left[7:4];
                     entry_limit[e]    <= alloc_limit[25:13];
-                    entry_forced[e]   <= 1'b0;
                 end else begin
                     state_next = entry_state[e];
                     for (int b = 0; b < 2; b++) begin
                         if (capture_valid[b] && capture_index[b * INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(e)
                             && capture_position[b * 16 + INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1]
                             && entry_state[e] == STATE_HEAD) begin
-                            state_next = STATE_READY;
-                            if (!entry_forced[e])
-                                entry_start[e] <= capture_start[b * 16 +: 16];
+                            state_next     = STATE_READY;
+                            entry_start[e] <= capture_start[b * 16 +: 16];
                         end
                     end
                     for (int k = 0; k < 2; k++) begin
@@ -685,10 +683,8 @@ module selector #(
                     end else if (step_insert && entry_state[e] == STATE_NEAR) begin
                         state_next = STATE_READY;
                     end
-                    // a search whose read may miss this insert keeps it as its start
                     if (restart) begin
-                        entry_start[e]  <= resolved;
-                        entry_forced[e] <= 1'b1;
+                        entry_start[e] <= resolved;
                         if (state_next == STATE_DONE && entry_state[e] == STATE_DONE && entry_count[e] < 4'd8)
                             state_next = STATE_NEAR;
                         else if (state_next == STATE_DONE || state_next == STATE_NEAR)
@@ -701,27 +697,22 @@ module selector #(
     end
 
     // assemble chain words of inserted positions
-    // The start of a search always holds the newest earlier insert of its hash, which
-    // is the chain entry of the position when it is inserted.
-    logic [15:0] chain_value;
-    assign chain_value = entry_start[index];
-
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
             assembly_valid    <= 1'b0;
             chain_write_valid <= 1'b0;
         end else begin
             chain_write_valid <= 1'b0;
-            if (step_insert) begin
-                if (assembly_valid && assembly_word == resolved[15:2]) begin
-                    assembly_data[{resolved[1], 5'd0} +: 16] <= chain_value;
+            if (chain_valid) begin
+                if (assembly_valid && assembly_word == chain_position[15:2]) begin
+                    assembly_data[{chain_position[1], 5'd0} +: 16] <= chain_value;
                 end else begin
                     chain_write_valid <= assembly_valid;
                     chain_write_word  <= assembly_word;
                     chain_write_data  <= assembly_data;
                     assembly_valid    <= 1'b1;
-                    assembly_word     <= resolved[15:2];
-                    assembly_data     <= resolved[1] ? {16'd0, chain_value, 32'd0} : {48'd0, chain_value};
+                    assembly_word     <= chain_position[15:2];
+                    assembly_data     <= chain_position[1] ? {16'd0, chain_value, 32'd0} : {48'd0, chain_value};
                 end
             end
         end

@@ -388,8 +388,8 @@ module front_end_tb;
                     $display("%0d capture %0d start %0d", cycle, dut.u_head_table.capture_position[k * 16 +: 16],
                              dut.u_head_table.capture_start[k * 16 +: 16]);
             end
-            if (dut.u_selector.step_insert)
-                $display("%0d chain %0d value %0d", cycle, dut.u_selector.resolved, dut.u_selector.chain_value);
+            if (dut.u_selector.chain_valid)
+                $display("%0d chain %0d value %0d", cycle, dut.u_selector.chain_position, dut.u_selector.chain_value);
             if (dut.u_selector.chain_write_valid)
                 $display("%0d chain write word %0d data %016x", cycle, dut.u_selector.chain_write_word, dut.u_selector.chain_write_data);
             for (int x = 0; x < $bits(dut.result_valid); x++)
