@@ -55,6 +55,7 @@
     "files": [
       "tb/tb_pkg.sv",
       "tb/tb_decoder_pkg.sv",
+      "tb/tb_generator_pkg.sv",
       "tb/tb_clocks.sv",
       "tb/tb_stream_driver.sv",
       "tb/tb_axi_memory.sv",
@@ -71,7 +72,17 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=worst"
+      "+test=worst",
+      "+test=groups",
+      "+test=stalls",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_both",
+      "+test=bridge_reset",
+      "+test=saturate",
+      "+test=firmware",
+      "+test=sweep",
+      "+test=random"
     ],
     "timescale": "1ns/1ps"
   },
