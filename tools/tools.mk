@@ -33,15 +33,23 @@ PNR := laypnr -threads $(THREADS) -no_splash -exit
 # picture (OpenROAD itself, since laypnr draws none)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
-# equivalence of the placed netlist with the RTL (eqcheck)
+# equivalence of the placed netlist with the RTL (eqcheck), in two proofs: RTL to synthesis with gatesyn's
+# hints, then synthesis to layout register by register; scan_out is taken off all three and scan_en held at 0
 EQUIV_WALL ?= 900
+EQUIV_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 define run_equivalence
 	@echo "== equivalence"
-	@rm -rf $(1) && mkdir -p $(1)/in
-	@gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	@rm -rf $(1) && mkdir -p $(1)/rtl/in $(1)/layout/in
+	@gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out -o $(1)/rtl/in/golden.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
 		|| { tail -20 $(1)/ref.log; exit 1; }
-	@python3 tools/equiv_netlist.py $(2) $(1)/in/net.v
-	@cp -r $(3) $(1)/in/hints
-	@python3 tools/equiv_job.py $(1) $(EQUIV_WALL) $(THREADS) $(SLOW_LIBS) $(MACRO_LIBS) > $(1)/job.yaml
-	@cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
+	@python3 tools/equiv_netlist.py $(3) $(1)/rtl/in/net.v
+	@cp -r $(4) $(1)/rtl/in/hints
+	@python3 tools/equiv_job.py rtl $(EQUIV_WALL) $(THREADS) $(EQUIV_LIBS) > $(1)/rtl/job.yaml
+	@cp $(1)/rtl/in/net.v $(1)/layout/in/golden.v
+	@python3 tools/equiv_netlist.py $(2) $(1)/layout/in/net.v
+	@python3 tools/equiv_job.py layout $(EQUIV_WALL) $(THREADS) $(EQUIV_LIBS) > $(1)/layout/job.yaml
+	@echo "   synthesis against the RTL"
+	@cd $(1)/rtl && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -1 equiv.log | cut -c1-400; exit $$status
+	@echo "   layout against synthesis"
+	@cd $(1)/layout && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -1 equiv.log | cut -c1-400; exit $$status
 endef
