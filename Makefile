@@ -97,7 +97,7 @@ check-floorplan-fails:
 
 # equivalence of the placed netlist with the RTL
 equiv: $(FLOW_BUILD)/placed.def
-	$(call run_equivalence,$(realpath $(FLOW_BUILD))/equiv,$(FLOW_BUILD)/placed.v,$(FLOW_BUILD)/synth/hints)
+	$(call run_equivalence,$(realpath $(FLOW_BUILD))/equiv,$(FLOW_BUILD)/placed.v,$(FLOW_BUILD)/synth/synth.v,$(FLOW_BUILD)/synth/hints)
 
 # constraints and taps on the placed DEF
 early: $(FLOW_BUILD)/placed.def

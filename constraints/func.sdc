@@ -80,25 +80,27 @@ set_input_delay {*}$fabric -min 0 [get_ports {ring_w_data ring_w_valid}]
 set_output_delay {*}$fabric -max 900 [get_ports {ring_e_data ring_e_valid}]
 set_output_delay {*}$fabric -min 0 [get_ports {ring_e_data ring_e_valid}]
 
-# scan chains of the fabric clock
-set fabric_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set fabric_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay {*}$fabric -max 800 $fabric_scan_in
-set_input_delay {*}$fabric -min 0 $fabric_scan_in
+# scan outputs of the fabric chains
+set fabric_scan_out [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$fabric -max 800 $fabric_scan_out
 set_output_delay {*}$fabric -min 0 $fabric_scan_out
 
-# scan chains of the core clock
+# scan outputs of the core chains
 set core_chains {}
-for {set chain 3} {$chain < 32} {incr chain} {
+for {set chain 2} {$chain < 32} {incr chain} {
     lappend core_chains $chain
 }
-set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
-set_input_delay {*}$core -max 400 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 400 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
+
+# scan inputs, asynchronous outside shift
+set_input_delay {*}$fabric 0 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$core 0 [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+# Bound scan_in to one core period in this mode: the tester holds it still, and it reaches only the first flops' scan inputs.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+# Skip hold from scan_in in this mode because nothing captures it while scan_en is 0.
+set_false_path -hold -from [get_ports scan_in*]
 
 # Cut scan_out in this mode: it carries only the chain tails, which nothing outside reads while scan_en is 0.
 set_false_path -to [get_ports scan_out*]

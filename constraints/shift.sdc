@@ -44,8 +44,8 @@ set_input_delay {*}$fabric -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # fabric chains
-set fabric_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set fabric_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set fabric_scan_in [get_ports {scan_in[0] scan_in[1]}]
+set fabric_scan_out [get_ports {scan_out[0] scan_out[1]}]
 set_input_delay {*}$fabric -max 4000 $fabric_scan_in
 set_input_delay {*}$fabric -min 0 $fabric_scan_in
 set_output_delay {*}$fabric -max 4000 $fabric_scan_out
@@ -53,7 +53,7 @@ set_output_delay {*}$fabric -min 0 $fabric_scan_out
 
 # core chains
 set core_chains {}
-for {set chain 3} {$chain < 32} {incr chain} {
+for {set chain 2} {$chain < 32} {incr chain} {
     lappend core_chains $chain
 }
 set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]

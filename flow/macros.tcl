@@ -33,16 +33,19 @@ proc snap {value grid} {
     return [expr {$grid * round($value / $grid)}]
 }
 
-# place one macro with its lower-left corner at x y, stepping back onto the core where the pin grid pushes it out
+# place one macro with its lower-left corner at x y, stepping down where the pin grid pushes it past the core top
 proc put_macro {inst x y orientation} {
     set x [snap $x 0.054]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    set box [$inst getBBox]
-    set over [expr {[microns [$box yMax]] - $::core_top}]
-    if {$over > 0} {
+    for {set try 0} {$try < 20} {incr try} {
         $inst setPlacementStatus PLACED
-        place_macro -macro_name [$inst getName] -location [list $x [expr {$y - 2 * $over}]] -orientation $orientation
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        set over [expr {[microns [[$inst getBBox] yMax]] - $::core_top}]
+        if {$over <= 0} {
+            return
+        }
+        set y [expr {$y - max($over, 0.012)}]
     }
+    error "macro [$inst getName] does not fit under the core top"
 }
 
 # lay out the two large rows

@@ -118,8 +118,9 @@ dict for {clock members} $domains {
     set chain_count [expr {$end_port - $first_port}]
     set total [llength $members]
     set target [expr {int(ceil(double($total) / $chain_count))}]
+    # Go on past the limit so that placement and timing can still be judged; the floorplan check fails such chains.
     if {$target > $scan_max_length} {
-        error "$clock needs chains of $target flops, more than $scan_max_length"
+        puts "warning: $clock needs chains of $target flops, more than $scan_max_length"
     }
     set chain $first_port
     set cells {}

@@ -66,3 +66,10 @@ reason = "interrupt status, registered in the core domain, into the fabric domai
 scheme = "synchroniser"
 from = ["u_core_reset_tree.ready_q", "u_fab_reset_tree.ready_q"]
 reason = "each domain's reset state, registered by its reset tree, into the other domain"
+
+# scan input while the design runs
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the tester holds scan_in still outside shift, and it reaches only the scan inputs of the first flops of each chain"
