@@ -545,7 +545,8 @@ sweep clear.
 Match lanes
 ~~~~~~~~~~~
 
-Each lane holds three walk contexts, so ``LANES`` = 4 gives 12. One context
+Each lane holds three walk contexts, so the default ``LANES`` = 3 gives 9
+and ``LANES`` = 4 gives 12. One context
 a cycle, in turn, checks its candidate and requests its chain entry. The
 chain step is a loop of two cycles. In the first, the candidate register
 drives the bank decode, the crossbar arbitration and the row mux into the
@@ -906,7 +907,12 @@ Clock gates are used only through the ``clock_gate`` wrapper in
 gates the tokenizer, the histogram (with its macros), the token spill (with
 its macros) while they hold no work, and the coder's pipeline while a pass
 is idle or stalled and each of its 24 record cells except when a read
-fills it. Synthesis can infer more gates. The flow joins the test enable of
+fills it. In the front end, every register group that is loaded as a whole
+has its own gate: the skid, lookahead and group-length entries of the
+ingress, the held hash and word of each head-table search, the search
+fields of each selector entry, the dispatch buses, the step queue, and each
+walk context, compare slot, candidate record and window data register of a
+match lane. Synthesis can infer more gates. The flow joins the test enable of
 every inferred gate to ``scan_en``.
 
 Floorplan

@@ -1,7 +1,7 @@
 // Aalst-ENC entropy encoder
 
 module aalst_enc #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     // residual stream
     input  logic          s_axis_tvalid,

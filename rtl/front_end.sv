@@ -137,6 +137,7 @@ module front_end #(
         .core_clk          (core_clk),
         .reset             (reset),
         .core_rst_n        (core_rst_n),
+        .scan_en           (scan_en),
         .ready             (ready),
         .s_axis_tvalid     (s_axis_tvalid),
         .s_axis_tready     (s_axis_tready),
@@ -186,6 +187,7 @@ module front_end #(
     ) u_head_table (
         .core_clk        (core_clk),
         .reset           (reset),
+        .scan_en         (scan_en),
         .parse_start     (parse_start),
         .clearing        (clearing),
         .resolved        (resolved),
@@ -218,6 +220,7 @@ module front_end #(
     ) u_selector (
         .core_clk         (core_clk),
         .reset            (reset),
+        .scan_en          (scan_en),
         .parse_start      (parse_start),
         .group_count      (group_count),
         .clearing         (clearing),
@@ -303,6 +306,7 @@ module front_end #(
         ) u_match_lane (
             .core_clk         (core_clk),
             .reset            (reset),
+            .scan_en          (scan_en),
             .parse_start      (parse_start),
             .resolved         (resolved),
             .dispatch_valid   (context_dispatch[WALKS * l +: WALKS]),

@@ -6,6 +6,7 @@ module head_table #(
 ) (
     input  logic          core_clk,
     input  logic          reset,
+    input  logic          scan_en,
     input  logic          parse_start,
     output logic          clearing,
     input  logic [15:0]   resolved,
@@ -84,13 +85,28 @@ module head_table #(
 
     assign alloc_ready = (queue_count[0] <= 3'(QUEUE - 2)) && (queue_count[1] <= 3'(QUEUE - 2));
 
-    // queue allocations with a hash by bank
-    always_ff @(posedge core_clk) begin
-        for (int s = 0; s < 2; s++) begin
-            if (alloc_valid[s] && alloc_ready)
-                entry_hash[alloc_position[s * 16 + 1 +: INDEX_BITS]] <= alloc_hash[s * 11 +: 11];
+    // note the hash of each allocated search
+    for (genvar e = 0; e < SEARCHES; e++) begin : gen_hash
+        logic [1:0] load;
+        logic       hash_clk;
+
+        for (genvar s = 0; s < 2; s++) begin : gen_slot
+            assign load[s] = alloc_valid[s] && alloc_ready && alloc_position[s * 16 + 1 +: INDEX_BITS] == INDEX_BITS'(e);
+        end
+
+        clock_gate u_hash_gate (
+            .clk      (core_clk),
+            .enable   (|load),
+            .scan_en  (scan_en),
+            .gated_clk(hash_clk)
+        );
+
+        always_ff @(posedge hash_clk) begin
+            entry_hash[e] <= load[1] ? alloc_hash[21:11] : alloc_hash[10:0];
         end
     end
+
+    // queue allocations with a hash by bank
 
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
@@ -262,14 +278,29 @@ module head_table #(
     // keep every search word current
     // A commit writes back the word that its search read, so every write is copied
     // into the held words of the same address instead of reading the bucket again.
-    always_ff @(posedge core_clk) begin
-        for (int e = 0; e < SEARCHES; e++) begin
-            if (read_valid[0] && read_index[0] == INDEX_BITS'(e))
+    for (genvar e = 0; e < SEARCHES; e++) begin : gen_word
+        logic [1:0] read_hit;
+        logic       write_hit;
+        logic       word_clk;
+
+        assign read_hit[0] = read_valid[0] && read_index[0] == INDEX_BITS'(e);
+        assign read_hit[1] = read_valid[1] && read_index[1] == INDEX_BITS'(e);
+        assign write_hit   = mem_write[entry_hash[e][0]] && !clearing
+                             && mem_address[entry_hash[e][0] * 8 +: 8] == entry_hash[e][10:3];
+
+        clock_gate u_word_gate (
+            .clk      (core_clk),
+            .enable   ((|read_hit) || write_hit),
+            .scan_en  (scan_en),
+            .gated_clk(word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            if (read_hit[0])
                 entry_word[e] <= read_word[0];
-            else if (read_valid[1] && read_index[1] == INDEX_BITS'(e))
+            else if (read_hit[1])
                 entry_word[e] <= read_word[1];
-            else if (mem_write[entry_hash[e][0]] && !clearing
-                     && mem_address[entry_hash[e][0] * 8 +: 8] == entry_hash[e][10:3])
+            else
                 entry_word[e] <= mem_write_data[entry_hash[e][0] * 64 +: 64];
         end
     end

@@ -4,6 +4,7 @@ module ingress (
     input  logic          core_clk,
     input  logic          reset,
     input  logic          core_rst_n,
+    input  logic          scan_en,
     input  logic          ready,
 
     input  logic          s_axis_tvalid,
@@ -136,9 +137,19 @@ module ingress (
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (skid_push)
-            skid_entry[skid_head ^ skid_count[0]] <= {s_axis_tlast, s_axis_tkeep, s_axis_tdata};
+    for (genvar k = 0; k < 2; k++) begin : gen_skid
+        logic skid_clk;
+
+        clock_gate u_skid_gate (
+            .clk      (core_clk),
+            .enable   (skid_push && (skid_head ^ skid_count[0]) == 1'(k)),
+            .scan_en  (scan_en),
+            .gated_clk(skid_clk)
+        );
+
+        always_ff @(posedge skid_clk) begin
+            skid_entry[k] <= {s_axis_tlast, s_axis_tkeep, s_axis_tdata};
+        end
     end
 
     // write the window word and the lookahead
@@ -160,13 +171,31 @@ module ingress (
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (window_write_valid) begin
-            ring_data[{write_word[3:0], 6'd0} +: 64]   <= beat_data;
-            ring_count[write_word[3:0] * 3 +: 3] <= beat_count;
-            ring_last[write_word[3:0]]                 <= beat_last;
-            ring_offset[write_word[3:0] * 13 +: 13]    <= (group_residuals >= 32'd8128) ? 13'd8128 : group_residuals[12:0];
+    for (genvar w = 0; w < 16; w++) begin : gen_ring
+        logic        ring_clk;
+        logic [63:0] word_data;
+        logic [2:0]  word_count;
+        logic        word_last;
+        logic [12:0] word_offset;
+
+        clock_gate u_ring_gate (
+            .clk      (core_clk),
+            .enable   (window_write_valid && write_word[3:0] == 4'(w)),
+            .scan_en  (scan_en),
+            .gated_clk(ring_clk)
+        );
+
+        always_ff @(posedge ring_clk) begin
+            word_data   <= beat_data;
+            word_count  <= beat_count;
+            word_last   <= beat_last;
+            word_offset <= (group_residuals >= 32'd8128) ? 13'd8128 : group_residuals[12:0];
         end
+
+        assign ring_data[w * 64 +: 64]   = word_data;
+        assign ring_count[w * 3 +: 3]    = word_count;
+        assign ring_last[w]              = word_last;
+        assign ring_offset[w * 13 +: 13] = word_offset;
     end
 
     // queue finished group lengths
@@ -184,9 +213,19 @@ module ingress (
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (group_push)
-            group_entry[group_tail] <= group_residuals + 32'(beat_count);
+    for (genvar g = 0; g < GROUP_SLOTS; g++) begin : gen_group
+        logic group_clk;
+
+        clock_gate u_group_gate (
+            .clk      (core_clk),
+            .enable   (group_push && group_tail == 3'(g)),
+            .scan_en  (scan_en),
+            .gated_clk(group_clk)
+        );
+
+        always_ff @(posedge group_clk) begin
+            group_entry[g] <= group_residuals + 32'(beat_count);
+        end
     end
 
     assign group_valid  = (group_fill != 4'd0);

@@ -5,6 +5,7 @@ module match_lane #(
 ) (
     input  logic          core_clk,
     input  logic          reset,
+    input  logic          scan_en,
     input  logic          parse_start,
     input  logic [15:0]   resolved,
 
@@ -85,7 +86,7 @@ module match_lane #(
     logic [1:0]   record_generation [0:WALKS-1][0:RECORDS-1];
     logic [12:0]  record_distance   [0:WALKS-1][0:RECORDS-1];
     logic [3:0]   record_length     [0:WALKS-1][0:RECORDS-1];
-    logic [RECORDS-1:0] record_accept [0:WALKS-1];
+    logic         record_accept     [0:WALKS-1][0:RECORDS-1];
     logic [2:0]   free_record   [0:WALKS-1];
     logic [2:0]   oldest_record [0:WALKS-1];
     logic [2:0]   epoch     [0:WALKS-1];
@@ -269,11 +270,6 @@ module match_lane #(
             for (int c = 0; c < WALKS; c++) begin
                 if (dispatch_valid[c]) begin
                     busy[c]          <= 1'b1;
-                    position[c]      <= dispatch_position[c * 16 +: 16];
-                    hash[c]          <= dispatch_hash[c * 11 +: 11];
-                    limit[c]         <= dispatch_limit[c * 13 +: 13];
-                    left[c]          <= dispatch_left[c * 4 +: 4];
-                    symbols[c]       <= dispatch_symbols[c * 192 +: 192];
                     candidate[c]     <= dispatch_restart[c] ? restart_position : dispatch_start[c * 16 +: 16];
                     fresh[c]         <= 1'b1;
                     need_read[c]     <= 1'b0;
@@ -344,18 +340,76 @@ module match_lane #(
                     full[c]          <= (best_length[c] >= 4'd8);
                     full_distance[c] <= best_distance[c];
                     if (acting && int'(actor) == c && (walk_push || prepend_push)) begin
-                        record_valid[c][free_record[c]]      <= 1'b1;
-                        record_done[c][free_record[c]]       <= 1'b0;
-                        record_generation[c][free_record[c]] <= record_generation[c][free_record[c]] + 2'd1;
-                        record_distance[c][free_record[c]]   <= prepend_push ? prepend_distance[12:0] : walk_distance[12:0];
+                        record_valid[c][free_record[c]] <= 1'b1;
+                        record_done[c][free_record[c]]  <= 1'b0;
                     end
-                    if (third_valid[c] && compare_best[c]) begin
-                        record_done[c][op_record[c][third_slot[c]]]   <= 1'b1;
-                        record_length[c][op_record[c][third_slot[c]]] <= compare_length[c];
-                        record_accept[c][op_record[c][third_slot[c]]] <= accept(ranked(compare_length[c]),
-                                                                                op_distance[c][third_slot[c]]);
-                    end
+                    if (third_valid[c] && compare_best[c])
+                        record_done[c][op_record[c][third_slot[c]]] <= 1'b1;
                 end
+            end
+        end
+    end
+
+    // load each context's search at dispatch
+    for (genvar c = 0; c < WALKS; c++) begin : gen_context
+        logic context_clk;
+
+        clock_gate u_context_gate (
+            .clk      (core_clk),
+            .enable   (dispatch_valid[c]),
+            .scan_en  (scan_en),
+            .gated_clk(context_clk)
+        );
+
+        always_ff @(posedge context_clk) begin
+            position[c] <= dispatch_position[c * 16 +: 16];
+            hash[c]     <= dispatch_hash[c * 11 +: 11];
+            limit[c]    <= dispatch_limit[c * 13 +: 13];
+            left[c]     <= dispatch_left[c * 4 +: 4];
+            symbols[c]  <= dispatch_symbols[c * 192 +: 192];
+        end
+    end
+
+    // write candidate records and their compare results
+    logic [WALKS-1:0] record_open;
+    logic [WALKS-1:0] record_push;
+    logic [WALKS-1:0] record_finish;
+
+    always_comb begin
+        for (int c = 0; c < WALKS; c++) begin
+            record_open[c]   = !reset && !parse_start && !(dispatch_valid[c] || (restart_hit[c] && !restart_prepend[c]));
+            record_push[c]   = record_open[c] && acting && int'(actor) == c && (walk_push || prepend_push);
+            record_finish[c] = record_open[c] && third_valid[c] && compare_best[c];
+        end
+    end
+
+    for (genvar c = 0; c < WALKS; c++) begin : gen_records
+        for (genvar r = 0; r < RECORDS; r++) begin : gen_record
+            logic push_clk;
+            logic finish_clk;
+
+            clock_gate u_push_gate (
+                .clk      (core_clk),
+                .enable   (record_push[c] && free_record[c] == 3'(r)),
+                .scan_en  (scan_en),
+                .gated_clk(push_clk)
+            );
+
+            always_ff @(posedge push_clk) begin
+                record_generation[c][r] <= record_generation[c][r] + 2'd1;
+                record_distance[c][r]   <= prepend_push ? prepend_distance[12:0] : walk_distance[12:0];
+            end
+
+            clock_gate u_finish_gate (
+                .clk      (core_clk),
+                .enable   (record_finish[c] && op_record[c][third_slot[c]] == 3'(r)),
+                .scan_en  (scan_en),
+                .gated_clk(finish_clk)
+            );
+
+            always_ff @(posedge finish_clk) begin
+                record_length[c][r] <= compare_length[c];
+                record_accept[c][r] <= accept(ranked(compare_length[c]), op_distance[c][third_slot[c]]);
             end
         end
     end
@@ -461,18 +515,53 @@ module match_lane #(
                     op_valid[c][free_slot[c]]      <= 1'b1;
                     op_finished[c][free_slot[c]]   <= 1'b0;
                     op_inflight[c][free_slot[c]]   <= 2'd0;
-                    op_epoch[c][free_slot[c]]      <= epoch[c];
-                    op_candidate[c][free_slot[c]]  <= prepend_push ? prepend_position[c] : candidate[c];
-                    op_distance[c][free_slot[c]]   <= prepend_push ? prepend_distance[12:0] : walk_distance[12:0];
                     op_word[c][free_slot[c]]       <= 2'd0;
                     op_issue_word[c][free_slot[c]] <= 2'd0;
                     op_length[c][free_slot[c]]     <= 4'd0;
-                    op_record[c][free_slot[c]]     <= free_record[c];
-                    op_generation[c][free_slot[c]] <= record_generation[c][free_record[c]] + 2'd1;
-                    op_last[c][free_slot[c]]       <= 2'(({3'd0, prepend_push ? prepend_position[c][1] : candidate[c][1], 1'b0}
-                                                          + {1'b0, left[c]} - 5'd1) >> 2);
                 end
             end
+        end
+    end
+
+    // load an op slot with its candidate
+    for (genvar c = 0; c < WALKS; c++) begin : gen_ops
+        for (genvar o = 0; o < OPS; o++) begin : gen_op
+            logic op_clk;
+
+            clock_gate u_op_gate (
+                .clk      (core_clk),
+                .enable   (!reset && !parse_start && acting && int'(actor) == c && (walk_push || prepend_push)
+                           && free_slot[c] == 2'(o)),
+                .scan_en  (scan_en),
+                .gated_clk(op_clk)
+            );
+
+            always_ff @(posedge op_clk) begin
+                op_epoch[c][o]      <= epoch[c];
+                op_candidate[c][o]  <= prepend_push ? prepend_position[c] : candidate[c];
+                op_distance[c][o]   <= prepend_push ? prepend_distance[12:0] : walk_distance[12:0];
+                op_record[c][o]     <= free_record[c];
+                op_generation[c][o] <= record_generation[c][free_record[c]] + 2'd1;
+                op_last[c][o]       <= 2'(({3'd0, prepend_push ? prepend_position[c][1] : candidate[c][1], 1'b0}
+                                          + {1'b0, left[c]} - 5'd1) >> 2);
+            end
+        end
+    end
+
+    // hold the window word of each context for its compare
+    for (genvar c = 0; c < WALKS; c++) begin : gen_window
+        logic window_clk;
+
+        clock_gate u_window_gate (
+            .clk      (core_clk),
+            .enable   (second_valid[c]),
+            .scan_en  (scan_en),
+            .gated_clk(window_clk)
+        );
+
+        always_ff @(posedge window_clk) begin
+            third_slot[c] <= second_slot[c];
+            third_data[c] <= window_read_data[c * 64 +: 64];
         end
     end
 
@@ -480,10 +569,6 @@ module match_lane #(
         for (int c = 0; c < WALKS; c++) begin
             if (op_issue[c] && window_grant[c])
                 second_slot[c] <= issue_slot[c];
-            if (second_valid[c]) begin
-                third_slot[c] <= second_slot[c];
-                third_data[c] <= window_read_data[c * 64 +: 64];
-            end
         end
     end
 

@@ -8,6 +8,7 @@ module selector #(
 ) (
     input  logic                   core_clk,
     input  logic                   reset,
+    input  logic                   scan_en,
     input  logic                   parse_start,
     input  logic [15:0]            group_count,
     input  logic                   clearing,
@@ -392,9 +393,19 @@ module selector #(
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (out_push)
-            out_entry[out_tail] <= out_word;
+    for (genvar k = 0; k < 4; k++) begin : gen_out
+        logic out_clk;
+
+        clock_gate u_out_gate (
+            .clk      (core_clk),
+            .enable   (out_push && out_tail == 2'(k)),
+            .scan_en  (scan_en),
+            .gated_clk(out_clk)
+        );
+
+        always_ff @(posedge out_clk) begin
+            out_entry[k] <= out_word;
+        end
     end
 
     assign step_valid    = (out_count != 3'd0);
@@ -479,17 +490,37 @@ module selector #(
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        for (int k = 0; k < 2; k++) begin
-            if (dispatch_now[k]) begin
-                dispatch_position[k * 16 +: 16] <= entry_position[chosen_entry[k]];
-                dispatch_hash[k * 11 +: 11]     <= entry_hash[chosen_entry[k]];
-                dispatch_start[k * 16 +: 16]    <= entry_start[chosen_entry[k]];
-                dispatch_limit[k * 13 +: 13]    <= entry_limit[chosen_entry[k]];
-                dispatch_left[k * 4 +: 4]       <= entry_left[chosen_entry[k]];
-                dispatch_symbols[k * 192 +: 192] <= twelve_at(ring_data, entry_position[chosen_entry[k]]);
-            end
+    for (genvar k = 0; k < 2; k++) begin : gen_dispatch
+        logic         bus_clk;
+        logic [15:0]  bus_position_out;
+        logic [10:0]  bus_hash_out;
+        logic [15:0]  bus_start_out;
+        logic [12:0]  bus_limit_out;
+        logic [3:0]   bus_left_out;
+        logic [191:0] bus_symbols_out;
+
+        clock_gate u_dispatch_gate (
+            .clk      (core_clk),
+            .enable   (dispatch_now[k]),
+            .scan_en  (scan_en),
+            .gated_clk(bus_clk)
+        );
+
+        always_ff @(posedge bus_clk) begin
+            bus_position_out <= entry_position[chosen_entry[k]];
+            bus_hash_out     <= entry_hash[chosen_entry[k]];
+            bus_start_out    <= entry_start[chosen_entry[k]];
+            bus_limit_out    <= entry_limit[chosen_entry[k]];
+            bus_left_out     <= entry_left[chosen_entry[k]];
+            bus_symbols_out  <= twelve_at(ring_data, entry_position[chosen_entry[k]]);
         end
+
+        assign dispatch_position[k * 16 +: 16]  = bus_position_out;
+        assign dispatch_hash[k * 11 +: 11]      = bus_hash_out;
+        assign dispatch_start[k * 16 +: 16]     = bus_start_out;
+        assign dispatch_limit[k * 13 +: 13]     = bus_limit_out;
+        assign dispatch_left[k * 4 +: 4]        = bus_left_out;
+        assign dispatch_symbols[k * 192 +: 192] = bus_symbols_out;
     end
 
     // broadcast each insert to the walks of the same hash
@@ -521,11 +552,17 @@ module selector #(
     logic         near_valid;
     logic         near_better;
 
-    always_ff @(posedge core_clk) begin
-        if (step_insert) begin
-            for (int q = 0; q < 12; q++)
-                near_symbols[q * 16 +: 16] <= ahead_symbols[q * 16 +: 16];
-        end
+    logic near_clk;
+
+    clock_gate u_near_gate (
+        .clk      (core_clk),
+        .enable   (step_insert),
+        .scan_en  (scan_en),
+        .gated_clk(near_clk)
+    );
+
+    always_ff @(posedge near_clk) begin
+        near_symbols <= ahead_symbols;
     end
 
     always_comb begin
@@ -609,89 +646,169 @@ module selector #(
     end
 
     // update the search table
-    always_ff @(posedge core_clk) begin
-        if (reset || parse_start) begin
-            for (int e = 0; e < SEARCHES; e++)
+    for (genvar e = 0; e < SEARCHES; e++) begin : gen_entry
+        logic        live_update;
+        logic [1:0]  alloc_hit;
+        logic        restart;
+        logic        result;
+        logic [3:0]  result_len;
+        logic [12:0] result_dist;
+        logic [3:0]  result_cnt;
+        logic [1:0]  capture_hit;
+        logic [1:0]  dispatch_hit;
+        logic        near_hit;
+        logic        result_load;
+        logic        start_load;
+        logic        count_load;
+        logic        best_load;
+        logic [2:0]  state_next;
+        logic        alloc_clk;
+        logic        start_clk;
+        logic        context_clk;
+        logic        count_clk;
+        logic        best_clk;
+
+        always_comb begin
+            live_update  = !reset && !parse_start;
+            alloc_hit[0] = alloc_take[0] && alloc_position[1 +: INDEX_BITS] == INDEX_BITS'(e);
+            alloc_hit[1] = alloc_take[1] && alloc_position[17 +: INDEX_BITS] == INDEX_BITS'(e);
+            restart = step_insert && e != int'(index) && entry_hash[e] == entry_hash[index]
+                      && entry_state[e] >= STATE_HEAD;
+            result      = 1'b0;
+            result_len  = 4'd0;
+            result_dist = 13'd0;
+            result_cnt  = 4'd0;
+            // an index and the next position bit tell a search from the one 64 positions later
+            for (int k = 0; k < 2; k++) begin
+                if (bus_valid[k] && bus_position[k][INDEX_BITS:1] == INDEX_BITS'(e)
+                    && bus_position[k][INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1]
+                    && entry_context[e] == bus_context[k]) begin
+                    result      = 1'b1;
+                    result_len  = bus_length[k];
+                    result_dist = bus_distance[k];
+                    result_cnt  = bus_count[k];
+                end
+            end
+            for (int b = 0; b < 2; b++)
+                capture_hit[b] = capture_valid[b] && capture_index[b * INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(e)
+                                 && capture_position[b * 16 + INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1]
+                                 && entry_state[e] == STATE_HEAD;
+            for (int k = 0; k < 2; k++)
+                dispatch_hit[k] = dispatch_now[k] && chosen_entry[k] == INDEX_BITS'(e);
+            near_hit    = near_found && near_entry == INDEX_BITS'(e);
+            result_load = result && entry_state[e] == STATE_WALK;
+
+            state_next = entry_state[e];
+            if (|capture_hit)
+                state_next = STATE_READY;
+            if (|dispatch_hit)
+                state_next = STATE_WALK;
+            if (result_load)
+                state_next = STATE_DONE;
+            if (near_hit)
+                state_next = STATE_DONE;
+            else if (step_insert && entry_state[e] == STATE_NEAR)
+                state_next = STATE_READY;
+            if (restart) begin
+                if (state_next == STATE_DONE && entry_state[e] == STATE_DONE && entry_count[e] < 4'd8)
+                    state_next = STATE_NEAR;
+                else if (state_next == STATE_DONE || state_next == STATE_NEAR)
+                    state_next = STATE_READY;
+            end
+
+            start_load = (|capture_hit) || restart;
+            count_load = result_load || (near_hit && near_valid);
+            best_load  = result_load || (near_hit && near_better);
+        end
+
+        always_ff @(posedge core_clk) begin
+            if (reset || parse_start)
                 entry_state[e] <= STATE_FREE;
-        end else begin
-            for (int e = 0; e < SEARCHES; e++) begin
-                logic restart;
-                logic result;
-                logic [3:0]  result_len;
-                logic [12:0] result_dist;
-                logic [2:0]  state_next;
-                logic [3:0]  result_cnt;
-                restart = step_insert && e != int'(index) && entry_hash[e] == entry_hash[index]
-                          && entry_state[e] >= STATE_HEAD;
-                result_cnt  = 4'd0;
-                result      = 1'b0;
-                result_len  = 4'd0;
-                result_dist = 13'd0;
-                // an index and the next position bit tell a search from the one 64 positions later
-                for (int k = 0; k < 2; k++) begin
-                    if (bus_valid[k] && bus_position[k][INDEX_BITS:1] == INDEX_BITS'(e)
-                        && bus_position[k][INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1]
-                        && entry_context[e] == bus_context[k]) begin
-                        result      = 1'b1;
-                        result_len  = bus_length[k];
-                        result_dist = bus_distance[k];
-                        result_cnt  = bus_count[k];
-                    end
-                end
-                if (alloc_take[0] && alloc_position[1 +: INDEX_BITS] == INDEX_BITS'(e)) begin
-                    entry_state[e]    <= alloc_has_hash[0] ? STATE_HEAD : STATE_NOHASH;
-                    entry_position[e] <= alloc_position[15:0];
-                    entry_hash[e]     <= alloc_hash[10:0];
-                    entry_left[e]     <= alloc_left[3:0];
-                    entry_limit[e]    <= alloc_limit[12:0];
-                end else if (alloc_take[1] && alloc_position[17 +: INDEX_BITS] == INDEX_BITS'(e)) begin
-                    entry_state[e]    <= alloc_has_hash[1] ? STATE_HEAD : STATE_NOHASH;
-                    entry_position[e] <= alloc_position[31:16];
-                    entry_hash[e]     <= alloc_hash[21:11];
-                    entry_left[e]     <= alloc_left[7:4];
-                    entry_limit[e]    <= alloc_limit[25:13];
-                end else begin
-                    state_next = entry_state[e];
-                    for (int b = 0; b < 2; b++) begin
-                        if (capture_valid[b] && capture_index[b * INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(e)
-                            && capture_position[b * 16 + INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1]
-                            && entry_state[e] == STATE_HEAD) begin
-                            state_next     = STATE_READY;
-                            entry_start[e] <= capture_start[b * 16 +: 16];
-                        end
-                    end
-                    for (int k = 0; k < 2; k++) begin
-                        if (dispatch_now[k] && chosen_entry[k] == INDEX_BITS'(e)) begin
-                            state_next       = STATE_WALK;
-                            entry_context[e] <= chosen_context[k];
-                        end
-                    end
-                    if (result && entry_state[e] == STATE_WALK) begin
-                        state_next        = STATE_DONE;
-                        entry_length[e]   <= result_len;
-                        entry_distance[e] <= result_dist;
-                        entry_count[e]    <= result_cnt;
-                    end
-                    if (near_found && near_entry == INDEX_BITS'(e)) begin
-                        state_next = STATE_DONE;
-                        if (near_valid)
-                            entry_count[e] <= entry_count[e] + 4'd1;
-                        if (near_better) begin
-                            entry_length[e]   <= near_length;
-                            entry_distance[e] <= near_distance[12:0];
-                        end
-                    end else if (step_insert && entry_state[e] == STATE_NEAR) begin
-                        state_next = STATE_READY;
-                    end
-                    if (restart) begin
-                        entry_start[e] <= resolved;
-                        if (state_next == STATE_DONE && entry_state[e] == STATE_DONE && entry_count[e] < 4'd8)
-                            state_next = STATE_NEAR;
-                        else if (state_next == STATE_DONE || state_next == STATE_NEAR)
-                            state_next = STATE_READY;
-                    end
-                    entry_state[e] <= state_next;
-                end
+            else if (alloc_hit[0])
+                entry_state[e] <= alloc_has_hash[0] ? STATE_HEAD : STATE_NOHASH;
+            else if (alloc_hit[1])
+                entry_state[e] <= alloc_has_hash[1] ? STATE_HEAD : STATE_NOHASH;
+            else
+                entry_state[e] <= state_next;
+        end
+
+        // load the search fields at allocation
+        clock_gate u_alloc_gate (
+            .clk      (core_clk),
+            .enable   (live_update && (|alloc_hit)),
+            .scan_en  (scan_en),
+            .gated_clk(alloc_clk)
+        );
+
+        always_ff @(posedge alloc_clk) begin
+            if (alloc_hit[0]) begin
+                entry_position[e] <= alloc_position[15:0];
+                entry_hash[e]     <= alloc_hash[10:0];
+                entry_left[e]     <= alloc_left[3:0];
+                entry_limit[e]    <= alloc_limit[12:0];
+            end else begin
+                entry_position[e] <= alloc_position[31:16];
+                entry_hash[e]     <= alloc_hash[21:11];
+                entry_left[e]     <= alloc_left[7:4];
+                entry_limit[e]    <= alloc_limit[25:13];
+            end
+        end
+
+        // load the start from the head read or the newest insert
+        clock_gate u_start_gate (
+            .clk      (core_clk),
+            .enable   (live_update && !(|alloc_hit) && start_load),
+            .scan_en  (scan_en),
+            .gated_clk(start_clk)
+        );
+
+        always_ff @(posedge start_clk) begin
+            if (restart)
+                entry_start[e] <= resolved;
+            else if (capture_hit[1])
+                entry_start[e] <= capture_start[31:16];
+            else
+                entry_start[e] <= capture_start[15:0];
+        end
+
+        // note the walk context at dispatch
+        clock_gate u_context_gate (
+            .clk      (core_clk),
+            .enable   (live_update && !(|alloc_hit) && (|dispatch_hit)),
+            .scan_en  (scan_en),
+            .gated_clk(context_clk)
+        );
+
+        always_ff @(posedge context_clk) begin
+            entry_context[e] <= dispatch_hit[1] ? chosen_context[1] : chosen_context[0];
+        end
+
+        // count the candidates and keep the best
+        clock_gate u_count_gate (
+            .clk      (core_clk),
+            .enable   (live_update && !(|alloc_hit) && count_load),
+            .scan_en  (scan_en),
+            .gated_clk(count_clk)
+        );
+
+        always_ff @(posedge count_clk) begin
+            entry_count[e] <= result_load ? result_cnt : entry_count[e] + 4'd1;
+        end
+
+        clock_gate u_best_gate (
+            .clk      (core_clk),
+            .enable   (live_update && !(|alloc_hit) && best_load),
+            .scan_en  (scan_en),
+            .gated_clk(best_clk)
+        );
+
+        always_ff @(posedge best_clk) begin
+            if (result_load) begin
+                entry_length[e]   <= result_len;
+                entry_distance[e] <= result_dist;
+            end else begin
+                entry_length[e]   <= near_length;
+                entry_distance[e] <= near_distance[12:0];
             end
         end
     end

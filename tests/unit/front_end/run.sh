@@ -2,7 +2,7 @@
 # Build the front-end unit testbench and check every case under several stall patterns
 set -e
 cd "$(dirname "$0")/../../.."
-out=build/front_end
+out=${OUT:-build/front_end}
 mkdir -p $out
 lanes=${LANES:-4}
 own="groups tiny repeats random_small mixed collide long worst huge"
@@ -18,7 +18,8 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
     -GLANES=$lanes --top-module front_end_tb -Mdir $out/obj_$lanes \
     tests/unit/front_end/front_end_tb.sv rtl/front_end.sv rtl/ingress.sv rtl/hasher.sv \
     rtl/head_table.sv rtl/match_lane.sv rtl/bank_xbar.sv rtl/selector.sv \
-    rtl/mem/sram_256x64.sv rtl/mem/models/fakeram_256x64.v > $out/build_$lanes.log 2>&1 || { tail -30 $out/build_$lanes.log; exit 1; }
+    rtl/mem/sram_256x64.sv rtl/mem/models/fakeram_256x64.v \
+    rtl/lib/clock_gate.sv rtl/lib/models/ICGx1_ASAP7_75t_R.sv > $out/build_$lanes.log 2>&1 || { tail -30 $out/build_$lanes.log; exit 1; }
 failed=0
 runs=0
 check() {
