@@ -546,8 +546,8 @@ Match lanes
 ~~~~~~~~~~~
 
 Each lane holds three walk contexts, so the default ``LANES`` = 3 gives 9
-and ``LANES`` = 4 gives 12. One context
-a cycle, in turn, checks its candidate and requests its chain entry. The
+and ``LANES`` = 4 gives 12. One context a cycle, in turn, checks its
+candidate and requests its chain entry. The
 chain step is a loop of two cycles. In the first, the candidate register
 drives the bank decode, the crossbar arbitration and the row mux into the
 chain bank. In the second, the macro output passes the forwarding mux
@@ -575,8 +575,11 @@ For each of the eight chain banks the crossbar grants the chain word write
 first, then one lane word, picked by a rotating one-hot priority. Every
 lane that asks for the granted word is served by the same read. Window
 banks grant the ingress write first, then the selector's extension read,
-then one context's word with the same rotation and merge. Read data return
-in the next cycle, selected by the bank registered at the request.
+then one context's word with the same rotation and merge. Chain data
+return in the next cycle, selected by the bank registered at the request.
+Window data are registered at the macro outputs, one register a bank, and
+selected in the cycle after that, so no logic sits behind the window
+macros.
 
 Selector
 ~~~~~~~~

@@ -6,6 +6,7 @@ module bank_xbar #(
 ) (
     input  logic                  core_clk,
     input  logic                  reset,
+    input  logic                  scan_en,
 
     input  logic                  chain_write_valid,
     input  logic [13:0]           chain_write_word,
@@ -159,27 +160,64 @@ module bank_xbar #(
         end
     end
 
-    // return read data in the next cycle
+    // return chain data in the next cycle
     logic [2:0] chain_return  [0:LANES-1];
     logic [2:0] window_return [0:WINDOWS-1];
     logic [2:0] select_return [0:1];
+    logic [2:0] window_source [0:WINDOWS-1];
+    logic [2:0] select_source [0:1];
 
     always_ff @(posedge core_clk) begin
         for (int l = 0; l < LANES; l++)
             chain_return[l] <= chain_bank[l];
-        for (int l = 0; l < WINDOWS; l++)
+        for (int l = 0; l < WINDOWS; l++) begin
             window_return[l] <= window_bank[l];
-        select_return[0] <= select_bank[0];
-        select_return[1] <= select_bank[1];
+            window_source[l] <= window_return[l];
+        end
+        for (int k = 0; k < 2; k++) begin
+            select_return[k] <= select_bank[k];
+            select_source[k] <= select_return[k];
+        end
     end
 
     always_comb begin
         for (int l = 0; l < LANES; l++)
             chain_read_data[l * 64 +: 64] = chain_mem_read_data[chain_return[l] * 64 +: 64];
+    end
+
+    // register window data at the macro outputs, one cycle before use
+    // The window macros' clock-to-output leaves no room for the bank select, so
+    // each bank's word is registered first and selected in the compare cycle.
+    logic [7:0]  window_reading;
+    logic [63:0] window_held [0:7];
+
+    always_ff @(posedge core_clk) begin
+        if (reset)
+            window_reading <= 8'd0;
+        else
+            window_reading <= window_mem_enable & ~window_mem_write;
+    end
+
+    for (genvar b = 0; b < 8; b++) begin : gen_window_bank
+        logic held_clk;
+
+        clock_gate u_held_gate (
+            .clk      (core_clk),
+            .enable   (window_reading[b]),
+            .scan_en  (scan_en),
+            .gated_clk(held_clk)
+        );
+
+        always_ff @(posedge held_clk) begin
+            window_held[b] <= window_mem_read_data[b * 64 +: 64];
+        end
+    end
+
+    always_comb begin
         for (int l = 0; l < WINDOWS; l++)
-            window_read_data[l * 64 +: 64] = window_mem_read_data[window_return[l] * 64 +: 64];
-        select_read_data[63:0]   = window_mem_read_data[select_return[0] * 64 +: 64];
-        select_read_data[127:64] = window_mem_read_data[select_return[1] * 64 +: 64];
+            window_read_data[l * 64 +: 64] = window_held[window_source[l]];
+        select_read_data[63:0]   = window_held[select_source[0]];
+        select_read_data[127:64] = window_held[select_source[1]];
     end
 
 endmodule

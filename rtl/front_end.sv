@@ -349,6 +349,7 @@ module front_end #(
     ) u_bank_xbar (
         .core_clk             (core_clk),
         .reset                (reset),
+        .scan_en              (scan_en),
         .chain_write_valid    (chain_write_valid),
         .chain_write_word     (chain_write_word),
         .chain_write_data     (chain_write_data),

@@ -548,28 +548,19 @@ module match_lane #(
         end
     end
 
-    // hold the window word of each context for its compare
-    for (genvar c = 0; c < WALKS; c++) begin : gen_window
-        logic window_clk;
-
-        clock_gate u_window_gate (
-            .clk      (core_clk),
-            .enable   (second_valid[c]),
-            .scan_en  (scan_en),
-            .gated_clk(window_clk)
-        );
-
-        always_ff @(posedge window_clk) begin
-            third_slot[c] <= second_slot[c];
-            third_data[c] <= window_read_data[c * 64 +: 64];
-        end
-    end
-
+    // follow each window read to its compare, the data arriving registered
     always_ff @(posedge core_clk) begin
         for (int c = 0; c < WALKS; c++) begin
             if (op_issue[c] && window_grant[c])
                 second_slot[c] <= issue_slot[c];
+            if (second_valid[c])
+                third_slot[c] <= second_slot[c];
         end
+    end
+
+    always_comb begin
+        for (int c = 0; c < WALKS; c++)
+            third_data[c] = window_read_data[c * 64 +: 64];
     end
 
     // report finished walks

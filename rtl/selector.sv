@@ -306,6 +306,7 @@ module selector #(
         end
     end
 
+    assign third_data     = select_read_data;
     assign select_request = {extend_issue_ok[1] && extend_issue_ok[0], extend_issue_ok[0]};
     assign select_word    = {extend_issue + 14'd1, extend_issue};
 
@@ -373,7 +374,6 @@ module selector #(
         second_word <= extend_issue;
         third_tag   <= second_tag;
         third_word  <= second_word;
-        third_data  <= select_read_data;
     end
 
     // queue the steps
