@@ -106,7 +106,8 @@ early: $(FLOW_BUILD)/placed.def
 signoff-ci:
 	signoff run signoff/aalst_enc.toml --only lock,design,bench
 
-ci: signoff-ci report equiv early check-floorplan check-floorplan-fails
+ci: signoff-ci check-floorplan-fails report
+	$(MAKE) -k -j2 equiv early check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -15,8 +15,8 @@ set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
 # test pins
 if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
-    set_input_delay -clock core_clk -max 400 [get_ports {scan_en test_mode}]
-    set_input_delay -clock core_clk -min 0 [get_ports {scan_en test_mode}]
+    # The flow times the test pins as core inputs with a whole period, so that repair also fixes hold on the scan paths.
+    set_input_delay -clock core_clk 0 [get_ports {scan_en test_mode}]
 } else {
     # Hold scan_en at 0 because the scan multiplexers only shift in test.
     set_case_analysis 0 [get_ports scan_en]

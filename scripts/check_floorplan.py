@@ -372,7 +372,7 @@ def trace_chains(design, chains, check):
         net = port_nets.get(f"scan_in[{chain}]")
         flops = []
         ending = None
-        for _ in range(CHAIN_LIMIT + 8):
+        for _ in range(len(scan_flops) + 1):
             ending, inst = next_stop(net, chain)
             if ending != "flop":
                 break
