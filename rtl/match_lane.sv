@@ -170,33 +170,57 @@ module match_lane #(
         end
     end
 
-    // rank the finished candidates of each list
+    // rank the finished candidates of each list in a tree of pairs
+    // On a tie the lower record wins the best and the higher one the oldest, as a
+    // scan from record 0 up would pick them.
     always_comb begin
         for (int c = 0; c < WALKS; c++) begin
+            logic        best_valid [0:2*RECORDS-2];
+            logic [3:0]  best_len   [0:2*RECORDS-2];
+            logic [12:0] best_dist  [0:2*RECORDS-2];
+            logic        old_valid  [0:2*RECORDS-2];
+            logic [12:0] old_dist   [0:2*RECORDS-2];
+            logic [2:0]  old_record [0:2*RECORDS-2];
             logic found_free;
-            logic [12:0] oldest;
-            best_length[c]   = 4'd0;
-            best_distance[c] = 13'd0;
-            free_record[c]   = 3'd0;
-            oldest_record[c] = 3'd0;
-            oldest           = 13'd0;
-            found_free       = 1'b0;
+
+            // leaves
             for (int r = 0; r < RECORDS; r++) begin
-                if (record_valid[c][r] && record_done[c][r]
-                    && record_accept[c][r]
-                    && (ranked(record_length[c][r]) > ranked(best_length[c])
-                        || (ranked(record_length[c][r]) == ranked(best_length[c])
-                            && record_distance[c][r] < best_distance[c]))) begin
-                    best_length[c]   = record_length[c][r];
-                    best_distance[c] = record_distance[c][r];
-                end
+                best_valid[RECORDS - 1 + r] = record_valid[c][r] && record_done[c][r] && record_accept[c][r]
+                                              && ranked(record_length[c][r]) != 4'd0;
+                best_len[RECORDS - 1 + r]   = record_length[c][r];
+                best_dist[RECORDS - 1 + r]  = record_distance[c][r];
+                old_valid[RECORDS - 1 + r]  = record_valid[c][r];
+                old_dist[RECORDS - 1 + r]   = record_distance[c][r];
+                old_record[RECORDS - 1 + r] = 3'(r);
+            end
+
+            // pairs, from the last inner node back to the root
+            for (int n = RECORDS - 2; n >= 0; n--) begin
+                logic take_right;
+                take_right = best_valid[2 * n + 2]
+                             && (!best_valid[2 * n + 1]
+                                 || ranked(best_len[2 * n + 2]) > ranked(best_len[2 * n + 1])
+                                 || (ranked(best_len[2 * n + 2]) == ranked(best_len[2 * n + 1])
+                                     && best_dist[2 * n + 2] < best_dist[2 * n + 1]));
+                best_valid[n] = best_valid[2 * n + 1] || best_valid[2 * n + 2];
+                best_len[n]   = take_right ? best_len[2 * n + 2] : best_len[2 * n + 1];
+                best_dist[n]  = take_right ? best_dist[2 * n + 2] : best_dist[2 * n + 1];
+                take_right = old_valid[2 * n + 2] && (!old_valid[2 * n + 1] || old_dist[2 * n + 2] >= old_dist[2 * n + 1]);
+                old_valid[n]  = old_valid[2 * n + 1] || old_valid[2 * n + 2];
+                old_dist[n]   = take_right ? old_dist[2 * n + 2] : old_dist[2 * n + 1];
+                old_record[n] = take_right ? old_record[2 * n + 2] : old_record[2 * n + 1];
+            end
+
+            best_length[c]   = best_valid[0] ? best_len[0] : 4'd0;
+            best_distance[c] = best_valid[0] ? best_dist[0] : 13'd0;
+            oldest_record[c] = old_record[0];
+
+            free_record[c] = 3'd0;
+            found_free     = 1'b0;
+            for (int r = 0; r < RECORDS; r++) begin
                 if (!record_valid[c][r] && !found_free) begin
                     found_free     = 1'b1;
                     free_record[c] = 3'(r);
-                end
-                if (record_valid[c][r] && record_distance[c][r] >= oldest) begin
-                    oldest           = record_distance[c][r];
-                    oldest_record[c] = 3'(r);
                 end
             end
         end

@@ -116,6 +116,22 @@ module selector #(
         twelve_at = position[1] ? words[223:32] : words[191:0];
     endfunction
 
+    // order the entries from the parse position on
+    function automatic logic [SEARCHES-1:0] from_parse(input logic [SEARCHES-1:0] entries,
+                                                       input logic [INDEX_BITS-1:0] start);
+        logic [2*SEARCHES-1:0] twice;
+        twice      = {entries, entries};
+        from_parse = twice[start +: SEARCHES];
+    endfunction
+
+    function automatic logic [INDEX_BITS-1:0] first_set(input logic [SEARCHES-1:0] entries);
+        first_set = '0;
+        for (int k = SEARCHES - 1; k >= 0; k--) begin
+            if (entries[k])
+                first_set = INDEX_BITS'(k);
+        end
+    endfunction
+
     // search table
     logic [2:0]  entry_state    [0:SEARCHES-1];
     logic [15:0] entry_position [0:SEARCHES-1];
@@ -196,12 +212,22 @@ module selector #(
     assign word_ready     = (write_word != resolved_word);
     assign group_end      = group_valid && (offset == group_length);
     assign index          = resolved[INDEX_BITS:1];
-    assign entry_match    = (entry_position[index] == resolved) && (entry_state[index] != STATE_FREE);
+    assign entry_match    = entry_live[index];
     assign out_space      = (out_count <= 3'd2);
+
+    // find the live searches by their upper position bits
+    // An entry's index is its position bits [INDEX_BITS:1], so it is live when its
+    // upper bits are those of the one position with that index in the next 2 * SEARCHES.
+    logic [14-INDEX_BITS:0] parse_block;
+    logic [14-INDEX_BITS:0] next_block;
+
+    assign parse_block = resolved[15:INDEX_BITS+1];
+    assign next_block  = parse_block + 1'b1;
 
     always_comb begin
         for (int e = 0; e < SEARCHES; e++)
-            entry_live[e] = (entry_state[e] != STATE_FREE) && (16'(entry_position[e] - resolved_even) < 16'(2 * SEARCHES));
+            entry_live[e] = (entry_state[e] != STATE_FREE)
+                            && entry_position[e][15:INDEX_BITS+1] == ((INDEX_BITS'(e) < index) ? next_block : parse_block);
     end
 
     // decide the step at the parse position
@@ -441,24 +467,19 @@ module selector #(
     logic [CONTEXT_BITS-1:0] chosen_context [0:1];
     logic [CONTEXTS-1:0]   context_free;
     logic [1:0]            dispatch_now;
+    logic [SEARCHES-1:0]   ready_entries;
+    logic [SEARCHES-1:0]   ready_order;
+    logic [SEARCHES-1:0]   ready_rest;
 
     always_comb begin
-        found_entry     = 2'b00;
-        chosen_entry[0] = '0;
-        chosen_entry[1] = '0;
-        for (int k = 0; k < SEARCHES; k++) begin
-            logic [INDEX_BITS-1:0] e;
-            e = resolved_even[INDEX_BITS:1] + INDEX_BITS'(k);
-            if (entry_live[e] && entry_state[e] == STATE_READY) begin
-                if (!found_entry[0]) begin
-                    found_entry[0]  = 1'b1;
-                    chosen_entry[0] = e;
-                end else if (!found_entry[1]) begin
-                    found_entry[1]  = 1'b1;
-                    chosen_entry[1] = e;
-                end
-            end
-        end
+        for (int e = 0; e < SEARCHES; e++)
+            ready_entries[e] = entry_live[e] && entry_state[e] == STATE_READY;
+        ready_order     = from_parse(ready_entries, index);
+        ready_rest      = ready_order & (ready_order - 1'b1);
+        found_entry[0]  = |ready_order;
+        found_entry[1]  = |ready_rest;
+        chosen_entry[0] = index + first_set(ready_order);
+        chosen_entry[1] = index + first_set(ready_rest);
         for (int x = 0; x < CONTEXTS; x++)
             context_free[x] = !context_busy[x] && !dispatch_target[x] && !dispatch_target[CONTEXTS + x];
         found_context     = 2'b00;
@@ -551,6 +572,8 @@ module selector #(
     logic [15:0]  near_distance;
     logic         near_valid;
     logic         near_better;
+    logic [SEARCHES-1:0] near_entries;
+    logic [SEARCHES-1:0] near_order;
 
     logic near_clk;
 
@@ -567,16 +590,11 @@ module selector #(
 
     always_comb begin
         logic run;
-        near_found = 1'b0;
-        near_entry = '0;
-        for (int k = 0; k < SEARCHES; k++) begin
-            logic [INDEX_BITS-1:0] e;
-            e = resolved_even[INDEX_BITS:1] + INDEX_BITS'(k);
-            if (!near_found && entry_live[e] && entry_state[e] == STATE_NEAR) begin
-                near_found = 1'b1;
-                near_entry = e;
-            end
-        end
+        for (int e = 0; e < SEARCHES; e++)
+            near_entries[e] = entry_live[e] && entry_state[e] == STATE_NEAR;
+        near_order = from_parse(near_entries, index);
+        near_found = |near_order;
+        near_entry = index + first_set(near_order);
         near_length = 4'd0;
         run = 1'b1;
         near_side = twelve_at(ring_data, entry_position[near_entry]);
