@@ -154,7 +154,9 @@ Second review
      - serious
      - Open. The alias mapping is not built in this revision, and the
        item stays listed with review finding 10.
-     - Not yet run: a bench decode with the alias mapping
+     - ``model/review_cases.py slot-order`` fails as expected: 128 of
+       4,096 slots of that table differ, and all 16 workload streams
+       decode to other tokens in alias order
    * - 18
      - No copy at an odd distance is found, because only even positions are
        searched and inserted. Rows of 1,001 residuals that repeat are coded
@@ -162,7 +164,9 @@ Second review
      - serious
      - Open. The proposed fix searches and inserts the position of each
        pair with the smaller hash, which keeps one search a pair.
-     - Not yet run: a case of repeated 1,001-residual rows
+     - ``model/review_cases.py odd-distance`` fails as expected: none of
+       a repeated 1,001-residual row is coded as a copy, against 99.7% for
+       1,000-residual rows
    * - 19
      - A copy cut at the group's end after the accept rule can fall below
        four residuals.
