@@ -68,6 +68,20 @@ dict for {flavour count} $flavours {
 }
 close $report
 
+# stop on a supply pin that repair left without a net
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    error "$open_supplies supply pins have no net"
+}
+
 # write the placed design for the checks
 write_def $build/placed.def
 write_verilog $build/placed.v
