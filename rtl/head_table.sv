@@ -67,6 +67,7 @@ module head_table #(
     logic [15:0] commit_value;
     logic [10:0] commit_hash;
     logic [63:0] commit_word;
+    logic        commit_writing;
 
     // sweep
     logic [1:0]  sweep_state;
@@ -150,7 +151,8 @@ module head_table #(
         end
     end
 
-    assign commit_hash = entry_hash[commit_slot];
+    assign commit_hash    = entry_hash[commit_slot];
+    assign commit_writing = commit_pending && !clearing;
 
     always_comb begin
         commit_word = entry_word[commit_slot];
@@ -266,8 +268,10 @@ module head_table #(
         for (int b = 0; b < 2; b++) begin
             read_hash[b] = entry_hash[read_index[b]];
             read_word[b] = mem_read_data[b * 64 +: 64];
-            if (mem_write[b] && mem_address[b * 8 +: 8] == read_hash[b][10:3])
-                read_word[b] = mem_write_data[b * 64 +: 64];
+            if (commit_writing && commit_hash[0] == b[0] && commit_hash[10:3] == read_hash[b][10:3])
+                read_word[b] = commit_word;
+            else if (sweep_write_grant && sweep_address == {read_hash[b][10:3], b[0]})
+                read_word[b] = sweep_clean;
             capture_valid[b]                        = read_valid[b];
             capture_index[b * INDEX_BITS +: INDEX_BITS] = read_index[b];
             capture_position[b * 16 +: 16]          = read_position[b];
@@ -280,13 +284,16 @@ module head_table #(
     // into the held words of the same address instead of reading the bucket again.
     for (genvar e = 0; e < SEARCHES; e++) begin : gen_word
         logic [1:0] read_hit;
+        logic       commit_hit;
+        logic       sweep_hit;
         logic       write_hit;
         logic       word_clk;
 
         assign read_hit[0] = read_valid[0] && read_index[0] == INDEX_BITS'(e);
         assign read_hit[1] = read_valid[1] && read_index[1] == INDEX_BITS'(e);
-        assign write_hit   = mem_write[entry_hash[e][0]] && !clearing
-                             && mem_address[entry_hash[e][0] * 8 +: 8] == entry_hash[e][10:3];
+        assign commit_hit  = commit_writing && {entry_hash[e][10:3], entry_hash[e][0]} == {commit_hash[10:3], commit_hash[0]};
+        assign sweep_hit   = sweep_write_grant && {entry_hash[e][10:3], entry_hash[e][0]} == sweep_address;
+        assign write_hit   = commit_hit || sweep_hit;
 
         clock_gate u_word_gate (
             .clk      (core_clk),
@@ -300,8 +307,10 @@ module head_table #(
                 entry_word[e] <= read_word[0];
             else if (read_hit[1])
                 entry_word[e] <= read_word[1];
+            else if (commit_hit)
+                entry_word[e] <= commit_word;
             else
-                entry_word[e] <= mem_write_data[entry_hash[e][0] * 64 +: 64];
+                entry_word[e] <= sweep_clean;
         end
     end
 

@@ -112,9 +112,10 @@ module match_lane #(
     logic [OPS-1:0] op_useful    [0:WALKS-1];
     logic [1:0]     op_inflight  [0:WALKS-1][0:OPS-1];
     logic [1:0]     op_issue_word [0:WALKS-1][0:OPS-1];
+    logic [13:0]    op_fetch_word [0:WALKS-1][0:OPS-1];
     logic [1:0]     op_last      [0:WALKS-1][0:OPS-1];
     logic [2:0]     op_epoch     [0:WALKS-1][0:OPS-1];
-    logic [15:0]    op_candidate [0:WALKS-1][0:OPS-1];
+    logic           op_odd_pair  [0:WALKS-1][0:OPS-1];
     logic [12:0]    op_distance  [0:WALKS-1][0:OPS-1];
     logic [1:0]     op_word      [0:WALKS-1][0:OPS-1];
     logic [3:0]     op_length    [0:WALKS-1][0:OPS-1];
@@ -469,7 +470,7 @@ module match_lane #(
                 issue_slot[c] = ahead_slot;
             op_issue[c] = found_next || found_ahead;
             window_request[c] = op_issue[c];
-            window_word[c * 14 +: 14] = op_candidate[c][issue_slot[c]][15:2] + 14'(op_issue_word[c][issue_slot[c]]);
+            window_word[c * 14 +: 14] = op_fetch_word[c][issue_slot[c]];
         end
     end
 
@@ -484,7 +485,7 @@ module match_lane #(
             run = 1'b1;
             for (int q = 0; q < 4; q++) begin
                 offset = $signed({2'b00, op_word[c][slot], 2'b00}) + 6'(q)
-                         - $signed({3'b000, op_candidate[c][slot][1], 1'b0});
+                         - $signed({3'b000, op_odd_pair[c][slot], 1'b0});
                 if (offset >= $signed({2'b00, op_length[c][slot]}) && offset < $signed({2'b00, left[c]})) begin
                     if (run && third_data[c][q * 16 +: 16] == symbols[c][offset[3:0] * 16 +: 16])
                         compare_length[c] = 4'(offset + 6'sd1);
@@ -518,6 +519,7 @@ module match_lane #(
                     if (op_issue[c] && window_grant[c] && issue_slot[c] == 2'(o)) begin
                         inflight = inflight + 2'd1;
                         op_issue_word[c][o] <= op_issue_word[c][o] + 2'd1;
+                        op_fetch_word[c][o] <= op_fetch_word[c][o] + 14'd1;
                     end
                     if (third_valid[c] && third_slot[c] == 2'(o)) begin
                         inflight = inflight - 2'd1;
@@ -541,6 +543,7 @@ module match_lane #(
                     op_inflight[c][free_slot[c]]   <= 2'd0;
                     op_word[c][free_slot[c]]       <= 2'd0;
                     op_issue_word[c][free_slot[c]] <= 2'd0;
+                    op_fetch_word[c][free_slot[c]] <= prepend_push ? prepend_position[c][15:2] : candidate[c][15:2];
                     op_length[c][free_slot[c]]     <= 4'd0;
                 end
             end
@@ -562,7 +565,7 @@ module match_lane #(
 
             always_ff @(posedge op_clk) begin
                 op_epoch[c][o]      <= epoch[c];
-                op_candidate[c][o]  <= prepend_push ? prepend_position[c] : candidate[c];
+                op_odd_pair[c][o]   <= prepend_push ? prepend_position[c][1] : candidate[c][1];
                 op_distance[c][o]   <= prepend_push ? prepend_distance[12:0] : walk_distance[12:0];
                 op_record[c][o]     <= free_record[c];
                 op_generation[c][o] <= record_generation[c][free_record[c]] + 2'd1;
