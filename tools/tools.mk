@@ -35,7 +35,7 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -ex
 
 # equivalence of the placed netlist with the RTL (eqcheck), in two proofs: RTL to synthesis with gatesyn's
 # hints, then synthesis to layout register by register; scan_out is taken off all three and scan_en held at 0
-EQUIV_WALL ?= 900
+EQUIV_WALL ?= 600
 EQUIV_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 define run_equivalence
 	@echo "== equivalence"
