@@ -43,6 +43,7 @@ module head_table #(
 
     logic [10:0] entry_hash [0:SEARCHES-1];
     logic [63:0] entry_word [0:SEARCHES-1];
+    logic [15:0] entry_bucket [0:SEARCHES-1][0:3];
 
     // clear
     logic [7:0]  clear_row;
@@ -151,7 +152,12 @@ module head_table #(
         end
     end
 
-    assign commit_hash    = entry_hash[commit_slot];
+    // The committed search's hash cannot change before its write, so it is taken
+    // every cycle from the parse position's entry and used in the next.
+    always_ff @(posedge core_clk) begin
+        commit_hash <= entry_hash[commit_index];
+    end
+
     assign commit_writing = commit_pending && !clearing;
 
     always_comb begin
@@ -282,35 +288,40 @@ module head_table #(
     // keep every search word current
     // A commit writes back the word that its search read, so every write is copied
     // into the held words of the same address instead of reading the bucket again.
+    // Held words of one address stay equal, so a commit changes only its own bucket
+    // in each of them and the word of the committed search is needed only for the macro.
     for (genvar e = 0; e < SEARCHES; e++) begin : gen_word
         logic [1:0] read_hit;
         logic       commit_hit;
         logic       sweep_hit;
-        logic       write_hit;
-        logic       word_clk;
 
         assign read_hit[0] = read_valid[0] && read_index[0] == INDEX_BITS'(e);
         assign read_hit[1] = read_valid[1] && read_index[1] == INDEX_BITS'(e);
         assign commit_hit  = commit_writing && {entry_hash[e][10:3], entry_hash[e][0]} == {commit_hash[10:3], commit_hash[0]};
         assign sweep_hit   = sweep_write_grant && {entry_hash[e][10:3], entry_hash[e][0]} == sweep_address;
-        assign write_hit   = commit_hit || sweep_hit;
 
-        clock_gate u_word_gate (
-            .clk      (core_clk),
-            .enable   ((|read_hit) || write_hit),
-            .scan_en  (scan_en),
-            .gated_clk(word_clk)
-        );
+        assign entry_word[e] = {entry_bucket[e][3], entry_bucket[e][2], entry_bucket[e][1], entry_bucket[e][0]};
 
-        always_ff @(posedge word_clk) begin
-            if (read_hit[0])
-                entry_word[e] <= read_word[0];
-            else if (read_hit[1])
-                entry_word[e] <= read_word[1];
-            else if (commit_hit)
-                entry_word[e] <= commit_word;
-            else
-                entry_word[e] <= sweep_clean;
+        for (genvar k = 0; k < 4; k++) begin : gen_bucket
+            logic bucket_clk;
+
+            clock_gate u_bucket_gate (
+                .clk      (core_clk),
+                .enable   ((|read_hit) || sweep_hit || (commit_hit && commit_hash[2:1] == 2'(k))),
+                .scan_en  (scan_en),
+                .gated_clk(bucket_clk)
+            );
+
+            always_ff @(posedge bucket_clk) begin
+                if (read_hit[0])
+                    entry_bucket[e][k] <= read_word[0][k * 16 +: 16];
+                else if (read_hit[1])
+                    entry_bucket[e][k] <= read_word[1][k * 16 +: 16];
+                else if (commit_hit)
+                    entry_bucket[e][k] <= commit_value;
+                else
+                    entry_bucket[e][k] <= sweep_clean[k * 16 +: 16];
+            end
         end
     end
 

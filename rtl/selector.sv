@@ -511,6 +511,8 @@ module selector #(
         end
     end
 
+    // Entry e always holds a position with bits [INDEX_BITS:1] equal to e, and the
+    // lookahead is indexed by those bits, so symbols are fetched by entry index.
     for (genvar k = 0; k < 2; k++) begin : gen_dispatch
         logic         bus_clk;
         logic [15:0]  bus_position_out;
@@ -533,7 +535,7 @@ module selector #(
             bus_start_out    <= entry_start[chosen_entry[k]];
             bus_limit_out    <= entry_limit[chosen_entry[k]];
             bus_left_out     <= entry_left[chosen_entry[k]];
-            bus_symbols_out  <= twelve_at(ring_data, entry_position[chosen_entry[k]]);
+            bus_symbols_out  <= twelve_at(ring_data, 16'({chosen_entry[k], 1'b0}));
         end
 
         assign dispatch_position[k * 16 +: 16]  = bus_position_out;
@@ -597,7 +599,7 @@ module selector #(
         near_entry = index + first_set(near_order);
         near_length = 4'd0;
         run = 1'b1;
-        near_side = twelve_at(ring_data, entry_position[near_entry]);
+        near_side = twelve_at(ring_data, 16'({near_entry, 1'b0}));
         for (int q = 0; q < 12; q++) begin
             if (run && 4'(q) < entry_left[near_entry]
                 && near_side[q * 16 +: 16] == near_symbols[q * 16 +: 16])
