@@ -593,7 +593,10 @@ finished walk results over a result bus. Steps leave through a queue of four
 entries. When a search's copy reached the compare's limit of 12 residuals,
 the selector extends it by reading two source words a cycle through the
 window banks and comparing them against the lookahead, up to 259 residuals
-or the group's end, and commits no other step meanwhile.
+or the group's end, and commits no other step meanwhile. The extension
+takes the group's end and the written words from registers loaded together
+in the cycle before, so a group end that arrives with its last word holds
+the extension back by one cycle instead of letting it pass the end.
 
 Each committed searched position is inserted: its bucket is written in the
 head table and its chain entry enters the chain word in assembly, a

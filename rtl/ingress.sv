@@ -228,7 +228,17 @@ module ingress (
         end
     end
 
-    assign group_valid  = (group_fill != 4'd0);
-    assign group_length = group_entry[group_head];
+    // keep the oldest length in a register, taking a push into the emptied head
+    logic [2:0] head_next;
+
+    assign head_next   = group_pop ? group_head + 3'd1 : group_head;
+    assign group_valid = (group_fill != 4'd0);
+
+    always_ff @(posedge core_clk) begin
+        if (group_push && group_tail == head_next)
+            group_length <= group_residuals + 32'(beat_count);
+        else
+            group_length <= group_entry[head_next];
+    end
 
 endmodule

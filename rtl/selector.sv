@@ -316,7 +316,20 @@ module selector #(
     end
 
     // extend a copy of twelve past the lane compare
-    assign extend_limit = (group_valid && (group_length - extend_offset) < 32'd259) ? 9'(group_length - extend_offset) : 9'd259;
+    // register the group limit with the group state and written words it came from
+    // An extension issues only from these three taken in the same cycle, so a group
+    // end that arrives with its last word is never passed.
+    logic [31:0] limit_base;
+    logic        extend_known;
+    logic [13:0] extend_written;
+
+    assign limit_base = extend_active ? extend_offset : offset;
+
+    always_ff @(posedge core_clk) begin
+        extend_known   <= group_valid;
+        extend_written <= write_word;
+        extend_limit   <= (group_valid && (group_length - limit_base) < 32'd259) ? 9'(group_length - limit_base) : 9'd259;
+    end
 
     // read two source words a cycle, the second only behind the first
     always_comb begin
@@ -328,7 +341,7 @@ module selector #(
             first_offset = {word, 2'b00} - extend_source;
             last_needed  = {word, 2'b00} + 16'd3 + {3'd0, extend_distance};
             extend_issue_ok[k] = extend_active && first_offset < {7'd0, extend_limit}
-                                 && (group_valid || 14'(last_needed[15:2] - resolved_word) < 14'(write_word - resolved_word));
+                                 && (extend_known || 14'(last_needed[15:2] - resolved_word) < 14'(extend_written - resolved_word));
         end
     end
 
