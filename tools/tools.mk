@@ -48,8 +48,9 @@ define run_equivalence
 	@cp $(1)/rtl/in/net.v $(1)/layout/in/golden.v
 	@python3 tools/equiv_netlist.py $(2) $(1)/layout/in/net.v
 	@python3 tools/equiv_job.py layout $(EQUIV_WALL) $(THREADS) $(EQUIV_LIBS) > $(1)/layout/job.yaml
-	@echo "   synthesis against the RTL"
-	@cd $(1)/rtl && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -1 equiv.log | cut -c1-400; exit $$status
-	@echo "   layout against synthesis"
-	@cd $(1)/layout && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -1 equiv.log | cut -c1-400; exit $$status
+	@echo "   synthesis against the RTL"; cd $(1)/rtl && eqcheck --config job.yaml > equiv.log 2>&1; rtl=$$?; \
+		tail -1 equiv.log | cut -c1-400; \
+		echo "   layout against synthesis"; cd $(1)/layout && eqcheck --config job.yaml > equiv.log 2>&1; layout=$$?; \
+		tail -1 equiv.log | cut -c1-400; \
+		test $$rtl -eq 0 && test $$layout -eq 0
 endef
