@@ -37,6 +37,7 @@ module front_end #(
     // lookahead and groups
     logic          clearing;
     logic [15:0]   resolved;
+    logic [16*(LANES+3)-1:0] resolved_copies;
     logic          window_write_valid;
     logic [13:0]   window_write_word;
     logic [63:0]   window_write_data;
@@ -147,7 +148,7 @@ module front_end #(
         .parse_start       (parse_start),
         .group_count       (group_count),
         .clearing          (clearing),
-        .resolved_word     (resolved[15:2]),
+        .resolved_word     (resolved_copies[15:2]),
         .window_write_valid(window_write_valid),
         .window_write_word (window_write_word),
         .window_write_data (window_write_data),
@@ -172,7 +173,7 @@ module front_end #(
         .ring_last     (ring_last),
         .ring_offset   (ring_offset),
         .write_word    (write_word),
-        .resolved      (resolved),
+        .resolved      (resolved_copies[31:16]),
         .alloc_valid   (alloc_valid),
         .alloc_ready   (alloc_ready),
         .alloc_position(alloc_position),
@@ -190,7 +191,7 @@ module front_end #(
         .scan_en         (scan_en),
         .parse_start     (parse_start),
         .clearing        (clearing),
-        .resolved        (resolved),
+        .resolved        (resolved_copies[47:32]),
         .alloc_valid     (alloc_valid),
         .alloc_ready     (alloc_ready),
         .alloc_position  (alloc_position),
@@ -231,6 +232,7 @@ module front_end #(
         .group_length     (group_length),
         .group_pop        (group_pop),
         .resolved         (resolved),
+        .resolved_copies  (resolved_copies),
         .alloc_take       (alloc_valid & {2{alloc_ready}}),
         .alloc_position   (alloc_position),
         .alloc_hash       (alloc_hash),
@@ -308,7 +310,7 @@ module front_end #(
             .reset            (reset),
             .scan_en          (scan_en),
             .parse_start      (parse_start),
-            .resolved         (resolved),
+            .resolved         (resolved_copies[16 * (l + 3) +: 16]),
             .dispatch_valid   (context_dispatch[WALKS * l +: WALKS]),
             .dispatch_position(context_position[WALKS * 16 * l +: WALKS * 16]),
             .dispatch_hash    (context_hash[WALKS * 11 * l +: WALKS * 11]),

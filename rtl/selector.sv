@@ -20,6 +20,7 @@ module selector #(
     input  logic [31:0]            group_length,
     output logic                   group_pop,
     output logic [15:0]            resolved,
+    output logic [16*(LANES+3)-1:0] resolved_copies,
 
     input  logic [1:0]             alloc_take,
     input  logic [31:0]            alloc_position,
@@ -116,12 +117,10 @@ module selector #(
         twelve_at = position[1] ? words[223:32] : words[191:0];
     endfunction
 
-    // order the entries from the parse position on
-    function automatic logic [SEARCHES-1:0] from_parse(input logic [SEARCHES-1:0] entries,
-                                                       input logic [INDEX_BITS-1:0] start);
-        logic [2*SEARCHES-1:0] twice;
-        twice      = {entries, entries};
-        from_parse = twice[start +: SEARCHES];
+    // split the entries at the parse position, the upper part being older
+    function automatic logic [SEARCHES-1:0] from_parse(input logic [INDEX_BITS-1:0] start);
+        for (int e = 0; e < SEARCHES; e++)
+            from_parse[e] = (INDEX_BITS'(e) >= start);
     endfunction
 
     function automatic logic [INDEX_BITS-1:0] first_set(input logic [SEARCHES-1:0] entries);
@@ -218,9 +217,11 @@ module selector #(
     // find the live searches by their upper position bits
     // An entry's index is its position bits [INDEX_BITS:1], so it is live when its
     // upper bits are those of the one position with that index in the next 2 * SEARCHES.
+    logic [SEARCHES-1:0]    parse_upper;
     logic [14-INDEX_BITS:0] parse_block;
     logic [14-INDEX_BITS:0] next_block;
 
+    assign parse_upper = from_parse(index);
     assign parse_block = resolved[15:INDEX_BITS+1];
     assign next_block  = parse_block + 1'b1;
 
@@ -303,13 +304,16 @@ module selector #(
     assign commit_position = resolved;
 
     // advance the parse position
+    // The other units take their own copies of it, one a lane, to keep its fan-out low.
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
             resolved <= 16'd0;
+            resolved_copies <= '0;
             offset   <= 32'd0;
             previous <= 16'd0;
         end else begin
             resolved <= step_next;
+            resolved_copies <= {(LANES + 3){step_next}};
             offset   <= offset_next;
             previous <= previous_next;
         end
@@ -481,18 +485,27 @@ module selector #(
     logic [CONTEXTS-1:0]   context_free;
     logic [1:0]            dispatch_now;
     logic [SEARCHES-1:0]   ready_entries;
-    logic [SEARCHES-1:0]   ready_order;
-    logic [SEARCHES-1:0]   ready_rest;
+    logic [SEARCHES-1:0]   ready_upper;
+    logic [SEARCHES-1:0]   ready_lower;
+    logic [SEARCHES-1:0]   upper_rest;
+    logic [SEARCHES-1:0]   lower_rest;
 
     always_comb begin
         for (int e = 0; e < SEARCHES; e++)
             ready_entries[e] = entry_live[e] && entry_state[e] == STATE_READY;
-        ready_order     = from_parse(ready_entries, index);
-        ready_rest      = ready_order & (ready_order - 1'b1);
-        found_entry[0]  = |ready_order;
-        found_entry[1]  = |ready_rest;
-        chosen_entry[0] = index + first_set(ready_order);
-        chosen_entry[1] = index + first_set(ready_rest);
+        ready_upper     = ready_entries & parse_upper;
+        ready_lower     = ready_entries & ~parse_upper;
+        upper_rest      = ready_upper & (ready_upper - 1'b1);
+        lower_rest      = ready_lower & (ready_lower - 1'b1);
+        found_entry[0]  = |ready_entries;
+        found_entry[1]  = (|upper_rest) || ((|ready_upper) && (|ready_lower)) || (|lower_rest);
+        chosen_entry[0] = (|ready_upper) ? first_set(ready_upper) : first_set(ready_lower);
+        if (|upper_rest)
+            chosen_entry[1] = first_set(upper_rest);
+        else if (|ready_upper)
+            chosen_entry[1] = first_set(ready_lower);
+        else
+            chosen_entry[1] = first_set(lower_rest);
         for (int x = 0; x < CONTEXTS; x++)
             context_free[x] = !context_busy[x] && !dispatch_target[x] && !dispatch_target[CONTEXTS + x];
         found_context     = 2'b00;
@@ -588,7 +601,7 @@ module selector #(
     logic         near_valid;
     logic         near_better;
     logic [SEARCHES-1:0] near_entries;
-    logic [SEARCHES-1:0] near_order;
+    logic [SEARCHES-1:0] near_upper;
 
     logic near_clk;
 
@@ -607,9 +620,9 @@ module selector #(
         logic run;
         for (int e = 0; e < SEARCHES; e++)
             near_entries[e] = entry_live[e] && entry_state[e] == STATE_NEAR;
-        near_order = from_parse(near_entries, index);
-        near_found = |near_order;
-        near_entry = index + first_set(near_order);
+        near_upper = near_entries & parse_upper;
+        near_found = |near_entries;
+        near_entry = (|near_upper) ? first_set(near_upper) : first_set(near_entries);
         near_length = 4'd0;
         run = 1'b1;
         near_side = twelve_at(ring_data, 16'({near_entry, 1'b0}));
