@@ -25,6 +25,9 @@ proc read_constraints {} {
     set ::env(SDC_TEST_PINS_FREE) 1
     read_sdc $::env(FLOW_SDC)
     source $::platform/setRC.tcl
+    # Give M8 and M9 the extraction rules' resistance, which the platform leaves out, so that drop analysis can run.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
     set_dont_use $::dont_use_cells
 }
 
