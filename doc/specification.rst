@@ -530,9 +530,12 @@ mask. The head table does not read the word again for the commit. It keeps
 one held word for each of the 32 search slots, loaded by that search's head
 read and updated by every later write to the same word (commits and sweep
 writes). The commit writes its slot's held word with its own bucket
-replaced. Because the history has one word for every search that can be
-outstanding, no insert is lost after a stall. The bucket's old value in the
-held word is the chain entry of the committed position.
+replaced. Held words of one address are always equal, so a commit changes
+only its own bucket in every held word of that address, and each bucket of
+a held word is loaded on its own. Because the history has one word for
+every search that can be outstanding, no insert is lost after a stall. The
+bucket's old value in the held word is the chain entry of the committed
+position.
 
 The sweep reads one word every 32 positions that the parse passes, all 512
 words within 16,384 positions. It holds the word it read, takes into it
@@ -915,11 +918,12 @@ its macros) while they hold no work, and the coder's pipeline while a pass
 is idle or stalled and each of its 24 record cells except when a read
 fills it. In the front end, every register group that is loaded as a whole
 has its own gate: the skid, lookahead and group-length entries of the
-ingress, the held hash and word of each head-table search, the search
-fields of each selector entry, the dispatch buses, the step queue, and each
-walk context, compare slot, candidate record and window data register of a
-match lane. Synthesis can infer more gates. The flow joins the test enable of
-every inferred gate to ``scan_en``.
+ingress, the held hash and each bucket of the held word of every head-table
+search, the search fields of each selector entry, the dispatch buses, the
+step queue, each walk context, compare slot and candidate record of a match
+lane, and the read data register of each window bank in the crossbar.
+Synthesis can infer more gates. The flow joins the test enable of every
+inferred gate to ``scan_en``.
 
 Floorplan
 ---------

@@ -480,14 +480,23 @@ module match_lane #(
             logic        run;
             logic signed [5:0] offset;
             logic [1:0]  slot;
+            logic [287:0] padded;
+            logic [2:0]  pair;
+            logic [63:0] facing;
             slot = third_slot[c];
             compare_length[c] = op_length[c][slot];
             run = 1'b1;
+
+            // take the four searched residuals that face the word, by residual pairs
+            padded = {64'd0, symbols[c], 32'd0};
+            pair   = {op_word[c][slot], 1'b0} + 3'(!op_odd_pair[c][slot]);
+            facing = padded[pair * 32 +: 64];
+
             for (int q = 0; q < 4; q++) begin
                 offset = $signed({2'b00, op_word[c][slot], 2'b00}) + 6'(q)
                          - $signed({3'b000, op_odd_pair[c][slot], 1'b0});
                 if (offset >= $signed({2'b00, op_length[c][slot]}) && offset < $signed({2'b00, left[c]})) begin
-                    if (run && third_data[c][q * 16 +: 16] == symbols[c][offset[3:0] * 16 +: 16])
+                    if (run && third_data[c][q * 16 +: 16] == facing[q * 16 +: 16])
                         compare_length[c] = 4'(offset + 6'sd1);
                     else
                         run = 1'b0;
