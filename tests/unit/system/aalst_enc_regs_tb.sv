@@ -61,7 +61,7 @@ module aalst_enc_regs_tb;
     logic [2:0]   m_axi_arsize;
     logic [1:0]   m_axi_arburst;
     logic         m_axi_rready;
-    logic [31:0]  scan_out;
+    logic [39:0]  scan_out;
 
     aalst_enc dut (
         .s_axis_tvalid(1'b0), .s_axis_tready, .s_axis_tdata(64'd0), .s_axis_tkeep(8'd0), .s_axis_tlast(1'b0),
@@ -75,7 +75,7 @@ module aalst_enc_regs_tb;
         .ahb_hreadyout(hreadyout), .ahb_hresp(hresp), .ahb_hrdata(hrdata), .irq,
         .ring_w_data, .ring_w_valid, .ring_e_data, .ring_e_valid,
         .core_clk, .core_rst_n, .fab_clk, .fab_rst_n,
-        .scan_en(1'b0), .test_mode(1'b0), .scan_in(32'd0), .scan_out
+        .scan_en(1'b0), .test_mode(1'b0), .scan_in(40'd0), .scan_out
     );
 
     int errors = 0;
