@@ -12,6 +12,7 @@ export FLOW_NETLIST := $(FLOW_BUILD)/synth/synth.v
 export FLOW_SDC
 
 .PHONY: all synth floorplan macros pins grid scan place stitch detail report picture check-floorplan \
+	listed-equiv listed-floorplan listed-review model-test \
 	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -106,8 +107,22 @@ early: $(FLOW_BUILD)/placed.def
 signoff-ci:
 	signoff run signoff/aalst_enc.toml --only lock,design,bench
 
-ci: signoff-ci check-floorplan-fails report
-	$(MAKE) -k -j2 equiv early check-floorplan
+# own checks, each under its key in signoff/pending
+listed-equiv: $(FLOW_BUILD)/placed.def
+	@sh scripts/listed.sh equivalence $(MAKE) --no-print-directory equiv
+
+listed-floorplan: $(FLOW_BUILD)/placed.def
+	@sh scripts/listed.sh check_floorplan $(MAKE) --no-print-directory check-floorplan
+
+listed-review:
+	@sh scripts/listed.sh review_slot_order python3 model/review_cases.py slot-order
+	@sh scripts/listed.sh review_odd_distance python3 model/review_cases.py odd-distance
+
+model-test:
+	python3 model/aalst_model.py --self-test
+
+ci: signoff-ci check-floorplan-fails model-test listed-review report
+	$(MAKE) -k -j2 listed-equiv early listed-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
