@@ -42,7 +42,16 @@ module hasher #(
     assign resolved_word = resolved[15:2];
 
     // skip positions that a copy has already covered
-    assign first = next_position - resolved_even >= 16'h8000 ? resolved_even : next_position;
+    // Word checks use offsets from the parse position, which stay below 20 for
+    // every position in range, instead of subtracting whole word addresses.
+    logic [15:0] gap;
+    logic [15:0] ahead;
+    logic [13:0] written;
+
+    assign gap         = next_position - resolved_even;
+    assign ahead       = gap[15] ? 16'd0 : gap;
+    assign written     = write_word - resolved_word;
+    assign first       = gap[15] ? resolved_even : next_position;
     assign position[0] = first;
     assign position[1] = first + 16'd2;
 
@@ -54,7 +63,10 @@ module hasher #(
         logic [15:0] mixed;
         logic [12:0] offset;
 
-        assign in_range[s] = (16'(position[s] - resolved_even) < 16'(2 * SEARCHES));
+        logic [15:0] relative;
+
+        assign relative    = ahead + 16'(2 * s);
+        assign in_range[s] = (relative < 16'(2 * SEARCHES));
 
         // find the residuals left in the group, up to twelve
         always_comb begin
@@ -70,7 +82,7 @@ module hasher #(
                 count = ring_count[word[3:0] * 3 +: 3];
                 reach = 5'(4 * k) + {2'd0, count} - {3'd0, position[s][1], 1'b0};
                 if (!decided) begin
-                    if (14'(word - resolved_word) >= 14'(write_word - resolved_word)) begin
+                    if (14'(({resolved[1], 1'b0} + relative) >> 2) + 14'(k) >= written) begin
                         decided = 1'b1;
                     end else if (ring_last[word[3:0]]) begin
                         decided  = 1'b1;
