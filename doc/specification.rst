@@ -587,19 +587,22 @@ macros.
 Selector
 ~~~~~~~~
 
-The selector holds a table of 32 searches, indexed by position bits
-[5:1], and commits one parse step a cycle from the parse position: a
-literal for an odd position or one without a hash, the result of a
-finished search, or a group end. Each cycle it dispatches the two oldest
-searches whose start is known to free walk contexts and takes up to two
-finished walk results over a result bus. Steps leave through a queue of four
-entries. When a search's copy reached the compare's limit of 12 residuals,
-the selector extends it by reading two source words a cycle through the
-window banks and comparing them against the lookahead, up to 259 residuals
-or the group's end, and commits no other step meanwhile. The extension
-takes the group's end and the written words from registers loaded together
-in the cycle before, so a group end that arrives with its last word holds
-the extension back by one cycle instead of letting it pass the end.
+The selector holds a table of 32 searches, indexed by position bits [5:1],
+and commits one parse step a cycle from the parse position: a literal for
+an odd position or one without a hash, the result of a finished search, or
+a group end. Each cycle it dispatches the two oldest searches whose start
+is known to free walk contexts and takes up to two finished walk results
+over a result bus. A dispatched search's twelve residuals follow its other
+fields one cycle later, read from the lookahead by entry index, which is in
+time because a context compares its first window word no earlier than three
+cycles after the dispatch. Steps leave through a queue of four entries.
+When a search's copy reached the compare's limit of 12 residuals, the
+selector extends it by reading two source words a cycle through the window
+banks and comparing them against the lookahead, up to 259 residuals or the
+group's end, and commits no other step meanwhile. The extension takes the
+group's end and the written words from registers loaded together in the
+cycle before, so a group end that arrives with its last word holds the
+extension back by one cycle instead of letting it pass the end.
 
 Each committed searched position is inserted: its bucket is written in the
 head table and its chain entry enters the chain word in assembly, a

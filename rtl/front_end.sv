@@ -77,7 +77,9 @@ module front_end #(
     logic [25:0]            dispatch_limit;
     logic [7:0]             dispatch_left;
     logic [383:0]           dispatch_symbols;
+    logic [2*CONTEXTS-1:0]  symbols_target;
     logic [CONTEXTS-1:0]    context_dispatch;
+    logic [CONTEXTS-1:0]    context_symbols_valid;
     logic [CONTEXTS*16-1:0] context_position;
     logic [CONTEXTS*11-1:0] context_hash;
     logic [CONTEXTS*16-1:0] context_start;
@@ -250,6 +252,7 @@ module front_end #(
         .chain_position   (chain_position),
         .chain_value      (chain_value),
         .dispatch_target  (dispatch_target),
+        .symbols_target   (symbols_target),
         .dispatch_position(dispatch_position),
         .dispatch_hash    (dispatch_hash),
         .dispatch_start   (dispatch_start),
@@ -297,7 +300,8 @@ module front_end #(
             context_start[x * 16 +: 16]    = dispatch_start[bus * 16 +: 16];
             context_limit[x * 13 +: 13]    = dispatch_limit[bus * 13 +: 13];
             context_left[x * 4 +: 4]       = dispatch_left[bus * 4 +: 4];
-            context_symbols[x * 192 +: 192] = dispatch_symbols[bus * 192 +: 192];
+            context_symbols_valid[x]        = symbols_target[x] || symbols_target[CONTEXTS + x];
+            context_symbols[x * 192 +: 192] = dispatch_symbols[symbols_target[CONTEXTS + x] * 192 +: 192];
         end
     end
 
@@ -317,6 +321,7 @@ module front_end #(
             .dispatch_start   (context_start[WALKS * 16 * l +: WALKS * 16]),
             .dispatch_limit   (context_limit[WALKS * 13 * l +: WALKS * 13]),
             .dispatch_left    (context_left[WALKS * 4 * l +: WALKS * 4]),
+            .symbols_valid    (context_symbols_valid[WALKS * l +: WALKS]),
             .dispatch_symbols (context_symbols[WALKS * 192 * l +: WALKS * 192]),
             .restart_valid    (restart_valid),
             .restart_hash     (restart_hash),

@@ -15,6 +15,7 @@ module match_lane #(
     input  logic [WALKS*16-1:0]  dispatch_start,
     input  logic [WALKS*13-1:0]  dispatch_limit,
     input  logic [WALKS*4-1:0]   dispatch_left,
+    input  logic [WALKS-1:0]     symbols_valid,
     input  logic [WALKS*192-1:0] dispatch_symbols,
 
     input  logic          restart_valid,
@@ -391,7 +392,20 @@ module match_lane #(
             hash[c]     <= dispatch_hash[c * 11 +: 11];
             limit[c]    <= dispatch_limit[c * 13 +: 13];
             left[c]     <= dispatch_left[c * 4 +: 4];
-            symbols[c]  <= dispatch_symbols[c * 192 +: 192];
+        end
+
+        // the searched residuals follow a cycle after the search
+        logic symbols_clk;
+
+        clock_gate u_symbols_gate (
+            .clk      (core_clk),
+            .enable   (symbols_valid[c]),
+            .scan_en  (scan_en),
+            .gated_clk(symbols_clk)
+        );
+
+        always_ff @(posedge symbols_clk) begin
+            symbols[c] <= dispatch_symbols[c * 192 +: 192];
         end
     end
 

@@ -41,6 +41,7 @@ module selector #(
     input  logic [15:0]            chain_value,
 
     output logic [2*WALKS*LANES-1:0] dispatch_target,
+    output logic [2*WALKS*LANES-1:0] symbols_target,
     output logic [31:0]            dispatch_position,
     output logic [21:0]            dispatch_hash,
     output logic [31:0]            dispatch_start,
@@ -528,7 +529,9 @@ module selector #(
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
             dispatch_target <= '0;
+            symbols_target  <= '0;
         end else begin
+            symbols_target  <= dispatch_target;
             dispatch_target <= '0;
             for (int k = 0; k < 2; k++) begin
                 if (dispatch_now[k])
@@ -547,6 +550,8 @@ module selector #(
         logic [12:0]  bus_limit_out;
         logic [3:0]   bus_left_out;
         logic [191:0] bus_symbols_out;
+        logic [INDEX_BITS-1:0] bus_entry;
+        logic         symbols_clk;
 
         clock_gate u_dispatch_gate (
             .clk      (core_clk),
@@ -561,7 +566,22 @@ module selector #(
             bus_start_out    <= entry_start[chosen_entry[k]];
             bus_limit_out    <= entry_limit[chosen_entry[k]];
             bus_left_out     <= entry_left[chosen_entry[k]];
-            bus_symbols_out  <= twelve_at(ring_data, 16'({chosen_entry[k], 1'b0}));
+            bus_entry        <= chosen_entry[k];
+        end
+
+        // send the searched residuals a cycle after the search
+        // A context compares its first window word at least three cycles after its
+        // dispatch, and a live search's lookahead words stay in place until the parse
+        // passes them, so the symbols are read from the registered entry index.
+        clock_gate u_symbols_gate (
+            .clk      (core_clk),
+            .enable   (dispatch_target[k * CONTEXTS +: CONTEXTS] != '0),
+            .scan_en  (scan_en),
+            .gated_clk(symbols_clk)
+        );
+
+        always_ff @(posedge symbols_clk) begin
+            bus_symbols_out <= twelve_at(ring_data, 16'({bus_entry, 1'b0}));
         end
 
         assign dispatch_position[k * 16 +: 16]  = bus_position_out;
