@@ -250,14 +250,29 @@ module match_lane #(
     // check one candidate, or the prepended insert, and read its chain entry
     assign walk_active   = acting && busy[actor] && !stopped[actor] && !full[actor] && !reading[actor]
                            && !restart_hit[actor] && !abort[actor] && !prepend[actor];
-    assign walk_distance = position[actor] - candidate[actor];
-    assign walk_valid    = walk_distance != 16'd0 && walk_distance <= {3'd0, limit[actor]}
-                           && walk_distance > {3'd0, last_distance[actor]} && count[actor] < 4'd8;
+    // find every context's distances in parallel with the choice of the actor
+    logic [15:0]      context_distance [0:WALKS-1];
+    logic [15:0]      context_prepend  [0:WALKS-1];
+    logic [WALKS-1:0] context_valid;
+    logic [WALKS-1:0] context_near;
+
+    always_comb begin
+        for (int c = 0; c < WALKS; c++) begin
+            context_distance[c] = position[c] - candidate[c];
+            context_prepend[c]  = position[c] - prepend_position[c];
+            context_valid[c]    = context_distance[c] != 16'd0 && context_distance[c] <= {3'd0, limit[c]}
+                                  && context_distance[c] > {3'd0, last_distance[c]} && count[c] < 4'd8;
+            context_near[c]     = context_prepend[c] <= {3'd0, limit[c]};
+        end
+    end
+
+    assign walk_distance = context_distance[actor];
+    assign walk_valid    = context_valid[actor];
     assign walk_push     = walk_active && fresh[actor] && walk_valid && op_free[actor];
 
-    assign prepend_distance = position[actor] - prepend_position[actor];
+    assign prepend_distance = context_prepend[actor];
     assign prepend_take     = acting && busy[actor] && prepend[actor] && !restart_hit[actor] && !abort[actor] && op_free[actor];
-    assign prepend_push     = prepend_take && prepend_distance <= {3'd0, limit[actor]};
+    assign prepend_push     = prepend_take && context_near[actor];
 
     assign chain_request = walk_active && (fresh[actor] || need_read[actor]);
     assign chain_word    = candidate[actor][15:2];
