@@ -162,7 +162,13 @@ module head_table #(
 
     always_comb begin
         commit_word = entry_word[commit_slot];
-        commit_word[{commit_hash[2:1], 4'd0} +: 16] = commit_value;
+
+        // Write the bucket through fixed slices, because a written-back netlist of a variable part-select write is misread by Verilator.
+        for (int b = 0; b < 4; b++) begin
+            if (commit_hash[2:1] == 2'(b)) begin
+                commit_word[b * 16 +: 16] = commit_value;
+            end
+        end
     end
 
     assign chain_valid    = commit_pending;

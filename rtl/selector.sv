@@ -888,7 +888,11 @@ module selector #(
             chain_write_valid <= 1'b0;
             if (chain_valid) begin
                 if (assembly_valid && assembly_word == chain_position[15:2]) begin
-                    assembly_data[{chain_position[1], 5'd0} +: 16] <= chain_value;
+                    if (chain_position[1]) begin
+                        assembly_data[47:32] <= chain_value;
+                    end else begin
+                        assembly_data[15:0] <= chain_value;
+                    end
                 end else begin
                     chain_write_valid <= assembly_valid;
                     chain_write_word  <= assembly_word;
