@@ -15,4 +15,4 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Pin Markers" visible true
-save_image -width 1200 $build/reports/layout.png
+save_image -width 800 $build/reports/layout.png
