@@ -194,3 +194,46 @@ Second review
      - The candidates are the newest eight committed positions, late
        commits included (specification, section Parse rules).
      - Bench run ``stalls``
+
+Changes after the review
+------------------------
+
+These changes to the planned structure were made while the RTL was written,
+each for a failing case that a unit bench or a run showed. They have not
+had a second review of their own yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 23
+     - With two walks a lane, a walk that drains its compares leaves the
+       chain loop idle, and three lanes reach only 1.38 residuals a cycle on
+       the workload against 1.5.
+     - serious
+     - Three walk contexts a lane under a round-robin chain port. The
+       chain-step loop keeps its two cycles, but the context choice joins
+       its first cycle, and its forwarding mux takes the word in assembly
+       and the write in flight (3:1, not 2:1).
+     - Bench run ``workload`` (1.533 with three lanes); placed chain-loop
+       slack in runs/
+   * - 24
+     - The block synthesized to 178,987 cells with four lanes, over the
+       ceiling of 100,000 and 3.6 times the planned size.
+     - serious
+     - Three lanes, explicit clock gates on register groups that load
+       together (which removes their hold multiplexers), a smaller coder.
+       Still 128,507 cells, so the item stays open.
+     - ``make synth``; runs/02-area-and-clock-gates
+   * - 25
+     - A write to a variable part-select is read correctly by Yosys but
+       written back in a form that Verilator misreads, so the mutant runs
+       failed with no mutant on.
+     - moderate
+     - Such writes go through fixed slices.
+     - Mutant run; runs/03-mutant-readback
