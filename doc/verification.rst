@@ -206,3 +206,10 @@ The testbench does not check the following:
 * Exact values of ``CODE_FULL_CYCLES`` and ``CODE_FULL_TOKENS`` beyond
   their ratio.
 * Ring data in the two cycles after a fabric reset.
+* Latency and throughput beyond the figures. The specification gives no
+  cycle bound for a parse step, a crossbar grant or a write request, so a
+  change that only delays them passes every run as long as the result and
+  the port rules hold.
+* The row mapping inside a macro. Firmware and the coder reach the ANS
+  tables through the same address pins, so a permuted row is not seen at
+  the ports.
