@@ -105,7 +105,7 @@ early: $(FLOW_BUILD)/placed.def
 	signoff run signoff/aalst_enc.toml --early $(FLOW_BUILD)/placed.def
 
 signoff-ci:
-	signoff run signoff/aalst_enc.toml --only lock,design,bench
+	signoff run signoff/aalst_enc.toml --only lock,design,bench,mutants -j 8
 
 # own checks, each under its key in signoff/pending
 listed-equiv: $(FLOW_BUILD)/placed.def
