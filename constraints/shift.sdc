@@ -14,7 +14,7 @@ set_clock_uncertainty -setup 50 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
 # test mode
-# Hold test_mode at 1 because the tester keeps it there for the whole scan session.
+# Hold test_mode at 1 because the tester keeps it there for the whole scan test.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads on every port
