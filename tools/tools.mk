@@ -54,3 +54,10 @@ define run_equivalence
 		tail -1 equiv.log | cut -c1-400; \
 		test $$rtl -eq 0 && test $$layout -eq 0
 endef
+
+# bench runs in the simulator (poppy), two-state from a random start of the design
+SIM_MODELS = $(wildcard rtl/mem/models/*.v) rtl/lib/models/ICGx1_ASAP7_75t_R.sv
+define run_simulation
+	poppy sim -f tb/files.f $(RTL_FILES) $(SIM_MODELS) --top aalst_enc_tb --timescale 1ns/1ps \
+		--two-state=random:$(2) --two-state-module $(TOP) --threads $(THREADS) +test=$(1) +period_ns=1.0
+endef
