@@ -12,7 +12,7 @@ export FLOW_NETLIST := $(FLOW_BUILD)/synth/synth.v
 export FLOW_SDC
 
 .PHONY: all synth floorplan macros pins grid scan place stitch detail report picture check-floorplan \
-	listed-equiv listed-floorplan listed-review model-test \
+	listed-equiv listed-floorplan listed-review model-test sim \
 	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -118,10 +118,20 @@ listed-review:
 	@sh scripts/listed.sh review_slot_order python3 model/review_cases.py slot-order
 	@sh scripts/listed.sh review_odd_distance python3 model/review_cases.py odd-distance
 
+# every bench run in the simulator as well as Verilator
+BENCH_RUNS := workload worst groups stalls reset_core reset_fab reset_both bridge_reset saturate firmware sweep random
+sim:
+	@mkdir -p $(FLOW_BUILD)/sim
+	@for run in $(BENCH_RUNS); do \
+		$(call run_simulation,$$run,1) > $(FLOW_BUILD)/sim/$$run.log 2>&1; \
+		if tail -1 $(FLOW_BUILD)/sim/$$run.log | grep -qx "BENCH PASS"; then echo "   $$run passed"; \
+		else echo "   $$run FAILED"; tail -5 $(FLOW_BUILD)/sim/$$run.log; exit 1; fi; \
+	done
+
 model-test:
 	python3 model/aalst_model.py --self-test
 
-ci: signoff-ci check-floorplan-fails model-test listed-review report
+ci: signoff-ci sim check-floorplan-fails model-test listed-review report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan
 
 clean-flow:
