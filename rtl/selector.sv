@@ -660,12 +660,6 @@ module selector #(
     end
 
     // take two finished walks a cycle, the others hold their results
-    logic [1:0]              bus_valid;
-    logic [CONTEXT_BITS-1:0] bus_context  [0:1];
-    logic [15:0]             bus_position [0:1];
-    logic [3:0]              bus_length   [0:1];
-    logic [12:0]             bus_distance [0:1];
-    logic [3:0]              bus_count    [0:1];
     logic [CONTEXT_BITS-1:0] result_start;
 
     always_ff @(posedge core_clk) begin
@@ -676,36 +670,17 @@ module selector #(
     end
 
     always_comb begin
-        bus_valid     = 2'b00;
+        logic [1:0] taken;
+        taken         = 2'b00;
         result_accept = '0;
-        for (int k = 0; k < 2; k++) begin
-            bus_context[k]  = '0;
-            bus_position[k] = 16'd0;
-            bus_length[k]   = 4'd0;
-            bus_distance[k] = 13'd0;
-            bus_count[k]    = 4'd0;
-        end
         for (int j = 0; j < CONTEXTS; j++) begin
             int x;
             x = int'(result_start) + j;
             if (x >= CONTEXTS)
                 x = x - CONTEXTS;
-            if (result_valid[x] && !bus_valid[1]) begin
-                if (!bus_valid[0]) begin
-                    bus_valid[0]    = 1'b1;
-                    bus_context[0]  = CONTEXT_BITS'(x);
-                    bus_position[0] = result_position[x * 16 +: 16];
-                    bus_length[0]   = result_length[x * 4 +: 4];
-                    bus_distance[0] = result_distance[x * 13 +: 13];
-                    bus_count[0]    = result_count[x * 4 +: 4];
-                end else begin
-                    bus_valid[1]    = 1'b1;
-                    bus_context[1]  = CONTEXT_BITS'(x);
-                    bus_position[1] = result_position[x * 16 +: 16];
-                    bus_length[1]   = result_length[x * 4 +: 4];
-                    bus_distance[1] = result_distance[x * 13 +: 13];
-                    bus_count[1]    = result_count[x * 4 +: 4];
-                end
+            if (result_valid[x] && !taken[1]) begin
+                taken[1]         = taken[0];
+                taken[0]         = 1'b1;
                 result_accept[x] = 1'b1;
             end
         end
@@ -716,6 +691,7 @@ module selector #(
         logic        live_update;
         logic [1:0]  alloc_hit;
         logic        restart;
+        logic [CONTEXT_BITS-1:0] walk;
         logic        result;
         logic [3:0]  result_len;
         logic [12:0] result_dist;
@@ -740,21 +716,17 @@ module selector #(
             alloc_hit[1] = alloc_take[1] && alloc_position[17 +: INDEX_BITS] == INDEX_BITS'(e);
             restart = step_insert && e != int'(index) && entry_hash[e] == entry_hash[index]
                       && entry_state[e] >= STATE_HEAD;
-            result      = 1'b0;
-            result_len  = 4'd0;
-            result_dist = 13'd0;
-            result_cnt  = 4'd0;
-            // an index and the next position bit tell a search from the one 64 positions later
-            for (int k = 0; k < 2; k++) begin
-                if (bus_valid[k] && bus_position[k][INDEX_BITS:1] == INDEX_BITS'(e)
-                    && bus_position[k][INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1]
-                    && entry_context[e] == bus_context[k]) begin
-                    result      = 1'b1;
-                    result_len  = bus_length[k];
-                    result_dist = bus_distance[k];
-                    result_cnt  = bus_count[k];
-                end
-            end
+            // take the result of the entry's own walk context
+            // The entry selects by its registered context rather than from the two accepted
+            // results, so only the accept bit waits for the arbitration. An index and the next
+            // position bit tell a search from the one 64 positions later.
+            walk        = entry_context[e];
+            result      = result_accept[walk]
+                          && result_position[walk * 16 + 1 +: INDEX_BITS] == INDEX_BITS'(e)
+                          && result_position[walk * 16 + INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1];
+            result_len  = result_length[walk * 4 +: 4];
+            result_dist = result_distance[walk * 13 +: 13];
+            result_cnt  = result_count[walk * 4 +: 4];
             for (int b = 0; b < 2; b++)
                 capture_hit[b] = capture_valid[b] && capture_index[b * INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(e)
                                  && capture_position[b * 16 + INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1]
