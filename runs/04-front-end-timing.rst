@@ -40,3 +40,12 @@ would have cut a cycle each from these paths (one dispatch a cycle, a
 pipelined near compare, a registered result bus) cost the workload rate
 its margin over 1.5 and were not taken. The next step is to compute the
 step decision's per-entry match vectors one step ahead.
+
+A later step (commit 9ed38b1) let each search entry load the result of its
+own walk context by its registered context index instead of through the
+selector's result bus. WNS moved from -572 to -557 ps and TNS from -1,083 to
+-982 ns, with the same rates. Failing endpoints rose from 4,888 to 5,401,
+mostly in the head table and lane 0, which the placement's run-to-run spread
+can explain but which was not checked. The worst path now starts at the
+parse position register and runs through the near compare into the entry
+length.

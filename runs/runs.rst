@@ -55,3 +55,12 @@ the placed standard-cell area without macros (15,235 um2 of macros come on top).
      - +168.0
      - +30.4
      - 04-front-end-timing
+   * - 9ed38b1
+     - detailed placement
+     - 3
+     - 131,355
+     - 18,957
+     - -557 / -982
+     - +151.0
+     - +30.6
+     - 04-front-end-timing
