@@ -61,3 +61,10 @@ define run_simulation
 	poppy sim -f tb/files.f $(RTL_FILES) $(SIM_MODELS) --top aalst_enc_tb --timescale 1ns/1ps \
 		--two-state=random:$(2) --two-state-module $(TOP) --threads $(THREADS) +test=$(1) +period_ns=1.0
 endef
+
+# four-state run of the reset testbench in the simulator (poppy): without --two-state every
+# register and macro word starts unknown
+define run_four_state
+	poppy sim -f tests/reset/files.f $(1) $(SIM_MODELS) --top reset_tb --timescale 1ns/1ps \
+		--threads $(THREADS) +period_ns=1.0
+endef
