@@ -6,6 +6,7 @@ import glob
 import os
 import re
 import sys
+import tomllib
 
 LARGE = "fakeram_256x64"
 MACROS = (LARGE, "fakeram7_128x64", "fakeregfile_64x64")
@@ -20,7 +21,8 @@ PIN_SIDES = [
     (re.compile(r"^ring_e_"), {"east"}),
     (re.compile(r"^(core_clk|fab_clk|scan_en|test_mode|scan_in|scan_out)"), {"north", "south"}),
 ]
-PLANNED_UTILIZATION = 0.46
+TARGETS = "signoff/aalst_enc.targets.toml"
+FILL = re.compile(r"^(FILLER|DECAP)")
 PLACED_UTILIZATION_LIMIT = 0.60
 CHAIN_LIMIT = 700
 CHAIN_COUNT = 40
@@ -128,18 +130,33 @@ def macro_box(component, sizes):
 
 
 def main():
+    try:
+        return run()
+    except Exception as error:
+        print(f"ERROR floorplan check cannot run: {error!r}")
+        return 2
+
+
+def run():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan", help="sizes written by the floorplan step")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed and filled")
     parser.add_argument("--expect-failure", action="store_true")
     args = parser.parse_args()
 
+    for path in (args.def_file, args.chains, args.settings, TARGETS):
+        if not os.path.exists(path):
+            print(f"ERROR floorplan check cannot run: no file {path}")
+            return 2
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     sizes = read_lef_sizes(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef"))
                            + [os.path.join(platform, name + ".lef") for name in MACROS])
     settings = read_settings(args.settings)
+    with open(TARGETS, "rb") as handle:
+        planned = tomllib.load(handle)["starting_utilization_pct"] / 100.0
     check = Check()
 
     print(f"reading {args.def_file}")
@@ -153,16 +170,17 @@ def main():
     # outline and utilization
     print("checking outline and utilization")
     check.expect(abs(die_width / die_height - 2.0) < 0.02, f"die {die_width:.2f} x {die_height:.2f} um is not 2:1")
-    check.expect(abs(float(settings["core_utilization"]) - PLANNED_UTILIZATION) < 1e-6,
-                 f"flow starts at utilization {settings['core_utilization']}, not {PLANNED_UTILIZATION}")
+    check.expect(abs(float(settings["core_utilization"]) - planned) < 1e-6,
+                 f"flow starts at utilization {settings['core_utilization']}, not {planned}")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if args.floorplan:
         figures = dict(line.split() for line in open(args.floorplan) if line.strip())
         start = (float(figures["cell_area_um2"]) + float(figures["macro_area_um2"])) / core_area
         print(f"  starting utilization {100 * start:.1f}%")
-        check.expect(abs(start - PLANNED_UTILIZATION) < 0.01, f"starting utilization {100 * start:.1f}% is not 46%")
+        check.expect(abs(start - planned) < 0.01, f"starting utilization {100 * start:.1f}% is not {100 * planned:g}%")
     cell_area = 0.0
     macro_area = 0.0
+    fill_area = 0.0
     for master, *_ in design["components"].values():
         if master not in sizes:
             check.expect(False, f"no LEF size for {master}")
@@ -170,10 +188,14 @@ def main():
         width, height = sizes[master]
         if master in MACROS:
             macro_area += width * height
+        elif FILL.match(master):
+            fill_area += width * height
         else:
             cell_area += width * height
     placed = (cell_area + macro_area) / core_area
     print(f"  placed utilization {100 * placed:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core")
+    if fill_area:
+        print(f"  fill and decap cells add {100 * fill_area / core_area:.1f}%, which the limit leaves out")
     check.expect(placed <= PLACED_UTILIZATION_LIMIT, f"placed utilization {100 * placed:.1f}% is over {100 * PLACED_UTILIZATION_LIMIT:.0f}%")
 
     # macros
@@ -227,6 +249,9 @@ def main():
     for name, (master, x, y, orient) in design["components"].items():
         if master in MACROS or x is None or master not in sizes:
             continue
+        # Fill and decap cells may stand in a halo, which keeps logic, not fill, away from the macro pins.
+        if FILL.match(master):
+            continue
         width, height = sizes[master]
         cell = [x, y, x + width, y + height]
         for box in boxes.values():
@@ -242,8 +267,11 @@ def main():
     for box in soft:
         if abs((box[2] - box[0]) - channel) < 0.1 and abs((box[3] - box[1]) - 42.0) < 0.2:
             pair_channels += 1
-    print(f"  {pair_channels} pin channels with soft blockages")
-    check.expect(pair_channels == 10, f"{pair_channels} of 10 pin channels have a soft blockage")
+    if args.routed:
+        print(f"  {pair_channels} pin channels with soft blockages, not checked since they serve placement only")
+    else:
+        print(f"  {pair_channels} pin channels with soft blockages")
+        check.expect(pair_channels == 10, f"{pair_channels} of 10 pin channels have a soft blockage")
 
     # pins
     print("checking pin sides and layers")
