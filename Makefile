@@ -13,7 +13,9 @@ export FLOW_SDC
 
 .PHONY: all synth floorplan macros pins grid scan place stitch detail report picture check-floorplan \
 	listed-equiv listed-floorplan listed-review model-test sim \
-	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE
+	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE \
+	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
+	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails
 .DELETE_ON_ERROR:
 
 all: report
@@ -130,6 +132,56 @@ sim:
 
 model-test:
 	python3 model/aalst_model.py --self-test
+
+# The project's own sign-off checks, for what the sign-off command does not measure. Each
+# target NAME-fails runs its check on a bad input from tests/cases and passes only if the
+# check fails there.
+CHECKS_BUILD := build/checks
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_BUILD)/final.v) $(FLOW_BUILD)/placed.v)
+CELLS_DEF ?= $(firstword $(wildcard $(FLOW_BUILD)/final.def) $(FLOW_BUILD)/placed.def)
+
+own-checks:
+	@sh scripts/listed.sh scan_shift $(MAKE) --no-print-directory check-scan-shift
+	@sh scripts/listed.sh four_state_reset $(MAKE) --no-print-directory check-four-state-reset
+	@sh scripts/listed.sh cell_check $(MAKE) --no-print-directory check-cells
+	@sh scripts/listed.sh check_floorplan_routed $(MAKE) --no-print-directory check-floorplan-routed
+
+own-checks-fails: check-scan-shift-fails check-four-state-reset-fails check-cells-fails check-floorplan-routed-fails
+
+check-scan-shift:
+	python3 scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(FLOW_BUILD)/reports/scan_chains.txt
+
+check-scan-shift-fails:
+	python3 scripts/check_scan_shift.py --expect-failure --netlist $(SCAN_NETLIST) --chains tests/cases/bad_shift_chains.txt
+
+check-four-state-reset:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "== four-state reset check on the RTL"
+	@{ timeout 1800 $(call run_four_state,$(RTL_FILES)); echo "exit status $$?"; } 2>&1 \
+		| tee $(CHECKS_BUILD)/four_state_reset.log | grep -v "warning:"
+	@grep -qx "exit status 0" $(CHECKS_BUILD)/four_state_reset.log \
+		&& test "$$(grep -v '^exit status' $(CHECKS_BUILD)/four_state_reset.log | tail -1)" = "BENCH PASS"
+
+check-four-state-reset-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "== four-state reset check on tests/cases/unreset_control"
+	@{ timeout 1800 $(call run_four_state,tests/cases/unreset_control/aalst_enc.sv); echo "exit status $$?"; } 2>&1 \
+		| tee $(CHECKS_BUILD)/four_state_reset_fails.log | grep -v "warning:"
+	@grep -q "^BENCH FAIL unknown control output after reset" $(CHECKS_BUILD)/four_state_reset_fails.log
+	@echo "four-state reset check failed on the bad input, as it must"
+
+check-cells:
+	python3 scripts/check_cells.py --synth $(FLOW_BUILD)/synth/synth.v --def $(CELLS_DEF)
+
+check-cells-fails:
+	python3 scripts/check_cells.py --expect-failure --synth tests/cases/bad_cells.v --def tests/cases/bad_cells.def
+
+check-floorplan-routed:
+	python3 scripts/check_floorplan.py --routed --def $(FLOW_BUILD)/final.def --chains $(FLOW_BUILD)/reports/scan_chains.txt
+
+check-floorplan-routed-fails:
+	python3 scripts/check_floorplan.py --routed --expect-failure --def tests/cases/bad_routed_floorplan.def \
+		--chains tests/cases/bad_scan_chains.txt
 
 ci: signoff-ci sim check-floorplan-fails model-test listed-review report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan

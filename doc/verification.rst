@@ -213,3 +213,164 @@ The testbench does not check the following:
 * The row mapping inside a macro. Firmware and the coder reach the ANS
   tables through the same address pins, so a permuted row is not seen at
   the ports.
+
+Own sign-off checks
+-------------------
+
+The sign-off command judges the testbench, the netlists and the layout.
+Four short checks of the project's own cover what it does not measure. You
+run them together with ``make own-checks``, which reports a failure whose
+key stands in ``signoff/pending`` as a listed miss, or each one by its
+target. Every check prints its progress and exits with 1 on a miss and with
+2 when it cannot run (a missing file or tool, a crash, a time-out or a line
+that it cannot read). ``make own-checks-fails`` runs each check on its bad
+input in ``tests/cases/`` and passes only if every check fails there.
+
+==========================  ==========================  ==========================  ==============================
+Check                       Target                      Reads                       Bad input
+==========================  ==========================  ==========================  ==============================
+Scan shift                  ``check-scan-shift``        ``final.v`` (else           ``bad_shift_chains.txt``
+                                                        ``placed.v``), chain list
+Four-state reset            ``check-four-state-reset``  RTL                         ``unreset_control/aalst_enc.sv``
+Threshold mix and           ``check-cells``             synthesized netlist,        ``bad_cells.v``,
+utilization                                             ``final.def`` (else         ``bad_cells.def``
+                                                        ``placed.def``)
+Floorplan of the routed     ``check-floorplan-routed``  ``final.def``, chain list   ``bad_routed_floorplan.def``
+layout
+==========================  ==========================  ==========================  ==============================
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/check_scan_shift.py`` simulates the stitched netlist in
+Verilator. The cell models are written by Yosys from the slow-corner
+Liberty that the flow uses, the macros come from ``rtl/mem/models/`` and the
+clock gate from ``rtl/lib/models/``. A generated top holds ``test_mode``
+and ``scan_en`` at 1 and every other input at 0, and the harness
+``tests/scan/scan_shift.cpp`` drives the clocks and ``scan_in``. A shift
+cycle is a ``core_clk`` pulse followed by a ``fab_clk`` pulse.
+
+Each chain gets its own random pattern, 64 bits longer than the longest
+chain, and every bit of its ``scan_out`` is compared with the pattern
+delayed by the chain's length in ``build/flow/reports/scan_chains.txt``.
+The stitching feeds each scan input from the previous flop's QN, so a
+chain of odd length returns its pattern inverted. A miss names the chain,
+the first wrong cycle, and the length and polarity that the chain shows
+instead. Pass another netlist with ``SCAN_NETLIST``.
+
+Shift alone cannot see the order of the flops inside a chain or the clock
+of a chain whose flops all shift together. The floorplan check traces both
+in the DEF. Because the core edge comes first, a chain that runs from a
+``core_clk`` flop into a ``fab_clk`` flop shows up one flop short, but the
+opposite crossing is not seen. Capture is not simulated.
+
+The model of the placed netlist (163,000 instances) takes about 4 minutes
+to build with two jobs, and Verilator peaks at 3.4 GiB. The model is kept in
+``build/scan_shift/`` under a hash of its inputs, so a second run against
+the same netlist starts at once. The shift itself takes well under a
+second.
+
+=================================  ================================================
+Input                              Result
+=================================  ================================================
+``placed.v`` and its chain list    all 40 chains (632, 631, 37 of 623 and 603
+                                   flops) return 696 bits each unchanged
+``bad_shift_chains.txt``           chains 2 and 3 fail: they shift like 623 flops,
+                                   the list gives 622 and 624
+=================================  ================================================
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``tests/reset/reset_tb.sv`` runs the RTL in the simulator in four states,
+so every register and macro word starts unknown. It reuses the clocks,
+stream driver, AXI memory and AHB master of the top-level testbench
+(``tests/reset/files.f``). Both clocks run from time 0. ``core_rst_n`` is
+held for 20 core edges and ``fab_rst_n`` for 10 fabric edges, the minimum
+of 20 ns from the Aalst-ENC interface, section Resets. From the first edge
+after its reset ends, each domain's control outputs must be known in every
+cycle of the run: 300 idle core cycles, a read of ``CAPABILITY``, the first
+pass of case ``small`` up to ``PARSE_DONE``, and 300 more idle cycles.
+
+=========================================================  ========================
+Output                                                     Must be known
+=========================================================  ========================
+``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid``,    every core cycle
+``m_axi_bready``, ``m_axi_arvalid``, ``m_axi_rready``
+``m_axi_awaddr``, ``m_axi_awlen``, ``m_axi_awsize``,       while its valid is 1
+``m_axi_awburst``, the same of ``m_axi_ar*``,
+``m_axi_wstrb``, ``m_axi_wlast``
+``ahb_hreadyout``, ``ahb_hresp``, ``irq``,                 every fabric cycle
+``ring_e_valid``
+``ring_e_data``                                            while ``ring_e_valid``
+                                                           is 1
+=========================================================  ========================
+
+The run stops at the first cycle with an unknown output and prints every
+output that is unknown in it. It also fails when the first pass does not
+finish within 20,000 core cycles, because a pass that stalls on an unknown
+internal state can leave every port known. Write data, read data and the
+AHB read data are not checked.
+
+The bad input gives ``aalst_enc`` a stream ready from a flop without reset.
+The check stops at the first core edge after the reset with
+``s_axis_tready`` unknown.
+
+Today the check fails on the RTL. The first pass of case ``small`` takes
+22 of 71 beats and then stops with every port known, and no
+``PARSE_DONE`` follows. The cause stands in ``signoff/pending``.
+
+Threshold mix and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_cells.py`` reads the synthesized netlist and a placed or
+routed DEF, with the cell and macro sizes from the LEF files of the flow.
+It counts the standard cells of each netlist by threshold, leaving out
+fill, decap and tap cells, and fails when SLVT exceeds its share in either
+one. The starting utilization is the synthesized cell area plus the macro
+area over the core, taken as the box round the DEF's rows, and it must lie
+within 1% of its target. The layout's utilization is printed with and
+without fill, decap and tap cells and has no limit here. The sign-off
+limits file has no bar for either target, so both stand in
+``signoff/aalst_enc.targets.toml``, which the floorplan check also reads.
+
+Until ``build/flow/final.def`` exists the check reads the placed DEF, so
+the routed utilization is not yet measured. The rows with fill were tried
+on a copy of the placed DEF with fill cells added, which gave 86.0%.
+
+===============================  ===========  ========  ========  ========  ======
+Netlist                          Cells        RVT       LVT       SLVT      SLVT
+===============================  ===========  ========  ========  ========  ======
+synthesized                      131,331      95,174    16,035    20,122    15.3%
+placed                           156,395      102,401   51,171    2,823     1.8%
+===============================  ===========  ========  ========  ========  ======
+
+===============================  ===========  ===========  ===========  ======
+Utilization                      Cells um2    Macros um2   Other um2    Share
+===============================  ===========  ===========  ===========  ======
+start (synthesized)              18,957       15,235       0            46.0%
+placed, without taps             22,616       15,235       0            50.9%
+placed, with taps                22,616       15,235       203          51.2%
+===============================  ===========  ===========  ===========  ======
+
+The bad input has two SLVT cells of three and one macro in a core of
+100 x 50 um, so the check fails on the SLVT share of both netlists and on
+a starting utilization of 7.2%.
+
+Floorplan of the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` judges the placed DEF in CI. With
+``--routed`` it reads ``build/flow/final.def`` as well. Pin sides and
+layers, macro rows and orientation, the outline and the chains are checked
+as on the placed DEF, and the routed nets (``ROUTED`` and ``NEW``
+segments) are read for the chain trace. Fill and decap cells count neither
+for the placed-utilization limit nor for the halo check, in either mode,
+and the soft blockages of the pin channels are reported but not required,
+since they serve placement only.
+
+The bad input holds fill cells, routed nets, a window macro in ``S`` and
+``m_axi_awvalid`` on the north edge, and the check fails on both. There is
+no routed layout yet, so ``make check-floorplan-routed`` fails and stands
+in ``signoff/pending``. The same options passed on the copy of the placed
+DEF with fill cells added.
