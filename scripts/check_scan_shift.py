@@ -16,6 +16,7 @@ MACRO_MODELS = ["rtl/mem/models/fakeram_256x64.v", "rtl/mem/models/fakeram7_128x
 GATE_MODEL = "rtl/lib/models/ICGx1_ASAP7_75t_R.sv"
 HELD_HIGH = ("scan_en", "test_mode")
 CLOCKS = ("core_clk", "fab_clk")
+CLOCK_MASKS = {"core_clk": 1, "fab_clk": 2}
 EXTRA_BITS = 64
 SEED = 1
 BUILD_TIMEOUT = 3600
@@ -184,28 +185,35 @@ def build(work, netlist, top, ports):
     return binary
 
 
-def expected_output(pattern, length, cycles):
-    """Shift through `length` flops, each SI fed from the previous QN, to scan_out."""
+def expected_output(inputs, clocks, clock, length):
+    """Shift through `length` flops on one clock, each SI fed from the previous QN, to scan_out."""
     inverted = length % 2
-    output = [None] * cycles
-    for cycle, bit in enumerate(pattern):
-        if cycle + length - 1 < cycles:
-            output[cycle + length - 1] = bit ^ inverted
+    mask = CLOCK_MASKS[clock]
+    ticked = []
+    output = []
+    value = None
+    for bit, pulsed in zip(inputs, clocks):
+        if pulsed & mask:
+            ticked.append(bit)
+            if len(ticked) >= length:
+                value = ticked[-length] ^ inverted
+        output.append(value)
     return output
 
 
-def explain(pattern, seen, longest):
-    """Find the length and polarity that the chain shows instead."""
-    for length in range(1, 2 * longest + 1):
-        for inverted in (0, 1):
-            if all(seen[cycle + length - 1] == (bit ^ inverted)
-                   for cycle, bit in enumerate(pattern) if cycle + length - 1 < len(seen)):
-                polarity = "inverted" if inverted else "not inverted"
-                return f"it shifts like {length} flops, {polarity}"
+def explain(inputs, clocks, seen, longest):
+    """Find the clock, length and polarity that the chain shows instead."""
+    for clock in CLOCKS:
+        for length in range(1, 2 * longest + 1):
+            wanted = expected_output(inputs, clocks, clock, length)
+            for flip in (0, 1):
+                if all(bit is None or seen[cycle] == bit ^ flip for cycle, bit in enumerate(wanted)):
+                    polarity = "inverted" if (length % 2) ^ flip else "not inverted"
+                    return f"it shifts like {length} flops on {clock}, {polarity}"
     values = set(seen)
     if len(values) == 1:
         return f"scan_out stays at {values.pop()}, so the chain is cut"
-    return "it matches no chain length, so the chain is cut or crosses a clock domain"
+    return "it matches no chain on one clock, so it is cut or crosses a clock domain"
 
 
 def check(args):
@@ -227,24 +235,29 @@ def check(args):
 
     binary = build(work, args.netlist, args.top, ports)
 
-    # draw one pattern per chain, longer than the longest chain
-    bits = longest + EXTRA_BITS
-    cycles = bits + longest
+    # Shift with both clocks, then with each clock alone, then with both to empty the chains.
+    # A chain that holds a flop of the other clock then returns a wrong sequence.
+    span = longest + EXTRA_BITS
+    phases = [("both clocks", 3, span), ("core_clk alone", 1, span), ("fab_clk alone", 2, span),
+              ("both clocks", 3, longest)]
+    clocks = [mask for _, mask, cycles in phases for _ in range(cycles)]
+    cycles = len(clocks)
     generator = random.Random(SEED)
-    patterns = [[generator.getrandbits(1) for _ in range(bits)] for _ in range(width)]
+    patterns = [[generator.getrandbits(1) for _ in range(cycles)] for _ in range(width)]
     stimulus = os.path.join(work, "stimulus.hex")
     response = os.path.join(work, "response.hex")
     with open(stimulus, "w") as handle:
         for cycle in range(cycles):
             word = 0
             for chain in range(width):
-                if cycle < bits and patterns[chain][cycle]:
+                if patterns[chain][cycle]:
                     word |= 1 << chain
-            handle.write(f"{word:x}\n")
+            handle.write(f"{word:x} {clocks[cycle]}\n")
     if os.path.exists(response):
         os.remove(response)
 
-    print(f"shifting {bits} bits through every chain ({cycles} cycles, test_mode and scan_en held at 1)")
+    plan = ", ".join(f"{cycles} cycles with {name}" for name, _, cycles in phases)
+    print(f"shifting random patterns through every chain with test_mode and scan_en held at 1: {plan}")
     start = time.time()
     run([binary, stimulus, response, "+verilator+rand+reset+2", "+verilator+seed+7"],
         os.path.join(work, "run.log"), RUN_TIMEOUT)
@@ -265,11 +278,11 @@ def check(args):
     for chain in range(width):
         clock, length = chains[chain]
         seen = [(word >> chain) & 1 for word in words]
-        wanted = expected_output(patterns[chain], length, cycles)
+        wanted = expected_output(patterns[chain], clocks, clock, length)
         wrong = [cycle for cycle, bit in enumerate(wanted) if bit is not None and seen[cycle] != bit]
         checked = sum(bit is not None for bit in wanted)
         if wrong:
-            reason = explain(patterns[chain], seen, longest)
+            reason = explain(patterns[chain], clocks, seen, longest)
             misses.append(chain)
             print(f"  chain {chain:2d} {clock} {length} flops: {len(wrong)} of {checked} bits wrong, "
                   f"first in cycle {wrong[0] + 1}; {reason}")

@@ -30,22 +30,31 @@ int main(int argc, char** argv) {
     top->scan_in = 0;
     top->eval();
 
-    // One shift cycle is a core_clk pulse followed by a fab_clk pulse. A chain that
-    // runs from a core_clk flop into a fab_clk flop then passes a bit through both
-    // in one cycle and shows up one flop short.
+    // Each line gives scan_in and the clocks to pulse (1 core_clk, 2 fab_clk, 3 both).
+    // With both, the core_clk pulse comes first.
     std::string line;
     long cycle = 0;
     while (std::getline(stimulus, line)) {
-        top->scan_in = std::stoull(line, nullptr, 16);
+        size_t split = line.find(' ');
+        if (split == std::string::npos) {
+            std::cerr << "cannot read stimulus line '" << line << "'\n";
+            return 2;
+        }
+        int clocks = std::stoi(line.substr(split + 1));
+        top->scan_in = std::stoull(line.substr(0, split), nullptr, 16);
         top->eval();
-        top->core_clk = 1;
-        top->eval();
-        top->core_clk = 0;
-        top->eval();
-        top->fab_clk = 1;
-        top->eval();
-        top->fab_clk = 0;
-        top->eval();
+        if (clocks & 1) {
+            top->core_clk = 1;
+            top->eval();
+            top->core_clk = 0;
+            top->eval();
+        }
+        if (clocks & 2) {
+            top->fab_clk = 1;
+            top->eval();
+            top->fab_clk = 0;
+            top->eval();
+        }
         response << std::hex << static_cast<uint64_t>(top->scan_out) << '\n';
         cycle++;
         if (cycle % 500 == 0) {
