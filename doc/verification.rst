@@ -247,22 +247,24 @@ Verilator. The cell models are written by Yosys from the slow-corner
 Liberty that the flow uses, the macros come from ``rtl/mem/models/`` and the
 clock gate from ``rtl/lib/models/``. A generated top holds ``test_mode``
 and ``scan_en`` at 1 and every other input at 0, and the harness
-``tests/scan/scan_shift.cpp`` drives the clocks and ``scan_in``. A shift
-cycle is a ``core_clk`` pulse followed by a ``fab_clk`` pulse.
+``tests/scan/scan_shift.cpp`` drives the clocks and ``scan_in``.
 
-Each chain gets its own random pattern, 64 bits longer than the longest
-chain, and every bit of its ``scan_out`` is compared with the pattern
-delayed by the chain's length in ``build/flow/reports/scan_chains.txt``.
-The stitching feeds each scan input from the previous flop's QN, so a
-chain of odd length returns its pattern inverted. A miss names the chain,
-the first wrong cycle, and the length and polarity that the chain shows
-instead. Pass another netlist with ``SCAN_NETLIST``.
+Every chain gets a random bit in every cycle. The shift runs in four
+phases: both clocks, ``core_clk`` alone and ``fab_clk`` alone, each for the
+longest chain plus 64 cycles, and both clocks again for the longest chain.
+Where both clocks pulse in one cycle, the ``core_clk`` pulse comes first.
+Every bit of each ``scan_out`` is compared with the bits that entered the
+chain on its own clock, delayed by its length, both as given in
+``build/flow/reports/scan_chains.txt``. While the other clock pulses alone,
+the output must hold. The stitching feeds each scan input from the previous
+flop's QN, so a chain of odd length returns its bits inverted. A chain that
+holds a flop of the other clock returns a wrong sequence in the phases with
+one clock. A miss names the chain, the first wrong cycle, and the clock,
+length and polarity that the chain shows instead. Pass another netlist with
+``SCAN_NETLIST``.
 
-Shift alone cannot see the order of the flops inside a chain or the clock
-of a chain whose flops all shift together. The floorplan check traces both
-in the DEF. Because the core edge comes first, a chain that runs from a
-``core_clk`` flop into a ``fab_clk`` flop shows up one flop short, but the
-opposite crossing is not seen. Capture is not simulated.
+Shift cannot see the order of the flops inside a chain, which the
+floorplan check traces in the DEF. Capture is not simulated.
 
 The model of the placed netlist (163,000 instances) takes about 4 minutes
 to build with two jobs, and Verilator peaks at 3.4 GiB. The model is kept in
@@ -274,9 +276,13 @@ second.
 Input                              Result
 =================================  ================================================
 ``placed.v`` and its chain list    all 40 chains (632, 631, 37 of 623 and 603
-                                   flops) return 696 bits each unchanged
-``bad_shift_chains.txt``           chains 2 and 3 fail: they shift like 623 flops,
-                                   the list gives 622 and 624
+                                   flops) pass
+``bad_shift_chains.txt``           chains 1, 2 and 3 fail: chain 1 shifts on
+                                   ``fab_clk`` and the list gives ``core_clk``,
+                                   chains 2 and 3 shift like 623 flops and the
+                                   list gives 622 and 624
+a copy of ``placed.v`` with one    chain 37 fails from cycle 628 on (not
+scan input tied low                committed, since it is a netlist)
 =================================  ================================================
 
 Four-state reset
@@ -310,7 +316,7 @@ The run stops at the first cycle with an unknown output and prints every
 output that is unknown in it. It also fails when the first pass does not
 finish within 20,000 core cycles, because a pass that stalls on an unknown
 internal state can leave every port known. Write data, read data and the
-AHB read data are not checked.
+AHB read data are not checked. The run takes a few seconds.
 
 The bad input gives ``aalst_enc`` a stream ready from a flop without reset.
 The check stops at the first core edge after the reset with
@@ -364,10 +370,10 @@ Floorplan of the routed layout
 ``--routed`` it reads ``build/flow/final.def`` as well. Pin sides and
 layers, macro rows and orientation, the outline and the chains are checked
 as on the placed DEF, and the routed nets (``ROUTED`` and ``NEW``
-segments) are read for the chain trace. Fill and decap cells count neither
-for the placed-utilization limit nor for the halo check, in either mode,
-and the soft blockages of the pin channels are reported but not required,
-since they serve placement only.
+segments) are read for the chain trace. On either DEF, fill and decap cells
+count neither for the placed-utilization limit nor for the halo check. With
+``--routed`` the soft blockages of the pin channels are reported but not
+required, since they serve placement only.
 
 The bad input holds fill cells, routed nets, a window macro in ``S`` and
 ``m_axi_awvalid`` on the north edge, and the check fails on both. There is

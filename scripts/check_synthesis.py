@@ -3,8 +3,10 @@
 import collections
 import re
 import sys
+import tomllib
 
-SLVT_LIMIT = 32.0
+with open("signoff/aalst_enc.targets.toml", "rb") as handle:
+    SLVT_LIMIT = tomllib.load(handle)["slvt_share_max_pct"]
 
 netlist = open(sys.argv[1]).read()
 flavours = collections.Counter(re.findall(r"^\s*\w+_ASAP7_75t_(R|L|SL)\s", netlist, re.M))
