@@ -221,10 +221,12 @@ The sign-off command judges the testbench, the netlists and the layout.
 Four short checks of the project's own cover what it does not measure. You
 run them together with ``make own-checks``, which reports a failure whose
 key stands in ``signoff/pending`` as a listed miss, or each one by its
-target. Every check prints its progress and exits with 1 on a miss and with
-2 when it cannot run (a missing file or tool, a crash, a time-out or a line
-that it cannot read). ``make own-checks-fails`` runs each check on its bad
-input in ``tests/cases/`` and passes only if every check fails there.
+target. Every check prints its progress and fails on a miss as well as
+when it cannot run (a missing file or tool, a crash, a time-out or a line
+that it cannot read). The Python scripts exit with 1 on a miss and with 2
+when they cannot run. ``make own-checks-fails`` runs each check on its bad
+input in ``tests/cases/`` and passes only if every check fails there for
+the reason it was made for.
 
 ==========================  ==========================  ==========================  ==============================
 Check                       Target                      Reads                       Bad input
