@@ -225,8 +225,8 @@ target. Every check prints its progress and fails on a miss as well as
 when it cannot run (a missing file or tool, a crash, a time-out or a line
 that it cannot read). The Python scripts exit with 1 on a miss and with 2
 when they cannot run. ``make own-checks-fails`` runs each check on its bad
-input in ``tests/cases/`` and passes only if every check fails there for
-the reason it was made for.
+input in ``tests/cases/`` and passes only if every check reports a miss
+there, not a run that cannot finish.
 
 ==========================  ==========================  ==========================  ==============================
 Check                       Target                      Reads                       Bad input
