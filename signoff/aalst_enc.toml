@@ -78,3 +78,9 @@ reason = "the tester holds scan_in still outside shift, and it reaches only the 
 [power]
 sources.VDD = [["M9", 10.76, 50.0], ["M9", 10.76, 100.0], ["M9", 10.76, 150.0], ["M9", 74.76, 50.0], ["M9", 74.76, 100.0], ["M9", 74.76, 150.0], ["M9", 138.76, 50.0], ["M9", 138.76, 100.0], ["M9", 138.76, 150.0], ["M9", 202.76, 50.0], ["M9", 202.76, 100.0], ["M9", 202.76, 150.0], ["M9", 266.76, 50.0], ["M9", 266.76, 100.0], ["M9", 266.76, 150.0], ["M9", 330.76, 50.0], ["M9", 330.76, 100.0], ["M9", 330.76, 150.0], ["M9", 394.76, 50.0], ["M9", 394.76, 100.0], ["M9", 394.76, 150.0]]
 sources.VSS = [["M9", 8.16, 50.0], ["M9", 8.16, 100.0], ["M9", 8.16, 150.0], ["M9", 72.16, 50.0], ["M9", 72.16, 100.0], ["M9", 72.16, 150.0], ["M9", 136.16, 50.0], ["M9", 136.16, 100.0], ["M9", 136.16, 150.0], ["M9", 200.16, 50.0], ["M9", 200.16, 100.0], ["M9", 200.16, 150.0], ["M9", 264.16, 50.0], ["M9", 264.16, 100.0], ["M9", 264.16, 150.0], ["M9", 328.16, 50.0], ["M9", 328.16, 100.0], ["M9", 328.16, 150.0], ["M9", 392.16, 50.0], ["M9", 392.16, 100.0], ["M9", 392.16, 150.0]]
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "histogram"
+text = ["else if (lane0 & lane1)"]
+reason = "both tokens of one cycle come from one copy, the length token in cluster 0 to 6 and the distance token in cluster 7, so they never fall on the same count word"

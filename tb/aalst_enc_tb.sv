@@ -700,10 +700,11 @@ module aalst_enc_tb;
 
   // Random groups checked against the bench's own parse. Firmware builds the tables from
   // the counts, and the memory is checked for stray writes.
-  task automatic run_random_case(int groups, int residual_limit, profile_t profile);
+  task automatic run_random_case(int groups, int residual_limit, profile_t profile,
+                                 bit copy_group = 1'b0);
     int reference [0:511];
     $display("--- random case, stall profile %s", profile.name());
-    make_random_case(groups, residual_limit);
+    make_random_case(groups, residual_limit, copy_group);
     clear_memory();
     u_stream.configure(profile);
     u_memory.configure(profile);
@@ -725,7 +726,7 @@ module aalst_enc_tb;
   endtask
 
   task automatic run_random();
-    run_random_case(12, 12000, PROFILE_RANDOM);
+    run_random_case(12, 12000, PROFILE_RANDOM, 1'b1);
     run_random_case(20, 6000, PROFILE_W_FIRST);
   endtask
 
@@ -871,6 +872,70 @@ module aalst_enc_tb;
     run_case("small", PROFILE_RANDOM);
   endtask
 
+  // Reset the fabric in each cycle of a histogram or table access. A write lands once or not
+  // at all, a read changes nothing, and a later write is not undone by a replay.
+  task automatic window_reset();
+    ahb_result_t result;
+    int span;
+    u_ahb.access(REG_HISTOGRAM, 1'b0, '0, 3'b010, result);
+    span = int'(result.done_cycle - result.address_cycle);
+    $display("a histogram read takes %0d fabric cycles from its address phase", span);
+
+    for (int k = 0; k < 4 * (span + 4); k++) begin
+      int id;
+      bit in_table;
+      bit write;
+      logic [31:0] address;
+      logic [31:0] mask;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] later_value;
+      logic [31:0] data;
+      string what;
+      in_table = k % 4 >= 2;
+      write = k % 2 == 0;
+      address = (in_table ? REG_ANS_TABLE : REG_HISTOGRAM) + 32'(4 * $urandom_range(511, 0));
+      mask = in_table ? 32'h0FFF_1FFF : 32'h0000_FFFF;
+      old_value = $urandom & mask;
+      do
+        new_value = $urandom & mask;
+      while (new_value == old_value);
+      later_value = ~new_value & mask;
+      what = $sformatf("fabric reset %0d cycles into a %s %s of %h", k / 4,
+                       in_table ? string'("table") : string'("histogram"),
+                       write ? string'("write") : string'("read"), address);
+
+      // start from a known word, then cut the access
+      write_register(address, old_value);
+      id = u_ahb.push(address, write, new_value, 3'b010, 2'b10, 3'b000);
+      while (!u_ahb.address_start.exists(id) && !u_ahb.finished(id))
+        @(posedge fab_clk);
+      repeat (k / 4) @(posedge fab_clk);
+      pulse_fab_reset(FAB_RESET_CYCLES, 1'b1);
+      u_ahb.wait_done(id, result);
+
+      // check the outcome against the word left behind
+      read_register(address, data);
+      if (write && result.outcome == 0 && data !== new_value)
+        fail($sformatf("%s ended OKAY, yet the word reads %h, expected %h", what, data, new_value));
+      if (write && result.outcome == 1 && data !== old_value)
+        fail($sformatf("%s ended with ERROR, yet the word reads %h, expected %h", what, data, old_value));
+      if (write && data !== old_value && data !== new_value)
+        fail($sformatf("%s: the word reads %h, neither the old %h nor the new %h", what, data, old_value,
+                       new_value));
+      if (!write && data !== old_value)
+        fail($sformatf("%s: the word reads %h afterwards, expected %h", what, data, old_value));
+      if (!write && result.outcome == 0 && result.data !== old_value)
+        fail($sformatf("%s ended OKAY with %h, expected %h", what, result.data, old_value));
+
+      // see that no replay overwrites a later write
+      write_register(address, later_value);
+      repeat (40) @(posedge core_clk);
+      expect_register(address, later_value, {what, ", then written again"});
+    end
+    $display("fabric resets cut %0d histogram and table accesses at every offset", 4 * (span + 4));
+  endtask
+
   // Reset each domain in each cycle of a register transfer.
   task automatic run_bridge_reset();
     ahb_result_t result;
@@ -958,6 +1023,7 @@ module aalst_enc_tb;
         clear_status(STATUS_PARSE_DONE, "empty group");
       end
     end
+    window_reset();
 
     // core registers keep working afterwards
     run_case("small", PROFILE_RANDOM);

@@ -50,6 +50,47 @@ package tb_generator_pkg;
       void'(values.pop_back());
   endfunction
 
+  // Build a group that ends in 30 back-to-back copies of length 4. Both tokens of each copy
+  // fall in histogram bank 0 on rows that the copies before it did not use, so the histogram
+  // receives new words twice as fast as the bank can write them.
+  localparam int COPY_RUN = 30;
+  localparam int COPY_START = 4124;
+
+  function automatic void fill_copy_group(ref logic [15:0] values [$]);
+    int distance [3] = '{4100, 320, 160};
+    logic [15:0] class_value [7] = '{16'd0, 16'd1, 16'd2, 16'd5, 16'd20, 16'd100, 16'd1000};
+    values.delete();
+
+    // wide residuals around the copy sources, zeros in between
+    for (int i = 0; i < COPY_START; i++)
+      values.push_back((i < 140 || i >= COPY_START - 330) ? 16'($urandom_range(65535, 3000)) : 16'd0);
+
+    // end each source with the residual that sets the class of the next copy
+    for (int m = 0; m < COPY_RUN; m++)
+      values[COPY_START + 4 * m - distance[m % 3] + 3] = class_value[(m + 1) % 7];
+    values[COPY_START - 1] = class_value[0];
+
+    // copy each source, then close the group with literals
+    for (int m = 0; m < COPY_RUN; m++)
+      for (int k = 0; k < 4; k++)
+        values.push_back(values[COPY_START + 4 * m - distance[m % 3] + k]);
+    for (int k = 0; k < 8; k++)
+      values.push_back(16'($urandom_range(65535, 3000)));
+  endfunction
+
+  // Count the copies of length 4 whose two tokens both fall in histogram bank 0.
+  function automatic int bank0_copies(int g);
+    logic [31:0] tokens [$];
+    int count;
+    reference_group(g, tokens);
+    count = 0;
+    for (int k = 0; k + 1 < tokens.size(); k++)
+      if (tokens[k][23:18] == 6'd40 && tokens[k][26:24] != 3'd7 && tokens[k + 1][26:24] == 3'd7 &&
+          !tokens[k + 1][18])
+        count++;
+    return count;
+  endfunction
+
   // A tlast beat keeps its lowest whole pairs of ones, so any other tkeep bits are noise.
   function automatic logic [7:0] last_keep(int lanes);
     logic [7:0] keep;
@@ -60,7 +101,7 @@ package tb_generator_pkg;
   endfunction
 
   // Make a case of random groups in the bench's own arrays, with the memory base above 4 GB.
-  function automatic void make_random_case(int groups, int residual_limit);
+  function automatic void make_random_case(int groups, int residual_limit, bit copy_group = 1'b0);
     logic [15:0] values [$];
     int total;
     case_name = "random";
@@ -83,8 +124,13 @@ package tb_generator_pkg;
         count = $urandom_range(9000, 8100);
       if (total + count > residual_limit)
         count = $urandom_range(9, 0);
+      if (copy_group && g == 0) begin
+        fill_copy_group(values);
+        count = values.size();
+      end else begin
+        fill_group(values, count);
+      end
       total += count;
-      fill_group(values, count);
 
       // pack four residuals a beat
       for (int b = 0; b == 0 || 4 * b < count; b++) begin
@@ -110,6 +156,14 @@ package tb_generator_pkg;
     end
     $display("case random: %0d beats, %0d groups, %0d residuals, %0d tokens, memory base %h",
              beat_count, group_count, residual_total, token_total, memory_base);
+    if (copy_group) begin
+      int copies;
+      copies = bank0_copies(0);
+      if (copies < COPY_RUN)
+        fail($sformatf("random case: group 0 parses to %0d copies of length 4 in histogram bank 0, built for %0d",
+                       copies, COPY_RUN));
+      $display("random case: group 0 ends in %0d copies of length 4 in histogram bank 0", copies);
+    end
   endfunction
 
   // Build one ANS table a cluster from the counts: every counted token gets at least one slot,
