@@ -139,7 +139,10 @@ Run                   Case          Checks                                      
 ``bridge_reset``      small         Each reset in each cycle of a register transfer:   5, 20
                                     a write takes effect once or ends with ERROR and
                                     is never replayed, a start command is never taken
-                                    twice
+                                    twice. A fabric reset in each cycle of a
+                                    histogram or table read or write: the word holds
+                                    the old or the new value, a read changes nothing,
+                                    and a later write is not undone
 ``saturate``          saturate      ``KEEP_COUNTS`` with counts saturating at 65,535
 ``firmware``          small         Capability, reserved bits, unmapped addresses and
                                     sizes, histogram and table access while busy,
@@ -152,7 +155,10 @@ Run                   Case          Checks                                      
                                     maximum distance. The tables are built from the
                                     counts, and the records, streams and the absence
                                     of stray writes are checked against the bench's
-                                    own parse
+                                    own parse. Group 0 of the second case ends in 30
+                                    back-to-back copies of length 4 whose two tokens
+                                    fall in histogram bank 0 on new words, which
+                                    makes the histogram hold back the tokenizer
 ====================  ============  =================================================  ========
 
 The Review column gives the findings of the Aalst-ENC design review that
@@ -213,3 +219,99 @@ The testbench does not check the following:
 * The row mapping inside a macro. Firmware and the coder reach the ANS
   tables through the same address pins, so a permuted row is not seen at
   the ports.
+
+Coverage
+--------
+
+The sign-off coverage check builds the RTL with line and branch coverage,
+runs all twelve runs and merges their counts, with every instance of a
+module counted as one. You run it from the repository root:
+
+::
+
+    signoff run signoff/aalst_enc.toml --only coverage --out build/so-cov -j 2
+
+It lists every point that no run reached in
+``build/so-cov/coverage/uncovered.txt``. The goal of the Aalst-ENC
+specification is 90% of lines and 90% of branches.
+
+Results
+~~~~~~~
+
+The figures below were measured on commit ``dd38881`` (before) and on
+commit ``2fac137`` (after), which holds the same RTL with the extended
+runs ``bridge_reset`` and ``random`` and the exclusion below. The unit
+figures are the check's own points grouped by file. The top level
+``aalst_enc``, the clock gate and the three macro wrappers hold no
+procedural code and so have no line or branch points.
+
+================  ===============  ===============  =============  =============
+Unit              Lines before     Lines after      Branches       Branches
+                                                    before         after
+================  ===============  ===============  =============  =============
+ahb_regs          40 of 40         40 of 40         18 of 18       18 of 18
+ans_coder         437 of 437       437 of 437       210 of 210     210 of 210
+axi_master        127 of 127       127 of 127       66 of 66       66 of 66
+bank_xbar         108 of 108       108 of 108       24 of 24       24 of 24
+core_regs         134 of 134       134 of 134       76 of 78       77 of 78
+front_end         12 of 12         12 of 12         none           none
+hasher            48 of 48         48 of 48         25 of 25       25 of 25
+head_table        157 of 157       157 of 157       58 of 58       58 of 58
+histogram         171 of 173       171 of 171       73 of 74       73 of 73
+ingress           78 of 78         78 of 78         42 of 42       42 of 42
+match_lane        308 of 308       308 of 308       97 of 97       97 of 97
+reg_bridge        12 of 12         12 of 12         6 of 6         6 of 6
+reset_tree        6 of 6           6 of 6           none           none
+ring_pipe         7 of 7           7 of 7           2 of 2         2 of 2
+selector          377 of 379       377 of 379       125 of 126     125 of 126
+synchronizer      7 of 7           7 of 7           2 of 2         2 of 2
+token_spill       172 of 172       172 of 172       73 of 73       73 of 73
+tokenizer         113 of 115       115 of 115       74 of 76       76 of 76
+Total             2,314 of 2,320   2,316 of 2,318   971 of 977     974 of 976
+Percent           99.74            99.91            99.39          99.80
+================  ===============  ===============  =============  =============
+
+Two additions raised the figures. Run ``bridge_reset`` now resets the
+fabric in each cycle of a histogram or table access, so the core sees the
+request fall while it waits for the unit's acknowledge and ends the
+access without answering it. Group 0 of the second ``random`` case sends
+copies one a cycle with both tokens on new words of one histogram bank,
+which fills the histogram's merge entries until ``hist_ready`` falls and
+holds the tokenizer's output while the record side is free.
+
+Exclusion
+~~~~~~~~~
+
+One point is excluded in ``signoff/aalst_enc.toml``:
+
+=========  ===========================  =============================================
+Module     Point                        Reason
+=========  ===========================  =============================================
+histogram  ``else if (lane0 & lane1)``  Both tokens of one cycle come from one copy.
+                                        The length token is in cluster 0 to 6 and
+                                        the distance token in cluster 7, so the two
+                                        never fall on the same count word.
+=========  ===========================  =============================================
+
+Unreached
+~~~~~~~~~
+
+Two branches are still not reached, and neither is excluded:
+
+* ``core_regs``, the second arm of ``access_state <= reg_req ? ANSWER :
+  IDLE`` in state EXECUTE. It needs a request that falls in the cycle after
+  the core took it, that is a request up for a single core cycle. The
+  fabric holds the request for whole fabric cycles of two core cycles, a
+  fabric reset drops it through a synchronizer as long as the request's
+  own, and a core reset clears the request and the access together, so no
+  input reaches it at the specified 2:1 clock ratio. The same text in state
+  WINDOW is reached, which is why no exclusion by text is possible.
+* ``selector``, the lower-entry arm of the chain word in assembly when an
+  insert falls in the word already being assembled. The two inserts of one
+  word come in order, lower entry first, so this arm needs two inserts
+  exactly 65,536 positions apart with none in between. Every group of four
+  or more residuals inserts its first position and a copy covers at most 259
+  positions, so the pass must hold at least 16,384 groups of three residuals
+  or fewer. That input takes about 1.5 MB of spill and group table and over
+  80,000 core cycles for the first pass alone, beyond the 1 MiB of the
+  memory model and the time budget of the runs.

@@ -726,8 +726,8 @@ module aalst_enc_tb;
   endtask
 
   task automatic run_random();
-    run_random_case(12, 12000, PROFILE_RANDOM, 1'b1);
-    run_random_case(20, 6000, PROFILE_W_FIRST);
+    run_random_case(12, 12000, PROFILE_RANDOM);
+    run_random_case(20, 6000, PROFILE_W_FIRST, 1'b1);
   endtask
 
   task automatic run_sweep();
