@@ -158,7 +158,11 @@ Run                   Case          Checks                                      
                                     own parse. Group 0 of the second case ends in 30
                                     back-to-back copies of length 4 whose two tokens
                                     fall in histogram bank 0 on new words, which
-                                    makes the histogram hold back the tokenizer
+                                    makes the histogram hold back the tokenizer.
+                                    In group 1 a search finds seven candidates by
+                                    its walk and two by late inserts, and only the
+                                    oldest, which the newest eight leave out,
+                                    matches
 ====================  ============  =================================================  ========
 
 The Review column gives the findings of the Aalst-ENC design review that

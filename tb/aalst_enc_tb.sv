@@ -701,10 +701,10 @@ module aalst_enc_tb;
   // Random groups checked against the bench's own parse. Firmware builds the tables from
   // the counts, and the memory is checked for stray writes.
   task automatic run_random_case(int groups, int residual_limit, profile_t profile,
-                                 bit copy_group = 1'b0);
+                                 bit built_groups = 1'b0);
     int reference [0:511];
     $display("--- random case, stall profile %s", profile.name());
-    make_random_case(groups, residual_limit, copy_group);
+    make_random_case(groups, residual_limit, built_groups);
     clear_memory();
     u_stream.configure(profile);
     u_memory.configure(profile);

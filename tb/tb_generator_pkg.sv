@@ -78,6 +78,81 @@ package tb_generator_pkg;
       values.push_back(16'($urandom_range(65535, 3000)));
   endfunction
 
+  // Build a group in which one search at entry 10 of the selector finds seven candidates of
+  // its hash by its walk and two more by late inserts. Only the oldest of the nine matches, and
+  // the newest eight exclude it, so the group parses to literals alone.
+  localparam int DROP_ENTRY = 10;
+
+  function automatic logic [15:0] wide_residual();
+    return 16'($urandom_range(65535, 3000));
+  endfunction
+
+  function automatic void fill_drop_group(ref logic [15:0] values [$], input int base);
+    int target;
+    int planted [$];
+    logic [10:0] target_hash;
+    bit changed;
+    values.delete();
+
+    // place the search 480 or more residuals into the group
+    target = 480;
+    while ((base + target) % 64 != 2 * DROP_ENTRY)
+      target++;
+    for (int i = 0; i < target + 40; i++)
+      values.push_back(wide_residual());
+    target_hash = hash(values[target], values[target + 1], values[target + 2], values[target + 3]);
+
+    // repeat the searched residuals at the oldest candidate
+    for (int k = 0; k < 4; k++)
+      values[target - 420 + k] = values[target + k];
+    values[target - 420 + 4] = ~values[target + 4];
+    planted = '{target - 420, target};
+
+    // give six walked candidates and two late inserts the same hash and other residuals
+    for (int c = 0; c < 8; c++) begin
+      int at;
+      logic [15:0] rest;
+      logic [4:0] high;
+      at = (c < 6) ? target - 360 + 56 * c : target - 16 + 8 * (c - 6);
+      do begin
+        values[at + 1] = wide_residual();
+        values[at + 2] = wide_residual();
+        values[at + 3] = wide_residual();
+        rest = {values[at + 1][10:0], values[at + 1][15:11]} ^ {values[at + 2][5:0], values[at + 2][15:6]} ^
+               {values[at + 3][0], values[at + 3][15:1]};
+        high = 5'($urandom);
+        values[at] = {high, target_hash ^ {6'd0, high}} ^ rest;
+      end while (values[at] == values[target]);
+      planted.push_back(at);
+    end
+
+    // break every other position of that hash
+    do begin
+      changed = 1'b0;
+      for (int p = 0; p + 3 < values.size(); p += 2) begin
+        bit own;
+        own = 1'b0;
+        foreach (planted[k])
+          if (p == planted[k])
+            own = 1'b1;
+        if (!own && hash(values[p], values[p + 1], values[p + 2], values[p + 3]) == target_hash) begin
+          for (int q = p; q < p + 4; q++) begin
+            bit fixed;
+            fixed = 1'b0;
+            foreach (planted[k])
+              if (q >= planted[k] && q < planted[k] + 4)
+                fixed = 1'b1;
+            if (!fixed) begin
+              values[q] = wide_residual();
+              break;
+            end
+          end
+          changed = 1'b1;
+        end
+      end
+    end while (changed);
+  endfunction
+
   // Count the copies of length 4 whose two tokens both fall in histogram bank 0.
   function automatic int bank0_copies(int g);
     logic [31:0] tokens [$];
@@ -101,9 +176,10 @@ package tb_generator_pkg;
   endfunction
 
   // Make a case of random groups in the bench's own arrays, with the memory base above 4 GB.
-  function automatic void make_random_case(int groups, int residual_limit, bit copy_group = 1'b0);
+  function automatic void make_random_case(int groups, int residual_limit, bit built_groups = 1'b0);
     logic [15:0] values [$];
     int total;
+    int total_positions;
     case_name = "random";
     memory_base = {8'($urandom_range(254, 1)), 12'($urandom), 20'b0};
     group_table_base = memory_base + 40'h100 + 40'($urandom_range(31, 0));
@@ -112,6 +188,7 @@ package tb_generator_pkg;
     group_count = groups;
     beat_count = 0;
     total = 0;
+    total_positions = 0;
     for (int g = 0; g < groups; g++) begin
       int count;
       int choice;
@@ -124,13 +201,17 @@ package tb_generator_pkg;
         count = $urandom_range(9000, 8100);
       if (total + count > residual_limit)
         count = $urandom_range(9, 0);
-      if (copy_group && g == 0) begin
+      if (built_groups && g == 0) begin
         fill_copy_group(values);
+        count = values.size();
+      end else if (built_groups && g == 1) begin
+        fill_drop_group(values, total_positions);
         count = values.size();
       end else begin
         fill_group(values, count);
       end
       total += count;
+      total_positions += 4 * ((count + 3) / 4);
 
       // pack four residuals a beat
       for (int b = 0; b == 0 || 4 * b < count; b++) begin
@@ -156,13 +237,19 @@ package tb_generator_pkg;
     end
     $display("case random: %0d beats, %0d groups, %0d residuals, %0d tokens, memory base %h",
              beat_count, group_count, residual_total, token_total, memory_base);
-    if (copy_group) begin
+    if (built_groups) begin
       int copies;
+      logic [31:0] tokens [$];
       copies = bank0_copies(0);
       if (copies < COPY_RUN)
         fail($sformatf("random case: group 0 parses to %0d copies of length 4 in histogram bank 0, built for %0d",
                        copies, COPY_RUN));
       $display("random case: group 0 ends in %0d copies of length 4 in histogram bank 0", copies);
+      reference_group(1, tokens);
+      if (tokens.size() != group_size[1])
+        fail($sformatf("random case: group 1 of %0d residuals parses to %0d tokens, built for literals alone",
+                       group_size[1], tokens.size()));
+      $display("random case: group 1 parses to literals, its ninth candidate left out");
     end
   endfunction
 
