@@ -237,13 +237,15 @@ module counted as one. You run it from the repository root:
 
 It lists every point that no run reached in
 ``build/so-cov/coverage/uncovered.txt``. The goal of the Aalst-ENC
-specification is 90% of lines and 90% of branches.
+specification is 90% of lines and 90% of branches. The runs were extended
+within the time limit of 40 s for all twelve together, and at ``99caf00``
+they take 26.8 s in the sign-off bench check.
 
 Results
 ~~~~~~~
 
 The figures below were measured on commit ``dd38881`` (before) and on
-commit ``2fac137`` (after), which holds the same RTL with the extended
+commit ``99caf00`` (after), which holds the same RTL with the extended
 runs ``bridge_reset`` and ``random`` and the exclusion below. The unit
 figures are the check's own points grouped by file. The top level
 ``aalst_enc``, the clock gate and the three macro wrappers hold no
@@ -319,3 +321,57 @@ Two branches are still not reached, and neither is excluded:
   or fewer. That input takes about 1.5 MB of spill and group table and over
   80,000 core cycles for the first pass alone, beyond the 1 MiB of the
   memory model and the time budget of the runs.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and counts a mutant as caught when any run fails or hangs.
+You run it with:
+
+::
+
+    signoff run signoff/aalst_enc.toml --only mutants --out build/so-mut -j 2
+
+============  ===========  ===============  ===============
+Draw          Needed       ``dd38881``      ``99caf00``
+============  ===========  ===============  ===============
+all           26 of 30     25               25
+control       14 of 20     16               18
+============  ===========  ===============  ===============
+
+Two control mutants are caught since the runs were extended. The
+histogram stall of the second ``random`` case catches a tokenizer output
+that stays valid after the record side took it, and group 1 of that case
+catches a near compare that does not count its candidate, which would
+keep a ninth candidate in the search.
+
+The survivors of the draw over all modules cannot be caught through the
+ports without a bound on latency, which the specification does not give:
+
+=======  =========================================  ===========================================
+Number   Change                                     Why no run fails
+=======  =========================================  ===========================================
+3        ``ans_coder`` phase bit 5 stuck at 0 in    The close phase then reads as idle, and both
+         the operation select                       issue no operation, so nothing changes.
+11       ``axi_master`` order count adds a push     Only one client writes at a time and it holds
+         in every cycle                             few requests ahead of their data, so the queue
+                                                    of four never overflows and the wrong count
+                                                    only delays writes.
+12       ``bank_xbar`` chain grant loses lane 1     Lane 1 is not served in that cycle and asks
+         when it is next in the rotation            again, so its chain read is delayed.
+18       ``u_table_mem0`` address bit 6 inverted    Firmware and the coder reach the table through
+                                                    the same pins, so the row permutation is not
+                                                    seen at the ports.
+25       ``selector`` entry 0 reads entry 1's       Entry 0 is seen as not live until entry 1 is
+         position when it decides liveness          loaded for the same block, which only delays
+                                                    its dispatch and its commit.
+=======  =========================================  ===========================================
+
+Two control mutants also survive. Number 98 keeps a walk of lane 1
+running after the parse has passed its position, and number 107 loads the
+bridge's held address, write flag and data in every cycle except the one
+that starts the request. No run shows a difference for either. The held
+fields take the access one fabric cycle after the request rises, which is
+still before the core's request synchronizer lets it capture them, so a
+zero-delay simulation cannot see the second one.
