@@ -280,8 +280,9 @@ cannot read these streams. This is a known deviation of the design, listed in
 the README; the model and the testbench decode with cumulative slots.
 
 The second pass codes the groups of the group table in order of start: it
-keeps eight group slots, starts groups 0 to 7, and gives a freed slot to the
-next group. It takes one token a cycle from the slots in turn. Each group's
+keeps eight group slots, starts groups 0 to 7, and queues each later group
+behind a slot's group as that group nears its end. It takes one token a
+cycle from the slots in turn. Each group's
 stream is written downward from its end address. Memory writes of different
 groups can come in any order; only the final memory image is specified.
 
@@ -710,30 +711,64 @@ ANS coder
 
 The coder reads each group's 32-byte table entry as one 2-beat burst at
 base + 32g. It reads the next entry ahead into a staging register and gives
-it to the lowest free slot. A slot holds a group from taking its entry until
-its beat-1 write is queued. ``stat_slots_full`` is 1 in every cycle in which
-all eight slots hold a group.
+it to the lowest idle slot. When no slot is idle, it queues the group in a
+slot whose own group has requested its last record pair, so that the
+records of both groups share the slot's cells. One shared entry holds the
+queued group's stream fields (end address, padding and group index) until
+its first token reaches the bit merge, so only one group waits in a queue
+at a time. An empty group bypasses the slots and goes straight to the
+closer described below.
 
-Each slot has three cells of two records. Token records are read as
-single 16-byte beats, one record pair a read, from the group's top pair
+A slot is busy from the turn that codes a group's first token to the turn
+that codes its last, and it stays busy across the switch to a queued group
+whose first record pair has arrived. ``stat_slots_full`` is 1 in every cycle
+in which all eight slots are busy. A slot that waits for its first records,
+or has no group, is not busy.
+
+Each slot has a ring of three cells of two records. Token records are read
+as single 16-byte beats, one record pair a read, from the group's top pair
 downward, and the slot takes the half of the beat that holds its pair.
 Records of a pair are coded highest first, and the top pair of a group with
-an odd token count skips its padding record. A queue of 16 tags keeps the
-slot and half of every read in flight, in request order.
+an odd token count skips its padding record. The cell that receives a
+group's bottom pair is marked, which tells the slot where the group ends. A
+queue of 16 tags keeps the slot and half of every read in flight, in
+request order.
 
 The coding pipeline serves the slots in turn, one a cycle, so each slot
-gets one turn in eight cycles. A turn issues one operation: a token, the
-final state, the flush of a last 16-bit word, or the beat-1 write. A token
-reads its table entry (one macro read in the bank of its cluster), then its
-state enters a ring of eight stages: renormalization in the first, then a
-restoring divide by f, three quotient bits a stage and two in the last. The
-state comes back to the first stage exactly at the slot's next turn. The
-new bits (raw bits, a renormalization word, the final state) are
-left-aligned and joined below the slot's held bits. Every whole 32-bit
+gets one turn in eight cycles. A turn issues a token, a finish or nothing.
+A token reads its table entry (one macro read in the bank of its cluster),
+then its state enters a ring of eight stages: renormalization in the first,
+then a restoring divide by f, three quotient bits a stage and two in the
+last. The state comes back to the first stage exactly at the slot's next
+turn. A turn without a token divides by 4,096 with a zero start, which keeps
+the state unchanged. The new bits (raw bits and a renormalization word) are
+left-aligned and joined below the slot's held bits, and every whole 32-bit
 chunk becomes a single-beat write with four strobes, downward from the end
-address. The flush writes the last 16-bit word with two strobes. The beat-1
-write carries the stream start and sets bytes 5 to 15. The write queue holds
-two entries, and the pipeline stalls while it is full.
+address.
+
+A group's final state leaves the ring in the turn after its last token. If
+the slot has a queued group whose first records have arrived, that group's
+first token carries the close and no turn is lost. Otherwise the turn
+issues a finish, which carries the close alone. At the bit merge the close
+hands the final state, the held bits, the chunk address and the group index
+to the closer, a two-entry queue that writes the last chunk with the final
+state, the last 16-bit word (two strobes) when 16 bits remain, and the
+beat-1 entry with the stream start (bytes 5 to 15). The held bits of a
+closing group are always 0 or 16, because the padding makes the group's raw
+bits a multiple of 16. A close is issued only while the closer has room for
+it, and otherwise the slot waits a turn with its state kept in the ring.
+
+The write queue holds two entries. The pipeline pushes first, the closer
+pushes in cycles without a pipeline chunk, and the pipeline stalls while the
+queue is full.
+
+=====================  ==========================================================
+Cause of a lost turn   When it occurs
+=====================  ==========================================================
+record starvation      a busy slot's next record pair has not arrived
+close wait             the closer holds two closes that have not been written
+write stall            the write queue is full and the AXI write channel is slow
+=====================  ==========================================================
 
 ``group_table_base`` and ``group_count`` are read during the pass, so you
 must not change them while ``BUSY`` is 1. A start command during a pass is

@@ -42,18 +42,11 @@ module ans_coder (
     localparam int SLOTS = 8;
     localparam int CELLS = 3;
     localparam int TAG_DEPTH = 16;
+    localparam int CLOSE_DEPTH = 2;
 
-    localparam logic [2:0] PHASE_IDLE = 3'd0;
-    localparam logic [2:0] PHASE_CODE = 3'd1;
-    localparam logic [2:0] PHASE_FLUSH = 3'd2;
-    localparam logic [2:0] PHASE_TABLE = 3'd3;
-    localparam logic [2:0] PHASE_CLOSE = 3'd4;
-
-    localparam logic [2:0] OP_NONE = 3'd0;
-    localparam logic [2:0] OP_TOKEN = 3'd1;
-    localparam logic [2:0] OP_FINISH = 3'd2;
-    localparam logic [2:0] OP_FLUSH = 3'd3;
-    localparam logic [2:0] OP_TABLE = 3'd4;
+    localparam logic [1:0] OP_NONE = 2'd0;
+    localparam logic [1:0] OP_TOKEN = 2'd1;
+    localparam logic [1:0] OP_FINISH = 2'd2;
 
     localparam logic [1:0] PUSH_CHUNK = 2'd0;
     localparam logic [1:0] PUSH_WORD = 2'd1;
@@ -70,6 +63,7 @@ module ans_coder (
     // Control the pass
 
     logic        running;
+    logic        pass_start;
     logic        advance;
     logic        stall;
     logic        pipeline_clear;
@@ -82,9 +76,11 @@ module ans_coder (
     logic [1:0]  queue_count;
     logic [5:0]  writes_open;
     logic        all_idle;
+    logic [1:0]  close_count;
     logic        pass_finished;
 
-    assign pipeline_clear = reset | (code_start & ~running);
+    assign pass_start = code_start & ~running;
+    assign pipeline_clear = reset | pass_start;
     assign advance = running & ~stall;
     assign pipeline_enable = advance | pipeline_clear;
 
@@ -101,6 +97,7 @@ module ans_coder (
                          & ~fetch_busy
                          & ~staged_valid
                          & all_idle
+                         & (close_count == 2'd0)
                          & (queue_count == 2'd0)
                          & (writes_open == 6'd0);
 
@@ -110,7 +107,7 @@ module ans_coder (
             code_done <= 1'b0;
         end else begin
             code_done <= pass_finished;
-            if (code_start & ~running) begin
+            if (pass_start) begin
                 running <= 1'b1;
             end else if (pass_finished) begin
                 running <= 1'b0;
@@ -120,30 +117,34 @@ module ans_coder (
 
     // Hold the state of each slot
 
-    logic [SLOTS-1:0][2:0]  phase;
-    logic [SLOTS-1:0][1:0]  read_cell;
-    logic [SLOTS-1:0]       read_lane;
-    logic [SLOTS-1:0][1:0]  write_cell;
-    logic [SLOTS-1:0][1:0]  fill_cell;
-    logic [SLOTS-1:0][1:0]  cells_reserved;
-    logic [SLOTS-1:0][1:0]  cells_ready;
-    logic [SLOTS-1:0]       request_more;
-    logic [SLOTS-1:0]       final_requested;
-    logic [SLOTS-1:0][1:0]  final_cell;
-    logic [SLOTS-1:0]       drained;
-    logic [SLOTS-1:0]       state_first;
-    logic [SLOTS-1:0][36:0] request_pair;
-    logic [SLOTS-1:0][33:0] request_first;
-    logic [SLOTS-1:0][31:0] bits_held;
-    logic [SLOTS-1:0][4:0]  bits_count;
-    logic [SLOTS-1:0][37:0] chunk_addr;
-    logic [SLOTS-1:0][15:0] slot_group;
+    logic [SLOTS-1:0]            active;
+    logic [SLOTS-1:0]            queued;
+    logic [SLOTS-1:0]            queued_info;
+    logic [SLOTS-1:0]            close_pending;
+    logic [SLOTS-1:0][1:0]       read_cell;
+    logic [SLOTS-1:0]            read_lane;
+    logic [SLOTS-1:0][1:0]       write_cell;
+    logic [SLOTS-1:0][1:0]       fill_cell;
+    logic [SLOTS-1:0][1:0]       cells_reserved;
+    logic [SLOTS-1:0][1:0]       cells_ready;
+    logic [SLOTS-1:0][CELLS-1:0] cell_last;
+    logic [SLOTS-1:0]            request_more;
+    logic [SLOTS-1:0][36:0]      request_pair;
+    logic [SLOTS-1:0][33:0]      request_first;
+    logic [SLOTS-1:0][31:0]      bits_held;
+    logic [SLOTS-1:0][4:0]       bits_count;
+    logic [SLOTS-1:0][37:0]      chunk_addr;
+    logic [SLOTS-1:0][15:0]      slot_group;
 
     logic [SLOTS-1:0] slot_idle;
+    logic [SLOTS-1:0] slot_busy;
 
+    // A slot is busy while it codes a group, and across the switch to a
+    // queued group whose first records are in.
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
-            slot_idle[s] = phase[s] == PHASE_IDLE;
+            slot_idle[s] = ~active[s] & ~queued[s] & ~close_pending[s];
+            slot_busy[s] = active[s] | (queued[s] & (cells_ready[s] != 2'd0));
         end
     end
 
@@ -154,7 +155,7 @@ module ans_coder (
         if (reset) begin
             stat_slots_full <= 1'b0;
         end else begin
-            stat_slots_full <= running & ~|slot_idle;
+            stat_slots_full <= running & (&slot_busy);
         end
     end
 
@@ -170,18 +171,19 @@ module ans_coder (
     logic             fetch_wanted;
     logic [SLOTS-1:0] slot_wants;
     logic             take;
-    logic             chunk_sent;
+    logic             take_direct;
+    logic             take_empty;
+    logic             chunk_write;
     logic [4:0]       tag_count;
     logic             update_valid;
     logic [2:0]       update_slot;
     logic             update_half;
 
-    // A slot wants a pair while its group has pairs left and a cell is free.
-    // A picked slot is left out until its pair pointer is counted down.
+    // A slot wants a pair while its newest group has pairs left and a cell is
+    // free. A picked slot is left out until its pair pointer is counted down.
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
-            slot_wants[s] = (phase[s] == PHASE_CODE)
-                          & request_more[s]
+            slot_wants[s] = request_more[s]
                           & (cells_reserved[s] != 2'(CELLS))
                           & ~(pick_valid & (pick_slot == 3'(s)))
                           & ~(update_valid & (update_slot == 3'(s)));
@@ -325,7 +327,6 @@ module ans_coder (
     logic [3:0]  staged_padding;
     logic [37:0] staged_chunk;
     logic [15:0] staged_group;
-    logic [2:0]  take_slot;
     logic [53:0] arriving_pair;
 
     assign receive_records = rd_data_valid & ~tag_table;
@@ -345,7 +346,7 @@ module ans_coder (
             fetch_busy <= 1'b0;
             staged_valid <= 1'b0;
         end else begin
-            if (code_start & ~running) begin
+            if (pass_start) begin
                 fetch_index <= '0;
             end else if (pick_load & pick_table) begin
                 fetch_index <= fetch_index + 16'd1;
@@ -357,14 +358,14 @@ module ans_coder (
             end
             if (rd_data_valid & tag_table & rd_data_last) begin
                 staged_valid <= 1'b1;
-            end else if (take) begin
+            end else if (take | take_empty) begin
                 staged_valid <= 1'b0;
             end
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (code_start & ~running) begin
+        if (pass_start) begin
             fetch_line <= group_table_base[39:5];
         end else if (pick_load & pick_table) begin
             fetch_line <= fetch_line + 35'd1;
@@ -390,17 +391,70 @@ module ans_coder (
         end
     end
 
-    // Give the staged group to the lowest idle slot
+    // Give the staged group to a slot. An idle slot takes it at once. A slot
+    // whose group has every pair requested queues it behind that group, and
+    // the queued group keeps its stream fields in one shared entry until its
+    // first token reaches the bit merge. An empty group goes straight to the
+    // closer.
+
+    logic [2:0]       turn;
+    logic [SLOTS-1:0] slot_free;
+    logic [SLOTS-1:0] slot_queueable;
+    logic [2:0]       free_slot;
+    logic [2:0]       queue_slot;
+    logic             free_found;
+    logic             queue_found;
+    logic [2:0]       take_slot;
+    logic             close_room;
+    logic             close_capture;
+    logic             close_issue;
+    logic             direct_ready;
+    logic             info_busy;
+    logic             info_lane;
+    logic [3:0]       info_padding;
+    logic [37:0]      info_chunk;
+    logic [15:0]      info_group;
+
     always_comb begin
-        take_slot = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+            logic settled;
+            settled = ~(pick_valid & (pick_slot == 3'(s))) & ~(update_valid & (update_slot == 3'(s)));
+            slot_free[s] = slot_idle[s] & settled;
+            slot_queueable[s] = ~slot_idle[s] & ~queued[s] & ~request_more[s] & (turn != 3'(s)) & settled;
+        end
+    end
+
+    always_comb begin
+        free_found = 1'b0;
+        queue_found = 1'b0;
+        free_slot = '0;
+        queue_slot = '0;
         for (int s = SLOTS - 1; s >= 0; s--) begin
-            if (slot_idle[s]) begin
-                take_slot = 3'(s);
+            if (slot_free[s]) begin
+                free_found = 1'b1;
+                free_slot = 3'(s);
+            end
+            if (slot_queueable[s]) begin
+                queue_found = 1'b1;
+                queue_slot = 3'(s);
             end
         end
     end
 
-    assign take = staged_valid & |slot_idle & ~chunk_sent & ~update_valid;
+    assign take_direct = staged_valid & ~staged_empty & free_found & direct_ready & ~update_valid;
+    assign take = take_direct | (staged_valid & ~staged_empty & ~free_found & queue_found & ~info_busy & ~update_valid);
+    assign take_slot = free_found ? free_slot : queue_slot;
+    assign take_empty = staged_valid & staged_empty & close_room & ~close_capture & ~close_issue;
+
+    // Hold the stream fields of the queued group
+    always_ff @(posedge core_clk) begin
+        if (take & ~take_direct) begin
+            info_lane <= staged_lane;
+            info_padding <= staged_padding;
+            info_chunk <= staged_chunk;
+            info_group <= staged_group;
+        end
+    end
 
     // Hold two records a cell, taken from either half of a beat
     logic [SLOTS-1:0][CELLS-1:0][1:0][26:0] records;
@@ -428,33 +482,49 @@ module ans_coder (
         end
     end
 
-    // Issue one operation a cycle, the slots in turn
+    // Issue one operation a cycle, the slots in turn. A group's close rides
+    // on the next group's first token, or goes alone as a finish, always in
+    // the turn after the last token, while the state is still in the ring.
 
-    logic [2:0]  turn;
-    logic [2:0]  issue_op;
+    logic [1:0]  issue_op;
+    logic        issue_first;
+    logic        issue_close;
+    logic        issue_ready;
     logic [26:0] issue_record;
     logic        issue_cell_done;
     logic        issue_last;
+    logic        close_allowed;
+
+    assign issue_ready = cells_ready[turn] != 2'd0;
+    assign close_allowed = close_room;
 
     always_comb begin
         issue_op = OP_NONE;
-        case (phase[turn])
-            PHASE_CODE: begin
-                if (cells_ready[turn] != 2'd0) begin
+        issue_first = 1'b0;
+        issue_close = 1'b0;
+        if (active[turn]) begin
+            if (issue_ready) begin
+                issue_op = OP_TOKEN;
+            end
+        end else if (close_pending[turn]) begin
+            if (close_allowed) begin
+                issue_close = 1'b1;
+                if (queued[turn] & issue_ready) begin
                     issue_op = OP_TOKEN;
-                end else if (drained[turn]) begin
+                    issue_first = 1'b1;
+                end else begin
                     issue_op = OP_FINISH;
                 end
             end
-            PHASE_FLUSH: issue_op = (bits_count[turn] != 5'd0) ? OP_FLUSH : OP_TABLE;
-            PHASE_TABLE: issue_op = OP_TABLE;
-            default: issue_op = OP_NONE;
-        endcase
+        end else if (queued[turn] & issue_ready) begin
+            issue_op = OP_TOKEN;
+            issue_first = 1'b1;
+        end
     end
 
     assign issue_record = records[turn][read_cell[turn]][read_lane[turn]];
     assign issue_cell_done = ~read_lane[turn];
-    assign issue_last = issue_cell_done & final_requested[turn] & (read_cell[turn] == final_cell[turn]);
+    assign issue_last = issue_cell_done & cell_last[turn][read_cell[turn]];
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -466,20 +536,26 @@ module ans_coder (
 
     // Advance the pipeline on the gated clock
 
-    logic [2:0]  p1_op;
+    logic [1:0]  p1_op;
     logic [2:0]  p1_slot;
     logic [26:0] p1_record;
     logic        p1_first;
-    logic [2:0]  p2_op;
+    logic        p1_close;
+    logic        p1_reinit;
+    logic [1:0]  p2_op;
     logic [2:0]  p2_slot;
     logic [17:0] p2_raw;
     logic        p2_bank;
     logic        p2_entry;
     logic        p2_first;
-    logic [2:0]  p3_op;
+    logic        p2_close;
+    logic        p2_reinit;
+    logic [1:0]  p3_op;
     logic [2:0]  p3_slot;
     logic [17:0] p3_raw;
     logic        p3_first;
+    logic        p3_close;
+    logic        p3_reinit;
     logic [12:0] p3_frequency;
     logic [11:0] p3_start;
 
@@ -500,15 +576,21 @@ module ans_coder (
     always_ff @(posedge pipeline_clk) begin
         p1_slot <= turn;
         p1_record <= (issue_op == OP_TOKEN) ? issue_record : 27'd0;
-        p1_first <= state_first[turn];
+        p1_first <= issue_first;
+        p1_close <= issue_close;
+        p1_reinit <= issue_first & queued_info[turn];
         p2_slot <= p1_slot;
         p2_raw <= p1_record[17:0];
         p2_bank <= p1_record[26];
         p2_entry <= p1_record[18];
         p2_first <= p1_first;
+        p2_close <= p1_close;
+        p2_reinit <= p1_reinit;
         p3_slot <= p2_slot;
         p3_raw <= p2_raw;
         p3_first <= p2_first;
+        p3_close <= p2_close;
+        p3_reinit <= p2_reinit;
     end
 
     // Look up the ANS tables
@@ -637,7 +719,9 @@ module ans_coder (
     logic [11:1][11:0] div_start;
     logic [4:1]        div_renormalize;
     logic [4:1]        div_first;
-    logic [4:1][2:0]   div_op;
+    logic [4:1][1:0]   div_op;
+    logic [4:1]        div_close;
+    logic [4:1]        div_reinit;
     logic [4:1][2:0]   div_slot;
     logic [4:1][17:0]  div_raw;
     logic [19:0]       final_quotient;
@@ -664,6 +748,8 @@ module ans_coder (
         div_start[1] <= is_token ? p3_start : 12'd0;
         div_renormalize[1] <= renormalize;
         div_first[1] <= p3_first;
+        div_close[1] <= p3_close;
+        div_reinit[1] <= p3_reinit;
         div_op[1] <= p3_op;
         div_slot[1] <= p3_slot;
         div_raw[1] <= p3_raw;
@@ -745,6 +831,8 @@ module ans_coder (
             always_ff @(posedge pipeline_clk) begin
                 div_renormalize[stage + 1] <= div_renormalize[stage];
                 div_first[stage + 1] <= div_first[stage];
+                div_close[stage + 1] <= div_close[stage];
+                div_reinit[stage + 1] <= div_reinit[stage];
                 div_op[stage + 1] <= div_op[stage];
                 div_slot[stage + 1] <= div_slot[stage];
                 div_raw[stage + 1] <= div_raw[stage];
@@ -759,8 +847,7 @@ module ans_coder (
         final_low <= div_remainder[11] + div_start[11];
     end
 
-    // Prepend raw bits, renormalization words and the final state, once the
-    // previous state is whole
+    // Prepend raw bits and renormalization words, once the previous state is whole
 
     assign previous_state = div_first[4] ? INITIAL_STATE : {final_quotient, final_low};
 
@@ -775,45 +862,55 @@ module ans_coder (
                 piece_value = {18'd0, div_raw[4][13:0]};
                 piece_width = {2'd0, div_raw[4][17:14]};
             end
-        end else if (div_op[4] == OP_FINISH) begin
-            piece_value = previous_state;
-            piece_width = 6'd32;
         end
     end
 
-    logic [2:0]  a1_op;
+    logic [1:0]  a1_op;
     logic [2:0]  a1_slot;
     logic [31:0] a1_value;
     logic [5:0]  a1_width;
-    logic [2:0]  a2_op;
+    logic        a1_close;
+    logic        a1_reinit;
+    logic [31:0] a1_state;
+    logic [1:0]  a2_op;
     logic [2:0]  a2_slot;
     logic [31:0] a2_bits;
     logic [5:0]  a2_width;
-    logic [2:0]  a3_op;
+    logic        a2_close;
+    logic        a2_reinit;
+    logic [31:0] a2_state;
     logic [2:0]  a3_slot;
     logic        a3_push;
-    logic [1:0]  a3_kind;
+    logic        a3_reinit;
     logic [37:0] a3_addr;
     logic [39:0] a3_payload;
+
+    logic        a2_push;
+    logic        start_fresh;
 
     always_ff @(posedge pipeline_clk) begin
         if (pipeline_clear) begin
             a1_op <= OP_NONE;
             a2_op <= OP_NONE;
-            a3_op <= OP_NONE;
             a3_push <= 1'b0;
+            a3_reinit <= 1'b0;
         end else begin
             a1_op <= div_op[4];
             a2_op <= a1_op;
-            a3_op <= a2_op;
             a3_push <= a2_push;
+            a3_reinit <= start_fresh;
         end
     end
 
+    // Carry the ring state along, since a closing group's final state
+    // leaves the ring in the stage of its close
     always_ff @(posedge pipeline_clk) begin
         a1_slot <= div_slot[4];
         a1_value <= piece_value;
         a1_width <= piece_width;
+        a1_close <= div_close[4];
+        a1_reinit <= div_reinit[4];
+        a1_state <= {final_quotient, final_low};
     end
 
     // Left-align the new bits in 32
@@ -821,68 +918,163 @@ module ans_coder (
         a2_slot <= a1_slot;
         a2_bits <= 32'({a1_value, 32'd0} >> a1_width);
         a2_width <= a1_width;
+        a2_close <= a1_close;
+        a2_reinit <= a1_reinit;
+        a2_state <= a1_state;
     end
 
-    // Insert below the held bits and send whole 32-bit chunks
+    // Insert below the held bits and send whole 32-bit chunks. A queued
+    // group's first token starts from the shared entry instead of the slot.
 
+    logic [31:0] slot_held;
+    logic [4:0]  slot_count;
+    logic [37:0] slot_addr;
     logic [31:0] held;
     logic [4:0]  held_count;
     logic [37:0] held_addr;
     logic [63:0] merged;
     logic [5:0]  total_bits;
     logic        a2_writes;
-    logic        a2_push;
     logic        chunk_full;
     logic [31:0] bits_next;
 
-    assign held = bits_held[a2_slot];
-    assign held_count = bits_count[a2_slot];
-    assign held_addr = chunk_addr[a2_slot];
+    assign slot_held = bits_held[a2_slot];
+    assign slot_count = bits_count[a2_slot];
+    assign slot_addr = chunk_addr[a2_slot];
+    assign start_fresh = (a2_op == OP_TOKEN) & a2_reinit;
+    assign held = start_fresh ? 32'd0 : slot_held;
+    assign held_count = start_fresh ? {1'b0, info_padding} : slot_count;
+    assign held_addr = start_fresh ? info_chunk : slot_addr;
     assign merged = {held, 32'd0} | ({a2_bits, 32'd0} >> held_count);
     assign total_bits = {1'b0, held_count} + a2_width;
     assign chunk_full = total_bits[5];
     assign bits_next = chunk_full ? merged[31:0] : merged[63:32];
-    assign a2_writes = advance & ((a2_op == OP_TOKEN) | (a2_op == OP_FINISH));
-
-    always_comb begin
-        case (a2_op)
-            OP_TOKEN, OP_FINISH: a2_push = chunk_full;
-            OP_FLUSH, OP_TABLE: a2_push = 1'b1;
-            default: a2_push = 1'b0;
-        endcase
-    end
+    assign a2_writes = advance & (a2_op == OP_TOKEN);
+    assign a2_push = (a2_op == OP_TOKEN) & chunk_full;
+    assign close_capture = advance & (a2_op != OP_NONE) & a2_close;
 
     always_ff @(posedge pipeline_clk) begin
         a3_slot <= a2_slot;
         a3_addr <= held_addr;
-        a3_kind <= PUSH_CHUNK;
         a3_payload <= {merged[39:32], merged[63:32]};
-        if (a2_op == OP_FLUSH) begin
-            a3_kind <= PUSH_WORD;
-            a3_payload <= {held[7:0], held};
-        end else if (a2_op == OP_TABLE) begin
-            a3_kind <= PUSH_TABLE;
-            a3_addr <= {22'd0, slot_group[a2_slot]};
-            a3_payload <= {held_count != 5'd0, 1'b0, held_addr};
+    end
+
+    // Count the chunk address down in the last stage, which keeps the adder
+    // off the slot multiplexers. A queued group's first token writes its
+    // address there even without a chunk.
+    logic [37:0] chunk_update;
+
+    assign chunk_write = advance & (a3_push | a3_reinit);
+    assign chunk_update = take_direct ? staged_chunk : a3_addr - 38'(a3_push);
+
+    // Close groups
+
+    logic [1:0]  closes_flying;
+    logic        close_push;
+    logic        close_pop;
+    logic        close_head;
+    logic        close_tail;
+    logic [1:0]  close_entries;
+    logic [1:0]  close_step;
+
+    logic [CLOSE_DEPTH-1:0][15:0] close_top;
+    logic [CLOSE_DEPTH-1:0][31:0] close_state;
+    logic [CLOSE_DEPTH-1:0]       close_flush;
+    logic [CLOSE_DEPTH-1:0][37:0] close_addr;
+    logic [CLOSE_DEPTH-1:0][15:0] close_group;
+
+    assign close_issue = advance & issue_close;
+    assign close_room = close_count != 2'(CLOSE_DEPTH);
+
+    // Count closes from their issue until their beat-1 write is queued
+    always_ff @(posedge core_clk) begin
+        if (reset | pass_start) begin
+            close_count <= '0;
+            closes_flying <= '0;
+        end else begin
+            close_count <= close_count + 2'(close_issue) + 2'(take_empty) - 2'(close_pop);
+            closes_flying <= closes_flying + 2'(close_issue) - 2'(close_capture);
         end
     end
 
-    // Form the table beat in the last stage, and count the chunk address down
-    // there, which keeps both adders off the slot multiplexers.
-    logic [37:0] push_addr;
-    logic [39:0] push_payload;
+    // Take the closing group's bits, or an empty group with the initial
+    // state alone. The held bits are always 0 or 16 here, because the padding
+    // makes the group's raw bits a multiple of 16.
+    always_ff @(posedge core_clk) begin
+        if (close_capture) begin
+            close_top[close_tail] <= slot_held[31:16];
+            close_state[close_tail] <= a2_state;
+            close_flush[close_tail] <= slot_count[4];
+            close_addr[close_tail] <= slot_addr;
+            close_group[close_tail] <= slot_group[a2_slot];
+        end else if (take_empty) begin
+            close_top[close_tail] <= '0;
+            close_state[close_tail] <= INITIAL_STATE;
+            close_flush[close_tail] <= 1'b0;
+            close_addr[close_tail] <= staged_chunk;
+            close_group[close_tail] <= staged_group;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (reset | pass_start) begin
+            close_head <= 1'b0;
+            close_tail <= 1'b0;
+            close_entries <= '0;
+            close_step <= '0;
+        end else begin
+            if (close_capture | take_empty) begin
+                close_tail <= ~close_tail;
+            end
+            if (close_pop) begin
+                close_head <= ~close_head;
+            end
+            close_entries <= close_entries + 2'(close_capture | take_empty) - 2'(close_pop);
+            if (close_push) begin
+                if (close_step == 2'd0) begin
+                    close_step <= close_flush[close_head] ? 2'd1 : 2'd2;
+                end else if (close_step == 2'd1) begin
+                    close_step <= 2'd2;
+                end else begin
+                    close_step <= 2'd0;
+                end
+            end
+        end
+    end
+
+    // Write the last chunk with the final state, the last 16-bit word, then
+    // the beat-1 entry with the stream start
+    logic [1:0]  close_kind;
+    logic [37:0] close_push_addr;
+    logic [39:0] close_payload;
+    logic [37:0] head_addr_less;
+    logic [31:0] head_chunk;
     logic [34:0] table_line;
-    logic [39:0] stream_start;
-    logic [37:0] chunk_update;
 
-    assign table_line = group_table_base[39:5] + {19'd0, a3_addr[15:0]};
+    assign head_addr_less = close_addr[close_head] - 38'd1;
+    assign head_chunk = close_flush[close_head] ? {close_top[close_head], close_state[close_head][31:16]}
+                                                : close_state[close_head];
+    assign table_line = group_table_base[39:5] + {19'd0, close_group[close_head]};
 
-    // Find the stream start after the final flush, which leaves the bits as they were
-    assign stream_start = a3_payload[39] ? {a3_payload[37:0], 2'b10} : {a3_payload[37:0] + 38'd1, 2'd0};
-    assign push_addr = (a3_kind == PUSH_TABLE) ? {table_line, 1'b1, 2'd0} : a3_addr;
-    assign push_payload = (a3_kind == PUSH_TABLE) ? stream_start : a3_payload;
-    assign chunk_sent = advance & a3_push & (a3_kind == PUSH_CHUNK);
-    assign chunk_update = take ? staged_chunk : a3_addr - 38'd1;
+    always_comb begin
+        case (close_step)
+            2'd0: begin
+                close_kind = PUSH_CHUNK;
+                close_push_addr = close_addr[close_head];
+                close_payload = {head_chunk[7:0], head_chunk};
+            end
+            2'd1: begin
+                close_kind = PUSH_WORD;
+                close_push_addr = head_addr_less;
+                close_payload = {8'd0, close_state[close_head][15:0], 16'd0};
+            end
+            default: begin
+                close_kind = PUSH_TABLE;
+                close_push_addr = {table_line, 1'b1, 2'd0};
+                close_payload = close_flush[close_head] ? {head_addr_less, 2'b10} : {close_addr[close_head], 2'b00};
+            end
+        endcase
+    end
 
     // Queue writes for the AXI master, one beat a request
 
@@ -893,6 +1085,7 @@ module ans_coder (
     logic [1:0] queue_unsent;
     logic       queue_push;
     logic       queue_pop;
+    logic       queue_room;
     logic [37:0] head_addr;
     logic [39:0] head_payload;
     logic [1:0]  head_kind;
@@ -900,8 +1093,12 @@ module ans_coder (
     logic [1:0]  sent_kind;
     logic [39:0] sent_payload;
 
-    assign queue_push = advance & a3_push;
-    assign stall = a3_push & (queue_count == 2'd2) & ~queue_pop;
+    // Let the closer push only in cycles without a chunk from the pipeline
+    assign queue_room = (queue_count != 2'd2) | queue_pop;
+    assign close_push = running & (close_entries != 2'd0) & ~a3_push & queue_room;
+    assign close_pop = close_push & (close_step == 2'd2);
+    assign queue_push = (advance & a3_push) | close_push;
+    assign stall = a3_push & ~queue_room;
     assign queue_pop = wr1_data_valid & wr1_data_ready;
 
     // Requests may run one entry ahead of the data
@@ -929,7 +1126,11 @@ module ans_coder (
 
     always_ff @(posedge core_clk) begin
         if (queue_push) begin
-            queue_entries[queue_tail] <= {push_addr, a3_kind, push_payload};
+            if (close_push) begin
+                queue_entries[queue_tail] <= {close_push_addr, close_kind, close_payload};
+            end else begin
+                queue_entries[queue_tail] <= {a3_addr, PUSH_CHUNK, a3_payload};
+            end
         end
     end
 
@@ -957,92 +1158,119 @@ module ans_coder (
         end
     end
 
-    // Update each slot
+    // Take a staged group into a slot directly only while no close is on
+    // its way to the bit merge, since the take writes the slot's bits
 
-    logic        request_load;
+    logic request_load;
     logic [36:0] pair_update;
+    logic [15:0] group_update;
+
+    assign request_load = pick_load & ~pick_table;
+    assign direct_ready = (closes_flying == 2'd0) & ~chunk_write & ~(a2_writes & start_fresh);
 
     // Share one bus for takes and pointer updates, which never fall in one cycle
-    assign request_load = pick_load & ~pick_table;
     assign pair_update = take ? staged_pair : request_pair_next;
+    assign group_update = take_direct ? staged_group : info_group;
+
+    // Keep the shared entry from the queued take until its first token merges
+    always_ff @(posedge core_clk) begin
+        if (reset | pass_start) begin
+            info_busy <= 1'b0;
+        end else if (take & ~take_direct) begin
+            info_busy <= 1'b1;
+        end else if (a2_writes & start_fresh) begin
+            info_busy <= 1'b0;
+        end
+    end
+
+    // Update each slot
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         logic issue_here;
+        logic token_here;
         logic take_here;
+        logic direct_here;
         logic request_here;
         logic receive_here;
         logic consume_cell;
         logic bits_here;
 
         assign issue_here = advance & (turn == 3'(s));
+        assign token_here = issue_here & (issue_op == OP_TOKEN);
         assign take_here = take & (take_slot == 3'(s));
+        assign direct_here = take_direct & (take_slot == 3'(s));
         assign request_here = request_load & (pick_slot == 3'(s));
         assign receive_here = receive_records & (tag_slot == 3'(s));
-        assign consume_cell = issue_here & (issue_op == OP_TOKEN) & issue_cell_done;
+        assign consume_cell = token_here & issue_cell_done;
         assign bits_here = a2_writes & (a2_slot == 3'(s));
 
-        // Move through the phases of a group
+        // Move through the groups of the slot
         always_ff @(posedge core_clk) begin
-            if (reset) begin
-                phase[s] <= PHASE_IDLE;
-            end else if (take_here) begin
-                phase[s] <= PHASE_CODE;
-            end else if (issue_here & (issue_op == OP_FINISH)) begin
-                phase[s] <= PHASE_FLUSH;
-            end else if (issue_here & (issue_op == OP_FLUSH)) begin
-                phase[s] <= PHASE_TABLE;
-            end else if (issue_here & (issue_op == OP_TABLE)) begin
-                phase[s] <= PHASE_CLOSE;
-            end else if (advance & (a3_op == OP_TABLE) & (a3_slot == 3'(s))) begin
-                phase[s] <= PHASE_IDLE;
+            if (reset | pass_start) begin
+                active[s] <= 1'b0;
+                queued[s] <= 1'b0;
+                queued_info[s] <= 1'b0;
+                close_pending[s] <= 1'b0;
+                request_more[s] <= 1'b0;
+            end else begin
+                if (take_here) begin
+                    queued[s] <= 1'b1;
+                    queued_info[s] <= ~take_direct;
+                end else if (token_here & issue_first) begin
+                    queued[s] <= 1'b0;
+                    queued_info[s] <= 1'b0;
+                end
+                if (token_here) begin
+                    active[s] <= ~issue_last;
+                    close_pending[s] <= issue_last;
+                end else if (issue_here & issue_close) begin
+                    close_pending[s] <= 1'b0;
+                end
+                if (take_here) begin
+                    request_more[s] <= 1'b1;
+                end else if (request_here & picked_final) begin
+                    request_more[s] <= 1'b0;
+                end
             end
         end
 
-        // Count the cells requested and the cells arrived
+        // Count the cells requested and the cells arrived, across groups
         always_ff @(posedge core_clk) begin
-            if (reset | take_here) begin
+            if (reset | pass_start) begin
                 cells_ready[s] <= '0;
                 cells_reserved[s] <= '0;
                 fill_cell[s] <= '0;
+                write_cell[s] <= '0;
+                read_cell[s] <= '0;
             end else begin
                 cells_ready[s] <= cells_ready[s] + 2'(receive_here) - 2'(consume_cell);
                 cells_reserved[s] <= cells_reserved[s] + 2'(request_here) - 2'(consume_cell);
                 if (receive_here) begin
                     fill_cell[s] <= cell_next(fill_cell[s]);
                 end
+                if (request_here) begin
+                    write_cell[s] <= cell_next(write_cell[s]);
+                end
+                if (consume_cell) begin
+                    read_cell[s] <= cell_next(read_cell[s]);
+                end
             end
         end
 
+        // Mark the cell that holds a group's bottom pair
         always_ff @(posedge core_clk) begin
-            if (take_here) begin
-                read_cell[s] <= '0;
+            if (request_here) begin
+                cell_last[s][write_cell[s]] <= picked_final;
+            end
+        end
+
+        // Start a group's top pair at its first record, which skips the
+        // padding record of an odd token count
+        always_ff @(posedge core_clk) begin
+            if (take_here & ~active[s]) begin
                 read_lane[s] <= staged_lane;
-                write_cell[s] <= '0;
-                request_more[s] <= ~staged_empty;
-                final_requested[s] <= 1'b0;
-                drained[s] <= staged_empty;
-                state_first[s] <= 1'b1;
-            end else begin
-                if (request_here) begin
-                    write_cell[s] <= cell_next(write_cell[s]);
-                    if (picked_final) begin
-                        request_more[s] <= 1'b0;
-                        final_requested[s] <= 1'b1;
-                        final_cell[s] <= write_cell[s];
-                    end
-                end
-                if (issue_here & (issue_op == OP_TOKEN)) begin
-                    read_lane[s] <= ~read_lane[s];
-                    if (issue_cell_done) begin
-                        read_cell[s] <= cell_next(read_cell[s]);
-                    end
-                    if (issue_last) begin
-                        drained[s] <= 1'b1;
-                    end
-                end
-                if (issue_here & (issue_op != OP_NONE)) begin
-                    state_first[s] <= 1'b0;
-                end
+            end else if (token_here) begin
+                read_lane[s] <= (issue_last & queued[s]) ? info_lane : ~read_lane[s];
             end
         end
 
@@ -1058,19 +1286,24 @@ module ans_coder (
 
         // Hold the bits waiting for a whole chunk
         always_ff @(posedge core_clk) begin
-            if (take_here) begin
+            if (direct_here) begin
                 bits_held[s] <= '0;
                 bits_count[s] <= {1'b0, staged_padding};
-                slot_group[s] <= staged_group;
             end else if (bits_here) begin
                 bits_held[s] <= bits_next;
                 bits_count[s] <= total_bits[4:0];
             end
         end
 
-        // Share one bus for takes and sent chunks, which never fall in one cycle
         always_ff @(posedge core_clk) begin
-            if (take_here | (chunk_sent & (a3_slot == 3'(s)))) begin
+            if (direct_here | (bits_here & start_fresh)) begin
+                slot_group[s] <= group_update;
+            end
+        end
+
+        // Share one bus for takes and chunk writes, which never fall in one cycle
+        always_ff @(posedge core_clk) begin
+            if (direct_here | (chunk_write & (a3_slot == 3'(s)))) begin
                 chunk_addr[s] <= chunk_update;
             end
         end
