@@ -227,8 +227,9 @@ Core reset alone (``core_rst_n`` low):
 
 Fabric reset alone (``fab_rst_n`` low):
 
-* The AHB slave and both ring stages clear; the ring drops its input while
-  in reset and ``ring_e_valid`` is 0.
+* The AHB slave and the valid bits of both ring stages clear, so the ring
+  drops its input while in reset and ``ring_e_valid`` is 0. The ring's data
+  bits have no reset and keep moving through the stages in reset.
 * ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the reset. The AHB
   slave takes ``fab_rst_n`` directly, so an access in the first cycle after
   the reset ends is taken, and it waits with ``ahb_hreadyout`` low until the
