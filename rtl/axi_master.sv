@@ -75,11 +75,14 @@ module axi_master (
 
     assign port_reset = reset | ~core_rst_n;
 
-    // Fixed burst attributes
+    // Fixed burst attributes. Bursts have at most four beats, so only the
+    // low two length bits are registered.
     assign m_axi_awsize = 3'b100;
     assign m_axi_awburst = 2'b01;
     assign m_axi_arsize = 3'b100;
     assign m_axi_arburst = 2'b01;
+    assign m_axi_awlen[7:2] = '0;
+    assign m_axi_arlen[7:2] = '0;
 
     // Write data order queue, one entry per accepted request
     logic [ORDER_DEPTH-1:0] order_client;
@@ -108,7 +111,7 @@ module axi_master (
     // channel is stalled, so that no ready depends on m_axi_awready.
     logic        aw_skid_valid;
     logic [39:0] aw_skid_addr;
-    logic [7:0]  aw_skid_len;
+    logic [1:0]  aw_skid_len;
     logic        aw_free;
 
     assign write_accept = ready
@@ -149,15 +152,16 @@ module axi_master (
         if (aw_free) begin
             if (aw_skid_valid) begin
                 m_axi_awaddr <= aw_skid_addr;
-                m_axi_awlen <= aw_skid_len;
+                m_axi_awlen[1:0] <= aw_skid_len;
             end else begin
                 m_axi_awaddr <= grant_addr;
-                m_axi_awlen <= {6'd0, grant_beats[1:0] - 2'd1};
+                m_axi_awlen[1:0] <= grant_beats[1:0] - 2'd1;
             end
         end
-        if (write_accept & ~aw_free) begin
+        // Load the skid on every accept, which keeps m_axi_awready off its enable
+        if (write_accept) begin
             aw_skid_addr <= grant_addr;
-            aw_skid_len <= {6'd0, grant_beats[1:0] - 2'd1};
+            aw_skid_len <= grant_beats[1:0] - 2'd1;
         end
     end
 
@@ -250,7 +254,8 @@ module axi_master (
                 m_axi_wlast <= beat_last;
             end
         end
-        if (beat_take & ~out_advance) begin
+        // Load the skid on every beat, which keeps m_axi_wready off its enable
+        if (beat_take) begin
             skid_data <= beat_data;
             skid_strb <= beat_strb;
             skid_last <= beat_last;
@@ -288,7 +293,7 @@ module axi_master (
     // Drive the read address channel, a request a cycle through a skid entry
     logic        ar_skid_valid;
     logic [39:0] ar_skid_addr;
-    logic [7:0]  ar_skid_len;
+    logic [1:0]  ar_skid_len;
     logic        ar_free;
     logic        read_accept;
 
@@ -312,15 +317,16 @@ module axi_master (
         if (ar_free) begin
             if (ar_skid_valid) begin
                 m_axi_araddr <= ar_skid_addr;
-                m_axi_arlen <= ar_skid_len;
+                m_axi_arlen[1:0] <= ar_skid_len;
             end else begin
                 m_axi_araddr <= rd_req_addr;
-                m_axi_arlen <= {6'd0, rd_req_beats[1:0] - 2'd1};
+                m_axi_arlen[1:0] <= rd_req_beats[1:0] - 2'd1;
             end
         end
-        if (read_accept & ~ar_free) begin
+        // Load the skid on every accept, which keeps m_axi_arready off its enable
+        if (read_accept) begin
             ar_skid_addr <= rd_req_addr;
-            ar_skid_len <= {6'd0, rd_req_beats[1:0] - 2'd1};
+            ar_skid_len <= rd_req_beats[1:0] - 2'd1;
         end
     end
 

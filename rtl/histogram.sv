@@ -300,9 +300,10 @@ module histogram (
     logic        add_from_history2;
     logic [63:0] base_word;
     logic [63:0] sum_word;
-    logic [63:0] sum_mask;
+    logic [3:0]  sum_lanes;
     logic [5:0]  write_row;
     logic [63:0] write_word;
+    logic [3:0]  write_lanes;
     logic [63:0] write_mask;
     logic [5:0]  history1_row;
     logic [63:0] history1_word;
@@ -381,17 +382,22 @@ module histogram (
           sum_word[16 * lane +: 16] = 16'hFFFF;
         else
           sum_word[16 * lane +: 16] = {low_sum[5] ? upper_plus_one : upper, low_sum[4:0]};
-        sum_mask[16 * lane +: 16] = {16{add_increment[5 * lane +: 5] != 5'd0}};
+        sum_lanes[lane] = add_increment[5 * lane +: 5] != 5'd0;
       end
 
     always_ff @(posedge clk) begin
       write_row <= add_row;
       write_word <= sum_word;
-      write_mask <= sum_mask;
+      write_lanes <= sum_lanes;
       history1_row <= write_row;
       history1_word <= write_word;
       history2_word <= history1_word;
     end
+
+    // Widen the changed lanes to a bit mask
+    always_comb
+      for (int lane = 0; lane < 4; lane++)
+        write_mask[16 * lane +: 16] = {16{write_lanes[lane]}};
 
     // share the macro ports with the clear and the firmware
     assign macro_read_enable[bank] = issue_valid[bank] | (fw_command_valid & ~fw_write & (fw_bank == bank[0]));
