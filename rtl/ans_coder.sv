@@ -52,6 +52,18 @@ module ans_coder (
     localparam logic [1:0] PUSH_WORD = 2'd1;
     localparam logic [1:0] PUSH_TABLE = 2'd2;
 
+    // Subtract in two halves, the upper one for both borrows, so that the
+    // divider's compare is half as deep as a rippled subtract
+    function automatic logic [15:0] difference(input logic [15:0] minuend, input logic [15:0] subtrahend);
+        logic [8:0] low;
+        logic [7:0] high;
+        logic [7:0] high_borrowed;
+        low = {1'b0, minuend[7:0]} - {1'b0, subtrahend[7:0]};
+        high = minuend[15:8] - subtrahend[15:8];
+        high_borrowed = minuend[15:8] - subtrahend[15:8] - 8'd1;
+        difference = {low[8] ? high_borrowed : high, low[7:0]};
+    endfunction
+
     function automatic logic [1:0] cell_next(input logic [1:0] index);
         if (index == CELLS - 1) begin
             cell_next = 2'd0;
@@ -190,15 +202,21 @@ module ans_coder (
         end
     end
 
+    // Find the first wanting slot at or after the pointer, else the first
+    // one at all, with two plain priority encoders
+    logic [SLOTS-1:0] wants_after;
+    logic [SLOTS-1:0] wants_chosen;
+
     always_comb begin
-        pick_found = 1'b0;
-        pick_candidate = pick_pointer;
-        for (int i = 0; i < SLOTS; i++) begin
-            logic [2:0] candidate;
-            candidate = pick_pointer + 3'(i);
-            if (!pick_found && slot_wants[candidate]) begin
-                pick_found = 1'b1;
-                pick_candidate = candidate;
+        for (int s = 0; s < SLOTS; s++) begin
+            wants_after[s] = slot_wants[s] & (3'(s) >= pick_pointer);
+        end
+        wants_chosen = (wants_after != '0) ? wants_after : slot_wants;
+        pick_found = slot_wants != '0;
+        pick_candidate = '0;
+        for (int s = SLOTS - 1; s >= 0; s--) begin
+            if (wants_chosen[s]) begin
+                pick_candidate = 3'(s);
             end
         end
     end
@@ -318,6 +336,10 @@ module ans_coder (
     // Take group-table beats into the staging entry
 
     logic        receive_second;
+    logic        staged_sum;
+    logic [30:0] staged_half;
+    logic        staged_odd;
+    logic [35:0] staged_end;
     logic        receive_records;
     logic [31:0] beat_tokens;
     logic [36:0] staged_pair;
@@ -351,12 +373,13 @@ module ans_coder (
             end else if (pick_load & pick_table) begin
                 fetch_index <= fetch_index + 16'd1;
             end
+            staged_sum <= rd_data_valid & tag_table & rd_data_last;
             if (pick_load & pick_table) begin
                 fetch_busy <= 1'b1;
-            end else if (rd_data_valid & tag_table & rd_data_last) begin
+            end else if (staged_sum) begin
                 fetch_busy <= 1'b0;
             end
-            if (rd_data_valid & tag_table & rd_data_last) begin
+            if (staged_sum) begin
                 staged_valid <= 1'b1;
             end else if (take | take_empty) begin
                 staged_valid <= 1'b0;
@@ -364,30 +387,45 @@ module ans_coder (
         end
     end
 
+    // Count the table line in two halves with the carry taken a cycle
+    // later. Table reads are at least three cycles apart, because the next
+    // waits for the last beat of the one before.
+    logic fetch_carry;
+
     always_ff @(posedge core_clk) begin
         if (pass_start) begin
             fetch_line <= group_table_base[39:5];
+            fetch_carry <= 1'b0;
         end else if (pick_load & pick_table) begin
-            fetch_line <= fetch_line + 35'd1;
+            fetch_line[15:0] <= fetch_line[15:0] + 16'd1;
+            fetch_carry <= &fetch_line[15:0];
+        end else if (fetch_carry) begin
+            fetch_line[34:16] <= fetch_line[34:16] + 19'd1;
+            fetch_carry <= 1'b0;
         end
     end
 
-    // Point past the group's top record pair with the first beat, and at
-    // that pair with the second
+    // Register both beats as they come, then point at the group's top record
+    // pair and the last chunk below the end address in the cycle after, so
+    // that both adders start from local registers
     always_ff @(posedge core_clk) begin
         if (pick_load & pick_table) begin
             staged_group <= fetch_index;
         end
         if (rd_data_valid & tag_table & ~receive_second) begin
-            staged_pair <= {rd_data[39:6], 3'd0} + {6'd0, beat_tokens[31:1]} + 37'(beat_tokens[0]);
             staged_first <= rd_data[39:6];
+            staged_half <= beat_tokens[31:1];
+            staged_odd <= beat_tokens[0];
             staged_empty <= beat_tokens == 32'd0;
             staged_lane <= ~beat_tokens[0];
             staged_padding <= 4'd0 - rd_data[51:48];
         end
         if (rd_data_valid & tag_table & receive_second) begin
-            staged_pair <= staged_pair - 37'd1;
-            staged_chunk <= {rd_data[39:4] - 36'd1, 2'b11};
+            staged_end <= rd_data[39:4];
+        end
+        if (staged_sum) begin
+            staged_pair <= {staged_first, 3'd0} + {6'd0, staged_half} - {36'd0, ~staged_odd};
+            staged_chunk <= {staged_end - 36'd1, 2'b11};
         end
     end
 
@@ -787,9 +825,9 @@ module ans_coder (
 
             // compare against f, 2f and 3f at once
             trial = {div_remainder[stage], pair};
-            less_one = {2'd0, trial} - {3'd0, div_frequency[stage]};
-            less_two = {2'd0, trial} - {2'd0, div_frequency[stage], 1'b0};
-            less_three = {2'd0, trial} - {1'b0, div_triple[stage]};
+            less_one = difference({2'd0, trial}, {3'd0, div_frequency[stage]});
+            less_two = difference({2'd0, trial}, {2'd0, div_frequency[stage], 1'b0});
+            less_three = difference({2'd0, trial}, {1'b0, div_triple[stage]});
             if (!less_three[15]) begin
                 remainder = less_three[11:0];
                 digit = 2'd3;
@@ -1051,10 +1089,29 @@ module ans_coder (
     logic [31:0] head_chunk;
     logic [34:0] table_line;
 
-    assign head_addr_less = close_addr[close_head] - 38'd1;
     assign head_chunk = close_flush[close_head] ? {close_top[close_head], close_state[close_head][31:16]}
                                                 : close_state[close_head];
-    assign table_line = group_table_base[39:5] + {19'd0, close_group[close_head]};
+    // Form the head's table line and its address less one in two steps of
+    // half width, since the head can wait. The word and beat-1 writes wait
+    // until the head has stood for two cycles.
+    logic [1:0]  head_age;
+    logic [16:0] line_low;
+    logic [16:0] less_low;
+
+    always_ff @(posedge core_clk) begin
+        if (reset | pass_start | close_pop | (close_entries == 2'd0)) begin
+            head_age <= '0;
+        end else if (head_age != 2'd2) begin
+            head_age <= head_age + 2'd1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        line_low <= {1'b0, group_table_base[20:5]} + {1'b0, close_group[close_head]};
+        less_low <= {1'b0, close_addr[close_head][15:0]} - 17'd1;
+        table_line <= {group_table_base[39:21] + 19'(line_low[16]), line_low[15:0]};
+        head_addr_less <= {close_addr[close_head][37:16] - 22'(less_low[16]), less_low[15:0]};
+    end
 
     always_comb begin
         case (close_step)
@@ -1095,7 +1152,7 @@ module ans_coder (
 
     // Let the closer push only in cycles without a chunk from the pipeline
     assign queue_room = (queue_count != 2'd2) | queue_pop;
-    assign close_push = running & (close_entries != 2'd0) & ~a3_push & queue_room;
+    assign close_push = running & (close_entries != 2'd0) & ((close_step == 2'd0) | (head_age == 2'd2)) & ~a3_push & queue_room;
     assign close_pop = close_push & (close_step == 2'd2);
     assign queue_push = (advance & a3_push) | close_push;
     assign stall = a3_push & ~queue_room;

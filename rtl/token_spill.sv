@@ -117,12 +117,22 @@ module token_spill (
     end
   end
 
-  // count the tokens of the pass
+  // Count the tokens of the pass a cycle after the take. The upper half takes
+  // the lower half's carry from a lookahead on its own bits.
+  logic [1:0] taken_count;
+  logic       total_carry;
+
+  assign total_carry = (&token_total[15:2]) & ({1'b0, token_total[1:0]} + {1'b0, taken_count} >= 3'd4);
+
   always_ff @(posedge clk)
-    if (reset | parse_start)
+    if (reset | parse_start) begin
+      taken_count <= 2'd0;
       token_total <= 32'd0;
-    else if (rec_take)
-      token_total <= token_total + 32'(rec_count);
+    end else begin
+      taken_count <= rec_take ? rec_count : 2'd0;
+      token_total[15:0] <= token_total[15:0] + 16'(taken_count);
+      token_total[31:16] <= token_total[31:16] + 16'(total_carry);
+    end
 
   // Command queue: bursts with their record count, and group ends
   logic [5:0]  command_entry [COMMAND_DEPTH];
@@ -265,7 +275,17 @@ module token_spill (
       fetch_slot <= read_slot;
     end
 
-  // keep the addresses, the group sums and the request register
+  // Keep the addresses, the group sums and the request register. The wide
+  // counters add in their low half and carry into the high half a cycle
+  // later, which is in time because commands start at least two cycles
+  // apart, each waiting for the previous request to be taken.
+  logic table_carry;
+  logic burst_carry;
+  logic tokens_carry;
+  logic [8:0] tokens_low_sum;
+
+  assign tokens_low_sum = {1'b0, group_tokens[7:0]} + {4'd0, head_command[4:0]};
+
   always_ff @(posedge clk)
     if (reset | parse_start) begin
       wr0_req_valid <= 1'b0;
@@ -275,20 +295,37 @@ module token_spill (
       group_tokens <= 32'd0;
       groups_written <= 16'd0;
       read_slot <= 6'd0;
-    end else if (start_command) begin
-      wr0_req_valid <= 1'b1;
-      if (head_is_table) begin
-        table_address <= table_address + 35'd1;
-        group_start <= burst_address;
-        group_tokens <= 32'd0;
-        groups_written <= groups_written + 16'd1;
-      end else begin
-        burst_address <= burst_address + 34'd1;
-        group_tokens <= group_tokens + 32'(head_command[4:0]);
-        read_slot <= read_slot + 6'd1;
-      end
-    end else if (aw_take)
-      wr0_req_valid <= 1'b0;
+      table_carry <= 1'b0;
+      burst_carry <= 1'b0;
+      tokens_carry <= 1'b0;
+    end else begin
+      table_carry <= 1'b0;
+      burst_carry <= 1'b0;
+      tokens_carry <= 1'b0;
+      if (table_carry)
+        table_address[34:16] <= table_address[34:16] + 19'd1;
+      if (burst_carry)
+        burst_address[33:16] <= burst_address[33:16] + 18'd1;
+      if (tokens_carry)
+        group_tokens[31:8] <= group_tokens[31:8] + 24'd1;
+      if (start_command) begin
+        wr0_req_valid <= 1'b1;
+        if (head_is_table) begin
+          table_address[15:0] <= table_address[15:0] + 16'd1;
+          table_carry <= &table_address[15:0];
+          group_start <= burst_address;
+          group_tokens <= 32'd0;
+          groups_written <= groups_written + 16'd1;
+        end else begin
+          burst_address[15:0] <= burst_address[15:0] + 16'd1;
+          burst_carry <= &burst_address[15:0];
+          group_tokens[7:0] <= tokens_low_sum[7:0];
+          tokens_carry <= tokens_low_sum[8];
+          read_slot <= read_slot + 6'd1;
+        end
+      end else if (aw_take)
+        wr0_req_valid <= 1'b0;
+    end
 
   always_ff @(posedge clk)
     if (start_command) begin
