@@ -337,6 +337,8 @@ module ans_coder (
 
     logic        receive_second;
     logic        staged_sum;
+    logic        staged_sum_high;
+    logic [1:0]  staged_carry;
     logic [30:0] staged_half;
     logic        staged_odd;
     logic [35:0] staged_end;
@@ -374,12 +376,13 @@ module ans_coder (
                 fetch_index <= fetch_index + 16'd1;
             end
             staged_sum <= rd_data_valid & tag_table & rd_data_last;
+            staged_sum_high <= staged_sum;
             if (pick_load & pick_table) begin
                 fetch_busy <= 1'b1;
-            end else if (staged_sum) begin
+            end else if (staged_sum_high) begin
                 fetch_busy <= 1'b0;
             end
-            if (staged_sum) begin
+            if (staged_sum_high) begin
                 staged_valid <= 1'b1;
             end else if (take | take_empty) begin
                 staged_valid <= 1'b0;
@@ -406,8 +409,9 @@ module ans_coder (
     end
 
     // Register both beats as they come, then point at the group's top record
-    // pair and the last chunk below the end address in the cycle after, so
-    // that both adders start from local registers
+    // pair in two half-width steps and at the last chunk below the end
+    // address. The low step's carry is -1, 0 or 1, since it also takes away
+    // one for an even token count.
     always_ff @(posedge core_clk) begin
         if (pick_load & pick_table) begin
             staged_group <= fetch_index;
@@ -424,8 +428,12 @@ module ans_coder (
             staged_end <= rd_data[39:4];
         end
         if (staged_sum) begin
-            staged_pair <= {staged_first, 3'd0} + {6'd0, staged_half} - {36'd0, ~staged_odd};
+            {staged_carry, staged_pair[18:0]} <= {5'd0, staged_first[15:0], 3'd0} + {2'd0, staged_half[18:0]}
+                                               - {20'd0, ~staged_odd};
             staged_chunk <= {staged_end - 36'd1, 2'b11};
+        end
+        if (staged_sum_high) begin
+            staged_pair[36:19] <= staged_first[33:16] + {6'd0, staged_half[30:19]} + {{16{staged_carry[1]}}, staged_carry};
         end
     end
 

@@ -306,8 +306,10 @@ module token_spill (
         table_address[34:16] <= table_address[34:16] + 19'd1;
       if (burst_carry)
         burst_address[33:16] <= burst_address[33:16] + 18'd1;
-      if (tokens_carry)
-        group_tokens[31:8] <= group_tokens[31:8] + 24'd1;
+      if (tokens_carry) begin
+        group_tokens[19:8] <= group_tokens[19:8] + 12'd1;
+        group_tokens[31:20] <= group_tokens[31:20] + 12'(&group_tokens[19:8]);
+      end
       if (start_command) begin
         wr0_req_valid <= 1'b1;
         if (head_is_table) begin
