@@ -745,7 +745,11 @@ turn. A turn without a token divides by 4,096 with a zero start, which keeps
 the state unchanged. The new bits (raw bits and a renormalization word) are
 left-aligned and joined below the slot's held bits, and every whole 32-bit
 chunk becomes a single-beat write with four strobes, downward from the end
-address.
+address. Each slot's held bits, chunk address and group index rotate in a
+ring of eight registers in step with the turns, so the bit merge, the chunk
+address count-down and a take always find their slot at a fixed position. A
+take into an idle slot therefore waits up to eight cycles for the slot to
+pass the take position.
 
 A group's final state leaves the ring in the turn after its last token. If
 the slot has a queued group whose first records have arrived, that group's

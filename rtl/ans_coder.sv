@@ -143,10 +143,10 @@ module ans_coder (
     logic [SLOTS-1:0]            request_more;
     logic [SLOTS-1:0][36:0]      request_pair;
     logic [SLOTS-1:0][33:0]      request_first;
-    logic [SLOTS-1:0][31:0]      bits_held;
-    logic [SLOTS-1:0][4:0]       bits_count;
-    logic [SLOTS-1:0][37:0]      chunk_addr;
-    logic [SLOTS-1:0][15:0]      slot_group;
+    logic [SLOTS-1:0][31:0]      ring_held;
+    logic [SLOTS-1:0][4:0]       ring_count;
+    logic [SLOTS-1:0][37:0]      ring_addr;
+    logic [SLOTS-1:0][15:0]      ring_group;
 
     logic [SLOTS-1:0] slot_idle;
     logic [SLOTS-1:0] slot_busy;
@@ -185,7 +185,6 @@ module ans_coder (
     logic             take;
     logic             take_direct;
     logic             take_empty;
-    logic             chunk_write;
     logic [4:0]       tag_count;
     logic             update_valid;
     logic [2:0]       update_slot;
@@ -428,7 +427,7 @@ module ans_coder (
             staged_end <= rd_data[39:4];
         end
         if (staged_sum) begin
-            {staged_carry, staged_pair[18:0]} <= {5'd0, staged_first[15:0], 3'd0} + {2'd0, staged_half[18:0]}
+            {staged_carry, staged_pair[18:0]} <= {2'd0, staged_first[15:0], 3'd0} + {2'd0, staged_half[18:0]}
                                                - {20'd0, ~staged_odd};
             staged_chunk <= {staged_end - 36'd1, 2'b11};
         end
@@ -437,7 +436,8 @@ module ans_coder (
         end
     end
 
-    // Give the staged group to a slot. An idle slot takes it at once. A slot
+    // Give the staged group to a slot. An idle slot takes it when its stream
+    // fields pass the take point of the ring, within eight cycles. A slot
     // whose group has every pair requested queues it behind that group, and
     // the queued group keeps its stream fields in one shared entry until its
     // first token reaches the bit merge. An empty group goes straight to the
@@ -446,7 +446,7 @@ module ans_coder (
     logic [2:0]       turn;
     logic [SLOTS-1:0] slot_free;
     logic [SLOTS-1:0] slot_queueable;
-    logic [2:0]       free_slot;
+    logic [2:0]       ring_take_slot;
     logic [2:0]       queue_slot;
     logic             free_found;
     logic             queue_found;
@@ -471,15 +471,10 @@ module ans_coder (
     end
 
     always_comb begin
-        free_found = 1'b0;
+        free_found = slot_free != '0;
         queue_found = 1'b0;
-        free_slot = '0;
         queue_slot = '0;
         for (int s = SLOTS - 1; s >= 0; s--) begin
-            if (slot_free[s]) begin
-                free_found = 1'b1;
-                free_slot = 3'(s);
-            end
             if (slot_queueable[s]) begin
                 queue_found = 1'b1;
                 queue_slot = 3'(s);
@@ -487,9 +482,10 @@ module ans_coder (
         end
     end
 
-    assign take_direct = staged_valid & ~staged_empty & free_found & direct_ready & ~update_valid;
+    assign ring_take_slot = turn - 3'd5;
+    assign take_direct = staged_valid & ~staged_empty & slot_free[ring_take_slot] & direct_ready & ~update_valid & advance;
     assign take = take_direct | (staged_valid & ~staged_empty & ~free_found & queue_found & ~info_busy & ~update_valid);
-    assign take_slot = free_found ? free_slot : queue_slot;
+    assign take_slot = take_direct ? ring_take_slot : queue_slot;
     assign take_empty = staged_valid & staged_empty & close_room & ~close_capture & ~close_issue;
 
     // Hold the stream fields of the queued group
@@ -583,13 +579,11 @@ module ans_coder (
     // Advance the pipeline on the gated clock
 
     logic [1:0]  p1_op;
-    logic [2:0]  p1_slot;
     logic [26:0] p1_record;
     logic        p1_first;
     logic        p1_close;
     logic        p1_reinit;
     logic [1:0]  p2_op;
-    logic [2:0]  p2_slot;
     logic [17:0] p2_raw;
     logic        p2_bank;
     logic        p2_entry;
@@ -597,7 +591,6 @@ module ans_coder (
     logic        p2_close;
     logic        p2_reinit;
     logic [1:0]  p3_op;
-    logic [2:0]  p3_slot;
     logic [17:0] p3_raw;
     logic        p3_first;
     logic        p3_close;
@@ -620,19 +613,16 @@ module ans_coder (
     end
 
     always_ff @(posedge pipeline_clk) begin
-        p1_slot <= turn;
         p1_record <= (issue_op == OP_TOKEN) ? issue_record : 27'd0;
         p1_first <= issue_first;
         p1_close <= issue_close;
         p1_reinit <= issue_first & queued_info[turn];
-        p2_slot <= p1_slot;
         p2_raw <= p1_record[17:0];
         p2_bank <= p1_record[26];
         p2_entry <= p1_record[18];
         p2_first <= p1_first;
         p2_close <= p1_close;
         p2_reinit <= p1_reinit;
-        p3_slot <= p2_slot;
         p3_raw <= p2_raw;
         p3_first <= p2_first;
         p3_close <= p2_close;
@@ -768,7 +758,6 @@ module ans_coder (
     logic [4:1][1:0]   div_op;
     logic [4:1]        div_close;
     logic [4:1]        div_reinit;
-    logic [4:1][2:0]   div_slot;
     logic [4:1][17:0]  div_raw;
     logic [19:0]       final_quotient;
     logic [11:0]       final_low;
@@ -797,7 +786,6 @@ module ans_coder (
         div_close[1] <= p3_close;
         div_reinit[1] <= p3_reinit;
         div_op[1] <= p3_op;
-        div_slot[1] <= p3_slot;
         div_raw[1] <= p3_raw;
     end
 
@@ -880,7 +868,6 @@ module ans_coder (
                 div_close[stage + 1] <= div_close[stage];
                 div_reinit[stage + 1] <= div_reinit[stage];
                 div_op[stage + 1] <= div_op[stage];
-                div_slot[stage + 1] <= div_slot[stage];
                 div_raw[stage + 1] <= div_raw[stage];
             end
         end
@@ -912,22 +899,18 @@ module ans_coder (
     end
 
     logic [1:0]  a1_op;
-    logic [2:0]  a1_slot;
     logic [31:0] a1_value;
     logic [5:0]  a1_width;
     logic        a1_close;
     logic        a1_reinit;
     logic [31:0] a1_state;
     logic [1:0]  a2_op;
-    logic [2:0]  a2_slot;
     logic [31:0] a2_bits;
     logic [5:0]  a2_width;
     logic        a2_close;
     logic        a2_reinit;
     logic [31:0] a2_state;
-    logic [2:0]  a3_slot;
     logic        a3_push;
-    logic        a3_reinit;
     logic [37:0] a3_addr;
     logic [39:0] a3_payload;
 
@@ -939,19 +922,16 @@ module ans_coder (
             a1_op <= OP_NONE;
             a2_op <= OP_NONE;
             a3_push <= 1'b0;
-            a3_reinit <= 1'b0;
         end else begin
             a1_op <= div_op[4];
             a2_op <= a1_op;
             a3_push <= a2_push;
-            a3_reinit <= start_fresh;
         end
     end
 
     // Carry the ring state along, since a closing group's final state
     // leaves the ring in the stage of its close
     always_ff @(posedge pipeline_clk) begin
-        a1_slot <= div_slot[4];
         a1_value <= piece_value;
         a1_width <= piece_width;
         a1_close <= div_close[4];
@@ -961,7 +941,6 @@ module ans_coder (
 
     // Left-align the new bits in 32
     always_ff @(posedge pipeline_clk) begin
-        a2_slot <= a1_slot;
         a2_bits <= 32'({a1_value, 32'd0} >> a1_width);
         a2_width <= a1_width;
         a2_close <= a1_close;
@@ -984,9 +963,9 @@ module ans_coder (
     logic        chunk_full;
     logic [31:0] bits_next;
 
-    assign slot_held = bits_held[a2_slot];
-    assign slot_count = bits_count[a2_slot];
-    assign slot_addr = chunk_addr[a2_slot];
+    assign slot_held = ring_held[0];
+    assign slot_count = ring_count[0];
+    assign slot_addr = ring_addr[0];
     assign start_fresh = (a2_op == OP_TOKEN) & a2_reinit;
     assign held = start_fresh ? 32'd0 : slot_held;
     assign held_count = start_fresh ? {1'b0, info_padding} : slot_count;
@@ -1000,18 +979,51 @@ module ans_coder (
     assign close_capture = advance & (a2_op != OP_NONE) & a2_close;
 
     always_ff @(posedge pipeline_clk) begin
-        a3_slot <= a2_slot;
         a3_addr <= held_addr;
         a3_payload <= {merged[39:32], merged[63:32]};
     end
 
-    // Count the chunk address down in the last stage, which keeps the adder
-    // off the slot multiplexers. A queued group's first token writes its
-    // address there even without a chunk.
-    logic [37:0] chunk_update;
+    // Rotate the slots' stream fields in a ring of eight, in step with the
+    // turns, so that position 0 always holds the slot at the bit merge and
+    // position 1 the slot at the write stage. Every update then lands at a
+    // fixed position: the merge, the chunk address count-down, and a direct
+    // take at position 4.
+    always_ff @(posedge pipeline_clk) begin
+        for (int k = 2; k < SLOTS - 1; k++) begin
+            if (k != 4) begin
+                ring_held[k + 1] <= ring_held[k];
+                ring_count[k + 1] <= ring_count[k];
+                ring_addr[k + 1] <= ring_addr[k];
+                ring_group[k + 1] <= ring_group[k];
+            end
+        end
+        ring_held[0] <= ring_held[SLOTS - 1];
+        ring_count[0] <= ring_count[SLOTS - 1];
+        ring_addr[0] <= ring_addr[SLOTS - 1];
+        ring_group[0] <= ring_group[SLOTS - 1];
 
-    assign chunk_write = advance & (a3_push | a3_reinit);
-    assign chunk_update = take_direct ? staged_chunk : a3_addr - 38'(a3_push);
+        ring_held[1] <= a2_writes ? bits_next : ring_held[0];
+        ring_count[1] <= a2_writes ? total_bits[4:0] : ring_count[0];
+        ring_addr[1] <= held_addr;
+        ring_group[1] <= start_fresh ? info_group : ring_group[0];
+
+        ring_held[2] <= ring_held[1];
+        ring_count[2] <= ring_count[1];
+        ring_addr[2] <= ring_addr[1] - 38'(a3_push);
+        ring_group[2] <= ring_group[1];
+
+        if (take_direct) begin
+            ring_held[5] <= '0;
+            ring_count[5] <= {1'b0, staged_padding};
+            ring_addr[5] <= staged_chunk;
+            ring_group[5] <= staged_group;
+        end else begin
+            ring_held[5] <= ring_held[4];
+            ring_count[5] <= ring_count[4];
+            ring_addr[5] <= ring_addr[4];
+            ring_group[5] <= ring_group[4];
+        end
+    end
 
     // Close groups
 
@@ -1052,7 +1064,7 @@ module ans_coder (
             close_state[close_tail] <= a2_state;
             close_flush[close_tail] <= slot_count[4];
             close_addr[close_tail] <= slot_addr;
-            close_group[close_tail] <= slot_group[a2_slot];
+            close_group[close_tail] <= ring_group[0];
         end else if (take_empty) begin
             close_top[close_tail] <= '0;
             close_state[close_tail] <= INITIAL_STATE;
@@ -1228,14 +1240,12 @@ module ans_coder (
 
     logic request_load;
     logic [36:0] pair_update;
-    logic [15:0] group_update;
 
     assign request_load = pick_load & ~pick_table;
-    assign direct_ready = (closes_flying == 2'd0) & ~chunk_write & ~(a2_writes & start_fresh);
+    assign direct_ready = closes_flying == 2'd0;
 
     // Share one bus for takes and pointer updates, which never fall in one cycle
     assign pair_update = take ? staged_pair : request_pair_next;
-    assign group_update = take_direct ? staged_group : info_group;
 
     // Keep the shared entry from the queued take until its first token merges
     always_ff @(posedge core_clk) begin
@@ -1254,20 +1264,16 @@ module ans_coder (
         logic issue_here;
         logic token_here;
         logic take_here;
-        logic direct_here;
         logic request_here;
         logic receive_here;
         logic consume_cell;
-        logic bits_here;
 
         assign issue_here = advance & (turn == 3'(s));
         assign token_here = issue_here & (issue_op == OP_TOKEN);
         assign take_here = take & (take_slot == 3'(s));
-        assign direct_here = take_direct & (take_slot == 3'(s));
         assign request_here = request_load & (pick_slot == 3'(s));
         assign receive_here = receive_records & (tag_slot == 3'(s));
         assign consume_cell = token_here & issue_cell_done;
-        assign bits_here = a2_writes & (a2_slot == 3'(s));
 
         // Move through the groups of the slot
         always_ff @(posedge core_clk) begin
@@ -1346,30 +1352,6 @@ module ans_coder (
             end
             if (take_here) begin
                 request_first[s] <= staged_first;
-            end
-        end
-
-        // Hold the bits waiting for a whole chunk
-        always_ff @(posedge core_clk) begin
-            if (direct_here) begin
-                bits_held[s] <= '0;
-                bits_count[s] <= {1'b0, staged_padding};
-            end else if (bits_here) begin
-                bits_held[s] <= bits_next;
-                bits_count[s] <= total_bits[4:0];
-            end
-        end
-
-        always_ff @(posedge core_clk) begin
-            if (direct_here | (bits_here & start_fresh)) begin
-                slot_group[s] <= group_update;
-            end
-        end
-
-        // Share one bus for takes and chunk writes, which never fall in one cycle
-        always_ff @(posedge core_clk) begin
-            if (direct_here | (chunk_write & (a3_slot == 3'(s)))) begin
-                chunk_addr[s] <= chunk_update;
             end
         end
     end
