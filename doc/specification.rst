@@ -661,11 +661,10 @@ and row) and a 5-bit increment for each of its four counts. A token that
 finds an open entry of its word adds to it, otherwise it takes a free entry.
 An entry closes to merges once one increment reaches 16. Each bank issues
 its lowest entry each cycle into its own read-modify-write pipeline: read,
-add, write. An entry whose word is still in its bank's issue, read or add
-stage waits and keeps taking merges, because the macro read would miss that
-update. A word therefore issues at most every four cycles, and the add
-works on the word as read. Counts saturate at 65,535. The write is masked
-to the counts that changed.
+add, write, and two cycles of written-word history. The add takes the newest
+copy of the word from the write stage or the history, because the macro
+read misses the three updates issued just before it. Counts saturate at
+65,535. The write is masked to the counts that changed.
 
 ``hist_ready`` comes from a register. It is 1 only while two of the eight
 entries are sure to be free for the next pair of tokens, and it is 0 during

@@ -987,7 +987,8 @@ module ans_coder (
     // turns, so that position 0 always holds the slot at the bit merge and
     // position 1 the slot at the write stage. Every update then lands at a
     // fixed position: the merge, the chunk address count-down, and a direct
-    // take at position 4.
+    // take at position 4. The count-down borrows into its upper part from a
+    // compare of the lower part, so the two halves run side by side.
     always_ff @(posedge pipeline_clk) begin
         for (int k = 2; k < SLOTS - 1; k++) begin
             if (k != 4) begin
@@ -1009,7 +1010,8 @@ module ans_coder (
 
         ring_held[2] <= ring_held[1];
         ring_count[2] <= ring_count[1];
-        ring_addr[2] <= ring_addr[1] - 38'(a3_push);
+        ring_addr[2][15:0] <= ring_addr[1][15:0] - 16'(a3_push);
+        ring_addr[2][37:16] <= ring_addr[1][37:16] - 22'(a3_push & (ring_addr[1][15:0] == 16'd0));
         ring_group[2] <= ring_group[1];
 
         if (take_direct) begin

@@ -84,27 +84,12 @@ module histogram (
   logic [ENTRIES-1:0] issue_select [2];
   logic [ENTRIES-1:0] issuing;
 
-  // Hold back an entry whose word is still in its bank's issue, read or add
-  // stage. The macro read would miss that update, so waiting three cycles
-  // replaces forwarding from the write stage and a history of written words.
-  logic [5:0]         stage_row [2][3];
-  logic               stage_valid [2][3];
-  logic [ENTRIES-1:0] entry_waiting;
-
-  always_comb
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_waiting[entry] = 1'b0;
-      for (int stage = 0; stage < 3; stage++)
-        if (stage_valid[entry_bank[entry]][stage] && stage_row[entry_bank[entry]][stage] == entry_row[entry])
-          entry_waiting[entry] = 1'b1;
-    end
-
-  // pick the lowest ready entry of each bank to issue
+  // pick the lowest entry of each bank to issue
   always_comb
     for (int bank = 0; bank < 2; bank++) begin
       issue_select[bank] = '0;
       for (int entry = ENTRIES - 1; entry >= 0; entry--)
-        if (entry_valid[entry] && !entry_waiting[entry] && entry_bank[entry] == bank[0]) begin
+        if (entry_valid[entry] && entry_bank[entry] == bank[0]) begin
           issue_select[bank] = '0;
           issue_select[bank][entry] = 1'b1;
         end
@@ -310,6 +295,9 @@ module histogram (
     logic [5:0]  add_row;
     logic [19:0] add_increment;
     logic [63:0] add_word;
+    logic        add_from_write;
+    logic        add_from_history1;
+    logic        add_from_history2;
     logic [63:0] base_word;
     logic [63:0] sum_word;
     logic [3:0]  sum_lanes;
@@ -317,13 +305,9 @@ module histogram (
     logic [63:0] write_word;
     logic [3:0]  write_lanes;
     logic [63:0] write_mask;
-
-    assign stage_row[bank][0] = issue_row;
-    assign stage_row[bank][1] = read_row;
-    assign stage_row[bank][2] = add_row;
-    assign stage_valid[bank][0] = issue_valid[bank];
-    assign stage_valid[bank][1] = read_valid[bank];
-    assign stage_valid[bank][2] = add_valid[bank];
+    logic [5:0]  history1_row;
+    logic [63:0] history1_word;
+    logic [63:0] history2_word;
 
     // issue: take the selected entry and read its word
     always_ff @(posedge clk)
@@ -348,7 +332,7 @@ module histogram (
         issue_merge[2 * lane +: 2] <= {merge_hit[1] & (input_lane[1] == lane[1:0]),
                                        merge_hit[0] & (input_lane[0] == lane[1:0])};
 
-    // advance the stage valid bits, with two more cycles after the write for hist_busy
+    // read: compare against the words still in flight
     always_ff @(posedge clk)
       if (reset) begin
         read_valid[bank] <= 1'b0;
@@ -372,10 +356,17 @@ module histogram (
       add_row <= read_row;
       add_increment <= read_increment;
       add_word <= macro_read_data[bank];
+      add_from_write <= add_valid[bank] & (add_row == read_row);
+      add_from_history1 <= write_valid[bank] & (write_row == read_row);
+      add_from_history2 <= history1_valid[bank] & (history1_row == read_row);
     end
 
-    // add: saturating increments on the word as read
-    assign base_word = add_word;
+    // add: saturating increments on the newest copy of the word
+    // The macro read missed the three updates issued just before, so their words are taken
+    // from the write stage and the two written words that follow it.
+    assign base_word = add_from_write ? write_word :
+                       add_from_history1 ? history1_word :
+                       add_from_history2 ? history2_word : add_word;
 
     // Add the low five bits and select the upper bits by their carry, so that the increment
     // of the upper bits runs beside the low adder.
@@ -398,6 +389,9 @@ module histogram (
       write_row <= add_row;
       write_word <= sum_word;
       write_lanes <= sum_lanes;
+      history1_row <= write_row;
+      history1_word <= write_word;
+      history2_word <= history1_word;
     end
 
     // Widen the changed lanes to a bit mask
