@@ -227,9 +227,11 @@ Core reset alone (``core_rst_n`` low):
 
 Fabric reset alone (``fab_rst_n`` low):
 
-* The AHB slave and the valid bits of both ring stages clear, so the ring
-  drops its input while in reset and ``ring_e_valid`` is 0. The ring's data
-  bits have no reset and keep moving through the stages in reset.
+* The AHB slave clears. Both ring stages clear their valid bits and the
+  east stage also clears its data, so the ring drops its input while in
+  reset and ``ring_e_valid`` and ``ring_e_data`` are 0. The west stage's
+  data bits have no reset, so ``ring_e_data`` can be nonzero with
+  ``ring_e_valid`` 0 in the first cycle after the reset.
 * ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the reset. The AHB
   slave takes ``fab_rst_n`` directly, so an access in the first cycle after
   the reset ends is taken, and it waits with ``ahb_hreadyout`` low until the

@@ -12,17 +12,17 @@ module ring_pipe (
     logic [576:0] stage_west;
     logic [576:0] stage_east;
 
-    // Clear only the valid bits in reset. The data bits have no reset,
-    // because a stage without its valid bit carries no ring word.
+    // Clear the east stage in reset, so that the port reads 0, and let the
+    // west stage's data bits run without reset. The west data reach the
+    // port only through the east stage, one cycle after it leaves reset.
     always_ff @(posedge fab_clk) begin
         stage_west[575:0] <= ring_w_data;
-        stage_east[575:0] <= stage_west[575:0];
         if (!fab_rst_n) begin
             stage_west[576] <= 1'b0;
-            stage_east[576] <= 1'b0;
+            stage_east <= '0;
         end else begin
             stage_west[576] <= ring_w_valid;
-            stage_east[576] <= stage_west[576];
+            stage_east <= stage_west;
         end
     end
 
