@@ -429,7 +429,8 @@ module ans_coder (
         if (staged_sum) begin
             {staged_carry, staged_pair[18:0]} <= {2'd0, staged_first[15:0], 3'd0} + {2'd0, staged_half[18:0]}
                                                - {20'd0, ~staged_odd};
-            staged_chunk <= {staged_end - 36'd1, 2'b11};
+            staged_chunk[17:0] <= {staged_end[15:0] - 16'd1, 2'b11};
+            staged_chunk[37:18] <= staged_end[35:16] - 20'(staged_end[15:0] == 16'd0);
         end
         if (staged_sum_high) begin
             staged_pair[36:19] <= staged_first[33:16] + {6'd0, staged_half[30:19]} + {{16{staged_carry[1]}}, staged_carry};
@@ -1113,23 +1114,25 @@ module ans_coder (
 
     assign head_chunk = close_flush[close_head] ? {close_top[close_head], close_state[close_head][31:16]}
                                                 : close_state[close_head];
-    // Form the head's table line and its address less one in two steps of
-    // half width, since the head can wait. The word and beat-1 writes wait
-    // until the head has stood for two cycles.
+    // Form the head's table line and its address less one in steps of half
+    // width, since the head can wait. The word and beat-1 writes wait until
+    // the head has stood for three cycles.
     logic [1:0]  head_age;
+    logic [15:0] head_group;
     logic [16:0] line_low;
     logic [16:0] less_low;
 
     always_ff @(posedge core_clk) begin
         if (reset | pass_start | close_pop | (close_entries == 2'd0)) begin
             head_age <= '0;
-        end else if (head_age != 2'd2) begin
+        end else if (head_age != 2'd3) begin
             head_age <= head_age + 2'd1;
         end
     end
 
     always_ff @(posedge core_clk) begin
-        line_low <= {1'b0, group_table_base[20:5]} + {1'b0, close_group[close_head]};
+        head_group <= close_group[close_head];
+        line_low <= {1'b0, group_table_base[20:5]} + {1'b0, head_group};
         less_low <= {1'b0, close_addr[close_head][15:0]} - 17'd1;
         table_line <= {group_table_base[39:21] + 19'(line_low[16]), line_low[15:0]};
         head_addr_less <= {close_addr[close_head][37:16] - 22'(less_low[16]), less_low[15:0]};
@@ -1174,7 +1177,7 @@ module ans_coder (
 
     // Let the closer push only in cycles without a chunk from the pipeline
     assign queue_room = (queue_count != 2'd2) | queue_pop;
-    assign close_push = running & (close_entries != 2'd0) & ((close_step == 2'd0) | (head_age == 2'd2)) & ~a3_push & queue_room;
+    assign close_push = running & (close_entries != 2'd0) & ((close_step == 2'd0) | (head_age == 2'd3)) & ~a3_push & queue_room;
     assign close_pop = close_push & (close_step == 2'd2);
     assign queue_push = (advance & a3_push) | close_push;
     assign stall = a3_push & ~queue_room;

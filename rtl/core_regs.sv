@@ -295,17 +295,18 @@ module core_regs (
         end
     end
 
-    // Count pass cycles from the start command to the done bit. The upper
-    // half of each counter takes its carry from an AND of the lower half,
-    // which keeps the two 16-bit increments side by side.
+    // Count pass cycles from the start command to the done bit. Each part of
+    // a counter takes its carry from an AND of the bits below it, which keeps
+    // the three increments side by side.
     always_ff @(posedge core_clk) begin
         if (reset) begin
             pass_cycles <= '0;
         end else if ((start_parse_request || start_code_request) && !start_refused) begin
             pass_cycles <= '0;
         end else if (pass_running) begin
-            pass_cycles[15:0] <= pass_cycles[15:0] + 16'd1;
-            pass_cycles[31:16] <= pass_cycles[31:16] + 16'(&pass_cycles[15:0]);
+            pass_cycles[11:0] <= pass_cycles[11:0] + 12'd1;
+            pass_cycles[21:12] <= pass_cycles[21:12] + 10'(&pass_cycles[11:0]);
+            pass_cycles[31:22] <= pass_cycles[31:22] + 10'(&pass_cycles[21:0]);
         end
     end
 
@@ -318,10 +319,12 @@ module core_regs (
             code_full_cycles <= '0;
             code_full_tokens <= '0;
         end else if (stat_slots_full) begin
-            code_full_cycles[15:0] <= code_full_cycles[15:0] + 16'd1;
-            code_full_cycles[31:16] <= code_full_cycles[31:16] + 16'(&code_full_cycles[15:0]);
-            code_full_tokens[15:0] <= code_full_tokens[15:0] + 16'(stat_token);
-            code_full_tokens[31:16] <= code_full_tokens[31:16] + 16'(stat_token & (&code_full_tokens[15:0]));
+            code_full_cycles[11:0] <= code_full_cycles[11:0] + 12'd1;
+            code_full_cycles[21:12] <= code_full_cycles[21:12] + 10'(&code_full_cycles[11:0]);
+            code_full_cycles[31:22] <= code_full_cycles[31:22] + 10'(&code_full_cycles[21:0]);
+            code_full_tokens[11:0] <= code_full_tokens[11:0] + 12'(stat_token);
+            code_full_tokens[21:12] <= code_full_tokens[21:12] + 10'(stat_token & (&code_full_tokens[11:0]));
+            code_full_tokens[31:22] <= code_full_tokens[31:22] + 10'(stat_token & (&code_full_tokens[21:0]));
         end
     end
 

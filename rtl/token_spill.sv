@@ -117,12 +117,12 @@ module token_spill (
     end
   end
 
-  // Count the tokens of the pass a cycle after the take. The upper half takes
-  // the lower half's carry from a lookahead on its own bits.
+  // Count the tokens of the pass a cycle after the take, in three parts that
+  // take their carries from lookaheads on the lower bits
   logic [1:0] taken_count;
   logic       total_carry;
 
-  assign total_carry = (&token_total[15:2]) & ({1'b0, token_total[1:0]} + {1'b0, taken_count} >= 3'd4);
+  assign total_carry = (&token_total[7:2]) & ({1'b0, token_total[1:0]} + {1'b0, taken_count} >= 3'd4);
 
   always_ff @(posedge clk)
     if (reset | parse_start) begin
@@ -130,8 +130,9 @@ module token_spill (
       token_total <= 32'd0;
     end else begin
       taken_count <= rec_take ? rec_count : 2'd0;
-      token_total[15:0] <= token_total[15:0] + 16'(taken_count);
-      token_total[31:16] <= token_total[31:16] + 16'(total_carry);
+      token_total[7:0] <= token_total[7:0] + 8'(taken_count);
+      token_total[19:8] <= token_total[19:8] + 12'(total_carry);
+      token_total[31:20] <= token_total[31:20] + 12'(total_carry & (&token_total[19:8]));
     end
 
   // Command queue: bursts with their record count, and group ends
