@@ -29,9 +29,9 @@ close rides on the new group's first token. A two-entry closer writes the
 last chunk, the last word and the beat-1 entry in cycles without a pipeline
 chunk. A slot counts as busy from its group's first token to its last (see
 the Aalst-ENC specification, section ANS coder), so a slot that waits for
-the first records of a new group is not in ``CODE_FULL_CYCLES``. Counted as
-before, from the take, the same run has 2,708 tokens in 2,715 cycles
-(0.9974). The pass itself is shorter. In the coder unit testbench the
+the first records of a new group is not in ``CODE_FULL_CYCLES``. Counted with
+a slot busy from its take to its close instead, the workload run at b2eb8b1
+has 2,708 tokens in 2,715 cycles (0.9974). The pass itself is shorter. In the coder unit testbench the
 workload's second pass takes 3,667 cycles instead of 3,708 at a read latency
 of 12, and the 32-group case 17,131 instead of 17,321 at a latency of 20.
 
