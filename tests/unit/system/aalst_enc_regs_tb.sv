@@ -4,7 +4,8 @@
 
 module aalst_enc_regs_tb;
 
-    localparam logic [31:0] CAPABILITY = 32'hAE01_0804;
+    localparam int LANES = 3;
+    localparam logic [31:0] CAPABILITY = {16'hAE01, 8'h08, 4'h0, 4'(LANES)};
 
     // clocks and resets
     real core_period = 1.0;
@@ -63,7 +64,7 @@ module aalst_enc_regs_tb;
     logic         m_axi_rready;
     logic [39:0]  scan_out;
 
-    aalst_enc dut (
+    aalst_enc #(.LANES(LANES)) dut (
         .s_axis_tvalid(1'b0), .s_axis_tready, .s_axis_tdata(64'd0), .s_axis_tkeep(8'd0), .s_axis_tlast(1'b0),
         .m_axi_awvalid, .m_axi_awready(1'b0), .m_axi_awaddr, .m_axi_awlen, .m_axi_awsize, .m_axi_awburst,
         .m_axi_wvalid, .m_axi_wready(1'b0), .m_axi_wdata, .m_axi_wstrb, .m_axi_wlast,
