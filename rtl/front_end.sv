@@ -45,6 +45,7 @@ module front_end #(
     logic [47:0]   ring_count;
     logic [15:0]   ring_last;
     logic [207:0]  ring_offset;
+    logic [351:0]  ring_hash;
     logic [13:0]   write_word;
     logic          group_valid;
     logic [31:0]   group_length;
@@ -158,6 +159,7 @@ module front_end #(
         .ring_count        (ring_count),
         .ring_last         (ring_last),
         .ring_offset       (ring_offset),
+        .ring_hash         (ring_hash),
         .write_word        (write_word),
         .group_valid       (group_valid),
         .group_length      (group_length),
@@ -170,7 +172,7 @@ module front_end #(
         .core_clk      (core_clk),
         .reset         (reset),
         .parse_start   (parse_start),
-        .ring_data     (ring_data),
+        .ring_hash     (ring_hash),
         .ring_count    (ring_count),
         .ring_last     (ring_last),
         .ring_offset   (ring_offset),

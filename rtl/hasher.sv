@@ -7,7 +7,7 @@ module hasher #(
     input  logic          reset,
     input  logic          parse_start,
 
-    input  logic [1023:0] ring_data,
+    input  logic [351:0]  ring_hash,
     input  logic [47:0]   ring_count,
     input  logic [15:0]   ring_last,
     input  logic [207:0]  ring_offset,
@@ -56,11 +56,6 @@ module hasher #(
     assign position[1] = first + 16'd2;
 
     for (genvar s = 0; s < 2; s++) begin : gen_slot
-        logic [15:0] x0;
-        logic [15:0] x1;
-        logic [15:0] x2;
-        logic [15:0] x3;
-        logic [15:0] mixed;
         logic [12:0] offset;
 
         logic [15:0] relative;
@@ -99,13 +94,8 @@ module hasher #(
             end
         end
 
-        // hash four residuals
-        logic [127:0] words;
-        assign words[63:0]   = ring_data[{position[s][5:2], 6'd0} +: 64];
-        assign words[127:64] = ring_data[{position[s][5:2] + 4'd1, 6'd0} +: 64];
-        assign {x3, x2, x1, x0} = position[s][1] ? words[95:32] : words[63:0];
-        assign mixed = x0 ^ {x1[10:0], x1[15:11]} ^ {x2[5:0], x2[15:6]} ^ {x3[0], x3[15:1]};
-        assign hash[s] = mixed[10:0] ^ {6'd0, mixed[15:11]};
+        // take the hash that ingress made for the position
+        assign hash[s] = ring_hash[position[s][5:1] * 11 +: 11];
 
         assign offset   = ring_offset[position[s][5:2] * 13 +: 13];
         assign limit[s] = (offset == 13'd8128) ? 13'd8128 : offset + {11'd0, position[s][1], 1'b0};

@@ -26,6 +26,7 @@ module ingress (
     output logic [47:0]   ring_count,
     output logic [15:0]   ring_last,
     output logic [207:0]  ring_offset,
+    output logic [351:0]  ring_hash,
     output logic [13:0]   write_word,
 
     output logic          group_valid,
@@ -171,12 +172,38 @@ module ingress (
         end
     end
 
+    // hash the even positions of each word as it is written
+    // The odd pair of a word needs the first two residuals of the next word, so
+    // its hash is written into the previous word's slot. Across a group end that
+    // hash mixes two groups, but such a position has no hash and it is never used.
+    function automatic logic [10:0] hash_of(input logic [63:0] residuals);
+        logic [15:0] mixed;
+        mixed = residuals[15:0] ^ {residuals[26:16], residuals[31:27]}
+                ^ {residuals[37:32], residuals[47:38]} ^ {residuals[48], residuals[63:49]};
+        hash_of = mixed[10:0] ^ {6'd0, mixed[15:11]};
+    endfunction
+
+    logic [31:0] previous_upper;
+    logic [10:0] even_hash;
+    logic [10:0] odd_hash;
+
+    assign even_hash = hash_of(beat_data);
+    assign odd_hash  = hash_of({beat_data[31:0], previous_upper});
+
+    always_ff @(posedge core_clk) begin
+        if (window_write_valid)
+            previous_upper <= beat_data[63:32];
+    end
+
     for (genvar w = 0; w < 16; w++) begin : gen_ring
         logic        ring_clk;
         logic [63:0] word_data;
         logic [2:0]  word_count;
         logic        word_last;
         logic [12:0] word_offset;
+        logic [10:0] word_even_hash;
+        logic [10:0] word_odd_hash;
+        logic        odd_clk;
 
         clock_gate u_ring_gate (
             .clk      (core_clk),
@@ -190,12 +217,25 @@ module ingress (
             word_count  <= beat_count;
             word_last   <= beat_last;
             word_offset <= (group_residuals >= 32'd8128) ? 13'd8128 : group_residuals[12:0];
+            word_even_hash <= even_hash;
+        end
+
+        clock_gate u_odd_gate (
+            .clk      (core_clk),
+            .enable   (window_write_valid && write_word[3:0] == 4'(w + 1)),
+            .scan_en  (scan_en),
+            .gated_clk(odd_clk)
+        );
+
+        always_ff @(posedge odd_clk) begin
+            word_odd_hash <= odd_hash;
         end
 
         assign ring_data[w * 64 +: 64]   = word_data;
         assign ring_count[w * 3 +: 3]    = word_count;
         assign ring_last[w]              = word_last;
         assign ring_offset[w * 13 +: 13] = word_offset;
+        assign ring_hash[w * 22 +: 22]   = {word_odd_hash, word_even_hash};
     end
 
     // queue finished group lengths

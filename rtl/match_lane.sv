@@ -124,8 +124,6 @@ module match_lane #(
     logic [1:0]     op_generation [0:WALKS-1][0:OPS-1];
     logic [WALKS-1:0] op_free;
     logic [1:0]     free_slot    [0:WALKS-1];
-    logic [WALKS-1:0] op_issue;
-    logic [1:0]     issue_slot   [0:WALKS-1];
 
     logic [WALKS-1:0] second_valid;
     logic [1:0]     second_slot  [0:WALKS-1];
@@ -231,7 +229,7 @@ module match_lane #(
     // let one context a cycle check a candidate and read the chain, round robin
     always_comb begin
         for (int c = 0; c < WALKS; c++)
-            wants[c] = busy[c] && !reading[c] && !restart_hit[c] && !abort[c]
+            wants[c] = busy[c] && !reading[c] && !(restart_valid && hash[c] == restart_hash)
                        && (prepend[c] || (!stopped[c] && !full[c] && (fresh[c] || need_read[c])));
         acting = 1'b0;
         actor  = '0;
@@ -248,8 +246,13 @@ module match_lane #(
     end
 
     // check one candidate, or the prepended insert, and read its chain entry
-    assign walk_active   = acting && busy[actor] && !stopped[actor] && !full[actor] && !reading[actor]
-                           && !restart_hit[actor] && !abort[actor] && !prepend[actor];
+    // The chain request leaves out aborts and the position order of a restart,
+    // which come late from the selector. A read of a context that restarts or
+    // aborts in the same cycle is granted and then ignored.
+    logic walk_request;
+
+    assign walk_request = acting && !prepend[actor];
+    assign walk_active  = walk_request && !restart_hit[actor] && !abort[actor];
     // find every context's distances in parallel with the choice of the actor
     logic [15:0]      context_distance [0:WALKS-1];
     logic [15:0]      context_prepend  [0:WALKS-1];
@@ -274,7 +277,7 @@ module match_lane #(
     assign prepend_take     = acting && busy[actor] && prepend[actor] && !restart_hit[actor] && !abort[actor] && op_free[actor];
     assign prepend_push     = prepend_take && context_near[actor];
 
-    assign chain_request = walk_active && (fresh[actor] || need_read[actor]);
+    assign chain_request = walk_request && (fresh[actor] || need_read[actor]);
     assign chain_word    = candidate[actor][15:2];
 
     // forward a chain word not yet written
@@ -469,37 +472,93 @@ module match_lane #(
     end
 
     // pick op slots, issuing a word past one in flight only when nothing else waits
+    // The pick is made a cycle ahead into a request register, so that the
+    // crossbar starts from flops. It is made for each outcome of the grant and of
+    // the compare now returning, and those two late signals only select among
+    // the four. A request whose op has become useless since is not sent.
+    logic [WALKS-1:0] request_valid;
+    logic [1:0]       request_slot [0:WALKS-1];
+    logic [13:0]      request_word [0:WALKS-1];
+    logic [3:0]       pick_next    [0:WALKS-1];
+    logic [3:0]       pick_found   [0:WALKS-1];
+    logic [1:0]       pick_slot    [0:WALKS-1][0:3];
+    logic [13:0]      pick_word    [0:WALKS-1][0:3];
+    logic [WALKS-1:0] push_now;
+    logic [13:0]      push_word    [0:WALKS-1];
+
     always_comb begin
         for (int c = 0; c < WALKS; c++) begin
-            logic found_next;
-            logic found_ahead;
-            logic [1:0] ahead_slot;
-            op_free[c]    = 1'b0;
-            free_slot[c]  = 2'd0;
-            found_next    = 1'b0;
-            found_ahead   = 1'b0;
-            issue_slot[c] = 2'd0;
-            ahead_slot    = 2'd0;
+            op_free[c]   = 1'b0;
+            free_slot[c] = 2'd0;
             for (int o = OPS - 1; o >= 0; o--) begin
                 if (!op_valid[c][o]) begin
                     op_free[c]   = 1'b1;
                     free_slot[c] = 2'(o);
                 end
-                if (op_useful[c][o] && busy[c] && op_issue_word[c][o] <= op_last[c][o]) begin
-                    if (op_inflight[c][o] == 2'd0) begin
-                        found_next    = 1'b1;
-                        issue_slot[c] = 2'(o);
-                    end else if (op_inflight[c][o] == 2'd1) begin
-                        found_ahead = 1'b1;
-                        ahead_slot  = 2'(o);
+            end
+
+            window_request[c] = request_valid[c] && op_useful[c][request_slot[c]] && busy[c];
+            window_word[c * 14 +: 14] = request_word[c];
+
+            // bit 1 the grant, bit 0 the returning compare going on
+            for (int g = 0; g < 4; g++) begin
+                logic       found_next;
+                logic       found_ahead;
+                logic [1:0] next_slot;
+                logic [1:0] ahead_slot;
+                logic [1:0] slot;
+                found_next  = 1'b0;
+                found_ahead = 1'b0;
+                next_slot   = 2'd0;
+                ahead_slot  = 2'd0;
+                for (int o = OPS - 1; o >= 0; o--) begin
+                    logic       sent;
+                    logic [2:0] issued;
+                    logic [1:0] inflight;
+                    logic       returned;
+                    sent     = (g >= 2) && window_request[c] && request_slot[c] == 2'(o);
+                    issued   = {1'b0, op_issue_word[c][o]} + 3'(sent);
+                    returned = third_valid[c] && third_slot[c] == 2'(o);
+                    inflight = op_inflight[c][o] + 2'(sent) - 2'(returned);
+                    if (op_useful[c][o] && busy[c] && issued <= {1'b0, op_last[c][o]} && !(returned && g[0] == 1'b0)) begin
+                        if (inflight == 2'd0) begin
+                            found_next = 1'b1;
+                            next_slot  = 2'(o);
+                        end else if (inflight == 2'd1) begin
+                            found_ahead = 1'b1;
+                            ahead_slot  = 2'(o);
+                        end
                     end
                 end
+                slot = found_next ? next_slot : ahead_slot;
+                pick_next[c][g]  = found_next;
+                pick_found[c][g] = found_next || found_ahead;
+                pick_slot[c][g]  = slot;
+                pick_word[c][g]  = op_fetch_word[c][slot] + 14'((g >= 2) && window_request[c] && request_slot[c] == slot);
             end
-            if (!found_next)
-                issue_slot[c] = ahead_slot;
-            op_issue[c] = found_next || found_ahead;
-            window_request[c] = op_issue[c];
-            window_word[c * 14 +: 14] = op_fetch_word[c][issue_slot[c]];
+
+            push_now[c]  = acting && int'(actor) == c && (walk_push || prepend_push);
+            push_word[c] = prepend_push ? prepend_position[c][15:2] : candidate[c][15:2];
+        end
+    end
+
+    // load the next request, a pushed op going ahead of a second word in flight
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start) begin
+            request_valid <= '0;
+        end else begin
+            for (int c = 0; c < WALKS; c++) begin
+                logic [1:0] taken;
+                taken = {window_request[c] && window_grant[c], compare_more[c]};
+                request_valid[c] <= pick_found[c][taken] || push_now[c];
+                if ((pick_next[c][taken] && !(push_now[c] && free_slot[c] < pick_slot[c][taken])) || (pick_found[c][taken] && !push_now[c])) begin
+                    request_slot[c] <= pick_slot[c][taken];
+                    request_word[c] <= pick_word[c][taken];
+                end else begin
+                    request_slot[c] <= free_slot[c];
+                    request_word[c] <= push_word[c];
+                end
+            end
         end
     end
 
@@ -546,7 +605,7 @@ module match_lane #(
             second_valid <= '0;
             third_valid  <= '0;
         end else begin
-            second_valid <= op_issue & window_grant;
+            second_valid <= window_request & window_grant;
             third_valid  <= second_valid;
             for (int c = 0; c < WALKS; c++) begin
                 for (int o = 0; o < OPS; o++) begin
@@ -554,7 +613,7 @@ module match_lane #(
                     logic       finished;
                     inflight = op_inflight[c][o];
                     finished = op_finished[c][o];
-                    if (op_issue[c] && window_grant[c] && issue_slot[c] == 2'(o)) begin
+                    if (window_request[c] && window_grant[c] && request_slot[c] == 2'(o)) begin
                         inflight = inflight + 2'd1;
                         op_issue_word[c][o] <= op_issue_word[c][o] + 2'd1;
                         op_fetch_word[c][o] <= op_fetch_word[c][o] + 14'd1;
@@ -616,8 +675,8 @@ module match_lane #(
     // follow each window read to its compare, the data arriving registered
     always_ff @(posedge core_clk) begin
         for (int c = 0; c < WALKS; c++) begin
-            if (op_issue[c] && window_grant[c])
-                second_slot[c] <= issue_slot[c];
+            if (window_request[c] && window_grant[c])
+                second_slot[c] <= request_slot[c];
             if (second_valid[c])
                 third_slot[c] <= second_slot[c];
         end
