@@ -501,9 +501,14 @@ word is fewer than 16 words ahead of the parse position and, for a
 with residuals writes one window word (the window write has the first claim
 on its bank) and one of the 16 words of the lookahead, a ring of 64
 residuals in flops that the hasher and selector read. Each lookahead word
-also holds its residual count, its ``tlast`` flag and its offset from the
-group base, capped at 8,128. An empty group's beat writes nothing and
-only queues its length.
+also holds its residual count, its ``tlast`` flag, its offset from the
+group base, capped at 8,128, and the hashes of its two even positions.
+The hash of the first is made from the beat as it is written. The second
+needs two residuals of the next word, so its hash is made when that word
+is written, from the new beat and the upper half of the previous one kept
+in a register. Where the two words belong to different groups that hash is
+never used, because the position has fewer than four residuals left. An
+empty group's beat writes nothing and only queues its length.
 
 Hasher
 ~~~~~~
@@ -513,8 +518,10 @@ copy covers, when both lie within 64 positions of the parse position (32
 searches) and the lookahead holds either four of their words or their
 group's end. It registers for each its position, hash, residuals left in the
 group (capped at 12), whether it has a hash, and its distance limit
-min(i, 8,128). A search whose position a copy has covered meanwhile is
-dropped.
+min(i, 8,128). The hash is read from the lookahead, where ingress wrote it.
+The two possible starts, the next position and the parse position, are
+both worked out in full, and the compare of the two only selects the
+result. A search whose position a copy has covered meanwhile is dropped.
 
 Head table
 ~~~~~~~~~~
@@ -559,17 +566,35 @@ into the candidate register. A candidate is checked against the stop rules
 of the parse (null, not older than the last, above the distance limit,
 eight taken) and then becomes a compare of up to three window words.
 
+The context that checks a candidate is chosen from flops, with one late
+term, a restart of the same hash. The chain request therefore leaves out
+aborts and the order of a restart's position. A read for a context that
+restarts or aborts in the same cycle is granted and then ignored, which
+costs that bank one cycle.
+
 Each context has its own window port and a compare table of four entries.
 A compare reads the word that holds the candidate's first residual, and the
 next word only when every residual of the word matched, up to the
 residuals left in the group (at most 12). The word is read in the cycle
-after the grant and compared in the next. Each finished compare gets its
+after the grant and compared in the next. Each context sends its window
+request from a request register, which the crossbar sees directly. The
+next request is picked a cycle ahead for each outcome of the grant and of
+the compare that returns in the cycle, and those two signals only select
+among the four picks. A candidate pushed in the cycle goes straight into
+the request register when no other compare waits for its first word.
+A request whose compare has become useless is still sent (for example,
+after a length-8 candidate made it too far), but its grant is not taken,
+so the slot is freed and the read is lost. Each finished compare gets its
 exact length and the accept function ``accept(length, distance)``, the one
 function that the first change of the accept rule replaces. The best
 accepted candidate has the greatest length counted up to 8, then the
 smallest distance. Once a candidate of length 8 is accepted, farther
 candidates are dropped. A finished walk holds its result until the
-selector takes it.
+selector takes it. When a prepended insert takes a list that already
+holds eight candidates, the oldest record is dropped. That record is the
+walk candidate pushed in the cycle before, when there is one, because a
+walk only goes to older positions, and otherwise the record ranked oldest
+in the cycle before.
 
 Crossbar
 ~~~~~~~~

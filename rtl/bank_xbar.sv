@@ -13,6 +13,7 @@ module bank_xbar #(
     input  logic [63:0]           chain_write_data,
     input  logic [LANES-1:0]      chain_request,
     input  logic [LANES*14-1:0]   chain_word,
+    input  logic [LANES*3-1:0]    chain_bank,
     output logic [LANES-1:0]      chain_grant,
     output logic [LANES*64-1:0]   chain_read_data,
 
@@ -25,6 +26,7 @@ module bank_xbar #(
     output logic [127:0]          select_read_data,
     input  logic [WINDOWS-1:0]    window_request,
     input  logic [WINDOWS*14-1:0] window_word,
+    input  logic [WINDOWS*3-1:0]  window_bank,
     output logic [WINDOWS-1:0]    window_grant,
     output logic [WINDOWS*64-1:0] window_read_data,
 
@@ -58,19 +60,11 @@ module bank_xbar #(
         end
     end
 
-    // decode lane requests
-    logic [2:0] chain_bank  [0:LANES-1];
-    logic [2:0] window_bank [0:WINDOWS-1];
+    // decode requests
+    // Lanes send their banks ready folded, the window bank from a flop.
     logic [2:0] chain_write_bank;
     logic [2:0] window_write_bank;
     logic [2:0] select_bank [0:1];
-
-    always_comb begin
-        for (int l = 0; l < LANES; l++)
-            chain_bank[l] = bank_of(chain_word[l * 14 +: 14]);
-        for (int l = 0; l < WINDOWS; l++)
-            window_bank[l] = bank_of(window_word[l * 14 +: 14]);
-    end
 
     assign chain_write_bank  = bank_of(chain_write_word);
     assign window_write_bank = bank_of(window_write_word);
@@ -90,7 +84,7 @@ module bank_xbar #(
             logic [LANES-1:0] winner;
             logic [7:0]       row;
             for (int l = 0; l < LANES; l++)
-                want[l] = chain_request[l] && chain_bank[l] == 3'(b);
+                want[l] = chain_request[l] && chain_bank[l * 3 +: 3] == 3'(b);
             upper  = want & ~(chain_first - LANES'(1));
             winner = (upper != '0) ? (upper & (~upper + LANES'(1))) : (want & (~want + LANES'(1)));
             row    = 8'd0;
@@ -112,6 +106,15 @@ module bank_xbar #(
         end
     end
 
+    // compare every pair of window rows ahead of the arbitration
+    logic [WINDOWS-1:0] shared_row [0:WINDOWS-1];
+
+    always_comb begin
+        for (int l = 0; l < WINDOWS; l++)
+            for (int k = 0; k < WINDOWS; k++)
+                shared_row[l][k] = (window_word[l * 14 + 3 +: 8] == window_word[k * 14 + 3 +: 8]);
+    end
+
     // grant window banks: ingress write, then the selector, then lanes
     always_comb begin
         window_mem_enable     = 8'd0;
@@ -125,21 +128,23 @@ module bank_xbar #(
             logic [WINDOWS-1:0] upper;
             logic [WINDOWS-1:0] winner;
             logic [1:0]         select_want;
+            logic [7:0]         lane_row;
             logic [7:0]         row;
             for (int l = 0; l < WINDOWS; l++)
-                want[l] = window_request[l] && window_bank[l] == 3'(b);
+                want[l] = window_request[l] && window_bank[l * 3 +: 3] == 3'(b);
             for (int k = 0; k < 2; k++)
                 select_want[k] = select_request[k] && select_bank[k] == 3'(b);
             upper  = want & ~(window_first - WINDOWS'(1));
             winner = (upper != '0) ? (upper & (~upper + WINDOWS'(1))) : (want & (~want + WINDOWS'(1)));
-            row    = 8'd0;
+            lane_row = 8'd0;
+            for (int l = 0; l < WINDOWS; l++)
+                lane_row = lane_row | ({8{winner[l]}} & window_word[l * 14 + 3 +: 8]);
             if (select_want[0])
                 row = select_word[10:3];
             else if (select_want[1])
                 row = select_word[24:17];
             else
-                for (int l = 0; l < WINDOWS; l++)
-                    row = row | ({8{winner[l]}} & window_word[l * 14 + 3 +: 8]);
+                row = lane_row;
             if (window_write_valid && window_write_bank == 3'(b)) begin
                 window_mem_enable[b] = 1'b1;
                 window_mem_write[b]  = 1'b1;
@@ -152,8 +157,19 @@ module bank_xbar #(
                     select_grant[0] = 1'b1;
                 else if (select_want[1])
                     select_grant[1] = 1'b1;
+                // The selector's request and the winner come late, so every context
+                // compares its row with each possible row first and they only pick the result.
                 for (int l = 0; l < WINDOWS; l++) begin
-                    if (want[l] && window_word[l * 14 + 3 +: 8] == row)
+                    logic [7:0] own_row;
+                    logic       same_row;
+                    own_row = window_word[l * 14 + 3 +: 8];
+                    if (select_want[0])
+                        same_row = (own_row == select_word[10:3]);
+                    else if (select_want[1])
+                        same_row = (own_row == select_word[24:17]);
+                    else
+                        same_row = |(winner & shared_row[l]);
+                    if (want[l] && same_row)
                         window_grant[l] = 1'b1;
                 end
             end
@@ -169,9 +185,9 @@ module bank_xbar #(
 
     always_ff @(posedge core_clk) begin
         for (int l = 0; l < LANES; l++)
-            chain_return[l] <= chain_bank[l];
+            chain_return[l] <= chain_bank[l * 3 +: 3];
         for (int l = 0; l < WINDOWS; l++) begin
-            window_return[l] <= window_bank[l];
+            window_return[l] <= window_bank[l * 3 +: 3];
             window_source[l] <= window_return[l];
         end
         for (int k = 0; k < 2; k++) begin

@@ -113,10 +113,12 @@ module front_end #(
     logic [127:0]         select_read_data;
     logic [LANES-1:0]     chain_request;
     logic [LANES*14-1:0]  chain_word;
+    logic [LANES*3-1:0]   chain_bank;
     logic [LANES-1:0]     chain_grant;
     logic [LANES*64-1:0]  chain_read_data;
     logic [CONTEXTS-1:0]    window_request;
     logic [CONTEXTS*14-1:0] window_word;
+    logic [CONTEXTS*3-1:0]  window_bank;
     logic [CONTEXTS-1:0]    window_grant;
     logic [CONTEXTS*64-1:0] window_read_data;
 
@@ -336,10 +338,12 @@ module front_end #(
             .chain_write_data (chain_write_data),
             .chain_request    (chain_request[l]),
             .chain_word       (chain_word[l * 14 +: 14]),
+            .chain_bank       (chain_bank[l * 3 +: 3]),
             .chain_grant      (chain_grant[l]),
             .chain_read_data  (chain_read_data[l * 64 +: 64]),
             .window_request   (window_request[WALKS * l +: WALKS]),
             .window_word      (window_word[WALKS * 14 * l +: WALKS * 14]),
+            .window_bank      (window_bank[WALKS * 3 * l +: WALKS * 3]),
             .window_grant     (window_grant[WALKS * l +: WALKS]),
             .window_read_data (window_read_data[WALKS * 64 * l +: WALKS * 64]),
             .busy             (context_busy[WALKS * l +: WALKS]),
@@ -364,6 +368,7 @@ module front_end #(
         .chain_write_data     (chain_write_data),
         .chain_request        (chain_request),
         .chain_word           (chain_word),
+        .chain_bank           (chain_bank),
         .chain_grant          (chain_grant),
         .chain_read_data      (chain_read_data),
         .window_write_valid   (window_write_valid),
@@ -375,6 +380,7 @@ module front_end #(
         .select_read_data     (select_read_data),
         .window_request       (window_request),
         .window_word          (window_word),
+        .window_bank          (window_bank),
         .window_grant         (window_grant),
         .window_read_data     (window_read_data),
         .chain_mem_enable     (chain_enable),

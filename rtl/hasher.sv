@@ -25,8 +25,6 @@ module hasher #(
 
     logic [15:0] next_position;
     logic [15:0] resolved_even;
-    logic [13:0] resolved_word;
-    logic [15:0] first;
     logic [15:0] position [0:1];
     logic [1:0]  in_range;
     logic [1:0]  known;
@@ -39,66 +37,86 @@ module hasher #(
     logic        held;
 
     assign resolved_even = {resolved[15:1], 1'b0};
-    assign resolved_word = resolved[15:2];
 
     // skip positions that a copy has already covered
-    // Word checks use offsets from the parse position, which stay below 20 for
-    // every position in range, instead of subtracting whole word addresses.
     logic [15:0] gap;
-    logic [15:0] ahead;
-    logic [13:0] written;
+    logic        behind;
 
-    assign gap         = next_position - resolved_even;
-    assign ahead       = gap[15] ? 16'd0 : gap;
-    assign written     = write_word - resolved_word;
-    assign first       = gap[15] ? resolved_even : next_position;
-    assign position[0] = first;
-    assign position[1] = first + 16'd2;
+    assign gap    = next_position - resolved_even;
+    assign behind = gap[15];
 
-    for (genvar s = 0; s < 2; s++) begin : gen_slot
-        logic [12:0] offset;
+    // Both starts are worked out in full, the next position (branch 0) and the
+    // parse position (branch 1), and only the result is picked by the late
+    // compare of the two.
+    logic [15:0] start    [0:1][0:1];
+    logic [1:0]  start_known [0:1];
+    logic [3:0]  start_left  [0:1][0:1];
+    logic [10:0] start_hash  [0:1][0:1];
+    logic [15:0] start_after [0:1];
+    logic [12:0] start_limit [0:1][0:1];
 
-        logic [15:0] relative;
+    for (genvar b = 0; b < 2; b++) begin : gen_branch
+        for (genvar s = 0; s < 2; s++) begin : gen_slot
+            logic [15:0] base;
+            logic [5:0]  unwritten;
+            logic [12:0] offset;
 
-        assign relative    = ahead + 16'(2 * s);
-        assign in_range[s] = (relative < 16'(2 * SEARCHES));
+            assign base           = (b == 0) ? next_position : resolved_even;
+            assign start[b][s]    = base + 16'(2 * s);
+            if (s == 1) begin : gen_after
+                assign start_after[b] = base + 16'd4;
+            end
+            // Words written past the start stay within 20 either way, so six bits of the
+            // difference are enough.
+            assign unwritten      = write_word[5:0] - start[b][s][7:2];
 
-        // find the residuals left in the group, up to twelve
-        always_comb begin
-            logic        decided;
-            logic [13:0] word;
-            logic [2:0]  count;
-            logic [4:0]  reach;
-            known[s] = 1'b0;
-            left[s]  = 4'd12;
-            decided  = 1'b0;
-            for (int k = 0; k < 4; k++) begin
-                word  = position[s][15:2] + 14'(k);
-                count = ring_count[word[3:0] * 3 +: 3];
-                reach = 5'(4 * k) + {2'd0, count} - {3'd0, position[s][1], 1'b0};
-                if (!decided) begin
-                    if (14'(({resolved[1], 1'b0} + relative) >> 2) + 14'(k) >= written) begin
-                        decided = 1'b1;
-                    end else if (ring_last[word[3:0]]) begin
-                        decided  = 1'b1;
-                        known[s] = 1'b1;
-                        if (5'(4 * k) + {2'd0, count} <= {3'd0, position[s][1], 1'b0})
-                            left[s] = 4'd0;
-                        else if (reach < 5'd12)
-                            left[s] = reach[3:0];
-                    end else if (5'(4 * k + 4) - {3'd0, position[s][1], 1'b0} >= 5'd12) begin
-                        decided  = 1'b1;
-                        known[s] = 1'b1;
+            // find the residuals left in the group, up to twelve
+            always_comb begin
+                logic        decided;
+                logic [13:0] word;
+                logic [2:0]  count;
+                logic [4:0]  reach;
+                start_known[b][s] = 1'b0;
+                start_left[b][s]  = 4'd12;
+                decided           = 1'b0;
+                for (int k = 0; k < 4; k++) begin
+                    word  = start[b][s][15:2] + 14'(k);
+                    count = ring_count[word[3:0] * 3 +: 3];
+                    reach = 5'(4 * k) + {2'd0, count} - {3'd0, start[b][s][1], 1'b0};
+                    if (!decided) begin
+                        if ($signed(unwritten - 6'(k)) <= 6'sd0) begin
+                            decided = 1'b1;
+                        end else if (ring_last[word[3:0]]) begin
+                            decided           = 1'b1;
+                            start_known[b][s] = 1'b1;
+                            if (5'(4 * k) + {2'd0, count} <= {3'd0, start[b][s][1], 1'b0})
+                                start_left[b][s] = 4'd0;
+                            else if (reach < 5'd12)
+                                start_left[b][s] = reach[3:0];
+                        end else if (5'(4 * k + 4) - {3'd0, start[b][s][1], 1'b0} >= 5'd12) begin
+                            decided           = 1'b1;
+                            start_known[b][s] = 1'b1;
+                        end
                     end
                 end
             end
+
+            // take the hash that ingress made for the position
+            assign start_hash[b][s] = ring_hash[start[b][s][5:1] * 11 +: 11];
+
+            assign offset            = ring_offset[start[b][s][5:2] * 13 +: 13];
+            assign start_limit[b][s] = (offset == 13'd8128) ? 13'd8128 : offset + {11'd0, start[b][s][1], 1'b0};
         end
+    end
 
-        // take the hash that ingress made for the position
-        assign hash[s] = ring_hash[position[s][5:1] * 11 +: 11];
-
-        assign offset   = ring_offset[position[s][5:2] * 13 +: 13];
-        assign limit[s] = (offset == 13'd8128) ? 13'd8128 : offset + {11'd0, position[s][1], 1'b0};
+    // pick the branch
+    for (genvar s = 0; s < 2; s++) begin : gen_pick
+        assign position[s] = start[behind][s];
+        assign known[s]    = start_known[behind][s];
+        assign left[s]     = start_left[behind][s];
+        assign hash[s]     = start_hash[behind][s];
+        assign limit[s]    = start_limit[behind][s];
+        assign in_range[s] = behind || (16'(gap + 16'(2 * s)) < 16'(2 * SEARCHES));
 
         assign stale[s]       = 16'(alloc_position[s * 16 +: 16] - resolved_even) >= 16'h8000;
         assign alloc_valid[s] = pending[s] && !stale[s];
@@ -116,9 +134,9 @@ module hasher #(
         end else if (!held) begin
             pending <= take;
             if (take[1])
-                next_position <= first + 16'd4;
+                next_position <= start_after[behind];
             else if (take[0])
-                next_position <= first + 16'd2;
+                next_position <= start[behind][1];
         end
     end
 

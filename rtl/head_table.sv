@@ -363,15 +363,24 @@ module head_table #(
         end
     end
 
+    // take commits to the swept word from the commit itself
+    // The bank's address mux also carries the search reads, which start late, so
+    // the match is made on the commit's own hash. No clear write can meet a sweep.
+    logic commit_on_sweep;
+
+    assign commit_on_sweep = commit_writing && {commit_hash[10:3], commit_hash[0]} == sweep_address;
+
     always_ff @(posedge core_clk) begin
         if (sweep_state == SWEEP_WAIT) begin
-            if (mem_write[sweep_address[0]] && mem_address[sweep_address[0] * 8 +: 8] == sweep_address[8:1])
-                sweep_word <= mem_write_data[sweep_address[0] * 64 +: 64];
+            if (commit_on_sweep)
+                sweep_word <= commit_word;
             else
                 sweep_word <= mem_read_data[sweep_address[0] * 64 +: 64];
-        end else if (sweep_state == SWEEP_HOLD && mem_write[sweep_address[0]]
-                     && mem_address[sweep_address[0] * 8 +: 8] == sweep_address[8:1]) begin
-            sweep_word <= mem_write_data[sweep_address[0] * 64 +: 64];
+        end else if (sweep_state == SWEEP_HOLD) begin
+            if (commit_on_sweep)
+                sweep_word <= commit_word;
+            else if (sweep_write_grant)
+                sweep_word <= sweep_clean;
         end
     end
 

@@ -31,10 +31,12 @@ module match_lane #(
 
     output logic          chain_request,
     output logic [13:0]   chain_word,
+    output logic [2:0]    chain_bank,
     input  logic          chain_grant,
     input  logic [63:0]   chain_read_data,
     output logic [WALKS-1:0]     window_request,
     output logic [WALKS*14-1:0]  window_word,
+    output logic [WALKS*3-1:0]   window_bank,
     input  logic [WALKS-1:0]     window_grant,
     input  logic [WALKS*64-1:0]  window_read_data,
 
@@ -54,6 +56,10 @@ module match_lane #(
     // accept rule
     function automatic logic accept(input logic [3:0] length, input logic [12:0] distance);
         accept = (length >= 4'd4);
+    endfunction
+
+    function automatic logic [2:0] bank_of(input logic [13:0] word);
+        bank_of = word[2:0] ^ word[5:3] ^ word[8:6] ^ {1'b0, word[10:9]};
     endfunction
 
     // lengths past eight only extend a copy, they never rank a candidate
@@ -280,6 +286,21 @@ module match_lane #(
     assign chain_request = walk_request && (fresh[actor] || need_read[actor]);
     assign chain_word    = candidate[actor][15:2];
 
+    // fold each context's bank before the choice of the actor
+    logic [2:0] context_bank [0:WALKS-1];
+
+    always_comb begin
+        for (int c = 0; c < WALKS; c++)
+            context_bank[c] = bank_of(candidate[c][15:2]);
+    end
+
+    assign chain_bank = context_bank[actor];
+
+    // A chain read is taken as sent and its grant is looked at with the data, one
+    // cycle later, so that the crossbar grant ends in one flop. A read that lost
+    // the arbitration is sent again from the next cycle on.
+    logic chain_granted;
+
     // forward a chain word not yet written
     logic [63:0] chain_word_data;
     logic [15:0] chain_entry;
@@ -305,9 +326,11 @@ module match_lane #(
             prepend   <= '0;
             rotate    <= '0;
             reader    <= '0;
+            chain_granted <= 1'b0;
             for (int c = 0; c < WALKS; c++)
                 epoch[c] <= 3'd0;
         end else begin
+            chain_granted <= chain_grant;
             if (acting)
                 rotate <= (int'(actor) == WALKS - 1) ? '0 : actor + WBITS'(1);
             reader <= actor;
@@ -333,14 +356,16 @@ module match_lane #(
                     prepend[c]          <= 1'b1;
                     prepend_position[c] <= restart_position;
                     if (count[c] == 4'd8)
-                        record_valid[c][oldest_record[c]] <= 1'b0;
+                        record_valid[c][drop_record[c]] <= 1'b0;
                     else
                         count[c] <= count[c] + 4'd1;
-                    if (reading[c]) begin
+                    if (reading[c] && chain_granted) begin
                         candidate[c] <= chain_entry;
                         fresh[c]     <= 1'b1;
-                        reading[c]   <= 1'b0;
+                    end else if (reading[c]) begin
+                        need_read[c] <= 1'b1;
                     end
+                    reading[c] <= 1'b0;
                 end else if (restart_hit[c]) begin
                     candidate[c]     <= restart_position;
                     fresh[c]         <= 1'b1;
@@ -366,18 +391,18 @@ module match_lane #(
                             last_distance[c] <= walk_distance[12:0];
                             if (count[c] == 4'd7)
                                 stopped[c] <= 1'b1;
-                            else if (chain_grant)
-                                reading[c] <= 1'b1;
                             else
-                                need_read[c] <= 1'b1;
+                                reading[c] <= 1'b1;
                         end
-                    end else if (walk_active && need_read[c] && chain_grant) begin
+                    end else if (walk_active && need_read[c]) begin
                         need_read[c] <= 1'b0;
                         reading[c]   <= 1'b1;
                     end
                 end else if (reading[c]) begin
-                    candidate[c] <= chain_entry;
-                    fresh[c]     <= 1'b1;
+                    if (chain_granted)
+                        candidate[c] <= chain_entry;
+                    fresh[c]     <= chain_granted;
+                    need_read[c] <= !chain_granted;
                     reading[c]   <= 1'b0;
                 end
                 if (!(dispatch_valid[c] || (restart_hit[c] && !restart_prepend[c]))) begin
@@ -440,6 +465,35 @@ module match_lane #(
         end
     end
 
+    // find the record to drop from the ranking of the cycle before
+    // A walk candidate is always older than every record of its list, so the one
+    // pushed in the cycle before is the oldest. Otherwise the registered ranking
+    // still holds, because a drop sets the prepend and is never followed by another.
+    logic [WALKS-1:0] walked;
+    logic [2:0]       walked_record [0:WALKS-1];
+    logic [2:0]       oldest_held   [0:WALKS-1];
+    logic [2:0]       drop_record   [0:WALKS-1];
+
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start)
+            walked <= '0;
+        else
+            for (int c = 0; c < WALKS; c++)
+                walked[c] <= record_push[c] && !prepend_push;
+    end
+
+    always_ff @(posedge core_clk) begin
+        for (int c = 0; c < WALKS; c++) begin
+            walked_record[c] <= free_record[c];
+            oldest_held[c]   <= oldest_record[c];
+        end
+    end
+
+    always_comb begin
+        for (int c = 0; c < WALKS; c++)
+            drop_record[c] = walked[c] ? walked_record[c] : oldest_held[c];
+    end
+
     for (genvar c = 0; c < WALKS; c++) begin : gen_records
         for (genvar r = 0; r < RECORDS; r++) begin : gen_record
             logic push_clk;
@@ -475,14 +529,17 @@ module match_lane #(
     // The pick is made a cycle ahead into a request register, so that the
     // crossbar starts from flops. It is made for each outcome of the grant and of
     // the compare now returning, and those two late signals only select among
-    // the four. A request whose op has become useless since is not sent.
+    // the four. A request whose op has become useless since is still sent, so
+    // that the arbitration waits for no late term, but its grant is not taken.
     logic [WALKS-1:0] request_valid;
     logic [1:0]       request_slot [0:WALKS-1];
     logic [13:0]      request_word [0:WALKS-1];
+    logic [2:0]       request_bank [0:WALKS-1];
     logic [3:0]       pick_next    [0:WALKS-1];
     logic [3:0]       pick_found   [0:WALKS-1];
     logic [1:0]       pick_slot    [0:WALKS-1][0:3];
     logic [13:0]      pick_word    [0:WALKS-1][0:3];
+    logic [WALKS-1:0] window_taken;
     logic [WALKS-1:0] push_now;
     logic [13:0]      push_word    [0:WALKS-1];
 
@@ -497,8 +554,10 @@ module match_lane #(
                 end
             end
 
-            window_request[c] = request_valid[c] && op_useful[c][request_slot[c]] && busy[c];
+            window_request[c] = request_valid[c] && op_valid[c][request_slot[c]] && !op_finished[c][request_slot[c]];
+            window_taken[c]   = window_request[c] && window_grant[c] && op_useful[c][request_slot[c]] && busy[c];
             window_word[c * 14 +: 14] = request_word[c];
+            window_bank[c * 3 +: 3]   = request_bank[c];
 
             // bit 1 the grant, bit 0 the returning compare going on
             for (int g = 0; g < 4; g++) begin
@@ -516,7 +575,7 @@ module match_lane #(
                     logic [2:0] issued;
                     logic [1:0] inflight;
                     logic       returned;
-                    sent     = (g >= 2) && window_request[c] && request_slot[c] == 2'(o);
+                    sent     = (g >= 2) && request_valid[c] && request_slot[c] == 2'(o);
                     issued   = {1'b0, op_issue_word[c][o]} + 3'(sent);
                     returned = third_valid[c] && third_slot[c] == 2'(o);
                     inflight = op_inflight[c][o] + 2'(sent) - 2'(returned);
@@ -534,7 +593,7 @@ module match_lane #(
                 pick_next[c][g]  = found_next;
                 pick_found[c][g] = found_next || found_ahead;
                 pick_slot[c][g]  = slot;
-                pick_word[c][g]  = op_fetch_word[c][slot] + 14'((g >= 2) && window_request[c] && request_slot[c] == slot);
+                pick_word[c][g]  = ((g >= 2) && request_slot[c] == slot) ? request_word[c] + 14'd1 : op_fetch_word[c][slot];
             end
 
             push_now[c]  = acting && int'(actor) == c && (walk_push || prepend_push);
@@ -549,14 +608,16 @@ module match_lane #(
         end else begin
             for (int c = 0; c < WALKS; c++) begin
                 logic [1:0] taken;
-                taken = {window_request[c] && window_grant[c], compare_more[c]};
+                taken = {window_taken[c], compare_more[c]};
                 request_valid[c] <= pick_found[c][taken] || push_now[c];
                 if ((pick_next[c][taken] && !(push_now[c] && free_slot[c] < pick_slot[c][taken])) || (pick_found[c][taken] && !push_now[c])) begin
                     request_slot[c] <= pick_slot[c][taken];
                     request_word[c] <= pick_word[c][taken];
+                    request_bank[c] <= bank_of(pick_word[c][taken]);
                 end else begin
                     request_slot[c] <= free_slot[c];
                     request_word[c] <= push_word[c];
+                    request_bank[c] <= bank_of(push_word[c]);
                 end
             end
         end
@@ -571,9 +632,13 @@ module match_lane #(
             logic [287:0] padded;
             logic [2:0]  pair;
             logic [63:0] facing;
+            logic [3:0]  reached;
+            logic        matched;
             slot = third_slot[c];
             compare_length[c] = op_length[c][slot];
             run = 1'b1;
+            reached = op_length[c][slot];
+            matched = 1'b1;
 
             // take the four searched residuals that face the word, by residual pairs
             padded = {64'd0, symbols[c], 32'd0};
@@ -584,13 +649,16 @@ module match_lane #(
                 offset = $signed({2'b00, op_word[c][slot], 2'b00}) + 6'(q)
                          - $signed({3'b000, op_odd_pair[c][slot], 1'b0});
                 if (offset >= $signed({2'b00, op_length[c][slot]}) && offset < $signed({2'b00, left[c]})) begin
+                    reached = 4'(offset + 6'sd1);
+                    matched = matched && third_data[c][q * 16 +: 16] == facing[q * 16 +: 16];
                     if (run && third_data[c][q * 16 +: 16] == facing[q * 16 +: 16])
                         compare_length[c] = 4'(offset + 6'sd1);
                     else
                         run = 1'b0;
                 end
             end
-            compare_more[c] = run && compare_length[c] < left[c];
+            // decide on more words from the flat match, the reach being known early
+            compare_more[c] = matched && reached < left[c];
             compare_best[c] = !compare_more[c] && !op_finished[c][slot] && op_epoch[c][slot] == epoch[c]
                               && record_valid[c][op_record[c][slot]]
                               && record_generation[c][op_record[c][slot]] == op_generation[c][slot];
@@ -605,7 +673,7 @@ module match_lane #(
             second_valid <= '0;
             third_valid  <= '0;
         end else begin
-            second_valid <= window_request & window_grant;
+            second_valid <= window_taken;
             third_valid  <= second_valid;
             for (int c = 0; c < WALKS; c++) begin
                 for (int o = 0; o < OPS; o++) begin
@@ -613,7 +681,7 @@ module match_lane #(
                     logic       finished;
                     inflight = op_inflight[c][o];
                     finished = op_finished[c][o];
-                    if (window_request[c] && window_grant[c] && request_slot[c] == 2'(o)) begin
+                    if (window_taken[c] && request_slot[c] == 2'(o)) begin
                         inflight = inflight + 2'd1;
                         op_issue_word[c][o] <= op_issue_word[c][o] + 2'd1;
                         op_fetch_word[c][o] <= op_fetch_word[c][o] + 14'd1;
@@ -675,7 +743,7 @@ module match_lane #(
     // follow each window read to its compare, the data arriving registered
     always_ff @(posedge core_clk) begin
         for (int c = 0; c < WALKS; c++) begin
-            if (window_request[c] && window_grant[c])
+            if (window_taken[c])
                 second_slot[c] <= request_slot[c];
             if (second_valid[c])
                 third_slot[c] <= second_slot[c];
