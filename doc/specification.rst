@@ -570,7 +570,11 @@ The context that checks a candidate is chosen from flops, with one late
 term, a restart of the same hash. The chain request therefore leaves out
 aborts and the order of a restart's position. A read for a context that
 restarts or aborts in the same cycle is granted and then ignored, which
-costs that bank one cycle.
+costs that bank one cycle. Each context folds the bank of its candidate
+before the choice, so the lane sends the bank with the word. The lane
+registers the chain grant and looks at it in the second cycle, together
+with the data. A read that lost the arbitration is sent again from the
+cycle after that, one cycle later than an immediate retry.
 
 Each context has its own window port and a compare table of four entries.
 A compare reads the word that holds the candidate's first residual, and the
@@ -581,7 +585,9 @@ request from a request register, which the crossbar sees directly. The
 next request is picked a cycle ahead for each outcome of the grant and of
 the compare that returns in the cycle, and those two signals only select
 among the four picks. A candidate pushed in the cycle goes straight into
-the request register when no other compare waits for its first word.
+the request register when no other compare waits for its first word. The
+request register also holds the bank of its word. The pick takes the
+record and distance checks of each compare from the cycle before.
 A request whose compare has become useless is still sent (for example,
 after a length-8 candidate made it too far), but its grant is not taken,
 so the slot is freed and the read is lost. Each finished compare gets its
@@ -603,7 +609,10 @@ For each of the eight chain banks the crossbar grants the chain word write
 first, then one lane word, picked by a rotating one-hot priority. Every
 lane that asks for the granted word is served by the same read. Window
 banks grant the ingress write first, then the selector's extension read,
-then one context's word with the same rotation and merge. Chain data
+then one context's word with the same rotation and merge. Lanes send the
+bank of each request with it. The rows of every pair of window requests
+are compared ahead of the arbitration, and the winner and the selector's
+request only pick among those results, because both come late. Chain data
 return in the next cycle, selected by the bank registered at the request.
 Window data are registered at the macro outputs, one register a bank, and
 selected in the cycle after that, so no logic sits behind the window

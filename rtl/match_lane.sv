@@ -120,6 +120,8 @@ module match_lane #(
     logic [1:0]     op_inflight  [0:WALKS-1][0:OPS-1];
     logic [1:0]     op_issue_word [0:WALKS-1][0:OPS-1];
     logic [13:0]    op_fetch_word [0:WALKS-1][0:OPS-1];
+    logic [2:0]     op_fetch_bank [0:WALKS-1][0:OPS-1];
+    logic [OPS-1:0] op_live      [0:WALKS-1];
     logic [1:0]     op_last      [0:WALKS-1][0:OPS-1];
     logic [2:0]     op_epoch     [0:WALKS-1][0:OPS-1];
     logic           op_odd_pair  [0:WALKS-1][0:OPS-1];
@@ -508,7 +510,7 @@ module match_lane #(
 
             always_ff @(posedge push_clk) begin
                 record_generation[c][r] <= record_generation[c][r] + 2'd1;
-                record_distance[c][r]   <= prepend_push ? prepend_distance[12:0] : walk_distance[12:0];
+                record_distance[c][r]   <= prepend[c] ? context_prepend[c][12:0] : context_distance[c][12:0];
             end
 
             clock_gate u_finish_gate (
@@ -539,6 +541,7 @@ module match_lane #(
     logic [3:0]       pick_found   [0:WALKS-1];
     logic [1:0]       pick_slot    [0:WALKS-1][0:3];
     logic [13:0]      pick_word    [0:WALKS-1][0:3];
+    logic [2:0]       pick_bank    [0:WALKS-1][0:3];
     logic [WALKS-1:0] window_taken;
     logic [WALKS-1:0] push_now;
     logic [13:0]      push_word    [0:WALKS-1];
@@ -579,7 +582,8 @@ module match_lane #(
                     issued   = {1'b0, op_issue_word[c][o]} + 3'(sent);
                     returned = third_valid[c] && third_slot[c] == 2'(o);
                     inflight = op_inflight[c][o] + 2'(sent) - 2'(returned);
-                    if (op_useful[c][o] && busy[c] && issued <= {1'b0, op_last[c][o]} && !(returned && g[0] == 1'b0)) begin
+                    if (op_valid[c][o] && !op_finished[c][o] && op_epoch[c][o] == epoch[c] && op_live[c][o] && busy[c]
+                        && issued <= {1'b0, op_last[c][o]} && !(returned && g[0] == 1'b0)) begin
                         if (inflight == 2'd0) begin
                             found_next = 1'b1;
                             next_slot  = 2'(o);
@@ -594,11 +598,21 @@ module match_lane #(
                 pick_found[c][g] = found_next || found_ahead;
                 pick_slot[c][g]  = slot;
                 pick_word[c][g]  = ((g >= 2) && request_slot[c] == slot) ? request_word[c] + 14'd1 : op_fetch_word[c][slot];
+                pick_bank[c][g]  = ((g >= 2) && request_slot[c] == slot) ? bank_of(request_word[c] + 14'd1) : op_fetch_bank[c][slot];
             end
 
             push_now[c]  = acting && int'(actor) == c && (walk_push || prepend_push);
-            push_word[c] = prepend_push ? prepend_position[c][15:2] : candidate[c][15:2];
+            push_word[c] = prepend[c] ? prepend_position[c][15:2] : candidate[c][15:2];
         end
+    end
+
+    // keep the slow terms of each op's use a cycle behind for the pick
+    // The record and distance checks of an op are taken from the cycle before. A
+    // request they would have stopped is sent, and its grant is not taken.
+    always_ff @(posedge core_clk) begin
+        for (int c = 0; c < WALKS; c++)
+            for (int o = 0; o < OPS; o++)
+                op_live[c][o] <= (push_now[c] && free_slot[c] == 2'(o)) || op_useful[c][o];
     end
 
     // load the next request, a pushed op going ahead of a second word in flight
@@ -613,7 +627,7 @@ module match_lane #(
                 if ((pick_next[c][taken] && !(push_now[c] && free_slot[c] < pick_slot[c][taken])) || (pick_found[c][taken] && !push_now[c])) begin
                     request_slot[c] <= pick_slot[c][taken];
                     request_word[c] <= pick_word[c][taken];
-                    request_bank[c] <= bank_of(pick_word[c][taken]);
+                    request_bank[c] <= pick_bank[c][taken];
                 end else begin
                     request_slot[c] <= free_slot[c];
                     request_word[c] <= push_word[c];
@@ -685,6 +699,7 @@ module match_lane #(
                         inflight = inflight + 2'd1;
                         op_issue_word[c][o] <= op_issue_word[c][o] + 2'd1;
                         op_fetch_word[c][o] <= op_fetch_word[c][o] + 14'd1;
+                        op_fetch_bank[c][o] <= bank_of(op_fetch_word[c][o] + 14'd1);
                     end
                     if (third_valid[c] && third_slot[c] == 2'(o)) begin
                         inflight = inflight - 2'd1;
@@ -708,7 +723,8 @@ module match_lane #(
                     op_inflight[c][free_slot[c]]   <= 2'd0;
                     op_word[c][free_slot[c]]       <= 2'd0;
                     op_issue_word[c][free_slot[c]] <= 2'd0;
-                    op_fetch_word[c][free_slot[c]] <= prepend_push ? prepend_position[c][15:2] : candidate[c][15:2];
+                    op_fetch_word[c][free_slot[c]] <= push_word[c];
+                    op_fetch_bank[c][free_slot[c]] <= bank_of(push_word[c]);
                     op_length[c][free_slot[c]]     <= 4'd0;
                 end
             end
@@ -730,11 +746,11 @@ module match_lane #(
 
             always_ff @(posedge op_clk) begin
                 op_epoch[c][o]      <= epoch[c];
-                op_odd_pair[c][o]   <= prepend_push ? prepend_position[c][1] : candidate[c][1];
-                op_distance[c][o]   <= prepend_push ? prepend_distance[12:0] : walk_distance[12:0];
+                op_odd_pair[c][o]   <= prepend[c] ? prepend_position[c][1] : candidate[c][1];
+                op_distance[c][o]   <= prepend[c] ? context_prepend[c][12:0] : context_distance[c][12:0];
                 op_record[c][o]     <= free_record[c];
                 op_generation[c][o] <= record_generation[c][free_record[c]] + 2'd1;
-                op_last[c][o]       <= 2'(({3'd0, prepend_push ? prepend_position[c][1] : candidate[c][1], 1'b0}
+                op_last[c][o]       <= 2'(({3'd0, prepend[c] ? prepend_position[c][1] : candidate[c][1], 1'b0}
                                           + {1'b0, left[c]} - 5'd1) >> 2);
             end
         end
