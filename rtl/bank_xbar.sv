@@ -110,69 +110,83 @@ module bank_xbar #(
     logic [WINDOWS-1:0] shared_row [0:WINDOWS-1];
 
     always_comb begin
-        for (int l = 0; l < WINDOWS; l++)
-            for (int k = 0; k < WINDOWS; k++)
+        for (int l = 0; l < WINDOWS; l++) begin
+            shared_row[l][l] = 1'b1;
+            for (int k = 0; k < l; k++) begin
                 shared_row[l][k] = (window_word[l * 14 + 3 +: 8] == window_word[k * 14 + 3 +: 8]);
+                shared_row[k][l] = shared_row[l][k];
+            end
+        end
     end
 
     // grant window banks: ingress write, then the selector, then lanes
+    // The selector's request comes late, so the lane arbitration, the rows and the
+    // row compares are all made without it, and it only picks among them last.
+    logic [WINDOWS-1:0] window_want   [0:7];
+    logic [WINDOWS-1:0] window_winner [0:7];
+    logic [7:0]         lane_row      [0:7];
+    logic [7:0]         window_writing;
+    logic [1:0]         select_hit    [0:7];
+    logic [WINDOWS-1:0] lane_grant;
+    logic [WINDOWS-1:0] select_same   [0:1];
+
+    always_comb begin
+        for (int b = 0; b < 8; b++) begin
+            logic [WINDOWS-1:0] upper;
+            for (int l = 0; l < WINDOWS; l++)
+                window_want[b][l] = window_request[l] && window_bank[l * 3 +: 3] == 3'(b);
+            upper = window_want[b] & ~(window_first - WINDOWS'(1));
+            window_winner[b] = (upper != '0) ? (upper & (~upper + WINDOWS'(1)))
+                                             : (window_want[b] & (~window_want[b] + WINDOWS'(1)));
+            lane_row[b] = 8'd0;
+            for (int l = 0; l < WINDOWS; l++)
+                lane_row[b] = lane_row[b] | ({8{window_winner[b][l]}} & window_word[l * 14 + 3 +: 8]);
+            window_writing[b] = window_write_valid && window_write_bank == 3'(b);
+            for (int k = 0; k < 2; k++)
+                select_hit[b][k] = !window_writing[b] && select_request[k] && select_bank[k] == 3'(b);
+        end
+
+        for (int l = 0; l < WINDOWS; l++) begin
+            lane_grant[l]     = window_request[l] && !window_writing[window_bank[l * 3 +: 3]]
+                                && |(window_winner[window_bank[l * 3 +: 3]] & shared_row[l]);
+            select_same[0][l] = window_request[l] && window_word[l * 14 + 3 +: 8] == select_word[10:3];
+            select_same[1][l] = window_request[l] && window_word[l * 14 + 3 +: 8] == select_word[24:17];
+        end
+    end
+
     always_comb begin
         window_mem_enable     = 8'd0;
         window_mem_write      = 8'd0;
         window_mem_address    = 64'd0;
         window_mem_write_data = 512'd0;
-        window_grant          = '0;
         select_grant          = 2'b00;
         for (int b = 0; b < 8; b++) begin
-            logic [WINDOWS-1:0] want;
-            logic [WINDOWS-1:0] upper;
-            logic [WINDOWS-1:0] winner;
-            logic [1:0]         select_want;
-            logic [7:0]         lane_row;
-            logic [7:0]         row;
-            for (int l = 0; l < WINDOWS; l++)
-                want[l] = window_request[l] && window_bank[l * 3 +: 3] == 3'(b);
-            for (int k = 0; k < 2; k++)
-                select_want[k] = select_request[k] && select_bank[k] == 3'(b);
-            upper  = want & ~(window_first - WINDOWS'(1));
-            winner = (upper != '0) ? (upper & (~upper + WINDOWS'(1))) : (want & (~want + WINDOWS'(1)));
-            lane_row = 8'd0;
-            for (int l = 0; l < WINDOWS; l++)
-                lane_row = lane_row | ({8{winner[l]}} & window_word[l * 14 + 3 +: 8]);
-            if (select_want[0])
-                row = select_word[10:3];
-            else if (select_want[1])
-                row = select_word[24:17];
-            else
-                row = lane_row;
-            if (window_write_valid && window_write_bank == 3'(b)) begin
-                window_mem_enable[b] = 1'b1;
-                window_mem_write[b]  = 1'b1;
+            window_mem_write[b] = window_writing[b];
+            window_mem_write_data[b * 64 +: 64] = window_write_data;
+            window_mem_enable[b] = window_writing[b] || select_hit[b] != 2'b00 || window_want[b] != '0;
+            if (select_hit[b][0])
+                window_mem_address[b * 8 +: 8] = select_word[10:3];
+            else if (select_hit[b][1])
+                window_mem_address[b * 8 +: 8] = select_word[24:17];
+            else if (window_writing[b])
                 window_mem_address[b * 8 +: 8] = window_write_word[10:3];
-                window_mem_write_data[b * 64 +: 64] = window_write_data;
-            end else if (select_want != 2'b00 || want != '0) begin
-                window_mem_enable[b] = 1'b1;
-                window_mem_address[b * 8 +: 8] = row;
-                if (select_want[0])
-                    select_grant[0] = 1'b1;
-                else if (select_want[1])
-                    select_grant[1] = 1'b1;
-                // The selector's request and the winner come late, so every context
-                // compares its row with each possible row first and they only pick the result.
-                for (int l = 0; l < WINDOWS; l++) begin
-                    logic [7:0] own_row;
-                    logic       same_row;
-                    own_row = window_word[l * 14 + 3 +: 8];
-                    if (select_want[0])
-                        same_row = (own_row == select_word[10:3]);
-                    else if (select_want[1])
-                        same_row = (own_row == select_word[24:17]);
-                    else
-                        same_row = |(winner & shared_row[l]);
-                    if (want[l] && same_row)
-                        window_grant[l] = 1'b1;
-                end
-            end
+            else
+                window_mem_address[b * 8 +: 8] = lane_row[b];
+            if (select_hit[b][0])
+                select_grant[0] = 1'b1;
+            else if (select_hit[b][1])
+                select_grant[1] = 1'b1;
+        end
+
+        for (int l = 0; l < WINDOWS; l++) begin
+            logic [1:0] hit;
+            hit = select_hit[window_bank[l * 3 +: 3]];
+            if (hit[0])
+                window_grant[l] = select_same[0][l];
+            else if (hit[1])
+                window_grant[l] = select_same[1][l];
+            else
+                window_grant[l] = lane_grant[l];
         end
     end
 
