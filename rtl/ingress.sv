@@ -55,6 +55,9 @@ module ingress (
     logic        ring_space;
     logic        queue_space;
     logic [31:0] group_residuals;
+    logic [29:0] group_beats;
+    logic [29:0] group_beats_next;
+    logic [31:0] group_total;
 
     // group queue
     logic [31:0] group_entry [0:GROUP_SLOTS-1];
@@ -161,14 +164,14 @@ module ingress (
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
             write_word      <= 14'd0;
-            group_residuals <= 32'd0;
+            group_beats     <= 30'd0;
         end else if (skid_pop) begin
             if (beat_count != 3'd0)
                 write_word <= write_word + 14'd1;
             if (beat_last)
-                group_residuals <= 32'd0;
+                group_beats <= 30'd0;
             else
-                group_residuals <= group_residuals + 32'd4;
+                group_beats <= group_beats_next;
         end
     end
 
@@ -194,6 +197,23 @@ module ingress (
         if (window_write_valid)
             previous_upper <= beat_data[63:32];
     end
+
+    // count the beats of the group in three pieces
+    // Each piece steps on the all-ones flag of the pieces below, so the counter
+    // is never one long carry chain. A full beat adds four residuals, so a
+    // group's length is the beat count with the last beat's residuals added.
+    always_comb begin
+        logic low_full;
+        logic middle_full;
+        low_full    = &group_beats[9:0];
+        middle_full = &group_beats[19:10];
+        group_beats_next[9:0]   = group_beats[9:0] + 10'd1;
+        group_beats_next[19:10] = low_full ? group_beats[19:10] + 10'd1 : group_beats[19:10];
+        group_beats_next[29:20] = (low_full && middle_full) ? group_beats[29:20] + 10'd1 : group_beats[29:20];
+    end
+
+    assign group_residuals = {group_beats, 2'b00};
+    assign group_total     = (beat_count == 3'd4) ? {group_beats_next, 2'b00} : {group_beats, beat_count[1:0]};
 
     for (genvar w = 0; w < 16; w++) begin : gen_ring
         logic        ring_clk;
@@ -264,7 +284,7 @@ module ingress (
         );
 
         always_ff @(posedge group_clk) begin
-            group_entry[g] <= group_residuals + 32'(beat_count);
+            group_entry[g] <= group_total;
         end
     end
 
@@ -276,7 +296,7 @@ module ingress (
 
     always_ff @(posedge core_clk) begin
         if (group_push && group_tail == head_next)
-            group_length <= group_residuals + 32'(beat_count);
+            group_length <= group_total;
         else
             group_length <= group_entry[head_next];
     end

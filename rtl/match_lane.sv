@@ -118,7 +118,8 @@ module match_lane #(
     logic [OPS-1:0] op_finished  [0:WALKS-1];
     logic [OPS-1:0] op_useful    [0:WALKS-1];
     logic [1:0]     op_inflight  [0:WALKS-1][0:OPS-1];
-    logic [1:0]     op_issue_word [0:WALKS-1][0:OPS-1];
+    logic [2:0]     op_issue_word [0:WALKS-1][0:OPS-1];
+    logic [13:0]    op_first_word [0:WALKS-1][0:OPS-1];
     logic [13:0]    op_fetch_word [0:WALKS-1][0:OPS-1];
     logic [2:0]     op_fetch_bank [0:WALKS-1][0:OPS-1];
     logic [OPS-1:0] op_live      [0:WALKS-1];
@@ -579,7 +580,7 @@ module match_lane #(
                     logic [1:0] inflight;
                     logic       returned;
                     sent     = (g >= 2) && request_valid[c] && request_slot[c] == 2'(o);
-                    issued   = {1'b0, op_issue_word[c][o]} + 3'(sent);
+                    issued   = op_issue_word[c][o] + 3'(sent);
                     returned = third_valid[c] && third_slot[c] == 2'(o);
                     inflight = op_inflight[c][o] + 2'(sent) - 2'(returned);
                     if (op_valid[c][o] && !op_finished[c][o] && op_epoch[c][o] == epoch[c] && op_live[c][o] && busy[c]
@@ -604,6 +605,17 @@ module match_lane #(
             push_now[c]  = acting && int'(actor) == c && (walk_push || prepend_push);
             push_word[c] = prepend[c] ? prepend_position[c][15:2] : candidate[c][15:2];
         end
+    end
+
+    // find the next word of each op from its first word and the words issued
+    // The word is not kept as a counter, because the grant that would step it
+    // comes late.
+    always_comb begin
+        for (int c = 0; c < WALKS; c++)
+            for (int o = 0; o < OPS; o++) begin
+                op_fetch_word[c][o] = op_first_word[c][o] + 14'(op_issue_word[c][o]);
+                op_fetch_bank[c][o] = bank_of(op_fetch_word[c][o]);
+            end
     end
 
     // keep the slow terms of each op's use a cycle behind for the pick
@@ -697,9 +709,7 @@ module match_lane #(
                     finished = op_finished[c][o];
                     if (window_taken[c] && request_slot[c] == 2'(o)) begin
                         inflight = inflight + 2'd1;
-                        op_issue_word[c][o] <= op_issue_word[c][o] + 2'd1;
-                        op_fetch_word[c][o] <= op_fetch_word[c][o] + 14'd1;
-                        op_fetch_bank[c][o] <= bank_of(op_fetch_word[c][o] + 14'd1);
+                        op_issue_word[c][o] <= op_issue_word[c][o] + 3'd1;
                     end
                     if (third_valid[c] && third_slot[c] == 2'(o)) begin
                         inflight = inflight - 2'd1;
@@ -722,9 +732,8 @@ module match_lane #(
                     op_finished[c][free_slot[c]]   <= 1'b0;
                     op_inflight[c][free_slot[c]]   <= 2'd0;
                     op_word[c][free_slot[c]]       <= 2'd0;
-                    op_issue_word[c][free_slot[c]] <= 2'd0;
-                    op_fetch_word[c][free_slot[c]] <= push_word[c];
-                    op_fetch_bank[c][free_slot[c]] <= bank_of(push_word[c]);
+                    op_issue_word[c][free_slot[c]] <= 3'd0;
+                    op_first_word[c][free_slot[c]] <= push_word[c];
                     op_length[c][free_slot[c]]     <= 4'd0;
                 end
             end
