@@ -178,15 +178,27 @@ module head_table #(
     // pace the sweep by positions resolved
     // One word every 32 positions renews all 512 words within 16,384 positions, so no
     // bucket gets older than about 49,000 positions and distances never alias.
-    assign sweep_credit = resolved[15:5] - sweep_mark;
+    // The sweep works from the parse position of the cycle before, because the
+    // live one arrives late. That position is never ahead of the live one, so a
+    // bucket is cleared at most one cycle later and every null stays far enough.
+    logic [15:0] swept_position;
+
+    always_ff @(posedge core_clk) begin
+        if (reset)
+            swept_position <= 16'd0;
+        else
+            swept_position <= resolved;
+    end
+
+    assign sweep_credit = swept_position[15:5] - sweep_mark;
     assign sweep_urgent = (sweep_credit >= 11'd4);
-    assign null_value   = {~resolved[15], resolved[14:0]};
+    assign null_value   = {~swept_position[15], swept_position[14:0]};
 
     always_comb begin
         sweep_clean  = sweep_word;
         sweep_change = 1'b0;
         for (int b = 0; b < 4; b++) begin
-            if (16'(resolved - sweep_word[b * 16 +: 16]) >= 16'h8000) begin
+            if (16'(swept_position - sweep_word[b * 16 +: 16]) >= 16'h8000) begin
                 sweep_clean[b * 16 +: 16] = null_value;
                 sweep_change = 1'b1;
             end
