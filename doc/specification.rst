@@ -550,7 +550,10 @@ every write to the same word until its own write, and writes it back only
 when a bucket changed. The sweep uses free cycles of its bank and takes
 priority over search reads when it is four words behind. Sweep writes enter
 the held words of the searches like commits, so a commit never undoes a
-sweep clear.
+sweep clear. The sweep judges age, urgency and the null value by the parse
+position of the cycle before, which is never ahead of the live one, so a
+bucket is cleared at most one cycle later and every null stays at least
+32,768 positions behind.
 
 Match lanes
 ~~~~~~~~~~~
