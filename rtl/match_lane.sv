@@ -148,7 +148,6 @@ module match_lane #(
     logic [15:0] walk_distance;
     logic        walk_valid;
     logic        walk_push;
-    logic [15:0] prepend_distance;
     logic        prepend_push;
     logic        prepend_take;
 
@@ -282,7 +281,6 @@ module match_lane #(
     assign walk_valid    = context_valid[actor];
     assign walk_push     = walk_active && fresh[actor] && walk_valid && op_free[actor];
 
-    assign prepend_distance = context_prepend[actor];
     assign prepend_take     = acting && busy[actor] && prepend[actor] && !restart_hit[actor] && !abort[actor] && op_free[actor];
     assign prepend_push     = prepend_take && context_near[actor];
 
