@@ -45,6 +45,7 @@ module front_end #(
     logic [47:0]   ring_count;
     logic [15:0]   ring_last;
     logic [207:0]  ring_offset;
+    logic [351:0]  ring_hash;
     logic [13:0]   write_word;
     logic          group_valid;
     logic [31:0]   group_length;
@@ -112,10 +113,12 @@ module front_end #(
     logic [127:0]         select_read_data;
     logic [LANES-1:0]     chain_request;
     logic [LANES*14-1:0]  chain_word;
+    logic [LANES*3-1:0]   chain_bank;
     logic [LANES-1:0]     chain_grant;
     logic [LANES*64-1:0]  chain_read_data;
     logic [CONTEXTS-1:0]    window_request;
     logic [CONTEXTS*14-1:0] window_word;
+    logic [CONTEXTS*3-1:0]  window_bank;
     logic [CONTEXTS-1:0]    window_grant;
     logic [CONTEXTS*64-1:0] window_read_data;
 
@@ -158,6 +161,7 @@ module front_end #(
         .ring_count        (ring_count),
         .ring_last         (ring_last),
         .ring_offset       (ring_offset),
+        .ring_hash         (ring_hash),
         .write_word        (write_word),
         .group_valid       (group_valid),
         .group_length      (group_length),
@@ -170,7 +174,7 @@ module front_end #(
         .core_clk      (core_clk),
         .reset         (reset),
         .parse_start   (parse_start),
-        .ring_data     (ring_data),
+        .ring_hash     (ring_hash),
         .ring_count    (ring_count),
         .ring_last     (ring_last),
         .ring_offset   (ring_offset),
@@ -334,10 +338,12 @@ module front_end #(
             .chain_write_data (chain_write_data),
             .chain_request    (chain_request[l]),
             .chain_word       (chain_word[l * 14 +: 14]),
+            .chain_bank       (chain_bank[l * 3 +: 3]),
             .chain_grant      (chain_grant[l]),
             .chain_read_data  (chain_read_data[l * 64 +: 64]),
             .window_request   (window_request[WALKS * l +: WALKS]),
             .window_word      (window_word[WALKS * 14 * l +: WALKS * 14]),
+            .window_bank      (window_bank[WALKS * 3 * l +: WALKS * 3]),
             .window_grant     (window_grant[WALKS * l +: WALKS]),
             .window_read_data (window_read_data[WALKS * 64 * l +: WALKS * 64]),
             .busy             (context_busy[WALKS * l +: WALKS]),
@@ -362,6 +368,7 @@ module front_end #(
         .chain_write_data     (chain_write_data),
         .chain_request        (chain_request),
         .chain_word           (chain_word),
+        .chain_bank           (chain_bank),
         .chain_grant          (chain_grant),
         .chain_read_data      (chain_read_data),
         .window_write_valid   (window_write_valid),
@@ -373,6 +380,7 @@ module front_end #(
         .select_read_data     (select_read_data),
         .window_request       (window_request),
         .window_word          (window_word),
+        .window_bank          (window_bank),
         .window_grant         (window_grant),
         .window_read_data     (window_read_data),
         .chain_mem_enable     (chain_enable),

@@ -178,15 +178,27 @@ module head_table #(
     // pace the sweep by positions resolved
     // One word every 32 positions renews all 512 words within 16,384 positions, so no
     // bucket gets older than about 49,000 positions and distances never alias.
-    assign sweep_credit = resolved[15:5] - sweep_mark;
+    // The sweep works from the parse position of the cycle before, because the
+    // live one arrives late. That position is never ahead of the live one, so a
+    // bucket is cleared at most one cycle later and every null stays far enough.
+    logic [15:0] swept_position;
+
+    always_ff @(posedge core_clk) begin
+        if (reset)
+            swept_position <= 16'd0;
+        else
+            swept_position <= resolved;
+    end
+
+    assign sweep_credit = swept_position[15:5] - sweep_mark;
     assign sweep_urgent = (sweep_credit >= 11'd4);
-    assign null_value   = {~resolved[15], resolved[14:0]};
+    assign null_value   = {~swept_position[15], swept_position[14:0]};
 
     always_comb begin
         sweep_clean  = sweep_word;
         sweep_change = 1'b0;
         for (int b = 0; b < 4; b++) begin
-            if (16'(resolved - sweep_word[b * 16 +: 16]) >= 16'h8000) begin
+            if (16'(swept_position - sweep_word[b * 16 +: 16]) >= 16'h8000) begin
                 sweep_clean[b * 16 +: 16] = null_value;
                 sweep_change = 1'b1;
             end
@@ -363,15 +375,24 @@ module head_table #(
         end
     end
 
+    // take commits to the swept word from the commit itself
+    // The bank's address mux also carries the search reads, which start late, so
+    // the match is made on the commit's own hash. No clear write can meet a sweep.
+    logic commit_on_sweep;
+
+    assign commit_on_sweep = commit_writing && {commit_hash[10:3], commit_hash[0]} == sweep_address;
+
     always_ff @(posedge core_clk) begin
         if (sweep_state == SWEEP_WAIT) begin
-            if (mem_write[sweep_address[0]] && mem_address[sweep_address[0] * 8 +: 8] == sweep_address[8:1])
-                sweep_word <= mem_write_data[sweep_address[0] * 64 +: 64];
+            if (commit_on_sweep)
+                sweep_word <= commit_word;
             else
                 sweep_word <= mem_read_data[sweep_address[0] * 64 +: 64];
-        end else if (sweep_state == SWEEP_HOLD && mem_write[sweep_address[0]]
-                     && mem_address[sweep_address[0] * 8 +: 8] == sweep_address[8:1]) begin
-            sweep_word <= mem_write_data[sweep_address[0] * 64 +: 64];
+        end else if (sweep_state == SWEEP_HOLD) begin
+            if (commit_on_sweep)
+                sweep_word <= commit_word;
+            else if (sweep_write_grant)
+                sweep_word <= sweep_clean;
         end
     end
 

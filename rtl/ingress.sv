@@ -26,6 +26,7 @@ module ingress (
     output logic [47:0]   ring_count,
     output logic [15:0]   ring_last,
     output logic [207:0]  ring_offset,
+    output logic [351:0]  ring_hash,
     output logic [13:0]   write_word,
 
     output logic          group_valid,
@@ -54,6 +55,9 @@ module ingress (
     logic        ring_space;
     logic        queue_space;
     logic [31:0] group_residuals;
+    logic [29:0] group_beats;
+    logic [29:0] group_beats_next;
+    logic [31:0] group_total;
 
     // group queue
     logic [31:0] group_entry [0:GROUP_SLOTS-1];
@@ -160,16 +164,56 @@ module ingress (
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
             write_word      <= 14'd0;
-            group_residuals <= 32'd0;
+            group_beats     <= 30'd0;
         end else if (skid_pop) begin
             if (beat_count != 3'd0)
                 write_word <= write_word + 14'd1;
             if (beat_last)
-                group_residuals <= 32'd0;
+                group_beats <= 30'd0;
             else
-                group_residuals <= group_residuals + 32'd4;
+                group_beats <= group_beats_next;
         end
     end
+
+    // hash the even positions of each word as it is written
+    // The odd pair of a word needs the first two residuals of the next word, so
+    // its hash is written into the previous word's slot. Across a group end that
+    // hash mixes two groups, but such a position has no hash and it is never used.
+    function automatic logic [10:0] hash_of(input logic [63:0] residuals);
+        logic [15:0] mixed;
+        mixed = residuals[15:0] ^ {residuals[26:16], residuals[31:27]}
+                ^ {residuals[37:32], residuals[47:38]} ^ {residuals[48], residuals[63:49]};
+        hash_of = mixed[10:0] ^ {6'd0, mixed[15:11]};
+    endfunction
+
+    logic [31:0] previous_upper;
+    logic [10:0] even_hash;
+    logic [10:0] odd_hash;
+
+    assign even_hash = hash_of(beat_data);
+    assign odd_hash  = hash_of({beat_data[31:0], previous_upper});
+
+    always_ff @(posedge core_clk) begin
+        if (window_write_valid)
+            previous_upper <= beat_data[63:32];
+    end
+
+    // count the beats of the group in three pieces
+    // Each piece steps on the all-ones flag of the pieces below, so the counter
+    // is never one long carry chain. A full beat adds four residuals, so a
+    // group's length is the beat count with the last beat's residuals added.
+    always_comb begin
+        logic low_full;
+        logic middle_full;
+        low_full    = &group_beats[9:0];
+        middle_full = &group_beats[19:10];
+        group_beats_next[9:0]   = group_beats[9:0] + 10'd1;
+        group_beats_next[19:10] = low_full ? group_beats[19:10] + 10'd1 : group_beats[19:10];
+        group_beats_next[29:20] = (low_full && middle_full) ? group_beats[29:20] + 10'd1 : group_beats[29:20];
+    end
+
+    assign group_residuals = {group_beats, 2'b00};
+    assign group_total     = (beat_count == 3'd4) ? {group_beats_next, 2'b00} : {group_beats, beat_count[1:0]};
 
     for (genvar w = 0; w < 16; w++) begin : gen_ring
         logic        ring_clk;
@@ -177,6 +221,9 @@ module ingress (
         logic [2:0]  word_count;
         logic        word_last;
         logic [12:0] word_offset;
+        logic [10:0] word_even_hash;
+        logic [10:0] word_odd_hash;
+        logic        odd_clk;
 
         clock_gate u_ring_gate (
             .clk      (core_clk),
@@ -190,12 +237,25 @@ module ingress (
             word_count  <= beat_count;
             word_last   <= beat_last;
             word_offset <= (group_residuals >= 32'd8128) ? 13'd8128 : group_residuals[12:0];
+            word_even_hash <= even_hash;
+        end
+
+        clock_gate u_odd_gate (
+            .clk      (core_clk),
+            .enable   (window_write_valid && write_word[3:0] == 4'(w + 1)),
+            .scan_en  (scan_en),
+            .gated_clk(odd_clk)
+        );
+
+        always_ff @(posedge odd_clk) begin
+            word_odd_hash <= odd_hash;
         end
 
         assign ring_data[w * 64 +: 64]   = word_data;
         assign ring_count[w * 3 +: 3]    = word_count;
         assign ring_last[w]              = word_last;
         assign ring_offset[w * 13 +: 13] = word_offset;
+        assign ring_hash[w * 22 +: 22]   = {word_odd_hash, word_even_hash};
     end
 
     // queue finished group lengths
@@ -224,7 +284,7 @@ module ingress (
         );
 
         always_ff @(posedge group_clk) begin
-            group_entry[g] <= group_residuals + 32'(beat_count);
+            group_entry[g] <= group_total;
         end
     end
 
@@ -236,7 +296,7 @@ module ingress (
 
     always_ff @(posedge core_clk) begin
         if (group_push && group_tail == head_next)
-            group_length <= group_residuals + 32'(beat_count);
+            group_length <= group_total;
         else
             group_length <= group_entry[head_next];
     end
