@@ -502,13 +502,17 @@ module match_lane #(
 
             clock_gate u_push_gate (
                 .clk      (core_clk),
-                .enable   (record_push[c] && free_record[c] == 3'(r)),
+                .enable   (reset || (record_push[c] && free_record[c] == 3'(r))),
                 .scan_en  (scan_en),
                 .gated_clk(push_clk)
             );
 
+            // Clear the generation at reset, because an unknown count never settles in a four-state run.
             always_ff @(posedge push_clk) begin
-                record_generation[c][r] <= record_generation[c][r] + 2'd1;
+                if (reset)
+                    record_generation[c][r] <= 2'd0;
+                else
+                    record_generation[c][r] <= record_generation[c][r] + 2'd1;
                 record_distance[c][r]   <= prepend[c] ? context_prepend[c][12:0] : context_distance[c][12:0];
             end
 
