@@ -137,7 +137,6 @@ module selector #(
     logic [15:0] entry_position [0:SEARCHES-1];
     logic [10:0] entry_hash     [0:SEARCHES-1];
     logic [15:0] entry_start    [0:SEARCHES-1];
-    logic [CONTEXT_BITS-1:0] entry_context [0:SEARCHES-1];
     logic [3:0]  entry_length   [0:SEARCHES-1];
     logic [12:0] entry_distance [0:SEARCHES-1];
     logic [3:0]  entry_left     [0:SEARCHES-1];
@@ -156,6 +155,9 @@ module selector #(
     logic        group_end;
     logic [INDEX_BITS-1:0] index;
     logic        entry_match;
+    logic        parse_done;
+    logic [3:0]  parse_length;
+    logic [12:0] parse_distance;
 
     // output queue
     logic [87:0] out_entry [0:3];
@@ -232,6 +234,26 @@ module selector #(
                             && entry_position[e][15:INDEX_BITS+1] == ((INDEX_BITS'(e) < index) ? next_block : parse_block);
     end
 
+    // take a result still on its bus for the search at the parse position
+    logic [1:0]            bus_valid;
+    logic [INDEX_BITS-1:0] bus_entry    [0:1];
+    logic [1:0]            bus_block;
+    logic [3:0]            bus_length   [0:1];
+    logic [12:0]           bus_distance [0:1];
+    logic [3:0]            bus_count    [0:1];
+    logic [SEARCHES-1:0]   restart_seen;
+    logic [1:0]            bus_parse;
+    logic                  parse_result;
+
+    always_comb begin
+        for (int k = 0; k < 2; k++)
+            bus_parse[k] = bus_valid[k] && bus_entry[k] == index && bus_block[k] == resolved[INDEX_BITS + 1];
+        parse_result   = (|bus_parse) && entry_state[index] == STATE_WALK && !restart_seen[index];
+        parse_done     = entry_state[index] == STATE_DONE || parse_result;
+        parse_length   = !parse_result ? entry_length[index] : bus_parse[1] ? bus_length[1] : bus_length[0];
+        parse_distance = !parse_result ? entry_distance[index] : bus_parse[1] ? bus_distance[1] : bus_distance[0];
+    end
+
     // decide the step at the parse position
     always_comb begin
         step_take     = 1'b0;
@@ -266,21 +288,21 @@ module selector #(
                 step_next   = resolved + 16'd1;
                 offset_next = offset + 32'd1;
                 previous_next = current_symbol;
-            end else if (word_ready && entry_match && entry_state[index] == STATE_DONE) begin
+            end else if (word_ready && entry_match && parse_done) begin
                 step_take   = 1'b1;
                 step_insert = 1'b1;
-                if (entry_length[index] == 4'd0) begin
+                if (parse_length == 4'd0) begin
                     out_push    = 1'b1;
                     out_word    = {KIND_LITERAL, current_symbol, previous, 9'd0, 13'd0, 32'd0};
                     step_next   = resolved + 16'd1;
                     offset_next = offset + 32'd1;
                     previous_next = current_symbol;
-                end else if (entry_length[index] != 4'd12) begin
+                end else if (parse_length != 4'd12) begin
                     out_push    = 1'b1;
-                    out_word    = {KIND_COPY, 16'd0, previous, 5'd0, entry_length[index], entry_distance[index], 32'd0};
-                    step_next   = resolved + 16'(entry_length[index]);
-                    offset_next = offset + 32'(entry_length[index]);
-                    previous_next = ahead_symbols[(entry_length[index] - 4'd1) * 16 +: 16];
+                    out_word    = {KIND_COPY, 16'd0, previous, 5'd0, parse_length, parse_distance, 32'd0};
+                    step_next   = resolved + 16'(parse_length);
+                    offset_next = offset + 32'(parse_length);
+                    previous_next = ahead_symbols[(parse_length - 4'd1) * 16 +: 16];
                 end else begin
                     step_extend = 1'b1;
                     step_next   = resolved + 16'd12;
@@ -403,9 +425,9 @@ module selector #(
         if (step_extend) begin
             extend_start       <= resolved;
             extend_offset      <= offset;
-            extend_distance    <= entry_distance[index];
-            extend_source      <= resolved - {3'd0, entry_distance[index]};
-            extend_issue       <= 14'(16'(resolved - {3'd0, entry_distance[index]} + 16'd12) >> 2);
+            extend_distance    <= parse_distance;
+            extend_source      <= resolved - {3'd0, parse_distance};
+            extend_issue       <= 14'(16'(resolved - {3'd0, parse_distance} + 16'd12) >> 2);
             extend_prev        <= previous;
             extend_prev_symbol <= ahead_symbols[191:176];
         end else begin
@@ -661,6 +683,7 @@ module selector #(
 
     // take two finished walks a cycle, the others hold their results
     logic [CONTEXT_BITS-1:0] result_start;
+    logic [CONTEXTS-1:0]     result_pick [0:1];
 
     always_ff @(posedge core_clk) begin
         if (reset || parse_start)
@@ -671,17 +694,58 @@ module selector #(
 
     always_comb begin
         logic [1:0] taken;
-        taken         = 2'b00;
-        result_accept = '0;
+        taken          = 2'b00;
+        result_pick[0] = '0;
+        result_pick[1] = '0;
         for (int j = 0; j < CONTEXTS; j++) begin
             int x;
             x = int'(result_start) + j;
             if (x >= CONTEXTS)
                 x = x - CONTEXTS;
-            if (result_valid[x] && !taken[1]) begin
-                taken[1]         = taken[0];
-                taken[0]         = 1'b1;
-                result_accept[x] = 1'b1;
+            if (result_valid[x] && !taken[0]) begin
+                taken[0]          = 1'b1;
+                result_pick[0][x] = 1'b1;
+            end else if (result_valid[x] && !taken[1]) begin
+                taken[1]          = 1'b1;
+                result_pick[1][x] = 1'b1;
+            end
+        end
+        result_accept = result_pick[0] | result_pick[1];
+    end
+
+    // register the two taken results on their buses
+    // Entries load from these registers a cycle after the accept, which keeps the
+    // lanes' ranking trees off the per-entry loads.
+
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start)
+            bus_valid <= 2'b00;
+        else
+            bus_valid <= {|result_pick[1], |result_pick[0]};
+    end
+
+    always_ff @(posedge core_clk) begin
+        for (int k = 0; k < 2; k++) begin
+            logic [15:0] position;
+            logic [3:0]  length;
+            logic [12:0] distance;
+            logic [3:0]  count;
+            position = '0;
+            length   = '0;
+            distance = '0;
+            count    = '0;
+            for (int x = 0; x < CONTEXTS; x++) begin
+                position = position | ({16{result_pick[k][x]}} & result_position[x * 16 +: 16]);
+                length   = length | ({4{result_pick[k][x]}} & result_length[x * 4 +: 4]);
+                distance = distance | ({13{result_pick[k][x]}} & result_distance[x * 13 +: 13]);
+                count    = count | ({4{result_pick[k][x]}} & result_count[x * 4 +: 4]);
+            end
+            if (|result_pick[k]) begin
+                bus_entry[k]    <= position[1 +: INDEX_BITS];
+                bus_block[k]    <= position[INDEX_BITS + 1];
+                bus_length[k]   <= length;
+                bus_distance[k] <= distance;
+                bus_count[k]    <= count;
             end
         end
     end
@@ -691,7 +755,7 @@ module selector #(
         logic        live_update;
         logic [1:0]  alloc_hit;
         logic        restart;
-        logic [CONTEXT_BITS-1:0] walk;
+        logic [1:0]  bus_hit;
         logic        result;
         logic [3:0]  result_len;
         logic [12:0] result_dist;
@@ -706,7 +770,6 @@ module selector #(
         logic [2:0]  state_next;
         logic        alloc_clk;
         logic        start_clk;
-        logic        context_clk;
         logic        count_clk;
         logic        best_clk;
 
@@ -716,17 +779,13 @@ module selector #(
             alloc_hit[1] = alloc_take[1] && alloc_position[17 +: INDEX_BITS] == INDEX_BITS'(e);
             restart = step_insert && e != int'(index) && entry_hash[e] == entry_hash[index]
                       && entry_state[e] >= STATE_HEAD;
-            // take the result of the entry's own walk context
-            // The entry selects by its registered context rather than from the two accepted
-            // results, so only the accept bit waits for the arbitration. An index and the next
-            // position bit tell a search from the one 64 positions later.
-            walk        = entry_context[e];
-            result      = result_accept[walk]
-                          && result_position[walk * 16 + 1 +: INDEX_BITS] == INDEX_BITS'(e)
-                          && result_position[walk * 16 + INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1];
-            result_len  = result_length[walk * 4 +: 4];
-            result_dist = result_distance[walk * 13 +: 13];
-            result_cnt  = result_count[walk * 4 +: 4];
+            for (int b = 0; b < 2; b++)
+                bus_hit[b] = bus_valid[b] && bus_entry[b] == INDEX_BITS'(e)
+                             && bus_block[b] == entry_position[e][INDEX_BITS + 1];
+            result      = |bus_hit;
+            result_len  = bus_hit[1] ? bus_length[1] : bus_length[0];
+            result_dist = bus_hit[1] ? bus_distance[1] : bus_distance[0];
+            result_cnt  = bus_hit[1] ? bus_count[1] : bus_count[0];
             for (int b = 0; b < 2; b++)
                 capture_hit[b] = capture_valid[b] && capture_index[b * INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(e)
                                  && capture_position[b * 16 + INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1]
@@ -742,13 +801,15 @@ module selector #(
             if (|dispatch_hit)
                 state_next = STATE_WALK;
             if (result_load)
-                state_next = STATE_DONE;
+                state_next = restart_seen[e] ? STATE_READY : STATE_DONE;
             if (near_hit)
                 state_next = STATE_DONE;
             else if (step_insert && entry_state[e] == STATE_NEAR)
                 state_next = STATE_READY;
             if (restart) begin
-                if (state_next == STATE_DONE && entry_state[e] == STATE_DONE && entry_count[e] < 4'd8)
+                // a result loading now counts as finished, as it would have been a cycle earlier
+                if (state_next == STATE_DONE && ((entry_state[e] == STATE_DONE && entry_count[e] < 4'd8)
+                                                 || (result_load && result_cnt < 4'd8)))
                     state_next = STATE_NEAR;
                 else if (state_next == STATE_DONE || state_next == STATE_NEAR)
                     state_next = STATE_READY;
@@ -809,16 +870,14 @@ module selector #(
                 entry_start[e] <= capture_start[15:0];
         end
 
-        // note the walk context at dispatch
-        clock_gate u_context_gate (
-            .clk      (core_clk),
-            .enable   (live_update && !(|alloc_hit) && (|dispatch_hit)),
-            .scan_en  (scan_en),
-            .gated_clk(context_clk)
-        );
-
-        always_ff @(posedge context_clk) begin
-            entry_context[e] <= dispatch_hit[1] ? chosen_context[1] : chosen_context[0];
+        // note an insert that meets a result still on its bus
+        // The walk's context was freed by the accept and misses the restart, so the
+        // search is walked again from the insert, as for a result taken with an insert.
+        always_ff @(posedge core_clk) begin
+            if (reset || parse_start)
+                restart_seen[e] <= 1'b0;
+            else
+                restart_seen[e] <= restart;
         end
 
         // count the candidates and keep the best
