@@ -118,6 +118,14 @@ module selector #(
         twelve_at = position[1] ? words[223:32] : words[191:0];
     endfunction
 
+    // fetch eight residuals from an even position by whole words
+    function automatic logic [127:0] eight_at(input logic [1023:0] ring, input logic [15:0] position);
+        logic [191:0] words;
+        for (int k = 0; k < 3; k++)
+            words[k * 64 +: 64] = ring[{position[5:2] + 4'(k), 6'd0} +: 64];
+        eight_at = position[1] ? words[159:32] : words[127:0];
+    endfunction
+
     // split the entries at the parse position, the upper part being older
     function automatic logic [SEARCHES-1:0] from_parse(input logic [INDEX_BITS-1:0] start);
         for (int e = 0; e < SEARCHES; e++)
@@ -201,7 +209,7 @@ module selector #(
     logic [15:0] compare_last;
     logic        extend_finish;
     logic [15:0] extend_prev_symbol;
-    logic [191:0] target_side;
+    logic [127:0] target_side;
 
     // group bookkeeping
     logic [15:0] groups_total;
@@ -377,30 +385,61 @@ module selector #(
     assign select_word    = {extend_issue + 14'd1, extend_issue};
 
     // compare up to two source words against the lookahead
-    always_comb begin
+    // Source words are compared once each and in order, so only the first one holds
+    // residuals that the copy of twelve already covers. The compare therefore masks below
+    // 12 rather than below the parse position, and its result is applied a cycle later.
+    logic [1:0]  check_valid;
+    logic        check_tag;
+    logic [13:0] check_word;
+    logic        check_any;
+    logic        check_run;
+    logic        check_full;
+    logic [8:0]  check_length;
+    logic [15:0] check_last;
+
+    always_ff @(posedge core_clk) begin
         logic        run;
+        logic        any;
         logic [15:0] relative;
-        logic [8:0]  length_now;
-        length_now     = 9'(16'(resolved - extend_start));
-        target_side    = twelve_at(ring_data, {third_word, 2'b00} + {3'd0, extend_distance});
-        compare_length = length_now;
-        compare_last   = extend_prev_symbol;
-        run            = 1'b1;
+        logic [8:0]  length;
+        logic [15:0] last;
+        run    = 1'b1;
+        any    = 1'b0;
+        length = 9'd0;
+        last   = 16'd0;
         for (int q = 0; q < 8; q++) begin
             relative = {third_word, 2'b00} + 16'(q) - extend_source;
-            if (third_valid[q / 4] && relative >= {7'd0, length_now} && relative < {7'd0, extend_limit}) begin
+            if (third_valid[q / 4] && relative >= 16'd12 && relative < {7'd0, extend_limit}) begin
                 if (run && third_data[q * 16 +: 16] == target_side[q * 16 +: 16]) begin
-                    compare_length = 9'(relative + 16'd1);
-                    compare_last   = third_data[q * 16 +: 16];
+                    any    = 1'b1;
+                    length = 9'(relative + 16'd1);
+                    last   = third_data[q * 16 +: 16];
                 end else begin
                     run = 1'b0;
                 end
             end
         end
-        third_use     = extend_active && third_valid[0] && third_tag == extend_tag
-                        && third_word == 14'(16'(extend_source + {7'd0, length_now}) >> 2);
-        compare_stop  = !run || compare_length == extend_limit;
-        extend_finish = extend_active && ((third_use && compare_stop) || length_now == extend_limit);
+        check_tag    <= third_tag;
+        check_word   <= third_word;
+        check_any    <= any;
+        check_run    <= run;
+        check_full   <= (length == extend_limit);
+        check_length <= length;
+        check_last   <= last;
+    end
+
+    // apply the compared words when they continue the copy
+    always_comb begin
+        logic [8:0] length_now;
+        logic       extended;
+        length_now     = 9'(16'(resolved - extend_start));
+        third_use      = extend_active && check_valid[0] && check_tag == extend_tag
+                         && check_word == 14'(16'(resolved - {3'd0, extend_distance}) >> 2);
+        extended       = third_use && check_any;
+        compare_length = extended ? check_length : length_now;
+        compare_last   = extended ? check_last : extend_prev_symbol;
+        compare_stop   = !check_run || (check_any && check_full);
+        extend_finish  = extend_active && ((third_use && compare_stop) || length_now == extend_limit);
     end
 
     always_ff @(posedge core_clk) begin
@@ -409,9 +448,11 @@ module selector #(
             extend_tag    <= 1'b0;
             second_valid  <= 2'b00;
             third_valid   <= 2'b00;
+            check_valid   <= 2'b00;
         end else begin
             second_valid <= select_request & select_grant & {select_grant[0], 1'b1};
             third_valid  <= second_valid;
+            check_valid  <= third_valid;
             if (step_extend) begin
                 extend_active <= 1'b1;
                 extend_tag    <= !extend_tag;
@@ -440,6 +481,7 @@ module selector #(
         second_word <= extend_issue;
         third_tag   <= second_tag;
         third_word  <= second_word;
+        target_side <= eight_at(ring_data, {second_word, 2'b00} + {3'd0, extend_distance});
     end
 
     // queue the steps
