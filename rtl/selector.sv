@@ -142,6 +142,7 @@ module selector #(
 
     // search table
     logic [2:0]  entry_state    [0:SEARCHES-1];
+    logic [14-INDEX_BITS:0] entry_block [0:SEARCHES-1];
     logic [15:0] entry_position [0:SEARCHES-1];
     logic [10:0] entry_hash     [0:SEARCHES-1];
     logic [15:0] entry_start    [0:SEARCHES-1];
@@ -168,13 +169,13 @@ module selector #(
     logic [12:0] parse_distance;
 
     // output queue
-    logic [87:0] out_entry [0:3];
+    logic [39:0] out_entry [0:3];
     logic [1:0]  out_head;
     logic [1:0]  out_tail;
     logic [2:0]  out_count;
     logic        out_space;
     logic        out_push;
-    logic [87:0] out_word;
+    logic [39:0] out_word;
     logic        out_pop;
 
     // step decision
@@ -215,6 +216,12 @@ module selector #(
     logic [15:0] groups_total;
     logic [15:0] groups_sent;
 
+    // keep only the upper position bits of a search, its index giving the rest
+    always_comb begin
+        for (int e = 0; e < SEARCHES; e++)
+            entry_position[e] = {entry_block[e], INDEX_BITS'(e), 1'b0};
+    end
+
     assign resolved_even  = {resolved[15:1], 1'b0};
     assign resolved_word  = resolved[15:2];
     assign current_symbol = symbol_at(ring_data, resolved);
@@ -239,7 +246,7 @@ module selector #(
     always_comb begin
         for (int e = 0; e < SEARCHES; e++)
             entry_live[e] = (entry_state[e] != STATE_FREE)
-                            && entry_position[e][15:INDEX_BITS+1] == ((INDEX_BITS'(e) < index) ? next_block : parse_block);
+                            && entry_block[e] == ((INDEX_BITS'(e) < index) ? next_block : parse_block);
     end
 
     // take a result still on its bus for the search at the parse position
@@ -271,13 +278,13 @@ module selector #(
         offset_next   = offset;
         previous_next = previous;
         out_push      = 1'b0;
-        out_word      = 88'd0;
+        out_word      = 40'd0;
         group_pop     = 1'b0;
         if (!extend_active && out_space && !clearing) begin
             if (group_end) begin
                 step_take   = 1'b1;
                 out_push    = 1'b1;
-                out_word    = {KIND_END, 16'd0, 16'd0, 9'd0, 13'd0, group_length};
+                out_word    = {KIND_END, 6'd0, group_length};
                 group_pop   = 1'b1;
                 step_next   = resolved + {14'd0, 2'(-resolved[1:0])};
                 offset_next = 32'd0;
@@ -285,14 +292,14 @@ module selector #(
             end else if (word_ready && resolved[0]) begin
                 step_take   = 1'b1;
                 out_push    = 1'b1;
-                out_word    = {KIND_LITERAL, current_symbol, previous, 9'd0, 13'd0, 32'd0};
+                out_word    = {KIND_LITERAL, previous, 6'd0, current_symbol};
                 step_next   = resolved + 16'd1;
                 offset_next = offset + 32'd1;
                 previous_next = current_symbol;
             end else if (word_ready && entry_match && entry_state[index] == STATE_NOHASH) begin
                 step_take   = 1'b1;
                 out_push    = 1'b1;
-                out_word    = {KIND_LITERAL, current_symbol, previous, 9'd0, 13'd0, 32'd0};
+                out_word    = {KIND_LITERAL, previous, 6'd0, current_symbol};
                 step_next   = resolved + 16'd1;
                 offset_next = offset + 32'd1;
                 previous_next = current_symbol;
@@ -301,13 +308,13 @@ module selector #(
                 step_insert = 1'b1;
                 if (parse_length == 4'd0) begin
                     out_push    = 1'b1;
-                    out_word    = {KIND_LITERAL, current_symbol, previous, 9'd0, 13'd0, 32'd0};
+                    out_word    = {KIND_LITERAL, previous, 6'd0, current_symbol};
                     step_next   = resolved + 16'd1;
                     offset_next = offset + 32'd1;
                     previous_next = current_symbol;
                 end else if (parse_length != 4'd12) begin
                     out_push    = 1'b1;
-                    out_word    = {KIND_COPY, 16'd0, previous, 5'd0, parse_length, parse_distance, 32'd0};
+                    out_word    = {KIND_COPY, previous, 5'd0, parse_length, parse_distance};
                     step_next   = resolved + 16'(parse_length);
                     offset_next = offset + 32'(parse_length);
                     previous_next = ahead_symbols[(parse_length - 4'd1) * 16 +: 16];
@@ -320,7 +327,7 @@ module selector #(
         end
         if (extend_finish) begin
             out_push      = 1'b1;
-            out_word      = {KIND_COPY, 16'd0, extend_prev, compare_length, extend_distance, 32'd0};
+            out_word      = {KIND_COPY, extend_prev, compare_length, extend_distance};
             step_next     = extend_start + 16'(compare_length);
             offset_next   = extend_offset + 32'(compare_length);
             previous_next = compare_last;
@@ -517,12 +524,18 @@ module selector #(
     end
 
     assign step_valid    = (out_count != 3'd0);
-    assign step_kind     = out_entry[out_head][87:86];
-    assign step_symbol   = out_entry[out_head][85:70];
-    assign step_prev     = out_entry[out_head][69:54];
-    assign step_length   = out_entry[out_head][53:45];
-    assign step_distance = out_entry[out_head][44:32];
-    assign step_count    = out_entry[out_head][31:0];
+    // unpack the queued step
+    // A queue entry holds the kind and 38 bits: the previous residual and either the
+    // literal or the copy's length and distance, or else the group end's count across both.
+    logic [39:0] out_head_word;
+
+    assign out_head_word = out_entry[out_head];
+    assign step_kind     = out_head_word[39:38];
+    assign step_symbol   = (step_kind == KIND_LITERAL) ? out_head_word[15:0] : 16'd0;
+    assign step_prev     = (step_kind == KIND_END) ? 16'd0 : out_head_word[37:22];
+    assign step_length   = (step_kind == KIND_COPY) ? out_head_word[21:13] : 9'd0;
+    assign step_distance = (step_kind == KIND_COPY) ? out_head_word[12:0] : 13'd0;
+    assign step_count    = (step_kind == KIND_END) ? out_head_word[31:0] : 32'd0;
 
     // stay busy until the last group end is sent
     always_ff @(posedge core_clk) begin
@@ -823,14 +836,14 @@ module selector #(
                       && entry_state[e] >= STATE_HEAD;
             for (int b = 0; b < 2; b++)
                 bus_hit[b] = bus_valid[b] && bus_entry[b] == INDEX_BITS'(e)
-                             && bus_block[b] == entry_position[e][INDEX_BITS + 1];
+                             && bus_block[b] == entry_block[e][0];
             result      = |bus_hit;
             result_len  = bus_hit[1] ? bus_length[1] : bus_length[0];
             result_dist = bus_hit[1] ? bus_distance[1] : bus_distance[0];
             result_cnt  = bus_hit[1] ? bus_count[1] : bus_count[0];
             for (int b = 0; b < 2; b++)
                 capture_hit[b] = capture_valid[b] && capture_index[b * INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(e)
-                                 && capture_position[b * 16 + INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1]
+                                 && capture_position[b * 16 + INDEX_BITS + 1] == entry_block[e][0]
                                  && entry_state[e] == STATE_HEAD;
             for (int k = 0; k < 2; k++)
                 dispatch_hit[k] = dispatch_now[k] && chosen_entry[k] == INDEX_BITS'(e);
@@ -883,12 +896,12 @@ module selector #(
 
         always_ff @(posedge alloc_clk) begin
             if (alloc_hit[0]) begin
-                entry_position[e] <= alloc_position[15:0];
+                entry_block[e]    <= alloc_position[15:INDEX_BITS+1];
                 entry_hash[e]     <= alloc_hash[10:0];
                 entry_left[e]     <= alloc_left[3:0];
                 entry_limit[e]    <= alloc_limit[12:0];
             end else begin
-                entry_position[e] <= alloc_position[31:16];
+                entry_block[e]    <= alloc_position[31:INDEX_BITS+17];
                 entry_hash[e]     <= alloc_hash[21:11];
                 entry_left[e]     <= alloc_left[7:4];
                 entry_limit[e]    <= alloc_limit[25:13];
