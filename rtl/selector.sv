@@ -110,11 +110,21 @@ module selector #(
         symbol_at = ring[{position[5:0], 4'd0} +: 16];
     endfunction
 
+    // pick the word at a ring word index plus a fixed step
+    // The step rotates the list of words rather than adding to the index, so every pick
+    // of one read shares the decode of the index and carries no adder.
+    function automatic logic [63:0] word_at(input logic [1023:0] ring, input logic [3:0] word, input int step);
+        logic [63:0] rotated [0:15];
+        for (int i = 0; i < 16; i++)
+            rotated[i] = ring[((i + step) % 16) * 64 +: 64];
+        word_at = rotated[word];
+    endfunction
+
     // fetch twelve residuals from an even position by whole words
     function automatic logic [191:0] twelve_at(input logic [1023:0] ring, input logic [15:0] position);
         logic [255:0] words;
         for (int k = 0; k < 4; k++)
-            words[k * 64 +: 64] = ring[{position[5:2] + 4'(k), 6'd0} +: 64];
+            words[k * 64 +: 64] = word_at(ring, position[5:2], k);
         twelve_at = position[1] ? words[223:32] : words[191:0];
     endfunction
 
@@ -122,7 +132,7 @@ module selector #(
     function automatic logic [127:0] eight_at(input logic [1023:0] ring, input logic [15:0] position);
         logic [191:0] words;
         for (int k = 0; k < 3; k++)
-            words[k * 64 +: 64] = ring[{position[5:2] + 4'(k), 6'd0} +: 64];
+            words[k * 64 +: 64] = word_at(ring, position[5:2], k);
         eight_at = position[1] ? words[159:32] : words[127:0];
     endfunction
 
@@ -259,14 +269,22 @@ module selector #(
     logic [SEARCHES-1:0]   restart_seen;
     logic [1:0]            bus_parse;
     logic                  parse_result;
+    logic                  near_load;
+    logic [INDEX_BITS-1:0] near_load_entry;
+    logic [3:0]            near_load_length;
+    logic [12:0]           near_load_distance;
+    logic                  near_parse;
 
     always_comb begin
         for (int k = 0; k < 2; k++)
             bus_parse[k] = bus_valid[k] && bus_entry[k] == index && bus_block[k] == resolved[INDEX_BITS + 1];
         parse_result   = (|bus_parse) && entry_state[index] == STATE_WALK && !restart_seen[index];
         parse_done     = entry_state[index] == STATE_DONE || parse_result;
-        parse_length   = !parse_result ? entry_length[index] : bus_parse[1] ? bus_length[1] : bus_length[0];
-        parse_distance = !parse_result ? entry_distance[index] : bus_parse[1] ? bus_distance[1] : bus_distance[0];
+        near_parse     = near_load && near_load_entry == index;
+        parse_length   = parse_result ? (bus_parse[1] ? bus_length[1] : bus_length[0])
+                         : near_parse ? near_load_length : entry_length[index];
+        parse_distance = parse_result ? (bus_parse[1] ? bus_distance[1] : bus_distance[0])
+                         : near_parse ? near_load_distance : entry_distance[index];
     end
 
     // decide the step at the parse position
@@ -374,17 +392,16 @@ module selector #(
     end
 
     // read two source words a cycle, the second only behind the first
+    // The offset of the next word from the copy source and the last lookahead word that
+    // it needs step along with the issue, which keeps the issue check free of adders.
+    logic [15:0] issue_offset;
+    logic [13:0] issue_target;
+
     always_comb begin
-        logic [13:0] word;
-        logic [15:0] first_offset;
-        logic [15:0] last_needed;
-        for (int k = 0; k < 2; k++) begin
-            word         = extend_issue + 14'(k);
-            first_offset = {word, 2'b00} - extend_source;
-            last_needed  = {word, 2'b00} + 16'd3 + {3'd0, extend_distance};
-            extend_issue_ok[k] = extend_active && first_offset < {7'd0, extend_limit}
-                                 && (extend_known || 14'(last_needed[15:2] - resolved_word) < 14'(extend_written - resolved_word));
-        end
+        for (int k = 0; k < 2; k++)
+            extend_issue_ok[k] = extend_active && issue_offset + 16'(4 * k) < {7'd0, extend_limit}
+                                 && (extend_known
+                                     || 14'(issue_target + 14'(k) - resolved_word) < 14'(extend_written - resolved_word));
     end
 
     assign third_data     = select_read_data;
@@ -476,11 +493,17 @@ module selector #(
             extend_distance    <= parse_distance;
             extend_source      <= resolved - {3'd0, parse_distance};
             extend_issue       <= 14'(16'(resolved - {3'd0, parse_distance} + 16'd12) >> 2);
+            issue_offset       <= 16'd12 - 16'(2'(resolved[1:0] - parse_distance[1:0]));
+            issue_target       <= 14'(16'(resolved - {3'd0, parse_distance} + 16'd12) >> 2)
+                                  + 14'(({3'd0, parse_distance} + 16'd3) >> 2);
             extend_prev        <= previous;
             extend_prev_symbol <= ahead_symbols[191:176];
         end else begin
-            if (select_request[0] && select_grant[0])
+            if (select_request[0] && select_grant[0]) begin
                 extend_issue <= extend_issue + ((select_request[1] && select_grant[1]) ? 14'd2 : 14'd1);
+                issue_offset <= issue_offset + ((select_request[1] && select_grant[1]) ? 16'd8 : 16'd4);
+                issue_target <= issue_target + ((select_request[1] && select_grant[1]) ? 14'd2 : 14'd1);
+            end
             if (third_use)
                 extend_prev_symbol <= compare_last;
         end
@@ -736,6 +759,24 @@ module selector #(
                         && ranked(near_length) >= ranked(entry_length[near_entry]);
     end
 
+    // load a better near result into its search a cycle later
+    // The search is finished from the compare on, so only the step decision reads the
+    // length and distance in between, and it takes them from these registers.
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start)
+            near_load <= 1'b0;
+        else
+            near_load <= near_found && near_better;
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (near_found && near_better) begin
+            near_load_entry    <= near_entry;
+            near_load_length   <= near_length;
+            near_load_distance <= near_distance[12:0];
+        end
+    end
+
     // take two finished walks a cycle, the others hold their results
     logic [CONTEXT_BITS-1:0] result_start;
     logic [CONTEXTS-1:0]     result_pick [0:1];
@@ -872,7 +913,7 @@ module selector #(
 
             start_load = (|capture_hit) || restart;
             count_load = result_load || (near_hit && near_valid);
-            best_load  = result_load || (near_hit && near_better);
+            best_load  = result_load || (near_load && near_load_entry == INDEX_BITS'(e));
         end
 
         always_ff @(posedge core_clk) begin
@@ -959,8 +1000,8 @@ module selector #(
                 entry_length[e]   <= result_len;
                 entry_distance[e] <= result_dist;
             end else begin
-                entry_length[e]   <= near_length;
-                entry_distance[e] <= near_distance[12:0];
+                entry_length[e]   <= near_load_length;
+                entry_distance[e] <= near_load_distance;
             end
         end
     end
