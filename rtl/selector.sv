@@ -270,6 +270,7 @@ module selector #(
     logic [1:0]            bus_parse;
     logic                  parse_result;
     logic                  near_load;
+    logic                  near_count;
     logic [INDEX_BITS-1:0] near_load_entry;
     logic [3:0]            near_load_length;
     logic [12:0]           near_load_distance;
@@ -494,8 +495,9 @@ module selector #(
             extend_source      <= resolved - {3'd0, parse_distance};
             extend_issue       <= 14'(16'(resolved - {3'd0, parse_distance} + 16'd12) >> 2);
             issue_offset       <= 16'd12 - 16'(2'(resolved[1:0] - parse_distance[1:0]));
-            issue_target       <= 14'(16'(resolved - {3'd0, parse_distance} + 16'd12) >> 2)
-                                  + 14'(({3'd0, parse_distance} + 16'd3) >> 2);
+            // The parse position and every distance are even here, so the first word's last
+            // lookahead word reduces to (resolved + 12 + 2 * distance[1]) / 4.
+            issue_target       <= 14'(16'(resolved + {14'd3, parse_distance[1], 1'b0}) >> 2);
             extend_prev        <= previous;
             extend_prev_symbol <= ahead_symbols[191:176];
         end else begin
@@ -759,18 +761,21 @@ module selector #(
                         && ranked(near_length) >= ranked(entry_length[near_entry]);
     end
 
-    // load a better near result into its search a cycle later
-    // The search is finished from the compare on, so only the step decision reads the
-    // length and distance in between, and it takes them from these registers.
+    // load a near result into its search a cycle later
+    // The search is finished from the compare on, so in between only the step decision
+    // reads its length and distance, from these registers, and an insert reads its count.
     always_ff @(posedge core_clk) begin
-        if (reset || parse_start)
-            near_load <= 1'b0;
-        else
-            near_load <= near_found && near_better;
+        if (reset || parse_start) begin
+            near_load  <= 1'b0;
+            near_count <= 1'b0;
+        end else begin
+            near_load  <= near_found && near_better;
+            near_count <= near_found && near_valid;
+        end
     end
 
     always_ff @(posedge core_clk) begin
-        if (near_found && near_better) begin
+        if (near_found) begin
             near_load_entry    <= near_entry;
             near_load_length   <= near_length;
             near_load_distance <= near_distance[12:0];
@@ -859,6 +864,8 @@ module selector #(
         logic [1:0]  capture_hit;
         logic [1:0]  dispatch_hit;
         logic        near_hit;
+        logic        near_counted;
+        logic        count_full;
         logic        result_load;
         logic        start_load;
         logic        count_load;
@@ -889,6 +896,8 @@ module selector #(
             for (int k = 0; k < 2; k++)
                 dispatch_hit[k] = dispatch_now[k] && chosen_entry[k] == INDEX_BITS'(e);
             near_hit    = near_found && near_entry == INDEX_BITS'(e);
+            near_counted = near_count && near_load_entry == INDEX_BITS'(e);
+            count_full   = near_counted ? entry_count[e] >= 4'd7 : entry_count[e] >= 4'd8;
             result_load = result && entry_state[e] == STATE_WALK;
 
             state_next = entry_state[e];
@@ -904,7 +913,7 @@ module selector #(
                 state_next = STATE_READY;
             if (restart) begin
                 // a result loading now counts as finished, as it would have been a cycle earlier
-                if (state_next == STATE_DONE && ((entry_state[e] == STATE_DONE && entry_count[e] < 4'd8)
+                if (state_next == STATE_DONE && ((entry_state[e] == STATE_DONE && !count_full)
                                                  || (result_load && result_cnt < 4'd8)))
                     state_next = STATE_NEAR;
                 else if (state_next == STATE_DONE || state_next == STATE_NEAR)
@@ -912,7 +921,7 @@ module selector #(
             end
 
             start_load = (|capture_hit) || restart;
-            count_load = result_load || (near_hit && near_valid);
+            count_load = result_load || near_counted;
             best_load  = result_load || (near_load && near_load_entry == INDEX_BITS'(e));
         end
 
