@@ -248,15 +248,27 @@ module selector #(
     logic [SEARCHES-1:0]    parse_upper;
     logic [14-INDEX_BITS:0] parse_block;
     logic [14-INDEX_BITS:0] next_block;
+    logic [14-INDEX_BITS:0] seen_block;
+    logic                   block_known;
 
     assign parse_upper = from_parse(index);
     assign parse_block = resolved[15:INDEX_BITS+1];
-    assign next_block  = parse_block + 1'b1;
+
+    // register the next block a cycle behind the parse position
+    // Entries below the parse index count as live only while the register matches the
+    // parse block, so picks skip them for the one cycle after the parse enters a block.
+    always_ff @(posedge core_clk) begin
+        seen_block <= parse_block;
+        next_block <= parse_block + 1'b1;
+    end
+
+    assign block_known = (seen_block == parse_block);
 
     always_comb begin
         for (int e = 0; e < SEARCHES; e++)
             entry_live[e] = (entry_state[e] != STATE_FREE)
-                            && entry_block[e] == ((INDEX_BITS'(e) < index) ? next_block : parse_block);
+                            && ((INDEX_BITS'(e) < index) ? (block_known && entry_block[e] == next_block)
+                                                         : entry_block[e] == parse_block);
     end
 
     // take a result still on its bus for the search at the parse position
@@ -755,10 +767,18 @@ module selector #(
             else
                 run = 1'b0;
         end
-        near_distance = entry_position[near_entry] - entry_start[near_entry];
+        // every waiting search took the newest insert as its start, so the insert
+        // register stands in for the picked entry's start
+        near_distance = entry_position[near_entry] - restart_position;
         near_valid    = near_distance <= {3'd0, entry_limit[near_entry]};
         near_better   = near_valid && accept(ranked(near_length), near_distance[12:0])
                         && ranked(near_length) >= ranked(entry_length[near_entry]);
+    end
+
+    // check that every waiting search holds the newest insert as its start
+    always_ff @(posedge core_clk) begin
+        if (!reset && !parse_start && near_found)
+            assert (entry_start[near_entry] == restart_position);
     end
 
     // load a near result into its search a cycle later
