@@ -17,9 +17,9 @@ disagreement is a defect of both and is fixed in both.
 Terms
 -----
 
-========================  ==========================================================
+========================  ==============================================================
 Term                      Meaning
-========================  ==========================================================
+========================  ==============================================================
 residual                  one signed 16-bit input value, also called a symbol
 group                     the residuals up to and including a ``s_axis_tlast`` beat
 position                  16-bit stream position of a residual, wrapping at 65,536
@@ -29,7 +29,7 @@ parse step                one literal or one copy, committed in order by the sel
 search                    the head read and chain walk of one even position
 candidate                 an earlier committed even position that a search compares
 insert                    the head and chain update of a committed searched position
-========================  ==========================================================
+========================  ==============================================================
 
 Normal operation
 ----------------
@@ -590,19 +590,60 @@ Selector
 The selector holds a table of 32 searches, indexed by position bits [5:1],
 and commits one parse step a cycle from the parse position: a literal for
 an odd position or one without a hash, the result of a finished search, or
-a group end. Each cycle it dispatches the two oldest searches whose start
-is known to free walk contexts and takes up to two finished walk results
-over a result bus. A dispatched search's twelve residuals follow its other
-fields one cycle later, read from the lookahead by entry index, which is in
-time because a context compares its first window word no earlier than three
-cycles after the dispatch. Steps leave through a queue of four entries.
+a group end. A search is stored with its position bits [15:6] only, because
+its index gives bits [5:1] and every searched position is even. Each cycle
+the selector dispatches the two oldest searches whose start is known to free
+walk contexts and takes up to two finished walk results. A dispatched
+search's twelve residuals follow its other fields one cycle later, read from
+the lookahead by entry index, which is in time because a context compares
+its first window word no earlier than three cycles after the dispatch.
+Steps leave through a queue of four entries. An entry holds the step kind
+and 38 bits: the previous residual with either the literal or the copy's
+length and distance, or else the group end's count across all 38 bits.
+
+The two results taken in a cycle are registered on two result buses, with
+the index and position bit 6 of their search. Each search loads its result
+from the bus in the next cycle, so the lanes' ranking of candidates never
+reaches a search's registers in the same cycle. The search at the parse
+position does not wait for that load, because the step decision takes its
+length and distance straight from the bus. An accept frees the walk
+context, so an insert of the same hash in the accept cycle reaches no walk.
+A search whose result loads in the next cycle is therefore walked again
+from that insert, as a result taken together with an insert always was. For
+an insert in the load cycle, the loading search counts as finished.
+
+Searches below the parse index are live when they hold the block after the
+parse block. That block is registered one cycle behind the parse position,
+so dispatch and the near compare pass over those searches in the one cycle
+after the parse enters a new block.
+
 When a search's copy reached the compare's limit of 12 residuals, the
 selector extends it by reading two source words a cycle through the window
 banks and comparing them against the lookahead, up to 259 residuals or the
 group's end, and commits no other step meanwhile. The extension takes the
 group's end and the written words from registers loaded together in the
 cycle before, so a group end that arrives with its last word holds the
-extension back by one cycle instead of letting it pass the end.
+extension back by one cycle instead of letting it pass the end. The
+extension's stages are these:
+
+==========  ==============================================================
+Cycle       Extension stage
+==========  ==============================================================
+issue       request of up to two source words, checked against the
+            group's end and the written words by offsets that step with
+            the issue
+read        window banks read, the target residuals of the words read
+            from the lookahead into a register
+compare     source words against their target residuals, the matched
+            length and last residual registered
+apply       the parse position moves when the words continue the copy,
+            and the copy is committed when they end it
+==========  ==============================================================
+
+Source words are compared once each and in order. Only the first word can
+hold residuals that the copy of twelve already covers, so the compare masks
+relative positions below 12 instead of reading the parse position. An
+extension ends one cycle after its last compare.
 
 Each committed searched position is inserted: its bucket is written in the
 head table and its chain entry enters the chain word in assembly, a
@@ -628,6 +669,12 @@ insert to the searches and walks of its hash, one cycle after the commit:
   directly from the lookahead (the near compare), one search a cycle, with
   the same accept function. It becomes the best when it is accepted and its
   length is at least the best length.
+  The search counts as finished from the compare on. Its new length,
+  distance and candidate count are written one cycle later, and until then
+  the step decision and the next insert read them from the near result
+  register. Every search that waits for the near compare holds the newest
+  insert as its start, so the compare takes the distance from the insert
+  register.
 * A finished search with eight candidates is walked again from the insert.
 
 The candidates of every search are therefore the newest eight committed

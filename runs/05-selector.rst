@@ -1,0 +1,165 @@
+Selector timing and area
+========================
+
+At dd38881 the selector held the worst placed paths of the block. The worst
+ran 45 cells from the parse position through the live test, the near pick,
+the lookahead read, the near compare and the best-length decision into a
+search's length register:
+
+::
+
+    Startpoint: u_front_end.u_selector.resolved[6]$_SDFFE_PP0P_
+    Endpoint: u_front_end.u_selector.entry_length[28][2]$_DFF_P_
+                            -557.3   slack (VIOLATED)
+
+Behind it came the lanes' ranked results through a per-search mux of all
+nine walk contexts into the search lengths and distances (about 700
+endpoints), the extension compare from the window data into the parse
+position, and the extension request through the crossbar grant back into
+the issue pointer.
+
+Changes
+-------
+
+The two walk results taken in a cycle are now registered on two result
+buses, and each search loads its result from a bus one cycle later. The
+search at the parse position takes its result from the bus directly, and a
+result that loads in the cycle of an insert counts as finished for it. The
+first version without these two forwards gave a workload rate of 1.4968 and
+was not kept. The per-search context index and the nine-way muxes went
+away, which gave most of the cell saving.
+
+The extension reads the target residuals of a source word into a register
+in the cycle of the window read, and the compare of two source words is
+registered and applied one cycle later. This costs one cycle per extension,
+and the workload rate went from 1.5445 to 1.5232. The issue check steps
+registered word offsets along with the issue pointer instead of subtracting
+from the copy source.
+
+A better near result, and the candidate count that comes with it, are
+written into the search one cycle after the compare. In between, the step
+decision and the next insert read them from the near result register. The
+near distance subtracts the newest insert, which every waiting search holds
+as its start (an assertion in the RTL checks this). The block after the
+parse block is registered one cycle behind the parse position. A search
+stores only position bits [15:6], a step queue entry holds 40 bits instead
+of 88, and lookahead word picks rotate the word list instead of adding to
+the word index.
+
+Apart from the result buses, the extension stage and the registered next
+block, every change kept the cycle behaviour exactly. Every rate of the
+front-end unit bench was unchanged after each of them.
+
+Results
+-------
+
+Cells and registers are from ``make synth`` (``results.rpt``). Selector
+cells come from a synthesis of the selector alone at ``LANES`` = 3,
+``WALKS`` = 3 and ``SEARCHES`` = 32 against a 1 ns clock. The selector
+columns count the failing ``core_clk`` endpoints that lie in the selector,
+their TNS and the worst slack among them. The rates are the bench figures
+``first_pass_symbols_per_cycle`` and ``first_pass_worst_symbols_per_cycle``
+(goals 1.5 and 0.5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Cells
+     - Registers
+     - Selector cells
+     - core_clk WNS / TNS / failing
+     - Selector failing / TNS / worst
+     - Rates
+   * - dd38881
+     - 131,355
+     - 24,917
+     - 39,000
+     - -557 ps / -982 ns / 5,401
+     - 1,996 / -551 ns / -557 ps
+     - 1.5332 / 0.681
+   * - e43f6a1 result buses
+     - 129,106
+     - 24,876
+     - 31,534
+     - -439 ps / -806 ns / 5,249
+     - 1,818 / -350 ns / -413 ps
+     - 1.5445 / 0.681
+   * - 427aa5f extension stage
+     - 126,132
+     - 25,048
+     - not measured
+     - -527 ps / -877 ns / 4,755
+     - 1,712 / -382 ns / -527 ps
+     - 1.5232 / 0.681
+   * - ac4acf9 positions and queue
+     - not placed
+     - not placed
+     - 31,079
+     - not placed
+     - not placed
+     - 1.5232 / 0.681
+   * - dab418d near load
+     - 125,938
+     - 24,718
+     - not measured
+     - -497 ps / -663 ns / 4,978
+     - 1,121 / -170 ns / -480 ps
+     - 1.5232 / 0.681
+   * - 7b86c7e near count
+     - 128,286
+     - 24,719
+     - not measured
+     - -475 ps / -498 ns / 4,018
+     - 941 / -131 ns / -475 ps
+     - 1.5232 / 0.681
+   * - 4b48a5e next block
+     - 125,179
+     - 24,739
+     - 32,409
+     - -429 ps / -608 ns / 4,801
+     - 1,199 / -176 ns / -429 ps
+     - 1.5232 / 0.681
+
+The coder figure stayed at 0.9845 throughout. Under a 5 ns clock the selector
+alone went from 34,669 to 29,538 cells. At 4b48a5e the worst path still
+starts at the parse position, but it now ends at the near result register:
+
+::
+
+    Startpoint: u_front_end.u_selector.resolved[12]$_SDFFE_PP0P_
+    Endpoint: u_front_end.u_selector.near_load$_SDFF_PP0_
+                            -428.8   slack (VIOLATED)
+
+At 4b48a5e the front-end unit bench passed all 125 runs and the bench all 16.
+The placed netlist is equivalent to the RTL (``make equiv``, both steps).
+In the mutant draws, 'all' caught 26 of 30 and 'control' 17 of 20, against
+25 and 16 before. The draw follows the changed selector source, so the
+gain is partly a different draw. The pending row for 'all' now fails the
+check because nothing fails under it.
+
+Not taken, failed and unchecked
+-------------------------------
+
+A near compare split over two cycles, with the pick registered ahead of the
+compare, took the workload rate to 1.452. A search of the same hash just
+ahead of the parse position starts to wait in the insert cycle, and the
+parse reaches it before its compare ends. It was reverted.
+
+The goals are not met. The selector's worst placed path is -429 ps against
+-50 ps. It runs through the near pick, lookahead read and compare, and the
+dispatch field picks are at -270 to -384 ps. The selector alone is 17% smaller
+at 1 ns (15% under the relaxed clock) against a goal of a third. About 10,900
+of its cells are the five lookahead reads and about 190 a search are the
+four read ports of the search table. A larger cut needs fewer searches or
+one dispatch a cycle, and both cost rate in earlier runs.
+
+Placement moved the same unchanged paths by up to about 190 ps between
+runs of changed netlists. For example, the lanes' ranked distance into the
+result bus went from -345 to -535 ps. The table therefore gives TNS and
+endpoint counts beside the worst slack. Paths that start at selector
+registers and run through lane or head-table logic (``restart_position``,
+``resolved_copies``) were not changed. The RTL assertion runs only in a
+simulator build with assertions on. It passed in five front-end cases and
+failed on a copy of the selector with a wrong insert start, but the
+project's benches build without it.
