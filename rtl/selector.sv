@@ -283,9 +283,13 @@ module selector #(
     logic                  parse_result;
     logic                  near_load;
     logic                  near_count;
+    logic                  near_done;
     logic [INDEX_BITS-1:0] near_load_entry;
     logic [3:0]            near_load_length;
     logic [12:0]           near_load_distance;
+    logic [15:0]           near_load_span;
+    logic [12:0]           near_load_limit;
+    logic [3:0]            near_load_best;
     logic                  near_parse;
 
     always_comb begin
@@ -770,9 +774,6 @@ module selector #(
         // every waiting search took the newest insert as its start, so the insert
         // register stands in for the picked entry's start
         near_distance = entry_position[near_entry] - restart_position;
-        near_valid    = near_distance <= {3'd0, entry_limit[near_entry]};
-        near_better   = near_valid && accept(ranked(near_length), near_distance[12:0])
-                        && ranked(near_length) >= ranked(entry_length[near_entry]);
     end
 
     // check that every waiting search holds the newest insert as its start
@@ -781,25 +782,33 @@ module selector #(
             assert (entry_start[near_entry] == restart_position);
     end
 
-    // load a near result into its search a cycle later
+    // judge and load a near result in the next cycle
     // The search is finished from the compare on, so in between only the step decision
     // reads its length and distance, from these registers, and an insert reads its count.
     always_ff @(posedge core_clk) begin
-        if (reset || parse_start) begin
-            near_load  <= 1'b0;
-            near_count <= 1'b0;
-        end else begin
-            near_load  <= near_found && near_better;
-            near_count <= near_found && near_valid;
-        end
+        if (reset || parse_start)
+            near_done <= 1'b0;
+        else
+            near_done <= near_found;
     end
 
     always_ff @(posedge core_clk) begin
         if (near_found) begin
-            near_load_entry    <= near_entry;
-            near_load_length   <= near_length;
-            near_load_distance <= near_distance[12:0];
+            near_load_entry  <= near_entry;
+            near_load_length <= near_length;
+            near_load_span   <= near_distance;
+            near_load_limit  <= entry_limit[near_entry];
+            near_load_best   <= entry_length[near_entry];
         end
+    end
+
+    always_comb begin
+        near_load_distance = near_load_span[12:0];
+        near_valid         = near_load_span <= {3'd0, near_load_limit};
+        near_better        = near_valid && accept(ranked(near_load_length), near_load_distance)
+                             && ranked(near_load_length) >= ranked(near_load_best);
+        near_load          = near_done && near_better;
+        near_count         = near_done && near_valid;
     end
 
     // take two finished walks a cycle, the others hold their results
