@@ -756,8 +756,11 @@ module selector #(
 
     always_comb begin
         logic run;
+        // Waiting searches that the parse has passed are not masked out. They are
+        // found behind the live ones in the order from the parse index, and their
+        // results are never read, so this only keeps the live test off the pick.
         for (int e = 0; e < SEARCHES; e++)
-            near_entries[e] = entry_live[e] && entry_state[e] == STATE_NEAR;
+            near_entries[e] = entry_state[e] == STATE_NEAR;
         near_upper = near_entries & parse_upper;
         near_found = |near_entries;
         near_entry = (|near_upper) ? first_set(near_upper) : first_set(near_entries);
