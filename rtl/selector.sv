@@ -271,6 +271,16 @@ module selector #(
                                                          : entry_block[e] == parse_block);
     end
 
+    // tell live searches from the ones just passed by the lowest block bit
+    // Dispatch and the near compare pick by this test alone. A search passed more than
+    // a block ago can slip through, and then a lane drops it or its result goes unread.
+    logic [SEARCHES-1:0] entry_recent;
+
+    always_comb begin
+        for (int e = 0; e < SEARCHES; e++)
+            entry_recent[e] = entry_block[e][0] == (parse_block[0] ^ !parse_upper[e]);
+    end
+
     // take a result still on its bus for the search at the parse position
     logic [1:0]            bus_valid;
     logic [INDEX_BITS-1:0] bus_entry    [0:1];
@@ -611,7 +621,7 @@ module selector #(
 
     always_comb begin
         for (int e = 0; e < SEARCHES; e++)
-            ready_entries[e] = entry_live[e] && entry_state[e] == STATE_READY;
+            ready_entries[e] = entry_recent[e] && entry_state[e] == STATE_READY;
         ready_upper     = ready_entries & parse_upper;
         ready_lower     = ready_entries & ~parse_upper;
         upper_rest      = ready_upper & (ready_upper - 1'b1);
@@ -756,11 +766,8 @@ module selector #(
 
     always_comb begin
         logic run;
-        // Waiting searches that the parse has passed are not masked out. They are
-        // found behind the live ones in the order from the parse index, and their
-        // results are never read, so this only keeps the live test off the pick.
         for (int e = 0; e < SEARCHES; e++)
-            near_entries[e] = entry_state[e] == STATE_NEAR;
+            near_entries[e] = entry_recent[e] && entry_state[e] == STATE_NEAR;
         near_upper = near_entries & parse_upper;
         near_found = |near_entries;
         near_entry = (|near_upper) ? first_set(near_upper) : first_set(near_entries);
