@@ -161,7 +161,6 @@ module selector #(
     logic [3:0]  entry_left     [0:SEARCHES-1];
     logic [12:0] entry_limit    [0:SEARCHES-1];
     logic [3:0]  entry_count    [0:SEARCHES-1];
-    logic [SEARCHES-1:0] entry_live;
 
     // parse position
     logic [31:0] offset;
@@ -239,37 +238,17 @@ module selector #(
     assign word_ready     = (write_word != resolved_word);
     assign group_end      = group_valid && (offset == group_length);
     assign index          = resolved[INDEX_BITS:1];
-    assign entry_match    = entry_live[index];
     assign out_space      = (out_count <= 3'd2);
 
-    // find the live searches by their upper position bits
-    // An entry's index is its position bits [INDEX_BITS:1], so it is live when its
-    // upper bits are those of the one position with that index in the next 2 * SEARCHES.
+    // match the search at the parse index by its upper position bits
+    // An entry's index is its position bits [INDEX_BITS:1], so the entry at the parse
+    // index holds the parse position when its upper bits are the parse block.
     logic [SEARCHES-1:0]    parse_upper;
     logic [14-INDEX_BITS:0] parse_block;
-    logic [14-INDEX_BITS:0] next_block;
-    logic [14-INDEX_BITS:0] seen_block;
-    logic                   block_known;
 
     assign parse_upper = from_parse(index);
     assign parse_block = resolved[15:INDEX_BITS+1];
-
-    // register the next block a cycle behind the parse position
-    // Entries below the parse index count as live only while the register matches the
-    // parse block, so picks skip them for the one cycle after the parse enters a block.
-    always_ff @(posedge core_clk) begin
-        seen_block <= parse_block;
-        next_block <= parse_block + 1'b1;
-    end
-
-    assign block_known = (seen_block == parse_block);
-
-    always_comb begin
-        for (int e = 0; e < SEARCHES; e++)
-            entry_live[e] = (entry_state[e] != STATE_FREE)
-                            && ((INDEX_BITS'(e) < index) ? (block_known && entry_block[e] == next_block)
-                                                         : entry_block[e] == parse_block);
-    end
+    assign entry_match = entry_state[index] != STATE_FREE && entry_block[index] == parse_block;
 
     // tell live searches from the ones just passed by the lowest block bit
     // Dispatch and the near compare pick by this test alone. A search passed more than
