@@ -612,10 +612,11 @@ A search whose result loads in the next cycle is therefore walked again
 from that insert, as a result taken together with an insert always was. For
 an insert in the load cycle, the loading search counts as finished.
 
-Searches below the parse index are live when they hold the block after the
-parse block. That block is registered one cycle behind the parse position,
-so dispatch and the near compare pass over those searches in the one cycle
-after the parse enters a new block.
+Dispatch and the near compare tell live searches by the lowest bit of their
+block (position bit 6). A search that the parse has just passed holds the
+block before the live search of its index. A search passed more than a block
+ago can still be picked. A lane then drops it as passed, and a near result
+for it is never read.
 
 When a search's copy reached the compare's limit of 12 residuals, the
 selector extends it by reading two source words a cycle through the window
@@ -669,10 +670,11 @@ insert to the searches and walks of its hash, one cycle after the commit:
   directly from the lookahead (the near compare), one search a cycle, with
   the same accept function. It becomes the best when it is accepted and its
   length is at least the best length.
-  The search counts as finished from the compare on. Its new length,
-  distance and candidate count are written one cycle later, and until then
-  the step decision and the next insert read them from the near result
-  register. Every search that waits for the near compare holds the newest
+  The search counts as finished from the compare on. The compare registers
+  the matched length and the distance, and the limit test and the choice
+  of the best follow in the next cycle. The new length, distance and
+  candidate count are written then, and until they are written the step
+  decision and the next insert read them from the near result register. Every search that waits for the near compare holds the newest
   insert as its start, so the compare takes the distance from the insert
   register.
 * A finished search with eight candidates is walked again from the insert.

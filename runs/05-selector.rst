@@ -15,8 +15,8 @@ search's length register:
 Behind it came the lanes' ranked results through a per-search mux of all
 nine walk contexts into the search lengths and distances (about 700
 endpoints), the extension compare from the window data into the parse
-position, and the extension request through the crossbar grant back into
-the issue pointer.
+position, the extension request through the crossbar grant back into the
+issue pointer, and the dispatch picks.
 
 Changes
 -------
@@ -36,19 +36,24 @@ and the workload rate went from 1.5445 to 1.5232. The issue check steps
 registered word offsets along with the issue pointer instead of subtracting
 from the copy source.
 
-A better near result, and the candidate count that comes with it, are
-written into the search one cycle after the compare. In between, the step
-decision and the next insert read them from the near result register. The
-near distance subtracts the newest insert, which every waiting search holds
-as its start (an assertion in the RTL checks this). The block after the
-parse block is registered one cycle behind the parse position. A search
-stores only position bits [15:6], a step queue entry holds 40 bits instead
-of 88, and lookahead word picks rotate the word list instead of adding to
-the word index.
+The near compare now only picks, reads and compares in its cycle. The
+matched length, the distance, the limit and the previous best are
+registered. The limit test, the better decision and the writes into the
+search follow one cycle later, and in between the step decision and the
+next insert read them from those registers. The near distance subtracts the
+newest insert, which every waiting search holds as its start (an assertion
+in the RTL checks this).
 
-Apart from the result buses, the extension stage and the registered next
-block, every change kept the cycle behaviour exactly. Every rate of the
-front-end unit bench was unchanged after each of them.
+Dispatch and the near compare pick searches by the lowest block bit instead
+of the ten-bit live test. A search that the parse has just passed holds the
+block before the live one of its index. Only the search at the parse index
+still compares its whole block. A search stores only position bits [15:6],
+a step queue entry holds 40 bits instead of 88, and lookahead word picks
+rotate the word list instead of adding to the word index.
+
+Only the result buses and the extension stage change the cycle behaviour
+by design. The other changes left every rate of the front-end unit bench
+unchanged, and the bench rates as well.
 
 Results
 -------
@@ -113,29 +118,58 @@ their TNS and the worst slack among them. The rates are the bench figures
      - -475 ps / -498 ns / 4,018
      - 941 / -131 ns / -475 ps
      - 1.5232 / 0.681
-   * - 4b48a5e next block
+   * - 4b48a5e near start
      - 125,179
      - 24,739
      - 32,409
      - -429 ps / -608 ns / 4,801
      - 1,199 / -176 ns / -429 ps
      - 1.5232 / 0.681
+   * - cd74f8e near judgement
+     - 125,123
+     - 24,758
+     - not measured
+     - -371 ps / -487 ns / 3,557
+     - 1,119 / -108 ns / -371 ps
+     - 1.5232 / 0.681
+   * - 03b57e6 near pick
+     - 125,683
+     - 24,758
+     - not measured
+     - -279 ps / -350 ns / 4,030
+     - 987 / -86 ns / -279 ps
+     - 1.5232 / 0.681
+   * - 8c9d0c9 block bit picks
+     - 125,520
+     - 24,758
+     - not measured
+     - -333 ps / -342 ns / 3,567
+     - 942 / -79 ns / -272 ps
+     - 1.5232 / 0.681
+   * - 297711b parse match
+     - 125,721
+     - 24,738
+     - 30,359
+     - -196 ps / -126 ns / 2,246
+     - 622 / -27 ns / -196 ps
+     - 1.5232 / 0.681
 
 The coder figure stayed at 0.9845 throughout. Under a 5 ns clock the selector
-alone went from 34,669 to 29,538 cells. At 4b48a5e the worst path still
-starts at the parse position, but it now ends at the near result register:
+alone went from 34,669 to 28,568 cells, and its registers from 4,337 to 4,146. At 297711b the worst selector
+path still starts at the parse position and ends at the near result
+register. The dispatch picks follow at -158 ps:
 
 ::
 
-    Startpoint: u_front_end.u_selector.resolved[12]$_SDFFE_PP0P_
-    Endpoint: u_front_end.u_selector.near_load$_SDFF_PP0_
-                            -428.8   slack (VIOLATED)
+    Startpoint: u_front_end.u_selector.resolved[6]$_SDFFE_PP0P_
+    Endpoint: u_front_end.u_selector.near_load_length[2]$_DFFE_PP_
+                            -196.0   slack (VIOLATED)
 
-At 4b48a5e the front-end unit bench passed all 125 runs and the bench all 16.
-The placed netlist is equivalent to the RTL (``make equiv``, both steps).
-In the mutant draws, 'all' caught 26 of 30 and 'control' 17 of 20, against
-25 and 16 before. The draw follows the changed selector source, so the
-gain is partly a different draw. The pending row for 'all' now fails the
+At 297711b the front-end unit bench passed all 125 runs and the bench all
+16. The placed netlist is equivalent to the RTL (``make equiv``, both
+steps). In the mutant draws, 'all' caught 26 of 30 and 'control' 17 of 20,
+against 25 and 16 before. The draw follows the changed selector source, so
+the gain is partly a different draw. The pending row for 'all' now fails the
 check because nothing fails under it.
 
 Not taken, failed and unchecked
@@ -144,15 +178,17 @@ Not taken, failed and unchecked
 A near compare split over two cycles, with the pick registered ahead of the
 compare, took the workload rate to 1.452. A search of the same hash just
 ahead of the parse position starts to wait in the insert cycle, and the
-parse reaches it before its compare ends. It was reverted.
+parse reaches it before its compare ends. It was reverted. Dispatch with no
+live test at all gave 1.5112, because passed searches took contexts. The
+block bit test replaced it. A priority encoder written as a tree of pairs
+placed worse than the scan form (selector worst -367 against -279 ps) and
+was not kept.
 
-The goals are not met. The selector's worst placed path is -429 ps against
--50 ps. It runs through the near pick, lookahead read and compare, and the
-dispatch field picks are at -270 to -384 ps. The selector alone is 17% smaller
-at 1 ns (15% under the relaxed clock) against a goal of a third. About 10,900
-of its cells are the five lookahead reads and about 190 a search are the
-four read ports of the search table. A larger cut needs fewer searches or
-one dispatch a cycle, and both cost rate in earlier runs.
+The goals are not met. The selector's worst placed path is -196 ps against
+-50 ps. The selector alone is 22% smaller at 1 ns (18% under the relaxed
+clock) against a goal of a third. About 10,900 of its cells are the five lookahead reads, and about 190
+per search are the four read ports of the search table. A larger cut needs
+fewer searches or one dispatch a cycle, and both cost rate in earlier runs.
 
 Placement moved the same unchanged paths by up to about 190 ps between
 runs of changed netlists. For example, the lanes' ranked distance into the
