@@ -418,7 +418,7 @@ module selector #(
     // Source words are compared once each and in order, so only the first one holds
     // residuals that the copy of twelve already covers. The compare therefore masks below
     // 12 rather than below the parse position, and its result is applied a cycle later.
-    logic [1:0]  check_valid;
+    logic        check_valid;
     logic        check_tag;
     logic [13:0] check_word;
     logic        check_any;
@@ -463,7 +463,7 @@ module selector #(
         logic [8:0] length_now;
         logic       extended;
         length_now     = 9'(16'(resolved - extend_start));
-        third_use      = extend_active && check_valid[0] && check_tag == extend_tag
+        third_use      = extend_active && check_valid && check_tag == extend_tag
                          && check_word == 14'(16'(resolved - {3'd0, extend_distance}) >> 2);
         extended       = third_use && check_any;
         compare_length = extended ? check_length : length_now;
@@ -478,11 +478,11 @@ module selector #(
             extend_tag    <= 1'b0;
             second_valid  <= 2'b00;
             third_valid   <= 2'b00;
-            check_valid   <= 2'b00;
+            check_valid   <= 1'b0;
         end else begin
             second_valid <= select_request & select_grant & {select_grant[0], 1'b1};
             third_valid  <= second_valid;
-            check_valid  <= third_valid;
+            check_valid  <= third_valid[0];
             if (step_extend) begin
                 extend_active <= 1'b1;
                 extend_tag    <= !extend_tag;
