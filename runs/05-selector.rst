@@ -153,11 +153,19 @@ their TNS and the worst slack among them. The rates are the bench figures
      - -196 ps / -126 ns / 2,246
      - 622 / -27 ns / -196 ps
      - 1.5232 / 0.681
+   * - fa93bbf compare valid bit
+     - 125,190
+     - 24,738
+     - not measured
+     - -334 ps / -373 ns / 2,950
+     - 771 / -54 ns / -334 ps
+     - 1.5232 / 0.681
 
-The coder figure stayed at 0.9845 throughout. Under a 5 ns clock the selector
-alone went from 34,669 to 28,568 cells, and its registers from 4,337 to 4,146. At 297711b the worst selector
-path still starts at the parse position and ends at the near result
-register. The dispatch picks follow at -158 ps:
+The coder figure stayed at 0.9845 throughout. Under a 5 ns clock the
+selector alone went from 34,669 to 28,568 cells, and its registers from
+4,337 to 4,146. At 297711b the worst selector path still starts at the parse
+position and ends at the near result register. The dispatch picks follow at
+-158 ps:
 
 ::
 
@@ -165,12 +173,17 @@ register. The dispatch picks follow at -158 ps:
     Endpoint: u_front_end.u_selector.near_load_length[2]$_DFFE_PP_
                             -196.0   slack (VIOLATED)
 
-At 297711b the front-end unit bench passed all 125 runs and the bench all
-16. The placed netlist is equivalent to the RTL (``make equiv``, both
-steps). In the mutant draws, 'all' caught 26 of 30 and 'control' 17 of 20,
-against 25 and 16 before. The draw follows the changed selector source, so
-the gain is partly a different draw. The pending row for 'all' now fails the
-check because nothing fails under it.
+The last step drops a compare-stage valid bit that nothing read and that
+synthesis had already removed, so the registers did not change. Its
+placement put the same near path at -334 ps, which gives the size of the
+placement spread on unchanged logic.
+
+At 297711b and at fa93bbf the front-end unit bench passed all 125 runs, the
+bench all 16, and the placed netlist is equivalent to the RTL (``make
+equiv``, both steps). In the mutant draws at both commits, 'all' caught 26
+of 30 and 'control' 17 of 20, against 25 and 16 before. The draw follows the
+changed selector source, so the gain is partly a different draw. The
+pending row for 'all' now fails the check because nothing fails under it.
 
 Not taken, failed and unchecked
 -------------------------------
@@ -184,8 +197,8 @@ block bit test replaced it. A priority encoder written as a tree of pairs
 placed worse than the scan form (selector worst -367 against -279 ps) and
 was not kept.
 
-The goals are not met. The selector's worst placed path is -196 ps against
--50 ps. The selector alone is 22% smaller at 1 ns (18% under the relaxed
+The goals are not met. The selector's worst placed path is -196 ps at
+297711b and -334 ps at fa93bbf against -50 ps. The selector alone is 22% smaller at 1 ns (18% under the relaxed
 clock) against a goal of a third. About 10,900 of its cells are the five lookahead reads, and about 190
 per search are the four read ports of the search table. A larger cut needs
 fewer searches or one dispatch a cycle, and both cost rate in earlier runs.
