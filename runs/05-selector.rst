@@ -198,10 +198,11 @@ placed worse than the scan form (selector worst -367 against -279 ps) and
 was not kept.
 
 The goals are not met. The selector's worst placed path is -196 ps at
-297711b and -334 ps at fa93bbf against -50 ps. The selector alone is 22% smaller at 1 ns (18% under the relaxed
-clock) against a goal of a third. About 10,900 of its cells are the five lookahead reads, and about 190
-per search are the four read ports of the search table. A larger cut needs
-fewer searches or one dispatch a cycle, and both cost rate in earlier runs.
+297711b and -334 ps at fa93bbf against -50 ps. The selector alone is 22%
+smaller at 1 ns (18% under the relaxed clock) against a goal of a third.
+About 10,900 of its cells are the five lookahead reads, and about 190 per
+search are the four read ports of the search table. A larger cut needs fewer
+searches or one dispatch a cycle, and both cost rate in earlier runs.
 
 Placement moved the same unchanged paths by up to about 190 ps between
 runs of changed netlists. For example, the lanes' ranked distance into the
