@@ -110,12 +110,30 @@ module selector #(
         symbol_at = ring[{position[5:0], 4'd0} +: 16];
     endfunction
 
+    // pick the word at a ring word index plus a fixed step
+    // The step rotates the list of words rather than adding to the index, so every pick
+    // of one read shares the decode of the index and carries no adder.
+    function automatic logic [63:0] word_at(input logic [1023:0] ring, input logic [3:0] word, input int step);
+        logic [63:0] rotated [0:15];
+        for (int i = 0; i < 16; i++)
+            rotated[i] = ring[((i + step) % 16) * 64 +: 64];
+        word_at = rotated[word];
+    endfunction
+
     // fetch twelve residuals from an even position by whole words
     function automatic logic [191:0] twelve_at(input logic [1023:0] ring, input logic [15:0] position);
         logic [255:0] words;
         for (int k = 0; k < 4; k++)
-            words[k * 64 +: 64] = ring[{position[5:2] + 4'(k), 6'd0} +: 64];
+            words[k * 64 +: 64] = word_at(ring, position[5:2], k);
         twelve_at = position[1] ? words[223:32] : words[191:0];
+    endfunction
+
+    // fetch eight residuals from an even position by whole words
+    function automatic logic [127:0] eight_at(input logic [1023:0] ring, input logic [15:0] position);
+        logic [191:0] words;
+        for (int k = 0; k < 3; k++)
+            words[k * 64 +: 64] = word_at(ring, position[5:2], k);
+        eight_at = position[1] ? words[159:32] : words[127:0];
     endfunction
 
     // split the entries at the parse position, the upper part being older
@@ -134,16 +152,15 @@ module selector #(
 
     // search table
     logic [2:0]  entry_state    [0:SEARCHES-1];
+    logic [14-INDEX_BITS:0] entry_block [0:SEARCHES-1];
     logic [15:0] entry_position [0:SEARCHES-1];
     logic [10:0] entry_hash     [0:SEARCHES-1];
     logic [15:0] entry_start    [0:SEARCHES-1];
-    logic [CONTEXT_BITS-1:0] entry_context [0:SEARCHES-1];
     logic [3:0]  entry_length   [0:SEARCHES-1];
     logic [12:0] entry_distance [0:SEARCHES-1];
     logic [3:0]  entry_left     [0:SEARCHES-1];
     logic [12:0] entry_limit    [0:SEARCHES-1];
     logic [3:0]  entry_count    [0:SEARCHES-1];
-    logic [SEARCHES-1:0] entry_live;
 
     // parse position
     logic [31:0] offset;
@@ -156,15 +173,18 @@ module selector #(
     logic        group_end;
     logic [INDEX_BITS-1:0] index;
     logic        entry_match;
+    logic        parse_done;
+    logic [3:0]  parse_length;
+    logic [12:0] parse_distance;
 
     // output queue
-    logic [87:0] out_entry [0:3];
+    logic [39:0] out_entry [0:3];
     logic [1:0]  out_head;
     logic [1:0]  out_tail;
     logic [2:0]  out_count;
     logic        out_space;
     logic        out_push;
-    logic [87:0] out_word;
+    logic [39:0] out_word;
     logic        out_pop;
 
     // step decision
@@ -199,11 +219,17 @@ module selector #(
     logic [15:0] compare_last;
     logic        extend_finish;
     logic [15:0] extend_prev_symbol;
-    logic [191:0] target_side;
+    logic [127:0] target_side;
 
     // group bookkeeping
     logic [15:0] groups_total;
     logic [15:0] groups_sent;
+
+    // keep only the upper position bits of a search, its index giving the rest
+    always_comb begin
+        for (int e = 0; e < SEARCHES; e++)
+            entry_position[e] = {entry_block[e], INDEX_BITS'(e), 1'b0};
+    end
 
     assign resolved_even  = {resolved[15:1], 1'b0};
     assign resolved_word  = resolved[15:2];
@@ -212,24 +238,59 @@ module selector #(
     assign word_ready     = (write_word != resolved_word);
     assign group_end      = group_valid && (offset == group_length);
     assign index          = resolved[INDEX_BITS:1];
-    assign entry_match    = entry_live[index];
     assign out_space      = (out_count <= 3'd2);
 
-    // find the live searches by their upper position bits
-    // An entry's index is its position bits [INDEX_BITS:1], so it is live when its
-    // upper bits are those of the one position with that index in the next 2 * SEARCHES.
+    // match the search at the parse index by its upper position bits
+    // An entry's index is its position bits [INDEX_BITS:1], so the entry at the parse
+    // index holds the parse position when its upper bits are the parse block.
     logic [SEARCHES-1:0]    parse_upper;
     logic [14-INDEX_BITS:0] parse_block;
-    logic [14-INDEX_BITS:0] next_block;
 
     assign parse_upper = from_parse(index);
     assign parse_block = resolved[15:INDEX_BITS+1];
-    assign next_block  = parse_block + 1'b1;
+    assign entry_match = entry_state[index] != STATE_FREE && entry_block[index] == parse_block;
+
+    // tell live searches from the ones just passed by the lowest block bit
+    // Dispatch and the near compare pick by this test alone. A search passed more than
+    // a block ago can slip through, and then a lane drops it or its result goes unread.
+    logic [SEARCHES-1:0] entry_recent;
 
     always_comb begin
         for (int e = 0; e < SEARCHES; e++)
-            entry_live[e] = (entry_state[e] != STATE_FREE)
-                            && entry_position[e][15:INDEX_BITS+1] == ((INDEX_BITS'(e) < index) ? next_block : parse_block);
+            entry_recent[e] = entry_block[e][0] == (parse_block[0] ^ !parse_upper[e]);
+    end
+
+    // take a result still on its bus for the search at the parse position
+    logic [1:0]            bus_valid;
+    logic [INDEX_BITS-1:0] bus_entry    [0:1];
+    logic [1:0]            bus_block;
+    logic [3:0]            bus_length   [0:1];
+    logic [12:0]           bus_distance [0:1];
+    logic [3:0]            bus_count    [0:1];
+    logic [SEARCHES-1:0]   restart_seen;
+    logic [1:0]            bus_parse;
+    logic                  parse_result;
+    logic                  near_load;
+    logic                  near_count;
+    logic                  near_done;
+    logic [INDEX_BITS-1:0] near_load_entry;
+    logic [3:0]            near_load_length;
+    logic [12:0]           near_load_distance;
+    logic [15:0]           near_load_span;
+    logic [12:0]           near_load_limit;
+    logic [3:0]            near_load_best;
+    logic                  near_parse;
+
+    always_comb begin
+        for (int k = 0; k < 2; k++)
+            bus_parse[k] = bus_valid[k] && bus_entry[k] == index && bus_block[k] == resolved[INDEX_BITS + 1];
+        parse_result   = (|bus_parse) && entry_state[index] == STATE_WALK && !restart_seen[index];
+        parse_done     = entry_state[index] == STATE_DONE || parse_result;
+        near_parse     = near_load && near_load_entry == index;
+        parse_length   = parse_result ? (bus_parse[1] ? bus_length[1] : bus_length[0])
+                         : near_parse ? near_load_length : entry_length[index];
+        parse_distance = parse_result ? (bus_parse[1] ? bus_distance[1] : bus_distance[0])
+                         : near_parse ? near_load_distance : entry_distance[index];
     end
 
     // decide the step at the parse position
@@ -241,13 +302,13 @@ module selector #(
         offset_next   = offset;
         previous_next = previous;
         out_push      = 1'b0;
-        out_word      = 88'd0;
+        out_word      = 40'd0;
         group_pop     = 1'b0;
         if (!extend_active && out_space && !clearing) begin
             if (group_end) begin
                 step_take   = 1'b1;
                 out_push    = 1'b1;
-                out_word    = {KIND_END, 16'd0, 16'd0, 9'd0, 13'd0, group_length};
+                out_word    = {KIND_END, 6'd0, group_length};
                 group_pop   = 1'b1;
                 step_next   = resolved + {14'd0, 2'(-resolved[1:0])};
                 offset_next = 32'd0;
@@ -255,32 +316,32 @@ module selector #(
             end else if (word_ready && resolved[0]) begin
                 step_take   = 1'b1;
                 out_push    = 1'b1;
-                out_word    = {KIND_LITERAL, current_symbol, previous, 9'd0, 13'd0, 32'd0};
+                out_word    = {KIND_LITERAL, previous, 6'd0, current_symbol};
                 step_next   = resolved + 16'd1;
                 offset_next = offset + 32'd1;
                 previous_next = current_symbol;
             end else if (word_ready && entry_match && entry_state[index] == STATE_NOHASH) begin
                 step_take   = 1'b1;
                 out_push    = 1'b1;
-                out_word    = {KIND_LITERAL, current_symbol, previous, 9'd0, 13'd0, 32'd0};
+                out_word    = {KIND_LITERAL, previous, 6'd0, current_symbol};
                 step_next   = resolved + 16'd1;
                 offset_next = offset + 32'd1;
                 previous_next = current_symbol;
-            end else if (word_ready && entry_match && entry_state[index] == STATE_DONE) begin
+            end else if (word_ready && entry_match && parse_done) begin
                 step_take   = 1'b1;
                 step_insert = 1'b1;
-                if (entry_length[index] == 4'd0) begin
+                if (parse_length == 4'd0) begin
                     out_push    = 1'b1;
-                    out_word    = {KIND_LITERAL, current_symbol, previous, 9'd0, 13'd0, 32'd0};
+                    out_word    = {KIND_LITERAL, previous, 6'd0, current_symbol};
                     step_next   = resolved + 16'd1;
                     offset_next = offset + 32'd1;
                     previous_next = current_symbol;
-                end else if (entry_length[index] != 4'd12) begin
+                end else if (parse_length != 4'd12) begin
                     out_push    = 1'b1;
-                    out_word    = {KIND_COPY, 16'd0, previous, 5'd0, entry_length[index], entry_distance[index], 32'd0};
-                    step_next   = resolved + 16'(entry_length[index]);
-                    offset_next = offset + 32'(entry_length[index]);
-                    previous_next = ahead_symbols[(entry_length[index] - 4'd1) * 16 +: 16];
+                    out_word    = {KIND_COPY, previous, 5'd0, parse_length, parse_distance};
+                    step_next   = resolved + 16'(parse_length);
+                    offset_next = offset + 32'(parse_length);
+                    previous_next = ahead_symbols[(parse_length - 4'd1) * 16 +: 16];
                 end else begin
                     step_extend = 1'b1;
                     step_next   = resolved + 16'd12;
@@ -290,7 +351,7 @@ module selector #(
         end
         if (extend_finish) begin
             out_push      = 1'b1;
-            out_word      = {KIND_COPY, 16'd0, extend_prev, compare_length, extend_distance, 32'd0};
+            out_word      = {KIND_COPY, extend_prev, compare_length, extend_distance};
             step_next     = extend_start + 16'(compare_length);
             offset_next   = extend_offset + 32'(compare_length);
             previous_next = compare_last;
@@ -337,17 +398,16 @@ module selector #(
     end
 
     // read two source words a cycle, the second only behind the first
+    // The offset of the next word from the copy source and the last lookahead word that
+    // it needs step along with the issue, which keeps the issue check free of adders.
+    logic [15:0] issue_offset;
+    logic [13:0] issue_target;
+
     always_comb begin
-        logic [13:0] word;
-        logic [15:0] first_offset;
-        logic [15:0] last_needed;
-        for (int k = 0; k < 2; k++) begin
-            word         = extend_issue + 14'(k);
-            first_offset = {word, 2'b00} - extend_source;
-            last_needed  = {word, 2'b00} + 16'd3 + {3'd0, extend_distance};
-            extend_issue_ok[k] = extend_active && first_offset < {7'd0, extend_limit}
-                                 && (extend_known || 14'(last_needed[15:2] - resolved_word) < 14'(extend_written - resolved_word));
-        end
+        for (int k = 0; k < 2; k++)
+            extend_issue_ok[k] = extend_active && issue_offset + 16'(4 * k) < {7'd0, extend_limit}
+                                 && (extend_known
+                                     || 14'(issue_target + 14'(k) - resolved_word) < 14'(extend_written - resolved_word));
     end
 
     assign third_data     = select_read_data;
@@ -355,30 +415,61 @@ module selector #(
     assign select_word    = {extend_issue + 14'd1, extend_issue};
 
     // compare up to two source words against the lookahead
-    always_comb begin
+    // Source words are compared once each and in order, so only the first one holds
+    // residuals that the copy of twelve already covers. The compare therefore masks below
+    // 12 rather than below the parse position, and its result is applied a cycle later.
+    logic        check_valid;
+    logic        check_tag;
+    logic [13:0] check_word;
+    logic        check_any;
+    logic        check_run;
+    logic        check_full;
+    logic [8:0]  check_length;
+    logic [15:0] check_last;
+
+    always_ff @(posedge core_clk) begin
         logic        run;
+        logic        any;
         logic [15:0] relative;
-        logic [8:0]  length_now;
-        length_now     = 9'(16'(resolved - extend_start));
-        target_side    = twelve_at(ring_data, {third_word, 2'b00} + {3'd0, extend_distance});
-        compare_length = length_now;
-        compare_last   = extend_prev_symbol;
-        run            = 1'b1;
+        logic [8:0]  length;
+        logic [15:0] last;
+        run    = 1'b1;
+        any    = 1'b0;
+        length = 9'd0;
+        last   = 16'd0;
         for (int q = 0; q < 8; q++) begin
             relative = {third_word, 2'b00} + 16'(q) - extend_source;
-            if (third_valid[q / 4] && relative >= {7'd0, length_now} && relative < {7'd0, extend_limit}) begin
+            if (third_valid[q / 4] && relative >= 16'd12 && relative < {7'd0, extend_limit}) begin
                 if (run && third_data[q * 16 +: 16] == target_side[q * 16 +: 16]) begin
-                    compare_length = 9'(relative + 16'd1);
-                    compare_last   = third_data[q * 16 +: 16];
+                    any    = 1'b1;
+                    length = 9'(relative + 16'd1);
+                    last   = third_data[q * 16 +: 16];
                 end else begin
                     run = 1'b0;
                 end
             end
         end
-        third_use     = extend_active && third_valid[0] && third_tag == extend_tag
-                        && third_word == 14'(16'(extend_source + {7'd0, length_now}) >> 2);
-        compare_stop  = !run || compare_length == extend_limit;
-        extend_finish = extend_active && ((third_use && compare_stop) || length_now == extend_limit);
+        check_tag    <= third_tag;
+        check_word   <= third_word;
+        check_any    <= any;
+        check_run    <= run;
+        check_full   <= (length == extend_limit);
+        check_length <= length;
+        check_last   <= last;
+    end
+
+    // apply the compared words when they continue the copy
+    always_comb begin
+        logic [8:0] length_now;
+        logic       extended;
+        length_now     = 9'(16'(resolved - extend_start));
+        third_use      = extend_active && check_valid && check_tag == extend_tag
+                         && check_word == 14'(16'(resolved - {3'd0, extend_distance}) >> 2);
+        extended       = third_use && check_any;
+        compare_length = extended ? check_length : length_now;
+        compare_last   = extended ? check_last : extend_prev_symbol;
+        compare_stop   = !check_run || (check_any && check_full);
+        extend_finish  = extend_active && ((third_use && compare_stop) || length_now == extend_limit);
     end
 
     always_ff @(posedge core_clk) begin
@@ -387,9 +478,11 @@ module selector #(
             extend_tag    <= 1'b0;
             second_valid  <= 2'b00;
             third_valid   <= 2'b00;
+            check_valid   <= 1'b0;
         end else begin
             second_valid <= select_request & select_grant & {select_grant[0], 1'b1};
             third_valid  <= second_valid;
+            check_valid  <= third_valid[0];
             if (step_extend) begin
                 extend_active <= 1'b1;
                 extend_tag    <= !extend_tag;
@@ -403,14 +496,21 @@ module selector #(
         if (step_extend) begin
             extend_start       <= resolved;
             extend_offset      <= offset;
-            extend_distance    <= entry_distance[index];
-            extend_source      <= resolved - {3'd0, entry_distance[index]};
-            extend_issue       <= 14'(16'(resolved - {3'd0, entry_distance[index]} + 16'd12) >> 2);
+            extend_distance    <= parse_distance;
+            extend_source      <= resolved - {3'd0, parse_distance};
+            extend_issue       <= 14'(16'(resolved - {3'd0, parse_distance} + 16'd12) >> 2);
+            issue_offset       <= 16'd12 - 16'(2'(resolved[1:0] - parse_distance[1:0]));
+            // The parse position and every distance are even here, so the first word's last
+            // lookahead word reduces to (resolved + 12 + 2 * distance[1]) / 4.
+            issue_target       <= 14'(16'(resolved + {14'd3, parse_distance[1], 1'b0}) >> 2);
             extend_prev        <= previous;
             extend_prev_symbol <= ahead_symbols[191:176];
         end else begin
-            if (select_request[0] && select_grant[0])
+            if (select_request[0] && select_grant[0]) begin
                 extend_issue <= extend_issue + ((select_request[1] && select_grant[1]) ? 14'd2 : 14'd1);
+                issue_offset <= issue_offset + ((select_request[1] && select_grant[1]) ? 16'd8 : 16'd4);
+                issue_target <= issue_target + ((select_request[1] && select_grant[1]) ? 14'd2 : 14'd1);
+            end
             if (third_use)
                 extend_prev_symbol <= compare_last;
         end
@@ -418,6 +518,7 @@ module selector #(
         second_word <= extend_issue;
         third_tag   <= second_tag;
         third_word  <= second_word;
+        target_side <= eight_at(ring_data, {second_word, 2'b00} + {3'd0, extend_distance});
     end
 
     // queue the steps
@@ -453,12 +554,18 @@ module selector #(
     end
 
     assign step_valid    = (out_count != 3'd0);
-    assign step_kind     = out_entry[out_head][87:86];
-    assign step_symbol   = out_entry[out_head][85:70];
-    assign step_prev     = out_entry[out_head][69:54];
-    assign step_length   = out_entry[out_head][53:45];
-    assign step_distance = out_entry[out_head][44:32];
-    assign step_count    = out_entry[out_head][31:0];
+    // unpack the queued step
+    // A queue entry holds the kind and 38 bits: the previous residual and either the
+    // literal or the copy's length and distance, or else the group end's count across both.
+    logic [39:0] out_head_word;
+
+    assign out_head_word = out_entry[out_head];
+    assign step_kind     = out_head_word[39:38];
+    assign step_symbol   = (step_kind == KIND_LITERAL) ? out_head_word[15:0] : 16'd0;
+    assign step_prev     = (step_kind == KIND_END) ? 16'd0 : out_head_word[37:22];
+    assign step_length   = (step_kind == KIND_COPY) ? out_head_word[21:13] : 9'd0;
+    assign step_distance = (step_kind == KIND_COPY) ? out_head_word[12:0] : 13'd0;
+    assign step_count    = (step_kind == KIND_END) ? out_head_word[31:0] : 32'd0;
 
     // stay busy until the last group end is sent
     always_ff @(posedge core_clk) begin
@@ -493,7 +600,7 @@ module selector #(
 
     always_comb begin
         for (int e = 0; e < SEARCHES; e++)
-            ready_entries[e] = entry_live[e] && entry_state[e] == STATE_READY;
+            ready_entries[e] = entry_recent[e] && entry_state[e] == STATE_READY;
         ready_upper     = ready_entries & parse_upper;
         ready_lower     = ready_entries & ~parse_upper;
         upper_rest      = ready_upper & (ready_upper - 1'b1);
@@ -639,7 +746,7 @@ module selector #(
     always_comb begin
         logic run;
         for (int e = 0; e < SEARCHES; e++)
-            near_entries[e] = entry_live[e] && entry_state[e] == STATE_NEAR;
+            near_entries[e] = entry_recent[e] && entry_state[e] == STATE_NEAR;
         near_upper = near_entries & parse_upper;
         near_found = |near_entries;
         near_entry = (|near_upper) ? first_set(near_upper) : first_set(near_entries);
@@ -653,14 +760,49 @@ module selector #(
             else
                 run = 1'b0;
         end
-        near_distance = entry_position[near_entry] - entry_start[near_entry];
-        near_valid    = near_distance <= {3'd0, entry_limit[near_entry]};
-        near_better   = near_valid && accept(ranked(near_length), near_distance[12:0])
-                        && ranked(near_length) >= ranked(entry_length[near_entry]);
+        // every waiting search took the newest insert as its start, so the insert
+        // register stands in for the picked entry's start
+        near_distance = entry_position[near_entry] - restart_position;
+    end
+
+    // check that every waiting search holds the newest insert as its start
+    always_ff @(posedge core_clk) begin
+        if (!reset && !parse_start && near_found)
+            assert (entry_start[near_entry] == restart_position);
+    end
+
+    // judge and load a near result in the next cycle
+    // The search is finished from the compare on, so in between only the step decision
+    // reads its length and distance, from these registers, and an insert reads its count.
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start)
+            near_done <= 1'b0;
+        else
+            near_done <= near_found;
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (near_found) begin
+            near_load_entry  <= near_entry;
+            near_load_length <= near_length;
+            near_load_span   <= near_distance;
+            near_load_limit  <= entry_limit[near_entry];
+            near_load_best   <= entry_length[near_entry];
+        end
+    end
+
+    always_comb begin
+        near_load_distance = near_load_span[12:0];
+        near_valid         = near_load_span <= {3'd0, near_load_limit};
+        near_better        = near_valid && accept(ranked(near_load_length), near_load_distance)
+                             && ranked(near_load_length) >= ranked(near_load_best);
+        near_load          = near_done && near_better;
+        near_count         = near_done && near_valid;
     end
 
     // take two finished walks a cycle, the others hold their results
     logic [CONTEXT_BITS-1:0] result_start;
+    logic [CONTEXTS-1:0]     result_pick [0:1];
 
     always_ff @(posedge core_clk) begin
         if (reset || parse_start)
@@ -671,17 +813,58 @@ module selector #(
 
     always_comb begin
         logic [1:0] taken;
-        taken         = 2'b00;
-        result_accept = '0;
+        taken          = 2'b00;
+        result_pick[0] = '0;
+        result_pick[1] = '0;
         for (int j = 0; j < CONTEXTS; j++) begin
             int x;
             x = int'(result_start) + j;
             if (x >= CONTEXTS)
                 x = x - CONTEXTS;
-            if (result_valid[x] && !taken[1]) begin
-                taken[1]         = taken[0];
-                taken[0]         = 1'b1;
-                result_accept[x] = 1'b1;
+            if (result_valid[x] && !taken[0]) begin
+                taken[0]          = 1'b1;
+                result_pick[0][x] = 1'b1;
+            end else if (result_valid[x] && !taken[1]) begin
+                taken[1]          = 1'b1;
+                result_pick[1][x] = 1'b1;
+            end
+        end
+        result_accept = result_pick[0] | result_pick[1];
+    end
+
+    // register the two taken results on their buses
+    // Entries load from these registers a cycle after the accept, which keeps the
+    // lanes' ranking trees off the per-entry loads.
+
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start)
+            bus_valid <= 2'b00;
+        else
+            bus_valid <= {|result_pick[1], |result_pick[0]};
+    end
+
+    always_ff @(posedge core_clk) begin
+        for (int k = 0; k < 2; k++) begin
+            logic [15:0] position;
+            logic [3:0]  length;
+            logic [12:0] distance;
+            logic [3:0]  count;
+            position = '0;
+            length   = '0;
+            distance = '0;
+            count    = '0;
+            for (int x = 0; x < CONTEXTS; x++) begin
+                position = position | ({16{result_pick[k][x]}} & result_position[x * 16 +: 16]);
+                length   = length | ({4{result_pick[k][x]}} & result_length[x * 4 +: 4]);
+                distance = distance | ({13{result_pick[k][x]}} & result_distance[x * 13 +: 13]);
+                count    = count | ({4{result_pick[k][x]}} & result_count[x * 4 +: 4]);
+            end
+            if (|result_pick[k]) begin
+                bus_entry[k]    <= position[1 +: INDEX_BITS];
+                bus_block[k]    <= position[INDEX_BITS + 1];
+                bus_length[k]   <= length;
+                bus_distance[k] <= distance;
+                bus_count[k]    <= count;
             end
         end
     end
@@ -691,7 +874,7 @@ module selector #(
         logic        live_update;
         logic [1:0]  alloc_hit;
         logic        restart;
-        logic [CONTEXT_BITS-1:0] walk;
+        logic [1:0]  bus_hit;
         logic        result;
         logic [3:0]  result_len;
         logic [12:0] result_dist;
@@ -699,6 +882,8 @@ module selector #(
         logic [1:0]  capture_hit;
         logic [1:0]  dispatch_hit;
         logic        near_hit;
+        logic        near_counted;
+        logic        count_full;
         logic        result_load;
         logic        start_load;
         logic        count_load;
@@ -706,7 +891,6 @@ module selector #(
         logic [2:0]  state_next;
         logic        alloc_clk;
         logic        start_clk;
-        logic        context_clk;
         logic        count_clk;
         logic        best_clk;
 
@@ -716,24 +900,22 @@ module selector #(
             alloc_hit[1] = alloc_take[1] && alloc_position[17 +: INDEX_BITS] == INDEX_BITS'(e);
             restart = step_insert && e != int'(index) && entry_hash[e] == entry_hash[index]
                       && entry_state[e] >= STATE_HEAD;
-            // take the result of the entry's own walk context
-            // The entry selects by its registered context rather than from the two accepted
-            // results, so only the accept bit waits for the arbitration. An index and the next
-            // position bit tell a search from the one 64 positions later.
-            walk        = entry_context[e];
-            result      = result_accept[walk]
-                          && result_position[walk * 16 + 1 +: INDEX_BITS] == INDEX_BITS'(e)
-                          && result_position[walk * 16 + INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1];
-            result_len  = result_length[walk * 4 +: 4];
-            result_dist = result_distance[walk * 13 +: 13];
-            result_cnt  = result_count[walk * 4 +: 4];
+            for (int b = 0; b < 2; b++)
+                bus_hit[b] = bus_valid[b] && bus_entry[b] == INDEX_BITS'(e)
+                             && bus_block[b] == entry_block[e][0];
+            result      = |bus_hit;
+            result_len  = bus_hit[1] ? bus_length[1] : bus_length[0];
+            result_dist = bus_hit[1] ? bus_distance[1] : bus_distance[0];
+            result_cnt  = bus_hit[1] ? bus_count[1] : bus_count[0];
             for (int b = 0; b < 2; b++)
                 capture_hit[b] = capture_valid[b] && capture_index[b * INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(e)
-                                 && capture_position[b * 16 + INDEX_BITS + 1] == entry_position[e][INDEX_BITS + 1]
+                                 && capture_position[b * 16 + INDEX_BITS + 1] == entry_block[e][0]
                                  && entry_state[e] == STATE_HEAD;
             for (int k = 0; k < 2; k++)
                 dispatch_hit[k] = dispatch_now[k] && chosen_entry[k] == INDEX_BITS'(e);
             near_hit    = near_found && near_entry == INDEX_BITS'(e);
+            near_counted = near_count && near_load_entry == INDEX_BITS'(e);
+            count_full   = near_counted ? entry_count[e] >= 4'd7 : entry_count[e] >= 4'd8;
             result_load = result && entry_state[e] == STATE_WALK;
 
             state_next = entry_state[e];
@@ -742,21 +924,23 @@ module selector #(
             if (|dispatch_hit)
                 state_next = STATE_WALK;
             if (result_load)
-                state_next = STATE_DONE;
+                state_next = restart_seen[e] ? STATE_READY : STATE_DONE;
             if (near_hit)
                 state_next = STATE_DONE;
             else if (step_insert && entry_state[e] == STATE_NEAR)
                 state_next = STATE_READY;
             if (restart) begin
-                if (state_next == STATE_DONE && entry_state[e] == STATE_DONE && entry_count[e] < 4'd8)
+                // a result loading now counts as finished, as it would have been a cycle earlier
+                if (state_next == STATE_DONE && ((entry_state[e] == STATE_DONE && !count_full)
+                                                 || (result_load && result_cnt < 4'd8)))
                     state_next = STATE_NEAR;
                 else if (state_next == STATE_DONE || state_next == STATE_NEAR)
                     state_next = STATE_READY;
             end
 
             start_load = (|capture_hit) || restart;
-            count_load = result_load || (near_hit && near_valid);
-            best_load  = result_load || (near_hit && near_better);
+            count_load = result_load || near_counted;
+            best_load  = result_load || (near_load && near_load_entry == INDEX_BITS'(e));
         end
 
         always_ff @(posedge core_clk) begin
@@ -780,12 +964,12 @@ module selector #(
 
         always_ff @(posedge alloc_clk) begin
             if (alloc_hit[0]) begin
-                entry_position[e] <= alloc_position[15:0];
+                entry_block[e]    <= alloc_position[15:INDEX_BITS+1];
                 entry_hash[e]     <= alloc_hash[10:0];
                 entry_left[e]     <= alloc_left[3:0];
                 entry_limit[e]    <= alloc_limit[12:0];
             end else begin
-                entry_position[e] <= alloc_position[31:16];
+                entry_block[e]    <= alloc_position[31:INDEX_BITS+17];
                 entry_hash[e]     <= alloc_hash[21:11];
                 entry_left[e]     <= alloc_left[7:4];
                 entry_limit[e]    <= alloc_limit[25:13];
@@ -809,16 +993,14 @@ module selector #(
                 entry_start[e] <= capture_start[15:0];
         end
 
-        // note the walk context at dispatch
-        clock_gate u_context_gate (
-            .clk      (core_clk),
-            .enable   (live_update && !(|alloc_hit) && (|dispatch_hit)),
-            .scan_en  (scan_en),
-            .gated_clk(context_clk)
-        );
-
-        always_ff @(posedge context_clk) begin
-            entry_context[e] <= dispatch_hit[1] ? chosen_context[1] : chosen_context[0];
+        // note an insert that meets a result still on its bus
+        // The walk's context was freed by the accept and misses the restart, so the
+        // search is walked again from the insert, as for a result taken with an insert.
+        always_ff @(posedge core_clk) begin
+            if (reset || parse_start)
+                restart_seen[e] <= 1'b0;
+            else
+                restart_seen[e] <= restart;
         end
 
         // count the candidates and keep the best
@@ -845,8 +1027,8 @@ module selector #(
                 entry_length[e]   <= result_len;
                 entry_distance[e] <= result_dist;
             end else begin
-                entry_length[e]   <= near_length;
-                entry_distance[e] <= near_distance[12:0];
+                entry_length[e]   <= near_load_length;
+                entry_distance[e] <= near_load_distance;
             end
         end
     end
