@@ -237,3 +237,57 @@ had a second review of their own yet.
      - moderate
      - Such writes go through fixed slices.
      - Mutant run; runs/03-mutant-readback
+   * - 26
+     - A lane's window request is sent from a register a cycle after its
+       pick. If the compare slot is freed and loaded again in between, the
+       grant and data go to the new compare and give a wrong length.
+     - serious
+     - A request is sent only while its slot holds a valid, unfinished
+       compare, a grant is taken only while that compare is still in use,
+       and a slot is freed only with no read in flight.
+     - Front-end unit bench (collide, worst, stall patterns); every bench
+       run
+   * - 27
+     - With the chain grant registered and used in the loop's second
+       cycle, a candidate could load from a read that lost arbitration, or
+       a restart in the reading cycle could lose its read.
+     - serious
+     - The registered grant gates the candidate load and the restart
+       branch, and a lost read sets the walk's read request again. The loop
+       stays at two cycles.
+     - Front-end unit bench; bench runs ``workload`` and ``worst``
+   * - 28
+     - With walk results taken from two registered result buses, an insert
+       in the accept cycle is lost once the accept frees the walk context,
+       so the search keeps a best copy that misses a late commit.
+     - serious
+     - A per-search flag turns the bus load into a new walk, and a result
+       that loads during an insert counts as finished.
+     - Front-end unit bench (125 runs with stall patterns); every bench run
+   * - 29
+     - With the near compare's load a cycle later, the step at the parse
+       position or the next insert could read a search's old length,
+       distance or count.
+     - serious
+     - The step decision and the insert read the pending near result. An
+       assertion in the selector checks the start position of a near
+       compare, but the benches build without assertions.
+     - Front-end unit bench; bench run ``workload``
+   * - 30
+     - At a group switch in the coder, the final state can be read only in
+       the turn after the group's last token, so a late close or a queued
+       group whose first records are late loses the stream or a turn.
+     - serious
+     - The close rides on the queued group's first token, or goes alone,
+       exactly in the next turn and only when the two-entry closer has
+       room.
+     - Coder unit bench (write stalls of 70 to 90%, read latency 60, resets
+       in mid-pass, empty groups); bench runs ``workload``, ``groups``,
+       ``random`` and ``stalls``
+   * - 31
+     - A lane record's generation count had no reset, so in a four-state
+       simulation from unknown state it stayed unknown, the lanes' results
+       never became valid and the first pass stopped.
+     - moderate (no effect in silicon, where any start value works)
+     - The count is cleared at reset.
+     - Own four-state reset check (``make check-four-state-reset``)
