@@ -7,11 +7,12 @@ export PDK_ROOT ?= /opt/pdk
 include flow/config.mk
 include tools/tools.mk
 
-export FLOW_BUILD THREADS SLOW_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS
+export FLOW_BUILD THREADS SLOW_LIBS FAST_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS
 export FLOW_NETLIST := $(FLOW_BUILD)/synth/synth.v
 export FLOW_SDC
 
 .PHONY: all synth floorplan macros pins grid scan place stitch detail report picture check-floorplan \
+	cts clock-report check-clock-tree check-clock-tree-fails groute route final gds routed-picture signoff \
 	listed-equiv listed-floorplan listed-review model-test sim \
 	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -82,6 +83,39 @@ report: $(FLOW_BUILD)/placed.def
 $(FLOW_BUILD)/placed.def: $(call hashed,flow/report.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/8_detail.odb)
 	$(call layout_step,9_report,report)
 	@cat $(FLOW_BUILD)/reports/timing_summary.txt
+
+# clock tree and repair at both corners
+cts: $(FLOW_BUILD)/9_cts.odb
+$(FLOW_BUILD)/9_cts.odb: $(call hashed,flow/clock_tree.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/8_detail.odb)
+	$(call layout_step,9_cts,clock_tree)
+
+# clock arrivals of the tree and their check
+clock-report: $(FLOW_BUILD)/reports/clock_arrivals.tsv
+$(FLOW_BUILD)/reports/clock_arrivals.tsv: $(call hashed,flow/clock_report.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/9_cts.odb)
+	$(call layout_step,9_clock_report,clock_report)
+
+check-clock-tree: $(FLOW_BUILD)/reports/clock_arrivals.tsv
+	python3 scripts/check_clock_tree.py --arrivals $<
+
+# prove that the check fails on a bad tree
+check-clock-tree-fails:
+	python3 scripts/check_clock_tree.py --expect-failure --arrivals tests/cases/bad_clock_arrivals.tsv
+
+# global route, antennas and timing on the routes
+groute: $(FLOW_BUILD)/10_groute.odb
+$(FLOW_BUILD)/10_groute.odb: $(call hashed,flow/global_route.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/9_cts.odb)
+	$(call layout_step,10_groute,global_route)
+
+# detailed route
+route: $(FLOW_BUILD)/11_route.odb
+$(FLOW_BUILD)/11_route.odb: $(call hashed,flow/detail_route.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/10_groute.odb)
+	$(call layout_step,11_route,detail_route)
+
+# fill, final database, DEF and netlist, and the routed report
+final: $(FLOW_BUILD)/final.def
+$(FLOW_BUILD)/final.def: $(call hashed,flow/final.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/11_route.odb)
+	$(call layout_step,12_final,final)
+	@cat $(FLOW_BUILD)/reports/final_summary.txt $(FLOW_BUILD)/reports/final_timing.txt
 
 picture: $(FLOW_BUILD)/reports/layout.png
 $(FLOW_BUILD)/reports/layout.png: $(call hashed,flow/picture.tcl $(FLOW_BUILD)/placed.def)

@@ -13,11 +13,8 @@ create_clock -name fab_clk -period 2000 [get_ports fab_clk]
 set_clock_uncertainty -setup 50 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
-# test pins
-if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
-    # The flow times the test pins as core inputs with a whole period, so that repair also fixes hold on the scan paths.
-    set_input_delay -clock core_clk 0 [get_ports {scan_en test_mode}]
-} else {
+# test pins held in function
+if {![info exists ::env(SDC_TEST_PINS_FREE)]} {
     # Hold scan_en at 0 because the scan multiplexers only shift in test.
     set_case_analysis 0 [get_ports scan_en]
     # Hold test_mode at 0 because functional operation never enters test.
@@ -43,6 +40,13 @@ set_timing_derate -late -cell_delay 1.10 $memories
 # port budgets against the mean clock arrival
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fab_clk]
+
+# test pins free in the flow
+if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
+    # The flow times the test pins as core inputs with a whole period, so that repair also fixes hold on the scan paths.
+    # The delay counts from the mean register arrival, as the other ports do, or hold would charge them the whole tree.
+    set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
+}
 
 # residual stream
 set_input_delay {*}$core -max 400 [get_ports {s_axis_tvalid s_axis_tdata s_axis_tkeep s_axis_tlast}]

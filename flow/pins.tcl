@@ -40,6 +40,32 @@ set_io_pin_constraint -pin_names [get_ports {s_axis_* core_rst_n}] -region [span
 set_io_pin_constraint -pin_names [get_ports {core_clk fab_clk scan_en test_mode}] -region [span top 0.62 0.70]
 set_io_pin_constraint -pin_names [get_ports m_axi_*] -region [span bottom 0.22 0.78]
 set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out*}] -region [span bottom 0.78 0.92]
-place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+# keep ports off the edge under the macro rows and their pin channels
+# Ports there reach the logic only along the 2 um strip under a row, which overflowed in global routing.
+set core [$block getCoreArea]
+set excluded {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend excluded [$inst getBBox]
+    }
+}
+foreach blockage [$block getBlockages] {
+    lappend excluded [$blockage getBBox]
+}
+set exclusions {}
+foreach box $excluded {
+    set left [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}]
+    set right [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}]
+    if {[$box yMin] <= [$core yMin]} {
+        lappend exclusions -exclude [format "bottom:%.2f-%.2f" $left $right]
+    }
+    if {[$box yMax] >= [$core yMax]} {
+        lappend exclusions -exclude [format "top:%.2f-%.2f" $left $right]
+    }
+}
+puts "pins kept off [expr {[llength $exclusions] / 2}] edge spans"
+place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks \
+    {*}$exclusions
 
 save_step 3_pins

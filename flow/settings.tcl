@@ -42,6 +42,39 @@ set scan_cells {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDF
 # placement
 # Layout adds no SLVT cells, so the SLVT share stays where synthesis put it.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* ICG*}
-set place_density 0.62
+# Cells packed to 62% against the macro corners left global-route overflow there, so the placer spreads them to 55%.
+set place_density 0.55
 set hold_margin 10
 set max_fanout 24
+
+# clock tree
+set corners {slow fast}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+# Estimate clock wires on M5 (19 ohm/um) because the platform's 51 ohm/um overstates the upper layers that the tree uses.
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 60
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_tolerance 15
+set macro_feed_reach {60 150 250}
+set setup_repair_passes 4
+
+# global route
+# Signals start on M2 because M1 holds the cell pins and rails; clock nets stay on M4 and above for their lower resistance.
+set route_signal_layers M2-M7
+set route_clock_layers M4-M7
+# Every layer keeps more capacity than the platform's 0.25, because overall use is under 30% and the last overflow was one track on a few edges beside the macro rows.
+# M4 keeps the most, since the macros block M1 to M4 and horizontal wires beside a row have only M4 and M6 to pass on.
+set route_layer_adjustment {M2 0.15 M3 0.15 M4 0.05 M5 0.1 M6 0.1 M7 0.1}
+
+# detailed route
+set route_bottom_layer M2
+set route_top_layer M7
+set route_iterations 64
+set route_seed 1
+
+# fill and final
+# Fill with plain filler cells only, because decap cells placed after routing can break spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
