@@ -117,6 +117,29 @@ $(FLOW_BUILD)/final.def: $(call hashed,flow/final.tcl $(LAYOUT_COMMON) $(FLOW_BU
 	$(call layout_step,12_final,final)
 	@cat $(FLOW_BUILD)/reports/final_summary.txt $(FLOW_BUILD)/reports/final_timing.txt
 
+# GDS: the final DEF merged with the kit's cell layouts; the macros have none and are drawn from their LEF pins
+gds: $(FLOW_BUILD)/final.gds
+$(FLOW_BUILD)/final.gds: $(call hashed,flow/stream_gds.py flow/config.mk $(FLOW_BUILD)/final.def)
+	@echo "== gds"
+	@start=$$(date +%s); $(PYTHON_EXE) flow/stream_gds.py --def $(FLOW_BUILD)/final.def --tech $(KIT_LAYERS) \
+		--tech-lef $(KIT_TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --abstract $(MACRO_NAMES) \
+		--output $@ > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }; \
+		echo "   gds took $$(( $$(date +%s) - start )) s"
+
+# routed layout picture
+routed-picture: $(FLOW_BUILD)/reports/routed.png
+$(FLOW_BUILD)/reports/routed.png: $(call hashed,flow/routed_picture.tcl $(FLOW_BUILD)/final.def)
+	@echo "== routed picture"
+	$(PICTURE) flow/routed_picture.tcl > $(FLOW_BUILD)/logs/routed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/routed_picture.log; exit 1; }
+
+# whole sign-off on the GDS, then the project's own checks, which run even where sign-off fails
+# Own checks of the routed design join this list: scan shift simulation, four-state reset check, cell and utilization checks.
+SIGNOFF_OWN_CHECKS := check-clock-tree check-clock-tree-fails
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/routed.png
+	@status=0; signoff run signoff/aalst_enc.toml || status=1; \
+		$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || status=1; \
+		exit $$status
+
 picture: $(FLOW_BUILD)/reports/layout.png
 $(FLOW_BUILD)/reports/layout.png: $(call hashed,flow/picture.tcl $(FLOW_BUILD)/placed.def)
 	@echo "== picture"

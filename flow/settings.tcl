@@ -74,7 +74,10 @@ set route_bottom_layer M2
 set route_top_layer M7
 set route_iterations 64
 set route_seed 1
+# Hold margin of the repair on the extracted wires, a little above 0 so that the second route's changes do not reopen the misses.
+set routed_hold_margin 3
 
 # fill and final
 # Fill with plain filler cells only, because decap cells placed after routing can break spacing to the wires.
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour needs fillers of its own implant.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
