@@ -135,10 +135,11 @@ $(FLOW_BUILD)/reports/routed.png: $(call hashed,flow/routed_picture.tcl $(FLOW_B
 # whole sign-off on the GDS, then the project's own checks, which run even where sign-off fails
 # Own checks of the routed design join this list: scan shift simulation, four-state reset check, cell and utilization checks.
 SIGNOFF_OWN_CHECKS := check-clock-tree check-clock-tree-fails
+# Sign-off's exit status is kept in a file, so that no recipe line holds both it and a sub-make, which make -n would run.
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/routed.png
-	@status=0; signoff run signoff/aalst_enc.toml || status=1; \
-		$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || status=1; \
-		exit $$status
+	@signoff run signoff/aalst_enc.toml; echo $$? > $(FLOW_BUILD)/signoff_status
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS)
+	@exit $$(cat $(FLOW_BUILD)/signoff_status)
 
 picture: $(FLOW_BUILD)/reports/layout.png
 $(FLOW_BUILD)/reports/layout.png: $(call hashed,flow/picture.tcl $(FLOW_BUILD)/placed.def)
