@@ -112,12 +112,47 @@ overflow back, also with a margin just under 0. The repair now runs once on
 the extracted routed wires instead. It inserted 2,671 buffers, and the
 changed nets routed again with no violation.
 
+Sign-off on the routed DEF
+--------------------------
+
+``signoff run signoff/aalst_enc.toml --only slack,electrical --out
+build/so-slack -j 2`` read the routed DEF, the GDS and the netlist without
+complaint and took 84 minutes, slowed by other runs on the machine. It
+agrees with the flow at the slow corner within 4 ps.
+
+==================  ===========================  =========================================
+Check               Result                       Worst path
+==================  ===========================  =========================================
+setup, func, SS     -381 ps, 4,014 endpoints     selector into a clock gate's enable
+setup, func, TT     -3.7 ps, 1 endpoint          the same path
+hold, func, FF      -0.09 ps, 1 endpoint         ingress shift path (``SI``)
+hold, shift, SS     -90 ps, 249 endpoints        ``scan_en`` into core flops
+hold, shift, TT     -80 ps, 574 endpoints        ``scan_en`` into core flops
+hold, shift, FF     -76 ps, 1,171 endpoints      ``scan_en`` into core flops
+electrical          every limit met              none
+==================  ===========================  =========================================
+
+Electrical is marked failed only because its open item in
+``signoff/pending`` no longer fails. The shift-mode hold misses come from
+the shift constraints, which time ``scan_en`` from the fabric clock too.
+The fabric tree is about 170 ps shorter than the core tree, and the flow
+times ``scan_en`` from the core clock alone, so repair never saw these
+paths. Adding the fabric-clock delay on ``scan_en`` to the flow's
+constraints was tried. Hold repair then added 580 more buffers, but the
+flow's setup summary fell to -437 ps on 12,517 core endpoints and -96 ps on
+917 fabric endpoints, mostly on the added ``scan_en`` paths. That run was not
+kept and was not read further. The single func-mode hold miss of 0.09 ps
+shows that sign-off's extraction reads slightly less hold than the flow's,
+so a larger margin on the routed repair is needed.
+
 Not run or not checked
 ----------------------
 
-* Sign-off was run with ``--only slack,electrical`` on the routed DEF. Its
-  result is recorded below. The whole sign-off run, with DRC, LVS, power and
-  drop, was not started.
+* The whole sign-off run, with DRC, LVS, power and drop, was not run on
+  purpose. One was started by mistake from ``make -n signoff``, because the
+  recipe then held a sub-make on the same line as the sign-off command. It
+  was stopped after 30 minutes, and the recipe now keeps them on separate
+  lines.
 * The routed netlist was not proved equivalent to the RTL, and the scan
   chains were not simulated on it.
 * The three macros have no layout in the kit. The GDS draws each from its
