@@ -12,7 +12,7 @@ Stages and run times
 --------------------
 
 Times are wall-clock seconds on 6 threads. The placement stages before the
-clock tree take about 35 s together, and synthesis about 40 s.
+clock tree take about 35 s together.
 
 ==========================  =======  ===============================================
 Stage                       Time     Checkpoint
@@ -45,9 +45,8 @@ routed, no repair   170,798  53.0%        -385 / -750          +264       -4.8 /
 routed, final       173,469  53.2%        -385 / -750          +230       +0.9 / +14    0         0
 ==================  =======  ===========  ===================  =========  ============  ========  ====
 
-At the fast corner the core clock meets setup by 184 ps. The 4,380 failing
-endpoints of the core clock lie in the selector and the lanes, as at
-placement. The worst path now ends at a clock gate's enable
+At the fast corner the core clock meets setup by 184 ps. The worst path at
+the slow corner now ends at a clock gate's enable
 (``u_selector.gen_entry[*].u_best_gate.u_icg/ENA``), because the tree
 clocks a gate about 120 ps before its registers, so an enable path loses
 that much beside a register-to-register path.
