@@ -135,11 +135,12 @@ $(FLOW_BUILD)/reports/routed.png: $(call hashed,flow/routed_picture.tcl $(FLOW_B
 	$(PICTURE) flow/routed_picture.tcl > $(FLOW_BUILD)/logs/routed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/routed_picture.log; exit 1; }
 
 # whole sign-off on the GDS, then the project's own checks, which run even where sign-off fails
-# Own checks of the routed design join this list: scan shift simulation, four-state reset check, cell and utilization checks.
-SIGNOFF_OWN_CHECKS := check-clock-tree check-clock-tree-fails
+SIGNOFF_OWN_CHECKS := check-clock-tree check-clock-tree-fails own-checks own-checks-fails
+# Four jobs keep a whole run of this size within the machine's memory.
+SIGNOFF_JOBS ?= 4
 # Sign-off's exit status is kept in a file, so that no recipe line holds both it and a sub-make, which make -n would run.
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/routed.png
-	@signoff run signoff/aalst_enc.toml; echo $$? > $(FLOW_BUILD)/signoff_status
+	@signoff run signoff/aalst_enc.toml -j $(SIGNOFF_JOBS); echo $$? > $(FLOW_BUILD)/signoff_status
 	@$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS)
 	@exit $$(cat $(FLOW_BUILD)/signoff_status)
 
