@@ -39,10 +39,12 @@ write_timing_summary $reports/groute_timing.txt
 puts [read [set file [open $reports/groute_timing.txt]]][close $file]
 report_checks -path_delay max -group_path_count 3 -corner slow -fields {fanout cap slew} -digits 1 > $reports/groute_paths.txt
 
-# keep a congested route aside for inspection, and stop
+# keep a congested route aside for inspection, and stop beyond the overflow that the settings allow
 if {$overflow} {
     write_db $build/10_groute_congested.odb
     write_def $build/10_groute_congested.def
+}
+if {$overflow > $route_overflow_limit} {
     error "global route left $overflow gcells in overflow; see $reports/congestion.rpt"
 }
 

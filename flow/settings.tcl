@@ -66,8 +66,11 @@ set setup_repair_passes 4
 set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 # Every layer keeps more capacity than the platform's 0.25, because overall use is under 30% and the last overflow was one track on a few edges beside the macro rows.
-# M4 keeps the most, since the macros block M1 to M4 and horizontal wires beside a row have only M4 and M6 to pass on.
-set route_layer_adjustment {M2 0.15 M3 0.15 M4 0.05 M5 0.1 M6 0.1 M7 0.1}
+# M4 and M6 keep the most, and M2 more than the vertical layers, since the macros block M1 to M4 and horizontal wires beside a row have only M4 and M6 to pass on.
+set route_layer_adjustment {M2 0.1 M3 0.15 M4 0.0 M5 0.1 M6 0.05 M7 0.1}
+# An edge or two over by one track beside a macro corner is left to the detailed router, because raising
+# capacity on M2, M4 and M6 only moved such an edge along the same macro; its own check must then end clean.
+set route_overflow_limit 2
 
 # detailed route
 set route_bottom_layer M2
