@@ -67,12 +67,40 @@ scheme = "synchroniser"
 from = ["u_core_reset_tree.ready_q", "u_fab_reset_tree.ready_q"]
 reason = "each domain's reset state, registered by its reset tree, into the other domain"
 
-# scan input while the design runs
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "the tester holds scan_in still outside shift, and it reaches only the scan inputs of the first flops of each chain"
+# ports that the design leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_arsize", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+         "m_axi_awburst", "m_axi_awsize", "m_axi_awlen[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "every AXI burst is INCR of 16-byte beats and at most four beats long, so burst type, size and the upper length bits are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]",
+         "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]",
+         "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the register map decodes an 8 KB region of 32-bit words, so the byte bits and the bits above the region are not read"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave treats every transfer alike, so burst kind and protection are not read, and HTRANS[1] alone tells an active transfer from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "the master issues no exclusive access, so only bit 1 (SLVERR or DECERR) of a response is read"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rdata[59]", "m_axi_rdata[60]", "m_axi_rdata[61]", "m_axi_rdata[62]", "m_axi_rdata[63]",
+         "m_axi_rdata[123]", "m_axi_rdata[124]", "m_axi_rdata[125]", "m_axi_rdata[126]", "m_axi_rdata[127]"]
+reason = "bits 31 to 27 of a token record are always 0, and the coder does not read them in the second record of each 64-bit half of a read beat"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no test-only logic reads it: every flop has a synchronous reset or none and the clock gates take scan_en, so test_mode only selects the shift mode's case analysis"
 
 # supply bumps on every other M9 strap, 50 um apart along it
 [power]
