@@ -1,11 +1,13 @@
 Aalst-ENC runs
 ==============
 
-Each row is one run of the flow through detailed placement (``make
-report``), at the slow corner with ideal clocks. No run has reached a clock
-tree or routing yet, so hold is the placed estimate at the slow corner and
-overflow and DRC counts do not exist. Cells are those of synthesis, area the
-the placed standard-cell area without macros (15,235 um2 of macros come on top).
+Each row is one run of the flow. Placed rows come from ``make report`` at
+the slow corner with ideal clocks, so their hold figure is the slow-corner
+estimate. Routed rows come from the routed report (``make final``) with
+extracted wires, setup at the slow corner and hold at the fast corner.
+Cells are those of synthesis, and for routed rows also those of the routed
+netlist, taps and fill left out. The 15,235 um2 of macros are not in the
+area column.
 
 .. list-table::
    :header-rows: 1
@@ -13,54 +15,99 @@ the placed standard-cell area without macros (15,235 um2 of macros come on top).
    * - Commit
      - Stage
      - Lanes
-     - Cells
-     - Placed cell area (um2)
+     - Cells (synthesis / layout)
+     - Cell area (um2)
      - core_clk WNS / TNS (ps / ns)
      - fab_clk WNS (ps)
      - Hold (ps)
+     - Overflow
+     - DRC
      - Record
    * - 4b73484 and later
-     - detailed placement
+     - placed
      - 4
-     - 178,987
+     - 178,987 / n/a
      - 24,472
      - -1,054 / -4,780
      - -7.2
      - +31.4
+     - n/a
+     - n/a
      - 01-first-synthesis
    * - coder rework (1aca67d)
-     - detailed placement
+     - placed
      - 4
-     - 164,297
+     - 164,297 / n/a
      - not recorded
      - -1,117 / -4,817
      - +10.5
      - +28.4
+     - n/a
+     - n/a
      - 02-area-and-clock-gates
    * - 11ed860
-     - detailed placement
+     - placed
      - 3
-     - 127,939
+     - 127,939 / n/a
      - not recorded
      - -683 / -2,112
      - +178.2
      - +35.5
+     - n/a
+     - n/a
      - 04-front-end-timing
    * - 9f4c0ff
-     - detailed placement
+     - placed
      - 3
-     - 128,507
+     - 128,507 / n/a
      - 18,603
      - -572 / -1,083
      - +168.0
      - +30.4
+     - n/a
+     - n/a
      - 04-front-end-timing
    * - 9ed38b1
-     - detailed placement
+     - placed
      - 3
-     - 131,355
+     - 131,355 / n/a
      - 18,957
      - -557 / -982
      - +151.0
      - +30.6
+     - n/a
+     - n/a
      - 04-front-end-timing
+   * - 952b534 (RTL of 9ed38b1)
+     - routed
+     - 3
+     - 131,355 / 173,469
+     - 24,057
+     - -385 / -750
+     - +230
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 08-first-route
+   * - c6bb262
+     - placed
+     - 3
+     - 126,979 / n/a
+     - not recorded
+     - -394 / -310
+     - +146.8
+     - +31.3
+     - n/a
+     - n/a
+     - 05-selector, 06-lanes, 07-coder
+   * - efc591e (RTL of b4a8694)
+     - routed
+     - 3
+     - 126,979 / 167,707
+     - 23,443
+     - -115 / -25
+     - +178
+     - +0.9 (FF)
+     - 1 edge, one track
+     - 0
+     - 09-merged-route
