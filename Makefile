@@ -166,7 +166,7 @@ early: $(FLOW_BUILD)/placed.def
 	signoff run signoff/aalst_enc.toml --early $(FLOW_BUILD)/placed.def
 
 signoff-ci:
-	signoff run signoff/aalst_enc.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/aalst_enc.toml --only lock,design,bench,mutants,coverage -j 8
 
 # own checks, each under its key in signoff/pending
 listed-equiv: $(FLOW_BUILD)/placed.def
@@ -242,8 +242,9 @@ check-floorplan-routed-fails:
 	python3 scripts/check_floorplan.py --routed --expect-failure --def tests/cases/bad_routed_floorplan.def \
 		--chains tests/cases/bad_scan_chains.txt
 
-ci: signoff-ci sim check-floorplan-fails model-test listed-review report
-	$(MAKE) -k -j2 listed-equiv early listed-floorplan
+ci: signoff-ci sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
+	check-four-state-reset model-test listed-review report
+	$(MAKE) -k -j2 listed-equiv early listed-floorplan check-cells
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
