@@ -805,11 +805,10 @@ its first token reaches the bit merge, so only one group waits in a queue
 at a time. An empty group bypasses the slots and goes straight to the
 closer described below.
 
-A slot is busy from the turn that codes a group's first token to the turn
-that codes its last, and it stays busy across the switch to a queued group
-whose first record pair has arrived. ``stat_slots_full`` is 1 in every cycle
-in which all eight slots are busy. A slot that waits for its first records,
-or has no group, is not busy.
+A slot holds a group from the take of its entry until the group's close
+is written, and it holds the next group at once where one is queued.
+``stat_slots_full`` is 1 in every cycle in which all eight slots hold a
+group.
 
 Each slot has a ring of three cells of two records. Token records are read
 as single 16-byte beats, one record pair a read, from the group's top pair

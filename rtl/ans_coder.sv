@@ -149,14 +149,11 @@ module ans_coder (
     logic [SLOTS-1:0][15:0]      ring_group;
 
     logic [SLOTS-1:0] slot_idle;
-    logic [SLOTS-1:0] slot_busy;
 
-    // A slot is busy while it codes a group, and across the switch to a
-    // queued group whose first records are in.
+    // A slot holds a group from its take until the group's close is written.
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
             slot_idle[s] = ~active[s] & ~queued[s] & ~close_pending[s];
-            slot_busy[s] = active[s] | (queued[s] & (cells_ready[s] != 2'd0));
         end
     end
 
@@ -167,7 +164,7 @@ module ans_coder (
         if (reset) begin
             stat_slots_full <= 1'b0;
         end else begin
-            stat_slots_full <= running & (&slot_busy);
+            stat_slots_full <= running & ~|slot_idle;
         end
     end
 

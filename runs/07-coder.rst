@@ -151,3 +151,15 @@ What failed or was not checked
   (0.986 before) and 0.678 at 40 (0.676 before).
 * A spill table-address carry after 65,536 group-table lines is not reached
   by any bench, and a mutant there survives.
+
+Occupancy definition restored
+-----------------------------
+
+The 1.0000 above counted a slot as busy only from its group's first token
+to its last, which leaves out the turns that a slot waits for its first
+records and the turns of a close. That narrower count reaches 1.0 almost by
+construction, so the earlier definition was restored: a slot holds a group
+from the take of its entry until the group's close is written. With the
+same RTL otherwise, ``signoff run --only bench`` then gives
+``coder_tokens_per_cycle`` 0.9981 against the goal of 1.0 (0.9845 at
+dd38881), and the miss stands in ``signoff/pending``.
