@@ -165,8 +165,12 @@ module selector #(
     // parse position
     logic [31:0] offset;
     logic [15:0] previous;
-    logic [15:0] resolved_even;
     logic [13:0] resolved_word;
+    logic [15:0] lookahead_position;
+    logic [15:0] pick_position;
+    logic [15:0] insert_position;
+    logic [15:0] extend_position;
+    logic [INDEX_BITS-1:0] insert_index;
     logic [15:0] current_symbol;
     logic [191:0] ahead_symbols;
     logic        word_ready;
@@ -212,10 +216,12 @@ module selector #(
     logic [1:0]  third_valid;
     logic        third_tag;
     logic [13:0] third_word;
+    logic [15:0] third_base;
     logic [127:0] third_data;
     logic        third_use;
     logic [8:0]  compare_length;
     logic        compare_stop;
+    logic        compare_extended;
     logic [15:0] compare_last;
     logic        extend_finish;
     logic [15:0] extend_prev_symbol;
@@ -231,13 +237,13 @@ module selector #(
             entry_position[e] = {entry_block[e], INDEX_BITS'(e), 1'b0};
     end
 
-    assign resolved_even  = {resolved[15:1], 1'b0};
     assign resolved_word  = resolved[15:2];
-    assign current_symbol = symbol_at(ring_data, resolved);
-    assign ahead_symbols  = twelve_at(ring_data, resolved_even);
+    assign current_symbol = symbol_at(ring_data, lookahead_position);
+    assign ahead_symbols  = twelve_at(ring_data, {lookahead_position[15:1], 1'b0});
     assign word_ready     = (write_word != resolved_word);
     assign group_end      = group_valid && (offset == group_length);
     assign index          = resolved[INDEX_BITS:1];
+    assign insert_index   = insert_position[INDEX_BITS:1];
     assign out_space      = (out_count <= 3'd2);
 
     // match the search at the parse index by its upper position bits
@@ -246,7 +252,7 @@ module selector #(
     logic [SEARCHES-1:0]    parse_upper;
     logic [14-INDEX_BITS:0] parse_block;
 
-    assign parse_upper = from_parse(index);
+    assign parse_upper = from_parse(pick_position[INDEX_BITS:1]);
     assign parse_block = resolved[15:INDEX_BITS+1];
     assign entry_match = entry_state[index] != STATE_FREE && entry_block[index] == parse_block;
 
@@ -257,7 +263,7 @@ module selector #(
 
     always_comb begin
         for (int e = 0; e < SEARCHES; e++)
-            entry_recent[e] = entry_block[e][0] == (parse_block[0] ^ !parse_upper[e]);
+            entry_recent[e] = entry_block[e][0] == (pick_position[INDEX_BITS + 1] ^ !parse_upper[e]);
     end
 
     // take a result still on its bus for the search at the parse position
@@ -349,33 +355,44 @@ module selector #(
                 end
             end
         end
+        // The parse position and the offset have moved by the current length since the
+        // extension started, so only compared words that extend the copy move them.
+        if (compare_extended) begin
+            step_next   = extend_start + 16'(check_length);
+            offset_next = extend_offset + 32'(check_length);
+        end
         if (extend_finish) begin
             out_push      = 1'b1;
             out_word      = {KIND_COPY, extend_prev, compare_length, extend_distance};
-            step_next     = extend_start + 16'(compare_length);
-            offset_next   = extend_offset + 32'(compare_length);
             previous_next = compare_last;
-        end else if (third_use) begin
-            step_next   = extend_start + 16'(compare_length);
-            offset_next = extend_offset + 32'(compare_length);
         end
     end
 
     assign commit_valid    = step_insert;
-    assign commit_index    = index;
-    assign commit_position = resolved;
+    assign commit_index    = insert_index;
+    assign commit_position = insert_position;
 
     // advance the parse position
-    // The other units take their own copies of it, one a lane, to keep its fan-out low.
+    // The other units take their own copies of it, one a lane, and so do the lookahead
+    // reads, the live test, the insert loads and the extension checks, to keep the
+    // fan-out of the step decision's own register low.
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
             resolved <= 16'd0;
             resolved_copies <= '0;
+            lookahead_position <= 16'd0;
+            pick_position <= 16'd0;
+            insert_position <= 16'd0;
+            extend_position <= 16'd0;
             offset   <= 32'd0;
             previous <= 16'd0;
         end else begin
             resolved <= step_next;
             resolved_copies <= {(LANES + 3){step_next}};
+            lookahead_position <= step_next;
+            pick_position <= step_next;
+            insert_position <= step_next;
+            extend_position <= step_next;
             offset   <= offset_next;
             previous <= previous_next;
         end
@@ -407,7 +424,7 @@ module selector #(
         for (int k = 0; k < 2; k++)
             extend_issue_ok[k] = extend_active && issue_offset + 16'(4 * k) < {7'd0, extend_limit}
                                  && (extend_known
-                                     || 14'(issue_target + 14'(k) - resolved_word) < 14'(extend_written - resolved_word));
+                                     || 14'(issue_target + 14'(k) - extend_position[15:2]) < 14'(extend_written - extend_position[15:2]));
     end
 
     assign third_data     = select_read_data;
@@ -420,7 +437,8 @@ module selector #(
     // 12 rather than below the parse position, and its result is applied a cycle later.
     logic        check_valid;
     logic        check_tag;
-    logic [13:0] check_word;
+    logic [15:0] check_target;
+    logic [13:0] check_above;
     logic        check_any;
     logic        check_run;
     logic        check_full;
@@ -433,16 +451,19 @@ module selector #(
         logic [15:0] relative;
         logic [8:0]  length;
         logic [15:0] last;
+        logic        full;
         run    = 1'b1;
         any    = 1'b0;
+        full   = 1'b0;
         length = 9'd0;
         last   = 16'd0;
         for (int q = 0; q < 8; q++) begin
-            relative = {third_word, 2'b00} + 16'(q) - extend_source;
+            relative = third_base + 16'(q);
             if (third_valid[q / 4] && relative >= 16'd12 && relative < {7'd0, extend_limit}) begin
                 if (run && third_data[q * 16 +: 16] == target_side[q * 16 +: 16]) begin
                     any    = 1'b1;
                     length = 9'(relative + 16'd1);
+                    full   = (relative + 16'd1 == {7'd0, extend_limit});
                     last   = third_data[q * 16 +: 16];
                 end else begin
                     run = 1'b0;
@@ -450,26 +471,38 @@ module selector #(
             end
         end
         check_tag    <= third_tag;
-        check_word   <= third_word;
+        check_target <= {third_word, 2'b00} + {3'd0, extend_distance};
+        check_above  <= 14'(({third_word, 2'b00} + {3'd0, extend_distance} + 16'd4) >> 2);
         check_any    <= any;
         check_run    <= run;
-        check_full   <= (length == extend_limit);
+        check_full   <= full;
         check_length <= length;
         check_last   <= last;
     end
 
     // apply the compared words when they continue the copy
+    // The compared word is the one at the copy source of the parse position when the
+    // parse position lies within three of the word's target, so the check needs no
+    // subtraction behind the parse position.
+    logic [8:0] length_now;
+    logic       word_current;
+
     always_comb begin
-        logic [8:0] length_now;
-        logic       extended;
-        length_now     = 9'(16'(resolved - extend_start));
-        third_use      = extend_active && check_valid && check_tag == extend_tag
-                         && check_word == 14'(16'(resolved - {3'd0, extend_distance}) >> 2);
-        extended       = third_use && check_any;
-        compare_length = extended ? check_length : length_now;
-        compare_last   = extended ? check_last : extend_prev_symbol;
-        compare_stop   = !check_run || (check_any && check_full);
-        extend_finish  = extend_active && ((third_use && compare_stop) || length_now == extend_limit);
+        length_now       = 9'(16'(extend_position - extend_start));
+        word_current     = (extend_position[15:2] == check_target[15:2] && extend_position[1:0] >= check_target[1:0])
+                           || (extend_position[15:2] == check_above && extend_position[1:0] < check_target[1:0]);
+        third_use        = extend_active && check_valid && check_tag == extend_tag && word_current;
+        compare_extended = third_use && check_any;
+        compare_length   = compare_extended ? check_length : length_now;
+        compare_last     = compare_extended ? check_last : extend_prev_symbol;
+        compare_stop     = !check_run || (check_any && check_full);
+        extend_finish    = extend_active && ((third_use && compare_stop) || length_now == extend_limit);
+    end
+
+    // check that the parse position and the offset moved together with the extension
+    always_ff @(posedge core_clk) begin
+        if (!reset && !parse_start && extend_active)
+            assert (16'(extend_start + 16'(length_now)) == resolved && offset == extend_offset + 32'(length_now));
     end
 
     always_ff @(posedge core_clk) begin
@@ -494,15 +527,15 @@ module selector #(
 
     always_ff @(posedge core_clk) begin
         if (step_extend) begin
-            extend_start       <= resolved;
+            extend_start       <= insert_position;
             extend_offset      <= offset;
             extend_distance    <= parse_distance;
-            extend_source      <= resolved - {3'd0, parse_distance};
-            extend_issue       <= 14'(16'(resolved - {3'd0, parse_distance} + 16'd12) >> 2);
-            issue_offset       <= 16'd12 - 16'(2'(resolved[1:0] - parse_distance[1:0]));
+            extend_source      <= insert_position - {3'd0, parse_distance};
+            extend_issue       <= 14'(16'(insert_position - {3'd0, parse_distance} + 16'd12) >> 2);
+            issue_offset       <= 16'd12 - 16'(2'(insert_position[1:0] - parse_distance[1:0]));
             // The parse position and every distance are even here, so the first word's last
             // lookahead word reduces to (resolved + 12 + 2 * distance[1]) / 4.
-            issue_target       <= 14'(16'(resolved + {14'd3, parse_distance[1], 1'b0}) >> 2);
+            issue_target       <= 14'(16'(insert_position + {14'd3, parse_distance[1], 1'b0}) >> 2);
             extend_prev        <= previous;
             extend_prev_symbol <= ahead_symbols[191:176];
         end else begin
@@ -518,6 +551,7 @@ module selector #(
         second_word <= extend_issue;
         third_tag   <= second_tag;
         third_word  <= second_word;
+        third_base  <= {second_word, 2'b00} - extend_source;
         target_side <= eight_at(ring_data, {second_word, 2'b00} + {3'd0, extend_distance});
     end
 
@@ -711,8 +745,8 @@ module selector #(
 
     always_ff @(posedge core_clk) begin
         if (step_insert) begin
-            restart_hash     <= entry_hash[index];
-            restart_position <= resolved;
+            restart_hash     <= entry_hash[insert_index];
+            restart_position <= insert_position;
         end
     end
 
@@ -898,7 +932,7 @@ module selector #(
             live_update  = !reset && !parse_start;
             alloc_hit[0] = alloc_take[0] && alloc_position[1 +: INDEX_BITS] == INDEX_BITS'(e);
             alloc_hit[1] = alloc_take[1] && alloc_position[17 +: INDEX_BITS] == INDEX_BITS'(e);
-            restart = step_insert && e != int'(index) && entry_hash[e] == entry_hash[index]
+            restart = step_insert && e != int'(insert_index) && entry_hash[e] == entry_hash[insert_index]
                       && entry_state[e] >= STATE_HEAD;
             for (int b = 0; b < 2; b++)
                 bus_hit[b] = bus_valid[b] && bus_entry[b] == INDEX_BITS'(e)
@@ -986,7 +1020,7 @@ module selector #(
 
         always_ff @(posedge start_clk) begin
             if (restart)
-                entry_start[e] <= resolved;
+                entry_start[e] <= insert_position;
             else if (capture_hit[1])
                 entry_start[e] <= capture_start[31:16];
             else
