@@ -401,30 +401,45 @@ module selector #(
     // extend a copy of twelve past the lane compare
     // register the group limit with the group state and written words it came from
     // An extension issues only from these three taken in the same cycle, so a group
-    // end that arrives with its last word is never passed.
+    // end that arrives with its last word is never passed. The written words are
+    // registered as a lead in the issue check below.
     logic [31:0] limit_base;
     logic        extend_known;
-    logic [13:0] extend_written;
 
     assign limit_base = extend_active ? extend_offset : offset;
 
     always_ff @(posedge core_clk) begin
         extend_known   <= group_valid;
-        extend_written <= write_word;
         extend_limit   <= (group_valid && (group_length - limit_base) < 32'd259) ? 9'(group_length - limit_base) : 9'd259;
     end
 
     // read two source words a cycle, the second only behind the first
     // The offset of the next word from the copy source and the last lookahead word that
     // it needs step along with the issue, which keeps the issue check free of adders.
+    // The lookahead word and the written word are held as leads over the parse word of
+    // the cycle before. The parse only moves toward both words, so the order of the two
+    // leads is the order from the present parse word.
     logic [15:0] issue_offset;
     logic [13:0] issue_target;
+    logic [13:0] target_lead;
+    logic [13:0] written_lead;
+    logic [13:0] issue_step;
 
     always_comb begin
         for (int k = 0; k < 2; k++)
             extend_issue_ok[k] = extend_active && issue_offset + 16'(4 * k) < {7'd0, extend_limit}
-                                 && (extend_known
-                                     || 14'(issue_target + 14'(k) - extend_position[15:2]) < 14'(extend_written - extend_position[15:2]));
+                                 && (extend_known || 14'(target_lead + 14'(k)) < written_lead);
+    end
+
+    assign issue_step = !(select_request[0] && select_grant[0]) ? 14'd0
+                        : (select_request[1] && select_grant[1]) ? 14'd2 : 14'd1;
+
+    always_ff @(posedge core_clk) begin
+        written_lead <= write_word - extend_position[15:2];
+        if (step_extend)
+            target_lead <= 14'(16'(insert_position + {14'd3, parse_distance[1], 1'b0}) >> 2) - insert_position[15:2];
+        else
+            target_lead <= 14'(issue_target - extend_position[15:2]) + issue_step;
     end
 
     assign third_data     = select_read_data;
