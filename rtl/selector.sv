@@ -106,10 +106,6 @@ module selector #(
         ranked = (length > 4'd8) ? 4'd8 : length;
     endfunction
 
-    function automatic logic [15:0] symbol_at(input logic [1023:0] ring, input logic [15:0] position);
-        symbol_at = ring[{position[5:0], 4'd0} +: 16];
-    endfunction
-
     // pick the word at a ring word index plus a fixed step
     // The step rotates the list of words rather than adding to the index, so every pick
     // of one read shares the decode of the index and carries no adder.
@@ -238,7 +234,7 @@ module selector #(
     end
 
     assign resolved_word  = resolved[15:2];
-    assign current_symbol = symbol_at(ring_data, lookahead_position);
+    assign current_symbol = lookahead_position[0] ? ahead_symbols[31:16] : ahead_symbols[15:0];
     assign ahead_symbols  = twelve_at(ring_data, {lookahead_position[15:1], 1'b0});
     assign word_ready     = (write_word != resolved_word);
     assign group_end      = group_valid && (offset == group_length);
@@ -416,30 +412,43 @@ module selector #(
     // read two source words a cycle, the second only behind the first
     // The offset of the next word from the copy source and the last lookahead word that
     // it needs step along with the issue, which keeps the issue check free of adders.
-    // The lookahead word and the written word are held as leads over the parse word of
-    // the cycle before. The parse only moves toward both words, so the order of the two
-    // leads is the order from the present parse word.
+    // The lookahead word and the written word are compared as leads over the parse
+    // word of the cycle before, and registered for each issue step. The parse only
+    // moves toward both words, so the order of the two leads is the order from the
+    // present parse word.
     logic [15:0] issue_offset;
     logic [13:0] issue_target;
-    logic [13:0] target_lead;
+    logic [13:0] issue_lead;
     logic [13:0] written_lead;
-    logic [13:0] issue_step;
+    logic [13:0] start_lead;
+    logic [1:0]  lead_ok;
 
     always_comb begin
         for (int k = 0; k < 2; k++)
             extend_issue_ok[k] = extend_active && issue_offset + 16'(4 * k) < {7'd0, extend_limit}
-                                 && (extend_known || 14'(target_lead + 14'(k)) < written_lead);
+                                 && (extend_known || lead_ok[k]);
     end
 
-    assign issue_step = !(select_request[0] && select_grant[0]) ? 14'd0
-                        : (select_request[1] && select_grant[1]) ? 14'd2 : 14'd1;
+    // compare the leads of the next cycle
+    // The first word's lookahead word lies (resolved[1:0] + 12 + 2 * distance[1]) / 4
+    // words past the parse word.
+    always_comb begin
+        written_lead = write_word - extend_position[15:2];
+        issue_lead   = issue_target - extend_position[15:2];
+        start_lead   = 14'((5'(insert_position[1:0]) + {2'd3, parse_distance[1], 1'b0}) >> 2);
+    end
 
     always_ff @(posedge core_clk) begin
-        written_lead <= write_word - extend_position[15:2];
-        if (step_extend)
-            target_lead <= 14'(16'(insert_position + {14'd3, parse_distance[1], 1'b0}) >> 2) - insert_position[15:2];
-        else
-            target_lead <= 14'(issue_target - extend_position[15:2]) + issue_step;
+        for (int k = 0; k < 2; k++) begin
+            if (step_extend)
+                lead_ok[k] <= 14'(start_lead + 14'(k)) < written_lead;
+            else if (!(select_request[0] && select_grant[0]))
+                lead_ok[k] <= 14'(issue_lead + 14'(k)) < written_lead;
+            else if (select_request[1] && select_grant[1])
+                lead_ok[k] <= 14'(issue_lead + 14'(k + 2)) < written_lead;
+            else
+                lead_ok[k] <= 14'(issue_lead + 14'(k + 1)) < written_lead;
+        end
     end
 
     assign third_data     = select_read_data;
