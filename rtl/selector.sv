@@ -138,12 +138,38 @@ module selector #(
             from_parse[e] = (INDEX_BITS'(e) >= start);
     endfunction
 
-    function automatic logic [INDEX_BITS-1:0] first_set(input logic [SEARCHES-1:0] entries);
-        first_set = '0;
-        for (int k = SEARCHES - 1; k >= 0; k--) begin
-            if (entries[k])
-                first_set = INDEX_BITS'(k);
+    function automatic logic [SEARCHES-1:0] lowest(input logic [SEARCHES-1:0] entries);
+        logic below;
+        below = 1'b0;
+        for (int e = 0; e < SEARCHES; e++) begin
+            lowest[e] = entries[e] && !below;
+            below     = below || entries[e];
         end
+    endfunction
+
+    function automatic logic [INDEX_BITS-1:0] index_of(input logic [SEARCHES-1:0] onehot);
+        index_of = '0;
+        for (int e = 0; e < SEARCHES; e++)
+            index_of = index_of | ({INDEX_BITS{onehot[e]}} & INDEX_BITS'(e));
+    endfunction
+
+    // fetch twelve residuals from the even position of a one-hot entry
+    function automatic logic [191:0] twelve_of(input logic [1023:0] ring, input logic [SEARCHES-1:0] onehot);
+        logic [15:0]  word_pick;
+        logic         odd;
+        logic [255:0] words;
+        word_pick = '0;
+        odd       = 1'b0;
+        for (int e = 0; e < SEARCHES; e++) begin
+            word_pick[(e / 2) % 16] = word_pick[(e / 2) % 16] | onehot[e];
+            if (e % 2 == 1)
+                odd = odd | onehot[e];
+        end
+        words = '0;
+        for (int j = 0; j < 16; j++)
+            for (int k = 0; k < 4; k++)
+                words[k * 64 +: 64] = words[k * 64 +: 64] | ({64{word_pick[j]}} & ring[((j + k) % 16) * 64 +: 64]);
+        twelve_of = odd ? words[223:32] : words[191:0];
     endfunction
 
     // search table
@@ -646,6 +672,7 @@ module selector #(
     // dispatch the two oldest ready searches to free contexts
     logic [1:0]            found_entry;
     logic [INDEX_BITS-1:0] chosen_entry   [0:1];
+    logic [SEARCHES-1:0]   chosen_onehot  [0:1];
     logic [1:0]            found_context;
     logic [CONTEXT_BITS-1:0] chosen_context [0:1];
     logic [CONTEXTS-1:0]   context_free;
@@ -653,6 +680,8 @@ module selector #(
     logic [SEARCHES-1:0]   ready_entries;
     logic [SEARCHES-1:0]   ready_upper;
     logic [SEARCHES-1:0]   ready_lower;
+    logic [SEARCHES-1:0]   upper_first;
+    logic [SEARCHES-1:0]   lower_first;
     logic [SEARCHES-1:0]   upper_rest;
     logic [SEARCHES-1:0]   lower_rest;
 
@@ -661,17 +690,21 @@ module selector #(
             ready_entries[e] = entry_recent[e] && entry_state[e] == STATE_READY;
         ready_upper     = ready_entries & parse_upper;
         ready_lower     = ready_entries & ~parse_upper;
-        upper_rest      = ready_upper & (ready_upper - 1'b1);
-        lower_rest      = ready_lower & (ready_lower - 1'b1);
+        upper_first     = lowest(ready_upper);
+        lower_first     = lowest(ready_lower);
+        upper_rest      = ready_upper & ~upper_first;
+        lower_rest      = ready_lower & ~lower_first;
         found_entry[0]  = |ready_entries;
         found_entry[1]  = (|upper_rest) || ((|ready_upper) && (|ready_lower)) || (|lower_rest);
-        chosen_entry[0] = (|ready_upper) ? first_set(ready_upper) : first_set(ready_lower);
+        chosen_onehot[0] = (|ready_upper) ? upper_first : lower_first;
         if (|upper_rest)
-            chosen_entry[1] = first_set(upper_rest);
+            chosen_onehot[1] = lowest(upper_rest);
         else if (|ready_upper)
-            chosen_entry[1] = first_set(ready_lower);
+            chosen_onehot[1] = lower_first;
         else
-            chosen_entry[1] = first_set(lower_rest);
+            chosen_onehot[1] = lowest(lower_rest);
+        for (int k = 0; k < 2; k++)
+            chosen_entry[k] = index_of(chosen_onehot[k]);
         for (int x = 0; x < CONTEXTS; x++)
             context_free[x] = !context_busy[x] && !dispatch_target[x] && !dispatch_target[CONTEXTS + x];
         found_context     = 2'b00;
@@ -725,12 +758,34 @@ module selector #(
             .gated_clk(bus_clk)
         );
 
+        // pick the fields by the one-hot choice
+        logic [15:0] chosen_position;
+        logic [10:0] chosen_hash;
+        logic [15:0] chosen_start;
+        logic [12:0] chosen_limit;
+        logic [3:0]  chosen_left;
+
+        always_comb begin
+            chosen_position = '0;
+            chosen_hash           = '0;
+            chosen_start          = '0;
+            chosen_limit          = '0;
+            chosen_left           = '0;
+            for (int e = 0; e < SEARCHES; e++) begin
+                chosen_position = chosen_position | ({16{chosen_onehot[k][e]}} & entry_position[e]);
+                chosen_hash           = chosen_hash | ({11{chosen_onehot[k][e]}} & entry_hash[e]);
+                chosen_start          = chosen_start | ({16{chosen_onehot[k][e]}} & entry_start[e]);
+                chosen_limit          = chosen_limit | ({13{chosen_onehot[k][e]}} & entry_limit[e]);
+                chosen_left           = chosen_left | ({4{chosen_onehot[k][e]}} & entry_left[e]);
+            end
+        end
+
         always_ff @(posedge bus_clk) begin
-            bus_position_out <= entry_position[chosen_entry[k]];
-            bus_hash_out     <= entry_hash[chosen_entry[k]];
-            bus_start_out    <= entry_start[chosen_entry[k]];
-            bus_limit_out    <= entry_limit[chosen_entry[k]];
-            bus_left_out     <= entry_left[chosen_entry[k]];
+            bus_position_out <= chosen_position;
+            bus_hash_out     <= chosen_hash;
+            bus_start_out    <= chosen_start;
+            bus_limit_out    <= chosen_limit;
+            bus_left_out     <= chosen_left;
             bus_entry        <= chosen_entry[k];
         end
 
@@ -781,6 +836,11 @@ module selector #(
     logic [191:0] near_side;
     logic         near_found;
     logic [INDEX_BITS-1:0] near_entry;
+    logic [SEARCHES-1:0]   near_onehot;
+    logic [3:0]   near_left;
+    logic [12:0]  near_limit;
+    logic [3:0]   near_best;
+    logic [15:0]  near_position;
     logic [3:0]   near_length;
     logic [15:0]  near_distance;
     logic         near_valid;
@@ -807,12 +867,23 @@ module selector #(
             near_entries[e] = entry_recent[e] && entry_state[e] == STATE_NEAR;
         near_upper = near_entries & parse_upper;
         near_found = |near_entries;
-        near_entry = (|near_upper) ? first_set(near_upper) : first_set(near_entries);
+        near_onehot = (|near_upper) ? lowest(near_upper) : lowest(near_entries);
+        near_entry  = index_of(near_onehot);
+        near_left     = '0;
+        near_limit    = '0;
+        near_best     = '0;
+        near_position = '0;
+        for (int e = 0; e < SEARCHES; e++) begin
+            near_left     = near_left | ({4{near_onehot[e]}} & entry_left[e]);
+            near_limit    = near_limit | ({13{near_onehot[e]}} & entry_limit[e]);
+            near_best     = near_best | ({4{near_onehot[e]}} & entry_length[e]);
+            near_position = near_position | ({16{near_onehot[e]}} & entry_position[e]);
+        end
         near_length = 4'd0;
         run = 1'b1;
-        near_side = twelve_at(ring_data, 16'({near_entry, 1'b0}));
+        near_side = twelve_of(ring_data, near_onehot);
         for (int q = 0; q < 12; q++) begin
-            if (run && 4'(q) < entry_left[near_entry]
+            if (run && 4'(q) < near_left
                 && near_side[q * 16 +: 16] == near_symbols[q * 16 +: 16])
                 near_length = 4'(q + 1);
             else
@@ -820,7 +891,7 @@ module selector #(
         end
         // every waiting search took the newest insert as its start, so the insert
         // register stands in for the picked entry's start
-        near_distance = entry_position[near_entry] - restart_position;
+        near_distance = near_position - restart_position;
     end
 
     // check that every waiting search holds the newest insert as its start
@@ -844,8 +915,8 @@ module selector #(
             near_load_entry  <= near_entry;
             near_load_length <= near_length;
             near_load_span   <= near_distance;
-            near_load_limit  <= entry_limit[near_entry];
-            near_load_best   <= entry_length[near_entry];
+            near_load_limit  <= near_limit;
+            near_load_best   <= near_best;
         end
     end
 
@@ -970,8 +1041,8 @@ module selector #(
                                  && capture_position[b * 16 + INDEX_BITS + 1] == entry_block[e][0]
                                  && entry_state[e] == STATE_HEAD;
             for (int k = 0; k < 2; k++)
-                dispatch_hit[k] = dispatch_now[k] && chosen_entry[k] == INDEX_BITS'(e);
-            near_hit    = near_found && near_entry == INDEX_BITS'(e);
+                dispatch_hit[k] = dispatch_now[k] && chosen_onehot[k][e];
+            near_hit    = near_found && near_onehot[e];
             near_counted = near_count && near_load_entry == INDEX_BITS'(e);
             count_full   = near_counted ? entry_count[e] >= 4'd7 : entry_count[e] >= 4'd8;
             result_load = result && entry_state[e] == STATE_WALK;
