@@ -322,71 +322,81 @@ module selector #(
     end
 
     // decide the step at the parse position
+    logic [3:0] step_advance;
+    logic       step_end;
+
     always_comb begin
         step_take     = 1'b0;
         step_insert   = 1'b0;
         step_extend   = 1'b0;
-        step_next     = resolved;
-        offset_next   = offset;
+        step_end      = 1'b0;
+        step_advance  = 4'd0;
         previous_next = previous;
         out_push      = 1'b0;
         out_word      = 40'd0;
         group_pop     = 1'b0;
         if (!extend_active && out_space && !clearing) begin
             if (group_end) begin
-                step_take   = 1'b1;
-                out_push    = 1'b1;
-                out_word    = {KIND_END, 6'd0, group_length};
-                group_pop   = 1'b1;
-                step_next   = resolved + {14'd0, 2'(-resolved[1:0])};
-                offset_next = 32'd0;
+                step_take     = 1'b1;
+                step_end      = 1'b1;
+                out_push      = 1'b1;
+                out_word      = {KIND_END, 6'd0, group_length};
+                group_pop     = 1'b1;
+                step_advance  = {2'd0, 2'(-resolved[1:0])};
                 previous_next = 16'd0;
             end else if (word_ready && resolved[0]) begin
-                step_take   = 1'b1;
-                out_push    = 1'b1;
-                out_word    = {KIND_LITERAL, previous, 6'd0, current_symbol};
-                step_next   = resolved + 16'd1;
-                offset_next = offset + 32'd1;
+                step_take     = 1'b1;
+                out_push      = 1'b1;
+                out_word      = {KIND_LITERAL, previous, 6'd0, current_symbol};
+                step_advance  = 4'd1;
                 previous_next = current_symbol;
             end else if (word_ready && entry_match && entry_state[index] == STATE_NOHASH) begin
-                step_take   = 1'b1;
-                out_push    = 1'b1;
-                out_word    = {KIND_LITERAL, previous, 6'd0, current_symbol};
-                step_next   = resolved + 16'd1;
-                offset_next = offset + 32'd1;
+                step_take     = 1'b1;
+                out_push      = 1'b1;
+                out_word      = {KIND_LITERAL, previous, 6'd0, current_symbol};
+                step_advance  = 4'd1;
                 previous_next = current_symbol;
             end else if (word_ready && entry_match && parse_done) begin
-                step_take   = 1'b1;
-                step_insert = 1'b1;
+                step_take    = 1'b1;
+                step_insert  = 1'b1;
+                step_advance = (parse_length == 4'd0) ? 4'd1 : parse_length;
                 if (parse_length == 4'd0) begin
-                    out_push    = 1'b1;
-                    out_word    = {KIND_LITERAL, previous, 6'd0, current_symbol};
-                    step_next   = resolved + 16'd1;
-                    offset_next = offset + 32'd1;
+                    out_push      = 1'b1;
+                    out_word      = {KIND_LITERAL, previous, 6'd0, current_symbol};
                     previous_next = current_symbol;
                 end else if (parse_length != 4'd12) begin
-                    out_push    = 1'b1;
-                    out_word    = {KIND_COPY, previous, 5'd0, parse_length, parse_distance};
-                    step_next   = resolved + 16'(parse_length);
-                    offset_next = offset + 32'(parse_length);
+                    out_push      = 1'b1;
+                    out_word      = {KIND_COPY, previous, 5'd0, parse_length, parse_distance};
                     previous_next = ahead_symbols[(parse_length - 4'd1) * 16 +: 16];
                 end else begin
                     step_extend = 1'b1;
-                    step_next   = resolved + 16'd12;
-                    offset_next = offset + 32'd12;
                 end
             end
-        end
-        // The parse position and the offset have moved by the current length since the
-        // extension started, so only compared words that extend the copy move them.
-        if (compare_extended) begin
-            step_next   = extend_start + 16'(check_length);
-            offset_next = extend_offset + 32'(check_length);
         end
         if (extend_finish) begin
             out_push      = 1'b1;
             out_word      = {KIND_COPY, extend_prev, compare_length, extend_distance};
             previous_next = compare_last;
+        end
+    end
+
+    // add the advance to the parse position and the offset
+    // The upper position bits are incremented ahead of the decision and taken on a carry
+    // out of the low four, so the decision only reaches a four-bit adder. The parse
+    // position and the offset have moved by the current length since an extension
+    // started, so only compared words that extend the copy move them then.
+    logic [4:0]  position_low;
+    logic [11:0] position_high;
+
+    always_comb begin
+        position_high = resolved[15:4] + 12'd1;
+        position_low  = 5'(resolved[3:0]) + 5'(step_advance);
+        if (compare_extended) begin
+            step_next   = extend_start + 16'(check_length);
+            offset_next = extend_offset + 32'(check_length);
+        end else begin
+            step_next   = {position_low[4] ? position_high : resolved[15:4], position_low[3:0]};
+            offset_next = step_end ? 32'd0 : offset + 32'(step_advance);
         end
     end
 
