@@ -638,6 +638,14 @@ its first window word no earlier than three cycles after the dispatch.
 Steps leave through a queue of four entries. An entry holds the step kind
 and 38 bits: the previous residual with either the literal or the copy's
 length and distance, or else the group end's count across all 38 bits.
+The parse position is held in several equal registers. The step decision
+reads its own, and the lookahead reads, the live test of dispatch and the
+near compare, the insert loads and the extension checks each read another,
+so that no one register drives the whole table. The step decision chooses
+an advance of up to 12 residuals and adds it once to the parse position and
+the offset. Dispatch and the near compare pick their searches as one-hot
+vectors and read the picked fields and lookahead words through AND-OR
+selects.
 
 The two results taken in a cycle are registered on two result buses, with
 the index and position bit 6 of their search. Each search loads its result
@@ -669,12 +677,15 @@ extension's stages are these:
 Cycle       Extension stage
 ==========  ==============================================================
 issue       request of up to two source words, checked against the
-            group's end and the written words by offsets that step with
-            the issue
+            group's end by an offset that steps with the issue, and
+            against the written words by a compare of leads over the
+            parse word, registered in the cycle before
 read        window banks read, the target residuals of the words read
-            from the lookahead into a register
+            from the lookahead into a register, and the words' offset
+            from the copy source registered
 compare     source words against their target residuals, the matched
-            length and last residual registered
+            length, the last residual and the target position of the
+            words registered
 apply       the parse position moves when the words continue the copy,
             and the copy is committed when they end it
 ==========  ==============================================================
@@ -683,6 +694,15 @@ Source words are compared once each and in order. Only the first word can
 hold residuals that the copy of twelve already covers, so the compare masks
 relative positions below 12 instead of reading the parse position. An
 extension ends one cycle after its last compare.
+
+The parse only moves toward the lookahead word of an issue and toward the
+written words, so leads taken over the parse word of the cycle before keep
+the order that the present parse word would give. In the apply stage, the
+compared words are current when the parse position lies within three
+residuals above their registered target position. The parse position and
+the offset move only when the words extend the copy, because both have
+advanced by the current length since the extension started (an assertion
+in the RTL checks this).
 
 Each committed searched position is inserted: its bucket is written in the
 head table and its chain entry enters the chain word in assembly, a
