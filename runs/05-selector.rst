@@ -213,3 +213,177 @@ registers and run through lane or head-table logic (``restart_position``,
 simulator build with assertions on. It passed in five front-end cases and
 failed on a copy of the selector with a wrong insert start, but the
 project's benches build without it.
+
+Second round
+------------
+
+At c6bb262 the selector still held 1,123 failing ``core_clk`` endpoints.
+Nearly all of those inside the selector started at the parse position
+register ``resolved``, which drove the table's read ports, the live test,
+the lookahead reads, the insert loads and the extension checks, and about
+200 ps of every path was its buffer tree. Behind the fan-out came the
+extension's apply check, which subtracted the copy distance from the parse
+position before it could tell whether the compared words were current, and
+the extension request, whose issue check subtracted the parse word twice.
+That request reached the window macro inputs:
+
+::
+
+    Startpoint: u_front_end.u_selector.resolved[3]$_SDFFE_PP0P_
+    Endpoint: u_front_end.u_window_mem7.u_macro
+                            -253.3   slack (VIOLATED)
+
+Changes
+~~~~~~~
+
+The parse position now has four more equal registers, one each for the
+lookahead reads, the live test, the insert loads and the extension checks.
+The step decision keeps ``resolved`` for itself.
+
+The read stage of the extension registers the words' offset from the copy
+source, and the compare stage registers the target position of the words.
+The apply check then compares the parse position against that target
+instead of subtracting the distance from it. The parse position and the
+offset move only when compared words extend the copy, because both have
+advanced by the current length since the extension started. An assertion
+in the RTL checks this invariant.
+
+The issue check compares the lookahead word and the written word as leads
+over the parse word of the cycle before, and registers the result for each
+of the three issue steps (none, one or two words). The parse only moves
+toward both words, so the order of the leads is the same as from the
+present parse word. The parse residual is taken from the twelve-residual
+lookahead read, so one of the five lookahead reads went away.
+
+Dispatch and the near compare pick their searches as one-hot vectors and
+read the fields and lookahead words through AND-OR selects. The step
+decision chooses an advance of up to 12 and adds it once, with the upper
+position bits incremented ahead.
+
+Every change keeps the cycle behaviour. The front-end unit bench gave the
+same cycle count in all 125 runs at every commit below as at c6bb262.
+
+Results
+~~~~~~~
+
+Cells and registers come from ``make synth``. The selector columns count
+the failing ``core_clk`` endpoints inside the selector, with their TNS and
+worst slack. The internal column counts the part of those paths that also
+start in the selector, so that it leaves out the lanes' results into the
+result buses and the head table's starts. Window counts the failing window
+macro pins, with the number that start in the selector in parentheses.
+Rates are ``first_pass_symbols_per_cycle`` and
+``first_pass_worst_symbols_per_cycle``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Cells
+     - Registers
+     - core_clk WNS / TNS / failing
+     - Selector failing / TNS / worst
+     - Internal failing / TNS / worst
+     - Window
+     - Rates
+   * - c6bb262
+     - 126,979
+     - 25,792
+     - -394 ps / -310 ns / 3,041
+     - 1,123 / -115 ns / -394 ps
+     - 895 / -90 ns / -303 ps
+     - 75 (64)
+     - 1.512 / 0.680
+   * - 54281bf position copies
+     - 127,669
+     - 25,868
+     - -260 ps / -88 ns / 1,424
+     - 527 / -30 ns / -260 ps
+     - 332 / -18 ns / -260 ps
+     - 36
+     - 1.512 / 0.680
+   * - 3b9e7fd issue leads
+     - 127,505
+     - 25,882
+     - -260 ps / -59 ns / 1,181
+     - 543 / -26 ns / -260 ps
+     - 315 / -16 ns / -260 ps
+     - 35 (18)
+     - 1.512 / 0.680
+   * - e0ff069 lead compares
+     - 127,110
+     - 25,856
+     - -186 ps / -40 ns / 983
+     - 385 / -14 ns / -186 ps
+     - 131 / -5 ns / -186 ps
+     - 35 (1)
+     - 1.512 / 0.680
+   * - 64f82d4 one-hot picks
+     - 125,907
+     - 25,856
+     - -211 ps / -91 ns / 1,758
+     - 557 / -21 ns / -191 ps
+     - 285 / -13 ns / -177 ps
+     - 32 (1)
+     - 1.512 / 0.680
+   * - 49af985 single advance
+     - 126,556
+     - 25,856
+     - -157 ps / -27 ns / 771
+     - 342 / -16 ns / -157 ps
+     - 17 / -0.8 ns / -157 ps
+     - 28 (0)
+     - 1.512 / 0.680
+
+The coder figure stayed at 1.000 and the worst rate at 0.6799 throughout.
+At 49af985 the only selector paths that still fail from selector registers
+are the near compare's, into ``near_load_length`` and ``near_load_span``:
+
+::
+
+    Startpoint: u_front_end.u_selector.pick_position[5]$_SDFF_PP0_
+    Endpoint: u_front_end.u_selector.near_load_length[0]$_DFFE_PP_
+                            -157.0   slack (VIOLATED)
+
+The other selector endpoints are reached from the lanes' ranked results
+into the result buses (26 endpoints, -123 ps) and from the head table's
+read word into ``entry_start`` (247 endpoints, -115 ps). The placed
+netlist at 49af985 is equivalent to the RTL (``make equiv``, both steps).
+
+Placement moved unchanged logic by a large amount between these netlists.
+At 64f82d4 the lanes, which did not change, went from 525 to 1,158 failing
+endpoints, and the selector's unchanged step decision from -41 to -177 ps.
+The internal column is the fairer measure of the selector, and even it
+carries that spread.
+
+In the mutant draws at 3b9e7fd, 'all' caught 26 of 30 and 'control' 18 of
+20. At d181a78, which holds the RTL of 49af985, 'all' caught 25 of 30
+against 26 and 'control' 18 of 20. The draw follows the changed selector
+source. The new survivor sets bit 5 of the reset value of
+``resolved_copies``. It cannot be seen at the ports, because the copies
+load the next parse position in the first cycle after reset or
+``parse_start``, and in that cycle the head table is still being cleared.
+The pending row for 'all' covers this count, so the item is open rather
+than failed. At 3b9e7fd, where nothing failed under that row, the check
+failed the row itself.
+
+Failed and unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+A first version of the single advance also selected the offset's upper 28
+bits by the carry out of the low four. Synthesis built their increment as a
+ripple, and the path from ``offset`` back to ``offset`` placed at -227 ps
+(block -331 ps, 2,216 failing). The offset was given back its single adder
+before 49af985.
+
+The bench at 54281bf was run from an exported copy of that commit. The
+selector alone was not synthesized, so no selector cell count is given. Each netlist was placed once, because the flow has no
+seed to place the same netlist again. The new RTL assertion passed in six
+front-end cases with assertions on and failed on a copy of the selector
+whose extension offset started one too high, but the project's benches
+build without assertions.
+
+The goals are not all met. The near compare still fails by about 160 to
+190 ps, and the paths from the lanes and the head table that end in the
+selector were not changed. The block is 126,556 cells against the aim of
+90,000. The four read ports of the search table were not reduced.
