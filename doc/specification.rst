@@ -678,8 +678,8 @@ Cycle       Extension stage
 ==========  ==============================================================
 issue       request of up to two source words, checked against the
             group's end by an offset that steps with the issue, and
-            against the written words by a compare of leads over the
-            parse word, registered in the cycle before
+            against the written words by a compare of their distances
+            ahead of the parse word, registered in the cycle before
 read        window banks read, the target residuals of the words read
             from the lookahead into a register, and the words' offset
             from the copy source registered
@@ -696,8 +696,8 @@ relative positions below 12 instead of reading the parse position. An
 extension ends one cycle after its last compare.
 
 The parse only moves toward the lookahead word of an issue and toward the
-written words, so leads taken over the parse word of the cycle before keep
-the order that the present parse word would give. In the apply stage, the
+written words, so distances taken ahead of the parse word of the cycle
+before keep the order that the present parse word would give. In the apply stage, the
 compared words are current when the parse position lies within three
 residuals above their registered target position. The parse position and
 the offset move only when the words extend the copy, because both have

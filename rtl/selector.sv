@@ -434,7 +434,7 @@ module selector #(
     // register the group limit with the group state and written words it came from
     // An extension issues only from these three taken in the same cycle, so a group
     // end that arrives with its last word is never passed. The written words are
-    // registered as a lead in the issue check below.
+    // registered as a distance ahead of the parse word in the issue check below.
     logic [31:0] limit_base;
     logic        extend_known;
 
@@ -448,42 +448,42 @@ module selector #(
     // read two source words a cycle, the second only behind the first
     // The offset of the next word from the copy source and the last lookahead word that
     // it needs step along with the issue, which keeps the issue check free of adders.
-    // The lookahead word and the written word are compared as leads over the parse
+    // The lookahead word and the written word are compared as distances ahead of the parse
     // word of the cycle before, and registered for each issue step. The parse only
-    // moves toward both words, so the order of the two leads is the order from the
+    // moves toward both words, so the order of the two distances is the order from the
     // present parse word.
     logic [15:0] issue_offset;
     logic [13:0] issue_target;
-    logic [13:0] issue_lead;
-    logic [13:0] written_lead;
-    logic [13:0] start_lead;
-    logic [1:0]  lead_ok;
+    logic [13:0] issue_ahead;
+    logic [13:0] written_ahead;
+    logic [13:0] start_ahead;
+    logic [1:0]  ahead_ok;
 
     always_comb begin
         for (int k = 0; k < 2; k++)
             extend_issue_ok[k] = extend_active && issue_offset + 16'(4 * k) < {7'd0, extend_limit}
-                                 && (extend_known || lead_ok[k]);
+                                 && (extend_known || ahead_ok[k]);
     end
 
-    // compare the leads of the next cycle
+    // compare the distances of the next cycle
     // The first word's lookahead word lies (resolved[1:0] + 12 + 2 * distance[1]) / 4
     // words past the parse word.
     always_comb begin
-        written_lead = write_word - extend_position[15:2];
-        issue_lead   = issue_target - extend_position[15:2];
-        start_lead   = 14'((5'(insert_position[1:0]) + {2'd3, parse_distance[1], 1'b0}) >> 2);
+        written_ahead = write_word - extend_position[15:2];
+        issue_ahead   = issue_target - extend_position[15:2];
+        start_ahead   = 14'((5'(insert_position[1:0]) + {2'd3, parse_distance[1], 1'b0}) >> 2);
     end
 
     always_ff @(posedge core_clk) begin
         for (int k = 0; k < 2; k++) begin
             if (step_extend)
-                lead_ok[k] <= 14'(start_lead + 14'(k)) < written_lead;
+                ahead_ok[k] <= 14'(start_ahead + 14'(k)) < written_ahead;
             else if (!(select_request[0] && select_grant[0]))
-                lead_ok[k] <= 14'(issue_lead + 14'(k)) < written_lead;
+                ahead_ok[k] <= 14'(issue_ahead + 14'(k)) < written_ahead;
             else if (select_request[1] && select_grant[1])
-                lead_ok[k] <= 14'(issue_lead + 14'(k + 2)) < written_lead;
+                ahead_ok[k] <= 14'(issue_ahead + 14'(k + 2)) < written_ahead;
             else
-                lead_ok[k] <= 14'(issue_lead + 14'(k + 1)) < written_lead;
+                ahead_ok[k] <= 14'(issue_ahead + 14'(k + 1)) < written_ahead;
         end
     end
 
