@@ -248,11 +248,11 @@ offset move only when compared words extend the copy, because both have
 advanced by the current length since the extension started. An assertion
 in the RTL checks this invariant.
 
-The issue check compares the lookahead word and the written word as leads
-over the parse word of the cycle before, and registers the result for each
-of the three issue steps (none, one or two words). The parse only moves
-toward both words, so the order of the leads is the same as from the
-present parse word. The parse residual is taken from the twelve-residual
+The issue check compares the lookahead word and the written word as
+distances ahead of the parse word of the cycle before, and registers the
+result for each of the three issue steps (none, one or two words). The
+parse only moves toward both words, so the order of the distances is the
+same as from the present parse word. The parse residual is taken from the twelve-residual
 lookahead read, so one of the five lookahead reads went away.
 
 Dispatch and the near compare pick their searches as one-hot vectors and
@@ -302,7 +302,7 @@ Rates are ``first_pass_symbols_per_cycle`` and
      - 332 / -18 ns / -260 ps
      - 36
      - 1.512 / 0.680
-   * - 3b9e7fd issue leads
+   * - 3b9e7fd issue distances
      - 127,505
      - 25,882
      - -260 ps / -59 ns / 1,181
@@ -310,7 +310,7 @@ Rates are ``first_pass_symbols_per_cycle`` and
      - 315 / -16 ns / -260 ps
      - 35 (18)
      - 1.512 / 0.680
-   * - e0ff069 lead compares
+   * - e0ff069 distance compares
      - 127,110
      - 25,856
      - -186 ps / -40 ns / 983
@@ -334,6 +334,14 @@ Rates are ``first_pass_symbols_per_cycle`` and
      - 17 / -0.8 ns / -157 ps
      - 28 (0)
      - 1.512 / 0.680
+   * - b5aa072 renamed, placed again
+     - 126,556
+     - 25,856
+     - -226 ps / -69 ns / 1,142
+     - 273 / -15 ns / -226 ps
+     - 136 / -6.5 ns / -214 ps
+     - 29 (0)
+     - 1.512 / 0.680
 
 The coder figure stayed at 1.000 and the worst rate at 0.6799 throughout.
 At 49af985 the only selector paths that still fail from selector registers
@@ -348,17 +356,21 @@ are the near compare's, into ``near_load_length`` and ``near_load_span``:
 The other selector endpoints are reached from the lanes' ranked results
 into the result buses (26 endpoints, -123 ps) and from the head table's
 read word into ``entry_start`` (247 endpoints, -115 ps). The placed
-netlist at 49af985 is equivalent to the RTL (``make equiv``, both steps).
+netlists at 49af985 and at the last row are equivalent to the RTL (``make
+equiv``, both steps).
 
 Placement moved unchanged logic by a large amount between these netlists.
 At 64f82d4 the lanes, which did not change, went from 525 to 1,158 failing
 endpoints, and the selector's unchanged step decision from -41 to -177 ps.
-The internal column is the fairer measure of the selector, and even it
+The last row renames the issue check's signals and changes no logic, so
+it places the logic of 49af985 a second time. The near compare moved from
+-157 to -214 ps and the selector's internal failing endpoints from 17 to
+136. The internal column is the fairer measure of the selector, and even it
 carries that spread.
 
 In the mutant draws at 3b9e7fd, 'all' caught 26 of 30 and 'control' 18 of
-20. At d181a78, which holds the RTL of 49af985, 'all' caught 25 of 30
-against 26 and 'control' 18 of 20. The draw follows the changed selector
+20. At d181a78, which holds the RTL of 49af985, and again at b5aa072, 'all'
+caught 25 of 30 against 26 and 'control' 18 of 20. The draw follows the changed selector
 source. The new survivor sets bit 5 of the reset value of
 ``resolved_copies``. It cannot be seen at the ports, because the copies
 load the next parse position in the first cycle after reset or
@@ -377,8 +389,8 @@ ripple, and the path from ``offset`` back to ``offset`` placed at -227 ps
 before 49af985.
 
 The bench at 54281bf was run from an exported copy of that commit. The
-selector alone was not synthesized, so no selector cell count is given. Each netlist was placed once, because the flow has no
-seed to place the same netlist again. The new RTL assertion passed in six
+selector alone was not synthesized, so no selector cell count is given. The flow has no placement seed, so only the final logic
+was placed twice, through the rename. The new RTL assertion passed in six
 front-end cases with assertions on and failed on a copy of the selector
 whose extension offset started one too high, but the project's benches
 build without assertions.
