@@ -106,10 +106,6 @@ module selector #(
         ranked = (length > 4'd8) ? 4'd8 : length;
     endfunction
 
-    function automatic logic [15:0] symbol_at(input logic [1023:0] ring, input logic [15:0] position);
-        symbol_at = ring[{position[5:0], 4'd0} +: 16];
-    endfunction
-
     // pick the word at a ring word index plus a fixed step
     // The step rotates the list of words rather than adding to the index, so every pick
     // of one read shares the decode of the index and carries no adder.
@@ -142,12 +138,38 @@ module selector #(
             from_parse[e] = (INDEX_BITS'(e) >= start);
     endfunction
 
-    function automatic logic [INDEX_BITS-1:0] first_set(input logic [SEARCHES-1:0] entries);
-        first_set = '0;
-        for (int k = SEARCHES - 1; k >= 0; k--) begin
-            if (entries[k])
-                first_set = INDEX_BITS'(k);
+    function automatic logic [SEARCHES-1:0] lowest(input logic [SEARCHES-1:0] entries);
+        logic below;
+        below = 1'b0;
+        for (int e = 0; e < SEARCHES; e++) begin
+            lowest[e] = entries[e] && !below;
+            below     = below || entries[e];
         end
+    endfunction
+
+    function automatic logic [INDEX_BITS-1:0] index_of(input logic [SEARCHES-1:0] onehot);
+        index_of = '0;
+        for (int e = 0; e < SEARCHES; e++)
+            index_of = index_of | ({INDEX_BITS{onehot[e]}} & INDEX_BITS'(e));
+    endfunction
+
+    // fetch twelve residuals from the even position of a one-hot entry
+    function automatic logic [191:0] twelve_of(input logic [1023:0] ring, input logic [SEARCHES-1:0] onehot);
+        logic [15:0]  word_pick;
+        logic         odd;
+        logic [255:0] words;
+        word_pick = '0;
+        odd       = 1'b0;
+        for (int e = 0; e < SEARCHES; e++) begin
+            word_pick[(e / 2) % 16] = word_pick[(e / 2) % 16] | onehot[e];
+            if (e % 2 == 1)
+                odd = odd | onehot[e];
+        end
+        words = '0;
+        for (int j = 0; j < 16; j++)
+            for (int k = 0; k < 4; k++)
+                words[k * 64 +: 64] = words[k * 64 +: 64] | ({64{word_pick[j]}} & ring[((j + k) % 16) * 64 +: 64]);
+        twelve_of = odd ? words[223:32] : words[191:0];
     endfunction
 
     // search table
@@ -165,8 +187,12 @@ module selector #(
     // parse position
     logic [31:0] offset;
     logic [15:0] previous;
-    logic [15:0] resolved_even;
     logic [13:0] resolved_word;
+    logic [15:0] lookahead_position;
+    logic [15:0] pick_position;
+    logic [15:0] insert_position;
+    logic [15:0] extend_position;
+    logic [INDEX_BITS-1:0] insert_index;
     logic [15:0] current_symbol;
     logic [191:0] ahead_symbols;
     logic        word_ready;
@@ -212,10 +238,12 @@ module selector #(
     logic [1:0]  third_valid;
     logic        third_tag;
     logic [13:0] third_word;
+    logic [15:0] third_base;
     logic [127:0] third_data;
     logic        third_use;
     logic [8:0]  compare_length;
     logic        compare_stop;
+    logic        compare_extended;
     logic [15:0] compare_last;
     logic        extend_finish;
     logic [15:0] extend_prev_symbol;
@@ -231,13 +259,13 @@ module selector #(
             entry_position[e] = {entry_block[e], INDEX_BITS'(e), 1'b0};
     end
 
-    assign resolved_even  = {resolved[15:1], 1'b0};
     assign resolved_word  = resolved[15:2];
-    assign current_symbol = symbol_at(ring_data, resolved);
-    assign ahead_symbols  = twelve_at(ring_data, resolved_even);
+    assign current_symbol = lookahead_position[0] ? ahead_symbols[31:16] : ahead_symbols[15:0];
+    assign ahead_symbols  = twelve_at(ring_data, {lookahead_position[15:1], 1'b0});
     assign word_ready     = (write_word != resolved_word);
     assign group_end      = group_valid && (offset == group_length);
     assign index          = resolved[INDEX_BITS:1];
+    assign insert_index   = insert_position[INDEX_BITS:1];
     assign out_space      = (out_count <= 3'd2);
 
     // match the search at the parse index by its upper position bits
@@ -246,7 +274,7 @@ module selector #(
     logic [SEARCHES-1:0]    parse_upper;
     logic [14-INDEX_BITS:0] parse_block;
 
-    assign parse_upper = from_parse(index);
+    assign parse_upper = from_parse(pick_position[INDEX_BITS:1]);
     assign parse_block = resolved[15:INDEX_BITS+1];
     assign entry_match = entry_state[index] != STATE_FREE && entry_block[index] == parse_block;
 
@@ -257,7 +285,7 @@ module selector #(
 
     always_comb begin
         for (int e = 0; e < SEARCHES; e++)
-            entry_recent[e] = entry_block[e][0] == (parse_block[0] ^ !parse_upper[e]);
+            entry_recent[e] = entry_block[e][0] == (pick_position[INDEX_BITS + 1] ^ !parse_upper[e]);
     end
 
     // take a result still on its bus for the search at the parse position
@@ -294,88 +322,109 @@ module selector #(
     end
 
     // decide the step at the parse position
+    logic [3:0] step_advance;
+    logic       step_end;
+
     always_comb begin
         step_take     = 1'b0;
         step_insert   = 1'b0;
         step_extend   = 1'b0;
-        step_next     = resolved;
-        offset_next   = offset;
+        step_end      = 1'b0;
+        step_advance  = 4'd0;
         previous_next = previous;
         out_push      = 1'b0;
         out_word      = 40'd0;
         group_pop     = 1'b0;
         if (!extend_active && out_space && !clearing) begin
             if (group_end) begin
-                step_take   = 1'b1;
-                out_push    = 1'b1;
-                out_word    = {KIND_END, 6'd0, group_length};
-                group_pop   = 1'b1;
-                step_next   = resolved + {14'd0, 2'(-resolved[1:0])};
-                offset_next = 32'd0;
+                step_take     = 1'b1;
+                step_end      = 1'b1;
+                out_push      = 1'b1;
+                out_word      = {KIND_END, 6'd0, group_length};
+                group_pop     = 1'b1;
+                step_advance  = {2'd0, 2'(-resolved[1:0])};
                 previous_next = 16'd0;
             end else if (word_ready && resolved[0]) begin
-                step_take   = 1'b1;
-                out_push    = 1'b1;
-                out_word    = {KIND_LITERAL, previous, 6'd0, current_symbol};
-                step_next   = resolved + 16'd1;
-                offset_next = offset + 32'd1;
+                step_take     = 1'b1;
+                out_push      = 1'b1;
+                out_word      = {KIND_LITERAL, previous, 6'd0, current_symbol};
+                step_advance  = 4'd1;
                 previous_next = current_symbol;
             end else if (word_ready && entry_match && entry_state[index] == STATE_NOHASH) begin
-                step_take   = 1'b1;
-                out_push    = 1'b1;
-                out_word    = {KIND_LITERAL, previous, 6'd0, current_symbol};
-                step_next   = resolved + 16'd1;
-                offset_next = offset + 32'd1;
+                step_take     = 1'b1;
+                out_push      = 1'b1;
+                out_word      = {KIND_LITERAL, previous, 6'd0, current_symbol};
+                step_advance  = 4'd1;
                 previous_next = current_symbol;
             end else if (word_ready && entry_match && parse_done) begin
-                step_take   = 1'b1;
-                step_insert = 1'b1;
+                step_take    = 1'b1;
+                step_insert  = 1'b1;
+                step_advance = (parse_length == 4'd0) ? 4'd1 : parse_length;
                 if (parse_length == 4'd0) begin
-                    out_push    = 1'b1;
-                    out_word    = {KIND_LITERAL, previous, 6'd0, current_symbol};
-                    step_next   = resolved + 16'd1;
-                    offset_next = offset + 32'd1;
+                    out_push      = 1'b1;
+                    out_word      = {KIND_LITERAL, previous, 6'd0, current_symbol};
                     previous_next = current_symbol;
                 end else if (parse_length != 4'd12) begin
-                    out_push    = 1'b1;
-                    out_word    = {KIND_COPY, previous, 5'd0, parse_length, parse_distance};
-                    step_next   = resolved + 16'(parse_length);
-                    offset_next = offset + 32'(parse_length);
+                    out_push      = 1'b1;
+                    out_word      = {KIND_COPY, previous, 5'd0, parse_length, parse_distance};
                     previous_next = ahead_symbols[(parse_length - 4'd1) * 16 +: 16];
                 end else begin
                     step_extend = 1'b1;
-                    step_next   = resolved + 16'd12;
-                    offset_next = offset + 32'd12;
                 end
             end
         end
         if (extend_finish) begin
             out_push      = 1'b1;
             out_word      = {KIND_COPY, extend_prev, compare_length, extend_distance};
-            step_next     = extend_start + 16'(compare_length);
-            offset_next   = extend_offset + 32'(compare_length);
             previous_next = compare_last;
-        end else if (third_use) begin
-            step_next   = extend_start + 16'(compare_length);
-            offset_next = extend_offset + 32'(compare_length);
+        end
+    end
+
+    // add the advance to the parse position and the offset
+    // The upper position bits are incremented ahead of the decision and taken on a carry
+    // out of the low four, so the decision only reaches a four-bit adder. The parse
+    // position and the offset have moved by the current length since an extension
+    // started, so only compared words that extend the copy move them then.
+    logic [4:0]  position_low;
+    logic [11:0] position_high;
+
+    always_comb begin
+        position_high = resolved[15:4] + 12'd1;
+        position_low  = 5'(resolved[3:0]) + 5'(step_advance);
+        if (compare_extended) begin
+            step_next   = extend_start + 16'(check_length);
+            offset_next = extend_offset + 32'(check_length);
+        end else begin
+            step_next   = {position_low[4] ? position_high : resolved[15:4], position_low[3:0]};
+            offset_next = step_end ? 32'd0 : offset + 32'(step_advance);
         end
     end
 
     assign commit_valid    = step_insert;
-    assign commit_index    = index;
-    assign commit_position = resolved;
+    assign commit_index    = insert_index;
+    assign commit_position = insert_position;
 
     // advance the parse position
-    // The other units take their own copies of it, one a lane, to keep its fan-out low.
+    // The other units take their own copies of it, one a lane, and so do the lookahead
+    // reads, the live test, the insert loads and the extension checks, to keep the
+    // fan-out of the step decision's own register low.
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
             resolved <= 16'd0;
             resolved_copies <= '0;
+            lookahead_position <= 16'd0;
+            pick_position <= 16'd0;
+            insert_position <= 16'd0;
+            extend_position <= 16'd0;
             offset   <= 32'd0;
             previous <= 16'd0;
         end else begin
             resolved <= step_next;
             resolved_copies <= {(LANES + 3){step_next}};
+            lookahead_position <= step_next;
+            pick_position <= step_next;
+            insert_position <= step_next;
+            extend_position <= step_next;
             offset   <= offset_next;
             previous <= previous_next;
         end
@@ -384,30 +433,58 @@ module selector #(
     // extend a copy of twelve past the lane compare
     // register the group limit with the group state and written words it came from
     // An extension issues only from these three taken in the same cycle, so a group
-    // end that arrives with its last word is never passed.
+    // end that arrives with its last word is never passed. The written words are
+    // registered as a distance ahead of the parse word in the issue check below.
     logic [31:0] limit_base;
     logic        extend_known;
-    logic [13:0] extend_written;
 
     assign limit_base = extend_active ? extend_offset : offset;
 
     always_ff @(posedge core_clk) begin
         extend_known   <= group_valid;
-        extend_written <= write_word;
         extend_limit   <= (group_valid && (group_length - limit_base) < 32'd259) ? 9'(group_length - limit_base) : 9'd259;
     end
 
     // read two source words a cycle, the second only behind the first
     // The offset of the next word from the copy source and the last lookahead word that
     // it needs step along with the issue, which keeps the issue check free of adders.
+    // The lookahead word and the written word are compared as distances ahead of the parse
+    // word of the cycle before, and registered for each issue step. The parse only
+    // moves toward both words, so the order of the two distances is the order from the
+    // present parse word.
     logic [15:0] issue_offset;
     logic [13:0] issue_target;
+    logic [13:0] issue_ahead;
+    logic [13:0] written_ahead;
+    logic [13:0] start_ahead;
+    logic [1:0]  ahead_ok;
 
     always_comb begin
         for (int k = 0; k < 2; k++)
             extend_issue_ok[k] = extend_active && issue_offset + 16'(4 * k) < {7'd0, extend_limit}
-                                 && (extend_known
-                                     || 14'(issue_target + 14'(k) - resolved_word) < 14'(extend_written - resolved_word));
+                                 && (extend_known || ahead_ok[k]);
+    end
+
+    // compare the distances of the next cycle
+    // The first word's lookahead word lies (resolved[1:0] + 12 + 2 * distance[1]) / 4
+    // words past the parse word.
+    always_comb begin
+        written_ahead = write_word - extend_position[15:2];
+        issue_ahead   = issue_target - extend_position[15:2];
+        start_ahead   = 14'((5'(insert_position[1:0]) + {2'd3, parse_distance[1], 1'b0}) >> 2);
+    end
+
+    always_ff @(posedge core_clk) begin
+        for (int k = 0; k < 2; k++) begin
+            if (step_extend)
+                ahead_ok[k] <= 14'(start_ahead + 14'(k)) < written_ahead;
+            else if (!(select_request[0] && select_grant[0]))
+                ahead_ok[k] <= 14'(issue_ahead + 14'(k)) < written_ahead;
+            else if (select_request[1] && select_grant[1])
+                ahead_ok[k] <= 14'(issue_ahead + 14'(k + 2)) < written_ahead;
+            else
+                ahead_ok[k] <= 14'(issue_ahead + 14'(k + 1)) < written_ahead;
+        end
     end
 
     assign third_data     = select_read_data;
@@ -420,7 +497,8 @@ module selector #(
     // 12 rather than below the parse position, and its result is applied a cycle later.
     logic        check_valid;
     logic        check_tag;
-    logic [13:0] check_word;
+    logic [15:0] check_target;
+    logic [13:0] check_above;
     logic        check_any;
     logic        check_run;
     logic        check_full;
@@ -433,16 +511,19 @@ module selector #(
         logic [15:0] relative;
         logic [8:0]  length;
         logic [15:0] last;
+        logic        full;
         run    = 1'b1;
         any    = 1'b0;
+        full   = 1'b0;
         length = 9'd0;
         last   = 16'd0;
         for (int q = 0; q < 8; q++) begin
-            relative = {third_word, 2'b00} + 16'(q) - extend_source;
+            relative = third_base + 16'(q);
             if (third_valid[q / 4] && relative >= 16'd12 && relative < {7'd0, extend_limit}) begin
                 if (run && third_data[q * 16 +: 16] == target_side[q * 16 +: 16]) begin
                     any    = 1'b1;
                     length = 9'(relative + 16'd1);
+                    full   = (relative + 16'd1 == {7'd0, extend_limit});
                     last   = third_data[q * 16 +: 16];
                 end else begin
                     run = 1'b0;
@@ -450,26 +531,38 @@ module selector #(
             end
         end
         check_tag    <= third_tag;
-        check_word   <= third_word;
+        check_target <= {third_word, 2'b00} + {3'd0, extend_distance};
+        check_above  <= 14'(({third_word, 2'b00} + {3'd0, extend_distance} + 16'd4) >> 2);
         check_any    <= any;
         check_run    <= run;
-        check_full   <= (length == extend_limit);
+        check_full   <= full;
         check_length <= length;
         check_last   <= last;
     end
 
     // apply the compared words when they continue the copy
+    // The compared word is the one at the copy source of the parse position when the
+    // parse position lies within three of the word's target, so the check needs no
+    // subtraction behind the parse position.
+    logic [8:0] length_now;
+    logic       word_current;
+
     always_comb begin
-        logic [8:0] length_now;
-        logic       extended;
-        length_now     = 9'(16'(resolved - extend_start));
-        third_use      = extend_active && check_valid && check_tag == extend_tag
-                         && check_word == 14'(16'(resolved - {3'd0, extend_distance}) >> 2);
-        extended       = third_use && check_any;
-        compare_length = extended ? check_length : length_now;
-        compare_last   = extended ? check_last : extend_prev_symbol;
-        compare_stop   = !check_run || (check_any && check_full);
-        extend_finish  = extend_active && ((third_use && compare_stop) || length_now == extend_limit);
+        length_now       = 9'(16'(extend_position - extend_start));
+        word_current     = (extend_position[15:2] == check_target[15:2] && extend_position[1:0] >= check_target[1:0])
+                           || (extend_position[15:2] == check_above && extend_position[1:0] < check_target[1:0]);
+        third_use        = extend_active && check_valid && check_tag == extend_tag && word_current;
+        compare_extended = third_use && check_any;
+        compare_length   = compare_extended ? check_length : length_now;
+        compare_last     = compare_extended ? check_last : extend_prev_symbol;
+        compare_stop     = !check_run || (check_any && check_full);
+        extend_finish    = extend_active && ((third_use && compare_stop) || length_now == extend_limit);
+    end
+
+    // check that the parse position and the offset moved together with the extension
+    always_ff @(posedge core_clk) begin
+        if (!reset && !parse_start && extend_active)
+            assert (16'(extend_start + 16'(length_now)) == resolved && offset == extend_offset + 32'(length_now));
     end
 
     always_ff @(posedge core_clk) begin
@@ -494,15 +587,15 @@ module selector #(
 
     always_ff @(posedge core_clk) begin
         if (step_extend) begin
-            extend_start       <= resolved;
+            extend_start       <= insert_position;
             extend_offset      <= offset;
             extend_distance    <= parse_distance;
-            extend_source      <= resolved - {3'd0, parse_distance};
-            extend_issue       <= 14'(16'(resolved - {3'd0, parse_distance} + 16'd12) >> 2);
-            issue_offset       <= 16'd12 - 16'(2'(resolved[1:0] - parse_distance[1:0]));
+            extend_source      <= insert_position - {3'd0, parse_distance};
+            extend_issue       <= 14'(16'(insert_position - {3'd0, parse_distance} + 16'd12) >> 2);
+            issue_offset       <= 16'd12 - 16'(2'(insert_position[1:0] - parse_distance[1:0]));
             // The parse position and every distance are even here, so the first word's last
             // lookahead word reduces to (resolved + 12 + 2 * distance[1]) / 4.
-            issue_target       <= 14'(16'(resolved + {14'd3, parse_distance[1], 1'b0}) >> 2);
+            issue_target       <= 14'(16'(insert_position + {14'd3, parse_distance[1], 1'b0}) >> 2);
             extend_prev        <= previous;
             extend_prev_symbol <= ahead_symbols[191:176];
         end else begin
@@ -518,6 +611,7 @@ module selector #(
         second_word <= extend_issue;
         third_tag   <= second_tag;
         third_word  <= second_word;
+        third_base  <= {second_word, 2'b00} - extend_source;
         target_side <= eight_at(ring_data, {second_word, 2'b00} + {3'd0, extend_distance});
     end
 
@@ -588,6 +682,7 @@ module selector #(
     // dispatch the two oldest ready searches to free contexts
     logic [1:0]            found_entry;
     logic [INDEX_BITS-1:0] chosen_entry   [0:1];
+    logic [SEARCHES-1:0]   chosen_onehot  [0:1];
     logic [1:0]            found_context;
     logic [CONTEXT_BITS-1:0] chosen_context [0:1];
     logic [CONTEXTS-1:0]   context_free;
@@ -595,6 +690,8 @@ module selector #(
     logic [SEARCHES-1:0]   ready_entries;
     logic [SEARCHES-1:0]   ready_upper;
     logic [SEARCHES-1:0]   ready_lower;
+    logic [SEARCHES-1:0]   upper_first;
+    logic [SEARCHES-1:0]   lower_first;
     logic [SEARCHES-1:0]   upper_rest;
     logic [SEARCHES-1:0]   lower_rest;
 
@@ -603,17 +700,21 @@ module selector #(
             ready_entries[e] = entry_recent[e] && entry_state[e] == STATE_READY;
         ready_upper     = ready_entries & parse_upper;
         ready_lower     = ready_entries & ~parse_upper;
-        upper_rest      = ready_upper & (ready_upper - 1'b1);
-        lower_rest      = ready_lower & (ready_lower - 1'b1);
+        upper_first     = lowest(ready_upper);
+        lower_first     = lowest(ready_lower);
+        upper_rest      = ready_upper & ~upper_first;
+        lower_rest      = ready_lower & ~lower_first;
         found_entry[0]  = |ready_entries;
         found_entry[1]  = (|upper_rest) || ((|ready_upper) && (|ready_lower)) || (|lower_rest);
-        chosen_entry[0] = (|ready_upper) ? first_set(ready_upper) : first_set(ready_lower);
+        chosen_onehot[0] = (|ready_upper) ? upper_first : lower_first;
         if (|upper_rest)
-            chosen_entry[1] = first_set(upper_rest);
+            chosen_onehot[1] = lowest(upper_rest);
         else if (|ready_upper)
-            chosen_entry[1] = first_set(ready_lower);
+            chosen_onehot[1] = lower_first;
         else
-            chosen_entry[1] = first_set(lower_rest);
+            chosen_onehot[1] = lowest(lower_rest);
+        for (int k = 0; k < 2; k++)
+            chosen_entry[k] = index_of(chosen_onehot[k]);
         for (int x = 0; x < CONTEXTS; x++)
             context_free[x] = !context_busy[x] && !dispatch_target[x] && !dispatch_target[CONTEXTS + x];
         found_context     = 2'b00;
@@ -667,12 +768,34 @@ module selector #(
             .gated_clk(bus_clk)
         );
 
+        // pick the fields by the one-hot choice
+        logic [15:0] chosen_position;
+        logic [10:0] chosen_hash;
+        logic [15:0] chosen_start;
+        logic [12:0] chosen_limit;
+        logic [3:0]  chosen_left;
+
+        always_comb begin
+            chosen_position = '0;
+            chosen_hash           = '0;
+            chosen_start          = '0;
+            chosen_limit          = '0;
+            chosen_left           = '0;
+            for (int e = 0; e < SEARCHES; e++) begin
+                chosen_position = chosen_position | ({16{chosen_onehot[k][e]}} & entry_position[e]);
+                chosen_hash           = chosen_hash | ({11{chosen_onehot[k][e]}} & entry_hash[e]);
+                chosen_start          = chosen_start | ({16{chosen_onehot[k][e]}} & entry_start[e]);
+                chosen_limit          = chosen_limit | ({13{chosen_onehot[k][e]}} & entry_limit[e]);
+                chosen_left           = chosen_left | ({4{chosen_onehot[k][e]}} & entry_left[e]);
+            end
+        end
+
         always_ff @(posedge bus_clk) begin
-            bus_position_out <= entry_position[chosen_entry[k]];
-            bus_hash_out     <= entry_hash[chosen_entry[k]];
-            bus_start_out    <= entry_start[chosen_entry[k]];
-            bus_limit_out    <= entry_limit[chosen_entry[k]];
-            bus_left_out     <= entry_left[chosen_entry[k]];
+            bus_position_out <= chosen_position;
+            bus_hash_out     <= chosen_hash;
+            bus_start_out    <= chosen_start;
+            bus_limit_out    <= chosen_limit;
+            bus_left_out     <= chosen_left;
             bus_entry        <= chosen_entry[k];
         end
 
@@ -711,8 +834,8 @@ module selector #(
 
     always_ff @(posedge core_clk) begin
         if (step_insert) begin
-            restart_hash     <= entry_hash[index];
-            restart_position <= resolved;
+            restart_hash     <= entry_hash[insert_index];
+            restart_position <= insert_position;
         end
     end
 
@@ -723,6 +846,11 @@ module selector #(
     logic [191:0] near_side;
     logic         near_found;
     logic [INDEX_BITS-1:0] near_entry;
+    logic [SEARCHES-1:0]   near_onehot;
+    logic [3:0]   near_left;
+    logic [12:0]  near_limit;
+    logic [3:0]   near_best;
+    logic [15:0]  near_position;
     logic [3:0]   near_length;
     logic [15:0]  near_distance;
     logic         near_valid;
@@ -749,12 +877,23 @@ module selector #(
             near_entries[e] = entry_recent[e] && entry_state[e] == STATE_NEAR;
         near_upper = near_entries & parse_upper;
         near_found = |near_entries;
-        near_entry = (|near_upper) ? first_set(near_upper) : first_set(near_entries);
+        near_onehot = (|near_upper) ? lowest(near_upper) : lowest(near_entries);
+        near_entry  = index_of(near_onehot);
+        near_left     = '0;
+        near_limit    = '0;
+        near_best     = '0;
+        near_position = '0;
+        for (int e = 0; e < SEARCHES; e++) begin
+            near_left     = near_left | ({4{near_onehot[e]}} & entry_left[e]);
+            near_limit    = near_limit | ({13{near_onehot[e]}} & entry_limit[e]);
+            near_best     = near_best | ({4{near_onehot[e]}} & entry_length[e]);
+            near_position = near_position | ({16{near_onehot[e]}} & entry_position[e]);
+        end
         near_length = 4'd0;
         run = 1'b1;
-        near_side = twelve_at(ring_data, 16'({near_entry, 1'b0}));
+        near_side = twelve_of(ring_data, near_onehot);
         for (int q = 0; q < 12; q++) begin
-            if (run && 4'(q) < entry_left[near_entry]
+            if (run && 4'(q) < near_left
                 && near_side[q * 16 +: 16] == near_symbols[q * 16 +: 16])
                 near_length = 4'(q + 1);
             else
@@ -762,7 +901,7 @@ module selector #(
         end
         // every waiting search took the newest insert as its start, so the insert
         // register stands in for the picked entry's start
-        near_distance = entry_position[near_entry] - restart_position;
+        near_distance = near_position - restart_position;
     end
 
     // check that every waiting search holds the newest insert as its start
@@ -786,8 +925,8 @@ module selector #(
             near_load_entry  <= near_entry;
             near_load_length <= near_length;
             near_load_span   <= near_distance;
-            near_load_limit  <= entry_limit[near_entry];
-            near_load_best   <= entry_length[near_entry];
+            near_load_limit  <= near_limit;
+            near_load_best   <= near_best;
         end
     end
 
@@ -898,7 +1037,7 @@ module selector #(
             live_update  = !reset && !parse_start;
             alloc_hit[0] = alloc_take[0] && alloc_position[1 +: INDEX_BITS] == INDEX_BITS'(e);
             alloc_hit[1] = alloc_take[1] && alloc_position[17 +: INDEX_BITS] == INDEX_BITS'(e);
-            restart = step_insert && e != int'(index) && entry_hash[e] == entry_hash[index]
+            restart = step_insert && e != int'(insert_index) && entry_hash[e] == entry_hash[insert_index]
                       && entry_state[e] >= STATE_HEAD;
             for (int b = 0; b < 2; b++)
                 bus_hit[b] = bus_valid[b] && bus_entry[b] == INDEX_BITS'(e)
@@ -912,8 +1051,8 @@ module selector #(
                                  && capture_position[b * 16 + INDEX_BITS + 1] == entry_block[e][0]
                                  && entry_state[e] == STATE_HEAD;
             for (int k = 0; k < 2; k++)
-                dispatch_hit[k] = dispatch_now[k] && chosen_entry[k] == INDEX_BITS'(e);
-            near_hit    = near_found && near_entry == INDEX_BITS'(e);
+                dispatch_hit[k] = dispatch_now[k] && chosen_onehot[k][e];
+            near_hit    = near_found && near_onehot[e];
             near_counted = near_count && near_load_entry == INDEX_BITS'(e);
             count_full   = near_counted ? entry_count[e] >= 4'd7 : entry_count[e] >= 4'd8;
             result_load = result && entry_state[e] == STATE_WALK;
@@ -986,7 +1125,7 @@ module selector #(
 
         always_ff @(posedge start_clk) begin
             if (restart)
-                entry_start[e] <= resolved;
+                entry_start[e] <= insert_position;
             else if (capture_hit[1])
                 entry_start[e] <= capture_start[31:16];
             else
