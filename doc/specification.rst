@@ -606,6 +606,17 @@ walk candidate pushed in the cycle before, when there is one, because a
 walk only goes to older positions, and otherwise the record ranked oldest
 in the cycle before.
 
+The best candidate is ranked over the eight records of the cycle before
+and held in a register, together with the record that holds it. In the
+next cycle the lane merges the held best with the compare finished in the
+cycle before, whose length, distance and record are also held, so that the
+result and the length-8 check see every finished compare as soon as before.
+A clear of the list drops the held best. When a drop removes the record of
+the held best, only the finished compare is used. That record was also the
+oldest, so every record left ranks below 8 and the length-8 check is still
+exact. The result is not taken in that cycle, because the drop sets the
+prepend of the context.
+
 Crossbar
 ~~~~~~~~
 

@@ -86,6 +86,10 @@ module match_lane #(
     logic [3:0]   best_length   [0:WALKS-1];
     logic [12:0]  best_distance [0:WALKS-1];
     logic [12:0]  full_distance [0:WALKS-1];
+    logic [WALKS-1:0] tree_valid;
+    logic [3:0]   tree_length   [0:WALKS-1];
+    logic [12:0]  tree_distance [0:WALKS-1];
+    logic [2:0]   tree_record   [0:WALKS-1];
 
     // one record per candidate of the current list, so that the oldest can be dropped
     logic [RECORDS-1:0] record_valid [0:WALKS-1];
@@ -189,6 +193,7 @@ module match_lane #(
             logic        old_valid  [0:2*RECORDS-2];
             logic [12:0] old_dist   [0:2*RECORDS-2];
             logic [2:0]  old_record [0:2*RECORDS-2];
+            logic [2:0]  best_record [0:2*RECORDS-2];
             logic found_free;
 
             // leaves
@@ -197,6 +202,7 @@ module match_lane #(
                                               && ranked(record_length[c][r]) != 4'd0;
                 best_len[RECORDS - 1 + r]   = record_length[c][r];
                 best_dist[RECORDS - 1 + r]  = record_distance[c][r];
+                best_record[RECORDS - 1 + r] = 3'(r);
                 old_valid[RECORDS - 1 + r]  = record_valid[c][r];
                 old_dist[RECORDS - 1 + r]   = record_distance[c][r];
                 old_record[RECORDS - 1 + r] = 3'(r);
@@ -213,14 +219,17 @@ module match_lane #(
                 best_valid[n] = best_valid[2 * n + 1] || best_valid[2 * n + 2];
                 best_len[n]   = take_right ? best_len[2 * n + 2] : best_len[2 * n + 1];
                 best_dist[n]  = take_right ? best_dist[2 * n + 2] : best_dist[2 * n + 1];
+                best_record[n] = take_right ? best_record[2 * n + 2] : best_record[2 * n + 1];
                 take_right = old_valid[2 * n + 2] && (!old_valid[2 * n + 1] || old_dist[2 * n + 2] >= old_dist[2 * n + 1]);
                 old_valid[n]  = old_valid[2 * n + 1] || old_valid[2 * n + 2];
                 old_dist[n]   = take_right ? old_dist[2 * n + 2] : old_dist[2 * n + 1];
                 old_record[n] = take_right ? old_record[2 * n + 2] : old_record[2 * n + 1];
             end
 
-            best_length[c]   = best_valid[0] ? best_len[0] : 4'd0;
-            best_distance[c] = best_valid[0] ? best_dist[0] : 13'd0;
+            tree_valid[c]    = best_valid[0];
+            tree_length[c]   = best_len[0];
+            tree_distance[c] = best_dist[0];
+            tree_record[c]   = best_record[0];
             oldest_record[c] = old_record[0];
 
             free_record[c] = 3'd0;
@@ -493,6 +502,65 @@ module match_lane #(
     always_comb begin
         for (int c = 0; c < WALKS; c++)
             drop_record[c] = walked[c] ? walked_record[c] : oldest_held[c];
+    end
+
+    // hold the ranking of the cycle before and merge in the record finished since
+    // The only other changes a cycle can make are a clear, which drops the held
+    // ranking, and the drop of the oldest record. A dropped best was also the
+    // oldest, so every record left ranks below eight and the held best is left
+    // out. The result is not read in that cycle, because a drop sets the prepend.
+    logic [WALKS-1:0] held_valid;
+    logic [3:0]       held_length   [0:WALKS-1];
+    logic [12:0]      held_distance [0:WALKS-1];
+    logic [2:0]       held_record   [0:WALKS-1];
+    logic [WALKS-1:0] held_cleared;
+    logic [WALKS-1:0] held_dropped;
+    logic [2:0]       dropped_record  [0:WALKS-1];
+    logic [WALKS-1:0] finished_valid;
+    logic [3:0]       finished_length   [0:WALKS-1];
+    logic [12:0]      finished_distance [0:WALKS-1];
+    logic [2:0]       finished_record   [0:WALKS-1];
+
+    always_ff @(posedge core_clk) begin
+        for (int c = 0; c < WALKS; c++) begin
+            held_valid[c]        <= tree_valid[c];
+            held_length[c]       <= tree_length[c];
+            held_distance[c]     <= tree_distance[c];
+            held_record[c]       <= tree_record[c];
+            held_cleared[c]      <= !record_open[c];
+            held_dropped[c]      <= record_open[c] && !abort[c] && restart_hit[c] && restart_prepend[c] && count[c] == 4'd8;
+            dropped_record[c]    <= drop_record[c];
+            finished_valid[c]    <= record_finish[c] && compare_length[c] >= 4'd4;
+            finished_length[c]   <= compare_length[c];
+            finished_distance[c] <= op_distance[c][third_slot[c]];
+            finished_record[c]   <= op_record[c][third_slot[c]];
+        end
+    end
+
+    always_comb begin
+        for (int c = 0; c < WALKS; c++) begin
+            logic use_held;
+            logic use_finished;
+            logic take_finished;
+            use_held      = held_valid[c] && !held_cleared[c] && !(held_dropped[c] && dropped_record[c] == held_record[c]);
+            use_finished  = finished_valid[c] && record_valid[c][finished_record[c]];
+            take_finished = use_finished
+                            && (!use_held
+                                || ranked(finished_length[c]) > ranked(held_length[c])
+                                || (ranked(finished_length[c]) == ranked(held_length[c])
+                                    && (finished_distance[c] < held_distance[c]
+                                        || (finished_distance[c] == held_distance[c] && finished_record[c] < held_record[c]))));
+            if (take_finished) begin
+                best_length[c]   = finished_length[c];
+                best_distance[c] = finished_distance[c];
+            end else if (use_held) begin
+                best_length[c]   = held_length[c];
+                best_distance[c] = held_distance[c];
+            end else begin
+                best_length[c]   = 4'd0;
+                best_distance[c] = 13'd0;
+            end
+        end
     end
 
     for (genvar c = 0; c < WALKS; c++) begin : gen_records
