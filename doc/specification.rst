@@ -584,7 +584,10 @@ Each context has its own window port and a compare table of four entries.
 A compare reads the word that holds the candidate's first residual, and the
 next word only when every residual of the word matched, up to the
 residuals left in the group (at most 12). The word is read in the cycle
-after the grant and compared in the next. Each context sends its window
+after the grant and compared in the next. The word index and the length
+reached by the compare are taken from the op while its word is read, with
+the step that a compare of the same op returning in that cycle makes, so
+the compare starts from flops. Each context sends its window
 request from a request register, which the crossbar sees directly. The
 next request is picked a cycle ahead for each outcome of the grant and of
 the compare that returns in the cycle, and those two signals only select

@@ -698,6 +698,29 @@ module match_lane #(
     end
 
     // load the next request, a pushed op going ahead of a second word in flight
+    // Each outcome is settled before the grant and the compare select it.
+    logic [3:0]  next_valid [0:WALKS-1];
+    logic [1:0]  next_slot  [0:WALKS-1][0:3];
+    logic [13:0] next_word  [0:WALKS-1][0:3];
+    logic [2:0]  next_bank  [0:WALKS-1][0:3];
+
+    always_comb begin
+        for (int c = 0; c < WALKS; c++) begin
+            for (int g = 0; g < 4; g++) begin
+                next_valid[c][g] = pick_found[c][g] || push_now[c];
+                if ((pick_next[c][g] && !(push_now[c] && free_slot[c] < pick_slot[c][g])) || (pick_found[c][g] && !push_now[c])) begin
+                    next_slot[c][g] = pick_slot[c][g];
+                    next_word[c][g] = pick_word[c][g];
+                    next_bank[c][g] = pick_bank[c][g];
+                end else begin
+                    next_slot[c][g] = free_slot[c];
+                    next_word[c][g] = push_word[c];
+                    next_bank[c][g] = bank_of(push_word[c]);
+                end
+            end
+        end
+    end
+
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
             request_valid <= '0;
@@ -705,16 +728,10 @@ module match_lane #(
             for (int c = 0; c < WALKS; c++) begin
                 logic [1:0] taken;
                 taken = {window_taken[c], compare_more[c]};
-                request_valid[c] <= pick_found[c][taken] || push_now[c];
-                if ((pick_next[c][taken] && !(push_now[c] && free_slot[c] < pick_slot[c][taken])) || (pick_found[c][taken] && !push_now[c])) begin
-                    request_slot[c] <= pick_slot[c][taken];
-                    request_word[c] <= pick_word[c][taken];
-                    request_bank[c] <= pick_bank[c][taken];
-                end else begin
-                    request_slot[c] <= free_slot[c];
-                    request_word[c] <= push_word[c];
-                    request_bank[c] <= bank_of(push_word[c]);
-                end
+                request_valid[c] <= next_valid[c][taken];
+                request_slot[c]  <= next_slot[c][taken];
+                request_word[c]  <= next_word[c][taken];
+                request_bank[c]  <= next_bank[c][taken];
             end
         end
     end
@@ -731,20 +748,20 @@ module match_lane #(
             logic [3:0]  reached;
             logic        matched;
             slot = third_slot[c];
-            compare_length[c] = op_length[c][slot];
+            compare_length[c] = third_length[c];
             run = 1'b1;
-            reached = op_length[c][slot];
+            reached = third_length[c];
             matched = 1'b1;
 
             // take the four searched residuals that face the word, by residual pairs
             padded = {64'd0, symbols[c], 32'd0};
-            pair   = {op_word[c][slot], 1'b0} + 3'(!op_odd_pair[c][slot]);
+            pair   = {third_word[c], 1'b0} + 3'(!third_odd[c]);
             facing = padded[pair * 32 +: 64];
 
             for (int q = 0; q < 4; q++) begin
-                offset = $signed({2'b00, op_word[c][slot], 2'b00}) + 6'(q)
-                         - $signed({3'b000, op_odd_pair[c][slot], 1'b0});
-                if (offset >= $signed({2'b00, op_length[c][slot]}) && offset < $signed({2'b00, left[c]})) begin
+                offset = $signed({2'b00, third_word[c], 2'b00}) + 6'(q)
+                         - $signed({3'b000, third_odd[c], 1'b0});
+                if (offset >= $signed({2'b00, third_length[c]}) && offset < $signed({2'b00, left[c]})) begin
                     reached = 4'(offset + 6'sd1);
                     matched = matched && third_data[c][q * 16 +: 16] == facing[q * 16 +: 16];
                     if (run && third_data[c][q * 16 +: 16] == facing[q * 16 +: 16])
@@ -836,12 +853,24 @@ module match_lane #(
     end
 
     // follow each window read to its compare, the data arriving registered
+    // The word and length of the compare are taken while the word is read, with
+    // the step that the compare now returning makes to the same op.
+    logic [1:0] third_word   [0:WALKS-1];
+    logic [3:0] third_length [0:WALKS-1];
+    logic       third_odd    [0:WALKS-1];
+
     always_ff @(posedge core_clk) begin
         for (int c = 0; c < WALKS; c++) begin
+            logic step;
+            step = third_valid[c] && third_slot[c] == second_slot[c] && !op_finished[c][second_slot[c]] && compare_more[c];
             if (window_taken[c])
                 second_slot[c] <= request_slot[c];
-            if (second_valid[c])
-                third_slot[c] <= second_slot[c];
+            if (second_valid[c]) begin
+                third_slot[c]   <= second_slot[c];
+                third_word[c]   <= op_word[c][second_slot[c]] + 2'(step);
+                third_length[c] <= step ? compare_length[c] : op_length[c][second_slot[c]];
+                third_odd[c]    <= op_odd_pair[c][second_slot[c]];
+            end
         end
     end
 
