@@ -67,6 +67,31 @@ module match_lane #(
         ranked = (length > 4'd8) ? 4'd8 : length;
     endfunction
 
+    // tell whether a position lies within half the position range before another
+    // The borrow is found by a prefix tree, because a plain subtraction here was
+    // built as a ripple chain on the dispatch and restart paths.
+    function automatic logic [1:0] order(input logic [15:0] later, input logic [15:0] earlier);
+        logic [14:0] borrow;
+        logic [14:0] equal;
+        logic        same;
+        borrow = ~later[14:0] & earlier[14:0];
+        equal  = ~(later[14:0] ^ earlier[14:0]);
+        same   = &equal && later[15] == earlier[15];
+        for (int span = 1; span < 15; span = span * 2)
+            for (int i = 14; i >= span; i--) begin
+                borrow[i] = borrow[i] || (equal[i] && borrow[i - span]);
+                equal[i]  = equal[i] && equal[i - span];
+            end
+        // bit 1 the difference is negative, bit 0 the two are equal
+        order = {later[15] ^ earlier[15] ^ borrow[14], same};
+    endfunction
+
+    function automatic logic precedes(input logic [15:0] later, input logic [15:0] earlier);
+        logic [1:0] relation;
+        relation = order(later, earlier);
+        precedes = relation == 2'b00;
+    endfunction
+
     logic [15:0] resolved_even;
     assign resolved_even = {resolved[15:1], 1'b0};
 
@@ -146,6 +171,7 @@ module match_lane #(
     logic [3:0]     compare_length [0:WALKS-1];
     logic [WALKS-1:0] compare_more;
     logic [WALKS-1:0] compare_best;
+    logic [WALKS-1:0] compare_current;
 
     // the walk of the acting context
     logic        walk_active;
@@ -159,23 +185,23 @@ module match_lane #(
     always_comb begin
         for (int c = 0; c < WALKS; c++)
             dispatch_restart[c] = restart_valid && restart_hash == dispatch_hash[c * 11 +: 11]
-                                  && dispatch_position[c * 16 +: 16] != restart_position
-                                  && 16'(dispatch_position[c * 16 +: 16] - restart_position) < 16'h8000;
+                                  && precedes(dispatch_position[c * 16 +: 16], restart_position);
     end
 
     // find restarts, aborts and finished walks
     always_comb begin
         for (int c = 0; c < WALKS; c++) begin
+            logic [1:0] abort_order;
             for (int o = 0; o < OPS; o++)
                 op_useful[c][o] = op_valid[c][o] && !op_finished[c][o] && op_epoch[c][o] == epoch[c]
                                   && record_valid[c][op_record[c][o]]
                                   && record_generation[c][op_record[c][o]] == op_generation[c][o]
                                   && !(full[c] && op_distance[c][o] > full_distance[c]);
             restart_hit[c] = busy[c] && restart_valid && hash[c] == restart_hash
-                             && position[c] != restart_position
-                             && 16'(position[c] - restart_position) < 16'h8000;
+                             && precedes(position[c], restart_position);
             restart_prepend[c] = !prepend[c];
-            abort[c] = busy[c] && 16'(position[c] - resolved_even) >= 16'h8000;
+            abort_order = order(position[c], resolved_even);
+            abort[c] = busy[c] && abort_order[1];
             pending_ops[c] = |op_useful[c];
             done[c] = busy[c] && (stopped[c] || full[c]) && !reading[c] && !pending_ops[c]
                       && !prepend[c] && !restart_hit[c] && !abort[c];
@@ -584,9 +610,12 @@ module match_lane #(
                 record_distance[c][r]   <= prepend[c] ? context_prepend[c][12:0] : context_distance[c][12:0];
             end
 
+            // Write every compare of the record's own op, partial ones too, so that the
+            // enable does not wait for the compare. The ranking reads a record only once
+            // it is marked done, and the last compare writes it in the same cycle.
             clock_gate u_finish_gate (
                 .clk      (core_clk),
-                .enable   (record_finish[c] && op_record[c][third_slot[c]] == 3'(r)),
+                .enable   (record_open[c] && third_valid[c] && compare_current[c] && op_record[c][third_slot[c]] == 3'(r)),
                 .scan_en  (scan_en),
                 .gated_clk(finish_clk)
             );
@@ -698,24 +727,36 @@ module match_lane #(
     end
 
     // load the next request, a pushed op going ahead of a second word in flight
-    // Each outcome is settled before the grant and the compare select it.
-    logic [3:0]  next_valid [0:WALKS-1];
-    logic [1:0]  next_slot  [0:WALKS-1][0:3];
-    logic [13:0] next_word  [0:WALKS-1][0:3];
-    logic [2:0]  next_bank  [0:WALKS-1][0:3];
+    // Each outcome is settled before the grant, the compare and the push select it.
+    logic [3:0]  keep_pick  [0:WALKS-1];
+    logic [1:0]  alone_slot [0:WALKS-1][0:3];
+    logic [13:0] alone_word [0:WALKS-1][0:3];
+    logic [2:0]  alone_bank [0:WALKS-1][0:3];
+    logic [1:0]  pushed_slot [0:WALKS-1][0:3];
+    logic [13:0] pushed_word [0:WALKS-1][0:3];
+    logic [2:0]  pushed_bank [0:WALKS-1][0:3];
 
     always_comb begin
         for (int c = 0; c < WALKS; c++) begin
             for (int g = 0; g < 4; g++) begin
-                next_valid[c][g] = pick_found[c][g] || push_now[c];
-                if ((pick_next[c][g] && !(push_now[c] && free_slot[c] < pick_slot[c][g])) || (pick_found[c][g] && !push_now[c])) begin
-                    next_slot[c][g] = pick_slot[c][g];
-                    next_word[c][g] = pick_word[c][g];
-                    next_bank[c][g] = pick_bank[c][g];
+                if (pick_found[c][g]) begin
+                    alone_slot[c][g] = pick_slot[c][g];
+                    alone_word[c][g] = pick_word[c][g];
+                    alone_bank[c][g] = pick_bank[c][g];
                 end else begin
-                    next_slot[c][g] = free_slot[c];
-                    next_word[c][g] = push_word[c];
-                    next_bank[c][g] = bank_of(push_word[c]);
+                    alone_slot[c][g] = free_slot[c];
+                    alone_word[c][g] = push_word[c];
+                    alone_bank[c][g] = bank_of(push_word[c]);
+                end
+                keep_pick[c][g] = pick_next[c][g] && !(free_slot[c] < pick_slot[c][g]);
+                if (keep_pick[c][g]) begin
+                    pushed_slot[c][g] = pick_slot[c][g];
+                    pushed_word[c][g] = pick_word[c][g];
+                    pushed_bank[c][g] = pick_bank[c][g];
+                end else begin
+                    pushed_slot[c][g] = free_slot[c];
+                    pushed_word[c][g] = push_word[c];
+                    pushed_bank[c][g] = bank_of(push_word[c]);
                 end
             end
         end
@@ -728,10 +769,17 @@ module match_lane #(
             for (int c = 0; c < WALKS; c++) begin
                 logic [1:0] taken;
                 taken = {window_taken[c], compare_more[c]};
-                request_valid[c] <= next_valid[c][taken];
-                request_slot[c]  <= next_slot[c][taken];
-                request_word[c]  <= next_word[c][taken];
-                request_bank[c]  <= next_bank[c][taken];
+                if (push_now[c]) begin
+                    request_valid[c] <= 1'b1;
+                    request_slot[c]  <= pushed_slot[c][taken];
+                    request_word[c]  <= pushed_word[c][taken];
+                    request_bank[c]  <= pushed_bank[c][taken];
+                end else begin
+                    request_valid[c] <= pick_found[c][taken];
+                    request_slot[c]  <= alone_slot[c][taken];
+                    request_word[c]  <= alone_word[c][taken];
+                    request_bank[c]  <= alone_bank[c][taken];
+                end
             end
         end
     end
@@ -772,9 +820,10 @@ module match_lane #(
             end
             // decide on more words from the flat match, the reach being known early
             compare_more[c] = matched && reached < left[c];
-            compare_best[c] = !compare_more[c] && !op_finished[c][slot] && op_epoch[c][slot] == epoch[c]
-                              && record_valid[c][op_record[c][slot]]
-                              && record_generation[c][op_record[c][slot]] == op_generation[c][slot];
+            compare_current[c] = !op_finished[c][slot] && op_epoch[c][slot] == epoch[c]
+                                 && record_valid[c][op_record[c][slot]]
+                                 && record_generation[c][op_record[c][slot]] == op_generation[c][slot];
+            compare_best[c]    = !compare_more[c] && compare_current[c];
         end
     end
 
