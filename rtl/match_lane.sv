@@ -191,7 +191,6 @@ module match_lane #(
     // find restarts, aborts and finished walks
     always_comb begin
         for (int c = 0; c < WALKS; c++) begin
-            logic [1:0] abort_order;
             for (int o = 0; o < OPS; o++)
                 op_useful[c][o] = op_valid[c][o] && !op_finished[c][o] && op_epoch[c][o] == epoch[c]
                                   && record_valid[c][op_record[c][o]]
@@ -200,8 +199,7 @@ module match_lane #(
             restart_hit[c] = busy[c] && restart_valid && hash[c] == restart_hash
                              && precedes(position[c], restart_position);
             restart_prepend[c] = !prepend[c];
-            abort_order = order(position[c], resolved_even);
-            abort[c] = busy[c] && abort_order[1];
+            abort[c] = busy[c] && 16'(position[c] - resolved_even) >= 16'h8000;
             pending_ops[c] = |op_useful[c];
             done[c] = busy[c] && (stopped[c] || full[c]) && !reading[c] && !pending_ops[c]
                       && !prepend[c] && !restart_hit[c] && !abort[c];
@@ -384,7 +382,7 @@ module match_lane #(
                     record_valid[c]  <= '0;
                     full[c]          <= 1'b0;
                     epoch[c]         <= epoch[c] + 3'd1;
-                end else if (abort[c] || (done[c] && result_accept[c])) begin
+                end else if (done[c] && result_accept[c]) begin
                     busy[c]    <= 1'b0;
                     prepend[c] <= 1'b0;
                 end else if (restart_hit[c] && restart_prepend[c]) begin
@@ -450,6 +448,13 @@ module match_lane #(
                     end
                     if (third_valid[c] && compare_best[c])
                         record_done[c][op_record[c][third_slot[c]]] <= 1'b1;
+                end
+
+                // Let an abort override the step, because the abort comes late and every
+                // other register that the step can change is loaded again at dispatch.
+                if (abort[c] && !dispatch_valid[c]) begin
+                    busy[c]    <= 1'b0;
+                    prepend[c] <= 1'b0;
                 end
             end
         end
@@ -554,7 +559,7 @@ module match_lane #(
             held_distance[c]     <= tree_distance[c];
             held_record[c]       <= tree_record[c];
             held_cleared[c]      <= !record_open[c];
-            held_dropped[c]      <= record_open[c] && !abort[c] && restart_hit[c] && restart_prepend[c] && count[c] == 4'd8;
+            held_dropped[c]      <= record_open[c] && restart_hit[c] && restart_prepend[c] && count[c] == 4'd8;
             dropped_record[c]    <= drop_record[c];
             finished_valid[c]    <= record_finish[c] && compare_length[c] >= 4'd4;
             finished_length[c]   <= compare_length[c];
@@ -768,7 +773,8 @@ module match_lane #(
         end else begin
             for (int c = 0; c < WALKS; c++) begin
                 logic [1:0] taken;
-                taken = {window_taken[c], compare_more[c]};
+                // Gate the compare with its valid, because an unknown index would make every pick unknown in a four-state run.
+                taken = {window_taken[c], third_valid[c] && compare_more[c]};
                 if (push_now[c]) begin
                     request_valid[c] <= 1'b1;
                     request_slot[c]  <= pushed_slot[c][taken];
