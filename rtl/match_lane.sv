@@ -125,6 +125,7 @@ module match_lane #(
     logic         record_accept     [0:WALKS-1][0:RECORDS-1];
     logic [2:0]   free_record   [0:WALKS-1];
     logic [2:0]   oldest_record [0:WALKS-1];
+    logic [2:0]   drop_record   [0:WALKS-1];
     logic [2:0]   epoch     [0:WALKS-1];
     logic [WALKS-1:0] prepend;
     logic [15:0]  prepend_position [0:WALKS-1];
@@ -167,6 +168,9 @@ module match_lane #(
     logic [1:0]     second_slot  [0:WALKS-1];
     logic [WALKS-1:0] third_valid;
     logic [1:0]     third_slot   [0:WALKS-1];
+    logic [1:0]     third_word   [0:WALKS-1];
+    logic [3:0]     third_length [0:WALKS-1];
+    logic           third_odd    [0:WALKS-1];
     logic [63:0]    third_data   [0:WALKS-1];
     logic [3:0]     compare_length [0:WALKS-1];
     logic [WALKS-1:0] compare_more;
@@ -513,7 +517,6 @@ module match_lane #(
     logic [WALKS-1:0] walked;
     logic [2:0]       walked_record [0:WALKS-1];
     logic [2:0]       oldest_held   [0:WALKS-1];
-    logic [2:0]       drop_record   [0:WALKS-1];
 
     always_ff @(posedge core_clk) begin
         if (reset || parse_start)
@@ -910,10 +913,6 @@ module match_lane #(
     // follow each window read to its compare, the data arriving registered
     // The word and length of the compare are taken while the word is read, with
     // the step that the compare now returning makes to the same op.
-    logic [1:0] third_word   [0:WALKS-1];
-    logic [3:0] third_length [0:WALKS-1];
-    logic       third_odd    [0:WALKS-1];
-
     always_ff @(posedge core_clk) begin
         for (int c = 0; c < WALKS; c++) begin
             logic step;
