@@ -598,10 +598,11 @@ record and distance checks of each compare from the cycle before.
 A request whose compare has become useless is still sent (for example,
 after a length-8 candidate made it too far), but its grant is not taken,
 so the slot is freed and the read is lost. Every compare of a record's
-own op writes its length and accept bit, so the record's clock gate does not
-wait for the compare, and only the last compare marks the record done. Each
-finished compare gets its exact length and the accept function ``accept(length, distance)``, the one
-function that the first change of the accept rule replaces. The best
+own op writes its length and accept bit, so the record's clock gate does
+not wait for the compare, and only the last compare marks the record done.
+Each finished compare gets its exact length and the accept function
+``accept(length, distance)``, the one function that the first change of
+the accept rule replaces. The best
 accepted candidate has the greatest length counted up to 8, then the
 smallest distance. Once a candidate of length 8 is accepted, farther
 candidates are dropped. A finished walk holds its result until the

@@ -130,3 +130,141 @@ mutants 'control', caught of 20 (14 needed)   16          16
 c965f03 only drops an unused select and gives the same synthesized netlist
 as 87cb3e4, so its placed figures are those of 87cb3e4. Coverage, gate-level
 simulation and the later sign-off checks were not run.
+
+Second round
+------------
+
+At c6bb262 the block's worst placed path ran from a lane's record distance
+into the selector's result bus (-393.6 ps). The lane ranked its eight
+records in a tree of pairs, each with a length and a 13-bit distance
+compare, and sent the winner out without a flop. The same tree fed the
+length-8 check (``full_distance``, -286 ps). The lane's own worst paths ran
+from the op table through the compare of the returning word into the
+request register (-252 to -307 ps).
+
+::
+
+    Startpoint: u_front_end.gen_lane[1].u_match_lane.record_distance[1][0][5]$_DFF_P_
+    Endpoint: u_front_end.u_selector.bus_distance[0][12]$_DFFE_PP_
+                  -393.6   slack (VIOLATED)
+    Startpoint: u_front_end.gen_lane[2].u_match_lane.op_word[1][4]$_DFFE_PP_
+    Endpoint: u_front_end.gen_lane[2].u_match_lane.request_word[1][0]$_DFFE_PP_
+                  -252.3   slack (VIOLATED)
+
+Fix. The ranking of the cycle before is now held in a register and merged
+with the one compare that finished since, so the result leaves the lane
+after one compare instead of three levels. The compare takes its word index
+and reached length from flops loaded while the word is read. Every outcome
+of the request pick is settled before the grant, the returning compare and
+the push select it. An abort now clears only the busy and prepend bits of
+its context and no longer blocks the rest of the step. The order of a
+dispatch or a walk against the restart position is found by a prefix tree,
+because synthesis had built the subtraction as a ripple chain of 14 cells.
+A record's clock gate no longer waits for the compare.
+The Aalst-ENC specification, section Match lanes, describes the held
+ranking and the record writes. Every change keeps the output bit-exact and
+the workload rate at 1.512.
+
+Results
+~~~~~~~
+
+Figures are from ``make report`` and ``signoff run --only bench`` at
+LANES = 3. The unit rows count failing endpoints by the endpoint's unit,
+with TNS and worst slack in ps. The selector row counts every endpoint in
+the selector, the lane results that end in its bus registers among them.
+
+============================  ======================  ======================  ======================  ======================
+Commit                        c6bb262                 8e92515                 1e96954                 0a66d0d
+============================  ======================  ======================  ======================  ======================
+cells (synthesis)             126,979                 128,692                 128,120                 128,309
+flops                         25,792                  26,215                  26,278                  26,278
+core_clk WNS (ps)             -393.6                  -293.7                  -277.1                  -326.6
+core_clk TNS (ns)             -310.4                  -251.9                  -199.2                  -236.1
+failing endpoints             3,041                   3,157                   2,598                   2,796
+three lanes                   1,766, -181.9 ns, -322  2,023, -168.8 ns, -252  1,462, -114.3 ns, -239  1,735, -143.9 ns, -252
+window macros                 75, -9.3 ns, -253       69, -7.7 ns, -271       70, -8.1 ns, -233       50, -5.1 ns, -184
+chain macros                  64, -4.3 ns, -114       68, -6.1 ns, -153       67, -8.1 ns, -190       65, -5.7 ns, -168
+head table and macros         7, -0.2 ns, -27         17, -0.4 ns, -60        32, -0.9 ns, -90        15, -0.5 ns, -59
+hasher                        2, -0.0 ns, -8          60, -1.1 ns, -56        51, -1.3 ns, -72        52, -0.7 ns, -38
+ingress                       3, -0.0 ns, -11         4, -0.1 ns, -42         28, -0.6 ns, -50        0
+selector                      1,123, -114.7 ns, -394  916, -67.5 ns, -294     885, -65.9 ns, -277     858, -79.2 ns, -327
+first_pass_symbols_per_cycle  1.512                   1.512                   1.512                   1.512
+first_pass_worst              0.680                   0.6799                  0.6799                  0.6799
+coder_tokens_per_cycle        1.000                   1.000                   1.000                   1.000
+============================  ======================  ======================  ======================  ======================
+
+a8c5902 placed at -240.4 ps and -224.7 ns, with the lanes at 1,425
+endpoints, -112.1 ns and -202 ps, but it and 1e96954 fail the four-state
+reset check. The request pick indexed its four outcomes by the returning
+compare, which is unknown before the first compare, and every request then
+went unknown. 0a66d0d gates that index with the compare's valid and passes.
+The block's worst path at 0a66d0d is inside the selector
+(``resolved`` to ``near_load_length``).
+
+Standalone synthesis of ``match_lane`` at its default parameters gave
+7,776 cells and 1,453 registers at c6bb262 and 8,088 and 1,561 at 0a66d0d.
+
+Placement spread
+~~~~~~~~~~~~~~~~
+
+Synthesis aims at the selector's worst path, and the netlist of the whole
+block shifts with it. Two netlists of the same lane logic that differed only
+in the form of the abort compare synthesized to 126,937 and 128,309 cells.
+Synthesis reported the first as out of reach (208 ps short by its estimate,
+against 114 ps), and it placed at -404.2 ns with the lanes at 1,921
+endpoints, -267.5 ns and -308 ps. The table is therefore read by the lanes'
+paths that were changed, and each step was kept or dropped on the logic
+depth of those paths as well as on the placed figures.
+
+Not kept
+~~~~~~~~
+
+Dropping the restart term from the choice of the context that reads the
+chain placed best of all (-152.8 ns, lanes 1,209, -92.1 ns, -222 ps, chain
+macros 32 endpoints and -85 ps), but the workload rate fell to 1.5031. A
+context that restarts in the cycle then takes the chain turn of another.
+It was reverted.
+
+Checks at the last commit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+6f0805a only moves two declarations ahead of their use and synthesizes to
+the same netlist as 0a66d0d, so its placed figures are those of 0a66d0d.
+Before the move, the simulator printed its count of such warnings after the
+pass line and the four-state reset check failed on that alone.
+
+==============================================  ============
+Check                                           6f0805a
+==============================================  ============
+``make equiv`` (both proofs)                    pass
+front-end unit testbench, 125 runs              pass
+``signoff run --only bench``, 16 items          pass
+``make check-four-state-reset``                 pass
+``make check-four-state-reset-fails``           pass
+mutants 'all', caught of 30 (26 needed)         26
+mutants 'control', caught of 20 (14 needed)     18
+==============================================  ============
+
+The mutant check still ends as FAIL, because the pending row for
+``mutants:all`` now excuses nothing. That row is not in these units and was
+left in place. The back-end, coder and system unit testbenches, coverage and
+gate-level simulation were not run, since their units were not changed.
+
+What is left
+~~~~~~~~~~~~
+
+* No lane path reached -50 ps. The worst lane paths now start at the
+  selector's restart position and parse position, at the oldest-record
+  tree (-179 to -271 ps across runs) and at the held ranking tree into its
+  own flops (-102 to -173 ps).
+* The record push gates still take the restart compare in their enable,
+  together with the reset.
+* The cells grew by 1,330 in the block and by 312 in ``match_lane``
+  alone, against the goal of giving back the first round's growth. The
+  held ranking adds 47 flops a context. Ingress was not changed.
+* The bank crossbar, head table, hasher and ingress were not changed. Their
+  figures moved with placement only.
+* Two lane mutants survive. One changes which compare the pick serves
+  first (``pick_found``). The other holds the abort of one context at 0.
+  No bench shows either, and it was not checked whether a result of a
+  context that should have aborted can reach the output.
