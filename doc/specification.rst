@@ -581,6 +581,8 @@ with the data. A read that lost the arbitration is sent again from the
 cycle after that, one cycle later than an immediate retry.
 
 Each context has its own window port and a compare table of four entries.
+Every free entry is loaded with the context's candidate in each cycle, and
+only its valid bit waits for the decision to push.
 A compare reads the word that holds the candidate's first residual, and the
 next word only when every residual of the word matched, up to the
 residuals left in the group (at most 12). The word is read in the cycle

@@ -872,15 +872,21 @@ module match_lane #(
                     if (op_valid[c][o] && inflight == 2'd0 && (finished || !(op_useful[c][o] && busy[c])))
                         op_valid[c][o] <= 1'b0;
                 end
-                if (acting && int'(actor) == c && (walk_push || prepend_push)) begin
-                    op_valid[c][free_slot[c]]      <= 1'b1;
-                    op_finished[c][free_slot[c]]   <= 1'b0;
-                    op_inflight[c][free_slot[c]]   <= 2'd0;
-                    op_word[c][free_slot[c]]       <= 2'd0;
-                    op_issue_word[c][free_slot[c]] <= 3'd0;
-                    op_first_word[c][free_slot[c]] <= push_word[c];
-                    op_length[c][free_slot[c]]     <= 4'd0;
+
+                // Load every free slot each cycle, so that only the valid bit waits for the
+                // late push decision. A slot that is not pushed is loaded again later.
+                for (int o = 0; o < OPS; o++) begin
+                    if (!op_valid[c][o]) begin
+                        op_finished[c][o]   <= 1'b0;
+                        op_inflight[c][o]   <= 2'd0;
+                        op_word[c][o]       <= 2'd0;
+                        op_issue_word[c][o] <= 3'd0;
+                        op_first_word[c][o] <= push_word[c];
+                        op_length[c][o]     <= 4'd0;
+                    end
                 end
+                if (acting && int'(actor) == c && (walk_push || prepend_push))
+                    op_valid[c][free_slot[c]] <= 1'b1;
             end
         end
     end
@@ -892,8 +898,7 @@ module match_lane #(
 
             clock_gate u_op_gate (
                 .clk      (core_clk),
-                .enable   (!reset && !parse_start && acting && int'(actor) == c && (walk_push || prepend_push)
-                           && free_slot[c] == 2'(o)),
+                .enable   (!op_valid[c][o]),
                 .scan_en  (scan_en),
                 .gated_clk(op_clk)
             );
