@@ -160,10 +160,11 @@ the push select it. An abort now clears only the busy and prepend bits of
 its context and no longer blocks the rest of the step. The order of a
 dispatch or a walk against the restart position is found by a prefix tree,
 because synthesis had built the subtraction as a ripple chain of 14 cells.
-A record's clock gate no longer waits for the compare.
-The Aalst-ENC specification, section Match lanes, describes the held
-ranking and the record writes. Every change keeps the output bit-exact and
-the workload rate at 1.512.
+A record's clock gate no longer waits for the compare, and every free
+compare slot is loaded in each cycle, so that only its valid bit waits for
+the decision to push. The Aalst-ENC specification, section Match lanes,
+describes the held ranking, the record writes and the slot loads. Every
+change keeps the output bit-exact and the workload rate at 1.512.
 
 Results
 ~~~~~~~
@@ -173,36 +174,38 @@ LANES = 3. The unit rows count failing endpoints by the endpoint's unit,
 with TNS and worst slack in ps. The selector row counts every endpoint in
 the selector, the lane results that end in its bus registers among them.
 
-============================  ======================  ======================  ======================  ======================
-Commit                        c6bb262                 8e92515                 1e96954                 0a66d0d
-============================  ======================  ======================  ======================  ======================
-cells (synthesis)             126,979                 128,692                 128,120                 128,309
-flops                         25,792                  26,215                  26,278                  26,278
-core_clk WNS (ps)             -393.6                  -293.7                  -277.1                  -326.6
-core_clk TNS (ns)             -310.4                  -251.9                  -199.2                  -236.1
-failing endpoints             3,041                   3,157                   2,598                   2,796
-three lanes                   1,766, -181.9 ns, -322  2,023, -168.8 ns, -252  1,462, -114.3 ns, -239  1,735, -143.9 ns, -252
-window macros                 75, -9.3 ns, -253       69, -7.7 ns, -271       70, -8.1 ns, -233       50, -5.1 ns, -184
-chain macros                  64, -4.3 ns, -114       68, -6.1 ns, -153       67, -8.1 ns, -190       65, -5.7 ns, -168
-head table and macros         7, -0.2 ns, -27         17, -0.4 ns, -60        32, -0.9 ns, -90        15, -0.5 ns, -59
-hasher                        2, -0.0 ns, -8          60, -1.1 ns, -56        51, -1.3 ns, -72        52, -0.7 ns, -38
-ingress                       3, -0.0 ns, -11         4, -0.1 ns, -42         28, -0.6 ns, -50        0
-selector                      1,123, -114.7 ns, -394  916, -67.5 ns, -294     885, -65.9 ns, -277     858, -79.2 ns, -327
-first_pass_symbols_per_cycle  1.512                   1.512                   1.512                   1.512
-first_pass_worst              0.680                   0.6799                  0.6799                  0.6799
-coder_tokens_per_cycle        1.000                   1.000                   1.000                   1.000
-============================  ======================  ======================  ======================  ======================
+============================  ======================  ======================  ======================  ======================  ======================
+Commit                        c6bb262                 8e92515                 1e96954                 0a66d0d                 43f55ef
+============================  ======================  ======================  ======================  ======================  ======================
+cells (synthesis)             126,979                 128,692                 128,120                 128,309                 128,197
+flops                         25,792                  26,215                  26,278                  26,278                  26,278
+core_clk WNS (ps)             -393.6                  -293.7                  -277.1                  -326.6                  -293.8
+core_clk TNS (ns)             -310.4                  -251.9                  -199.2                  -236.1                  -244.1
+failing endpoints             3,041                   3,157                   2,598                   2,796                   2,331
+three lanes                   1,766, -181.9 ns, -322  2,023, -168.8 ns, -252  1,462, -114.3 ns, -239  1,735, -143.9 ns, -252  1,209, -134.6 ns, -271
+window macros                 75, -9.3 ns, -253       69, -7.7 ns, -271       70, -8.1 ns, -233       50, -5.1 ns, -184       69, -9.1 ns, -287
+chain macros                  64, -4.3 ns, -114       68, -6.1 ns, -153       67, -8.1 ns, -190       65, -5.7 ns, -168       67, -7.1 ns, -161
+head table and macros         7, -0.2 ns, -27         17, -0.4 ns, -60        32, -0.9 ns, -90        15, -0.5 ns, -59        14, -0.3 ns, -61
+hasher                        2, -0.0 ns, -8          60, -1.1 ns, -56        51, -1.3 ns, -72        52, -0.7 ns, -38        25, -0.5 ns, -62
+ingress                       3, -0.0 ns, -11         4, -0.1 ns, -42         28, -0.6 ns, -50        0                       0
+selector                      1,123, -114.7 ns, -394  916, -67.5 ns, -294     885, -65.9 ns, -277     858, -79.2 ns, -327     945, -92.6 ns, -294
+first_pass_symbols_per_cycle  1.512                   1.512                   1.512                   1.512                   1.512
+first_pass_worst              0.680                   0.6799                  0.6799                  0.6799                  0.6799
+coder_tokens_per_cycle        1.000                   1.000                   1.000                   1.000                   1.000
+============================  ======================  ======================  ======================  ======================  ======================
 
 a8c5902 placed at -240.4 ps and -224.7 ns, with the lanes at 1,425
 endpoints, -112.1 ns and -202 ps, but it and 1e96954 fail the four-state
 reset check. The request pick indexed its four outcomes by the returning
 compare, which is unknown before the first compare, and every request then
 went unknown. 0a66d0d gates that index with the compare's valid and passes.
-The block's worst path at 0a66d0d is inside the selector
-(``resolved`` to ``near_load_length``).
+At 43f55ef the slot loads took 567 lane endpoints off the push decision
+(``op_first_word``, ``op_length``, ``op_word``), and the block's worst
+path is inside the selector (``resolved`` to ``near_load_length``).
 
 Standalone synthesis of ``match_lane`` at its default parameters gave
-7,776 cells and 1,453 registers at c6bb262 and 8,088 and 1,561 at 0a66d0d.
+7,776 cells and 1,453 registers at c6bb262, 8,088 and 1,561 at 0a66d0d and
+8,152 and 1,561 at 43f55ef.
 
 Placement spread
 ~~~~~~~~~~~~~~~~
@@ -228,42 +231,43 @@ It was reverted.
 Checks at the last commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-6f0805a only moves two declarations ahead of their use and synthesizes to
-the same netlist as 0a66d0d, so its placed figures are those of 0a66d0d.
-Before the move, the simulator printed its count of such warnings after the
-pass line and the four-state reset check failed on that alone.
-
 ==============================================  ============
-Check                                           6f0805a
+Check                                           43f55ef
 ==============================================  ============
 ``make equiv`` (both proofs)                    pass
 front-end unit testbench, 125 runs              pass
 ``signoff run --only bench``, 16 items          pass
 ``make check-four-state-reset``                 pass
-``make check-four-state-reset-fails``           pass
 mutants 'all', caught of 30 (26 needed)         26
 mutants 'control', caught of 20 (14 needed)     18
 ==============================================  ============
 
-The mutant check still ends as FAIL, because the pending row for
-``mutants:all`` now excuses nothing. That row is not in these units and was
-left in place. The back-end, coder and system unit testbenches, coverage and
-gate-level simulation were not run, since their units were not changed.
+6f0805a moved two declarations ahead of their use. Before that, the
+simulator printed its count of such warnings after the pass line, and the
+four-state reset check failed on that alone. ``make
+check-four-state-reset-fails`` still fails its bad input, as it must. The
+mutant check ends as FAIL, because the pending row for ``mutants:all`` now
+excuses nothing. That row is not in these units and was left in place. The
+back-end, coder and system unit testbenches, coverage and gate-level
+simulation were not run, since their units were not changed.
 
 What is left
 ~~~~~~~~~~~~
 
 * No lane path reached -50 ps. The worst lane paths now start at the
-  selector's restart position and parse position, at the oldest-record
-  tree (-179 to -271 ps across runs) and at the held ranking tree into its
-  own flops (-102 to -173 ps).
+  request slot through the grant check of its op into the next request
+  (-271 ps at 43f55ef), at the selector's restart position, at the
+  oldest-record tree (-179 to -271 ps across runs) and at the held ranking
+  tree into its own flops (-102 to -173 ps).
 * The record push gates still take the restart compare in their enable,
   together with the reset.
-* The cells grew by 1,330 in the block and by 312 in ``match_lane``
+* The cells grew by 1,218 in the block and by 376 in ``match_lane``
   alone, against the goal of giving back the first round's growth. The
   held ranking adds 47 flops a context. Ingress was not changed.
 * The bank crossbar, head table, hasher and ingress were not changed. Their
   figures moved with placement only.
+* The op slot gates now open in every cycle in which a slot is free, so
+  those flops are clocked more often. Power was not estimated.
 * Two lane mutants survive. One changes which compare the pick serves
   first (``pick_found``). The other holds the abort of one context at 0.
   No bench shows either, and it was not checked whether a result of a
