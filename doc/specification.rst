@@ -581,10 +581,15 @@ with the data. A read that lost the arbitration is sent again from the
 cycle after that, one cycle later than an immediate retry.
 
 Each context has its own window port and a compare table of four entries.
+Every free entry is loaded with the context's candidate in each cycle, and
+only its valid bit waits for the decision to push.
 A compare reads the word that holds the candidate's first residual, and the
 next word only when every residual of the word matched, up to the
 residuals left in the group (at most 12). The word is read in the cycle
-after the grant and compared in the next. Each context sends its window
+after the grant and compared in the next. The word index and the length
+reached by the compare are taken from the op while its word is read, with
+the step that a compare of the same op returning in that cycle makes, so
+the compare starts from flops. Each context sends its window
 request from a request register, which the crossbar sees directly. The
 next request is picked a cycle ahead for each outcome of the grant and of
 the compare that returns in the cycle, and those two signals only select
@@ -594,9 +599,12 @@ request register also holds the bank of its word. The pick takes the
 record and distance checks of each compare from the cycle before.
 A request whose compare has become useless is still sent (for example,
 after a length-8 candidate made it too far), but its grant is not taken,
-so the slot is freed and the read is lost. Each finished compare gets its
-exact length and the accept function ``accept(length, distance)``, the one
-function that the first change of the accept rule replaces. The best
+so the slot is freed and the read is lost. Every compare of a record's
+own op writes its length and accept bit, so the record's clock gate does
+not wait for the compare, and only the last compare marks the record done.
+Each finished compare gets its exact length and the accept function
+``accept(length, distance)``, the one function that the first change of
+the accept rule replaces. The best
 accepted candidate has the greatest length counted up to 8, then the
 smallest distance. Once a candidate of length 8 is accepted, farther
 candidates are dropped. A finished walk holds its result until the
@@ -605,6 +613,17 @@ holds eight candidates, the oldest record is dropped. That record is the
 walk candidate pushed in the cycle before, when there is one, because a
 walk only goes to older positions, and otherwise the record ranked oldest
 in the cycle before.
+
+The best candidate is ranked over the eight records of the cycle before
+and held in a register, together with the record that holds it. In the
+next cycle the lane merges the held best with the compare finished in the
+cycle before, whose length, distance and record are also held, so that the
+result and the length-8 check see every finished compare as soon as before.
+A clear of the list drops the held best. When a drop removes the record of
+the held best, only the finished compare is used. That record was also the
+oldest, so every record left ranks below 8 and the length-8 check is still
+exact. The result is not taken in that cycle, because the drop sets the
+prepend of the context.
 
 Crossbar
 ~~~~~~~~

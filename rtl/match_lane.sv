@@ -67,6 +67,31 @@ module match_lane #(
         ranked = (length > 4'd8) ? 4'd8 : length;
     endfunction
 
+    // tell whether a position lies within half the position range before another
+    // The borrow is found by a prefix tree, because a plain subtraction here was
+    // built as a ripple chain on the dispatch and restart paths.
+    function automatic logic [1:0] order(input logic [15:0] later, input logic [15:0] earlier);
+        logic [14:0] borrow;
+        logic [14:0] equal;
+        logic        same;
+        borrow = ~later[14:0] & earlier[14:0];
+        equal  = ~(later[14:0] ^ earlier[14:0]);
+        same   = &equal && later[15] == earlier[15];
+        for (int span = 1; span < 15; span = span * 2)
+            for (int i = 14; i >= span; i--) begin
+                borrow[i] = borrow[i] || (equal[i] && borrow[i - span]);
+                equal[i]  = equal[i] && equal[i - span];
+            end
+        // bit 1 the difference is negative, bit 0 the two are equal
+        order = {later[15] ^ earlier[15] ^ borrow[14], same};
+    endfunction
+
+    function automatic logic precedes(input logic [15:0] later, input logic [15:0] earlier);
+        logic [1:0] relation;
+        relation = order(later, earlier);
+        precedes = relation == 2'b00;
+    endfunction
+
     logic [15:0] resolved_even;
     assign resolved_even = {resolved[15:1], 1'b0};
 
@@ -86,6 +111,10 @@ module match_lane #(
     logic [3:0]   best_length   [0:WALKS-1];
     logic [12:0]  best_distance [0:WALKS-1];
     logic [12:0]  full_distance [0:WALKS-1];
+    logic [WALKS-1:0] tree_valid;
+    logic [3:0]   tree_length   [0:WALKS-1];
+    logic [12:0]  tree_distance [0:WALKS-1];
+    logic [2:0]   tree_record   [0:WALKS-1];
 
     // one record per candidate of the current list, so that the oldest can be dropped
     logic [RECORDS-1:0] record_valid [0:WALKS-1];
@@ -96,6 +125,7 @@ module match_lane #(
     logic         record_accept     [0:WALKS-1][0:RECORDS-1];
     logic [2:0]   free_record   [0:WALKS-1];
     logic [2:0]   oldest_record [0:WALKS-1];
+    logic [2:0]   drop_record   [0:WALKS-1];
     logic [2:0]   epoch     [0:WALKS-1];
     logic [WALKS-1:0] prepend;
     logic [15:0]  prepend_position [0:WALKS-1];
@@ -138,10 +168,14 @@ module match_lane #(
     logic [1:0]     second_slot  [0:WALKS-1];
     logic [WALKS-1:0] third_valid;
     logic [1:0]     third_slot   [0:WALKS-1];
+    logic [1:0]     third_word   [0:WALKS-1];
+    logic [3:0]     third_length [0:WALKS-1];
+    logic           third_odd    [0:WALKS-1];
     logic [63:0]    third_data   [0:WALKS-1];
     logic [3:0]     compare_length [0:WALKS-1];
     logic [WALKS-1:0] compare_more;
     logic [WALKS-1:0] compare_best;
+    logic [WALKS-1:0] compare_current;
 
     // the walk of the acting context
     logic        walk_active;
@@ -155,8 +189,7 @@ module match_lane #(
     always_comb begin
         for (int c = 0; c < WALKS; c++)
             dispatch_restart[c] = restart_valid && restart_hash == dispatch_hash[c * 11 +: 11]
-                                  && dispatch_position[c * 16 +: 16] != restart_position
-                                  && 16'(dispatch_position[c * 16 +: 16] - restart_position) < 16'h8000;
+                                  && precedes(dispatch_position[c * 16 +: 16], restart_position);
     end
 
     // find restarts, aborts and finished walks
@@ -168,8 +201,7 @@ module match_lane #(
                                   && record_generation[c][op_record[c][o]] == op_generation[c][o]
                                   && !(full[c] && op_distance[c][o] > full_distance[c]);
             restart_hit[c] = busy[c] && restart_valid && hash[c] == restart_hash
-                             && position[c] != restart_position
-                             && 16'(position[c] - restart_position) < 16'h8000;
+                             && precedes(position[c], restart_position);
             restart_prepend[c] = !prepend[c];
             abort[c] = busy[c] && 16'(position[c] - resolved_even) >= 16'h8000;
             pending_ops[c] = |op_useful[c];
@@ -189,6 +221,7 @@ module match_lane #(
             logic        old_valid  [0:2*RECORDS-2];
             logic [12:0] old_dist   [0:2*RECORDS-2];
             logic [2:0]  old_record [0:2*RECORDS-2];
+            logic [2:0]  best_record [0:2*RECORDS-2];
             logic found_free;
 
             // leaves
@@ -197,6 +230,7 @@ module match_lane #(
                                               && ranked(record_length[c][r]) != 4'd0;
                 best_len[RECORDS - 1 + r]   = record_length[c][r];
                 best_dist[RECORDS - 1 + r]  = record_distance[c][r];
+                best_record[RECORDS - 1 + r] = 3'(r);
                 old_valid[RECORDS - 1 + r]  = record_valid[c][r];
                 old_dist[RECORDS - 1 + r]   = record_distance[c][r];
                 old_record[RECORDS - 1 + r] = 3'(r);
@@ -213,14 +247,17 @@ module match_lane #(
                 best_valid[n] = best_valid[2 * n + 1] || best_valid[2 * n + 2];
                 best_len[n]   = take_right ? best_len[2 * n + 2] : best_len[2 * n + 1];
                 best_dist[n]  = take_right ? best_dist[2 * n + 2] : best_dist[2 * n + 1];
+                best_record[n] = take_right ? best_record[2 * n + 2] : best_record[2 * n + 1];
                 take_right = old_valid[2 * n + 2] && (!old_valid[2 * n + 1] || old_dist[2 * n + 2] >= old_dist[2 * n + 1]);
                 old_valid[n]  = old_valid[2 * n + 1] || old_valid[2 * n + 2];
                 old_dist[n]   = take_right ? old_dist[2 * n + 2] : old_dist[2 * n + 1];
                 old_record[n] = take_right ? old_record[2 * n + 2] : old_record[2 * n + 1];
             end
 
-            best_length[c]   = best_valid[0] ? best_len[0] : 4'd0;
-            best_distance[c] = best_valid[0] ? best_dist[0] : 13'd0;
+            tree_valid[c]    = best_valid[0];
+            tree_length[c]   = best_len[0];
+            tree_distance[c] = best_dist[0];
+            tree_record[c]   = best_record[0];
             oldest_record[c] = old_record[0];
 
             free_record[c] = 3'd0;
@@ -349,7 +386,7 @@ module match_lane #(
                     record_valid[c]  <= '0;
                     full[c]          <= 1'b0;
                     epoch[c]         <= epoch[c] + 3'd1;
-                end else if (abort[c] || (done[c] && result_accept[c])) begin
+                end else if (done[c] && result_accept[c]) begin
                     busy[c]    <= 1'b0;
                     prepend[c] <= 1'b0;
                 end else if (restart_hit[c] && restart_prepend[c]) begin
@@ -416,6 +453,13 @@ module match_lane #(
                     if (third_valid[c] && compare_best[c])
                         record_done[c][op_record[c][third_slot[c]]] <= 1'b1;
                 end
+
+                // Let an abort override the step, because the abort comes late and every
+                // other register that the step can change is loaded again at dispatch.
+                if (abort[c] && !dispatch_valid[c]) begin
+                    busy[c]    <= 1'b0;
+                    prepend[c] <= 1'b0;
+                end
             end
         end
     end
@@ -473,7 +517,6 @@ module match_lane #(
     logic [WALKS-1:0] walked;
     logic [2:0]       walked_record [0:WALKS-1];
     logic [2:0]       oldest_held   [0:WALKS-1];
-    logic [2:0]       drop_record   [0:WALKS-1];
 
     always_ff @(posedge core_clk) begin
         if (reset || parse_start)
@@ -493,6 +536,65 @@ module match_lane #(
     always_comb begin
         for (int c = 0; c < WALKS; c++)
             drop_record[c] = walked[c] ? walked_record[c] : oldest_held[c];
+    end
+
+    // hold the ranking of the cycle before and merge in the record finished since
+    // The only other changes a cycle can make are a clear, which drops the held
+    // ranking, and the drop of the oldest record. A dropped best was also the
+    // oldest, so every record left ranks below eight and the held best is left
+    // out. The result is not read in that cycle, because a drop sets the prepend.
+    logic [WALKS-1:0] held_valid;
+    logic [3:0]       held_length   [0:WALKS-1];
+    logic [12:0]      held_distance [0:WALKS-1];
+    logic [2:0]       held_record   [0:WALKS-1];
+    logic [WALKS-1:0] held_cleared;
+    logic [WALKS-1:0] held_dropped;
+    logic [2:0]       dropped_record  [0:WALKS-1];
+    logic [WALKS-1:0] finished_valid;
+    logic [3:0]       finished_length   [0:WALKS-1];
+    logic [12:0]      finished_distance [0:WALKS-1];
+    logic [2:0]       finished_record   [0:WALKS-1];
+
+    always_ff @(posedge core_clk) begin
+        for (int c = 0; c < WALKS; c++) begin
+            held_valid[c]        <= tree_valid[c];
+            held_length[c]       <= tree_length[c];
+            held_distance[c]     <= tree_distance[c];
+            held_record[c]       <= tree_record[c];
+            held_cleared[c]      <= !record_open[c];
+            held_dropped[c]      <= record_open[c] && restart_hit[c] && restart_prepend[c] && count[c] == 4'd8;
+            dropped_record[c]    <= drop_record[c];
+            finished_valid[c]    <= record_finish[c] && compare_length[c] >= 4'd4;
+            finished_length[c]   <= compare_length[c];
+            finished_distance[c] <= op_distance[c][third_slot[c]];
+            finished_record[c]   <= op_record[c][third_slot[c]];
+        end
+    end
+
+    always_comb begin
+        for (int c = 0; c < WALKS; c++) begin
+            logic use_held;
+            logic use_finished;
+            logic take_finished;
+            use_held      = held_valid[c] && !held_cleared[c] && !(held_dropped[c] && dropped_record[c] == held_record[c]);
+            use_finished  = finished_valid[c] && record_valid[c][finished_record[c]];
+            take_finished = use_finished
+                            && (!use_held
+                                || ranked(finished_length[c]) > ranked(held_length[c])
+                                || (ranked(finished_length[c]) == ranked(held_length[c])
+                                    && (finished_distance[c] < held_distance[c]
+                                        || (finished_distance[c] == held_distance[c] && finished_record[c] < held_record[c]))));
+            if (take_finished) begin
+                best_length[c]   = finished_length[c];
+                best_distance[c] = finished_distance[c];
+            end else if (use_held) begin
+                best_length[c]   = held_length[c];
+                best_distance[c] = held_distance[c];
+            end else begin
+                best_length[c]   = 4'd0;
+                best_distance[c] = 13'd0;
+            end
+        end
     end
 
     for (genvar c = 0; c < WALKS; c++) begin : gen_records
@@ -516,9 +618,12 @@ module match_lane #(
                 record_distance[c][r]   <= prepend[c] ? context_prepend[c][12:0] : context_distance[c][12:0];
             end
 
+            // Write every compare of the record's own op, partial ones too, so that the
+            // enable does not wait for the compare. The ranking reads a record only once
+            // it is marked done, and the last compare writes it in the same cycle.
             clock_gate u_finish_gate (
                 .clk      (core_clk),
-                .enable   (record_finish[c] && op_record[c][third_slot[c]] == 3'(r)),
+                .enable   (record_open[c] && third_valid[c] && compare_current[c] && op_record[c][third_slot[c]] == 3'(r)),
                 .scan_en  (scan_en),
                 .gated_clk(finish_clk)
             );
@@ -630,22 +735,59 @@ module match_lane #(
     end
 
     // load the next request, a pushed op going ahead of a second word in flight
+    // Each outcome is settled before the grant, the compare and the push select it.
+    logic [3:0]  keep_pick  [0:WALKS-1];
+    logic [1:0]  alone_slot [0:WALKS-1][0:3];
+    logic [13:0] alone_word [0:WALKS-1][0:3];
+    logic [2:0]  alone_bank [0:WALKS-1][0:3];
+    logic [1:0]  pushed_slot [0:WALKS-1][0:3];
+    logic [13:0] pushed_word [0:WALKS-1][0:3];
+    logic [2:0]  pushed_bank [0:WALKS-1][0:3];
+
+    always_comb begin
+        for (int c = 0; c < WALKS; c++) begin
+            for (int g = 0; g < 4; g++) begin
+                if (pick_found[c][g]) begin
+                    alone_slot[c][g] = pick_slot[c][g];
+                    alone_word[c][g] = pick_word[c][g];
+                    alone_bank[c][g] = pick_bank[c][g];
+                end else begin
+                    alone_slot[c][g] = free_slot[c];
+                    alone_word[c][g] = push_word[c];
+                    alone_bank[c][g] = bank_of(push_word[c]);
+                end
+                keep_pick[c][g] = pick_next[c][g] && !(free_slot[c] < pick_slot[c][g]);
+                if (keep_pick[c][g]) begin
+                    pushed_slot[c][g] = pick_slot[c][g];
+                    pushed_word[c][g] = pick_word[c][g];
+                    pushed_bank[c][g] = pick_bank[c][g];
+                end else begin
+                    pushed_slot[c][g] = free_slot[c];
+                    pushed_word[c][g] = push_word[c];
+                    pushed_bank[c][g] = bank_of(push_word[c]);
+                end
+            end
+        end
+    end
+
     always_ff @(posedge core_clk) begin
         if (reset || parse_start) begin
             request_valid <= '0;
         end else begin
             for (int c = 0; c < WALKS; c++) begin
                 logic [1:0] taken;
-                taken = {window_taken[c], compare_more[c]};
-                request_valid[c] <= pick_found[c][taken] || push_now[c];
-                if ((pick_next[c][taken] && !(push_now[c] && free_slot[c] < pick_slot[c][taken])) || (pick_found[c][taken] && !push_now[c])) begin
-                    request_slot[c] <= pick_slot[c][taken];
-                    request_word[c] <= pick_word[c][taken];
-                    request_bank[c] <= pick_bank[c][taken];
+                // Gate the compare with its valid, because an unknown index would make every pick unknown in a four-state run.
+                taken = {window_taken[c], third_valid[c] && compare_more[c]};
+                if (push_now[c]) begin
+                    request_valid[c] <= 1'b1;
+                    request_slot[c]  <= pushed_slot[c][taken];
+                    request_word[c]  <= pushed_word[c][taken];
+                    request_bank[c]  <= pushed_bank[c][taken];
                 end else begin
-                    request_slot[c] <= free_slot[c];
-                    request_word[c] <= push_word[c];
-                    request_bank[c] <= bank_of(push_word[c]);
+                    request_valid[c] <= pick_found[c][taken];
+                    request_slot[c]  <= alone_slot[c][taken];
+                    request_word[c]  <= alone_word[c][taken];
+                    request_bank[c]  <= alone_bank[c][taken];
                 end
             end
         end
@@ -663,20 +805,20 @@ module match_lane #(
             logic [3:0]  reached;
             logic        matched;
             slot = third_slot[c];
-            compare_length[c] = op_length[c][slot];
+            compare_length[c] = third_length[c];
             run = 1'b1;
-            reached = op_length[c][slot];
+            reached = third_length[c];
             matched = 1'b1;
 
             // take the four searched residuals that face the word, by residual pairs
             padded = {64'd0, symbols[c], 32'd0};
-            pair   = {op_word[c][slot], 1'b0} + 3'(!op_odd_pair[c][slot]);
+            pair   = {third_word[c], 1'b0} + 3'(!third_odd[c]);
             facing = padded[pair * 32 +: 64];
 
             for (int q = 0; q < 4; q++) begin
-                offset = $signed({2'b00, op_word[c][slot], 2'b00}) + 6'(q)
-                         - $signed({3'b000, op_odd_pair[c][slot], 1'b0});
-                if (offset >= $signed({2'b00, op_length[c][slot]}) && offset < $signed({2'b00, left[c]})) begin
+                offset = $signed({2'b00, third_word[c], 2'b00}) + 6'(q)
+                         - $signed({3'b000, third_odd[c], 1'b0});
+                if (offset >= $signed({2'b00, third_length[c]}) && offset < $signed({2'b00, left[c]})) begin
                     reached = 4'(offset + 6'sd1);
                     matched = matched && third_data[c][q * 16 +: 16] == facing[q * 16 +: 16];
                     if (run && third_data[c][q * 16 +: 16] == facing[q * 16 +: 16])
@@ -687,9 +829,10 @@ module match_lane #(
             end
             // decide on more words from the flat match, the reach being known early
             compare_more[c] = matched && reached < left[c];
-            compare_best[c] = !compare_more[c] && !op_finished[c][slot] && op_epoch[c][slot] == epoch[c]
-                              && record_valid[c][op_record[c][slot]]
-                              && record_generation[c][op_record[c][slot]] == op_generation[c][slot];
+            compare_current[c] = !op_finished[c][slot] && op_epoch[c][slot] == epoch[c]
+                                 && record_valid[c][op_record[c][slot]]
+                                 && record_generation[c][op_record[c][slot]] == op_generation[c][slot];
+            compare_best[c]    = !compare_more[c] && compare_current[c];
         end
     end
 
@@ -729,15 +872,21 @@ module match_lane #(
                     if (op_valid[c][o] && inflight == 2'd0 && (finished || !(op_useful[c][o] && busy[c])))
                         op_valid[c][o] <= 1'b0;
                 end
-                if (acting && int'(actor) == c && (walk_push || prepend_push)) begin
-                    op_valid[c][free_slot[c]]      <= 1'b1;
-                    op_finished[c][free_slot[c]]   <= 1'b0;
-                    op_inflight[c][free_slot[c]]   <= 2'd0;
-                    op_word[c][free_slot[c]]       <= 2'd0;
-                    op_issue_word[c][free_slot[c]] <= 3'd0;
-                    op_first_word[c][free_slot[c]] <= push_word[c];
-                    op_length[c][free_slot[c]]     <= 4'd0;
+
+                // Load every free slot each cycle, so that only the valid bit waits for the
+                // late push decision. A slot that is not pushed is loaded again later.
+                for (int o = 0; o < OPS; o++) begin
+                    if (!op_valid[c][o]) begin
+                        op_finished[c][o]   <= 1'b0;
+                        op_inflight[c][o]   <= 2'd0;
+                        op_word[c][o]       <= 2'd0;
+                        op_issue_word[c][o] <= 3'd0;
+                        op_first_word[c][o] <= push_word[c];
+                        op_length[c][o]     <= 4'd0;
+                    end
                 end
+                if (acting && int'(actor) == c && (walk_push || prepend_push))
+                    op_valid[c][free_slot[c]] <= 1'b1;
             end
         end
     end
@@ -749,8 +898,7 @@ module match_lane #(
 
             clock_gate u_op_gate (
                 .clk      (core_clk),
-                .enable   (!reset && !parse_start && acting && int'(actor) == c && (walk_push || prepend_push)
-                           && free_slot[c] == 2'(o)),
+                .enable   (!op_valid[c][o]),
                 .scan_en  (scan_en),
                 .gated_clk(op_clk)
             );
@@ -768,12 +916,20 @@ module match_lane #(
     end
 
     // follow each window read to its compare, the data arriving registered
+    // The word and length of the compare are taken while the word is read, with
+    // the step that the compare now returning makes to the same op.
     always_ff @(posedge core_clk) begin
         for (int c = 0; c < WALKS; c++) begin
+            logic step;
+            step = third_valid[c] && third_slot[c] == second_slot[c] && !op_finished[c][second_slot[c]] && compare_more[c];
             if (window_taken[c])
                 second_slot[c] <= request_slot[c];
-            if (second_valid[c])
-                third_slot[c] <= second_slot[c];
+            if (second_valid[c]) begin
+                third_slot[c]   <= second_slot[c];
+                third_word[c]   <= op_word[c][second_slot[c]] + 2'(step);
+                third_length[c] <= step ? compare_length[c] : op_length[c][second_slot[c]];
+                third_odd[c]    <= op_odd_pair[c][second_slot[c]];
+            end
         end
     end
 
