@@ -291,3 +291,46 @@ had a second review of their own yet.
      - moderate (no effect in silicon, where any start value works)
      - The count is cleared at reset.
      - Own four-state reset check (``make check-four-state-reset``)
+   * - 32
+     - The selector's extension issue check compares registered distances
+       from the parse word of the cycle before. If the parse word passed
+       an issued word within one cycle, a source word could be read before
+       its target residuals are written, and the copy length would be
+       wrong.
+     - serious
+     - The check is registered per issue step, and the order holds
+       because the parse position only moves toward both words.
+     - Front-end unit bench (125 runs, cycle counts equal to those before
+       the change); every bench run
+   * - 33
+     - An extension word counts as current by its registered target. If
+       the parse position or the offset moved other than by applied words,
+       a non-extending apply would keep a wrong position.
+     - serious
+     - Position and offset move only when compared words extend the copy.
+       An assertion in the selector checks both, but the benches build
+       without assertions.
+     - Front-end cases with the assertion on (one run, outside CI); every
+       bench run
+   * - 34
+     - The selector's dispatch and near picks read fields through AND-OR
+       selects, so two bits set in a pick would merge two searches.
+     - serious
+     - Each pick takes the lowest set bit, so at most one is set.
+     - Front-end unit bench; equivalence of the placed netlist
+   * - 35
+     - A lane holds its eight-record ranking for a cycle and merges the one
+       compare finished since. A clear, a drop of the held best or a new
+       compare missed by the merge would give a wrong copy.
+     - serious
+     - The held best is dropped on a clear and left out when its record
+       is dropped, and no result is taken in the drop cycle. No directed
+       case forces a drop of the best record.
+     - Front-end unit bench; every bench run
+   * - 36
+     - A lane's request pick was indexed by a returning compare that was
+       not valid, so in a four-state run every request went unknown and
+       the first pass stalled.
+     - moderate (four-state simulation only)
+     - The returning compare is gated with its valid bit.
+     - Own four-state reset check (``make check-four-state-reset``)
