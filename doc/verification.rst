@@ -515,6 +515,13 @@ that stays valid after the record side took it, and group 1 of that case
 catches a near compare that does not count its candidate, which would
 keep a ninth candidate in the search.
 
+The ``workload`` and ``worst`` runs also fail when the first pass falls
+below its goal (0.5 residuals a cycle a lane on the workload, 0.5 on the
+worst case), since the specification states both rates. That check catches
+a crossbar whose window-bank match is stuck at 1 (mutant 11 of the draw at
+the merge of the second selector and lane rework), which only costs cycles.
+With it the draw over all modules catches 26 of 30 there.
+
 The survivors of the draw over all modules cannot be caught through the
 ports without a bound on latency, which the specification does not give:
 

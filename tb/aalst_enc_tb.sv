@@ -626,8 +626,8 @@ module aalst_enc_tb;
     write_register(REG_IRQ_ENABLE, 32'h0);
   endtask
 
-  // Print the throughput of the last first pass.
-  task automatic print_first_pass_figure(string figure);
+  // Print the throughput of the last first pass and hold it to its goal.
+  task automatic print_first_pass_figure(string figure, real goal);
     real rate;
     logic [31:0] cycles;
     if (pass_first_beat == 0 || pass_last_response <= pass_first_beat)
@@ -637,6 +637,8 @@ module aalst_enc_tb;
     $display("first pass: %0d residuals in %0d core cycles from the first beat to the last write response; PASS_CYCLES %0d",
              residual_total, pass_last_response - pass_first_beat + 1, cycles);
     $display("FIGURE %s %0.4f", figure, rate);
+    if (rate < goal)
+      fail($sformatf("%s %0.4f is below the goal of %0.2f residuals a cycle", figure, rate, goal));
   endtask
 
   // Runs
@@ -652,7 +654,7 @@ module aalst_enc_tb;
     program_case();
     start_first_pass();
     finish_first_pass("workload first pass");
-    print_first_pass_figure("first_pass_symbols_per_cycle");
+    print_first_pass_figure("first_pass_symbols_per_cycle", 0.5 * real'(capability[3:0]));
     between_passes("workload first pass");
     second_pass("workload second pass");
     read_register(REG_CODE_FULL_CYCLES, full_cycles);
@@ -672,7 +674,7 @@ module aalst_enc_tb;
     program_case();
     start_first_pass();
     finish_first_pass("worst first pass");
-    print_first_pass_figure("first_pass_worst_symbols_per_cycle");
+    print_first_pass_figure("first_pass_worst_symbols_per_cycle", 0.5);
     between_passes("worst first pass");
     second_pass("worst second pass");
   endtask
