@@ -111,3 +111,25 @@ area column.
      - 1 edge, one track
      - 0
      - 09-merged-route
+   * - b63a05e (RTL of b4a8694)
+     - whole sign-off run
+     - 3
+     - 126,979 / 167,707
+     - 23,443
+     - -101 / -16.2 (sign-off)
+     - met
+     - shift -89 (SS), -60 (FF)
+     - n/a
+     - 68 DRC markers
+     - 10-whole-signoff
+   * - d416c74
+     - routed
+     - 3
+     - 127,184 / 163,135
+     - not recorded
+     - -9.6 / -0.01
+     - +175
+     - +9.3 (FF)
+     - 1 edge, one track
+     - 0
+     - 11-second-rework
