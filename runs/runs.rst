@@ -130,6 +130,6 @@ area column.
      - -9.6 / -0.01
      - +175
      - +9.3 (FF)
-     - 1 edge, one track
+     - 0
      - 0
      - 11-second-rework
