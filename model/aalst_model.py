@@ -625,7 +625,9 @@ def main():
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    folders = args.case or sorted(glob.glob(os.path.join(root, "tests", "cases", "*", "")))
+    # Take only model cases, since tests/cases also holds the own checks' bad inputs.
+    folders = args.case or sorted(glob.glob(os.path.join(root, "tests", "cases", "*", "params.hex")))
+    folders = [os.path.dirname(path) + os.sep for path in folders] if not args.case else folders
     if args.self_test:
         return self_test(folders)
     if args.estimate:
