@@ -33,5 +33,19 @@ What was not run
 
 No whole sign-off run has been made on this database. A run of the
 sign-off timing, gate-level simulation and drop checks on it
-(``--only gatesim,slack,electrical,clocks,ir,power``) had not ended when
-these figures were written down.
+(``--only gatesim,slack,electrical,clocks,ir,power``) gave these lines
+before it ended (gatesim, clocks and ir had not reported when these
+figures were written down):
+
+::
+
+    PASS  electrical   13 of 13 items passed, 2876 s
+    OPEN  slack        32 of 36 items passed, 2878 s
+            fail setup/func/SS: -0.004653 ns (at least 0), u_front_end.u_selector.pick_position[6]$_SDFF_PP0_/QN
+                 to u_front_end.u_selector.near_load_length[0]$_DFFE_PP_/D; 1 of 55111 endpoints miss
+            fail hold/shift/SS: -0.098021 ns (at least 0), scan_en to u_front_end.u_head_table.entry_bucket[12][0][5]$_DFF_P_/SE;
+                 1433 of 82024 endpoints miss
+            fail hold/shift/TT: -0.071128 ns; 1532 endpoints
+            fail hold/shift/FF: -0.059109 ns; 1895 endpoints
+
+The power check passed its items there too.
