@@ -67,10 +67,25 @@ Diagnosis
   at x = 201.7 um, in the area that global routing found tightest. The
   deck ran on 156 of the die's 780 windows.
 
-What did not finish
--------------------
+Verdict and the last checks
+---------------------------
 
-The run had not reached the checks clocks, sdc, constrained, exceptions,
-macros, routing, levels, goals, faults and record when these results were
-written down, so it has no verdict line here, and runs/signoff.csv was not
-written.
+The run ended after about two hours with this line::
+
+    SIGNOFF FAIL aalst_enc (not signed off): 13 passed; failed: placement, macros, routing, power, corners,
+    parasitics, record; open: gatesim, rtl, ir, drc, slack, clocks, sdc, constrained, exceptions;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every failed check passed its own items and failed only on a pending row
+that no longer excused anything, and those rows have been removed. The
+checks clocks, sdc, constrained and exceptions could not run, because the
+timing audit behind them had not finished after 60 minutes::
+
+    error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out);
+    see .../timing/func/SS/audit.log
+
+The goals check passed all five goals, with the coder figure of that
+commit's narrower occupancy count (1.0), which has since been restored to
+the earlier definition (0.9981, listed). The run wrote ``runs/signoff.csv``
+(``--record``) with power 150 mW, a core of 73,289 um2 and 23,443 um2 of
+cells.
