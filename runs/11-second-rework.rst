@@ -34,8 +34,7 @@ What was not run
 No whole sign-off run has been made on this database. A run of the
 sign-off timing, gate-level simulation and drop checks on it
 (``--only gatesim,slack,electrical,clocks,ir,power``) gave these lines
-before it ended (gatesim, clocks and ir had not reported when these
-figures were written down):
+before it ended :
 
 ::
 
@@ -48,4 +47,14 @@ figures were written down):
             fail hold/shift/TT: -0.071128 ns; 1532 endpoints
             fail hold/shift/FF: -0.059109 ns; 1895 endpoints
 
-The power check passed its items there too.
+The power check passed its items there too. The drop check, with the
+supply sources now on the M9 straps, and gate-level simulation then gave::
+
+    OPEN  ir           0 of 2 items passed, 3364 s
+            fail drop/VDD: 44.06 % (at most 3), 308 mV at u_front_end.u_window_mem6.u_macro (338.354, 23.328)
+            fail drop/VSS: 41.123 % (at most 3), 288 mV at u_front_end.u_window_mem6.u_macro (338.354, 22.944)
+    OPEN  gatesim      15 of 24 items passed, 4164 s
+            fail synth/test=workload: fails from seed2: BENCH FAIL read burst at e10e72f260 of 1 beats
+                 is outside the memory
+
+The run was stopped there, before its clocks check.
