@@ -34,7 +34,7 @@ What was not run
 No whole sign-off run has been made on this database. A run of the
 sign-off timing, gate-level simulation and drop checks on it
 (``--only gatesim,slack,electrical,clocks,ir,power``) gave these lines
-before it ended :
+before it was stopped:
 
 ::
 
