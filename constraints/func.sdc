@@ -46,6 +46,9 @@ if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
     # The flow times the test pins as core inputs with a whole period, so that repair also fixes hold on the scan paths.
     # The delay counts from the mean register arrival, as the other ports do, or hold would charge them the whole tree.
     set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
+    # Time them from the fabric clock too, as the shift mode does, so that hold repair covers the core registers
+    # whose clock arrives later than the fabric's.
+    set_input_delay {*}$fabric 0 -add_delay [get_ports {scan_en test_mode}]
 }
 
 # residual stream

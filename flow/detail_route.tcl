@@ -22,13 +22,14 @@ foreach corner $corners {
 write_timing_summary $reports/route_before_eco.txt
 puts [read [set file [open $reports/route_before_eco.txt]]][close $file]
 
-# mend hold on the extracted wires and route the changed nets again
+# mend setup and hold on the extracted wires and route the changed nets again
 # The routed clock skew at the fast corner came out up to 15 ps above the tree's estimate, which left shift paths short.
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 foreach {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+repair_timing -setup -setup_margin $routed_setup_margin -max_passes $setup_repair_passes -skip_last_gasp
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 check_placement

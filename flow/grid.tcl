@@ -19,9 +19,9 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing 0.128 -pitch $top_strap_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch -offset 6.0
+add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing 0.128 -pitch $strap_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -37,9 +37,12 @@ define_pdn_grid -name memories -voltage_domains CORE -macro \
     -cells {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 2.0
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch $macro_strap_pitch -offset 2.0
+# Give every macro its own M7 pair, because the core's M7 straps miss a macro narrower than their pitch.
+add_pdn_stripe -grid memories -layer M7 -width $strap_width -spacing 0.128 -pitch $macro_strap_pitch -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen
 

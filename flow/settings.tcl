@@ -27,11 +27,14 @@ set ring_layer M6
 # power grid
 set rail_width 0.018
 set strap_width 0.544
-set core_strap_pitch 21.6
+# M5 and M6 straps every 10.8 um, since at 21.6 um the thin M5 alone dropped about 2% between M6 crossings.
+set core_strap_pitch 10.8
 set macro_strap_pitch 10.8
+set strap_pitch 16.0
+# M8 and M9 carry no signals, so they are dense enough to spread each bump's current within a few microns.
 set top_strap_width 1.6
 set top_strap_spacing 1.0
-set top_strap_pitch 32.0
+set top_strap_pitch 8.0
 
 # scan
 set scan_chains 40
@@ -79,6 +82,8 @@ set route_iterations 64
 set route_seed 1
 # Hold margin of the repair on the extracted wires, a little above 0 so that the second route's changes do not reopen the misses.
 set routed_hold_margin 3
+# Mend the last setup misses on the extracted wires with a small margin, since sign-off read the routed paths within 5 ps of the flow.
+set routed_setup_margin 5
 
 # fill and final
 # Fill with plain filler cells only, because decap cells placed after routing can break spacing to the wires.
