@@ -551,3 +551,28 @@ that starts the request. No run shows a difference for either. The held
 fields take the access one fabric cycle after the request rises, which is
 still before the core's request synchronizer lets it capture them, so a
 zero-delay simulation cannot see the second one.
+
+Random-start runs
+~~~~~~~~~~~~~~~~~
+
+Every register is expected to reach a known state through reset, or to be
+overwritten before its value is used. You check this by running the
+testbench from a random start state. In Verilator, build with
+``--x-initial unique`` and run with ``+verilator+rand+reset+2
++verilator+seed+N``. In the simulator, ``--two-state=random:N
+--two-state-module aalst_enc`` gives the same kind of start. Each seed
+draws a new value for every flop, so a register that misses its reset
+shows up only from some seeds, and a synthesized and a routed netlist can
+disagree on the same seed.
+
+The coder's table-fetch strobes ``staged_sum`` and ``staged_sum_high``
+were once assigned only outside reset. A strobe that started at 1 kept
+that value through reset and set ``staged_valid`` in the first cycle
+after it, so the next pass took a group built from unwritten staging
+registers and read a record pair at a random address. Both strobes are
+now cleared by ``reset``.
+
+Note that in the simulator's random start the selector's two immediate
+assertions on extension and restart position fire at 500 ns, before the
+reset tree has asserted ``reset``. They do not stop the run and the
+workload still ends with ``BENCH PASS``.

@@ -365,6 +365,8 @@ module ans_coder (
             fetch_index <= '0;
             fetch_busy <= 1'b0;
             staged_valid <= 1'b0;
+            staged_sum <= 1'b0;
+            staged_sum_high <= 1'b0;
         end else begin
             if (pass_start) begin
                 fetch_index <= '0;
