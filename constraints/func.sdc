@@ -107,7 +107,10 @@ set_input_delay {*}$core 0 [get_ports [lmap chain $core_chains {format {scan_in[
 # Bound scan_in to one core period in this mode: the tester holds it still, and it reaches only the first flops' scan inputs.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
 # Skip hold from scan_in in this mode because nothing captures it while scan_en is 0.
-set_false_path -hold -from [get_ports scan_in*]
+# The flow keeps it, so that hold repair also covers the chain heads for the shift mode.
+if {![info exists ::env(SDC_TEST_PINS_FREE)]} {
+    set_false_path -hold -from [get_ports scan_in*]
+}
 
 # Cut scan_out in this mode: it carries only the chain tails, which nothing outside reads while scan_en is 0.
 set_false_path -to [get_ports scan_out*]

@@ -31,8 +31,8 @@ set strap_width 0.544
 set core_strap_pitch 10.8
 set macro_strap_pitch 10.8
 set strap_pitch 16.0
-# M8 and M9 carry no signals, so they are dense enough to spread each bump's current within a few microns.
-set top_strap_width 1.6
+# M8 and M9 carry no signals, so they are dense and at the widest that the rules allow (2.0 um) to spread each bump's current.
+set top_strap_width 2.0
 set top_strap_spacing 1.0
 set top_strap_pitch 8.0
 
