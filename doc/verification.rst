@@ -572,6 +572,12 @@ after it, so the next pass took a group built from unwritten staging
 registers and read a record pair at a random address. Both strobes are
 now cleared by ``reset``.
 
+No random-start run of the RTL showed this: seeds 2 to 6 in the simulator
+pass on the RTL without the fix. The sign-off command's gate-level run
+found it on the synthesized netlist, so a random-start run of the RTL is
+not a test for this kind of miss, and the project has no bench of its own
+that fails on the unfixed RTL. This is listed as a weakness.
+
 Note that in the simulator's random start the selector's two immediate
 assertions on extension and restart position fire at 500 ns, before the
 reset tree has asserted ``reset``. They do not stop the run and the
