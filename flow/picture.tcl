@@ -10,9 +10,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $build/placed.def
 
-# draw cells, macros, pins and the grid
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Pin Markers" visible true
-save_image -width 800 $build/reports/layout.png
+# draw rows, rails and macros, without the straps from M5 up, which would hide the placement
+set hidden {}
+foreach layer {V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 800 {*}$hidden $build/reports/layout.png
