@@ -1157,17 +1157,26 @@ region, from the power densities that the sign-off uses:
 =======================  ========  =========  ==========  ================
 Region                   Power     Area       Density     M5, M6 pitch
 =======================  ========  =========  ==========  ================
-logic                    average   core       about 3     21.6 um
+logic                    average   core       about 3     10.8 um
                                               W/mm2
-256x64 macro             3 mW      702 um2    4.3 W/mm2   10.8 um
-128x64 macro             1.5 mW    361 um2    4.2 W/mm2   10.8 um
-64x64 register file      1.5 mW    234 um2    6.4 W/mm2   10.8 um
+256x64 macro             3 mW      702 um2    4.3 W/mm2   5.4 um
+128x64 macro             1.5 mW    361 um2    4.2 W/mm2   5.4 um
+64x64 register file      1.5 mW    234 um2    6.4 W/mm2   5.4 um
 =======================  ========  =========  ==========  ================
 
 A grid sized for the logic average would drop about 4.3% over the macro
 rows against the 3% limit, since the drop grows with the current that a
 strap collects. Halving the strap pitch over the macros halves the current
-a strap carries there. The sign-off IR run checks the drop of every rail.
+a strap carries there. The logic region started at 21.6 um, but the thin M5
+alone then dropped about 2% between M6 straps, so it uses 10.8 um. At 10.8 um
+over the macros, every macro dropped about 10 mV more than the cells beside
+it, so the macros use 5.4 um.
+
+M7 straps run every 16 um over the logic, and each macro gets its own M7
+pairs at the macro pitch, since a 16.7 um wide macro can fall between two
+logic straps and lose its grid. M8 and M9 carry no signals, so their straps are 2.0 um wide,
+the widest that the rules allow, in VDD and VSS pairs every 8 um. The
+sign-off IR run checks the drop of every rail.
 
 ECO readiness
 -------------

@@ -38,7 +38,7 @@ define_pdn_grid -name memories -voltage_domains CORE -macro \
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 2.0
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch $macro_strap_pitch -offset 2.0
 # Give every macro its own M7 pair, because the core's M7 straps miss a macro narrower than their pitch.
-add_pdn_stripe -grid memories -layer M7 -width $strap_width -spacing 0.128 -pitch $macro_strap_pitch -offset 1.0
+add_pdn_stripe -grid memories -layer M7 -width $strap_width -spacing 0.128 -pitch $macro_m7_pitch -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -29,7 +29,10 @@ set rail_width 0.018
 set strap_width 0.544
 # M5 and M6 straps every 10.8 um, since at 21.6 um the thin M5 alone dropped about 2% between M6 crossings.
 set core_strap_pitch 10.8
-set macro_strap_pitch 10.8
+# Macro straps every 5.4 um, since at 10.8 um each macro dropped about 10 mV more than the cells beside it.
+set macro_strap_pitch 5.4
+# Keep the macro M7 pairs every 10.8 um, since with them at 5.4 um as well the routed fab_clk slack fell from +77 to +23 ps.
+set macro_m7_pitch 10.8
 set strap_pitch 16.0
 # M8 and M9 carry no signals, so they are dense and at the widest that the rules allow (2.0 um) to spread each bump's current.
 set top_strap_width 2.0
