@@ -192,9 +192,10 @@ $(FLOW_BUILD)/reports/routed.png: $(call hashed,flow/routed_picture.tcl $(FLOW_B
 SIGNOFF_OWN_CHECKS := check-clock-tree check-clock-tree-fails own-checks own-checks-fails
 # Four jobs keep a whole run of this size within the machine's memory.
 SIGNOFF_JOBS ?= 4
+# The whole run writes its figures to runs/signoff.csv.
 # Sign-off's exit status is kept in a file, so that no recipe line holds both it and a sub-make, which make -n would run.
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/routed.png
-	@signoff run signoff/aalst_enc.toml -j $(SIGNOFF_JOBS); echo $$? > $(FLOW_BUILD)/signoff_status
+	@signoff run signoff/aalst_enc.toml -j $(SIGNOFF_JOBS) --record; echo $$? > $(FLOW_BUILD)/signoff_status
 	@$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS)
 	@exit $$(cat $(FLOW_BUILD)/signoff_status)
 

@@ -68,10 +68,34 @@ Abstract
 
 Signal pins lie on the die edge, on M5 and M7 at the north and south edges
 and on M6 at the west and east edges. The supply pins are the block's own
-grid straps, 1.6 um wide at a 32 um pitch, horizontal on M8 and vertical on
-M9. Every layer from M1 to M9 is blocked over the whole die, because the
-block routes signals up to M7 and its grid on M8 and M9. You must route around
-the block and connect your grid to its M9 straps.
+grid straps, 2.0 um wide with VDD and VSS 1.0 um apart in pairs at an 8 um
+pitch, horizontal on M8 and vertical on M9. Every layer from M1 to M9 is
+blocked over the whole die, because the block routes signals up to M7 and its
+grid on M8 and M9. You must route around the block and connect your grid to
+its M9 straps.
+
+Supply bumps
+~~~~~~~~~~~~
+
+The block's drop was analysed with 48 supply bumps in a staggered array of
+four rows of twelve, spread evenly over the die. VDD and VSS alternate along
+each row and from row to row, so that each bump has bumps of the other net as
+its nearest neighbours. Each bump sits on the nearest M9 strap of its net.
+
+===========  =====================================================
+Item         Value
+===========  =====================================================
+Rows         y = 24.4, 73.2, 122.01 and 170.81 um
+Columns      12, about 32.5 um apart
+Nets         VDD where row + column is even, VSS where it is odd
+Per net      24 bumps
+===========  =====================================================
+
+The sign-off configuration's ``[power]`` table lists the bumps. It is
+generated from the routed DEF by ``scripts/bump_map.py``, and you must
+generate it again when the die or the grid changes. Your package or top-level
+grid must feed the block at least this densely. A sparser feed raises the
+drop above the figure of the IR-drop run in ``runs/``.
 
 Netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~
