@@ -182,6 +182,10 @@ package tb_generator_pkg;
     int total_positions;
     case_name = "random";
     memory_base = {8'($urandom_range(254, 1)), 12'($urandom), 20'b0};
+
+    // Start the middle group's table entry at a 2 MB boundary, so that the 32-byte entry index
+    // carries out of its low 16 bits there.
+    memory_base = {memory_base[39:21], 21'b0} + 40'h20_0000 - 40'h100 - 40'(32 * (groups / 2));
     group_table_base = memory_base + 40'h100 + 40'($urandom_range(31, 0));
     spill_base = memory_base + 40'h1_0000 + 40'($urandom_range(63, 0));
     keep_counts = 1'b0;
