@@ -162,7 +162,8 @@ Run                   Case          Checks                                      
                                     In group 1 a search finds seven candidates by
                                     its walk and two by late inserts, and only the
                                     oldest, which the newest eight leave out,
-                                    matches
+                                    matches. In both cases the middle group's
+                                    group-table entry starts at a 2 MB boundary
 ====================  ============  =================================================  ========
 
 The Review column gives the findings of the Aalst-ENC design review that
@@ -500,57 +501,82 @@ You run it with:
 
 ::
 
-    signoff run signoff/aalst_enc.toml --only mutants --out build/so-mut -j 2
+    signoff run signoff/aalst_enc.toml --only mutants --out build/so-mut -j 3
+
+The counts below are from the present draw, on commit ``386892c`` and on
+commit ``40c5309``, which adds the group-table placement of run ``random``.
+Both commits hold the same RTL. On ``40c5309`` the sign-off bench check
+passes all twelve runs, in 31.8 s of simulation together, with the same
+figures as before.
 
 ============  ===========  ===============  ===============
-Draw          Needed       ``dd38881``      ``99caf00``
+Draw          Needed       ``386892c``      ``40c5309``
 ============  ===========  ===============  ===============
-all           26 of 30     25               25
-control       14 of 20     16               18
+all           26 of 30     26               26
+control       14 of 20     18               19
 ============  ===========  ===============  ===============
 
-Two control mutants are caught since the runs were extended. The
-histogram stall of the second ``random`` case catches a tokenizer output
-that stays valid after the record side took it, and group 1 of that case
-catches a near compare that does not count its candidate, which would
-keep a ninth candidate in the search.
+The ``workload`` and ``worst`` runs fail when the first pass falls below
+its goal (0.5 residuals a cycle a lane on the workload, 0.5 on the worst
+case), since the specification states both rates. That check catches
+mutants that only cost cycles, as long as they cost more than the margin
+of the workload, which is 1.5120 residuals a cycle against 1.5 with three
+lanes.
 
-The ``workload`` and ``worst`` runs also fail when the first pass falls
-below its goal (0.5 residuals a cycle a lane on the workload, 0.5 on the
-worst case), since the specification states both rates. That check catches
-a crossbar whose window-bank match is stuck at 1 (mutant 11 of the draw at
-the merge of the second selector and lane rework), which only costs cycles.
-With it the draw over all modules catches 26 of 30 there.
-
-The survivors of the draw over all modules cannot be caught through the
-ports without a bound on latency, which the specification does not give:
+The draw on ``386892c`` left six survivors:
 
 =======  =========================================  ===========================================
-Number   Change                                     Why no run fails
+Number   Change                                     Why no run fails, or what catches it
 =======  =========================================  ===========================================
-3        ``ans_coder`` phase bit 5 stuck at 0 in    The close phase then reads as idle, and both
-         the operation select                       issue no operation, so nothing changes.
-11       ``axi_master`` order count adds a push     Only one client writes at a time and it holds
-         in every cycle                             few requests ahead of their data, so the queue
-                                                    of four never overflows and the wrong count
-                                                    only delays writes.
-12       ``bank_xbar`` chain grant loses lane 1     Lane 1 is not served in that cycle and asks
-         when it is next in the rotation            again, so its chain read is delayed.
-18       ``u_table_mem0`` address bit 6 inverted    Firmware and the coder reach the table through
-                                                    the same pins, so the row permutation is not
-                                                    seen at the ports.
-25       ``selector`` entry 0 reads entry 1's       Entry 0 is seen as not live until entry 1 is
-         position when it decides liveness          loaded for the same block, which only delays
-                                                    its dispatch and its commit.
+12       ``axi_master`` order count adds a push     Only one client writes at a time and it holds
+         in every cycle                             few requests ahead of their data, so the
+                                                    queue of four never overflows and the wrong
+                                                    count only delays writes. This is the reason
+                                                    found at an earlier draw, not examined again.
+18       ``u_table_mem0`` address bit 6 inverted    Firmware and the coder reach the table
+                                                    through the same pins, so the row permutation
+                                                    is not seen at the ports. The sign-off
+                                                    command would set this one aside, but its
+                                                    note says that it cannot model the memories.
+23       Lane 0 compare pick: an op with two        The compare then sends a needed third word
+         window words in flight counts as an        earlier, or a second word later. The compared
+         ahead pick when no other op does, and      lengths do not change, only their timing. In
+         cancels an ahead pick otherwise            runs ``worst``, ``groups`` and ``random``
+                                                    every AXI handshake falls in the same cycle
+                                                    as without the mutant.
+29       Lane 1 restart order: one step of the      The prefix can then only lose a borrow, which
+         equal prefix in the borrow tree stuck      makes a restart from a position after the
+         at 0                                       walk's own look older. Such a restart comes
+                                                    only after the parse has passed the walk, and
+                                                    the abort stops the walk in that cycle, so
+                                                    nothing changes. A copy of the lane with
+                                                    every prefix step at 0 was compared with the
+                                                    real check in all twelve runs and never
+                                                    differed.
+98       ``token_spill`` table carry loaded in      Caught by run ``random`` since ``40c5309``.
+         every cycle that a table write waits       The middle group's table entry starts at a
+                                                    2 MB boundary, and the mutant raises the
+                                                    address while the entry before it waits, so
+                                                    the write lands outside the memory
+                                                    (``write burst at 8912800000 of 1 beats is
+                                                    outside the memory``).
+101      Lane 1 context 1 never aborts              The walk of a search that the parse has
+                                                    passed runs on and holds its context. Its
+                                                    result is taken only if the selector entry of
+                                                    its position holds by then a search 128
+                                                    positions later, still walking. No run
+                                                    reaches that, so the mutant only costs cycles
+                                                    (workload 1.5020 residuals a cycle against
+                                                    1.5120), which stays above the goal.
 =======  =========================================  ===========================================
 
-Two control mutants also survive. Number 98 keeps a walk of lane 1
-running after the parse has passed its position, and number 107 loads the
-bridge's held address, write flag and data in every cycle except the one
-that starts the request. No run shows a difference for either. The held
-fields take the access one fabric cycle after the request rises, which is
-still before the core's request synchronizer lets it capture them, so a
-zero-delay simulation cannot see the second one.
+For number 101 a third random case was tried: two groups in which every
+even position walks eight candidates that never match, as in case
+``worst``, broken by six copies from 512 residuals back, so that every
+search inside a copy finds its source as its eighth candidate. The run
+passed with the mutant as well and took 9.6 s instead of 5.6 s, so the case
+was not kept. The specification gives no bound on the time from a walk's
+dispatch to its result, so the lost cycles alone are not a failure.
 
 Random-start runs
 ~~~~~~~~~~~~~~~~~
