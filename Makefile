@@ -14,7 +14,7 @@ export FLOW_SDC
 .PHONY: all synth floorplan macros pins grid scan place stitch detail report picture check-floorplan \
 	cts clock-report check-clock-tree check-clock-tree-fails groute route final gds routed-picture signoff \
 	listed-equiv listed-floorplan listed-review model-test sim \
-	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE \
+	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree \
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
 	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails
 .DELETE_ON_ERROR:
@@ -189,7 +189,7 @@ $(FLOW_BUILD)/reports/routed.png: $(call hashed,flow/routed_picture.tcl $(FLOW_B
 	$(PICTURE) flow/routed_picture.tcl > $(FLOW_BUILD)/logs/routed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/routed_picture.log; exit 1; }
 
 # whole sign-off on the GDS, then the project's own checks, which run even where sign-off fails
-SIGNOFF_OWN_CHECKS := check-clock-tree check-clock-tree-fails own-checks own-checks-fails
+SIGNOFF_OWN_CHECKS := listed-clock-tree check-clock-tree-fails own-checks own-checks-fails
 # Four jobs keep a whole run of this size within the machine's memory.
 SIGNOFF_JOBS ?= 4
 # The whole run writes its figures to runs/signoff.csv.
@@ -229,6 +229,9 @@ listed-equiv: $(FLOW_BUILD)/placed.def
 
 listed-floorplan: $(FLOW_BUILD)/placed.def
 	@sh scripts/listed.sh check_floorplan $(MAKE) --no-print-directory check-floorplan
+
+listed-clock-tree:
+	@sh scripts/listed.sh clock_tree $(MAKE) --no-print-directory check-clock-tree
 
 listed-review:
 	@sh scripts/listed.sh review_slot_order python3 model/review_cases.py slot-order
