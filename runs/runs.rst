@@ -133,3 +133,36 @@ area column.
      - 0
      - 0
      - 11-second-rework
+   * - f0542bf
+     - routed
+     - 3
+     - 128,235 / 168,557
+     - not recorded
+     - +5.1 / 0
+     - +76.9
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 12-grid-and-shift-hold
+   * - ea77e1e
+     - routed
+     - 3
+     - 128,235 / 167,781
+     - 23,717
+     - +5.1 / 0
+     - +99.4
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 12-grid-and-shift-hold
+   * - ba13101 (layout of ea77e1e)
+     - whole sign-off run
+     - 3
+     - 128,235 / 167,781
+     - 23,717
+     - +10.0 / 0 (sign-off)
+     - met
+     - +8.4 (FF, both modes)
+     - n/a
+     - 30 DRC markers in 160 of 800 windows
+     - 13-second-whole-signoff
