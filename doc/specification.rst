@@ -1094,23 +1094,63 @@ inferred gate to ``scan_en``.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle. Its size follows from the cell and macro area
-at 46% starting utilization, with a 2.16 um margin of rows round the core,
-so the core itself is a little over 2:1. The figures below come from the
-trial placement run (``make report``, written to
-``build/flow/reports/floorplan.txt`` and ``cells.txt``) and will move when
-the cell count moves. The outline is fixed at RTL freeze.
+The die is a 2:1 rectangle of 390.42 x 195.21 um (76,214 um2), with a
+core of 386.10 x 190.89 um and a 2.16 um margin of rows round the core.
+The outline was sized at 46% starting utilization from the synthesis of
+commit ba13101 and is fixed from RTL freeze on, so later RTL changes are
+placed in it and their utilization is reported against it
+(``make check-cells``).
 
 ==========================  ======================================
-Quantity                    Trial placement run
+Quantity                    Synthesis of ba13101 (RTL freeze)
 ==========================  ======================================
-cell area                   24,472 um2
+cells                       128,235
+registers                   26,342
 macro area                  15,235 um2
-core area at 46%            39,708 / 0.46 = 86,321 um2
-core (snapped to rows)      417.42 x 206.55 um
-die                         421.74 x 210.87 um
-cells by threshold          R 97,290, L 113,372, SL 11,284 (5.1%)
+core area                   73,703 um2
+starting utilization        46.1%
 ==========================  ======================================
+
+Size
+~~~~
+
+The requirements estimate about 50,000 standard cells. The first synthesis
+of the whole RTL gave 178,987 cells with four lanes, and three lanes, the
+smallest accepted count, gave 127,711 once the front end gated its register
+groups and the coder kept fewer record bits. The planned size is therefore
+128,000 cells at three lanes, and the specification's cell limit is twice
+that. Neither padding nor a cut in function moves the count. The netlist is
+flat, so only registers can be given by unit. Registers make a fifth of the
+cells, and the search table, walk contexts, held head words and the coder's
+eight slots hold most of them.
+
+=====================  =================  =================
+Unit                   Registers, four    Registers, three
+                       lanes (4b73484)    lanes (ba13101)
+=====================  =================  =================
+ans_coder              6,874              5,007
+selector               4,469              4,362
+head_table             2,735              2,612
+match_lane (each)      2,254              2,297
+ingress                1,775              2,189
+histogram              1,158              1,038
+ring_pipe              1,154              1,154
+token_spill            872                877
+bank_xbar              not listed         607
+axi_master             not listed         641
+tokenizer              not listed         450
+other units            not listed         424
+all units              29,282             26,342
+=====================  =================  =================
+
+=======================  ========  ==========  ======
+Synthesis                Cells     Registers   Lanes
+=======================  ========  ==========  ======
+4b73484 (first)          178,987   29,282      4
+coder rework             164,297   27,134      4
+ab1ac8c                  127,711   24,882      3
+ba13101 (RTL freeze)     128,235   26,342      3
+=======================  ========  ==========  ======
 
 The macro area is 20 macros of 256x64 (16.72 x 42.0 um, 702 um2), two of
 128x64 (16.72 x 21.6 um, 361 um2) and two register files of 64x64
@@ -1133,10 +1173,10 @@ The twenty large macros stand in two rows flush with the north and south
 core edges, in five pairs a row. A pair stands pin to pin (MY on the left,
 R0 on the right) across a 14.04 um channel, and the pairs are spaced evenly
 with 10.8 um edge channels. A row is 10 x 16.72 + 5 x 14.04 = 237.4 um
-wide, which leaves 39.6 um between pairs in the trial core. The chain banks
+wide, which leaves about 31.8 um between pairs in the fixed core. The chain banks
 take the four positions nearest the centre in each row, with the head banks
 beside them in the north row and the staging macros in the south row. The
-middle band, 206.55 - 2 x 42.0 = 122.55 um high, holds the logic. The ANS
+middle band, 190.89 - 2 x 42.0 = 106.89 um high, holds the logic. The ANS
 tables and histogram macros stand in pin-to-pin pairs in the middle band
 east of the centre, one channel above the south row. Pair channels get soft
 blockages so that their wires reach the middle band, and rows keep a
