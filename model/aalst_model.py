@@ -10,7 +10,10 @@ a nonzero total T of histogram counts, every token with count n > 0 gets
 f = max(1, floor(4096 n / T)). While the sum exceeds 4,096, the largest f
 above 1 (lowest token on a tie) is decremented. The remainder up to 4,096 is
 added to the token with the largest count (lowest token on a tie). Tokens
-with count 0 get entry 0. Cumulative starts follow in token order.
+with count 0 get entry 0. Cumulative starts follow in token order. The
+table image that firmware writes for the second pass is built from the
+table as the specification defines it, and the decoder builds its alias
+table from the frequencies alone, as a JPEG XL decoder does.
 
 Decisions where the specification leaves a choice:
 
@@ -35,6 +38,11 @@ MAX_CANDIDATES = 8
 MAX_COPY = 259
 MIN_COPY = 4
 ANS_INITIAL_STATE = 0x130000
+ANS_RANGE = 4096
+BUCKET_COUNT = 64
+BUCKET_SIZE = ANS_RANGE // BUCKET_COUNT
+IMAGE_OFFSETS = 8 * ANS_RANGE
+IMAGE_SIZE = IMAGE_OFFSETS + 8 * 2 * BUCKET_COUNT
 MEMORY_SIZE = 1 << 20
 ADDRESS_MASK = (1 << 40) - 1
 
@@ -326,9 +334,105 @@ def table_entry(table, cluster, token):
     return entry & 0x1FFF, (entry >> 16) & 0xFFF
 
 
+# Alias mapping
+
+def alias_table(freqs):
+    """Cutoffs, symbols and offsets of the 64 buckets, as a JPEG XL decoder builds them."""
+    cutoffs = list(freqs) + [0] * (BUCKET_COUNT - len(freqs))
+    symbols = list(range(BUCKET_COUNT))
+    offsets = [0] * BUCKET_COUNT
+    if sum(cutoffs) != ANS_RANGE:
+        raise ModelError("frequencies add up to %d" % sum(cutoffs))
+
+    # one symbol: every bucket is its upper part, and the state is kept
+    single = [t for t in range(BUCKET_COUNT) if cutoffs[t] == ANS_RANGE]
+    if single:
+        return [0] * BUCKET_COUNT, single * BUCKET_COUNT, [BUCKET_SIZE * i for i in range(BUCKET_COUNT)]
+
+    # fill underfull buckets from overfull ones, both taken last in first out
+    underfull = [i for i in range(BUCKET_COUNT) if cutoffs[i] < BUCKET_SIZE]
+    overfull = [i for i in range(BUCKET_COUNT) if cutoffs[i] > BUCKET_SIZE]
+    while overfull:
+        over = overfull.pop()
+        under = underfull.pop()
+        cutoffs[over] -= BUCKET_SIZE - cutoffs[under]
+        symbols[under] = over
+        offsets[under] = cutoffs[over]
+        if cutoffs[over] < BUCKET_SIZE:
+            underfull.append(over)
+        elif cutoffs[over] > BUCKET_SIZE:
+            overfull.append(over)
+
+    # a bucket that its own symbol fills whole has cutoff 0 and offset 0
+    for i in range(BUCKET_COUNT):
+        if cutoffs[i] == BUCKET_SIZE:
+            symbols[i] = i
+            offsets[i] = 0
+            cutoffs[i] = 0
+        else:
+            offsets[i] -= cutoffs[i]
+    return cutoffs, symbols, offsets
+
+
+def alias_lookup(alias, slot):
+    cutoffs, symbols, offsets = alias
+    bucket = slot // BUCKET_SIZE
+    position = slot % BUCKET_SIZE
+    if position >= cutoffs[bucket]:
+        return symbols[bucket], offsets[bucket] + position
+    return bucket, position
+
+
+def cluster_frequencies(table, cluster):
+    return [table_entry(table, cluster, t)[0] for t in range(BUCKET_COUNT)]
+
+
+def inverse_map(table, cluster, alias):
+    """One byte for each cumulative start plus offset: the bucket, and bit 6 for its upper part."""
+    inverse = [None] * ANS_RANGE
+    cutoffs = alias[0]
+    for slot in range(ANS_RANGE):
+        token, offset = alias_lookup(alias, slot)
+        f, c = table_entry(table, cluster, token)
+        if offset >= f or c + offset >= ANS_RANGE or inverse[c + offset] is not None:
+            raise ModelError("cluster %d slot %d gives token %d offset %d outside its range" % (cluster, slot, token, offset))
+        bucket = slot // BUCKET_SIZE
+        upper = slot % BUCKET_SIZE >= cutoffs[bucket]
+        inverse[c + offset] = bucket | (int(upper) << 6)
+    return inverse
+
+
+def build_image(table):
+    """Table image as firmware writes it: eight inverse maps, then the bucket offsets."""
+    image = bytearray(IMAGE_SIZE)
+    for cluster in range(8):
+        freqs = cluster_frequencies(table, cluster)
+        if not any(freqs):
+            continue
+        alias = alias_table(freqs)
+        image[ANS_RANGE * cluster:ANS_RANGE * (cluster + 1)] = bytes(inverse_map(table, cluster, alias))
+        for bucket, offset in enumerate(alias[2]):
+            address = IMAGE_OFFSETS + 128 * cluster + 2 * bucket
+            image[address:address + 2] = offset.to_bytes(2, "little")
+    return bytes(image)
+
+
+def image_slot(image, cluster, start, remainder):
+    """Slot of a token's offset, formed as the coder forms it from two reads."""
+    entry = image[ANS_RANGE * cluster + ((start + remainder) & 0xFFF)]
+    bucket = entry & 0x3F
+    upper = (entry >> 6) & 1
+    address = IMAGE_OFFSETS + 128 * cluster + 2 * bucket
+    offset = int.from_bytes(image[address:address + 2], "little") & 0xFFF
+    return (bucket << 6) | ((remainder - (offset if upper else 0)) & 0x3F)
+
+
 # ANS coder
 
-def ans_encode(records, table):
+def ans_encode(records, table, image=None, slot_order="alias"):
+    """Code a group last first. Cumulative order is the earlier, undecodable slot order."""
+    if slot_order == "alias" and image is None:
+        image = build_image(table)
     x = ANS_INITIAL_STATE
     pieces = []
     for record in reversed(records):
@@ -340,7 +444,11 @@ def ans_encode(records, table):
         if (x >> 20) >= f:
             pieces.append((x & 0xFFFF, 16))
             x >>= 16
-        x = ((x // f) << 12) + (x % f) + c
+        if slot_order == "alias":
+            slot = image_slot(image, cluster, c, x % f)
+        else:
+            slot = (x % f + c) & 0xFFF
+        x = ((x // f) << 12) + slot
     pieces.append((x, 32))
 
     # pack forward, bits LSB first, zero padding at the top
@@ -353,15 +461,16 @@ def ans_encode(records, table):
     return accumulator.to_bytes(width // 8, "little")
 
 
-def second_pass(first, memory, table, stream_ends):
+def second_pass(first, memory, table, stream_ends, image_base):
     entry_base = first.table_base & ADDRESS_MASK & ~0x1F
+    image = memory.read(image_base & ADDRESS_MASK & ~0x3F, IMAGE_SIZE)
     starts = []
     for g, records in enumerate(first.records):
         entry = (entry_base + 32 * g) & ADDRESS_MASK
         end = memory.read_int(entry + 16, 5) & ADDRESS_MASK
         if end != stream_ends[g]:
             raise ModelError("group %d end address %010x differs from firmware's" % (g, end))
-        stream = ans_encode(records, table)
+        stream = ans_encode(records, table, image)
         start = (end - len(stream)) & ADDRESS_MASK
         memory.write(start, stream)
         memory.write_int(entry + 16, end | (start << 64), 16)
@@ -385,29 +494,36 @@ class BitReader:
         return result
 
 
-def ans_decode(payload, token_count, table):
+def ans_decode(payload, token_count, table, slot_order="alias"):
     reader = BitReader(payload)
     x = reader.read(32)
     out = []
     records = []
     pending_copy = None
+    aliases = {}
     while len(records) < token_count:
         if pending_copy is None:
             cluster = context_class(mapped(out[-1]) if out else 0)
         else:
             cluster = 7
 
-        # find the token by cumulative slot
+        # find the token and its offset from the slot
         slot = x & 0xFFF
-        token = None
-        for t in range(64):
-            f, c = table_entry(table, cluster, t)
-            if f and c <= slot < c + f:
-                token = t
-                break
-        if token is None:
-            raise ModelError("slot %d of cluster %d has no token" % (slot, cluster))
-        x = f * (x >> 12) + slot - c
+        if slot_order == "alias":
+            if cluster not in aliases:
+                aliases[cluster] = alias_table(cluster_frequencies(table, cluster))
+            token, offset = alias_lookup(aliases[cluster], slot)
+            f = table_entry(table, cluster, token)[0]
+        else:
+            token = None
+            for t in range(64):
+                f, c = table_entry(table, cluster, t)
+                if f and c <= slot < c + f:
+                    token, offset = t, slot - c
+                    break
+            if token is None:
+                raise ModelError("slot %d of cluster %d has no token" % (slot, cluster))
+        x = f * (x >> 12) + offset
         if x < (1 << 16):
             x = (x << 16) | reader.read(16)
         base_token = token - 40 if token >= 40 and pending_copy is None else token
@@ -437,7 +553,7 @@ def ans_decode(payload, token_count, table):
     return out, records
 
 
-def check_streams(first, memory, table):
+def check_streams(first, memory, table, slot_order="alias"):
     entry_base = first.table_base & ADDRESS_MASK & ~0x1F
     for g, symbols in enumerate(first.groups):
         entry = (entry_base + 32 * g) & ADDRESS_MASK
@@ -447,7 +563,7 @@ def check_streams(first, memory, table):
         start = memory.read_int(entry + 24, 5)
         if end < start or end - start > MEMORY_SIZE:
             raise ModelError("group %d stream bounds %010x..%010x" % (g, start, end))
-        residuals, records = ans_decode(memory.read(start, end - start), token_count, table)
+        residuals, records = ans_decode(memory.read(start, end - start), token_count, table, slot_order)
         if residual_count != len(symbols) or residuals != list(symbols):
             raise ModelError("group %d decodes to other residuals" % g)
         if records != first.records[g]:
@@ -541,9 +657,10 @@ def run_case(groups, params, hist_init, table=None, stream_ends=None):
     histogram = list(first.histogram)
     if table is None:
         table = normalize(histogram)
+    image = build_image(table)
 
     # code once to size each group's stream, then place the ends
-    streams = [ans_encode(records, table) for records in first.records]
+    streams = [ans_encode(records, table, image) for records in first.records]
     if stream_ends is None:
         cursor = params["stream_area"]
         stream_ends = []
@@ -551,11 +668,19 @@ def run_case(groups, params, hist_init, table=None, stream_ends=None):
             cursor += len(stream) + (-len(stream) % 16)
             stream_ends.append(cursor)
 
+    # write the ends and the table image as firmware does
     entry_base = params["table_base"] & ADDRESS_MASK & ~0x1F
     for g, end in enumerate(stream_ends):
         memory.write_int((entry_base + 32 * g + 16) & ADDRESS_MASK, end, 5)
+    image_base = params["image_base"] & ADDRESS_MASK & ~0x3F
+    if any(memory.read(image_base, IMAGE_SIZE)):
+        raise ModelError("table image at %010x overlaps the first pass's data" % image_base)
+    memory.write(image_base, image)
     pass1 = memory.copy()
-    second_pass(first, memory, table, stream_ends)
+
+    second_pass(first, memory, table, stream_ends, image_base)
+    if memory.read(image_base, IMAGE_SIZE) != image:
+        raise ModelError("a stream overwrites the table image")
     check_streams(first, memory, table)
     return first, histogram, table, stream_ends, pass1, memory
 
@@ -576,8 +701,11 @@ def check_case(folder):
         raise ModelError("%s: stream_end.hex has %d lines" % (name, len(stream_ends)))
 
     # rerun the model with firmware's table and ends
-    setup = {"base": params[0], "spill_base": params[1], "table_base": params[2]}
+    setup = {"base": params[0], "spill_base": params[1], "table_base": params[2], "image_base": params[8]}
     first, histogram, _, _, pass1, memory = run_case(groups, setup, hist_init, table, stream_ends)
+    image = read_hex(os.path.join(folder, "table_image.hex"))
+    if b"".join(word.to_bytes(16, "little") for word in image) != build_image(table):
+        raise ModelError("%s: table image differs from the one built from the table" % name)
     if first.token_total != params[5] or sum(len(g) for g in groups) != params[6]:
         raise ModelError("%s: token or residual total differs" % name)
     if histogram != read_hex(os.path.join(folder, "hist.hex")):
@@ -597,11 +725,109 @@ def check_case(folder):
     return len(groups), sum(len(g) for g in groups), first.token_total
 
 
+# Alias mapping cases
+
+ALIAS_CASES = [
+    ("single", {3: 4096}),
+    ("freq1", {0: 4095, 5: 1}),
+    ("freq64", {0: 64, 1: 4032}),
+    ("elsewhere", {0: 4031, 1: 65}),
+    ("equal", {t: 64 for t in range(64)}),
+]
+
+
+def code_tokens(tokens, table, image):
+    records = [make_record(t, 0, 0, 0) for t in tokens]
+    return ans_encode(records, table, image)
+
+
+def decode_tokens(payload, count, table):
+    alias = alias_table(cluster_frequencies(table, 0))
+    reader = BitReader(payload)
+    x = reader.read(32)
+    tokens = []
+    for _ in range(count):
+        token, offset = alias_lookup(alias, x & 0xFFF)
+        x = table_entry(table, 0, token)[0] * (x >> 12) + offset
+        if x < (1 << 16):
+            x = (x << 16) | reader.read(16)
+        tokens.append(token)
+    if x != ANS_INITIAL_STATE:
+        raise ModelError("final state %x is not the initial state" % x)
+    return tokens
+
+
+def check_alias_case(entries, rng):
+    table = [0] * 512
+    start = 0
+    for token in sorted(entries):
+        table[token] = entries[token] | (start << 16)
+        start += entries[token]
+    image = build_image(table)
+    alias = alias_table(cluster_frequencies(table, 0))
+
+    # every offset of every token goes to a slot that decodes back to it
+    for token in entries:
+        f, c = table_entry(table, 0, token)
+        for offset in range(f):
+            if alias_lookup(alias, image_slot(image, 0, c, offset)) != (token, offset):
+                raise ModelError("token %d offset %d decodes differently" % (token, offset))
+
+    # a used token keeps at least one slot in its own bucket
+    cutoffs, symbols, _ = alias
+    for token in entries:
+        if cutoffs[token] == 0 and symbols[token] != token:
+            raise ModelError("token %d has no slot in its own bucket" % token)
+
+    # code tokens drawn by frequency and read them back
+    population = sorted(entries)
+    tokens = rng.choices(population, weights=[entries[t] for t in population], k=2000 - 2 * len(population))
+    tokens += population * 2
+    rng.shuffle(tokens)
+    payload = code_tokens(tokens, table, image)
+    if decode_tokens(payload, len(tokens), table) != tokens:
+        raise ModelError("tokens decode differently")
+    return alias, len(payload)
+
+
+def alias_self_test():
+    import random
+    rng = random.Random(3)
+    failures = 0
+    for name, entries in ALIAS_CASES:
+        try:
+            alias, size = check_alias_case(entries, rng)
+            cutoffs, symbols, _ = alias
+            if name == "single" and size != 4:
+                raise ModelError("one symbol changes the state (%d bytes)" % size)
+            if name == "elsewhere" and (cutoffs[1] != 1 or symbols[63] != 1 or cutoffs[63] != 0):
+                raise ModelError("token 1 does not fill bucket 63")
+            if name == "freq64" and (cutoffs[0] != 0 or symbols[0] != 0):
+                raise ModelError("token 0 does not fill its own bucket")
+            print("PASS alias %-9s 2000 tokens in %5d bytes, every offset decoded" % (name, size))
+        except ModelError as error:
+            print("FAIL alias %-9s %s" % (name, error))
+            failures += 1
+
+    # random clusters of 2 to 64 tokens
+    try:
+        for trial in range(200):
+            used = rng.sample(range(BUCKET_COUNT), rng.randrange(2, BUCKET_COUNT + 1))
+            cuts = sorted(rng.sample(range(1, ANS_RANGE), len(used) - 1))
+            sizes = [b - a for a, b in zip([0] + cuts, cuts + [ANS_RANGE])]
+            check_alias_case(dict(zip(used, sizes)), rng)
+        print("PASS alias random    200 clusters")
+    except ModelError as error:
+        print("FAIL alias random    %s" % error)
+        failures += 1
+    return failures
+
+
 def self_test(folders):
     if not folders:
         print("FAIL: no case folders found")
         return 1
-    failures = 0
+    failures = alias_self_test()
     for folder in folders:
         name = os.path.basename(folder.rstrip("/"))
         try:
@@ -610,7 +836,7 @@ def self_test(folders):
         except (ModelError, OSError, ValueError) as error:
             print("FAIL %-10s %s" % (name, error))
             failures += 1
-    print("self-test: %d of %d cases failed" % (failures, len(folders)))
+    print("self-test: %d of %d cases failed" % (failures, len(folders) + len(ALIAS_CASES) + 1))
     return 1 if failures else 0
 
 

@@ -196,7 +196,7 @@ def build_case(folder, seed, counts, raw_style="random", errors=0, expected_toke
     streams = [encode(records, table) for records in groups]
     if aalst_model is not None:
         for records, stream in zip(groups, streams):
-            if aalst_model.ans_encode(records, table) != stream:
+            if aalst_model.ans_encode(records, table, slot_order="cumulative") != stream:
                 raise CaseError("local encoder differs from the reference model")
     for records, stream in zip(groups, streams):
         decode(stream, records, table)
