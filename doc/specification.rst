@@ -45,10 +45,11 @@ Normal operation
    AXI write response has returned and the histogram has written its last
    update, ``PARSE_DONE`` is set.
 #. You read the 512 histogram counts, build one ANS table per cluster,
-   write the 512 table entries, and write each group's stream end address
-   into the second beat of its group-table entry.
-#. You set ``START_CODE``. The second pass codes every group and writes
-   each stream and the second group-table beat. ``CODE_DONE`` is set when
+   write the 512 table entries, write the table image to memory and its
+   base to ``TABLE_IMAGE``, and write each group's stream end address into
+   the second beat of its group-table entry.
+#. You set ``START_CODE``. The second pass loads the table image, codes
+   every group and writes each stream and the second group-table beat. ``CODE_DONE`` is set when
    every write response has returned.
 
 Only one pass runs at a time. A start command while ``BUSY`` is 1 sets
@@ -242,21 +243,50 @@ ANS tables and the second pass
 ------------------------------
 
 An ANS table entry holds a frequency f (1 to 4,096, bits [12:0]) and a
-cumulative start c (bits [27:16]); each cluster's frequencies add up to 4,096
-over the tokens that it codes. Bank = cluster[2], row = {cluster[1:0],
-token[5:1]}, entry = token[0] (bits [32e+31:32e]). A token with frequency 0
-gives an undefined stream; this is firmware's responsibility. The coder
-drops the carry of (x mod f) + c, which is exact while c + f <= 4,096 for
-every coded token. Any table whose frequencies add up to 4,096 in
-cumulative order meets this.
+cumulative start c (bits [27:16]). Each cluster's frequencies add up to
+4,096 over the tokens that it codes, and the ranges c to c + f - 1 of its
+tokens lie in 0 to 4,095 and do not overlap, which any table in cumulative
+order meets. Bank =
+cluster[2], row = {cluster[1:0], token[5:1]}, entry = token[0] (bits
+[32e+31:32e]). A token with frequency 0 gives an undefined stream. This is
+firmware's responsibility.
 
-The stream of a group, read forward from its start address as 16-bit
-little-endian words and their bits LSB first, is
+The stream is a JPEG XL ANS stream with 12-bit precision, a 32-bit state and
+16-bit renormalization. Read forward from its start address as 16-bit
+little-endian words and their bits LSB first, the stream of a group is
 
 #. the final 32-bit ANS state (low half first),
 #. for each token in order: a 16-bit renormalization word when the decoder
    needs one, then the token's raw bits,
 #. zero bits up to the next 16-bit boundary.
+
+Alias mapping
+~~~~~~~~~~~~~
+
+A decoder maps the low 12 bits of its state, the slot, to a token and an
+offset through the alias table that it builds from the cluster's
+frequencies (JPEG XL core coding system, ISO/IEC 18181-1, the alias mapping
+of the ANS entropy decoding). The 4,096 slots form 64 buckets of 64 slots,
+one bucket a token. The table is built as follows:
+
+#. Bucket i starts with cutoff(i) = f(i). If one token has f = 4,096, every
+   bucket gets cutoff 0, that token as its symbol and offset 64i, and the
+   build ends. A decoder state then never changes on that token.
+#. The buckets with cutoff below 64 form the underfull list and those above
+   64 the overfull list, each in increasing bucket order.
+#. While the overfull list is not empty, take the last entry o of the
+   overfull list and the last entry u of the underfull list. Set cutoff(o) =
+   cutoff(o) - (64 - cutoff(u)), symbol(u) = o and offset(u) = cutoff(o).
+   Append o to the underfull list if cutoff(o) is now below 64, or to the
+   overfull list if it is still above.
+#. A bucket whose cutoff is exactly 64 gets cutoff 0, itself as its symbol
+   and offset 0. Every other bucket's offset is reduced by its cutoff.
+
+Slot s lies in bucket i = s[11:6] at position p = s[5:0]. When p is below
+cutoff(i) the slot gives token i with offset p, and otherwise token
+symbol(i) with offset offset(i) + p. Every token with f > 0 keeps at least
+one slot of its own bucket, because a reduction in step 3 leaves cutoff(o)
+above cutoff(u).
 
 The coder takes tokens last first, with state x starting at 0x130000:
 
@@ -264,31 +294,95 @@ The coder takes tokens last first, with state x starting at 0x130000:
 
     prepend raw bits of the token
     if (x >> 20) >= f: prepend x[15:0], x = x >> 16
-    x = ((x / f) << 12) + (x % f) + c
+    r = x % f
+    x = ((x / f) << 12) + slot(token, r)
     ... after the first token: prepend x (32 bits)
 
-A decoder reads x (32 bits), then for each token takes slot = x[11:0], finds
-the token t with c(t) <= slot < c(t) + f(t), sets x = f * (x >> 12) + slot - c,
-and if x < 2^16 reads 16 bits into x = (x << 16) | word, then reads the raw
-bits. The final state is 0x130000. Padding bits are zero and are
-written first, their count being (16 - raw bits mod 16) mod 16. An empty
-group's stream is the state 0x130000 alone, so its start address is its
-end address less 4.
+slot(t, r) is the one slot that the decoder maps to token t and offset r.
+A decoder reads x (32 bits), then for each token takes the token t and
+offset r of slot x[11:0], sets x = f(t) * (x >> 12) + r, and if x < 2^16
+reads 16 bits into x = (x << 16) | word, then reads the raw bits. The final
+state is 0x130000. Padding bits are zero and are written first, their
+count being (16 - raw bits mod 16) mod 16. An empty group's stream is the
+state 0x130000 alone, so its start address is its end address less 4.
 
-The slot order is cumulative, not JPEG XL's alias mapping. A JPEG XL decoder
-cannot read these streams. This is a known deviation of the design, listed in
-the README; the model and the testbench decode with cumulative slots.
+Inverse map
+~~~~~~~~~~~
+
+The coder finds slot(t, r) from two reads. The inverse map holds one byte
+for each cluster and each index k = c(t) + r (4,096 bytes a cluster): bits
+[5:0] are the bucket i that holds the slot, bit 6 is 1 when the slot lies
+at or above cutoff(i) (the upper part), and bit 7 is 0. The offset table
+holds offset(i) of each cluster and bucket. The slot is then
+
+::
+
+    slot = {i, (r - (upper ? offset(i) : 0))[5:0]}
+
+Only the low six bits of the difference are needed, because it always
+lies in 0 to 63. The cutoffs are not stored, since the upper bit carries
+the only comparison with them that the coder needs. This saves the coder
+a third table and a read a token.
+
+Table image
+~~~~~~~~~~~
+
+Firmware builds the alias tables, the inverse maps and the offset tables
+from its ANS tables and writes them to memory as one 33,792-byte table
+image at ``TABLE_IMAGE`` (bits [5:0] of the base taken as 0):
+
+===================  ======================================================
+Image offset         Contents
+===================  ======================================================
+0x0000 to 0x7FFF     inverse map, byte of cluster c and index k at
+                     4,096c + k
+0x8000 to 0x83FF     offset table, 16-bit little-endian entry of cluster c
+                     and bucket i at 0x8000 + 128c + 2i: [11:0] offset(i),
+                     [15:12] 0
+===================  ======================================================
+
+A cluster that codes no token can hold any bytes. The image must be
+written, and the ANS tables with it, before ``START_CODE``.
+
+The second pass loads the image into the macros that the first pass leaves
+idle. With I = 4,096c + k for the inverse map and J = 64c + i for the
+offsets:
+
+===============================  ====================  =======  ============
+Data                             Macros                Row      Bits
+===============================  ====================  =======  ============
+inverse map, I[6:3] = 0 to 7     u_window_mem0 to 7    I[14:7]  [8b+7:8b],
+                                                                b = I[2:0]
+inverse map, I[6:3] = 8 to 15    u_chain_mem0 to 7     I[14:7]  as above
+offsets, J[2] = 0 or 1           u_head_mem0 or 1      J[8:3]   [16e+15:16e],
+                                                                e = J[1:0]
+===============================  ====================  =======  ============
+
+The image is read in 528 bursts of four 16-byte beats, in address order,
+2,048 beats of inverse map and 64 of offsets. Beat n of the inverse map
+(image bytes 16n to 16n + 15) writes row n[10:3] of macros 2(n mod 8) (low
+eight bytes) and 2(n mod 8) + 1 (high eight bytes). Beat n of the offsets
+writes row n of both head macros, the low eight bytes to
+``u_head_mem0``. Every beat is written whole in the cycle after it
+arrives, so each macro takes at most one write a cycle and the load runs at
+the rate of the read channel. The first pass clears the head table at
+``START_PARSE`` and never reads a window or chain word before it writes it
+in the same pass, so the image left in these macros needs no clear.
+
+Groups
+~~~~~~
 
 The second pass codes the groups of the group table in order of start: it
 keeps eight group slots, starts groups 0 to 7, and queues each later group
 behind a slot's group as that group nears its end. It takes one token a
-cycle from the slots in turn. Each group's
-stream is written downward from its end address. Memory writes of different
-groups can come in any order; only the final memory image is specified.
+cycle from the slots in turn. Each group's stream is written downward from
+its end address. Memory writes of different groups can come in any order,
+and only the final memory image is specified.
 
 The model's table normalization (frequencies from the counts, used to make
 the test cases) is the model's choice and not a function of the block. Any
-table that meets the rules above gives a decodable stream.
+table that meets the rules above, with the table image built from it, gives
+a stream that a JPEG XL decoder reads.
 
 Throughput
 ----------
@@ -457,8 +551,9 @@ selector        one parse step, two walk results, two         window, extension 
 tokenizer       one parse step (one or two tokens)            none
 histogram       two token updates in, one update a bank       hist (2, 1R1W)
 token_spill     one record word packed, one AXI beat out      staging (2)
-ans_coder       one token coded, one read and one write       ANS tables (2)
-                request
+ans_coder       one token coded, one read and one write       ANS tables (2); in the
+                request, one inverse-map and one offset       second pass window (8),
+                read                                          chain (8), head (2)
 axi_master      one request a channel, one beat a channel     none
 ==============  ============================================  ========================
 
@@ -475,14 +570,19 @@ macro by its instance name.
 ============================  ====================================================
 Macros                        Requesters, highest priority first
 ============================  ====================================================
-u_head_mem0, u_head_mem1      clear write (256 cycles after ``START_PARSE``),
-                              commit write, sweep read or write when the sweep
-                              is four words behind, search read, sweep read or
-                              write
-u_chain_mem0 to 7             chain word write, one lane's chain read (requests
-                              of other lanes for the same word are merged)
-u_window_mem0 to 7            ingress write, the selector's extension read, one
-                              walk context's window read (merged as above)
+u_head_mem0, u_head_mem1      first pass: clear write (256 cycles after
+                              ``START_PARSE``), commit write, sweep read or
+                              write when the sweep is four words behind, search
+                              read, sweep read or write; second pass: image
+                              write during the load, then the coder's offset
+                              read
+u_chain_mem0 to 7             first pass: chain word write, one lane's chain
+                              read (requests of other lanes for the same word
+                              are merged); second pass: image write during the
+                              load, then the coder's inverse-map read
+u_window_mem0 to 7            first pass: ingress write, the selector's
+                              extension read, one walk context's window read
+                              (merged as above); second pass: as the chain
 u_stage_mem0, u_stage_mem1    packer write, reader read
 u_hist_mem0, u_hist_mem1      read port: update issue or firmware read; write
                               port: clear, update write or firmware write
@@ -834,18 +934,32 @@ group has been written. With a group count of 0 it comes two cycles after
 ANS coder
 ~~~~~~~~~
 
-The coder reads each group's 32-byte table entry as one 2-beat burst at
-base + 32g. It reads the next entry ahead into a staging register and gives
-it to the lowest idle slot. When no slot is idle, it queues the group in a
-slot whose own group has requested its last record pair, so that the
-records of both groups share the slot's cells. One shared entry holds the
-queued group's stream fields (end address, padding and group index) until
-its first token reaches the bit merge, so only one group waits in a queue
-at a time. An empty group bypasses the slots and goes straight to the
-closer described below.
+A second pass starts with the table load. The coder reads the table image
+in 4-beat bursts and writes each beat into its macros (see section ANS
+tables and the second pass). Meanwhile it reads the entries of groups 0 to
+7 and the top three record pairs of each, which go to slots 0 to 7 ahead of
+their takes. Its own reads go first and are few (8 two-beat entry reads and
+at most 24 record reads), so the load takes about 2,112 + 40 cycles plus
+the read latency of one burst, whatever the pass's size. Image bursts take
+entries in the coder's queue of 16 read tags, so up to 64 beats are in
+flight, which keeps the channel busy at read latencies up to about 60
+cycles. The image base is taken from ``TABLE_IMAGE`` at ``START_CODE``. When the last
+image beat is written, every slot that has an entry takes its group in the
+same cycle. The load is the cost of keeping the alias tables in firmware.
+Building them in the coder instead would cost a sequential alias builder
+and a fill of 32 KB through byte merges, estimated at a few thousand cells,
+which the block's cell count does not leave.
 
-A slot holds a group from the take of its entry until the group's close
-is written, and it holds the next group at once where one is queued.
+The coder reads each group's 32-byte table entry as one 2-beat burst at
+base + 32g. It keeps two entries read ahead. A slot holds a group from the
+take of its entry until the group's close is written, and it can hold one
+queued group besides. Each slot has its own queued-group fields (end
+address, padding and group index), so any number of slots can queue at
+once. A group is queued in a slot whose own group has requested its last
+record pair, so that its first records arrive while the old group codes
+its last tokens. The staged entry goes to the lowest idle slot while there
+is one, and otherwise to the lowest slot that can queue it. An empty group
+bypasses the slots and goes straight to the closer described below.
 ``stat_slots_full`` is 1 in every cycle in which all eight slots hold a
 group.
 
@@ -858,54 +972,128 @@ group's bottom pair is marked, which tells the slot where the group ends. A
 queue of 16 tags keeps the slot and half of every read in flight, in
 request order.
 
-The coding pipeline serves the slots in turn, one a cycle, so each slot
-gets one turn in eight cycles. A turn issues a token, a finish or nothing.
-A token reads its table entry (one macro read in the bank of its cluster),
-then its state enters a ring of eight stages: renormalization in the first,
-then a restoring divide by f, three quotient bits a stage and two in the
-last. The state comes back to the first stage exactly at the slot's next
-turn. A turn without a token divides by 4,096 with a zero start, which keeps
-the state unchanged. The new bits (raw bits and a renormalization word) are
-left-aligned and joined below the slot's held bits, and every whole 32-bit
-chunk becomes a single-beat write with four strobes, downward from the end
-address. Each slot's held bits, chunk address and group index rotate in a
-ring of eight registers in step with the turns, so the bit merge, the chunk
-address count-down and a take always find their slot at a fixed position. A
-take into an idle slot therefore waits up to eight cycles for the slot to
-pass the take position.
+State loop
+~~~~~~~~~~
 
-A group's final state leaves the ring in the turn after its last token. If
-the slot has a queued group whose first records have arrived, that group's
-first token carries the close and no turn is lost. Otherwise the turn
-issues a finish, which carries the close alone. At the bit merge the close
-hands the final state, the held bits, the chunk address and the group index
-to the closer, a two-entry queue that writes the last chunk with the final
+The coding pipeline serves the slots in turn, one a cycle, so each slot
+gets one turn in eight cycles and a state has exactly eight cycles from one
+token to the next. A turn issues a token or nothing. A turn without a token
+divides by 4,096 with a start of 0 and bypasses both reads (bucket r[11:6],
+no upper part), which keeps the state unchanged.
+
+The new state is x' = (q << 12) + slot, with quotient q = x / f. The slot
+forms only the low 12 bits of x', so the next token's renormalization test
+(x' >> 20 >= f, bits [19:8] of q) and its renormalizing shift (x' >> 16 =
+q >> 4) do not wait for it. A restoring divide takes the dividend bits
+highest first, so the slot bits enter the next token's divide only in its
+last six stages. The alias reads therefore run while the next token of the
+slot divides. In the table, cycle 0 is a token's first divide stage, and
+the same slot's next token is 8 cycles later.
+
+=====  ============================================  ===========================
+Cycle  Token n                                       Token n + 1 of the slot
+=====  ============================================  ===========================
+-3     issue, record from the cell                   
+-2     ANS table read (bank cluster[2])              
+-1     table entry out, renormalization test         
+       against q(n - 1)[19:8]                        
+0-3    divide stages D1 to D4, two quotient bits     
+       a stage, dividend bits of q(n - 1)           
+4-8    D5 to D9, dividend bits of slot(n - 1)        issue (5), table read (6),
+                                                     entry and test against
+                                                     q(n)[19:8] (7), D1 (8)
+9      D10: last two quotient bits, remainder r      D2
+       and index k = c + r registered together
+10     inverse-map read at (cluster, k), one of      D3
+       16 macros
+11     byte out, bucket i and upper bit registered   D4
+12     offset read at (cluster, i), one head macro   D5 takes slot(n)[11:10]
+13     offset out, offset[5:0] registered            D6 takes slot(n)[9:8]
+14     subtract r - offset, slot(n)[5:0]             D7 takes slot(n)[7:6]
+       registered
+15     slot(n) whole                                 D8 takes slot(n)[5:4]
+16-17                                                D9, D10 take slot(n)[3:0]
+=====  ============================================  ===========================
+
+Without renormalization the dividend bits of D5 to D10 are slot(n - 1),
+and with it they are q(n - 1)[15:4], so a renormalized token does not wait
+for the slot at all. D10 forms r + c beside its remainder, by adding c to
+each of its trial remainders with a carry-save step, so the inverse-map
+address leaves D10 in a register. Every macro read is addressed from a
+register and its data are registered in the next cycle, so no path runs
+from one macro to another. The loop has no spare cycle: the bucket is used
+in the cycle after it is registered, and so is the low half of the slot.
+
+Each cycle therefore holds exactly one inverse-map read (the token in its
+cycle 10) and one offset read (the token in its cycle 12). The inverse-map
+read goes to one of the sixteen window and chain macros and the offset read
+to one head macro, so two reads never meet on a macro and no arbitration is
+needed. The two reads of one token are two cycles apart.
+
+The new bits of a token (raw bits, and the renormalization word
+x'[15:0] = {q[3:0], slot} of the previous token) are formed in cycle 10,
+once the previous token's slot is whole in its cycle 15, which is the next
+token's cycle 7. They are left-aligned in cycle 11 and joined below the
+slot's held bits in cycle 12, and every whole 32-bit chunk becomes a
+single-beat write with four strobes, downward from the end address. Each
+slot's held bits, chunk address and group index rotate in a ring of eight
+registers in step with the turns, so the bit merge, the chunk address
+count-down and a take always find their slot at a fixed position.
+
+Takes and closes
+~~~~~~~~~~~~~~~~
+
+A token that ends its group carries the close itself. In its cycle 12 the
+slot's held bits, chunk address and group index go to the closer, and in
+its cycle 15 the final state follows from the slot stage. The slot's next
+turn, in the last token's cycle 5, issues the queued group's first token
+when its first record pair has arrived. That token starts from 0x130000
+and does not depend on the closing state, and its bit merge in the last
+token's cycle 20 starts from the queued fields. The take of a group thus
+overlaps the close of the one before it, and no turn is spent on a close.
+
+The closer is a two-entry queue. It writes the last chunk with the final
 state, the last 16-bit word (two strobes) when 16 bits remain, and the
 beat-1 entry with the stream start (bytes 5 to 15). The held bits of a
 closing group are always 0 or 16, because the padding makes the group's raw
-bits a multiple of 16. A close is issued only while the closer has room for
-it, and otherwise the slot waits a turn with its state kept in the ring.
+bits a multiple of 16. A last token is issued only while the closer has
+room for its close, and the write queue of two entries takes the
+pipeline's chunks first and the closer's in cycles without one.
 
-The write queue holds two entries. The pipeline pushes first, the closer
-pushes in cycles without a pipeline chunk, and the pipeline stalls while the
-queue is full.
+The old coder lost a turn at every close that could not ride on a queued
+group's first token (a finish turn), while a taken group waited for its
+first records, and while its single shared queue entry or its one staged
+entry was busy. At pass start it took groups 0 to 7 one at a time and then
+waited for their records. In the new coder the close needs no turn, every
+slot can queue, two entries are staged, and the first records of groups 0
+to 7 are read during the table load.
 
 =====================  ==========================================================
 Cause of a lost turn   When it occurs
 =====================  ==========================================================
-record starvation      a busy slot's next record pair has not arrived
+record starvation      a busy slot's next record pair has not arrived: the read
+                       latency exceeds what three cells cover (about 20 cycles),
+                       or a group is shorter than its successor's read latency
 close wait             the closer holds two closes that have not been written
 write stall            the write queue is full and the AXI write channel is slow
+pass end               the first slot that runs out of groups holds its last
+                       group until the close is written, about two turns
 =====================  ==========================================================
 
-``group_table_base`` and ``group_count`` are read during the pass, so you
-must not change them while ``BUSY`` is 1. A start command during a pass is
-ignored by the coder and sets ``COMMAND_ERROR``. An AXI error response does
-not stop the pass, and read data with an error response are used as they
-are. The table port serves firmware only between passes. Its request is
-held until the acknowledge, which comes two cycles after the request. A
-write reads the word and writes it back with the new entry merged, because
-the macro has no write mask.
+The pass end is the one loss that the design leaves in the counted cycles.
+With the unchanged definition of ``coder_tokens_per_cycle`` it costs about
+two turns a pass, which would give about 0.9993 on the workload's 2,700
+counted tokens. The other three causes cost nothing at the bench's read
+latencies.
+
+``group_table_base``, ``group_count`` and the table image are read during
+the pass, so you must not change them while ``BUSY`` is 1. A start command
+during a pass is ignored by the coder and sets ``COMMAND_ERROR``. An AXI
+error response does not stop the pass, and read data with an error
+response are used as they are, image beats included. The table port serves
+firmware only between passes. Its request is held until the acknowledge,
+which comes two cycles after the request. A write reads the word and writes
+it back with the new entry merged, because the macro has no write mask.
 
 AXI master
 ~~~~~~~~~~
