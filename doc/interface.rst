@@ -133,6 +133,9 @@ Offset    Name              Access  Contents
                                     all eight group slots were busy
 0x030     CODE_FULL_TOKENS  RO      cycles counted in CODE_FULL_CYCLES in
                                     which a token was coded
+0x034     TABLE_IMAGE_LO    RW      table image base [31:6] in [31:6]; [5:0]
+                                    read 0
+0x038     TABLE_IMAGE_HI    RW      table image base [39:32] in [7:0]
 0x800     HISTOGRAM[512]    RW      count of cluster c, token t at
                                     0x800 + 4(64c + t), in [15:0]
 0x1000    ANS_TABLE[512]    RW      entry of cluster c, token t at
@@ -169,17 +172,47 @@ Register behaviour:
   masked to [27:16] and [12:0]. A table write reads the macro word and
   writes it back with the entry merged, and a histogram or table access
   takes a few core cycles beyond the crossing.
+* ``TABLE_IMAGE`` is 0 after a core reset and is taken at ``START_CODE``.
+  A write during a pass acts from the next second pass.
 * ``SPILL_BASE``, ``GROUP_TABLE`` and ``GROUP_COUNT`` are taken at
   ``START_PARSE`` by the first pass. The second pass reads ``GROUP_TABLE``
   and ``GROUP_COUNT`` while it runs, so you must not change them while
   ``BUSY`` is 1.
+
+Table image
+-----------
+
+Before ``START_CODE`` firmware writes a table image of 33,792 bytes
+(2,112 beats of 16 bytes) at a 64-byte aligned base and that base to
+``TABLE_IMAGE``. The image is built from the ANS tables that firmware
+writes to ``ANS_TABLE``, as the Aalst-ENC specification defines in section
+ANS tables and the second pass.
+
+=================  =========================================================
+Image offset       Contents
+=================  =========================================================
+0x0000 + 4,096c    inverse map of cluster c, 4,096 bytes, byte k for index
+                   k = cumulative start plus offset: [5:0] bucket,
+                   [6] 1 for the bucket's upper part, [7] 0
+0x8000 + 128c      offset table of cluster c, 64 entries of 16 bits,
+                   little-endian, entry i at + 2i: [11:0] offset of bucket
+                   i's upper part, [15:12] 0
+=================  =========================================================
+
+The bytes of a cluster that codes no token are don't-care. The second pass
+reads the whole image once, in address order, in 4-beat bursts, before it
+codes its first token. The image must not change until ``CODE_DONE``.
 
 Access rules and conflicts
 --------------------------
 
 * An access to ``HISTOGRAM`` or ``ANS_TABLE`` while ``BUSY`` is 1 gets an
   ERROR response and has no effect, so firmware and a pass never meet on a
-  macro.
+  macro. This holds during the table load too. Firmware has no access to
+  the window, chain and head macros, which hold the image in the second
+  pass, and the two passes never run together.
+* A register access during the table load is served as at any other time
+  of a pass. A write of ``TABLE_IMAGE`` then changes only the next pass.
 * An access with ``ahb_hsize`` other than word gets an ERROR response from
   the fabric side and does not cross. An access to an unmapped address gets
   an ERROR response from the core side. Neither has an effect.
@@ -195,11 +228,15 @@ Access rules and conflicts
   write is 1 beat with every strobe set. The second pass writes single
   beats with partial strobes: 4 bytes for each 32-bit chunk of a stream, 2
   bytes for a stream's last 16-bit word, and bytes 5 to 15 of beat 1.
-  Reads are 1-beat record reads and 2-beat group-table reads.
+  Reads are 4-beat table image reads, 1-beat record reads and 2-beat
+  group-table reads. During the table load the record and group-table
+  reads of the first eight groups are issued between image bursts.
 * Up to 16 writes wait for their responses. An error response (SLVERR or
   DECERR) on a write or a read beat sets ``AXI_ERROR`` and does not stop
   the pass. The write counts as done, and read data with an error are used
-  as they are.
+  as they are. An image beat with an error is written into its macros as
+  it arrived, and the load goes on, so the streams of that pass are
+  undefined when ``AXI_ERROR`` is set.
 * A write of ``COMMAND`` with both bits set starts nothing and sets
   ``COMMAND_ERROR``.
 
@@ -212,13 +249,14 @@ No port accepts a transfer while the logic behind it is in reset.
 Core reset alone (``core_rst_n`` low):
 
 * The current pass is aborted and its data are discarded, including a beat
-  taken at the edge that samples the reset.
+  taken at the edge that samples the reset. A table load is cut, and the
+  next second pass loads the whole image again.
 * ``s_axis_tready`` and every AXI valid and ready are 0 from the first edge
   that samples the reset until the core is ready again, at most 8 core
   cycles after the reset ends. The AXI interconnect shares the core reset.
 * Registers in the core domain return to their reset values: ``STATUS`` 0,
-  ``IRQ_ENABLE`` 0, bases and counts 0. Histogram and table contents are
-  undefined until written.
+  ``IRQ_ENABLE`` 0, bases and counts 0, ``TABLE_IMAGE`` included.
+  Histogram and table contents are undefined until written.
 * An AHB access to a core register while the core is not ready, or one
   whose handshake the core reset cut, ends with an ERROR response. A write
   acknowledged in the very cycle in which the core first samples its reset
@@ -236,8 +274,9 @@ Fabric reset alone (``fab_rst_n`` low):
   slave takes ``fab_rst_n`` directly, so an access in the first cycle after
   the reset ends is taken, and it waits with ``ahb_hreadyout`` low until the
   fabric side of the bridge is ready.
-* The core finishes its pass; a status bit set meanwhile stays set and
-  raises ``irq`` once the fabric side is out of reset.
+* The core finishes its pass, a table load included. A status bit set
+  meanwhile stays set and raises ``irq`` once the fabric side is out of
+  reset.
 * A register access whose handshake the reset cut is not replayed: a write
   reaches the core register once or not at all.
 
