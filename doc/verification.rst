@@ -78,17 +78,34 @@ Each case runs through the steps that firmware takes:
 #. Wait for ``irq``, check ``STATUS``, clear it and see ``irq`` fall. Check
    that exactly the case's beats were taken and that ``TOKEN_TOTAL`` is right.
 #. Read the 512 histogram counts and compare them with ``hist.hex``.
-#. Write the 512 entries of ``table.hex`` and the stream end addresses of
-   ``stream_end.hex`` into the group table, then compare the memory with
-   ``memory_pass1.hex``.
+#. Write the 512 entries of ``table.hex``, the stream end addresses of
+   ``stream_end.hex`` into the group table, ``table_image.hex`` into the
+   memory at the image base (bits [5:0] taken as 0, which the ``small``
+   case sets to 0x2A) and the base into ``TABLE_IMAGE``, then compare
+   the memory with ``memory_pass1.hex``.
 #. Set ``START_CODE``, wait for ``irq``, compare the memory with
    ``memory.hex``, and decode every group.
 
 The decoder checks each group-table entry (residual and token counts, spill
 address, raw-bit sum, stream start and end, reserved bits), each spilled
 record against its own parse, the padding records, and each stream. It
-reads the stream with cumulative slots, checks the final state 0x130000 and
-the zero padding, and rebuilds the residuals from literals and copies.
+builds each cluster's alias table from the frequencies of ``table.hex``,
+as a JPEG XL decoder does, and never from the image. It reads the stream
+through that table, checks the final state 0x130000 and the zero padding,
+and rebuilds the residuals from literals and copies.
+
+Case files
+~~~~~~~~~~
+
+Each case folder holds text files of hexadecimal values, one a line, with
+``//`` comments. ``params.hex`` has 16 lines: memory base, spill base,
+group table base, group count, beat count, token total, residual count,
+1 for a ``KEEP_COUNTS`` case, table image base, and seven lines of 0.
+``table_image.hex`` has 2,112 lines of 32 digits, line n being the image
+bytes 16n to 16n + 15 as one little-endian 128-bit word, the same form as
+the memory images. ``memory_pass1.hex`` and ``memory.hex`` are sparse:
+``@index`` sets the 16-byte word index from the memory base, and each line
+after it is one word. Both memory images hold the table image.
 
 Port checks
 ~~~~~~~~~~~
