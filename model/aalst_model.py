@@ -55,8 +55,32 @@ def bucket_hash(x0, x1, x2, x3):
     return (v & 0x7FF) ^ (v >> 11)
 
 
+def selection_key(x0, x1, x2, x3):
+    return rotl16(x0, 3) ^ rotl16(x1, 9) ^ rotl16(x2, 14) ^ rotl16(x3, 4) ^ ((x3 & 0xFFFF) >> 8)
+
+
 def accept(length, distance):
     return length >= MIN_COPY
+
+
+# Searched positions
+
+def searched_positions(symbols, selection="key"):
+    """Map each searched position of a group to its hash, one position a pair at most.
+
+    The key selection searches the position of the pair with the smaller
+    selection key, the even one on a tie. The even selection is the design
+    before odd distances were searched and is kept for the review check.
+    """
+    n = len(symbols)
+    picks = {}
+    for even in range(0, n - 3, 2):
+        pick = even
+        if selection == "key" and even + 4 < n:
+            if selection_key(*symbols[even + 1:even + 5]) < selection_key(*symbols[even:even + 4]):
+                pick = even + 1
+        picks[pick] = bucket_hash(*symbols[pick:pick + 4])
+    return picks
 
 
 # Parse of one group
@@ -79,63 +103,76 @@ def match_length(symbols, i, j, limit):
     return length
 
 
-def parse_group(symbols, searches=None):
+def best_candidate(lengths, position):
+    best = None
+    for j, m in lengths:
+        if not accept(m, position - j):
+            continue
+        if best is None or m > best[1]:
+            best = (j, m)
+    return best
+
+
+def parse_group(symbols, searches=None, selection="key"):
     """Return the parse steps of one group as (kind, position, length, distance).
 
-    When searches is a list, every even position with a hash, parsed or
-    inside a copy, appends (position, [(candidate, length)], committed).
+    When searches is a list, every searched position, parsed or inside a
+    copy, appends (position, [(candidate, length)], inserted).
     """
     n = len(symbols)
-    hashes = [None] * n
-    for position in range(0, n - 3, 2):
-        hashes[position] = bucket_hash(*symbols[position:position + 4])
-
+    picks = searched_positions(symbols, selection)
     head = {}
     chain = {}
+    results = {}
+
+    # search in position order, each search seeing every earlier insert
+    def search(p):
+        if p not in results:
+            candidates = walk(head.get(picks[p]), chain, p)
+            limit = min(8, n - p)
+            results[p] = [(j, match_length(symbols, p, j, limit)) for j in candidates]
+            if searches is not None:
+                searches.append((p, results[p], True))
+            h = picks[p]
+            if h in head:
+                chain[p] = head[h]
+            head[h] = p
+        return results[p]
+
+    def copy_length(p, j, m, limit):
+        return m if m < 8 else match_length(symbols, p, j, min(limit, n - p))
+
     steps = []
     i = 0
     while i < n:
-        if i % 2 == 1 or i + 3 >= n:
+        step = None
+
+        # copy found at the parse position
+        if i in picks:
+            best = best_candidate(search(i), i)
+            if best is not None:
+                j, m = best
+                step = ("copy", i, copy_length(i, j, m, MAX_COPY), i - j)
+
+        # copy found at the next position, started one residual earlier
+        if step is None and i + 1 in picks:
+            best = best_candidate(search(i + 1), i + 1)
+            if best is not None and best[0] >= 1 and symbols[best[0] - 1] == symbols[i]:
+                j, m = best
+                step = ("copy", i, 1 + copy_length(i + 1, j, m, MAX_COPY - 1), i + 1 - j)
+
+        if step is None:
             steps.append(("literal", i, 1, 0))
             i += 1
             continue
-
-        # find candidates of the parse position
-        h = hashes[i]
-        candidates = walk(head.get(h), chain, i)
-        limit = min(8, n - i)
-        lengths = [(j, match_length(symbols, i, j, limit)) for j in candidates]
-        if searches is not None:
-            searches.append((i, lengths, True))
-
-        # choose longest, then nearest
-        best = None
-        for j, m in lengths:
-            if not accept(m, i - j):
-                continue
-            if best is None or m > best[1]:
-                best = (j, m)
-
-        # insert parse position
-        if h in head:
-            chain[i] = head[h]
-        head[h] = i
-
-        if best is None:
-            steps.append(("literal", i, 1, 0))
-            i += 1
-            continue
-
-        j, length = best
-        if length == 8:
-            length = match_length(symbols, i, j, min(MAX_COPY, n - i))
-        steps.append(("copy", i, length, i - j))
+        steps.append(step)
+        length = step[2]
 
         # record searches cancelled by the copy
         if searches is not None:
-            for covered in range(i + 2, i + length, 2):
-                if covered + 3 < n:
-                    inner = walk(head.get(hashes[covered]), chain, covered)
+            for covered in range(i + 1, i + length):
+                if covered in picks and covered not in results:
+                    inner = walk(head.get(picks[covered]), chain, covered)
                     inner_limit = min(8, n - covered)
                     searches.append((covered, [(c, match_length(symbols, covered, c, inner_limit)) for c in inner], False))
         i += length

@@ -125,30 +125,38 @@ def check_slot_order(case_folder):
 
 # case 18: copies at odd distances
 
-def copy_share(row_length, rows, seed):
+ODD_DISTANCE_MARGIN = 0.016
+
+
+def copy_share(row_length, rows, seed, selection):
     rng = random.Random(seed)
     row = [rng.randrange(-300, 300) for _ in range(row_length)]
     symbols = row * rows
     covered = 0
-    for kind, position, length, _ in model.parse_group(symbols):
+    for kind, position, length, _ in model.parse_group(symbols, selection=selection):
         if kind == "copy" and position >= row_length:
             covered += length
     return covered / (row_length * (rows - 1))
 
 
-def check_odd_distance():
-    even = copy_share(1000, 2, 1)
-    odd = copy_share(1001, 2, 1)
+def check_odd_distance(selection):
+    even = copy_share(1000, 2, 1, selection)
+    odd = copy_share(1001, 2, 1, selection)
+    threshold = even - ODD_DISTANCE_MARGIN
+    print("selection %s" % selection)
     print("repeated rows of 1,000 residuals: %.1f%% of the second row coded as copies" % (100 * even))
-    print("repeated rows of 1,001 residuals: %.1f%% of the second row coded as copies" % (100 * odd))
+    print("repeated rows of 1,001 residuals: %.1f%% of the second row coded as copies, threshold %.1f%%"
+          % (100 * odd, 100 * threshold))
     if even < 0.9:
         raise model.ModelError("control case with an even stride finds no copies")
-    return odd >= 0.9
+    return odd >= threshold
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("check", choices=["slot-order", "odd-distance"])
+    parser.add_argument("--selection", choices=["key", "even"], default="key",
+                        help="searched position of each pair: smaller selection key, or always the even one")
     parser.add_argument("--case", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "workload"))
     args = parser.parse_args()
     print("running review case %s" % args.check)
@@ -156,7 +164,7 @@ def main():
         if args.check == "slot-order":
             passed = check_slot_order(args.case)
         else:
-            passed = check_odd_distance()
+            passed = check_odd_distance(args.selection)
     except model.ModelError as error:
         print("ERROR %s" % error)
         return 2
