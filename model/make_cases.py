@@ -200,6 +200,24 @@ GROUPS_ODD_KEEP = {1: 0x07, 2: 0xCF, 3: 0xBF, 0: 0xFC}
 
 # Accept-rule alignments
 
+def searched_core(rng, count):
+    """Draw residuals whose first position is searched against every variant below."""
+    while True:
+        core = unique_values(rng, count)
+        key = model.selection_key(*core[:4])
+        odd_keys = [model.selection_key(*core[1:4], core[4] ^ change) for change in (0, 0x5A5A, 0x3C3C)]
+        if key < min(odd_keys):
+            return core
+
+
+def even_pick_filler(rng, values):
+    """Draw the residual after four values so that their position is searched."""
+    while True:
+        filler = rng.getrandbits(16)
+        if model.selection_key(*values) <= model.selection_key(*values[1:], filler):
+            return filler
+
+
 ALIGN_SIZE = 8400
 
 
@@ -217,7 +235,7 @@ def align_groups():
         symbols[position:position + len(values)] = values
 
     def scenario(search, far, near, far_length, near_length, result):
-        core = unique_values(rng, 24)
+        core = searched_core(rng, 24)
         place(search, core)
         if far is not None:
             place(search - far, core[:far_length] + [core[far_length] ^ 0x5A5A])
@@ -251,18 +269,22 @@ def align_groups():
 
     # ninth candidate is never walked
     for search, decoys in ((3000, 8), (3600, 7)):
-        core = unique_values(rng, 9)
+        core = searched_core(rng, 9)
         place(search, core)
         place(search - 1200, core[:6] + [core[6] ^ 1])
         for k in range(decoys):
-            place(search - 40 * (k + 1), core[:3] + [same_hash_variant(core[3], k)])
+            decoy = core[:3] + [same_hash_variant(core[3], k)]
+            place(search - 40 * (k + 1), decoy + [even_pick_filler(rng, decoy)])
         expected.append((search, (6, 1200) if decoys == 7 else "literal"))
     return [symbols], expected
 
 
 def check_align(groups, expected):
     steps = {step[1]: step for step in model.parse_group(groups[0])}
+    searched = model.searched_positions(groups[0])
     for search, result in expected:
+        if search not in searched:
+            raise SystemExit("align3: position %d is not searched" % search)
         step = steps.get(search)
         if step is None:
             raise SystemExit("align3: position %d is not a parse position" % search)
@@ -334,15 +356,24 @@ def sweep_groups():
     for seed in range(0xF6, 0xF6 + 400):
         groups, tuples = sweep_attempt(seed)
 
-        # list committed even positions and parse positions
+        # the stale tuple and both of its repeats must be searched positions
+        searched = {}
+        for g, symbols in enumerate(groups):
+            for position, h in model.searched_positions(symbols).items():
+                searched[g * SWEEP_GROUP + position] = h
+        if any(p not in searched for search in STALE_SEARCHES for p in (search, search - 4 - 65536)):
+            continue
+
+        # list inserted positions and parse positions
         commits = []
         parse_positions = {}
         for g, symbols in enumerate(groups):
-            for kind, position, length, distance in model.parse_group(symbols):
-                absolute = g * SWEEP_GROUP + position
-                parse_positions[absolute] = kind
-                if position % 2 == 0 and position + 3 < len(symbols):
-                    commits.append((model.bucket_hash(*symbols[position:position + 4]), absolute))
+            recorded = []
+            for kind, position, length, distance in model.parse_group(symbols, recorded):
+                parse_positions[g * SWEEP_GROUP + position] = kind
+            for position, _, inserted in recorded:
+                if inserted:
+                    commits.append((searched[g * SWEEP_GROUP + position], g * SWEEP_GROUP + position))
 
         # the stale commit must be the last of its hash, its alias inside a copy
         ok = True
@@ -403,6 +434,91 @@ def small_groups():
                 symbols.extend(laplace(rng, 3.0) for _ in range(rng.randint(1, 5)))
         groups.append(symbols[:size])
     return groups
+
+
+# Repeats at distances 1 to 4 and zero runs at both parities
+
+def distance_groups():
+    rng = random.Random(0x3D)
+    groups = []
+    bodies = []
+    for distance in (1, 2, 3, 4):
+        for lead in (0, 1, 2, 3):
+            period = unique_values(rng, distance)
+            body = [period[k % distance] for k in range(rng.randint(20, 90))]
+            start = 5 + lead
+            groups.append(unique_values(rng, start) + body + unique_values(rng, rng.randint(0, 7)))
+            bodies.append((start, len(body)))
+    for lead in range(6):
+        groups.append([laplace(rng, 20.0) | 1 for _ in range(8 + lead)] + [0] * rng.randint(9, 40)
+                      + [laplace(rng, 20.0) | 1 for _ in range(5)])
+    return groups, bodies
+
+
+def check_distances(groups, bodies):
+    for g, (start, length) in enumerate(bodies):
+        period = 1 + g // 4
+        steps = model.parse_group(groups[g])
+        copied = sum(step[2] for step in steps if step[0] == "copy")
+        distances = sorted(set(step[3] for step in steps if step[0] == "copy"))
+        print("  distance: group %d, period %d from position %d, %d of %d residuals copied at distances %s"
+              % (g, period, start, copied, length, distances))
+        if copied < length - period - 4 or any(d % period for d in distances):
+            raise SystemExit("distance: group %d is not coded as copies of its period" % g)
+
+
+# Group edges: short groups, the group guard and a zero run across tlast
+
+def guard_group(rng, odd):
+    """Return a group whose start is the candidate of a search at p, with s[p-1] = s[g-1]."""
+    while True:
+        core = unique_values(rng, 10)
+        if model.selection_key(*core[:4]) > model.selection_key(*core[1:5]):
+            continue
+        previous = unique_values(rng, 8)
+        last = previous[-1]
+        middle = unique_values(rng, 20 if odd else 21)
+        group = core + middle + [last] + core[:8] + unique_values(rng, 6)
+        p = len(core) + len(middle) + 1
+        steps = {step[1]: step for step in model.parse_group(group)}
+        if p not in model.searched_positions(group) or steps.get(p - 1, ("",))[0] != "literal":
+            continue
+        if steps.get(p, ("",))[:4] != ("copy", p, 8, p):
+            continue
+        return previous, group, p
+
+
+def edge_groups():
+    rng = random.Random(0x4E)
+    groups = []
+    guards = []
+    for size in (1, 2, 3, 5, 6, 7, 7, 6, 5, 3, 2, 1):
+        groups.append([rng.choice((0, 1, 0xFFFF)) for _ in range(size)])
+    for odd in (False, True):
+        previous, group, p = guard_group(rng, odd)
+        groups.append(previous)
+        groups.append(group)
+        guards.append((len(groups) - 1, p))
+    groups.append([laplace(rng, 3.0) for _ in range(15)] + [0] * 9)
+    groups.append([0] * 13 + [laplace(rng, 3.0) for _ in range(7)])
+    groups.append([laplace(rng, 3.0) for _ in range(10)] + [0] * 10)
+    groups.append([0] * 12 + [laplace(rng, 3.0) for _ in range(6)])
+    return groups, guards
+
+
+# Repeated rows of 1,001 residuals
+
+def odd_row_groups():
+    rng = random.Random(0x5F)
+    row = [rng.randrange(-300, 300) & 0xFFFF for _ in range(1001)]
+    return [row * 2, row * 3]
+
+
+# Second image after a second pass
+
+def second_image_groups():
+    rng = random.Random(0x60)
+    return [[rng.choice((0, 1, 0xFFFF)) for _ in range(size)] for size in (2048, 1999, 2048)]
 
 
 # Case files
@@ -530,6 +646,27 @@ def main():
     print("generating saturate")
     groups, hist_init = saturate_case()
     write_case(root, "saturate", groups, 0x7777700000, (0x1000, 0x100, 0x8000), hist_init=hist_init)
+
+    print("generating distance")
+    groups, bodies = distance_groups()
+    check_distances(groups, bodies)
+    write_case(root, "distance", groups, 0x2200000000, (0x1000, 0x100, 0x8000))
+
+    print("generating edges")
+    groups, guards = edge_groups()
+    for g, p in guards:
+        print("  edges: group %d searches %d from the group's first position, no earlier start" % (g, p))
+    write_case(root, "edges", groups, 0x3300000000, (0x1000 + 0x24, 0x100, 0x8000), odd_keep=GROUPS_ODD_KEEP)
+
+    print("generating odd_rows")
+    first = write_case(root, "odd_rows", odd_row_groups(), 0x4400000000, (0x2000, 0x100, 0x10000))
+    for g, steps in enumerate(first.steps):
+        covered = sum(length for kind, position, length, _ in steps if kind == "copy" and position >= 1001)
+        print("  odd_rows: group %d codes %.1f%% of its repeated rows as copies"
+              % (g, 100 * covered / (len(first.groups[g]) - 1001)))
+
+    print("generating second_image")
+    write_case(root, "second_image", second_image_groups(), 0x6600000000, (0x1000, 0x100, 0x10000))
 
     print("generating small")
     write_case(root, "small", small_groups(), 0xFFFFF00000, (0x1000 + 0x2C, 0x20 + 0x14, 0x4000))
