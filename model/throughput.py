@@ -6,7 +6,7 @@ replays the searches of the sequential parse on a simple machine:
 
 * ingress takes one beat a cycle, at most 64 residuals ahead of the commit,
   and writes one window word a beat, ahead of any read of that bank;
-* every even position with a hash reads its head bucket in order, two
+* every searched position reads its head bucket in order, two
   banks by hash bit 0, one access a bank and cycle, commit writes first;
   a position that a committed copy already covers dispatches no walk, and
   at most 32 searches are between head read and commit or cancel;
@@ -19,9 +19,11 @@ replays the searches of the sequential parse on a simple machine:
   committed past eight residuals, one word a cycle as the input arrives;
 * chain and window banks serve one word a cycle; requests for one word are
   merged, and among different words of one bank a random one wins; chain
-  words are written whole when their even entries are resolved;
-* the selector commits one step a cycle once its search is done; a commit
-  cancels the searches of the positions that it covers.
+  words are written whole when both of their pairs are resolved;
+* the selector commits one step a cycle once its search is done, and a
+  step that is not a copy of its own search also waits for the search of
+  the next position, which may start its copy one residual earlier; a
+  commit cancels the searches of the positions that it covers.
 
 Searches that a copy covers are counted up to their cancel, and their
 compares stop at eight residuals.
@@ -44,19 +46,24 @@ def fold_bank(word):
     return (word & 7) ^ ((word >> 3) & 7) ^ ((word >> 6) & 7) ^ ((word >> 9) & 3)
 
 
-def window_words(j, m):
+def window_words(j, m, base):
     """Window words read for candidate j of match length m, in order."""
     words = [j >> 2]
     covered = 4 - (j & 3)
     while covered < 8 and m >= covered:
         words.append((j >> 2) + len(words))
         covered += 4
+
+    # read the word before for the earlier start at alignment 0
+    if j & 3 == 0 and m >= 4 and j > base:
+        words.append((j >> 2) - 1)
     return words
 
 
 class Search:
-    def __init__(self, position, candidates, hash_value):
+    def __init__(self, position, candidates, hash_value, inserted):
         self.extension = None
+        self.inserted = inserted
         self.cursor = position
         self.position = position
         self.hash = hash_value
@@ -76,7 +83,7 @@ class Search:
 def compare_words(search, candidate):
     """Window words of one candidate, each with the input position it needs."""
     j, m = candidate
-    words = [(word, min(search.position + 8, search.end)) for word in window_words(j, m)]
+    words = [(word, min(search.position + 8, search.end)) for word in window_words(j, m, search.base)]
     if search.extension is not None and search.extension[0] == j:
         _, length, end = search.extension
         for word in range(words[-1][0] + 1, ((j + length - 1) >> 2) + 1):
@@ -95,16 +102,21 @@ def build(groups):
         n = len(symbols)
         recorded = []
         group_steps = model.parse_group(symbols, recorded)
-        for position, candidates, committed in recorded:
+        for position, candidates, inserted in recorded:
             h = model.bucket_hash(*symbols[position:position + 4])
-            searches[base + position] = Search(base + position, [(base + j, m) for j, m in candidates], h)
+            searches[base + position] = Search(base + position, [(base + j, m) for j, m in candidates], h, inserted)
             searches[base + position].end = base + n
+            searches[base + position].base = base
+            searches[base + position].accepts = model.best_candidate(candidates, position) is not None
 
         # the lane extends the copy that it will commit
         for kind, position, length, distance in group_steps:
-            steps.append((base + position, length, distance, kind))
+            own = base + position in searches and searches[base + position].accepts
+            steps.append((base + position, length, distance, kind, own))
             if kind == "copy" and length > 8:
-                searches[base + position].extension = (base + position - distance, length, base + n)
+                found = base + position if own else base + position + 1
+                shift = found - base - position
+                searches[found].extension = (base + position - distance + shift, length - shift, base + n)
         for start in range(0, max(n, 1), 4):
             beats.append((base + start, min(4, n - start) if n else 0))
         for position in range(base, base + n):
@@ -153,7 +165,7 @@ def simulate(groups, lanes, seed):
 
         # take one beat within the lookahead
         window_busy = set()
-        head_of_line = searches.get(steps[next_step][0])
+        head_of_line = searches.get(steps[next_step][0] + (0 if steps[next_step][4] else 1)) or searches.get(steps[next_step][0])
         horizon = max(commit, head_of_line.cursor if head_of_line is not None else 0)
         if next_beat < len(beats) and beats[next_beat][0] + 4 <= horizon + LOOKAHEAD:
             start, count = beats[next_beat]
@@ -262,12 +274,13 @@ def simulate(groups, lanes, seed):
                     search.done = search.last_data + 1
                     compares[lane].remove(search)
 
-        # commit one step
-        position, length, distance, kind = steps[next_step]
+        # commit one step, waiting for the next search unless the own one found the copy
+        position, length, distance, kind, own = steps[next_step]
         search = searches.get(position)
-        search_done = search is None or getattr(search, "done", cycle + 1) <= cycle
-        if search is not None and not search.candidates and getattr(search, "live", False):
-            search_done = search.data <= cycle
+        waits = [search] if search is not None else []
+        if searches.get(position + 1) is not None and not own:
+            waits.append(searches[position + 1])
+        search_done = all(finished(other, cycle) for other in waits)
         if not search_done:
             counts["selector_waits"] += 1
         if not search_done or received < min(position + length, group_end[position]):
@@ -276,14 +289,17 @@ def simulate(groups, lanes, seed):
         commit = position + length
         if commit == group_end[position]:
             commit += -commit % 4
-        if search is not None:
-            head_writes.append(search.hash)
-            in_flight -= 1
+        for other in waits:
+            if not getattr(other, "written", False) and other.inserted:
+                other.written = True
+                head_writes.append(other.hash)
+                if getattr(other, "live", False):
+                    in_flight -= 1
         next_step += 1
 
         # cancel covered searches
         for other in searches_between(searches, position + 1, position + length):
-            if getattr(other, "live", False) and not getattr(other, "gone", False):
+            if getattr(other, "live", False) and not getattr(other, "gone", False) and not getattr(other, "written", False):
                 other.gone = True
                 in_flight -= 1
                 counts["cancelled"] += 1
@@ -296,19 +312,25 @@ def simulate(groups, lanes, seed):
                     if other in queue:
                         queue.remove(other)
 
-        # write chain words whose even entries are all resolved
+        # write chain words whose pairs are all resolved
         for word in range(position >> 2, commit >> 2):
             if word not in written_chain_words and 4 * word + 3 < commit:
                 written_chain_words.add(word)
                 chain_writes.append(word)
     counts["cycles"] = cycle
     counts["residuals"] = residuals
-    counts["even_positions"] = len(order)
+    counts["searched_positions"] = len(order)
     return counts
 
 
+def finished(search, cycle):
+    if not search.candidates and getattr(search, "live", False):
+        return search.data <= cycle
+    return getattr(search, "done", cycle + 1) <= cycle
+
+
 def searches_between(searches, low, high):
-    return [searches[p] for p in range(low + (low & 1), high, 2) if p in searches]
+    return [searches[p] for p in range(low, high) if p in searches]
 
 
 def report(name, groups, lane_counts, seed):
