@@ -162,11 +162,15 @@ Second review
        searched and inserted. Rows of 1,001 residuals that repeat are coded
        as literals.
      - serious
-     - Open. The proposed fix searches and inserts the position of each
-       pair with the smaller hash, which keeps one search a pair.
-     - ``model/review_cases.py odd-distance`` fails as expected: none of
-       a repeated 1,001-residual row is coded as a copy, against 99.7% for
-       1,000-residual rows
+     - Fixed in the specification and the model, open in the RTL. Each
+       pair searches and inserts the position with the smaller selection
+       key, a second hash independent of the bucket index (specification,
+       sections Hash, Selection and Parse rules).
+     - ``model/review_cases.py odd-distance`` passes: a repeated
+       1,001-residual row is coded 99.9% as copies against 99.9% for
+       1,000-residual rows, threshold 98.3%. With ``--selection even``
+       it fails (0.0%). Bench cases ``distance`` and ``odd_rows`` are
+       generated but not yet run
    * - 19
      - A copy cut at the group's end after the accept rule can fall below
        four residuals.

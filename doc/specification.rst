@@ -26,9 +26,11 @@ position                  16-bit stream position of a residual, wrapping at 65,5
 group base                position of a group's first residual, a multiple of four
 parse position            the position of the next parse step, held by the selector
 parse step                one literal or one copy, committed in order by the selector
-search                    the head read and chain walk of one even position
-candidate                 an earlier committed even position that a search compares
-insert                    the head and chain update of a committed searched position
+pair                      the positions 2k and 2k + 1 of a group
+searched position         the position of a pair that is hashed, searched and inserted
+search                    the head read and chain walk of one searched position
+candidate                 an earlier inserted position that a search compares
+insert                    the head and chain update of a searched position
 ========================  ==============================================================
 
 Normal operation
@@ -86,15 +88,18 @@ The fold is a bijection for each row, so every word has exactly one place.
 Memory    Word contents
 ========  =====================================================================
 window    residual of position 4W + k in bits [16k+15:16k], k = 0..3
-chain     16-bit entry for position 4W + k in bits [16k+15:16k]; even entries
-          hold the previous committed position of the same hash, odd entries
-          are written as 0 and never read
+chain     16-bit entry for position 4W + k in bits [16k+15:16k]; the entry
+          of an inserted position holds the previous inserted position of
+          the same hash, and every other entry is written as 0 and never read
 head      bank = hash[0], row = hash[10:3], bucket = hash[2:1] in bits
-          [16b+15:16b]; each bucket holds the newest committed even position
+          [16b+15:16b]; each bucket holds the newest inserted position
           with that hash, or a null entry
 ========  =====================================================================
 
-``START_PARSE`` writes every bucket with 16'h8000. A background sweep
+``START_PARSE`` and the end of a core reset write every bucket with
+16'h8000, 512 words in 256 cycles over the two banks. The clear before each
+first pass is needed because the second pass leaves its own data in the
+head macros, and no head read of the first pass is made until it ends. A background sweep
 replaces every bucket that is 32,768 or more positions behind the parse
 position with the position exactly 32,768 behind it. Both are null entries,
 because the sweep keeps their distance from every search above 8,128.
@@ -102,16 +107,52 @@ because the sweep keeps their distance from every search above 8,128.
 Hash
 ----
 
-The hash of an even position uses its residual and the next three residuals
-of the same group, as received (two's complement bit patterns x0 to x3).
+The hash of a position uses its residual and the next three residuals of
+the same group, as received (two's complement bit patterns x0 to x3). The
+selection key is a second hash of the same four residuals.
 
 ::
 
-    v = x0 ^ rotl16(x1, 5) ^ rotl16(x2, 10) ^ rotl16(x3, 15)
+    v    = x0 ^ rotl16(x1, 5) ^ rotl16(x2, 10) ^ rotl16(x3, 15)
     hash = v[10:0] ^ {6'b0, v[15:11]}
+    key  = rotl16(x0, 3) ^ rotl16(x1, 9) ^ rotl16(x2, 14) ^ rotl16(x3, 4) ^ {8'b0, x3[15:8]}
 
-An even position with fewer than four residuals left in its group
-(i + 3 >= n) has no hash, is never searched and never inserted.
+A position with fewer than four residuals left in its group (i + 3 >= n)
+has no hash and no key, and is never searched or inserted.
+
+The key is 16 bits wide and is compared as an unsigned number. It depends
+on the four residuals alone, so two positions with equal content have equal
+keys, whatever their position or group. Hash and key are both linear over
+GF(2) in the 64 input bits, and the 11 hash bits and 16 key bits together
+have rank 27. For uniformly random residuals the key is therefore uniform
+and independent of the bucket index, so choosing by key does not favour
+any bucket. A key made of rotations alone would always have the parity of
+the hash, which the term ``x3[15:8]`` breaks. For 8,192 random residuals
+the selected positions put 51.2 % of their hashes in the lower half of the
+buckets, against 75.9 % when the smaller hash is selected.
+
+Selection
+---------
+
+Each pair (2k, 2k + 1) of a group has at most one searched position:
+
+* If both positions have a hash (2k + 4 < n), the one with the smaller
+  key is searched, and the even one on a tie.
+* If only 2k has a hash (2k + 4 = n), 2k is searched. The odd position
+  never has a hash without the even one.
+* If neither has a hash, the pair has no searched position and both of its
+  positions are resolved at once as parse positions without a search.
+
+In a repeat at an even distance, both copies select the same positions. At
+an odd distance d, the later pair (q, q + 1) holds the content of the
+positions q - d and q - d + 1, which are the odd half of one earlier pair
+and the even half of the next. The later pair selects the smaller of the
+two keys, and that position was searched (and so inserted) in the earlier
+copy when its key is also smaller than the key of the other half of its own
+pair. For random keys the selected position is the smallest of three keys
+in two cases out of three, so a pair of a long repeat lines up with
+probability about 2/3 and a copy is found within a few pairs at any
+distance.
 
 Parse rules
 -----------
@@ -120,43 +161,54 @@ The token stream of a group is defined by the sequential parse below. The
 hardware runs searches ahead of the commit but gives exactly this result,
 whatever the stalls at any port.
 
-State per pass: the head table (bucket to newest committed even position)
-and the chain (position to previous committed position of the same hash).
-The walk across entries older than the group is cut by the rules below, so
-no state is cleared between groups.
+State per pass: the head table (bucket to newest inserted position) and the
+chain (position to previous inserted position of the same hash). The walk
+across entries older than the group is cut by the rules below, so no state
+is cleared between groups.
+
+Each searched position p has one search. Its candidates are the inserted
+positions j of the same group with the hash of p, j < p and p - j <= 8,128,
+newest first, at most eight. (In hardware: the walk starts at the bucket,
+follows the chain, and stops at a null entry, at a candidate not older than
+the previous one, at a distance above min(i, 8,128), which excludes every
+position before the group base, and after eight candidates.) For each
+candidate, the match length m is the count of leading k in 0..7 with
+s[p+k] = s[j+k] and p + k < n, so it is capped at the residuals left in the
+group before the accept rule. A candidate is accepted when
+``accept(m, p - j)`` is true, in the base design ``accept(m, d) = (m >= 4)``.
+The best candidate has the greatest m, and of equal m the smallest
+distance. If its m is 8, the length is extended while s[p+k] = s[j+k] and
+p + k < n, up to 259.
+
+A searched position is inserted (chain[p] = head[hash(p)], head[hash(p)] = p)
+unless it lies inside a copy found by an earlier search. Every search sees
+exactly the inserted positions before its own, and positions are inserted
+in order.
 
 Parse of a group of *n* residuals, with i the parse position starting at 0:
 
-#. If i is odd, or i + 3 >= n: emit a literal of residual i, i = i + 1.
-#. Otherwise i is searched. Its candidates are the committed even positions
-   j of the same group with the same hash, j < i, and i - j <= 8,128,
-   newest first, at most eight. (In hardware: the walk starts at the bucket,
-   follows the chain, and stops at a null entry, at a candidate not older
-   than the previous one, at a distance above min(i, 8,128), which excludes
-   every position before the group base, and after eight candidates.)
-#. For each candidate, the match length m is the count of leading k in
-   0..7 with s[i+k] = s[j+k] and i + k < n. The length is capped at the
-   residuals left in the group before the accept rule.
-#. A candidate is accepted when ``accept(m, i - j)`` is true. In the base
-   design ``accept(m, d) = (m >= 4)``.
-#. If no candidate is accepted, emit a literal of residual i. Otherwise the
-   best candidate has the greatest m, and of equal m the smallest distance.
-   If its m is 8, the copy is extended while s[i+k] = s[j+k] and i + k < n,
-   up to a length of 259. Emit a copy of length L and distance d = i - j.
-#. Insert i: chain[i] = head[hash(i)], head[hash(i)] = i. Only the parse
-   position of a step is inserted, and only when it is even and has a hash.
-   Positions inside a copy are neither searched nor inserted.
+#. If i is a searched position and its best candidate j is accepted, emit a
+   copy of length L and distance i - j.
+#. Otherwise, if i + 1 is a searched position whose best candidate j is
+   accepted, j - 1 is not before the group's first position (j >= 1), and
+   s[i] = s[j - 1], emit a copy at i of distance i + 1 - j. Its length is 1
+   plus the length of the copy found at i + 1, with that copy's extension
+   stopped at 258, so that the whole copy is at most 259.
+#. Otherwise emit a literal of residual i.
 #. i = i + L (or i + 1 after a literal). Repeat while i < n.
 
+Rule 2 is the one-earlier start. It also applies when i is itself a searched
+position that found no copy. The guard j >= 1 keeps the copy's source in
+the group: at j = 0 the residual before the candidate belongs to the
+previous group or to a gap slot. The hardware checks it as d < i, with the
+group offset of i + 1 capped at 8,129, because the candidate's distance d
+is at most 8,128.
+
 The group-base rule uses the residual count from the group's first beat,
-which the hardware holds in 32 bits and caps at 8,128, so it is exact for
+which the hardware holds in 32 bits and caps at 8,129, so it is exact for
 groups of any length. Positions wrap at 65,536, and the sweep keeps every
 bucket younger than about 49,000 positions, so a 16-bit distance never
 aliases.
-
-Copies start at even positions only. A copy that could start one residual
-earlier, at an odd position, is not found, which costs one literal in some
-copies.
 
 The maximum distance is 8,192 less the 64-residual lookahead. The minimum
 copy length is 4 and the maximum 259.
@@ -337,39 +389,50 @@ second window word.
 Measured by the model          Sustained          Worst case
 =============================  =================  ===============
 residuals, groups, beats       8,192, 16, 2,048   8,192, 4, 2,048
-parse steps                    2,704              8,192
-S (residuals per parse step)   3.03               1.00
-literal share of steps         82.1 %             100 %
-literal share of residuals     27.1 %             100 %
-copies, mean length            484, 12.34         0
-copies of length 4             55                 0
-copies of length 5 to 7        101                0
-copies of length 8 to 15       221                0
-copies of length 16 to 63      105                0
+parse steps                    2,472              8,192
+S (residuals per parse step)   3.31               1.00
+literal share of steps         80.3 %             100 %
+literal share of residuals     24.2 %             100 %
+copies, mean length            487, 12.75         0
+copies of length 4             36                 0
+copies of length 5 to 7        108                0
+copies of length 8 to 15       231                0
+copies of length 16 to 63      110                0
 copies of length 64 to 259     2                  0
-tokens                         3,188              8,192
-even positions with a hash     4,080              4,092
-candidates per search          2.65               6.87
-candidates per parse search    1.38               6.87
-eight-candidate walks          658                3,068
+tokens                         2,959              8,192
+searched positions             4,080              4,092
+odd searched positions         1,565              1,991
+inserted positions             1,438              4,092
+candidates per search          3.03               5.12
+candidates per inserted search 1.63               5.12
+eight-candidate walks          871                2,246
 =============================  =================  ===============
 
-Candidates per search count every even position with a hash, including
-the positions inside copies, whose searches the hardware starts before the
-copy commits.
+Candidates per search count every searched position, including the
+positions inside copies, whose searches the hardware starts before the
+copy commits. The inputs are those of the first throughput run, and the
+figures follow the selection by key (``python3 model/make_cases.py`` at
+the commit that introduced it). The worst case was built for a search at
+every even position. With the key selection, about half of its pairs
+search the odd position, whose hash does not repeat, so its walks are
+shorter (5.12 candidates and 2,246 eight-candidate walks against 6.87 and
+3,068) and it no longer bounds the chain load.
 
 Throughput derivation
 ---------------------
 
 The first pass is limited by three budgets. Each is counted per dispatched
-search, that is, per even position whose head read finds it not yet
-covered by a committed copy. A search that a later commit covers is
+search, that is, per searched position whose head read finds it not yet
+covered by a committed copy. There is at most one search a pair, so at most
+0.5 searches a residual, as in a design that searches every even position.
+A search that a later commit covers is
 cancelled, and the accesses that it made until then are counted.
 
 Head accesses
-   Every even position with a hash reads its bucket once, in order, and
-   every committed even parse position writes its bucket once. The two
-   banks give two accesses a cycle, one a bank, chosen by hash bit 0.
+   Every searched position reads its bucket once, in order, and every
+   inserted position writes its bucket once. That is at most 0.5 reads and
+   0.5 writes a residual. The two banks give two accesses a cycle, one a
+   bank, chosen by hash bit 0.
 
 Chain reads
    A walk of *c* candidates reads *c* chain entries, the last one to find
@@ -382,19 +445,25 @@ Window reads
    residual, and the next word only when every residual of the previous
    word matched. A candidate therefore costs one read when it fails early,
    two at alignment 0 when four residuals match, and up to three at
-   alignment 2. The copy that commits past eight residuals costs one more
+   alignment 1 to 3. An accepted candidate at alignment 0 costs one more
+   read, of the word before it, for the one-earlier start. The copy that
+   commits past eight residuals costs one more
    read for every four residuals of its extension. The eight window banks
    also take one write a beat.
 
-At a rate of *R* residuals a cycle there are *R*/2 even positions a cycle.
-On the sustained workload at *R* = 2, a cycle holds one head read and 0.36
-commit writes (1,478 committed searches for 4,080 even positions), about
-2.3 chain reads against four lane ports and about 4.4 window reads against
-eight banks less 0.5 writes. On the worst case at *R* = 1, a cycle holds
-0.5 head reads and 0.5 writes, 3.06 chain reads (6.12 a search) and 5.2
-window reads (10.3 a search). Three lanes give only three chain ports, so
-the worst case with three lanes is bound by the chain at about 0.98
-residuals a cycle before bank conflicts.
+At a rate of *R* residuals a cycle there are at most *R*/2 searches a
+cycle. On the sustained workload at *R* = 2, a cycle holds one head read
+and 0.35 insert writes (1,438 inserted positions for 4,080 searched
+positions), 0.67 head accesses a residual, about 2.5 chain reads against
+four lane ports and about 5 window reads against eight banks less 0.5
+writes. On the worst case at *R* = 1, a cycle holds 0.5 head reads and 0.5
+writes (one head access a residual), 2.3 chain reads (4.6 a search) and
+4.3 window reads (8.5 a search).
+
+The selection adds one dependency to the selector. A step that is not a
+copy of its own search waits for the search of the next position, because
+that search may start its copy one residual earlier. This waiting, not a
+budget, sets most of the drop against the even-only design.
 
 Banks are chosen by the folded word index, so conflicts are random rather
 than tied to a row stride. A bank serves one word a cycle, requests for one
@@ -410,28 +479,26 @@ figures below are printed by ``python3 model/aalst_model.py --estimate``
 Input     Lanes  Residuals   Head  Chain       Window       Chain   Window   Goal
                  a cycle           reads       reads        losses  losses
 ========  =====  ==========  ====  ==========  ===========  ======  =======  ====
-workload  3      1.71        1.16  1.80        3.50         12.1 %  20.7 %   1.5
-workload  4      1.79        1.21  1.99        3.90         14.3 %  25.4 %   2.0
-worst     3      0.77        0.77  2.35        3.96         7.8 %   18.5 %   0.5
-worst     4      0.91        0.91  2.78        4.69         10.3 %  28.7 %   0.5
+workload  3      1.53        1.03  1.93        3.99         11.3 %  21.1 %   1.5
+workload  4      1.63        1.10  2.18        4.57         13.8 %  26.3 %   2.0
+worst     3      0.93        0.93  2.12        3.95         8.9 %   22.2 %   0.5
+worst     4      0.95        0.95  2.17        4.04         11.5 %  26.0 %   0.5
 ========  =====  ==========  ====  ==========  ===========  ======  =======  ====
 
 Head, chain and window columns are accesses a cycle, and the losses are the
 share of requests that lost arbitration. Per dispatched search the
-sustained workload takes 1.37 head accesses, 2.25 chain reads and 4.40
-window reads with four lanes.
+sustained workload takes 1.35 head accesses, 2.54 chain reads and 5.24
+window reads with three lanes. The even-only design gave 1.71 and 1.79 on
+the workload and 0.77 and 0.91 on the worst case.
 
-The estimate meets the worst-case goal with either lane count and the
-sustained goal with three lanes. With four lanes it gives 1.79 against 2.0.
-No budget is full in that case (head 1.21 of 2, chain 1.99 of 4, window
-3.90 of 7.5), so the rate is set by latency. The 64-residual lookahead
-holds at most 32 searches ahead of the commit, a search takes the head
-read, two cycles a candidate in the chain loop and up to three dependent
-window reads, and 2,582 of the 4,060 dispatched searches are cancelled by
-copies after they used walks and window ports. With a 128-residual
-lookahead the estimate gives 1.93
-(``python3 model/aalst_model.py --estimate --lookahead 128 --lanes 4``).
-The testbench measures the real figures on the RTL.
+With three lanes the estimate meets the sustained goal by 0.03 residuals a
+cycle, a margin smaller than the estimate's error, and the testbench
+measures the real figure on the RTL. The worst-case figure of 0.93 is not a
+bound, because the worst-case input no longer walks eight candidates at
+most searches (section Workloads). No budget is full on the workload, so
+the rate is set by latency: the 64-residual lookahead holds at most 32
+searches ahead of the commit, and 2,636 of the 4,074 dispatched searches
+are cancelled by copies after they used walks and window ports.
 
 Structure
 ---------
@@ -447,7 +514,7 @@ these run on ``core_clk``. ``ahb_regs`` and ``ring_pipe`` run on
 Unit            Rate a cycle                                  Memories
 ==============  ============================================  ========================
 ingress         one beat into the window and the lookahead    window (8), write
-hasher          two even positions hashed and allocated       none
+hasher          two pairs allocated                           none
 head_table      one access a head bank                        head (2)
 match_lane      one chain read a lane, one window read a      through the crossbar
                 walk context
@@ -503,23 +570,37 @@ with residuals writes one window word (the window write has the first claim
 on its bank) and one of the 16 words of the lookahead, a ring of 64
 residuals in flops that the hasher and selector read. Each lookahead word
 also holds its residual count, its ``tlast`` flag, its offset from the
-group base, capped at 8,128, and the hashes of its two even positions.
-The hash of the first is made from the beat as it is written. The second
-needs two residuals of the next word, so its hash is made when that word
-is written, from the new beat and the upper half of the previous one kept
-in a register. Where the two words belong to different groups that hash is
-never used, because the position has fewer than four residuals left. An
-empty group's beat writes nothing and only queues its length.
+group base, capped at 8,129, and for each of its two pairs a select bit
+(the searched position's bit 0), a valid bit (the pair has a searched
+position) and the searched position's hash.
+
+Positions 1 to 3 of a word need residuals of the next word, so a word's
+pairs are resolved when the next word of its group is written. Ingress
+keeps the whole previous beat in a register and makes the four hashes and
+four keys of the previous word from it and the new beat, compares the keys
+of each pair and writes the two selections into the previous word. The
+hash valid of each position follows from the residuals left in the group,
+which the new beat's count and ``tlast`` give. A ``tlast`` word is resolved
+from its own beat, because no word of its group follows: only its position
+0 can have a hash (with four residuals), so its first pair selects 0 or
+nothing and its second pair nothing. An empty group's beat writes nothing
+and only queues its length.
 
 Hasher
 ~~~~~~
 
-Each cycle the hasher takes the next two even positions that no committed
-copy covers, when both lie within 64 positions of the parse position (32
-searches) and the lookahead holds either four of their words or their
-group's end. It registers for each its position, hash, residuals left in the
-group (capped at 12), whether it has a hash, and its distance limit
-min(i, 8,128). The hash is read from the lookahead, where ingress wrote it.
+Each cycle the hasher takes the next two pairs whose searched position no
+committed copy covers, when both lie within 64 positions of the parse
+position (32 searches) and their selections are written in the lookahead.
+It registers for each pair its searched position (bit 0 from the select
+bit), hash, residuals left in the group from that position (capped at 12),
+whether the pair has a searched position, its distance limit
+min(o, 8,128) and its group offset o (capped at 8,129) for the
+one-earlier guard. A pair without a searched position is allocated with
+its valid bit 0, so the selector resolves it at once. The cover test
+compares the searched position, not the pair's even position, with the
+parse position: a pair whose selection is 2k is passed once the parse is
+at 2k + 1.
 The two possible starts, the next position and the parse position, are
 both worked out in full, and the compare of the two only selects the
 result. A search whose position a copy has covered meanwhile is dropped.
@@ -529,9 +610,14 @@ Head table
 
 Searches with a hash are queued by bank, four entries a bank, and issue
 one head read a cycle a bank in order. The read data, the search's start
-candidate, goes to the selector in the next cycle. A commit writes its
-bucket word one cycle after the selector commits the position, in the bank
-of its hash.
+candidate, goes to the selector in the next cycle. An insert writes its
+bucket word one cycle after the selector inserts the position, in the bank
+of its hash. Buckets hold any position, even or odd, and the unit does not
+look at position bit 0.
+
+The clear of all 512 words runs after ``START_PARSE`` and also after the
+core reset is released. In both cases ``s_axis_tready`` stays 0 until it
+ends. A ``START_PARSE`` during the clear after reset restarts the clear.
 
 A bucket update is a read-modify-write of a 64-bit word without a write
 mask. The head table does not read the word again for the commit. It keeps
@@ -568,7 +654,19 @@ chain bank. In the second, the macro output passes the forwarding mux
 (chain word in assembly, then chain write in flight) and the entry select
 into the candidate register. A candidate is checked against the stop rules
 of the parse (null, not older than the last, above the distance limit,
-eight taken) and then becomes a compare of up to three window words.
+eight taken) and then becomes a compare of window words.
+
+Candidates and searched positions may be odd, so a compare works at every
+candidate alignment c[1:0] from 0 to 3 against a search residual at any
+alignment. Up to twelve residuals take three words at alignment 0 and four
+at the others. The dispatch carries thirteen residuals of the search, from
+p - 1 to p + 11. Each compare also gives the one-earlier bit: s[c - 1] =
+s[p - 1] and d < o, where o is the search's capped group offset. At
+alignment 1 to 3, s[c - 1] is in the first word read. At alignment 0 the
+lane reads the word before once the first word has matched in full, which
+is exactly when the candidate is accepted by the base rule, and only when
+d < o. The bit travels with the candidate's length and distance and with
+the held best, and it is not part of the ranking.
 
 The context that checks a candidate is chosen from flops, with one late
 term, a restart of the same hash. The chain request therefore leaves out
@@ -628,6 +726,10 @@ prepend of the context.
 Crossbar
 ~~~~~~~~
 
+The crossbar is not changed by the selection. Lanes send more window
+requests (odd alignments and the word before at alignment 0), which the
+estimate counts.
+
 For each of the eight chain banks the crossbar grants the chain word write
 first, then one lane word, picked by a rotating one-hot priority. Every
 lane that asks for the granted word is served by the same read. Window
@@ -644,11 +746,28 @@ macros.
 Selector
 ~~~~~~~~
 
-The selector holds a table of 32 searches, indexed by position bits [5:1],
-and commits one parse step a cycle from the parse position: a literal for
-an odd position or one without a hash, the result of a finished search, or
-a group end. A search is stored with its position bits [15:6] only, because
-its index gives bits [5:1] and every searched position is even. Each cycle
+The selector holds a table of 32 searches, one a pair, indexed by position
+bits [5:1], and commits one parse step a cycle from the parse position: a
+literal, a copy from a finished search, or a group end. A search is stored
+with its position bits [15:6] and its select bit (bit 0), because its index
+gives bits [5:1]. A pair without a searched position holds its entry with
+the valid bit 0.
+
+The step decision at parse position i follows the parse rules. When i is a
+searched position whose result is an accepted copy, that copy is
+committed. Otherwise the decision waits for the result of the search at
+i + 1, when there is one, and commits the copy at i when that result has
+its one-earlier bit set, with its length plus one. The extension past
+twelve residuals then stops at 258 residuals from i + 1. Otherwise it
+commits a literal. When neither i nor i + 1 is searched, the literal does
+not wait.
+
+A searched position p is inserted as soon as no copy found by an earlier
+search can cover it, before its own token is known: when the parse
+position reaches p, or reaches p - 1 and p - 1 is either not searched or
+its search accepted no candidate. Positions are inserted in order, at most
+one a cycle. Without this early insert, the search at p + 1 would wait for
+the insert of p and p would wait for the result of p + 1. Each cycle
 the selector dispatches the two oldest searches whose start is known to free
 walk contexts and takes up to two finished walk results. A dispatched
 search's twelve residuals follow its other fields one cycle later, read from
@@ -723,10 +842,11 @@ the offset move only when the words extend the copy, because both have
 advanced by the current length since the extension started (an assertion
 in the RTL checks this).
 
-Each committed searched position is inserted: its bucket is written in the
-head table and its chain entry enters the chain word in assembly, a
-64-bit word in flops. When an insert falls in another word, the assembled
-word is written whole to its chain bank, odd entries 0. Walks read a word
+Each insert writes its bucket in the head table and its chain entry into
+the chain word in assembly, a 64-bit word in flops. The other entry of its
+pair, and both entries of a pair without an insert, are 0. The assembled
+word is written whole to its chain bank once both of its pairs are
+resolved (inserted, covered by a copy, or without a searched position). Walks read a word
 in assembly or in writing through the forwarding mux, so no chain read
 returns an entry older than the commit.
 
@@ -734,8 +854,13 @@ Late commits
 ~~~~~~~~~~~~
 
 A search is started ahead of the parse, so an older position of the same
-hash can commit after the search read its bucket. The selector sends every
-insert to the searches and walks of its hash, one cycle after the commit:
+hash can be inserted after the search read its bucket. The selector sends
+every insert to the searches and walks of its hash, one cycle after the
+insert. Because an insert can come before the token of its own position
+and of the position before it, the insert of p must reach only the
+searches of positions above p: the search of p itself and a finished
+search of p - 1 are older and must not take it. Position bit 6 alone no
+longer tells this, so the match compares the full position offset.
 
 * A search still waiting for its head read or for a context takes the
   insert as its start.
@@ -746,7 +871,9 @@ insert to the searches and walks of its hash, one cycle after the commit:
 * A finished search with fewer than eight candidates compares the insert
   directly from the lookahead (the near compare), one search a cycle, with
   the same accept function. It becomes the best when it is accepted and its
-  length is at least the best length.
+  length is at least the best length. The near compare also makes the
+  one-earlier bit of the insert, from the lookahead residuals at j - 1 and
+  p - 1.
   The search counts as finished from the compare on. The compare registers
   the matched length and the distance, and the limit test and the choice
   of the best follow in the next cycle. The new length, distance and

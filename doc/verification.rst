@@ -166,6 +166,38 @@ Run                   Case          Checks                                      
                                     group-table entry starts at a 2 MB boundary
 ====================  ============  =================================================  ========
 
+The following cases are generated for the selection by key and are not
+yet part of any run. Each is meant to join an existing run, and its
+expected memory images come from the model like every other case.
+
+================  ==========  ====================================================
+Case              Run         Contents and expected figure
+================  ==========  ====================================================
+``distance``      groups      Periods of 1 to 4 residuals from four start offsets,
+                              and zero runs that start at odd and even positions.
+                              Every period body is coded as copies at a multiple
+                              of its period (a constant run at distance 1 or 2,
+                              because on equal keys the even position is searched)
+``edges``         groups      Groups of 1, 2, 3, 5, 6 and 7 residuals, zero runs
+                              across ``tlast``, and twice a search at p (31 and 32)
+                              whose candidate is the group's first position while
+                              s[p-1] equals the previous group's last residual.
+                              The step at p - 1 is a literal and the copy starts
+                              at p with distance p
+``odd_rows``      workload    A 1,001-residual row repeated twice and three times
+                              in two groups. The model codes 99.7% and 99.8% of
+                              the repeated rows as copies
+``second_image``  stalls      A three-value image of 6,095 residuals to run after
+                              another case's second pass without a reset. Its
+                              tokens must equal the model's from an empty table
+``sweep``         sweep       Regenerated, positions past 65,536 with odd and even
+                              searched positions
+================  ==========  ====================================================
+
+The figures are printed by ``python3 model/make_cases.py``. Whether
+``second_image`` shows stale head data depends on what the second pass
+leaves in the head macros, which was not checked.
+
 The Review column gives the findings of the Aalst-ENC design review that
 each run covers. Run ``random`` draws a new case for each seed, so it has
 no expected memory image from the model and relies on the testbench's own
