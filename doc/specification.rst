@@ -154,6 +154,20 @@ in two cases out of three, so a pair of a long repeat lines up with
 probability about 2/3 and a copy is found within a few pairs at any
 distance.
 
+This sets the threshold of the odd-distance check of the model
+(``model/review_cases.py odd-distance``). A random row of 1,001 residuals is
+repeated once, and the share of the second row coded as copies must be at
+least the share for a row of 1,000 residuals less 1.6 percentage points.
+The margin follows from the restarts of the copy. A copy is at most 259
+residuals, so the second row holds at least four copies and four restarts.
+At each restart the expected number of pairs that do not line up before
+one does is (1/3)/(2/3) = 0.5, one residual, and the one-earlier start
+takes back the residual before the first pair that lines up. The expected
+loss against the even case is therefore about four residuals, 0.4 % of the
+row, and the margin allows four times that. At the model's seed the check
+gives 99.9 % for both rows against a threshold of 98.3 %, and over seeds 1
+to 40 the 1,001-residual row gives 99.3 % at worst.
+
 Parse rules
 -----------
 
