@@ -152,11 +152,14 @@ Second review
        0 but an alias table decodes token 1). The window and chain macros
        are idle in the second pass and could hold an inverse alias map.
      - serious
-     - Open. The alias mapping is not built in this revision, and the
-       item stays listed with review finding 10.
-     - ``model/review_cases.py slot-order`` fails as expected: 128 of
-       4,096 slots of that table differ, and all 16 workload streams
-       decode to other tokens in alias order
+     - The coder takes each slot from an inverse alias map loaded into the
+       window and chain macros, with bucket offsets in the head macros
+       (specification, sections Alias mapping, Inverse map and Table
+       image).
+     - ``model/review_cases.py slot-order`` passes (no differing slot, every
+       workload stream decodes in alias order), and fails with
+       ``--slot-order cumulative``; the bench decodes every stream through
+       the alias mapping
    * - 18
      - No copy at an odd distance is found, because only even positions are
        searched and inserted. Rows of 1,001 residuals that repeat are coded
@@ -338,3 +341,153 @@ had a second review of their own yet.
      - moderate (four-state simulation only)
      - The returning compare is gated with its valid bit.
      - Own four-state reset check (``make check-four-state-reset``)
+
+Review of the changes after freeze
+----------------------------------
+
+The two changes after RTL freeze (rows 17 and 18) were reviewed twice. A
+review of the plan found rows 37 to 41. A fresh review of the changed
+specification sections, the interface and rows 23 to 30 worked cases for
+about a quarter of an hour and found rows 42 to 51.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 37
+     - Insertion and the one-earlier start wait on each other. With
+       s[100] = 7 and s[101..140] = 0, pair (100, 101) searches 101 and
+       pair (102, 103) searches 102. The search of 102 must see 101, but
+       101 would be inserted only at its commit, which waits for the result
+       of 102 to know whether a copy starts at 101.
+     - serious
+     - A searched position is inserted as soon as the selector knows that
+       no earlier copy covers it, before its own token is known.
+     - Case ``edges``: zero runs that start at odd and at even positions,
+       in bench run ``stalls`` under every stall profile, with identical
+       tokens and no hang
+   * - 38
+     - The one-earlier start reaches into the previous group. With the
+       candidate at the group's first position g and s[g - 1] equal to
+       s[p - 1], the copy starts at p - 1 with its source in the previous
+       group. The even-only design has no one-earlier start.
+     - serious
+     - A copy starts one earlier only when c - 1 is not before g.
+     - Case ``edges`` (groups 13 and 15); the present even-only RTL was run
+       on this case first (runs/19-previous-group-case)
+   * - 39
+     - A candidate's length runs past the group's end and is accepted
+       before the selector cuts it below four, or after the first late
+       change below six beyond 2,048.
+     - serious
+     - Candidate lengths are capped at the group's end before the accept
+       rule, as before the change.
+     - Case ``edges`` (a zero run across a group boundary); the first late
+       change's cut-copy case
+   * - 40
+     - The head macros hold bucket offsets after a second pass. The next
+       first pass takes a stored value v with g <= v < p as a candidate in
+       about 254 of 2,048 buckets, so one image gives other tokens after
+       another image.
+     - serious
+     - Both head macros are cleared before each first pass and after a
+       core reset.
+     - Case ``second_image``: two images with a second pass between them,
+       the second image's tokens equal to the model's from an empty table,
+       and the same after a core reset alone
+   * - 41
+     - A pair with no hashed position (a group of three residuals) is never
+       committed, so its chain word is never written and the next group
+       cannot start.
+     - minor
+     - Only a position with a hash can be picked, and a pair with none is
+       resolved at once.
+     - Case ``edges``: groups of 1, 2, 3, 5, 6 and 7 residuals
+   * - 42
+     - The lookahead does not hold every residual that a dispatch or a near
+       compare reads. With the parse at 4w and words w to w + 15 held, a
+       pick at 4w + 59 dispatches 4w + 58 to 4w + 70, whose last words are
+       not written yet and whose slots still hold words w and w + 1. A near
+       compare after an insert at 4a can read s[4a - 1] from a slot that
+       the next beat has overwritten.
+     - serious
+     - The hasher takes a pair only when the words through p + 11, or the
+       group's last word, are written, and the word behind the parse word
+       is kept while a near compare for an insert in it is pending.
+     - Directed case with the input always valid and the parse held by a
+       long walk, and the overwritten-slot pattern; tokens equal to the
+       model's
+   * - 43
+     - An insert fires inside a copy that is still being extended. With
+       s[100..119] = s[0..19], the parse position moves to 112 while the
+       extension compares, the pick of pair (112, 113) is inserted, and a
+       later repeat finds it at a distance that the parse rules do not
+       give.
+     - serious
+     - Inserts follow a committed-step position that moves only when a
+       step commits, and wait while an extension runs.
+     - Directed case of the failing case; tokens equal to the model's
+   * - 44
+     - The coder's record reads and stream writes sustain one token a cycle
+       only up to a memory latency of about 20 to 32 cycles. At 60 cycles,
+       16 read tags return 0.27 record pairs a cycle.
+     - serious
+     - The interface states the read and write latency up to which the
+       coder keeps one token a cycle.
+     - Bench run ``workload`` (latency 1 to 24)
+   * - 45
+     - The table load of about 2,200 cycles a pass lies outside the rate
+       figure, which counts only cycles with all eight slots full.
+     - serious
+     - The rate's definition stays as specified. The pass's own cycle count
+       is reported beside it.
+     - Bench run ``workload``
+   * - 46
+     - The block is over the cell ceiling of 100,000 and 2.6 times the
+       requirements' estimate.
+     - serious
+     - The planned size is corrected to 128,000 cells at three lanes, the
+       smallest accepted lane count, and the limit to 256,000
+       (specification, section Size).
+     - ``make synth``; the sign-off size check
+   * - 47
+     - The one-earlier guard in the parse rules reads d < i where the match
+       lanes use d < o, with o the group offset of i + 1, so a copy at
+       distance 100 from position 100 is refused by one text and taken by
+       the other.
+     - moderate
+     - The parse rules state d < o, with o the group offset of i + 1,
+       capped at 8,129.
+     - Directed case of the failing case in the model's self-test
+   * - 48
+     - The assertions behind rows 29 and 33 never run, because the benches
+       build without assertions.
+     - moderate
+     - None in this revision. The bench runs catch the faults only where
+       the token stream changes.
+     - Not run
+   * - 49
+     - An AXI error on a group-table read leaves the coder with zero data,
+       so it writes its close at 0xFF_FFFF_FFFC.
+     - moderate
+     - None in this revision. The interface states that data with an error
+       response are used as they are.
+     - Not run
+   * - 50
+     - The interface does not give the spill record or group-table layout,
+       nor the alignment of a stream's end address.
+     - moderate
+     - The specification gives both layouts (sections Tokens and Spill and
+       group table). The end-address alignment is not yet stated.
+     - Bench checks of the spill records and group table
+   * - 51
+     - The window reads counted in the throughput derivation leave out the
+       compare to 12 residuals.
+     - moderate
+     - The text is corrected with the RTL's counts.
+     - Bench run ``workload``
