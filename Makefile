@@ -13,7 +13,8 @@ export FLOW_SDC
 
 .PHONY: all synth floorplan macros pins grid scan place stitch detail report picture check-floorplan \
 	cts clock-report check-clock-tree check-clock-tree-fails groute route final gds routed-picture signoff \
-	listed-equiv listed-floorplan listed-review model-test sim \
+	listed-equiv listed-floorplan listed-review model-test sim handoff handoff-all check-handoff check-handoff-all \
+	compare-handoff-sdc compare-handoff-sdc-fails \
 	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree \
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
 	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails
@@ -128,59 +129,120 @@ $(FLOW_BUILD)/final.gds: $(call hashed,flow/stream_gds.py flow/config.mk $(FLOW_
 		--output $@ > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }; \
 		echo "   gds took $$(( $$(date +%s) - start )) s"
 
-# hand-off views from the routed database, each redone only when its inputs change
-HANDOFF := $(FLOW_BUILD)/handoff
+# hand-off views of one revision, each redone only when its inputs change
+# The base revision is the routed database of this flow, and each late change writes its own under build/eco1 or build/eco2.
+REVISION ?= base
+REVISIONS := base eco1 eco2
+ifeq ($(filter $(REVISION),$(REVISIONS)),)
+$(error REVISION must be one of $(REVISIONS))
+endif
+revision_input = $(if $(filter base,$(1)),$(FLOW_BUILD),build/$(1))
+HANDOFF_INPUT := $(call revision_input,$(REVISION))
+HANDOFF := build/handoff/$(REVISION)
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_SDC := $(addprefix $(HANDOFF)/sdc/,func.sdc shift.sdc crossings.sdc func_model.sdc)
+HANDOFF_MODES := func shift
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
-HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef \
-	$(HANDOFF_LIBS) $(HANDOFF_SDC)
-HANDOFF_COMMON := flow/config.mk flow/settings.tcl tools/tools.mk $(FLOW_BUILD)/final.odb
+HANDOFF_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/$(mode)_$(corner).sdc))
+HANDOFF_MODEL_SDC := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/func_model_$(corner).sdc)
+HANDOFF_SDC := $(HANDOFF_MODE_SDC) $(HANDOFF_MODEL_SDC) $(HANDOFF)/sdc/crossings.sdc
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDC)
+HANDOFF_COMMON := flow/config.mk flow/settings.tcl tools/tools.mk $(HANDOFF_INPUT)/final.odb
+HANDOFF_GENERATOR := scripts/handoff_sdc.py constraints/crossings.sdc
+
+# run one hand-off step of this revision with its log
+define handoff_step
+	@mkdir -p $(HANDOFF)/logs
+	@echo "== $(REVISION) $(1)"
+	@start=$$(date +%s); HANDOFF_INPUT=$(HANDOFF_INPUT) HANDOFF_VIEWS=$(HANDOFF) $(3) \
+		$(PNR) -log $(HANDOFF)/logs/$(1).log flow/$(2).tcl > $(HANDOFF)/logs/$(1).out 2>&1 \
+		|| { tail -25 $(HANDOFF)/logs/$(1).out; exit 1; }; \
+		echo "   $(1) took $$(( $$(date +%s) - start )) s"
+	@python3 tools/check_log.py $(HANDOFF)/logs/$(1).out
+endef
 
 handoff: $(HANDOFF_VIEWS)
-	@$(MAKE) --no-print-directory check-handoff
+	@$(MAKE) --no-print-directory check-handoff compare-handoff-sdc REVISION=$(REVISION)
+
+# every revision, each to its end, failing if any fails
+handoff-all:
+	@failed=""; for revision in $(REVISIONS); do \
+		$(MAKE) --no-print-directory handoff REVISION=$$revision || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hand-off failed for:$$failed"; exit 1; fi
 
 # the final step writes the database together with the DEF
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.def ;
 
-$(HANDOFF)/$(TOP).gds: $(call hashed,$(FLOW_BUILD)/final.gds)
+$(HANDOFF)/$(TOP).gds: $(call hashed,$(HANDOFF_INPUT)/final.gds)
 	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/final.gds $@
+	cp $(HANDOFF_INPUT)/final.gds $@
 
 $(HANDOFF)/$(TOP).lef: $(call hashed,flow/handoff_lef.tcl $(HANDOFF_COMMON))
-	$(call layout_step,handoff_lef,handoff_lef)
+	$(call handoff_step,lef,handoff_lef)
 
 $(HANDOFF)/$(TOP).v: $(call hashed,flow/handoff_netlist.tcl $(HANDOFF_COMMON))
-	$(call layout_step,handoff_netlist,handoff_netlist)
+	$(call handoff_step,netlist,handoff_netlist)
 
-$(HANDOFF)/$(TOP).spef: $(call hashed,flow/handoff_spef.tcl $(HANDOFF_COMMON))
-	$(call layout_step,handoff_spef,handoff_spef)
+# parasitics, one extraction a corner
+$(HANDOFF_SPEFS): $(HANDOFF)/$(TOP)_%.spef: $(call hashed,flow/handoff_spef.tcl $(HANDOFF_COMMON))
+	$(call handoff_step,spef_$*,handoff_spef,HANDOFF_CORNER=$*)
 
-# one session a corner, with only that corner's cells loaded
-$(HANDOFF)/$(TOP)_%.lib: export HANDOFF_CORNER = $*
-$(HANDOFF_LIBS): $(HANDOFF)/$(TOP)_%.lib: $(call hashed,flow/handoff_liberty.tcl $(HANDOFF_COMMON) $(HANDOFF)/$(TOP).spef \
-		$(HANDOFF)/sdc/func_model.sdc $(HANDOFF)/sdc/crossings.sdc)
-	$(call layout_step,handoff_liberty_$*,handoff_liberty)
+# clock arrivals of each mode and corner, and the standalone constraints written from them
+define handoff_mode_rules
+$(HANDOFF)/arrivals/$(1)_$(2).tsv: $(call hashed,flow/handoff_arrivals.tcl constraints/$(1).sdc constraints/crossings.sdc \
+		$(HANDOFF_COMMON) $(HANDOFF)/$(TOP)_$(2).spef)
+	$$(call handoff_step,arrivals_$(1)_$(2),handoff_arrivals,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2))
 
-# signed-off constraints as they stand
-$(filter-out %/func_model.sdc,$(HANDOFF_SDC)): $(HANDOFF)/sdc/%.sdc: $(call hashed,constraints/%.sdc)
-	@mkdir -p $(@D)
-	cp constraints/$*.sdc $@
+$(HANDOFF)/sdc/$(1)_$(2).sdc: $(call hashed,$(HANDOFF_GENERATOR) constraints/$(1).sdc $(HANDOFF)/arrivals/$(1)_$(2).tsv)
+	@python3 scripts/handoff_sdc.py --constraints constraints/$(1).sdc --crossings constraints/crossings.sdc \
+		--arrivals $(HANDOFF)/arrivals/$(1)_$(2).tsv --mode $(1) --corner $(2) --revision $(REVISION) --output $$@
+
+$(HANDOFF)/reports/port_slack_$(1)_$(2)_%.tsv: $(call hashed,flow/handoff_port_slack.tcl constraints/$(1).sdc \
+		constraints/crossings.sdc $(HANDOFF_COMMON) $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF)/sdc/$(1)_$(2).sdc)
+	$$(call handoff_step,port_slack_$(1)_$(2)_$$*,handoff_port_slack,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_CONSTRAINTS=$$*)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_mode_rules,$(mode),$(corner)))))
 
 # functional constraints for the timing models, without the input drivers
-$(HANDOFF)/sdc/func_model.sdc: $(call hashed,constraints/func.sdc)
-	@mkdir -p $(@D)
-	@{ echo "# Generated by make from constraints/func.sdc without its set_driving_cell lines"; \
-		grep -v '^[[:space:]]*set_driving_cell' constraints/func.sdc; } > $@
-	@echo "   $@: $$(grep -c '^[[:space:]]*set_driving_cell' constraints/func.sdc) set_driving_cell lines left out"
+$(HANDOFF_MODEL_SDC): $(HANDOFF)/sdc/func_model_%.sdc: $(call hashed,$(HANDOFF_GENERATOR) constraints/func.sdc) \
+		$(HANDOFF)/arrivals/func_%.tsv $(FLOW_BUILD)/hash/$(HANDOFF)/arrivals/func_%.tsv.md5
+	@python3 scripts/handoff_sdc.py --constraints constraints/func.sdc --crossings constraints/crossings.sdc \
+		--arrivals $(HANDOFF)/arrivals/func_$*.tsv --mode func --corner $* --revision $(REVISION) --no-drivers --output $@
+
+$(HANDOFF)/sdc/crossings.sdc: $(call hashed,$(HANDOFF_GENERATOR))
+	@python3 scripts/handoff_sdc.py --crossings constraints/crossings.sdc --crossings-only --output $@
+
+# one session a corner, with only that corner's cells loaded
+$(HANDOFF_LIBS): $(HANDOFF)/$(TOP)_%.lib: $(call hashed,flow/handoff_liberty.tcl $(HANDOFF_COMMON)) \
+		$(FLOW_BUILD)/hash/$(HANDOFF)/$(TOP)_%.spef.md5 $(FLOW_BUILD)/hash/$(HANDOFF)/sdc/func_model_%.sdc.md5
+	$(call handoff_step,liberty_$*,handoff_liberty,HANDOFF_CORNER=$*)
 
 check-handoff:
-	python3 scripts/check_handoff.py --def $(FLOW_BUILD)/final.def --views $(HANDOFF)
+	python3 scripts/check_handoff.py --revision $(REVISION) $(HANDOFF_INPUT)/final.def $(HANDOFF)
+
+# every revision's views in one check
+check-handoff-all:
+	python3 scripts/check_handoff.py $(foreach revision,$(REVISIONS),--revision $(revision) $(call revision_input,$(revision))/final.def build/handoff/$(revision))
+
+# port slack under the standalone constraints against the signed-off ones, at every mode and corner
+HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SLACK := $(foreach pair,$(HANDOFF_PAIRS),$(foreach constraints,signoff handoff,$(HANDOFF)/reports/port_slack_$(pair)_$(constraints).tsv))
+compare-handoff-sdc: $(HANDOFF_SLACK)
+	python3 scripts/compare_port_slack.py $(foreach pair,$(HANDOFF_PAIRS),\
+		--pair $(pair) $(HANDOFF)/reports/port_slack_$(pair)_signoff.tsv $(HANDOFF)/reports/port_slack_$(pair)_handoff.tsv)
+
+# prove that the comparison fails on an optimistic port
+compare-handoff-sdc-fails:
+	python3 scripts/compare_port_slack.py --expect-failure \
+		--pair func_slow tests/cases/bad_handoff/slack/signoff.tsv tests/cases/bad_handoff/slack/handoff.tsv
 
 # prove that the check fails on bad views
 check-handoff-fails:
-	python3 scripts/check_handoff.py --expect-failure --def tests/cases/bad_handoff/ports.def --views tests/cases/bad_handoff \
-		--expected-faults tests/cases/bad_handoff/expected_faults.txt
+	python3 scripts/check_handoff.py --expect-failure --expected-faults tests/cases/bad_handoff/expected_faults.txt \
+		--revision base tests/cases/bad_handoff/ports.def tests/cases/bad_handoff/base \
+		--revision eco1 tests/cases/bad_handoff/ports.def tests/cases/bad_handoff/eco1 \
+		--revision eco2 tests/cases/bad_handoff/eco2/final.def tests/cases/bad_handoff/eco2
 
 # routed layout picture
 routed-picture: $(FLOW_BUILD)/reports/routed.png
@@ -301,7 +363,7 @@ check-floorplan-routed-fails:
 		--chains tests/cases/bad_scan_chains.txt
 
 ci: signoff-ci sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
-	check-handoff-fails check-four-state-reset model-test listed-review report
+	check-handoff-fails compare-handoff-sdc-fails check-four-state-reset model-test listed-review report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan check-cells
 
 clean-flow:

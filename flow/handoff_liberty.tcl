@@ -1,9 +1,9 @@
 # Aalst-ENC timing model of one corner
 
 source [file join [file dirname [info script]] settings.tcl]
-set build $::env(FLOW_BUILD)
-set handoff $build/handoff
-set reports $build/reports
+set input $::env(HANDOFF_INPUT)
+set views $::env(HANDOFF_VIEWS)
+set reports $views/reports
 file mkdir $reports
 
 # read this corner's cells and the macros
@@ -14,20 +14,18 @@ foreach lib [concat $::env($corner_libs) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 
-# open the routed block with its parasitics
-read_db $build/final.odb
-read_spef $handoff/$design.spef
+# open the routed block with this corner's parasitics
+read_db $input/final.odb
+read_spef $views/${design}_$corner.spef
 
 # read the functional constraints without input drivers
 # The model's arcs would otherwise carry the driving cell's delay on the clock port, which the top counts again.
-set ::clock_tree_built 1
-read_sdc $handoff/sdc/func_model.sdc
-set_propagated_clock [all_clocks]
+read_sdc $views/sdc/func_model_$corner.sdc
 
 # record the clock latency that the model holds
-report_clock_latency -digits 1 > $reports/handoff_latency_$corner.txt
-puts [read [set file [open $reports/handoff_latency_$corner.txt]]][close $file]
+report_clock_latency -digits 1 > $reports/latency_$corner.txt
+puts [read [set file [open $reports/latency_$corner.txt]]][close $file]
 
 # write the model
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
-puts "wrote $handoff/${design}_$corner.lib"
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+puts "wrote $views/${design}_$corner.lib"

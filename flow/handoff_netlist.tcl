@@ -1,13 +1,13 @@
 # Aalst-ENC hand-off netlist
 
 source [file join [file dirname [info script]] settings.tcl]
-set build $::env(FLOW_BUILD)
-set handoff $build/handoff
-file mkdir $handoff
+set input $::env(HANDOFF_INPUT)
+set views $::env(HANDOFF_VIEWS)
+file mkdir $views
 
 # open the routed block
-read_db $build/final.odb
+read_db $input/final.odb
 
 # write the netlist without fill
-write_verilog -remove_cells $fill_cells $handoff/$design.v
-puts "wrote $handoff/$design.v"
+write_verilog -remove_cells $fill_cells $views/$design.v
+puts "wrote $views/$design.v"

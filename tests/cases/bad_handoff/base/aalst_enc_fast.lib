@@ -1,4 +1,4 @@
-library (aalst_enc_slow) {
+library (aalst_enc_fast) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
   cell ("aalst_core") {

@@ -1,4 +1,4 @@
-library (aalst_enc_typical) {
+library (aalst_enc_slow) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
   cell ("aalst_enc") {
