@@ -1,25 +1,73 @@
 Aalst-ENC integration notes
 ===========================
 
-Aalst-ENC is delivered as a hardened flat block of 389.34 x 194.67 um in
-ASAP7, with 1,823 signal ports and the supplies ``VDD`` and ``VSS``. The ports
-and their timing budgets are given in the Aalst-ENC interface. This note
-describes the views that you place and time the block with.
+Aalst-ENC is delivered as a hardened flat block of 390.42 x 195.21 um in
+ASAP7, with 1,823 signal ports, the supplies ``VDD`` and ``VSS`` and 24 SRAM
+macros. The ports and their timing budgets are given in the Aalst-ENC
+interface. This note describes the views that you place, route and time the
+block with, for each revision of the block.
 
-Hand-off views
---------------
+Unless a figure names another run, every figure below comes from
+``make handoff REVISION=base`` at commit 1433c08, on the routed database of
+RTL freeze (commit ba13101, whose flow and RTL are unchanged since ea77e1e).
+The whole sign-off run of that database is recorded in ``runs/``
+(second whole sign-off run).
 
-You build the views from the routed database with::
+Revisions
+---------
 
-    make handoff
+The block has three revisions. Each late change is made on the routed
+database of the one before it, adds or moves at most 300 cells and touches
+no macro and no clock-tree cell. The outline, the pins, the macros and the
+supply grid are therefore the same in all three.
 
-Every view is written into ``build/flow/handoff/`` and is redone only when
-the content of one of its inputs changes. The target then runs the hand-off
-check described below.
+==========  ===================================================  ==================  ======================
+Revision    Function                                             Database            Views
+==========  ===================================================  ==================  ======================
+base        as the Aalst-ENC specification states it at RTL      ``build/flow``      ``build/handoff/base``
+            freeze
+eco1        base, with the revised match accept rule             ``build/eco1``      ``build/handoff/eco1``
+eco2        eco1, with the sticky histogram saturation flag      ``build/eco2``      ``build/handoff/eco2``
+==========  ===================================================  ==================  ======================
+
+The two changes are these.
+
+* Match accept rule (eco1). In the base a candidate is accepted when its
+  match length m is 4 or more (specification, section Parse rules). In
+  eco1 a candidate at a distance above 2,048 needs m of 6 or more, and a
+  nearer one still needs 4. Only ``accept(length, distance)`` in the lanes
+  and in the selector's near compare changes (specification, section ECO
+  readiness), so the token stream changes but no port or register does.
+* Sticky saturation flag (eco2). ``STATUS`` bit 5, reserved and read as 0
+  in the base (interface, section Registers), is set when any histogram
+  count saturates. It stays set until software writes 1 to it, like the
+  other write-one-to-clear bits of ``STATUS``. The register map is
+  otherwise unchanged.
+
+The netlist, the SPEF, the timing models and the numbers in the constraints
+differ from one revision to the next, so you must use the views of the
+revision that you integrate. Only the base views exist so far. The eco1 and
+eco2 databases are not yet built, and ``make handoff-all`` stops for both
+with ``No rule to make target 'build/flow/hash/build/eco1/final.gds.md5'``.
+No figure in this note belongs to them.
+
+Building the views
+------------------
+
+You build the views of one revision from its routed database with::
+
+    make handoff REVISION=base      # or eco1, eco2
+    make handoff-all                # all three, each to its end
+
+Each view is written into ``build/handoff/REVISION/`` and is redone only
+when the content of one of its inputs changes. A second ``make handoff``
+at commit 1433c08 redid no view and took 13.5 s with both checks, and a
+whole first run took 2 min 23 s on 4 threads. The target then runs the hand-off check and the
+comparison of the constraints that are described under Checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 44 14 16
+   :widths: 30 46 12 12
 
    * - File
      - Contents
@@ -28,185 +76,374 @@ check described below.
    * - ``aalst_enc.gds``
      - layout of the routed block, merged with the kit's cell layouts
      - none
-     - 296 MB
+     - 284.4 MB
    * - ``aalst_enc.lef``
      - abstract with pins, supply straps and blockages
      - none
-     - 0.3 MB
+     - 296.7 kB
    * - ``aalst_enc.v``
      - flat netlist without filler cells (tap cells are kept)
      - none
-     - 21.7 MB
-   * - ``aalst_enc.spef``
-     - parasitics of every routed net
-     - all three
-     - 270 MB
-   * - ``aalst_enc_slow.lib``
-     - timing model, library ``aalst_enc_slow``
-     - SS, 0.63 V, 100 C
-     - 4.6 MB
-   * - ``aalst_enc_typical.lib``
-     - timing model, library ``aalst_enc_typical``
-     - TT, 0.70 V, 25 C
-     - 4.6 MB
-   * - ``aalst_enc_fast.lib``
-     - timing model, library ``aalst_enc_fast``
-     - FF, 0.77 V, 0 C
-     - 4.6 MB
-   * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/crossings.sdc``
-     - constraints that the block is signed off with
-     - all three
-     - 10 kB
-   * - ``sdc/func_model.sdc``
-     - ``func.sdc`` without its ``set_driving_cell`` line, used for the
-       timing models
-     - all three
-     - 5 kB
+     - 21.8 MB
+   * - ``aalst_enc_slow.spef``, ``_typical``, ``_fast``
+     - parasitics of every routed net, one extraction a corner
+     - one each
+     - 265.0 MB each
+   * - ``aalst_enc_slow.lib``, ``_typical``, ``_fast``
+     - timing model, library ``aalst_enc_CORNER``
+     - one each
+     - 4.6 MB each
+   * - ``sdc/func_CORNER.sdc``
+     - functional constraints with the crossings, standalone
+     - one each
+     - 7.2 kB each
+   * - ``sdc/shift_CORNER.sdc``
+     - scan shift constraints with the crossings, standalone
+     - one each
+     - 5.9 kB each
+   * - ``sdc/crossings.sdc``
+     - the crossing exceptions alone
+     - all
+     - 1.2 kB
+   * - ``sdc/func_model_CORNER.sdc``
+     - ``func_CORNER.sdc`` without ``set_driving_cell``, which the timing
+       model of that corner was written from
+     - one each
+     - 7.2 kB each
+
+The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at
+0.77 V and 0 C.
+
+Pins
+----
+
+Signal pins lie on the die edge. The table gives each interface's side, its
+layers and its span along the edge, from the south-west corner.
+
+======  ==============================  =======  =====  ================
+Side    Interface                       Layers   Pins   Span (um)
+======  ==============================  =======  =====  ================
+north   ``ahb_*``                       M5, M7   113    58.57 to 163.98
+north   ``irq``, ``fab_rst_n``          M5       2      159.28, 159.37
+north   ``s_axis_*``                    M5, M7   75     165.90 to 242.03
+north   ``core_rst_n``                  M5       1      241.64
+north   ``core_clk``                    M7       1      242.06
+north   ``scan_en``                     M5       1      242.89
+north   ``fab_clk``                     M7       1      249.87
+north   ``test_mode``                   M7       1      266.26
+south   ``m_axi_*``                     M5, M7   394    85.90 to 304.53
+south   ``scan_in``                     M5, M7   40     304.62 to 328.91
+south   ``scan_out``                    M5, M7   40     313.16 to 318.61
+west    ``ring_w_*``                    M6       577    1.17 to 194.06
+east    ``ring_e_*``                    M6       577    1.17 to 194.06
+======  ==============================  =======  =====  ================
+
+Each ring bit sits at the same height on the west and east edges, so that
+a neighbouring block's ring pins can face these ones on M6. The
+``scan_out`` pins lie among the ``scan_in`` pins at the middle of that span.
 
 Abstract
 ~~~~~~~~
 
-Signal pins lie on the die edge, on M5 and M7 at the north and south edges
-and on M6 at the west and east edges. The supply pins are the block's own
-grid straps, 2.0 um wide with VDD and VSS 1.0 um apart in pairs at an 8 um
-pitch, horizontal on M8 and vertical on M9. Every layer from M1 to M9 is
-blocked over the whole die, because the block routes signals up to M7 and its
-grid on M8 and M9. You must route around the block and connect your grid to
-its M9 straps.
+Every layer from M1 to M9 is blocked over the whole die in the LEF, because
+the block routes signals up to M7 and its grid on M8 and M9. You must route
+around the block and connect your grid to its supply pins.
 
-Supply bumps
-~~~~~~~~~~~~
+Supply
+------
+
+The supply pins are the block's own top straps: 2.0 um wide, VDD and VSS
+1.0 um apart in pairs at an 8 um pitch, horizontal on M8 and vertical on
+M9. Below them the grid has these straps.
+
+=========  ============  ============  ==========================================
+Layer      Width (um)    Pitch (um)    Where
+=========  ============  ============  ==========================================
+M1, M2     0.018         cell rows     rails along every row
+M5         0.12          10.8          over the cells
+M6         0.288         10.8          over the cells
+M7         0.544         16.0          over the cells
+M5, M6     as above      5.4           over every macro
+M7         0.544         10.8          a pair over every macro
+M8, M9     2.0           8.0           the whole die, the supply pins
+=========  ============  ============  ==========================================
 
 The block's drop was analysed with 48 supply bumps in a staggered array of
-four rows of twelve, spread evenly over the die. VDD and VSS alternate along
-each row and from row to row, so that each bump has bumps of the other net as
-its nearest neighbours. Each bump sits on the nearest M9 strap of its net.
+four rows of twelve. VDD and VSS alternate along each row and from row to
+row, so that each bump has bumps of the other net as its nearest
+neighbours. Each bump sits on the nearest M9 strap of its net.
 
-===========  =====================================================
-Item         Value
-===========  =====================================================
-Rows         y = 24.4, 73.2, 122.01 and 170.81 um
-Columns      12, about 32.5 um apart
-Nets         VDD where row + column is even, VSS where it is odd
-Per net      24 bumps
-===========  =====================================================
+=========  =====================================================================
+Row y      Bump x (um), VDD / VSS
+=========  =====================================================================
+24.4       VDD 15.16, 79.16, 143.16, 215.16, 279.16, 343.16 /
+           VSS 52.16, 116.16, 180.16, 244.16, 308.16, 372.16
+73.2       VDD 47.16, 111.16, 175.16, 247.16, 311.16, 375.16 /
+           VSS 20.16, 84.16, 148.16, 212.16, 276.16, 340.16
+122.01     as at 24.4
+170.81     as at 73.2
+=========  =====================================================================
 
-The sign-off configuration's ``[power]`` table lists the bumps. It is
-generated from the routed DEF by ``scripts/bump_map.py``, and you must
-generate it again when the die or the grid changes. Your package or top-level
-grid must feed the block at least this densely. A sparser feed raises the
-drop above the figure of the IR-drop run in ``runs/``.
+The sign-off configuration's ``[power]`` table lists these bumps. It is
+generated from the routed DEF by ``scripts/bump_map.py``, and it must be
+generated again when the die or the grid changes. With this map the whole
+sign-off run of ba13101 read a static drop of 2.44% on VDD and 2.62% on VSS.
+Your package or top-level grid must feed the block at least this densely,
+because a sparser feed raises the drop above those figures.
+
+Macros in the GDS
+-----------------
+
+The GDS is the merge of the routed DEF with the kit's standard-cell
+layouts. The kit has no layouts of its SRAM macros, so the GDS holds each
+of them as an abstract drawn from its LEF pins only, without obstructions
+or any inner layout. You must replace these three cells with the memories'
+own layouts before DRC and LVS of the top.
+
+======================  ========  ==============  ===========================
+Cell                    Placed    Size (um)       Shapes in the abstract
+======================  ========  ==============  ===========================
+``fakeram_256x64``      20        16.72 x 42.0    391
+``fakeram7_128x64``     2         16.72 x 21.6    335
+``fakeregfile_64x64``   2         8.36 x 28.0     456
+======================  ========  ==============  ===========================
+
+The shape counts are from the GDS merge of the routed database
+(``make gds``, log of ba13101's database).
 
 Netlist and parasitics
-~~~~~~~~~~~~~~~~~~~~~~
+----------------------
 
 The netlist holds the standard cells, the tap cells and the 24 SRAM macros.
-The SPEF is extracted with the ASAP7 platform's extraction rules. Those rules
-hold one process model, so one SPEF serves the slow, typical and fast
-corners, and the three timing models are written from it.
+Each SPEF is extracted from the routed database in a session of its own,
+with the ASAP7 platform's extraction rules, as the flow's final step
+extracts. Those rules hold one process model, so the three files carry the
+same values (they are equal byte for byte in this run). They are kept per
+corner so that a kit with corner rules changes only the extraction step.
 
 Timing models
-~~~~~~~~~~~~~
+-------------
 
-Each model is written in a session of its own, with only that corner's cell
-libraries loaded, so that clock-to-output and check times belong to that
-corner. The models time the functional mode, with ``scan_en`` and
-``test_mode`` held at 0. There is no model of the scan shift mode. You time
-shift at the top with the netlist, the SPEF and ``sdc/shift.sdc``.
+Each model is written in a session of its own, with only that corner's
+cell libraries loaded and that corner's SPEF, so that clock-to-output and
+check times belong to that corner. The models time the functional mode,
+with ``scan_en`` and ``test_mode`` held at 0. There is no model of the scan
+shift mode, and you time shift at the top with the netlist, the SPEF and
+``sdc/shift_CORNER.sdc``.
 
 The models are written without a driving cell on the inputs, because the
 model would otherwise hold the driver's delay in every arc from the clock
-ports. You must give the block's inputs your own drivers at the top.
-
-The SRAM macros have a typical view only. Every model uses it, with the
-constraints' derate of 0.90 early and 1.10 late on the macros, so figures of
-paths through the macros at the slow and fast corners are estimates.
-
-Clock latency
-~~~~~~~~~~~~~
+ports. You must give the block's inputs your own drivers at the top. The
+hand-off check confirms that the three models' delay tables differ.
 
 The clock tree of the block is inside the models. Each clock port carries
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and every check
 and output arc counts from the port through the tree. The arcs below are
-read at zero input transition and without derates. The derated spread is the
-earliest and latest arrival at a register or macro clock pin, with the
-constraints' 5% derates.
+read at zero input transition on the rising edge and without derates. The
+derated spread is the earliest and latest arrival at a register or macro
+clock pin, with the constraints' 5% derates (``reports/latency_CORNER.txt``
+in the views folder).
 
-=========  ======  =================  =================  ==============
-Corner     Clock   Model arcs (ps)    Derated (ps)       Skew (ps)
-=========  ======  =================  =================  ==============
-slow       core    352.0 to 421.9     334.4 to 443.0     108.6
-slow       fabric  199.9 to 221.6     189.9 to 232.7     42.8
-typical    core    270.2 to 318.6     256.7 to 334.5     77.8
-typical    fabric  152.0 to 167.0     144.4 to 175.4     31.0
-fast       core    219.9 to 260.0     208.9 to 272.9     64.1
-fast       fabric  124.2 to 136.8     118.0 to 143.6     25.6
-=========  ======  =================  =================  ==============
+=========  ======  ===============  ===============  ==========  ===========
+Corner     Clock   Arcs (ps)        Derated (ps)     Skew (ps)   Min. period
+                                                                 (ps)
+=========  ======  ===============  ===============  ==========  ===========
+slow       core    356.0 to 447.0   338.2 to 469.4   131.2       994.9
+slow       fabric  207.4 to 221.9   197.0 to 232.9   35.9        991.8
+typical    core    266.5 to 335.5   253.1 to 352.3   99.1        715.3
+typical    fabric  158.8 to 171.0   150.8 to 179.5   28.7        685.0
+fast       core    215.2 to 272.0   204.4 to 285.6   81.2        637.6
+fast       fabric  129.7 to 142.3   123.2 to 149.4   26.2        515.6
+=========  ======  ===============  ===============  ==========  ===========
 
-You must balance the top's clock tree to these latencies. Note that the
-earliest arrival of ``core_clk`` is at an SRAM clock pin and the latest at a
-register.
+You must balance your clock tree to these latencies. The earliest arrival
+of ``core_clk`` is at an SRAM clock pin (``u_front_end.u_window_mem3``) and
+the latest at another (``u_token_spill.u_stage_mem0``), so the core skew
+above is wider than the skew among registers. At the slow corner the
+minimum period of ``core_clk`` is the 1,000 ps period less the 5.1 ps slack
+of a register path in the selector, in line with the flow's routed report.
+The model's minimum period of ``fab_clk`` lies well below its 2,000 ps
+period. Which path sets it, and which path sets either clock's figure at
+the typical and fast corners, was not traced.
 
-The models also give the minimum period of each clock. At the slow corner
-``core_clk`` needs 1,114.6 ps, above its 1,000 ps period, because the routed
-block misses setup there.
+Estimates
+~~~~~~~~~
 
-========  =====================  =====================
-Corner    core_clk period (ps)   fab_clk period (ps)
-========  =====================  =====================
-slow      1,114.6                845.8
-typical   592.6                  797.3
-fast      450.0                  684.8
-========  =====================  =====================
+The SRAM macros have a typical view only. Every model and every constraints
+file uses it, with a derate of 0.90 early and 1.10 late on the macros. These
+figures therefore rest on the typical SRAM view and are estimates:
+
+* at the slow and fast corners, every model arc whose path starts or ends
+  at a macro, which includes the latency extremes of ``core_clk`` above,
+  because both lie at macro clock pins;
+* at every corner, the macros' own clock-to-output, setup and hold times
+  inside the models.
+
+The register-to-register figures, such as the slow ``core_clk`` minimum
+period, do not rest on the SRAM view.
 
 Constraints
+-----------
+
+Each constraints file stands alone. It sources no other file, names no
+path of this machine and needs no helper script, so you read it with a
+single ``read_sdc``. Every file says in its first lines that it is
+generated, by ``scripts/handoff_sdc.py``, and from which constraints.
+There is one file for each mode and corner, because the port delays hold
+the block's own clock arrivals, which differ by corner.
+
+Port delays
 ~~~~~~~~~~~
 
-``func.sdc`` and ``shift.sdc`` source ``crossings.sdc`` from their own folder,
-so keep the three files together. Both also source the sign-off helper
-``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` sets each port budget
-against the register nearest the clock's mean arrival. That helper must be
-present where you read them.
+The signed-off constraints set every port budget against the register
+nearest the clock's mean arrival, as a ``-reference_pin``, through the
+sign-off command's helper ``at_mean_arrival``. The timer then adds that
+register's clock arrival to the budget. The generator writes that sum out as
+a plain number. For each mode and corner, a session of the layout tool
+reads the routed database, that corner's libraries and SPEF and the
+signed-off constraints, calls ``at_mean_arrival`` for each clock and
+records the reference register's rising arrival, early and late
+(``arrivals/MODE_CORNER.tsv`` in the views folder). The generator then
+writes each delay as follows.
 
-The timing models leave out path exceptions with ``-to``. The only one that
-reaches a port is the false path to ``scan_out``, so the models time the scan
-outputs against their functional output delays (400 ps on the core chains and
-800 ps on the fabric chains). They are tighter there than sign-off.
+=========================  =========================================
+Delay                      Value written
+=========================  =========================================
+input, ``-max``            budget plus the late arrival
+input, ``-min``            budget plus the early arrival
+output, ``-max``           budget less the early arrival
+output, ``-min``           budget less the late arrival
+=========================  =========================================
 
-GDS
-~~~
+A delay that the signed-off file gives without ``-max`` or ``-min`` becomes
+one line of each. For example, the AXI inputs' 500 ps budget becomes
+``-max 968.873`` at the slow corner. The file keeps the reference register
+and both arrivals in a comment, and adds ``set_propagated_clock
+[all_clocks]``, because the delays hold only with the block's propagated
+tree. The test-pin branches are resolved as sign-off reads them, and the
+crossings are written into each mode file.
 
-The GDS is the merge of the routed DEF with the kit's standard-cell layouts.
-The SRAM macros have no layout in the platform, so they are drawn from their
-LEF pins only. You must replace them with the memories' own layouts before
-DRC and LVS of the top.
+=========  ======================================================  ============  ===========
+Corner     Reference register                                      Early (ps)    Late (ps)
+=========  ======================================================  ============  ===========
+slow       ``u_front_end.u_selector.entry_distance[27][11]``       393.348       468.873
+slow       ``u_ring_pipe.stage_east[303]``                         238.518       273.504
+typical    ``u_front_end.u_ingress.group_entry[4][6]``             293.658       340.534
+typical    ``u_ring_pipe.stage_west[279]``                         177.770       203.836
+fast       ``u_front_end.u_selector.assembly_data[31]``            236.056       268.520
+fast       ``u_ring_pipe.stage_west[70]``                          142.803       163.107
+=========  ======================================================  ============  ===========
 
-Hand-off check
---------------
+The first row of each corner is ``core_clk`` and the second ``fab_clk``.
+The shift mode picked the same registers with the same arrivals.
 
-``make check-handoff`` checks that each view exists and is not empty, and
-that it names the top ``aalst_enc`` with the routed DEF's ports. The pins of
-the LEF, the Liberty models, the netlist and the SPEF are compared name by
-name with the DEF's ports. The GDS must contain the structure ``aalst_enc``,
-and every port named in the constraints must be a port of the block.
+The plain numbers lose one thing. With a reference pin the timer removes
+the clock reconvergence pessimism between the reference register and the
+launching register of an output path, and with a plain number it cannot.
+Output checks in the hand-off files are therefore tighter than sign-off's
+by up to that credit. ``make compare-handoff-sdc`` times every port under
+both sets of constraints and fails where a hand-off file reads a slack
+more optimistic than sign-off by over 0.01 ps.
+
+=============  =======  ============  ==============  ===========  ==============
+Mode, corner   Ports    Setup equal   Setup tighter   Hold equal   Hold tighter
+                                      by up to (ps)                by up to (ps)
+=============  =======  ============  ==============  ===========  ==============
+func, slow     1,823    870           34.99           831          34.99
+func, typical  1,823    869           19.52           831          19.51
+func, fast     1,823    869           20.94           831          20.94
+shift, slow    1,823    872           40.07           872          40.07
+shift, typical 1,823    872           28.42           872          28.42
+shift, fast    1,823    872           20.94           872          20.94
+=============  =======  ============  ==============  ===========  ==============
+
+No port read more optimistic than sign-off in any mode or corner. The
+numbers count from the block's clock ports. At a top the clocks reach those
+ports through your own tree, so you must add its latency to the clocks, or
+time the block through the top's clock ports.
+
+Crossings and exceptions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` and ``fab_clk`` are asynchronous, and every crossing goes
+through a synchronizer or is held stable while a synchronized signal
+qualifies it (specification, section Clocks and crossings). Each mode file
+holds these exceptions, and ``sdc/crossings.sdc`` holds the crossing lines
+alone for a top that collects the exceptions by themselves.
+
+======  =============================================  ==========================================
+Mode    Exception                                      Reason
+======  =============================================  ==========================================
+both    ``set_max_delay 1000 -ignore_clock_latency``   a held word must settle within one core
+        between the registers of the two clocks,       period, before the synchronized signal
+        each way                                       that qualifies it
+both    ``set_false_path -hold`` between the           the clocks are asynchronous and every
+        registers of the two clocks, each way          receiver waits for a synchronizer
+func    ``set_case_analysis 0`` on ``scan_en`` and     functional operation never shifts or
+        ``test_mode``                                  enters test
+func    ``set_max_delay 1000 -ignore_clock_latency``   the tester holds ``scan_in`` still, and it
+        from ``scan_in*``                              reaches only the chain heads
+func    ``set_false_path -hold`` from ``scan_in*``     nothing captures it while ``scan_en`` is 0
+func    ``set_false_path -to`` ``scan_out*``           it carries only chain tails, which nothing
+                                                       reads while ``scan_en`` is 0
+shift   ``set_case_analysis 1`` on ``test_mode``       the tester keeps it at 1 for the whole
+                                                       scan test
+======  =============================================  ==========================================
+
+The timing models leave out path exceptions with ``-to`` or ``-through``.
+The only one of them that reaches a port is the false path to ``scan_out``,
+so the models time the scan outputs against their functional output delays
+(400 ps budgets on the core chains and 800 ps on the fabric chains). They
+are tighter there than sign-off.
+
+Checks
+------
+
+``make check-handoff REVISION=NAME`` checks one revision's views, and
+``make check-handoff-all`` checks all three in one run. For every revision
+the check reads the routed DEF and fails on:
+
+* a view that is missing or empty, or a revision whose DEF is missing;
+* a GDS without the structure ``aalst_enc``, or a LEF, model, netlist or
+  SPEF that does not name the top or whose ports differ from the DEF's;
+* a model whose library is not named for its corner, or two models with
+  equal delay tables;
+* a constraints file that sources a file, names a path of this machine,
+  calls a helper (``at_mean_arrival``, a ``-reference_pin``), gives a delay
+  that is not one plain number with a clock, does not say that it is
+  generated and by what, leaves the clocks ideal, or names a port that the
+  block lacks, and a model file that still sets a driving cell.
+
 ``make check-handoff-fails`` runs the check on the bad views in
-``tests/cases/bad_handoff`` and passes only if every fault planted there is
-found.
+``tests/cases/bad_handoff``, a base revision with 17 planted faults, an
+eco1 revision with all but one view missing and an eco2 revision without
+its DEF. It passes only if every fault listed there is found. At commit
+1433c08 it found all 21 and failed on the bad views with 37 faults, as it
+must. ``make compare-handoff-sdc-fails`` runs the comparison on a port
+whose hand-off setup slack is 7.37 ps better than sign-off's and a port
+that only the hand-off file constrains, and passes only if the comparison
+fails there, which it did.
 
-The present routed design gives these counts.
+The base views of this run gave these results.
 
-=====================  ==================  ======
-View                   Counted             Result
-=====================  ==================  ======
-routed DEF             1,823 signal ports  source
-                       and 2 supply ports
-``aalst_enc.lef``      1,825 pins          pass
-each Liberty model     1,823 pins          pass
-``aalst_enc.v``        1,823 ports         pass
-``aalst_enc.spef``     1,823 ports         pass
-``sdc/func.sdc``       59 port names       pass
-``sdc/shift.sdc``      57 port names       pass
-=====================  ==================  ======
+==============================  ==================  ======
+View                            Counted             Result
+==============================  ==================  ======
+routed DEF                      1,823 signal ports  source
+                                and 2 supply ports
+``aalst_enc.gds``               structure found     pass
+``aalst_enc.lef``               1,825 pins          pass
+``aalst_enc.v``                 1,823 ports         pass
+each SPEF                       1,823 ports         pass
+each model                      1,823 pins          pass
+the three models                distinct delays     pass
+each ``func`` file              59 port names       pass
+each ``shift`` file             57 port names       pass
+``crossings.sdc``               no port names       pass
+==============================  ==================  ======
 
-The check does not judge timing. The models were not compared with flat
-timing of the block, and no top has been timed or routed with these views.
+The checks do not judge timing beyond the comparison of the constraints.
+The models were not compared with flat timing of the block, and no top has
+been timed or routed with these views. The eco1 and eco2 views were not
+built or checked, and ``make check-handoff-all`` fails for that reason
+until their databases exist.
