@@ -357,7 +357,13 @@ shift, typical 1,823    872           28.42           872          28.42
 shift, fast    1,823    872           20.94           872          20.94
 =============  =======  ============  ==============  ===========  ==============
 
-No port read more optimistic than sign-off in any mode or corner. The
+No port read more optimistic than sign-off in any mode or corner. Only
+output ports, and the ``fab_clk`` port that their paths start from, read
+tighter. Both sets of constraints were timed in the layout tool, which also
+picked the reference registers above. The sign-off command picks its own in
+OpenROAD and may choose another register near the mean, so its figures can
+differ from these by the gap between the two registers' arrivals. The
+sign-off command has not been run on the hand-off files. The
 numbers count from the block's clock ports. At a top the clocks reach those
 ports through your own tree, so you must add its latency to the clocks, or
 time the block through the top's clock ports.
