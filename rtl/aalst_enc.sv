@@ -96,6 +96,7 @@ module aalst_enc #(
     logic [39:0] spill_base;
     logic [39:0] group_table_base;
     logic [15:0] group_count;
+    logic [39:6] table_image_base;
     logic        parse_busy;
     logic        parse_done;
     logic        code_done;
@@ -177,6 +178,18 @@ module aalst_enc #(
     logic         rd_data_last;
     logic         rd_error;
 
+    // second-pass use of the first pass's macros
+    logic          image_owner;
+    logic [15:0]   image_enable;
+    logic          image_write;
+    logic [7:0]    image_address;
+    logic [127:0]  image_write_data;
+    logic [1023:0] image_read_data;
+    logic [1:0]    offset_enable;
+    logic          offset_write;
+    logic [7:0]    offset_address;
+    logic [127:0]  offset_read_data;
+
     // register bridge
     logic        access_valid;
     logic        access_write;
@@ -219,7 +232,17 @@ module aalst_enc #(
         .step_prev    (step_prev),
         .step_length  (step_length),
         .step_distance(step_distance),
-        .step_count   (step_count)
+        .step_count   (step_count),
+        .image_owner     (image_owner),
+        .image_enable    (image_enable),
+        .image_write     (image_write),
+        .image_address   (image_address),
+        .image_write_data(image_write_data),
+        .image_read_data (image_read_data),
+        .offset_enable   (offset_enable),
+        .offset_write    (offset_write),
+        .offset_address  (offset_address),
+        .offset_read_data(offset_read_data)
     );
 
     tokenizer u_tokenizer (
@@ -309,6 +332,7 @@ module aalst_enc #(
         .code_start      (code_start),
         .group_table_base(group_table_base),
         .group_count     (group_count),
+        .table_image_base(table_image_base),
         .code_done       (code_done),
         .stat_slots_full (stat_slots_full),
         .stat_token      (stat_token),
@@ -318,6 +342,16 @@ module aalst_enc #(
         .fw_table_wdata  (fw_table_wdata),
         .fw_table_ack    (fw_table_ack),
         .fw_table_rdata  (fw_table_rdata),
+        .image_owner     (image_owner),
+        .image_enable    (image_enable),
+        .image_write     (image_write),
+        .image_address   (image_address),
+        .image_write_data(image_write_data),
+        .image_read_data (image_read_data),
+        .offset_enable   (offset_enable),
+        .offset_write    (offset_write),
+        .offset_address  (offset_address),
+        .offset_read_data(offset_read_data),
         .rd_req_valid    (rd_req_valid),
         .rd_req_ready    (rd_req_ready),
         .rd_req_addr     (rd_req_addr),
@@ -417,6 +451,7 @@ module aalst_enc #(
         .spill_base      (spill_base),
         .group_table_base(group_table_base),
         .group_count     (group_count),
+        .table_image_base(table_image_base),
         .parse_busy      (parse_busy),
         .parse_done      (parse_done),
         .code_done       (code_done),

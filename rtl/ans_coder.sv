@@ -1,56 +1,72 @@
 // ANS coder, second pass
 
 module ans_coder (
-    input  logic         core_clk,
-    input  logic         reset,
-    input  logic         scan_en,
-    input  logic         code_start,
-    input  logic [39:0]  group_table_base,
-    input  logic [15:0]  group_count,
-    output logic         code_done,
-    output logic         stat_slots_full,
-    output logic         stat_token,
+    input  logic          core_clk,
+    input  logic          reset,
+    input  logic          scan_en,
+    input  logic          code_start,
+    input  logic [39:0]   group_table_base,
+    input  logic [15:0]   group_count,
+    input  logic [39:6]   table_image_base,
+    output logic          code_done,
+    output logic          stat_slots_full,
+    output logic          stat_token,
 
-    input  logic         fw_table_req,
-    input  logic         fw_table_write,
-    input  logic [8:0]   fw_table_index,
-    input  logic [31:0]  fw_table_wdata,
-    output logic         fw_table_ack,
-    output logic [31:0]  fw_table_rdata,
+    input  logic          fw_table_req,
+    input  logic          fw_table_write,
+    input  logic [8:0]    fw_table_index,
+    input  logic [31:0]   fw_table_wdata,
+    output logic          fw_table_ack,
+    output logic [31:0]   fw_table_rdata,
 
-    output logic         rd_req_valid,
-    input  logic         rd_req_ready,
-    output logic [39:0]  rd_req_addr,
-    output logic [2:0]   rd_req_beats,
-    input  logic         rd_data_valid,
-    input  logic [127:0] rd_data,
-    input  logic         rd_data_last,
-    input  logic         rd_error,
+    output logic          image_owner,
+    output logic [15:0]   image_enable,
+    output logic          image_write,
+    output logic [7:0]    image_address,
+    output logic [127:0]  image_write_data,
+    input  logic [1023:0] image_read_data,
+    output logic [1:0]    offset_enable,
+    output logic          offset_write,
+    output logic [7:0]    offset_address,
+    input  logic [127:0]  offset_read_data,
 
-    output logic         wr1_req_valid,
-    input  logic         wr1_req_ready,
-    output logic [39:0]  wr1_req_addr,
-    output logic [2:0]   wr1_req_beats,
-    output logic         wr1_data_valid,
-    input  logic         wr1_data_ready,
-    output logic [127:0] wr1_data,
-    output logic [15:0]  wr1_strb,
-    input  logic         wr1_done,
-    input  logic         wr1_error
+    output logic          rd_req_valid,
+    input  logic          rd_req_ready,
+    output logic [39:0]   rd_req_addr,
+    output logic [2:0]    rd_req_beats,
+    input  logic          rd_data_valid,
+    input  logic [127:0]  rd_data,
+    input  logic          rd_data_last,
+    input  logic          rd_error,
+
+    output logic          wr1_req_valid,
+    input  logic          wr1_req_ready,
+    output logic [39:0]   wr1_req_addr,
+    output logic [2:0]    wr1_req_beats,
+    output logic          wr1_data_valid,
+    input  logic          wr1_data_ready,
+    output logic [127:0]  wr1_data,
+    output logic [15:0]   wr1_strb,
+    input  logic          wr1_done,
+    input  logic          wr1_error
 );
 
     localparam int SLOTS = 8;
     localparam int CELLS = 3;
     localparam int TAG_DEPTH = 16;
     localparam int CLOSE_DEPTH = 2;
+    localparam int IMAGE_BURSTS = 528;
+    localparam int IMAGE_MAP_BEATS = 2048;
+    localparam int IMAGE_BEATS = 2112;
 
     localparam logic [1:0] OP_NONE = 2'd0;
     localparam logic [1:0] OP_TOKEN = 2'd1;
-    localparam logic [1:0] OP_FINISH = 2'd2;
 
     localparam logic [1:0] PUSH_CHUNK = 2'd0;
     localparam logic [1:0] PUSH_WORD = 2'd1;
     localparam logic [1:0] PUSH_TABLE = 2'd2;
+
+    localparam logic [31:0] INITIAL_STATE = 32'h0013_0000;
 
     // Subtract in two halves, the upper one for both borrows, so that the
     // divider's compare is half as deep as a rippled subtract
@@ -75,6 +91,7 @@ module ans_coder (
     // Control the pass
 
     logic        running;
+    logic        loading;
     logic        pass_start;
     logic        advance;
     logic        stall;
@@ -85,11 +102,13 @@ module ans_coder (
     logic [34:0] fetch_line;
     logic        fetch_busy;
     logic        staged_valid;
+    logic        ready_valid;
     logic [1:0]  queue_count;
     logic [5:0]  writes_open;
     logic        all_idle;
     logic [1:0]  close_count;
     logic        pass_finished;
+    logic        image_done;
 
     assign pass_start = code_start & ~running;
     assign pipeline_clear = reset | pass_start;
@@ -105,9 +124,11 @@ module ans_coder (
     );
 
     assign pass_finished = running
+                         & ~loading
                          & (fetch_index == group_count)
                          & ~fetch_busy
                          & ~staged_valid
+                         & ~ready_valid
                          & all_idle
                          & (close_count == 2'd0)
                          & (queue_count == 2'd0)
@@ -116,6 +137,7 @@ module ans_coder (
     always_ff @(posedge core_clk) begin
         if (reset) begin
             running <= 1'b0;
+            loading <= 1'b0;
             code_done <= 1'b0;
         end else begin
             code_done <= pass_finished;
@@ -124,15 +146,23 @@ module ans_coder (
             end else if (pass_finished) begin
                 running <= 1'b0;
             end
+            if (pass_start) begin
+                loading <= 1'b1;
+            end else if (image_done) begin
+                loading <= 1'b0;
+            end
         end
     end
+
+    // The macros of the first pass belong to the coder for the whole pass
+    assign image_owner = running;
 
     // Hold the state of each slot
 
     logic [SLOTS-1:0]            active;
     logic [SLOTS-1:0]            queued;
-    logic [SLOTS-1:0]            queued_info;
-    logic [SLOTS-1:0]            close_pending;
+    logic [SLOTS-1:0]            info_pending;
+    logic [SLOTS-1:0][1:0]       slot_closes;
     logic [SLOTS-1:0][1:0]       read_cell;
     logic [SLOTS-1:0]            read_lane;
     logic [SLOTS-1:0][1:0]       write_cell;
@@ -143,6 +173,10 @@ module ans_coder (
     logic [SLOTS-1:0]            request_more;
     logic [SLOTS-1:0][36:0]      request_pair;
     logic [SLOTS-1:0][33:0]      request_first;
+    logic [SLOTS-1:0]            info_lane;
+    logic [SLOTS-1:0][3:0]       info_padding;
+    logic [SLOTS-1:0][37:0]      info_chunk;
+    logic [SLOTS-1:0][15:0]      info_group;
     logic [SLOTS-1:0][31:0]      ring_held;
     logic [SLOTS-1:0][4:0]       ring_count;
     logic [SLOTS-1:0][37:0]      ring_addr;
@@ -150,37 +184,43 @@ module ans_coder (
 
     logic [SLOTS-1:0] slot_idle;
 
-    // A slot holds a group from its take until the group's close is written.
+    // A slot holds a group from its take until the group's close is written
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
-            slot_idle[s] = ~active[s] & ~queued[s] & ~close_pending[s];
+            slot_idle[s] = ~active[s] & ~queued[s] & (slot_closes[s] == 2'd0);
         end
     end
 
     assign all_idle = &slot_idle;
 
-    // Report occupancy
+    // Report occupancy once the slots have taken their groups
     always_ff @(posedge core_clk) begin
         if (reset) begin
             stat_slots_full <= 1'b0;
         end else begin
-            stat_slots_full <= running & ~|slot_idle;
+            stat_slots_full <= running & ~loading & ~|slot_idle;
         end
     end
 
-    // Pick a slot for the next record pair, or the next group-table entry
+    // Pick a slot for the next record pair, the next group-table entry or
+    // the next table image burst
 
     logic             pick_valid;
     logic             pick_table;
+    logic             pick_image;
     logic [2:0]       pick_slot;
+    logic [33:0]      pick_line;
     logic             pick_found;
     logic [2:0]       pick_candidate;
     logic [2:0]       pick_pointer;
     logic             pick_load;
+    logic             pick_next;
     logic             fetch_wanted;
+    logic             image_wanted;
+    logic [9:0]       image_picks;
+    logic [33:0]      image_line;
     logic [SLOTS-1:0] slot_wants;
     logic             take;
-    logic             take_direct;
     logic             take_empty;
     logic [4:0]       tag_count;
     logic             update_valid;
@@ -222,16 +262,19 @@ module ans_coder (
                         & ~fetch_busy
                         & ~(pick_valid & pick_table)
                         & (fetch_index != group_count);
+    assign image_wanted = loading & (image_picks != 10'(IMAGE_BURSTS));
 
-    // Load the picked request into the read request register
+    // Load the picked request into the read request register. Entries go
+    // first, then record pairs, and image bursts fill the rest of the tags.
     assign pick_load = pick_valid & (~rd_req_valid | rd_req_ready);
+    assign pick_next = ~pick_valid | pick_load;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
             pick_valid <= 1'b0;
             pick_pointer <= '0;
-        end else if (~pick_valid | pick_load) begin
-            pick_valid <= running & (tag_count < 5'(TAG_DEPTH - 1)) & (fetch_wanted | pick_found);
+        end else if (pick_next) begin
+            pick_valid <= running & (tag_count < 5'(TAG_DEPTH - 1)) & (fetch_wanted | pick_found | image_wanted);
             if (~fetch_wanted & pick_found) begin
                 pick_pointer <= pick_candidate + 3'd1;
             end
@@ -239,9 +282,30 @@ module ans_coder (
     end
 
     always_ff @(posedge core_clk) begin
-        if (~pick_valid | pick_load) begin
+        if (pick_next) begin
             pick_table <= fetch_wanted;
+            pick_image <= ~fetch_wanted & ~pick_found;
             pick_slot <= pick_candidate;
+            pick_line <= image_line;
+        end
+    end
+
+    // Count image bursts as they are picked
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            image_picks <= '0;
+        end else if (pass_start) begin
+            image_picks <= '0;
+        end else if (pick_next & running & (tag_count < 5'(TAG_DEPTH - 1)) & ~fetch_wanted & ~pick_found & image_wanted) begin
+            image_picks <= image_picks + 10'd1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (pass_start) begin
+            image_line <= table_image_base;
+        end else if (pick_next & running & (tag_count < 5'(TAG_DEPTH - 1)) & ~fetch_wanted & ~pick_found & image_wanted) begin
+            image_line <= image_line + 34'd1;
         end
     end
 
@@ -261,7 +325,7 @@ module ans_coder (
         if (reset) begin
             update_valid <= 1'b0;
         end else begin
-            update_valid <= pick_load & ~pick_table;
+            update_valid <= pick_load & ~pick_table & ~pick_image;
         end
     end
 
@@ -287,6 +351,9 @@ module ans_coder (
             if (pick_table) begin
                 rd_req_addr <= {fetch_line, 5'd0};
                 rd_req_beats <= 3'd2;
+            end else if (pick_image) begin
+                rd_req_addr <= {pick_line, 6'd0};
+                rd_req_beats <= 3'd4;
             end else begin
                 rd_req_addr <= {picked_pair[36:1], 4'd0};
                 rd_req_beats <= 3'd1;
@@ -296,17 +363,18 @@ module ans_coder (
 
     // Queue one tag per request, in request order
 
-    logic [TAG_DEPTH-1:0][4:0] tag_entries;
+    logic [TAG_DEPTH-1:0][5:0] tag_entries;
     logic [3:0]  tag_head;
     logic [3:0]  tag_tail;
     logic        tag_pop;
     logic        tag_table;
+    logic        tag_image;
     logic [2:0]  tag_slot;
     logic        tag_half;
 
     always_ff @(posedge core_clk) begin
         if (pick_load) begin
-            tag_entries[tag_tail] <= {pick_table, pick_slot, picked_pair[0]};
+            tag_entries[tag_tail] <= {pick_table, pick_image, pick_slot, picked_pair[0]};
         end
     end
 
@@ -326,8 +394,43 @@ module ans_coder (
         end
     end
 
-    assign {tag_table, tag_slot, tag_half} = tag_entries[tag_head];
+    assign {tag_table, tag_image, tag_slot, tag_half} = tag_entries[tag_head];
     assign tag_pop = rd_data_valid & rd_data_last;
+
+    // Write each image beat whole into its macros in the cycle after it arrives
+
+    logic [11:0]  image_beat;
+    logic         image_pending;
+    logic         image_last;
+    logic         image_heads;
+    logic [7:0]   image_row;
+    logic [15:0]  image_pair;
+
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            image_pending <= 1'b0;
+            image_beat <= '0;
+        end else begin
+            image_pending <= rd_data_valid & tag_image;
+            if (pass_start) begin
+                image_beat <= '0;
+            end else if (rd_data_valid & tag_image) begin
+                image_beat <= image_beat + 12'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (rd_data_valid & tag_image) begin
+            image_write_data <= rd_data;
+            image_last <= image_beat == 12'(IMAGE_BEATS - 1);
+            image_heads <= image_beat[11];
+            image_row <= image_beat[11] ? {2'd0, image_beat[5:0]} : image_beat[10:3];
+            image_pair <= 16'b11 << {image_beat[2:0], 1'b0};
+        end
+    end
+
+    assign image_done = image_pending & image_last;
 
     // Take group-table beats into the staging entry
 
@@ -349,7 +452,7 @@ module ans_coder (
     logic [15:0] staged_group;
     logic [53:0] arriving_pair;
 
-    assign receive_records = rd_data_valid & ~tag_table;
+    assign receive_records = rd_data_valid & ~tag_table & ~tag_image;
     assign beat_tokens = rd_data[95:64];
 
     always_ff @(posedge core_clk) begin
@@ -359,6 +462,8 @@ module ans_coder (
             receive_second <= ~rd_data_last & tag_table;
         end
     end
+
+    logic ready_take;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -382,7 +487,7 @@ module ans_coder (
             end
             if (staged_sum_high) begin
                 staged_valid <= 1'b1;
-            end else if (take | take_empty) begin
+            end else if (ready_take) begin
                 staged_valid <= 1'b0;
             end
         end
@@ -436,17 +541,49 @@ module ans_coder (
         end
     end
 
-    // Give the staged group to a slot. An idle slot takes it when its stream
-    // fields pass the take point of the ring, within eight cycles. A slot
-    // whose group has every pair requested queues it behind that group, and
-    // the queued group keeps its stream fields in one shared entry until its
-    // first token reaches the bit merge. An empty group goes straight to the
-    // closer.
+    // Move the staged entry into the second entry, from which slots take it
+
+    logic [36:0] ready_pair;
+    logic [33:0] ready_first;
+    logic        ready_empty;
+    logic        ready_lane;
+    logic [3:0]  ready_padding;
+    logic [37:0] ready_chunk;
+    logic [15:0] ready_group;
+
+    assign ready_take = staged_valid & (~ready_valid | take | take_empty);
+
+    always_ff @(posedge core_clk) begin
+        if (reset | pass_start) begin
+            ready_valid <= 1'b0;
+        end else if (ready_take) begin
+            ready_valid <= 1'b1;
+        end else if (take | take_empty) begin
+            ready_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (ready_take) begin
+            ready_pair <= staged_pair;
+            ready_first <= staged_first;
+            ready_empty <= staged_empty;
+            ready_lane <= staged_lane;
+            ready_padding <= staged_padding;
+            ready_chunk <= staged_chunk;
+            ready_group <= staged_group;
+        end
+    end
+
+    // Give the ready entry to the lowest idle slot, or else queue it in the
+    // lowest slot whose group has every pair requested. Every take keeps the
+    // group's stream fields in the slot's own queued fields until its first
+    // token reaches the bit merge. An empty group goes straight to the closer.
 
     logic [2:0]       turn;
     logic [SLOTS-1:0] slot_free;
     logic [SLOTS-1:0] slot_queueable;
-    logic [2:0]       ring_take_slot;
+    logic [2:0]       free_slot;
     logic [2:0]       queue_slot;
     logic             free_found;
     logic             queue_found;
@@ -454,27 +591,26 @@ module ans_coder (
     logic             close_room;
     logic             close_capture;
     logic             close_issue;
-    logic             direct_ready;
-    logic             info_busy;
-    logic             info_lane;
-    logic [3:0]       info_padding;
-    logic [37:0]      info_chunk;
-    logic [15:0]      info_group;
 
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
             logic settled;
-            settled = ~(pick_valid & (pick_slot == 3'(s))) & ~(update_valid & (update_slot == 3'(s)));
+            settled = ~(pick_valid & (pick_slot == 3'(s))) & ~(update_valid & (update_slot == 3'(s))) & ~info_pending[s];
             slot_free[s] = slot_idle[s] & settled;
             slot_queueable[s] = ~slot_idle[s] & ~queued[s] & ~request_more[s] & (turn != 3'(s)) & settled;
         end
     end
 
     always_comb begin
-        free_found = slot_free != '0;
+        free_found = 1'b0;
+        free_slot = '0;
         queue_found = 1'b0;
         queue_slot = '0;
         for (int s = SLOTS - 1; s >= 0; s--) begin
+            if (slot_free[s]) begin
+                free_found = 1'b1;
+                free_slot = 3'(s);
+            end
             if (slot_queueable[s]) begin
                 queue_found = 1'b1;
                 queue_slot = 3'(s);
@@ -482,21 +618,9 @@ module ans_coder (
         end
     end
 
-    assign ring_take_slot = turn - 3'd5;
-    assign take_direct = staged_valid & ~staged_empty & slot_free[ring_take_slot] & direct_ready & ~update_valid & advance;
-    assign take = take_direct | (staged_valid & ~staged_empty & ~free_found & queue_found & ~info_busy & ~update_valid);
-    assign take_slot = take_direct ? ring_take_slot : queue_slot;
-    assign take_empty = staged_valid & staged_empty & close_room & ~close_capture & ~close_issue;
-
-    // Hold the stream fields of the queued group
-    always_ff @(posedge core_clk) begin
-        if (take & ~take_direct) begin
-            info_lane <= staged_lane;
-            info_padding <= staged_padding;
-            info_chunk <= staged_chunk;
-            info_group <= staged_group;
-        end
-    end
+    assign take = ready_valid & ~ready_empty & (free_found | queue_found) & ~update_valid;
+    assign take_slot = free_found ? free_slot : queue_slot;
+    assign take_empty = ready_valid & ready_empty & close_room & ~close_capture & ~close_issue;
 
     // Hold two records a cell, taken from either half of a beat
     logic [SLOTS-1:0][CELLS-1:0][1:0][26:0] records;
@@ -524,39 +648,28 @@ module ans_coder (
         end
     end
 
-    // Issue one operation a cycle, the slots in turn. A group's close rides
-    // on the next group's first token, or goes alone as a finish, always in
-    // the turn after the last token, while the state is still in the ring.
+    // Issue one token a cycle, the slots in turn, once the image is loaded.
+    // A group's last token carries its close, so it waits for room in the
+    // closer, and the slot's next turn can start the queued group.
 
     logic [1:0]  issue_op;
     logic        issue_first;
-    logic        issue_close;
     logic        issue_ready;
     logic [26:0] issue_record;
     logic        issue_cell_done;
     logic        issue_last;
-    logic        close_allowed;
 
-    assign issue_ready = cells_ready[turn] != 2'd0;
-    assign close_allowed = close_room;
+    assign issue_record = records[turn][read_cell[turn]][read_lane[turn]];
+    assign issue_cell_done = ~read_lane[turn];
+    assign issue_last = issue_cell_done & cell_last[turn][read_cell[turn]];
+    assign issue_ready = ~loading & (cells_ready[turn] != 2'd0) & (~issue_last | close_room);
 
     always_comb begin
         issue_op = OP_NONE;
         issue_first = 1'b0;
-        issue_close = 1'b0;
         if (active[turn]) begin
             if (issue_ready) begin
                 issue_op = OP_TOKEN;
-            end
-        end else if (close_pending[turn]) begin
-            if (close_allowed) begin
-                issue_close = 1'b1;
-                if (queued[turn] & issue_ready) begin
-                    issue_op = OP_TOKEN;
-                    issue_first = 1'b1;
-                end else begin
-                    issue_op = OP_FINISH;
-                end
             end
         end else if (queued[turn] & issue_ready) begin
             issue_op = OP_TOKEN;
@@ -564,9 +677,7 @@ module ans_coder (
         end
     end
 
-    assign issue_record = records[turn][read_cell[turn]][read_lane[turn]];
-    assign issue_cell_done = ~read_lane[turn];
-    assign issue_last = issue_cell_done & cell_last[turn][read_cell[turn]];
+    assign close_issue = advance & (issue_op == OP_TOKEN) & issue_last;
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
@@ -582,19 +693,17 @@ module ans_coder (
     logic [26:0] p1_record;
     logic        p1_first;
     logic        p1_close;
-    logic        p1_reinit;
     logic [1:0]  p2_op;
     logic [17:0] p2_raw;
-    logic        p2_bank;
+    logic [2:0]  p2_cluster;
     logic        p2_entry;
     logic        p2_first;
     logic        p2_close;
-    logic        p2_reinit;
     logic [1:0]  p3_op;
     logic [17:0] p3_raw;
+    logic [2:0]  p3_cluster;
     logic        p3_first;
     logic        p3_close;
-    logic        p3_reinit;
     logic [12:0] p3_frequency;
     logic [11:0] p3_start;
 
@@ -615,18 +724,16 @@ module ans_coder (
     always_ff @(posedge pipeline_clk) begin
         p1_record <= (issue_op == OP_TOKEN) ? issue_record : 27'd0;
         p1_first <= issue_first;
-        p1_close <= issue_close;
-        p1_reinit <= issue_first & queued_info[turn];
+        p1_close <= issue_last;
         p2_raw <= p1_record[17:0];
-        p2_bank <= p1_record[26];
+        p2_cluster <= p1_record[26:24];
         p2_entry <= p1_record[18];
         p2_first <= p1_first;
         p2_close <= p1_close;
-        p2_reinit <= p1_reinit;
         p3_raw <= p2_raw;
+        p3_cluster <= p2_cluster;
         p3_first <= p2_first;
         p3_close <= p2_close;
-        p3_reinit <= p2_reinit;
     end
 
     // Look up the ANS tables
@@ -713,6 +820,12 @@ module ans_coder (
 
     // Hold the table entry while the pipeline stalls, since the macro output
     // is valid only in the cycle after the read.
+    logic p2_bank;
+
+    always_ff @(posedge pipeline_clk) begin
+        p2_bank <= p1_record[26];
+    end
+
     always_ff @(posedge core_clk) begin
         if (reset) begin
             lookup_done <= 1'b0;
@@ -739,35 +852,36 @@ module ans_coder (
         end
     end
 
-    // Divide in a line of stages: renormalization, ten radix-4 restoring
-    // stages and the sum of remainder and start. Consecutive operations of a
-    // slot are eight stages apart, so each stage takes the bits that it needs
-    // of the previous state from the operation eight stages ahead. The high
-    // quotient bits of that state are known early, which lets the next
-    // division start before the previous one has finished.
-
-    localparam logic [31:0] INITIAL_STATE = 32'h0013_0000;
+    // Divide in a line of ten radix-4 restoring stages. Consecutive
+    // operations of a slot are eight stages apart, so each stage takes the
+    // bits that it needs of the previous state from the operation eight
+    // stages ahead. The high quotient bits of that state are known early,
+    // and the slot bits come last, from the alias reads, into stages 5 to 10.
 
     logic [11:1][11:0] div_remainder;
     logic [11:1][19:0] div_quotient;
     logic [10:1][12:0] div_frequency;
     logic [10:1][14:0] div_triple;
-    logic [11:1][11:0] div_start;
-    logic [4:1]        div_renormalize;
-    logic [4:1]        div_first;
-    logic [4:1][1:0]   div_op;
-    logic [4:1]        div_close;
-    logic [4:1]        div_reinit;
-    logic [4:1][17:0]  div_raw;
-    logic [19:0]       final_quotient;
-    logic [11:0]       final_low;
+    logic [9:1][11:0]  div_start;
+    logic [3:0][11:0]  div_shifted_start;
+    logic [11:1]       div_renormalize;
+    logic [11:1]       div_first;
+    logic [11:1][1:0]  div_op;
+    logic [11:1]       div_close;
+    logic [11:1][17:0] div_raw;
+    logic [11:1][2:0]  div_cluster;
+    logic [11:0]       div_index;
+    logic [10:5][1:0]  slot_pair;
+
+    logic [1:0]  m_op;
+    logic [19:0] m_quotient;
+    logic [11:0] m_remainder;
+    logic [2:0]  m_cluster;
+    logic        m_close;
 
     logic [11:0] previous_high;
-    logic [31:0] previous_state;
     logic        is_token;
     logic        renormalize;
-    logic [31:0] piece_value;
-    logic [5:0]  piece_width;
 
     // Take the quotient bits [19:8] of the previous state, or of the initial state
     assign previous_high = p3_first ? INITIAL_STATE[31:20] : div_quotient[8][13:2];
@@ -784,14 +898,34 @@ module ans_coder (
         div_renormalize[1] <= renormalize;
         div_first[1] <= p3_first;
         div_close[1] <= p3_close;
-        div_reinit[1] <= p3_reinit;
-        div_op[1] <= p3_op;
         div_raw[1] <= p3_raw;
+        div_cluster[1] <= p3_cluster;
+    end
+
+    always_ff @(posedge pipeline_clk) begin
+        if (pipeline_clear) begin
+            div_op <= '0;
+        end else begin
+            div_op[1] <= p3_op;
+            for (int stage = 1; stage < 11; stage++) begin
+                div_op[stage + 1] <= div_op[stage];
+            end
+        end
+    end
+
+    // Give the last stage the start less 0, 1, 2 and 3 times the frequency,
+    // so that it adds the start to each trial remainder beside its compare
+    always_ff @(posedge pipeline_clk) begin
+        div_shifted_start[0] <= div_start[9];
+        div_shifted_start[1] <= div_start[9] - div_frequency[9][11:0];
+        div_shifted_start[2] <= div_start[9] - {div_frequency[9][10:0], 1'b0};
+        div_shifted_start[3] <= div_start[9] - div_triple[9][11:0];
     end
 
     for (genvar stage = 1; stage <= 10; stage++) begin : g_divide
         logic [11:0] remainder;
         logic [19:0] quotient;
+        logic [11:0] index;
 
         always_comb begin
             logic [1:0]  pair;
@@ -815,7 +949,11 @@ module ans_coder (
                 end
             end else if (stage == 4) begin
                 if (!div_renormalize[4]) begin
-                    pair = div_first[4] ? INITIAL_STATE[13:12] : final_quotient[1:0];
+                    pair = div_first[4] ? INITIAL_STATE[13:12] : m_quotient[1:0];
+                end
+            end else begin
+                if (!div_renormalize[stage]) begin
+                    pair = div_first[stage] ? INITIAL_STATE[21 - 2 * stage -: 2] : slot_pair[stage];
                 end
             end
 
@@ -838,20 +976,32 @@ module ans_coder (
                 digit = 2'd0;
             end
 
+            // form the inverse-map index k = r + c in the last stage, one
+            // sum for each digit beside the compare
+            index = '0;
+            if (stage == 10) begin
+                logic [3:0][11:0] sums;
+                for (int j = 0; j < 4; j++) begin
+                    sums[j] = trial[11:0] + div_shifted_start[j];
+                end
+                index = sums[digit];
+            end
+
             // shift in the digit, and copy in the rest of the dividend
             quotient = {div_quotient[stage][17:0], digit};
             if (stage == 1 && div_renormalize[1]) begin
                 quotient = {2'd0, div_first[1] ? INITIAL_STATE[31:16] : div_quotient[9][15:0], digit};
-            end
-            if (stage == 4 && !div_renormalize[4]) begin
-                quotient = {div_first[4] ? INITIAL_STATE[11:0] : final_low, div_quotient[4][5:0], digit};
             end
         end
 
         always_ff @(posedge pipeline_clk) begin
             div_remainder[stage + 1] <= remainder;
             div_quotient[stage + 1] <= quotient;
-            div_start[stage + 1] <= div_start[stage];
+            div_renormalize[stage + 1] <= div_renormalize[stage];
+            div_first[stage + 1] <= div_first[stage];
+            div_close[stage + 1] <= div_close[stage];
+            div_raw[stage + 1] <= div_raw[stage];
+            div_cluster[stage + 1] <= div_cluster[stage];
         end
 
         if (stage < 10) begin : g_divisor
@@ -861,39 +1011,254 @@ module ans_coder (
             end
         end
 
-        if (stage < 4) begin : g_token
+        if (stage < 9) begin : g_start
             always_ff @(posedge pipeline_clk) begin
-                div_renormalize[stage + 1] <= div_renormalize[stage];
-                div_first[stage + 1] <= div_first[stage];
-                div_close[stage + 1] <= div_close[stage];
-                div_reinit[stage + 1] <= div_reinit[stage];
-                div_op[stage + 1] <= div_op[stage];
-                div_raw[stage + 1] <= div_raw[stage];
+                div_start[stage + 1] <= div_start[stage];
+            end
+        end
+
+        if (stage == 10) begin : g_index
+            always_ff @(posedge pipeline_clk) begin
+                div_index <= index;
             end
         end
     end
 
-    // Drop the carry of remainder plus start, because a valid table has
-    // c + f <= 4096 for every token, which keeps the sum below 4096.
+    // Find the slot from the inverse map and the bucket offset
+
+    logic [15:0] map_macro;
+    logic [7:0]  map_byte;
+    logic        map_read;
+    logic        map_done;
+    logic [6:0]  map_value;
+    logic [6:0]  map_hold;
+
+    logic [1:0]  b_op;
+    logic [19:0] b_quotient;
+    logic [5:0]  b_low;
+    logic [5:0]  b_bucket;
+    logic        b_upper;
+    logic [2:0]  b_cluster;
+    logic        b_close;
+    logic        offset_read;
+    logic        offset_done;
+    logic [5:0]  offset_value;
+    logic [5:0]  offset_hold;
+
+    logic [1:0]  o_op;
+    logic [19:0] o_quotient;
+    logic [5:0]  o_low;
+    logic [5:0]  o_bucket;
+    logic        o_upper;
+    logic        o_close;
+
+    logic [1:0]  d_op;
+    logic [19:0] d_quotient;
+    logic [5:0]  d_low;
+    logic [5:0]  d_bucket;
+    logic        d_upper;
+    logic [5:0]  d_offset;
+    logic        d_close;
+
+    logic [1:0]  x_op;
+    logic [19:0] x_quotient;
+    logic [5:0]  x_bucket;
+    logic [5:0]  x_low;
+    logic        x_close;
+    logic [31:0] x_state;
+    logic [15:0] state_late0;
+    logic [15:0] state_late1;
+    logic [15:0] state_late2;
+
     always_ff @(posedge pipeline_clk) begin
-        final_quotient <= div_quotient[11];
-        final_low <= div_remainder[11] + div_start[11];
+        if (pipeline_clear) begin
+            m_op <= OP_NONE;
+            b_op <= OP_NONE;
+            o_op <= OP_NONE;
+            d_op <= OP_NONE;
+            x_op <= OP_NONE;
+        end else begin
+            m_op <= div_op[11];
+            b_op <= m_op;
+            o_op <= b_op;
+            d_op <= o_op;
+            x_op <= d_op;
+        end
     end
+
+    // Read the inverse-map byte at (cluster, k), one of the sixteen macros
+    assign map_read = advance & (div_op[11] == OP_TOKEN);
+
+    always_comb begin
+        image_enable = '0;
+        image_address = '0;
+        if (loading) begin
+            image_enable = image_heads ? 16'd0 : {16{image_pending}} & image_pair;
+            image_address = image_row;
+        end else if (running) begin
+            image_enable[div_index[6:3]] = map_read;
+            image_address = {div_cluster[11], div_index[11:7]};
+        end
+    end
+
+    assign image_write = image_pending;
+
+    always_ff @(posedge pipeline_clk) begin
+        map_macro <= 16'd1 << div_index[6:3];
+        map_byte <= 8'd1 << div_index[2:0];
+        m_quotient <= div_quotient[11];
+        m_remainder <= div_remainder[11];
+        m_cluster <= div_cluster[11];
+        m_close <= div_close[11];
+    end
+
+    // Select the byte with AND-OR terms of the registered one-hot selects
+    always_comb begin
+        map_value = '0;
+        for (int m = 0; m < 16; m++) begin
+            logic [6:0] macro_byte;
+            macro_byte = '0;
+            for (int b = 0; b < 8; b++) begin
+                macro_byte = macro_byte | ({7{map_byte[b]}} & image_read_data[64 * m + 8 * b +: 7]);
+            end
+            map_value = map_value | ({7{map_macro[m]}} & macro_byte);
+        end
+    end
+
+    // Hold the byte while the pipeline stalls
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            map_done <= 1'b0;
+            offset_done <= 1'b0;
+        end else begin
+            map_done <= map_read;
+            offset_done <= offset_read;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (map_done) begin
+            map_hold <= map_value;
+        end
+    end
+
+    // Take the bucket and upper bit, or on a turn without a token the
+    // remainder's high bits with no upper part
+    always_ff @(posedge pipeline_clk) begin
+        if (m_op != OP_TOKEN) begin
+            b_bucket <= m_remainder[11:6];
+            b_upper <= 1'b0;
+        end else if (map_done) begin
+            b_bucket <= map_value[5:0];
+            b_upper <= map_value[6];
+        end else begin
+            b_bucket <= map_hold[5:0];
+            b_upper <= map_hold[6];
+        end
+        b_quotient <= m_quotient;
+        b_low <= m_remainder[5:0];
+        b_cluster <= m_cluster;
+        b_close <= m_close;
+    end
+
+    // Read the offset at (cluster, bucket) when the slot lies in the upper part
+    assign offset_read = advance & (b_op == OP_TOKEN) & b_upper;
+
+    always_comb begin
+        offset_enable = '0;
+        offset_address = '0;
+        if (loading) begin
+            offset_enable = {2{image_pending & image_heads}};
+            offset_address = image_row;
+        end else if (running) begin
+            offset_enable[b_bucket[2]] = offset_read;
+            offset_address = {2'd0, b_cluster, b_bucket[5:3]};
+        end
+    end
+
+    assign offset_write = image_pending;
+
+    logic [1:0] offset_macro;
+    logic [3:0] offset_entry;
+
+    always_ff @(posedge pipeline_clk) begin
+        offset_macro <= 2'd1 << b_bucket[2];
+        offset_entry <= 4'd1 << b_bucket[1:0];
+        o_quotient <= b_quotient;
+        o_low <= b_low;
+        o_bucket <= b_bucket;
+        o_upper <= b_upper;
+        o_close <= b_close;
+    end
+
+    always_comb begin
+        offset_value = '0;
+        for (int h = 0; h < 2; h++) begin
+            for (int e = 0; e < 4; e++) begin
+                offset_value = offset_value | ({6{offset_macro[h] & offset_entry[e]}} & offset_read_data[64 * h + 16 * e +: 6]);
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (offset_done) begin
+            offset_hold <= offset_value;
+        end
+    end
+
+    always_ff @(posedge pipeline_clk) begin
+        d_offset <= offset_done ? offset_value : offset_hold;
+        d_quotient <= o_quotient;
+        d_low <= o_low;
+        d_bucket <= o_bucket;
+        d_upper <= o_upper;
+        d_close <= o_close;
+    end
+
+    // Subtract the offset of the upper part
+    always_ff @(posedge pipeline_clk) begin
+        x_low <= d_low - (d_upper ? d_offset : 6'd0);
+        x_quotient <= d_quotient;
+        x_bucket <= d_bucket;
+        x_close <= d_close;
+    end
+
+    assign x_state = {x_quotient, x_bucket, x_low};
+
+    // Keep the low half of each state until the next token of its slot forms
+    // its renormalization word
+    always_ff @(posedge pipeline_clk) begin
+        state_late0 <= x_state[15:0];
+        state_late1 <= state_late0;
+        state_late2 <= state_late1;
+    end
+
+    // Feed the slot bits to the next token's divide as they become known
+    assign slot_pair[5] = b_bucket[5:4];
+    assign slot_pair[6] = o_bucket[3:2];
+    assign slot_pair[7] = d_bucket[1:0];
+    assign slot_pair[8] = x_low[5:4];
+    assign slot_pair[9] = state_late0[3:2];
+    assign slot_pair[10] = state_late1[1:0];
 
     // Prepend raw bits and renormalization words, once the previous state is whole
 
-    assign previous_state = div_first[4] ? INITIAL_STATE : {final_quotient, final_low};
+    logic [15:0] previous_low;
+    logic [31:0] piece_value;
+    logic [5:0]  piece_width;
+
+    assign previous_low = div_first[11] ? INITIAL_STATE[15:0] : state_late2;
 
     always_comb begin
         piece_value = '0;
         piece_width = '0;
-        if (div_op[4] == OP_TOKEN) begin
-            if (div_renormalize[4]) begin
-                piece_value = {2'd0, div_raw[4][13:0], previous_state[15:0]};
-                piece_width = {2'd0, div_raw[4][17:14]} + 6'd16;
+        if (div_op[11] == OP_TOKEN) begin
+            if (div_renormalize[11]) begin
+                piece_value = {2'd0, div_raw[11][13:0], previous_low};
+                piece_width = {2'd0, div_raw[11][17:14]} + 6'd16;
             end else begin
-                piece_value = {18'd0, div_raw[4][13:0]};
-                piece_width = {2'd0, div_raw[4][17:14]};
+                piece_value = {18'd0, div_raw[11][13:0]};
+                piece_width = {2'd0, div_raw[11][17:14]};
             end
         end
     end
@@ -901,15 +1266,11 @@ module ans_coder (
     logic [1:0]  a1_op;
     logic [31:0] a1_value;
     logic [5:0]  a1_width;
-    logic        a1_close;
-    logic        a1_reinit;
-    logic [31:0] a1_state;
+    logic        a1_first;
     logic [1:0]  a2_op;
     logic [31:0] a2_bits;
     logic [5:0]  a2_width;
-    logic        a2_close;
-    logic        a2_reinit;
-    logic [31:0] a2_state;
+    logic        a2_first;
     logic        a3_push;
     logic [37:0] a3_addr;
     logic [39:0] a3_payload;
@@ -923,33 +1284,28 @@ module ans_coder (
             a2_op <= OP_NONE;
             a3_push <= 1'b0;
         end else begin
-            a1_op <= div_op[4];
+            a1_op <= div_op[11];
             a2_op <= a1_op;
             a3_push <= a2_push;
         end
     end
 
-    // Carry the ring state along, since a closing group's final state
-    // leaves the ring in the stage of its close
     always_ff @(posedge pipeline_clk) begin
         a1_value <= piece_value;
         a1_width <= piece_width;
-        a1_close <= div_close[4];
-        a1_reinit <= div_reinit[4];
-        a1_state <= {final_quotient, final_low};
+        a1_first <= div_first[11];
     end
 
     // Left-align the new bits in 32
     always_ff @(posedge pipeline_clk) begin
         a2_bits <= 32'({a1_value, 32'd0} >> a1_width);
         a2_width <= a1_width;
-        a2_close <= a1_close;
-        a2_reinit <= a1_reinit;
-        a2_state <= a1_state;
+        a2_first <= a1_first;
     end
 
-    // Insert below the held bits and send whole 32-bit chunks. A queued
-    // group's first token starts from the shared entry instead of the slot.
+    // Insert below the held bits and send whole 32-bit chunks. A group's
+    // first token starts from the slot's queued fields. The slot at the bit
+    // merge is the slot of the turn.
 
     logic [31:0] slot_held;
     logic [4:0]  slot_count;
@@ -966,17 +1322,16 @@ module ans_coder (
     assign slot_held = ring_held[0];
     assign slot_count = ring_count[0];
     assign slot_addr = ring_addr[0];
-    assign start_fresh = (a2_op == OP_TOKEN) & a2_reinit;
+    assign start_fresh = (a2_op == OP_TOKEN) & a2_first;
     assign held = start_fresh ? 32'd0 : slot_held;
-    assign held_count = start_fresh ? {1'b0, info_padding} : slot_count;
-    assign held_addr = start_fresh ? info_chunk : slot_addr;
+    assign held_count = start_fresh ? {1'b0, info_padding[turn]} : slot_count;
+    assign held_addr = start_fresh ? info_chunk[turn] : slot_addr;
     assign merged = {held, 32'd0} | ({a2_bits, 32'd0} >> held_count);
     assign total_bits = {1'b0, held_count} + a2_width;
     assign chunk_full = total_bits[5];
     assign bits_next = chunk_full ? merged[31:0] : merged[63:32];
     assign a2_writes = advance & (a2_op == OP_TOKEN);
     assign a2_push = (a2_op == OP_TOKEN) & chunk_full;
-    assign close_capture = advance & (a2_op != OP_NONE) & a2_close;
 
     always_ff @(posedge pipeline_clk) begin
         a3_addr <= held_addr;
@@ -984,19 +1339,16 @@ module ans_coder (
     end
 
     // Rotate the slots' stream fields in a ring of eight, in step with the
-    // turns, so that position 0 always holds the slot at the bit merge and
-    // position 1 the slot at the write stage. Every update then lands at a
-    // fixed position: the merge, the chunk address count-down, and a direct
-    // take at position 4. The count-down borrows into its upper part from a
+    // turns, so that position 0 always holds the slot at the bit merge,
+    // position 1 the slot at the write stage and position 3 the slot whose
+    // state is whole. The count-down borrows into its upper part from a
     // compare of the lower part, so the two halves run side by side.
     always_ff @(posedge pipeline_clk) begin
         for (int k = 2; k < SLOTS - 1; k++) begin
-            if (k != 4) begin
-                ring_held[k + 1] <= ring_held[k];
-                ring_count[k + 1] <= ring_count[k];
-                ring_addr[k + 1] <= ring_addr[k];
-                ring_group[k + 1] <= ring_group[k];
-            end
+            ring_held[k + 1] <= ring_held[k];
+            ring_count[k + 1] <= ring_count[k];
+            ring_addr[k + 1] <= ring_addr[k];
+            ring_group[k + 1] <= ring_group[k];
         end
         ring_held[0] <= ring_held[SLOTS - 1];
         ring_count[0] <= ring_count[SLOTS - 1];
@@ -1006,30 +1358,17 @@ module ans_coder (
         ring_held[1] <= a2_writes ? bits_next : ring_held[0];
         ring_count[1] <= a2_writes ? total_bits[4:0] : ring_count[0];
         ring_addr[1] <= held_addr;
-        ring_group[1] <= start_fresh ? info_group : ring_group[0];
+        ring_group[1] <= start_fresh ? info_group[turn] : ring_group[0];
 
         ring_held[2] <= ring_held[1];
         ring_count[2] <= ring_count[1];
         ring_addr[2][15:0] <= ring_addr[1][15:0] - 16'(a3_push);
         ring_addr[2][37:16] <= ring_addr[1][37:16] - 22'(a3_push & (ring_addr[1][15:0] == 16'd0));
         ring_group[2] <= ring_group[1];
-
-        if (take_direct) begin
-            ring_held[5] <= '0;
-            ring_count[5] <= {1'b0, staged_padding};
-            ring_addr[5] <= staged_chunk;
-            ring_group[5] <= staged_group;
-        end else begin
-            ring_held[5] <= ring_held[4];
-            ring_count[5] <= ring_count[4];
-            ring_addr[5] <= ring_addr[4];
-            ring_group[5] <= ring_group[4];
-        end
     end
 
     // Close groups
 
-    logic [1:0]  closes_flying;
     logic        close_push;
     logic        close_pop;
     logic        close_head;
@@ -1042,18 +1381,21 @@ module ans_coder (
     logic [CLOSE_DEPTH-1:0]       close_flush;
     logic [CLOSE_DEPTH-1:0][37:0] close_addr;
     logic [CLOSE_DEPTH-1:0][15:0] close_group;
+    logic [CLOSE_DEPTH-1:0]       close_owned;
+    logic [CLOSE_DEPTH-1:0][2:0]  close_slot;
 
-    assign close_issue = advance & issue_close;
     assign close_room = close_count != 2'(CLOSE_DEPTH);
+
+    // Take the last token's close when its state is whole, three turns after
+    // its bit merge, from ring position 3
+    assign close_capture = advance & (x_op == OP_TOKEN) & x_close;
 
     // Count closes from their issue until their beat-1 write is queued
     always_ff @(posedge core_clk) begin
         if (reset | pass_start) begin
             close_count <= '0;
-            closes_flying <= '0;
         end else begin
             close_count <= close_count + 2'(close_issue) + 2'(take_empty) - 2'(close_pop);
-            closes_flying <= closes_flying + 2'(close_issue) - 2'(close_capture);
         end
     end
 
@@ -1062,17 +1404,21 @@ module ans_coder (
     // makes the group's raw bits a multiple of 16.
     always_ff @(posedge core_clk) begin
         if (close_capture) begin
-            close_top[close_tail] <= slot_held[31:16];
-            close_state[close_tail] <= a2_state;
-            close_flush[close_tail] <= slot_count[4];
-            close_addr[close_tail] <= slot_addr;
-            close_group[close_tail] <= ring_group[0];
+            close_top[close_tail] <= ring_held[3][31:16];
+            close_state[close_tail] <= x_state;
+            close_flush[close_tail] <= ring_count[3][4];
+            close_addr[close_tail] <= ring_addr[3];
+            close_group[close_tail] <= ring_group[3];
+            close_owned[close_tail] <= 1'b1;
+            close_slot[close_tail] <= turn - 3'd3;
         end else if (take_empty) begin
             close_top[close_tail] <= '0;
             close_state[close_tail] <= INITIAL_STATE;
             close_flush[close_tail] <= 1'b0;
-            close_addr[close_tail] <= staged_chunk;
-            close_group[close_tail] <= staged_group;
+            close_addr[close_tail] <= ready_chunk;
+            close_group[close_tail] <= ready_group;
+            close_owned[close_tail] <= 1'b0;
+            close_slot[close_tail] <= '0;
         end
     end
 
@@ -1239,30 +1585,15 @@ module ans_coder (
         end
     end
 
-    // Take a staged group into a slot directly only while no close is on
-    // its way to the bit merge, since the take writes the slot's bits
+    // Update each slot
 
-    logic request_load;
+    logic        request_load;
     logic [36:0] pair_update;
 
-    assign request_load = pick_load & ~pick_table;
-    assign direct_ready = closes_flying == 2'd0;
+    assign request_load = pick_load & ~pick_table & ~pick_image;
 
     // Share one bus for takes and pointer updates, which never fall in one cycle
-    assign pair_update = take ? staged_pair : request_pair_next;
-
-    // Keep the shared entry from the queued take until its first token merges
-    always_ff @(posedge core_clk) begin
-        if (reset | pass_start) begin
-            info_busy <= 1'b0;
-        end else if (take & ~take_direct) begin
-            info_busy <= 1'b1;
-        end else if (a2_writes & start_fresh) begin
-            info_busy <= 1'b0;
-        end
-    end
-
-    // Update each slot
+    assign pair_update = take ? ready_pair : request_pair_next;
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         logic issue_here;
@@ -1271,6 +1602,7 @@ module ans_coder (
         logic request_here;
         logic receive_here;
         logic consume_cell;
+        logic close_here;
 
         assign issue_here = advance & (turn == 3'(s));
         assign token_here = issue_here & (issue_op == OP_TOKEN);
@@ -1278,29 +1610,31 @@ module ans_coder (
         assign request_here = request_load & (pick_slot == 3'(s));
         assign receive_here = receive_records & (tag_slot == 3'(s));
         assign consume_cell = token_here & issue_cell_done;
+        assign close_here = close_pop & close_owned[close_head] & (close_slot[close_head] == 3'(s));
 
         // Move through the groups of the slot
         always_ff @(posedge core_clk) begin
             if (reset | pass_start) begin
                 active[s] <= 1'b0;
                 queued[s] <= 1'b0;
-                queued_info[s] <= 1'b0;
-                close_pending[s] <= 1'b0;
+                info_pending[s] <= 1'b0;
+                slot_closes[s] <= '0;
                 request_more[s] <= 1'b0;
             end else begin
                 if (take_here) begin
                     queued[s] <= 1'b1;
-                    queued_info[s] <= ~take_direct;
                 end else if (token_here & issue_first) begin
                     queued[s] <= 1'b0;
-                    queued_info[s] <= 1'b0;
                 end
                 if (token_here) begin
                     active[s] <= ~issue_last;
-                    close_pending[s] <= issue_last;
-                end else if (issue_here & issue_close) begin
-                    close_pending[s] <= 1'b0;
                 end
+                if (take_here) begin
+                    info_pending[s] <= 1'b1;
+                end else if (a2_writes & start_fresh & (turn == 3'(s))) begin
+                    info_pending[s] <= 1'b0;
+                end
+                slot_closes[s] <= slot_closes[s] + 2'(token_here & issue_last) - 2'(close_here);
                 if (take_here) begin
                     request_more[s] <= 1'b1;
                 end else if (request_here & picked_final) begin
@@ -1343,19 +1677,24 @@ module ans_coder (
         // padding record of an odd token count
         always_ff @(posedge core_clk) begin
             if (take_here & ~active[s]) begin
-                read_lane[s] <= staged_lane;
+                read_lane[s] <= ready_lane;
             end else if (token_here) begin
-                read_lane[s] <= (issue_last & queued[s]) ? info_lane : ~read_lane[s];
+                read_lane[s] <= (issue_last & queued[s] & ~issue_first) ? info_lane[s] : ~read_lane[s];
             end
         end
 
-        // Take a new group or a counted-down pointer into the pair pointer
+        // Take a new group or a counted-down pointer into the pair pointer,
+        // and the group's stream fields into the queued fields
         always_ff @(posedge core_clk) begin
             if (take_here | (update_valid & (update_slot == 3'(s)))) begin
                 request_pair[s] <= pair_update;
             end
             if (take_here) begin
-                request_first[s] <= staged_first;
+                request_first[s] <= ready_first;
+                info_lane[s] <= ready_lane;
+                info_padding[s] <= ready_padding;
+                info_chunk[s] <= ready_chunk;
+                info_group[s] <= ready_group;
             end
         end
     end

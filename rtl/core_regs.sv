@@ -20,6 +20,7 @@ module core_regs (
     output logic [39:0] spill_base,
     output logic [39:0] group_table_base,
     output logic [15:0] group_count,
+    output logic [39:6] table_image_base,
 
     // pass status
     input  logic        parse_busy,
@@ -63,6 +64,8 @@ module core_regs (
     localparam logic [12:2] PASS_CYCLES      = 11'h00A;
     localparam logic [12:2] CODE_FULL_CYCLES = 11'h00B;
     localparam logic [12:2] CODE_FULL_TOKENS = 11'h00C;
+    localparam logic [12:2] TABLE_IMAGE_LO   = 11'h00D;
+    localparam logic [12:2] TABLE_IMAGE_HI   = 11'h00E;
 
     localparam logic [31:0] TABLE_FIELDS = 32'h0FFF_1FFF;
 
@@ -135,6 +138,8 @@ module core_regs (
             PASS_CYCLES:      register_data = pass_cycles;
             CODE_FULL_CYCLES: register_data = code_full_cycles;
             CODE_FULL_TOKENS: register_data = code_full_tokens;
+            TABLE_IMAGE_LO:   register_data = {table_image_base[31:6], 6'd0};
+            TABLE_IMAGE_HI:   register_data = {24'd0, table_image_base[39:32]};
             default:          register_hit = 1'b0;
         endcase
     end
@@ -226,6 +231,7 @@ module core_regs (
             spill_base       <= '0;
             group_table_base <= '0;
             group_count      <= '0;
+            table_image_base <= '0;
         end else if (register_write) begin
             case (access_addr)
                 IRQ_ENABLE:     irq_enable              <= access_wdata[4:1];
@@ -234,6 +240,8 @@ module core_regs (
                 GROUP_TABLE_LO: group_table_base[31:0]  <= access_wdata;
                 GROUP_TABLE_HI: group_table_base[39:32] <= access_wdata[7:0];
                 GROUP_COUNT:    group_count             <= access_wdata[15:0];
+                TABLE_IMAGE_LO: table_image_base[31:6]  <= access_wdata[31:6];
+                TABLE_IMAGE_HI: table_image_base[39:32] <= access_wdata[7:0];
                 default: ;
             endcase
         end

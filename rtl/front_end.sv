@@ -26,7 +26,18 @@ module front_end #(
     output logic [15:0] step_prev,
     output logic [8:0]  step_length,
     output logic [12:0] step_distance,
-    output logic [31:0] step_count
+    output logic [31:0] step_count,
+
+    input  logic          image_owner,
+    input  logic [15:0]   image_enable,
+    input  logic          image_write,
+    input  logic [7:0]    image_address,
+    input  logic [127:0]  image_write_data,
+    output logic [1023:0] image_read_data,
+    input  logic [1:0]    offset_enable,
+    input  logic          offset_write,
+    input  logic [7:0]    offset_address,
+    output logic [127:0]  offset_read_data
 );
 
     localparam int WALKS      = 3;
@@ -395,169 +406,212 @@ module front_end #(
         .window_mem_read_data (window_mem_read_data)
     );
 
+    // Share the macros with the coder in the second pass. The coder holds
+    // its terms at 0 outside its pass and the first pass's units are idle
+    // in the second, so an OR joins the two without a select in the
+    // chain-step loop. Only the write data, which no loop reads, take the
+    // coder's registered owner flag as a select.
+    logic [1:0]   head_port_enable;
+    logic [1:0]   head_port_write;
+    logic [15:0]  head_port_address;
+    logic [127:0] head_port_write_data;
+    logic [7:0]   chain_port_enable;
+    logic [7:0]   chain_port_write;
+    logic [63:0]  chain_port_address;
+    logic [511:0] chain_port_write_data;
+    logic [7:0]   window_port_enable;
+    logic [7:0]   window_port_write;
+    logic [63:0]  window_port_address;
+    logic [511:0] window_port_write_data;
+
+    always_comb begin
+        for (int h = 0; h < 2; h++) begin
+            head_port_enable[h] = head_enable[h] | offset_enable[h];
+            head_port_write[h] = head_write[h] | (offset_enable[h] & offset_write);
+            head_port_address[h * 8 +: 8] = head_address[h * 8 +: 8] | offset_address;
+            head_port_write_data[h * 64 +: 64] = image_owner ? image_write_data[h * 64 +: 64]
+                                                              : head_write_data[h * 64 +: 64];
+        end
+        for (int b = 0; b < 8; b++) begin
+            window_port_enable[b] = window_enable[b] | image_enable[b];
+            window_port_write[b] = window_write[b] | (image_enable[b] & image_write);
+            window_port_address[b * 8 +: 8] = window_address[b * 8 +: 8] | image_address;
+            window_port_write_data[b * 64 +: 64] = image_owner ? image_write_data[(b % 2) * 64 +: 64]
+                                                                : window_mem_write_data[b * 64 +: 64];
+            chain_port_enable[b] = chain_enable[b] | image_enable[8 + b];
+            chain_port_write[b] = chain_write[b] | (image_enable[8 + b] & image_write);
+            chain_port_address[b * 8 +: 8] = chain_address[b * 8 +: 8] | image_address;
+            chain_port_write_data[b * 64 +: 64] = image_owner ? image_write_data[(b % 2) * 64 +: 64]
+                                                               : chain_mem_write_data[b * 64 +: 64];
+        end
+    end
+
+    assign image_read_data = {chain_mem_read_data, window_mem_read_data};
+    assign offset_read_data = head_read_data;
+
     // memories, named for the floorplan
     // u_head_mem0..1 hold the head banks by hash bit 0, u_chain_mem0..7 and
     // u_window_mem0..7 the chain and window banks by folded word address.
 
     sram_256x64 u_head_mem0 (
         .clk       (core_clk),
-        .enable    (head_enable[0]),
-        .write     (head_write[0]),
-        .address   (head_address[7:0]),
-        .write_data(head_write_data[63:0]),
+        .enable    (head_port_enable[0]),
+        .write     (head_port_write[0]),
+        .address   (head_port_address[7:0]),
+        .write_data(head_port_write_data[63:0]),
         .read_data (head_read_data[63:0])
     );
 
     sram_256x64 u_head_mem1 (
         .clk       (core_clk),
-        .enable    (head_enable[1]),
-        .write     (head_write[1]),
-        .address   (head_address[15:8]),
-        .write_data(head_write_data[127:64]),
+        .enable    (head_port_enable[1]),
+        .write     (head_port_write[1]),
+        .address   (head_port_address[15:8]),
+        .write_data(head_port_write_data[127:64]),
         .read_data (head_read_data[127:64])
     );
 
     sram_256x64 u_chain_mem0 (
         .clk       (core_clk),
-        .enable    (chain_enable[0]),
-        .write     (chain_write[0]),
-        .address   (chain_address[7:0]),
-        .write_data(chain_mem_write_data[63:0]),
+        .enable    (chain_port_enable[0]),
+        .write     (chain_port_write[0]),
+        .address   (chain_port_address[7:0]),
+        .write_data(chain_port_write_data[63:0]),
         .read_data (chain_mem_read_data[63:0])
     );
 
     sram_256x64 u_chain_mem1 (
         .clk       (core_clk),
-        .enable    (chain_enable[1]),
-        .write     (chain_write[1]),
-        .address   (chain_address[15:8]),
-        .write_data(chain_mem_write_data[127:64]),
+        .enable    (chain_port_enable[1]),
+        .write     (chain_port_write[1]),
+        .address   (chain_port_address[15:8]),
+        .write_data(chain_port_write_data[127:64]),
         .read_data (chain_mem_read_data[127:64])
     );
 
     sram_256x64 u_chain_mem2 (
         .clk       (core_clk),
-        .enable    (chain_enable[2]),
-        .write     (chain_write[2]),
-        .address   (chain_address[23:16]),
-        .write_data(chain_mem_write_data[191:128]),
+        .enable    (chain_port_enable[2]),
+        .write     (chain_port_write[2]),
+        .address   (chain_port_address[23:16]),
+        .write_data(chain_port_write_data[191:128]),
         .read_data (chain_mem_read_data[191:128])
     );
 
     sram_256x64 u_chain_mem3 (
         .clk       (core_clk),
-        .enable    (chain_enable[3]),
-        .write     (chain_write[3]),
-        .address   (chain_address[31:24]),
-        .write_data(chain_mem_write_data[255:192]),
+        .enable    (chain_port_enable[3]),
+        .write     (chain_port_write[3]),
+        .address   (chain_port_address[31:24]),
+        .write_data(chain_port_write_data[255:192]),
         .read_data (chain_mem_read_data[255:192])
     );
 
     sram_256x64 u_chain_mem4 (
         .clk       (core_clk),
-        .enable    (chain_enable[4]),
-        .write     (chain_write[4]),
-        .address   (chain_address[39:32]),
-        .write_data(chain_mem_write_data[319:256]),
+        .enable    (chain_port_enable[4]),
+        .write     (chain_port_write[4]),
+        .address   (chain_port_address[39:32]),
+        .write_data(chain_port_write_data[319:256]),
         .read_data (chain_mem_read_data[319:256])
     );
 
     sram_256x64 u_chain_mem5 (
         .clk       (core_clk),
-        .enable    (chain_enable[5]),
-        .write     (chain_write[5]),
-        .address   (chain_address[47:40]),
-        .write_data(chain_mem_write_data[383:320]),
+        .enable    (chain_port_enable[5]),
+        .write     (chain_port_write[5]),
+        .address   (chain_port_address[47:40]),
+        .write_data(chain_port_write_data[383:320]),
         .read_data (chain_mem_read_data[383:320])
     );
 
     sram_256x64 u_chain_mem6 (
         .clk       (core_clk),
-        .enable    (chain_enable[6]),
-        .write     (chain_write[6]),
-        .address   (chain_address[55:48]),
-        .write_data(chain_mem_write_data[447:384]),
+        .enable    (chain_port_enable[6]),
+        .write     (chain_port_write[6]),
+        .address   (chain_port_address[55:48]),
+        .write_data(chain_port_write_data[447:384]),
         .read_data (chain_mem_read_data[447:384])
     );
 
     sram_256x64 u_chain_mem7 (
         .clk       (core_clk),
-        .enable    (chain_enable[7]),
-        .write     (chain_write[7]),
-        .address   (chain_address[63:56]),
-        .write_data(chain_mem_write_data[511:448]),
+        .enable    (chain_port_enable[7]),
+        .write     (chain_port_write[7]),
+        .address   (chain_port_address[63:56]),
+        .write_data(chain_port_write_data[511:448]),
         .read_data (chain_mem_read_data[511:448])
     );
 
     sram_256x64 u_window_mem0 (
         .clk       (core_clk),
-        .enable    (window_enable[0]),
-        .write     (window_write[0]),
-        .address   (window_address[7:0]),
-        .write_data(window_mem_write_data[63:0]),
+        .enable    (window_port_enable[0]),
+        .write     (window_port_write[0]),
+        .address   (window_port_address[7:0]),
+        .write_data(window_port_write_data[63:0]),
         .read_data (window_mem_read_data[63:0])
     );
 
     sram_256x64 u_window_mem1 (
         .clk       (core_clk),
-        .enable    (window_enable[1]),
-        .write     (window_write[1]),
-        .address   (window_address[15:8]),
-        .write_data(window_mem_write_data[127:64]),
+        .enable    (window_port_enable[1]),
+        .write     (window_port_write[1]),
+        .address   (window_port_address[15:8]),
+        .write_data(window_port_write_data[127:64]),
         .read_data (window_mem_read_data[127:64])
     );
 
     sram_256x64 u_window_mem2 (
         .clk       (core_clk),
-        .enable    (window_enable[2]),
-        .write     (window_write[2]),
-        .address   (window_address[23:16]),
-        .write_data(window_mem_write_data[191:128]),
+        .enable    (window_port_enable[2]),
+        .write     (window_port_write[2]),
+        .address   (window_port_address[23:16]),
+        .write_data(window_port_write_data[191:128]),
         .read_data (window_mem_read_data[191:128])
     );
 
     sram_256x64 u_window_mem3 (
         .clk       (core_clk),
-        .enable    (window_enable[3]),
-        .write     (window_write[3]),
-        .address   (window_address[31:24]),
-        .write_data(window_mem_write_data[255:192]),
+        .enable    (window_port_enable[3]),
+        .write     (window_port_write[3]),
+        .address   (window_port_address[31:24]),
+        .write_data(window_port_write_data[255:192]),
         .read_data (window_mem_read_data[255:192])
     );
 
     sram_256x64 u_window_mem4 (
         .clk       (core_clk),
-        .enable    (window_enable[4]),
-        .write     (window_write[4]),
-        .address   (window_address[39:32]),
-        .write_data(window_mem_write_data[319:256]),
+        .enable    (window_port_enable[4]),
+        .write     (window_port_write[4]),
+        .address   (window_port_address[39:32]),
+        .write_data(window_port_write_data[319:256]),
         .read_data (window_mem_read_data[319:256])
     );
 
     sram_256x64 u_window_mem5 (
         .clk       (core_clk),
-        .enable    (window_enable[5]),
-        .write     (window_write[5]),
-        .address   (window_address[47:40]),
-        .write_data(window_mem_write_data[383:320]),
+        .enable    (window_port_enable[5]),
+        .write     (window_port_write[5]),
+        .address   (window_port_address[47:40]),
+        .write_data(window_port_write_data[383:320]),
         .read_data (window_mem_read_data[383:320])
     );
 
     sram_256x64 u_window_mem6 (
         .clk       (core_clk),
-        .enable    (window_enable[6]),
-        .write     (window_write[6]),
-        .address   (window_address[55:48]),
-        .write_data(window_mem_write_data[447:384]),
+        .enable    (window_port_enable[6]),
+        .write     (window_port_write[6]),
+        .address   (window_port_address[55:48]),
+        .write_data(window_port_write_data[447:384]),
         .read_data (window_mem_read_data[447:384])
     );
 
     sram_256x64 u_window_mem7 (
         .clk       (core_clk),
-        .enable    (window_enable[7]),
-        .write     (window_write[7]),
-        .address   (window_address[63:56]),
-        .write_data(window_mem_write_data[511:448]),
+        .enable    (window_port_enable[7]),
+        .write     (window_port_write[7]),
+        .address   (window_port_address[63:56]),
+        .write_data(window_port_write_data[511:448]),
         .read_data (window_mem_read_data[511:448])
     );
 
