@@ -17,6 +17,7 @@ module coder_tb;
     logic         code_start;
     logic [39:0]  group_table_base;
     logic [15:0]  group_count;
+    logic [39:6]  table_image_base;
     logic         code_done;
     logic         stat_slots_full;
     logic         stat_token;
@@ -43,6 +44,17 @@ module coder_tb;
     logic [127:0] wr0_data;
     logic [15:0]  wr0_strb;
     logic         axi_error;
+
+    logic          image_owner;
+    logic [15:0]   image_enable;
+    logic          image_write;
+    logic [7:0]    image_address;
+    logic [127:0]  image_write_data;
+    logic [1023:0] image_read_data;
+    logic [1:0]    offset_enable;
+    logic          offset_write;
+    logic [7:0]    offset_address;
+    logic [127:0]  offset_read_data;
 
     logic         m_axi_awvalid, m_axi_awready;
     logic [39:0]  m_axi_awaddr;
@@ -71,14 +83,46 @@ module coder_tb;
     );
 
     ans_coder u_coder (
-        .core_clk, .reset, .scan_en(1'b0), .code_start, .group_table_base, .group_count,
+        .core_clk, .reset, .scan_en(1'b0), .code_start, .group_table_base, .group_count, .table_image_base,
         .code_done, .stat_slots_full, .stat_token,
         .fw_table_req, .fw_table_write, .fw_table_index, .fw_table_wdata, .fw_table_ack, .fw_table_rdata,
+        .image_owner, .image_enable, .image_write, .image_address, .image_write_data, .image_read_data,
+        .offset_enable, .offset_write, .offset_address, .offset_read_data,
         .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_beats,
         .rd_data_valid, .rd_data, .rd_data_last, .rd_error,
         .wr1_req_valid, .wr1_req_ready, .wr1_req_addr, .wr1_req_beats,
         .wr1_data_valid, .wr1_data_ready, .wr1_data, .wr1_strb, .wr1_done, .wr1_error
     );
+
+    // The window, chain and head macros of the first pass, which hold the
+    // table image in the second
+    for (genvar m = 0; m < 16; m++) begin : g_image_mem
+        sram_256x64 u_image_mem (
+            .clk       (core_clk),
+            .enable    (image_enable[m]),
+            .write     (image_enable[m] & image_write),
+            .address   (image_address),
+            .write_data(image_write_data[(m % 2) * 64 +: 64]),
+            .read_data (image_read_data[64 * m +: 64])
+        );
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_offset_mem
+        sram_256x64 u_offset_mem (
+            .clk       (core_clk),
+            .enable    (offset_enable[h]),
+            .write     (offset_enable[h] & offset_write),
+            .address   (offset_address),
+            .write_data(image_write_data[64 * h +: 64]),
+            .read_data (offset_read_data[64 * h +: 64])
+        );
+    end
+
+    // Every macro access of the coder comes while it owns the macros
+    always @(posedge core_clk) begin
+        if (ready && !image_owner && (image_enable != '0 || offset_enable != '0 || image_address != '0 || offset_address != '0))
+            fail("macro access or address outside the second pass");
+    end
 
     axi_master u_master (
         .core_clk, .reset, .core_rst_n, .ready,
@@ -429,6 +473,62 @@ module coder_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Alias tables, built as a JPEG XL decoder builds them
+
+    int alias_cutoff [0:7][0:63];
+    int alias_symbol [0:7][0:63];
+    int alias_offset [0:7][0:63];
+
+    function automatic void build_alias(input int cluster);
+        int underfull [$];
+        int overfull [$];
+        int total;
+        int single;
+        total = 0;
+        single = -1;
+        for (int i = 0; i < 64; i++) begin
+            alias_cutoff[cluster][i] = int'(table_entries[64 * cluster + i][12:0]);
+            alias_symbol[cluster][i] = i;
+            alias_offset[cluster][i] = 0;
+            total += alias_cutoff[cluster][i];
+            if (alias_cutoff[cluster][i] == 4096) single = i;
+        end
+        if (total != 4096) return;
+        if (single >= 0) begin
+            for (int i = 0; i < 64; i++) begin
+                alias_cutoff[cluster][i] = 0;
+                alias_symbol[cluster][i] = single;
+                alias_offset[cluster][i] = 64 * i;
+            end
+            return;
+        end
+        for (int i = 0; i < 64; i++) begin
+            if (alias_cutoff[cluster][i] < 64) underfull.push_back(i);
+            else if (alias_cutoff[cluster][i] > 64) overfull.push_back(i);
+        end
+        while (overfull.size() > 0) begin
+            int over;
+            int under;
+            over = overfull.pop_back();
+            under = underfull.pop_back();
+            alias_cutoff[cluster][over] -= 64 - alias_cutoff[cluster][under];
+            alias_symbol[cluster][under] = over;
+            alias_offset[cluster][under] = alias_cutoff[cluster][over];
+            if (alias_cutoff[cluster][over] < 64) underfull.push_back(over);
+            else if (alias_cutoff[cluster][over] > 64) overfull.push_back(over);
+        end
+        for (int i = 0; i < 64; i++) begin
+            if (alias_cutoff[cluster][i] == 64) begin
+                alias_cutoff[cluster][i] = 0;
+                alias_symbol[cluster][i] = i;
+                alias_offset[cluster][i] = 0;
+            end else begin
+                alias_offset[cluster][i] -= alias_cutoff[cluster][i];
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
     // Stream decoder
 
     function automatic int read_bits(inout longint position, input int count);
@@ -466,7 +566,7 @@ module coder_tb;
         state = longint'(read_bits(position, 32)) & 64'hFFFF_FFFF;
         for (int i = 0; i < token_count; i++) begin
             logic [31:0] record;
-            int token, nbits, raw, cluster, slot, found, frequency, start;
+            int token, nbits, raw, cluster, slot, found, frequency, offset;
             longint record_address;
             record_address = spill + 4 * i;
             record = memory[word_index(record_address)][32 * int'((record_address >>> 2) & 3) +: 32];
@@ -475,24 +575,19 @@ module coder_tb;
             raw = int'(record[13:0]);
             cluster = int'(record[26:24]);
             slot = int'(state & 4095);
-            found = -1;
-            frequency = 0;
-            start = 0;
-            for (int t = 0; t < 64; t++) begin
-                int f, c;
-                f = int'(table_entries[64 * cluster + t][12:0]);
-                c = int'(table_entries[64 * cluster + t][27:16]);
-                if (found < 0 && f != 0 && c <= slot && slot < c + f) begin
-                    found = t;
-                    frequency = f;
-                    start = c;
-                end
+            if (slot % 64 < alias_cutoff[cluster][slot / 64]) begin
+                found = slot / 64;
+                offset = slot % 64;
+            end else begin
+                found = alias_symbol[cluster][slot / 64];
+                offset = alias_offset[cluster][slot / 64] + slot % 64;
             end
+            frequency = int'(table_entries[64 * cluster + found][12:0]);
             if (found != token) begin
                 fail($sformatf("group %0d token %0d decodes to %0d, expected %0d", group, i, found, token));
                 return;
             end
-            state = longint'(frequency) * (state >>> 12) + longint'(slot - start);
+            state = longint'(frequency) * (state >>> 12) + longint'(offset);
             if (state < 65536) state = (state << 16) | longint'(read_bits(position, 16));
             if (read_bits(position, nbits) != raw) begin
                 fail($sformatf("group %0d token %0d raw bits differ", group, i));
@@ -605,6 +700,7 @@ module coder_tb;
             expected_file = "/memory.hex";
             group_table_base = params[2][39:0];
             group_count = params[3][15:0];
+            table_image_base = params[8][39:6];
             token_total = int'(params[5]);
             errors_expected = 0;
         end else begin
@@ -612,10 +708,12 @@ module coder_tb;
             expected_file = "/memory_expected.hex";
             group_table_base = params[1][39:0];
             group_count = params[2][15:0];
+            table_image_base = params[6][39:6];
             token_total = int'(params[3]);
             errors_expected = int'(params[4]);
         end
         entry_base = longint'({group_table_base[39:5], 5'd0});
+        for (int c = 0; c < 8; c++) build_alias(c);
         groups = int'(group_count);
         load_memory();
         $readmemh({case_dir, expected_file}, expected);
@@ -669,7 +767,7 @@ module coder_tb;
 
         // run again on the original image to check that nothing is left over
         load_memory();
-        for (int i = WORDS - 4096; i < WORDS; i++) expected[i] = '0;
+        for (int i = WORDS - 4096; i < WORDS; i++) expected[i] = memory[i];
         client0_block = 0;
         client0_active = client0_traffic != 0;
         run_pass(2);

@@ -8,14 +8,12 @@ import sys
 
 MEMORY_BASE = 0xA5_4000_0000
 MEMORY_SIZE = 1 << 20
+IMAGE_OFFSET = 0x70000
 INITIAL_STATE = 0x130000
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
-try:
-    import aalst_model
-except ImportError:
-    aalst_model = None
+import aalst_model
 
 
 class CaseError(Exception):
@@ -81,7 +79,15 @@ def table_entry(table, cluster, token):
 
 # Streams
 
-def encode(records, table):
+def image_slot(image, cluster, start, remainder):
+    """Slot from the inverse map and the bucket offset, as the coder forms it"""
+    entry = image[4096 * cluster + start + remainder]
+    bucket = entry & 0x3F
+    offset = int.from_bytes(image[0x8000 + 128 * cluster + 2 * bucket:0x8000 + 128 * cluster + 2 * bucket + 2], "little")
+    low = (remainder - (offset if entry & 0x40 else 0)) & 0x3F
+    return (bucket << 6) | low
+
+def encode(records, table, image):
     x = INITIAL_STATE
     pieces = []
     for record in reversed(records):
@@ -91,7 +97,7 @@ def encode(records, table):
         if (x >> 20) >= f:
             pieces.append((x & 0xFFFF, 16))
             x >>= 16
-        x = ((x // f) << 12) + (x % f) + c
+        x = ((x // f) << 12) + image_slot(image, cluster, c, x % f)
     pieces.append((x, 32))
     accumulator = 0
     width = 0
@@ -103,6 +109,8 @@ def encode(records, table):
 
 
 def decode(stream, records, table):
+    aliases = [aalst_model.alias_table(aalst_model.cluster_frequencies(table, c)) if any(aalst_model.cluster_frequencies(table, c)) else None
+               for c in range(8)]
     value = int.from_bytes(stream, "little")
     position = 0
 
@@ -115,17 +123,11 @@ def decode(stream, records, table):
     x = read(32)
     for record in records:
         token, nbits, raw, cluster = split_record(record)
-        slot = x & 0xFFF
-        found = None
-        for t in range(64):
-            f, c = table_entry(table, cluster, t)
-            if f and c <= slot < c + f:
-                found = t
-                break
+        found, offset = aalst_model.alias_lookup(aliases[cluster], x & 0xFFF)
         if found != token:
             raise CaseError("decoded token %s, expected %d" % (found, token))
         f, c = table_entry(table, cluster, token)
-        x = f * (x >> 12) + slot - c
+        x = f * (x >> 12) + offset
         if x < (1 << 16):
             x = (x << 16) | read(16)
         if read(nbits) != raw:
@@ -189,15 +191,19 @@ def build_case(folder, seed, counts, raw_style="random", errors=0, expected_toke
             padded = records + [0] * (-len(records) % 16)
             initial.write(spill, b"".join(r.to_bytes(4, "little") for r in padded))
             spill += 4 * len(padded)
-    if spill - MEMORY_BASE > MEMORY_SIZE // 2:
+    if spill - MEMORY_BASE > IMAGE_OFFSET:
         raise CaseError("records do not fit")
 
+    # write the table image as firmware does
+    image = aalst_model.build_image(table)
+    image_base = MEMORY_BASE + IMAGE_OFFSET
+    initial.write(image_base, image)
+
     # place each stream below its end, with a marked gap under its start
-    streams = [encode(records, table) for records in groups]
-    if aalst_model is not None:
-        for records, stream in zip(groups, streams):
-            if aalst_model.ans_encode(records, table, slot_order="cumulative") != stream:
-                raise CaseError("local encoder differs from the reference model")
+    streams = [encode(records, table, image) for records in groups]
+    for records, stream in zip(groups, streams):
+        if aalst_model.ans_encode(records, table, image) != stream:
+            raise CaseError("local encoder differs from the reference model")
     for records, stream in zip(groups, streams):
         decode(stream, records, table)
     ends = []
@@ -233,7 +239,7 @@ def build_case(folder, seed, counts, raw_style="random", errors=0, expected_toke
         for entry in table:
             handle.write("%08x\n" % entry)
     total = sum(counts)
-    params = [MEMORY_BASE, table_base, len(groups), total, errors, seed, 0, 0]
+    params = [MEMORY_BASE, table_base, len(groups), total, errors, seed, image_base, 0]
     with open(os.path.join(folder, "params.hex"), "w") as handle:
         handle.write("// %s\n" % header)
         for value in params:
@@ -246,10 +252,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("output", help="folder that receives one subfolder per case")
     args = parser.parse_args()
-    if aalst_model is None:
-        print("reference model not found: streams come from the local encoder alone")
-    else:
-        print("streams checked against the reference model's encoder")
+    print("streams checked against the reference model's encoder, in alias order")
     rng = random.Random(7)
     cases = {
         "none": dict(seed=1, counts=[]),
