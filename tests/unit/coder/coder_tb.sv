@@ -145,6 +145,7 @@ module coder_tb;
 
     string case_dir;
     int latency;
+    int write_latency;
     int stall_percent;
     int write_stall_percent;
     int order_mode;
@@ -298,7 +299,7 @@ module coder_tb;
                 if (code != 2'b00) error_responses++;
                 write_total++;
                 outstanding_writes++;
-                responses.push_back('{cycle + longint'(latency / 2), code});
+                responses.push_back('{cycle + longint'(write_latency), code});
             end
 
             // drive the next cycle
@@ -673,6 +674,7 @@ module coder_tb;
         error_pulses = 0;
         if (!$value$plusargs("case=%s", case_dir)) case_dir = "build/coder/cases/mixed";
         if (!$value$plusargs("latency=%d", latency)) latency = 20;
+        if (!$value$plusargs("wlatency=%d", write_latency)) write_latency = latency / 2;
         if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("wstall=%d", write_stall_percent)) write_stall_percent = stall_percent;
@@ -686,8 +688,8 @@ module coder_tb;
         client0_requests = 0;
         client0_responses = 0;
         void'($urandom(seed));
-        $display("case %s, latency %0d, stall %0d%%, write stall %0d%%, order %0d, client 0 %0d, reset at %0d",
-                 case_dir, latency, stall_percent, write_stall_percent, order_mode, client0_traffic, reset_at);
+        $display("case %s, latency %0d, write latency %0d, stall %0d%%, write stall %0d%%, order %0d, client 0 %0d, reset at %0d",
+                 case_dir, latency, write_latency, stall_percent, write_stall_percent, order_mode, client0_traffic, reset_at);
 
         for (int i = 0; i < WORDS; i++) expected[i] = '0;
         // read a case of this testbench, or one of the reference model after its first pass
