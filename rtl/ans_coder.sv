@@ -1026,8 +1026,7 @@ module ans_coder (
 
     // Find the slot from the inverse map and the bucket offset
 
-    logic [15:0] map_macro;
-    logic [7:0]  map_byte;
+    logic [15:0][7:0] map_select;
     logic        map_read;
     logic        map_done;
     logic [6:0]  map_value;
@@ -1104,24 +1103,22 @@ module ans_coder (
     assign image_write = image_pending;
 
     always_ff @(posedge pipeline_clk) begin
-        map_macro <= 16'd1 << div_index[6:3];
-        map_byte <= 8'd1 << div_index[2:0];
+        map_select <= 128'd1 << div_index[6:0];
         m_quotient <= div_quotient[11];
         m_remainder <= div_remainder[11];
         m_cluster <= div_cluster[11];
         m_close <= div_close[11];
     end
 
-    // Select the byte with AND-OR terms of the registered one-hot selects
+    // Select the byte with AND-OR terms of a registered one-hot select, one
+    // select bit a byte, so that each macro's terms can be placed at that
+    // macro and no select register drives the whole die
     always_comb begin
         map_value = '0;
         for (int m = 0; m < 16; m++) begin
-            logic [6:0] macro_byte;
-            macro_byte = '0;
             for (int b = 0; b < 8; b++) begin
-                macro_byte = macro_byte | ({7{map_byte[b]}} & image_read_data[64 * m + 8 * b +: 7]);
+                map_value = map_value | ({7{map_select[m][b]}} & image_read_data[64 * m + 8 * b +: 7]);
             end
-            map_value = map_value | ({7{map_macro[m]}} & macro_byte);
         end
     end
 
