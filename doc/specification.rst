@@ -671,6 +671,14 @@ u_table_mem0, u_table_mem1    token lookup during a pass, firmware read or
                               merge write between passes
 ============================  ====================================================
 
+The second pass's requests join the first pass's at each window, chain and
+head macro through an OR of enable, write and address. The coder holds its
+terms at 0 outside its pass, and the first pass's units are idle in the
+second, so no select enters the chain-step loop. The write data are
+selected by the coder's registered pass flag, since no loop runs through
+them. The inverse-map and offset reads tap the macro outputs beside the
+first pass's read paths, and the coder registers what it selects.
+
 Ingress
 ~~~~~~~
 
@@ -1079,14 +1087,16 @@ A second pass starts with the table load. The coder reads the table image
 in 4-beat bursts and writes each beat into its macros (see section ANS
 tables and the second pass). Meanwhile it reads the entries of groups 0 to
 7 and the top three record pairs of each, which go to slots 0 to 7 ahead of
-their takes. Its own reads go first and are few (8 two-beat entry reads and
-at most 24 record reads), so the load takes about 2,112 + 40 cycles plus
-the read latency of one burst, whatever the pass's size. Image bursts take
+their takes, and the two entries staged behind them. Its own reads go first
+and are few (10 two-beat entry reads and at most 24 record reads), so the
+load takes about 2,112 + 40 cycles plus the read latency of one burst,
+whatever the pass's size. Image bursts take
 entries in the coder's queue of 16 read tags, so up to 64 beats are in
 flight, which keeps the channel busy at read latencies up to about 60
-cycles. The image base is taken from ``TABLE_IMAGE`` at ``START_CODE``. When the last
-image beat is written, every slot that has an entry takes its group in the
-same cycle. The load is the cost of keeping the alias tables in firmware.
+cycles. The image base is taken from ``TABLE_IMAGE`` at ``START_CODE``. The slots take their entries during the load
+and request their records, but no token is issued and ``stat_slots_full``
+stays 0 until the last image beat is written, so every slot that has an
+entry starts its group in the same cycle. The load is the cost of keeping the alias tables in firmware.
 Building them in the coder instead would cost a sequential alias builder
 and a fill of 32 KB through byte merges, estimated at a few thousand cells,
 which the block's cell count does not leave.
@@ -1134,14 +1144,14 @@ the same slot's next token is 8 cycles later.
 =====  ============================================  ===========================
 Cycle  Token n                                       Token n + 1 of the slot
 =====  ============================================  ===========================
--3     issue, record from the cell                   
--2     ANS table read (bank cluster[2])              
--1     table entry out, renormalization test         
-       against q(n - 1)[19:8]                        
+-4     issue, record from the cell                   
+-3     ANS table read (bank cluster[2])              
+-2     table entry out and registered                
+-1     renormalization test against q(n - 1)[19:8]   
 0-3    divide stages D1 to D4, two quotient bits     
        a stage, dividend bits of q(n - 1)           
-4-8    D5 to D9, dividend bits of slot(n - 1)        issue (5), table read (6),
-                                                     entry and test against
+4-8    D5 to D9, dividend bits of slot(n - 1)        issue (4), table read (5),
+                                                     entry (6), test against
                                                      q(n)[19:8] (7), D1 (8)
 9      D10: last two quotient bits, remainder r      D2
        and index k = c + r registered together
@@ -1165,8 +1175,20 @@ register and its data are registered in the next cycle, so no path runs
 from one macro to another. The loop has no spare cycle: the bucket is used
 in the cycle after it is registered, and so is the low half of the slot.
 
-Each cycle therefore holds exactly one inverse-map read (the token in its
-cycle 10) and one offset read (the token in its cycle 12). The inverse-map
+The token is issued four cycles before D1, one cycle earlier than the
+loop needs, and its table entry is registered before the renormalization
+test. No path then runs from the table macro into the compare and the
+divisor multiples, as in the coder before the alias mapping, and the test
+still takes q(n - 1)[19:8] in the previous token's cycle 7.
+
+The inverse-map byte is selected by one registered select bit for each
+byte of the sixteen macros, so that no select register drives the whole
+die.
+
+Each cycle therefore holds at most one inverse-map read (the token in its
+cycle 10) and one offset read (the token in its cycle 12). A turn without
+a token makes neither, and the offset is read only when the upper bit is
+1, since the slot uses it only then. The inverse-map
 read goes to one of the sixteen window and chain macros and the offset read
 to one head macro, so two reads never meet on a macro and no arbitration is
 needed. The two reads of one token are two cycles apart.
@@ -1179,15 +1201,22 @@ slot's held bits in cycle 12, and every whole 32-bit chunk becomes a
 single-beat write with four strobes, downward from the end address. Each
 slot's held bits, chunk address and group index rotate in a ring of eight
 registers in step with the turns, so the bit merge, the chunk address
-count-down and a take always find their slot at a fixed position.
+count-down and the close always find their slot at a fixed position. A
+take does not write the ring. A group's first token starts its bit merge
+from the slot's queued fields, which every take fills, into an idle slot
+as well as behind a busy one.
 
 Takes and closes
 ~~~~~~~~~~~~~~~~
 
-A token that ends its group carries the close itself. In its cycle 12 the
-slot's held bits, chunk address and group index go to the closer, and in
-its cycle 15 the final state follows from the slot stage. The slot's next
-turn, in the last token's cycle 5, issues the queued group's first token
+A token that ends its group carries the close itself. Its bits are merged
+in its cycle 12 and its chunk address is counted down in cycle 13. In its
+cycle 15, when the final state is whole in the slot stage, the closer takes
+the state together with the slot's held bits, chunk address and group
+index, which are then three places along the ring. One capture point
+keeps the state and the stream fields of a close together. The slot's
+next turn, in the last token's cycle 4, issues the queued group's first
+token
 when its first record pair has arrived. That token starts from 0x130000
 and does not depend on the closing state, and its bit merge in the last
 token's cycle 20 starts from the queued fields. The take of a group thus
