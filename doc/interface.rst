@@ -162,7 +162,8 @@ Register behaviour:
 * ``PASS_CYCLES`` is cleared by an accepted start command and counts every
   cycle after it up to and including the cycle in which the pass ends (the
   last response of the first pass, or of the second). It does not include
-  the histogram's drain before ``PARSE_DONE``.
+  the histogram's drain before ``PARSE_DONE``. For a second pass it
+  includes the table load, which ``CODE_FULL_CYCLES`` leaves out.
 * ``CODE_FULL_CYCLES`` and ``CODE_FULL_TOKENS`` are cleared by an accepted
   ``START_CODE``. Both are 0 after a pass of fewer than eight groups.
 * ``TOKEN_TOTAL`` is cleared by ``START_PARSE`` and counts the token records
@@ -237,8 +238,41 @@ Access rules and conflicts
   as they are. An image beat with an error is written into its macros as
   it arrived, and the load goes on, so the streams of that pass are
   undefined when ``AXI_ERROR`` is set.
+* An error on a group-table entry read of the second pass leaves the coder
+  with the data as they arrived. An entry read as zeros in both beats is
+  coded as an empty group with end address 0, so its state is written at
+  0xFF_FFFF_FFFC and its beat-1 entry at the group's own entry. A token count that the error made
+  nonzero reads records from whatever address the entry holds, and a large
+  count keeps ``BUSY`` at 1 until a core reset.
 * A write of ``COMMAND`` with both bits set starts nothing and sets
   ``COMMAND_ERROR``.
+
+Memory latency
+--------------
+
+The second pass keeps one token a cycle while the read latency (address
+handshake to first data beat) is at most 24 core cycles and the write
+latency (last data beat to response) at most 32 core cycles. Beyond that,
+its 16 read tags and 16 outstanding single-beat writes set the rate:
+
+=====================  ==================  ==========================
+Read latency (cycles)  Write latency        Tokens a cycle
+=====================  ==================  ==========================
+24                     12                  0.995 (workload)
+32                     16                  0.816 (workload)
+40                     20                  0.677 (workload)
+60                     30                  0.477 (workload)
+8                      40                  0.992 (32 groups of 300 to
+                                           700 random tokens)
+8                      48                  0.944 (same)
+=====================  ==================  ==========================
+
+The write bound depends on the stream bits a token, and the random case,
+with up to 14 raw bits a token and 0.6 stream words a token, is the
+tighter one. The table load reads 64 beats ahead, so it runs at the rate of
+the read channel up to a read latency of about 60 cycles. The figures come
+from the coder unit testbench (``tests/unit/coder``, ``+latency`` and
+``+wlatency``, no stalls) at commit 872789c.
 
 Resets
 ------
