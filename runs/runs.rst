@@ -166,3 +166,14 @@ area column.
      - n/a
      - 30 DRC markers in 160 of 800 windows
      - 13-second-whole-signoff
+   * - 872789c
+     - placed
+     - 3
+     - 132,636 / n/a
+     - 34,339 (synthesis)
+     - -241.9 / -140.5
+     - +174.9
+     - +29.7
+     - n/a
+     - n/a
+     - 17-alias-coder
