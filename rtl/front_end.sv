@@ -45,7 +45,7 @@ module front_end #(
     logic [47:0]   ring_count;
     logic [15:0]   ring_last;
     logic [207:0]  ring_offset;
-    logic [351:0]  ring_hash;
+    logic [415:0]  ring_pair;
     logic [13:0]   write_word;
     logic          group_valid;
     logic [31:0]   group_length;
@@ -58,7 +58,7 @@ module front_end #(
     logic [21:0]   alloc_hash;
     logic [1:0]    alloc_has_hash;
     logic [7:0]    alloc_left;
-    logic [25:0]   alloc_limit;
+    logic [25:0]   alloc_origin;
     logic [1:0]    capture_valid;
     logic [2*INDEX_BITS-1:0] capture_index;
     logic [31:0]   capture_start;
@@ -76,8 +76,9 @@ module front_end #(
     logic [21:0]            dispatch_hash;
     logic [31:0]            dispatch_start;
     logic [25:0]            dispatch_limit;
+    logic [25:0]            dispatch_origin;
     logic [7:0]             dispatch_left;
-    logic [383:0]           dispatch_symbols;
+    logic [415:0]           dispatch_symbols;
     logic [2*CONTEXTS-1:0]  symbols_target;
     logic [CONTEXTS-1:0]    context_dispatch;
     logic [CONTEXTS-1:0]    context_symbols_valid;
@@ -85,8 +86,9 @@ module front_end #(
     logic [CONTEXTS*11-1:0] context_hash;
     logic [CONTEXTS*16-1:0] context_start;
     logic [CONTEXTS*13-1:0] context_limit;
+    logic [CONTEXTS*13-1:0] context_origin;
     logic [CONTEXTS*4-1:0]  context_left;
-    logic [CONTEXTS*192-1:0] context_symbols;
+    logic [CONTEXTS*208-1:0] context_symbols;
     logic                   restart_valid;
     logic [10:0]            restart_hash;
     logic [15:0]            restart_position;
@@ -96,6 +98,7 @@ module front_end #(
     logic [CONTEXTS*4-1:0]  result_length;
     logic [CONTEXTS*13-1:0] result_distance;
     logic [CONTEXTS*4-1:0]  result_count;
+    logic [CONTEXTS-1:0]    result_earlier;
     logic [CONTEXTS-1:0]    result_accept;
 
     // chain words
@@ -161,7 +164,7 @@ module front_end #(
         .ring_count        (ring_count),
         .ring_last         (ring_last),
         .ring_offset       (ring_offset),
-        .ring_hash         (ring_hash),
+        .ring_pair         (ring_pair),
         .write_word        (write_word),
         .group_valid       (group_valid),
         .group_length      (group_length),
@@ -174,7 +177,7 @@ module front_end #(
         .core_clk      (core_clk),
         .reset         (reset),
         .parse_start   (parse_start),
-        .ring_hash     (ring_hash),
+        .ring_pair     (ring_pair),
         .ring_count    (ring_count),
         .ring_last     (ring_last),
         .ring_offset   (ring_offset),
@@ -186,7 +189,7 @@ module front_end #(
         .alloc_hash    (alloc_hash),
         .alloc_has_hash(alloc_has_hash),
         .alloc_left    (alloc_left),
-        .alloc_limit   (alloc_limit)
+        .alloc_origin  (alloc_origin)
     );
 
     head_table #(
@@ -233,6 +236,7 @@ module front_end #(
         .clearing         (clearing),
         .parse_busy       (parse_busy),
         .ring_data        (ring_data),
+        .ring_last        (ring_last),
         .write_word       (write_word),
         .group_valid      (group_valid),
         .group_length     (group_length),
@@ -244,7 +248,7 @@ module front_end #(
         .alloc_hash       (alloc_hash),
         .alloc_has_hash   (alloc_has_hash),
         .alloc_left       (alloc_left),
-        .alloc_limit      (alloc_limit),
+        .alloc_origin     (alloc_origin),
         .capture_valid    (capture_valid),
         .capture_index    (capture_index),
         .capture_start    (capture_start),
@@ -261,6 +265,7 @@ module front_end #(
         .dispatch_hash    (dispatch_hash),
         .dispatch_start   (dispatch_start),
         .dispatch_limit   (dispatch_limit),
+        .dispatch_origin  (dispatch_origin),
         .dispatch_left    (dispatch_left),
         .dispatch_symbols (dispatch_symbols),
         .restart_valid    (restart_valid),
@@ -272,6 +277,7 @@ module front_end #(
         .result_length    (result_length),
         .result_distance  (result_distance),
         .result_count     (result_count),
+        .result_earlier   (result_earlier),
         .result_accept    (result_accept),
         .assembly_valid   (assembly_valid),
         .assembly_word    (assembly_word),
@@ -303,9 +309,10 @@ module front_end #(
             context_hash[x * 11 +: 11]     = dispatch_hash[bus * 11 +: 11];
             context_start[x * 16 +: 16]    = dispatch_start[bus * 16 +: 16];
             context_limit[x * 13 +: 13]    = dispatch_limit[bus * 13 +: 13];
+            context_origin[x * 13 +: 13]   = dispatch_origin[bus * 13 +: 13];
             context_left[x * 4 +: 4]       = dispatch_left[bus * 4 +: 4];
             context_symbols_valid[x]        = symbols_target[x] || symbols_target[CONTEXTS + x];
-            context_symbols[x * 192 +: 192] = dispatch_symbols[symbols_target[CONTEXTS + x] * 192 +: 192];
+            context_symbols[x * 208 +: 208] = dispatch_symbols[symbols_target[CONTEXTS + x] * 208 +: 208];
         end
     end
 
@@ -324,9 +331,10 @@ module front_end #(
             .dispatch_hash    (context_hash[WALKS * 11 * l +: WALKS * 11]),
             .dispatch_start   (context_start[WALKS * 16 * l +: WALKS * 16]),
             .dispatch_limit   (context_limit[WALKS * 13 * l +: WALKS * 13]),
+            .dispatch_origin  (context_origin[WALKS * 13 * l +: WALKS * 13]),
             .dispatch_left    (context_left[WALKS * 4 * l +: WALKS * 4]),
             .symbols_valid    (context_symbols_valid[WALKS * l +: WALKS]),
-            .dispatch_symbols (context_symbols[WALKS * 192 * l +: WALKS * 192]),
+            .dispatch_symbols (context_symbols[WALKS * 208 * l +: WALKS * 208]),
             .restart_valid    (restart_valid),
             .restart_hash     (restart_hash),
             .restart_position (restart_position),
@@ -352,6 +360,7 @@ module front_end #(
             .result_length    (result_length[WALKS * 4 * l +: WALKS * 4]),
             .result_distance  (result_distance[WALKS * 13 * l +: WALKS * 13]),
             .result_count     (result_count[WALKS * 4 * l +: WALKS * 4]),
+            .result_earlier   (result_earlier[WALKS * l +: WALKS]),
             .result_accept    (result_accept[WALKS * l +: WALKS])
         );
     end

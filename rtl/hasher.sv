@@ -1,4 +1,4 @@
-// Even-position hasher and search allocation, two positions a cycle
+// Pair allocation, two pairs a cycle
 
 module hasher #(
     parameter int SEARCHES = 16
@@ -7,7 +7,7 @@ module hasher #(
     input  logic          reset,
     input  logic          parse_start,
 
-    input  logic [351:0]  ring_hash,
+    input  logic [415:0]  ring_pair,
     input  logic [47:0]   ring_count,
     input  logic [15:0]   ring_last,
     input  logic [207:0]  ring_offset,
@@ -20,7 +20,7 @@ module hasher #(
     output logic [21:0]   alloc_hash,
     output logic [1:0]    alloc_has_hash,
     output logic [7:0]    alloc_left,
-    output logic [25:0]   alloc_limit
+    output logic [25:0]   alloc_origin
 );
 
     logic [15:0] next_position;
@@ -30,7 +30,8 @@ module hasher #(
     logic [1:0]  known;
     logic [3:0]  left     [0:1];
     logic [10:0] hash     [0:1];
-    logic [12:0] limit    [0:1];
+    logic [12:0] origin   [0:1];
+    logic [1:0]  searched;
     logic [1:0]  take;
     logic [1:0]  pending;
     logic [1:0]  stale;
@@ -53,7 +54,9 @@ module hasher #(
     logic [3:0]  start_left  [0:1][0:1];
     logic [10:0] start_hash  [0:1][0:1];
     logic [15:0] start_after [0:1];
-    logic [12:0] start_limit [0:1][0:1];
+    logic [12:0] start_origin [0:1][0:1];
+    logic [15:0] start_pick  [0:1][0:1];
+    logic [1:0]  start_valid [0:1];
 
     for (genvar b = 0; b < 2; b++) begin : gen_branch
         for (genvar s = 0; s < 2; s++) begin : gen_slot
@@ -70,7 +73,17 @@ module hasher #(
             // difference are enough.
             assign unwritten      = write_word[5:0] - start[b][s][7:2];
 
-            // find the residuals left in the group, up to twelve
+            // find the residuals left in the group from the searched position, up to twelve
+            // A pair is known once the words through its position + 11 are written, or
+            // its group's tlast word, which also means that its selection is written.
+            logic [12:0] pair_fields;
+            logic [15:0] pick;
+
+            assign pair_fields       = ring_pair[start[b][s][5:2] * 26 + 13 * start[b][s][1] +: 13];
+            assign pick              = {start[b][s][15:1], pair_fields[11]};
+            assign start_pick[b][s]  = pick;
+            assign start_valid[b][s] = pair_fields[12];
+
             always_comb begin
                 logic        decided;
                 logic [13:0] word;
@@ -82,18 +95,18 @@ module hasher #(
                 for (int k = 0; k < 4; k++) begin
                     word  = start[b][s][15:2] + 14'(k);
                     count = ring_count[word[3:0] * 3 +: 3];
-                    reach = 5'(4 * k) + {2'd0, count} - {3'd0, start[b][s][1], 1'b0};
+                    reach = 5'(4 * k) + {2'd0, count} - {3'd0, pick[1:0]};
                     if (!decided) begin
                         if ($signed(unwritten - 6'(k)) <= 6'sd0) begin
                             decided = 1'b1;
                         end else if (ring_last[word[3:0]]) begin
                             decided           = 1'b1;
                             start_known[b][s] = 1'b1;
-                            if (5'(4 * k) + {2'd0, count} <= {3'd0, start[b][s][1], 1'b0})
+                            if (5'(4 * k) + {2'd0, count} <= {3'd0, pick[1:0]})
                                 start_left[b][s] = 4'd0;
                             else if (reach < 5'd12)
                                 start_left[b][s] = reach[3:0];
-                        end else if (5'(4 * k + 4) - {3'd0, start[b][s][1], 1'b0} >= 5'd12) begin
+                        end else if (5'(4 * k + 4) - {3'd0, pick[1:0]} >= 5'd12) begin
                             decided           = 1'b1;
                             start_known[b][s] = 1'b1;
                         end
@@ -101,11 +114,16 @@ module hasher #(
                 end
             end
 
-            // take the hash that ingress made for the position
-            assign start_hash[b][s] = ring_hash[start[b][s][5:1] * 11 +: 11];
+            assign start_hash[b][s] = pair_fields[10:0];
 
-            assign offset            = ring_offset[start[b][s][5:2] * 13 +: 13];
-            assign start_limit[b][s] = (offset == 13'd8128) ? 13'd8128 : offset + {11'd0, start[b][s][1], 1'b0};
+            // the group offset of the searched position, capped at 8,129
+            assign offset = ring_offset[start[b][s][5:2] * 13 +: 13];
+            always_comb begin
+                if (offset >= 13'd8128)
+                    start_origin[b][s] = (offset == 13'd8128 && pick[1:0] == 2'd0) ? 13'd8128 : 13'd8129;
+                else
+                    start_origin[b][s] = offset + {11'd0, pick[1:0]};
+            end
         end
     end
 
@@ -115,10 +133,13 @@ module hasher #(
         assign known[s]    = start_known[behind][s];
         assign left[s]     = start_left[behind][s];
         assign hash[s]     = start_hash[behind][s];
-        assign limit[s]    = start_limit[behind][s];
+        assign origin[s]   = start_origin[behind][s];
+        // A pair whose searched position the parse has passed is kept without its search,
+        // so that the selector still sees the other position of the pair.
+        assign searched[s] = start_valid[behind][s] && !(s == 0 && (behind || gap == 16'd0) && resolved[0] && !start_pick[behind][s][0]);
         assign in_range[s] = behind || (16'(gap + 16'(2 * s)) < 16'(2 * SEARCHES));
 
-        assign stale[s]       = 16'(alloc_position[s * 16 +: 16] - resolved_even) >= 16'h8000;
+        assign stale[s]       = 16'({alloc_position[s * 16 + 1 +: 15], 1'b0} - resolved_even) >= 16'h8000;
         assign alloc_valid[s] = pending[s] && !stale[s];
     end
 
@@ -143,11 +164,11 @@ module hasher #(
     always_ff @(posedge core_clk) begin
         for (int s = 0; s < 2; s++) begin
             if (take[s]) begin
-                alloc_position[s * 16 +: 16] <= position[s];
+                alloc_position[s * 16 +: 16] <= start_pick[behind][s];
                 alloc_hash[s * 11 +: 11]     <= hash[s];
-                alloc_has_hash[s]            <= (left[s] >= 4'd4);
+                alloc_has_hash[s]            <= searched[s] && (left[s] >= 4'd4);
                 alloc_left[s * 4 +: 4]       <= left[s];
-                alloc_limit[s * 13 +: 13]    <= limit[s];
+                alloc_origin[s * 13 +: 13]   <= origin[s];
             end
         end
     end

@@ -256,10 +256,12 @@ module head_table #(
         end
     end
 
-    // clear all buckets after a start
+    // clear all buckets after a start and after a core reset
+    // The clear after reset keeps the port not ready, and a start during it begins
+    // the clear again from row 0.
     always_ff @(posedge core_clk) begin
         if (reset) begin
-            clearing  <= 1'b0;
+            clearing  <= 1'b1;
             clear_row <= 8'd0;
         end else if (parse_start) begin
             clearing  <= 1'b1;

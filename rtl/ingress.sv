@@ -26,7 +26,7 @@ module ingress (
     output logic [47:0]   ring_count,
     output logic [15:0]   ring_last,
     output logic [207:0]  ring_offset,
-    output logic [351:0]  ring_hash,
+    output logic [415:0]  ring_pair,
     output logic [13:0]   write_word,
 
     output logic          group_valid,
@@ -175,27 +175,72 @@ module ingress (
         end
     end
 
-    // hash the even positions of each word as it is written
-    // The odd pair of a word needs the first two residuals of the next word, so
-    // its hash is written into the previous word's slot. Across a group end that
-    // hash mixes two groups, but such a position has no hash and it is never used.
+    // resolve the pairs of a word
+    // A word's positions 1 to 3 hash residuals of the next word of its group, so
+    // its two pairs are resolved when that word is written, from the previous beat
+    // held here. A tlast word has no next word and is resolved from its own beat.
+    // Each pair gets {valid, select, hash of the searched position}.
+    function automatic logic [15:0] rotl(input logic [15:0] value, input int amount);
+        rotl = (value << amount) | (value >> (16 - amount));
+    endfunction
+
     function automatic logic [10:0] hash_of(input logic [63:0] residuals);
         logic [15:0] mixed;
-        mixed = residuals[15:0] ^ {residuals[26:16], residuals[31:27]}
-                ^ {residuals[37:32], residuals[47:38]} ^ {residuals[48], residuals[63:49]};
+        mixed = residuals[15:0] ^ rotl(residuals[31:16], 5) ^ rotl(residuals[47:32], 10)
+                ^ rotl(residuals[63:48], 15);
         hash_of = mixed[10:0] ^ {6'd0, mixed[15:11]};
     endfunction
 
-    logic [31:0] previous_upper;
-    logic [10:0] even_hash;
-    logic [10:0] odd_hash;
+    function automatic logic [15:0] key_of(input logic [63:0] residuals);
+        key_of = rotl(residuals[15:0], 3) ^ rotl(residuals[31:16], 9) ^ rotl(residuals[47:32], 14)
+                 ^ rotl(residuals[63:48], 4) ^ {8'd0, residuals[63:56]};
+    endfunction
 
-    assign even_hash = hash_of(beat_data);
-    assign odd_hash  = hash_of({beat_data[31:0], previous_upper});
+    logic [63:0]  previous_beat;
+    logic         previous_open;
+    logic         resolve_previous;
+    logic         resolve_own;
+    logic [127:0] joined;
+    logic [10:0]  joined_hash [0:3];
+    logic [15:0]  joined_key  [0:3];
+    logic [2:0]   next_count;
+    logic [25:0]  previous_pairs;
+    logic [25:0]  own_pairs;
+
+    assign joined     = {beat_data, previous_beat};
+    assign next_count = beat_last ? beat_count : 3'd4;
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            joined_hash[k] = hash_of(joined[16 * k +: 64]);
+            joined_key[k]  = key_of(joined[16 * k +: 64]);
+        end
+    end
+
+    // position k of the previous word has a hash when k <= the next word's count
+    always_comb begin
+        logic select_low;
+        logic select_high;
+        select_low  = next_count >= 3'd1 && joined_key[1] < joined_key[0];
+        select_high = next_count >= 3'd3 && joined_key[3] < joined_key[2];
+        previous_pairs[12:0]  = {1'b1, select_low, select_low ? joined_hash[1] : joined_hash[0]};
+        previous_pairs[25:13] = {next_count >= 3'd2, select_high, select_high ? joined_hash[3] : joined_hash[2]};
+        own_pairs             = {13'd0, beat_count == 3'd4, 1'b0, hash_of(beat_data)};
+    end
+
+    assign resolve_previous = skid_pop && previous_open && (beat_count != 3'd0 || beat_last);
+    assign resolve_own      = window_write_valid && beat_last;
+
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start)
+            previous_open <= 1'b0;
+        else if (skid_pop)
+            previous_open <= beat_count != 3'd0 && !beat_last;
+    end
 
     always_ff @(posedge core_clk) begin
         if (window_write_valid)
-            previous_upper <= beat_data[63:32];
+            previous_beat <= beat_data;
     end
 
     // count the beats of the group in three pieces
@@ -221,9 +266,9 @@ module ingress (
         logic [2:0]  word_count;
         logic        word_last;
         logic [12:0] word_offset;
-        logic [10:0] word_even_hash;
-        logic [10:0] word_odd_hash;
-        logic        odd_clk;
+        logic [25:0] word_pairs;
+        logic        pair_clk;
+        logic        own_slot;
 
         clock_gate u_ring_gate (
             .clk      (core_clk),
@@ -232,30 +277,33 @@ module ingress (
             .gated_clk(ring_clk)
         );
 
+        // The offset is capped at 8,129, one above the distance limit, so that the
+        // one-earlier guard d < o stays exact at the cap.
         always_ff @(posedge ring_clk) begin
             word_data   <= beat_data;
             word_count  <= beat_count;
             word_last   <= beat_last;
-            word_offset <= (group_residuals >= 32'd8128) ? 13'd8128 : group_residuals[12:0];
-            word_even_hash <= even_hash;
+            word_offset <= (group_residuals >= 32'd8129) ? 13'd8129 : group_residuals[12:0];
         end
 
-        clock_gate u_odd_gate (
+        assign own_slot = write_word[3:0] == 4'(w);
+
+        clock_gate u_pair_gate (
             .clk      (core_clk),
-            .enable   (window_write_valid && write_word[3:0] == 4'(w + 1)),
+            .enable   ((resolve_own && own_slot) || (resolve_previous && write_word[3:0] == 4'(w + 1))),
             .scan_en  (scan_en),
-            .gated_clk(odd_clk)
+            .gated_clk(pair_clk)
         );
 
-        always_ff @(posedge odd_clk) begin
-            word_odd_hash <= odd_hash;
+        always_ff @(posedge pair_clk) begin
+            word_pairs <= own_slot ? own_pairs : previous_pairs;
         end
 
         assign ring_data[w * 64 +: 64]   = word_data;
         assign ring_count[w * 3 +: 3]    = word_count;
         assign ring_last[w]              = word_last;
         assign ring_offset[w * 13 +: 13] = word_offset;
-        assign ring_hash[w * 22 +: 22]   = {word_odd_hash, word_even_hash};
+        assign ring_pair[w * 26 +: 26]   = word_pairs;
     end
 
     // queue finished group lengths

@@ -14,9 +14,10 @@ module match_lane #(
     input  logic [WALKS*11-1:0]  dispatch_hash,
     input  logic [WALKS*16-1:0]  dispatch_start,
     input  logic [WALKS*13-1:0]  dispatch_limit,
+    input  logic [WALKS*13-1:0]  dispatch_origin,
     input  logic [WALKS*4-1:0]   dispatch_left,
     input  logic [WALKS-1:0]     symbols_valid,
-    input  logic [WALKS*192-1:0] dispatch_symbols,
+    input  logic [WALKS*208-1:0] dispatch_symbols,
 
     input  logic          restart_valid,
     input  logic [10:0]   restart_hash,
@@ -46,6 +47,7 @@ module match_lane #(
     output logic [WALKS*4-1:0]   result_length,
     output logic [WALKS*13-1:0]  result_distance,
     output logic [WALKS*4-1:0]   result_count,
+    output logic [WALKS-1:0]     result_earlier,
     input  logic [WALKS-1:0]     result_accept
 );
 
@@ -99,8 +101,9 @@ module match_lane #(
     logic [15:0]  position  [0:WALKS-1];
     logic [10:0]  hash      [0:WALKS-1];
     logic [12:0]  limit     [0:WALKS-1];
+    logic [12:0]  origin    [0:WALKS-1];
     logic [3:0]   left      [0:WALKS-1];
-    logic [191:0] symbols   [0:WALKS-1];
+    logic [207:0] symbols   [0:WALKS-1];
     logic [15:0]  candidate [0:WALKS-1];
     logic [WALKS-1:0] fresh;
     logic [WALKS-1:0] need_read;
@@ -110,11 +113,13 @@ module match_lane #(
     logic [12:0]  last_distance [0:WALKS-1];
     logic [3:0]   best_length   [0:WALKS-1];
     logic [12:0]  best_distance [0:WALKS-1];
+    logic [WALKS-1:0] best_earlier;
     logic [12:0]  full_distance [0:WALKS-1];
     logic [WALKS-1:0] tree_valid;
     logic [3:0]   tree_length   [0:WALKS-1];
     logic [12:0]  tree_distance [0:WALKS-1];
     logic [2:0]   tree_record   [0:WALKS-1];
+    logic [WALKS-1:0] tree_earlier;
 
     // one record per candidate of the current list, so that the oldest can be dropped
     logic [RECORDS-1:0] record_valid [0:WALKS-1];
@@ -123,6 +128,7 @@ module match_lane #(
     logic [12:0]  record_distance   [0:WALKS-1][0:RECORDS-1];
     logic [3:0]   record_length     [0:WALKS-1][0:RECORDS-1];
     logic         record_accept     [0:WALKS-1][0:RECORDS-1];
+    logic         record_earlier    [0:WALKS-1][0:RECORDS-1];
     logic [2:0]   free_record   [0:WALKS-1];
     logic [2:0]   oldest_record [0:WALKS-1];
     logic [2:0]   drop_record   [0:WALKS-1];
@@ -155,7 +161,8 @@ module match_lane #(
     logic [OPS-1:0] op_live      [0:WALKS-1];
     logic [1:0]     op_last      [0:WALKS-1][0:OPS-1];
     logic [2:0]     op_epoch     [0:WALKS-1][0:OPS-1];
-    logic           op_odd_pair  [0:WALKS-1][0:OPS-1];
+    logic [1:0]     op_align     [0:WALKS-1][0:OPS-1];
+    logic           op_earlier   [0:WALKS-1][0:OPS-1];
     logic [12:0]    op_distance  [0:WALKS-1][0:OPS-1];
     logic [1:0]     op_word      [0:WALKS-1][0:OPS-1];
     logic [3:0]     op_length    [0:WALKS-1][0:OPS-1];
@@ -170,12 +177,13 @@ module match_lane #(
     logic [1:0]     third_slot   [0:WALKS-1];
     logic [1:0]     third_word   [0:WALKS-1];
     logic [3:0]     third_length [0:WALKS-1];
-    logic           third_odd    [0:WALKS-1];
+    logic [1:0]     third_align  [0:WALKS-1];
     logic [63:0]    third_data   [0:WALKS-1];
     logic [3:0]     compare_length [0:WALKS-1];
     logic [WALKS-1:0] compare_more;
     logic [WALKS-1:0] compare_best;
     logic [WALKS-1:0] compare_current;
+    logic [WALKS-1:0] compare_earlier;
 
     // the walk of the acting context
     logic        walk_active;
@@ -222,6 +230,7 @@ module match_lane #(
             logic [12:0] old_dist   [0:2*RECORDS-2];
             logic [2:0]  old_record [0:2*RECORDS-2];
             logic [2:0]  best_record [0:2*RECORDS-2];
+            logic        best_earl  [0:2*RECORDS-2];
             logic found_free;
 
             // leaves
@@ -231,6 +240,7 @@ module match_lane #(
                 best_len[RECORDS - 1 + r]   = record_length[c][r];
                 best_dist[RECORDS - 1 + r]  = record_distance[c][r];
                 best_record[RECORDS - 1 + r] = 3'(r);
+                best_earl[RECORDS - 1 + r]   = record_earlier[c][r];
                 old_valid[RECORDS - 1 + r]  = record_valid[c][r];
                 old_dist[RECORDS - 1 + r]   = record_distance[c][r];
                 old_record[RECORDS - 1 + r] = 3'(r);
@@ -248,6 +258,7 @@ module match_lane #(
                 best_len[n]   = take_right ? best_len[2 * n + 2] : best_len[2 * n + 1];
                 best_dist[n]  = take_right ? best_dist[2 * n + 2] : best_dist[2 * n + 1];
                 best_record[n] = take_right ? best_record[2 * n + 2] : best_record[2 * n + 1];
+                best_earl[n]   = take_right ? best_earl[2 * n + 2] : best_earl[2 * n + 1];
                 take_right = old_valid[2 * n + 2] && (!old_valid[2 * n + 1] || old_dist[2 * n + 2] >= old_dist[2 * n + 1]);
                 old_valid[n]  = old_valid[2 * n + 1] || old_valid[2 * n + 2];
                 old_dist[n]   = take_right ? old_dist[2 * n + 2] : old_dist[2 * n + 1];
@@ -258,6 +269,7 @@ module match_lane #(
             tree_length[c]   = best_len[0];
             tree_distance[c] = best_dist[0];
             tree_record[c]   = best_record[0];
+            tree_earlier[c]  = best_earl[0];
             oldest_record[c] = old_record[0];
 
             free_record[c] = 3'd0;
@@ -350,7 +362,7 @@ module match_lane #(
             chain_word_data = chain_write_data;
         else
             chain_word_data = chain_read_data;
-        chain_entry = chain_word_data[{candidate[reader][1], 5'd0} +: 16];
+        chain_entry = chain_word_data[{candidate[reader][1:0], 4'd0} +: 16];
     end
 
     // step each context
@@ -479,6 +491,7 @@ module match_lane #(
             position[c] <= dispatch_position[c * 16 +: 16];
             hash[c]     <= dispatch_hash[c * 11 +: 11];
             limit[c]    <= dispatch_limit[c * 13 +: 13];
+            origin[c]   <= dispatch_origin[c * 13 +: 13];
             left[c]     <= dispatch_left[c * 4 +: 4];
         end
 
@@ -493,7 +506,7 @@ module match_lane #(
         );
 
         always_ff @(posedge symbols_clk) begin
-            symbols[c] <= dispatch_symbols[c * 192 +: 192];
+            symbols[c] <= dispatch_symbols[c * 208 +: 208];
         end
     end
 
@@ -547,6 +560,7 @@ module match_lane #(
     logic [3:0]       held_length   [0:WALKS-1];
     logic [12:0]      held_distance [0:WALKS-1];
     logic [2:0]       held_record   [0:WALKS-1];
+    logic [WALKS-1:0] held_earlier;
     logic [WALKS-1:0] held_cleared;
     logic [WALKS-1:0] held_dropped;
     logic [2:0]       dropped_record  [0:WALKS-1];
@@ -554,6 +568,7 @@ module match_lane #(
     logic [3:0]       finished_length   [0:WALKS-1];
     logic [12:0]      finished_distance [0:WALKS-1];
     logic [2:0]       finished_record   [0:WALKS-1];
+    logic [WALKS-1:0] finished_earlier;
 
     always_ff @(posedge core_clk) begin
         for (int c = 0; c < WALKS; c++) begin
@@ -561,13 +576,15 @@ module match_lane #(
             held_length[c]       <= tree_length[c];
             held_distance[c]     <= tree_distance[c];
             held_record[c]       <= tree_record[c];
+            held_earlier[c]      <= tree_earlier[c];
             held_cleared[c]      <= !record_open[c];
             held_dropped[c]      <= record_open[c] && restart_hit[c] && restart_prepend[c] && count[c] == 4'd8;
             dropped_record[c]    <= drop_record[c];
-            finished_valid[c]    <= record_finish[c] && compare_length[c] >= 4'd4;
+            finished_valid[c]    <= record_finish[c] && accept(ranked(compare_length[c]), op_distance[c][third_slot[c]]);
             finished_length[c]   <= compare_length[c];
             finished_distance[c] <= op_distance[c][third_slot[c]];
             finished_record[c]   <= op_record[c][third_slot[c]];
+            finished_earlier[c]  <= compare_earlier[c];
         end
     end
 
@@ -587,12 +604,15 @@ module match_lane #(
             if (take_finished) begin
                 best_length[c]   = finished_length[c];
                 best_distance[c] = finished_distance[c];
+                best_earlier[c]  = finished_earlier[c];
             end else if (use_held) begin
                 best_length[c]   = held_length[c];
                 best_distance[c] = held_distance[c];
+                best_earlier[c]  = held_earlier[c];
             end else begin
                 best_length[c]   = 4'd0;
                 best_distance[c] = 13'd0;
+                best_earlier[c]  = 1'b0;
             end
         end
     end
@@ -631,6 +651,7 @@ module match_lane #(
             always_ff @(posedge finish_clk) begin
                 record_length[c][r] <= compare_length[c];
                 record_accept[c][r] <= accept(ranked(compare_length[c]), op_distance[c][third_slot[c]]);
+                record_earlier[c][r] <= compare_earlier[c];
             end
         end
     end
@@ -653,6 +674,7 @@ module match_lane #(
     logic [WALKS-1:0] window_taken;
     logic [WALKS-1:0] push_now;
     logic [13:0]      push_word    [0:WALKS-1];
+    logic [15:0]      push_before  [0:WALKS-1];
 
     always_comb begin
         for (int c = 0; c < WALKS; c++) begin
@@ -709,8 +731,9 @@ module match_lane #(
                 pick_bank[c][g]  = ((g >= 2) && request_slot[c] == slot) ? bank_of(request_word[c] + 14'd1) : op_fetch_bank[c][slot];
             end
 
-            push_now[c]  = acting && int'(actor) == c && (walk_push || prepend_push);
-            push_word[c] = prepend[c] ? prepend_position[c][15:2] : candidate[c][15:2];
+            push_now[c]    = acting && int'(actor) == c && (walk_push || prepend_push);
+            push_before[c] = (prepend[c] ? prepend_position[c] : candidate[c]) - 16'd1;
+            push_word[c]   = push_before[c][15:2];
         end
     end
 
@@ -794,13 +817,15 @@ module match_lane #(
     end
 
     // compare one window word against the searched residuals
+    // An op reads from the word of the residual before its candidate, so the first
+    // word also gives the one-earlier bit, s[c - 1] = s[p - 1] with d < o. At alignment
+    // 0 that word holds nothing else and costs one read more.
     always_comb begin
         for (int c = 0; c < WALKS; c++) begin
             logic        run;
             logic signed [5:0] offset;
             logic [1:0]  slot;
-            logic [287:0] padded;
-            logic [2:0]  pair;
+            logic [319:0] padded;
             logic [63:0] facing;
             logic [3:0]  reached;
             logic        matched;
@@ -810,14 +835,12 @@ module match_lane #(
             reached = third_length[c];
             matched = 1'b1;
 
-            // take the four searched residuals that face the word, by residual pairs
-            padded = {64'd0, symbols[c], 32'd0};
-            pair   = {third_word[c], 1'b0} + 3'(!third_odd[c]);
-            facing = padded[pair * 32 +: 64];
+            // take the four searched residuals that face the word, symbols[0] being s[p - 1]
+            padded = {64'd0, symbols[c], 48'd0};
+            facing = padded[({third_word[c], 2'b11} - {2'd0, third_align[c]}) * 16 +: 64];
 
             for (int q = 0; q < 4; q++) begin
-                offset = $signed({2'b00, third_word[c], 2'b00}) + 6'(q)
-                         - $signed({3'b000, third_odd[c], 1'b0});
+                offset = $signed({2'b00, third_word[c], 2'b00}) + 6'(q) - $signed({3'b000, third_align[c]}) - 6'sd1;
                 if (offset >= $signed({2'b00, third_length[c]}) && offset < $signed({2'b00, left[c]})) begin
                     reached = 4'(offset + 6'sd1);
                     matched = matched && third_data[c][q * 16 +: 16] == facing[q * 16 +: 16];
@@ -833,6 +856,10 @@ module match_lane #(
                                  && record_valid[c][op_record[c][slot]]
                                  && record_generation[c][op_record[c][slot]] == op_generation[c][slot];
             compare_best[c]    = !compare_more[c] && compare_current[c];
+            compare_earlier[c] = (third_word[c] == 2'd0)
+                                 ? third_data[c][third_align[c] * 16 +: 16] == symbols[c][15:0]
+                                   && op_distance[c][slot] < origin[c]
+                                 : op_earlier[c][slot];
         end
     end
 
@@ -858,6 +885,7 @@ module match_lane #(
                     end
                     if (third_valid[c] && third_slot[c] == 2'(o)) begin
                         inflight = inflight - 2'd1;
+                        op_earlier[c][o] <= compare_earlier[c];
                         if (!finished) begin
                             if (compare_more[c]) begin
                                 op_word[c][o]   <= op_word[c][o] + 2'd1;
@@ -905,12 +933,11 @@ module match_lane #(
 
             always_ff @(posedge op_clk) begin
                 op_epoch[c][o]      <= epoch[c];
-                op_odd_pair[c][o]   <= prepend[c] ? prepend_position[c][1] : candidate[c][1];
+                op_align[c][o]      <= push_before[c][1:0];
                 op_distance[c][o]   <= prepend[c] ? context_prepend[c][12:0] : context_distance[c][12:0];
                 op_record[c][o]     <= free_record[c];
                 op_generation[c][o] <= record_generation[c][free_record[c]] + 2'd1;
-                op_last[c][o]       <= 2'(({3'd0, prepend[c] ? prepend_position[c][1] : candidate[c][1], 1'b0}
-                                          + {1'b0, left[c]} - 5'd1) >> 2);
+                op_last[c][o]       <= 2'(({3'd0, push_before[c][1:0]} + {1'b0, left[c]}) >> 2);
             end
         end
     end
@@ -928,7 +955,7 @@ module match_lane #(
                 third_slot[c]   <= second_slot[c];
                 third_word[c]   <= op_word[c][second_slot[c]] + 2'(step);
                 third_length[c] <= step ? compare_length[c] : op_length[c][second_slot[c]];
-                third_odd[c]    <= op_odd_pair[c][second_slot[c]];
+                third_align[c]  <= op_align[c][second_slot[c]];
             end
         end
     end
@@ -946,6 +973,7 @@ module match_lane #(
             result_length[c * 4 +: 4]     = best_length[c];
             result_distance[c * 13 +: 13] = best_distance[c];
             result_count[c * 4 +: 4]      = count[c];
+            result_earlier[c]             = best_earlier[c];
         end
     end
 

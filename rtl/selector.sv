@@ -15,6 +15,7 @@ module selector #(
     output logic                   parse_busy,
 
     input  logic [1023:0]          ring_data,
+    input  logic [15:0]            ring_last,
     input  logic [13:0]            write_word,
     input  logic                   group_valid,
     input  logic [31:0]            group_length,
@@ -27,7 +28,7 @@ module selector #(
     input  logic [21:0]            alloc_hash,
     input  logic [1:0]             alloc_has_hash,
     input  logic [7:0]             alloc_left,
-    input  logic [25:0]            alloc_limit,
+    input  logic [25:0]            alloc_origin,
 
     input  logic [1:0]             capture_valid,
     input  logic [2*INDEX_BITS-1:0] capture_index,
@@ -46,8 +47,9 @@ module selector #(
     output logic [21:0]            dispatch_hash,
     output logic [31:0]            dispatch_start,
     output logic [25:0]            dispatch_limit,
+    output logic [25:0]            dispatch_origin,
     output logic [7:0]             dispatch_left,
-    output logic [383:0]           dispatch_symbols,
+    output logic [415:0]           dispatch_symbols,
     output logic                   restart_valid,
     output logic [10:0]            restart_hash,
     output logic [15:0]            restart_position,
@@ -57,6 +59,7 @@ module selector #(
     input  logic [WALKS*LANES*4-1:0] result_length,
     input  logic [WALKS*LANES*13-1:0] result_distance,
     input  logic [WALKS*LANES*4-1:0] result_count,
+    input  logic [WALKS*LANES-1:0] result_earlier,
     output logic [WALKS*LANES-1:0] result_accept,
 
     output logic                   assembly_valid,
@@ -116,20 +119,12 @@ module selector #(
         word_at = rotated[word];
     endfunction
 
-    // fetch twelve residuals from an even position by whole words
-    function automatic logic [191:0] twelve_at(input logic [1023:0] ring, input logic [15:0] position);
+    // fetch thirteen residuals from a position at any alignment by whole words
+    function automatic logic [207:0] thirteen_at(input logic [1023:0] ring, input logic [5:0] position);
         logic [255:0] words;
         for (int k = 0; k < 4; k++)
             words[k * 64 +: 64] = word_at(ring, position[5:2], k);
-        twelve_at = position[1] ? words[223:32] : words[191:0];
-    endfunction
-
-    // fetch eight residuals from an even position by whole words
-    function automatic logic [127:0] eight_at(input logic [1023:0] ring, input logic [15:0] position);
-        logic [191:0] words;
-        for (int k = 0; k < 3; k++)
-            words[k * 64 +: 64] = word_at(ring, position[5:2], k);
-        eight_at = position[1] ? words[159:32] : words[127:0];
+        thirteen_at = 208'(words >> {position[1:0], 4'd0});
     endfunction
 
     // split the entries at the parse position, the upper part being older
@@ -153,23 +148,33 @@ module selector #(
             index_of = index_of | ({INDEX_BITS{onehot[e]}} & INDEX_BITS'(e));
     endfunction
 
-    // fetch twelve residuals from the even position of a one-hot entry
-    function automatic logic [191:0] twelve_of(input logic [1023:0] ring, input logic [SEARCHES-1:0] onehot);
+    // fetch the thirteen residuals from p - 1 of a one-hot entry
+    function automatic logic [207:0] thirteen_of(input logic [1023:0] ring, input logic [SEARCHES-1:0] onehot,
+                                                 input logic [SEARCHES-1:0] select);
         logic [15:0]  word_pick;
-        logic         odd;
+        logic [1:0]   align;
         logic [255:0] words;
         word_pick = '0;
-        odd       = 1'b0;
+        align     = '0;
         for (int e = 0; e < SEARCHES; e++) begin
-            word_pick[(e / 2) % 16] = word_pick[(e / 2) % 16] | onehot[e];
-            if (e % 2 == 1)
-                odd = odd | onehot[e];
+            int first [0:1];
+            first[0] = (2 * e + 63) % 64;
+            first[1] = 2 * e;
+            for (int b = 0; b < 2; b++) begin
+                word_pick[first[b] / 4] = word_pick[first[b] / 4] | (onehot[e] && select[e] == b[0]);
+                align = align | ({2{onehot[e] && select[e] == b[0]}} & 2'(first[b] % 4));
+            end
         end
         words = '0;
         for (int j = 0; j < 16; j++)
             for (int k = 0; k < 4; k++)
                 words[k * 64 +: 64] = words[k * 64 +: 64] | ({64{word_pick[j]}} & ring[((j + k) % 16) * 64 +: 64]);
-        twelve_of = odd ? words[223:32] : words[191:0];
+        thirteen_of = 208'(words >> {align, 4'd0});
+    endfunction
+
+    // distance limit from the capped group offset
+    function automatic logic [12:0] limit_of(input logic [12:0] origin);
+        limit_of = (origin == 13'd8129) ? 13'd8128 : origin;
     endfunction
 
     // search table
@@ -181,8 +186,11 @@ module selector #(
     logic [3:0]  entry_length   [0:SEARCHES-1];
     logic [12:0] entry_distance [0:SEARCHES-1];
     logic [3:0]  entry_left     [0:SEARCHES-1];
-    logic [12:0] entry_limit    [0:SEARCHES-1];
+    logic [12:0] entry_origin   [0:SEARCHES-1];
     logic [3:0]  entry_count    [0:SEARCHES-1];
+    logic [SEARCHES-1:0] entry_select;
+    logic [SEARCHES-1:0] entry_earlier;
+    logic [SEARCHES-1:0] entry_inserted;
 
     // parse position
     logic [31:0] offset;
@@ -192,16 +200,12 @@ module selector #(
     logic [15:0] pick_position;
     logic [15:0] insert_position;
     logic [15:0] extend_position;
-    logic [INDEX_BITS-1:0] insert_index;
     logic [15:0] current_symbol;
-    logic [191:0] ahead_symbols;
+    logic [207:0] ahead_symbols;
     logic        word_ready;
     logic        group_end;
     logic [INDEX_BITS-1:0] index;
     logic        entry_match;
-    logic        parse_done;
-    logic [3:0]  parse_length;
-    logic [12:0] parse_distance;
 
     // output queue
     logic [39:0] out_entry [0:3];
@@ -247,6 +251,7 @@ module selector #(
     logic [15:0] compare_last;
     logic        extend_finish;
     logic [15:0] extend_prev_symbol;
+    logic        extend_earlier;
     logic [127:0] target_side;
 
     // group bookkeeping
@@ -256,27 +261,32 @@ module selector #(
     // keep only the upper position bits of a search, its index giving the rest
     always_comb begin
         for (int e = 0; e < SEARCHES; e++)
-            entry_position[e] = {entry_block[e], INDEX_BITS'(e), 1'b0};
+            entry_position[e] = {entry_block[e], INDEX_BITS'(e), entry_select[e]};
     end
 
     assign resolved_word  = resolved[15:2];
-    assign current_symbol = lookahead_position[0] ? ahead_symbols[31:16] : ahead_symbols[15:0];
-    assign ahead_symbols  = twelve_at(ring_data, {lookahead_position[15:1], 1'b0});
+    assign ahead_symbols  = thirteen_at(ring_data, lookahead_position[5:0]);
+    assign current_symbol = ahead_symbols[15:0];
     assign word_ready     = (write_word != resolved_word);
     assign group_end      = group_valid && (offset == group_length);
     assign index          = resolved[INDEX_BITS:1];
-    assign insert_index   = insert_position[INDEX_BITS:1];
     assign out_space      = (out_count <= 3'd2);
 
-    // match the search at the parse index by its upper position bits
+    // match the searches of the parse pair and of the next pair by their upper position bits
     // An entry's index is its position bits [INDEX_BITS:1], so the entry at the parse
-    // index holds the parse position when its upper bits are the parse block.
+    // index holds the parse pair when its upper bits are the parse block.
     logic [SEARCHES-1:0]    parse_upper;
     logic [14-INDEX_BITS:0] parse_block;
+    logic [INDEX_BITS-1:0]  next_index;
+    logic [14-INDEX_BITS:0] next_block;
+    logic                   next_match;
 
     assign parse_upper = from_parse(pick_position[INDEX_BITS:1]);
     assign parse_block = resolved[15:INDEX_BITS+1];
+    assign next_index  = index + INDEX_BITS'(1);
+    assign next_block  = (&index) ? parse_block + 1'b1 : parse_block;
     assign entry_match = entry_state[index] != STATE_FREE && entry_block[index] == parse_block;
+    assign next_match  = entry_state[next_index] != STATE_FREE && entry_block[next_index] == next_block;
 
     // tell live searches from the ones just passed by the lowest block bit
     // Dispatch and the near compare pick by this test alone. A search passed more than
@@ -288,53 +298,166 @@ module selector #(
             entry_recent[e] = entry_block[e][0] == (pick_position[INDEX_BITS + 1] ^ !parse_upper[e]);
     end
 
-    // take a result still on its bus for the search at the parse position
+    // read the results of the parse pair and the next pair
+    // A result still on its bus or in the near load is taken from there, so that the
+    // step does not wait for the entry to load it.
     logic [1:0]            bus_valid;
     logic [INDEX_BITS-1:0] bus_entry    [0:1];
     logic [1:0]            bus_block;
     logic [3:0]            bus_length   [0:1];
     logic [12:0]           bus_distance [0:1];
     logic [3:0]            bus_count    [0:1];
+    logic [1:0]            bus_earlier;
     logic [SEARCHES-1:0]   restart_seen;
-    logic [1:0]            bus_parse;
-    logic                  parse_result;
     logic                  near_load;
     logic                  near_count;
     logic                  near_done;
     logic [INDEX_BITS-1:0] near_load_entry;
     logic [3:0]            near_load_length;
     logic [12:0]           near_load_distance;
+    logic                  near_load_earlier;
     logic [15:0]           near_load_span;
     logic [12:0]           near_load_limit;
     logic [3:0]            near_load_best;
-    logic                  near_parse;
+
+    logic [INDEX_BITS-1:0] reader_index    [0:1];
+    logic [1:0]            reader_bit;
+    logic [1:0]            reader_done;
+    logic [3:0]            reader_length   [0:1];
+    logic [12:0]           reader_distance [0:1];
+    logic [1:0]            reader_earlier;
+
+    assign reader_index[0] = index;
+    assign reader_bit[0]   = resolved[INDEX_BITS + 1];
+    assign reader_index[1] = next_index;
+    assign reader_bit[1]   = next_block[0];
 
     always_comb begin
-        for (int k = 0; k < 2; k++)
-            bus_parse[k] = bus_valid[k] && bus_entry[k] == index && bus_block[k] == resolved[INDEX_BITS + 1];
-        parse_result   = (|bus_parse) && entry_state[index] == STATE_WALK && !restart_seen[index];
-        parse_done     = entry_state[index] == STATE_DONE || parse_result;
-        near_parse     = near_load && near_load_entry == index;
-        parse_length   = parse_result ? (bus_parse[1] ? bus_length[1] : bus_length[0])
-                         : near_parse ? near_load_length : entry_length[index];
-        parse_distance = parse_result ? (bus_parse[1] ? bus_distance[1] : bus_distance[0])
-                         : near_parse ? near_load_distance : entry_distance[index];
+        for (int r = 0; r < 2; r++) begin
+            logic [1:0] hit;
+            logic       on_bus;
+            logic       in_near;
+            for (int k = 0; k < 2; k++)
+                hit[k] = bus_valid[k] && bus_entry[k] == reader_index[r] && bus_block[k] == reader_bit[r];
+            on_bus  = (|hit) && entry_state[reader_index[r]] == STATE_WALK && !restart_seen[reader_index[r]];
+            in_near = near_load && near_load_entry == reader_index[r];
+            reader_done[r] = entry_state[reader_index[r]] == STATE_DONE || on_bus;
+            if (on_bus) begin
+                reader_length[r]   = hit[1] ? bus_length[1] : bus_length[0];
+                reader_distance[r] = hit[1] ? bus_distance[1] : bus_distance[0];
+                reader_earlier[r]  = hit[1] ? bus_earlier[1] : bus_earlier[0];
+            end else if (in_near) begin
+                reader_length[r]   = near_load_length;
+                reader_distance[r] = near_load_distance;
+                reader_earlier[r]  = near_load_earlier;
+            end else begin
+                reader_length[r]   = entry_length[reader_index[r]];
+                reader_distance[r] = entry_distance[reader_index[r]];
+                reader_earlier[r]  = entry_earlier[reader_index[r]];
+            end
+        end
     end
 
-    // decide the step at the parse position
-    logic [3:0] step_advance;
-    logic       step_end;
+    // find the searches of the parse position and of the next position
+    // Position i + 1 lies in the parse pair when i is even and in the next pair when i
+    // is odd. A tlast word's last position has no next position in the group.
+    logic                  own_searched;
+    logic                  own_inserted;
+    logic                  own_captured;
+    logic                  own_done;
+    logic [3:0]            own_length;
+    logic [12:0]           own_distance;
+    logic                  next_known;
+    logic                  next_searched;
+    logic                  next_inserted;
+    logic                  next_captured;
+    logic                  next_done;
+    logic [3:0]            next_length;
+    logic [12:0]           next_distance;
+    logic                  next_earlier;
+    logic [INDEX_BITS-1:0] next_entry;
 
     always_comb begin
+        logic next_in_group;
+        next_in_group = !(resolved[1:0] == 2'd3 && ring_last[resolved[5:2]]);
+        own_searched  = entry_state[index] != STATE_NOHASH && entry_select[index] == resolved[0];
+        own_inserted  = entry_inserted[index];
+        own_captured  = entry_state[index] >= STATE_READY;
+        own_done      = reader_done[0];
+        own_length    = reader_length[0];
+        own_distance  = reader_distance[0];
+        if (!resolved[0]) begin
+            next_entry    = index;
+            next_known    = 1'b1;
+            next_searched = entry_state[index] != STATE_NOHASH && entry_select[index];
+            next_done     = reader_done[0];
+            next_length   = reader_length[0];
+            next_distance = reader_distance[0];
+            next_earlier  = reader_earlier[0];
+        end else begin
+            next_entry    = next_index;
+            next_known    = !next_in_group || next_match;
+            next_searched = next_in_group && entry_state[next_index] != STATE_NOHASH && !entry_select[next_index];
+            next_done     = reader_done[1];
+            next_length   = reader_length[1];
+            next_distance = reader_distance[1];
+            next_earlier  = reader_earlier[1];
+        end
+        next_inserted = entry_inserted[next_entry];
+        next_captured = entry_state[next_entry] >= STATE_READY;
+    end
+
+    // insert a searched position once no earlier copy can cover it
+    // The parse position reaching p inserts p, and so does the parse position at p - 1
+    // when p - 1 has no copy of its own search. Inserts follow the committed parse
+    // position, which stands still while an extension runs, so that no position inside
+    // a copy being extended is inserted.
+    logic                  insert_own;
+    logic                  insert_next;
+    logic [INDEX_BITS-1:0] insert_index_now;
+    logic [15:0]           insert_position_now;
+    logic [15:0]           insert_after;
+
+    assign insert_after = insert_position + 16'd1;
+
+    always_comb begin
+        logic open;
+        open        = !extend_active && !clearing && !group_end && word_ready && entry_match;
+        insert_own  = open && own_searched && own_captured && !own_inserted;
+        insert_next = open && !insert_own && next_known && next_searched && next_captured && !next_inserted
+                      && (!own_searched || (own_inserted && own_done && own_length == 4'd0));
+        insert_index_now    = insert_own ? index : next_entry;
+        insert_position_now = insert_own ? insert_position : insert_after;
+    end
+
+    assign step_insert = insert_own || insert_next;
+
+    // decide the step at the parse position
+    // A position without a copy of its own waits for the search at i + 1, which may
+    // start its copy one residual earlier. That result is used only once the parse
+    // position's own insert is an earlier cycle's, which every result then includes.
+    logic [3:0]  step_advance;
+    logic        step_end;
+    logic        step_earlier;
+    logic [12:0] step_distance_pick;
+
+    always_comb begin
+        logic own_copy;
+        logic own_clear;
+        logic next_ready;
         step_take     = 1'b0;
-        step_insert   = 1'b0;
         step_extend   = 1'b0;
         step_end      = 1'b0;
+        step_earlier  = 1'b0;
         step_advance  = 4'd0;
         previous_next = previous;
         out_push      = 1'b0;
         out_word      = 40'd0;
         group_pop     = 1'b0;
+        step_distance_pick = own_distance;
+        own_copy   = own_searched && own_done && own_length != 4'd0;
+        own_clear  = !own_searched || (own_done && own_length == 4'd0);
+        next_ready = next_known && (!next_searched || (next_done && (!own_searched || own_inserted)));
         if (!extend_active && out_space && !clearing) begin
             if (group_end) begin
                 step_take     = 1'b1;
@@ -344,32 +467,36 @@ module selector #(
                 group_pop     = 1'b1;
                 step_advance  = {2'd0, 2'(-resolved[1:0])};
                 previous_next = 16'd0;
-            end else if (word_ready && resolved[0]) begin
-                step_take     = 1'b1;
-                out_push      = 1'b1;
-                out_word      = {KIND_LITERAL, previous, 6'd0, current_symbol};
-                step_advance  = 4'd1;
-                previous_next = current_symbol;
-            end else if (word_ready && entry_match && entry_state[index] == STATE_NOHASH) begin
-                step_take     = 1'b1;
-                out_push      = 1'b1;
-                out_word      = {KIND_LITERAL, previous, 6'd0, current_symbol};
-                step_advance  = 4'd1;
-                previous_next = current_symbol;
-            end else if (word_ready && entry_match && parse_done) begin
-                step_take    = 1'b1;
-                step_insert  = 1'b1;
-                step_advance = (parse_length == 4'd0) ? 4'd1 : parse_length;
-                if (parse_length == 4'd0) begin
+            end else if (word_ready && entry_match && own_copy) begin
+                step_take = 1'b1;
+                if (own_length != 4'd12) begin
+                    step_advance  = own_length;
+                    out_push      = 1'b1;
+                    out_word      = {KIND_COPY, previous, 5'd0, own_length, own_distance};
+                    previous_next = ahead_symbols[(own_length - 4'd1) * 16 +: 16];
+                end else begin
+                    step_advance = 4'd12;
+                    step_extend  = 1'b1;
+                end
+            end else if (word_ready && entry_match && own_clear && next_ready) begin
+                step_take = 1'b1;
+                if (next_searched && next_length != 4'd0 && next_earlier) begin
+                    step_earlier       = 1'b1;
+                    step_distance_pick = next_distance;
+                    if (next_length != 4'd12) begin
+                        step_advance  = next_length + 4'd1;
+                        out_push      = 1'b1;
+                        out_word      = {KIND_COPY, previous, 5'd0, next_length + 4'd1, next_distance};
+                        previous_next = ahead_symbols[next_length * 16 +: 16];
+                    end else begin
+                        step_advance = 4'd13;
+                        step_extend  = 1'b1;
+                    end
+                end else begin
+                    step_advance  = 4'd1;
                     out_push      = 1'b1;
                     out_word      = {KIND_LITERAL, previous, 6'd0, current_symbol};
                     previous_next = current_symbol;
-                end else if (parse_length != 4'd12) begin
-                    out_push      = 1'b1;
-                    out_word      = {KIND_COPY, previous, 5'd0, parse_length, parse_distance};
-                    previous_next = ahead_symbols[(parse_length - 4'd1) * 16 +: 16];
-                end else begin
-                    step_extend = 1'b1;
                 end
             end
         end
@@ -401,8 +528,8 @@ module selector #(
     end
 
     assign commit_valid    = step_insert;
-    assign commit_index    = insert_index;
-    assign commit_position = insert_position;
+    assign commit_index    = insert_index_now;
+    assign commit_position = insert_position_now;
 
     // advance the parse position
     // The other units take their own copies of it, one a lane, and so do the lookahead
@@ -466,12 +593,16 @@ module selector #(
     end
 
     // compare the distances of the next cycle
-    // The first word's lookahead word lies (resolved[1:0] + 12 + 2 * distance[1]) / 4
-    // words past the parse word.
+    // With r the parse position's alignment plus one for a copy started one earlier, the
+    // first word's last lookahead word lies (r + 15 - ((r - distance) mod 4)) / 4 words
+    // past the parse word.
+    logic [2:0] start_align;
+
     always_comb begin
+        start_align   = 3'(insert_position[1:0]) + 3'(step_earlier);
         written_ahead = write_word - extend_position[15:2];
         issue_ahead   = issue_target - extend_position[15:2];
-        start_ahead   = 14'((5'(insert_position[1:0]) + {2'd3, parse_distance[1], 1'b0}) >> 2);
+        start_ahead   = 14'((5'(start_align) + 5'd15 - 5'(2'(start_align[1:0] - step_distance_pick[1:0]))) >> 2);
     end
 
     always_ff @(posedge core_clk) begin
@@ -493,8 +624,9 @@ module selector #(
 
     // compare up to two source words against the lookahead
     // Source words are compared once each and in order, so only the first one holds
-    // residuals that the copy of twelve already covers. The compare therefore masks below
-    // 12 rather than below the parse position, and its result is applied a cycle later.
+    // residuals that the copy of twelve already covers, or of thirteen for a copy started
+    // one earlier. The compare therefore masks below that length rather than below the
+    // parse position, and its result is applied a cycle later.
     logic        check_valid;
     logic        check_tag;
     logic [15:0] check_target;
@@ -519,7 +651,7 @@ module selector #(
         last   = 16'd0;
         for (int q = 0; q < 8; q++) begin
             relative = third_base + 16'(q);
-            if (third_valid[q / 4] && relative >= 16'd12 && relative < {7'd0, extend_limit}) begin
+            if (third_valid[q / 4] && relative >= 16'(12 + extend_earlier) && relative < {7'd0, extend_limit}) begin
                 if (run && third_data[q * 16 +: 16] == target_side[q * 16 +: 16]) begin
                     any    = 1'b1;
                     length = 9'(relative + 16'd1);
@@ -586,18 +718,21 @@ module selector #(
     end
 
     always_ff @(posedge core_clk) begin
+        logic [15:0] source;
+        logic [15:0] first_source;
+        source       = insert_position - {3'd0, step_distance_pick};
+        first_source = source + 16'd12 + 16'(step_earlier);
         if (step_extend) begin
             extend_start       <= insert_position;
             extend_offset      <= offset;
-            extend_distance    <= parse_distance;
-            extend_source      <= insert_position - {3'd0, parse_distance};
-            extend_issue       <= 14'(16'(insert_position - {3'd0, parse_distance} + 16'd12) >> 2);
-            issue_offset       <= 16'd12 - 16'(2'(insert_position[1:0] - parse_distance[1:0]));
-            // The parse position and every distance are even here, so the first word's last
-            // lookahead word reduces to (resolved + 12 + 2 * distance[1]) / 4.
-            issue_target       <= 14'(16'(insert_position + {14'd3, parse_distance[1], 1'b0}) >> 2);
+            extend_distance    <= step_distance_pick;
+            extend_earlier     <= step_earlier;
+            extend_source      <= source;
+            extend_issue       <= first_source[15:2];
+            issue_offset       <= 16'd12 + 16'(step_earlier) - 16'(first_source[1:0]);
+            issue_target       <= 14'(16'({first_source[15:2], 2'b11} + {3'd0, step_distance_pick}) >> 2);
             extend_prev        <= previous;
-            extend_prev_symbol <= ahead_symbols[191:176];
+            extend_prev_symbol <= step_earlier ? ahead_symbols[207:192] : ahead_symbols[191:176];
         end else begin
             if (select_request[0] && select_grant[0]) begin
                 extend_issue <= extend_issue + ((select_request[1] && select_grant[1]) ? 14'd2 : 14'd1);
@@ -612,7 +747,7 @@ module selector #(
         third_tag   <= second_tag;
         third_word  <= second_word;
         third_base  <= {second_word, 2'b00} - extend_source;
-        target_side <= eight_at(ring_data, {second_word, 2'b00} + {3'd0, extend_distance});
+        target_side <= 128'(thirteen_at(ring_data, 6'({second_word, 2'b00} + {3'd0, extend_distance})));
     end
 
     // queue the steps
@@ -756,8 +891,9 @@ module selector #(
         logic [10:0]  bus_hash_out;
         logic [15:0]  bus_start_out;
         logic [12:0]  bus_limit_out;
+        logic [12:0]  bus_origin_out;
         logic [3:0]   bus_left_out;
-        logic [191:0] bus_symbols_out;
+        logic [207:0] bus_symbols_out;
         logic [INDEX_BITS-1:0] bus_entry;
         logic         symbols_clk;
 
@@ -772,20 +908,20 @@ module selector #(
         logic [15:0] chosen_position;
         logic [10:0] chosen_hash;
         logic [15:0] chosen_start;
-        logic [12:0] chosen_limit;
+        logic [12:0] chosen_origin;
         logic [3:0]  chosen_left;
 
         always_comb begin
             chosen_position = '0;
             chosen_hash           = '0;
             chosen_start          = '0;
-            chosen_limit          = '0;
+            chosen_origin         = '0;
             chosen_left           = '0;
             for (int e = 0; e < SEARCHES; e++) begin
                 chosen_position = chosen_position | ({16{chosen_onehot[k][e]}} & entry_position[e]);
                 chosen_hash           = chosen_hash | ({11{chosen_onehot[k][e]}} & entry_hash[e]);
                 chosen_start          = chosen_start | ({16{chosen_onehot[k][e]}} & entry_start[e]);
-                chosen_limit          = chosen_limit | ({13{chosen_onehot[k][e]}} & entry_limit[e]);
+                chosen_origin         = chosen_origin | ({13{chosen_onehot[k][e]}} & entry_origin[e]);
                 chosen_left           = chosen_left | ({4{chosen_onehot[k][e]}} & entry_left[e]);
             end
         end
@@ -794,7 +930,8 @@ module selector #(
             bus_position_out <= chosen_position;
             bus_hash_out     <= chosen_hash;
             bus_start_out    <= chosen_start;
-            bus_limit_out    <= chosen_limit;
+            bus_limit_out    <= limit_of(chosen_origin);
+            bus_origin_out   <= chosen_origin;
             bus_left_out     <= chosen_left;
             bus_entry        <= chosen_entry[k];
         end
@@ -810,16 +947,19 @@ module selector #(
             .gated_clk(symbols_clk)
         );
 
+        // The residuals run from p - 1, whose word the ring still holds while the parse
+        // position is at or below p - 1, the only case in which the one-earlier bit is read.
         always_ff @(posedge symbols_clk) begin
-            bus_symbols_out <= twelve_at(ring_data, 16'({bus_entry, 1'b0}));
+            bus_symbols_out <= thirteen_at(ring_data, 6'({bus_entry, bus_position_out[0]}) - 6'd1);
         end
 
         assign dispatch_position[k * 16 +: 16]  = bus_position_out;
         assign dispatch_hash[k * 11 +: 11]      = bus_hash_out;
         assign dispatch_start[k * 16 +: 16]     = bus_start_out;
         assign dispatch_limit[k * 13 +: 13]     = bus_limit_out;
+        assign dispatch_origin[k * 13 +: 13]    = bus_origin_out;
         assign dispatch_left[k * 4 +: 4]        = bus_left_out;
-        assign dispatch_symbols[k * 192 +: 192] = bus_symbols_out;
+        assign dispatch_symbols[k * 208 +: 208] = bus_symbols_out;
     end
 
     // broadcast each insert to the walks of the same hash
@@ -834,8 +974,8 @@ module selector #(
 
     always_ff @(posedge core_clk) begin
         if (step_insert) begin
-            restart_hash     <= entry_hash[insert_index];
-            restart_position <= insert_position;
+            restart_hash     <= entry_hash[insert_index_now];
+            restart_position <= insert_position_now;
         end
     end
 
@@ -843,7 +983,11 @@ module selector #(
     // Both sides are still in the lookahead, so a finished search with fewer than eight
     // candidates adds the insert in front of its list here instead of walking again.
     logic [191:0] near_symbols;
-    logic [191:0] near_side;
+    logic [15:0]  near_before;
+    logic [207:0] near_side;
+    logic [12:0]  near_origin;
+    logic [12:0]  near_load_origin;
+    logic         near_load_match;
     logic         near_found;
     logic [INDEX_BITS-1:0] near_entry;
     logic [SEARCHES-1:0]   near_onehot;
@@ -867,8 +1011,10 @@ module selector #(
         .gated_clk(near_clk)
     );
 
+    // keep the insert's residuals and the one before it for the one-earlier bit
     always_ff @(posedge near_clk) begin
-        near_symbols <= ahead_symbols;
+        near_symbols <= insert_own ? ahead_symbols[191:0] : ahead_symbols[207:16];
+        near_before  <= insert_own ? previous : ahead_symbols[15:0];
     end
 
     always_comb begin
@@ -880,21 +1026,22 @@ module selector #(
         near_onehot = (|near_upper) ? lowest(near_upper) : lowest(near_entries);
         near_entry  = index_of(near_onehot);
         near_left     = '0;
-        near_limit    = '0;
+        near_origin   = '0;
         near_best     = '0;
         near_position = '0;
         for (int e = 0; e < SEARCHES; e++) begin
             near_left     = near_left | ({4{near_onehot[e]}} & entry_left[e]);
-            near_limit    = near_limit | ({13{near_onehot[e]}} & entry_limit[e]);
+            near_origin   = near_origin | ({13{near_onehot[e]}} & entry_origin[e]);
             near_best     = near_best | ({4{near_onehot[e]}} & entry_length[e]);
             near_position = near_position | ({16{near_onehot[e]}} & entry_position[e]);
         end
         near_length = 4'd0;
         run = 1'b1;
-        near_side = twelve_of(ring_data, near_onehot);
+        near_limit  = limit_of(near_origin);
+        near_side = thirteen_of(ring_data, near_onehot, entry_select);
         for (int q = 0; q < 12; q++) begin
             if (run && 4'(q) < near_left
-                && near_side[q * 16 +: 16] == near_symbols[q * 16 +: 16])
+                && near_side[(q + 1) * 16 +: 16] == near_symbols[q * 16 +: 16])
                 near_length = 4'(q + 1);
             else
                 run = 1'b0;
@@ -926,12 +1073,15 @@ module selector #(
             near_load_length <= near_length;
             near_load_span   <= near_distance;
             near_load_limit  <= near_limit;
+            near_load_origin <= near_origin;
+            near_load_match  <= near_side[15:0] == near_before;
             near_load_best   <= near_best;
         end
     end
 
     always_comb begin
         near_load_distance = near_load_span[12:0];
+        near_load_earlier  = near_load_match && near_load_span < {3'd0, near_load_origin};
         near_valid         = near_load_span <= {3'd0, near_load_limit};
         near_better        = near_valid && accept(ranked(near_load_length), near_load_distance)
                              && ranked(near_load_length) >= ranked(near_load_best);
@@ -988,6 +1138,8 @@ module selector #(
             logic [3:0]  length;
             logic [12:0] distance;
             logic [3:0]  count;
+            logic        earlier;
+            earlier  = 1'b0;
             position = '0;
             length   = '0;
             distance = '0;
@@ -997,6 +1149,7 @@ module selector #(
                 length   = length | ({4{result_pick[k][x]}} & result_length[x * 4 +: 4]);
                 distance = distance | ({13{result_pick[k][x]}} & result_distance[x * 13 +: 13]);
                 count    = count | ({4{result_pick[k][x]}} & result_count[x * 4 +: 4]);
+                earlier  = earlier | (result_pick[k][x] & result_earlier[x]);
             end
             if (|result_pick[k]) begin
                 bus_entry[k]    <= position[1 +: INDEX_BITS];
@@ -1004,8 +1157,29 @@ module selector #(
                 bus_length[k]   <= length;
                 bus_distance[k] <= distance;
                 bus_count[k]    <= count;
+                bus_earlier[k]  <= earlier;
             end
         end
+    end
+
+    // tell the searches above each possible insert
+    // An insert of p reaches only searches above p. The search of p itself and a
+    // finished search of p - 1 are older, since an insert can now come before the
+    // tokens of its own position and of the one before it.
+    logic [SEARCHES-1:0] above_own;
+    logic [SEARCHES-1:0] above_next;
+    logic [10:0]         insert_hash;
+
+    always_comb begin
+        for (int e = 0; e < SEARCHES; e++) begin
+            logic [15:0] own_gap;
+            logic [15:0] next_gap;
+            own_gap       = entry_position[e] - insert_position;
+            next_gap      = entry_position[e] - insert_after;
+            above_own[e]  = !own_gap[15] && own_gap != 16'd0;
+            above_next[e] = !next_gap[15] && next_gap != 16'd0;
+        end
+        insert_hash = insert_own ? entry_hash[index] : entry_hash[next_entry];
     end
 
     // update the search table
@@ -1018,6 +1192,7 @@ module selector #(
         logic [3:0]  result_len;
         logic [12:0] result_dist;
         logic [3:0]  result_cnt;
+        logic        result_earl;
         logic [1:0]  capture_hit;
         logic [1:0]  dispatch_hit;
         logic        near_hit;
@@ -1037,7 +1212,7 @@ module selector #(
             live_update  = !reset && !parse_start;
             alloc_hit[0] = alloc_take[0] && alloc_position[1 +: INDEX_BITS] == INDEX_BITS'(e);
             alloc_hit[1] = alloc_take[1] && alloc_position[17 +: INDEX_BITS] == INDEX_BITS'(e);
-            restart = step_insert && e != int'(insert_index) && entry_hash[e] == entry_hash[insert_index]
+            restart = step_insert && (insert_own ? above_own[e] : above_next[e]) && entry_hash[e] == insert_hash
                       && entry_state[e] >= STATE_HEAD;
             for (int b = 0; b < 2; b++)
                 bus_hit[b] = bus_valid[b] && bus_entry[b] == INDEX_BITS'(e)
@@ -1046,6 +1221,7 @@ module selector #(
             result_len  = bus_hit[1] ? bus_length[1] : bus_length[0];
             result_dist = bus_hit[1] ? bus_distance[1] : bus_distance[0];
             result_cnt  = bus_hit[1] ? bus_count[1] : bus_count[0];
+            result_earl = bus_hit[1] ? bus_earlier[1] : bus_earlier[0];
             for (int b = 0; b < 2; b++)
                 capture_hit[b] = capture_valid[b] && capture_index[b * INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(e)
                                  && capture_position[b * 16 + INDEX_BITS + 1] == entry_block[e][0]
@@ -1104,15 +1280,25 @@ module selector #(
         always_ff @(posedge alloc_clk) begin
             if (alloc_hit[0]) begin
                 entry_block[e]    <= alloc_position[15:INDEX_BITS+1];
+                entry_select[e]   <= alloc_position[0];
                 entry_hash[e]     <= alloc_hash[10:0];
                 entry_left[e]     <= alloc_left[3:0];
-                entry_limit[e]    <= alloc_limit[12:0];
+                entry_origin[e]   <= alloc_origin[12:0];
             end else begin
                 entry_block[e]    <= alloc_position[31:INDEX_BITS+17];
+                entry_select[e]   <= alloc_position[16];
                 entry_hash[e]     <= alloc_hash[21:11];
                 entry_left[e]     <= alloc_left[7:4];
-                entry_limit[e]    <= alloc_limit[25:13];
+                entry_origin[e]   <= alloc_origin[25:13];
             end
+        end
+
+        // mark the search inserted, at most once
+        always_ff @(posedge core_clk) begin
+            if (reset || parse_start || (|alloc_hit))
+                entry_inserted[e] <= 1'b0;
+            else if (step_insert && insert_index_now == INDEX_BITS'(e))
+                entry_inserted[e] <= 1'b1;
         end
 
         // load the start from the head read or the newest insert
@@ -1125,7 +1311,7 @@ module selector #(
 
         always_ff @(posedge start_clk) begin
             if (restart)
-                entry_start[e] <= insert_position;
+                entry_start[e] <= insert_position_now;
             else if (capture_hit[1])
                 entry_start[e] <= capture_start[31:16];
             else
@@ -1165,9 +1351,11 @@ module selector #(
             if (result_load) begin
                 entry_length[e]   <= result_len;
                 entry_distance[e] <= result_dist;
+                entry_earlier[e]  <= result_earl;
             end else begin
                 entry_length[e]   <= near_load_length;
                 entry_distance[e] <= near_load_distance;
+                entry_earlier[e]  <= near_load_earlier;
             end
         end
     end
@@ -1181,18 +1369,19 @@ module selector #(
             chain_write_valid <= 1'b0;
             if (chain_valid) begin
                 if (assembly_valid && assembly_word == chain_position[15:2]) begin
-                    if (chain_position[1]) begin
-                        assembly_data[47:32] <= chain_value;
-                    end else begin
-                        assembly_data[15:0] <= chain_value;
-                    end
+                    case (chain_position[1:0])
+                        2'd0: assembly_data[15:0]  <= chain_value;
+                        2'd1: assembly_data[31:16] <= chain_value;
+                        2'd2: assembly_data[47:32] <= chain_value;
+                        default: assembly_data[63:48] <= chain_value;
+                    endcase
                 end else begin
                     chain_write_valid <= assembly_valid;
                     chain_write_word  <= assembly_word;
                     chain_write_data  <= assembly_data;
                     assembly_valid    <= 1'b1;
                     assembly_word     <= chain_position[15:2];
-                    assembly_data     <= chain_position[1] ? {16'd0, chain_value, 32'd0} : {48'd0, chain_value};
+                    assembly_data     <= 64'({chain_value} << {chain_position[1:0], 4'd0});
                 end
             end
         end

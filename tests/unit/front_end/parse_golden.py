@@ -4,6 +4,10 @@
 import argparse
 import os
 import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
+import aalst_model  # noqa: E402
 
 
 def rotl16(x, n):
@@ -15,47 +19,16 @@ def hash4(x0, x1, x2, x3):
     return (v & 0x7FF) ^ (v >> 11)
 
 
-def accept(length, distance):
-    return length >= 4
-
-
 def parse_group(s):
-    """Return the parse steps of one group as tuples."""
-    n = len(s)
+    """Return the parse steps of one group as tuples, from the reference model's parse."""
     steps = []
-    inserted = {}
-    i = 0
-    while i < n:
-        prev = s[i - 1] if i > 0 else 0
-        if i % 2 == 1 or i + 3 >= n:
-            steps.append((0, s[i], prev, 0, 0, 0))
-            i += 1
-            continue
-        h = hash4(s[i], s[i + 1], s[i + 2], s[i + 3])
-        chain = inserted.setdefault(h, [])
-        candidates = [j for j in reversed(chain) if i - j <= 8128][:8]
-        best_length = 0
-        best_distance = 0
-        for j in candidates:
-            m = 0
-            while m < 8 and i + m < n and s[i + m] == s[j + m]:
-                m += 1
-            if accept(m, i - j) and m > best_length:
-                best_length = m
-                best_distance = i - j
-        chain.append(i)
-        if best_length == 0:
-            steps.append((0, s[i], prev, 0, 0, 0))
-            i += 1
-            continue
-        length = best_length
-        if length == 8:
-            j = i - best_distance
-            while length < 259 and i + length < n and s[i + length] == s[j + length]:
-                length += 1
-        steps.append((1, 0, prev, length, best_distance, 0))
-        i += length
-    steps.append((2, 0, 0, 0, 0, n))
+    for kind, position, length, distance in aalst_model.parse_group(s):
+        prev = s[position - 1] if position > 0 else 0
+        if kind == "literal":
+            steps.append((0, s[position], prev, 0, 0, 0))
+        else:
+            steps.append((1, 0, prev, length, distance, 0))
+    steps.append((2, 0, 0, 0, 0, len(s)))
     return steps
 
 
