@@ -181,6 +181,9 @@ module head_table #(
     // The sweep works from the parse position of the cycle before, because the
     // live one arrives late. That position is never ahead of the live one, so a
     // bucket is cleared at most one cycle later and every null stays far enough.
+    // Age is taken from the position after it, because a position is inserted as
+    // soon as the parse position reaches the one before it, so a bucket can hold a
+    // position one ahead of the parse position of the cycle before.
     logic [15:0] swept_position;
 
     always_ff @(posedge core_clk) begin
@@ -198,7 +201,7 @@ module head_table #(
         sweep_clean  = sweep_word;
         sweep_change = 1'b0;
         for (int b = 0; b < 4; b++) begin
-            if (16'(swept_position - sweep_word[b * 16 +: 16]) >= 16'h8000) begin
+            if (16'(swept_position + 16'd1 - sweep_word[b * 16 +: 16]) >= 16'h8000) begin
                 sweep_clean[b * 16 +: 16] = null_value;
                 sweep_change = 1'b1;
             end
