@@ -524,6 +524,85 @@ def second_image_groups():
     return [[rng.choice((0, 1, 0xFFFF)) for _ in range(size)] for size in (2048, 1999, 2048)]
 
 
+# Lookahead and extension hazards of the early insert
+
+def inserted_positions(group):
+    searches = []
+    model.parse_group(group, searches)
+    return {p for p, _, inserted in searches if inserted}
+
+
+def extension_group(rng):
+    """Return a group whose copy at 100 reaches the compare limit and ends at 120.
+
+    The pair (112, 113) lies inside the copy while the copy is extended, so its
+    searched position q must not be inserted. Residuals from 160 on repeat those
+    from q, so the search at 160 would find q at distance 160 - q if it were, in
+    place of q - 100 at distance 260 - q.
+    """
+    while True:
+        head = unique_values(rng, 24)
+        group = head + unique_values(rng, 76) + head[:20]
+        group += [(head[20] + 1) & 0xFFFF] + unique_values(rng, 39)
+        q = [p for p in model.searched_positions(group + [0] * 20) if p in (112, 113)]
+        if not q:
+            continue
+        group += group[q[0]:q[0] + 16] + unique_values(rng, 20)
+        steps = {step[1]: step for step in model.parse_group(group)}
+        covering = [step for step in steps.values() if step[0] == "copy" and step[1] <= 100 and step[1] + step[2] == 120]
+        if (covering and covering[0][2] >= 13 and q[0] not in inserted_positions(group)
+                and steps.get(160, ("",))[:2] == ("copy", 160) and steps[160][3] == 260 - q[0]):
+            return group, q[0]
+
+
+def near_group(rng, word):
+    """Return a group with a copy ending at 4a - 1 = word - 1 and a period-2 run from word.
+
+    The search at word + 2 finds the insert at word at distance 2, and its one-earlier
+    bit compares s[word - 1], the last residual of the copy, so the copy at word + 1
+    starts one earlier only if that residual is kept.
+    """
+    while True:
+        x, y = unique_values(rng, 2)
+        source = unique_values(rng, 9) + [y]
+        group = unique_values(rng, 8) + source + unique_values(rng, word - 28) + source
+        group += [x, y] * 6 + unique_values(rng, 80)
+        steps = {step[1]: step for step in model.parse_group(group)}
+        picks = model.searched_positions(group)
+        if (word in picks and word + 2 in picks and word in inserted_positions(group)
+                and steps.get(word, ("",))[0] == "literal"
+                and steps.get(word + 1, ("",))[:2] == ("copy", word + 1)
+                and steps[word + 1][3] == 2
+                and any(kind == "copy" and p + length == word for kind, p, length, _ in steps.values())):
+            return group
+
+
+def lookahead_group(rng):
+    """Return long walks that hold the parse, then repeats that end 9 to 11 past odd picks.
+
+    The first part is a worst-case group, whose searches walk eight candidates, so the
+    lookahead fills while the input stays valid. The repeated block then gives copies
+    whose length depends on the residuals up to p + 11 of searched positions at every
+    alignment.
+    """
+    block = unique_values(rng, 96)
+    repeat = list(block)
+    for k in range(9, 96, 11):
+        repeat[k] = (repeat[k] + 1) & 0xFFFF
+    return worst_groups()[0][:1024] + block + repeat + block
+
+
+def hazard_groups():
+    rng = random.Random(0x71)
+    groups = []
+    extension, q = extension_group(rng)
+    groups.append(extension)
+    for word in (64, 68, 96, 132):
+        groups.append(near_group(rng, word))
+    groups.append(lookahead_group(rng))
+    return groups, q
+
+
 # Case files
 
 def write_lines(path, lines):
@@ -674,6 +753,11 @@ def main():
 
     print("generating second_image")
     write_case(root, "second_image", second_image_groups(), 0x6600000000, (0x1000, 0x100, 0x10000))
+
+    print("generating hazards")
+    groups, q = hazard_groups()
+    print("  hazards: group 0 leaves position %d inside its extended copy uninserted" % q)
+    write_case(root, "hazards", groups, 0x5A00000000, (0x2000, 0x100, 0x10000))
 
     print("generating small")
     write_case(root, "small", small_groups(), 0xFFFFF00000, (0x1000 + 0x2C, 0x20 + 0x14, 0x4000),

@@ -6,7 +6,7 @@ out=${OUT:-build/front_end}
 mkdir -p $out
 lanes=${LANES:-4}
 own="groups tiny repeats random_small mixed collide long worst huge"
-project="align3 distance edges groups odd_rows repeats saturate second_image small sweep workload worst"
+project="align3 distance edges groups hazards odd_rows repeats saturate second_image small sweep workload worst"
 for c in $own; do
     python3 tests/unit/front_end/parse_golden.py $c $out/cases/$c
 done
