@@ -215,9 +215,9 @@ Parse of a group of *n* residuals, with i the parse position starting at 0:
 Rule 2 is the one-earlier start. It also applies when i is itself a searched
 position that found no copy. The guard j >= 1 keeps the copy's source in
 the group: at j = 0 the residual before the candidate belongs to the
-previous group or to a gap slot. The hardware checks it as d < i, with the
-group offset of i + 1 capped at 8,129, because the candidate's distance d
-is at most 8,128.
+previous group or to a gap slot. The hardware checks it as d < o, where o
+is the group offset of i + 1, capped at 8,129. The cap keeps the check
+exact, because the candidate's distance d is at most 8,128.
 
 The group-base rule uses the residual count from the group's first beat,
 which the hardware holds in 32 bits and caps at 8,129, so it is exact for
@@ -551,11 +551,14 @@ Chain reads
 Window reads
    The compare reads the window word that holds a candidate's first
    residual, and the next word only when every residual of the previous
-   word matched. A candidate therefore costs one read when it fails early,
-   two at alignment 0 when four residuals match, and up to three at
-   alignment 1 to 3. An accepted candidate at alignment 0 costs one more
-   read, of the word before it, for the one-earlier start. The copy that
-   commits past eight residuals costs one more
+   word matched, up to the twelve residuals of the compare. The lanes read
+   from the word that holds the residual before the candidate, so that the
+   first word also gives the one-earlier bit. At alignment 1 to 3 that is
+   the candidate's own word, and a candidate costs one read when it fails
+   early and up to four when it matches twelve residuals. At alignment 0
+   it is the word before, which holds no residual of the compare, so every
+   such candidate costs one read more, two when it fails early and up to
+   four. The copy that commits past twelve residuals costs one more
    read for every four residuals of its extension. The eight window banks
    also take one write a beat.
 
@@ -607,6 +610,15 @@ most searches (section Workloads). No budget is full on the workload, so
 the rate is set by latency: the 64-residual lookahead holds at most 32
 searches ahead of the commit, and 2,636 of the 4,074 dispatched searches
 are cancelled by copies after they used walks and window ports.
+
+The RTL of the selection by key measures 1.353 residuals a cycle on the
+workload and 0.799 on the worst case (testbench runs ``workload`` and
+``worst`` in Verilator, run record Selection key), so the sustained goal
+is missed. As with the even-only design, whose RTL gave 1.512 against the
+estimate's 1.71, the RTL reaches about 0.88 of the estimate. Most of the
+loss is the wait of a step for the search at i + 1 while that search is
+still walking, 1,827 cycles of the 6,047 that the front-end unit bench
+counts on the workload.
 
 Structure
 ---------
@@ -714,7 +726,11 @@ one-earlier guard. A pair without a searched position is allocated with
 its valid bit 0, so the selector resolves it at once. The cover test
 compares the searched position, not the pair's even position, with the
 parse position: a pair whose selection is 2k is passed once the parse is
-at 2k + 1.
+at 2k + 1. Such a pair is still allocated, with its valid bit 0, because
+the selector needs its select bit to see that 2k + 1 is not searched.
+A pair is taken only when the words through its searched position + 11,
+or its group's tlast word, are written, so that the residuals that a
+dispatch reads are in the lookahead.
 The two possible starts, the next position and the parse position, are
 both worked out in full, and the compare of the two only selects the
 result. A search whose position a copy has covered meanwhile is dropped.
@@ -754,7 +770,9 @@ the held words of the searches like commits, so a commit never undoes a
 sweep clear. The sweep judges age, urgency and the null value by the parse
 position of the cycle before, which is never ahead of the live one, so a
 bucket is cleared at most one cycle later and every null stays at least
-32,768 positions behind.
+32,768 positions behind. Age is counted from the position after that
+parse position, because the early insert can put a position one ahead of
+it into a bucket, which would otherwise look 65,535 positions old.
 
 Match lanes
 ~~~~~~~~~~~
@@ -777,10 +795,13 @@ at the others. The dispatch carries thirteen residuals of the search, from
 p - 1 to p + 11. Each compare also gives the one-earlier bit: s[c - 1] =
 s[p - 1] and d < o, where o is the search's capped group offset. At
 alignment 1 to 3, s[c - 1] is in the first word read. At alignment 0 the
-lane reads the word before once the first word has matched in full, which
-is exactly when the candidate is accepted by the base rule, and only when
-d < o. The bit travels with the candidate's length and distance and with
-the held best, and it is not part of the ranking.
+compare starts one word earlier, at the word that holds s[c - 1], for
+every candidate. A read of the word before only after the first word has
+matched would need a second issue path behind the compare, whose words
+are read in order with up to two in flight, so the lanes pay one read
+more a candidate at alignment 0 instead (see Throughput derivation). The
+bit travels with the candidate's length and distance and with the held
+best, and it is not part of the ranking.
 
 The context that checks a candidate is chosen from flops, with one late
 term, a restart of the same hash. The chain request therefore leaves out
@@ -881,12 +902,20 @@ search can cover it, before its own token is known: when the parse
 position reaches p, or reaches p - 1 and p - 1 is either not searched or
 its search accepted no candidate. Positions are inserted in order, at most
 one a cycle. Without this early insert, the search at p + 1 would wait for
-the insert of p and p would wait for the result of p + 1. Each cycle
+the insert of p and p would wait for the result of p + 1. The insert of p
+also waits for p's own head read, so that p's search never reads p, and
+the bucket's old value, the chain entry of p, is in p's held word.
+Inserts follow the committed parse position and are held while an
+extension runs, because the parse position then moves inside a copy whose
+positions are never inserted. The result of the search at i + 1 is used
+for the step at i only once the insert of i, when i is searched, was made
+in an earlier cycle, so that the result has seen it. Each cycle
 the selector dispatches the two oldest searches whose start is known to free
 walk contexts and takes up to two finished walk results. A dispatched
-search's twelve residuals follow its other fields one cycle later, read from
-the lookahead by entry index, which is in time because a context compares
-its first window word no earlier than three cycles after the dispatch.
+search's thirteen residuals (p - 1 to p + 11) follow its other fields one
+cycle later, read from the lookahead by entry index, which is in time
+because a context compares its first window word no earlier than three
+cycles after the dispatch.
 Steps leave through a queue of four entries. An entry holds the step kind
 and 38 bits: the previous residual with either the literal or the copy's
 length and distance, or else the group end's count across all 38 bits.
@@ -986,8 +1015,10 @@ longer tells this, so the match compares the full position offset.
   directly from the lookahead (the near compare), one search a cycle, with
   the same accept function. It becomes the best when it is accepted and its
   length is at least the best length. The near compare also makes the
-  one-earlier bit of the insert, from the lookahead residuals at j - 1 and
-  p - 1.
+  one-earlier bit of the insert, from s[j - 1] and the lookahead residual
+  at p - 1. The insert register holds s[j - 1], taken with the insert from
+  the parse position's previous residual or its own residual, because the
+  ring can write the word behind the parse word before the compare.
   The search counts as finished from the compare on. The compare registers
   the matched length and the distance, and the limit test and the choice
   of the best follow in the next cycle. The new length, distance and
