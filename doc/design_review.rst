@@ -162,15 +162,16 @@ Second review
        searched and inserted. Rows of 1,001 residuals that repeat are coded
        as literals.
      - serious
-     - Fixed in the specification and the model, open in the RTL. Each
-       pair searches and inserts the position with the smaller selection
-       key, a second hash independent of the bucket index (specification,
-       sections Hash, Selection and Parse rules).
+     - Fixed in the specification, the model and the RTL. Each pair
+       searches and inserts the position with the smaller selection key,
+       a second hash independent of the bucket index (specification,
+       sections Hash, Selection and Parse rules). The RTL misses the
+       sustained throughput goal (1.353 residuals a cycle against 1.5).
      - ``model/review_cases.py odd-distance`` passes: a repeated
        1,001-residual row is coded 99.9% as copies against 99.9% for
        1,000-residual rows, threshold 98.3%. With ``--selection even``
-       it fails (0.0%). Bench cases ``distance`` and ``odd_rows`` are
-       generated but not yet run
+       it fails (0.0%). The front-end unit bench passes the cases
+       ``distance`` and ``odd_rows``; bench run ``workload`` gives 1.353
    * - 19
      - A copy cut at the group's end after the accept rule can fall below
        four residuals.
@@ -338,3 +339,34 @@ had a second review of their own yet.
      - moderate (four-state simulation only)
      - The returning compare is gated with its valid bit.
      - Own four-state reset check (``make check-four-state-reset``)
+   * - 37
+     - The lookahead ring does not hold every residual that dispatch and the
+       near compare read. A pair picked at the 15th word's offset 3 is
+       dispatched before the words through p + 11 are written, and a near
+       compare a cycle after an insert at 4a reads s[4a - 1] from a slot
+       that the next beat has overwritten, so a copy can be wrong.
+     - serious
+     - The hasher takes a pair only when the words through its searched
+       position + 11, or its group's tlast word, are written. The insert
+       carries s[j - 1] from the parse position's previous or own residual,
+       so the near compare does not read the word behind the parse word.
+     - Case ``hazards`` (groups 1 to 5) in the front-end unit bench; it
+       fails on a mutant that drops the lead of p + 11, but not on one that
+       reads s[j - 1] from the ring, whose timing its groups do not reach
+   * - 38
+     - The early insert fires inside a copy that is still being extended,
+       because the parse position moves while the extension runs, so a
+       later repeat finds a covered position at a nearer distance.
+     - serious
+     - Inserts follow the committed parse position and are held while an
+       extension runs.
+     - Case ``hazards`` (group 0) in the front-end unit bench; it fails
+       on a mutant that inserts during an extension
+   * - 39
+     - With the early insert a bucket can hold a position one ahead of the
+       parse position of the cycle before. The sweep took it for a bucket
+       65,535 positions old and cleared it, so walks lost candidates.
+     - serious
+     - The sweep judges age from the position after that parse position.
+     - Front-end unit bench, 9 of 153 runs failed before the fix (cases
+       small, sweep, second_image, huge), 153 of 153 pass after it

@@ -166,3 +166,14 @@ area column.
      - n/a
      - 30 DRC markers in 160 of 800 windows
      - 13-second-whole-signoff
+   * - ef25735
+     - placed
+     - 3
+     - 139,284 / n/a
+     - 20,089
+     - -285.2 / -282.6
+     - +166.8
+     - +29.6
+     - n/a
+     - n/a
+     - 18-selection-key

@@ -1,0 +1,138 @@
+Selection key in the RTL
+========================
+
+The front end searched only even positions, so no copy at an odd distance
+was found (design review, finding 18). The RTL now searches one position of
+each pair, picked by the selection key, and starts a copy one residual
+earlier where the search at i + 1 allows it. The function follows the
+Aalst-ENC specification, sections Selection, Parse rules, Ingress, Hasher,
+Head table, Match lanes, Selector and Late commits.
+
+Changes by unit
+---------------
+
+=============  ==============================================================
+Unit           Change
+=============  ==============================================================
+ingress        keeps the previous beat, makes four hashes and four keys per
+               word and resolves both pairs of a word when the next word of
+               its group is written (a tlast word from its own beat); each
+               pair stores a valid bit, a select bit and the searched
+               position's hash; the group offset is capped at 8,129
+hasher         allocates pairs, counts the residuals left from the searched
+               position, passes the capped group offset, and keeps a pair
+               whose even pick the parse has passed without its search
+head_table     clears all 512 words after a core reset too; the sweep judges
+               age from the position after the parse position
+match_lane     compares at every alignment from the word of the residual
+               before the candidate, takes 13 residuals from p - 1 and returns
+               the one-earlier bit with the best candidate
+selector       stores the select bit, waits for the search at i + 1, commits
+               copies started one earlier (extension from 13 residuals),
+               inserts early from the committed parse position and never
+               during an extension, sends an insert only to searches above
+               it, and carries s[j - 1] with the insert for the near compare
+bank_xbar      unchanged
+=============  ==============================================================
+
+Two faults were found on the way, both with the front-end unit bench. The
+hasher read the pair fields of a word by the allocation slot rather than by
+position bit 1, so it took the wrong pair's selection. The sweep took a bucket
+that held a position one ahead of the parse position of the cycle before for
+one 65,535 positions old and cleared it, which the early insert makes
+possible. It failed 9 of 153 unit-bench runs, mostly under input stalls, and
+is fixed in eaab030.
+
+Results
+-------
+
+Front-end unit bench (``tests/unit/front_end/run.sh``, LANES = 3) at eaab030:
+153 of 153 runs pass, 21 cases (the own cases and the project cases align3,
+distance, edges, groups, odd_rows, repeats, saturate, second_image, small,
+sweep, workload and worst), each with six stall patterns and bursts, plus
+three passes and a reset in a pass. The golden steps now come from the
+reference model's parse. The new case hazards passes its 7 runs at ef25735.
+
+Throughput, testbench runs ``workload`` and ``worst`` in Verilator at
+ef25735 (bench of the branch, not the one being rewritten):
+
+::
+
+    FIGURE first_pass_symbols_per_cycle 1.3534
+    BENCH FAIL first_pass_symbols_per_cycle 1.3534 is below the goal of 1.50 residuals a cycle
+    FIGURE first_pass_worst_symbols_per_cycle 0.7985
+    worst first pass: 512 histogram counts match
+
+=================================  ============  ============  ======
+Figure                             before        after         goal
+=================================  ============  ============  ======
+first_pass_symbols_per_cycle       1.512         1.353         1.5
+first_pass_worst_symbols_per_cycle 0.681         0.799         0.5
+unit bench workload, no stalls     1.513         1.355
+unit bench worst, no stalls        0.681         0.795
+=================================  ============  ============  ======
+
+The model estimated 1.53, so the RTL reaches 0.88 of the estimate, the same
+share as the even-only design (1.512 against 1.71). The unit bench counts
+6,047 cycles on the workload: 2,488 steps, 876 extension cycles, 828 waits
+for the parse position's own search and 1,827 waits for the search at
+i + 1, which in 1,783 of those cycles is still walking. The early insert and the
+bus and near-load bypasses are in, but no speculation on the result of
+i + 1 was built, so the sustained goal is missed.
+
+The worst run fails on 1,845 words at offset 0xF0000 of the memory window,
+which is the table image that the present bench does not write. Its first
+pass matches the expected memory image otherwise. The workload run stops at
+the throughput check.
+
+Synthesis and placement (``make synth THREADS=4``, ``make report``) at
+ef25735, against the base build of the RTL before the change:
+
+=================================  ============  ============
+Figure                             base          ef25735
+=================================  ============  ============
+cells (synthesis)                  128,259       139,284
+registers                          26,342        27,062
+cell area, synthesis (um2)         33,620        34,995
+worst slack, synthesis (ps)        -591.0        -491.9
+TNS, synthesis (ns)                -558.3        -1,190.4
+placed cell area (um2)             18,714        20,089
+placed core_clk WNS (ps)           -231.3        -285.2
+placed core_clk TNS (ns)           -100.0        -282.6
+placed failing endpoints           1,642         2,451
+placed fab_clk WNS (ps)            +183.3        +166.8
+=================================  ============  ============
+
+::
+
+    Startpoint: u_front_end.u_selector.resolved[4]$_SDFF_PP0_
+    Endpoint: u_front_end.u_selector.entry_state[12][1]$_SDFF_PP0_
+                  -285.2   slack (VIOLATED)
+    Startpoint: u_front_end.u_selector.pick_position[1]$_SDFF_PP0_
+    Endpoint: u_front_end.u_selector.near_load_length[0]$_DFFE_PP_
+                  -273.5   slack (VIOLATED)
+
+By unit, the selector has 991 failing endpoints (worst -285.2 ps, was 598 and
+-231.3), each lane 282 to 403 (worst -260.1, was -181.0), the hasher 66
+(-200.5, none before) and the head table 62 (-128.5, was -27.2). The
+selector's worst path runs from the parse position through the insert
+decision into the restart of every entry. The lanes' worst paths were not
+examined. The chain-step loop keeps its two cycles, but its entry select now
+picks one of four entries by candidate bits [1:0] instead of one of two by
+bit 1. Its placed slack was not checked separately.
+
+Not run or not met
+------------------
+
+* The sustained throughput goal of 1.5 is missed (1.353).
+* Placed timing is worse than the base. No pipelining of the insert
+  decision, the hasher's pair read or the lanes' compare was done.
+* Clock tree, routing, equivalence, the simulator's bench runs
+  (``make sim``) and sign-off were not run. Of the bench only ``workload``
+  and ``worst`` were run, in Verilator.
+* At alignment 0 the lanes read the word before for every candidate, not
+  only for accepted ones (specification, section Match lanes).
+* The hazards case fails on an RTL mutant that inserts during an extension
+  and on one that takes a pair before the words through p + 11 are written.
+  A mutant that reads s[j - 1] from the ring at the near compare passes it,
+  because its groups do not delay a near compare past the ring write.
