@@ -204,6 +204,14 @@ Case              Run         Contents and expected figure
 ``odd_rows``      workload    A 1,001-residual row repeated twice and three times
                               in two groups. The model codes 99.7% and 99.8% of
                               the repeated rows as copies
+``hazards``       stalls      A copy extended over the pair (112, 113), whose
+                              searched position must stay uninserted (a later
+                              repeat of it is coded at distance 148, not 48);
+                              four copies that end at 4a - 1 before a period-2
+                              run, coded with a copy at 4a + 1 of distance 2 that
+                              starts one earlier; and eight-candidate walks
+                              followed by repeats that end 9 to 11 residuals past
+                              searched positions at every alignment
 ``second_image``  stalls      A three-value image of 6,095 residuals to run after
                               another case's second pass without a reset. Its
                               tokens must equal the model's from an empty table
@@ -211,7 +219,10 @@ Case              Run         Contents and expected figure
                               searched positions
 ================  ==========  ====================================================
 
-The figures are printed by ``python3 model/make_cases.py``. Whether
+The figures are printed by ``python3 model/make_cases.py``. The
+front-end unit bench (``tests/unit/front_end/run.sh``) already runs every
+one of these cases against the model's parse under its stall patterns.
+Whether
 ``second_image`` shows stale head data depends on what the second pass
 leaves in the head macros, which was not checked.
 
