@@ -165,15 +165,16 @@ Second review
        searched and inserted. Rows of 1,001 residuals that repeat are coded
        as literals.
      - serious
-     - Fixed in the specification and the model, open in the RTL. Each
-       pair searches and inserts the position with the smaller selection
-       key, a second hash independent of the bucket index (specification,
-       sections Hash, Selection and Parse rules).
+     - Fixed in the specification, the model and the RTL. Each pair
+       searches and inserts the position with the smaller selection key,
+       a second hash independent of the bucket index (specification,
+       sections Hash, Selection and Parse rules). The RTL misses the
+       sustained throughput goal (1.353 residuals a cycle against 1.5).
      - ``model/review_cases.py odd-distance`` passes: a repeated
        1,001-residual row is coded 99.9% as copies against 99.9% for
        1,000-residual rows, threshold 98.3%. With ``--selection even``
-       it fails (0.0%). Bench cases ``distance`` and ``odd_rows`` are
-       generated but not yet run
+       it fails (0.0%). The front-end unit bench passes the cases
+       ``distance`` and ``odd_rows``; bench run ``workload`` gives 1.353
    * - 19
      - A copy cut at the group's end after the accept rule can fall below
        four residuals.
@@ -348,7 +349,8 @@ Review of the changes after freeze
 The two changes after RTL freeze (rows 17 and 18) were reviewed twice. A
 review of the plan found rows 37 to 41. A fresh review of the changed
 specification sections, the interface and rows 23 to 30 worked cases for
-about a quarter of an hour and found rows 42 to 51.
+about a quarter of an hour and found rows 42 to 51. Row 52 was found by
+the front-end unit bench while the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -416,12 +418,14 @@ about a quarter of an hour and found rows 42 to 51.
        compare after an insert at 4a can read s[4a - 1] from a slot that
        the next beat has overwritten.
      - serious
-     - The hasher takes a pair only when the words through p + 11, or the
-       group's last word, are written, and the word behind the parse word
-       is kept while a near compare for an insert in it is pending.
-     - Directed case with the input always valid and the parse held by a
-       long walk, and the overwritten-slot pattern; tokens equal to the
-       model's
+     - The hasher takes a pair only when the words through its searched
+       position + 11, or its group's tlast word, are written. The insert
+       carries s[j - 1] from the parse position's previous or own residual,
+       so the near compare does not read the word behind the parse word.
+     - Case ``hazards`` (groups 1 to 5) in the front-end unit bench and in
+       bench run ``stalls``. It fails on a mutant that drops the lead of
+       p + 11, but not on one that reads s[j - 1] from the ring, whose
+       timing its groups do not reach
    * - 43
      - An insert fires inside a copy that is still being extended. With
        s[100..119] = s[0..19], the parse position moves to 112 while the
@@ -429,9 +433,11 @@ about a quarter of an hour and found rows 42 to 51.
        later repeat finds it at a distance that the parse rules do not
        give.
      - serious
-     - Inserts follow a committed-step position that moves only when a
-       step commits, and wait while an extension runs.
-     - Directed case of the failing case; tokens equal to the model's
+     - Inserts follow the committed parse position and are held while an
+       extension runs.
+     - Case ``hazards`` (group 0) in the front-end unit bench and in bench
+       run ``stalls``. It fails on a mutant that inserts during an
+       extension
    * - 44
      - The coder's record reads and stream writes sustain one token a cycle
        only up to a memory latency of about 20 to 32 cycles. At 60 cycles,
@@ -491,3 +497,11 @@ about a quarter of an hour and found rows 42 to 51.
      - moderate
      - The text is corrected with the RTL's counts.
      - Bench run ``workload``
+   * - 52
+     - With the early insert a bucket can hold a position one ahead of the
+       parse position of the cycle before. The sweep took it for a bucket
+       65,535 positions old and cleared it, so walks lost candidates.
+     - serious
+     - The sweep judges age from the position after that parse position.
+     - Front-end unit bench: 9 of 153 runs failed before the fix (cases
+       small, sweep, second_image, huge), 153 of 153 pass after it

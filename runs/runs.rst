@@ -1,6 +1,5 @@
 Aalst-ENC runs
-==============
-
+=======
 Each row is one run of the flow. Placed rows come from ``make report`` at
 the slow corner with ideal clocks, so their hold figure is the slow-corner
 estimate. Routed rows come from the routed report (``make final``) with
@@ -177,3 +176,14 @@ area column.
      - n/a
      - n/a
      - 17-alias-coder
+   * - ef25735
+     - placed
+     - 3
+     - 139,284 / n/a
+     - 20,089
+     - -285.2 / -282.6
+     - +166.8
+     - +29.6
+     - n/a
+     - n/a
+     - 18-selection-key
