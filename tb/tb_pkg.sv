@@ -6,6 +6,8 @@ package tb_pkg;
   localparam int MEMORY_WORDS = 65536;
   localparam int MAX_BEATS = 32768;
   localparam int MAX_GROUPS = 65536;
+  localparam int IMAGE_BEATS = 2112;
+  localparam int IMAGE_BURSTS = IMAGE_BEATS / 4;
 
   // register map
   localparam logic [31:0] REG_CAPABILITY = 32'h000;
@@ -21,6 +23,8 @@ package tb_pkg;
   localparam logic [31:0] REG_PASS_CYCLES = 32'h028;
   localparam logic [31:0] REG_CODE_FULL_CYCLES = 32'h02C;
   localparam logic [31:0] REG_CODE_FULL_TOKENS = 32'h030;
+  localparam logic [31:0] REG_TABLE_IMAGE_LO = 32'h034;
+  localparam logic [31:0] REG_TABLE_IMAGE_HI = 32'h038;
   localparam logic [31:0] REG_HISTOGRAM = 32'h800;
   localparam logic [31:0] REG_ANS_TABLE = 32'h1000;
 
@@ -62,13 +66,17 @@ package tb_pkg;
   logic [75:0] beats [0:MAX_BEATS-1];
   logic [15:0] hist_expected [0:511];
   logic [15:0] hist_init [0:511];
+  logic [15:0] hist_read [0:511];
   logic [31:0] ans_table [0:511];
+  logic [31:0] table_expected [0:511];
+  logic [127:0] image_expected [0:IMAGE_BEATS-1];
   logic [39:0] stream_end [0:MAX_GROUPS-1];
   logic [127:0] expected_words [0:MEMORY_WORDS-1];
 
   logic [39:0] memory_base;
   logic [39:0] spill_base;
   logic [39:0] group_table_base;
+  logic [39:0] image_base;
   int group_count;
   int beat_count;
   int token_total;
@@ -171,6 +179,7 @@ package tb_pkg;
     token_total = int'(params[5]);
     residual_total = int'(params[6]);
     keep_counts = params[7][0];
+    image_base = params[8][39:0];
     if (beat_count > MAX_BEATS || group_count > MAX_GROUPS)
       fail($sformatf("case %s is larger than the bench arrays", name));
     require_file(case_path("beats.hex"));
@@ -178,7 +187,9 @@ package tb_pkg;
     require_file(case_path("hist.hex"));
     $readmemh(case_path("hist.hex"), hist_expected);
     require_file(case_path("table.hex"));
-    $readmemh(case_path("table.hex"), ans_table);
+    $readmemh(case_path("table.hex"), table_expected);
+    require_file(case_path("table_image.hex"));
+    $readmemh(case_path("table_image.hex"), image_expected);
     if (group_count > 0) begin
       require_file(case_path("stream_end.hex"));
       $readmemh(case_path("stream_end.hex"), stream_end, 0, group_count - 1);
@@ -227,6 +238,15 @@ package tb_pkg;
                      mismatches, memory_base + 40'(first) * 16, expected_words[first],
                      memory_words[first]));
     $display("%s matches the expected memory image", what);
+  endfunction
+
+  // First memory word of the table image, whose base has bits [5:0] taken as 0.
+  function automatic int image_index();
+    int index;
+    index = word_index({image_base[39:6], 6'b0});
+    if (index < 0 || index + IMAGE_BEATS > MEMORY_WORDS)
+      fail($sformatf("table image at %h lies outside the memory", image_base));
+    return index;
   endfunction
 
   // Write each group's stream end address into beat 1 of its group-table entry.
