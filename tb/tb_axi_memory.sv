@@ -74,6 +74,8 @@ module tb_axi_memory (
 
   int write_error_at;
   int read_error_at;
+  logic [39:0] read_error_address;
+  bit read_error_armed;
   int write_bursts;
   int read_bursts;
   int write_errors;
@@ -104,6 +106,7 @@ module tb_axi_memory (
     foreach (stall_left[c]) stall_left[c] = 0;
     write_error_at = -1;
     read_error_at = -1;
+    read_error_armed = 1'b0;
     write_bursts = 0;
     read_bursts = 0;
     write_errors = 0;
@@ -162,6 +165,12 @@ module tb_axi_memory (
   task automatic inject_errors(int write_burst, int read_burst);
     write_error_at = write_burst;
     read_error_at = read_burst;
+  endtask
+
+  // Answer the next read burst at this address with SLVERR.
+  task automatic inject_read_error(logic [39:0] address);
+    read_error_address = address;
+    read_error_armed = 1'b1;
   endtask
 
 
@@ -272,8 +281,9 @@ module tb_axi_memory (
         if (trace)
           $display("cycle %0d: AR %h length %0d", core_cycle, araddr, arlen);
         request.response = check_burst("read", araddr, arlen, arsize, arburst);
-        if (read_bursts == read_error_at) begin
+        if (read_bursts == read_error_at || (read_error_armed && araddr == read_error_address)) begin
           request.response = SLVERR;
+          read_error_armed = read_error_armed && araddr != read_error_address;
           read_errors++;
         end
         read_bursts++;

@@ -188,6 +188,7 @@ package tb_generator_pkg;
     memory_base = {memory_base[39:21], 21'b0} + 40'h20_0000 - 40'h100 - 40'(32 * (groups / 2));
     group_table_base = memory_base + 40'h100 + 40'($urandom_range(31, 0));
     spill_base = memory_base + 40'h1_0000 + 40'($urandom_range(63, 0));
+    image_base = memory_base + 40'hF_0000 + 40'($urandom_range(63, 0));
     keep_counts = 1'b0;
     group_count = groups;
     beat_count = 0;
@@ -257,39 +258,212 @@ package tb_generator_pkg;
     end
   endfunction
 
-  // Build one ANS table a cluster from the counts: every counted token gets at least one slot,
-  // and the most frequent takes up the rounding.
-  function automatic void build_tables(ref logic [15:0] counts [0:511]);
-    for (int c = 0; c < 8; c++) begin
-      int total;
+  // Normalize the counts of each cluster to 4,096 as the model does: every counted token gets
+  // max(1, floor(4096 n / total)), the largest frequency (lowest token on a tie) gives back
+  // any excess one at a time, and the most counted token (lowest on a tie) takes the rest.
+  function automatic void normalize_tables(ref logic [15:0] counts [0:511], ref logic [31:0] tables [0:511]);
+    for (int c = 0; c < clusters; c++) begin
+      longint total;
       int sum;
-      int largest;
+      int biggest;
       int start;
       int frequency [0:63];
       total = 0;
-      foreach (frequency[t]) total += int'(counts[64 * c + t]);
+      for (int t = 0; t < buckets; t++) begin
+        total += longint'(counts[64 * c + t]);
+        tables[64 * c + t] = '0;
+      end
+      if (total == 0)
+        continue;
       sum = 0;
-      largest = 0;
-      foreach (frequency[t]) begin
+      biggest = 0;
+      for (int t = 0; t < buckets; t++) begin
         frequency[t] = 0;
-        if (total == 0) begin
-          frequency[t] = (t == 0) ? 4096 : 0;
-        end else if (counts[64 * c + t] != 0) begin
+        if (counts[64 * c + t] != 0) begin
           frequency[t] = int'(longint'(counts[64 * c + t]) * 4096 / total);
           if (frequency[t] == 0)
             frequency[t] = 1;
         end
         sum += frequency[t];
-        if (frequency[t] > frequency[largest])
-          largest = t;
+        if (counts[64 * c + t] > counts[64 * c + biggest])
+          biggest = t;
       end
-      frequency[largest] += 4096 - sum;
+      while (sum > 4096) begin
+        int largest;
+        largest = 0;
+        for (int t = 1; t < buckets; t++)
+          if (frequency[t] > frequency[largest])
+            largest = t;
+        frequency[largest]--;
+        sum--;
+      end
+      frequency[biggest] += 4096 - sum;
       start = 0;
-      foreach (frequency[t]) begin
-        ans_table[64 * c + t] = {4'b0, 12'(start), 3'b0, 13'(frequency[t])};
+      for (int t = 0; t < buckets; t++)
+        if (frequency[t] != 0) begin
+          tables[64 * c + t] = {4'b0, 12'(start), 3'b0, 13'(frequency[t])};
+          start += frequency[t];
+        end
+    end
+  endfunction
+
+  // Compare the tables with the case's table.hex, giving the first difference.
+  function automatic string tables_error(ref logic [31:0] tables [0:511]);
+    foreach (tables[k])
+      if (tables[k] !== table_expected[k])
+        return $sformatf("case %s: table entry of cluster %0d token %0d is %h from the counts, table.hex gives %h",
+                         case_name, k / 64, k % 64, tables[k], table_expected[k]);
+    return "";
+  endfunction
+
+  // Table image built by firmware from the ANS tables, 16 bytes a word
+  logic [127:0] image_words [0:IMAGE_BEATS-1];
+
+  // Build the inverse maps and offset tables from the alias tables of the frequencies. Every
+  // slot must give a token and an offset inside that token's range, and every index k must
+  // be given by exactly one slot.
+  function automatic string build_image(ref logic [31:0] tables [0:511]);
+    foreach (image_words[n]) image_words[n] = '0;
+    build_aliases(tables);
+    for (int c = 0; c < clusters; c++) begin
+      bit taken [0:4095];
+      bit used;
+      used = 1'b0;
+      for (int t = 0; t < buckets; t++)
+        if (table_frequency(tables, c, t) != 0)
+          used = 1'b1;
+      if (!used)
+        continue;
+      if (!alias_built[c])
+        return $sformatf("cluster %0d: frequencies do not add up to 4,096", c);
+
+      // inverse map
+      foreach (taken[k]) taken[k] = 1'b0;
+      for (int slot = 0; slot < 4096; slot++) begin
+        int token;
+        int offset;
+        int index;
+        int byte_address;
+        bit upper;
+        alias_lookup(c, slot, token, offset);
+        index = table_start(tables, c, token) + offset;
+        if (offset < 0 || offset >= table_frequency(tables, c, token) || index >= 4096 || taken[index])
+          return $sformatf("cluster %0d: slot %0d gives token %0d offset %0d outside its range", c, slot,
+                           token, offset);
+        taken[index] = 1'b1;
+        upper = slot % BUCKET >= alias_cutoff[c][slot / BUCKET];
+        byte_address = 4096 * c + index;
+        image_words[byte_address / 16][8 * (byte_address % 16) +: 8] = {1'b0, upper, 6'(slot / BUCKET)};
+      end
+
+      // offset table
+      for (int i = 0; i < buckets; i++) begin
+        int byte_address;
+        byte_address = 32'h8000 + 128 * c + 2 * i;
+        image_words[byte_address / 16][8 * (byte_address % 16) +: 16] = {4'b0, 12'(alias_offset[c][i])};
+      end
+    end
+    return "";
+  endfunction
+
+  // Compare the image with the case's table_image.hex, giving the first byte that differs.
+  function automatic string image_error();
+    for (int n = 0; n < IMAGE_BEATS; n++)
+      if (image_words[n] !== image_expected[n])
+        for (int b = 0; b < 16; b++)
+          if (image_words[n][8 * b +: 8] !== image_expected[n][8 * b +: 8])
+            return $sformatf("case %s: table image byte %h is %h, table_image.hex gives %h", case_name,
+                             16 * n + b, image_words[n][8 * b +: 8], image_expected[n][8 * b +: 8]);
+    return "";
+  endfunction
+
+  // Write the image into the memory at the image base.
+  function automatic void write_image();
+    int index;
+    index = image_index();
+    for (int n = 0; n < IMAGE_BEATS; n++)
+      memory_words[index + n] = image_words[n];
+  endfunction
+
+  // Firmware's own tables for the alias edge cases. A cluster that counts one token gives it
+  // all 4,096. The first cluster that counts three tokens or more below token 63 gets 1 for its
+  // lowest, exactly 64 for the next, 65 for its highest and 2 for the others, and a token
+  // below the highest takes the rest. Token 63 then is the last underfull bucket and the
+  // highest token the last overfull one, so the highest keeps one slot of its own bucket and
+  // has 64 in bucket 63. Every other cluster gets 64 for each of its 64 tokens.
+  function automatic void edge_tables(ref logic [15:0] counts [0:511], ref logic [31:0] tables [0:511],
+                                      output int mixed_cluster, output int single_cluster,
+                                      output int equal_cluster, output int low, output int exact,
+                                      output int high);
+    mixed_cluster = -1;
+    single_cluster = -1;
+    equal_cluster = -1;
+    for (int c = 0; c < clusters; c++) begin
+      int used [$];
+      int frequency [0:63];
+      int sum;
+      int rest;
+      int start;
+      for (int t = 0; t < buckets; t++) begin
+        frequency[t] = 0;
+        if (counts[64 * c + t] != 0)
+          used.push_back(t);
+      end
+      rest = -1;
+      if (used.size() >= 3 && used[used.size() - 1] != 63 && mixed_cluster < 0)
+        for (int t = 0; t < used[used.size() - 1]; t++)
+          if (t != used[0] && t != used[1] && rest < 0)
+            rest = t;
+
+      // choose the shape
+      if (used.size() == 1) begin
+        frequency[used[0]] = 4096;
+        single_cluster = c;
+      end else if (rest >= 0) begin
+        foreach (used[k]) frequency[used[k]] = 2;
+        low = used[0];
+        exact = used[1];
+        high = used[used.size() - 1];
+        frequency[low] = 1;
+        frequency[exact] = 64;
+        frequency[high] = 65;
+        sum = 0;
+        for (int t = 0; t < buckets; t++) sum += frequency[t];
+        frequency[rest] += 4096 - sum;
+        mixed_cluster = c;
+      end else if (used.size() > 1) begin
+        for (int t = 0; t < buckets; t++) frequency[t] = 64;
+        equal_cluster = c;
+      end
+
+      // cumulative order
+      start = 0;
+      for (int t = 0; t < buckets; t++) begin
+        tables[64 * c + t] = frequency[t] == 0 ? '0 : {4'b0, 12'(start), 3'b0, 13'(frequency[t])};
         start += frequency[t];
       end
     end
+  endfunction
+
+  // See that the alias tables of the edge tables hold each edge case.
+  function automatic string edge_error(int mixed_cluster, int single_cluster, int equal_cluster, int low,
+                                       int exact, int high);
+    if (single_cluster < 0 || mixed_cluster < 0 || equal_cluster < 0)
+      return $sformatf("the counts give no cluster for %s", single_cluster < 0 ? "one token" :
+                       mixed_cluster < 0 ? "frequencies 1, 64 and 65" : "64 equal frequencies");
+    for (int i = 0; i < buckets; i++)
+      if (alias_cutoff[single_cluster][i] != 0 || alias_offset[single_cluster][i] != BUCKET * i ||
+          alias_cutoff[equal_cluster][i] != 0 || alias_symbol[equal_cluster][i] != i ||
+          alias_offset[equal_cluster][i] != 0)
+        return $sformatf("bucket %0d of the one-token or the equal cluster is not filled whole", i);
+    if (alias_cutoff[mixed_cluster][low] != 1)
+      return $sformatf("token %0d of frequency 1 has cutoff %0d", low, alias_cutoff[mixed_cluster][low]);
+    if (alias_cutoff[mixed_cluster][exact] != 0 || alias_symbol[mixed_cluster][exact] != exact)
+      return $sformatf("token %0d of frequency 64 does not fill its own bucket", exact);
+    if (alias_cutoff[mixed_cluster][high] != 1 || alias_symbol[mixed_cluster][63] != high)
+      return $sformatf("token %0d of frequency 65 keeps %0d slots of its own bucket", high,
+                       alias_cutoff[mixed_cluster][high]);
+    return "";
   endfunction
 
   // Give each group room for its stream after the spill area. A token takes at most 30 bits.
@@ -308,17 +482,20 @@ package tb_generator_pkg;
       next += 40'((4 * tokens.size() + 8 + 15) / 16 * 16 + 16 * $urandom_range(2, 0));
       stream_end[g] = next;
     end
-    if (next > memory_base + 40'h10_0000 - 40'h100)
-      fail("the random case does not fit the memory");
+    if (next > {image_base[39:6], 6'b0})
+      fail("the random case's streams reach the table image");
   endfunction
 
-  // Check that nothing was written outside the group table, the records and the streams.
+  // Check that nothing was written outside the group table, the records, the streams and the
+  // table image.
   function automatic void check_untouched();
     bit used [int];
     logic [39:0] table_base;
     logic [39:0] spill;
     table_base = {group_table_base[39:5], 5'b0};
     spill = {spill_base[39:6], 6'b0};
+    for (int n = 0; n < IMAGE_BEATS; n++)
+      used[image_index() + n] = 1'b1;
     for (int g = 0; g < group_count; g++) begin
       logic [31:0] tokens [$];
       logic [127:0] entry1;
@@ -338,9 +515,10 @@ package tb_generator_pkg;
     end
     for (int i = 0; i < MEMORY_WORDS; i++)
       if (!used.exists(i) && memory_words[i] != 0)
-        fail($sformatf("random case: stray write at %h: %h", memory_base + 40'(i) * 16,
+        fail($sformatf("case %s: stray write at %h: %h", case_name, memory_base + 40'(i) * 16,
                        memory_words[i]));
-    $display("random case: no word outside the group table, records and streams was written");
+    $display("case %s: no word outside the group table, records, streams and table image was written",
+             case_name);
   endfunction
 
 endpackage
