@@ -400,6 +400,68 @@ module aalst_enc_tb;
     wait_irq_low(what);
   endtask
 
+  // Image load
+
+  // The second pass reads the image in 528 bursts of four beats in address order and codes
+  // no token before the last beat, so no write of the pass may come before it.
+  logic [39:0] image_window = '0;
+  int image_bursts = 0;
+  int image_beats = 0;
+  longint image_last_beat_cycle = 0;
+  longint code_first_write_cycle = 0;
+  string image_miss;
+  bit read_is_image [$];
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_is_image.delete();
+    end else begin
+      if (m_axi_arvalid && m_axi_arready) begin
+        bit in_image;
+        in_image = m_axi_araddr >= image_window && m_axi_araddr < image_window + 40'(16 * IMAGE_BEATS);
+        if (in_image) begin
+          if (image_miss == "" && (m_axi_araddr != image_window + 40'(64 * image_bursts) || m_axi_arlen != 8'd3))
+            image_miss = $sformatf("image read %0d at %h of %0d beats, expected %h and 4 beats", image_bursts,
+                                   m_axi_araddr, m_axi_arlen + 1, image_window + 40'(64 * image_bursts));
+          image_bursts++;
+        end
+        read_is_image.push_back(in_image);
+      end
+      if (m_axi_rvalid && m_axi_rready && read_is_image.size() > 0) begin
+        if (read_is_image[0]) begin
+          image_beats++;
+          image_last_beat_cycle = core_cycle;
+        end
+        if (m_axi_rlast)
+          void'(read_is_image.pop_front());
+      end
+      if (m_axi_awvalid && m_axi_awready && code_first_write_cycle == 0)
+        code_first_write_cycle = core_cycle;
+    end
+  end
+
+  function automatic void watch_image_load();
+    image_window = {image_base[39:6], 6'b0};
+    image_bursts = 0;
+    image_beats = 0;
+    image_last_beat_cycle = 0;
+    code_first_write_cycle = 0;
+    image_miss = "";
+  endfunction
+
+  task automatic check_image_load(string what);
+    if (image_miss != "")
+      fail({what, ": ", image_miss});
+    if (image_bursts != IMAGE_BURSTS || image_beats != IMAGE_BEATS)
+      fail($sformatf("%s: %0d image bursts and %0d beats read, expected %0d and %0d", what, image_bursts,
+                     image_beats, IMAGE_BURSTS, IMAGE_BEATS));
+    if (code_first_write_cycle != 0 && code_first_write_cycle <= image_last_beat_cycle)
+      fail($sformatf("%s: first write at core cycle %0d, before the last image beat at %0d", what,
+                     code_first_write_cycle, image_last_beat_cycle));
+    $display("%s: table image read in %0d bursts, last beat at core cycle %0d, first write at %0d", what,
+             image_bursts, image_last_beat_cycle, code_first_write_cycle);
+  endtask
+
   // Firmware
 
   task automatic program_case();
@@ -444,6 +506,8 @@ module aalst_enc_tb;
     int reference [0:511];
     read_block(REG_HISTOGRAM, 512, data);
     foreach (data[k])
+      hist_read[k] = data[k][15:0];
+    foreach (data[k])
       if (data[k] !== {16'b0, hist_expected[k]})
         fail($sformatf("%s: histogram count of cluster %0d token %0d reads %h, expected %h", what,
                        k / 64, k % 64, data[k], hist_expected[k]));
@@ -462,11 +526,65 @@ module aalst_enc_tb;
     $display("%s: 512 histogram counts match", what);
   endtask
 
+  // Tables last written to the block. A core reset leaves them undefined.
+  logic [31:0] tables_held [0:511];
+  bit tables_valid = 1'b0;
+
+  always @(posedge core_clk)
+    if (!core_rst_n)
+      tables_valid <= 1'b0;
+
   task automatic write_tables();
     logic [31:0] data [];
     data = new[512];
     foreach (data[k]) data[k] = ans_table[k];
     write_block(REG_ANS_TABLE, data);
+    foreach (data[k]) tables_held[k] = ans_table[k];
+    tables_valid = 1'b1;
+  endtask
+
+  // Firmware leaves tables that the block already holds, which saves 512 register writes
+  // when a case runs again.
+  task automatic update_tables();
+    bit same;
+    same = tables_valid;
+    foreach (ans_table[k])
+      if (tables_held[k] !== ans_table[k])
+        same = 1'b0;
+    if (same)
+      $display("the block holds these tables already");
+    else
+      write_tables();
+  endtask
+
+  task automatic write_image_base(logic [39:0] base);
+    write_register(REG_TABLE_IMAGE_LO, base[31:0]);
+    write_register(REG_TABLE_IMAGE_HI, {24'b0, base[39:32]});
+  endtask
+
+  // Build the ANS tables from the counts read back, then the table image from the tables, and
+  // write both. With compare set, both must equal the case's files.
+  task automatic write_firmware_tables(string what, bit compare);
+    string error;
+    normalize_tables(hist_read, ans_table);
+    if (compare) begin
+      error = tables_error(ans_table);
+      if (error != "")
+        fail({what, ": ", error});
+    end
+    update_tables();
+    error = build_image(ans_table);
+    if (error != "")
+      fail({what, ": ", error});
+    if (compare) begin
+      error = image_error();
+      if (error != "")
+        fail({what, ": ", error});
+    end
+    write_image();
+    write_image_base(image_base);
+    $display("%s: tables normalized from the counts and table image written at %h%s", what,
+             {image_base[39:6], 6'b0}, compare ? ", both equal to the case's" : "");
   endtask
 
   task automatic check_tables(string what);
@@ -535,7 +653,7 @@ module aalst_enc_tb;
 
   task automatic between_passes(string what);
     check_histogram(what);
-    write_tables();
+    write_firmware_tables(what, 1'b1);
     write_stream_ends();
     load_expected("memory_pass1.hex");
     compare_memory(what);
@@ -548,10 +666,12 @@ module aalst_enc_tb;
     logic [31:0] full_tokens;
     u_memory.first_request_cycle = 0;
     start = core_cycle;
+    watch_image_load();
     write_register(REG_COMMAND, START_CODE);
-    wait_irq(longint'(20000 + 12 * token_total), what);
+    wait_irq(longint'(40000 + 12 * token_total), what);
     check_pass_cycles(what, start, u_memory.first_request_cycle);
     clear_status(STATUS_CODE_DONE, what);
+    check_image_load(what);
 
     // check the coder statistics against the pass
     read_register(REG_PASS_CYCLES, cycles);
@@ -596,6 +716,8 @@ module aalst_enc_tb;
     expect_register(REG_GROUP_TABLE_HI, 32'h0, what);
     expect_register(REG_GROUP_COUNT, 32'h0, what);
     expect_register(REG_TOKEN_TOTAL, 32'h0, what);
+    expect_register(REG_TABLE_IMAGE_LO, 32'h0, what);
+    expect_register(REG_TABLE_IMAGE_HI, 32'h0, what);
     if (irq !== 1'b0)
       fail($sformatf("%s: irq is high after the core reset", what));
   endtask
@@ -666,6 +788,7 @@ module aalst_enc_tb;
     if (full_tokens > full_cycles)
       fail("CODE_FULL_TOKENS exceeds CODE_FULL_CYCLES at one token a cycle");
     $display("FIGURE coder_tokens_per_cycle %0.4f", real'(full_tokens) / real'(full_cycles));
+    run_case("odd_rows", PROFILE_RANDOM);
   endtask
 
   task automatic run_worst();
@@ -683,15 +806,23 @@ module aalst_enc_tb;
     run_case("groups", PROFILE_RANDOM);
     run_case("align3", PROFILE_RANDOM);
     run_case("repeats", PROFILE_BURSTY);
+    run_case("distance", PROFILE_BURSTY);
   endtask
 
   task automatic run_stalls();
     profile_t profiles [6] = '{PROFILE_FAST, PROFILE_RANDOM, PROFILE_BURSTY, PROFILE_AW_FIRST,
                                PROFILE_W_FIRST, PROFILE_SLOW};
     foreach (profiles[p])
-      run_case("small", profiles[p], p < 5);
+      run_case("edges", profiles[p], p < 5);
     run_case("groups", PROFILE_BURSTY, 1'b1);
     run_case("groups", PROFILE_W_FIRST);
+
+    // The second image follows a second pass, whose table image is left in the head, window
+    // and chain macros, and then a core reset alone. Both times its tokens must be those of
+    // the model, which starts from an empty head table.
+    run_case("second_image", PROFILE_RANDOM);
+    core_reset_with_access("core reset between two images");
+    run_case("second_image", PROFILE_W_FIRST);
   endtask
 
   task automatic run_saturate();
@@ -719,8 +850,7 @@ module aalst_enc_tb;
     foreach (reference[k])
       hist_expected[k] = (reference[k] > 65535) ? 16'hFFFF : 16'(reference[k]);
     check_histogram("random first pass");
-    build_tables(hist_expected);
-    write_tables();
+    write_firmware_tables("random first pass", 1'b0);
     place_streams();
     write_stream_ends();
     second_pass("random second pass", 1'b0);
@@ -764,12 +894,18 @@ module aalst_enc_tb;
     start_first_pass();
     finish_first_pass("small first pass");
     between_passes("small first pass");
+    // Cut the table load halfway. Registers and tables are lost, and the next second pass
+    // must load the whole image again from its first burst.
+    watch_image_load();
     write_register(REG_COMMAND, START_CODE);
-    do
+    while (image_bursts < IMAGE_BURSTS / 2)
       @(posedge core_clk);
-    while (!(m_axi_rvalid && m_axi_rready));
     repeat ($urandom_range(6, 0)) @(posedge core_clk);
-    core_reset_with_access("core reset in the second pass");
+    core_reset_with_access("core reset in the table load of the second pass");
+    program_case();
+    write_tables();
+    write_image_base(image_base);
+    second_pass("small second pass after the cut load");
 
     run_case("small", PROFILE_RANDOM);
   endtask
@@ -809,14 +945,17 @@ module aalst_enc_tb;
     fab_reset_with_access("fabric reset at the end of the first pass");
     finish_first_pass("small first pass");
     between_passes("small first pass");
+    watch_image_load();
     write_register(REG_COMMAND, START_CODE);
-    do
+    while (image_bursts < IMAGE_BURSTS / 3)
       @(posedge core_clk);
-    while (!(m_axi_rvalid && m_axi_rready));
-    fab_reset_with_access("fabric reset in the second pass");
+    fab_reset_with_access("fabric reset in the table load");
+    if (image_beats >= IMAGE_BEATS)
+      fail("the table load ended before the fabric reset did");
     checks = u_monitor.ring_checks;
-    wait_irq(longint'(20000 + 12 * token_total), "small second pass");
+    wait_irq(longint'(40000 + 12 * token_total), "small second pass");
     clear_status(STATUS_CODE_DONE, "small second pass");
+    check_image_load("small second pass");
     load_expected("memory.hex");
     compare_memory("small second pass");
     check_streams();
@@ -936,6 +1075,7 @@ module aalst_enc_tb;
       expect_register(address, later_value, {what, ", then written again"});
     end
     $display("fabric resets cut %0d histogram and table accesses at every offset", 4 * (span + 4));
+    tables_valid = 1'b0;
   endtask
 
   // Reset each domain in each cycle of a register transfer.
@@ -1031,13 +1171,46 @@ module aalst_enc_tb;
     run_case("small", PROFILE_RANDOM);
   endtask
 
+  // Code case edges with firmware's own tables, which hold the edge cases of the alias
+  // mapping, and check the streams by decoding them.
+  task automatic run_edge_tables();
+    int mixed_cluster;
+    int single_cluster;
+    int equal_cluster;
+    int low;
+    int exact;
+    int high;
+    string error;
+    load_case("edges");
+    clear_memory();
+    program_case();
+    start_first_pass();
+    finish_first_pass("edges first pass");
+    check_histogram("edges first pass");
+    edge_tables(hist_read, ans_table, mixed_cluster, single_cluster, equal_cluster, low, exact, high);
+    write_tables();
+    error = build_image(ans_table);
+    if (error == "")
+      error = edge_error(mixed_cluster, single_cluster, equal_cluster, low, exact, high);
+    if (error != "")
+      fail({"edge tables: ", error});
+    write_image();
+    write_image_base(image_base);
+    place_streams();
+    write_stream_ends();
+    $display("edge tables: one token in cluster %0d, 64 equal in cluster %0d, and 1, 64 and 65 for tokens %0d, %0d and %0d in cluster %0d",
+             single_cluster, equal_cluster, low, exact, high, mixed_cluster);
+    second_pass("edges second pass with the edge tables", 1'b0);
+    check_untouched();
+  endtask
+
   // Register access rules, interrupt enables and AXI error responses.
   task automatic run_firmware();
     logic [31:0] capability;
     logic [31:0] data;
     logic [31:0] status;
     logic [15:0] noise [0:511];
-    logic [31:0] unmapped [5] = '{32'h034, 32'h400, 32'h7FC, 32'h1800, 32'h1FFC};
+    logic [31:0] unmapped [5] = '{32'h03C, 32'h400, 32'h7FC, 32'h1800, 32'h1FFC};
 
     // check the capability register
     read_register(REG_CAPABILITY, capability);
@@ -1055,6 +1228,10 @@ module aalst_enc_tb;
     write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     expect_register(REG_IRQ_ENABLE, 32'h0000_001E, "reserved bits of IRQ_ENABLE");
     write_register(REG_IRQ_ENABLE, 32'h0);
+    write_register(REG_TABLE_IMAGE_LO, 32'hFFFF_FFFF);
+    expect_register(REG_TABLE_IMAGE_LO, 32'hFFFF_FFC0, "reserved bits of TABLE_IMAGE_LO");
+    write_register(REG_TABLE_IMAGE_HI, 32'hFFFF_FFFF);
+    expect_register(REG_TABLE_IMAGE_HI, 32'h0000_00FF, "reserved bits of TABLE_IMAGE_HI");
     write_register(REG_SPILL_BASE_LO, 32'hFFFF_FFFF);
     expect_register(REG_SPILL_BASE_LO, 32'hFFFF_FFFF, "SPILL_BASE_LO");
     expect_register(REG_COMMAND, 32'h0, "COMMAND");
@@ -1078,6 +1255,7 @@ module aalst_enc_tb;
     clear_memory();
     foreach (noise[k]) noise[k] = 16'($urandom);
     write_histogram(noise);
+    foreach (ans_table[k]) ans_table[k] = table_expected[k];
     write_tables();
     check_tables("tables before the pass");
 
@@ -1129,18 +1307,54 @@ module aalst_enc_tb;
     expect_register(REG_STATUS, STATUS_COMMAND_ERROR, "both start bits");
     write_register(REG_STATUS, STATUS_COMMAND_ERROR);
 
-    // run the second pass
+    // run the second pass, answering one image burst with SLVERR; the load goes on and the
+    // pass ends with AXI_ERROR, its streams undefined
+    write_firmware_tables("small first pass", 1'b1);
     write_stream_ends();
     load_expected("memory_pass1.hex");
     compare_memory("first pass");
     write_register(REG_IRQ_ENABLE, 32'h1E);
+    u_memory.inject_read_error({image_base[39:6], 6'b0} + 40'h40 * 200);
+    watch_image_load();
     write_register(REG_COMMAND, START_CODE);
     expect_error(REG_ANS_TABLE, 1'b0, '0, 3'b010, "table read in the second pass");
-    wait_irq(longint'(20000 + 12 * token_total), "second pass");
+    wait_irq(longint'(40000 + 12 * token_total), "second pass with an image read error");
+    if (u_memory.read_errors != 1)
+      fail("no image burst was answered with SLVERR");
+    clear_status(STATUS_CODE_DONE | STATUS_AXI_ERROR, "second pass with an image read error");
+    check_image_load("second pass with an image read error");
+    load_expected("memory_pass1.hex");
+    for (int i = 0; i < MEMORY_WORDS; i++)
+      memory_words[i] = expected_words[i];
+
+    // access registers while the tables load; the new image base acts from the next pass only
+    watch_image_load();
+    write_register(REG_COMMAND, START_CODE);
+    while (image_bursts < 8)
+      @(posedge fab_clk);
+    expect_register(REG_STATUS, STATUS_BUSY, "STATUS while the tables load");
+    expect_error(REG_HISTOGRAM + 4 * 130, 1'b1, 32'h55, 3'b010, "histogram write while the tables load");
+    expect_error(REG_ANS_TABLE + 4 * 200, 1'b0, '0, 3'b010, "table read while the tables load");
+    expect_register(REG_TABLE_IMAGE_LO, {image_base[31:6], 6'b0}, "TABLE_IMAGE_LO while the tables load");
+    write_image_base(image_base - 40'h2_0000);
+    expect_register(REG_TABLE_IMAGE_LO, {image_base[31:6], 6'b0} - 32'h2_0000,
+                    "TABLE_IMAGE_LO written while the tables load");
+    if (image_beats >= IMAGE_BEATS)
+      fail("the table load ended before the register accesses");
+    wait_irq(longint'(40000 + 12 * token_total), "second pass");
     clear_status(STATUS_CODE_DONE, "second pass");
+    check_image_load("second pass");
     load_expected("memory.hex");
     compare_memory("second pass");
     check_streams();
+
+    // move the image to the new base and clear the old one
+    for (int n = 0; n < IMAGE_BEATS; n++)
+      memory_words[image_index() + n] = '0;
+    image_base -= 40'h2_0000;
+    write_image();
+    second_pass("second pass from the moved image", 1'b0);
+    image_base += 40'h2_0000;
 
     // answer one write burst with SLVERR; the pass still ends
     write_register(REG_IRQ_ENABLE, STATUS_PARSE_DONE);
@@ -1163,6 +1377,7 @@ module aalst_enc_tb;
       fail($sformatf("second pass with a read error: STATUS %h", status));
     core_reset_with_access("core reset after a read error");
     u_memory.inject_errors(-1, -1);
+    run_edge_tables();
   endtask
 
   // Main
