@@ -76,6 +76,11 @@ define run_simulation
 		--two-state=random:$(2) --two-state-module $(TOP) --threads $(THREADS) +test=$(1) +period_ns=1.0
 endef
 
+# the bench's checkers against the model's cases in the simulator (poppy), without the design
+define run_bench_check
+	poppy sim -f tests/unit/bench/files.f --top bench_check_tb --timescale 1ns/1ps --threads 1
+endef
+
 # four-state run of the reset testbench in the simulator (poppy): without --two-state every
 # register and macro word starts unknown
 define run_four_state
