@@ -13,7 +13,7 @@ export FLOW_SDC
 
 .PHONY: all synth floorplan macros pins grid scan place stitch detail report picture check-floorplan \
 	cts clock-report check-clock-tree check-clock-tree-fails groute route final gds routed-picture signoff \
-	listed-equiv listed-floorplan listed-review model-test sim \
+	listed-equiv listed-floorplan listed-review model-test bench-check sim \
 	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree \
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
 	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails
@@ -250,6 +250,13 @@ sim:
 model-test:
 	python3 model/aalst_model.py --self-test
 
+# the bench's parse, normalization, table image and decoder on every case, and each on a bad input
+bench-check:
+	@mkdir -p $(FLOW_BUILD)/sim
+	@$(call run_bench_check) > $(FLOW_BUILD)/sim/bench_check.log 2>&1; \
+		if tail -1 $(FLOW_BUILD)/sim/bench_check.log | grep -qx "BENCH PASS"; then echo "   bench checkers agree with the model"; \
+		else echo "   bench checkers FAILED"; tail -5 $(FLOW_BUILD)/sim/bench_check.log; exit 1; fi
+
 # The project's own sign-off checks, for what the sign-off command does not measure. Each
 # target NAME-fails runs its check on a bad input from tests/cases and passes only if the
 # check fails there.
@@ -300,7 +307,7 @@ check-floorplan-routed-fails:
 	python3 scripts/check_floorplan.py --routed --expect-failure --def tests/cases/bad_routed_floorplan.def \
 		--chains tests/cases/bad_scan_chains.txt
 
-ci: signoff-ci sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
+ci: signoff-ci bench-check sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
 	check-handoff-fails check-four-state-reset model-test listed-review report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan check-cells
 
