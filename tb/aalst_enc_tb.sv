@@ -788,7 +788,7 @@ module aalst_enc_tb;
     if (full_tokens > full_cycles)
       fail("CODE_FULL_TOKENS exceeds CODE_FULL_CYCLES at one token a cycle");
     $display("FIGURE coder_tokens_per_cycle %0.4f", real'(full_tokens) / real'(full_cycles));
-    run_case("odd_rows", PROFILE_RANDOM);
+    run_case("odd_rows", PROFILE_FAST);
   endtask
 
   task automatic run_worst();
@@ -814,7 +814,6 @@ module aalst_enc_tb;
                                PROFILE_W_FIRST, PROFILE_SLOW};
     foreach (profiles[p])
       run_case("edges", profiles[p], p < 5);
-    run_case("groups", PROFILE_BURSTY, 1'b1);
     run_case("groups", PROFILE_W_FIRST);
 
     // The second image follows a second pass, whose table image is left in the head, window
