@@ -46,9 +46,10 @@ tb_axi_memory.sv      AXI4 slave with 1 MiB of 16-byte words at the case's
 tb_ahb_master.sv      AHB-Lite master with single transfers of any size and
                       incrementing bursts with IDLE and BUSY cycles
 tb_monitor.sv         Protocol checks of every output port
-tb_decoder_pkg.sv     Reference parse, token records, group table and stream
-                      decoder
-tb_generator_pkg.sv   Random cases, ANS tables from counts and stream placement
+tb_decoder_pkg.sv     Reference parse, token records, group table, alias tables
+                      and stream decoder
+tb_generator_pkg.sv   Random cases, firmware's normalization, table image and
+                      edge tables, stream placement
 tb_pkg.sv             Case reader, memory image and register map
 ====================  ==========================================================
 
@@ -77,22 +78,54 @@ Each case runs through the steps that firmware takes:
 #. Queue the beats, check that none is taken, and set ``START_PARSE``.
 #. Wait for ``irq``, check ``STATUS``, clear it and see ``irq`` fall. Check
    that exactly the case's beats were taken and that ``TOKEN_TOTAL`` is right.
-#. Read the 512 histogram counts and compare them with ``hist.hex``.
-#. Write the 512 entries of ``table.hex``, the stream end addresses of
-   ``stream_end.hex`` into the group table, ``table_image.hex`` into the
+#. Read the 512 histogram counts and compare them with ``hist.hex`` and
+   with the counts of the testbench's own parse.
+#. Normalize the counts that were read into one ANS table per cluster and
+   compare the 512 entries with ``table.hex``. Write them into
+   ``ANS_TABLE``, unless the block already holds exactly these entries and
+   no core reset has come since.
+#. Build each cluster's alias table from its frequencies, then the inverse
+   map and the offset table from the alias table, and compare the
+   33,792-byte table image with ``table_image.hex``. Write it into the
    memory at the image base (bits [5:0] taken as 0, which the ``small``
-   case sets to 0x2A) and the base into ``TABLE_IMAGE``, then compare
-   the memory with ``memory_pass1.hex``.
-#. Set ``START_CODE``, wait for ``irq``, compare the memory with
-   ``memory.hex``, and decode every group.
+   case sets to 0x2A) and the base into ``TABLE_IMAGE``.
+#. Write the stream end addresses of ``stream_end.hex`` into the group
+   table and compare the memory with ``memory_pass1.hex``.
+#. Set ``START_CODE``, wait for ``irq``, check the image load, compare the
+   memory with ``memory.hex``, and decode every group.
+
+The normalization is the one of the reference model. In each cluster with a
+nonzero total T, a token with count n > 0 gets max(1, floor(4096 n / T)).
+While the sum exceeds 4,096, the largest frequency (the lowest token on a
+tie) is reduced by one. The token with the largest count (the lowest token
+on a tie) then takes the rest up to 4,096. Cumulative starts follow in
+token order, and a token with count 0 and every entry of a cluster without
+counts are 0. The image bytes of such a cluster are written as 0.
+
+While building the inverse map, the testbench checks that every slot of the
+alias table gives a token and an offset inside that token's frequency and
+that every index k is given by exactly one slot. The image load of every
+second pass is watched on the read channel. It must read 528 bursts of four
+beats at the image base plus 64n in increasing n, and no write of the pass
+may be handed over before the last image beat, because no token is coded
+before the load ends.
 
 The decoder checks each group-table entry (residual and token counts, spill
 address, raw-bit sum, stream start and end, reserved bits), each spilled
 record against its own parse, the padding records, and each stream. It
-builds each cluster's alias table from the frequencies of ``table.hex``,
-as a JPEG XL decoder does, and never from the image. It reads the stream
-through that table, checks the final state 0x130000 and the zero padding,
-and rebuilds the residuals from literals and copies.
+builds each cluster's alias table from the frequencies of the tables that
+firmware wrote, as a JPEG XL decoder does, and never from the image. It
+reads the stream through that table, checks the final state 0x130000 and
+the zero padding, and rebuilds the residuals from literals and copies. A
+copy may start at any position and have any distance up to 8,128 within the
+residuals already rebuilt.
+
+The testbench's parse follows the Aalst-ENC specification, sections
+Selection and Parse rules. Each pair searches the position with the
+smaller selection key, the even one on a tie. A copy found at i + 1 starts
+at i when the residual before its source equals s[i], which the testbench
+checks as the hardware does, as a distance below the group offset of i + 1
+capped at 8,129. That is the same as j >= 1 for every distance up to 8,128.
 
 Case files
 ~~~~~~~~~~
@@ -130,25 +163,51 @@ its last beat only.
 Runs
 ~~~~
 
-====================  ============  =================================================  ========
+Every run decodes every stream of every second pass through the alias
+tables (review 10 and 17) and reparses every case by the selection key
+(review 18).
+
+====================  ============  =================================================  ==========
 Run                   Case          Checks                                             Review
-====================  ============  =================================================  ========
-``workload``          workload      Both passes at full rate, all figures, power       1, 8
-                                    activity
+====================  ============  =================================================  ==========
+``workload``          workload,     Both passes at full rate, all figures, power       1, 8, 18
+                      odd_rows      activity. Then case odd_rows under the fast
+                                    profile: a 1,001-residual row repeated twice and
+                                    three times, which the model codes 99.7% and
+                                    99.8% as copies at the odd distance
 ``worst``             worst         Both passes, worst-case figure                     2
 ``groups``            groups,       Groups of 0 to 5 residuals and runs across tlast;  3, 4, 9,
-                      align3,       far 5-residual and near 4-residual candidates at   19
-                      repeats       alignment 3; repeats at distances 2 and 4
-``stalls``            small,        Case small under the six stall profiles and case   9, 21, 22
-                      groups        groups under two, with the same memory image each
-                                    time. The next pass's beats wait at the input
-                                    from the end of each first pass.
+                      align3,       far 5-residual and near 4-residual candidates at   18, 19
+                      repeats,      alignment 3; repeats at distances 2 and 4. Case
+                      distance      distance under the bursty profile: periods of 1
+                                    to 4 residuals from four start offsets, coded as
+                                    copies at a multiple of the period, and zero runs
+                                    that start at odd and even positions
+``stalls``            edges,        Case edges under the six stall profiles and case   9, 18, 21,
+                      groups,       groups under w_first, with the same memory image   22
+                      second_image  each time. The next pass's beats wait at the
+                                    input from the end of each first pass. Case edges
+                                    has groups of 1, 2, 3, 5, 6 and 7 residuals, zero
+                                    runs across tlast, and two searches whose
+                                    candidate is the group's first position while
+                                    the residual before the search equals the
+                                    previous group's last. Case second_image runs after the second
+                                    pass of case groups without a reset, and again
+                                    after its own second pass and a core reset alone.
+                                    Both times its memory must equal the model's,
+                                    which parses from an empty head table
 ``reset_core``        small         Core reset of 20 cycles in the head-table clear,   6, 12
-                                    in the input, in a write burst and in the second
-                                    pass; an access in the first fabric cycle after
-                                    each; register reset values; a clean run after
-``reset_fab``         small         Fabric reset of 10 cycles in each pass; the write  6
-                                    in the first cycle after it is taken; both passes
+                                    in the input, in a write burst and halfway
+                                    through the table load of the second pass; an
+                                    access in the first fabric cycle after each;
+                                    register reset values. After the cut load,
+                                    firmware writes the registers and tables again,
+                                    and the next second pass must load the whole
+                                    image from its first burst. A clean run after
+``reset_fab``         small         Fabric reset of 10 cycles in the input, at the     6
+                                    end of the first pass and a third of the way
+                                    through the table load; the write in the first
+                                    cycle after it is taken; the load and both passes
                                     finish with the right memory; the ring recovers
 ``reset_both``        small         Random traffic on every input before any reset,    5
                                     both resets together, a read in the first cycle
@@ -161,59 +220,54 @@ Run                   Case          Checks                                      
                                     the old or the new value, a read changes nothing,
                                     and a later write is not undone
 ``saturate``          saturate      ``KEEP_COUNTS`` with counts saturating at 65,535
-``firmware``          small         Capability, reserved bits, unmapped addresses and
-                                    sizes, histogram and table access while busy,
-                                    start while busy, both start bits, W1C status,
-                                    interrupt enables, SLVERR on a write and a read
-``sweep``             sweep         Positions past 65,536                              13
+``firmware``          small,        Capability, reserved bits (``TABLE_IMAGE``         17
+                      edges         included), unmapped addresses and sizes,
+                                    histogram and table access while busy, start
+                                    while busy, both start bits, W1C status,
+                                    interrupt enables, SLVERR on a write and a read.
+                                    In the table load: SLVERR on image burst 200
+                                    (the load goes on, the pass ends with
+                                    ``CODE_DONE`` and ``AXI_ERROR``); ``STATUS``,
+                                    ``TABLE_IMAGE`` and an ERROR for histogram and
+                                    table accesses; a new ``TABLE_IMAGE`` written in
+                                    the load acts from the next pass only, which
+                                    reads the image moved there. Case edges with
+                                    firmware's own tables, decoded without a model
+                                    image (see below)
+``sweep``             sweep         Positions past 65,536 with odd and even searched   13
+                                    positions
 ``random``            generated     Two random cases of up to 20 groups, with sizes    4, 19
                                     from 0 to 9,000, noise in the unused ``tkeep``
                                     bits of tlast beats and repeats beyond the
-                                    maximum distance. The tables are built from the
-                                    counts, and the records, streams and the absence
-                                    of stray writes are checked against the bench's
-                                    own parse. Group 0 of the second case ends in 30
-                                    back-to-back copies of length 4 whose two tokens
-                                    fall in histogram bank 0 on new words, which
-                                    makes the histogram hold back the tokenizer.
-                                    In group 1 a search finds seven candidates by
-                                    its walk and two by late inserts, and only the
-                                    oldest, which the newest eight leave out,
-                                    matches. In both cases the middle group's
-                                    group-table entry starts at a 2 MB boundary
-====================  ============  =================================================  ========
+                                    maximum distance. The tables and the image are
+                                    built from the counts, and the records, streams
+                                    and the absence of stray writes are checked
+                                    against the bench's own parse. Group 0 of the
+                                    second case ends in 30 back-to-back copies of
+                                    length 4 whose two tokens fall in histogram bank
+                                    0 on new words, which makes the histogram hold
+                                    back the tokenizer. In group 1 a search finds
+                                    seven candidates by its walk and two by late
+                                    inserts, and only the oldest, which the newest
+                                    eight leave out, matches. In both cases the
+                                    middle group's group-table entry starts at a
+                                    2 MB boundary
+====================  ============  =================================================  ==========
 
-The following cases are generated for the selection by key and are not
-yet part of any run. Each is meant to join an existing run, and its
-expected memory images come from the model like every other case.
-
-================  ==========  ====================================================
-Case              Run         Contents and expected figure
-================  ==========  ====================================================
-``distance``      groups      Periods of 1 to 4 residuals from four start offsets,
-                              and zero runs that start at odd and even positions.
-                              Every period body is coded as copies at a multiple
-                              of its period (a constant run at distance 1 or 2,
-                              because on equal keys the even position is searched)
-``edges``         groups      Groups of 1, 2, 3, 5, 6 and 7 residuals, zero runs
-                              across ``tlast``, and twice a search at p (31 and 32)
-                              whose candidate is the group's first position while
-                              s[p-1] equals the previous group's last residual.
-                              The step at p - 1 is a literal and the copy starts
-                              at p with distance p
-``odd_rows``      workload    A 1,001-residual row repeated twice and three times
-                              in two groups. The model codes 99.7% and 99.8% of
-                              the repeated rows as copies
-``second_image``  stalls      A three-value image of 6,095 residuals to run after
-                              another case's second pass without a reset. Its
-                              tokens must equal the model's from an empty table
-``sweep``         sweep       Regenerated, positions past 65,536 with odd and even
-                              searched positions
-================  ==========  ====================================================
-
-The figures are printed by ``python3 model/make_cases.py``. Whether
-``second_image`` shows stale head data depends on what the second pass
-leaves in the head macros, which was not checked.
+The edge tables of run ``firmware`` are chosen from the counts of case
+edges. A cluster that counts one token gives it 4,096, so the state never
+changes on it. The first cluster that counts three tokens or more below
+token 63 gives 1 to its lowest token, exactly 64 to the next, 65 to its
+highest and 2 to the others, and a token below the highest takes the rest.
+The highest token is then the last overfull bucket and token 63 the last
+underfull one, so the highest keeps one slot of its own bucket and has 64
+in bucket 63. Every other cluster gives 64 to each of its 64 tokens. With
+the counts of case edges this gives one token in cluster 4, 64 equal
+frequencies in cluster 7, and tokens 0, 1 and 47 of cluster 0 with 1, 64
+and 65. The run fails if the counts give no cluster for one of the shapes,
+or if the alias tables do not show each shape as described. The streams are
+placed by the testbench and checked by decoding, and no word outside the
+group table, records, streams and image may be written.
 
 The Review column gives the findings of the Aalst-ENC design review that
 each run covers. Run ``random`` draws a new case for each seed, so it has
@@ -273,6 +327,85 @@ The testbench does not check the following:
 * The row mapping inside a macro. Firmware and the coder reach the ANS
   tables through the same address pins, so a permuted row is not seen at
   the ports.
+* The streams of a second pass that ends with ``AXI_ERROR``, which the
+  Aalst-ENC interface leaves undefined. The memory model answers the image
+  burst with SLVERR but with the right data, and firmware then restores
+  the memory of the first pass and codes again.
+* Where the image is held. The testbench sees only the reads of the image
+  and the streams that follow, so a load that writes the wrong macro rows
+  shows only through wrong streams.
+* Stale data in the head macros after a second pass is seen only through
+  case ``second_image``, whose tokens would change if a first pass read a
+  head word that the table load had written.
+* Group 1 of the second ``random`` case was built for a search at every
+  even position. Under the selection key its planted candidates are
+  searched only where their keys pick them, so the late-insert and
+  dropped-candidate conditions it was built for may no longer arise. Its
+  parse is still checked against the testbench's own, and whether the
+  conditions still arise was not checked.
+
+Run time
+~~~~~~~~
+
+The runs could not yet be timed against an RTL that loads the table image.
+With the RTL of this branch and a local copy of the testbench that searches
+even positions, decodes cumulative slots and skips the ``TABLE_IMAGE``
+accesses, on older cases standing in for the new ones, the twelve runs took
+33.8 s together in Verilator, against 28.3 s for the testbench and cases of
+commit ``cf96835``. The table loads of about 30 second passes add roughly
+100,000 core cycles (2,112 beats at the read rate of each stall profile),
+about 3.5 s at the measured 36 us a cycle, and the new cases are larger than
+their stand-ins. Two runs were shortened after that count (case groups
+runs once in ``stalls``, case odd_rows under the fast profile), and the
+total is expected just under the limit of 40 s. It must be measured again
+once the RTL loads the image. About 22,000 of the core cycles of each case
+go to the 512 histogram reads and 512 table writes through the bridge,
+which is why firmware leaves tables that the block already holds.
+
+The Verilator build of the testbench took 49 minutes on this branch, with
+the compiler at 4.2 GB, against about 15 minutes before. Almost all of it is
+spent on the one coroutine into which Verilator inlines every run (346,000
+lines of C++). Verilator cannot keep a task that waits on a clock out of line, so
+only fewer call sites of the case tasks would shorten it, which was not
+done.
+
+Checkers against the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/bench/bench_check_tb.sv`` runs the testbench's parse,
+normalization, image builder and decoder on every case without the design,
+as if both passes had given the model's memory. You run it with
+``make bench-check``, which takes under a second in the simulator. For
+each case it reparses the residuals and compares the counts with
+``hist.hex``, normalizes ``hist.hex`` and compares the tables with
+``table.hex``, builds the image and compares it byte by byte with
+``table_image.hex``, and decodes every stream of ``memory.hex`` through its
+own alias tables. It also builds the edge tables of run ``firmware`` from
+the counts of case edges and checks their shapes. On case workload it
+then sees each check fail once:
+
+=========================================  ========================================================
+Bad input                                  Miss reported
+=========================================  ========================================================
+table entry of cluster 7 token 0 one       ``table entry of cluster 7 token 0 is 00000044 from the
+above the normalization                    counts, table.hex gives 00000043``
+bit 0 of table image byte 0x640 inverted   ``table image byte 00000640 is 64, table_image.hex
+                                           gives 65``
+one bit of the stream of group 0           ``group 0 token 173: stream decodes to 074d0007,
+inverted                                   reference parse gives 0765c06d``
+=========================================  ========================================================
+
+Two more bad inputs were tried by hand. The cases of commit ``cf96835``,
+which the model generated for a search at every even position, make the
+reparse fail (case groups: ``hist.hex gives 50 for cluster 0 token 0, the
+reference parse 47``; small and repeats fail the same way). Against the RTL
+of this branch, which codes slots in cumulative order, the alias decoder
+is the bad input's reader, and it cannot pass a second pass because the
+RTL has no ``TABLE_IMAGE`` register either (``write of 00070000 to
+00000034 ended with ERROR`` in run ``worst``, whose first pass matches the
+model). That RTL differs from the new cases in every other run at the
+first pass, where ``TOKEN_TOTAL`` already differs (run groups: 240 tokens
+against 235), so the runs of this section could not be seen to pass yet.
 
 Own sign-off checks
 -------------------
