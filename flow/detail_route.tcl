@@ -7,6 +7,42 @@ open_step 10_groute
 set_propagated_clock [all_clocks]
 set reports $build/reports
 
+# extend every unconnected macro pin by a short M4 stub
+# A lone 24 nm pin breaks the deck's 44 nm minimum horizontal width of M4, so each one gets 72 nm of wire
+# outward along its track, which also meets the router's minimum area. The stubs go in before routing so that
+# the router keeps its spacing to them.
+set block [ord::get_db_block]
+set stub_layer [[$block getTech] findLayer M4]
+set stub_length [ord::microns_to_dbu 0.060]
+set stubs 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+        set pin [$iterm getBBox]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        if {[$pin xMin] == [$outline xMin]} {
+            set end [expr {[$outline xMin] - $stub_length}]
+        } elseif {[$pin xMax] == [$outline xMax]} {
+            set end [expr {[$outline xMax] + $stub_length}]
+        } else {
+            error "unconnected pin [$inst getName]/[[$iterm getMTerm] getName] is not on the macro edge"
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath $stub_layer ROUTED
+        $encoder addPoint $end $y
+        $encoder addPoint $centre $y
+        $encoder end
+        incr stubs
+    }
+}
+puts "unconnected macro pins given a stub: $stubs"
+
 # route along the global route's guides
 read_guides $build/10_groute.guide
 set_thread_count $::env(THREADS)
