@@ -27,9 +27,11 @@ proc arrival {pin} {
 set out [open $build/reports/clock_arrivals.tsv w]
 puts $out "clock\tkind\tpin\tarrival_ps"
 set count 0
+# Leave the macros out of the registers by name, since all_registers returns them too.
+set macro_names [lmap pin $macro_pins {get_full_name $pin}]
 foreach clock $clock_nets {
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-        if {[get_property [$pin instance] is_macro]} continue
+        if {[get_full_name $pin] in $macro_names} continue
         puts $out [format "%s\tregister\t%s\t%.2f" $clock [get_full_name $pin] [arrival $pin]]
         incr count
     }

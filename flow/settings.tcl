@@ -55,14 +55,16 @@ set max_fanout 24
 
 # clock tree
 set corners {slow fast}
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# No buffer below BUFx12 in the tree, since BUFx4 and BUFx8 on the long upper branches took 70 to 85 ps a stage.
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 # Estimate clock wires on M5 (19 ohm/um) because the platform's 51 ohm/um overstates the upper layers that the tree uses.
 set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 60
 set macro_clock_pins {clk rclk wclk}
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+# A BUFx4 fed over 125 um took 113 ps to a macro clock pin, which left it 70 ps late.
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_tolerance 15
 set macro_feed_reach {60 150 250}
 set setup_repair_passes 4
