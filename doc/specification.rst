@@ -1016,6 +1016,74 @@ access takes the request synchronizer (up to three core cycles), the
 core's execution, and the acknowledge synchronizer (up to three fabric
 cycles) and its fall back again.
 
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on the north edge at x = 242 um and drives 25,079
+register clock pins, 573 clock gates and 26 SRAM clock pins. The flow's
+clock tree step builds the tree from BUFx12, BUFx16f and BUFx24 cells
+only, with clock wires estimated on M5. A BUFx4 or BUFx8 on a long upper
+branch takes 70 to 85 ps at SS, against about 60 ps for a BUFx16f, and
+every stage of insertion is charged the early and late derates on the
+paths that do not share it.
+
+The path to a match-lane register behind a context gate shows the stages,
+with the fanout and the delay at SS that the tree step estimates (leaf
+clusters drive up to 64 pins):
+
+=====================  ===================  ===========  ==========
+Stage                  Cells                Fanout       Delay (ps)
+=====================  ===================  ===========  ==========
+port                   input                1            23
+root, at the port      BUFx24               1            37
+branches 1 and 2       BUFx16f              4 and 5      58, 60
+branch 3               BUFx12               2            47
+leaf cluster           BUFx16f              11           31
+clock gate             ICGx1                1            39
+gate's root            BUFx24               4            31
+gate's leaf cluster    BUFx12               11           31
+=====================  ===================  ===========  ==========
+
+The path adds up to about 360 ps. A register on the free tree reaches its
+leaf 7 to 9 stages from the port, since the tree builder pads free
+branches to the depth of the gated ones. The tree has 2,201 buffers, of
+which 1,789 drive the leaf clusters. The gates sit beside their registers,
+so each gate's clock pin is a sink of a free leaf and its own tree stays
+within its unit.
+
+The tree builder would put the SRAM clock pins on a macro tree of their
+own, clocked well ahead of their registers, so the flow takes them off
+the clock nets before it builds the tree. Afterwards each SRAM clock pin
+gets a BUFx8 beside it, fed from the net of its own tree (free, or behind
+its unit's gate) whose arrival brings the pin closest to the mean register
+arrival. The token spill's gate clocks both staging macros, which stand
+190 um apart in the south row, so ``u_stage_mem0`` has no leaf of that
+tree near it and is fed from the gate's root net.
+
+``fab_clk`` enters beside ``core_clk`` and drives 1,263 registers through
+59 buffers in 5 levels.
+
+The tree must meet these limits, which ``make check-clock-tree`` checks on
+the arrivals of ``make clock-report``:
+
+* the mean register arrival is at most half the period (500 ps for
+  ``core_clk``)
+* every register arrives within 5% of the period or 30 ps of its clock's
+  mean, whichever is more (50 ps for ``core_clk``)
+* every SRAM clock pin arrives within 50 ps of the mean of its clock's
+  registers, since a later SRAM clock adds to the 50 ps of hold that its
+  inputs need and an earlier one shortens its read path
+
+The arrivals at SS with placement estimates (``make clock-report`` at
+commit 99cd667) are:
+
+==========  =========  =========  ==========  ====================
+Clock       Registers  Mean (ps)  Skew (ps)   SRAM pins from mean
+==========  =========  =========  ==========  ====================
+core_clk    25,079     387        32          -19 to +20 ps
+fab_clk     1,263      260        10          none
+==========  =========  =========  ==========  ====================
+
 Resets
 ------
 
