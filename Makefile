@@ -17,7 +17,8 @@ export FLOW_SDC
 	compare-handoff-sdc compare-handoff-sdc-fails \
 	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree \
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
-	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails
+	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails \
+	check-array-forms check-array-forms-fails
 .DELETE_ON_ERROR:
 
 all: report
@@ -348,6 +349,15 @@ check-four-state-reset-fails:
 		| tee $(CHECKS_BUILD)/four_state_reset_fails.log | grep -v "warning:"
 	@grep -q "^BENCH FAIL unknown control output after reset" $(CHECKS_BUILD)/four_state_reset_fails.log
 	@echo "four-state reset check failed on the bad input, as it must"
+
+# array forms that the RTL readers name or index differently, on the units declared in one-dimensional form
+ARRAY_FORM_FILES ?= rtl/tokenizer.sv rtl/histogram.sv rtl/token_spill.sv rtl/ans_coder.sv rtl/axi_master.sv \
+	rtl/core_regs.sv rtl/reg_bridge.sv rtl/ahb_regs.sv rtl/ring_pipe.sv rtl/aalst_enc.sv
+check-array-forms:
+	python3 scripts/check_array_forms.py $(ARRAY_FORM_FILES)
+
+check-array-forms-fails:
+	python3 scripts/check_array_forms.py --expect-failure tests/cases/array_forms/bad_arrays.sv
 
 check-cells:
 	python3 scripts/check_cells.py --synth $(FLOW_BUILD)/synth/synth.v --def $(CELLS_DEF)
