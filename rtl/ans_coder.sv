@@ -658,10 +658,25 @@ module ans_coder (
     logic [26:0] issue_record;
     logic        issue_cell_done;
     logic        issue_last;
+    logic [1:0][26:0] issue_cell;
+    logic        issue_cell_last;
 
-    assign issue_record = records[turn][read_cell[turn]][read_lane[turn]];
+    // Select the read cell by its three codes. Code 3, which the cell count
+    // never reaches, reads 0, so that no reader takes the next slot's cell 0.
+    always_comb begin
+        issue_cell = '0;
+        issue_cell_last = 1'b0;
+        for (int c = 0; c < CELLS; c++) begin
+            if (read_cell[turn] == 2'(c)) begin
+                issue_cell = records[turn][c];
+                issue_cell_last = cell_last[turn][c];
+            end
+        end
+    end
+
+    assign issue_record = issue_cell[read_lane[turn]];
     assign issue_cell_done = ~read_lane[turn];
-    assign issue_last = issue_cell_done & cell_last[turn][read_cell[turn]];
+    assign issue_last = issue_cell_done & issue_cell_last;
     assign issue_ready = ~loading & (cells_ready[turn] != 2'd0) & (~issue_last | close_room);
 
     always_comb begin
@@ -1663,10 +1678,13 @@ module ans_coder (
             end
         end
 
-        // Mark the cell that holds a group's bottom pair
+        // Mark the cell that holds a group's bottom pair, writing by the
+        // three cell codes so that code 3 writes nothing
         always_ff @(posedge core_clk) begin
-            if (request_here) begin
-                cell_last[s][write_cell[s]] <= picked_final;
+            for (int c = 0; c < CELLS; c++) begin
+                if (request_here && write_cell[s] == 2'(c)) begin
+                    cell_last[s][c] <= picked_final;
+                end
             end
         end
 
