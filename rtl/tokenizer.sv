@@ -216,8 +216,13 @@ module tokenizer (
 
   assign distance_wide = {1'b0, stage2_value1};
 
+  // Pad the value to 16 bits, so that exponent 0 (index 15, unused there)
+  // reads 0 and not past the end
+  logic [15:0] value1_padded;
+  assign value1_padded = {3'd0, stage2_value1};
+
   assign mantissa0 = stage2_value0[stage2_exponent0 - 4'd1];
-  assign mantissa1 = stage2_value1[stage2_exponent1 - 4'd1];
+  assign mantissa1 = value1_padded[stage2_exponent1 - 4'd1];
   assign hybrid0 = (stage2_exponent0 == 4'd0) ? {2'd0, stage2_value0[3:0]} : {1'b0, stage2_exponent0, mantissa0} + 6'd8;
   assign hybrid1 = (stage2_exponent1 == 4'd0) ? {2'd0, stage2_value1[3:0]} : {1'b0, stage2_exponent1, mantissa1} + 6'd8;
   assign token0 = (stage2_kind == KIND_COPY) ? hybrid0 + 6'd40 : hybrid0;
