@@ -65,7 +65,7 @@ foreach {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-# Repair slew on the extracted wires first, since setup repair at the tree step can leave a small buffer on a
+# Repair slew on the extracted wires first, since timing repair can leave a small buffer on a
 # net that spans both macro rows (0.43 ns against the 0.32 ns limit at SS on 99cd667).
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin -max_passes $setup_repair_passes -skip_last_gasp
