@@ -166,3 +166,36 @@ area column.
      - n/a
      - 30 DRC markers in 160 of 800 windows
      - 13-second-whole-signoff
+   * - 6313627 (stubs on unconnected macro pins)
+     - routed
+     - 3
+     - 128,235 / 167,779
+     - not recorded
+     - +5.4 / 0
+     - +99.2
+     - +8.5 (FF)
+     - 0
+     - 24 M4.S.2, no M4.W.5 (default windows)
+     - 15-drc-and-clock-tree
+   * - 99cd667 (clock tree)
+     - routed
+     - 3
+     - 128,235 / 167,075
+     - not recorded
+     - +7.7 / 0
+     - +87.2
+     - +9.5 (FF)
+     - 0
+     - not run
+     - 15-drc-and-clock-tree
+   * - c27c723 (routed slew repair)
+     - routed
+     - 3
+     - 128,235 / 167,079
+     - not recorded
+     - +7.4 / 0
+     - +87.2
+     - +9.5 (FF)
+     - 0
+     - 54 and 46 M4.S.2, no M4.W.5 (seeds 2 and 3)
+     - 15-drc-and-clock-tree
