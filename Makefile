@@ -362,6 +362,16 @@ check-floorplan-routed-fails:
 	python3 scripts/check_floorplan.py --routed --expect-failure --def tests/cases/bad_routed_floorplan.def \
 		--chains tests/cases/bad_scan_chains.txt
 
+# array forms of the front-end units whose register names both RTL readers give alike
+ARRAY_FILES := rtl/ingress.sv rtl/hasher.sv rtl/head_table.sv rtl/match_lane.sv rtl/selector.sv rtl/bank_xbar.sv \
+	rtl/front_end.sv
+
+check-array-forms:
+	python3 scripts/check_array_forms.py $(ARRAY_FILES)
+
+check-array-forms-fails:
+	python3 scripts/check_array_forms.py --expect-failure tests/cases/bad_array_forms.sv
+
 ci: signoff-ci sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
 	check-handoff-fails compare-handoff-sdc-fails check-four-state-reset model-test listed-review report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan check-cells
