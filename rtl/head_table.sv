@@ -43,7 +43,7 @@ module head_table #(
 
     logic [10:0] entry_hash [0:SEARCHES-1];
     logic [63:0] entry_word [0:SEARCHES-1];
-    logic [15:0] entry_bucket [0:SEARCHES-1][0:3];
+    logic [15:0] entry_bucket [0:SEARCHES*4-1];
 
     // clear
     logic [7:0]  clear_row;
@@ -51,8 +51,8 @@ module head_table #(
     // search reads, queued by bank
     localparam int QUEUE = 4;
 
-    logic [INDEX_BITS-1:0] queue_index    [0:1][0:QUEUE-1];
-    logic [15:0]           queue_position [0:1][0:QUEUE-1];
+    logic [INDEX_BITS-1:0] queue_index    [0:2*QUEUE-1];
+    logic [15:0]           queue_position [0:2*QUEUE-1];
     logic [2:0]            queue_count    [0:1];
     logic [1:0]            request_issue;
     logic [1:0]            read_valid;
@@ -120,15 +120,15 @@ module head_table #(
                 fill = queue_count[b];
                 if (request_issue[b]) begin
                     for (int k = 0; k < QUEUE - 1; k++) begin
-                        queue_index[b][k]    <= queue_index[b][k + 1];
-                        queue_position[b][k] <= queue_position[b][k + 1];
+                        queue_index[b * QUEUE + k]    <= queue_index[b * QUEUE + k + 1];
+                        queue_position[b * QUEUE + k] <= queue_position[b * QUEUE + k + 1];
                     end
                     fill = fill - 3'd1;
                 end
                 for (int s = 0; s < 2; s++) begin
                     if (alloc_valid[s] && alloc_ready && alloc_has_hash[s] && alloc_hash[s * 11] == b[0]) begin
-                        queue_index[b][fill[1:0]]    <= alloc_position[s * 16 + 1 +: INDEX_BITS];
-                        queue_position[b][fill[1:0]] <= alloc_position[s * 16 +: 16];
+                        queue_index[b * QUEUE + fill[1:0]]    <= alloc_position[s * 16 + 1 +: INDEX_BITS];
+                        queue_position[b * QUEUE + fill[1:0]] <= alloc_position[s * 16 +: 16];
                         fill = fill + 3'd1;
                     end
                 end
@@ -209,8 +209,8 @@ module head_table #(
     end
 
     // arbitrate each bank
-    assign request_hash[0] = entry_hash[queue_index[0][0]];
-    assign request_hash[1] = entry_hash[queue_index[1][0]];
+    assign request_hash[0] = entry_hash[queue_index[0]];
+    assign request_hash[1] = entry_hash[queue_index[QUEUE]];
 
     always_comb begin
         mem_enable       = 2'b00;
@@ -287,8 +287,8 @@ module head_table #(
     always_ff @(posedge core_clk) begin
         for (int b = 0; b < 2; b++) begin
             if (request_issue[b]) begin
-                read_index[b]    <= queue_index[b][0];
-                read_position[b] <= queue_position[b][0];
+                read_index[b]    <= queue_index[b * QUEUE];
+                read_position[b] <= queue_position[b * QUEUE];
             end
         end
     end
@@ -323,7 +323,7 @@ module head_table #(
         assign commit_hit  = commit_writing && {entry_hash[e][10:3], entry_hash[e][0]} == {commit_hash[10:3], commit_hash[0]};
         assign sweep_hit   = sweep_write_grant && {entry_hash[e][10:3], entry_hash[e][0]} == sweep_address;
 
-        assign entry_word[e] = {entry_bucket[e][3], entry_bucket[e][2], entry_bucket[e][1], entry_bucket[e][0]};
+        assign entry_word[e] = {entry_bucket[e * 4 + 3], entry_bucket[e * 4 + 2], entry_bucket[e * 4 + 1], entry_bucket[e * 4]};
 
         for (genvar k = 0; k < 4; k++) begin : gen_bucket
             logic bucket_clk;
@@ -337,13 +337,13 @@ module head_table #(
 
             always_ff @(posedge bucket_clk) begin
                 if (read_hit[0])
-                    entry_bucket[e][k] <= read_word[0][k * 16 +: 16];
+                    entry_bucket[e * 4 + k] <= read_word[0][k * 16 +: 16];
                 else if (read_hit[1])
-                    entry_bucket[e][k] <= read_word[1][k * 16 +: 16];
+                    entry_bucket[e * 4 + k] <= read_word[1][k * 16 +: 16];
                 else if (commit_hit)
-                    entry_bucket[e][k] <= commit_value;
+                    entry_bucket[e * 4 + k] <= commit_value;
                 else
-                    entry_bucket[e][k] <= sweep_clean[k * 16 +: 16];
+                    entry_bucket[e * 4 + k] <= sweep_clean[k * 16 +: 16];
             end
         end
     end
