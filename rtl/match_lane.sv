@@ -124,11 +124,11 @@ module match_lane #(
     // one record per candidate of the current list, so that the oldest can be dropped
     logic [RECORDS-1:0] record_valid [0:WALKS-1];
     logic [RECORDS-1:0] record_done  [0:WALKS-1];
-    logic [1:0]   record_generation [0:WALKS-1][0:RECORDS-1];
-    logic [12:0]  record_distance   [0:WALKS-1][0:RECORDS-1];
-    logic [3:0]   record_length     [0:WALKS-1][0:RECORDS-1];
-    logic         record_accept     [0:WALKS-1][0:RECORDS-1];
-    logic         record_earlier    [0:WALKS-1][0:RECORDS-1];
+    logic [1:0]   record_generation [0:WALKS*RECORDS-1];
+    logic [12:0]  record_distance   [0:WALKS*RECORDS-1];
+    logic [3:0]   record_length     [0:WALKS*RECORDS-1];
+    logic [WALKS*RECORDS-1:0] record_accept;
+    logic [WALKS*RECORDS-1:0] record_earlier;
     logic [2:0]   free_record   [0:WALKS-1];
     logic [2:0]   oldest_record [0:WALKS-1];
     logic [2:0]   drop_record   [0:WALKS-1];
@@ -153,21 +153,21 @@ module match_lane #(
     logic [OPS-1:0] op_valid     [0:WALKS-1];
     logic [OPS-1:0] op_finished  [0:WALKS-1];
     logic [OPS-1:0] op_useful    [0:WALKS-1];
-    logic [1:0]     op_inflight  [0:WALKS-1][0:OPS-1];
-    logic [2:0]     op_issue_word [0:WALKS-1][0:OPS-1];
-    logic [13:0]    op_first_word [0:WALKS-1][0:OPS-1];
-    logic [13:0]    op_fetch_word [0:WALKS-1][0:OPS-1];
-    logic [2:0]     op_fetch_bank [0:WALKS-1][0:OPS-1];
+    logic [1:0]     op_inflight  [0:WALKS*OPS-1];
+    logic [2:0]     op_issue_word [0:WALKS*OPS-1];
+    logic [13:0]    op_first_word [0:WALKS*OPS-1];
+    logic [13:0]    op_fetch_word [0:WALKS*OPS-1];
+    logic [2:0]     op_fetch_bank [0:WALKS*OPS-1];
     logic [OPS-1:0] op_live      [0:WALKS-1];
-    logic [1:0]     op_last      [0:WALKS-1][0:OPS-1];
-    logic [2:0]     op_epoch     [0:WALKS-1][0:OPS-1];
-    logic [1:0]     op_align     [0:WALKS-1][0:OPS-1];
-    logic           op_earlier   [0:WALKS-1][0:OPS-1];
-    logic [12:0]    op_distance  [0:WALKS-1][0:OPS-1];
-    logic [1:0]     op_word      [0:WALKS-1][0:OPS-1];
-    logic [3:0]     op_length    [0:WALKS-1][0:OPS-1];
-    logic [2:0]     op_record    [0:WALKS-1][0:OPS-1];
-    logic [1:0]     op_generation [0:WALKS-1][0:OPS-1];
+    logic [1:0]     op_last      [0:WALKS*OPS-1];
+    logic [2:0]     op_epoch     [0:WALKS*OPS-1];
+    logic [1:0]     op_align     [0:WALKS*OPS-1];
+    logic [WALKS*OPS-1:0] op_earlier;
+    logic [12:0]    op_distance  [0:WALKS*OPS-1];
+    logic [1:0]     op_word      [0:WALKS*OPS-1];
+    logic [3:0]     op_length    [0:WALKS*OPS-1];
+    logic [2:0]     op_record    [0:WALKS*OPS-1];
+    logic [1:0]     op_generation [0:WALKS*OPS-1];
     logic [WALKS-1:0] op_free;
     logic [1:0]     free_slot    [0:WALKS-1];
 
@@ -204,10 +204,10 @@ module match_lane #(
     always_comb begin
         for (int c = 0; c < WALKS; c++) begin
             for (int o = 0; o < OPS; o++)
-                op_useful[c][o] = op_valid[c][o] && !op_finished[c][o] && op_epoch[c][o] == epoch[c]
-                                  && record_valid[c][op_record[c][o]]
-                                  && record_generation[c][op_record[c][o]] == op_generation[c][o]
-                                  && !(full[c] && op_distance[c][o] > full_distance[c]);
+                op_useful[c][o] = op_valid[c][o] && !op_finished[c][o] && op_epoch[c * OPS + o] == epoch[c]
+                                  && record_valid[c][op_record[c * OPS + o]]
+                                  && record_generation[c * RECORDS + op_record[c * OPS + o]] == op_generation[c * OPS + o]
+                                  && !(full[c] && op_distance[c * OPS + o] > full_distance[c]);
             restart_hit[c] = busy[c] && restart_valid && hash[c] == restart_hash
                              && precedes(position[c], restart_position);
             restart_prepend[c] = !prepend[c];
@@ -235,14 +235,14 @@ module match_lane #(
 
             // leaves
             for (int r = 0; r < RECORDS; r++) begin
-                best_valid[RECORDS - 1 + r] = record_valid[c][r] && record_done[c][r] && record_accept[c][r]
-                                              && ranked(record_length[c][r]) != 4'd0;
-                best_len[RECORDS - 1 + r]   = record_length[c][r];
-                best_dist[RECORDS - 1 + r]  = record_distance[c][r];
+                best_valid[RECORDS - 1 + r] = record_valid[c][r] && record_done[c][r] && record_accept[c * RECORDS + r]
+                                              && ranked(record_length[c * RECORDS + r]) != 4'd0;
+                best_len[RECORDS - 1 + r]   = record_length[c * RECORDS + r];
+                best_dist[RECORDS - 1 + r]  = record_distance[c * RECORDS + r];
                 best_record[RECORDS - 1 + r] = 3'(r);
-                best_earl[RECORDS - 1 + r]   = record_earlier[c][r];
+                best_earl[RECORDS - 1 + r]   = record_earlier[c * RECORDS + r];
                 old_valid[RECORDS - 1 + r]  = record_valid[c][r];
-                old_dist[RECORDS - 1 + r]   = record_distance[c][r];
+                old_dist[RECORDS - 1 + r]   = record_distance[c * RECORDS + r];
                 old_record[RECORDS - 1 + r] = 3'(r);
             end
 
@@ -463,7 +463,7 @@ module match_lane #(
                         record_done[c][free_record[c]]  <= 1'b0;
                     end
                     if (third_valid[c] && compare_best[c])
-                        record_done[c][op_record[c][third_slot[c]]] <= 1'b1;
+                        record_done[c][op_record[c * OPS + third_slot[c]]] <= 1'b1;
                 end
 
                 // Let an abort override the step, because the abort comes late and every
@@ -580,10 +580,10 @@ module match_lane #(
             held_cleared[c]      <= !record_open[c];
             held_dropped[c]      <= record_open[c] && restart_hit[c] && restart_prepend[c] && count[c] == 4'd8;
             dropped_record[c]    <= drop_record[c];
-            finished_valid[c]    <= record_finish[c] && accept(ranked(compare_length[c]), op_distance[c][third_slot[c]]);
+            finished_valid[c]    <= record_finish[c] && accept(ranked(compare_length[c]), op_distance[c * OPS + third_slot[c]]);
             finished_length[c]   <= compare_length[c];
-            finished_distance[c] <= op_distance[c][third_slot[c]];
-            finished_record[c]   <= op_record[c][third_slot[c]];
+            finished_distance[c] <= op_distance[c * OPS + third_slot[c]];
+            finished_record[c]   <= op_record[c * OPS + third_slot[c]];
             finished_earlier[c]  <= compare_earlier[c];
         end
     end
@@ -632,10 +632,10 @@ module match_lane #(
             // Clear the generation at reset, because an unknown count never settles in a four-state run.
             always_ff @(posedge push_clk) begin
                 if (reset)
-                    record_generation[c][r] <= 2'd0;
+                    record_generation[c * RECORDS + r] <= 2'd0;
                 else
-                    record_generation[c][r] <= record_generation[c][r] + 2'd1;
-                record_distance[c][r]   <= prepend[c] ? context_prepend[c][12:0] : context_distance[c][12:0];
+                    record_generation[c * RECORDS + r] <= record_generation[c * RECORDS + r] + 2'd1;
+                record_distance[c * RECORDS + r]   <= prepend[c] ? context_prepend[c][12:0] : context_distance[c][12:0];
             end
 
             // Write every compare of the record's own op, partial ones too, so that the
@@ -643,15 +643,15 @@ module match_lane #(
             // it is marked done, and the last compare writes it in the same cycle.
             clock_gate u_finish_gate (
                 .clk      (core_clk),
-                .enable   (record_open[c] && third_valid[c] && compare_current[c] && op_record[c][third_slot[c]] == 3'(r)),
+                .enable   (record_open[c] && third_valid[c] && compare_current[c] && op_record[c * OPS + third_slot[c]] == 3'(r)),
                 .scan_en  (scan_en),
                 .gated_clk(finish_clk)
             );
 
             always_ff @(posedge finish_clk) begin
-                record_length[c][r] <= compare_length[c];
-                record_accept[c][r] <= accept(ranked(compare_length[c]), op_distance[c][third_slot[c]]);
-                record_earlier[c][r] <= compare_earlier[c];
+                record_length[c * RECORDS + r] <= compare_length[c];
+                record_accept[c * RECORDS + r] <= accept(ranked(compare_length[c]), op_distance[c * OPS + third_slot[c]]);
+                record_earlier[c * RECORDS + r] <= compare_earlier[c];
             end
         end
     end
@@ -668,9 +668,9 @@ module match_lane #(
     logic [2:0]       request_bank [0:WALKS-1];
     logic [3:0]       pick_next    [0:WALKS-1];
     logic [3:0]       pick_found   [0:WALKS-1];
-    logic [1:0]       pick_slot    [0:WALKS-1][0:3];
-    logic [13:0]      pick_word    [0:WALKS-1][0:3];
-    logic [2:0]       pick_bank    [0:WALKS-1][0:3];
+    logic [1:0]       pick_slot    [0:WALKS*4-1];
+    logic [13:0]      pick_word    [0:WALKS*4-1];
+    logic [2:0]       pick_bank    [0:WALKS*4-1];
     logic [WALKS-1:0] window_taken;
     logic [WALKS-1:0] push_now;
     logic [13:0]      push_word    [0:WALKS-1];
@@ -709,11 +709,11 @@ module match_lane #(
                     logic [1:0] inflight;
                     logic       returned;
                     sent     = (g >= 2) && request_valid[c] && request_slot[c] == 2'(o);
-                    issued   = op_issue_word[c][o] + 3'(sent);
+                    issued   = op_issue_word[c * OPS + o] + 3'(sent);
                     returned = third_valid[c] && third_slot[c] == 2'(o);
-                    inflight = op_inflight[c][o] + 2'(sent) - 2'(returned);
-                    if (op_valid[c][o] && !op_finished[c][o] && op_epoch[c][o] == epoch[c] && op_live[c][o] && busy[c]
-                        && issued <= {1'b0, op_last[c][o]} && !(returned && g[0] == 1'b0)) begin
+                    inflight = op_inflight[c * OPS + o] + 2'(sent) - 2'(returned);
+                    if (op_valid[c][o] && !op_finished[c][o] && op_epoch[c * OPS + o] == epoch[c] && op_live[c][o] && busy[c]
+                        && issued <= {1'b0, op_last[c * OPS + o]} && !(returned && g[0] == 1'b0)) begin
                         if (inflight == 2'd0) begin
                             found_next = 1'b1;
                             next_slot  = 2'(o);
@@ -726,9 +726,9 @@ module match_lane #(
                 slot = found_next ? next_slot : ahead_slot;
                 pick_next[c][g]  = found_next;
                 pick_found[c][g] = found_next || found_ahead;
-                pick_slot[c][g]  = slot;
-                pick_word[c][g]  = ((g >= 2) && request_slot[c] == slot) ? request_word[c] + 14'd1 : op_fetch_word[c][slot];
-                pick_bank[c][g]  = ((g >= 2) && request_slot[c] == slot) ? bank_of(request_word[c] + 14'd1) : op_fetch_bank[c][slot];
+                pick_slot[c * 4 + g]  = slot;
+                pick_word[c * 4 + g]  = ((g >= 2) && request_slot[c] == slot) ? request_word[c] + 14'd1 : op_fetch_word[c * OPS + slot];
+                pick_bank[c * 4 + g]  = ((g >= 2) && request_slot[c] == slot) ? bank_of(request_word[c] + 14'd1) : op_fetch_bank[c * OPS + slot];
             end
 
             push_now[c]    = acting && int'(actor) == c && (walk_push || prepend_push);
@@ -743,8 +743,8 @@ module match_lane #(
     always_comb begin
         for (int c = 0; c < WALKS; c++)
             for (int o = 0; o < OPS; o++) begin
-                op_fetch_word[c][o] = op_first_word[c][o] + 14'(op_issue_word[c][o]);
-                op_fetch_bank[c][o] = bank_of(op_fetch_word[c][o]);
+                op_fetch_word[c * OPS + o] = op_first_word[c * OPS + o] + 14'(op_issue_word[c * OPS + o]);
+                op_fetch_bank[c * OPS + o] = bank_of(op_fetch_word[c * OPS + o]);
             end
     end
 
@@ -760,34 +760,34 @@ module match_lane #(
     // load the next request, a pushed op going ahead of a second word in flight
     // Each outcome is settled before the grant, the compare and the push select it.
     logic [3:0]  keep_pick  [0:WALKS-1];
-    logic [1:0]  alone_slot [0:WALKS-1][0:3];
-    logic [13:0] alone_word [0:WALKS-1][0:3];
-    logic [2:0]  alone_bank [0:WALKS-1][0:3];
-    logic [1:0]  pushed_slot [0:WALKS-1][0:3];
-    logic [13:0] pushed_word [0:WALKS-1][0:3];
-    logic [2:0]  pushed_bank [0:WALKS-1][0:3];
+    logic [1:0]  alone_slot [0:WALKS*4-1];
+    logic [13:0] alone_word [0:WALKS*4-1];
+    logic [2:0]  alone_bank [0:WALKS*4-1];
+    logic [1:0]  pushed_slot [0:WALKS*4-1];
+    logic [13:0] pushed_word [0:WALKS*4-1];
+    logic [2:0]  pushed_bank [0:WALKS*4-1];
 
     always_comb begin
         for (int c = 0; c < WALKS; c++) begin
             for (int g = 0; g < 4; g++) begin
                 if (pick_found[c][g]) begin
-                    alone_slot[c][g] = pick_slot[c][g];
-                    alone_word[c][g] = pick_word[c][g];
-                    alone_bank[c][g] = pick_bank[c][g];
+                    alone_slot[c * 4 + g] = pick_slot[c * 4 + g];
+                    alone_word[c * 4 + g] = pick_word[c * 4 + g];
+                    alone_bank[c * 4 + g] = pick_bank[c * 4 + g];
                 end else begin
-                    alone_slot[c][g] = free_slot[c];
-                    alone_word[c][g] = push_word[c];
-                    alone_bank[c][g] = bank_of(push_word[c]);
+                    alone_slot[c * 4 + g] = free_slot[c];
+                    alone_word[c * 4 + g] = push_word[c];
+                    alone_bank[c * 4 + g] = bank_of(push_word[c]);
                 end
-                keep_pick[c][g] = pick_next[c][g] && !(free_slot[c] < pick_slot[c][g]);
+                keep_pick[c][g] = pick_next[c][g] && !(free_slot[c] < pick_slot[c * 4 + g]);
                 if (keep_pick[c][g]) begin
-                    pushed_slot[c][g] = pick_slot[c][g];
-                    pushed_word[c][g] = pick_word[c][g];
-                    pushed_bank[c][g] = pick_bank[c][g];
+                    pushed_slot[c * 4 + g] = pick_slot[c * 4 + g];
+                    pushed_word[c * 4 + g] = pick_word[c * 4 + g];
+                    pushed_bank[c * 4 + g] = pick_bank[c * 4 + g];
                 end else begin
-                    pushed_slot[c][g] = free_slot[c];
-                    pushed_word[c][g] = push_word[c];
-                    pushed_bank[c][g] = bank_of(push_word[c]);
+                    pushed_slot[c * 4 + g] = free_slot[c];
+                    pushed_word[c * 4 + g] = push_word[c];
+                    pushed_bank[c * 4 + g] = bank_of(push_word[c]);
                 end
             end
         end
@@ -803,14 +803,14 @@ module match_lane #(
                 taken = {window_taken[c], third_valid[c] && compare_more[c]};
                 if (push_now[c]) begin
                     request_valid[c] <= 1'b1;
-                    request_slot[c]  <= pushed_slot[c][taken];
-                    request_word[c]  <= pushed_word[c][taken];
-                    request_bank[c]  <= pushed_bank[c][taken];
+                    request_slot[c]  <= pushed_slot[c * 4 + taken];
+                    request_word[c]  <= pushed_word[c * 4 + taken];
+                    request_bank[c]  <= pushed_bank[c * 4 + taken];
                 end else begin
                     request_valid[c] <= pick_found[c][taken];
-                    request_slot[c]  <= alone_slot[c][taken];
-                    request_word[c]  <= alone_word[c][taken];
-                    request_bank[c]  <= alone_bank[c][taken];
+                    request_slot[c]  <= alone_slot[c * 4 + taken];
+                    request_word[c]  <= alone_word[c * 4 + taken];
+                    request_bank[c]  <= alone_bank[c * 4 + taken];
                 end
             end
         end
@@ -852,14 +852,14 @@ module match_lane #(
             end
             // decide on more words from the flat match, the reach being known early
             compare_more[c] = matched && reached < left[c];
-            compare_current[c] = !op_finished[c][slot] && op_epoch[c][slot] == epoch[c]
-                                 && record_valid[c][op_record[c][slot]]
-                                 && record_generation[c][op_record[c][slot]] == op_generation[c][slot];
+            compare_current[c] = !op_finished[c][slot] && op_epoch[c * OPS + slot] == epoch[c]
+                                 && record_valid[c][op_record[c * OPS + slot]]
+                                 && record_generation[c * RECORDS + op_record[c * OPS + slot]] == op_generation[c * OPS + slot];
             compare_best[c]    = !compare_more[c] && compare_current[c];
             compare_earlier[c] = (third_word[c] == 2'd0)
                                  ? third_data[c][third_align[c] * 16 +: 16] == symbols[c][15:0]
-                                   && op_distance[c][slot] < origin[c]
-                                 : op_earlier[c][slot];
+                                   && op_distance[c * OPS + slot] < origin[c]
+                                 : op_earlier[c * OPS + slot];
         end
     end
 
@@ -877,25 +877,25 @@ module match_lane #(
                 for (int o = 0; o < OPS; o++) begin
                     logic [1:0] inflight;
                     logic       finished;
-                    inflight = op_inflight[c][o];
+                    inflight = op_inflight[c * OPS + o];
                     finished = op_finished[c][o];
                     if (window_taken[c] && request_slot[c] == 2'(o)) begin
                         inflight = inflight + 2'd1;
-                        op_issue_word[c][o] <= op_issue_word[c][o] + 3'd1;
+                        op_issue_word[c * OPS + o] <= op_issue_word[c * OPS + o] + 3'd1;
                     end
                     if (third_valid[c] && third_slot[c] == 2'(o)) begin
                         inflight = inflight - 2'd1;
-                        op_earlier[c][o] <= compare_earlier[c];
+                        op_earlier[c * OPS + o] <= compare_earlier[c];
                         if (!finished) begin
                             if (compare_more[c]) begin
-                                op_word[c][o]   <= op_word[c][o] + 2'd1;
-                                op_length[c][o] <= compare_length[c];
+                                op_word[c * OPS + o]   <= op_word[c * OPS + o] + 2'd1;
+                                op_length[c * OPS + o] <= compare_length[c];
                             end else begin
                                 finished = 1'b1;
                             end
                         end
                     end
-                    op_inflight[c][o] <= inflight;
+                    op_inflight[c * OPS + o] <= inflight;
                     op_finished[c][o] <= finished;
                     if (op_valid[c][o] && inflight == 2'd0 && (finished || !(op_useful[c][o] && busy[c])))
                         op_valid[c][o] <= 1'b0;
@@ -906,11 +906,11 @@ module match_lane #(
                 for (int o = 0; o < OPS; o++) begin
                     if (!op_valid[c][o]) begin
                         op_finished[c][o]   <= 1'b0;
-                        op_inflight[c][o]   <= 2'd0;
-                        op_word[c][o]       <= 2'd0;
-                        op_issue_word[c][o] <= 3'd0;
-                        op_first_word[c][o] <= push_word[c];
-                        op_length[c][o]     <= 4'd0;
+                        op_inflight[c * OPS + o]   <= 2'd0;
+                        op_word[c * OPS + o]       <= 2'd0;
+                        op_issue_word[c * OPS + o] <= 3'd0;
+                        op_first_word[c * OPS + o] <= push_word[c];
+                        op_length[c * OPS + o]     <= 4'd0;
                     end
                 end
                 if (acting && int'(actor) == c && (walk_push || prepend_push))
@@ -932,12 +932,12 @@ module match_lane #(
             );
 
             always_ff @(posedge op_clk) begin
-                op_epoch[c][o]      <= epoch[c];
-                op_align[c][o]      <= push_before[c][1:0];
-                op_distance[c][o]   <= prepend[c] ? context_prepend[c][12:0] : context_distance[c][12:0];
-                op_record[c][o]     <= free_record[c];
-                op_generation[c][o] <= record_generation[c][free_record[c]] + 2'd1;
-                op_last[c][o]       <= 2'(({3'd0, push_before[c][1:0]} + {1'b0, left[c]}) >> 2);
+                op_epoch[c * OPS + o]      <= epoch[c];
+                op_align[c * OPS + o]      <= push_before[c][1:0];
+                op_distance[c * OPS + o]   <= prepend[c] ? context_prepend[c][12:0] : context_distance[c][12:0];
+                op_record[c * OPS + o]     <= free_record[c];
+                op_generation[c * OPS + o] <= record_generation[c * RECORDS + free_record[c]] + 2'd1;
+                op_last[c * OPS + o]       <= 2'(({3'd0, push_before[c][1:0]} + {1'b0, left[c]}) >> 2);
             end
         end
     end
@@ -953,9 +953,9 @@ module match_lane #(
                 second_slot[c] <= request_slot[c];
             if (second_valid[c]) begin
                 third_slot[c]   <= second_slot[c];
-                third_word[c]   <= op_word[c][second_slot[c]] + 2'(step);
-                third_length[c] <= step ? compare_length[c] : op_length[c][second_slot[c]];
-                third_align[c]  <= op_align[c][second_slot[c]];
+                third_word[c]   <= op_word[c * OPS + second_slot[c]] + 2'(step);
+                third_length[c] <= step ? compare_length[c] : op_length[c * OPS + second_slot[c]];
+                third_align[c]  <= op_align[c * OPS + second_slot[c]];
             end
         end
     end
