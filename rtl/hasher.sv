@@ -49,13 +49,13 @@ module hasher #(
     // Both starts are worked out in full, the next position (branch 0) and the
     // parse position (branch 1), and only the result is picked by the late
     // compare of the two.
-    logic [15:0] start    [0:1][0:1];
+    logic [15:0] start    [0:3];
     logic [1:0]  start_known [0:1];
-    logic [3:0]  start_left  [0:1][0:1];
-    logic [10:0] start_hash  [0:1][0:1];
+    logic [3:0]  start_left  [0:3];
+    logic [10:0] start_hash  [0:3];
     logic [15:0] start_after [0:1];
-    logic [12:0] start_origin [0:1][0:1];
-    logic [15:0] start_pick  [0:1][0:1];
+    logic [12:0] start_origin [0:3];
+    logic [15:0] start_pick  [0:3];
     logic [1:0]  start_valid [0:1];
 
     for (genvar b = 0; b < 2; b++) begin : gen_branch
@@ -65,13 +65,13 @@ module hasher #(
             logic [12:0] offset;
 
             assign base           = (b == 0) ? next_position : resolved_even;
-            assign start[b][s]    = base + 16'(2 * s);
+            assign start[b * 2 + s] = base + 16'(2 * s);
             if (s == 1) begin : gen_after
                 assign start_after[b] = base + 16'd4;
             end
             // Words written past the start stay within 20 either way, so six bits of the
             // difference are enough.
-            assign unwritten      = write_word[5:0] - start[b][s][7:2];
+            assign unwritten      = write_word[5:0] - start[b * 2 + s][7:2];
 
             // find the residuals left in the group from the searched position, up to twelve
             // A pair is known once the words through its position + 11 are written, or
@@ -79,9 +79,9 @@ module hasher #(
             logic [12:0] pair_fields;
             logic [15:0] pick;
 
-            assign pair_fields       = ring_pair[start[b][s][5:2] * 26 + 13 * start[b][s][1] +: 13];
-            assign pick              = {start[b][s][15:1], pair_fields[11]};
-            assign start_pick[b][s]  = pick;
+            assign pair_fields       = ring_pair[start[b * 2 + s][5:2] * 26 + 13 * start[b * 2 + s][1] +: 13];
+            assign pick              = {start[b * 2 + s][15:1], pair_fields[11]};
+            assign start_pick[b * 2 + s] = pick;
             assign start_valid[b][s] = pair_fields[12];
 
             always_comb begin
@@ -90,10 +90,10 @@ module hasher #(
                 logic [2:0]  count;
                 logic [4:0]  reach;
                 start_known[b][s] = 1'b0;
-                start_left[b][s]  = 4'd12;
+                start_left[b * 2 + s] = 4'd12;
                 decided           = 1'b0;
                 for (int k = 0; k < 4; k++) begin
-                    word  = start[b][s][15:2] + 14'(k);
+                    word  = start[b * 2 + s][15:2] + 14'(k);
                     count = ring_count[word[3:0] * 3 +: 3];
                     reach = 5'(4 * k) + {2'd0, count} - {3'd0, pick[1:0]};
                     if (!decided) begin
@@ -103,9 +103,9 @@ module hasher #(
                             decided           = 1'b1;
                             start_known[b][s] = 1'b1;
                             if (5'(4 * k) + {2'd0, count} <= {3'd0, pick[1:0]})
-                                start_left[b][s] = 4'd0;
+                                start_left[b * 2 + s] = 4'd0;
                             else if (reach < 5'd12)
-                                start_left[b][s] = reach[3:0];
+                                start_left[b * 2 + s] = reach[3:0];
                         end else if (5'(4 * k + 4) - {3'd0, pick[1:0]} >= 5'd12) begin
                             decided           = 1'b1;
                             start_known[b][s] = 1'b1;
@@ -114,29 +114,29 @@ module hasher #(
                 end
             end
 
-            assign start_hash[b][s] = pair_fields[10:0];
+            assign start_hash[b * 2 + s] = pair_fields[10:0];
 
             // the group offset of the searched position, capped at 8,129
-            assign offset = ring_offset[start[b][s][5:2] * 13 +: 13];
+            assign offset = ring_offset[start[b * 2 + s][5:2] * 13 +: 13];
             always_comb begin
                 if (offset >= 13'd8128)
-                    start_origin[b][s] = (offset == 13'd8128 && pick[1:0] == 2'd0) ? 13'd8128 : 13'd8129;
+                    start_origin[b * 2 + s] = (offset == 13'd8128 && pick[1:0] == 2'd0) ? 13'd8128 : 13'd8129;
                 else
-                    start_origin[b][s] = offset + {11'd0, pick[1:0]};
+                    start_origin[b * 2 + s] = offset + {11'd0, pick[1:0]};
             end
         end
     end
 
     // pick the branch
     for (genvar s = 0; s < 2; s++) begin : gen_pick
-        assign position[s] = start[behind][s];
+        assign position[s] = start[behind * 2 + s];
         assign known[s]    = start_known[behind][s];
-        assign left[s]     = start_left[behind][s];
-        assign hash[s]     = start_hash[behind][s];
-        assign origin[s]   = start_origin[behind][s];
+        assign left[s]     = start_left[behind * 2 + s];
+        assign hash[s]     = start_hash[behind * 2 + s];
+        assign origin[s]   = start_origin[behind * 2 + s];
         // A pair whose searched position the parse has passed is kept without its search,
         // so that the selector still sees the other position of the pair.
-        assign searched[s] = start_valid[behind][s] && !(s == 0 && (behind || gap == 16'd0) && resolved[0] && !start_pick[behind][s][0]);
+        assign searched[s] = start_valid[behind][s] && !(s == 0 && (behind || gap == 16'd0) && resolved[0] && !start_pick[behind * 2 + s][0]);
         assign in_range[s] = behind || (16'(gap + 16'(2 * s)) < 16'(2 * SEARCHES));
 
         assign stale[s]       = 16'({alloc_position[s * 16 + 1 +: 15], 1'b0} - resolved_even) >= 16'h8000;
@@ -157,14 +157,14 @@ module hasher #(
             if (take[1])
                 next_position <= start_after[behind];
             else if (take[0])
-                next_position <= start[behind][1];
+                next_position <= start[behind * 2 + 1];
         end
     end
 
     always_ff @(posedge core_clk) begin
         for (int s = 0; s < 2; s++) begin
             if (take[s]) begin
-                alloc_position[s * 16 +: 16] <= start_pick[behind][s];
+                alloc_position[s * 16 +: 16] <= start_pick[behind * 2 + s];
                 alloc_hash[s * 11 +: 11]     <= hash[s];
                 alloc_has_hash[s]            <= searched[s] && (left[s] >= 4'd4);
                 alloc_left[s * 4 +: 4]       <= left[s];
