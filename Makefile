@@ -357,15 +357,6 @@ check-four-state-reset-fails:
 	@grep -q "^BENCH FAIL unknown control output after reset" $(CHECKS_BUILD)/four_state_reset_fails.log
 	@echo "four-state reset check failed on the bad input, as it must"
 
-# array forms that the RTL readers name or index differently, on the units declared in one-dimensional form
-ARRAY_FORM_FILES ?= rtl/tokenizer.sv rtl/histogram.sv rtl/token_spill.sv rtl/ans_coder.sv rtl/axi_master.sv \
-	rtl/core_regs.sv rtl/reg_bridge.sv rtl/ahb_regs.sv rtl/ring_pipe.sv rtl/aalst_enc.sv
-check-array-forms:
-	python3 scripts/check_array_forms.py $(ARRAY_FORM_FILES)
-
-check-array-forms-fails:
-	python3 scripts/check_array_forms.py --expect-failure tests/cases/array_forms/bad_arrays.sv
-
 check-cells:
 	python3 scripts/check_cells.py --synth $(FLOW_BUILD)/synth/synth.v --def $(CELLS_DEF)
 
@@ -379,8 +370,16 @@ check-floorplan-routed-fails:
 	python3 scripts/check_floorplan.py --routed --expect-failure --def tests/cases/bad_routed_floorplan.def \
 		--chains tests/cases/bad_scan_chains.txt
 
+# array forms whose register names or indexes the RTL readers take differently, on every RTL file
+check-array-forms:
+	python3 scripts/check_array_forms.py $(RTL_FILES)
+
+check-array-forms-fails:
+	python3 scripts/check_array_forms.py --expect-failure tests/cases/bad_array_forms.sv
+
 ci: signoff-ci bench-check sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
-	check-handoff-fails compare-handoff-sdc-fails check-four-state-reset model-test listed-review report
+	check-handoff-fails compare-handoff-sdc-fails check-array-forms check-array-forms-fails check-four-state-reset model-test \
+	listed-review report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan check-cells
 
 clean-flow:

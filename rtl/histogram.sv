@@ -77,7 +77,7 @@ module histogram (
     end
 
   // merge stage entries
-  logic             entry_bank [ENTRIES];
+  logic [ENTRIES-1:0] entry_bank;
   logic [5:0]       entry_row [ENTRIES];
   logic [19:0]      entry_increment [ENTRIES];
   logic [ENTRIES-1:0] entry_closed;

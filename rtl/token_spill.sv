@@ -222,7 +222,7 @@ module token_spill (
   logic [1:0]   half_finished;
   logic         beat_complete;
   logic [1:0]   return_valid;
-  logic         return_entry [2];
+  logic [1:0]   return_entry;
   logic [63:0]  stage_read_data [2];
   logic [35:0]  group_info;
   logic         table_push;
