@@ -13,7 +13,7 @@ export FLOW_SDC
 
 .PHONY: all synth floorplan macros pins grid scan place stitch detail report picture check-floorplan \
 	cts clock-report check-clock-tree check-clock-tree-fails groute route final gds routed-picture signoff \
-	listed-equiv listed-floorplan listed-review model-test bench-check sim handoff handoff-all check-handoff check-handoff-all \
+	listed-equiv listed-floorplan listed-review model-test bench-check sim sim-run handoff handoff-all check-handoff check-handoff-all \
 	compare-handoff-sdc compare-handoff-sdc-fails \
 	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree \
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
@@ -305,10 +305,14 @@ BENCH_RUNS := workload worst groups stalls reset_core reset_fab reset_both bridg
 sim:
 	@mkdir -p $(FLOW_BUILD)/sim
 	@for run in $(BENCH_RUNS); do \
-		$(call run_simulation,$$run,1) > $(FLOW_BUILD)/sim/$$run.log 2>&1; \
-		if tail -1 $(FLOW_BUILD)/sim/$$run.log | grep -qx "BENCH PASS"; then echo "   $$run passed"; \
-		else echo "   $$run FAILED"; tail -5 $(FLOW_BUILD)/sim/$$run.log; exit 1; fi; \
+		sh scripts/listed.sh sim_$$run $(MAKE) --no-print-directory sim-run RUN=$$run || exit 1; \
 	done
+
+# one bench run in the simulator; a run listed in signoff/pending as sim_RUN is a listed miss
+sim-run:
+	@$(call run_simulation,$(RUN),1) > $(FLOW_BUILD)/sim/$(RUN).log 2>&1; \
+	if tail -1 $(FLOW_BUILD)/sim/$(RUN).log | grep -qx "BENCH PASS"; then echo "   $(RUN) passed"; \
+	else echo "   $(RUN) FAILED"; tail -5 $(FLOW_BUILD)/sim/$(RUN).log; exit 1; fi
 
 model-test:
 	python3 model/aalst_model.py --self-test
