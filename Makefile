@@ -188,16 +188,29 @@ $(FLOW_BUILD)/reports/routed.png: $(call hashed,flow/routed_picture.tcl $(FLOW_B
 	@echo "== routed picture"
 	$(PICTURE) flow/routed_picture.tcl > $(FLOW_BUILD)/logs/routed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/routed_picture.log; exit 1; }
 
-# whole sign-off on the GDS, then the project's own checks, which run even where sign-off fails
+# whole sign-off of the base and of each late change in turn, each followed by the project's own
+# checks on it, which run even where sign-off fails
 SIGNOFF_OWN_CHECKS := listed-clock-tree check-clock-tree-fails own-checks own-checks-fails
 # Four jobs keep a whole run of this size within the machine's memory.
 SIGNOFF_JOBS ?= 4
-# The whole run writes its figures to runs/signoff.csv.
-# Sign-off's exit status is kept in a file, so that no recipe line holds both it and a sub-make, which make -n would run.
-signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/routed.png
-	@signoff run signoff/aalst_enc.toml -j $(SIGNOFF_JOBS) --record; echo $$? > $(FLOW_BUILD)/signoff_status
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS)
-	@exit $$(cat $(FLOW_BUILD)/signoff_status)
+# Each level records its figures in runs/signoff.csv and its time in build/signoff/signoff_levels.tsv.
+# A level whose inputs are unchanged since its last whole run is not run again, and a stopped
+# run goes on at the level it stopped in. The own checks run through a plain make, not $$(MAKE),
+# so that make -n does not run them.
+SIGNOFF_CHECK_INPUTS := signoff/pending $(wildcard scripts/check_*.py) scripts/listed.sh tests/scan/scan_shift.cpp \
+	tests/reset/reset_tb.sv
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/routed.png build/eco1/final.gds build/eco2/final.gds
+	@status=0; \
+	python3 scripts/signoff_level.py --level base --config signoff/aalst_enc.toml --out build/signoff/aalst_enc \
+		--jobs $(SIGNOFF_JOBS) --extra $(SIGNOFF_CHECK_INPUTS) $(FLOW_BUILD)/final.v $(FLOW_BUILD)/reports/scan_chains.txt \
+		--checks make --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || status=1; \
+	for level in eco1 eco2; do \
+		python3 scripts/signoff_level.py --level $$level --config signoff/aalst_enc_$$level.toml \
+			--out build/signoff/aalst_enc_$$level --jobs $(SIGNOFF_JOBS) \
+			--extra $(SIGNOFF_CHECK_INPUTS) build/$$level/final.v build/$$level/reports/scan_chains.txt \
+			--checks make --no-print-directory -k eco-own-checks ECO=$$level || status=1; \
+	done; \
+	exit $$status
 
 picture: $(FLOW_BUILD)/reports/layout.png
 $(FLOW_BUILD)/reports/layout.png: $(call hashed,flow/picture.tcl $(FLOW_BUILD)/placed.def)
@@ -263,7 +276,8 @@ own-checks:
 	@sh scripts/listed.sh cell_check $(MAKE) --no-print-directory check-cells
 	@sh scripts/listed.sh check_floorplan_routed $(MAKE) --no-print-directory check-floorplan-routed
 
-own-checks-fails: check-scan-shift-fails check-four-state-reset-fails check-cells-fails check-floorplan-routed-fails
+own-checks-fails: check-scan-shift-fails check-four-state-reset-fails check-cells-fails check-floorplan-routed-fails \
+	check-eco-cells-fails
 
 check-scan-shift:
 	python3 scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(FLOW_BUILD)/reports/scan_chains.txt
@@ -301,8 +315,11 @@ check-floorplan-routed-fails:
 		--chains tests/cases/bad_scan_chains.txt
 
 ci: signoff-ci sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
-	check-handoff-fails check-four-state-reset model-test listed-review report
+	check-handoff-fails check-eco-cells-fails check-four-state-reset model-test listed-review report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan check-cells
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# late changes on the routed database
+include flow/eco.mk
