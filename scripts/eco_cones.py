@@ -18,6 +18,8 @@ MASK = (1 << WIDTH) - 1
 # matched, since a rare difference would go unseen.
 TRUSTED = 256
 SCAN_PINS = {"SI", "SE"}
+# Clock pins of registers and macros are left out: the enables of the RTL's clock gates stand for them.
+CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
 # Compare in the functional mode, as the equivalence check does.
 FUNCTIONAL_MODE = {"scan_en", "test_mode"}
 
