@@ -941,6 +941,7 @@ module ans_coder (
         logic [11:0] remainder;
         logic [19:0] quotient;
         logic [11:0] index;
+        logic [47:0] sums;
 
         always_comb begin
             logic [1:0]  pair;
@@ -994,12 +995,12 @@ module ans_coder (
             // form the inverse-map index k = r + c in the last stage, one
             // sum for each digit beside the compare
             index = '0;
+            sums = '0;
             if (stage == 10) begin
-                logic [3:0][11:0] sums;
                 for (int j = 0; j < 4; j++) begin
-                    sums[j] = trial[11:0] + div_shifted_start[j];
+                    sums[12 * j +: 12] = trial[11:0] + div_shifted_start[j];
                 end
-                index = sums[digit];
+                index = sums[12 * digit +: 12];
             end
 
             // shift in the digit, and copy in the rest of the dividend
