@@ -869,9 +869,8 @@ prepend of the context.
 Crossbar
 ~~~~~~~~
 
-The crossbar is not changed by the selection. Lanes send more window
-requests (odd alignments and the word before at alignment 0), which the
-estimate counts.
+Lanes send more window requests under the selection (odd alignments and
+the word before at alignment 0), which the estimate counts.
 
 For each of the eight chain banks the crossbar grants the chain word write
 first, then one lane word, picked by a rotating one-hot priority. Every
@@ -885,6 +884,16 @@ return in the next cycle, selected by the bank registered at the request.
 Window data are registered at the macro outputs, one register a bank, and
 selected in the cycle after that, so no logic sits behind the window
 macros.
+
+Each context marks in a flop whether its search is at the parse position or
+at the position after it, the two that the step decision waits for (the
+search position less the even parse position is below 3). When a mark is
+set, the crossbar loads its rotating priority with the lowest marked context
+for the window banks and with the lowest lane that holds a marked context
+for the chain banks, instead of rotating. Only the D input of the priority
+registers changes, so the arbitration and the chain-step loop keep their
+logic. A mark lags the parse position by one cycle and the priority by two,
+which only orders the grants.
 
 Selector
 ~~~~~~~~

@@ -11,6 +11,7 @@ module bank_xbar #(
     input  logic                  chain_write_valid,
     input  logic [13:0]           chain_write_word,
     input  logic [63:0]           chain_write_data,
+    input  logic [LANES-1:0]      chain_urgent,
     input  logic [LANES-1:0]      chain_request,
     input  logic [LANES*14-1:0]   chain_word,
     input  logic [LANES*3-1:0]    chain_bank,
@@ -24,6 +25,7 @@ module bank_xbar #(
     input  logic [27:0]           select_word,
     output logic [1:0]            select_grant,
     output logic [127:0]          select_read_data,
+    input  logic [WINDOWS-1:0]    window_urgent,
     input  logic [WINDOWS-1:0]    window_request,
     input  logic [WINDOWS*14-1:0] window_word,
     input  logic [WINDOWS*3-1:0]  window_bank,
@@ -47,6 +49,9 @@ module bank_xbar #(
     endfunction
 
     // rotate the first requester of each group, one-hot
+    // A lane or context whose walk the parse waits for is made first instead. The
+    // urgent marks are flops in the lanes, so only the registered pointer changes
+    // and the arbitration itself is the same.
     logic [LANES-1:0]   chain_first;
     logic [WINDOWS-1:0] window_first;
 
@@ -55,8 +60,14 @@ module bank_xbar #(
             chain_first  <= LANES'(1);
             window_first <= WINDOWS'(1);
         end else begin
-            chain_first  <= {chain_first[LANES-2:0], chain_first[LANES-1]};
-            window_first <= {window_first[WINDOWS-2:0], window_first[WINDOWS-1]};
+            if (chain_urgent != '0)
+                chain_first <= chain_urgent & (~chain_urgent + LANES'(1));
+            else
+                chain_first <= {chain_first[LANES-2:0], chain_first[LANES-1]};
+            if (window_urgent != '0)
+                window_first <= window_urgent & (~window_urgent + WINDOWS'(1));
+            else
+                window_first <= {window_first[WINDOWS-2:0], window_first[WINDOWS-1]};
         end
     end
 

@@ -328,6 +328,14 @@ module front_end #(
     end
 
     // match lanes
+    logic [CONTEXTS-1:0] context_urgent;
+    logic [LANES-1:0]    lane_urgent;
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++)
+            lane_urgent[l] = |context_urgent[WALKS * l +: WALKS];
+    end
+
     for (genvar l = 0; l < LANES; l++) begin : gen_lane
         match_lane #(
             .WALKS(WALKS)
@@ -366,6 +374,7 @@ module front_end #(
             .window_grant     (window_grant[WALKS * l +: WALKS]),
             .window_read_data (window_read_data[WALKS * 64 * l +: WALKS * 64]),
             .busy             (context_busy[WALKS * l +: WALKS]),
+            .urgent           (context_urgent[WALKS * l +: WALKS]),
             .result_valid     (result_valid[WALKS * l +: WALKS]),
             .result_position  (result_position[WALKS * 16 * l +: WALKS * 16]),
             .result_length    (result_length[WALKS * 4 * l +: WALKS * 4]),
@@ -386,6 +395,7 @@ module front_end #(
         .chain_write_valid    (chain_write_valid),
         .chain_write_word     (chain_write_word),
         .chain_write_data     (chain_write_data),
+        .chain_urgent         (lane_urgent),
         .chain_request        (chain_request),
         .chain_word           (chain_word),
         .chain_bank           (chain_bank),
@@ -398,6 +408,7 @@ module front_end #(
         .select_word          (select_word),
         .select_grant         (select_grant),
         .select_read_data     (select_read_data),
+        .window_urgent        (context_urgent),
         .window_request       (window_request),
         .window_word          (window_word),
         .window_bank          (window_bank),

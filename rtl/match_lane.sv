@@ -1,7 +1,8 @@
 // Match lane
 
 module match_lane #(
-    parameter int WALKS = 2
+    parameter int WALKS = 2,
+    parameter int URGENT_SPAN = 3
 ) (
     input  logic          core_clk,
     input  logic          reset,
@@ -42,6 +43,7 @@ module match_lane #(
     input  logic [WALKS*64-1:0]  window_read_data,
 
     output logic [WALKS-1:0]     busy,
+    output logic [WALKS-1:0]     urgent,
     output logic [WALKS-1:0]     result_valid,
     output logic [WALKS*16-1:0]  result_position,
     output logic [WALKS*4-1:0]   result_length,
@@ -300,6 +302,18 @@ module match_lane #(
                 actor  = WBITS'(c);
             end
         end
+    end
+
+    // mark the walks that the parse waits for
+    // A walk of the parse position or of the position after it is marked in a flop,
+    // which the crossbar takes to load its rotation. The mark lags the parse by a cycle
+    // and only orders the arbitration, so a stale mark costs time and nothing else.
+    always_ff @(posedge core_clk) begin
+        if (reset || parse_start)
+            urgent <= '0;
+        else
+            for (int c = 0; c < WALKS; c++)
+                urgent[c] <= busy[c] && !dispatch_valid[c] && 16'(position[c] - resolved_even) < 16'(URGENT_SPAN);
     end
 
     // check one candidate, or the prepended insert, and read its chain entry
