@@ -136,3 +136,91 @@ Not run or not met
   and on one that takes a pair before the words through p + 11 are written.
   A mutant that reads s[j - 1] from the ring at the near compare passes it,
   because its groups do not delay a near compare past the ring write.
+
+Priority for the walks that the parse waits for
+-----------------------------------------------
+
+After the selection key, most waiting steps wait for a search that is still
+walking. A probe of the front-end unit bench on the workload (not committed)
+split the 2,680 waiting cycles by the state of the search waited for. Of
+those cycles, 2,489 had the search in a walk, 26 had it ready but not yet
+dispatched and 21 waited for the own insert. In 55 of the walk cycles the
+walk wanted the chain port and another context of its lane took it, and in
+38 it lost the chain arbitration. The rest were the walk's own chain steps
+(1,158), its window compares (863) and the cycle of its result (304).
+Searches wait 9.5 cycles on average from the head read to their first
+dispatch, and in 2,310 of the 6,031 cycles a ready search found no free
+context, so the walks are short of contexts and long rather than badly
+ordered.
+
+Each lane now marks, in a flop, every context whose search position less
+the even parse position is below 3, which covers the parse position and the
+position after it. The crossbar loads its rotating window priority with the
+lowest marked context and its chain priority with the lowest lane that holds
+a marked context. The arbitration logic is unchanged, so the chain-step loop
+keeps its two cycles and its logic levels. Dispatch already took the ready
+searches nearest to the parse position first and was not changed.
+
+Three variants were measured (``build/quick.sh``, a private build of the
+same unit bench, workload and worst without stalls):
+
+=========================================  ===============  ===============
+Variant                                    workload cycles  worst cycles
+=========================================  ===============  ===============
+base                                       6,047            10,309
+lane rotation and crossbar, span 3         6,031            10,289
+lane rotation and crossbar, span 6         6,050            10,291
+lane rotation and crossbar, span 12        6,120            10,467
+lane rotation only                         6,071            10,284
+crossbar window priority only              5,976            10,286
+crossbar chain and window priority         5,978            10,220
+=========================================  ===============  ===============
+
+Loading the lane's walk rotation with the marked context lost time, because
+it starves the other contexts of the lane, so only the crossbar priority was
+kept. The cancel of covered walks was read and not changed: a lane aborts a
+walk one cycle after the parse position passes its search. The lookahead
+lead was probed, and the hasher never holds a pair back for the 64-position
+range, only for the words through p + 11. Allocating earlier and holding
+only the dispatch for those words was not built.
+
+Results
+~~~~~~~
+
+Front-end unit bench, ``LANES=3 sh tests/unit/front_end/run.sh``, at efb1cc2
+(before) and 2ad6cdd (after). Both pass 160 of 160 runs.
+
+======================  ==============  ==============
+Run                     efb1cc2         2ad6cdd
+======================  ==============  ==============
+workload, no stalls     1.355 (6,047)   1.370 (5,978)
+workload, stalls 30/0   1.339           1.377
+workload, stalls 0/40   1.180           1.206
+workload, stalls 50/50  1.104           1.121
+workload, stalls 10/80  0.608           0.606
+workload, stalls 85/0   0.614           0.614
+workload, bursts        0.819           0.906
+worst, no stalls        0.795 (10,309)  0.802 (10,220)
+worst, stalls 30/0      0.802           0.796
+worst, stalls 50/50     0.504           0.506
+worst, bursts           0.450           0.420
+======================  ==============  ==============
+
+Figures are residuals a cycle, with the cycle count where given. The
+sustained goal of 1.5 is still missed. The worst case without stalls stays
+above 0.5, but under bursts it falls from 0.450 to 0.420, and both figures
+were below 0.5 before the change.
+
+Not run or not met
+~~~~~~~~~~~~~~~~~~
+
+* The sustained goal of 1.5 is missed (1.370 on the unit bench).
+* The top-level testbench, synthesis, placement and equivalence were not
+  run, so the testbench figures of the run above are not updated and the
+  new paths have no slack figure. The new paths are the mark, from the
+  context position and the lane's parse position copy through a 16-bit
+  subtraction into the mark flop, and the lowest-one select of the marks
+  into the crossbar's priority flops. Both end in flops, and no new term
+  enters the chain request, the arbitration or the candidate register.
+* The mark is not checked by an assertion. A wrong mark changes only the
+  order of grants, which the unit bench compares through the token stream.
