@@ -141,17 +141,28 @@ Priority for the walks that the parse waits for
 -----------------------------------------------
 
 After the selection key, most waiting steps wait for a search that is still
-walking. A probe of the front-end unit bench on the workload (not committed)
-split the 2,680 waiting cycles by the state of the search waited for. Of
-those cycles, 2,489 had the search in a walk, 26 had it ready but not yet
-dispatched and 21 waited for the own insert. In 55 of the walk cycles the
-walk wanted the chain port and another context of its lane took it, and in
-38 it lost the chain arbitration. The rest were the walk's own chain steps
-(1,158), its window compares (863) and the cycle of its result (304).
-Searches wait 9.5 cycles on average from the head read to their first
-dispatch, and in 2,310 of the 6,031 cycles a ready search found no free
-context, so the walks are short of contexts and long rather than badly
-ordered.
+walking. A probe bound into the front-end unit bench (not committed) split
+the waiting cycles on the workload at efb1cc2 by the state of the search
+that the step decision waits for:
+
+============================================  ======
+Search waited for                             cycles
+============================================  ======
+walking, own chain step or chain read         947
+walking, window compares after the last step  786
+walking, wants the chain port, other context  372
+  of the lane acts
+walking, lost the chain arbitration           54
+walking, result in its cycle of report        292
+walking, other                                139
+head read, ready or near compare              65
+own insert still to come                      20
+============================================  ======
+
+Searches wait 8.8 cycles on average from their head read to their first
+dispatch, and in 2,178 of the 6,047 cycles a ready search found no free
+context. The waits are set mainly by the length of the walks and the number
+of contexts, and less by their order.
 
 Each lane now marks, in a flop, every context whose search position less
 the even parse position is below 3, which covers the parse position and the
@@ -159,30 +170,43 @@ position after it. The crossbar loads its rotating window priority with the
 lowest marked context and its chain priority with the lowest lane that holds
 a marked context. The arbitration logic is unchanged, so the chain-step loop
 keeps its two cycles and its logic levels. Dispatch already took the ready
-searches nearest to the parse position first and was not changed.
+searches nearest to the parse position first, and its choice of context was
+only tried (below).
 
-Three variants were measured (``build/quick.sh``, a private build of the
-same unit bench, workload and worst without stalls):
+The variants below were built from the same unit bench with a private
+script (not committed). The workload and worst columns have no stalls. The
+last column sums the cycles of the cases workload, worst, huge, long and
+mixed, each under the stall patterns 0/0, 30/0, 0/40 and 50/50.
 
-=========================================  ===============  ===============
-Variant                                    workload cycles  worst cycles
-=========================================  ===============  ===============
-base                                       6,047            10,309
-lane rotation and crossbar, span 3         6,031            10,289
-lane rotation and crossbar, span 6         6,050            10,291
-lane rotation and crossbar, span 12        6,120            10,467
-lane rotation only                         6,071            10,284
-crossbar window priority only              5,976            10,286
-crossbar chain and window priority         5,978            10,220
-=========================================  ===============  ===============
+===============================================  ========  =======  =========
+Variant                                          workload  worst    20 runs
+===============================================  ========  =======  =========
+base (efb1cc2)                                   6,047     10,309   281,745
+lane rotation and crossbar, span 3               6,031     10,289
+lane rotation and crossbar, span 6               6,050     10,291
+lane rotation and crossbar, span 12              6,120     10,467
+lane rotation only                               6,071     10,284
+lane rotation skipping the cycle after a step    6,013     10,276
+crossbar window priority only                    5,976     10,286
+crossbar chain and window priority (2ad6cdd)     5,978     10,220   275,651
+and dispatch scanned by slot, then lane          5,967     10,264   274,776
+and dispatch to the lane with most free          5,947     10,268   275,198
+and the second dispatch to another lane          5,992     10,315   275,351
+===============================================  ========  =======  =========
 
 Loading the lane's walk rotation with the marked context lost time, because
-it starves the other contexts of the lane, so only the crossbar priority was
-kept. The cancel of covered walks was read and not changed: a lane aborts a
-walk one cycle after the parse position passes its search. The lookahead
-lead was probed, and the hasher never holds a pair back for the 64-position
-range, only for the words through p + 11. Allocating earlier and holding
-only the dispatch for those words was not built.
+it holds back the other contexts of the lane, so only the crossbar priority
+was kept. The dispatch variants change the context that a search gets and
+differ by less than 1 %, with an order that changes from case to case. The
+scan by slot passed all 160 unit-bench runs, but it took the workload under
+bursts from 0.906 to 0.765 residuals a cycle while it took the worst case
+under bursts from 0.420 to 0.463, so none of them was kept.
+
+The cancel of covered walks was read and not changed, because a lane aborts
+a walk one cycle after the parse position passes its search. The lookahead lead was probed. The hasher never holds a
+pair back for the 64-position range, only for the words through p + 11.
+Allocating earlier and holding only the dispatch for those words was not
+built, because the ready searches already wait for free contexts.
 
 Results
 ~~~~~~~
@@ -208,8 +232,8 @@ worst, bursts           0.450           0.420
 
 Figures are residuals a cycle, with the cycle count where given. The
 sustained goal of 1.5 is still missed. The worst case without stalls stays
-above 0.5, but under bursts it falls from 0.450 to 0.420, and both figures
-were below 0.5 before the change.
+above 0.5. Under bursts it falls from 0.450 to 0.420, and it was already
+below 0.5 before the change. The unit bench has no limit for stalled runs.
 
 Not run or not met
 ~~~~~~~~~~~~~~~~~~
