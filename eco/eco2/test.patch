@@ -1,12 +1,18 @@
 --- a/tb/tb_pkg.sv
 +++ b/tb/tb_pkg.sv
-@@ -35,2 +35,3 @@
+@@ -37,6 +37,7 @@
+   localparam logic [31:0] STATUS_CODE_DONE = 32'h04;
+   localparam logic [31:0] STATUS_AXI_ERROR = 32'h08;
    localparam logic [31:0] STATUS_COMMAND_ERROR = 32'h10;
 +  localparam logic [31:0] STATUS_HIST_SATURATED = 32'h20;
  
+   // stall profiles of the stream driver and the memory
+   typedef enum int {
 --- a/tb/aalst_enc_tb.sv
 +++ b/tb/aalst_enc_tb.sv
-@@ -517,2 +517,14 @@
+@@ -633,6 +633,18 @@
+                      elapsed));
+   endtask
  
 +  // Tell whether the case takes a count past 65,535 by the bench's own parse.
 +  function automatic bit counts_saturate();
@@ -21,12 +27,20 @@
 +  endfunction
 +
    task automatic finish_first_pass(string what, bit preload_next = 1'b0);
-@@ -529,3 +541,3 @@
+     wait_irq(longint'(20000 + 12 * residual_total), what);
+     pass_first_beat = u_stream.first_taken_cycle;
+@@ -645,7 +657,7 @@
+       preloaded = 1'b1;
+     end
      check_pass_cycles(what, pass_start_cycle, pass_first_beat - 256);
 -    clear_status(STATUS_PARSE_DONE, what);
 +    clear_status(counts_saturate() ? STATUS_PARSE_DONE | STATUS_HIST_SATURATED : STATUS_PARSE_DONE, what);
      expect_register(REG_TOKEN_TOTAL, token_total, {what, ", TOKEN_TOTAL"});
-@@ -700,2 +712,110 @@
+     $display("%s done: %0d residuals from core cycle %0d to %0d", what, residual_total,
+              pass_first_beat, pass_last_response);
+@@ -828,6 +840,114 @@
+     run_case("saturate", PROFILE_RANDOM);
+     if (!keep_counts)
        fail("case saturate does not set KEEP_COUNTS");
 +    run_saturation_flag();
 +  endtask
@@ -137,16 +151,24 @@
 +    core_reset_with_access("core reset with the saturation flag set");
 +    $display("saturation flag: set in each bank and by both tokens of a copy, cleared over AHB, kept by a fabric reset, cleared by a core reset");
    endtask
+ 
+   // Random groups checked against the bench's own parse. Firmware builds the tables from
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -120,5 +120,3 @@
+@@ -118,9 +118,7 @@
+                                     histogram is not cleared); reads 0
+ 0x008     STATUS            RO/W1C  [0] BUSY (RO), [1] PARSE_DONE,
                                      [2] CODE_DONE, [3] AXI_ERROR,
 -                                    [4] COMMAND_ERROR, [5] reserved for a
 -                                    sticky histogram saturation flag, reads
 -                                    0
 +                                    [4] COMMAND_ERROR, [5] HIST_SATURATED
  0x00C     IRQ_ENABLE        RW      [4:1] enable of STATUS[4:1]
-@@ -158,2 +156,8 @@
+ 0x010     SPILL_BASE_LO     RW      spill base [31:0]
+ 0x014     SPILL_BASE_HI     RW      spill base [39:32] in [7:0]
+@@ -159,6 +157,12 @@
+   ``CODE_DONE`` is set when the last write of the second pass has its
+   response. An event that arrives in the cycle of a write-one-to-clear sets
    its bit.
 +* ``HIST_SATURATED`` is set when a histogram update would take a count
 +  past 65,535, so that the count stays at 65,535. Either bank and either
@@ -155,16 +177,24 @@
 +  saturation in the cycle of that write sets it, as for the other bits. It
 +  raises no interrupt, and ``IRQ_ENABLE`` has no bit for it.
  * ``PASS_CYCLES`` is cleared by an accepted start command and counts every
+   cycle after it up to and including the cycle in which the pass ends (the
+   last response of the first pass, or of the second). It does not include
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -794,3 +794,5 @@
+@@ -1072,7 +1072,9 @@
+ add, write, and two cycles of written-word history. The add takes the newest
+ copy of the word from the write stage or the history, because the macro
  read misses the three updates issued just before it. Counts saturate at
 -65,535. The write is masked to the counts that changed.
 +65,535, and an add that clips a count sets the sticky ``HIST_SATURATED``
 +bit of ``STATUS`` in the next cycle. The write is masked to the counts that
 +changed.
  
-@@ -1191,5 +1193,4 @@
+ ``hist_ready`` comes from a register. It is 1 only while two of the eight
+ entries are sure to be free for the next pair of tokens, and it is 0 during
+@@ -1686,8 +1688,7 @@
+ applied in each lane to every finished compare and in the selector's near
+ compare. Both copies are the same function, so the change edits that
  function in ``match_lane`` and in ``selector``. The second change adds a
 -sticky histogram saturation flag. ``STATUS`` bit 5 is reserved for it and
 -reads 0, and the status register already has its write-one-to-clear path
@@ -172,3 +202,4 @@
 +sticky histogram saturation flag in ``STATUS`` bit 5, which takes the
 +status register's write-one-to-clear path in the core domain. The placement keeps free area round the lanes' accept
  logic, the selector's near compare and ``core_regs``, so that each change
+ stays within 300 cells on existing clock leaves and scan chains.
