@@ -75,16 +75,18 @@ build/eco%/final.gds: $(call hashed,flow/stream_gds.py flow/config.mk) $(FLOW_BU
 	build/$(eco)/final.odb build/$(eco)/final.spef build/$(eco)/reports/scan_chains.txt \
 	$(FLOW_BUILD)/hash/build/$(eco)/rtl.md5.md5 $(FLOW_BUILD)/hash/build/$(eco)/final.def.md5)
 
-# every bench run on a patched copy, from the copy's folder so that it reads the copy's cases
+# every bench run on a patched copy, from the copy's folder so that it reads the copy's cases;
+# a failing run does not stop the others, and the target fails at the end
 ECO_BENCH_RUNS := workload worst groups stalls reset_core reset_fab reset_both bridge_reset saturate firmware sweep random
 .PHONY: eco1-sim eco2-sim
 eco1-sim eco2-sim: eco%-sim: build/eco%/src.md5
 	@mkdir -p build/eco$*/sim
-	@cd build/eco$*/src && for run in $(ECO_BENCH_RUNS); do \
+	@cd build/eco$*/src && failed=""; for run in $(ECO_BENCH_RUNS); do \
 		$(call run_simulation,$$run,1) > ../sim/$$run.log 2>&1; \
 		if tail -1 ../sim/$$run.log | grep -qx "BENCH PASS"; then echo "   eco$* $$run passed"; \
-		else echo "   eco$* $$run FAILED"; tail -5 ../sim/$$run.log; exit 1; fi; \
-	done
+		else echo "   eco$* $$run FAILED"; tail -3 ../sim/$$run.log; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "   eco$* failed runs:$$failed"; exit 1; fi
 
 # own checks of a late change's layout, each under its key in signoff/pending
 ECO ?= eco1
