@@ -116,3 +116,86 @@ DRC, LVS, gate-level simulation, crossings, the bench in Verilator, the
 goals). Of the own checks of the ECO levels, the four-state reset, cells,
 floorplan and clock-tree checks are wired into ``make signoff`` but were
 not run in this trial, and ``make signoff`` itself was not run.
+
+Rebase onto the key selection and the alias coder
+-------------------------------------------------
+
+The patches were written against 9fea1a6. They were rebased onto the
+present sources (the first pass searches one position of each pair by its
+selection key, and the coder loads a table image for the alias mapping).
+``make eco-sources`` on 019d1c9 applies all four without fuzz, the
+generator of each copy runs and the model's self-test passes on both (0 of
+19 cases failed).
+
+The eco1 RTL patch now edits only the accept function in ``match_lane``
+and ``selector``. The lane's finished compare already calls that
+function in the present design, and no other length test of four remains
+in either module. The bench's parse applies the rule in its search of each
+position. The threshold group of case align3 no longer needs even
+distances. It places copies of 4, 5, 6 and 7 residuals at distances 2,047,
+2,048 and 2,049, at each of the four candidate alignments (48 searches).
+The residual before each copy is drawn with it, because an odd position
+is searched only when its key is below that of the position before it. A
+copy cut to five by the group's end at distance 2,100 closes the group.
+The generator checks each expected step against the model's parse, and
+that check fails under the base rule (position 3261, a copy of 4 at 2,049).
+The eco2 patches only moved.
+
+Bench results
+-------------
+
+``make eco1-sim eco2-sim THREADS=3`` ran every bench run of both copies
+in the simulator. The base checkout was run the same way (``make sim-run``
+for each run) for comparison.
+
+============  ====================================  ====  ====  ====
+Run           First failure                         base  eco1  eco2
+============  ====================================  ====  ====  ====
+workload      1.3534 residuals a cycle, goal 1.5    fail  fail  fail
+worst                                               pass  pass  pass
+groups        second pass writes before the image   fail  fail  fail
+stalls        second pass writes before the image   fail  fail  fail
+reset_core    second pass writes before the image   fail  fail  fail
+reset_fab     second pass writes before the image   fail  fail  fail
+reset_both    second pass writes before the image   fail  fail  fail
+bridge_reset  second pass writes before the image   fail  fail  fail
+saturate                                            pass  pass  pass
+firmware      STATUS reads 9 after an image SLVERR  fail  fail  fail
+sweep                                               pass  pass  pass
+random        7 (base) or 15 copies of 4, for 30    fail  fail  fail
+============  ====================================  ====  ====  ====
+
+Each failure gives the same message and cycle on the base and on both
+copies, so none comes from the patches. For example::
+
+    BENCH FAIL groups second pass: first write at core cycle 21644, before the last image beat at 25246
+
+The groups run stops in the second pass of case groups, before case align3,
+so the new threshold group did not run on the top bench. The front-end
+unit bench of the eco1 copy (``tests/unit/front_end/run.sh`` with
+``CASES="project_align3 project_groups"``) ran it against the copy's
+model under six stall patterns and bursts, and every run passed. The eco2
+saturate run passed with every flag case: a saturation in each bank and by
+both tokens of a copy, the clear over AHB, clears during saturating passes,
+a fabric reset alone (flag kept) and a core reset alone (flag cleared),
+each with an access in the first cycle after the reset.
+
+The random run builds its group of 30 copies of four for the parse of even
+positions. With the key selection the base parses 7 of them as copies and
+the eco1 copy, whose far source moved within 2,048, parses 15.
+
+Not run and open
+----------------
+
+* Nothing ran in Verilator. The bench was not run through the sign-off
+  command on either copy, and no layout, synthesis or equivalence stage of
+  the late changes was rerun.
+* The second-pass failures of seven runs and the random run's copy group
+  are failures of the present base bench. They are not in
+  ``signoff/pending``.
+* A clear in the exact cycle of a saturation is not checked. The clears
+  during a saturating pass are followed by more saturations, so a flag
+  whose clear wins passes too. The bench can not place an AHB write in a
+  chosen core cycle from the ports.
+* The front-end unit bench passes a case folder that does not exist (0
+  residuals, PASS), as ``project_random`` showed in this run.
