@@ -114,3 +114,24 @@ copied database showed that make would redo synthesis and every layout
 step. Its proof of the synthesized netlist against the RTL is that of the
 earlier runs, from a 20-cycle reset, so it does not cover the unreached
 ``read_cell`` value.
+
+Check after the fixes
+---------------------
+
+Every register array of more than one unpacked dimension, and every
+unpacked array of one-bit registers, was declared again as a
+one-dimensional array of packed words or as a packed vector, with no
+change of logic (``make check-array-forms`` holds the RTL to these forms),
+and the coder's and tokenizer's reads past the end of a dimension became
+reads of the valid cells alone. The coder's index sums of its last divide
+stage moved to one flat vector of the stage, because the Verilog reader
+of the check could not size the packed array declared inside the stage's
+procedure. The check then ran alone on the routed database of commit
+8ee9eae with the rate change of ec35062 merged (``make final gds``, then
+``signoff run signoff/aalst_enc.toml --only rtl -j 4 --out build/so-rtl``)::
+
+    FAIL  rtl          6 of 7 items passed, 458 s
+            fail pending/*: nothing fails under the pending row aalst_enc:rtl: remove the row
+
+Every register, output and macro input was paired and proved, so the
+pending row is removed. The check took 458 s, against 2,851 s before.
