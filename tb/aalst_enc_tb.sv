@@ -403,7 +403,9 @@ module aalst_enc_tb;
   // Image load
 
   // The second pass reads the image in 528 bursts of four beats in address order and codes
-  // no token before the last beat, so no write of the pass may come before it.
+  // no token before the last beat. An empty group depends on no table and goes straight to
+  // the closer, so its state word and its beat-1 entry are the only writes that may be
+  // handed over before the last image beat.
   logic [39:0] image_window = '0;
   int image_bursts = 0;
   int image_beats = 0;
@@ -411,6 +413,8 @@ module aalst_enc_tb;
   longint code_first_write_cycle = 0;
   string image_miss;
   bit read_is_image [$];
+  longint early_write_cycle [$];
+  logic [39:0] early_write_address [$];
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -435,8 +439,14 @@ module aalst_enc_tb;
         if (m_axi_rlast)
           void'(read_is_image.pop_front());
       end
-      if (m_axi_awvalid && m_axi_awready && code_first_write_cycle == 0)
-        code_first_write_cycle = core_cycle;
+      if (m_axi_awvalid && m_axi_awready) begin
+        if (code_first_write_cycle == 0)
+          code_first_write_cycle = core_cycle;
+        if (image_beats < IMAGE_BEATS || image_last_beat_cycle == core_cycle) begin
+          early_write_cycle.push_back(core_cycle);
+          early_write_address.push_back(m_axi_awaddr);
+        end
+      end
     end
   end
 
@@ -447,19 +457,45 @@ module aalst_enc_tb;
     image_last_beat_cycle = 0;
     code_first_write_cycle = 0;
     image_miss = "";
+    early_write_cycle.delete();
+    early_write_address.delete();
+  endfunction
+
+  // Give the empty group whose state word or beat-1 entry lies at this address, or -1.
+  function automatic int empty_group_close(logic [39:0] address);
+    logic [39:0] table_base;
+    table_base = {group_table_base[39:5], 5'b0};
+    for (int g = 0; g < group_count; g++)
+      if (group_size[g] == 0) begin
+        logic [39:0] state_address;
+        logic [39:0] entry_address;
+        state_address = stream_end[g] - 40'd4;
+        entry_address = table_base + 40'(32 * g + 16);
+        if (address[39:4] == state_address[39:4] || address[39:4] == entry_address[39:4])
+          return g;
+      end
+    return -1;
   endfunction
 
   task automatic check_image_load(string what);
+    int early_closes;
     if (image_miss != "")
       fail({what, ": ", image_miss});
     if (image_bursts != IMAGE_BURSTS || image_beats != IMAGE_BEATS)
       fail($sformatf("%s: %0d image bursts and %0d beats read, expected %0d and %0d", what, image_bursts,
                      image_beats, IMAGE_BURSTS, IMAGE_BEATS));
-    if (code_first_write_cycle != 0 && code_first_write_cycle <= image_last_beat_cycle)
-      fail($sformatf("%s: first write at core cycle %0d, before the last image beat at %0d", what,
-                     code_first_write_cycle, image_last_beat_cycle));
-    $display("%s: table image read in %0d bursts, last beat at core cycle %0d, first write at %0d", what,
-             image_bursts, image_last_beat_cycle, code_first_write_cycle);
+
+    // check every write handed over up to the last image beat
+    early_closes = 0;
+    foreach (early_write_cycle[k])
+      if (early_write_cycle[k] <= image_last_beat_cycle) begin
+        if (empty_group_close(early_write_address[k]) < 0)
+          fail($sformatf("%s: write at %h in core cycle %0d, before the last image beat at %0d, is no close of an empty group",
+                         what, early_write_address[k], early_write_cycle[k], image_last_beat_cycle));
+        early_closes++;
+      end
+    $display("%s: table image read in %0d bursts, last beat at core cycle %0d, first write at %0d, %0d empty-group writes before the last beat",
+             what, image_bursts, image_last_beat_cycle, code_first_write_cycle, early_closes);
   endtask
 
   // Firmware
