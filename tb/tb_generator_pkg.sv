@@ -59,6 +59,8 @@ package tb_generator_pkg;
   function automatic void fill_copy_group(ref logic [15:0] values [$]);
     int distance [3] = '{4100, 320, 160};
     logic [15:0] class_value [7] = '{16'd0, 16'd1, 16'd2, 16'd5, 16'd20, 16'd100, 16'd1000};
+    int free [4] = '{0, 1, 2, 4};
+    logic [15:0] tail [8];
     values.delete();
 
     // wide residuals around the copy sources, zeros in between
@@ -69,19 +71,40 @@ package tb_generator_pkg;
     for (int m = 0; m < COPY_RUN; m++)
       values[COPY_START + 4 * m - distance[m % 3] + 3] = class_value[(m + 1) % 7];
     values[COPY_START - 1] = class_value[0];
+    foreach (tail[k]) tail[k] = 16'($urandom_range(65535, 3000));
+
+    // Draw the other residuals of each source, last copy first. The source must be the
+    // searched position of its pair, and so must the copy's first position, whose pair ends
+    // in the first residual of the next copy. The residual after the source must differ from
+    // that one, so that the match stops at 4.
+    for (int m = COPY_RUN - 1; m >= 0; m--) begin
+      int source;
+      logic [15:0] next;
+      logic [15:0] own_key;
+      source = COPY_START + 4 * m - distance[m % 3];
+      next = (m == COPY_RUN - 1) ? tail[0] : values[COPY_START + 4 * (m + 1) - distance[(m + 1) % 3]];
+      do begin
+        foreach (free[k]) values[source + free[k]] = 16'($urandom_range(65535, 3000));
+        own_key = selection_key(values[source], values[source + 1], values[source + 2], values[source + 3]);
+      end while (values[source + 4] == next ||
+                 selection_key(values[source + 1], values[source + 2], values[source + 3], values[source + 4]) < own_key ||
+                 selection_key(values[source + 1], values[source + 2], values[source + 3], next) < own_key);
+    end
 
     // copy each source, then close the group with literals
     for (int m = 0; m < COPY_RUN; m++)
       for (int k = 0; k < 4; k++)
         values.push_back(values[COPY_START + 4 * m - distance[m % 3] + k]);
-    for (int k = 0; k < 8; k++)
-      values.push_back(16'($urandom_range(65535, 3000)));
+    foreach (tail[k])
+      values.push_back(tail[k]);
   endfunction
 
   // Build a group in which one search at entry 10 of the selector finds seven candidates of
   // its hash by its walk and two more by late inserts. Only the oldest of the nine matches, and
   // the newest eight exclude it, so the group parses to literals alone.
   localparam int DROP_ENTRY = 10;
+  localparam int DROP_CANDIDATES = 9;
+  int drop_target;
 
   function automatic logic [15:0] wide_residual();
     return 16'($urandom_range(65535, 3000));
@@ -91,6 +114,7 @@ package tb_generator_pkg;
     int target;
     int planted [$];
     logic [10:0] target_hash;
+    logic [15:0] target_key;
     bit changed;
     values.delete();
 
@@ -98,8 +122,18 @@ package tb_generator_pkg;
     target = 480;
     while ((base + target) % 64 != 2 * DROP_ENTRY)
       target++;
+    drop_target = target;
     for (int i = 0; i < target + 40; i++)
       values.push_back(wide_residual());
+
+    // Draw the searched residuals until the search and its oldest candidate, which differs in
+    // the fifth residual, are both the searched positions of their pairs.
+    do begin
+      for (int k = 0; k < 5; k++)
+        values[target + k] = wide_residual();
+      target_key = selection_key(values[target], values[target + 1], values[target + 2], values[target + 3]);
+    end while (selection_key(values[target + 1], values[target + 2], values[target + 3], values[target + 4]) < target_key ||
+               selection_key(values[target + 1], values[target + 2], values[target + 3], ~values[target + 4]) < target_key);
     target_hash = hash(values[target], values[target + 1], values[target + 2], values[target + 3]);
 
     // repeat the searched residuals at the oldest candidate
@@ -122,15 +156,24 @@ package tb_generator_pkg;
                {values[at + 3][0], values[at + 3][15:1]};
         high = 5'($urandom);
         values[at] = {high, target_hash ^ {6'd0, high}} ^ rest;
-      end while (values[at] == values[target]);
+      end while (values[at] == values[target] ||
+                 selection_key(values[at + 1], values[at + 2], values[at + 3], values[at + 4]) <
+                 selection_key(values[at], values[at + 1], values[at + 2], values[at + 3]));
       planted.push_back(at);
     end
 
-    // break every other position of that hash
+    // Break every other searched position of that hash. The five residuals from each planted
+    // position on are kept, since the fifth decides which position of its pair is searched.
     do begin
       changed = 1'b0;
-      for (int p = 0; p + 3 < values.size(); p += 2) begin
+      for (int even = 0; even + 3 < values.size(); even += 2) begin
+        int p;
         bit own;
+        p = even;
+        if (even + 4 < values.size() &&
+            selection_key(values[even + 1], values[even + 2], values[even + 3], values[even + 4]) <
+            selection_key(values[even], values[even + 1], values[even + 2], values[even + 3]))
+          p = even + 1;
         own = 1'b0;
         foreach (planted[k])
           if (p == planted[k])
@@ -140,7 +183,7 @@ package tb_generator_pkg;
             bit fixed;
             fixed = 1'b0;
             foreach (planted[k])
-              if (q >= planted[k] && q < planted[k] + 4)
+              if (q >= planted[k] && q < planted[k] + 5)
                 fixed = 1'b1;
             if (!fixed) begin
               values[q] = wide_residual();
@@ -151,6 +194,19 @@ package tb_generator_pkg;
         end
       end
     end while (changed);
+  endfunction
+
+  // Count the searched positions before the search of the drop group that have its hash.
+  function automatic int drop_candidates(int g);
+    int count;
+    pick_positions(group_first[g], group_size[g]);
+    if (!searched[drop_target])
+      return -1;
+    count = 0;
+    for (int p = 0; p < drop_target; p++)
+      if (searched[p] && search_hash[p] == search_hash[drop_target])
+        count++;
+    return count;
   endfunction
 
   // Count the copies of length 4 whose two tokens both fall in histogram bank 0.
@@ -254,6 +310,11 @@ package tb_generator_pkg;
       if (tokens.size() != group_size[1])
         fail($sformatf("random case: group 1 of %0d residuals parses to %0d tokens, built for literals alone",
                        group_size[1], tokens.size()));
+      copies = drop_candidates(1);
+      if (copies != DROP_CANDIDATES)
+        fail($sformatf("random case: the search of group 1 %s, built for %0d", copies < 0 ?
+                       "is not a searched position" : $sformatf("has %0d candidates of its hash", copies),
+                       DROP_CANDIDATES));
       $display("random case: group 1 parses to literals, its ninth candidate left out");
     end
   endfunction
