@@ -392,6 +392,21 @@ module aalst_enc_tb;
     fail($sformatf("%s: irq stays high after its status bits were cleared", what));
   endtask
 
+  // Poll STATUS until one of the given bits is set.
+  task automatic wait_status(logic [31:0] bits, longint timeout, string what);
+    longint start;
+    logic [31:0] status;
+    start = core_cycle;
+    forever begin
+      read_register(REG_STATUS, status);
+      if ((status & bits) != 0)
+        return;
+      if (core_cycle - start > timeout)
+        fail($sformatf("%s: STATUS still reads %h after %0d core cycles (read bursts %0d, write bursts %0d)",
+                       what, status, timeout, u_memory.read_bursts, u_memory.write_bursts));
+    end
+  endtask
+
   // Check STATUS, clear the done bits and see the interrupt fall.
   task automatic clear_status(logic [31:0] expected, string what);
     expect_register(REG_STATUS, expected, what);
@@ -1356,6 +1371,15 @@ module aalst_enc_tb;
     wait_irq(longint'(40000 + 12 * token_total), "second pass with an image read error");
     if (u_memory.read_errors != 1)
       fail("no image burst was answered with SLVERR");
+
+    // The interrupt comes with AXI_ERROR, whose enable is set, while the load still runs, so
+    // wait for CODE_DONE before the status is checked.
+    read_register(REG_STATUS, status);
+    if (!status[3])
+      fail($sformatf("second pass with an image read error: interrupt with STATUS %h", status));
+    wait_status(STATUS_CODE_DONE, longint'(40000 + 12 * token_total), "second pass with an image read error");
+    $display("second pass with an image read error: STATUS %h at the interrupt, CODE_DONE by core cycle %0d",
+             status, core_cycle);
     clear_status(STATUS_CODE_DONE | STATUS_AXI_ERROR, "second pass with an image read error");
     check_image_load("second pass with an image read error");
     load_expected("memory_pass1.hex");
