@@ -799,6 +799,10 @@ module aalst_enc_tb;
     write_register(REG_IRQ_ENABLE, 32'h0);
   endtask
 
+  // A figure below its goal fails the run at its end, so that the rest of the run still
+  // checks the design and counts towards the run time.
+  string figure_miss = "";
+
   // Print the throughput of the last first pass and hold it to its goal.
   task automatic print_first_pass_figure(string figure, real goal);
     real rate;
@@ -810,14 +814,17 @@ module aalst_enc_tb;
     $display("first pass: %0d residuals in %0d core cycles from the first beat to the last write response; PASS_CYCLES %0d",
              residual_total, pass_last_response - pass_first_beat + 1, cycles);
     $display("FIGURE %s %0.4f", figure, rate);
-    if (rate < goal)
-      fail($sformatf("%s %0.4f is below the goal of %0.2f residuals a cycle", figure, rate, goal));
+    if (rate < goal && figure_miss == "") begin
+      figure_miss = $sformatf("%s %0.4f is below the goal of %0.2f residuals a cycle", figure, rate, goal);
+      $display("%s; the run goes on and fails at its end", figure_miss);
+    end
   endtask
 
   // Runs
 
   task automatic run_workload();
     logic [31:0] capability;
+    logic [31:0] cycles;
     logic [31:0] full_cycles;
     logic [31:0] full_tokens;
     read_register(REG_CAPABILITY, capability);
@@ -839,6 +846,8 @@ module aalst_enc_tb;
     if (full_tokens > full_cycles)
       fail("CODE_FULL_TOKENS exceeds CODE_FULL_CYCLES at one token a cycle");
     $display("FIGURE coder_tokens_per_cycle %0.4f", real'(full_tokens) / real'(full_cycles));
+    read_register(REG_PASS_CYCLES, cycles);
+    $display("second pass: PASS_CYCLES %0d for the whole pass, table load included", cycles);
     run_case("odd_rows", PROFILE_FAST);
   endtask
 
@@ -1480,6 +1489,8 @@ module aalst_enc_tb;
       "random": run_random();
       default: fail($sformatf("unknown run %s", test));
     endcase
+    if (figure_miss != "")
+      fail(figure_miss);
     repeat (10) @(posedge core_clk);
     $display("run %s ended at %0.0f ns, core cycle %0d, ring checked in %0d fabric cycles", test,
              $realtime, core_cycle, u_monitor.ring_checks);
