@@ -875,6 +875,7 @@ module aalst_enc_tb;
     foreach (profiles[p])
       run_case("edges", profiles[p], p < 5);
     run_case("groups", PROFILE_W_FIRST);
+    run_case("hazards", PROFILE_BURSTY);
 
     // The second image follows a second pass, whose table image is left in the head, window
     // and chain macros, and then a core reset alone. Both times its tokens must be those of
