@@ -106,9 +106,13 @@ While building the inverse map, the testbench checks that every slot of the
 alias table gives a token and an offset inside that token's frequency and
 that every index k is given by exactly one slot. The image load of every
 second pass is watched on the read channel. It must read 528 bursts of four
-beats at the image base plus 64n in increasing n, and no write of the pass
-may be handed over before the last image beat, because no token is coded
-before the load ends.
+beats at the image base plus 64n in increasing n. No token is coded before
+the load ends, so no write of the pass may be handed over up to the last
+image beat, with one exception. An empty group depends on no table and goes
+straight to the closer, so its state word (at its stream end less 4) and
+its beat-1 entry can be written during the load. Every write handed over up
+to the last image beat must be one of these two writes of an empty group,
+and the run prints how many there were.
 
 The decoder checks each group-table entry (residual and token counts, spill
 address, raw-bit sum, stream start and end, reserved bits), each spilled
@@ -171,7 +175,10 @@ tables (review 10 and 17) and reparses every case by the selection key
 Run                   Case          Checks                                             Review
 ====================  ============  =================================================  ==========
 ``workload``          workload,     Both passes at full rate, all figures, power       1, 8, 18
-                      odd_rows      activity. Then case odd_rows under the fast
+                      odd_rows      activity. A first-pass figure below its goal
+                                    fails the run at its end, so the second pass
+                                    and case odd_rows still run. Case odd_rows runs
+                                    under the fast
                                     profile: a 1,001-residual row repeated twice and
                                     three times, which the model codes 99.7% and
                                     99.8% as copies at the odd distance
@@ -183,9 +190,10 @@ Run                   Case          Checks                                      
                                     to 4 residuals from four start offsets, coded as
                                     copies at a multiple of the period, and zero runs
                                     that start at odd and even positions
-``stalls``            edges,        Case edges under the six stall profiles and case   9, 18, 21,
-                      groups,       groups under w_first, with the same memory image   22
-                      second_image  each time. The next pass's beats wait at the
+``stalls``            edges,        Case edges under the six stall profiles, case      9, 18, 21,
+                      groups,       groups under w_first and case hazards under        22
+                      hazards,      bursty, with the same memory image each time.
+                      second_image  The next pass's beats wait at the
                                     input from the end of each first pass. Case edges
                                     has groups of 1, 2, 3, 5, 6 and 7 residuals, zero
                                     runs across tlast, and two searches whose
@@ -226,8 +234,10 @@ Run                   Case          Checks                                      
                                     while busy, both start bits, W1C status,
                                     interrupt enables, SLVERR on a write and a read.
                                     In the table load: SLVERR on image burst 200
-                                    (the load goes on, the pass ends with
-                                    ``CODE_DONE`` and ``AXI_ERROR``); ``STATUS``,
+                                    raises ``irq`` through ``AXI_ERROR`` while
+                                    ``BUSY`` is 1, the load goes on and
+                                    ``CODE_DONE`` must follow, polled in
+                                    ``STATUS``; ``STATUS``,
                                     ``TABLE_IMAGE`` and an ERROR for histogram and
                                     table accesses; a new ``TABLE_IMAGE`` written in
                                     the load acts from the next pass only, which
@@ -249,7 +259,12 @@ Run                   Case          Checks                                      
                                     back the tokenizer. In group 1 a search finds
                                     seven candidates by its walk and two by late
                                     inserts, and only the oldest, which the newest
-                                    eight leave out, matches. In both cases the
+                                    eight leave out, matches. Both groups are drawn
+                                    so that every planted source, copy and candidate
+                                    is the searched position of its pair, and the
+                                    run fails unless group 0 parses to 30 such
+                                    copies and the search of group 1 has exactly
+                                    nine candidates. In both cases the
                                     middle group's group-table entry starts at a
                                     2 MB boundary
 ====================  ============  =================================================  ==========
@@ -291,7 +306,7 @@ one of these cases against the model's parse under its stall patterns.
 Whether
 ``second_image`` shows stale head data depends on what the second pass
 leaves in the head macros, which was not checked.
-=======
+
 The edge tables of run ``firmware`` are chosen from the counts of case
 edges. A cluster that counts one token gives it 4,096, so the state never
 changes on it. The first cluster that counts three tokens or more below
@@ -339,6 +354,10 @@ Figure                                   Run        Measured as
                                                     ``CODE_FULL_CYCLES``
 =======================================  =========  ==========================================
 
+Beside ``coder_tokens_per_cycle`` the workload prints ``PASS_CYCLES`` of
+its second pass as a progress line (``second pass: PASS_CYCLES n for the
+whole pass, table load included``). It is not a figure and has no goal.
+
 Limits
 ~~~~~~
 
@@ -375,30 +394,54 @@ The testbench does not check the following:
 * Stale data in the head macros after a second pass is seen only through
   case ``second_image``, whose tokens would change if a first pass read a
   head word that the table load had written.
-* Group 1 of the second ``random`` case was built for a search at every
-  even position. Under the selection key its planted candidates are
-  searched only where their keys pick them, so the late-insert and
-  dropped-candidate conditions it was built for may no longer arise. Its
-  parse is still checked against the testbench's own, and whether the
-  conditions still arise was not checked.
+* The image-load check accepts an empty group's state word and beat-1
+  entry before the last image beat. It was seen to fail on the RTL's
+  writes of such a close while it still forbade every write, but it has
+  not yet been seen to fail on a token chunk written during the load,
+  because no RTL at hand writes one.
+* The candidate count of the ``random`` drop group (exactly nine) has not
+  been seen to fail on a bad input. The copy count of its copy group was
+  seen to fail on the generator built for even positions (``group 0 parses
+  to 12 copies of length 4 in histogram bank 0, built for 30``).
+* The late inserts of group 1 of the second ``random`` case are late only
+  by their place in the group. The testbench sees the candidate count of
+  the search in its own parse, not the timing of the inserts in the
+  selector.
 
 Run time
 ~~~~~~~~
 
-The runs could not yet be timed against an RTL that loads the table image.
-With the RTL of this branch and a local copy of the testbench that searches
-even positions, decodes cumulative slots and skips the ``TABLE_IMAGE``
-accesses, on older cases standing in for the new ones, the twelve runs took
-33.8 s together in Verilator, against 28.3 s for the testbench and cases of
-commit ``cf96835``. The table loads of about 30 second passes add roughly
-100,000 core cycles (2,112 beats at the read rate of each stall profile),
-about 3.5 s at the measured 36 us a cycle, and the new cases are larger than
-their stand-ins. Two runs were shortened after that count (case groups
-runs once in ``stalls``, case odd_rows under the fast profile), and the
-total is expected just under the limit of 40 s. It must be measured again
-once the RTL loads the image. About 22,000 of the core cycles of each case
-go to the 512 histogram reads and 512 table writes through the bridge,
-which is why firmware leaves tables that the block already holds.
+The twelve runs take 59.2 s together in Verilator, measured by
+``signoff run signoff/aalst_enc.toml --only bench -j 4`` on commit
+``97e9982`` (load average about 7 on the machine, 17 us of simulated time
+a second). This is over the limit of 40 s, and the sign-off command notes
+it. Until now every run except ``worst``, ``saturate`` and ``sweep`` ended
+at its first failure, so earlier totals covered only part of each run.
+
+==============  ==========  ===================
+Run             Seconds     Core cycles
+==============  ==========  ===================
+workload        3.9         67,000
+worst           3.6         50,000
+groups          11.2        184,000
+stalls          17.1        258,000
+reset_core      3.0         53,000
+reset_fab       1.7         24,000
+reset_both      2.1         26,000
+bridge_reset    2.6         45,000
+saturate        2.6         40,000
+firmware        4.8         86,000
+sweep           3.3         46,000
+random          3.6         63,000
+total           59.2
+==============  ==========  ===================
+
+Runs ``stalls`` and ``groups`` take half of the time. Each case costs about
+22,000 core cycles for the 512 histogram reads and 512 table writes through
+the bridge and about 2,200 for the table load, which is why firmware leaves
+tables that the block already holds. No run was shortened yet, because
+each way to do it (fewer profiles for case edges in ``stalls``, fewer
+cases in ``groups``) drops a check that a review row relies on.
 
 The Verilator build of the testbench took 49 minutes on this branch, with
 the compiler at 4.2 GB, against about 15 minutes before. Almost all of it is
