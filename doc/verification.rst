@@ -178,10 +178,10 @@ Run                   Case          Checks                                      
                       odd_rows      activity. A first-pass figure below its goal
                                     fails the run at its end, so the second pass
                                     and case odd_rows still run. Case odd_rows runs
-                                    under the fast
-                                    profile: a 1,001-residual row repeated twice and
-                                    three times, which the model codes 99.7% and
-                                    99.8% as copies at the odd distance
+                                    under the fast profile: a 1,001-residual row
+                                    repeated twice and three times, which the model
+                                    codes 99.7% and 99.8% as copies at the odd
+                                    distance
 ``worst``             worst         Both passes, worst-case figure                     2
 ``groups``            groups,       Groups of 0 to 5 residuals and runs across tlast;  3, 4, 9,
                       align3,       far 5-residual and near 4-residual candidates at   18, 19
@@ -193,14 +193,15 @@ Run                   Case          Checks                                      
 ``stalls``            edges,        Case edges under the six stall profiles, case      9, 18, 21,
                       groups,       groups under w_first and case hazards under        22
                       hazards,      bursty, with the same memory image each time.
-                      second_image  The next pass's beats wait at the
-                                    input from the end of each first pass. Case edges
-                                    has groups of 1, 2, 3, 5, 6 and 7 residuals, zero
+                      second_image  The next pass's beats wait at the input from
+                                    the end of each first pass. Case edges has
+                                    groups of 1, 2, 3, 5, 6 and 7 residuals, zero
                                     runs across tlast, and two searches whose
                                     candidate is the group's first position while
                                     the residual before the search equals the
-                                    previous group's last. Case second_image runs after the second
-                                    pass of case groups without a reset, and again
+                                    previous group's last. Case second_image runs
+                                    after the second pass of case hazards without a
+                                    reset, and again
                                     after its own second pass and a core reset alone.
                                     Both times its memory must equal the model's,
                                     which parses from an empty head table
@@ -269,6 +270,7 @@ Run                   Case          Checks                                      
                                     2 MB boundary
 ====================  ============  =================================================  ==========
 
+================  ==========  ====================================================
 Case              Run         Contents and expected figure
 ================  ==========  ====================================================
 ``distance``      groups      Periods of 1 to 4 residuals from four start offsets,
@@ -435,6 +437,11 @@ sweep           3.3         46,000
 random          3.6         63,000
 total           59.2
 ==============  ==========  ===================
+
+In the simulator on the same commit, ``make sim`` stops at run
+``workload``, which fails with the first-pass miss after every other check
+of the run has passed. The other eleven runs, started one by one with the
+same command, end with ``BENCH PASS`` in 0 to 2 s each.
 
 Runs ``stalls`` and ``groups`` take half of the time. Each case costs about
 22,000 core cycles for the 512 histogram reads and 512 table writes through
