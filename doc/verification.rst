@@ -397,14 +397,20 @@ The testbench does not check the following:
   case ``second_image``, whose tokens would change if a first pass read a
   head word that the table load had written.
 * The image-load check accepts an empty group's state word and beat-1
-  entry before the last image beat. It was seen to fail on the RTL's
-  writes of such a close while it still forbade every write, but it has
-  not yet been seen to fail on a token chunk written during the load,
-  because no RTL at hand writes one.
+  entry before the last image beat. On a local copy of the testbench that
+  takes group 0 of case groups as not empty, runs ``groups`` and
+  ``stalls`` failed with ``write at 12345a8000 in core cycle 21625, before
+  the last image beat at 25197, is no close of an empty group``. It has not
+  been seen to fail on a token chunk written during the load, because no
+  RTL at hand writes one.
 * The candidate count of the ``random`` drop group (exactly nine) has not
-  been seen to fail on a bad input. The copy count of its copy group was
-  seen to fail on the generator built for even positions (``group 0 parses
-  to 12 copies of length 4 in histogram bank 0, built for 30``).
+  been seen to fail by itself. A local copy of the generator that does not
+  make the walked candidates the searched positions of their pairs failed
+  earlier, at the literal check of the same group (``group 1 of 544
+  residuals parses to 542 tokens, built for literals alone``). The copy
+  count of the copy group was seen to fail on the generator built for even
+  positions (``group 0 parses to 12 copies of length 4 in histogram bank 0,
+  built for 30``).
 * The late inserts of group 1 of the second ``random`` case are late only
   by their place in the group. The testbench sees the candidate count of
   the search in its own parse, not the timing of the inserts in the
