@@ -392,6 +392,21 @@ module aalst_enc_tb;
     fail($sformatf("%s: irq stays high after its status bits were cleared", what));
   endtask
 
+  // Poll STATUS until one of the given bits is set.
+  task automatic wait_status(logic [31:0] bits, longint timeout, string what);
+    longint start;
+    logic [31:0] status;
+    start = core_cycle;
+    forever begin
+      read_register(REG_STATUS, status);
+      if ((status & bits) != 0)
+        return;
+      if (core_cycle - start > timeout)
+        fail($sformatf("%s: STATUS still reads %h after %0d core cycles (read bursts %0d, write bursts %0d)",
+                       what, status, timeout, u_memory.read_bursts, u_memory.write_bursts));
+    end
+  endtask
+
   // Check STATUS, clear the done bits and see the interrupt fall.
   task automatic clear_status(logic [31:0] expected, string what);
     expect_register(REG_STATUS, expected, what);
@@ -403,7 +418,9 @@ module aalst_enc_tb;
   // Image load
 
   // The second pass reads the image in 528 bursts of four beats in address order and codes
-  // no token before the last beat, so no write of the pass may come before it.
+  // no token before the last beat. An empty group depends on no table and goes straight to
+  // the closer, so its state word and its beat-1 entry are the only writes that may be
+  // handed over before the last image beat.
   logic [39:0] image_window = '0;
   int image_bursts = 0;
   int image_beats = 0;
@@ -411,6 +428,8 @@ module aalst_enc_tb;
   longint code_first_write_cycle = 0;
   string image_miss;
   bit read_is_image [$];
+  longint early_write_cycle [$];
+  logic [39:0] early_write_address [$];
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -435,8 +454,14 @@ module aalst_enc_tb;
         if (m_axi_rlast)
           void'(read_is_image.pop_front());
       end
-      if (m_axi_awvalid && m_axi_awready && code_first_write_cycle == 0)
-        code_first_write_cycle = core_cycle;
+      if (m_axi_awvalid && m_axi_awready) begin
+        if (code_first_write_cycle == 0)
+          code_first_write_cycle = core_cycle;
+        if (image_beats < IMAGE_BEATS || image_last_beat_cycle == core_cycle) begin
+          early_write_cycle.push_back(core_cycle);
+          early_write_address.push_back(m_axi_awaddr);
+        end
+      end
     end
   end
 
@@ -447,19 +472,45 @@ module aalst_enc_tb;
     image_last_beat_cycle = 0;
     code_first_write_cycle = 0;
     image_miss = "";
+    early_write_cycle.delete();
+    early_write_address.delete();
+  endfunction
+
+  // Give the empty group whose state word or beat-1 entry lies at this address, or -1.
+  function automatic int empty_group_close(logic [39:0] address);
+    logic [39:0] table_base;
+    table_base = {group_table_base[39:5], 5'b0};
+    for (int g = 0; g < group_count; g++)
+      if (group_size[g] == 0) begin
+        logic [39:0] state_address;
+        logic [39:0] entry_address;
+        state_address = stream_end[g] - 40'd4;
+        entry_address = table_base + 40'(32 * g + 16);
+        if (address[39:4] == state_address[39:4] || address[39:4] == entry_address[39:4])
+          return g;
+      end
+    return -1;
   endfunction
 
   task automatic check_image_load(string what);
+    int early_closes;
     if (image_miss != "")
       fail({what, ": ", image_miss});
     if (image_bursts != IMAGE_BURSTS || image_beats != IMAGE_BEATS)
       fail($sformatf("%s: %0d image bursts and %0d beats read, expected %0d and %0d", what, image_bursts,
                      image_beats, IMAGE_BURSTS, IMAGE_BEATS));
-    if (code_first_write_cycle != 0 && code_first_write_cycle <= image_last_beat_cycle)
-      fail($sformatf("%s: first write at core cycle %0d, before the last image beat at %0d", what,
-                     code_first_write_cycle, image_last_beat_cycle));
-    $display("%s: table image read in %0d bursts, last beat at core cycle %0d, first write at %0d", what,
-             image_bursts, image_last_beat_cycle, code_first_write_cycle);
+
+    // check every write handed over up to the last image beat
+    early_closes = 0;
+    foreach (early_write_cycle[k])
+      if (early_write_cycle[k] <= image_last_beat_cycle) begin
+        if (empty_group_close(early_write_address[k]) < 0)
+          fail($sformatf("%s: write at %h in core cycle %0d, before the last image beat at %0d, is no close of an empty group",
+                         what, early_write_address[k], early_write_cycle[k], image_last_beat_cycle));
+        early_closes++;
+      end
+    $display("%s: table image read in %0d bursts, last beat at core cycle %0d, first write at %0d, %0d empty-group writes before the last beat",
+             what, image_bursts, image_last_beat_cycle, code_first_write_cycle, early_closes);
   endtask
 
   // Firmware
@@ -748,6 +799,10 @@ module aalst_enc_tb;
     write_register(REG_IRQ_ENABLE, 32'h0);
   endtask
 
+  // A figure below its goal fails the run at its end, so that the rest of the run still
+  // checks the design and counts towards the run time.
+  string figure_miss = "";
+
   // Print the throughput of the last first pass and hold it to its goal.
   task automatic print_first_pass_figure(string figure, real goal);
     real rate;
@@ -759,14 +814,17 @@ module aalst_enc_tb;
     $display("first pass: %0d residuals in %0d core cycles from the first beat to the last write response; PASS_CYCLES %0d",
              residual_total, pass_last_response - pass_first_beat + 1, cycles);
     $display("FIGURE %s %0.4f", figure, rate);
-    if (rate < goal)
-      fail($sformatf("%s %0.4f is below the goal of %0.2f residuals a cycle", figure, rate, goal));
+    if (rate < goal && figure_miss == "") begin
+      figure_miss = $sformatf("%s %0.4f is below the goal of %0.2f residuals a cycle", figure, rate, goal);
+      $display("%s; the run goes on and fails at its end", figure_miss);
+    end
   endtask
 
   // Runs
 
   task automatic run_workload();
     logic [31:0] capability;
+    logic [31:0] cycles;
     logic [31:0] full_cycles;
     logic [31:0] full_tokens;
     read_register(REG_CAPABILITY, capability);
@@ -788,6 +846,8 @@ module aalst_enc_tb;
     if (full_tokens > full_cycles)
       fail("CODE_FULL_TOKENS exceeds CODE_FULL_CYCLES at one token a cycle");
     $display("FIGURE coder_tokens_per_cycle %0.4f", real'(full_tokens) / real'(full_cycles));
+    read_register(REG_PASS_CYCLES, cycles);
+    $display("second pass: PASS_CYCLES %0d for the whole pass, table load included", cycles);
     run_case("odd_rows", PROFILE_FAST);
   endtask
 
@@ -815,6 +875,7 @@ module aalst_enc_tb;
     foreach (profiles[p])
       run_case("edges", profiles[p], p < 5);
     run_case("groups", PROFILE_W_FIRST);
+    run_case("hazards", PROFILE_BURSTY);
 
     // The second image follows a second pass, whose table image is left in the head, window
     // and chain macros, and then a core reset alone. Both times its tokens must be those of
@@ -1320,6 +1381,15 @@ module aalst_enc_tb;
     wait_irq(longint'(40000 + 12 * token_total), "second pass with an image read error");
     if (u_memory.read_errors != 1)
       fail("no image burst was answered with SLVERR");
+
+    // The interrupt comes with AXI_ERROR, whose enable is set, while the load still runs, so
+    // wait for CODE_DONE before the status is checked.
+    read_register(REG_STATUS, status);
+    if (!status[3])
+      fail($sformatf("second pass with an image read error: interrupt with STATUS %h", status));
+    wait_status(STATUS_CODE_DONE, longint'(40000 + 12 * token_total), "second pass with an image read error");
+    $display("second pass with an image read error: STATUS %h at the interrupt, CODE_DONE by core cycle %0d",
+             status, core_cycle);
     clear_status(STATUS_CODE_DONE | STATUS_AXI_ERROR, "second pass with an image read error");
     check_image_load("second pass with an image read error");
     load_expected("memory_pass1.hex");
@@ -1420,6 +1490,8 @@ module aalst_enc_tb;
       "random": run_random();
       default: fail($sformatf("unknown run %s", test));
     endcase
+    if (figure_miss != "")
+      fail(figure_miss);
     repeat (10) @(posedge core_clk);
     $display("run %s ended at %0.0f ns, core cycle %0d, ring checked in %0d fabric cycles", test,
              $realtime, core_cycle, u_monitor.ring_checks);
