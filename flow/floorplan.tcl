@@ -30,17 +30,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
-# size a 2:1 die at the starting utilization, snapped to rows and sites
-# The core keeps a margin of rows all round, so its own aspect is a little over 2.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set row_height 0.27
+# take the fixed outline, with the core a margin of rows inside it
 set margin [expr {2 * $core_margin}]
-set die_height [expr {(3 * $margin + sqrt($margin * $margin + 8 * $core_area)) / 4}]
-set core_height [expr {$row_height * round(($die_height - $margin) / $row_height)}]
-set die_height [expr {$core_height + $margin}]
-set die_width [expr {$die_aspect * $die_height}]
 set core_width [expr {$die_width - $margin}]
+set core_height [expr {$die_height - $margin}]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "starting utilization %.1f%%, planned %.0f%%" \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $core_utilization}]]
 
 # record the sizes for the floorplan check
 file mkdir $build/reports

@@ -5,8 +5,11 @@ set design aalst_enc
 set clock_nets {core_clk fab_clk}
 
 # floorplan
+# The outline was fixed at RTL freeze as a 2:1 die at 46% of the synthesized area then. It stays fixed as the
+# RTL grows, so the starting utilization now follows the synthesized area.
+set die_width 390.42
+set die_height 195.21
 set core_utilization 0.46
-set die_aspect 2.0
 set core_margin 2.16
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
