@@ -45,6 +45,7 @@ proc read_constraints {} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_dont_use $::dont_use_cells
+    set_opt_config -area_per_period $::area_per_period
 }
 
 # write this step's checkpoint

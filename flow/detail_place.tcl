@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 open_step 7_stitch
+set_dont_use $placement_dont_use_cells
 set block [ord::get_db_block]
 
 # buffer the ports, then repair slew, load and fanout, which also builds the scan_en tree

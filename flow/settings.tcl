@@ -49,8 +49,13 @@ set scan_max_length 700
 set scan_cells {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
 
 # placement
-# Layout adds no SLVT cells, so the SLVT share stays where synthesis put it.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* ICG*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
+# Keep SLVT out of placement, whose repair resizes every cell on estimated wires. Setup repair from the clock tree
+# on may take SLVT for the paths that miss, since synthesis leaves 11.7% of the cells SLVT against a limit of 32%.
+set placement_dont_use_cells {*_ASAP7_75t_SL}
+# Price 1% of the period at 20% of cell area, since the die is fixed and repair stopped at 53% utilization with
+# 26,000 um2 free, where the default price made further steps cost more than they gained (RSZ-9933).
+set area_per_period 20
 # Cells packed to 62% against the macro corners left global-route overflow there, so the placer spreads them to 55%.
 set place_density 0.55
 set hold_margin 10
