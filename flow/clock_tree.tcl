@@ -209,6 +209,73 @@ foreach {buffer iterm root} $macro_buffers {
         [[[$buffer findITerm A] getNet] getName] [macro_offset $iterm]]
 }
 
+# list the register clock pins below a clock gate, through the tree's buffers
+proc gated_clock_pins {gate} {
+    set pins {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set inst [$load getInst]
+            if {[regexp {^BUFx} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend pins [get_pins [$inst getName]/[[$load getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+proc setup_slack {args} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -corner slow {*}$args]
+    if {![llength $paths]} {
+        return 1e30
+    }
+    sta::time_sta_ui [[lindex $paths 0] slack]
+}
+
+# delay the clock of each gate whose enable misses setup, one buffer a round
+# The delay stops where the enable meets setup, where the gated registers would leave the window
+# around the mean arrival, or where the paths from them would lose their margin.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set delayed [dict create]
+for {set round 0} {$round < $gate_delay_rounds} {incr round} {
+    set inserted 0
+    foreach gate $gates {
+        set name [$gate getName]
+        set enable_slack [setup_slack -to [get_pins $name/ENA]]
+        if {$enable_slack >= 0} continue
+        set registers [gated_clock_pins $gate]
+        if {![llength $registers]} continue
+        set clock [get_name [lindex [get_property [lindex $registers 0] clocks] 0]]
+        set latest [tcl::mathfunc::max {*}[lmap pin $registers {slow_arrival $pin}]]
+        set room [expr {$register_mean($clock) + $gate_window - $latest}]
+        set ahead [expr {[setup_slack -from $registers] - $gate_slack_margin}]
+        if {min(-$enable_slack, $room, $ahead) < $gate_delay_step} continue
+        set clock_pin [$gate findITerm CLK]
+        lassign [$clock_pin getAvgXY] found x y
+        insert_buffer -buffer_cell $gate_delay_buffer -load_pins [get_pins $name/CLK] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name gate_delay -net_name gate_delay_net
+        [$clock_pin getNet] setSigType CLOCK
+        dict incr delayed $name
+        incr inserted
+    }
+    estimate_parasitics -placement
+    puts "clock gate delay round [expr {$round + 1}]: $inserted buffers"
+    if {!$inserted} break
+}
+puts "clock gates delayed: [dict size $delayed], buffers: [tcl::mathop::+ 0 {*}[dict values $delayed]]"
+
 report_clock_skew > $reports/cts_skew.txt
 write_timing_summary $reports/cts_before_repair.txt
 puts [read [set file [open $reports/cts_before_repair.txt]]][close $file]

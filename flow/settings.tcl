@@ -77,6 +77,16 @@ set macro_clock_tolerance 15
 set macro_feed_reach {60 150 250}
 set setup_repair_passes 4
 
+# clock gate skew
+# Delay the clock pin of a gate whose enable misses setup, since the tree clocks a gate about 75 ps ahead of the
+# registers, and its enable setup of 64 to 71 ps comes on top. Its registers move by as much, so the delay is
+# bounded by their slack ahead and by the clock tree check's window around the mean register arrival.
+set gate_delay_buffer BUFx2_ASAP7_75t_L
+set gate_delay_rounds 4
+set gate_delay_step 15
+set gate_window 40
+set gate_slack_margin 20
+
 # global route
 # Signals start on M2 because M1 holds the cell pins and rails; clock nets stay on M4 and above for their lower resistance.
 set route_signal_layers M2-M7
