@@ -204,6 +204,24 @@ foreach reach $macro_feed_reach {
     }
     estimate_parasitics -placement
 }
+# drive a pin that is still late from beside its feed, with a larger buffer
+# A far feed leaves the long wire on the feed net, behind a driver that also serves its own leaves.
+set late_master [$db findMaster $macro_clock_late_buffer]
+foreach {buffer iterm root} $macro_buffers {
+    set offset [macro_offset $iterm]
+    if {$offset <= $macro_clock_tolerance} continue
+    set master [$buffer getMaster]
+    lassign [$buffer getLocation] x y
+    lassign [[driver_of [[$buffer findITerm A] getNet]] getAvgXY] found feed_x feed_y
+    $buffer swapMaster $late_master
+    $buffer setLocation $feed_x $feed_y
+    estimate_parasitics -placement
+    if {[macro_offset $iterm] >= $offset} {
+        $buffer swapMaster $master
+        $buffer setLocation $x $y
+        estimate_parasitics -placement
+    }
+}
 foreach {buffer iterm root} $macro_buffers {
     puts [format "%s/%s on %s, %+.1f ps from its registers" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [[[$buffer findITerm A] getNet] getName] [macro_offset $iterm]]

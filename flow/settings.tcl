@@ -73,6 +73,7 @@ set clock_max_slew 60
 set macro_clock_pins {clk rclk wclk}
 # A BUFx4 fed over 125 um took 113 ps to a macro clock pin, which left it 70 ps late.
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_late_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_tolerance 15
 set macro_feed_reach {60 150 250}
 set setup_repair_passes 4
