@@ -1449,6 +1449,18 @@ arrival. The token spill's gate clocks both staging macros, which stand
 190 um apart in the south row, so ``u_stage_mem0`` has no leaf of that
 tree near it and is fed from the gate's root net.
 
+An SRAM pin that is still more than 15 ps late after that gets a BUFx16f
+beside its feed in place of the BUFx8, where this brings it closer.
+
+A clock gate's clock pin sits one gate and a leaf cluster ahead of its
+registers, about 75 ps, and its enable setup is 64 to 71 ps at SS, against
+about 30 ps for a register. After the tree the flow therefore puts BUFx2
+cells in front of the clock pin of each gate whose enable misses setup, one
+a round. It stops while the gate's registers are still within 40 ps of the
+mean register arrival and the paths from them keep 20 ps of setup slack. On
+the layout of commit b51421a, 44 gates (the selector's entry start gates
+among them) have 73 such buffers.
+
 ``fab_clk`` enters beside ``core_clk`` and drives 1,263 registers through
 59 buffers in 5 levels.
 
