@@ -187,3 +187,36 @@ area column.
      - n/a
      - n/a
      - 18-selection-key
+   * - bc865a2
+     - routed
+     - 3
+     - 145,641 / 188,952
+     - 20,940 (synthesis)
+     - -56.1 / -18.0
+     - +91.1
+     - +5.8 (FF)
+     - 1
+     - 0
+     - 20-closure
+   * - b51421a
+     - placed
+     - 3
+     - 145,641 / n/a
+     - 20,940 (synthesis)
+     - -229.6 / -201.2
+     - +161.8
+     - +26.3
+     - n/a
+     - n/a
+     - 20-closure
+   * - b51421a
+     - routed
+     - 3
+     - 145,641 / 185,592
+     - 20,940 (synthesis)
+     - +31.0 / 0
+     - +119.9
+     - +9.7 (FF)
+     - 2
+     - 0
+     - 20-closure
