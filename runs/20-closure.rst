@@ -117,9 +117,16 @@ Sign-off
 
 ``make gds`` merged the final DEF in 2 minutes 46 seconds. ``signoff run
 signoff/aalst_enc.toml --only slack,electrical -j 4 --out build/so-slack``
-was started on that GDS and DEF. Its functional SS timing was still running
-when this record was written, so no sign-off slack or electrical figure of
-this layout is given here.
+on that GDS and DEF took 36 minutes and passed both groups::
+
+    PASS  electrical   13 of 13 items passed, 2169 s
+    PASS  slack        36 of 36 items passed, 2172 s
+    figures: period_ns=1 setup_slack_ns=0.032926 hold_slack_ns=0.00934
+    SIGNOFF PARTIAL aalst_enc (not signed off): 2 passed
+
+Sign-off's worst setup slack (+32.9 ps) is within 2 ps of the flow's, and
+its worst hold slack (+9.3 ps) within 0.4 ps. Paths through the SRAMs are
+estimates, since their timing views are typical only.
 
 Checks
 ------
