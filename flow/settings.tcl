@@ -5,8 +5,11 @@ set design aalst_enc
 set clock_nets {core_clk fab_clk}
 
 # floorplan
+# The outline was fixed at RTL freeze as a 2:1 die at 46% of the synthesized area then. It stays fixed as the
+# RTL grows, so the starting utilization now follows the synthesized area.
+set die_width 390.42
+set die_height 195.21
 set core_utilization 0.46
-set die_aspect 2.0
 set core_margin 2.16
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -46,8 +49,13 @@ set scan_max_length 700
 set scan_cells {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
 
 # placement
-# Layout adds no SLVT cells, so the SLVT share stays where synthesis put it.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* DHL* DLL* ICG*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
+# Keep SLVT out of placement, whose repair resizes every cell on estimated wires. Setup repair from the clock tree
+# on may take SLVT for the paths that miss, since synthesis leaves 11.7% of the cells SLVT against a limit of 32%.
+set placement_dont_use_cells {*_ASAP7_75t_SL}
+# Price 1% of the period at 20% of cell area, since the die is fixed and repair stopped at 53% utilization with
+# 26,000 um2 free, where the default price made further steps cost more than they gained (RSZ-9933).
+set area_per_period 20
 # Cells packed to 62% against the macro corners left global-route overflow there, so the placer spreads them to 55%.
 set place_density 0.55
 set hold_margin 10
@@ -65,9 +73,20 @@ set clock_max_slew 60
 set macro_clock_pins {clk rclk wclk}
 # A BUFx4 fed over 125 um took 113 ps to a macro clock pin, which left it 70 ps late.
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_late_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_tolerance 15
 set macro_feed_reach {60 150 250}
 set setup_repair_passes 4
+
+# clock gate skew
+# Delay the clock pin of a gate whose enable misses setup, since the tree clocks a gate about 75 ps ahead of the
+# registers, and its enable setup of 64 to 71 ps comes on top. Its registers move by as much, so the delay is
+# bounded by their slack ahead and by the clock tree check's window around the mean register arrival.
+set gate_delay_buffer BUFx2_ASAP7_75t_L
+set gate_delay_rounds 4
+set gate_delay_step 15
+set gate_window 40
+set gate_slack_margin 20
 
 # global route
 # Signals start on M2 because M1 holds the cell pins and rails; clock nets stay on M4 and above for their lower resistance.
