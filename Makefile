@@ -15,7 +15,7 @@ export FLOW_SDC
 	cts clock-report check-clock-tree check-clock-tree-fails groute route final gds routed-picture signoff \
 	listed-equiv listed-floorplan listed-review model-test bench-check sim sim-run handoff handoff-all check-handoff check-handoff-all \
 	compare-handoff-sdc compare-handoff-sdc-fails \
-	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree \
+	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree listed-cells \
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
 	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails \
 	check-array-forms check-array-forms-fails
@@ -306,6 +306,9 @@ listed-equiv: $(FLOW_BUILD)/placed.def
 listed-floorplan: $(FLOW_BUILD)/placed.def
 	@sh scripts/listed.sh check_floorplan $(MAKE) --no-print-directory check-floorplan
 
+listed-cells: $(FLOW_BUILD)/placed.def
+	@sh scripts/listed.sh cell_check $(MAKE) --no-print-directory check-cells
+
 listed-clock-tree:
 	@sh scripts/listed.sh clock_tree $(MAKE) --no-print-directory check-clock-tree
 
@@ -398,7 +401,7 @@ check-array-forms-fails:
 ci: signoff-ci bench-check sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
 	check-handoff-fails compare-handoff-sdc-fails check-eco-cells-fails check-array-forms check-array-forms-fails check-four-state-reset model-test \
 	listed-review report
-	$(MAKE) -k -j2 listed-equiv early listed-floorplan check-cells
+	$(MAKE) -k -j2 listed-equiv early listed-floorplan listed-cells
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
