@@ -53,7 +53,7 @@ set_output_delay {*}$fabric -min 0 $fabric_scan_out
 
 # core chains
 set core_chains {}
-for {set chain 2} {$chain < 40} {incr chain} {
+for {set chain 2} {$chain < 44} {incr chain} {
     lappend core_chains $chain
 }
 set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]

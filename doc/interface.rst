@@ -95,8 +95,8 @@ fab_clk        1      in         500 MHz fabric clock
 fab_rst_n      1      in         fabric reset, active low, synchronous (0.7 ns)
 scan_en        1      in         scan shift enable
 test_mode      1      in         test mode
-scan_in        40     in         scan chain inputs
-scan_out       40     out        scan chain outputs
+scan_in        44     in         scan chain inputs
+scan_out       44     out        scan chain outputs
 =============  =====  =========  ==============================================
 
 Registers

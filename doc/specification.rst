@@ -1544,9 +1544,9 @@ Scan
 ----
 
 The flow swaps every flop for its scan twin after the power grid and
-stitches the chains after global placement. There are 40 chains. Each holds
+stitches the chains after global placement. There are 44 chains. Each holds
 flops of one clock domain and at most 700 flops. Chains 0 and 1 carry the
-``fab_clk`` flops and chains 2 to 39 the ``core_clk`` flops. Flops are
+``fab_clk`` flops and chains 2 to 43 the ``core_clk`` flops. Flops are
 ordered along a space-filling curve over the die and cut into chains of
 equal length, so that chains follow location. A synchronizer's first stage
 is always followed by its second stage, so no chain ends on a first stage.

@@ -43,7 +43,7 @@ set top_strap_spacing 1.0
 set top_strap_pitch 8.0
 
 # scan
-set scan_chains 40
+set scan_chains 44
 set scan_fabric_chains 2
 set scan_max_length 700
 set scan_cells {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}

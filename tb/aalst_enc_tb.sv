@@ -70,8 +70,8 @@ module aalst_enc_tb;
   logic         ring_e_valid;
   logic         scan_en;
   logic         test_mode;
-  logic [39:0]  scan_in;
-  logic [39:0]  scan_out;
+  logic [43:0]  scan_in;
+  logic [43:0]  scan_out;
 
   tb_clocks u_clocks (
     .core_clk (core_clk),

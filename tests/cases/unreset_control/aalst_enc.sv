@@ -59,8 +59,8 @@ module aalst_enc #(
     input  logic         fab_rst_n,
     input  logic         scan_en,
     input  logic         test_mode,
-    input  logic [39:0]  scan_in,
-    output logic [39:0]  scan_out
+    input  logic [43:0]  scan_in,
+    output logic [43:0]  scan_out
 );
 
     logic ready_q;

@@ -62,7 +62,7 @@ module aalst_enc_regs_tb;
     logic [2:0]   m_axi_arsize;
     logic [1:0]   m_axi_arburst;
     logic         m_axi_rready;
-    logic [39:0]  scan_out;
+    logic [43:0]  scan_out;
 
     aalst_enc #(.LANES(LANES)) dut (
         .s_axis_tvalid(1'b0), .s_axis_tready, .s_axis_tdata(64'd0), .s_axis_tkeep(8'd0), .s_axis_tlast(1'b0),
