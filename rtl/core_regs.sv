@@ -85,7 +85,8 @@ module core_regs (
     logic        table_window;
     logic        register_write;
     logic        command_write;
-    logic        status_write;
+    // kept, so that a late change to the status register reads its write-one-to-clear enable
+    (* keep *) logic status_write;
     logic        start_parse_request;
     logic        start_code_request;
     logic        start_refused;

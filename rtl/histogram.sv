@@ -368,6 +368,16 @@ module histogram (
                        add_from_history1 ? history1_word :
                        add_from_history2 ? history2_word : add_word;
 
+    // A count clips where the low five bits carry and the upper eleven are all ones. The
+    // clip of each lane is a kept wire, so that a late change can read it (specification,
+    // section Late changes).
+    (* keep *) logic [3:0] clipped;
+
+    always_comb
+      for (int lane = 0; lane < 4; lane++)
+        clipped[lane] = base_word[16 * lane + 5 +: 11] == 11'h7FF
+                        && {1'b0, base_word[16 * lane +: 5]} + {1'b0, add_increment[5 * lane +: 5]} > 6'd31;
+
     // Add the low five bits and select the upper bits by their carry, so that the increment
     // of the upper bits runs beside the low adder.
     always_comb
@@ -378,7 +388,7 @@ module histogram (
         low_sum = {1'b0, base_word[16 * lane +: 5]} + {1'b0, add_increment[5 * lane +: 5]};
         upper = base_word[16 * lane + 5 +: 11];
         upper_plus_one = upper + 11'd1;
-        if (low_sum[5] && upper == 11'h7FF)
+        if (clipped[lane])
           sum_word[16 * lane +: 16] = 16'hFFFF;
         else
           sum_word[16 * lane +: 16] = {low_sum[5] ? upper_plus_one : upper, low_sum[4:0]};

@@ -584,6 +584,21 @@ module match_lane #(
     logic [2:0]       finished_record   [0:WALKS-1];
     logic [WALKS-1:0] finished_earlier;
 
+    // The accept rule of each walk's compare sits between kept wires, so that synthesis
+    // merges no other logic into it and a late change of the rule replaces only the
+    // gates between them (specification, section Late changes).
+    (* keep *) logic [4*WALKS-1:0]  accept_length;
+    (* keep *) logic [13*WALKS-1:0] accept_distance;
+    (* keep *) logic [WALKS-1:0]    accept_result;
+
+    always_comb begin
+        for (int c = 0; c < WALKS; c++) begin
+            accept_length[4 * c +: 4]    = ranked(compare_length[c]);
+            accept_distance[13 * c +: 13] = op_distance[c * OPS + third_slot[c]];
+            accept_result[c]              = accept(accept_length[4 * c +: 4], accept_distance[13 * c +: 13]);
+        end
+    end
+
     always_ff @(posedge core_clk) begin
         for (int c = 0; c < WALKS; c++) begin
             held_valid[c]        <= tree_valid[c];
@@ -594,7 +609,7 @@ module match_lane #(
             held_cleared[c]      <= !record_open[c];
             held_dropped[c]      <= record_open[c] && restart_hit[c] && restart_prepend[c] && count[c] == 4'd8;
             dropped_record[c]    <= drop_record[c];
-            finished_valid[c]    <= record_finish[c] && accept(ranked(compare_length[c]), op_distance[c * OPS + third_slot[c]]);
+            finished_valid[c]    <= record_finish[c] && accept_result[c];
             finished_length[c]   <= compare_length[c];
             finished_distance[c] <= op_distance[c * OPS + third_slot[c]];
             finished_record[c]   <= op_record[c * OPS + third_slot[c]];
@@ -664,7 +679,7 @@ module match_lane #(
 
             always_ff @(posedge finish_clk) begin
                 record_length[c * RECORDS + r] <= compare_length[c];
-                record_accept[c * RECORDS + r] <= accept(ranked(compare_length[c]), op_distance[c * OPS + third_slot[c]]);
+                record_accept[c * RECORDS + r] <= accept_result[c];
                 record_earlier[c * RECORDS + r] <= compare_earlier[c];
             end
         end

@@ -319,6 +319,10 @@ module selector #(
     logic [15:0]           near_load_span;
     logic [12:0]           near_load_limit;
     logic [3:0]            near_load_best;
+    // the accept rule of the near compare between kept wires, as in the match lanes
+    (* keep *) logic [3:0]  near_accept_length;
+    (* keep *) logic [12:0] near_accept_distance;
+    (* keep *) logic        near_accept;
 
     logic [INDEX_BITS-1:0] reader_index    [0:1];
     logic [1:0]            reader_bit;
@@ -1083,7 +1087,10 @@ module selector #(
         near_load_distance = near_load_span[12:0];
         near_load_earlier  = near_load_match && near_load_span < {3'd0, near_load_origin};
         near_valid         = near_load_span <= {3'd0, near_load_limit};
-        near_better        = near_valid && accept(ranked(near_load_length), near_load_distance)
+        near_accept_length   = ranked(near_load_length);
+        near_accept_distance = near_load_distance;
+        near_accept          = accept(near_accept_length, near_accept_distance);
+        near_better        = near_valid && near_accept
                              && ranked(near_load_length) >= ranked(near_load_best);
         near_load          = near_done && near_better;
         near_count         = near_done && near_valid;
