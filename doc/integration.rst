@@ -345,17 +345,17 @@ by up to that credit. ``make compare-handoff-sdc`` times every port under
 both sets of constraints and fails where a hand-off file reads a slack
 more optimistic than sign-off by over 0.01 ps.
 
-=============  =======  ============  ==============  ===========  ==============
-Mode, corner   Ports    Setup equal   Setup tighter   Hold equal   Hold tighter
-                                      by up to (ps)                by up to (ps)
-=============  =======  ============  ==============  ===========  ==============
-func, slow     1,823    870           34.99           831          34.99
-func, typical  1,823    869           19.52           831          19.51
-func, fast     1,823    869           20.94           831          20.94
-shift, slow    1,823    872           40.07           872          40.07
-shift, typical 1,823    872           28.42           872          28.42
-shift, fast    1,823    872           20.94           872          20.94
-=============  =======  ============  ==============  ===========  ==============
+==============  =======  ============  ==============  ===========  ==============
+Mode, corner    Ports    Setup equal   Setup tighter   Hold equal   Hold tighter
+                                       by up to (ps)                by up to (ps)
+==============  =======  ============  ==============  ===========  ==============
+func, slow      1,823    870           34.99           831          34.99
+func, typical   1,823    869           19.52           831          19.51
+func, fast      1,823    869           20.94           831          20.94
+shift, slow     1,823    872           40.07           872          40.07
+shift, typical  1,823    872           28.42           872          28.42
+shift, fast     1,823    872           20.94           872          20.94
+==============  =======  ============  ==============  ===========  ==============
 
 No port read more optimistic than sign-off in any mode or corner. Only
 output ports, and the ``fab_clk`` port that their paths start from, read

@@ -481,12 +481,12 @@ then sees each check fail once:
 =========================================  ========================================================
 Bad input                                  Miss reported
 =========================================  ========================================================
-table entry of cluster 7 token 0 one       ``table entry of cluster 7 token 0 is 00000044 from the
-above the normalization                    counts, table.hex gives 00000043``
+table entry of cluster 7 token 0 raised    ``table entry of cluster 7 token 0 is 00000044 from the
+                                           counts, table.hex gives 00000043``
 bit 0 of table image byte 0x640 inverted   ``table image byte 00000640 is 64, table_image.hex
                                            gives 65``
-one bit of the stream of group 0           ``group 0 token 173: stream decodes to 074d0007,
-inverted                                   reference parse gives 0765c06d``
+one bit of group 0's stream inverted       ``group 0 token 173: stream decodes to 074d0007,
+                                           reference parse gives 0765c06d``
 =========================================  ========================================================
 
 Two more bad inputs were tried by hand. The cases of commit ``cf96835``,
