@@ -493,28 +493,28 @@ residuals. A candidate at alignment 0 matches at most one leading residual
 and one at alignment 2 matches two or three, which makes the compare read a
 second window word.
 
-=============================  =================  ===============
-Measured by the model          Sustained          Worst case
-=============================  =================  ===============
-residuals, groups, beats       8,192, 16, 2,048   8,192, 4, 2,048
-parse steps                    2,472              8,192
-S (residuals per parse step)   3.31               1.00
-literal share of steps         80.3 %             100 %
-literal share of residuals     24.2 %             100 %
-copies, mean length            487, 12.75         0
-copies of length 4             36                 0
-copies of length 5 to 7        108                0
-copies of length 8 to 15       231                0
-copies of length 16 to 63      110                0
-copies of length 64 to 259     2                  0
-tokens                         2,959              8,192
-searched positions             4,080              4,092
-odd searched positions         1,565              1,991
-inserted positions             1,438              4,092
-candidates per search          3.03               5.12
-candidates per inserted search 1.63               5.12
-eight-candidate walks          871                2,246
-=============================  =================  ===============
+================================  =================  ===============
+Measured by the model             Sustained          Worst case
+================================  =================  ===============
+residuals, groups, beats          8,192, 16, 2,048   8,192, 4, 2,048
+parse steps                       2,472              8,192
+S (residuals per parse step)      3.31               1.00
+literal share of steps            80.3 %             100 %
+literal share of residuals        24.2 %             100 %
+copies, mean length               487, 12.75         0
+copies of length 4                36                 0
+copies of length 5 to 7           108                0
+copies of length 8 to 15          231                0
+copies of length 16 to 63         110                0
+copies of length 64 to 259        2                  0
+tokens                            2,959              8,192
+searched positions                4,080              4,092
+odd searched positions            1,565              1,991
+inserted positions                1,438              4,092
+candidates per search             3.03               5.12
+candidates per inserted search    1.63               5.12
+eight-candidate walks             871                2,246
+================================  =================  ===============
 
 Candidates per search count every searched position, including the
 positions inside copies, whose searches the hardware starts before the
@@ -1709,3 +1709,31 @@ reads 0, and the status register already has its write-one-to-clear path
 in the core domain. The placement keeps free area round the lanes' accept
 logic, the selector's near compare and ``core_regs``, so that each change
 stays within 300 cells on existing clock leaves and scan chains.
+
+Each change touches logic between named nets, which synthesis keeps
+(the ``keep`` attribute), so that no other logic is merged across them and
+a change can be made on the routed database without resynthesis of its
+neighbours.
+
+========================================  ==================================
+Kept net                                  Use
+========================================  ==================================
+``accept_length``, ``accept_distance``    inputs of each walk's accept rule in
+                                          ``match_lane`` (ranked length, distance
+                                          of the finished compare)
+``accept_result``                         output of each walk's accept rule
+``near_accept_length``,                   inputs of the near compare's accept
+``near_accept_distance``                  rule in ``selector``
+``near_accept``                           output of that rule
+``clipped``                               one bit a lane in each histogram bank,
+                                          set where an add clips a count at
+                                          65,535
+``status_write``                          write-one-to-clear enable of
+                                          ``STATUS``
+========================================  ==================================
+
+A change lists its points in ``eco/ecoN/points``: the kept nets whose
+function changes, the registers whose inputs change, and the kept nets at
+which the new logic starts. The layout stage copies the revised netlist's
+gates between these points into the routed database, and new registers
+take their place on existing clock leaves and chains.

@@ -37,10 +37,16 @@ build/eco%/synth/synth.v: $(call hashed,tools/synth.tcl tools/tools.mk constrain
 
 # logic difference: the changed registers' cones in the resynthesized netlist
 ECO_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
-build/eco1/cones.txt: $(call hashed,scripts/eco_cones.py $(FLOW_BUILD)/final.v build/eco1/synth/synth.v)
-	python3 scripts/eco_cones.py --base $(FLOW_BUILD)/final.v --revised build/eco1/synth/synth.v --lef $(ECO_LEFS) --prefix eco1_ --output $@
-build/eco2/cones.txt: $(call hashed,scripts/eco_cones.py build/eco1/final.v build/eco2/synth/synth.v)
-	python3 scripts/eco_cones.py --base build/eco1/final.v --revised build/eco2/synth/synth.v --lef $(ECO_LEFS) --prefix eco2_ --output $@
+build/eco1/cones.txt: $(call hashed,scripts/eco_cones.py eco/eco1/points $(FLOW_BUILD)/final.v build/eco1/synth/synth.v)
+	python3 scripts/eco_cones.py --base $(FLOW_BUILD)/final.v --revised build/eco1/synth/synth.v --points eco/eco1/points --lef $(ECO_LEFS) --prefix eco1_ --output $@
+build/eco2/cones.txt: $(call hashed,scripts/eco_cones.py eco/eco2/points build/eco1/final.v build/eco2/synth/synth.v)
+	python3 scripts/eco_cones.py --base build/eco1/final.v --revised build/eco2/synth/synth.v --points eco/eco2/points --lef $(ECO_LEFS) --prefix eco2_ --output $@
+
+# prove that the cone script refuses a point that is not a kept net
+.PHONY: eco-cones-fails
+eco-cones-fails: build/eco1/synth/synth.v
+	python3 scripts/eco_cones.py --expect-failure --base $(FLOW_BUILD)/final.v --revised build/eco1/synth/synth.v \
+		--points tests/cases/bad_eco_points --lef $(ECO_LEFS) --prefix bad_ --output build/eco1/bad_cones.txt
 
 # layout stage on the previous revision's routed database
 define eco_layout

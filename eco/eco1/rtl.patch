@@ -1,6 +1,6 @@
 --- a/rtl/match_lane.sv
 +++ b/rtl/match_lane.sv
-@@ -57,7 +57,7 @@
+@@ -59,7 +59,7 @@
  
      // accept rule
      function automatic logic accept(input logic [3:0] length, input logic [12:0] distance);

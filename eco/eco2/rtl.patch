@@ -16,24 +16,17 @@
  
    assign idle = ~clear_active & (input_valid == 2'b00) & (entry_valid == '0) & (issue_valid == 2'b00) &
                  (read_valid == 2'b00) & (add_valid == 2'b00) & (write_valid == 2'b00) &
-@@ -385,6 +387,16 @@
+@@ -395,6 +397,9 @@
          sum_lanes[lane] = add_increment[5 * lane +: 5] != 5'd0;
        end
  
 +    // tell when an update clips a count at 65,535
-+    logic [3:0] clipped;
-+
-+    always_comb
-+      for (int lane = 0; lane < 4; lane++)
-+        clipped[lane] = base_word[16 * lane + 5 +: 11] == 11'h7FF
-+                        && {1'b0, base_word[16 * lane +: 5]} + {1'b0, add_increment[5 * lane +: 5]} > 6'd31;
-+
 +    assign add_saturated[bank] = add_valid[bank] & (|clipped);
 +
      always_ff @(posedge clk) begin
        write_row <= add_row;
        write_word <= sum_word;
-@@ -410,6 +422,8 @@
+@@ -420,6 +425,8 @@
  
    end
  
@@ -78,7 +71,7 @@
      input  logic [31:0] token_total,
      input  logic        stat_slots_full,
      input  logic        stat_token,
-@@ -94,6 +95,7 @@
+@@ -95,6 +96,7 @@
  
      logic        pass_running;
      logic [4:1]  status;
@@ -86,7 +79,7 @@
      logic [4:1]  irq_enable;
      logic [31:0] pass_cycles;
      logic [31:0] code_full_cycles;
-@@ -127,7 +129,7 @@
+@@ -128,7 +130,7 @@
          register_data = '0;
          case (access_addr)
              COMMAND:          register_data = '0;
@@ -95,7 +88,7 @@
              IRQ_ENABLE:       register_data = {27'd0, irq_enable, 1'b0};
              SPILL_BASE_LO:    register_data = spill_base[31:0];
              SPILL_BASE_HI:    register_data = {24'd0, spill_base[39:32]};
-@@ -294,6 +296,14 @@
+@@ -295,6 +297,14 @@
          end
      end
  
