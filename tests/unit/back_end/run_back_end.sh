@@ -89,6 +89,10 @@ done
 # chain on the parse steps of every model case
 for folder in tests/cases/*/; do
     case_name=$(basename $folder)
+    if [ ! -f $folder/params.hex ]; then
+        echo "$case_name is a bad input of a project check, not a model case"
+        continue
+    fi
     python3 $unit/gen_back_end.py $folder $build/chain/$case_name || exit 1
     for stalls in "0 0 0 0" "20 40 40 10"; do
         set -- $stalls
