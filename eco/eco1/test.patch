@@ -153,7 +153,7 @@
        end
 --- a/tb/tb_generator_pkg.sv
 +++ b/tb/tb_generator_pkg.sv
-@@ -52,18 +52,19 @@
+@@ -52,12 +52,13 @@
  
    // Build a group that ends in 30 back-to-back copies of length 4. Both tokens of each copy
    // fall in histogram bank 0 on rows that the copies before it did not use, so the histogram
@@ -167,7 +167,9 @@
 -    int distance [3] = '{4100, 320, 160};
 +    int distance [3] = '{1100, 320, 160};
      logic [15:0] class_value [7] = '{16'd0, 16'd1, 16'd2, 16'd5, 16'd20, 16'd100, 16'd1000};
-     values.delete();
+     int free [4] = '{0, 1, 2, 4};
+     logic [15:0] tail [8];
+@@ -65,7 +66,7 @@
  
      // wide residuals around the copy sources, zeros in between
      for (int i = 0; i < COPY_START; i++)

@@ -10,7 +10,7 @@
    typedef enum int {
 --- a/tb/aalst_enc_tb.sv
 +++ b/tb/aalst_enc_tb.sv
-@@ -633,6 +633,18 @@
+@@ -684,6 +684,18 @@
                       elapsed));
    endtask
  
@@ -29,7 +29,7 @@
    task automatic finish_first_pass(string what, bit preload_next = 1'b0);
      wait_irq(longint'(20000 + 12 * residual_total), what);
      pass_first_beat = u_stream.first_taken_cycle;
-@@ -645,7 +657,7 @@
+@@ -696,7 +708,7 @@
        preloaded = 1'b1;
      end
      check_pass_cycles(what, pass_start_cycle, pass_first_beat - 256);
@@ -38,7 +38,7 @@
      expect_register(REG_TOKEN_TOTAL, token_total, {what, ", TOKEN_TOTAL"});
      $display("%s done: %0d residuals from core cycle %0d to %0d", what, residual_total,
               pass_first_beat, pass_last_response);
-@@ -828,6 +840,114 @@
+@@ -889,6 +901,114 @@
      run_case("saturate", PROFILE_RANDOM);
      if (!keep_counts)
        fail("case saturate does not set KEEP_COUNTS");
@@ -181,7 +181,7 @@
    last response of the first pass, or of the second). It does not include
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1072,7 +1072,9 @@
+@@ -1081,7 +1081,9 @@
  add, write, and two cycles of written-word history. The add takes the newest
  copy of the word from the write stage or the history, because the macro
  read misses the three updates issued just before it. Counts saturate at
@@ -192,7 +192,7 @@
  
  ``hist_ready`` comes from a register. It is 1 only while two of the eight
  entries are sure to be free for the next pair of tokens, and it is 0 during
-@@ -1686,8 +1688,7 @@
+@@ -1707,9 +1709,9 @@
  applied in each lane to every finished compare and in the selector's near
  compare. Both copies are the same function, so the change edits that
  function in ``match_lane`` and in ``selector``. The second change adds a
@@ -200,6 +200,8 @@
 -reads 0, and the status register already has its write-one-to-clear path
 -in the core domain. The placement keeps free area round the lanes' accept
 +sticky histogram saturation flag in ``STATUS`` bit 5, which takes the
-+status register's write-one-to-clear path in the core domain. The placement keeps free area round the lanes' accept
++status register's write-one-to-clear path in the core domain. The
++placement keeps free area round the lanes' accept
  logic, the selector's near compare and ``core_regs``, so that each change
  stays within 300 cells on existing clock leaves and scan chains.
+ 
