@@ -4,6 +4,9 @@
 set design aalst_enc
 set clock_nets {core_clk fab_clk}
 
+# kept nets of the late changes, by the last level of their names
+set eco_kept_nets {accept_length accept_distance accept_result near_accept_length near_accept_distance near_accept clipped status_write}
+
 # floorplan
 # The outline was fixed at RTL freeze as a 2:1 die at 46% of the synthesized area then. It stays fixed as the
 # RTL grows, so the starting utilization now follows the synthesized area.
