@@ -48,6 +48,19 @@ proc read_constraints {} {
     set_opt_config -area_per_period $::area_per_period
 }
 
+# mark or free the late changes' kept nets, found by the last level of their names
+proc mark_eco_nets {value} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[regexp {\.([a-z_]+)(\\?\[[0-9]+\\?\])?$} [$net getName] -> last]
+            && [lsearch -exact $::eco_kept_nets $last] >= 0} {
+            $net setDoNotTouch $value
+            incr count
+        }
+    }
+    return $count
+}
+
 # write this step's checkpoint
 proc save_step {name} {
     write_db $::build/$name.odb

@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 read_db $::env(ECO_START)
 read_constraints
+
+# free the kept nets, whose loads the change may move
+puts "[mark_eco_nets 0] late-change nets freed"
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -442,6 +445,9 @@ foreach corner $corners {
 write_timing_summary $reports/eco_before_repair.txt
 puts [read [set file [open $reports/eco_before_repair.txt]]][close $file]
 file delete $build/eco_before_repair.spef
+
+# keep the remaining boundary nets for the next change
+mark_eco_nets 1
 
 # mend only the paths that the change reached, by sizing and buffering
 # Every cell that the repair neither adds nor resizes is held in place while its cells are legalized.

@@ -18,15 +18,7 @@ read_constraints
 
 # Keep the late changes' boundary nets by name: repair would otherwise buffer, merge or rebuild
 # them, and the change stages find them by these names.
-set kept 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {\.([a-z_]+)(\\?\[[0-9]+\\?\])?$} [$net getName] -> last]
-        && [lsearch -exact $eco_kept_nets $last] >= 0} {
-        $net setDoNotTouch 1
-        incr kept
-    }
-}
-puts "$kept late-change nets kept"
+puts "[mark_eco_nets 1] late-change nets kept"
 
 # add up cell and macro area
 set cell_area 0.0

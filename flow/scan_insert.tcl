@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 open_step 4_grid 0
 
+# free the kept nets while flops are swapped
+mark_eco_nets 0
+
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
@@ -79,4 +82,5 @@ foreach inst [$block getInsts] {
     }
 }
 
+mark_eco_nets 1
 save_step 5_scan

@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 open_step 6_global 0
 
+# free the kept nets while the chains are stitched
+mark_eco_nets 0
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -195,4 +198,5 @@ foreach row $summary {
 close $report
 puts "stitched [llength $summary] chains, longest $longest flops"
 
+mark_eco_nets 1
 save_step 7_stitch
