@@ -1,6 +1,6 @@
 # Aalst-ENC build
 
-THREADS := 4
+THREADS := 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
