@@ -685,7 +685,7 @@ module match_lane #(
         end
     end
 
-    // pick op slots, issuing a word past one in flight only when nothing else waits
+    // pick op slots, issuing a word past one or two in flight only when nothing else waits
     // The pick is made a cycle ahead into a request register, so that the
     // crossbar starts from flops. It is made for each outcome of the grant and of
     // the compare now returning, and those two late signals only select among
@@ -746,7 +746,7 @@ module match_lane #(
                         if (inflight == 2'd0) begin
                             found_next = 1'b1;
                             next_slot  = 2'(o);
-                        end else if (inflight == 2'd1) begin
+                        end else if (inflight == 2'd1 || inflight == 2'd2) begin
                             found_ahead = 1'b1;
                             ahead_slot  = 2'(o);
                         end
@@ -786,7 +786,7 @@ module match_lane #(
                 op_live[c][o] <= (push_now[c] && free_slot[c] == 2'(o)) || op_useful[c][o];
     end
 
-    // load the next request, a pushed op going ahead of a second word in flight
+    // load the next request, a pushed op going ahead of a further word in flight
     // Each outcome is settled before the grant, the compare and the push select it.
     logic [3:0]  keep_pick  [0:WALKS-1];
     logic [1:0]  alone_slot [0:WALKS*4-1];

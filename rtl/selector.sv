@@ -825,6 +825,7 @@ module selector #(
     logic [1:0]            found_context;
     logic [CONTEXT_BITS-1:0] chosen_context [0:1];
     logic [CONTEXTS-1:0]   context_free;
+    logic [CONTEXTS-1:0]   free_left;
     logic [1:0]            dispatch_now;
     logic [SEARCHES-1:0]   ready_entries;
     logic [SEARCHES-1:0]   ready_upper;
@@ -861,14 +862,34 @@ module selector #(
         chosen_context[1] = '0;
         for (int x = 0; x < CONTEXTS; x++) begin
             if (context_free[x]) begin
-                if (!found_context[0]) begin
-                    found_context[0]  = 1'b1;
-                    chosen_context[0] = CONTEXT_BITS'(x);
-                end else if (!found_context[1]) begin
-                    found_context[1]  = 1'b1;
-                    chosen_context[1] = CONTEXT_BITS'(x);
+                if (!found_context[0])
+                    found_context[0] = 1'b1;
+                else
+                    found_context[1] = 1'b1;
+            end
+        end
+
+        // take the free context of the least busy lane, the second one after the first
+        // Walks of one lane share its chain port, so spreading them shortens each walk.
+        // The dispatch decision still comes from the plain scan above and does not wait
+        // for the lane counts, which only pick the context.
+        free_left = context_free;
+        for (int k = 0; k < 2; k++) begin
+            logic [2:0] least;
+            least = 3'd7;
+            for (int l = 0; l < LANES; l++) begin
+                logic [2:0] used;
+                used = 3'd0;
+                for (int w = 0; w < WALKS; w++)
+                    used = used + 3'(!free_left[l * WALKS + w]);
+                if (|free_left[l * WALKS +: WALKS] && used < least) begin
+                    least = used;
+                    for (int w = WALKS - 1; w >= 0; w--)
+                        if (free_left[l * WALKS + w])
+                            chosen_context[k] = CONTEXT_BITS'(l * WALKS + w);
                 end
             end
+            free_left[chosen_context[k]] = 1'b0;
         end
         dispatch_now = found_entry & found_context;
     end
@@ -1189,6 +1210,32 @@ module selector #(
         insert_hash = insert_own ? entry_hash[index] : entry_hash[next_entry];
     end
 
+    // finish a search at its head read when its start is no candidate
+    // A start at distance 0 or above the limit stops the walk before its first compare,
+    // so the search ends there with no candidate and takes no context. The start comes
+    // late from the head macro, so it meets only two compares against the bounds
+    // p - limit and p, which are worked out from flops.
+    logic [1:0] capture_empty;
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            logic [INDEX_BITS-1:0] slot;
+            logic [15:0]           position;
+            logic [15:0]           lowest_start;
+            logic [15:0]           start;
+            logic                  wrapped;
+            slot         = capture_index[b * INDEX_BITS +: INDEX_BITS];
+            position     = entry_position[slot];
+            lowest_start = position - {3'd0, limit_of(entry_origin[slot])};
+            wrapped      = lowest_start > position;
+            start        = capture_start[b * 16 +: 16];
+            if (wrapped)
+                capture_empty[b] = !(start >= lowest_start || start < position);
+            else
+                capture_empty[b] = !(start >= lowest_start && start < position);
+        end
+    end
+
     // update the search table
     for (genvar e = 0; e < SEARCHES; e++) begin : gen_entry
         logic        live_update;
@@ -1201,6 +1248,7 @@ module selector #(
         logic [3:0]  result_cnt;
         logic        result_earl;
         logic [1:0]  capture_hit;
+        logic        capture_none;
         logic [1:0]  dispatch_hit;
         logic        near_hit;
         logic        near_counted;
@@ -1233,6 +1281,7 @@ module selector #(
                 capture_hit[b] = capture_valid[b] && capture_index[b * INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(e)
                                  && capture_position[b * 16 + INDEX_BITS + 1] == entry_block[e][0]
                                  && entry_state[e] == STATE_HEAD;
+            capture_none = |(capture_hit & capture_empty);
             for (int k = 0; k < 2; k++)
                 dispatch_hit[k] = dispatch_now[k] && chosen_onehot[k][e];
             near_hit    = near_found && near_onehot[e];
@@ -1242,7 +1291,7 @@ module selector #(
 
             state_next = entry_state[e];
             if (|capture_hit)
-                state_next = STATE_READY;
+                state_next = capture_none ? STATE_DONE : STATE_READY;
             if (|dispatch_hit)
                 state_next = STATE_WALK;
             if (result_load)
@@ -1261,8 +1310,8 @@ module selector #(
             end
 
             start_load = (|capture_hit) || restart;
-            count_load = result_load || near_counted;
-            best_load  = result_load || (near_load && near_load_entry == INDEX_BITS'(e));
+            count_load = result_load || near_counted || (|capture_hit);
+            best_load  = result_load || (near_load && near_load_entry == INDEX_BITS'(e)) || (|capture_hit);
         end
 
         always_ff @(posedge core_clk) begin
@@ -1343,8 +1392,13 @@ module selector #(
             .gated_clk(count_clk)
         );
 
+        // Clear the count and the best at every head read, because a search that
+        // finishes there reads them as its result, and any other loads them again.
         always_ff @(posedge count_clk) begin
-            entry_count[e] <= result_load ? result_cnt : entry_count[e] + 4'd1;
+            if (|capture_hit)
+                entry_count[e] <= 4'd0;
+            else
+                entry_count[e] <= result_load ? result_cnt : entry_count[e] + 4'd1;
         end
 
         clock_gate u_best_gate (
@@ -1355,7 +1409,11 @@ module selector #(
         );
 
         always_ff @(posedge best_clk) begin
-            if (result_load) begin
+            if (|capture_hit) begin
+                entry_length[e]   <= 4'd0;
+                entry_distance[e] <= 13'd0;
+                entry_earlier[e]  <= 1'b0;
+            end else if (result_load) begin
                 entry_length[e]   <= result_len;
                 entry_distance[e] <= result_dist;
                 entry_earlier[e]  <= result_earl;
