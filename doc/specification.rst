@@ -618,7 +618,10 @@ is missed. As with the even-only design, whose RTL gave 1.512 against the
 estimate's 1.71, the RTL reaches about 0.88 of the estimate. Most of the
 loss is the wait of a step for the search at i + 1 while that search is
 still walking, 1,827 cycles of the 6,047 that the front-end unit bench
-counts on the workload.
+counts on the workload. With the searches that end at their head read, the
+spread of walks over the lanes and three compare words in flight, the
+front-end unit bench measures 1.443 on the workload and 0.813 on the worst
+case, still short of the goal.
 
 Structure
 ---------
@@ -806,7 +809,7 @@ alignment 1 to 3, s[c - 1] is in the first word read. At alignment 0 the
 compare starts one word earlier, at the word that holds s[c - 1], for
 every candidate. A read of the word before only after the first word has
 matched would need a second issue path behind the compare, whose words
-are read in order with up to two in flight, so the lanes pay one read
+are read in order with up to three in flight, so the lanes pay one read
 more a candidate at alignment 0 instead (see Throughput derivation). The
 bit travels with the candidate's length and distance and with the held
 best, and it is not part of the ranking.
@@ -928,7 +931,9 @@ positions are never inserted. The result of the search at i + 1 is used
 for the step at i only once the insert of i, when i is searched, was made
 in an earlier cycle, so that the result has seen it. Each cycle
 the selector dispatches the two oldest searches whose start is known to free
-walk contexts and takes up to two finished walk results. A dispatched
+walk contexts and takes up to two finished walk results. Each search goes to
+a free context of the lane with the fewest busy contexts, because the walks
+of one lane share its chain port. A dispatched
 search's thirteen residuals (p - 1 to p + 11) follow its other fields one
 cycle later, read from the lookahead by entry index, which is in time
 because a context compares its first window word no earlier than three
@@ -944,6 +949,14 @@ an advance of up to 12 residuals and adds it once to the parse position and
 the offset. Dispatch and the near compare pick their searches as one-hot
 vectors and read the picked fields and lookahead words through AND-OR
 selects.
+
+A search whose head read returns no candidate, that is a start at distance 0
+or above the search's distance limit, is finished at the head read with no
+candidate and is never dispatched, because its walk would stop before the
+first compare. The start comes late from the head macro, so it meets only
+two compares against the bounds p - limit and p, which come from flops. An
+insert reaches such a search as it reaches any finished search with fewer
+than eight candidates, through the near compare (section Late commits).
 
 The two results taken in a cycle are registered on two result buses, with
 the index and position bit 6 of their search. Each search loads its result

@@ -248,3 +248,153 @@ Not run or not met
   enters the chain request, the arbitration or the candidate register.
 * The mark is not checked by an assertion. A wrong mark changes only the
   order of grants, which the unit bench compares through the token stream.
+
+Third attempt
+-------------
+
+Probes bound into the front-end unit bench (not committed) showed at
+31f3826 that the waits are still almost all for searches that are walking.
+With the first change below in, a walk that the parse waits for ran about
+21 cycles from its dispatch to its result, because its chain steps share the
+lane's one chain port with the lane's other walks, and it had been ready
+about 11 cycles before a context was free. Three causes of lost context time
+were found on the workload:
+
+* 1,413 of the 3,023 finished walks had no candidate at all, because the
+  head read returned a null bucket or a position beyond the search's limit.
+  Each took a dispatch, a context for two or three cycles, and the result
+  bus before the step could read it.
+* Dispatch took the lowest free context, so walks gathered in lane 0 (13,823
+  busy context cycles against 11,856 in lane 2). Three walks in one lane
+  step every third cycle, two step every second.
+* A compare op had at most two words in flight, and most walks of one to
+  three candidates took 9 or 10 cycles from dispatch to result, mainly for
+  the compares of their last candidate.
+
+Changes
+~~~~~~~
+
+=============  ==============================================================
+Unit           Change
+=============  ==============================================================
+selector       finishes a search at its head read, with no candidate and
+               count 0, when its start is at distance 0 or above its limit,
+               so it is never dispatched; clears count and best at every
+               head read; gives each dispatch a free context of the lane with
+               the fewest busy contexts
+match_lane     a compare op issues a word while two are in flight, when no
+               other op of the context waits
+=============  ==============================================================
+
+A search finished at its head read takes an insert through the near compare,
+as any finished search with fewer than eight candidates did before, so the
+parse is unchanged. Lines of the bench at 184a54b, workload without stalls
+(31f3826 in brackets):
+
+::
+
+    front_end_tb: 8192 residuals in 5677 cycles, 1.443 residuals a cycle      (5978, 1.370)
+    front_end_tb: dispatches 2827 inserts 1438 context busy 34712             (4294, 38669)
+    front_end_tb: cycles extend 871 step 2488 ... head 654 walk 1650 ready 6  (877, 2488, 749, 1845, 11)
+
+Variants
+~~~~~~~~
+
+All variants were built from the same unit bench with a private script (not
+committed). The columns are as in the table of the second attempt: cycles of
+workload and worst without stalls, and the sum over workload, worst, huge,
+long and mixed under the stall patterns 0/0, 30/0, 0/40 and 50/50. The
+variants combine these changes: A finishes a search at its head read when
+it has no candidate, B holds back searches inside a copy found below them,
+C takes the least busy lane, and D allows three compare words in flight.
+
+=================================================  ========  =======  =========
+Variant                                            workload  worst    20 runs
+=================================================  ========  =======  =========
+base (31f3826)                                     5,978     10,220   275,651
+A                                                  5,849     9,979    272,825
+A, B                                               5,800     9,979    272,556
+A, B, two contexts kept for the 16 nearest         5,930     10,702   277,703
+A, B, two contexts kept for the 24 nearest         5,818     10,473   274,307
+A, B, three contexts kept for the 16 nearest       6,035     11,351   282,715
+A, B, C                                            5,696     9,970    271,668
+A, B, C counting walking contexts double           5,792     9,979    271,194
+A, C                                               5,728     9,970    271,819
+A, C, D (184a54b)                                  5,677     10,074   270,306
+A, B, C, D                                         5,649     10,074   269,536
+A, B released on a spare context, C, D             5,711     10,074   269,952
+A, B, C, D, eviction of the newest walk            5,604     10,074   269,731
+=================================================  ========  =======  =========
+
+The hold-back keeps a ready search from dispatch while it lies inside the
+copy that a finished search below it found. It gained 0.5 % on the
+workload, but it took the second_image case under the stall pattern 10/80
+from 11,020 to 11,959 cycles (A against A, B, mean of ten seeds), because
+the searches that it holds back are not done when the parse passes the copy
+without taking it. Releasing them whenever a context was left free lost the
+gain. Reserving contexts for the searches near the parse position loses
+lookahead work, and evicting the newest walk for a ready search within 16
+positions of the parse happened only 92 times on the workload. None of
+these was kept.
+
+Results
+~~~~~~~
+
+Front-end unit bench, ``LANES=3 sh tests/unit/front_end/run.sh``, at
+31f3826 (before) and 184a54b (after). Both pass 160 of 160 runs.
+
+======================  ==============  ==============
+Run                     31f3826         184a54b
+======================  ==============  ==============
+workload, no stalls     1.370 (5,978)   1.443 (5,677)
+workload, stalls 30/0   1.377           1.443
+workload, stalls 0/40   1.206           1.257
+workload, stalls 50/50  1.121           1.159
+workload, stalls 10/80  0.606           0.609
+workload, stalls 85/0   0.614           0.614
+workload, bursts        0.906           0.875
+worst, no stalls        0.802 (10,220)  0.813 (10,074)
+worst, stalls 30/0      0.796           0.812
+worst, stalls 50/50     0.506           0.506
+worst, bursts           0.420           0.497
+20 runs (cycles)        275,651         270,306
+======================  ==============  ==============
+
+The burst runs depend strongly on the seed, because the bench draws its
+stalls from one random stream whose use follows ``s_axis_tready``. Over
+seeds 100 to 159 the mean of the workload under bursts goes from 9,880 to
+9,667 cycles and of the worst case from 17,432 to 17,106. Of the eight
+cases run so (also tiny, repeats, random_small, mixed, groups and
+second_image), none got worse by more than its standard error of about 1 to
+3 %. The single-seed run of the bench can therefore show a loss, as the
+workload row does. Without bursts, six runs lost more than 2 %: groups at
+0/0 and 30/0 (151 to 157 and 153 to 159 cycles), saturate at 0/0 and 0/40
+(1,163 to 1,201 and 1,488 to 1,554), groups of the project cases at 10/80
+(1,332 to 1,459) and small at 10/80 (588 to 601).
+
+Not run or not met
+~~~~~~~~~~~~~~~~~~
+
+* The sustained goal of 1.5 is missed (1.443 on the unit bench). The
+  remaining waits are still for walks of up to eight candidates that share
+  a chain port, and for the extensions, 161 on the workload, which take
+  5.4 cycles each and are followed by 5.1 cycles on average before the next
+  step.
+* The top-level testbench, synthesis, placement, equivalence and the
+  simulator's bench runs were not run, so the new paths have no slack
+  figure. The new logic depth is on these paths:
+
+  - head macro output through the forwarding mux and the bucket select into
+    two 16-bit compares and the state of the 32 search entries. The bounds
+    come from flops, but the path from the macro is longer than before.
+  - the lane counts of the free contexts into the dispatch target flops.
+    The dispatch decision and its clock gate do not see them.
+  - the op pick of each context, which now accepts two words in flight, into
+    the request register.
+
+  The count and best clock-gate enables of each entry take the head-read hit,
+  which comes from flops. Nothing was added to the candidate register, the
+  choice of the acting context, the chain request, the crossbar or the
+  forwarding mux, so the chain-step loop keeps its two cycles and its logic.
+* The finish at the head read is not checked by an assertion. The unit
+  bench compares the token stream and covers it on every case.
