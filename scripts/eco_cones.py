@@ -8,7 +8,8 @@ import re
 import sys
 import time
 
-# Scan pins of new registers are left to the stitch, and clock pins to the clock leaves.
+# Scan pins of new registers are left to the stitch. A new register names its clock port, and the
+# layout moves it to a leaf of that clock. Changed registers keep their own clock pins.
 SCAN_PINS = {"SI", "SE"}
 CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
 BROKEN = 2
@@ -292,7 +293,7 @@ def main():
             for pin, net in pins.items():
                 if revised.is_output(master, pin):
                     new_nets[net] = args.prefix + re.sub(r"\W", "", net)
-                elif pin not in SCAN_PINS and pin not in CLOCK_PINS:
+                elif pin not in SCAN_PINS:
                     reference(net)
 
         def source(base_net):
@@ -327,7 +328,7 @@ def main():
                     if revised.is_output(master, pin):
                         if net in new_nets:
                             out.write(f"drive {instance} {pin} {new_nets[net]}\n")
-                    elif pin in SCAN_PINS or (name in new_instances and pin in CLOCK_PINS):
+                    elif pin in SCAN_PINS:
                         continue
                     else:
                         out.write(f"connect {instance} {pin} {written(net)}\n")
