@@ -213,15 +213,17 @@ while {[llength $freed]} {
 puts "swept [llength $removed] gates that nothing reads"
 
 # place each new cell at the middle of the cells it joins, new ones by their last estimate
+# On a net of more than eight pins only the driver counts, since its loads spread over the die.
 proc neighbours {inst} {
     set points {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[llength [$net getITerms]] > 50} continue
+        set wide [expr {[llength [$net getITerms]] > 8}]
         foreach other [$net getITerms] {
             set cell [$other getInst]
             if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE"} continue
+            if {$wide && ![$other isOutputSignal]} continue
             lappend points [$cell getLocation]
         }
     }
@@ -446,9 +448,6 @@ write_timing_summary $reports/eco_before_repair.txt
 puts [read [set file [open $reports/eco_before_repair.txt]]][close $file]
 file delete $build/eco_before_repair.spef
 
-# keep the remaining boundary nets for the next change
-mark_eco_nets 1
-
 # mend only the paths that the change reached, by sizing and buffering
 # Every cell that the repair neither adds nor resizes is held in place while its cells are legalized.
 set before [dict create]
@@ -456,7 +455,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -sequence {size buffer} -skip_last_gasp -skip_placing_again
+# Pay far more area a step than the base, since only the cells on the paths that the change reached are resized.
+set_opt_config -area_per_period 100
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 0 -hold_missed_only -skip_placing_again
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
@@ -478,6 +479,8 @@ global_connect
 check_placement -verbose
 
 # write the revision's database, DEF and netlist
+# keep the remaining boundary nets for the next change
+mark_eco_nets 1
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
