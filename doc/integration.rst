@@ -2,7 +2,7 @@ Aalst-ENC integration notes
 ===========================
 
 Aalst-ENC is delivered as a hardened flat block of 390.42 x 195.21 um in
-ASAP7, with 1,823 signal ports, the supplies ``VDD`` and ``VSS`` and 24 SRAM
+ASAP7, with 1,831 signal ports, the supplies ``VDD`` and ``VSS`` and 24 SRAM
 macros. The ports and their timing budgets are given in the Aalst-ENC
 interface. This note describes the views that you place, route and time the
 block with, for each revision of the block.
@@ -124,16 +124,16 @@ layers and its span along the edge, from the south-west corner.
 Side    Interface                       Layers   Pins   Span (um)
 ======  ==============================  =======  =====  ================
 north   ``ahb_*``                       M5, M7   113    58.57 to 163.98
-north   ``irq``, ``fab_rst_n``          M5       2      159.28, 159.37
-north   ``s_axis_*``                    M5, M7   75     165.90 to 242.03
-north   ``core_rst_n``                  M5       1      241.64
+north   ``irq``, ``fab_rst_n``          M7, M5   2      159.63, 159.66
+north   ``s_axis_*``                    M5, M7   75     163.98 to 241.94
+north   ``core_rst_n``                  M5       1      242.03
 north   ``core_clk``                    M7       1      242.06
 north   ``scan_en``                     M5       1      242.89
-north   ``fab_clk``                     M7       1      249.87
+north   ``fab_clk``                     M5       1      256.91
 north   ``test_mode``                   M7       1      266.26
 south   ``m_axi_*``                     M5, M7   394    85.90 to 304.53
-south   ``scan_in``                     M5, M7   40     304.62 to 328.91
-south   ``scan_out``                    M5, M7   40     313.16 to 318.61
+south   ``scan_in``                     M5, M7   44     304.62 to 328.91
+south   ``scan_out``                    M5, M7   44     315.56 to 319.89
 west    ``ring_w_*``                    M6       577    1.17 to 194.06
 east    ``ring_e_*``                    M6       577    1.17 to 194.06
 ======  ==============================  =======  =====  ================

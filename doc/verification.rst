@@ -555,8 +555,8 @@ length and polarity that the chain shows instead. Pass another netlist with
 Shift cannot see the order of the flops inside a chain, which the
 floorplan check traces in the DEF. Capture is not simulated.
 
-The model of the placed netlist (163,000 instances) takes about 4 minutes
-to build with two jobs, and Verilator peaks at 3.4 GiB. The model is kept in
+The model of the routed netlist (191,517 cells) took 203 s to build with
+two jobs, and Verilator peaked at 3.9 GiB. The model is kept in
 ``build/scan_shift/`` under a hash of its inputs, so a second run against
 the same netlist starts at once. The shift itself takes well under a
 second.
@@ -564,8 +564,9 @@ second.
 =================================  ================================================
 Input                              Result
 =================================  ================================================
-``placed.v`` and its chain list    all 40 chains (632, 631, 37 of 623 and 603
-                                   flops) pass
+``final.v`` and its chain list     all 44 chains (632 and 631 on ``fab_clk``,
+                                   41 of 648 and one of 623 on ``core_clk``)
+                                   pass (runs/21)
 ``bad_shift_chains.txt``           chains 1, 2 and 3 fail: chain 1 shifts on
                                    ``fab_clk`` and the list gives ``core_clk``,
                                    chains 2 and 3 shift like 623 flops and the
@@ -669,6 +670,49 @@ The bad input holds fill cells, routed nets, a window macro in ``S`` and
 no routed layout yet, so ``make check-floorplan-routed`` fails and stands
 in ``signoff/pending``. The same options passed on the copy of the placed
 DEF with fill cells added.
+
+Late changes
+------------
+
+Each late change is checked on its own routed database. ``signoff run
+signoff/aalst_enc_ecoN.toml`` judges it against the base with the same
+limits, a ``[frozen]`` table and the equivalence of its netlist to the
+patched RTL. Two own checks cover the rest.
+
+``make check-eco-cells ECO=ecoN`` compares the DEF of the change with the
+DEF that it starts from. It counts the cells added, moved, resized and
+removed, and fails when more than 300 are added or moved, or when a macro
+or a clock-tree cell is touched. On the bad input in ``tests/cases/bad_eco/``
+it reports three misses (a moved macro, a resized clock buffer and the
+count).
+
+``scripts/eco_cones.py`` writes the cells and connections of a change from
+the names in ``eco/ecoN/points``. It stops when a named point or boundary
+net is missing in either netlist, when a copied cone reaches a clock gate
+or a register of the base that the revision lacks, and when a point is
+both changed and a boundary. ``make eco-cones-fails`` gives it a point
+that is no kept net (``tests/cases/bad_eco_points``), and it refuses
+it::
+
+    ERROR late-change cones cannot be found: no revised net matches u_front_end.u_selector.near_better
+    the bad points were refused, as expected
+
+======================================  ==============  ==============
+Result on the base of runs/21           eco1            eco2
+======================================  ==============  ==============
+cells added                             52              74
+cells moved                             36              45
+cells resized                           198             168
+cells removed                           10              12
+late-change cell check                  pass            pass
+core_clk setup, SS (ps, routed report)  +4.7            +5.2
+core_clk hold, FF (ps, routed report)   +5.3            +5.3
+sign-off frozen                         FROZEN1         FROZEN2
+sign-off equiv                          EQUIV1          EQUIV2
+======================================  ==============  ==============
+
+The bench runs of each patched copy (``make eco1-sim eco2-sim``) were not
+run on this base.
 
 Coverage
 --------

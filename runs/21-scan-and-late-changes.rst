@@ -1,0 +1,97 @@
+Scan ports, late changes by named points, and the third rate attempt
+====================================================================
+
+These runs take the design from the closure of run record 20 to the RTL
+and flow that the late changes start from. Each layout ran with ``make
+final gds`` at eight threads, each late change with ``make eco1 eco2``.
+
+Scan chains
+-----------
+
+The 27,182 ``core_clk`` scan flops filled the 38 core chains of the 40
+scan ports to 716 flops each, against the limit of 700. The block now has
+44 scan ports (42 core chains and the 2 ``fab_clk`` chains). The flow, the
+constraints, the bench and the floorplan check take the new width.
+
+::
+
+    checking scan chains
+      traced 28454 of 28454 scan flops on 44 chains
+    floorplan check passed        (make check-floorplan-routed)
+
+Kept nets at the late changes
+-----------------------------
+
+The first trial of the late changes (run record 16) matched nets of the
+resynthesized netlist to the base by their values over random patterns.
+Sign-off's equivalence check failed on 1,062 registers, because the near
+compare's rule was merged into the selector's step decision and rare
+differences went unseen. The RTL now keeps the nets around each planned
+change (``keep``): the accept rule's inputs and output in every walk and
+in the near compare, the histogram's clip of each lane and the status
+write enable (Aalst-ENC specification, section ECO readiness). Each change
+lists its changed nets and registers and its boundary nets in
+``eco/ecoN/points``, and ``scripts/eco_cones.py`` copies the revised
+gates between those points, matching only registers, macros, ports and
+kept nets by name.
+
+The first layout with kept nets lost three ``accept_length`` bits of
+lane 0: the router's repair rebuilt cones through them. The flow now marks
+the 189 kept nets do-not-touch at the floorplan and frees them only while
+flops are swapped, chains stitched and a change moves their loads. All 189
+names are in the routed netlist since.
+
+Third rate attempt
+------------------
+
+The front end finishes a search whose head read gives no candidate at
+that read, sends each new search to the least busy lane, and lets a
+compare have three window words in flight (run record 18, section Third
+attempt). The workload run measures 1.4385 residuals a cycle against the
+goal of 1.5, and it stays listed.
+
+Results
+-------
+
+Routed figures from the flow's final report, setup at SS and hold at FF.
+
+==================================  ============  ============  ============
+Figure                              44 ports      kept nets     third rate
+                                                                attempt
+==================================  ============  ============  ============
+synthesized cells                   145,783       145,138       146,779
+routed cells (fill left out)        186,799       186,925       191,517
+starting utilization                49.1%         49.1%         49.4%
+core_clk setup, SS (ps)             +12.1         +5.8          +4.4
+core_clk hold, FF (ps)              +9.6          +9.3          +9.3
+fab_clk setup, SS (ps)              +74.9         +42.8         +19.7
+router / antenna violations         0 / 0         0 / 0         0 / 0
+bench, workload (residuals/cycle)   1.3662        1.3662        1.4385
+bench, worst (residuals/cycle)      0.8002        0.8002        0.8129
+==================================  ============  ============  ============
+
+The kept nets and the third attempt cost 6.2 and 0.3 ps of routed
+``core_clk`` slack within the spread of the router and repair that run
+record 20 describes, and the ``fab_clk`` paths lost 55 ps without failing.
+The clock-tree check passes on the kept-net layout (macro pins -30.3 ps
+from the register mean against the 50 ps window).
+
+Late changes
+------------
+
+On the kept-net base, eco1 copied 53 gates for the 10 accept outputs and
+ended at +2.0 ps, and eco2 copied 75 gates and the new flag register and
+ended at +1.6 ps. ``signoff run signoff/aalst_enc_ecoN.toml --only
+frozen,equiv`` passed ``frozen`` (6 of 6) on eco1 and ``equiv`` on both,
+whose only failed item was the listed row that no longer applied::
+
+    FAIL  equiv        6 of 7 items passed, 234 s
+            fail pending/*: nothing fails under the pending row aalst_enc_eco1:equiv: remove the row
+
+On the base of the third attempt, eco1 ended at -29.8 ps with 67 failing
+endpoints. The new distance test of the near compare sat at the far end of
+a 39-load net (an OR4 at 81 ps with its wire), placed at the centre of the
+net's loads, and the repair of the change could only size. New gates are
+now placed by the driver of a net of more than eight pins, and the repair
+may size, buffer and move cells with 15 ps in view. eco1 then ended at
++4.7 ps with 52 gates added and 36 cells moved.
