@@ -252,3 +252,58 @@ area column.
      - 2
      - 0
      - 20-closure
+   * - 1cadc58 (44 scan ports)
+     - routed
+     - 3
+     - 145,783 / 186,799
+     - not recorded
+     - +12.1 / 0
+     - +74.9
+     - +9.6 (FF)
+     - not recorded
+     - not run
+     - 21-scan-and-late-changes
+   * - aacb69e (kept nets)
+     - routed
+     - 3
+     - 145,138 / 186,925
+     - 20,922 (synthesis)
+     - +5.8 / 0
+     - +42.8
+     - +9.3 (FF)
+     - 0
+     - not run
+     - 21-scan-and-late-changes
+   * - f720f6b (third rate attempt)
+     - routed
+     - 3
+     - 146,779 / 191,517
+     - 21,142 (synthesis)
+     - +4.4 / 0
+     - +19.7
+     - +9.3 (FF)
+     - 2
+     - not run
+     - 21-scan-and-late-changes
+   * - 9a7ac7d, eco1 on f720f6b
+     - routed
+     - 3
+     - 147,308 / n/a
+     - n/a
+     - +4.7 / 0
+     - +19.7
+     - +5.3 (FF)
+     - n/a
+     - not run
+     - 21-scan-and-late-changes
+   * - 9a7ac7d, eco2 on eco1
+     - routed
+     - 3
+     - n/a
+     - n/a
+     - +5.2 / 0
+     - +19.7
+     - +5.3 (FF)
+     - n/a
+     - not run
+     - 21-scan-and-late-changes
