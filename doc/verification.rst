@@ -707,12 +707,14 @@ cells removed                           10              12
 late-change cell check                  pass            pass
 core_clk setup, SS (ps, routed report)  +4.7            +5.2
 core_clk hold, FF (ps, routed report)   +5.3            +5.3
-sign-off frozen                         FROZEN1         FROZEN2
-sign-off equiv                          EQUIV1          EQUIV2
+sign-off frozen                         6 of 6 pass     6 of 6 pass
+sign-off equiv                          6 of 6 pass     6 of 6 pass
 ======================================  ==============  ==============
 
-The bench runs of each patched copy (``make eco1-sim eco2-sim``) were not
-run on this base.
+``signoff run signoff/aalst_enc_ecoN.toml --only bench`` runs the
+bench of each patched copy on the copy's own cases. On both 15 of 16 items
+pass, and the workload run misses its rate as on the base. The simulator
+runs of the copies (``make eco1-sim eco2-sim``) were not run on this base.
 
 Coverage
 --------

@@ -95,3 +95,45 @@ net's loads, and the repair of the change could only size. New gates are
 now placed by the driver of a net of more than eight pins, and the repair
 may size, buffer and move cells with 15 ps in view. eco1 then ended at
 +4.7 ps with 52 gates added and 36 cells moved.
+
+On that base both changes then passed sign-off's ``frozen`` and ``equiv``
+groups (6 of 6 items each)::
+
+    PASS  equiv        6 of 6 items passed, 242 s
+    PASS  frozen       6 of 6 items passed, 372 s
+    SIGNOFF PARTIAL aalst_enc_eco1 (not signed off): 2 passed
+
+==================================  ============  ============
+Figure (base f720f6b)               eco1          eco2
+==================================  ============  ============
+gates copied / new registers        52 / 0        73 / 1
+cells added / moved                 52 / 36       74 / 45
+cells resized / removed             198 / 10      168 / 12
+core_clk setup, SS (ps)             +4.7          +5.2
+core_clk hold, FF (ps)              +5.3          +5.3
+sign-off frozen, equiv              pass, pass    pass, pass
+sign-off bench                      15 of 16      15 of 16
+==================================  ============  ============
+
+Sign-off
+--------
+
+``signoff run signoff/aalst_enc.toml --only slack,electrical -j 4`` on the
+kept-net layout (aacb69e) passed both groups, with sign-off's setup slack
+11.5 ps above the flow's::
+
+    PASS  electrical   13 of 13 items passed, 2423 s
+    PASS  slack        36 of 36 items passed, 2426 s
+    figures: period_ns=1 setup_slack_ns=0.017281 hold_slack_ns=0.008882
+
+BASESE
+
+Not run
+-------
+
+* No whole sign-off run was made on this RTL. DRC, LVS, drop, gate-level
+  simulation and the RTL check were not run on these layouts.
+* The simulator runs of the bench (``make sim``) were not run on the RTL of
+  the third attempt, nor those of the patched copies.
+* The hand-off views were not rebuilt for these layouts, so the figures of
+  the integration notes are those of commit 1433c08.
