@@ -63,14 +63,14 @@ ef25735 (bench of the branch, not the one being rewritten):
     FIGURE first_pass_worst_symbols_per_cycle 0.7985
     worst first pass: 512 histogram counts match
 
-=================================  ============  ============  ======
-Figure                             before        after         goal
-=================================  ============  ============  ======
-first_pass_symbols_per_cycle       1.512         1.353         1.5
-first_pass_worst_symbols_per_cycle 0.681         0.799         0.5
-unit bench workload, no stalls     1.513         1.355
-unit bench worst, no stalls        0.681         0.795
-=================================  ============  ============  ======
+==================================  ============  ============  ======
+Figure                              before        after         goal
+==================================  ============  ============  ======
+first_pass_symbols_per_cycle        1.512         1.353         1.5
+first_pass_worst_symbols_per_cycle  0.681         0.799         0.5
+unit bench workload, no stalls      1.513         1.355
+unit bench worst, no stalls         0.681         0.795
+==================================  ============  ============  ======
 
 The model estimated 1.53, so the RTL reaches 0.88 of the estimate, the same
 share as the even-only design (1.512 against 1.71). The unit bench counts
