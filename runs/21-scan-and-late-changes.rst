@@ -126,7 +126,12 @@ kept-net layout (aacb69e) passed both groups, with sign-off's setup slack
     PASS  slack        36 of 36 items passed, 2426 s
     figures: period_ns=1 setup_slack_ns=0.017281 hold_slack_ns=0.008882
 
-BASESE
+The same run on the layout of the third attempt (f720f6b) passed both
+groups too, 8.9 ps above the flow's setup slack::
+
+    PASS  electrical   13 of 13 items passed, 2218 s
+    PASS  slack        36 of 36 items passed, 2221 s
+    figures: period_ns=1 setup_slack_ns=0.01331 hold_slack_ns=0.009023
 
 Not run
 -------
