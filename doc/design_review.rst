@@ -505,3 +505,92 @@ the front-end unit bench while the RTL was written.
      - The sweep judges age from the position after that parse position.
      - Front-end unit bench: 9 of 153 runs failed before the fix (cases
        small, sweep, second_image, huge), 153 of 153 pass after it
+
+Review of the third rate attempt, kept nets and scan ports
+----------------------------------------------------------
+
+Three changes made after RTL freeze were reviewed from the specification
+and the interface, with the RTL and the routed netlist read only to confirm
+what the documents give. Cases were worked by hand, and no simulator,
+synthesis or layout run was made for this review. Row 53 covers the third
+attempt on the first pass's rate, row 54 the kept nets of the late changes
+and row 55 the 44 scan ports.
+
+The scan arithmetic holds. The routed netlist of the present layout has
+28,454 scan flops, of which 1,263 are on ``fab_clk``, so 27,191 are on
+``core_clk`` (run record 21 gives 27,182). Over 42 chains that is 648
+flops at most, and 632 at most on a ``fab_clk`` chain, against the limit of
+700.
+The second late change adds one ``core_clk`` flop and the first none, so
+the longest chain holds 649 flops and every chain keeps at least 51 flops
+of room, 2,208 over the core chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 53
+     - No failing case was found for the third rate attempt. Cases worked:
+       an insert of the same hash in the cycle of the head read that would
+       finish the search (the insert becomes the start and the search is
+       dispatched), an insert one cycle before that head read (the commit
+       word is forwarded into the read data), a search at i + 1 finished
+       at its head read before the insert of i (the insert sends it to the
+       near compare, and the step at i waits for the near result), a start
+       in the previous group and a search at its group's first position
+       (limit 0), the wrapped bound at p = 100 with limit 8,128 (lowest
+       start 57,508, so a start at 65,000 is kept), the clear value
+       16'h8000 and sweep nulls (distance 32,768 or more), and two
+       dispatches in one cycle. A compare with three words in flight reads
+       the same words as before, only earlier, and all of them lie between
+       s[c - 1] and p + 11, which the window and the hasher's lead hold.
+       The lane counts reach only the dispatch target flops, so the
+       chain-step loop keeps its two cycles and its logic.
+     - none
+     - None needed.
+     - Front-end unit bench at 184a54b, 160 of 160 runs, which compares
+       the token stream of every case (run record 18). No assertion checks
+       the finish at the head read, and the simulator's bench runs were
+       not made on this RTL.
+   * - 54
+     - No failing case was found for the kept nets. The accept rule is
+       applied at exactly two places, each walk's finished compare and the
+       near compare, and every other use reads a bit registered from them
+       (record accept, finished result, held best, near best). An insert
+       that a walk prepends is compared through the same table, so eco1's
+       points (nine ``accept_result`` nets and ``near_accept``) cover the
+       rule. eco2's cone list reads only the eight clips, ``add_valid`` of
+       both banks, ``status_write`` and registers (``access_wdata[5]``, the
+       access fields and the sources of read data bit 5). Its flag is set
+       by a saturation in the cycle of a write of 1 to bit 5, as the
+       interface requires of every status event. ``near_accept_distance``
+       is the output of the near compare's span register (39 loads) and
+       ``near_accept_length[3]`` equals bit 3 of its length register, but
+       all 189 names are in the routed netlist. No kept net is constant,
+       because distances reach 8,128 and every token value from 0 to 63
+       reaches its clip lane.
+     - none
+     - None needed.
+     - Sign-off equivalence of both late changes (run record 21); the 189
+       kept names counted in the routed netlist of the present layout for
+       this review
+   * - 55
+     - The integration notes give 1,831 signal ports with 44 ``scan_in``
+       and 44 ``scan_out`` pins, which the interface's tables add up to
+       (75 + 394 + 114 + 1,154 + 6 + 88) and which the routed DEF matches
+       side by side with the pin table. Their hand-off results and
+       constraint comparison still count 1,823 ports in every view, the
+       40-port block of commit 1433c08, and call these the base views that
+       exist. A reader who checks the views against the notes therefore
+       expects 40 scan ports.
+     - minor
+     - None in this revision. The base views are built again on the
+       present layout and both tables restated, and until then the tables
+       are to be read as those of the 40-port block.
+     - ``make check-handoff REVISION=base`` on the present layout (not
+       run)
