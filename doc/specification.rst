@@ -1641,7 +1641,12 @@ Synthesis                Cells     Registers   Lanes
 coder rework             164,297   27,134      4
 ab1ac8c                  127,711   24,882      3
 ba13101 (RTL freeze)     128,235   26,342      3
+bc865a2 (key selection)  145,641   28,454      3
+f720f6b (rate attempt)   146,779   28,454      3
 =======================  ========  ==========  ======
+
+The alias coder and the key selection after freeze added 2,112 registers.
+The registers by unit above were not counted again.
 
 The macro area is 20 macros of 256x64 (16.72 x 42.0 um, 702 um2), two of
 128x64 (16.72 x 21.6 um, 361 um2) and two register files of 64x64
