@@ -8,7 +8,7 @@ final gds`` at eight threads, each late change with ``make eco1 eco2``.
 Scan chains
 -----------
 
-The 27,182 ``core_clk`` scan flops filled the 38 core chains of the 40
+The 27,191 ``core_clk`` scan flops filled the 38 core chains of the 40
 scan ports to 716 flops each, against the limit of 700. The block now has
 44 scan ports (42 core chains and the 2 ``fab_clk`` chains). The flow, the
 constraints, the bench and the floorplan check take the new width.
