@@ -8,10 +8,11 @@ interface. This note describes the views that you place, route and time the
 block with, for each revision of the block.
 
 Unless a figure names another run, every figure below comes from
-``make handoff REVISION=base`` at commit 1433c08, on the routed database of
-RTL freeze (commit ba13101, whose flow and RTL are unchanged since ea77e1e).
-The whole sign-off run of that database is recorded in ``runs/``
-(second whole sign-off run).
+``make handoff-all`` at commit 2395338, on the routed databases of the
+base of run record 21 (the RTL and flow of f720f6b) and of both late
+changes made on it. Sign-off's slack and electrical groups on that base
+and its frozen and equiv groups on both changes are recorded in run record
+21.
 
 Revisions
 ---------
@@ -46,10 +47,8 @@ The two changes are these.
 
 The netlist, the SPEF, the timing models and the numbers in the constraints
 differ from one revision to the next, so you must use the views of the
-revision that you integrate. Only the base views exist so far. The eco1 and
-eco2 databases are not yet built, and ``make handoff-all`` stops for both
-with ``No rule to make target 'build/flow/hash/build/eco1/final.gds.md5'``.
-No figure in this note belongs to them.
+revision that you integrate. The views of all three revisions were built
+and checked. Figures below are of the base unless they name a revision.
 
 Building the views
 ------------------
@@ -62,7 +61,7 @@ You build the views of one revision from its routed database with::
 Each view is written into ``build/handoff/REVISION/`` and is redone only
 when the content of one of its inputs changes. A second ``make handoff``
 at commit 1433c08 redid no view and took 13.5 s with both checks, and a
-whole first run took 2 min 23 s on 4 threads. The target then runs the hand-off check and the
+whole first run took 2 min 23 s on 4 threads there. The target then runs the hand-off check and the
 comparison of the constraints that are described under Checks.
 
 .. list-table::
@@ -76,23 +75,23 @@ comparison of the constraints that are described under Checks.
    * - ``aalst_enc.gds``
      - layout of the routed block, merged with the kit's cell layouts
      - none
-     - 284.4 MB
+     - 325.0 MB
    * - ``aalst_enc.lef``
      - abstract with pins, supply straps and blockages
      - none
-     - 296.7 kB
+     - 298.0 kB
    * - ``aalst_enc.v``
      - flat netlist without filler cells (tap cells are kept)
      - none
-     - 21.8 MB
+     - 24.8 MB
    * - ``aalst_enc_slow.spef``, ``_typical``, ``_fast``
      - parasitics of every routed net, one extraction a corner
      - one each
-     - 265.0 MB each
+     - 342.0 MB each
    * - ``aalst_enc_slow.lib``, ``_typical``, ``_fast``
      - timing model, library ``aalst_enc_CORNER``
      - one each
-     - 4.6 MB each
+     - 4.8 MB each
    * - ``sdc/func_CORNER.sdc``
      - functional constraints with the crossings, standalone
      - one each
@@ -248,20 +247,20 @@ in the views folder).
 Corner     Clock   Arcs (ps)        Derated (ps)     Skew (ps)   Min. period
                                                                  (ps)
 =========  ======  ===============  ===============  ==========  ===========
-slow       core    356.0 to 447.0   338.2 to 469.4   131.2       994.9
-slow       fabric  207.4 to 221.9   197.0 to 232.9   35.9        991.8
-typical    core    266.5 to 335.5   253.1 to 352.3   99.1        715.3
-typical    fabric  158.8 to 171.0   150.8 to 179.5   28.7        685.0
-fast       core    215.2 to 272.0   204.4 to 285.6   81.2        637.6
-fast       fabric  129.7 to 142.3   123.2 to 149.4   26.2        515.6
+slow       core    294.3 to 394.5   279.6 to 414.2   134.6       995.6
+slow       fabric  176.8 to 196.4   168.0 to 206.2   38.2        643.8
+typical    core    227.2 to 297.9   215.9 to 312.8   96.9        837.9
+typical    fabric  138.9 to 154.3   132.0 to 162.0   30.1        450.0
+fast       core    189.8 to 244.2   180.3 to 256.4   76.1        776.3
+fast       fabric  117.7 to 131.2   111.8 to 137.8   26.0        342.6
 =========  ======  ===============  ===============  ==========  ===========
 
 You must balance your clock tree to these latencies. The earliest arrival
-of ``core_clk`` is at an SRAM clock pin (``u_front_end.u_window_mem3``) and
-the latest at another (``u_token_spill.u_stage_mem0``), so the core skew
-above is wider than the skew among registers. At the slow corner the
-minimum period of ``core_clk`` is the 1,000 ps period less the 5.1 ps slack
-of a register path in the selector, in line with the flow's routed report.
+of ``core_clk`` is at an SRAM clock pin (``u_front_end.u_window_mem0``) and
+the latest at a register of the selector, so the core skew above is wider
+than the skew among registers. At the slow corner the minimum period of
+``core_clk`` is the 1,000 ps period less 4.4 ps, the slack of the flow's
+routed report.
 The model's minimum period of ``fab_clk`` lies well below its 2,000 ps
 period. Which path sets it, and which path sets either clock's figure at
 the typical and fast corners, was not traced.
@@ -317,22 +316,22 @@ output, ``-min``           budget less the late arrival
 
 A delay that the signed-off file gives without ``-max`` or ``-min`` becomes
 one line of each. For example, the AXI inputs' 500 ps budget becomes
-``-max 968.873`` at the slow corner. The file keeps the reference register
+``-max 906.993`` at the slow corner. The file keeps the reference register
 and both arrivals in a comment, and adds ``set_propagated_clock
 [all_clocks]``, because the delays hold only with the block's propagated
 tree. The test-pin branches are resolved as sign-off reads them, and the
 crossings are written into each mode file.
 
-=========  ======================================================  ============  ===========
-Corner     Reference register                                      Early (ps)    Late (ps)
-=========  ======================================================  ============  ===========
-slow       ``u_front_end.u_selector.entry_distance[27][11]``       393.348       468.873
-slow       ``u_ring_pipe.stage_east[303]``                         238.518       273.504
-typical    ``u_front_end.u_ingress.group_entry[4][6]``             293.658       340.534
-typical    ``u_ring_pipe.stage_west[279]``                         177.770       203.836
-fast       ``u_front_end.u_selector.assembly_data[31]``            236.056       268.520
-fast       ``u_ring_pipe.stage_west[70]``                          142.803       163.107
-=========  ======================================================  ============  ===========
+=========  ==========================================================  ============  ===========
+Corner     Reference register                                          Early (ps)    Late (ps)
+=========  ==========================================================  ============  ===========
+slow       ``u_front_end.gen_lane[2].u_match_lane.symbols[0][41]``     348.808       406.993
+slow       ``u_ring_pipe.stage_west[105]``                             213.744       247.636
+typical    ``u_front_end.u_selector.entry_distance[16][2]``            260.633       305.527
+typical    ``u_ring_pipe.stage_west[260]``                             161.282       187.322
+fast       ``u_front_end.gen_lane[1].u_match_lane.symbols[0][114]``    212.638       246.420
+fast       ``u_reg_bridge.held_addr[10]``                              132.595       152.611
+=========  ==========================================================  ============  ===========
 
 The first row of each corner is ``core_clk`` and the second ``fab_clk``.
 The shift mode picked the same registers with the same arrivals.
@@ -349,12 +348,12 @@ more optimistic than sign-off by over 0.01 ps.
 Mode, corner    Ports    Setup equal   Setup tighter   Hold equal   Hold tighter
                                        by up to (ps)                by up to (ps)
 ==============  =======  ============  ==============  ===========  ==============
-func, slow      1,823    870           34.99           831          34.99
-func, typical   1,823    869           19.52           831          19.51
-func, fast      1,823    869           20.94           831          20.94
-shift, slow     1,823    872           40.07           872          40.07
-shift, typical  1,823    872           28.42           872          28.42
-shift, fast     1,823    872           20.94           872          20.94
+func, slow      1,831    884           32.89           841          32.89
+func, typical   1,831    884           24.05           841          24.05
+func, fast      1,831    884           19.32           841          19.32
+shift, slow     1,831    886           32.89           886          32.89
+shift, typical  1,831    886           31.41           886          31.41
+shift, fast     1,831    886           19.32           886          19.32
 ==============  =======  ============  ==============  ===========  ==============
 
 No port read more optimistic than sign-off in any mode or corner. Only
@@ -435,13 +434,13 @@ The base views of this run gave these results.
 ==============================  ==================  ======
 View                            Counted             Result
 ==============================  ==================  ======
-routed DEF                      1,823 signal ports  source
+routed DEF                      1,831 signal ports  source
                                 and 2 supply ports
 ``aalst_enc.gds``               structure found     pass
-``aalst_enc.lef``               1,825 pins          pass
-``aalst_enc.v``                 1,823 ports         pass
-each SPEF                       1,823 ports         pass
-each model                      1,823 pins          pass
+``aalst_enc.lef``               1,833 pins          pass
+``aalst_enc.v``                 1,831 ports         pass
+each SPEF                       1,831 ports         pass
+each model                      1,831 pins          pass
 the three models                distinct delays     pass
 each ``func`` file              59 port names       pass
 each ``shift`` file             57 port names       pass
@@ -450,6 +449,6 @@ each ``shift`` file             57 port names       pass
 
 The checks do not judge timing beyond the comparison of the constraints.
 The models were not compared with flat timing of the block, and no top has
-been timed or routed with these views. The eco1 and eco2 views were not
-built or checked, and ``make check-handoff-all`` fails for that reason
-until their databases exist.
+been timed or routed with these views. The eco1 and eco2 views passed the
+same check, and the comparison of their constraints found no port read
+more optimistic than sign-off.
