@@ -133,12 +133,14 @@ groups too, 8.9 ps above the flow's setup slack::
     PASS  slack        36 of 36 items passed, 2221 s
     figures: period_ns=1 setup_slack_ns=0.01331 hold_slack_ns=0.009023
 
-Not run
--------
+Other runs, and what was not run
+--------------------------------
 
 * No whole sign-off run was made on this RTL. DRC, LVS, drop, gate-level
   simulation and the RTL check were not run on these layouts.
-* The simulator runs of the bench (``make sim``) were not run on the RTL of
-  the third attempt, nor those of the patched copies.
-* The hand-off views were not rebuilt for these layouts, so the figures of
-  the integration notes are those of commit 1433c08.
+* A clean-clone run of ``make ci`` at 08d0a10 ran every bench run in the
+  simulator on the RTL of the third attempt: 11 pass and the workload run
+  misses its rate as in Verilator (listed). The simulator runs of the
+  patched copies (``make eco1-sim eco2-sim``) were not run.
+* The hand-off views of all three revisions were rebuilt afterwards
+  (integration notes).
