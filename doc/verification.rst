@@ -736,6 +736,12 @@ they take 26.8 s in the sign-off bench check.
 Results
 ~~~~~~~
 
+On the present RTL the check gives no figure: it runs every bench run, and
+the workload run fails its rate goal (1.4385 against 1.5 residuals a
+cycle, listed in ``signoff/pending``), so the check stops there. The same
+holds for the mutant draw below. The figures of this section are of the
+RTL before the alias coder and the key selection.
+
 The figures below were measured on commit ``dd38881`` (before) and on
 commit ``99caf00`` (after), which holds the same RTL with the extended
 runs ``bridge_reset`` and ``random`` and the exclusion below. The unit
