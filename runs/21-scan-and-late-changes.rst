@@ -133,11 +133,51 @@ groups too, 8.9 ps above the flow's setup slack::
     PASS  slack        36 of 36 items passed, 2221 s
     figures: period_ns=1 setup_slack_ns=0.01331 hold_slack_ns=0.009023
 
+Whole base run
+--------------
+
+``signoff run signoff/aalst_enc.toml -j 4 --record`` ran on the base of
+the third attempt (commit 41c397c, the layout of f720f6b), at 4 jobs. It
+is not ``make signoff``, which also rebuilds from a clean checkout and
+runs both late changes. These groups reported, with the time of each from
+the start of the run:
+
+=============  ===============  ====================================================
+Group          Result           Note
+=============  ===============  ====================================================
+lock, size     pass
+design         pass, 14 of 14
+structure      fail, 6 of 7     ten ``[[allow]]`` names for ``m_axi_rdata`` bits that
+                                the coder now reads; the allowance is removed since
+placement      pass, 4 of 4
+grid           pass, 7 of 7
+bench          open, 15 of 16   workload rate 1.4385, listed
+equiv          pass, 6 of 6
+rtl            pass, 6 of 6     1,594 s
+lvs            pass, 7 of 7     traced to the cells' pins, no deck for ASAP7
+crossings      pass, 10 of 10
+macros         pass, 15 of 15
+electrical     pass, 13 of 13
+parasitics     pass, 3 of 3
+slack          pass, 36 of 36
+corners        pass, 11 of 11
+gatesim        fail, 22 of 24   the workload run misses its rate on both netlists
+                                from every start (1.4385, as on the RTL); listed
+                                since
+coverage       open, 1 of 2     stops on the workload run, listed
+mutants        open, 0 of 1     stops on the workload run, listed
+power, ir      error            the activity run is the workload run, which fails
+                                its rate goal; listed since
+drc            open, 3 of 4     44 M4.S.2 markers (default seed) at SRAM pins,
+                                listed; 7,642 s
+antenna        not applicable   the kit has no antenna rules
+=============  ===============  ====================================================
+
+WHOLE_TAIL
+
 Other runs, and what was not run
 --------------------------------
 
-* No whole sign-off run was made on this RTL. DRC, LVS, drop, gate-level
-  simulation and the RTL check were not run on these layouts.
 * A clean-clone run of ``make ci`` at 08d0a10 ran every bench run in the
   simulator on the RTL of the third attempt: 11 pass and the workload run
   misses its rate as in Verilator (listed). The simulator runs of the
