@@ -148,7 +148,8 @@ Group          Result           Note
 lock, size     pass
 design         pass, 14 of 14
 structure      fail, 6 of 7     ten ``[[allow]]`` names for ``m_axi_rdata`` bits that
-                                the coder now reads; the allowance is removed since
+                                the coder now reads; with the allowance removed,
+                                ``--only structure`` passes 7 of 7
 placement      pass, 4 of 4
 grid           pass, 7 of 7
 bench          open, 15 of 16   workload rate 1.4385, listed
