@@ -174,7 +174,14 @@ drc            open, 3 of 4     44 M4.S.2 markers (default seed) at SRAM pins,
 antenna        not applicable   the kit has no antenna rules
 =============  ===============  ====================================================
 
-WHOLE_TAIL
+The run was stopped after about two and a half hours, before routing,
+clocks, sdc, constrained, exceptions, goals, levels, faults and record
+reported. The two timing audits behind clocks, sdc, constrained and
+exceptions had each run single-threaded for over an hour, as in the whole
+run of runs/13 (about 170 minutes). So the run has no verdict and wrote
+no figures to ``runs/signoff.csv``. The sdc, constrained and exceptions
+checks passed in the early run of ``make ci`` on the placed DEF of the same
+RTL (23, 19 and 3 items).
 
 Other runs, and what was not run
 --------------------------------
