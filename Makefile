@@ -39,11 +39,12 @@ define layout_step
 	@python3 tools/check_log.py $(FLOW_BUILD)/logs/$(1).out
 endef
 
-LAYOUT_COMMON := flow/config.mk flow/common.tcl flow/settings.tcl constraints/func.sdc constraints/crossings.sdc tools/tools.mk
+CROSSING_FILES := constraints/crossings.sdc constraints/crossings_registers.sdc
+LAYOUT_COMMON := flow/config.mk flow/common.tcl flow/settings.tcl constraints/func.sdc $(CROSSING_FILES) tools/tools.mk
 
 # synthesis
 synth: $(FLOW_BUILD)/synth/synth.v
-$(FLOW_BUILD)/synth/synth.v: $(call hashed,tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/crossings.sdc $(RTL_FILES))
+$(FLOW_BUILD)/synth/synth.v: $(call hashed,tools/synth.tcl tools/tools.mk constraints/func.sdc $(CROSSING_FILES) $(RTL_FILES))
 	@mkdir -p $(@D)
 	@echo "== synthesis"
 	@$(call run_synthesis,$(FLOW_BUILD)/synth,constraints/func.sdc)
@@ -149,7 +150,10 @@ HANDOFF_MODEL_SDC := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/func_mod
 HANDOFF_SDC := $(HANDOFF_MODE_SDC) $(HANDOFF_MODEL_SDC) $(HANDOFF)/sdc/crossings.sdc
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDC)
 HANDOFF_COMMON := flow/config.mk flow/settings.tcl tools/tools.mk $(HANDOFF_INPUT)/final.odb
-HANDOFF_GENERATOR := scripts/handoff_sdc.py constraints/crossings.sdc
+HANDOFF_GENERATOR := scripts/handoff_sdc.py $(CROSSING_FILES)
+# the crossings file that each mode's sign-off branch sources
+MODE_CROSSINGS_func := constraints/crossings.sdc
+MODE_CROSSINGS_shift := constraints/crossings_registers.sdc
 
 # run one hand-off step of this revision with its log
 define handoff_step
@@ -191,16 +195,16 @@ $(HANDOFF_SPEFS): $(HANDOFF)/$(TOP)_%.spef: $(call hashed,flow/handoff_spef.tcl 
 
 # clock arrivals of each mode and corner, and the standalone constraints written from them
 define handoff_mode_rules
-$(HANDOFF)/arrivals/$(1)_$(2).tsv: $(call hashed,flow/handoff_arrivals.tcl constraints/$(1).sdc constraints/crossings.sdc \
+$(HANDOFF)/arrivals/$(1)_$(2).tsv: $(call hashed,flow/handoff_arrivals.tcl constraints/$(1).sdc $(CROSSING_FILES) \
 		$(HANDOFF_COMMON) $(HANDOFF)/$(TOP)_$(2).spef)
 	$$(call handoff_step,arrivals_$(1)_$(2),handoff_arrivals,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2))
 
 $(HANDOFF)/sdc/$(1)_$(2).sdc: $(call hashed,$(HANDOFF_GENERATOR) constraints/$(1).sdc $(HANDOFF)/arrivals/$(1)_$(2).tsv)
-	@python3 scripts/handoff_sdc.py --constraints constraints/$(1).sdc --crossings constraints/crossings.sdc \
+	@python3 scripts/handoff_sdc.py --constraints constraints/$(1).sdc --crossings $(MODE_CROSSINGS_$(1)) \
 		--arrivals $(HANDOFF)/arrivals/$(1)_$(2).tsv --mode $(1) --corner $(2) --revision $(REVISION) --output $$@
 
 $(HANDOFF)/reports/port_slack_$(1)_$(2)_%.tsv: $(call hashed,flow/handoff_port_slack.tcl constraints/$(1).sdc \
-		constraints/crossings.sdc $(HANDOFF_COMMON) $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF)/sdc/$(1)_$(2).sdc)
+		$(CROSSING_FILES) $(HANDOFF_COMMON) $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF)/sdc/$(1)_$(2).sdc)
 	$$(call handoff_step,port_slack_$(1)_$(2)_$$*,handoff_port_slack,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_CONSTRAINTS=$$*)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_mode_rules,$(mode),$(corner)))))
@@ -352,9 +356,10 @@ own-checks:
 	@sh scripts/listed.sh four_state_reset $(MAKE) --no-print-directory check-four-state-reset
 	@sh scripts/listed.sh cell_check $(MAKE) --no-print-directory check-cells
 	@sh scripts/listed.sh check_floorplan_routed $(MAKE) --no-print-directory check-floorplan-routed
+	@sh scripts/listed.sh crossing_forms $(MAKE) --no-print-directory check-crossing-forms
 
 own-checks-fails: check-scan-shift-fails check-four-state-reset-fails check-cells-fails check-floorplan-routed-fails \
-	check-eco-cells-fails
+	check-eco-cells-fails check-crossing-forms-fails
 
 check-scan-shift:
 	python3 scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(FLOW_BUILD)/reports/scan_chains.txt
@@ -390,6 +395,30 @@ check-floorplan-routed:
 check-floorplan-routed-fails:
 	python3 scripts/check_floorplan.py --routed --expect-failure --def tests/cases/bad_routed_floorplan.def \
 		--chains tests/cases/bad_scan_chains.txt
+
+# The functional mode's crossings by clock pair time the same paths between the clocks as the register
+# lists, on the routed database of this level; in the shift mode, where scan_en is an input of both
+# clocks, they do not, which is the bad input that the check must fail on.
+CROSSING_BUILD = $(FLOW_BUILD)/crossings
+define crossing_paths
+	@mkdir -p $(CROSSING_BUILD)
+	@echo "   paths between the clocks in mode $(1) with $(2)"
+	@CROSSING_INPUT=$(FLOW_BUILD) CROSSING_MODE=$(1) CROSSING_SDC=$(2) CROSSING_OUTPUT=$(CROSSING_BUILD)/$(3).tsv \
+		$(PNR) -log $(CROSSING_BUILD)/$(3).log flow/crossing_paths.tcl > $(CROSSING_BUILD)/$(3).out 2>&1 \
+		|| { tail -20 $(CROSSING_BUILD)/$(3).out; exit 1; }
+endef
+
+check-crossing-forms:
+	$(call crossing_paths,func,constraints/crossings.sdc,func_clocks)
+	$(call crossing_paths,func,constraints/crossings_registers.sdc,func_registers)
+	python3 scripts/check_crossing_forms.py $(CROSSING_BUILD)/func_clocks.tsv $(CROSSING_BUILD)/func_registers.tsv \
+		--logs $(CROSSING_BUILD)/func_clocks.out $(CROSSING_BUILD)/func_registers.out
+
+check-crossing-forms-fails:
+	$(call crossing_paths,shift,constraints/crossings.sdc,shift_clocks)
+	$(call crossing_paths,shift,constraints/crossings_registers.sdc,shift_registers)
+	python3 scripts/check_crossing_forms.py --expect-failure $(CROSSING_BUILD)/shift_clocks.tsv \
+		$(CROSSING_BUILD)/shift_registers.tsv --logs $(CROSSING_BUILD)/shift_clocks.out $(CROSSING_BUILD)/shift_registers.out
 
 # array forms whose register names or indexes the RTL readers take differently, on every RTL file
 check-array-forms:

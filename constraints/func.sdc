@@ -115,5 +115,12 @@ if {![info exists ::env(SDC_TEST_PINS_FREE)]} {
 # Cut scan_out in this mode: it carries only the chain tails, which nothing outside reads while scan_en is 0.
 set_false_path -to [get_ports scan_out*]
 
-# crossings between the clocks
-source [file join [file dirname [info script]] crossings.sdc]
+# crossings between the clocks, by register lists in the flow
+if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
+    # With the test pins free, scan_en is timed from both clocks, and only the register lists keep its checks.
+    source [file join [file dirname [info script]] crossings_registers.sdc]
+}
+# crossings between the clocks, by clock pair in sign-off
+if {![info exists ::env(SDC_TEST_PINS_FREE)]} {
+    source [file join [file dirname [info script]] crossings.sdc]
+}

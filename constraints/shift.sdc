@@ -80,4 +80,4 @@ set_output_delay {*}$fabric -max 4000 $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
 
 # crossings between the clocks
-source [file join [file dirname [info script]] crossings.sdc]
+source [file join [file dirname [info script]] crossings_registers.sdc]

@@ -373,17 +373,24 @@ Crossings and exceptions
 ``core_clk`` and ``fab_clk`` are asynchronous, and every crossing goes
 through a synchronizer or is held stable while a synchronized signal
 qualifies it (specification, section Clocks and crossings). Each mode file
-holds these exceptions, and ``sdc/crossings.sdc`` holds the crossing lines
-alone for a top that collects the exceptions by themselves.
+holds these exceptions, and ``sdc/crossings.sdc`` holds the functional
+mode's crossing lines alone for a top that collects the exceptions by
+themselves. In the functional mode the exceptions name the two clocks; on
+each routed database ``make check-crossing-forms`` shows that they time the
+same paths between the clocks as the register lists that the shift mode
+keeps.
 
 ======  =============================================  ==========================================
 Mode    Exception                                      Reason
 ======  =============================================  ==========================================
-both    ``set_max_delay 1000 -ignore_clock_latency``   a held word must settle within one core
-        between the registers of the two clocks,       period, before the synchronized signal
-        each way                                       that qualifies it
-both    ``set_false_path -hold`` between the           the clocks are asynchronous and every
-        registers of the two clocks, each way          receiver waits for a synchronizer
+func    ``set_max_delay 1000 -ignore_clock_latency``   a held word must settle within one core
+        from one clock to the other, each way          period, before the synchronized signal
+                                                       that qualifies it
+func    ``set_false_path -hold`` from one clock to     the clocks are asynchronous and every
+        the other, each way                            receiver waits for a synchronizer
+shift   the same two exceptions between the            ``scan_en`` is an input of both clocks, and
+        registers of the two clocks                    the lists keep its checks from each clock at
+        (``all_registers -clock``)                     the other clock's registers
 func    ``set_case_analysis 0`` on ``scan_en`` and     functional operation never shifts or
         ``test_mode``                                  enters test
 func    ``set_max_delay 1000 -ignore_clock_latency``   the tester holds ``scan_in`` still, and it

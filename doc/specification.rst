@@ -1422,7 +1422,11 @@ fabric ready                      fabric to core   synchronizer without reset
 
 Every path between the domains is bounded to one core period (1.0 ns) with
 ``set_max_delay -ignore_clock_latency`` and has no hold check, so that a
-held word settles before the synchronized signal that qualifies it. An
+held word settles before the synchronized signal that qualifies it. The
+functional mode states this by clock pair; the shift mode, where
+``scan_en`` is an input of both clocks, states it between the registers of
+the two clocks, so that ``scan_en`` keeps its checks from each clock's
+arrival at the other clock's registers. An
 access takes the request synchronizer (up to three core cycles), the
 core's execution, and the acknowledge synchronizer (up to three fabric
 cycles) and its fall back again.

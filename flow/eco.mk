@@ -28,7 +28,7 @@ build/eco1/rtl.md5 build/eco2/rtl.md5:
 # synthesis of each patched copy with the base's script and constraints
 build/eco1/synth/synth.v: RTL_FILES = $(addprefix build/eco1/src/,$(ECO_RTL))
 build/eco2/synth/synth.v: RTL_FILES = $(addprefix build/eco2/src/,$(ECO_RTL))
-build/eco%/synth/synth.v: $(call hashed,tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/crossings.sdc) \
+build/eco%/synth/synth.v: $(call hashed,tools/synth.tcl tools/tools.mk constraints/func.sdc $(CROSSING_FILES)) \
 		$(FLOW_BUILD)/hash/build/eco%/rtl.md5.md5
 	@mkdir -p $(@D)
 	@echo "== synthesis of eco$*"
