@@ -505,7 +505,7 @@ Own sign-off checks
 -------------------
 
 The sign-off command judges the testbench, the netlists and the layout.
-Four short checks of the project's own cover what it does not measure. You
+Five short checks of the project's own cover what it does not measure. You
 run them together with ``make own-checks``, which reports a failure whose
 key stands in ``signoff/pending`` as a listed miss, or each one by its
 target. Every check prints its progress and fails on a miss as well as
@@ -526,7 +526,30 @@ utilization                                             ``final.def`` (else     
                                                         ``placed.def``)
 Floorplan of the routed     ``check-floorplan-routed``  ``final.def``, chain list   ``bad_routed_floorplan.def``
 layout
+Crossing forms              ``check-crossing-forms``    ``final.odb``,              the shift mode, where the
+                                                        ``final.spef``,             forms differ
+                                                        constraints
 ==========================  ==========================  ==========================  ==============================
+
+Crossing forms
+~~~~~~~~~~~~~~
+
+The functional mode states its crossings by clock pair
+(``constraints/crossings.sdc``), and the shift mode and the flow by the
+register lists of ``constraints/crossings_registers.sdc``. The check
+``flow/crossing_paths.tcl`` reads the routed database at the slow corner
+with the mode's constraints and one of the two files in place of the one
+that the mode sources, and writes every timed path between the two clocks:
+for setup each pair of startpoint and endpoint with the kind of requirement
+that bounds it (a path delay or the clocks' edges), and for hold each path
+that is still checked. ``scripts/check_crossing_forms.py`` passes when the
+functional mode's two tables are the same. The bad input is the shift
+mode, where ``scan_en`` is timed from both clocks: under the clock pairs
+its 27,764 paths from the fabric clock to core registers and 1,263 from the
+core clock to fabric registers lose their hold checks and take a path
+delay, so the tables differ and the check fails. The check reads only the
+slow corner, and a difference that only another corner's delays would
+show cannot exist, since the tables hold no delays.
 
 Scan shift
 ~~~~~~~~~~
