@@ -800,7 +800,7 @@ module aalst_enc_tb;
   endtask
 
   // A figure below its goal fails the run at its end, so that the rest of the run still
-  // checks the design and counts towards the run time.
+  // checks the design and counts towards the run time (unless +figures_only is given).
   string figure_miss = "";
 
   // Print the throughput of the last first pass and hold it to its goal.
@@ -1490,8 +1490,14 @@ module aalst_enc_tb;
       "random": run_random();
       default: fail($sformatf("unknown run %s", test));
     endcase
-    if (figure_miss != "")
-      fail(figure_miss);
+    // +figures_only prints a missed goal without failing the run, for a run that only gives
+    // activity, such as the power run; every bench run is judged without it.
+    if (figure_miss != "") begin
+      if ($test$plusargs("figures_only"))
+        $display("figure goal not judged in this run (+figures_only): %s", figure_miss);
+      else
+        fail(figure_miss);
+    end
     repeat (10) @(posedge core_clk);
     $display("run %s ended at %0.0f ns, core cycle %0d, ring checked in %0d fabric cycles", test,
              $realtime, core_cycle, u_monitor.ring_checks);
