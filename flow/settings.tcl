@@ -100,10 +100,7 @@ set route_clock_layers M4-M7
 set route_layer_adjustment {M2 0.1 M3 0.15 M4 0.0 M5 0.1 M6 0.05 M7 0.1}
 # An edge or two over by one track beside a macro corner is left to the detailed router, because raising
 # capacity on M2, M4 and M6 only moved such an edge along the same macro; its own check must then end clean.
-# Four: with the clock gates that synthesis infers under the clock-pair crossings, four gcells at the south
-# edge of the north macro row, near x = 172 and 218 um, are over by one track each among the gates' trunks,
-# and detailed routing ends with no violation (runs/22).
-set route_overflow_limit 4
+set route_overflow_limit 2
 
 # detailed route
 set route_bottom_layer M2
