@@ -115,12 +115,14 @@ if {![info exists ::env(SDC_TEST_PINS_FREE)]} {
 # Cut scan_out in this mode: it carries only the chain tails, which nothing outside reads while scan_en is 0.
 set_false_path -to [get_ports scan_out*]
 
-# crossings between the clocks, by register lists in the flow
-if {[info exists ::env(SDC_TEST_PINS_FREE)]} {
+# crossings between the clocks, by register lists in synthesis and the flow
+if {[info exists ::env(SDC_TEST_PINS_FREE)] || [info exists ::env(SDC_REGISTER_CROSSINGS)]} {
     # With the test pins free, scan_en is timed from both clocks, and only the register lists keep its checks.
+    # Synthesis reads them too: under the clock pairs it gates 1,963 enables in place of 573, and the first
+    # late change then misses setup by 11.4 ps on a launch behind a new gate (runs/22).
     source [file join [file dirname [info script]] crossings_registers.sdc]
 }
 # crossings between the clocks, by clock pair in sign-off
-if {![info exists ::env(SDC_TEST_PINS_FREE)]} {
+if {!([info exists ::env(SDC_TEST_PINS_FREE)] || [info exists ::env(SDC_REGISTER_CROSSINGS)])} {
     source [file join [file dirname [info script]] crossings.sdc]
 }

@@ -29,7 +29,7 @@ set copy [file join [file dirname $output] [file tail $output].sdc]
 set file [open $copy w]
 puts $file $text
 close $file
-unset -nocomplain ::env(SDC_TEST_PINS_FREE)
+unset -nocomplain ::env(SDC_TEST_PINS_FREE) ::env(SDC_REGISTER_CROSSINGS)
 set ::clock_tree_built 1
 read_sdc $copy
 set_propagated_clock [all_clocks]

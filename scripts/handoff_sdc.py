@@ -9,6 +9,9 @@ import sys
 MODE_TITLES = {"func": "functional mode", "shift": "scan shift mode"}
 FLOW_ONLY = "[info exists ::env(SDC_TEST_PINS_FREE)]"
 SIGNOFF_ONLY = "![info exists ::env(SDC_TEST_PINS_FREE)]"
+# the branch of synthesis and the flow, and that of sign-off, for the crossings
+BUILD_ONLY = "[info exists ::env(SDC_TEST_PINS_FREE)] || [info exists ::env(SDC_REGISTER_CROSSINGS)]"
+SIGNOFF_CROSSINGS = "!(" + BUILD_ONLY + ")"
 DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(.*)$")
 REFERENCE = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 HELPER = re.compile(r"^\s*source\s+\S*/sdc\.tcl\s*$")
@@ -57,7 +60,7 @@ def resolve_branches(lines, source):
             index += 1
             continue
         condition = match.group(2).strip()
-        if condition not in (FLOW_ONLY, SIGNOFF_ONLY):
+        if condition not in (FLOW_ONLY, SIGNOFF_ONLY, BUILD_ONLY, SIGNOFF_CROSSINGS):
             raise GeneratorError(f"{source}:{index + 1}: condition {condition} is not one of the test-pin branches")
         depth = 1
         end = index + 1
@@ -67,7 +70,7 @@ def resolve_branches(lines, source):
         if depth:
             raise GeneratorError(f"{source}:{index + 1}: the branch does not close")
         inner = lines[index + 1:end - 1]
-        if condition == SIGNOFF_ONLY:
+        if condition in (SIGNOFF_ONLY, SIGNOFF_CROSSINGS):
             kept.extend(item[4:] if item.startswith("    ") else item for item in inner)
         else:
             while kept and kept[-1].lstrip().startswith("#"):
