@@ -30,11 +30,11 @@ MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# synthesis (gatesyn)
+# synthesis (gatesyn), with the crossings of the functional mode as register lists (constraints/func.sdc)
 SYNTH_EFFORT ?= 2
 SYNTH_LEAK_PRICE ?= 0.04
 define run_synthesis
-	SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" \
+	SDC_REGISTER_CROSSINGS=1 SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" \
 	SYNTH_SDC=$(2) SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
