@@ -177,7 +177,10 @@ Run                   Case          Checks                                      
 ``workload``          workload,     Both passes at full rate, all figures, power       1, 8, 18
                       odd_rows      activity. A first-pass figure below its goal
                                     fails the run at its end, so the second pass
-                                    and case odd_rows still run. Case odd_rows runs
+                                    and case odd_rows still run; with
+                                    ``+figures_only`` the miss is printed and the
+                                    run does not fail, which only sign-off's power
+                                    run uses, for its activity. Case odd_rows runs
                                     under the fast profile: a 1,001-residual row
                                     repeated twice and three times, which the model
                                     codes 99.7% and 99.8% as copies at the odd

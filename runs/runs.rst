@@ -307,3 +307,36 @@ area column.
      - n/a
      - not run
      - 21-scan-and-late-changes
+   * - 3c55d92 (synthesis under the clock-pair crossings, trial)
+     - routed
+     - 3
+     - 140,748 / 185,428
+     - not recorded
+     - +5.0 / 0
+     - +62.9
+     - +9.1 (FF)
+     - 4
+     - not run
+     - 22-crossings-power-release
+   * - 3c55d92, eco1 on the trial base
+     - routed
+     - 3
+     - 139,952 / n/a
+     - n/a
+     - -11.4 / -0.066
+     - +62.8
+     - +9.1 (FF)
+     - n/a
+     - not run
+     - 22-crossings-power-release
+   * - 395360d (synthesis on register lists again)
+     - routed
+     - 3
+     - 146,779 / 191,517
+     - 21,142 (synthesis)
+     - +4.4 / 0
+     - +19.7
+     - +9.3 (FF)
+     - 2
+     - release run
+     - 22-crossings-power-release
