@@ -12,7 +12,11 @@ Unless a figure names another run, every figure below comes from
 base of run record 21 (the RTL and flow of f720f6b) and of both late
 changes made on it. Sign-off's slack and electrical groups on that base
 and its frozen and equiv groups on both changes are recorded in run record
-21.
+21. ``make handoff-all`` ran again at commit 915cfb1, where the functional
+mode states its crossings by clock pair, on databases equal byte for byte
+to those (run record 22). Its Liberty models and every port-slack table of
+both constraint sets equal those of 2395338; only the constraint files
+changed, and their sizes below are those of 915cfb1.
 
 Revisions
 ---------
@@ -95,20 +99,20 @@ comparison of the constraints that are described under Checks.
    * - ``sdc/func_CORNER.sdc``
      - functional constraints with the crossings, standalone
      - one each
-     - 7.2 kB each
+     - 7.6 kB each
    * - ``sdc/shift_CORNER.sdc``
      - scan shift constraints with the crossings, standalone
      - one each
-     - 5.9 kB each
+     - 6.3 kB each
    * - ``sdc/crossings.sdc``
-     - the crossing exceptions alone
+     - the functional mode's crossing exceptions alone
      - all
-     - 1.2 kB
+     - 1.6 kB
    * - ``sdc/func_model_CORNER.sdc``
      - ``func_CORNER.sdc`` without ``set_driving_cell``, which the timing
        model of that corner was written from
      - one each
-     - 7.2 kB each
+     - 7.6 kB each
 
 The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at
 0.77 V and 0 C.
