@@ -159,6 +159,43 @@ Release run
 
 ``make signoff`` started at 10:03:38 in a clean clone of 915cfb1 under
 ``/var/cache``, with an empty build folder. The flow rebuilt the base and
-both late changes to GDS by 10:20, and the sign-off of the base began then.
-Its results are below as far as they reached when this record was
-written.
+both late changes to GDS by 10:20 (the same figures as run record 21), and
+the sign-off of the base ran from then. Its verdict, from the command's
+own lines:
+
+::
+
+    PASS  size 2/2, structure 7/7, design 14/14, grid 7/7, lvs 7/7, equiv 6/6, rtl 6/6,
+          crossings 10/10, placement 4/4, power 4/4, macros 15/15, electrical 13/13,
+          parasitics 3/3, slack 36/36, corners 11/11, exceptions 3/3, constrained 19/19,
+          clocks 16/16, sdc 23/23, routing 5/5
+    OPEN  bench 15/16, coverage 1/2, mutants 0/1, ir 1/2, gatesim 22/24, drc 3/4
+    ERROR goals        3 of 6 items passed
+    N/A   lock (the clone had no lock folder beside it), record (14 figures written)
+    SIGNOFF FAIL aalst_enc (not signed off): 20 passed; failed: goals
+
+The level took 12,806 s (3 h 33 min), own checks included. The timing
+audits (exceptions, constrained, clocks, sdc) ended at 11,852 s and the
+routing check at 12,568 s, so these groups passed on the present layout
+for the first time.
+
+* goals failed on two items that were not listed: ``match_lanes_in_range``
+  and ``first_pass_sustained_margin`` read no figure, because the command
+  takes no figure from the workload run, which fails its listed rate. Both
+  now stand in ``signoff/pending`` for all three levels, so this level's
+  verdict would be OPEN with the list as it is now; that was not run.
+* The own checks passed: clock tree, scan shift, four-state reset, the
+  routed floorplan and the crossing forms; the cell check's utilization
+  (49.4%) is listed. Of the bad-input runs, ``check-scan-shift-fails``
+  could not run: ``tests/cases/bad_shift_chains.txt`` lists the 40 chains
+  of the earlier scan ports, and the netlist has 44. That bad input needs
+  the new chain count; it is a listed weakness, not fixed here.
+* ``lock`` was N/A in the clone, since it had no lock folder beside it.
+  ``signoff lock`` in the project's own checkout passes.
+* ``runs/signoff.csv`` holds the 14 figures that this run wrote.
+
+The level of the first late change began after the base and had passed
+lock, size, structure, design, equiv, crossings, frozen 6/6, lvs and rtl,
+with bench and coverage open as on the base, when this record was
+written. The second change's level had not started. The release run has
+no verdict for either late change.
