@@ -595,8 +595,9 @@ Input                              Result
                                    pass (runs/21)
 ``bad_shift_chains.txt``           chains 1, 2 and 3 fail: chain 1 shifts on
                                    ``fab_clk`` and the list gives ``core_clk``,
-                                   chains 2 and 3 shift like 623 flops and the
-                                   list gives 622 and 624
+                                   chains 2 and 3 shift like 648 flops and the
+                                   list gives 647 and 649 (44-chain list, on
+                                   ``final.v`` of the release run's base)
 a copy of ``placed.v`` with one    chain 37 fails from cycle 628 on (not
 scan input tied low                committed, since it is a netlist)
 =================================  ================================================
