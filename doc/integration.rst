@@ -163,7 +163,7 @@ M9. Below them the grid has these straps.
 Layer      Width (um)    Pitch (um)    Where
 =========  ============  ============  ==========================================
 M1, M2     0.018         cell rows     rails along every row
-M5         0.12          10.8          over the cells
+M5         0.12          5.4           over the cells
 M6         0.288         10.8          over the cells
 M7         0.544         16.0          over the cells
 M5, M6     as above      5.4           over every macro
@@ -189,8 +189,9 @@ Row y      Bump x (um), VDD / VSS
 
 The sign-off configuration's ``[power]`` table lists these bumps. It is
 generated from the routed DEF by ``scripts/bump_map.py``, and it must be
-generated again when the die or the grid changes. With this map the whole
-sign-off run of ba13101 read a static drop of 2.44% on VDD and 2.62% on VSS.
+generated again when the die or the grid changes. With this map, the run
+``--only power,ir`` on the layout with M5 straps every 5.4 um over the cells
+(runs/23) read a static drop of 2.64% on VDD and 2.22% on VSS at 155.3 mW.
 Your package or top-level grid must feed the block at least this densely,
 because a sparser feed raises the drop above those figures.
 

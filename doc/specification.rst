@@ -1697,8 +1697,8 @@ region, from the power densities that the sign-off uses:
 =======================  ========  =========  ==========  ================
 Region                   Power     Area       Density     M5, M6 pitch
 =======================  ========  =========  ==========  ================
-logic                    average   core       about 3     10.8 um
-                                              W/mm2
+logic                    average   core       about 3     5.4 um (M5),
+                                              W/mm2       10.8 um (M6)
 256x64 macro             3 mW      702 um2    4.3 W/mm2   5.4 um
 128x64 macro             1.5 mW    361 um2    4.2 W/mm2   5.4 um
 64x64 register file      1.5 mW    234 um2    6.4 W/mm2   5.4 um
@@ -1710,7 +1710,13 @@ strap collects. Halving the strap pitch over the macros halves the current
 a strap carries there. The logic region started at 21.6 um, but the thin M5
 alone then dropped about 2% between M6 straps, so it uses 10.8 um. At 10.8 um
 over the macros, every macro dropped about 10 mV more than the cells beside
-it, so the macros use 5.4 um.
+it, so the macros use 5.4 um. With M5 at 10.8 um over the logic as well, the
+rows beside a macro's halo ended up to 8.8 um from the nearest M5 strap and
+were fed from one side only: a clock buffer at such a row end under the south
+macro row dropped 21.7 mV on VSS (3.09%), against 17.2 mV elsewhere. M5 over
+the logic therefore runs every 5.4 um, which leaves no row end more than
+5.4 um from a strap; the drop is then 2.22% on VSS and 2.64% on VDD (runs/23).
+M6 over the logic stays at 10.8 um.
 
 M7 straps run every 16 um over the logic, and each macro gets its own M7
 pairs at the macro pitch, since a 16.7 um wide macro can fall between two
