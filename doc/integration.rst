@@ -8,15 +8,14 @@ interface. This note describes the views that you place, route and time the
 block with, for each revision of the block.
 
 Unless a figure names another run, every figure below comes from
-``make handoff-all`` at commit 2395338, on the routed databases of the
-base of run record 21 (the RTL and flow of f720f6b) and of both late
-changes made on it. Sign-off's slack and electrical groups on that base
-and its frozen and equiv groups on both changes are recorded in run record
-21. ``make handoff-all`` ran again at commit 915cfb1, where the functional
-mode states its crossings by clock pair, on databases equal byte for byte
-to those (run record 22). Its Liberty models and every port-slack table of
-both constraint sets equal those of 2395338; only the constraint files
-changed, and their sizes below are those of 915cfb1.
+``make handoff-all`` at commit 8a3d80f (run record 23), on the routed
+databases of the base with M5 straps every 5.4 um over the logic and of
+both late changes made on it, at four threads; the release run's clean
+clone of the same commit, at eight threads, gave the same base layout
+(192,400 cells, the same routed report). The views of the earlier base
+(commits 2395338 and 915cfb1, run records 21 and 22) differ from these in
+the clock latencies, the reference registers and the port-slack tables
+below.
 
 Revisions
 ---------
@@ -79,7 +78,7 @@ comparison of the constraints that are described under Checks.
    * - ``aalst_enc.gds``
      - layout of the routed block, merged with the kit's cell layouts
      - none
-     - 325.0 MB
+     - 337.2 MB
    * - ``aalst_enc.lef``
      - abstract with pins, supply straps and blockages
      - none
@@ -87,11 +86,11 @@ comparison of the constraints that are described under Checks.
    * - ``aalst_enc.v``
      - flat netlist without filler cells (tap cells are kept)
      - none
-     - 24.8 MB
+     - 24.9 MB
    * - ``aalst_enc_slow.spef``, ``_typical``, ``_fast``
      - parasitics of every routed net, one extraction a corner
      - one each
-     - 342.0 MB each
+     - 343.1 MB each
    * - ``aalst_enc_slow.lib``, ``_typical``, ``_fast``
      - timing model, library ``aalst_enc_CORNER``
      - one each
@@ -252,20 +251,23 @@ in the views folder).
 Corner     Clock   Arcs (ps)        Derated (ps)     Skew (ps)   Min. period
                                                                  (ps)
 =========  ======  ===============  ===============  ==========  ===========
-slow       core    294.3 to 394.5   279.6 to 414.2   134.6       995.6
-slow       fabric  176.8 to 196.4   168.0 to 206.2   38.2        643.8
-typical    core    227.2 to 297.9   215.9 to 312.8   96.9        837.9
-typical    fabric  138.9 to 154.3   132.0 to 162.0   30.1        450.0
-fast       core    189.8 to 244.2   180.3 to 256.4   76.1        776.3
-fast       fabric  117.7 to 131.2   111.8 to 137.8   26.0        342.6
+slow       core    317.6 to 405.8   301.7 to 426.1   124.4       994.6
+slow       fabric  177.5 to 197.5   168.6 to 207.4   38.7        638.5
+typical    core    244.6 to 307.5   232.3 to 322.9   90.6        801.4
+typical    fabric  138.0 to 154.6   131.1 to 162.3   31.2        446.1
+fast       core    200.7 to 256.2   190.7 to 269.0   78.3        755.7
+fast       fabric  116.0 to 130.4   110.2 to 136.9   26.7        340.7
 =========  ======  ===============  ===============  ==========  ===========
 
-You must balance your clock tree to these latencies. The earliest arrival
-of ``core_clk`` is at an SRAM clock pin (``u_front_end.u_window_mem0``) and
-the latest at a register of the selector, so the core skew above is wider
-than the skew among registers. At the slow corner the minimum period of
-``core_clk`` is the 1,000 ps period less 4.4 ps, the slack of the flow's
-routed report.
+You must balance your clock tree to these latencies. At the slow corner
+the earliest arrival of ``core_clk`` is at an SRAM clock pin
+(``u_front_end.u_window_mem6``) and the latest at a register of the
+selector. At the typical and fast corners the earliest is at a register of
+the coder (``u_ans_coder.ring_addr[242]``), and the latest at a selector
+register (typical) or at an SRAM clock pin (``u_front_end.u_head_mem1``,
+fast). So the core skew above is wider than the skew among registers. At
+the slow corner the minimum period of ``core_clk`` is the 1,000 ps period
+less 5.4 ps, the slack of the flow's routed report.
 The model's minimum period of ``fab_clk`` lies well below its 2,000 ps
 period. Which path sets it, and which path sets either clock's figure at
 the typical and fast corners, was not traced.
@@ -278,8 +280,9 @@ file uses it, with a derate of 0.90 early and 1.10 late on the macros. These
 figures therefore rest on the typical SRAM view and are estimates:
 
 * at the slow and fast corners, every model arc whose path starts or ends
-  at a macro, which includes the latency extremes of ``core_clk`` above,
-  because both lie at macro clock pins;
+  at a macro, which includes the latency extremes of ``core_clk`` above
+  that lie at macro clock pins (the earliest at the slow corner and the
+  latest at the fast corner);
 * at every corner, the macros' own clock-to-output, setup and hold times
   inside the models.
 
@@ -321,7 +324,7 @@ output, ``-min``           budget less the late arrival
 
 A delay that the signed-off file gives without ``-max`` or ``-min`` becomes
 one line of each. For example, the AXI inputs' 500 ps budget becomes
-``-max 906.993`` at the slow corner. The file keeps the reference register
+``-max 918.619`` at the slow corner. The file keeps the reference register
 and both arrivals in a comment, and adds ``set_propagated_clock
 [all_clocks]``, because the delays hold only with the block's propagated
 tree. The test-pin branches are resolved as sign-off reads them, and the
@@ -330,12 +333,12 @@ crossings are written into each mode file.
 =========  ==========================================================  ============  ===========
 Corner     Reference register                                          Early (ps)    Late (ps)
 =========  ==========================================================  ============  ===========
-slow       ``u_front_end.gen_lane[2].u_match_lane.symbols[0][41]``     348.808       406.993
-slow       ``u_ring_pipe.stage_west[105]``                             213.744       247.636
-typical    ``u_front_end.u_selector.entry_distance[16][2]``            260.633       305.527
-typical    ``u_ring_pipe.stage_west[260]``                             161.282       187.322
-fast       ``u_front_end.gen_lane[1].u_match_lane.symbols[0][114]``    212.638       246.420
-fast       ``u_reg_bridge.held_addr[10]``                              132.595       152.611
+slow       ``u_front_end.u_bank_xbar.window_return[8][0]``             359.758       418.619
+slow       ``u_ring_pipe.stage_west[387]``                             214.049       248.471
+typical    ``u_front_end.u_ingress.gen_ring[6].word_data[16]``         270.720       314.581
+typical    ``u_ring_pipe.stage_east[361]``                             160.816       186.227
+fast       ``u_front_end.u_selector.entry_count[6][1]``                219.988       256.431
+fast       ``u_ring_pipe.stage_west[372]``                             131.211       150.800
 =========  ==========================================================  ============  ===========
 
 The first row of each corner is ``core_clk`` and the second ``fab_clk``.
@@ -353,12 +356,12 @@ more optimistic than sign-off by over 0.01 ps.
 Mode, corner    Ports    Setup equal   Setup tighter   Hold equal   Hold tighter
                                        by up to (ps)                by up to (ps)
 ==============  =======  ============  ==============  ===========  ==============
-func, slow      1,831    884           32.89           841          32.89
-func, typical   1,831    884           24.05           841          24.05
-func, fast      1,831    884           19.32           841          19.32
-shift, slow     1,831    886           32.89           886          32.89
-shift, typical  1,831    886           31.41           886          31.41
-shift, fast     1,831    886           19.32           886          19.32
+func, slow      1,831    884           33.46           841          33.46
+func, typical   1,831    883           26.11           841          26.11
+func, fast      1,831    884           21.05           841          21.05
+shift, slow     1,831    886           40.02           886          40.02
+shift, typical  1,831    886           26.11           886          26.11
+shift, fast     1,831    886           21.05           886          21.05
 ==============  =======  ============  ==============  ===========  ==============
 
 No port read more optimistic than sign-off in any mode or corner. Only

@@ -1,0 +1,88 @@
+Supply grid over the logic, and the second release run
+======================================================
+
+These runs find the cause of the static drop on VSS that the release run
+of 915cfb1 listed (3.0934% against 3%), change the grid over the logic,
+and start the release run of ``make signoff`` again from a clean checkout
+of the changed design.
+
+The drop at the south edge
+--------------------------
+
+The base level of the first release run (runs/22) read the worst VSS drop,
+21.7 mV, at ``clkbuf_leaf_215_core_clk`` at (248.94, 4.32) um. Its
+``ir/VSS.voltage.csv``, binned into 10 um squares, shows the logic at 5 to
+12 mV, the channels between the south macros at 9 to 17 mV, and one square
+at 21 mV: the east end of the channel between x = 215 and 252 um, at the
+die's south edge.
+
+The routed DEF gives the cause. In that channel the grid over the logic has
+VSS M5 straps at x = 229.96 and 240.76 um (pitch 10.8 um). The cell rows
+run to 249.6 um, where the halo of the next macro begins, and the macro's
+own grid (from 251.45 um) connects only to the macro's M4 pins, not to the
+rows. So the last 8.8 um of every row in that channel were fed over the M1
+and M2 rails from one side only, and the clock buffer at the row end drew
+its current over that length. In the rest of the logic no cell lies more
+than 5.4 um from a strap, with straps on both sides.
+
+The fix
+-------
+
+Two pitches of the M5 straps over the logic were laid out from the same
+netlist (``make final``, eight threads, identical results at four), with
+M6 kept at 10.8 um, and each ran ``signoff run --only power,ir``:
+
+==================  ==========================  ===================  ===================
+Figure              M5 every 10.8 um            M5 every 7.2 um      M5 every 5.4 um
+                    (915cfb1, runs/22)
+==================  ==========================  ===================  ===================
+routed cells        191,517                     191,572              192,400
+core_clk setup, SS  +4.4 ps                     +5.7 ps              +5.4 ps
+core_clk hold, FF   +9.3 ps                     +9.3 ps              +8.7 ps
+fab_clk setup, SS   +19.7 ps                    +126.4 ps            +13.4 ps
+router violations   0                           0                    0
+power (workload)    155.7 mW                    155.5 mW             155.3 mW
+VDD drop            2.73% (19.1 mV)             2.63%                2.64% (18.5 mV)
+VSS drop            3.0934% (21.7 mV)           2.27%                2.22% (15.5 mV)
+==================  ==========================  ===================  ===================
+
+Timing is from the flow's routed report. Both pitches pass; 5.4 um is kept,
+since it leaves no row end more than 5.4 um from an M5 strap wherever a
+channel ends, while 7.2 um depends on where the pattern meets each channel.
+At 5.4 um the worst VDD drop lies in the logic at (206.28, 78.03) um and
+the worst VSS drop at ``u_front_end.u_window_mem4.u_macro``; the south
+edge no longer stands out. The layout has 883 more cells after repair;
+setup at the slow corner moved by +1.0 ps on ``core_clk`` and -6.3 ps on
+``fab_clk``, and hold at the fast corner by -0.6 ps.
+``flow/settings.tcl`` (``core_m5_pitch``) and ``flow/grid.tcl`` hold the
+change (8a3d80f), and the three ``ir`` rows left ``signoff/pending``.
+
+Both late changes ran on the new base (``make eco1 eco2``): the first
+added 52 cells, moved 20, resized 83 and removed 10, at +16.3 ps setup
+(SS) and +7.9 ps hold (FF); the second added 74 and removed 12, at
++16.3 ps and +7.9 ps.
+
+Scan shift check's bad input
+----------------------------
+
+``tests/cases/bad_shift_chains.txt`` now lists the 44 chains of the
+present scan ports, with chain 1 given the core clock and one flop moved
+from chain 2 to chain 3. On the release run's ``final.v`` of 915cfb1 the
+check fails on it as it must: chain 1 shifts like 631 flops on
+``fab_clk``, and chains 2 and 3 like 648 flops against the listed 647 and
+649 (``check_scan_shift.py --expect-failure``, 3 chains).
+
+The first release run
+---------------------
+
+The release run of 915cfb1 had finished its base level (runs/22). Its
+level of the first late change ran for 17 minutes after a restart and was
+stopped when the grid changed, so it gave no verdict; the layout it judged
+is no longer the design's.
+
+The second release run
+----------------------
+
+``make signoff`` in a clean clone of 8a3d80f began at 15:54. Synthesis,
+the layout of the base and both late changes and their GDS took 16
+minutes, with the same figures as above.
