@@ -76,6 +76,12 @@ define run_simulation
 		--two-state=random:$(2) --two-state-module $(TOP) --threads $(THREADS) +test=$(1) +period_ns=1.0
 endef
 
+# one bench run in the simulator (poppy) on the given sources, with more plusargs
+define run_simulation_on
+	poppy sim -f tb/files.f $(3) $(SIM_MODELS) --top aalst_enc_tb --timescale 1ns/1ps \
+		--two-state=random:$(2) --two-state-module $(TOP) --threads $(THREADS) +test=$(1) $(4) +period_ns=1.0
+endef
+
 # the bench's checkers against the model's cases in the simulator (poppy), without the design
 define run_bench_check
 	poppy sim -f tests/unit/bench/files.f --top bench_check_tb --timescale 1ns/1ps --threads 1
