@@ -334,6 +334,33 @@ sim-run:
 	if tail -1 $(FLOW_BUILD)/sim/$(RUN).log | grep -qx "BENCH PASS"; then echo "   $(RUN) passed"; \
 	else echo "   $(RUN) FAILED"; tail -5 $(FLOW_BUILD)/sim/$(RUN).log; exit 1; fi
 
+# A passed search frees its walk context: the checker of tests/lanes, bound into every match lane,
+# on four bench runs in the simulator, and on a copy of the lane whose context 1 never aborts, where
+# it must fail. The bench alone passes on that copy, which only costs first-pass cycles.
+LANE_ABORT_RUNS := workload groups random stalls
+LANE_ABORT_BUILD := $(FLOW_BUILD)/lane_abort
+LANE_ABORT_BAD := $(LANE_ABORT_BUILD)/bad/match_lane.sv
+LANE_COUNT := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/aalst_enc.sv)
+define lane_abort_runs
+	@mkdir -p $(LANE_ABORT_BUILD)
+	@for run in $(2); do \
+		{ $(call run_simulation_on,$$run,1,$(1) tests/lanes/lane_abort_check.sv,+figures_only); echo "simulator exit $$?"; } \
+			> $(LANE_ABORT_BUILD)/$(3)$$run.log 2>&1; \
+	done
+endef
+
+check-lane-abort:
+	$(call lane_abort_runs,$(RTL_FILES),$(LANE_ABORT_RUNS),)
+	python3 tests/lanes/lane_abort_result.py --lanes $(LANE_COUNT) $(foreach run,$(LANE_ABORT_RUNS),$(LANE_ABORT_BUILD)/$(run).log)
+
+check-lane-abort-fails:
+	@mkdir -p $(dir $(LANE_ABORT_BAD))
+	@sed 's/abort\[c\] = busy\[c\] && 16/abort[c] = (c != 1) \&\& busy[c] \&\& 16/' rtl/match_lane.sv > $(LANE_ABORT_BAD)
+	@if cmp -s rtl/match_lane.sv $(LANE_ABORT_BAD); then \
+		echo "ERROR lane abort check cannot run: the abort line of rtl/match_lane.sv was not found"; exit 2; fi
+	$(call lane_abort_runs,$(patsubst rtl/match_lane.sv,$(LANE_ABORT_BAD),$(RTL_FILES)),workload groups,bad_)
+	python3 tests/lanes/lane_abort_result.py --expect-failure --lanes $(LANE_COUNT) $(LANE_ABORT_BUILD)/bad_workload.log $(LANE_ABORT_BUILD)/bad_groups.log
+
 model-test:
 	python3 model/aalst_model.py --self-test
 
@@ -429,7 +456,7 @@ check-array-forms-fails:
 
 ci: signoff-ci bench-check sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
 	check-handoff-fails compare-handoff-sdc-fails check-eco-cells-fails check-array-forms check-array-forms-fails check-four-state-reset model-test \
-	listed-review report
+	listed-review check-lane-abort check-lane-abort-fails report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan listed-cells
 
 clean-flow:

@@ -973,7 +973,11 @@ Dispatch and the near compare tell live searches by the lowest bit of their
 block (position bit 6). A search that the parse has just passed holds the
 block before the live search of its index. A search passed more than a block
 ago can still be picked. A lane then drops it as passed, and a near result
-for it is never read.
+for it is never read. A lane drops a search as passed when its position lies
+before the even part of the parse position: the context is free in the next
+cycle, whatever its walk still holds, unless a dispatch loads it in that
+cycle. A context that kept such a walk would change no token and cost only
+first-pass cycles.
 
 When a search's copy reached the compare's limit of 12 residuals, the
 selector extends it by reading two source words a cycle through the window

@@ -933,6 +933,26 @@ passed with the mutant as well and took 9.6 s instead of 5.6 s, so the case
 was not kept. The specification gives no bound on the time from a walk's
 dispatch to its result, so the lost cycles alone are not a failure.
 
+Number 101 now has a test that sees its cost directly. ``make
+check-lane-abort`` binds the checker of ``tests/lanes/lane_abort_check.sv``
+into every match lane and runs the bench in the simulator on four runs
+(``workload`` with ``+figures_only``, ``groups``, ``random``, ``stalls``).
+From each lane's ports the checker keeps every context's searched position
+from its dispatch, and when a busy context's position lies before the even
+part of the parse position without a new dispatch, it requires the context
+to read free in the next cycle, as the specification states (section Match
+lanes). ``tests/lanes/lane_abort_result.py`` reads the logs: each lane must
+print its summary, the bench must pass, and at least one passed search must
+have been freed, else the check cannot run. On the RTL of c7e156d it passed,
+with 5,855 passed searches freed and none held. ``make
+check-lane-abort-fails`` runs it on a copy of ``match_lane.sv`` in which
+context 1 of every lane never aborts: the bench passes there (workload 1.4117
+residuals a cycle against 1.4385 on the RTL), and the checker fails with
+5,155 cycles held in two runs, as it must. Both run in ``make ci``. The check
+is the project's own and not one of the sign-off configuration's benches, so
+the sign-off command's draw does not run it, and that draw cannot run at all
+while the workload run misses its rate.
+
 Random-start runs
 ~~~~~~~~~~~~~~~~~
 
