@@ -340,3 +340,14 @@ area column.
      - 2
      - release run
      - 22-crossings-power-release
+   * - 8a3d80f (M5 straps every 5.4 um over the logic)
+     - routed
+     - 3
+     - 146,779 / 192,400
+     - 21,142 (synthesis)
+     - +5.4 / 0
+     - +13.4
+     - +8.7 (FF)
+     - 1
+     - second release run
+     - 23-grid-and-second-release
