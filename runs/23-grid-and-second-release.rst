@@ -85,4 +85,48 @@ The second release run
 
 ``make signoff`` in a clean clone of 8a3d80f began at 15:54. Synthesis,
 the layout of the base and both late changes and their GDS took 16
-minutes, with the same figures as above.
+minutes, with the same figures as above. The base level's sign-off began
+at 16:10 and was stopped at 20:55, after 4 h 45 min, before it ended, so
+the level has no verdict and no stamp, and the late changes' levels did
+not start. By then these groups had ended (seconds from the level's
+start):
+
+==============  ================  ======  ==================================================
+Group           Result            s       Items and figures
+==============  ================  ======  ==================================================
+lock            PASS 2 of 2       0
+size            PASS 2 of 2       51
+structure       PASS 7 of 7       124
+design          PASS 14 of 14     146
+equiv           PASS 6 of 6       580
+bench           OPEN 15 of 16     805     the workload run's rate (1.4385), listed
+lvs             PASS 7 of 7       898
+coverage        OPEN 1 of 2       1108    no figure while the workload run fails, listed
+placement       PASS 4 of 4       1251
+rtl             PASS 6 of 6       1652
+mutants         OPEN 0 of 1       1831    no draw while the workload run fails, listed
+grid            PASS 7 of 7       2308
+gatesim         OPEN 22 of 24     5409    the workload run on both netlists, listed
+crossings       PASS 10 of 10     6093
+drc             OPEN 3 of 4       6236    34 M4.S.2 markers at SRAM pins (default
+                                          windows), listed
+power           PASS 4 of 4       8140
+ir              PASS 2 of 2       8624    the drop passes on both rails
+electrical      PASS 13 of 13     9281
+parasitics      PASS 3 of 3       9293
+slack           PASS 36 of 36     9300    setup +17.8 ps (func, SS), hold +8.6 ps (FF)
+corners         PASS 11 of 11     9302
+==============  ================  ======  ==================================================
+
+The slack figures are the worst of ``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt`` in the level's folder: setup +17.8, +193.2 and +256.4 ps in
+the functional mode at SS, TT and FF, and +636.9, +749.6 and +808.9 ps in
+the shift mode; hold +13.3, +10.4 and +8.6 ps in both modes. The timing
+audits (clocks, sdc, constrained, exceptions) and the routing check had
+not ended. The shift mode's SS audit ran from 18:47 to 20:55 (128
+minutes) and the functional mode's SS audit started only when it ended,
+where in the first release run the two had run side by side (11:42 to
+13:13 and 11:44 to 13:38). One after the other, they make a level take
+about five hours and a half, so the three levels of a release run take
+about 16 hours. The sign-off command chose that order; nothing else of
+the project ran beside the level from 18:45 to 19:54.
