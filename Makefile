@@ -18,7 +18,7 @@ export FLOW_SDC
 	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree listed-cells \
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
 	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails \
-	check-array-forms check-array-forms-fails
+	check-array-forms check-array-forms-fails check-axi-order check-axi-order-fails
 .DELETE_ON_ERROR:
 
 all: report
@@ -361,6 +361,32 @@ check-lane-abort-fails:
 	$(call lane_abort_runs,$(patsubst rtl/match_lane.sv,$(LANE_ABORT_BAD),$(RTL_FILES)),workload groups,bad_)
 	python3 tests/lanes/lane_abort_result.py --expect-failure --lanes $(LANE_COUNT) $(LANE_ABORT_BUILD)/bad_workload.log $(LANE_ABORT_BUILD)/bad_groups.log
 
+# The write order queue follows the handshakes: the checker of tests/axi, bound into axi_master,
+# on four bench runs in the simulator, and on a copy whose order count adds a push in every cycle,
+# where it must fail. The bench alone passes on that copy, whose count only delays writes.
+AXI_ORDER_RUNS := workload groups random stalls
+AXI_ORDER_BUILD := $(FLOW_BUILD)/axi_order
+AXI_ORDER_BAD := $(AXI_ORDER_BUILD)/bad/axi_master.sv
+define axi_order_runs
+	@mkdir -p $(AXI_ORDER_BUILD)
+	@for run in $(2); do \
+		{ $(call run_simulation_on,$$run,1,$(1) tests/axi/axi_order_check.sv,+figures_only); echo "simulator exit $$?"; } \
+			> $(AXI_ORDER_BUILD)/$(3)$$run.log 2>&1; \
+	done
+endef
+
+check-axi-order:
+	$(call axi_order_runs,$(RTL_FILES),$(AXI_ORDER_RUNS),)
+	python3 tests/axi/axi_order_result.py $(foreach run,$(AXI_ORDER_RUNS),$(AXI_ORDER_BUILD)/$(run).log)
+
+check-axi-order-fails:
+	@mkdir -p $(dir $(AXI_ORDER_BAD))
+	@sed "s/order_count + 3'(order_push) - 3'(order_pop)/order_count + 3'd1 - 3'(order_pop)/" rtl/axi_master.sv > $(AXI_ORDER_BAD)
+	@if cmp -s rtl/axi_master.sv $(AXI_ORDER_BAD); then \
+		echo "ERROR axi order check cannot run: the order count line of rtl/axi_master.sv was not found"; exit 2; fi
+	$(call axi_order_runs,$(patsubst rtl/axi_master.sv,$(AXI_ORDER_BAD),$(RTL_FILES)),workload groups,bad_)
+	python3 tests/axi/axi_order_result.py --expect-failure $(AXI_ORDER_BUILD)/bad_workload.log $(AXI_ORDER_BUILD)/bad_groups.log
+
 model-test:
 	python3 model/aalst_model.py --self-test
 
@@ -456,7 +482,7 @@ check-array-forms-fails:
 
 ci: signoff-ci bench-check sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
 	check-handoff-fails compare-handoff-sdc-fails check-eco-cells-fails check-array-forms check-array-forms-fails check-four-state-reset model-test \
-	listed-review check-lane-abort check-lane-abort-fails report
+	listed-review check-lane-abort check-lane-abort-fails check-axi-order check-axi-order-fails report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan listed-cells
 
 clean-flow:

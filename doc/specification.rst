@@ -1335,6 +1335,15 @@ responses. Responses and read data are registered, so ``wr_done`` and
 ``m_axi_rready`` are 1 whenever the core is ready. ``axi_error`` pulses for
 every error response and every read beat with an error.
 
+The order queue holds an entry for each accepted write request until the
+last beat of its burst is taken. A write request is taken in every cycle in
+which a client requests, the core is ready, no request waits in the address
+skid entry, fewer than four bursts wait for their data and fewer than 16
+writes wait for their responses. In any other cycle both requests are
+refused. ``wr_data_ready`` of a client is 1 exactly when a burst waits, the
+burst at the head of the queue belongs to that client and no beat waits in
+the data skid register.
+
 Registers and bridge
 ~~~~~~~~~~~~~~~~~~~~
 

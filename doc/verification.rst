@@ -883,11 +883,12 @@ The draw on ``386892c`` left six survivors:
 =======  =========================================  ===========================================
 Number   Change                                     Why no run fails, or what catches it
 =======  =========================================  ===========================================
-12       ``axi_master`` order count adds a push     Only one client writes at a time and it holds
-         in every cycle                             few requests ahead of their data, so the
-                                                    queue of four never overflows and the wrong
-                                                    count only delays writes. This is the reason
-                                                    found at an earlier draw, not examined again.
+12       ``axi_master`` order count adds a push     No bench run has more than three bursts
+         in every cycle                             waiting for their data, so the queue of four
+                                                    never overflows and the wrong count only
+                                                    delays writes (second pass of ``workload``
+                                                    5,486 cycles against 5,481). ``make
+                                                    check-axi-order-fails`` catches it.
 18       ``u_table_mem0`` address bit 6 inverted    Firmware and the coder reach the table
                                                     through the same pins, so the row permutation
                                                     is not seen at the ports. The sign-off
@@ -952,6 +953,38 @@ residuals a cycle against 1.4385 on the RTL), and the checker fails with
 is the project's own and not one of the sign-off configuration's benches, so
 the sign-off command's draw does not run it, and that draw cannot run at all
 while the workload run misses its rate.
+
+Number 12 has a test of the same kind. ``make check-axi-order`` binds the
+checker of ``tests/axi/axi_order_check.sv`` into ``axi_master`` and runs the
+bench in the simulator on the same four runs. The checker keeps its own copy
+of the write order queue from the client handshakes, with the client and the
+beat count of every accepted request. From the AXI ports it follows the
+address and data skid registers and the writes that wait for a response. In
+every cycle out of reset it then requires that a write request is taken
+exactly when the rule of the specification allows one (section AXI master),
+that ``wr_data_ready`` goes exactly to the client at the head of the queue,
+and that ``order_count`` equals the number of bursts waiting for their data.
+``tests/axi/axi_order_result.py`` reads the logs. The master must print its
+summary, the bench must pass, and at least one burst must have been written,
+else the check cannot run. ``make check-axi-order-fails`` runs the check on a
+copy of ``axi_master.sv`` whose order count adds a push in every cycle. The
+bench passes there, and the checker fails in both runs. The two port rules
+fail on their own as well, without the count. The figures are from the RTL
+of ``64ffc6a``:
+
+============  ==============  ============  ===========  ==========================
+Run           Bursts written  Most waiting  Faults, RTL  Faults on the copy (count,
+                                                         request, data ready)
+============  ==============  ============  ===========  ==========================
+``workload``  1,428           1             0            58,285, 198, 55,650
+``groups``    5,132           2             0            160,422, 654, 151,732
+``random``    1,439           2             0            not run
+``stalls``    3,338           3             0            not run
+============  ==============  ============  ===========  ==========================
+
+No bench run fills the queue. All twelve runs were given the checker once,
+and none had more than three bursts waiting, so the refusal of a request
+while four bursts wait is never exercised. This is listed as a weakness.
 
 Random-start runs
 ~~~~~~~~~~~~~~~~~
