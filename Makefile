@@ -18,7 +18,8 @@ export FLOW_SDC
 	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree listed-cells \
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
 	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails \
-	check-array-forms check-array-forms-fails check-axi-order check-axi-order-fails
+	check-array-forms check-array-forms-fails check-axi-order check-axi-order-fails \
+	check-table-rows check-table-rows-fails
 .DELETE_ON_ERROR:
 
 all: report
@@ -387,6 +388,33 @@ check-axi-order-fails:
 	$(call axi_order_runs,$(patsubst rtl/axi_master.sv,$(AXI_ORDER_BAD),$(RTL_FILES)),workload groups,bad_)
 	python3 tests/axi/axi_order_result.py --expect-failure $(AXI_ORDER_BUILD)/bad_workload.log $(AXI_ORDER_BUILD)/bad_groups.log
 
+# Firmware's ANS table entries sit in the rows that the specification gives: the checker of tests/tables,
+# bound into the coder, reads both table macros after every firmware write and at every pass start, on
+# four bench runs in the simulator and on a copy whose u_table_mem0 address bit 6 is inverted, where it
+# must fail. Every access to that macro goes through the one address pin, so the bench passes there.
+TABLE_ROWS_RUNS := workload groups firmware bridge_reset
+TABLE_ROWS_BUILD := $(FLOW_BUILD)/table_rows
+TABLE_ROWS_BAD := $(TABLE_ROWS_BUILD)/bad/ans_coder.sv
+define table_rows_runs
+	@mkdir -p $(TABLE_ROWS_BUILD)
+	@for run in $(2); do \
+		{ $(call run_simulation_on,$$run,1,$(1) tests/tables/table_rows_check.sv,+figures_only); echo "simulator exit $$?"; } \
+			> $(TABLE_ROWS_BUILD)/$(3)$$run.log 2>&1; \
+	done
+endef
+
+check-table-rows:
+	$(call table_rows_runs,$(RTL_FILES),$(TABLE_ROWS_RUNS),)
+	python3 tests/tables/table_rows_result.py $(foreach run,$(TABLE_ROWS_RUNS),$(TABLE_ROWS_BUILD)/$(run).log)
+
+check-table-rows-fails:
+	@mkdir -p $(dir $(TABLE_ROWS_BAD))
+	@sed '/sram_128x64 u_table_mem0/,/);/s/(table_address)/({~table_address[6], table_address[5:0]})/' rtl/ans_coder.sv > $(TABLE_ROWS_BAD)
+	@if cmp -s rtl/ans_coder.sv $(TABLE_ROWS_BAD); then \
+		echo "ERROR table rows check cannot run: the u_table_mem0 address of rtl/ans_coder.sv was not found"; exit 2; fi
+	$(call table_rows_runs,$(patsubst rtl/ans_coder.sv,$(TABLE_ROWS_BAD),$(RTL_FILES)),workload groups,bad_)
+	python3 tests/tables/table_rows_result.py --expect-failure $(TABLE_ROWS_BUILD)/bad_workload.log $(TABLE_ROWS_BUILD)/bad_groups.log
+
 model-test:
 	python3 model/aalst_model.py --self-test
 
@@ -482,7 +510,8 @@ check-array-forms-fails:
 
 ci: signoff-ci bench-check sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
 	check-handoff-fails compare-handoff-sdc-fails check-eco-cells-fails check-array-forms check-array-forms-fails check-four-state-reset model-test \
-	listed-review check-lane-abort check-lane-abort-fails check-axi-order check-axi-order-fails report
+	listed-review check-lane-abort check-lane-abort-fails check-axi-order check-axi-order-fails check-table-rows \
+	check-table-rows-fails report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan listed-cells
 
 clean-flow:

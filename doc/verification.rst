@@ -890,10 +890,11 @@ Number   Change                                     Why no run fails, or what ca
                                                     5,486 cycles against 5,481). ``make
                                                     check-axi-order-fails`` catches it.
 18       ``u_table_mem0`` address bit 6 inverted    Firmware and the coder reach the table
-                                                    through the same pins, so the row permutation
-                                                    is not seen at the ports. The sign-off
-                                                    command would set this one aside, but its
-                                                    note says that it cannot model the memories.
+                                                    through the same address pin, so the row
+                                                    permutation is not seen at the ports. The
+                                                    specification fixes the row of each entry,
+                                                    and ``make check-table-rows-fails`` catches
+                                                    it by reading the macro.
 23       Lane 0 compare pick: an op with two        The compare then sends a needed third word
          window words in flight counts as an        earlier, or a second word later. The compared
          ahead pick when no other op does, and      lengths do not change, only their timing. In
@@ -985,6 +986,52 @@ Run           Bursts written  Most waiting  Faults, RTL  Faults on the copy (cou
 No bench run fills the queue. All twelve runs were given the checker once,
 and none had more than three bursts waiting, so the refusal of a request
 while four bursts wait is never exercised. This is listed as a weakness.
+
+Number 18 cannot be seen at the block's ports. The requesters of
+``u_table_mem0`` are the token lookup, the firmware read and the firmware
+merge write (section Memory port use). In ``ans_coder`` all three drive the
+macro through the one ``table_address`` net, and no other path reads or
+writes the macro. The mutant inverts bit 6 only at the macro's address pin,
+which maps the 128 rows onto themselves one to one, alike for every read and
+write. Every read therefore returns what the last write to the same address
+wrote, as on the RTL. A row that has not been written holds undefined
+content in both copies, and the bench neither loads nor reads the macro
+through any other path. The specification, however, fixes the row of each
+entry (section ANS tables and the second pass: bank cluster[2], row
+{cluster[1:0], token[5:1]}, half token[0]), so the copy breaks a stated rule
+that only a look into the macro can see.
+
+``make check-table-rows`` binds the checker of
+``tests/tables/table_rows_check.sv`` into ``ans_coder``. It keeps every
+entry that firmware writes, taken at the acknowledge, and reads the models
+of both table macros. After each write it compares that entry at its row,
+and at each pass start it compares every entry written so far. An entry
+whose write is cut by reset is no longer compared, because its merge write
+can still reach the macro without an acknowledge. No run cuts a table write
+that way, so that arm is not exercised. The check runs on ``workload``,
+``groups``, ``firmware`` and ``bridge_reset``, and
+``tests/tables/table_rows_result.py`` needs the coder's summary, the bench's
+pass line, at least one write and one pass start. ``make
+check-table-rows-fails`` runs it on a copy of ``ans_coder.sv`` whose
+``u_table_mem0`` address pin takes ``{~table_address[6],
+table_address[5:0]}``. The bench passes on that copy, and its output in
+both runs is the same line for line as on the RTL, cycle counts included.
+The figures are from the RTL of ``64ffc6a``:
+
+================  ==============  ============  =================  ================
+Run               Writes checked  Pass starts   Mismatches, RTL    Mismatches on
+                                                                   the copy
+================  ==============  ============  =================  ================
+``workload``      1,024           2             0                  465 of 2,048
+``groups``        2,048           4             0                  703 of 4,096
+``firmware``      1,024           5             0                  not run
+``bridge_reset``  577             1             0                  not run
+================  ==============  ============  =================  ================
+
+On the copy an entry of cluster 0 is read from the row of the same token in
+cluster 2 (and 1 from 3), so an entry that holds the same value as its
+partner is not seen. All twelve bench runs passed the check once as well,
+with 11,841 writes and 32 pass starts checked.
 
 Random-start runs
 ~~~~~~~~~~~~~~~~~
