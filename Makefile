@@ -18,7 +18,7 @@ export FLOW_SDC
 	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree listed-cells \
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
 	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails \
-	check-array-forms check-array-forms-fails
+	check-array-forms check-array-forms-fails check-lane-pick check-lane-pick-fails
 .DELETE_ON_ERROR:
 
 all: report
@@ -361,6 +361,44 @@ check-lane-abort-fails:
 	$(call lane_abort_runs,$(patsubst rtl/match_lane.sv,$(LANE_ABORT_BAD),$(RTL_FILES)),workload groups,bad_)
 	python3 tests/lanes/lane_abort_result.py --expect-failure --lanes $(LANE_COUNT) $(LANE_ABORT_BUILD)/bad_workload.log $(LANE_ABORT_BUILD)/bad_groups.log
 
+# The window word pick of the match lanes: a checker of tests/lanes, bound into every match lane,
+# on four bench runs, and on a copy of the lane where it must fail. A copy takes a parameter MUTANT,
+# which front_end sets for one lane only. The bench alone passes on the copy, which only moves
+# first-pass cycles.
+LANE_RULE_RUNS_pick := workload groups random stalls
+LANE_MUTANT_PARAMETER := s/parameter int URGENT_SPAN = 3/parameter int URGENT_SPAN = 3, parameter bit MUTANT = 1'b0/
+define lane_rule_runs
+	@mkdir -p $(FLOW_BUILD)/lane_$(1)
+	@for run in $(3); do \
+		{ $(call run_simulation_on,$$run,1,$(2) tests/lanes/lane_$(1)_check.sv,+figures_only); echo "simulator exit $$?"; } \
+			> $(FLOW_BUILD)/lane_$(1)/$(4)$$run.log 2>&1; \
+	done
+endef
+
+# copy the lane with the line change $(2) and give MUTANT to lane $(3)
+define lane_rule_copy
+	@mkdir -p $(FLOW_BUILD)/lane_$(1)/bad
+	@sed -e "$(LANE_MUTANT_PARAMETER)" -e "$(2)" rtl/match_lane.sv > $(FLOW_BUILD)/lane_$(1)/bad/match_lane.sv
+	@sed "s/\.WALKS(WALKS)/.WALKS(WALKS), .MUTANT(l == $(3))/" rtl/front_end.sv > $(FLOW_BUILD)/lane_$(1)/bad/front_end.sv
+	@if [ "$$(grep -c MUTANT $(FLOW_BUILD)/lane_$(1)/bad/match_lane.sv)" -ne 2 ] \
+		|| ! grep -q "MUTANT(l == $(3))" $(FLOW_BUILD)/lane_$(1)/bad/front_end.sv; then \
+		echo "ERROR lane $(1) check cannot run: a line of rtl/match_lane.sv or rtl/front_end.sv was not found"; exit 2; fi
+endef
+lane_rule_bad = $(foreach file,$(RTL_FILES),$(if $(filter rtl/match_lane.sv rtl/front_end.sv,$(file)),$(FLOW_BUILD)/lane_$(1)/bad/$(notdir $(file)),$(file)))
+
+check-lane-pick:
+	$(call lane_rule_runs,pick,$(RTL_FILES),$(LANE_RULE_RUNS_pick),)
+	python3 tests/lanes/lane_rule_result.py --check pick --lanes $(LANE_COUNT) \
+		$(foreach run,$(LANE_RULE_RUNS_pick),$(FLOW_BUILD)/lane_pick/$(run).log)
+
+# lane 0 gives an op with two words in flight no further word
+LANE_PICK_MUTANT := s/inflight == 2'd1 || inflight == 2'd2/inflight == 2'd1 || (inflight == 2'd2 \&\& !MUTANT)/
+check-lane-pick-fails:
+	$(call lane_rule_copy,pick,$(LANE_PICK_MUTANT),0)
+	$(call lane_rule_runs,pick,$(call lane_rule_bad,pick),workload groups,bad_)
+	python3 tests/lanes/lane_rule_result.py --check pick --expect-failure --lanes $(LANE_COUNT) \
+		$(FLOW_BUILD)/lane_pick/bad_workload.log $(FLOW_BUILD)/lane_pick/bad_groups.log
+
 model-test:
 	python3 model/aalst_model.py --self-test
 
@@ -456,7 +494,7 @@ check-array-forms-fails:
 
 ci: signoff-ci bench-check sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
 	check-handoff-fails compare-handoff-sdc-fails check-eco-cells-fails check-array-forms check-array-forms-fails check-four-state-reset model-test \
-	listed-review check-lane-abort check-lane-abort-fails report
+	listed-review check-lane-abort check-lane-abort-fails check-lane-pick check-lane-pick-fails report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan listed-cells
 
 clean-flow:

@@ -843,9 +843,28 @@ request register also holds the bank of its word. The pick takes the
 record and distance checks of each compare from the cycle before.
 A request whose compare has become useless is still sent (for example,
 after a length-8 candidate made it too far), but its grant is not taken,
-so the slot is freed and the read is lost. Every compare of a record's
-own op writes its length and accept bit, so the record's clock gate does
-not wait for the compare, and only the last compare marks the record done.
+so the slot is freed and the read is lost.
+
+The request register is loaded each cycle with the next word of one
+compare, chosen from the compares as the cycle's grant, returning compare
+and push leave them. A compare waits for a word while it is valid, belongs
+to the context's present walk, is not finished, passed its record and
+distance checks in the cycle before, and has a word left up to its last.
+A compare with no word in flight goes first, the lowest entry of those
+first, and a candidate pushed in the cycle counts as such a compare in the
+entry it is pushed to. A compare with one or two words in flight gets its
+next word only when no compare without a word in flight waits and no
+candidate is pushed, again the lowest entry first. When no compare waits,
+the register is left empty. The word requested is the compare's first word
+plus the words issued to it. A word is compared two cycles after its
+grant, so at the pick a context has at most two words in flight, counting
+the word granted in the cycle and leaving out the one whose compare
+returns. A compare with two words in flight is therefore the only compare
+of its context in flight.
+
+Every compare of a record's own op writes its length and accept bit, so
+the record's clock gate does not wait for the compare, and only the last
+compare marks the record done.
 Each finished compare gets its exact length and the accept function
 ``accept(length, distance)``, the one function that the first change of
 the accept rule replaces. The best

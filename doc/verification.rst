@@ -893,12 +893,14 @@ Number   Change                                     Why no run fails, or what ca
                                                     is not seen at the ports. The sign-off
                                                     command would set this one aside, but its
                                                     note says that it cannot model the memories.
-23       Lane 0 compare pick: an op with two        The compare then sends a needed third word
-         window words in flight counts as an        earlier, or a second word later. The compared
-         ahead pick when no other op does, and      lengths do not change, only their timing. In
-         cancels an ahead pick otherwise            runs ``worst``, ``groups`` and ``random``
-                                                    every AXI handshake falls in the same cycle
-                                                    as without the mutant.
+23       Lane 0 compare pick: an op with two        Equivalent. At the pick a context has at most
+         window words in flight counts as an        two words in flight, so an op with two in
+         ahead pick when no other op does, and      flight is the only op of its context in
+         cancels an ahead pick otherwise            flight and never meets another ahead pick.
+                                                    A copy with the change gives the same logs
+                                                    as the RTL in all twelve runs. ``make
+                                                    check-lane-pick`` checks the pick order and
+                                                    the bound.
 29       Lane 1 restart order: one step of the      The prefix can then only lose a borrow, which
          equal prefix in the borrow tree stuck      makes a restart from a position after the
          at 0                                       walk's own look older. Such a restart comes
@@ -952,6 +954,42 @@ residuals a cycle against 1.4385 on the RTL), and the checker fails with
 is the project's own and not one of the sign-off configuration's benches, so
 the sign-off command's draw does not run it, and that draw cannot run at all
 while the workload run misses its rate.
+
+Number 23 is equivalent to the RTL. A window word is compared two cycles
+after its grant, so when the pick is made a context has at most two words in
+flight, counting the word granted in that cycle and leaving out the one
+whose compare returns. An op with two words in flight is then the only op of
+its context in flight. The mutant inverts the ahead pick only at such an op,
+and since no other op with words in flight can come before it, it turns "no
+ahead pick" into "ahead pick" exactly where the RTL sets it. The pick is
+made for each outcome of the grant and the returning compare, but only the
+pick of the outcome that happens is loaded, and the bound holds for that
+one. The list of the draw's cells was not at hand, so the copy follows the
+table's description: in lane 0 alone, an op with two words in flight inverts
+the ahead pick instead of setting it. On the RTL of ``64ffc6a`` its logs of
+all twelve bench runs equal those of the RTL line for line, apart from the
+compiler's warnings, with the same end cycles and the same figures (workload
+1.4385 residuals a cycle).
+
+``make check-lane-pick`` checks the pick order that the specification now
+states (section Match lanes). The checker of
+``tests/lanes/lane_pick_check.sv`` is bound into every match lane. From the
+op table as each cycle leaves it, with the walk, the record checks and the
+valid bits of the cycle before, it works out which op must be requested next
+and compares that with the request register, the window request port and the
+word on the window word port. It also fails a pick with more than two words
+in flight in one context. ``tests/lanes/lane_rule_result.py --check pick``
+reads the logs and needs at least one further word past two in flight and
+one pushed op going ahead of words in flight. On the RTL of ``64ffc6a`` the
+four runs (``workload``, ``groups``, ``random``, ``stalls``) checked 192,088
+picks, 76,356 of them further words, 20,331 past two in flight and 24,584
+pushed ops ahead of words in flight, with no miss. The bound also held in
+all 299,214 picks of the twelve runs. ``make check-lane-pick-fails`` runs a
+copy whose lane 0 gives an op with two words in flight no further word. The
+bench passes there (workload 1.4357 residuals a cycle against 1.4385), and
+the checker fails with 975 misses on ``workload`` and 1,100 on ``groups``,
+as it must. Both targets run in ``make ci`` and, like the lane abort check,
+are not part of the sign-off draw.
 
 Random-start runs
 ~~~~~~~~~~~~~~~~~
