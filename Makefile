@@ -18,7 +18,7 @@ export FLOW_SDC
 	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree listed-cells \
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
 	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails \
-	check-array-forms check-array-forms-fails check-lane-pick check-lane-pick-fails
+	check-array-forms check-array-forms-fails check-lane-pick check-lane-pick-fails check-lane-restart check-lane-restart-fails
 .DELETE_ON_ERROR:
 
 all: report
@@ -361,11 +361,12 @@ check-lane-abort-fails:
 	$(call lane_abort_runs,$(patsubst rtl/match_lane.sv,$(LANE_ABORT_BAD),$(RTL_FILES)),workload groups,bad_)
 	python3 tests/lanes/lane_abort_result.py --expect-failure --lanes $(LANE_COUNT) $(LANE_ABORT_BUILD)/bad_workload.log $(LANE_ABORT_BUILD)/bad_groups.log
 
-# The window word pick of the match lanes: a checker of tests/lanes, bound into every match lane,
-# on four bench runs, and on a copy of the lane where it must fail. A copy takes a parameter MUTANT,
-# which front_end sets for one lane only. The bench alone passes on the copy, which only moves
-# first-pass cycles.
+# The window word pick and the restart order of the match lanes: a checker of tests/lanes, bound
+# into every match lane, on four bench runs each, and on a copy of the lane where it must fail. A
+# copy takes a parameter MUTANT, which front_end sets for one lane only. The bench alone passes on
+# both copies, which only move first-pass cycles.
 LANE_RULE_RUNS_pick := workload groups random stalls
+LANE_RULE_RUNS_restart := workload random stalls saturate
 LANE_MUTANT_PARAMETER := s/parameter int URGENT_SPAN = 3/parameter int URGENT_SPAN = 3, parameter bit MUTANT = 1'b0/
 define lane_rule_runs
 	@mkdir -p $(FLOW_BUILD)/lane_$(1)
@@ -398,6 +399,19 @@ check-lane-pick-fails:
 	$(call lane_rule_runs,pick,$(call lane_rule_bad,pick),workload groups,bad_)
 	python3 tests/lanes/lane_rule_result.py --check pick --expect-failure --lanes $(LANE_COUNT) \
 		$(FLOW_BUILD)/lane_pick/bad_workload.log $(FLOW_BUILD)/lane_pick/bad_groups.log
+
+check-lane-restart:
+	$(call lane_rule_runs,restart,$(RTL_FILES),$(LANE_RULE_RUNS_restart),)
+	python3 tests/lanes/lane_rule_result.py --check restart --lanes $(LANE_COUNT) \
+		$(foreach run,$(LANE_RULE_RUNS_restart),$(FLOW_BUILD)/lane_restart/$(run).log)
+
+# lane 1 holds the equal step of span 4 into bit 14 of its restart order at 0
+LANE_RESTART_MUTANT := s/equal\[i\]  = equal\[i\] \&\& equal\[i - span\];/equal[i]  = equal[i] \&\& equal[i - span] \&\& !(MUTANT \&\& span == 4 \&\& i == 14);/
+check-lane-restart-fails:
+	$(call lane_rule_copy,restart,$(LANE_RESTART_MUTANT),1)
+	$(call lane_rule_runs,restart,$(call lane_rule_bad,restart),workload random,bad_)
+	python3 tests/lanes/lane_rule_result.py --check restart --expect-failure --lanes $(LANE_COUNT) \
+		$(FLOW_BUILD)/lane_restart/bad_workload.log $(FLOW_BUILD)/lane_restart/bad_random.log
 
 model-test:
 	python3 model/aalst_model.py --self-test
@@ -494,7 +508,8 @@ check-array-forms-fails:
 
 ci: signoff-ci bench-check sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
 	check-handoff-fails compare-handoff-sdc-fails check-eco-cells-fails check-array-forms check-array-forms-fails check-four-state-reset model-test \
-	listed-review check-lane-abort check-lane-abort-fails check-lane-pick check-lane-pick-fails report
+	listed-review check-lane-abort check-lane-abort-fails check-lane-pick check-lane-pick-fails check-lane-restart \
+	check-lane-restart-fails report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan listed-cells
 
 clean-flow:

@@ -824,6 +824,22 @@ registers the chain grant and looks at it in the second cycle, together
 with the data. A read that lost the arbitration is sent again from the
 cycle after that, one cycle later than an immediate retry.
 
+A walk, or a search in the cycle of its dispatch, takes an insert of its
+hash only when the insert's position lies before the search position, in
+the half of the position range below it. The lane finds this order with a
+prefix tree over the borrow of the two positions, and the order must be
+exact for every insert that meets a walk which stays busy. A walk can meet
+inserts at and above its own position without being dropped, for example
+the insert of its own position, made while the parse waits for the walk,
+and the insert two positions above an even walk when a copy has left the
+parse at the odd position between them, because the early insert then
+inserts the next searched position. The abort does not drop the walk in
+either case, since its position is not before the even part of the parse
+position. A walk that took its own insert would gain a candidate at
+distance 0. A walk that took the insert two positions above would change
+no token, because the parse has passed its position, but it would free its
+context at another time.
+
 Each context has its own window port and a compare table of four entries.
 Every free entry is loaded with the context's candidate in each cycle, and
 only its valid bit waits for the decision to push.

@@ -901,15 +901,16 @@ Number   Change                                     Why no run fails, or what ca
                                                     as the RTL in all twelve runs. ``make
                                                     check-lane-pick`` checks the pick order and
                                                     the bound.
-29       Lane 1 restart order: one step of the      The prefix can then only lose a borrow, which
-         equal prefix in the borrow tree stuck      makes a restart from a position after the
-         at 0                                       walk's own look older. Such a restart comes
-                                                    only after the parse has passed the walk, and
-                                                    the abort stops the walk in that cycle, so
-                                                    nothing changes. A copy of the lane with
-                                                    every prefix step at 0 was compared with the
-                                                    real check in all twelve runs and never
-                                                    differed.
+29       Lane 1 restart order: one step of the      Not equivalent. The prefix can only lose a
+         equal prefix in the borrow tree stuck      borrow, which makes an insert after the
+         at 0                                       walk's own position look older. The abort
+                                                    does not drop an even walk q while the parse
+                                                    is at q + 1, and the early insert of q + 2
+                                                    reaches it there. The walk then takes the
+                                                    insert, which costs cycles and changes no
+                                                    token. ``make check-lane-restart`` checks
+                                                    the order, and a copy with one such step
+                                                    fails it.
 98       ``token_spill`` table carry loaded in      Caught by run ``random`` since ``40c5309``.
          every cycle that a table write waits       The middle group's table entry starts at a
                                                     2 MB boundary, and the mutant raises the
@@ -990,6 +991,43 @@ bench passes there (workload 1.4357 residuals a cycle against 1.4385), and
 the checker fails with 975 misses on ``workload`` and 1,100 on ``groups``,
 as it must. Both targets run in ``make ci`` and, like the lane abort check,
 are not part of the sign-off draw.
+
+Number 29 is not equivalent, and ``make check-lane-restart`` sees it. The
+abort drops a walk only once its position is before the even part of the
+parse position, so an even walk q is kept while the parse is at q + 1. That
+happens, for example, when a copy ends at q + 1 before the walk of q is
+done. The step at q + 1 then depends on the search of q + 2, and since q + 1
+is not searched, the early insert of q + 2 reaches the walk of q. The borrow
+of q + 2 over q comes from a bit below 14 and must pass the equal prefix up
+to bit 14, so a stuck step turns the order around and the walk takes the
+insert. Its result is never used, because the parse has passed q, so the
+tokens stay the same and only cycles move. The checker of
+``tests/lanes/lane_restart_check.sv``, bound into every match lane, compares
+the lane's take of each insert, for each walk and for each search in its
+dispatch cycle, with the order of the plain difference of the positions. It
+also counts the inserts that the borrow of bit 14 alone, with every equal
+step at 0, would order wrongly. ``tests/lanes/lane_rule_result.py --check
+restart`` needs at least one insert taken and one insert after its own
+position refused by a walk that stays. On the RTL of ``64ffc6a`` the four
+runs (``workload``, ``random``, ``stalls``, ``saturate``) gave 3,090 inserts
+taken, 1,818 refused by a walk that stays and 338 met at dispatch, with no
+miss. Of the refusals 1,773 were of the walk's own position and 45 came
+after it. Each of those 45 was the insert of q + 2 with the parse at q + 1,
+and the borrow of bit 14 alone orders all of them wrongly.
+
+A separate monitor, not kept, compared each equal step of the restart
+compares held at 0 with the real order over all twelve runs. Eleven equal
+steps of each compare feed the borrow of bit 14, and all but one of them
+change the take of a walk that stays, in 2 to 5 cycles for each context of
+lane 1. The exception is the step of span 1 into bit 2, which only carries a
+borrow from bit 0, and q and q + 2 agree there. The compare at dispatch
+never met such an insert, so a step drawn there is still seen by no run.
+``make check-lane-restart-fails`` runs a copy in which lane 1 holds the step
+of span 4 into bit 14 at 0, in both compares of every context. The bench
+passes there, the workload run reaching 1.4374 residuals a cycle against
+1.4385 and ``random`` ending at core cycle 74,217 against 74,185, and the
+checker fails with 6 misses on ``workload`` and 2 on ``random``, as it must.
+Both targets run in ``make ci`` as well.
 
 Random-start runs
 ~~~~~~~~~~~~~~~~~

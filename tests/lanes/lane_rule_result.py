@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Read the logs of the lane pick check (tests/lanes/lane_pick_check.sv).
+"""Read the logs of the lane pick and restart checks (tests/lanes/lane_pick_check.sv, lane_restart_check.sv).
 
 Each log is one bench run in the simulator with the chosen checker bound into every
 match lane. A run passes when the simulator exited with 0, the bench's last line is
 BENCH PASS, every lane printed its summary, and no lane counted a miss. The check as
 a whole also needs the events that its rule judges, since a run without them has not
 tested anything: for the pick, further words past two in flight and pushed ops that
-go ahead of words in flight.
+go ahead of words in flight; for the restart order, inserts that a walk takes and
+inserts after a walk's own position that the walk must refuse while it stays.
 
 Exit codes: 0 pass, 1 a miss (with --expect-failure: no miss found), 2 cannot run.
 """
@@ -24,6 +25,16 @@ CHECKS = {
         "fields": ["picks", "first", "pushed", "pushed ahead", "further", "beside", "past two", "misses"],
         "needed": ["past two", "pushed ahead"],
         "shown": ["picks", "further", "past two", "pushed ahead"],
+    },
+    "restart": {
+        "title": "lane restart check",
+        "prefix": "LANE RESTART CHECK",
+        "summary": re.compile(r"^LANE RESTART CHECK (\S+): (\d+) inserts taken and (\d+) refused by walks "
+                              r"\((\d+) by a walk that stays, (\d+) of them after its own position\), (\d+) met at dispatch, (\d+) orders that the borrow "
+                              r"of bit 14 alone would change \((\d+) on a walk that stays or a dispatch\), (\d+) misses$"),
+        "fields": ["taken", "refused", "refused staying", "refused later", "dispatch", "unpropagated", "unpropagated kept", "misses"],
+        "needed": ["taken", "refused later"],
+        "shown": ["taken", "refused staying", "refused later", "dispatch", "unpropagated kept"],
     },
 }
 EXIT = re.compile(r"^simulator exit (\d+)$")
