@@ -19,7 +19,7 @@ export FLOW_SDC
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
 	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails \
 	check-array-forms check-array-forms-fails check-axi-order check-axi-order-fails \
-	check-table-rows check-table-rows-fails
+	check-table-rows check-table-rows-fails check-lane-pick check-lane-pick-fails check-lane-restart check-lane-restart-fails
 .DELETE_ON_ERROR:
 
 all: report
@@ -415,6 +415,58 @@ check-table-rows-fails:
 	$(call table_rows_runs,$(patsubst rtl/ans_coder.sv,$(TABLE_ROWS_BAD),$(RTL_FILES)),workload groups,bad_)
 	python3 tests/tables/table_rows_result.py --expect-failure $(TABLE_ROWS_BUILD)/bad_workload.log $(TABLE_ROWS_BUILD)/bad_groups.log
 
+# The window word pick and the restart order of the match lanes: a checker of tests/lanes, bound
+# into every match lane, on four bench runs each, and on a copy of the lane where it must fail. A
+# copy takes a parameter MUTANT, which front_end sets for one lane only. The bench alone passes on
+# both copies, which only move first-pass cycles.
+LANE_RULE_RUNS_pick := workload groups random stalls
+LANE_RULE_RUNS_restart := workload random stalls saturate
+LANE_MUTANT_PARAMETER := s/parameter int URGENT_SPAN = 3/parameter int URGENT_SPAN = 3, parameter bit MUTANT = 1'b0/
+define lane_rule_runs
+	@mkdir -p $(FLOW_BUILD)/lane_$(1)
+	@for run in $(3); do \
+		{ $(call run_simulation_on,$$run,1,$(2) tests/lanes/lane_$(1)_check.sv,+figures_only); echo "simulator exit $$?"; } \
+			> $(FLOW_BUILD)/lane_$(1)/$(4)$$run.log 2>&1; \
+	done
+endef
+
+# copy the lane with the line change $(2) and give MUTANT to lane $(3)
+define lane_rule_copy
+	@mkdir -p $(FLOW_BUILD)/lane_$(1)/bad
+	@sed -e "$(LANE_MUTANT_PARAMETER)" -e "$(2)" rtl/match_lane.sv > $(FLOW_BUILD)/lane_$(1)/bad/match_lane.sv
+	@sed "s/\.WALKS(WALKS)/.WALKS(WALKS), .MUTANT(l == $(3))/" rtl/front_end.sv > $(FLOW_BUILD)/lane_$(1)/bad/front_end.sv
+	@if [ "$$(grep -c MUTANT $(FLOW_BUILD)/lane_$(1)/bad/match_lane.sv)" -ne 2 ] \
+		|| ! grep -q "MUTANT(l == $(3))" $(FLOW_BUILD)/lane_$(1)/bad/front_end.sv; then \
+		echo "ERROR lane $(1) check cannot run: a line of rtl/match_lane.sv or rtl/front_end.sv was not found"; exit 2; fi
+endef
+lane_rule_bad = $(foreach file,$(RTL_FILES),$(if $(filter rtl/match_lane.sv rtl/front_end.sv,$(file)),$(FLOW_BUILD)/lane_$(1)/bad/$(notdir $(file)),$(file)))
+
+check-lane-pick:
+	$(call lane_rule_runs,pick,$(RTL_FILES),$(LANE_RULE_RUNS_pick),)
+	python3 tests/lanes/lane_rule_result.py --check pick --lanes $(LANE_COUNT) \
+		$(foreach run,$(LANE_RULE_RUNS_pick),$(FLOW_BUILD)/lane_pick/$(run).log)
+
+# lane 0 gives an op with two words in flight no further word
+LANE_PICK_MUTANT := s/inflight == 2'd1 || inflight == 2'd2/inflight == 2'd1 || (inflight == 2'd2 \&\& !MUTANT)/
+check-lane-pick-fails:
+	$(call lane_rule_copy,pick,$(LANE_PICK_MUTANT),0)
+	$(call lane_rule_runs,pick,$(call lane_rule_bad,pick),workload groups,bad_)
+	python3 tests/lanes/lane_rule_result.py --check pick --expect-failure --lanes $(LANE_COUNT) \
+		$(FLOW_BUILD)/lane_pick/bad_workload.log $(FLOW_BUILD)/lane_pick/bad_groups.log
+
+check-lane-restart:
+	$(call lane_rule_runs,restart,$(RTL_FILES),$(LANE_RULE_RUNS_restart),)
+	python3 tests/lanes/lane_rule_result.py --check restart --lanes $(LANE_COUNT) \
+		$(foreach run,$(LANE_RULE_RUNS_restart),$(FLOW_BUILD)/lane_restart/$(run).log)
+
+# lane 1 holds the equal step of span 4 into bit 14 of its restart order at 0
+LANE_RESTART_MUTANT := s/equal\[i\]  = equal\[i\] \&\& equal\[i - span\];/equal[i]  = equal[i] \&\& equal[i - span] \&\& !(MUTANT \&\& span == 4 \&\& i == 14);/
+check-lane-restart-fails:
+	$(call lane_rule_copy,restart,$(LANE_RESTART_MUTANT),1)
+	$(call lane_rule_runs,restart,$(call lane_rule_bad,restart),workload random,bad_)
+	python3 tests/lanes/lane_rule_result.py --check restart --expect-failure --lanes $(LANE_COUNT) \
+		$(FLOW_BUILD)/lane_restart/bad_workload.log $(FLOW_BUILD)/lane_restart/bad_random.log
+
 model-test:
 	python3 model/aalst_model.py --self-test
 
@@ -511,7 +563,7 @@ check-array-forms-fails:
 ci: signoff-ci bench-check sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
 	check-handoff-fails compare-handoff-sdc-fails check-eco-cells-fails check-array-forms check-array-forms-fails check-four-state-reset model-test \
 	listed-review check-lane-abort check-lane-abort-fails check-axi-order check-axi-order-fails check-table-rows \
-	check-table-rows-fails report
+	check-table-rows-fails check-lane-pick check-lane-pick-fails check-lane-restart check-lane-restart-fails report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan listed-cells
 
 clean-flow:

@@ -895,21 +895,24 @@ Number   Change                                     Why no run fails, or what ca
                                                     specification fixes the row of each entry,
                                                     and ``make check-table-rows-fails`` catches
                                                     it by reading the macro.
-23       Lane 0 compare pick: an op with two        The compare then sends a needed third word
-         window words in flight counts as an        earlier, or a second word later. The compared
-         ahead pick when no other op does, and      lengths do not change, only their timing. In
-         cancels an ahead pick otherwise            runs ``worst``, ``groups`` and ``random``
-                                                    every AXI handshake falls in the same cycle
-                                                    as without the mutant.
-29       Lane 1 restart order: one step of the      The prefix can then only lose a borrow, which
-         equal prefix in the borrow tree stuck      makes a restart from a position after the
-         at 0                                       walk's own look older. Such a restart comes
-                                                    only after the parse has passed the walk, and
-                                                    the abort stops the walk in that cycle, so
-                                                    nothing changes. A copy of the lane with
-                                                    every prefix step at 0 was compared with the
-                                                    real check in all twelve runs and never
-                                                    differed.
+23       Lane 0 compare pick: an op with two        Equivalent. At the pick a context has at most
+         window words in flight counts as an        two words in flight, so an op with two in
+         ahead pick when no other op does, and      flight is the only op of its context in
+         cancels an ahead pick otherwise            flight and never meets another ahead pick.
+                                                    A copy with the change gives the same logs
+                                                    as the RTL in all twelve runs. ``make
+                                                    check-lane-pick`` checks the pick order and
+                                                    the bound.
+29       Lane 1 restart order: one step of the      Not equivalent. The prefix can only lose a
+         equal prefix in the borrow tree stuck      borrow, which makes an insert after the
+         at 0                                       walk's own position look older. The abort
+                                                    does not drop an even walk q while the parse
+                                                    is at q + 1, and the early insert of q + 2
+                                                    reaches it there. The walk then takes the
+                                                    insert, which costs cycles and changes no
+                                                    token. ``make check-lane-restart`` checks
+                                                    the order, and a copy with one such step
+                                                    fails it.
 98       ``token_spill`` table carry loaded in      Caught by run ``random`` since ``40c5309``.
          every cycle that a table write waits       The middle group's table entry starts at a
                                                     2 MB boundary, and the mutant raises the
@@ -1032,6 +1035,79 @@ On the copy an entry of cluster 0 is read from the row of the same token in
 cluster 2 (and 1 from 3), so an entry that holds the same value as its
 partner is not seen. All twelve bench runs passed the check once as well,
 with 11,841 writes and 32 pass starts checked.
+
+Number 23 is equivalent to the RTL. A window word is compared two cycles
+after its grant, so when the pick is made a context has at most two words in
+flight, counting the word granted in that cycle and leaving out the one
+whose compare returns. An op with two words in flight is then the only op of
+its context in flight. The mutant inverts the ahead pick only at such an op,
+and since no other op with words in flight can come before it, it turns "no
+ahead pick" into "ahead pick" exactly where the RTL sets it. The pick is
+made for each outcome of the grant and the returning compare, but only the
+pick of the outcome that happens is loaded, and the bound holds for that
+one. The list of the draw's cells was not at hand, so the copy follows the
+table's description: in lane 0 alone, an op with two words in flight inverts
+the ahead pick instead of setting it. On the RTL of ``64ffc6a`` its logs of
+all twelve bench runs equal those of the RTL line for line, apart from the
+compiler's warnings, with the same end cycles and the same figures (workload
+1.4385 residuals a cycle).
+
+``make check-lane-pick`` checks the pick order that the specification now
+states (section Match lanes). The checker of
+``tests/lanes/lane_pick_check.sv`` is bound into every match lane. From the
+op table as each cycle leaves it, with the walk, the record checks and the
+valid bits of the cycle before, it works out which op must be requested next
+and compares that with the request register, the window request port and the
+word on the window word port. It also fails a pick with more than two words
+in flight in one context. ``tests/lanes/lane_rule_result.py --check pick``
+reads the logs and needs at least one further word past two in flight and
+one pushed op going ahead of words in flight. On the RTL of ``64ffc6a`` the
+four runs (``workload``, ``groups``, ``random``, ``stalls``) checked 192,088
+picks, 76,356 of them further words, 20,331 past two in flight and 24,584
+pushed ops ahead of words in flight, with no miss. The bound also held in
+all 299,214 picks of the twelve runs. ``make check-lane-pick-fails`` runs a
+copy whose lane 0 gives an op with two words in flight no further word. The
+bench passes there (workload 1.4357 residuals a cycle against 1.4385), and
+the checker fails with 975 misses on ``workload`` and 1,100 on ``groups``,
+as it must. Both targets run in ``make ci`` and, like the lane abort check,
+are not part of the sign-off draw.
+
+Number 29 is not equivalent, and ``make check-lane-restart`` sees it. The
+abort drops a walk only once its position is before the even part of the
+parse position, so an even walk q is kept while the parse is at q + 1. That
+happens, for example, when a copy ends at q + 1 before the walk of q is
+done. The step at q + 1 then depends on the search of q + 2, and since q + 1
+is not searched, the early insert of q + 2 reaches the walk of q. The borrow
+of q + 2 over q comes from a bit below 14 and must pass the equal prefix up
+to bit 14, so a stuck step turns the order around and the walk takes the
+insert. Its result is never used, because the parse has passed q, so the
+tokens stay the same and only cycles move. The checker of
+``tests/lanes/lane_restart_check.sv``, bound into every match lane, compares
+the lane's take of each insert, for each walk and for each search in its
+dispatch cycle, with the order of the plain difference of the positions. It
+also counts the inserts that the borrow of bit 14 alone, with every equal
+step at 0, would order wrongly. ``tests/lanes/lane_rule_result.py --check
+restart`` needs at least one insert taken and one insert after its own
+position refused by a walk that stays. On the RTL of ``64ffc6a`` the four
+runs (``workload``, ``random``, ``stalls``, ``saturate``) gave 3,090 inserts
+taken, 1,818 refused by a walk that stays and 338 met at dispatch, with no
+miss. Of the refusals 1,773 were of the walk's own position and 45 came
+after it. Each of those 45 was the insert of q + 2 with the parse at q + 1,
+and the borrow of bit 14 alone orders all of them wrongly.
+
+A separate monitor, not kept, compared each equal step of the restart
+compares held at 0 with the real order over all twelve runs. Eleven equal
+steps of each compare feed the borrow of bit 14, and all but one of them
+change the take of a walk that stays, in 2 to 5 cycles for each context of
+lane 1. The exception is the step of span 1 into bit 2, which only carries a
+borrow from bit 0, and q and q + 2 agree there. The compare at dispatch
+never met such an insert, so a step drawn there is still seen by no run.
+``make check-lane-restart-fails`` runs a copy in which lane 1 holds the step
+of span 4 into bit 14 at 0, in both compares of every context. The bench
+passes there, the workload run reaching 1.4374 residuals a cycle against
+1.4385 and ``random`` ending at core cycle 74,217 against 74,185, and the
+checker fails with 6 misses on ``workload`` and 2 on ``random``, as it must.
+Both targets run in ``make ci`` as well.
 
 Random-start runs
 ~~~~~~~~~~~~~~~~~
