@@ -33,4 +33,4 @@ estimate of 1.79 also misses because the 64-residual lookahead bounds the
 searches in flight). ``LANES`` defaults to 3 from commit ab1ac8c.
 
 Not checked here: timing after a clock tree, routing, and the coder's
-share after its rework (runs/02).
+share after its rework (run record 2).

@@ -62,7 +62,7 @@ these registers. The same holds for ``record_accept``, ``record_length``,
 The Yosys slang reader names these bits exactly as synthesis does, which
 was seen on a small module of such arrays. Synthesis has no naming style
 for the Verilog reader's flattening, and it does not take such names from a
-list either (the tools' README, section on array names).
+list either (the tool notes, section Array names).
 
 *Reads past the end of a packed dimension.* ``issue_record`` in the coder
 reads ``records[turn][read_cell[turn]][read_lane[turn]]`` of

@@ -54,7 +54,7 @@ Cells and timing
 ----------------
 
 ``make synth THREADS=4`` and ``make report THREADS=4`` at 872789c, against
-the synthesis and placed report of the base in the shared build:
+the synthesis and placed report of the base in the main build folder:
 
 =========================  ==================  ==================
 Figure                     Base (faf49fb RTL)  872789c
@@ -98,8 +98,8 @@ last gate (``AO221`` at the macro pin), and the same half lost 18 ps
 every macro output. The window and head address paths lost 42 and 52 ps in
 this placement.
 
-The coder's new paths in synthesis (gatesyn's ``report_checks`` on the
-netlist) are: macro to bucket register +308.6, chain macro to upper bit
+The coder's new paths in synthesis (the synthesis tool's timing report on
+the netlist) are: macro to bucket register +308.6, chain macro to upper bit
 +314.2, offset select +540.1, subtract +411.7, and D10 with the index
 k = r + c -19.3 (the divider's remainder, -45.2, was -127.6 before). In the
 first placement the inverse-map byte select missed by 137.0 ps from its

@@ -70,7 +70,7 @@ bench, workload (residuals/cycle)   1.3662        1.3662        1.4385
 bench, worst (residuals/cycle)      0.8002        0.8002        0.8129
 ==================================  ============  ============  ============
 
-The kept nets and the third attempt cost 6.2 and 0.3 ps of routed
+The kept nets and the third attempt cost 6.3 and 1.4 ps of routed
 ``core_clk`` slack within the spread of the router and repair that run
 record 20 describes, and the ``fab_clk`` paths lost 55 ps without failing.
 The clock-tree check passes on the kept-net layout (macro pins -30.3 ps
@@ -178,7 +178,7 @@ The run was stopped after about two and a half hours, before routing,
 clocks, sdc, constrained, exceptions, goals, levels, faults and record
 reported. The two timing audits behind clocks, sdc, constrained and
 exceptions had each run single-threaded for over an hour, as in the whole
-run of runs/13 (about 170 minutes). So the run has no verdict and wrote
+sign-off run of run record 13 (about 170 minutes). So the run has no verdict and wrote
 no figures to ``runs/signoff.csv``. The sdc, constrained and exceptions
 checks passed in the early run of ``make ci`` on the placed DEF of the same
 RTL (23, 19 and 3 items).

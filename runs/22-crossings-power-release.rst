@@ -61,16 +61,23 @@ Synthesis under the clock pairs
 Synthesis first read the functional mode with the clock pairs too. It
 then gave a different netlist:
 
-================  ==========================  ==========================
-Figure            Register lists (f720f6b)    Clock pairs (3c55d92)
-================  ==========================  ==========================
-cells             146,779                     140,748
-clock gates       573                         1,963
-area (report)     36,047.9 um2                35,612.7 um2
-worst slack       -497.3 ps                   -450.6 ps
+=====================  ==========================  ==========================
+Figure                 Register lists (f720f6b)    Clock pairs (3c55d92)
+=====================  ==========================  ==========================
+cells                  146,779                     140,748
+clock gates            573                         1,963
+area (report, with     36,047.9 um2                35,612.7 um2
+the macros)
+worst slack            -497.3 ps                   -450.6 ps
 (synthesis, ideal
 clocks)
-================  ==========================  ==========================
+=====================  ==========================  ==========================
+
+The cell counts leave out the 24 macros, but the report's area includes
+them at their Liberty area, 14,906.0 um2 in the cell list of the same
+synthesis rebuilt at 8a3d80f. Without them the register-list netlist has
+21,142 um2 of standard cells, the figure of the runs table. The 15,235 um2
+of macros in the utilization figures is their LEF area.
 
 Synthesis keeps the multiplexer of an enable that lies on a path for which
 the constraints make an exception, and the register lists named every
@@ -147,12 +154,16 @@ without it and judge the rate.
     figures: power_mw=155.7
 
 The power row is gone. VDD passes, at 19.1 mV at most. The VSS drop is
-highest in one spot at the south edge, under the south macro row, between
-x = 240 and 280 um; the rest of the die stays under 17.2 mV on VSS. At
-ba13101 the drop was 2.62% on VSS, and the power has grown with the RTL
-since then. A fix needs more VSS straps over the south macro row or a
-denser bump array, which changes the layout or the bump map; neither was
-tried. The drop stands in ``signoff/pending`` for all three levels.
+highest in one spot at the die's south edge, at the clock buffer at
+(248.94, 4.32) um among the south macros; the rest of the die stays under
+17.2 mV on VSS. Run record 23 bins the drop map of this layout into 10 um
+squares and places the spot at the east end of the channel between the
+macros from x = 215 to 252 um. At ba13101 the drop was 2.62% on VSS, and
+the power has grown with the RTL since then. A fix needs more VSS straps
+there or a denser bump array, which changes the layout or the bump map;
+neither was tried here, and run record 23 gives the cause and the grid
+change that fixed it. The drop stands in ``signoff/pending`` for all three
+levels.
 
 Release run
 -----------

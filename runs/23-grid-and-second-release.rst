@@ -9,12 +9,14 @@ of the changed design.
 The drop at the south edge
 --------------------------
 
-The base level of the first release run (runs/22) read the worst VSS drop,
-21.7 mV, at ``clkbuf_leaf_215_core_clk`` at (248.94, 4.32) um. Its
-``ir/VSS.voltage.csv``, binned into 10 um squares, shows the logic at 5 to
-12 mV, the channels between the south macros at 9 to 17 mV, and one square
-at 21 mV: the east end of the channel between x = 215 and 252 um, at the
-die's south edge.
+``signoff run --only power,ir`` at 6a0879c on the base layout of run
+record 21 (run record 22, section Power and static drop) read the worst
+VSS drop, 21.7 mV, at ``clkbuf_leaf_215_core_clk`` at (248.94, 4.32) um,
+and the base level of the first release run left the same ``ir`` group
+open (1 of 2). The drop map ``ir/VSS.voltage.csv``, binned into 10 um
+squares, shows the logic at 5 to 12 mV, the channels between the south
+macros at 9 to 17 mV, and one square at 21 mV: the east end of the channel
+between x = 215 and 252 um, at the die's south edge.
 
 The routed DEF gives the cause. In that channel the grid over the logic has
 VSS M5 straps at x = 229.96 and 240.76 um (pitch 10.8 um). The cell rows
@@ -34,7 +36,7 @@ M6 kept at 10.8 um, and each ran ``signoff run --only power,ir``:
 
 ==================  ==========================  ===================  ===================
 Figure              M5 every 10.8 um            M5 every 7.2 um      M5 every 5.4 um
-                    (915cfb1, runs/22)
+                    (915cfb1, run record 22)
 ==================  ==========================  ===================  ===================
 routed cells        191,517                     191,572              192,400
 core_clk setup, SS  +4.4 ps                     +5.7 ps              +5.4 ps
@@ -46,7 +48,10 @@ VDD drop            2.73% (19.1 mV)             2.63%                2.64% (18.5
 VSS drop            3.0934% (21.7 mV)           2.27%                2.22% (15.5 mV)
 ==================  ==========================  ===================  ===================
 
-Timing is from the flow's routed report. Both pitches pass; 5.4 um is kept,
+Timing is from the flow's routed report. At 5.4 um global routing ended
+with one gcell edge over its adjusted capacity by one track (``global
+route overflow: 1 gcells``), on M6 at (202.9, 153.3) um, and detailed
+routing with no violation. Both pitches pass; 5.4 um is kept,
 since it leaves no row end more than 5.4 um from an M5 strap wherever a
 channel ends, while 7.2 um depends on where the pattern meets each channel.
 At 5.4 um the worst VDD drop lies in the logic at (206.28, 78.03) um and
@@ -57,10 +62,63 @@ setup at the slow corner moved by +1.0 ps on ``core_clk`` and -6.3 ps on
 ``flow/settings.tcl`` (``core_m5_pitch``) and ``flow/grid.tcl`` hold the
 change (8a3d80f), and the three ``ir`` rows left ``signoff/pending``.
 
-Both late changes ran on the new base (``make eco1 eco2``): the first
-added 52 cells, moved 20, resized 83 and removed 10, at +16.3 ps setup
-(SS) and +7.9 ps hold (FF); the second added 74 and removed 12, at
-+16.3 ps and +7.9 ps.
+Both late changes ran on the new base (``make eco1 eco2``), the second on
+the routed database of the first. The figures come from each change's
+``eco_summary.txt`` and ``final_timing.txt``:
+
+=================================  ============  ============
+Figure (base 8a3d80f)              eco1          eco2
+=================================  ============  ============
+gates copied / new registers       52 / 0        73 / 1
+cells added / moved                52 / 20       74 / 0
+cells resized / removed            83 / 10       0 / 12
+core_clk setup, SS (ps)            +16.3         +16.3
+core_clk hold, FF (ps)             +7.9          +7.9
+fab_clk setup, SS (ps)             +15.2         +15.1
+router / antenna violations        0 / 0         0 / 0
+=================================  ============  ============
+
+The second change met timing before its repair, which therefore resized
+and moved nothing. The late-change cell check (``make check-eco-cells``)
+and sign-off's ``frozen`` and ``equiv`` groups were not run on these
+databases, since the late changes' levels of the second release run did
+not start.
+
+Hand-off views
+--------------
+
+``make handoff-all`` at 8a3d80f, at four threads, ran from 16:04 to 16:28.
+It laid out the base again (192,400 cells, the same routed report as
+above) and wrote its GDS and views, then laid out both late changes again
+on it, with the same counts and timing as above, and wrote theirs. The
+hand-off check and the comparison of the constraints passed on every
+revision. From the log::
+
+    revision base: checking 19 of 19 views in build/handoff/base
+       aalst_enc.lef: 298.0 kB, 1833 pins, ok
+       aalst_enc.v: 24.9 MB, 1831 ports, ok
+    hand-off check of base passed
+    hand-off constraints never read a port more optimistic than sign-off
+
+Every view of every revision counts 1,831 signal ports. The ports that
+read tighter under the hand-off files than under sign-off's do so by up to
+these setup slacks (ps):
+
+==============  ========  ========  ========
+Mode, corner    base      eco1      eco2
+==============  ========  ========  ========
+func, slow      33.46     33.46     33.46
+func, typical   26.11     25.41     25.41
+func, fast      21.05     18.69     18.69
+shift, slow     40.02     45.94     40.02
+shift, typical  26.11     31.21     25.41
+shift, fast     21.05     18.85     18.69
+==============  ========  ========  ========
+
+The latencies, reference registers, port-slack tables and view sizes of
+the base are given in the integration notes. The slow model's minimum
+period of ``core_clk`` is 994.62 ps (``aalst_enc_slow.lib``), the period
+less the flow's +5.4 ps.
 
 Scan shift check's bad input
 ----------------------------
@@ -75,7 +133,7 @@ check fails on it as it must: chain 1 shifts like 631 flops on
 The first release run
 ---------------------
 
-The release run of 915cfb1 had finished its base level (runs/22). Its
+The release run of 915cfb1 had finished its base level (run record 22). Its
 level of the first late change ran for 17 minutes after a restart and was
 stopped when the grid changed, so it gave no verdict; the layout it judged
 is no longer the design's.

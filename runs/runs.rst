@@ -1,11 +1,16 @@
 Aalst-ENC runs
+==============
+
 Each row is one run of the flow. Placed rows come from ``make report`` at
 the slow corner with ideal clocks, so their hold figure is the slow-corner
 estimate. Routed rows come from the routed report (``make final``) with
 extracted wires, setup at the slow corner and hold at the fast corner.
 Cells are those of synthesis, and for routed rows also those of the routed
 netlist, taps and fill left out. The 15,235 um2 of macros are not in the
-area column.
+area column. An area marked synthesis is the standard-cell area of the
+synthesized netlist, which is the synthesis report's area less the macros
+that the report counts at their Liberty area (14,906 um2); the row of
+872789c gives the report's area with the macros.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +25,7 @@ area column.
      - Hold (ps)
      - Overflow
      - DRC
-     - Record
+     - Run record
    * - 4b73484 and later
      - placed
      - 4
@@ -31,7 +36,7 @@ area column.
      - +31.4
      - n/a
      - n/a
-     - 01-first-synthesis
+     - 1
    * - coder rework (1aca67d)
      - placed
      - 4
@@ -42,7 +47,7 @@ area column.
      - +28.4
      - n/a
      - n/a
-     - 02-area-and-clock-gates
+     - 2
    * - 11ed860
      - placed
      - 3
@@ -53,7 +58,7 @@ area column.
      - +35.5
      - n/a
      - n/a
-     - 04-front-end-timing
+     - 4
    * - 9f4c0ff
      - placed
      - 3
@@ -64,7 +69,7 @@ area column.
      - +30.4
      - n/a
      - n/a
-     - 04-front-end-timing
+     - 4
    * - 9ed38b1
      - placed
      - 3
@@ -75,7 +80,7 @@ area column.
      - +30.6
      - n/a
      - n/a
-     - 04-front-end-timing
+     - 4
    * - 952b534 (RTL of 9ed38b1)
      - routed
      - 3
@@ -86,7 +91,7 @@ area column.
      - +0.9 (FF)
      - 0
      - 0
-     - 08-first-route
+     - 8
    * - c6bb262
      - placed
      - 3
@@ -97,7 +102,7 @@ area column.
      - +31.3
      - n/a
      - n/a
-     - 05-selector, 06-lanes, 07-coder
+     - 5, 6, 7
    * - efc591e (RTL of b4a8694)
      - routed
      - 3
@@ -108,7 +113,7 @@ area column.
      - +0.9 (FF)
      - 1 edge, one track
      - 0
-     - 09-merged-route
+     - 9
    * - b63a05e (RTL of b4a8694)
      - whole sign-off run
      - 3
@@ -119,7 +124,7 @@ area column.
      - shift -89 (SS), -60 (FF)
      - n/a
      - 68 DRC markers
-     - 10-whole-signoff
+     - 10
    * - d416c74
      - routed
      - 3
@@ -130,7 +135,7 @@ area column.
      - +9.3 (FF)
      - 0
      - 0
-     - 11-second-rework
+     - 11
    * - f0542bf
      - routed
      - 3
@@ -141,7 +146,7 @@ area column.
      - +9.0 (FF)
      - 0
      - 0
-     - 12-grid-and-shift-hold
+     - 12
    * - ea77e1e
      - routed
      - 3
@@ -152,7 +157,7 @@ area column.
      - +8.5 (FF)
      - 0
      - 0
-     - 12-grid-and-shift-hold
+     - 12
    * - ba13101 (layout of ea77e1e)
      - whole sign-off run
      - 3
@@ -163,18 +168,18 @@ area column.
      - +8.4 (FF, both modes)
      - n/a
      - 30 DRC markers in 160 of 800 windows
-     - 13-second-whole-signoff
+     - 13
    * - 872789c
      - placed
      - 3
      - 132,636 / n/a
-     - 34,339 (synthesis)
+     - 34,339 (synthesis report, macros included)
      - -241.9 / -140.5
      - +174.9
      - +29.7
      - n/a
      - n/a
-     - 17-alias-coder
+     - 17
    * - ef25735
      - placed
      - 3
@@ -185,7 +190,7 @@ area column.
      - +29.6
      - n/a
      - n/a
-     - 18-selection-key
+     - 18
    * - 6313627 (stubs on unconnected macro pins)
      - routed
      - 3
@@ -196,7 +201,7 @@ area column.
      - +8.5 (FF)
      - 0
      - 24 M4.S.2, no M4.W.5 (default windows)
-     - 15-drc-and-clock-tree
+     - 15
    * - 99cd667 (clock tree)
      - routed
      - 3
@@ -207,7 +212,7 @@ area column.
      - +9.5 (FF)
      - 0
      - not run
-     - 15-drc-and-clock-tree
+     - 15
    * - c27c723 (routed slew repair)
      - routed
      - 3
@@ -218,7 +223,7 @@ area column.
      - +9.5 (FF)
      - 0
      - 54 and 46 M4.S.2, no M4.W.5 (seeds 2 and 3)
-     - 15-drc-and-clock-tree
+     - 15
    * - bc865a2
      - routed
      - 3
@@ -229,7 +234,7 @@ area column.
      - +5.8 (FF)
      - 1
      - 0
-     - 20-closure
+     - 20
    * - b51421a
      - placed
      - 3
@@ -240,7 +245,7 @@ area column.
      - +26.3
      - n/a
      - n/a
-     - 20-closure
+     - 20
    * - b51421a
      - routed
      - 3
@@ -251,7 +256,7 @@ area column.
      - +9.7 (FF)
      - 2
      - 0
-     - 20-closure
+     - 20
    * - 1cadc58 (44 scan ports)
      - routed
      - 3
@@ -262,7 +267,7 @@ area column.
      - +9.6 (FF)
      - not recorded
      - not run
-     - 21-scan-and-late-changes
+     - 21
    * - aacb69e (kept nets)
      - routed
      - 3
@@ -273,7 +278,7 @@ area column.
      - +9.3 (FF)
      - 0
      - not run
-     - 21-scan-and-late-changes
+     - 21
    * - f720f6b (third rate attempt)
      - routed
      - 3
@@ -284,7 +289,7 @@ area column.
      - +9.3 (FF)
      - 2
      - not run
-     - 21-scan-and-late-changes
+     - 21
    * - 9a7ac7d, eco1 on f720f6b
      - routed
      - 3
@@ -295,7 +300,7 @@ area column.
      - +5.3 (FF)
      - n/a
      - not run
-     - 21-scan-and-late-changes
+     - 21
    * - 9a7ac7d, eco2 on eco1
      - routed
      - 3
@@ -306,7 +311,7 @@ area column.
      - +5.3 (FF)
      - n/a
      - not run
-     - 21-scan-and-late-changes
+     - 21
    * - 3c55d92 (synthesis under the clock-pair crossings, trial)
      - routed
      - 3
@@ -317,7 +322,7 @@ area column.
      - +9.1 (FF)
      - 4
      - not run
-     - 22-crossings-power-release
+     - 22
    * - 3c55d92, eco1 on the trial base
      - routed
      - 3
@@ -328,7 +333,7 @@ area column.
      - +9.1 (FF)
      - n/a
      - not run
-     - 22-crossings-power-release
+     - 22
    * - 395360d (synthesis on register lists again)
      - routed
      - 3
@@ -339,7 +344,7 @@ area column.
      - +9.3 (FF)
      - 2
      - release run
-     - 22-crossings-power-release
+     - 22
    * - 8a3d80f (M5 straps every 5.4 um over the logic)
      - routed
      - 3
@@ -349,5 +354,27 @@ area column.
      - +13.4
      - +8.7 (FF)
      - 1
-     - second release run
-     - 23-grid-and-second-release
+     - 34 M4.S.2 (default windows)
+     - 23
+   * - 8a3d80f, eco1 on the base
+     - routed
+     - 3
+     - 147,308 / n/a
+     - n/a
+     - +16.3 / 0
+     - +15.2
+     - +7.9 (FF)
+     - n/a
+     - not run
+     - 23
+   * - 8a3d80f, eco2 on eco1
+     - routed
+     - 3
+     - 147,741 / n/a
+     - n/a
+     - +16.3 / 0
+     - +15.1
+     - +7.9 (FF)
+     - n/a
+     - not run
+     - 23
