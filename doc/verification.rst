@@ -169,33 +169,34 @@ Runs
 
 Every run decodes every stream of every second pass through the alias
 tables (review 10 and 17) and reparses every case by the selection key
-(review 18).
+(review 18). Rows 26, 28, 32, 33 and 35 of the review name every bench run
+as their test.
 
 ====================  ============  =================================================  ==========
 Run                   Case          Checks                                             Review
 ====================  ============  =================================================  ==========
-``workload``          workload,     Both passes at full rate, all figures, power       1, 8, 18
-                      odd_rows      activity. A first-pass figure below its goal
-                                    fails the run at its end, so the second pass
-                                    and case odd_rows still run; with
-                                    ``+figures_only`` the miss is printed and the
+``workload``          workload,     Both passes at full rate, all figures, power       1, 8, 18,
+                      odd_rows      activity. A first-pass figure below its goal       23, 27,
+                                    fails the run at its end, so the second pass       29, 30,
+                                    and case odd_rows still run; with                  44, 45,
+                                    ``+figures_only`` the miss is printed and the      51
                                     run does not fail, which only sign-off's power
                                     run uses, for its activity. Case odd_rows runs
                                     under the fast profile: a 1,001-residual row
                                     repeated twice and three times, which the model
                                     codes 99.7% and 99.8% as copies at the odd
                                     distance
-``worst``             worst         Both passes, worst-case figure                     2
+``worst``             worst         Both passes, worst-case figure                     2, 27
 ``groups``            groups,       Groups of 0 to 5 residuals and runs across tlast;  3, 4, 9,
-                      align3,       far 5-residual and near 4-residual candidates at   18, 19
-                      repeats,      alignment 3; repeats at distances 2 and 4. Case
+                      align3,       far 5-residual and near 4-residual candidates at   18, 19,
+                      repeats,      alignment 3; repeats at distances 2 and 4. Case    30
                       distance      distance under the bursty profile: periods of 1
                                     to 4 residuals from four start offsets, coded as
                                     copies at a multiple of the period, and zero runs
                                     that start at odd and even positions
 ``stalls``            edges,        Case edges under the six stall profiles, case      9, 18, 21,
-                      groups,       groups under w_first and case hazards under        22
-                      hazards,      bursty, with the same memory image each time.
+                      groups,       groups under w_first and case hazards under        22, 30,
+                      hazards,      bursty, with the same memory image each time.      37 to 43
                       second_image  The next pass's beats wait at the input from
                                     the end of each first pass. Case edges has
                                     groups of 1, 2, 3, 5, 6 and 7 residuals, zero
@@ -250,7 +251,7 @@ Run                   Case          Checks                                      
                                     image (see below)
 ``sweep``             sweep         Positions past 65,536 with odd and even searched   13
                                     positions
-``random``            generated     Two random cases of up to 20 groups, with sizes    4, 19
+``random``            generated     Two random cases of up to 20 groups, with sizes    4, 19, 30
                                     from 0 to 9,000, noise in the unused ``tkeep``
                                     bits of tlast beats and repeats beyond the
                                     maximum distance. The tables and the image are
@@ -281,8 +282,8 @@ Case              Run         Contents and expected figure
                               Every period body is coded as copies at a multiple
                               of its period (a constant run at distance 1 or 2,
                               because on equal keys the even position is searched)
-``edges``         groups      Groups of 1, 2, 3, 5, 6 and 7 residuals, zero runs
-                              across ``tlast``, and twice a search at p (31 and 32)
+``edges``         stalls,     Groups of 1, 2, 3, 5, 6 and 7 residuals, zero runs
+                  firmware    across ``tlast``, and twice a search at p (31 and 32)
                               whose candidate is the group's first position while
                               s[p-1] equals the previous group's last residual.
                               The step at p - 1 is a literal and the copy starts
@@ -426,8 +427,10 @@ The twelve runs take 59.2 s together in Verilator, measured by
 ``signoff run signoff/aalst_enc.toml --only bench -j 4`` on commit
 ``97e9982`` (load average about 7 on the machine, 17 us of simulated time
 a second). This is over the limit of 40 s, and the sign-off command notes
-it. Until now every run except ``worst``, ``saturate`` and ``sweep`` ended
-at its first failure, so earlier totals covered only part of each run.
+it. Before 97e9982 every run except ``worst``, ``saturate`` and ``sweep``
+ended at its first failure, so earlier totals, such as the 26.8 s of
+99caf00 under Coverage, covered only part of each run. The total was not
+measured again on the present testbench.
 
 ==============  ==========  ===================
 Run             Seconds     Core cycles
@@ -459,8 +462,10 @@ tables that the block already holds. No run was shortened yet, because
 each way to do it (fewer profiles for case edges in ``stalls``, fewer
 cases in ``groups``) drops a check that a review row relies on.
 
-The Verilator build of the testbench took 49 minutes on this branch, with
-the compiler at 4.2 GB, against about 15 minutes before. Almost all of it is
+The Verilator build of the testbench with the alias decoder and the
+firmware steps took 49 minutes when these were added (commit 67dc172), with
+the compiler at 4.2 GB, against 17 minutes for the testbench of run
+record 17 (872789c). Almost all of it is
 spent on the one coroutine into which Verilator inlines every run (346,000
 lines of C++). Verilator cannot keep a task that waits on a clock out of line, so
 only fewer call sites of the case tasks would shorten it, which was not
@@ -495,14 +500,17 @@ one bit of group 0's stream inverted       ``group 0 token 173: stream decodes t
 Two more bad inputs were tried by hand. The cases of commit ``cf96835``,
 which the model generated for a search at every even position, make the
 reparse fail (case groups: ``hist.hex gives 50 for cluster 0 token 0, the
-reference parse 47``; small and repeats fail the same way). Against the RTL
-of this branch, which codes slots in cumulative order, the alias decoder
-is the bad input's reader, and it cannot pass a second pass because the
-RTL has no ``TABLE_IMAGE`` register either (``write of 00070000 to
-00000034 ended with ERROR`` in run ``worst``, whose first pass matches the
-model). That RTL differs from the new cases in every other run at the
-first pass, where ``TOKEN_TOTAL`` already differs (run groups: 240 tokens
-against 235), so the runs of this section could not be seen to pass yet.
+reference parse 47``; small and repeats fail the same way). The RTL before
+the alias coder, which coded slots in cumulative order, was the second. It
+cannot run a second pass, because it has no ``TABLE_IMAGE`` register
+either (``write of 00070000 to 00000034 ended with ERROR`` in run
+``worst``, whose first pass matches the model), so the alias decoder has
+not been seen to fail on a stream in cumulative order in the top-level
+testbench. On the present RTL, which codes in alias order, the decoder
+passes. The workload run in the simulator at 64ffc6a prints ``decoded 2
+groups through the alias tables: tokens, records and residuals match``,
+and the clean-clone run of ``make ci`` at 08d0a10 passed every other bench
+run in the simulator (run record 21).
 
 Own sign-off checks
 -------------------
@@ -511,12 +519,15 @@ The sign-off command judges the testbench, the netlists and the layout.
 Five short checks of the project's own cover what it does not measure. You
 run them together with ``make own-checks``, which reports a failure whose
 key stands in ``signoff/pending`` as a listed miss, or each one by its
-target. Every check prints its progress and fails on a miss as well as
-when it cannot run (a missing file or tool, a crash, a time-out or a line
-that it cannot read). The Python scripts exit with 1 on a miss and with 2
-when they cannot run. ``make own-checks-fails`` runs each check on its bad
-input in ``tests/cases/`` and passes only if every check reports a miss
-there, not a run that cannot finish.
+target. ``make signoff`` runs them after the sign-off command of the base,
+together with the clock tree check (specification, section Clock tree).
+Every check prints its progress and fails on a miss as well as when it
+cannot run (a missing file or tool, a crash, a time-out or a line that it
+cannot read). The Python scripts exit with 1 on a miss and with 2
+when they cannot run. ``make own-checks-fails`` runs each of the five checks and the late-change
+cell check (section Late changes) on its bad input in ``tests/cases/`` and
+passes only if every check reports a miss there, not a run that cannot
+finish.
 
 ==========================  ==========================  ==========================  ==============================
 Check                       Target                      Reads                       Bad input
@@ -581,8 +592,10 @@ length and polarity that the chain shows instead. Pass another netlist with
 Shift cannot see the order of the flops inside a chain, which the
 floorplan check traces in the DEF. Capture is not simulated.
 
-The model of the routed netlist (191,517 cells) took 203 s to build with
-two jobs, and Verilator peaked at 3.9 GiB. The model is kept in
+The model of the routed netlist of f720f6b (191,517 cells, run record 21)
+took 203 s to build with two jobs, and Verilator peaked at 3.9 GiB. The
+present layout has 192,400 cells (8a3d80f, run record 23), and its build
+was not timed. The model is kept in
 ``build/scan_shift/`` under a hash of its inputs, so a second run against
 the same netlist starts at once. The shift itself takes well under a
 second.
@@ -592,7 +605,10 @@ Input                              Result
 =================================  ================================================
 ``final.v`` and its chain list     all 44 chains (632 and 631 on ``fab_clk``,
                                    41 of 648 and one of 623 on ``core_clk``)
-                                   pass (runs/21)
+                                   pass on the layout of f720f6b, in the own
+                                   checks of the release run of 915cfb1 (run
+                                   record 22); not run on the layout of
+                                   8a3d80f
 ``bad_shift_chains.txt``           chains 1, 2 and 3 fail: chain 1 shifts on
                                    ``fab_clk`` and the list gives ``core_clk``,
                                    chains 2 and 3 shift like 648 flops and the
@@ -639,9 +655,12 @@ The bad input gives ``aalst_enc`` a stream ready from a flop without reset.
 The check stops at the first core edge after the reset with
 ``s_axis_tready`` unknown.
 
-Today the check fails on the RTL. The first pass of case ``small`` takes
-22 of 71 beats and then stops with every port known, and no
-``PARSE_DONE`` follows. The cause stands in ``signoff/pending``.
+The check first failed on the RTL, where the first pass of case ``small``
+took 22 of 71 beats and then stopped with every port known, and no
+``PARSE_DONE`` followed. The cause was an unreset generation count in the
+match lanes (design review, row 31). On the present RTL the check passed
+in the own checks of the release run of 915cfb1 (run record 22), and it
+has no row in ``signoff/pending``.
 
 Threshold mix and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -657,9 +676,13 @@ without fill, decap and tap cells and has no limit here. The sign-off
 limits file has no bar for either target, so both stand in
 ``signoff/aalst_enc.targets.toml``, which the floorplan check also reads.
 
-Until ``build/flow/final.def`` exists the check reads the placed DEF, so
-the routed utilization is not yet measured. The rows with fill were tried
-on a copy of the placed DEF with fill cells added, which gave 86.0%.
+Until ``build/flow/final.def`` exists the check reads the placed DEF. The
+tables below are from commit d13ccf6, on the synthesis and placed DEF of
+the RTL of dd38881, and were not measured again. The rows with fill were
+tried on a copy of that placed DEF with fill cells added, which gave
+86.0%. On the present RTL the check reads a starting utilization of 49.4%
+against 46% (run records 21 and 22), which stands in ``signoff/pending``,
+and the SLVT share passes.
 
 ===============================  ===========  ========  ========  ========  ======
 Netlist                          Cells        RVT       LVT       SLVT      SLVT
@@ -693,10 +716,12 @@ count neither for the placed-utilization limit nor for the halo check. With
 required, since they serve placement only.
 
 The bad input holds fill cells, routed nets, a window macro in ``S`` and
-``m_axi_awvalid`` on the north edge, and the check fails on both. There is
-no routed layout yet, so ``make check-floorplan-routed`` fails and stands
-in ``signoff/pending``. The same options passed on the copy of the placed
-DEF with fill cells added.
+``m_axi_awvalid`` on the north edge, and the check fails on both. ``make
+check-floorplan-routed`` passed on the routed layouts of c27c723 (run
+record 15) and of the 44 scan ports (run record 21), and in the own checks
+of the release run of 915cfb1 (run record 22). It was not run on the
+layout of 8a3d80f. The same options passed on the copy of the placed DEF
+with fill cells added.
 
 Late changes
 ------------
@@ -724,24 +749,32 @@ it::
     ERROR late-change cones cannot be found: no revised net matches u_front_end.u_selector.near_better
     the bad points were refused, as expected
 
-======================================  ==============  ==============
-Result on the base of runs/21           eco1            eco2
-======================================  ==============  ==============
-cells added                             52              74
-cells moved                             36              45
-cells resized                           198             168
-cells removed                           10              12
-late-change cell check                  pass            pass
-core_clk setup, SS (ps, routed report)  +4.7            +5.2
-core_clk hold, FF (ps, routed report)   +5.3            +5.3
-sign-off frozen                         6 of 6 pass     6 of 6 pass
-sign-off equiv                          6 of 6 pass     6 of 6 pass
-======================================  ==============  ==============
+Both late changes were made on two bases. On the base of f720f6b both
+passed sign-off's ``frozen`` and ``equiv`` groups (run record 21) and the
+cell check (commit 0e70ab7). On the present base of 8a3d80f only the flow's
+late-change reports were read (run record 23), and neither the cell check
+nor sign-off ran.
+
+======================================  ============  ============  ============  ============
+Result                                  eco1,         eco2,         eco1,         eco2,
+                                        f720f6b       f720f6b       8a3d80f       8a3d80f
+======================================  ============  ============  ============  ============
+cells added                             52            74            52            74
+cells moved                             36            45            20            0
+cells resized                           198           168           83            0
+cells removed                           10            12            10            12
+late-change cell check                  pass          pass          not run       not run
+core_clk setup, SS (ps, routed report)  +4.7          +5.2          +16.3         +16.3
+core_clk hold, FF (ps, routed report)   +5.3          +5.3          +7.9          +7.9
+sign-off frozen                         6 of 6 pass   6 of 6 pass   not run       not run
+sign-off equiv                          6 of 6 pass   6 of 6 pass   not run       not run
+======================================  ============  ============  ============  ============
 
 ``signoff run signoff/aalst_enc_ecoN.toml --only bench`` runs the
-bench of each patched copy on the copy's own cases. On both 15 of 16 items
-pass, and the workload run misses its rate as on the base. The simulator
-runs of the copies (``make eco1-sim eco2-sim``) were not run on this base.
+bench of each patched copy on the copy's own cases. On the base of
+f720f6b 15 of 16 items passed for both copies, and the workload run missed
+its rate as on the base (run record 21). The simulator runs of the copies (``make eco1-sim
+eco2-sim``) were not run on either base.
 
 Coverage
 --------
@@ -758,7 +791,8 @@ It lists every point that no run reached in
 ``build/so-cov/coverage/uncovered.txt``. The goal of the Aalst-ENC
 specification is 90% of lines and 90% of branches. The runs were extended
 within the time limit of 40 s for all twelve together, and at ``99caf00``
-they take 26.8 s in the sign-off bench check.
+they took 26.8 s in the sign-off bench check. Later additions raised the
+total to 59.2 s at ``97e9982`` (section Run time).
 
 Results
 ~~~~~~~
@@ -875,8 +909,9 @@ The ``workload`` and ``worst`` runs fail when the first pass falls below
 its goal (0.5 residuals a cycle a lane on the workload, 0.5 on the worst
 case), since the specification states both rates. That check catches
 mutants that only cost cycles, as long as they cost more than the margin
-of the workload, which is 1.5120 residuals a cycle against 1.5 with three
-lanes.
+of the workload, which was 1.5120 residuals a cycle against 1.5 with three
+lanes on the RTL of this draw (386892c and 40c5309, as is the 1.5020 of
+number 101 below; the present RTL measures 1.4385 and fails).
 
 The draw on ``386892c`` left six survivors:
 
