@@ -8,11 +8,11 @@ interface. This note describes the views that you place, route and time the
 block with, for each revision of the block.
 
 Unless a figure names another run, every figure below comes from
-``make handoff-all`` at commit 8a3d80f (run record 23), on the routed
-databases of the base with M5 straps every 5.4 um over the logic and of
-both late changes made on it, at four threads; the release run's clean
-clone of the same commit, at eight threads, gave the same base layout
-(192,400 cells, the same routed report). The views of the earlier base
+``make handoff-all`` at commit 8a3d80f (run record 23, section Hand-off
+views), on the routed databases of the base with M5 straps every 5.4 um
+over the logic and of both late changes made on it, at four threads; the
+release run's clean clone of the same commit, at eight threads, gave the
+same base layout (192,400 cells, the same routed report). The views of the earlier base
 (commits 2395338 and 915cfb1, run records 21 and 22) differ from these in
 the clock latencies, the reference registers and the port-slack tables
 below.
@@ -21,15 +21,20 @@ Revisions
 ---------
 
 The block has three revisions. Each late change is made on the routed
-database of the one before it, adds or moves at most 300 cells and touches
-no macro and no clock-tree cell. The outline, the pins, the macros and the
-supply grid are therefore the same in all three.
+database of the one before it and may add or move at most 300 cells and
+touch no macro and no clock-tree cell (Aalst-ENC verification, section
+Late changes). On the databases of 8a3d80f the flow's late-change reports
+give 52 cells added and 20 moved for eco1 and 74 added and none moved for
+eco2 (run record 23). The late-change cell check passed on the base of
+f720f6b and was not run on 8a3d80f. The outline, the pins, the macros and
+the supply grid are the same in all three.
 
 ==========  ===================================================  ==================  ======================
 Revision    Function                                             Database            Views
 ==========  ===================================================  ==================  ======================
-base        as the Aalst-ENC specification states it at RTL      ``build/flow``      ``build/handoff/base``
-            freeze
+base        as the Aalst-ENC specification states it, with the   ``build/flow``      ``build/handoff/base``
+            changes made after RTL freeze (README, section RTL
+            freeze)
 eco1        base, with the revised match accept rule             ``build/eco1``      ``build/handoff/eco1``
 eco2        eco1, with the sticky histogram saturation flag      ``build/eco2``      ``build/handoff/eco2``
 ==========  ===================================================  ==================  ======================
@@ -51,7 +56,8 @@ The two changes are these.
 The netlist, the SPEF, the timing models and the numbers in the constraints
 differ from one revision to the next, so you must use the views of the
 revision that you integrate. The views of all three revisions were built
-and checked. Figures below are of the base unless they name a revision.
+and checked in the hand-off run of run record 23. Figures below are of
+the base unless they name a revision.
 
 Building the views
 ------------------
@@ -62,10 +68,13 @@ You build the views of one revision from its routed database with::
     make handoff-all                # all three, each to its end
 
 Each view is written into ``build/handoff/REVISION/`` and is redone only
-when the content of one of its inputs changes. A second ``make handoff``
-at commit 1433c08 redid no view and took 13.5 s with both checks, and a
-whole first run took 2 min 23 s on 4 threads there. The target then runs the hand-off check and the
-comparison of the constraints that are described under Checks.
+when the content of one of its inputs changes. The target then runs the
+hand-off check and the comparison of the constraints that are described
+under Checks. At commit 1433c08 a second ``make handoff`` redid no view and
+took 13.5 s with both checks, and a whole first run took 2 min 23 s on 4
+threads. These times were not measured again on the present views. The
+hand-off run of 8a3d80f took 24 min 32 s, since it also laid out the base
+and both late changes again (run record 23).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +199,7 @@ The sign-off configuration's ``[power]`` table lists these bumps. It is
 generated from the routed DEF by ``scripts/bump_map.py``, and it must be
 generated again when the die or the grid changes. With this map, the run
 ``--only power,ir`` on the layout with M5 straps every 5.4 um over the cells
-(runs/23) read a static drop of 2.64% on VDD and 2.22% on VSS at 155.3 mW.
+(run record 23) read a static drop of 2.64% on VDD and 2.22% on VSS at 155.3 mW.
 Your package or top-level grid must feed the block at least this densely,
 because a sparser feed raises the drop above those figures.
 
@@ -211,14 +220,14 @@ Cell                    Placed    Size (um)       Shapes in the abstract
 ``fakeregfile_64x64``   2         8.36 x 28.0     456
 ======================  ========  ==============  ===========================
 
-The shape counts are from the GDS merge of the routed database
-(``make gds``, log of ba13101's database).
+The shape counts are from the log of the GDS merge (``make gds``) of the
+base of 8a3d80f in the hand-off run, and equal those of ba13101.
 
 Netlist and parasitics
 ----------------------
 
 The netlist holds the standard cells, the tap cells and the 24 SRAM macros.
-Each SPEF is extracted from the routed database in a session of its own,
+Each SPEF is extracted from the routed database in a run of its own,
 with the ASAP7 platform's extraction rules, as the flow's final step
 extracts. Those rules hold one process model, so the three files carry the
 same values (they are equal byte for byte in this run). They are kept per
@@ -227,7 +236,7 @@ corner so that a kit with corner rules changes only the extraction step.
 Timing models
 -------------
 
-Each model is written in a session of its own, with only that corner's
+Each model is written in a run of its own, with only that corner's
 cell libraries loaded and that corner's SPEF, so that clock-to-output and
 check times belong to that corner. The models time the functional mode,
 with ``scan_en`` and ``test_mode`` held at 0. There is no model of the scan
@@ -267,7 +276,13 @@ the coder (``u_ans_coder.ring_addr[242]``), and the latest at a selector
 register (typical) or at an SRAM clock pin (``u_front_end.u_head_mem1``,
 fast). So the core skew above is wider than the skew among registers. At
 the slow corner the minimum period of ``core_clk`` is the 1,000 ps period
-less 5.4 ps, the slack of the flow's routed report.
+less 5.4 ps, the slack of the flow's routed report. The models are written
+by the layout tool from the routed database, with the timer that writes
+the flow's report, so they follow its 5.4 ps. The sign-off command
+extracts and times the same layout with its own tools and read +17.8 ps in
+the second release run (run record 23), so the model's minimum period is
+the more pessimistic of the two. No run record traces the gap between
+them.
 The model's minimum period of ``fab_clk`` lies well below its 2,000 ps
 period. Which path sets it, and which path sets either clock's figure at
 the typical and fast corners, was not traced.
@@ -293,9 +308,10 @@ Constraints
 -----------
 
 Each constraints file stands alone. It sources no other file, names no
-path of this machine and needs no helper script, so you read it with a
-single ``read_sdc``. Every file says in its first lines that it is
-generated, by ``scripts/handoff_sdc.py``, and from which constraints.
+path of this machine and calls none of the sign-off command's SDC
+procedures, so you read it with a single ``read_sdc``. Every file says in
+its first lines that it is generated, by ``scripts/handoff_sdc.py``, and
+from which constraints.
 There is one file for each mode and corner, because the port delays hold
 the block's own clock arrivals, which differ by corner.
 
@@ -304,9 +320,9 @@ Port delays
 
 The signed-off constraints set every port budget against the register
 nearest the clock's mean arrival, as a ``-reference_pin``, through the
-sign-off command's helper ``at_mean_arrival``. The timer then adds that
-register's clock arrival to the budget. The generator writes that sum out as
-a plain number. For each mode and corner, a session of the layout tool
+sign-off command's SDC procedure ``at_mean_arrival``. The timer then adds
+that register's clock arrival to the budget. The generator writes that sum
+out as a plain number. For each mode and corner, a run of the layout tool
 reads the routed database, that corner's libraries and SPEF and the
 signed-off constraints, calls ``at_mean_arrival`` for each clock and
 records the reference register's rising arrival, early and late
@@ -383,10 +399,12 @@ through a synchronizer or is held stable while a synchronized signal
 qualifies it (specification, section Clocks and crossings). Each mode file
 holds these exceptions, and ``sdc/crossings.sdc`` holds the functional
 mode's crossing lines alone for a top that collects the exceptions by
-themselves. In the functional mode the exceptions name the two clocks; on
-each routed database ``make check-crossing-forms`` shows that they time the
-same paths between the clocks as the register lists that the shift mode
-keeps.
+themselves. In the functional mode the exceptions name the two clocks.
+``make check-crossing-forms`` showed that they time the same paths between
+the clocks as the register lists that the shift mode keeps on the base
+layout of f720f6b (run record 22), where it also passed in the own checks
+of the release run of 915cfb1. It was not run on the layouts of 8a3d80f or
+of the late changes.
 
 ======  =============================================  ==========================================
 Mode    Exception                                      Reason
@@ -429,10 +447,11 @@ the check reads the routed DEF and fails on:
 * a model whose library is not named for its corner, or two models with
   equal delay tables;
 * a constraints file that sources a file, names a path of this machine,
-  calls a helper (``at_mean_arrival``, a ``-reference_pin``), gives a delay
-  that is not one plain number with a clock, does not say that it is
-  generated and by what, leaves the clocks ideal, or names a port that the
-  block lacks, and a model file that still sets a driving cell.
+  calls a sign-off SDC procedure (``at_mean_arrival``, a
+  ``-reference_pin``), gives a delay that is not one plain number with a
+  clock, does not say that it is generated and by what, leaves the clocks
+  ideal, or names a port that the block lacks, and a model file that still
+  sets a driving cell.
 
 ``make check-handoff-fails`` runs the check on the bad views in
 ``tests/cases/bad_handoff``, a base revision with 17 planted faults, an
@@ -442,7 +461,8 @@ its DEF. It passes only if every fault listed there is found. At commit
 must. ``make compare-handoff-sdc-fails`` runs the comparison on a port
 whose hand-off setup slack is 7.37 ps better than sign-off's and a port
 that only the hand-off file constrains, and passes only if the comparison
-fails there, which it did.
+fails there, which it did when these notes were first written (commit
+3dcb624). Neither was run again in the hand-off run of 8a3d80f.
 
 The base views of this run gave these results.
 
@@ -465,5 +485,5 @@ each ``shift`` file             57 port names       pass
 The checks do not judge timing beyond the comparison of the constraints.
 The models were not compared with flat timing of the block, and no top has
 been timed or routed with these views. The eco1 and eco2 views passed the
-same check, and the comparison of their constraints found no port read
-more optimistic than sign-off.
+same check in the same run, and the comparison of their constraints found
+no port read more optimistic than sign-off (run record 23).
