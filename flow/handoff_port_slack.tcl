@@ -17,7 +17,7 @@ foreach lib [concat $::env($corner_libs) $::env(MACRO_LIBS)] {
 read_db $input/final.odb
 read_spef $views/${design}_$corner.spef
 
-# read the signed-off constraints with their helper, or the standalone hand-off file
+# read the signed-off constraints with the sign-off SDC procedures, or the standalone hand-off file
 unset -nocomplain ::env(SDC_TEST_PINS_FREE)
 if {$constraints eq "signoff"} {
     set ::clock_tree_built 1
