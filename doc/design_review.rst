@@ -5,7 +5,9 @@ The plan was reviewed against the customer's requirements before design
 work began, and a second review added cases to it. Each finding below
 gives the failing case, its severity, the fix or the reason for none, and
 the test or run that shows it. Serious means that the design would miss a
-target or not work. The status column says where the design stands.
+target or not work. A row whose fix was later replaced names the row that
+replaced it, and the last section adds faults that runs found after the
+reviews.
 
 First review
 ------------
@@ -26,6 +28,7 @@ First review
      - serious
      - Only even positions are searched; insertion at commit, patched from
        a commit history, so no second read. About 1.33 accesses a cycle.
+       The even-only search was replaced by the selection key of row 18.
      - Model estimate (specification, section Throughput derivation);
        bench run ``workload``
    * - 2
@@ -34,7 +37,8 @@ First review
        stride that is a multiple of 32 puts every candidate in one bank.
      - serious
      - Even-position search, bank index XOR-folded over the word address,
-       merged reads of one word.
+       merged reads of one word. The even-position search was replaced by
+       the selection key of row 18.
      - Bench run ``worst``, whose case has candidates at a row stride of
        512
    * - 3
@@ -93,10 +97,11 @@ First review
      - The ANS stream cannot be read by a JPEG XL decoder, because slots
        are in cumulative order, not JPEG XL's alias order.
      - serious
-     - None in this revision. The deviation is stated in the
-       specification and the README, and the model and bench decode
-       cumulative slots. See also case 1 of the second review.
-     - Model self-test and bench decode of every stream
+     - None at first. The deviation was stated in the specification and
+       the README, and the model and bench decoded cumulative slots.
+       Superseded by row 17, which codes in alias order.
+     - Model self-test and bench decode of every stream, now through the
+       alias tables (row 17)
    * - 11
      - ``scan_en`` held by case analysis in ``shift`` leaves gated leaves
        untimed and keeps one value in every mode.
@@ -122,12 +127,15 @@ First review
      - moderate
      - Strap pitch per region, sized for the macro rows and register
        files.
-     - Sign-off power and IR drop
+     - Sign-off power and IR drop: 2.64% on VDD and 2.22% on VSS at
+       8a3d80f (run record 23), after the change of row 59
    * - 15
      - The chain bank farthest from the lanes is about 210 um away.
      - moderate
      - Chain banks at the four centre positions of each row.
-     - Placed timing of the chain loop, recorded in runs/
+     - Placed timing of the chain loop: +47.0 ps from lane candidate to
+       chain address and +185.2 ps from chain read data to lane candidate
+       on the base of faf49fb (run record 17, section Cells and timing)
    * - 16
      - The ring hop was planned on M7, which is vertical in ASAP7.
      - minor
@@ -168,13 +176,17 @@ Second review
      - Fixed in the specification, the model and the RTL. Each pair
        searches and inserts the position with the smaller selection key,
        a second hash independent of the bucket index (specification,
-       sections Hash, Selection and Parse rules). The RTL misses the
-       sustained throughput goal (1.353 residuals a cycle against 1.5).
+       sections Hash, Selection and Parse rules). The RTL missed the
+       sustained throughput goal (1.353 residuals a cycle against 1.5),
+       and after three attempts on the rate it still measures 1.4385
+       (run record 21).
      - ``model/review_cases.py odd-distance`` passes: a repeated
        1,001-residual row is coded 99.9% as copies against 99.9% for
        1,000-residual rows, threshold 98.3%. With ``--selection even``
        it fails (0.0%). The front-end unit bench passes the cases
-       ``distance`` and ``odd_rows``; bench run ``workload`` gives 1.353
+       ``distance`` and ``odd_rows``; bench run ``workload`` gave 1.353 at
+       ef25735 (run record 18) and gives 1.4385 on the present RTL (run
+       record 21)
    * - 19
      - A copy cut at the group's end after the accept rule can fall below
        four residuals.
@@ -228,23 +240,27 @@ had a second review of their own yet.
        chain-step loop keeps its two cycles, but the context choice joins
        its first cycle, and its forwarding mux takes the word in assembly
        and the write in flight (3:1, not 2:1).
-     - Bench run ``workload`` (1.533 with three lanes); placed chain-loop
-       slack in runs/
+     - Bench run ``workload`` (1.5332 with three lanes at dd38881, run
+       record 5); placed chain-loop slack of +47.0 and +185.2 ps on the
+       base of faf49fb (run record 17, section Cells and timing)
    * - 24
      - The block synthesized to 178,987 cells with four lanes, over the
-       ceiling of 100,000 and 3.6 times the planned size.
+       ceiling of 100,000 and 3.6 times the planned size. Row 46 replaced
+       that ceiling with a limit of 256,000.
      - serious
      - Three lanes, explicit clock gates on register groups that load
        together (which removes their hold multiplexers), a smaller coder.
-       Still 128,507 cells, so the item stays open.
-     - ``make synth``; runs/02-area-and-clock-gates
+       That left 128,507 cells. The item was closed by row 46 and commit
+       cf96835, and the present RTL synthesizes to 146,779 cells (run
+       record 21).
+     - ``make synth``; run record 2 (Area reduction and explicit clock gates)
    * - 25
      - A write to a variable part-select is read correctly by Yosys but
        written back in a form that Verilator misreads, so the mutant runs
        failed with no mutant on.
      - moderate
      - Such writes go through fixed slices.
-     - Mutant run; runs/03-mutant-readback
+     - Mutant run; run record 3 (Mutant check fails with no mutant on)
    * - 26
      - A lane's window request is sent from a register a cycle after its
        pick. If the compare slot is freed and loaded again in between, the
@@ -279,8 +295,10 @@ had a second review of their own yet.
      - serious
      - The step decision and the insert read the pending near result. An
        assertion in the selector checks the start position of a near
-       compare, but the benches build without assertions.
-     - Front-end unit bench; bench run ``workload``
+       compare (see row 48 for where it runs).
+     - Front-end unit bench; bench run ``workload``; the assertion passed
+       in five front-end cases and failed on a copy of the selector with
+       a wrong insert start (run record 5)
    * - 30
      - At a group switch in the coder, the final state can be read only in
        the turn after the group's last token, so a late close or a queued
@@ -316,9 +334,11 @@ had a second review of their own yet.
        a non-extending apply would keep a wrong position.
      - serious
      - Position and offset move only when compared words extend the copy.
-       An assertion in the selector checks both, but the benches build
-       without assertions.
-     - Front-end cases with the assertion on (one run, outside CI); every
+       An assertion in the selector checks both (see row 48 for where it
+       runs).
+     - Six front-end cases with the assertion on, where it passed, and a
+       copy of the selector with the extension offset one too high, where
+       it failed (run record 5, section Second round; outside CI); every
        bench run
    * - 34
      - The selector's dispatch and near picks read fields through AND-OR
@@ -380,8 +400,8 @@ the front-end unit bench while the RTL was written.
        group. The even-only design has no one-earlier start.
      - serious
      - A copy starts one earlier only when c - 1 is not before g.
-     - Case ``edges`` (groups 13 and 15); the present even-only RTL was run
-       on this case first (runs/19-previous-group-case)
+     - Case ``edges`` (groups 13 and 15); the even-only RTL of that time
+       was run on this case first (run record 19)
    * - 39
      - A candidate's length runs past the group's end and is accepted
        before the selector cuts it below four, or after the first late
@@ -389,8 +409,11 @@ the front-end unit bench while the RTL was written.
      - serious
      - Candidate lengths are capped at the group's end before the accept
        rule, as before the change.
-     - Case ``edges`` (a zero run across a group boundary); the first late
-       change's cut-copy case
+     - Case ``edges`` (a zero run across a group boundary); in the first
+       late change, group 1 of case ``align3`` (a copy of eight cut to five
+       by the group's end, 2,100 back), which passed in the patched copy's
+       bench on the base of f720f6b (run record 21, 15 of 16 items with
+       only the workload rate missed)
    * - 40
      - The head macros hold bucket offsets after a second pass. The next
        first pass takes a stored value v with g <= v < p as a candidate in
@@ -471,12 +494,18 @@ the front-end unit bench while the RTL was written.
        capped at 8,129.
      - Directed case of the failing case in the model's self-test
    * - 48
-     - The assertions behind rows 29 and 33 never run, because the benches
-       build without assertions.
+     - The assertions behind rows 29 and 33 are left out of the Verilator
+       builds of the top-level and front-end unit benches, which give no
+       ``--assert``. The simulator keeps them, but a failing one only
+       prints a message, and ``make sim`` judges a run by its last line
+       (``BENCH PASS``), so it fails no run.
      - moderate
      - None in this revision. The bench runs catch the faults only where
        the token stream changes.
-     - Not run
+     - No run judges the assertions. In the simulator's random-start runs
+       both fire at 500 ns, before the reset tree asserts ``reset``, and
+       the workload still passes (Aalst-ENC verification, section
+       Random-start runs)
    * - 49
      - An AXI error on a group-table read leaves the coder with zero data,
        so it writes its close at 0xFF_FFFF_FFFC.
@@ -489,7 +518,8 @@ the front-end unit bench while the RTL was written.
        nor the alignment of a stream's end address.
      - moderate
      - The specification gives both layouts (sections Tokens and Spill and
-       group table). The end-address alignment is not yet stated.
+       group table), and the group table gives the stream end address as
+       16-byte aligned (section Spill and group table).
      - Bench checks of the spill records and group table
    * - 51
      - The window reads counted in the throughput derivation leave out the
@@ -504,7 +534,8 @@ the front-end unit bench while the RTL was written.
      - serious
      - The sweep judges age from the position after that parse position.
      - Front-end unit bench: 9 of 153 runs failed before the fix (cases
-       small, sweep, second_image, huge), 153 of 153 pass after it
+       small, sweep, second_image, huge), 153 of 153 pass after it at
+       eaab030 (run record 18)
 
 Review of the third rate attempt, kept nets and scan ports
 ----------------------------------------------------------
@@ -518,7 +549,8 @@ and row 55 the 44 scan ports.
 
 The scan arithmetic holds. The routed netlist of the present layout has
 28,454 scan flops, of which 1,263 are on ``fab_clk``, so 27,191 are on
-``core_clk`` (run record 21 gives 27,182). Over 42 chains that is 648
+``core_clk``, as run record 21 gives (run record 20 counted 27,182 on the
+RTL of b51421a). Over 42 chains that is 648
 flops at most, and 632 at most on a ``fab_clk`` chain, against the limit of
 700.
 The second late change adds one ``core_clk`` flop and the first none, so
@@ -555,8 +587,9 @@ of room, 2,208 over the core chains.
      - None needed.
      - Front-end unit bench at 184a54b, 160 of 160 runs, which compares
        the token stream of every case (run record 18). No assertion checks
-       the finish at the head read, and the simulator's bench runs were
-       not made on this RTL.
+       the finish at the head read. The simulator's bench runs of a
+       clean-clone ``make ci`` at 08d0a10 on this RTL pass 11 runs, and
+       the workload run misses its rate as in Verilator (run record 21).
    * - 54
      - No failing case was found for the kept nets. The accept rule is
        applied at exactly two places, each walk's finished compare and the
@@ -576,9 +609,11 @@ of room, 2,208 over the core chains.
        reaches its clip lane.
      - none
      - None needed.
-     - Sign-off equivalence of both late changes (run record 21); the 189
-       kept names counted in the routed netlist of the present layout for
-       this review
+     - Sign-off equivalence of both late changes on the base of f720f6b
+       (run record 21); the 189 kept names counted in the routed netlist
+       of f720f6b for this review. Neither was repeated on 8a3d80f, where
+       the layout log of the first late change reads ``189 late-change
+       nets freed``
    * - 55
      - The integration notes give 1,831 signal ports with 44 ``scan_in``
        and 44 ``scan_out`` pins, which the interface's tables add up to
@@ -589,8 +624,71 @@ of room, 2,208 over the core chains.
        exist. A reader who checks the views against the notes therefore
        expects 40 scan ports.
      - minor
-     - None in this revision. The base views are built again on the
-       present layout and both tables restated, and until then the tables
-       are to be read as those of the 40-port block.
-     - ``make check-handoff REVISION=base`` on the present layout (not
-       run)
+     - The base views were built again on the present layout and both
+       tables restated with 1,831 ports.
+     - ``make check-handoff`` of every revision in ``make handoff-all`` at
+       8a3d80f: 1,831 ports in every view (run record 23, section Hand-off
+       views)
+
+Found by runs after the reviews
+-------------------------------
+
+These faults were found by runs, not by a review, and each was fixed or
+given a test after the run that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 56
+     - The coder's table-fetch strobes ``staged_sum`` and
+       ``staged_sum_high`` were assigned only outside reset. A strobe that
+       started at 1 staged a group of unwritten registers after reset, and
+       the pass read a record pair at a random address (gate-level run
+       from random start seed 2, run record 12).
+     - serious
+     - Both strobes are cleared in reset (4d59dd8).
+     - Sign-off gate-level simulation, 24 of 24 from every start (run
+       record 13). No RTL run fails without the fix (random starts 2 to 6
+       pass), and no bench of the project's own does, which is listed as a
+       weakness (Aalst-ENC verification, section Random-start runs)
+   * - 57
+     - The first layout with kept nets lost three ``accept_length`` bits of
+       lane 0, because the router's repair rebuilt cones through them, so
+       the netlist no longer had nets that the late changes name as their
+       points.
+     - serious
+     - The flow marks the 189 kept nets do-not-touch at the floorplan and
+       frees them only while flops are swapped, chains stitched and a
+       change moves their loads.
+     - All 189 names in the routed netlist since (run record 21, section
+       Kept nets at the late changes); sign-off equivalence of both late
+       changes on f720f6b (run record 21)
+   * - 58
+     - Mutant 101, a lane context 1 that never aborts, survives the
+       mutant draw. The walk of a search that the parse has passed runs on
+       and holds its context, which costs only cycles, so no bench run
+       fails.
+     - moderate
+     - The specification states that a passed search frees its context
+       in the next cycle (section Match lanes), and a checker bound into
+       every match lane requires it (2dac905).
+     - ``make check-lane-abort``: passes on four simulator runs of the RTL
+       of c7e156d (5,855 passed searches freed, none held) and fails on a
+       copy whose context 1 never aborts (5,155 cycles held), while the
+       bench passes there; both in ``make ci`` (Aalst-ENC verification,
+       section Mutants)
+   * - 59
+     - The static drop on VSS was 3.0934% against 3% at row ends beside a
+       macro halo at the south edge, fed over the rails from one M5 strap
+       8.8 um away (run records 22 and 23).
+     - serious
+     - M5 straps every 5.4 um over the logic, with M6 at 10.8 um
+       (8a3d80f).
+     - Sign-off ``ir`` group (``signoff run --only power,ir``): 2.22% on
+       VSS and 2.64% on VDD at 155.3 mW (run record 23)
