@@ -611,17 +611,22 @@ the rate is set by latency: the 64-residual lookahead holds at most 32
 searches ahead of the commit, and 2,636 of the 4,074 dispatched searches
 are cancelled by copies after they used walks and window ports.
 
-The RTL of the selection by key measures 1.353 residuals a cycle on the
+The RTL of the selection by key measured 1.353 residuals a cycle on the
 workload and 0.799 on the worst case (testbench runs ``workload`` and
-``worst`` in Verilator, run record Selection key), so the sustained goal
-is missed. As with the even-only design, whose RTL gave 1.512 against the
+``worst`` in Verilator at ef25735, run record 18), so the sustained goal
+was missed. As with the even-only design, whose RTL gave 1.512 against the
 estimate's 1.71, the RTL reaches about 0.88 of the estimate. Most of the
 loss is the wait of a step for the search at i + 1 while that search is
 still walking, 1,827 cycles of the 6,047 that the front-end unit bench
 counts on the workload. With the searches that end at their head read, the
 spread of walks over the lanes and three compare words in flight, the
 front-end unit bench measures 1.443 on the workload and 0.813 on the worst
-case, still short of the goal.
+case (run record 18), still short of the goal. On the present RTL the
+top-level testbench measures 1.4385 residuals a cycle on the workload and
+0.8129 on the worst case, the same in the simulator at 64ffc6a as in
+Verilator (run record 21). The coder's figure in the same workload run is
+0.9981 tokens a cycle (2,639 tokens in 2,644 cycles with every slot
+busy).
 
 Structure
 ---------
@@ -1438,8 +1443,10 @@ cycles) and its fall back again.
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters on the north edge at x = 242 um and drives 25,079
-register clock pins, 573 clock gates and 26 SRAM clock pins. The flow's
+``core_clk`` enters on the north edge at x = 242 um. On the layout of
+commit 99cd667 (run record 15) it drove 25,079 register clock pins, 573
+clock gates and 26 SRAM clock pins, and the present RTL has 27,191
+``core_clk`` registers (run record 21). The flow's
 clock tree step builds the tree from BUFx12, BUFx16f and BUFx24 cells
 only, with clock wires estimated on M5. A BUFx4 or BUFx8 on a long upper
 branch takes 70 to 85 ps at SS, against about 60 ps for a BUFx16f, and
@@ -1463,12 +1470,13 @@ gate's root            BUFx24               4            31
 gate's leaf cluster    BUFx12               11           31
 =====================  ===================  ===========  ==========
 
-The path adds up to about 360 ps. A register on the free tree reaches its
-leaf 7 to 9 stages from the port, since the tree builder pads free
-branches to the depth of the gated ones. The tree has 2,201 buffers, of
-which 1,789 drive the leaf clusters. The gates sit beside their registers,
-so each gate's clock pin is a sink of a free leaf and its own tree stays
-within its unit.
+The path adds up to about 360 ps. The stages and delays are those of
+99cd667 and are not recorded for later layouts. A register on the free
+tree reaches its leaf 7 to 9 stages from the port, since the tree builder
+pads free branches to the depth of the gated ones. At 99cd667 the tree had
+2,201 buffers (run record 15), of which 1,789 drove the leaf clusters. The
+gates sit beside their registers, so each gate's clock pin is a sink of a
+free leaf and its own tree stays within its unit.
 
 The tree builder would put the SRAM clock pins on a macro tree of their
 own, clocked well ahead of their registers, so the flow takes them off
@@ -1489,10 +1497,12 @@ cells in front of the clock pin of each gate whose enable misses setup, one
 a round. It stops while the gate's registers are still within 40 ps of the
 mean register arrival and the paths from them keep 20 ps of setup slack. On
 the layout of commit b51421a, 44 gates (the selector's entry start gates
-among them) have 73 such buffers.
+among them) had 73 such buffers (run record 20). The count is not recorded
+for later layouts.
 
-``fab_clk`` enters beside ``core_clk`` and drives 1,263 registers through
-59 buffers in 5 levels.
+``fab_clk`` enters beside ``core_clk`` and drives 1,263 registers. At
+99cd667 it did so through 59 buffers in 5 levels (commit fd02bcd, which
+wrote this section from that layout).
 
 The tree must meet these limits, which ``make check-clock-tree`` checks on
 the arrivals of ``make clock-report``:
@@ -1506,7 +1516,9 @@ the arrivals of ``make clock-report``:
   inputs need and an earlier one shortens its read path
 
 The arrivals at SS with placement estimates (``make clock-report`` at
-commit 99cd667) are:
+commit 99cd667, run record 15) were as below. The clock tree check passed
+again in the release run of 915cfb1 (run record 22), which recorded no
+arrivals, so these figures were not taken again.
 
 ==========  =========  =========  ==========  ====================
 Clock       Registers  Mean (ps)  Skew (ps)   SRAM pins from mean
@@ -1719,7 +1731,8 @@ rows beside a macro's halo ended up to 8.8 um from the nearest M5 strap and
 were fed from one side only: a clock buffer at such a row end under the south
 macro row dropped 21.7 mV on VSS (3.09%), against 17.2 mV elsewhere. M5 over
 the logic therefore runs every 5.4 um, which leaves no row end more than
-5.4 um from a strap; the drop is then 2.22% on VSS and 2.64% on VDD (runs/23).
+5.4 um from a strap; the drop is then 2.22% on VSS and 2.64% on VDD (run
+record 23).
 M6 over the logic stays at 10.8 um.
 
 M7 straps run every 16 um over the logic, and each macro gets its own M7
