@@ -605,10 +605,10 @@ Input                              Result
 =================================  ================================================
 ``final.v`` and its chain list     all 44 chains (632 and 631 on ``fab_clk``,
                                    41 of 648 and one of 623 on ``core_clk``)
-                                   pass on the layout of f720f6b, in the own
-                                   checks of the release run of 915cfb1 (run
-                                   record 22); not run on the layout of
-                                   8a3d80f
+                                   pass in the own checks of the release run
+                                   of 915cfb1 (run record 22), whose layout
+                                   has the figures of f720f6b; not run on
+                                   the layout of 8a3d80f
 ``bad_shift_chains.txt``           chains 1, 2 and 3 fail: chain 1 shifts on
                                    ``fab_clk`` and the list gives ``core_clk``,
                                    chains 2 and 3 shift like 648 flops and the
