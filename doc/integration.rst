@@ -402,7 +402,7 @@ mode's crossing lines alone for a top that collects the exceptions by
 themselves. In the functional mode the exceptions name the two clocks.
 ``make check-crossing-forms`` showed that they time the same paths between
 the clocks as the register lists that the shift mode keeps on the base
-layout of f720f6b (run record 22), where it also passed in the own checks
+layout of f720f6b (run record 22), and it passed again in the own checks
 of the release run of 915cfb1. It was not run on the layouts of 8a3d80f or
 of the late changes.
 
