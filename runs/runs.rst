@@ -378,3 +378,14 @@ that the report counts at their Liberty area (14,906 um2); the row of
      - n/a
      - not run
      - 23
+   * - 64ffc6a (third release run, clean clone)
+     - routed
+     - 3
+     - 146,779 / 192,400
+     - 21,142 (synthesis)
+     - +5.4 / 0
+     - +13.4
+     - +8.7 (FF)
+     - not read
+     - 34 M4.S.2 (default windows)
+     - 24
