@@ -79,12 +79,32 @@ project's scripts and unchanged options:
 These are slow-corner arrivals with placement estimates, as the check is
 specified.
 
+Later groups
+------------
+
+The functional SS audit ran from 00:16 to 02:16 (120 minutes, against 91
+in the first release run, with the same crossings). The drop then ran and
+passed at 16,671 s::
+
+    PASS  ir           2 of 2 items passed, 16671 s
+            note: static, with ideal supplies: VDD at the 24 points of power.sources; VSS at the 24 points of power.sources
+
+Its maps (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``) give 18.5 mV
+(2.64%) on VDD at (206.28, 78.03) um and 15.5 mV (2.22%) on VSS at a pin of
+``u_front_end.u_window_mem4``, the figures of run record 23. The shift SS
+audit started at 02:22.
+
 Not yet ended
 -------------
 
-At the time of this record the audits of both modes, the routing check,
-the drop, the macro views and the level's own checks (scan shift, four-state
-reset, crossing forms and the bad-input runs) had not ended, so the base
-level has no verdict yet, and the late changes' levels have not started.
-The level's stamp is written only when the command and its own checks end,
-so a level stopped before that is run again in full.
+When this record was written, the shift audit, the rest of the routing
+tiles, the macro views and the level's own checks (scan shift, four-state
+reset, crossing forms, clock tree and the bad-input runs) had not ended. So
+the base level has no verdict yet, and the late changes' levels have not
+started. The level's stamp is written only when the command and its own
+checks end, so a level that is stopped before then is run again in full.
+
+At this rate a level takes about seven hours: 2 h 32 min until the
+corners, then 5 h of jobs one at a time, of which the two audits take
+about 4 h. That is longer than the first release run's 3 h 33 min, in which
+the command ran the two audits side by side.
