@@ -119,7 +119,7 @@ set_false_path -to [get_ports scan_out*]
 if {[info exists ::env(SDC_TEST_PINS_FREE)] || [info exists ::env(SDC_REGISTER_CROSSINGS)]} {
     # With the test pins free, scan_en is timed from both clocks, and only the register lists keep its checks.
     # Synthesis reads them too: under the clock pairs it gates 1,963 enables in place of 573, and the first
-    # late change then misses setup by 11.4 ps on a launch behind a new gate (runs/22).
+    # late change then misses setup by 11.4 ps on a launch behind a new gate (run record 22).
     source [file join [file dirname [info script]] crossings_registers.sdc]
 }
 # crossings between the clocks, by clock pair in sign-off

@@ -37,7 +37,7 @@ set strap_width 0.544
 set core_strap_pitch 10.8
 # M5 straps every 5.4 um over the logic, since at 10.8 um a row end beside a macro's halo lay up to 8.8 um from the
 # nearest M5 strap, fed from one side only, and dropped 21.7 mV on VSS (3.09%) against 17.2 elsewhere; at 5.4 um
-# the worst drop is 2.22% on VSS and 2.64% on VDD (runs/23).
+# the worst drop is 2.22% on VSS and 2.64% on VDD (run record 23).
 set core_m5_pitch 5.4
 # Macro straps every 5.4 um, since at 10.8 um each macro dropped about 10 mV more than the cells beside it.
 set macro_strap_pitch 5.4
