@@ -18,7 +18,7 @@ set name $::env(ECO_NAME)
 # note where every cell stands before the change
 set start_places [dict create]
 foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} continue
+    if {[[$inst getMaster] getName] in $fill_cells} continue
     dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 puts "[dict size $start_places] cells before the change"
@@ -519,7 +519,7 @@ set file [open $reports/eco_cells.tsv w]
 puts $file "cell\tmaster\tchange"
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match FILLER* $master_name]} continue
+    if {$master_name in $fill_cells} continue
     set inst_name [$inst getName]
     dict set present $inst_name 1
     if {![dict exists $start_places $inst_name]} {

@@ -117,6 +117,15 @@ set routed_hold_margin 3
 set routed_setup_margin 5
 
 # fill and final
-# Fill with plain filler cells only, because decap cells placed after routing can break spacing to the wires.
-# Each threshold flavour needs fillers of its own implant.
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Fill with decap cells where a gap takes one and with plain filler cells in the rest, largest first.
+# Plain fillers alone took 754,161 cells, which made the routed database 395 MB and slowed every later
+# step that reads it; with decaps the fill takes 229,025 cells and the database 298 MB (run record 25).
+# Decap cells placed after routing can break spacing to the wires, so the final step and each late change
+# run the router's checker after the fill, and the sign-off decks read the filled layout.
+# Each threshold flavour needs fill of its own implant.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${fill}_ASAP7_75t_$flavour
+    }
+}
