@@ -8,14 +8,22 @@ interface. This note describes the views that you place, route and time the
 block with, for each revision of the block.
 
 Unless a figure names another run, every figure below comes from
-``make handoff-all`` at commit 8a3d80f (run record 23, section Hand-off
-views), on the routed databases of the base with M5 straps every 5.4 um
-over the logic and of both late changes made on it, at four threads; the
-release run's clean clone of the same commit, at eight threads, gave the
-same base layout (192,400 cells, the same routed report). The views of the earlier base
-(commits 2395338 and 915cfb1, run records 21 and 22) differ from these in
-the clock latencies, the reference registers and the port-slack tables
-below.
+``make handoff-all`` at commit f98c7da (run record 25), on the routed
+databases of the base and of both late changes made on it, at four threads.
+
+The layout of f98c7da differs from that of 8a3d80f (run record 23) only in
+the fill. Every gap that takes a decap cell now holds one, so the fill is
+229,025 cells (117,539 decaps and 111,486 fillers) instead of 754,161 plain
+fillers, while the 192,400 cells outside the fill and the routed wires are
+those of 8a3d80f. The GDS, the SPEF, the timing models, the clock arrivals
+in the constraints and the port-slack margins have therefore moved a
+little. The pins did not move, and the LEF and the netlist of each revision
+are equal byte for byte to those of 8a3d80f. The constraints files have the
+same lines as those of 8a3d80f, and only their port delays and the
+reference registers and arrivals in their comments differ. The views of the
+earlier base (commits 2395338 and 915cfb1, run records 21 and 22) differ
+from these in the clock latencies, the reference registers and the
+port-slack tables below.
 
 Revisions
 ---------
@@ -23,11 +31,11 @@ Revisions
 The block has three revisions. Each late change is made on the routed
 database of the one before it and may add or move at most 300 cells and
 touch no macro and no clock-tree cell (Aalst-ENC verification, section
-Late changes). On the databases of 8a3d80f the flow's late-change reports
+Late changes). On the databases of f98c7da the flow's late-change reports
 give 52 cells added and 20 moved for eco1 and 74 added and none moved for
-eco2 (run record 23). The late-change cell check passed on the base of
-f720f6b and was not run on 8a3d80f. The outline, the pins, the macros and
-the supply grid are the same in all three.
+eco2 (run record 25), as on 8a3d80f. The late-change cell check passed on
+the base of f720f6b and was not run on 8a3d80f or f98c7da. The outline,
+the pins, the macros and the supply grid are the same in all three.
 
 ==========  ===================================================  ==================  ======================
 Revision    Function                                             Database            Views
@@ -56,7 +64,7 @@ The two changes are these.
 The netlist, the SPEF, the timing models and the numbers in the constraints
 differ from one revision to the next, so you must use the views of the
 revision that you integrate. The views of all three revisions were built
-and checked in the hand-off run of run record 23. Figures below are of
+and checked in the hand-off run of run record 25. Figures below are of
 the base unless they name a revision.
 
 Building the views
@@ -72,9 +80,10 @@ when the content of one of its inputs changes. The target then runs the
 hand-off check and the comparison of the constraints that are described
 under Checks. At commit 1433c08 a second ``make handoff`` redid no view and
 took 13.5 s with both checks, and a whole first run took 2 min 23 s on 4
-threads. These times were not measured again on the present views. The
-hand-off run of 8a3d80f took 24 min 32 s, since it also laid out the base
-and both late changes again (run record 23).
+threads. At f98c7da the three layouts were already built, and
+``make handoff-all`` wrote every view of all three revisions and ran both
+checks in 9 min 12 s on 4 threads. The time of a second run was not
+measured again.
 
 .. list-table::
    :header-rows: 1
@@ -85,25 +94,27 @@ and both late changes again (run record 23).
      - Corner
      - Size
    * - ``aalst_enc.gds``
-     - layout of the routed block, merged with the kit's cell layouts
+     - layout of the routed block with its decap and filler cells, merged
+       with the kit's cell layouts
      - none
-     - 337.2 MB
+     - 300.2 MB
    * - ``aalst_enc.lef``
      - abstract with pins, supply straps and blockages
      - none
      - 298.0 kB
    * - ``aalst_enc.v``
-     - flat netlist without filler cells (tap cells are kept)
+     - flat netlist without the fill, so without decap or filler cells
+       (tap cells are kept)
      - none
      - 24.9 MB
    * - ``aalst_enc_slow.spef``, ``_typical``, ``_fast``
      - parasitics of every routed net, one extraction a corner
      - one each
-     - 343.1 MB each
+     - 342.3 MB each
    * - ``aalst_enc_slow.lib``, ``_typical``, ``_fast``
      - timing model, library ``aalst_enc_CORNER``
      - one each
-     - 4.8 MB each
+     - 4.8 to 4.9 MB
    * - ``sdc/func_CORNER.sdc``
      - functional constraints with the crossings, standalone
      - one each
@@ -198,10 +209,13 @@ Row y      Bump x (um), VDD / VSS
 The sign-off configuration's ``[power]`` table lists these bumps. It is
 generated from the routed DEF by ``scripts/bump_map.py``, and it must be
 generated again when the die or the grid changes. With this map, the run
-``--only power,ir`` on the layout with M5 straps every 5.4 um over the cells
-(run record 23) read a static drop of 2.64% on VDD and 2.22% on VSS at 155.3 mW.
-Your package or top-level grid must feed the block at least this densely,
-because a sparser feed raises the drop above those figures.
+``--only power,ir`` on the layout of 8a3d80f, with M5 straps every 5.4 um
+over the cells (run record 23), read a static drop of 2.64% on VDD and
+2.22% on VSS at 155.3 mW. The drop was not analysed again on f98c7da,
+whose layout differs from that one only in the fill and has the same grid
+and routed wires. Your package or top-level grid must feed the block at
+least this densely, because a sparser feed raises the drop above those
+figures.
 
 Macros in the GDS
 -----------------
@@ -221,13 +235,15 @@ Cell                    Placed    Size (um)       Shapes in the abstract
 ======================  ========  ==============  ===========================
 
 The shape counts are from the log of the GDS merge (``make gds``) of the
-base of 8a3d80f in the hand-off run, and equal those of ba13101.
+base of f98c7da, which the flow ran before the hand-off run, and equal
+those of 8a3d80f and ba13101.
 
 Netlist and parasitics
 ----------------------
 
 The netlist holds the standard cells, the tap cells and the 24 SRAM macros.
-Each SPEF is extracted from the routed database in a run of its own,
+It leaves out the whole fill, so the decap cells are found only in the
+GDS. Each SPEF is extracted from the routed database in a run of its own,
 with the ASAP7 platform's extraction rules, as the flow's final step
 extracts. Those rules hold one process model, so the three files carry the
 same values (they are equal byte for byte in this run). They are kept per
@@ -260,12 +276,12 @@ in the views folder).
 Corner     Clock   Arcs (ps)        Derated (ps)     Skew (ps)   Min. period
                                                                  (ps)
 =========  ======  ===============  ===============  ==========  ===========
-slow       core    317.6 to 405.8   301.7 to 426.1   124.4       994.6
-slow       fabric  177.5 to 197.5   168.6 to 207.4   38.7        638.5
-typical    core    244.6 to 307.5   232.3 to 322.9   90.6        801.4
-typical    fabric  138.0 to 154.6   131.1 to 162.3   31.2        446.1
-fast       core    200.7 to 256.2   190.7 to 269.0   78.3        755.7
-fast       fabric  116.0 to 130.4   110.2 to 136.9   26.7        340.7
+slow       core    317.6 to 405.9   301.7 to 426.1   124.4       994.9
+slow       fabric  177.5 to 197.5   168.6 to 207.4   38.7        639.2
+typical    core    244.6 to 307.5   232.3 to 322.9   90.6        803.3
+typical    fabric  138.0 to 154.6   131.1 to 162.3   31.2        446.5
+fast       core    200.7 to 256.2   190.7 to 269.0   78.3        760.9
+fast       fabric  116.0 to 130.4   110.2 to 136.9   26.7        341.4
 =========  ======  ===============  ===============  ==========  ===========
 
 You must balance your clock tree to these latencies. At the slow corner
@@ -276,12 +292,14 @@ the coder (``u_ans_coder.ring_addr[242]``), and the latest at a selector
 register (typical) or at an SRAM clock pin (``u_front_end.u_head_mem1``,
 fast). So the core skew above is wider than the skew among registers. At
 the slow corner the minimum period of ``core_clk`` is the 1,000 ps period
-less 5.4 ps, the slack of the flow's routed report. The models are written
+less 5.1 ps, the slack of the flow's routed report. The models are written
 by the layout tool from the routed database, with the timer that writes
-the flow's report, so they follow its 5.4 ps. The sign-off command
-extracts and times the same layout with its own tools and read +17.8 ps in
-the second release run (run record 23), so the model's minimum period is
-the more pessimistic of the two. No run record traces the gap between
+the flow's report, so they follow its 5.1 ps. The sign-off command
+extracts and times the layout with its own tools. It read +17.8 ps on the
+layout of 8a3d80f in the second release run (run record 23) and has not
+been run on f98c7da, whose layout differs from that one only in the fill
+and has the same routed wires. The model's minimum period is the more
+pessimistic of the two figures, and no run record traces the gap between
 them.
 The model's minimum period of ``fab_clk`` lies well below its 2,000 ps
 period. Which path sets it, and which path sets either clock's figure at
@@ -340,7 +358,7 @@ output, ``-min``           budget less the late arrival
 
 A delay that the signed-off file gives without ``-max`` or ``-min`` becomes
 one line of each. For example, the AXI inputs' 500 ps budget becomes
-``-max 918.619`` at the slow corner. The file keeps the reference register
+``-max 918.647`` at the slow corner. The file keeps the reference register
 and both arrivals in a comment, and adds ``set_propagated_clock
 [all_clocks]``, because the delays hold only with the block's propagated
 tree. The test-pin branches are resolved as sign-off reads them, and the
@@ -349,12 +367,12 @@ crossings are written into each mode file.
 =========  ==========================================================  ============  ===========
 Corner     Reference register                                          Early (ps)    Late (ps)
 =========  ==========================================================  ============  ===========
-slow       ``u_front_end.u_bank_xbar.window_return[8][0]``             359.758       418.619
-slow       ``u_ring_pipe.stage_west[387]``                             214.049       248.471
-typical    ``u_front_end.u_ingress.gen_ring[6].word_data[16]``         270.720       314.581
-typical    ``u_ring_pipe.stage_east[361]``                             160.816       186.227
-fast       ``u_front_end.u_selector.entry_count[6][1]``                219.988       256.431
-fast       ``u_ring_pipe.stage_west[372]``                             131.211       150.800
+slow       ``u_front_end.u_bank_xbar.window_return[8][0]``             359.783       418.647
+slow       ``u_ring_pipe.stage_west[387]``                             214.069       248.494
+typical    ``u_front_end.u_selector.entry_distance[21][5]``            270.262       315.077
+typical    ``u_ring_pipe.stage_east[361]``                             160.830       186.243
+fast       ``u_front_end.gen_lane[0].u_match_lane.symbols[2][127]``    220.060       256.389
+fast       ``u_ring_pipe.stage_west[372]``                             131.224       150.813
 =========  ==========================================================  ============  ===========
 
 The first row of each corner is ``core_clk`` and the second ``fab_clk``.
@@ -374,22 +392,23 @@ Mode, corner    Ports    Setup equal   Setup tighter   Hold equal   Hold tighter
 ==============  =======  ============  ==============  ===========  ==============
 func, slow      1,831    884           33.46           841          33.46
 func, typical   1,831    883           26.11           841          26.11
-func, fast      1,831    884           21.05           841          21.05
+func, fast      1,831    884           18.69           841          18.69
 shift, slow     1,831    886           40.02           886          40.02
-shift, typical  1,831    886           26.11           886          26.11
-shift, fast     1,831    886           21.05           886          21.05
+shift, typical  1,831    886           32.80           886          32.80
+shift, fast     1,831    886           18.69           886          18.69
 ==============  =======  ============  ==============  ===========  ==============
 
 No port read more optimistic than sign-off in any mode or corner. Only
-output ports, and the ``fab_clk`` port that their paths start from, read
-tighter. Both sets of constraints were timed in the layout tool, which also
-picked the reference registers above. The sign-off command picks its own in
-OpenROAD and may choose another register near the mean, so its figures can
-differ from these by the gap between the two registers' arrivals. The
-sign-off command has not been run on the hand-off files. The
-numbers count from the block's clock ports. At a top the clocks reach those
-ports through your own tree, so you must add its latency to the clocks, or
-time the block through the top's clock ports.
+output ports read tighter, and in the functional mode the clock ports that
+their paths start from (``fab_clk`` at every corner, and ``core_clk`` at
+the typical corner by 0.57 ps in setup). Both sets of constraints were
+timed in the layout tool, which also picked the reference registers above.
+The sign-off command picks its own in OpenROAD and may choose another
+register near the mean, so its figures can differ from these by the gap
+between the two registers' arrivals. The sign-off command has not been run
+on the hand-off files. The numbers count from the block's clock ports. At a
+top the clocks reach those ports through your own tree, so you must add its
+latency to the clocks, or time the block through the top's clock ports.
 
 Crossings and exceptions
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,8 +422,8 @@ themselves. In the functional mode the exceptions name the two clocks.
 ``make check-crossing-forms`` showed that they time the same paths between
 the clocks as the register lists that the shift mode keeps on the base
 layout of f720f6b (run record 22), and it passed again in the own checks
-of the release run of 915cfb1. It was not run on the layouts of 8a3d80f or
-of the late changes.
+of the release run of 915cfb1. It was not run on the layouts of 8a3d80f,
+of f98c7da or of the late changes.
 
 ======  =============================================  ==========================================
 Mode    Exception                                      Reason
@@ -462,7 +481,8 @@ must. ``make compare-handoff-sdc-fails`` runs the comparison on a port
 whose hand-off setup slack is 7.37 ps better than sign-off's and a port
 that only the hand-off file constrains, and passes only if the comparison
 fails there, which it did when these notes were first written (commit
-3dcb624). Neither was run again in the hand-off run of 8a3d80f.
+3dcb624). Neither was run again in the hand-off runs of 8a3d80f and
+f98c7da.
 
 The base views of this run gave these results.
 
@@ -486,4 +506,4 @@ The checks do not judge timing beyond the comparison of the constraints.
 The models were not compared with flat timing of the block, and no top has
 been timed or routed with these views. The eco1 and eco2 views passed the
 same check in the same run, and the comparison of their constraints found
-no port read more optimistic than sign-off (run record 23).
+no port read more optimistic than sign-off (run record 25).
