@@ -389,3 +389,14 @@ that the report counts at their Liberty area (14,906 um2); the row of
      - not read
      - 34 M4.S.2 (default windows)
      - 24
+   * - f98c7da (decap fill, fifth release run)
+     - routed
+     - 3
+     - 146,779 / 192,400
+     - 21,142 (synthesis)
+     - +5.1 / 0
+     - +13.1
+     - +8.7 (FF)
+     - not read
+     - level running
+     - 25
