@@ -97,4 +97,109 @@ Fifth release run
 
 A clean clone of f98c7da started ``make signoff`` at 04:32:38. The rebuild
 ended at 04:48:06 with the same DEF and netlists as the flow run above, and
-the sign-off command built its database at 279,291,771 bytes.
+the sign-off command built its database at 279,291,771 bytes. From then on
+it ran up to three jobs on the database side by side, and the four cores
+that the run gives it were the limit.
+
+The base level ended at 08:07:59 after 11,993 s (3 h 20 min), against
+about seven hours at the layout with plain fill (run record 24) and 3 h 33
+min in the first release run. The command's verdict::
+
+    SIGNOFF OPEN aalst_enc (not signed off): 22 passed; open: bench, coverage,
+    mutants, gatesim, drc, goals; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+Every open item stands in ``signoff/pending``. The groups ended at these
+times into the level:
+
+=============  ==========  =========  ====================================
+Group          Items       Time (s)   Result
+=============  ==========  =========  ====================================
+lock           2 of 2      0          pass
+size           2 of 2      56         pass
+placement      4 of 4      106        pass
+structure      7 of 7      109        pass
+design         14 of 14    172        pass
+grid           7 of 7      379        pass
+crossings      10 of 10    721        pass
+coverage       1 of 2      1,213      listed (workload rate)
+bench          15 of 16    1,518      listed (workload rate)
+equiv          6 of 6      1,593      pass
+rtl            6 of 6      1,759      pass
+lvs            7 of 7      1,912      pass
+power          4 of 4      2,583      pass, 155.3 mW
+electrical     13 of 13    3,078      pass
+parasitics     3 of 3      3,084      pass
+slack          36 of 36    3,090      pass
+corners        11 of 11    3,091      pass
+mutants        0 of 1      3,255      listed (workload rate)
+macros         15 of 15    3,408      pass
+ir             2 of 2      3,889      pass
+gatesim        22 of 24    5,736      listed (workload rate)
+drc            3 of 4      7,241      listed (34 M4.S.2)
+routing        5 of 5      10,791     pass
+sdc, clocks,   all         11,764     pass
+constrained,
+exceptions
+goals          3 of 6      11,764     listed (no workload figures)
+=============  ==========  =========  ====================================
+
+The six corner runs took 10 to 14 minutes each, two or three at a time,
+and all had ended 51 minutes in. The functional SS audit ran from 05:46 to
+07:35 (109 minutes) and the shift SS audit beside it from 05:51 to 08:04
+(133 minutes), so the audits are now most of the level. The routing check
+waited for them.
+
+Figures of the level:
+
+=============================  ====================================
+Figure                         Value
+=============================  ====================================
+setup slack, func SS           +17.8 ps (shift SS +636.9 ps)
+hold slack, FF                 +8.6 ps (func and shift)
+core_clk mean arrival, SS      390.1 ps, skew 63.9 ps
+static drop                    VDD 2.64% (18.5 mV at 206.39, 78.03 um),
+                               VSS 2.22% (15.5 mV at a pin of
+                               ``u_front_end.u_window_mem4``)
+power, workload at TT          155.3 mW, 9.0 mW of it in the clocks
+DRC                            34 M4.S.2 markers at the SRAM pins,
+                               as in run record 24; 134,508 markers
+                               in rules that stock blocks break too,
+                               the same count as with plain fill
+cell area, routed              26,826 um2
+=============================  ====================================
+
+The decaps added no DRC marker in any rule, judged or not, in the default
+windows. The drop, the slack and the DRC markers are those of the plain
+fill within 0.1 ps and 0.1 mV.
+
+The level's own checks then ran in about four minutes:
+
+=====================  ============================================
+Check                  Result
+=====================  ============================================
+clock tree             pass: core_clk 27,191 registers at a mean of
+                       409.9 ps, 26 macro pins within 45.8 ps
+scan shift             pass: 44 chains, at most 648 flops
+four-state reset       pass
+cells                  listed miss: starting utilization 49.4%
+                       against 46%; SLVT 11.6% synthesized and
+                       17.4% routed
+routed floorplan       pass: 57.3% placed, 28,454 scan flops traced
+crossing forms         pass: both forms time the same paths
+bad inputs             each check failed on its bad input
+=====================  ============================================
+
+The base level's stamp was written, so a later ``make signoff`` from a
+checkout with the same inputs goes straight to the first late change.
+The eco1 level started at 08:07:59 and was stopped before its end, since
+one level does not fit the time that was left, so it has no verdict and no
+stamp. The groups that had ended by then all passed, among them the frozen
+design against the base's routed database and the equivalence of the
+patched RTL with the revision's netlist::
+
+    PASS  lock 1/1, size 2/2, structure 7/7, grid 7/7, placement 4/4,
+          design 14/14, crossings 10/10, frozen 6/6 (584 s), equiv 6/6 (761 s)
+
+``runs/signoff.csv`` holds the base level's figures, written by the
+command's ``--record``.

@@ -398,5 +398,5 @@ that the report counts at their Liberty area (14,906 um2); the row of
      - +13.1
      - +8.7 (FF)
      - not read
-     - level running
+     - 34 M4.S.2 (default windows)
      - 25
