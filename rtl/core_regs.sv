@@ -269,7 +269,9 @@ module core_regs (
         end
     end
 
-    // hold the parse done event until the histogram has drained
+    // hold the parse done event until the histogram has drained and the head
+    // clear has ended, so that BUSY falls with PARSE_DONE; a pass of no group
+    // ends before the clear that its start began
     logic parse_done_pending;
     logic parse_done_event;
 
@@ -278,12 +280,12 @@ module core_regs (
             parse_done_pending <= 1'b0;
         end else if (parse_done) begin
             parse_done_pending <= 1'b1;
-        end else if (!hist_busy) begin
+        end else if (!hist_busy && !parse_busy) begin
             parse_done_pending <= 1'b0;
         end
     end
 
-    assign parse_done_event = parse_done_pending && !hist_busy;
+    assign parse_done_event = parse_done_pending && !hist_busy && !parse_busy;
 
     // update status, set events taking priority over clears
     always_ff @(posedge core_clk) begin

@@ -231,6 +231,14 @@ module ingress (
     assign resolve_previous = skid_pop && previous_open && (beat_count != 3'd0 || beat_last);
     assign resolve_own      = window_write_valid && beat_last;
 
+    // A tlast beat without residuals writes no word, so it marks the group's last
+    // written word as the group's end instead. That word is the one before
+    // write_word, and it is marked in the cycle after the beat, before the first
+    // word of the next group is written.
+    logic end_previous;
+
+    assign end_previous = skid_pop && previous_open && beat_last && (beat_count == 3'd0);
+
     always_ff @(posedge core_clk) begin
         if (reset || parse_start)
             previous_open <= 1'b0;
@@ -262,6 +270,7 @@ module ingress (
 
     for (genvar w = 0; w < 16; w++) begin : gen_ring
         logic        ring_clk;
+        logic        last_clk;
         logic [63:0] word_data;
         logic [2:0]  word_count;
         logic        word_last;
@@ -282,11 +291,22 @@ module ingress (
         always_ff @(posedge ring_clk) begin
             word_data   <= beat_data;
             word_count  <= beat_count;
-            word_last   <= beat_last;
             word_offset <= (group_residuals >= 32'd8129) ? 13'd8129 : group_residuals[12:0];
         end
 
         assign own_slot = write_word[3:0] == 4'(w);
+
+        // the end mark is written with the word, or later by an empty tlast beat
+        clock_gate u_last_gate (
+            .clk      (core_clk),
+            .enable   ((window_write_valid && own_slot) || (end_previous && write_word[3:0] == 4'(w + 1))),
+            .scan_en  (scan_en),
+            .gated_clk(last_clk)
+        );
+
+        always_ff @(posedge last_clk) begin
+            word_last <= own_slot ? beat_last : 1'b1;
+        end
 
         clock_gate u_pair_gate (
             .clk      (core_clk),
