@@ -175,6 +175,10 @@ module coder_tb;
 
     always @(posedge core_clk) cycle <= cycle + 1;
 
+    // note the last table image write of the pass
+    longint last_image_write;
+    always @(posedge core_clk) if (image_enable != '0 && image_write) last_image_write <= cycle;
+
     // ------------------------------------------------------------------
     // AXI memory model with latency, back-pressure and error responses
 
@@ -631,6 +635,7 @@ module coder_tb;
         end
         $display("pass %0d: %0d cycles, %0d tokens, %0d cycles with eight slots busy, %0d tokens in them, %0d stalls",
                  pass, cycle - start_cycle, tokens_coded, full_cycles, full_tokens, stall_cycles);
+        $display("pass %0d: table load ended %0d cycles after the start", pass, last_image_write - start_cycle);
         if (tokens_coded != token_total) fail($sformatf("coded %0d tokens, expected %0d", tokens_coded, token_total));
         if (full_cycles > 0)
             $display("FIGURE coder_tokens_per_cycle %0.3f", real'(full_tokens) / real'(full_cycles));
