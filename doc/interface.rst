@@ -147,7 +147,8 @@ Every other address below 0x2000 is unmapped. Address bits [31:13] and
 [1:0] are ignored.
 
 ``irq`` is 1 while any STATUS bit in [4:1] is 1 together with its enable,
-a few fabric cycles after the bit changes.
+within one core cycle and four fabric cycles after the bit or its enable
+changes.
 
 Register behaviour:
 
@@ -156,12 +157,13 @@ Register behaviour:
   cycle after ``PARSE_DONE`` or ``CODE_DONE`` is set.
 * ``PARSE_DONE`` is set when the last group-table write of the first pass
   has its response and the histogram has written its last update.
-  ``CODE_DONE`` is set when the last write of the second pass has its
-  response. An event that arrives in the cycle of a write-one-to-clear sets
-  its bit.
+  ``CODE_DONE`` is set when the table load has ended and the last write of
+  the second pass has its response. An event that arrives in the cycle of a
+  write-one-to-clear sets its bit.
 * ``PASS_CYCLES`` is cleared by an accepted start command and counts every
   cycle after it up to and including the cycle in which the pass ends (the
-  last response of the first pass, or of the second). It does not include
+  last response of the first pass, or for the second pass the later of its
+  last response and the end of the table load). It does not include
   the histogram's drain before ``PARSE_DONE``. For a second pass it
   includes the table load, which ``CODE_FULL_CYCLES`` leaves out.
 * ``CODE_FULL_CYCLES`` and ``CODE_FULL_TOKENS`` are cleared by an accepted
@@ -269,10 +271,20 @@ Read latency (cycles)  Write latency        Tokens a cycle
 
 The write bound depends on the stream bits a token, and the random case,
 with up to 14 raw bits a token and 0.6 stream words a token, is the
-tighter one. The table load reads 64 beats ahead, so it runs at the rate of
-the read channel up to a read latency of about 60 cycles. The figures come
-from the coder unit testbench (``tests/unit/coder``, ``+latency`` and
-``+wlatency``, no stalls) at commit 872789c.
+tighter one. The figures come from the coder unit testbench
+(``tests/unit/coder``, ``+latency`` and ``+wlatency``, no stalls) at commit
+872789c.
+
+The table load keeps pace with the read channel, one image beat a cycle, up
+to a read latency of 40 cycles. The 16 read tags that carry the image
+bursts also carry the first groups' entry and record reads during the load,
+so a longer latency leaves the channel idle. From the start to the last
+image write, a pass of 16 groups took 2,098 cycles plus the latency up to
+40 cycles, and 2,174, 2,210, 2,273, 2,409 and 2,548 cycles at 44, 48, 52,
+56 and 60. A pass of one group took 2,059 cycles plus the latency up to 40,
+6 cycles more at 48 and 40 more at 52. The runs are the coder unit
+testbench's on ``tests/cases/workload`` and ``tests/cases/align3`` with
+``+model=1``, ``+wlatency=4`` and no stalls, at commit 7120c59.
 
 Resets
 ------

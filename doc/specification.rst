@@ -67,7 +67,8 @@ which gives 0 to 4 valid residuals, always the lowest ones. Any other
 ``tkeep`` value on a ``tlast`` beat gives as many residuals as there are
 byte pairs (1:0), (3:2), (5:4), (7:6) with both bits 1, counted from the
 lowest pair up to the first pair that is not. A group of *n* residuals
-therefore takes ceil(n/4) beats, or one beat for an empty group.
+takes ceil(n/4) beats, one more when it ends with a ``tlast`` beat of
+``tkeep`` 8'h00, and an empty group takes one beat.
 
 The position counter is 0 when ``START_PARSE`` is accepted. A group starts
 at the current counter, which is always a multiple of four. After a group of
@@ -191,9 +192,9 @@ candidate, the match length m is the count of leading k in 0..7 with
 s[p+k] = s[j+k] and p + k < n, so it is capped at the residuals left in the
 group before the accept rule. A candidate is accepted when
 ``accept(m, p - j)`` is true, in the base design ``accept(m, d) = (m >= 4)``.
-The best candidate has the greatest m, and of equal m the smallest
-distance. If its m is 8, the length is extended while s[p+k] = s[j+k] and
-p + k < n, up to 259.
+The best candidate is the accepted candidate with the greatest m, and of
+equal m the smallest distance. If its m is 8, the length is extended while
+s[p+k] = s[j+k] and p + k < n, up to 259.
 
 A searched position is inserted (chain[p] = head[hash(p)], head[hash(p)] = p)
 unless it lies inside a copy found by an earlier search. Every search sees
@@ -1189,8 +1190,9 @@ and are few (10 two-beat entry reads and at most 24 record reads), so the
 load takes about 2,112 + 40 cycles plus the read latency of one burst,
 whatever the pass's size. Image bursts take
 entries in the coder's queue of 16 read tags, so up to 64 beats are in
-flight, which keeps the channel busy at read latencies up to about 60
-cycles. The image base is taken from ``TABLE_IMAGE`` at ``START_CODE``. The slots take their entries during the load
+flight. The same tags carry the first groups' entry and record reads during
+the load, so the load keeps pace with the read channel up to a read latency
+of 40 cycles (Interface, section Memory latency). The image base is taken from ``TABLE_IMAGE`` at ``START_CODE``. The slots take their entries during the load
 and request their records, but no token is issued and ``stat_slots_full``
 stays 0 until the last image beat is written, so every slot that has an
 entry starts its group in the same cycle. The load is the cost of keeping the alias tables in firmware.

@@ -194,7 +194,7 @@
    function automatic void require_file(string path);
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -190,7 +190,9 @@
+@@ -191,7 +191,9 @@
  candidate, the match length m is the count of leading k in 0..7 with
  s[p+k] = s[j+k] and p + k < n, so it is capped at the residuals left in the
  group before the accept rule. A candidate is accepted when
@@ -202,10 +202,10 @@
 +``accept(m, p - j)`` is true, with ``accept(m, d) = (m >= 6) or (m >= 4
 +and d <= 2,048)``. A match beyond a distance of 2,048 needs six residuals,
 +a nearer one four. The base design took every match of four (``m >= 4``).
- The best candidate has the greatest m, and of equal m the smallest
- distance. If its m is 8, the length is extended while s[p+k] = s[j+k] and
- p + k < n, up to 259.
-@@ -226,7 +228,8 @@
+ The best candidate is the accepted candidate with the greatest m, and of
+ equal m the smallest distance. If its m is 8, the length is extended while
+ s[p+k] = s[j+k] and p + k < n, up to 259.
+@@ -227,7 +229,8 @@
  aliases.
  
  The maximum distance is 8,192 less the 64-residual lookahead. The minimum

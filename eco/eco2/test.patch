@@ -166,10 +166,10 @@
  0x00C     IRQ_ENABLE        RW      [4:1] enable of STATUS[4:1]
  0x010     SPILL_BASE_LO     RW      spill base [31:0]
  0x014     SPILL_BASE_HI     RW      spill base [39:32] in [7:0]
-@@ -159,6 +157,12 @@
-   ``CODE_DONE`` is set when the last write of the second pass has its
-   response. An event that arrives in the cycle of a write-one-to-clear sets
-   its bit.
+@@ -160,6 +158,12 @@
+   ``CODE_DONE`` is set when the table load has ended and the last write of
+   the second pass has its response. An event that arrives in the cycle of a
+   write-one-to-clear sets its bit.
 +* ``HIST_SATURATED`` is set when a histogram update would take a count
 +  past 65,535, so that the count stays at 65,535. Either bank and either
 +  token of a cycle sets it. It is 0 after a core reset, keeps its value
@@ -178,10 +178,10 @@
 +  raises no interrupt, and ``IRQ_ENABLE`` has no bit for it.
  * ``PASS_CYCLES`` is cleared by an accepted start command and counts every
    cycle after it up to and including the cycle in which the pass ends (the
-   last response of the first pass, or of the second). It does not include
+   last response of the first pass, or for the second pass the later of its
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1081,7 +1081,9 @@
+@@ -1136,7 +1136,9 @@
  add, write, and two cycles of written-word history. The add takes the newest
  copy of the word from the write stage or the history, because the macro
  read misses the three updates issued just before it. Counts saturate at
@@ -192,7 +192,7 @@
  
  ``hist_ready`` comes from a register. It is 1 only while two of the eight
  entries are sure to be free for the next pair of tokens, and it is 0 during
-@@ -1707,9 +1709,9 @@
+@@ -1795,9 +1797,9 @@
  applied in each lane to every finished compare and in the selector's near
  compare. Both copies are the same function, so the change edits that
  function in ``match_lane`` and in ``selector``. The second change adds a
