@@ -603,6 +603,77 @@ def hazard_groups():
     return groups, q
 
 
+# Groups closed by an empty tlast beat
+
+EMPTY_KEEP_NOISE = (0x00, 0x00, 0x00, 0xFC, 0x0E)
+
+
+def empty_copy_groups():
+    """Return a group of 64 whose residuals 58 to 63 repeat 8 to 13, and a group that goes on from 14.
+
+    The copy at 58 is cut at 6 by the group's end. The second group starts with
+    the residuals that follow the source, so a copy run past the end would match
+    on into it.
+    """
+    rng = random.Random(0x82)
+    while True:
+        first = unique_values(rng, 64)
+        first[58:64] = first[8:14]
+        second = first[14:22] + unique_values(rng, 9)
+        steps = model.parse_group(first)
+        copies = [step for step in steps if step[0] == "copy"]
+        if copies == [("copy", 58, 6, 50)]:
+            return [first, second]
+
+
+def empty_random_groups(seed):
+    """Return one to four groups, each a multiple of four long, most of them ending in a copy.
+
+    A group that ends in a copy is followed by a group that starts with the
+    residuals after the copy's source. Now and then an empty group follows.
+    """
+    rng = random.Random(seed)
+    groups = []
+    follow = []
+    for _ in range(rng.randint(1, 4)):
+        size = 4 * rng.randint(2, 40)
+        group = follow + [laplace(rng, 3.0) for _ in range(size - len(follow))]
+        group = group[:size]
+        follow = []
+        if size >= 24 and rng.random() < 0.8:
+            length = rng.randint(5, 12)
+            source = rng.randrange(0, size - length - 8)
+            group[size - length:] = group[source:source + length]
+            follow = group[source + length:source + length + 8]
+        groups.append(group)
+        if rng.random() < 0.2:
+            groups.append([])
+    return groups
+
+
+def empty_random_case(seed):
+    """Draw the groups and close the last nonempty one and most others with a tlast beat of no residual.
+
+    That beat's tkeep is 8'h00, or now and then a value with no whole pair of ones.
+    """
+    rng = random.Random(seed + 1)
+    groups = empty_random_groups(seed)
+    last = max(g for g, group in enumerate(groups) if group)
+    closed = {g: rng.choice(EMPTY_KEEP_NOISE) for g, group in enumerate(groups)
+              if group and (g == last or rng.random() < 0.75)}
+    return groups, closed
+
+
+def count_end_copies(first, closed):
+    """Count the closed groups whose last step is a copy that reaches the group's end."""
+    count = 0
+    for g in closed:
+        steps = first.steps[g]
+        if steps and steps[-1][0] == "copy" and steps[-1][1] + steps[-1][2] == len(first.groups[g]):
+            count += 1
+    return count
+
+
 # Case files
 
 def write_lines(path, lines):
@@ -623,7 +694,27 @@ def write_sparse(path, words):
             previous = index
 
 
-def write_case(root, name, groups, base, layout, hist_init=None, odd_keep=None, filler_seed=1, image_offset=IMAGE_OFFSET):
+def close_with_empty_beats(beats, groups, closed, rng):
+    """End each group of closed with a tlast beat of no residual after its last full beat."""
+    result = []
+    g = 0
+    for beat in beats:
+        if not (beat >> 72) & 1:
+            result.append(beat)
+            continue
+        if g in closed:
+            if len(groups[g]) % 4 or not groups[g]:
+                raise SystemExit("group %d of %d residuals cannot end in full beats" % (g, len(groups[g])))
+            result.append(beat & ~(1 << 72))
+            result.append(rng.getrandbits(64) | (closed[g] << 64) | (1 << 72))
+        else:
+            result.append(beat)
+        g += 1
+    return result
+
+
+def write_case(root, name, groups, base, layout, hist_init=None, odd_keep=None, filler_seed=1, image_offset=IMAGE_OFFSET,
+               closed=None):
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     params = {
@@ -643,6 +734,8 @@ def write_case(root, name, groups, base, layout, hist_init=None, odd_keep=None, 
             count = model.tkeep_count((beats[beat_index] >> 64) & 0xFF)
             if g % 2 == 1 and count in odd_keep:
                 beats[beat_index] = (beats[beat_index] & ~(0xFF << 64)) | (odd_keep[count] << 64)
+    if closed:
+        beats = close_with_empty_beats(beats, groups, closed, random.Random(filler_seed))
     if model.beats_to_groups(beats, len(groups)) != groups:
         raise SystemExit("%s: beats do not give back the groups" % name)
 
@@ -762,6 +855,23 @@ def main():
     print("generating small")
     write_case(root, "small", small_groups(), 0xFFFFF00000, (0x1000 + 0x2C, 0x20 + 0x14, 0x4000),
                image_offset=IMAGE_OFFSET + 0x2A)
+
+    print("generating empty_last, empty_copy and empty_random1 to empty_random4")
+    rng = random.Random(0x81)
+    write_case(root, "empty_last", [[laplace(rng, 3.0) for _ in range(8)]], 0x7100000000,
+               (0x1000, 0x100, 0x4000), closed={0: 0x00})
+    write_case(root, "empty_copy", empty_copy_groups(), 0x7200000000, (0x1000 + 0x18, 0x100 + 0x8, 0x4000),
+               closed={0: 0x00})
+    print("  empty_copy: group 0 ends in a copy of 6 at distance 50, cut by its end; group 1 goes on from its source")
+    for number in range(1, 5):
+        groups, closed = empty_random_case(0x90 + number)
+        first = write_case(root, "empty_random%d" % number, groups, 0x7300000000 + (number << 28),
+                           (0x1000, 0x100, 0x8000), closed=closed, filler_seed=number)
+        copies = count_end_copies(first, closed)
+        print("  empty_random%d: groups %s of sizes %s closed by a tlast beat of no residual, %d of them end in a copy"
+              % (number, sorted(closed), [len(group) for group in groups], copies))
+        if not copies:
+            raise SystemExit("empty_random%d: no closed group ends in a copy" % number)
     return 0
 
 

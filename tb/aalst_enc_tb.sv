@@ -926,6 +926,108 @@ module aalst_enc_tb;
     run_case("sweep", PROFILE_FAST);
   endtask
 
+  // Groups that end in full beats and a tlast beat without residuals. The next group's beats
+  // follow that beat at once under the fast profile.
+  task automatic run_empty_last();
+    string names [6] = '{"empty_last", "empty_copy", "empty_random1", "empty_random2", "empty_random3",
+                         "empty_random4"};
+    profile_t profiles [6] = '{PROFILE_FAST, PROFILE_FAST, PROFILE_FAST, PROFILE_RANDOM, PROFILE_BURSTY,
+                               PROFILE_W_FIRST};
+    foreach (names[k])
+      run_case(names[k], profiles[k]);
+  endtask
+
+  // Start a first pass of no group and poll STATUS until it shows PARSE_DONE.
+  task automatic empty_pass(bit keep, string what, output logic [31:0] status);
+    longint start;
+    expect_register(REG_STATUS, 32'h0, {what, ", STATUS before the start"});
+    write_register(REG_GROUP_COUNT, 32'h0);
+    start = core_cycle;
+    write_register(REG_COMMAND, keep ? START_PARSE | KEEP_COUNTS : START_PARSE);
+    do begin
+      read_register(REG_STATUS, status);
+      if (!status[1] && core_cycle - start > 2000)
+        fail($sformatf("%s: STATUS still reads %h 2000 core cycles after the start", what, status));
+    end while (!status[1]);
+    if ((status & ~(STATUS_BUSY | STATUS_PARSE_DONE)) != 0)
+      fail($sformatf("%s: STATUS reads %h at PARSE_DONE", what, status));
+    $display("%s: STATUS %h in the first read that shows PARSE_DONE, %0d core cycles after the start write",
+             what, status, core_cycle - start);
+  endtask
+
+  // Passes of no group, with and without KEEP_COUNTS. BUSY falls within a cycle of PARSE_DONE,
+  // so a start written on the first read that shows PARSE_DONE is taken.
+  task automatic run_empty_pass();
+    logic [31:0] status;
+    logic [31:0] later;
+    string what;
+    load_case("small");
+    clear_memory();
+    u_stream.configure(PROFILE_FAST);
+    u_memory.configure(PROFILE_FAST);
+    u_ahb.idle_percent = 0;
+    u_ahb.busy_percent = 0;
+    program_case();
+
+    // Read STATUS twice at PARSE_DONE. Each read crosses to the core domain and back, so the
+    // second samples STATUS several core cycles after the first, where BUSY must be 0.
+    for (int keep = 0; keep < 2; keep++) begin
+      what = keep ? "pass of no group with KEEP_COUNTS" : "pass of no group";
+      empty_pass(keep, what, status);
+      read_register(REG_STATUS, later);
+      if (later !== STATUS_PARSE_DONE)
+        fail($sformatf("%s: STATUS reads %h at PARSE_DONE and %h in the next read, so BUSY outlives PARSE_DONE by more than a cycle",
+                       what, status, later));
+      clear_status(STATUS_PARSE_DONE, what);
+    end
+
+    // START_CODE on PARSE_DONE, from the memory of the case's first pass
+    write_register(REG_GROUP_COUNT, group_count);
+    start_first_pass();
+    finish_first_pass("small first pass");
+    between_passes("small first pass");
+    for (int keep = 0; keep < 2; keep++) begin
+      what = keep ? "START_CODE after a pass of no group with KEEP_COUNTS" : "START_CODE after a pass of no group";
+      load_expected("memory_pass1.hex");
+      for (int i = 0; i < MEMORY_WORDS; i++)
+        memory_words[i] = expected_words[i];
+      empty_pass(keep, what, status);
+      write_register(REG_GROUP_COUNT, group_count);
+      watch_image_load();
+      write_register(REG_COMMAND, START_CODE);
+      expect_register(REG_STATUS, STATUS_BUSY | STATUS_PARSE_DONE, {what, ", STATUS after the start"});
+      write_register(REG_STATUS, STATUS_PARSE_DONE);
+      wait_irq_low(what);
+      wait_irq(longint'(40000 + 12 * token_total), what);
+      clear_status(STATUS_CODE_DONE, what);
+      check_image_load(what);
+      load_expected("memory.hex");
+      compare_memory(what);
+      check_streams();
+    end
+
+    // START_PARSE on PARSE_DONE, with the case's beats waiting at the input
+    for (int keep = 0; keep < 2; keep++) begin
+      what = keep ? "START_PARSE after a pass of no group with KEEP_COUNTS" : "START_PARSE after a pass of no group";
+      clear_memory();
+      u_memory.last_response_cycle = 0;
+      u_stream.clear_counts();
+      u_stream.load_case();
+      empty_pass(keep, what, status);
+      if (u_stream.taken != 0)
+        fail($sformatf("%s: %0d beats taken in the pass of no group", what, u_stream.taken));
+      write_register(REG_GROUP_COUNT, group_count);
+      pass_start_cycle = core_cycle;
+      write_register(REG_COMMAND, START_PARSE);
+      expect_register(REG_STATUS, STATUS_BUSY | STATUS_PARSE_DONE, {what, ", STATUS after the start"});
+      write_register(REG_STATUS, STATUS_PARSE_DONE);
+      wait_irq_low(what);
+      finish_first_pass(what);
+      between_passes(what);
+      second_pass({what, ", second pass"});
+    end
+  endtask
+
   // Core reset in mid-traffic: in the head-table clear, in the input, in a write burst and in
   // the second pass. Each is followed by an access in its first fabric cycle.
   task automatic run_reset_core();
@@ -1488,6 +1590,8 @@ module aalst_enc_tb;
       "firmware": run_firmware();
       "sweep": run_sweep();
       "random": run_random();
+      "empty_last": run_empty_last();
+      "empty_pass": run_empty_pass();
       default: fail($sformatf("unknown run %s", test));
     endcase
     // +figures_only prints a missed goal without failing the run, for a run that only gives

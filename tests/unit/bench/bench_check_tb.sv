@@ -8,7 +8,8 @@ module bench_check_tb;
   import tb_generator_pkg::*;
 
   string cases [] = '{"workload", "worst", "groups", "align3", "repeats", "sweep", "saturate", "small",
-                      "distance", "edges", "odd_rows", "second_image"};
+                      "distance", "edges", "odd_rows", "second_image", "empty_last", "empty_copy",
+                      "empty_random1", "empty_random2", "empty_random3", "empty_random4"};
 
   function automatic void expect_miss(string what, string error);
     if (error == "")
