@@ -82,7 +82,9 @@
       "+test=saturate",
       "+test=firmware",
       "+test=sweep",
-      "+test=random"
+      "+test=random",
+      "+test=empty_last",
+      "+test=empty_pass"
     ],
     "timescale": "1ns/1ps"
   },
