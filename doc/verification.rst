@@ -272,6 +272,31 @@ Run                   Case          Checks                                      
                                     nine candidates. In both cases the
                                     middle group's group-table entry starts at a
                                     2 MB boundary
+``empty_last``        empty_last,   Groups of full beats closed by a tlast beat of no
+                      empty_copy,   residual (``s_axis_tkeep`` 8'h00, or a value
+                      empty_random  without a whole pair of ones), each case through
+                      1 to 4        both passes against the model. Case empty_last is
+                                    one group of 8 residuals. In case empty_copy a
+                                    group of 64 ends in a copy at 58 that its end
+                                    cuts at 6, and the next group starts with the
+                                    residuals after the copy's source. The four drawn
+                                    cases, under the fast, random, bursty and w_first
+                                    profiles, have one to six groups, most of them
+                                    closed so and ending in a copy, and empty groups
+                                    after such a beat. A pass that does not end fails
+                                    at the first-pass interrupt time-out
+``empty_pass``        small         Passes of no group with and without
+                                    ``KEEP_COUNTS``. The read after the first read
+                                    that shows ``PARSE_DONE`` must show ``BUSY`` 0.
+                                    It samples ``STATUS`` several core cycles later,
+                                    so a ``BUSY`` that outlives ``PARSE_DONE`` by
+                                    less than a read is not seen. A ``START_CODE``
+                                    written on the first read that shows
+                                    ``PARSE_DONE`` must run the second pass of case
+                                    small, and a ``START_PARSE`` its first pass,
+                                    whose beats wait at the input through the pass of
+                                    no group. Both must end with the model's memory
+                                    image
 ====================  ============  =================================================  ==========
 
 ================  ==========  ====================================================
