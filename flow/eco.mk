@@ -83,7 +83,7 @@ build/eco%/final.gds: $(call hashed,flow/stream_gds.py flow/config.mk) $(FLOW_BU
 
 # every bench run on a patched copy, from the copy's folder so that it reads the copy's cases;
 # a failing run does not stop the others, and the target fails at the end
-ECO_BENCH_RUNS := workload worst groups stalls reset_core reset_fab reset_both bridge_reset saturate firmware sweep random
+ECO_BENCH_RUNS = $(BENCH_RUNS)
 .PHONY: eco1-sim eco2-sim
 eco1-sim eco2-sim: eco%-sim: build/eco%/src.md5
 	@mkdir -p build/eco$*/sim
