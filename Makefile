@@ -61,7 +61,7 @@ $(FLOW_BUILD)/2_macros.odb: $(call hashed,flow/macros.tcl $(LAYOUT_COMMON) $(FLO
 	$(call layout_step,2_macros,macros)
 
 pins: $(FLOW_BUILD)/3_pins.odb
-$(FLOW_BUILD)/3_pins.odb: $(call hashed,flow/pins.tcl $(LAYOUT_COMMON) $(FLOW_BUILD)/2_macros.odb)
+$(FLOW_BUILD)/3_pins.odb: $(call hashed,flow/pins.tcl flow/pins.tsv $(LAYOUT_COMMON) $(FLOW_BUILD)/2_macros.odb)
 	$(call layout_step,3_pins,pins)
 
 grid: $(FLOW_BUILD)/4_grid.odb

@@ -31,41 +31,34 @@ foreach bit $ring_bits {
     incr index
 }
 
-# place the other ports by interface
-proc span {edge from to} {
-    return [format "%s:%.2f-%.2f" $edge [expr {$from * $::die_width}] [expr {$to * $::die_width}]]
+# place the other ports where the routed layout of f98c7da has them
+# A revision then moves no pin that the top has routed to. The table comes from that layout's DEF
+# (scripts/pin_table.py), whose ports were spread by interface along the edges off the macro rows.
+set tech [ord::get_db_tech]
+set table [open [file join [file dirname [info script]] pins.tsv]]
+set placed 0
+foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign [split $line "\t"] name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "the pin table names $name, which is not a port"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $pin setPlacementStatus PLACED
+    incr placed
 }
-set_io_pin_constraint -pin_names [get_ports {ahb_* irq fab_rst_n}] -region [span top 0.15 0.42]
-set_io_pin_constraint -pin_names [get_ports {s_axis_* core_rst_n}] -region [span top 0.42 0.62]
-set_io_pin_constraint -pin_names [get_ports {core_clk fab_clk scan_en test_mode}] -region [span top 0.62 0.70]
-set_io_pin_constraint -pin_names [get_ports m_axi_*] -region [span bottom 0.22 0.78]
-set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out*}] -region [span bottom 0.78 0.92]
+close $table
+puts "placed $placed ports from the pin table"
 
-# keep ports off the edge under the macro rows and their pin channels
-# Ports there reach the logic only along the 2 um strip under a row, which overflowed in global routing.
-set core [$block getCoreArea]
-set excluded {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend excluded [$inst getBBox]
+# stop on a signal port that has no pin
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+        error "port [$bterm getName] is not in the pin table"
     }
 }
-foreach blockage [$block getBlockages] {
-    lappend excluded [$blockage getBBox]
-}
-set exclusions {}
-foreach box $excluded {
-    set left [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}]
-    set right [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}]
-    if {[$box yMin] <= [$core yMin]} {
-        lappend exclusions -exclude [format "bottom:%.2f-%.2f" $left $right]
-    }
-    if {[$box yMax] >= [$core yMax]} {
-        lappend exclusions -exclude [format "top:%.2f-%.2f" $left $right]
-    }
-}
-puts "pins kept off [expr {[llength $exclusions] / 2}] edge spans"
-place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks \
-    {*}$exclusions
 
 save_step 3_pins
