@@ -1,0 +1,119 @@
+Empty tlast beats, BUSY after an empty pass, and the new layout
+==============================================================
+
+Two faults of the base RTL were found after the fifth release run, so
+every revision carried them. This record gives their causes, the mends,
+the bench runs that show them, the new layout of all three revisions and
+its sign-off.
+
+Group ended by an empty tlast beat
+----------------------------------
+
+A source may end a group with a ``tlast`` beat of ``tkeep`` 8'h00 after
+its full beats (Aalst-ENC specification, section Input and groups). Such a
+beat writes no lookahead word, and the ingress marked a group's end only in
+the word of its ``tlast`` beat, so no word of the group was marked. The
+hasher's count of residuals left and the selector's ``next_in_group`` read
+that mark. After the last group they waited for words that never came, and
+the pass hung with ``BUSY`` at 1. Before a later group they counted that
+group's first residuals as this group's, so a copy that reached the end
+could come out one residual too long.
+
+Each lookahead word now has its end mark in a register of its own, and an
+empty ``tlast`` beat sets the mark of the group's last written word in the
+cycle after the beat, before the next group's first word is written. The
+pairs of that word were already resolved from its own residuals, and the
+group queue already had the right length.
+
+BUSY after a pass of no group
+-----------------------------
+
+With a group count of 0 the spill raises its done two cycles after
+``START_PARSE``, and ``PARSE_DONE`` was set once the histogram's clear
+ended, while the selector's 256-cycle head clear still held ``BUSY``. A
+start written on ``PARSE_DONE`` was refused with ``COMMAND_ERROR``. The
+done event now also waits for ``parse_busy`` to fall, so ``BUSY`` is 0 when
+``PARSE_DONE`` is set, and ``BUSY`` still covers the whole head clear.
+
+Bench runs
+----------
+
+Two bench runs were added, each from the specification and the fault's
+description:
+
+* ``empty_last`` runs six cases through both passes: one group of 8
+  residuals closed by an empty ``tlast`` beat, two groups whose first is
+  closed so with a copy that reaches its end, and four seeded random passes
+  of such groups under the stall profiles.
+* ``empty_pass`` starts a pass of no group with and without
+  ``KEEP_COUNTS``, checks that ``BUSY`` is 0 in the read after the first
+  read that shows ``PARSE_DONE``, and writes ``START_CODE`` or
+  ``START_PARSE`` on that read.
+
+On a copy of the tree with ``rtl/ingress.sv`` and ``rtl/core_regs.sv`` of
+the commit before the mend (b54648c^), both runs fail at their first
+check::
+
+    BENCH FAIL empty_last first pass: no interrupt after 20096 core cycles
+      (beats taken 3 of 3, write bursts 0, read bursts 0)
+    BENCH FAIL pass of no group: STATUS reads 00000003 at PARSE_DONE and
+      00000003 in the next read, so BUSY outlives PARSE_DONE by more than a cycle
+
+Each later part was also seen to fail there on its own: the two-group case
+hangs after 3 write bursts and each random case hangs, and every start on
+``PARSE_DONE`` reads STATUS 0x13. On the mended RTL both runs pass in the
+simulator and in the sign-off command's bench, on the base and on the
+copies of both late changes. None of the new cases reproduced a copy one
+residual too long before the mend, since each hung first.
+
+New layout
+----------
+
+The mend adds a clock gate and an end-mark input to each of the 16
+lookahead words and changes the done logic of the register block, so the
+base was laid out again from the RTL, and the late changes were applied
+to it as before (``make final eco1 eco2``, eight threads). A first layout
+kept the end marks in plain enabled registers without the 16 gates. It
+closed at -56.1 ps of core setup at SS, on paths from the head macro
+``u_head_mem0`` to the selector's ``entry_state`` registers that began
+with 367 ps of wire at the macro's read data, so the gated form was kept.
+
+The layout with the gated form closed at +5.0 ps, but the pin stage had
+spread 677 ports along their edges by the new netlist's connectivity, so
+that ``fab_clk`` moved from M5 at 256.91 um to M7 at 249.87 um and
+``s_axis_tdata[0]`` from 163.98 to 223.12 um. A top routed to the views of
+f98c7da would have had to route again. The pin stage now places every
+port but the ring's from ``flow/pins.tsv``, which ``scripts/pin_table.py``
+wrote from the routed DEF of f98c7da (rebuilt from a clean clone of
+39f4af3, whose layout inputs are those of f98c7da). The ring pins are
+still computed by the stage. The stage stopped with an error on a table
+without ``ahb_haddr[10]`` and on one that named a port that does not
+exist. With the table, the PINS section of the routed DEF equals that of
+f98c7da byte for byte.
+
+Routed figures from the flow's final report, setup at SS and hold at FF:
+
+===============================  ===================  ===================
+Figure                           f98c7da              after the mend
+===============================  ===================  ===================
+cells, synthesis                 146,779              147,820
+cells, routed (fill left out)    192,400              194,696
+clock gates                      573                  589
+starting utilization             49.4%                49.5%
+SLVT share, synthesis / routed   11.6% / 17.4%        11.3% / 16.7%
+global route overflow            1 gcell edge         1 gcell edge
+router violations                0                    0
+core_clk setup, base             +5.1 ps              +4.9 ps
+fab_clk setup, base              +13.1 ps             +52.9 ps
+core_clk hold, base (FF)         +8.7 ps              +9.0 ps
+eco1 added / moved / resized     52 / 20 / 83         54 / 53 / 191
+eco1 removed                     10                   10
+eco2 added / moved / resized     74 / 0 / 0           75 / 0 / 9
+eco2 removed                     12                   10
+core_clk setup, eco1 / eco2      +16.0 / +16.0 ps     +14.1 / +15.2 ps
+core_clk hold, eco1 / eco2 (FF)  +7.9 / +7.9 ps       +9.0 / +9.0 ps
+===============================  ===================  ===================
+
+The figures of f98c7da are those of run record 25, and the clean clone of
+39f4af3 rebuilt the same base on this machine (+5.1 ps). The placed
+picture is unchanged at its size, and the routed picture was drawn again.
