@@ -8,22 +8,19 @@ interface. This note describes the views that you place, route and time the
 block with, for each revision of the block.
 
 Unless a figure names another run, every figure below comes from
-``make handoff-all`` at commit f98c7da (run record 25), on the routed
-databases of the base and of both late changes made on it, at four threads.
+``make handoff-all`` at commit 3545e8a, on the routed databases of the base
+and of both late changes made on it, at four threads.
 
-The layout of f98c7da differs from that of 8a3d80f (run record 23) only in
-the fill. Every gap that takes a decap cell now holds one, so the fill is
-229,025 cells (117,539 decaps and 111,486 fillers) instead of 754,161 plain
-fillers, while the 192,400 cells outside the fill and the routed wires are
-those of 8a3d80f. The GDS, the SPEF, the timing models, the clock arrivals
-in the constraints and the port-slack margins have therefore moved a
-little. The pins did not move, and the LEF and the netlist of each revision
-are equal byte for byte to those of 8a3d80f. The constraints files have the
-same lines as those of 8a3d80f, and only their port delays and the
-reference registers and arrivals in their comments differ. The views of the
-earlier base (commits 2395338 and 915cfb1, run records 21 and 22) differ
-from these in the clock latencies, the reference registers and the
-port-slack tables below.
+Two mends of the base RTL (a group closed by a ``tlast`` beat with ``tkeep``
+8'h00, and ``BUSY`` after a pass of no group) made a new layout necessary,
+so the base was laid out again from the RTL and both late changes were made
+on it again (run record 26). The pin stage places every port but the ring's
+from a table of the routed layout of f98c7da, so the pins did not move, and
+the LEF, which the three revisions share, is equal byte for byte to that of
+f98c7da. The netlist, the GDS, the SPEF, the timing models, the clock
+arrivals in the constraints and the port-slack margins all changed with the
+new layout, so you must replace every view of f98c7da or an earlier commit
+except the LEF.
 
 Revisions
 ---------
@@ -31,11 +28,12 @@ Revisions
 The block has three revisions. Each late change is made on the routed
 database of the one before it and may add or move at most 300 cells and
 touch no macro and no clock-tree cell (Aalst-ENC verification, section
-Late changes). On the databases of f98c7da the flow's late-change reports
-give 52 cells added and 20 moved for eco1 and 74 added and none moved for
-eco2 (run record 25), as on 8a3d80f. The late-change cell check passed on
-the base of f720f6b and was not run on 8a3d80f or f98c7da. The outline,
-the pins, the macros and the supply grid are the same in all three.
+Late changes). On the databases of 3545e8a the flow's late-change reports
+give 54 cells added and 53 moved for eco1 and 75 added and none moved for
+eco2 (run record 26). The late-change cell check passed on the base of
+f720f6b and was not run on the later layouts of 8a3d80f, f98c7da or
+3545e8a. The outline, the pins, the macros and the supply grid are the
+same in all three.
 
 ==========  ===================================================  ==================  ======================
 Revision    Function                                             Database            Views
@@ -64,7 +62,7 @@ The two changes are these.
 The netlist, the SPEF, the timing models and the numbers in the constraints
 differ from one revision to the next, so you must use the views of the
 revision that you integrate. The views of all three revisions were built
-and checked in the hand-off run of run record 25. Figures below are of
+and checked in the one hand-off run at 3545e8a. Figures below are of
 the base unless they name a revision.
 
 Building the views
@@ -80,9 +78,9 @@ when the content of one of its inputs changes. The target then runs the
 hand-off check and the comparison of the constraints that are described
 under Checks. At commit 1433c08 a second ``make handoff`` redid no view and
 took 13.5 s with both checks, and a whole first run took 2 min 23 s on 4
-threads. At f98c7da the three layouts were already built, and
+threads. At 3545e8a the three layouts were already built, and
 ``make handoff-all`` wrote every view of all three revisions and ran both
-checks in 9 min 12 s on 4 threads. The time of a second run was not
+checks in 9 min 13 s on 4 threads. The time of a second run was not
 measured again.
 
 .. list-table::
@@ -97,7 +95,7 @@ measured again.
      - layout of the routed block with its decap and filler cells, merged
        with the kit's cell layouts
      - none
-     - 300.2 MB
+     - 291.6 MB
    * - ``aalst_enc.lef``
      - abstract with pins, supply straps and blockages
      - none
@@ -106,15 +104,15 @@ measured again.
      - flat netlist without the fill, so without decap or filler cells
        (tap cells are kept)
      - none
-     - 24.9 MB
+     - 25.1 MB
    * - ``aalst_enc_slow.spef``, ``_typical``, ``_fast``
      - parasitics of every routed net, one extraction a corner
      - one each
-     - 342.3 MB each
+     - 337.5 MB each
    * - ``aalst_enc_slow.lib``, ``_typical``, ``_fast``
      - timing model, library ``aalst_enc_CORNER``
      - one each
-     - 4.8 to 4.9 MB
+     - 4.7 to 4.8 MB
    * - ``sdc/func_CORNER.sdc``
      - functional constraints with the crossings, standalone
      - one each
@@ -208,14 +206,12 @@ Row y      Bump x (um), VDD / VSS
 
 The sign-off configuration's ``[power]`` table lists these bumps. It is
 generated from the routed DEF by ``scripts/bump_map.py``, and it must be
-generated again when the die or the grid changes. With this map, the run
-``--only power,ir`` on the layout of 8a3d80f, with M5 straps every 5.4 um
-over the cells (run record 23), read a static drop of 2.64% on VDD and
-2.22% on VSS at 155.3 mW. The drop was not analysed again on f98c7da,
-whose layout differs from that one only in the fill and has the same grid
-and routed wires. Your package or top-level grid must feed the block at
-least this densely, because a sparser feed raises the drop above those
-figures.
+generated again when the die or the grid changes. The drop has not yet
+been analysed on the layout of 3545e8a. As a reference, the run ``--only
+power,ir`` with this map on the layout of 8a3d80f, with the same M5 straps
+every 5.4 um over the cells (run record 23), read a static drop of 2.64% on
+VDD and 2.22% on VSS at 155.3 mW. Your package or top-level grid must feed
+the block at least this densely, because a sparser feed raises the drop.
 
 Macros in the GDS
 -----------------
@@ -235,19 +231,21 @@ Cell                    Placed    Size (um)       Shapes in the abstract
 ======================  ========  ==============  ===========================
 
 The shape counts are from the log of the GDS merge (``make gds``) of the
-base of f98c7da, which the flow ran before the hand-off run, and equal
-those of 8a3d80f and ba13101.
+base of 3545e8a, which the flow ran before the hand-off run, and equal
+those of f98c7da, 8a3d80f and ba13101.
 
 Netlist and parasitics
 ----------------------
 
 The netlist holds the standard cells, the tap cells and the 24 SRAM macros.
-It leaves out the whole fill, so the decap cells are found only in the
-GDS. Each SPEF is extracted from the routed database in a run of its own,
-with the ASAP7 platform's extraction rules, as the flow's final step
-extracts. Those rules hold one process model, so the three files carry the
-same values (they are equal byte for byte in this run). They are kept per
-corner so that a kit with corner rules changes only the extraction step.
+It leaves out the whole fill, so the decap cells are found only in the GDS.
+The routed base has 194,696 cells outside the fill and 222,921 fill cells
+(114,634 decaps and 108,287 fillers). Each SPEF is extracted from the routed
+database in a run of its own, with the ASAP7 platform's extraction rules, as
+the flow's final step extracts. Those rules hold one process model, so the
+three files carry the same values (they are equal byte for byte in this
+run). They are kept per corner so that a kit with corner rules changes only
+the extraction step.
 
 Timing models
 -------------
@@ -276,31 +274,29 @@ in the views folder).
 Corner     Clock   Arcs (ps)        Derated (ps)     Skew (ps)   Min. period
                                                                  (ps)
 =========  ======  ===============  ===============  ==========  ===========
-slow       core    317.6 to 405.9   301.7 to 426.1   124.4       994.9
-slow       fabric  177.5 to 197.5   168.6 to 207.4   38.7        639.2
-typical    core    244.6 to 307.5   232.3 to 322.9   90.6        803.3
-typical    fabric  138.0 to 154.6   131.1 to 162.3   31.2        446.5
-fast       core    200.7 to 256.2   190.7 to 269.0   78.3        760.9
-fast       fabric  116.0 to 130.4   110.2 to 136.9   26.7        341.4
+slow       core    320.8 to 408.9   304.8 to 429.3   124.5       995.1
+slow       fabric  196.7 to 214.0   186.9 to 224.7   37.8        797.2
+typical    core    246.9 to 311.0   234.5 to 326.6   92.0        809.2
+typical    fabric  153.0 to 167.4   145.4 to 175.7   30.3        548.4
+fast       core    204.2 to 255.9   194.0 to 268.7   74.7        750.3
+fast       fabric  127.7 to 141.4   121.3 to 148.5   27.2        407.8
 =========  ======  ===============  ===============  ==========  ===========
 
-You must balance your clock tree to these latencies. At the slow corner
-the earliest arrival of ``core_clk`` is at an SRAM clock pin
-(``u_front_end.u_window_mem6``) and the latest at a register of the
-selector. At the typical and fast corners the earliest is at a register of
-the coder (``u_ans_coder.ring_addr[242]``), and the latest at a selector
-register (typical) or at an SRAM clock pin (``u_front_end.u_head_mem1``,
-fast). So the core skew above is wider than the skew among registers. At
-the slow corner the minimum period of ``core_clk`` is the 1,000 ps period
-less 5.1 ps, the slack of the flow's routed report. The models are written
-by the layout tool from the routed database, with the timer that writes
-the flow's report, so they follow its 5.1 ps. The sign-off command
-extracts and times the layout with its own tools. It read +17.8 ps on the
-layout of 8a3d80f in the second release run (run record 23) and has not
-been run on f98c7da, whose layout differs from that one only in the fill
-and has the same routed wires. The model's minimum period is the more
-pessimistic of the two figures, and no run record traces the gap between
-them.
+You must balance your clock tree to these latencies. At every corner the
+latest arrival of ``core_clk`` is at a register of the selector
+(``u_front_end.u_selector.entry_start[9][15]``). At the slow and typical
+corners the earliest is at an SRAM clock pin (``u_front_end.u_chain_mem1``),
+so the core skew there is wider than the skew among registers. At the fast
+corner the earliest is at a register of the coder
+(``u_ans_coder.a1_value[19]``). At the slow corner the minimum period of
+``core_clk`` is the 1,000 ps period less 4.9 ps, the slack of the flow's
+routed report. The models are written by the layout tool from the routed
+database, with the timer that writes the flow's report, so they follow its
+4.9 ps. The sign-off command extracts and times the layout with its own
+tools and has not yet been run on the layout of 3545e8a. On the layout of
+8a3d80f it read +17.8 ps where the flow read +5.4 ps (run record 23), so
+there the model's minimum period was the more pessimistic figure, and no
+run record traces the gap between them.
 The model's minimum period of ``fab_clk`` lies well below its 2,000 ps
 period. Which path sets it, and which path sets either clock's figure at
 the typical and fast corners, was not traced.
@@ -313,9 +309,8 @@ file uses it, with a derate of 0.90 early and 1.10 late on the macros. These
 figures therefore rest on the typical SRAM view and are estimates:
 
 * at the slow and fast corners, every model arc whose path starts or ends
-  at a macro, which includes the latency extremes of ``core_clk`` above
-  that lie at macro clock pins (the earliest at the slow corner and the
-  latest at the fast corner);
+  at a macro, among them the earliest ``core_clk`` arrival above at the
+  slow corner, which lies at a macro clock pin;
 * at every corner, the macros' own clock-to-output, setup and hold times
   inside the models.
 
@@ -358,7 +353,7 @@ output, ``-min``           budget less the late arrival
 
 A delay that the signed-off file gives without ``-max`` or ``-min`` becomes
 one line of each. For example, the AXI inputs' 500 ps budget becomes
-``-max 918.647`` at the slow corner. The file keeps the reference register
+``-max 927.538`` at the slow corner. The file keeps the reference register
 and both arrivals in a comment, and adds ``set_propagated_clock
 [all_clocks]``, because the delays hold only with the block's propagated
 tree. The test-pin branches are resolved as sign-off reads them, and the
@@ -367,12 +362,12 @@ crossings are written into each mode file.
 =========  ==========================================================  ============  ===========
 Corner     Reference register                                          Early (ps)    Late (ps)
 =========  ==========================================================  ============  ===========
-slow       ``u_front_end.u_bank_xbar.window_return[8][0]``             359.783       418.647
-slow       ``u_ring_pipe.stage_west[387]``                             214.069       248.494
-typical    ``u_front_end.u_selector.entry_distance[21][5]``            270.262       315.077
-typical    ``u_ring_pipe.stage_east[361]``                             160.830       186.243
-fast       ``u_front_end.gen_lane[0].u_match_lane.symbols[2][127]``    220.060       256.389
-fast       ``u_ring_pipe.stage_west[372]``                             131.224       150.813
+slow       ``u_front_end.u_head_table.entry_bucket[115][0]``           360.068       427.538
+slow       ``u_ring_pipe.stage_west[78]``                              236.187       271.367
+typical    ``u_front_end.u_ingress.gen_ring[0].word_pairs[22]``        272.801       318.017
+typical    ``u_ring_pipe.stage_east[482]``                             176.260       202.997
+fast       ``u_front_end.u_head_table.sweep_word[26]``                 221.809       257.826
+fast       ``u_ring_pipe.stage_east[390]``                             142.828       164.475
 =========  ==========================================================  ============  ===========
 
 The first row of each corner is ``core_clk`` and the second ``fab_clk``.
@@ -390,25 +385,26 @@ more optimistic than sign-off by over 0.01 ps.
 Mode, corner    Ports    Setup equal   Setup tighter   Hold equal   Hold tighter
                                        by up to (ps)                by up to (ps)
 ==============  =======  ============  ==============  ===========  ==============
-func, slow      1,831    884           33.46           841          33.46
-func, typical   1,831    883           26.11           841          26.11
-func, fast      1,831    884           18.69           841          18.69
-shift, slow     1,831    886           40.02           886          40.02
-shift, typical  1,831    886           32.80           886          32.80
-shift, fast     1,831    886           18.69           886          18.69
+func, slow      1,831    884           34.65           841          34.65
+func, typical   1,831    883           26.74           841          26.74
+func, fast      1,831    883           21.65           841          21.65
+shift, slow     1,831    886           48.29           886          48.29
+shift, typical  1,831    886           26.74           886          26.74
+shift, fast     1,831    886           31.20           886          31.20
 ==============  =======  ============  ==============  ===========  ==============
 
 No port read more optimistic than sign-off in any mode or corner. Only
 output ports read tighter, and in the functional mode the clock ports that
-their paths start from (``fab_clk`` at every corner, and ``core_clk`` at
-the typical corner by 0.57 ps in setup). Both sets of constraints were
-timed in the layout tool, which also picked the reference registers above.
-The sign-off command picks its own in OpenROAD and may choose another
-register near the mean, so its figures can differ from these by the gap
-between the two registers' arrivals. The sign-off command has not been run
-on the hand-off files. The numbers count from the block's clock ports. At a
-top the clocks reach those ports through your own tree, so you must add its
-latency to the clocks, or time the block through the top's clock ports.
+their paths start from (``fab_clk`` at every corner, and ``core_clk`` in
+setup at the typical and fast corners by 17.52 and 1.84 ps). Both sets of
+constraints were timed in the layout tool, which also picked the reference
+registers above. The sign-off command picks its own in OpenROAD and may
+choose another register near the mean, so its figures can differ from these
+by the gap between the two registers' arrivals. The sign-off command has not
+been run on the hand-off files. The numbers count from the block's clock
+ports. At a top the clocks reach those ports through your own tree, so you
+must add its latency to the clocks, or time the block through the top's
+clock ports.
 
 Crossings and exceptions
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,8 +418,9 @@ themselves. In the functional mode the exceptions name the two clocks.
 ``make check-crossing-forms`` showed that they time the same paths between
 the clocks as the register lists that the shift mode keeps on the base
 layout of f720f6b (run record 22), and it passed again in the own checks
-of the release run of 915cfb1. It was not run on the layouts of 8a3d80f,
-of f98c7da or of the late changes.
+of the release run of 915cfb1. It has not yet been run on the layout of
+3545e8a, and it was not run on those of 8a3d80f and f98c7da or on the
+late changes.
 
 ======  =============================================  ==========================================
 Mode    Exception                                      Reason
@@ -481,8 +478,8 @@ must. ``make compare-handoff-sdc-fails`` runs the comparison on a port
 whose hand-off setup slack is 7.37 ps better than sign-off's and a port
 that only the hand-off file constrains, and passes only if the comparison
 fails there, which it did when these notes were first written (commit
-3dcb624). Neither was run again in the hand-off runs of 8a3d80f and
-f98c7da.
+3dcb624). Neither was run again in the hand-off runs of 8a3d80f, f98c7da
+and 3545e8a.
 
 The base views of this run gave these results.
 
@@ -506,4 +503,4 @@ The checks do not judge timing beyond the comparison of the constraints.
 The models were not compared with flat timing of the block, and no top has
 been timed or routed with these views. The eco1 and eco2 views passed the
 same check in the same run, and the comparison of their constraints found
-no port read more optimistic than sign-off (run record 25).
+no port read more optimistic than sign-off.
