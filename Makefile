@@ -15,7 +15,7 @@ export FLOW_SDC
 	cts clock-report check-clock-tree check-clock-tree-fails groute route final gds routed-picture signoff \
 	listed-equiv listed-floorplan listed-review model-test bench-check sim sim-run handoff handoff-all check-handoff check-handoff-all \
 	compare-handoff-sdc compare-handoff-sdc-fails \
-	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree listed-cells \
+	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree listed-cells check-workload-rate-fails \
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
 	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails \
 	check-array-forms check-array-forms-fails check-axi-order check-axi-order-fails \
@@ -328,10 +328,19 @@ sim:
 	@for run in $(BENCH_RUNS); do \
 		sh scripts/listed.sh sim_$$run $(MAKE) --no-print-directory sim-run RUN=$$run || exit 1; \
 	done
+	@sh scripts/listed.sh sim_workload_rate python3 scripts/check_workload_rate.py $(FLOW_BUILD)/sim/workload.log
 
-# one bench run in the simulator; a run listed in signoff/pending as sim_RUN is a listed miss
+# The workload run takes +figures_only, as in design.json, so that it is judged on its function
+# and its first-pass rate by the rate check above.
+SIM_PLUSARGS_workload := +figures_only
+
+# prove that the rate check fails on a slower run
+check-workload-rate-fails:
+	python3 scripts/check_workload_rate.py --expect-failure tests/cases/bad_workload_run.txt
+
+# one bench run in the simulator
 sim-run:
-	@$(call run_simulation,$(RUN),1) > $(FLOW_BUILD)/sim/$(RUN).log 2>&1; \
+	@$(call run_simulation_on,$(RUN),1,$(RTL_FILES),$(SIM_PLUSARGS_$(RUN))) > $(FLOW_BUILD)/sim/$(RUN).log 2>&1; \
 	if tail -1 $(FLOW_BUILD)/sim/$(RUN).log | grep -qx "BENCH PASS"; then echo "   $(RUN) passed"; \
 	else echo "   $(RUN) FAILED"; tail -5 $(FLOW_BUILD)/sim/$(RUN).log; exit 1; fi
 
@@ -564,7 +573,7 @@ ci: signoff-ci bench-check sim check-floorplan-fails check-cells-fails check-clo
 	check-handoff-fails compare-handoff-sdc-fails check-eco-cells-fails check-array-forms check-array-forms-fails check-four-state-reset model-test \
 	listed-review check-lane-abort check-lane-abort-fails check-axi-order check-axi-order-fails check-table-rows \
 	check-table-rows-fails check-lane-pick check-lane-pick-fails check-lane-restart check-lane-restart-fails report
-	$(MAKE) -k -j2 listed-equiv early listed-floorplan listed-cells
+	$(MAKE) -k -j2 listed-equiv early listed-floorplan listed-cells check-workload-rate-fails
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -71,7 +71,7 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +figures_only",
       "+test=worst",
       "+test=groups",
       "+test=stalls",

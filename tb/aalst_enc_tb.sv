@@ -816,7 +816,7 @@ module aalst_enc_tb;
     $display("FIGURE %s %0.4f", figure, rate);
     if (rate < goal && figure_miss == "") begin
       figure_miss = $sformatf("%s %0.4f is below the goal of %0.2f residuals a cycle", figure, rate, goal);
-      $display("%s; the run goes on and fails at its end", figure_miss);
+      $display("%s; the run goes on and judges it at its end", figure_miss);
     end
   endtask
 
@@ -1490,8 +1490,8 @@ module aalst_enc_tb;
       "random": run_random();
       default: fail($sformatf("unknown run %s", test));
     endcase
-    // +figures_only prints a missed goal without failing the run, for a run that only gives
-    // activity, such as the power run; every bench run is judged without it.
+    // +figures_only prints a missed goal without failing the run, which leaves the figure to the
+    // goals of sign-off and to the rate check of make sim; the workload run is given it.
     if (figure_miss != "") begin
       if ($test$plusargs("figures_only"))
         $display("figure goal not judged in this run (+figures_only): %s", figure_miss);
