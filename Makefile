@@ -15,7 +15,7 @@ export FLOW_SDC
 	cts clock-report check-clock-tree check-clock-tree-fails groute route final gds routed-picture signoff \
 	listed-equiv listed-floorplan listed-review model-test bench-check sim sim-run handoff handoff-all check-handoff check-handoff-all \
 	compare-handoff-sdc compare-handoff-sdc-fails \
-	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree listed-cells check-workload-rate-fails \
+	check-floorplan-fails equiv early signoff-ci ci clean-flow FORCE listed-clock-tree listed-cells listed-floorplan-fails check-workload-rate-fails \
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
 	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails \
 	check-array-forms check-array-forms-fails check-axi-order check-axi-order-fails \
@@ -286,12 +286,31 @@ $(FLOW_BUILD)/reports/layout.png: $(call hashed,flow/picture.tcl $(FLOW_BUILD)/p
 	$(PICTURE) flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
 
 # the project's own floorplan and scan check
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def \
+	--chains $(FLOW_BUILD)/reports/scan_chains.txt --floorplan $(FLOW_BUILD)/reports/floorplan.txt
 check-floorplan: $(FLOW_BUILD)/placed.def
-	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --chains $(FLOW_BUILD)/reports/scan_chains.txt --floorplan $(FLOW_BUILD)/reports/floorplan.txt
+	$(CHECK_FLOORPLAN)
 
-# prove that the check fails on a bad floorplan
+# A row of signoff/pending lists one miss of a check within its figure. Run check $(3) under
+# key $(1) on a bad input and pass only if it stops with exit status $(2) all the same.
+define listed_fails
+	@status=0; sh scripts/listed.sh $(1) $(3) || status=$$?; \
+	if [ $$status -ne $(2) ]; then echo "listed $(1) ended with exit $$status on a bad input, not $(2)"; exit 1; fi; \
+	echo "listed $(1) stopped with exit $(2) on the bad input, as it must"
+endef
+
+# prove that the check fails on a bad floorplan, also under its listed key, and when it cannot run
 check-floorplan-fails:
 	python3 scripts/check_floorplan.py --expect-failure --def tests/cases/bad_floorplan.def --chains tests/cases/bad_scan_chains.txt
+	$(call listed_fails,check_floorplan,1,python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
+		--chains tests/cases/bad_scan_chains.txt)
+	$(call listed_fails,check_floorplan,2,python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
+		--chains tests/cases/no_scan_chains.txt)
+
+# a starting utilization over the listed figure fails on the present layout
+listed-floorplan-fails: $(FLOW_BUILD)/placed.def
+	$(call listed_fails,check_floorplan,1,python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def \
+		--chains $(FLOW_BUILD)/reports/scan_chains.txt --floorplan tests/cases/bad_start_floorplan.txt)
 
 # equivalence of the placed netlist with the RTL
 equiv: $(FLOW_BUILD)/placed.def
@@ -309,10 +328,10 @@ listed-equiv: $(FLOW_BUILD)/placed.def
 	@sh scripts/listed.sh equivalence $(MAKE) --no-print-directory equiv
 
 listed-floorplan: $(FLOW_BUILD)/placed.def
-	@sh scripts/listed.sh check_floorplan $(MAKE) --no-print-directory check-floorplan
+	@sh scripts/listed.sh check_floorplan $(CHECK_FLOORPLAN)
 
 listed-cells: $(FLOW_BUILD)/placed.def
-	@sh scripts/listed.sh cell_check $(MAKE) --no-print-directory check-cells
+	@sh scripts/listed.sh cell_check $(CHECK_CELLS)
 
 listed-clock-tree:
 	@sh scripts/listed.sh clock_tree $(MAKE) --no-print-directory check-clock-tree
@@ -334,9 +353,11 @@ sim:
 # and its first-pass rate by the rate check above.
 SIM_PLUSARGS_workload := +figures_only
 
-# prove that the rate check fails on a slower run
+# prove that the rate check fails on a slower run, also under its listed key, and when it cannot run
 check-workload-rate-fails:
 	python3 scripts/check_workload_rate.py --expect-failure tests/cases/bad_workload_run.txt
+	$(call listed_fails,sim_workload_rate,1,python3 scripts/check_workload_rate.py tests/cases/bad_workload_run.txt)
+	$(call listed_fails,sim_workload_rate,2,python3 scripts/check_workload_rate.py tests/cases/no_workload_run.txt)
 
 # one bench run in the simulator
 sim-run:
@@ -496,7 +517,7 @@ CELLS_DEF ?= $(firstword $(wildcard $(FLOW_BUILD)/final.def) $(FLOW_BUILD)/place
 own-checks:
 	@sh scripts/listed.sh scan_shift $(MAKE) --no-print-directory check-scan-shift
 	@sh scripts/listed.sh four_state_reset $(MAKE) --no-print-directory check-four-state-reset
-	@sh scripts/listed.sh cell_check $(MAKE) --no-print-directory check-cells
+	@sh scripts/listed.sh cell_check $(CHECK_CELLS)
 	@sh scripts/listed.sh check_floorplan_routed $(MAKE) --no-print-directory check-floorplan-routed
 	@sh scripts/listed.sh crossing_forms $(MAKE) --no-print-directory check-crossing-forms
 
@@ -525,11 +546,16 @@ check-four-state-reset-fails:
 	@grep -q "^BENCH FAIL unknown control output after reset" $(CHECKS_BUILD)/four_state_reset_fails.log
 	@echo "four-state reset check failed on the bad input, as it must"
 
+CHECK_CELLS = python3 scripts/check_cells.py --synth $(FLOW_BUILD)/synth/synth.v --def $(CELLS_DEF)
 check-cells:
-	python3 scripts/check_cells.py --synth $(FLOW_BUILD)/synth/synth.v --def $(CELLS_DEF)
+	$(CHECK_CELLS)
 
 check-cells-fails:
 	python3 scripts/check_cells.py --expect-failure --synth tests/cases/bad_cells.v --def tests/cases/bad_cells.def
+	$(call listed_fails,cell_check,1,python3 scripts/check_cells.py --synth tests/cases/bad_cells.v --def tests/cases/bad_cells.def)
+	$(call listed_fails,cell_check,1,python3 scripts/check_cells.py --synth tests/cases/bad_cells_start.v \
+		--def tests/cases/bad_cells_start.def)
+	$(call listed_fails,cell_check,2,python3 scripts/check_cells.py --synth tests/cases/no_cells.v --def tests/cases/bad_cells.def)
 
 check-floorplan-routed:
 	python3 scripts/check_floorplan.py --routed --def $(FLOW_BUILD)/final.def --chains $(FLOW_BUILD)/reports/scan_chains.txt
@@ -573,7 +599,7 @@ ci: signoff-ci bench-check sim check-floorplan-fails check-cells-fails check-clo
 	check-handoff-fails compare-handoff-sdc-fails check-eco-cells-fails check-array-forms check-array-forms-fails check-four-state-reset model-test \
 	listed-review check-lane-abort check-lane-abort-fails check-axi-order check-axi-order-fails check-table-rows \
 	check-table-rows-fails check-lane-pick check-lane-pick-fails check-lane-restart check-lane-restart-fails report
-	$(MAKE) -k -j2 listed-equiv early listed-floorplan listed-cells check-workload-rate-fails
+	$(MAKE) -k -j2 listed-equiv early listed-floorplan listed-floorplan-fails listed-cells check-workload-rate-fails
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -14,6 +14,7 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endm
 
 MISS = 1
 BROKEN = 2
+LISTED = 3
 
 
 class CannotRun(Exception):
@@ -141,6 +142,7 @@ def check(args):
         if not os.path.exists(path):
             raise CannotRun(f"no file {path}")
     misses = []
+    listed = []
 
     print(f"reading {args.synth}")
     synth_counts = read_netlist(args.synth)
@@ -179,9 +181,15 @@ def check(args):
           f"{layout_area['physical']:>10.0f} {filled:>6.1f}")
     target = targets["starting_utilization_pct"]
     tolerance = targets["starting_utilization_tolerance_pct"]
-    if abs(start - target) > tolerance:
-        misses.append(f"starting utilization is {start:.1f}%, not {target:g}% within {tolerance:g}%")
-    return misses
+    miss = f"starting utilization is {start:.1f}%, not {target:g}% within {tolerance:g}%"
+    if start > target + tolerance and args.accepted is not None:
+        if round(start, 1) <= args.accepted:
+            listed.append(f"{miss}, within the {args.accepted:g}% that signoff/pending accepts")
+        else:
+            misses.append(f"{miss}, and over the {args.accepted:g}% that signoff/pending accepts")
+    elif abs(start - target) > tolerance:
+        misses.append(miss)
+    return misses, listed
 
 
 def main():
@@ -189,11 +197,13 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--targets", default=TARGETS)
+    parser.add_argument("--accepted", type=float, default=os.environ.get("LISTED_FIGURE") or None,
+                        help="starting utilization in percent that a row of signoff/pending accepts (set by scripts/listed.sh)")
     parser.add_argument("--expect-failure", action="store_true", help="pass only if a target is missed")
     args = parser.parse_args()
 
     try:
-        misses = check(args)
+        misses, listed = check(args)
     except Exception as error:
         print(f"ERROR cell check cannot run: {error}")
         return BROKEN
@@ -201,14 +211,22 @@ def main():
     print()
     for miss in misses:
         print(f"FAIL {miss}")
+    for miss in listed:
+        print(f"LISTED {miss}")
     if args.expect_failure:
         if misses:
             print(f"cell check failed on the bad input, as it must ({len(misses)} misses)")
             return 0
         print("cell check passed a bad input")
         return MISS
-    print("cell check " + ("FAILED" if misses else "passed"))
-    return MISS if misses else 0
+    if misses:
+        print("cell check FAILED")
+        return MISS
+    if listed:
+        print("cell check passed but for the listed miss")
+        return LISTED
+    print("cell check passed")
+    return 0
 
 
 if __name__ == "__main__":

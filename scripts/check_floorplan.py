@@ -29,11 +29,13 @@ CHAIN_COUNT = 44
 FLUSH_TOLERANCE = 0.1
 TOP_SIGNAL_LAYER = 7
 RING_LAYER = "M6"
+LISTED = 3
 
 
 class Check:
     def __init__(self):
         self.failures = []
+        self.listed = []
 
     def expect(self, condition, message):
         if not condition:
@@ -144,6 +146,8 @@ def run():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan", help="sizes written by the floorplan step")
     parser.add_argument("--routed", action="store_true", help="the DEF is routed and filled")
+    parser.add_argument("--accepted", type=float, default=os.environ.get("LISTED_FIGURE") or None,
+                        help="starting utilization in percent that a row of signoff/pending accepts (set by scripts/listed.sh)")
     parser.add_argument("--expect-failure", action="store_true")
     args = parser.parse_args()
 
@@ -156,7 +160,9 @@ def run():
                            + [os.path.join(platform, name + ".lef") for name in MACROS])
     settings = read_settings(args.settings)
     with open(TARGETS, "rb") as handle:
-        planned = tomllib.load(handle)["starting_utilization_pct"] / 100.0
+        targets = tomllib.load(handle)
+    planned = targets["starting_utilization_pct"] / 100.0
+    tolerance = targets["starting_utilization_tolerance_pct"] / 100.0
     check = Check()
 
     print(f"reading {args.def_file}")
@@ -177,7 +183,14 @@ def run():
         figures = dict(line.split() for line in open(args.floorplan) if line.strip())
         start = (float(figures["cell_area_um2"]) + float(figures["macro_area_um2"])) / core_area
         print(f"  starting utilization {100 * start:.1f}%")
-        check.expect(abs(start - planned) < 0.01, f"starting utilization {100 * start:.1f}% is not {100 * planned:g}%")
+        miss = f"starting utilization {100 * start:.1f}% is not {100 * planned:g}% within {100 * tolerance:g}%"
+        if start > planned + tolerance and args.accepted is not None:
+            if round(100 * start, 1) <= args.accepted:
+                check.listed.append(f"{miss}, within the {args.accepted:g}% that signoff/pending accepts")
+            else:
+                check.expect(False, f"{miss}, and over the {args.accepted:g}% that signoff/pending accepts")
+        else:
+            check.expect(abs(start - planned) <= tolerance, miss)
     cell_area = 0.0
     macro_area = 0.0
     fill_area = 0.0
@@ -333,6 +346,8 @@ def run():
     print()
     for failure in check.failures:
         print(f"FAIL {failure}")
+    for miss in check.listed:
+        print(f"LISTED {miss}")
     failed = bool(check.failures)
     if args.expect_failure:
         if failed:
@@ -340,8 +355,14 @@ def run():
             return 0
         print("floorplan check passed a bad input")
         return 1
-    print("floorplan check " + ("FAILED" if failed else "passed"))
-    return 1 if failed else 0
+    if failed:
+        print("floorplan check FAILED")
+        return 1
+    if check.listed:
+        print("floorplan check passed but for the listed miss")
+        return LISTED
+    print("floorplan check passed")
+    return 0
 
 
 def trace_chains(design, chains, check):

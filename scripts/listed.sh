@@ -1,12 +1,17 @@
 #!/bin/sh
 # Project check with the open items
 #
-# Runs one of the project's own checks. A failure whose key stands in
-# signoff/pending is reported as a listed miss and does not stop the build;
-# any other failure does, and so does a listed key whose check now passes.
+# Runs one of the project's own checks under its key in signoff/pending. A
+# row lists one miss and begins with the figure that it accepts (49.4% or
+# 1.4385), which the check reads from LISTED_FIGURE. The check exits with 3
+# when that miss, within its figure, is all that it finds, and only that is
+# reported as a listed miss. Any other failure stops the build, listed or
+# not, and so does a listed key whose check now passes.
 key="$1"
 shift
 reason=$(awk -v key="$key" '$1 == key { sub(/^[^ ]+[ ]+/, ""); print }' signoff/pending)
+LISTED_FIGURE=$(echo "$reason" | awk 'NR == 1 && $1 ~ /^[0-9.]+%?,?$/ { sub(/%?,?$/, "", $1); print $1 }')
+export LISTED_FIGURE
 
 echo "== check $key"
 "$@"
@@ -21,9 +26,13 @@ if [ "$status" -eq 0 ]; then
     echo "PASS $key"
     exit 0
 fi
-if [ -n "$reason" ]; then
-    echo "LISTED MISS $key (exit $status): $reason"
+if [ "$status" -eq 3 ] && [ -n "$LISTED_FIGURE" ]; then
+    echo "LISTED MISS $key within $LISTED_FIGURE: $reason"
     exit 0
+fi
+if [ -n "$reason" ]; then
+    echo "FAIL $key (exit $status): signoff/pending lists only the miss within its figure"
+    exit "$status"
 fi
 echo "FAIL $key (exit $status), not listed in signoff/pending"
 exit "$status"
