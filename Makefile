@@ -19,7 +19,8 @@ export FLOW_SDC
 	own-checks own-checks-fails check-scan-shift check-scan-shift-fails check-four-state-reset \
 	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails \
 	check-array-forms check-array-forms-fails check-axi-order check-axi-order-fails \
-	check-table-rows check-table-rows-fails check-lane-pick check-lane-pick-fails check-lane-restart check-lane-restart-fails
+	check-table-rows check-table-rows-fails check-lane-pick check-lane-pick-fails check-lane-restart check-lane-restart-fails \
+	check-head-words check-head-words-fails
 .DELETE_ON_ERROR:
 
 all: report
@@ -445,6 +446,34 @@ check-table-rows-fails:
 	$(call table_rows_runs,$(patsubst rtl/ans_coder.sv,$(TABLE_ROWS_BAD),$(RTL_FILES)),workload groups,bad_)
 	python3 tests/tables/table_rows_result.py --expect-failure $(TABLE_ROWS_BUILD)/bad_workload.log $(TABLE_ROWS_BUILD)/bad_groups.log
 
+# A commit changes only its own bucket of the head word (specification, section Head table): the
+# checker of tests/heads, bound into head_table, follows every write of the head banks on four bench
+# runs in the simulator, and on a copy whose search slot 9 loads its held word on the wrong read hit,
+# where it must fail. The word's other buckets then go back wrong, which only loses candidates, so the
+# bench passes there.
+HEAD_WORDS_RUNS := workload groups random stalls
+HEAD_WORDS_BUILD := $(FLOW_BUILD)/head_words
+HEAD_WORDS_BAD := $(HEAD_WORDS_BUILD)/bad/head_table.sv
+define head_words_runs
+	@mkdir -p $(HEAD_WORDS_BUILD)
+	@for run in $(2); do \
+		{ $(call run_simulation_on,$$run,1,$(1) tests/heads/head_words_check.sv,+figures_only); echo "simulator exit $$?"; } \
+			> $(HEAD_WORDS_BUILD)/$(3)$$run.log 2>&1; \
+	done
+endef
+
+check-head-words:
+	$(call head_words_runs,$(RTL_FILES),$(HEAD_WORDS_RUNS),)
+	python3 tests/heads/head_words_result.py $(foreach run,$(HEAD_WORDS_RUNS),$(HEAD_WORDS_BUILD)/$(run).log)
+
+check-head-words-fails:
+	@mkdir -p $(dir $(HEAD_WORDS_BAD))
+	@sed 's/if (read_hit\[0\])$$/if (read_hit[0] ^ (e == 9 \&\& k == 3))/' rtl/head_table.sv > $(HEAD_WORDS_BAD)
+	@if cmp -s rtl/head_table.sv $(HEAD_WORDS_BAD); then \
+		echo "ERROR head word check cannot run: the read hit line of rtl/head_table.sv was not found"; exit 2; fi
+	$(call head_words_runs,$(patsubst rtl/head_table.sv,$(HEAD_WORDS_BAD),$(RTL_FILES)),workload groups,bad_)
+	python3 tests/heads/head_words_result.py --expect-failure $(HEAD_WORDS_BUILD)/bad_workload.log $(HEAD_WORDS_BUILD)/bad_groups.log
+
 # The window word pick and the restart order of the match lanes: a checker of tests/lanes, bound
 # into every match lane, on four bench runs each, and on a copy of the lane where it must fail. A
 # copy takes a parameter MUTANT, which front_end sets for one lane only. The bench alone passes on
@@ -598,7 +627,8 @@ check-array-forms-fails:
 ci: signoff-ci bench-check sim check-floorplan-fails check-cells-fails check-clock-tree-fails check-four-state-reset-fails \
 	check-handoff-fails compare-handoff-sdc-fails check-eco-cells-fails check-array-forms check-array-forms-fails check-four-state-reset model-test \
 	listed-review check-lane-abort check-lane-abort-fails check-axi-order check-axi-order-fails check-table-rows \
-	check-table-rows-fails check-lane-pick check-lane-pick-fails check-lane-restart check-lane-restart-fails report
+	check-table-rows-fails check-lane-pick check-lane-pick-fails check-lane-restart check-lane-restart-fails \
+	check-head-words check-head-words-fails report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan listed-floorplan-fails listed-cells check-workload-rate-fails
 
 clean-flow:
