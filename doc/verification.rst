@@ -451,7 +451,7 @@ Run time
 
 The twelve runs take 32.3 s together in Verilator, under the limit of
 40 s. The figures are from ``signoff run signoff/aalst_enc.toml --only
-bench,coverage,mutants,goals -j 6`` at cd66198 (run record 26), whose
+bench,coverage,mutants,goals -j 6`` at cd66198 (run record 27), whose
 bench group ended in 161 s with the build, the runs going six side by
 side.
 
@@ -480,7 +480,7 @@ first-pass rate with ``scripts/check_workload_rate.py``, under the key
 The check reads the run's ``FIGURE`` lines, needs the run to have passed,
 and fails below 0.5 residuals a cycle a lane. At cd66198 ``make sim``
 passed all twelve runs and reported the listed miss of 1.4385 in 20 s at
-six threads (run record 26).
+six threads (run record 27).
 
 Runs ``stalls`` and ``groups`` take half of the time. Each case costs about
 22,000 core cycles for the 512 histogram reads and 512 table writes through
@@ -734,7 +734,7 @@ limits file has no bar for either target, so both stand in
 
 Until ``build/flow/final.def`` exists the check reads the placed DEF. The
 tables below are from ``make listed-cells`` on the RTL of b54648c and the
-routed DEF that this checkout's flow built at six threads (run record 26).
+routed DEF that this checkout's flow built at six threads (run record 27).
 The starting utilization of 49.5% stands in ``signoff/pending`` with that
 figure, and the SLVT share passes.
 
@@ -780,7 +780,7 @@ The routed one holds fill cells, routed nets, a window macro in ``S`` and
 ``m_axi_awvalid`` on the north edge, and the check fails on both. ``make
 check-floorplan-routed`` passed in the own checks of the base and of both
 late changes on the layouts that this checkout built from b54648c (run
-record 26).
+record 27).
 
 Late changes
 ------------
@@ -838,9 +838,9 @@ only on its rate (run record 21). The simulator runs of the copies (``make
 eco1-sim eco2-sim``) give the workload run no ``+figures_only``, so it
 fails there on its rate. At cd66198 both passed the other eleven runs, and
 the workload measured 1.4385 residuals a cycle and a coder rate of 0.9981,
-as on the base (run record 26). On the layouts that this checkout built from
+as on the base (run record 27). On the layouts that this checkout built from
 b54648c, ``make eco-own-checks`` passed for both changes but for the listed
-starting utilization, which reads 49.4% on both (run record 26).
+starting utilization, which reads 49.4% on both (run record 27).
 
 Coverage
 --------
@@ -864,7 +864,7 @@ Results
 At cd66198 the twelve runs reach 3,197 of 3,199 lines (99.94%) and
 1,210 of 1,217 branches (99.42%), with one point excluded (``signoff run
 signoff/aalst_enc.toml --only bench,coverage,mutants,goals -j 6``, run
-record 26). The top level ``aalst_enc``, the clock gate and the three macro
+record 27). The top level ``aalst_enc``, the clock gate and the three macro
 wrappers hold no procedural code and so have no line or branch points.
 
 Two runs reach points that no other run does. Run ``bridge_reset`` resets
@@ -936,7 +936,7 @@ You run it with:
 
     signoff run signoff/aalst_enc.toml --only mutants --out build/so-mut -j 3
 
-The draw at cd66198 (run record 26) catches 23 of the 30 mutants over
+The draw at cd66198 (run record 27) catches 23 of the 30 mutants over
 all modules, against 26 needed, and 19 of the 20 in control logic, against
 14. The sign-off command could not try the survivors for equivalence, since
 its prover cannot model the macros, so every survivor counts. The shortfall

@@ -81,14 +81,16 @@ build/eco%/final.gds: $(call hashed,flow/stream_gds.py flow/config.mk) $(FLOW_BU
 	build/$(eco)/final.odb build/$(eco)/final.spef build/$(eco)/reports/scan_chains.txt \
 	$(FLOW_BUILD)/hash/build/$(eco)/rtl.md5.md5 $(FLOW_BUILD)/hash/build/$(eco)/final.def.md5)
 
-# every bench run on a patched copy, from the copy's folder so that it reads the copy's cases;
+# every bench run on a patched copy, from the copy's folder so that it reads the copy's cases,
+# the workload run judged on its function as in make sim;
 # a failing run does not stop the others, and the target fails at the end
 ECO_BENCH_RUNS = $(BENCH_RUNS)
 .PHONY: eco1-sim eco2-sim
 eco1-sim eco2-sim: eco%-sim: build/eco%/src.md5
 	@mkdir -p build/eco$*/sim
 	@cd build/eco$*/src && failed=""; for run in $(ECO_BENCH_RUNS); do \
-		$(call run_simulation,$$run,1) > ../sim/$$run.log 2>&1; \
+		case $$run in workload) extra="$(SIM_PLUSARGS_workload)";; *) extra="";; esac; \
+		$(call run_simulation,$$run $$extra,1) > ../sim/$$run.log 2>&1; \
 		if tail -1 ../sim/$$run.log | grep -qx "BENCH PASS"; then echo "   eco$* $$run passed"; \
 		else echo "   eco$* $$run FAILED"; tail -3 ../sim/$$run.log; failed="$$failed $$run"; fi; \
 	done; \
