@@ -342,7 +342,7 @@ listed-review:
 	@sh scripts/listed.sh review_odd_distance python3 model/review_cases.py odd-distance
 
 # every bench run in the simulator as well as Verilator
-BENCH_RUNS := workload worst groups stalls reset_core reset_fab reset_both bridge_reset saturate firmware sweep random empty_last empty_pass
+BENCH_RUNS := workload worst groups stalls reset_core reset_fab reset_both bridge_reset saturate firmware sweep random
 sim:
 	@mkdir -p $(FLOW_BUILD)/sim
 	@for run in $(BENCH_RUNS); do \

@@ -82,9 +82,7 @@
       "+test=saturate",
       "+test=firmware",
       "+test=sweep",
-      "+test=random",
-      "+test=empty_last",
-      "+test=empty_pass"
+      "+test=random"
     ],
     "timescale": "1ns/1ps"
   },

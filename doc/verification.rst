@@ -191,10 +191,22 @@ Run                   Case          Checks                                      
 ``groups``            groups,       Groups of 0 to 5 residuals and runs across tlast;  3, 4, 9,
                       align3,       far 5-residual and near 4-residual candidates at   18, 19,
                       repeats,      alignment 3; repeats at distances 2 and 4. Case    30
-                      distance      distance under the bursty profile: periods of 1
-                                    to 4 residuals from four start offsets, coded as
-                                    copies at a multiple of the period, and zero runs
-                                    that start at odd and even positions
+                      distance,     distance under the bursty profile: periods of 1
+                      empty_last,   to 4 residuals from four start offsets, coded as
+                      empty_copy,   copies at a multiple of the period, and zero runs
+                      empty_random  that start at odd and even positions. Then groups
+                      1 to 4        of full beats closed by a tlast beat of no
+                                    residual (``s_axis_tkeep`` 8'h00, or a value
+                                    without a whole pair of ones). Case empty_last is
+                                    one group of 8 residuals. In case empty_copy a
+                                    group of 64 ends in a copy at 58 that its end
+                                    cuts at 6, and the next group starts with the
+                                    residuals after the copy's source. The four drawn
+                                    cases, under the fast, random, bursty and w_first
+                                    profiles, have one to six groups, most of them
+                                    closed so and ending in a copy, and empty groups
+                                    after such a beat. A pass that does not end fails
+                                    at the first-pass interrupt time-out
 ``stalls``            edges,        Case edges under the six stall profiles, case      9, 18, 21,
                       groups,       groups under w_first and case hazards under        22, 30,
                       hazards,      bursty, with the same memory image each time.      37 to 43
@@ -249,7 +261,18 @@ Run                   Case          Checks                                      
                                     the load acts from the next pass only, which
                                     reads the image moved there. Case edges with
                                     firmware's own tables, decoded without a model
-                                    image (see below)
+                                    image (see below). After a core reset, passes of
+                                    no group with and without ``KEEP_COUNTS``. The
+                                    read after the first read that shows
+                                    ``PARSE_DONE`` must show ``BUSY`` 0. It samples
+                                    ``STATUS`` several core cycles later, so a
+                                    ``BUSY`` that outlives ``PARSE_DONE`` by less
+                                    than a read is not seen. A ``START_CODE`` written
+                                    on the first read that shows ``PARSE_DONE`` must
+                                    run the second pass of case small, and a
+                                    ``START_PARSE`` its first pass, whose beats wait
+                                    at the input through the pass of no group. Both
+                                    must end with the model's memory image
 ``sweep``             sweep         Positions past 65,536 with odd and even searched   13
                                     positions
 ``random``            generated     Two random cases of up to 20 groups, with sizes    4, 19, 30
@@ -273,31 +296,6 @@ Run                   Case          Checks                                      
                                     nine candidates. In both cases the
                                     middle group's group-table entry starts at a
                                     2 MB boundary
-``empty_last``        empty_last,   Groups of full beats closed by a tlast beat of no
-                      empty_copy,   residual (``s_axis_tkeep`` 8'h00, or a value
-                      empty_random  without a whole pair of ones), each case through
-                      1 to 4        both passes against the model. Case empty_last is
-                                    one group of 8 residuals. In case empty_copy a
-                                    group of 64 ends in a copy at 58 that its end
-                                    cuts at 6, and the next group starts with the
-                                    residuals after the copy's source. The four drawn
-                                    cases, under the fast, random, bursty and w_first
-                                    profiles, have one to six groups, most of them
-                                    closed so and ending in a copy, and empty groups
-                                    after such a beat. A pass that does not end fails
-                                    at the first-pass interrupt time-out
-``empty_pass``        small         Passes of no group with and without
-                                    ``KEEP_COUNTS``. The read after the first read
-                                    that shows ``PARSE_DONE`` must show ``BUSY`` 0.
-                                    It samples ``STATUS`` several core cycles later,
-                                    so a ``BUSY`` that outlives ``PARSE_DONE`` by
-                                    less than a read is not seen. A ``START_CODE``
-                                    written on the first read that shows
-                                    ``PARSE_DONE`` must run the second pass of case
-                                    small, and a ``START_PARSE`` its first pass,
-                                    whose beats wait at the input through the pass of
-                                    no group. Both must end with the model's memory
-                                    image
 ====================  ============  =================================================  ==========
 
 ================  ==========  ====================================================

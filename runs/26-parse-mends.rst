@@ -38,33 +38,34 @@ done event now also waits for ``parse_busy`` to fall, so ``BUSY`` is 0 when
 Bench runs
 ----------
 
-Two bench runs were added, each from the specification and the fault's
-description:
+Two tests were added to the bench, each from the specification and the
+fault's description. The sign-off limits allow at most 12 bench runs, so
+both go into existing runs:
 
-* ``empty_last`` runs six cases through both passes: one group of 8
-  residuals closed by an empty ``tlast`` beat, two groups whose first is
-  closed so with a copy that reaches its end, and four seeded random passes
-  of such groups under the stall profiles.
-* ``empty_pass`` starts a pass of no group with and without
-  ``KEEP_COUNTS``, checks that ``BUSY`` is 0 in the read after the first
-  read that shows ``PARSE_DONE``, and writes ``START_CODE`` or
-  ``START_PARSE`` on that read.
+* The ``groups`` run goes on with six cases through both passes: one group
+  of 8 residuals closed by an empty ``tlast`` beat, two groups whose first
+  is closed so with a copy that reaches its end, and four seeded random
+  passes of such groups under the stall profiles.
+* The ``firmware`` run goes on, after a core reset, with passes of no group
+  with and without ``KEEP_COUNTS``. It checks that ``BUSY`` is 0 in the read
+  after the first read that shows ``PARSE_DONE``, and writes ``START_CODE``
+  or ``START_PARSE`` on that read.
 
 On a copy of the tree with ``rtl/ingress.sv`` and ``rtl/core_regs.sv`` of
-the commit before the mend (b54648c^), both runs fail at their first
+the commit before the mend (b54648c^), both runs fail at the first new
 check::
 
     BENCH FAIL empty_last first pass: no interrupt after 20096 core cycles
-      (beats taken 3 of 3, write bursts 0, read bursts 0)
+      (beats taken 3 of 3, write bursts 5132, read bursts 6820)
     BENCH FAIL pass of no group: STATUS reads 00000003 at PARSE_DONE and
       00000003 in the next read, so BUSY outlives PARSE_DONE by more than a cycle
 
-Each later part was also seen to fail there on its own: the two-group case
-hangs after 3 write bursts and each random case hangs, and every start on
-``PARSE_DONE`` reads STATUS 0x13. On the mended RTL both runs pass in the
-simulator and in the sign-off command's bench, on the base and on the
-copies of both late changes. None of the new cases reproduced a copy one
-residual too long before the mend, since each hung first.
+When the new tests were runs of their own, each later part was also seen
+to fail there: the two-group case hangs after 3 write bursts and each
+random case hangs, and every start on ``PARSE_DONE`` reads STATUS 0x13.
+On the mended RTL both runs pass in the simulator, and on the copies of
+both late changes. None of the new cases reproduced a copy one residual
+too long before the mend, since each hung first.
 
 New layout
 ----------

@@ -1580,18 +1580,23 @@ module aalst_enc_tb;
     case (test)
       "workload": run_workload();
       "worst": run_worst();
-      "groups": run_groups();
+      "groups": begin
+        run_groups();
+        run_empty_last();
+      end
       "stalls": run_stalls();
       "reset_core": run_reset_core();
       "reset_fab": run_reset_fab();
       "reset_both": run_reset_both();
       "bridge_reset": run_bridge_reset();
       "saturate": run_saturate();
-      "firmware": run_firmware();
+      "firmware": begin
+        run_firmware();
+        core_reset_with_access("core reset before the passes of no group");
+        run_empty_pass();
+      end
       "sweep": run_sweep();
       "random": run_random();
-      "empty_last": run_empty_last();
-      "empty_pass": run_empty_pass();
       default: fail($sformatf("unknown run %s", test));
     endcase
     // +figures_only prints a missed goal without failing the run, which leaves the figure to the
