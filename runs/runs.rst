@@ -400,3 +400,47 @@ that the report counts at their Liberty area (14,906 um2); the row of
      - not read
      - 34 M4.S.2 (default windows)
      - 25
+   * - b54648c (parse mends, pins spread by the netlist)
+     - routed
+     - 3
+     - 147,820 / 196,430
+     - 21,218 (synthesis)
+     - +5.0 / 0
+     - +137.5
+     - +9.7 (FF)
+     - not read
+     - not run
+     - 26
+   * - 3545e8a (pins from the table of f98c7da)
+     - routed
+     - 3
+     - 147,820 / 194,696
+     - 21,218 (synthesis)
+     - +4.9 / 0
+     - +52.9
+     - +9.0 (FF)
+     - 1
+     - not run
+     - 26
+   * - 3545e8a, eco1 on the base
+     - routed
+     - 3
+     - 146,854 / n/a
+     - n/a
+     - +14.1 / 0
+     - +52.8
+     - +9.0 (FF)
+     - n/a
+     - not run
+     - 26
+   * - 3545e8a, eco2 on eco1
+     - routed
+     - 3
+     - 147,465 / n/a
+     - n/a
+     - +15.2 / 0
+     - +52.8
+     - +9.0 (FF)
+     - n/a
+     - not run
+     - 26
