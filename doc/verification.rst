@@ -447,25 +447,27 @@ The testbench does not check the following:
 Run time
 ~~~~~~~~
 
-The twelve runs take 32.3 s together in Verilator, under the limit of
-40 s. The figures are from ``signoff run signoff/aalst_enc.toml --only
-bench,coverage,mutants,goals -j 6`` at cd66198 (run record 27), whose
-bench group ended in 161 s with the build, the runs going six side by
-side.
+The twelve runs took 45.4 s together in Verilator in ``signoff run
+signoff/aalst_enc.toml --only lock,design,bench -j 8`` at 52b82a5, above
+the 40 s beyond which the sign-off command notes that gate-level
+simulation and the mutant draw slow down. Runs ``groups`` and ``firmware``
+grew with the cases of the parse mends (run record 26). The seconds in the
+table are each run's time at cd66198 (run record 27), before those cases,
+when the twelve took 32.3 s, and the core cycles are those of 52b82a5.
 
 ==============  ==========  ===================
 Run             Seconds     Core cycles
 ==============  ==========  ===================
 workload        2.4         66,687
 worst           2.2         49,849
-groups          6.0         184,307
+groups          6.0         334,547
 stalls          8.3         258,395
 reset_core      1.8         52,787
 reset_fab       0.8         24,055
 reset_both      1.0         26,063
 bridge_reset    1.7         45,157
 saturate        1.3         39,783
-firmware        3.0         85,907
+firmware        3.0         142,335
 sweep           1.8         45,767
 random          2.2         62,509
 total           32.3
