@@ -118,3 +118,25 @@ core_clk hold, eco1 / eco2 (FF)  +7.9 / +7.9 ps       +9.0 / +9.0 ps
 The figures of f98c7da are those of run record 25, and the clean clone of
 39f4af3 rebuilt the same base on this machine (+5.1 ps). The placed
 picture is unchanged at its size, and the routed picture was drawn again.
+
+Late changes' bench, coverage and mutants
+-----------------------------------------
+
+With the workload run judged on its function (run record 27), the bench,
+coverage and mutant groups of both late changes were run on the patched
+copies at d438b31 (``signoff run signoff/aalst_enc_ecoN.toml --only
+bench,coverage,mutants -j 4``, beside the base level below):
+
+=========  ==========  ==========  =============  =================
+Revision   Bench       Coverage    Mutants, all   Mutants, control
+=========  ==========  ==========  =============  =================
+eco1       18 of 18    4 of 4      23 of 30       18 of 20
+eco2       18 of 18    4 of 4      23 of 30       18 of 20
+=========  ==========  ==========  =============  =================
+
+Both draws leave the seven survivors of the base's draw (11, 12, 13, 18,
+22, 27 and 28), so each level has a row for its draw with the base's
+causes. Their control draws leave 101, as the base's does, and 109
+(``rec_valid`` of the tokenizer held at 1 after a clear), a survivor
+that the base's draw does not have. The control draws pass, and no check
+was written for 109.
