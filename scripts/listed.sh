@@ -2,7 +2,7 @@
 # Project check with the open items
 #
 # Runs one of the project's own checks under its key in signoff/pending. A
-# row lists one miss and begins with the figure that it accepts (49.4% or
+# row lists one miss and begins with the figure that it accepts (49.5% or
 # 1.4385), which the check reads from LISTED_FIGURE. The check exits with 3
 # when that miss, within its figure, is all that it finds, and only that is
 # reported as a listed miss. Any other failure stops the build, listed or
