@@ -402,7 +402,8 @@ def trace_chains(design, chains, check):
     def next_stop(net, chain):
         """Search through buffers and inverters for the next scan input or the chain's scan_out."""
         frontier = [net]
-        for _ in range(8):
+        # The router's repair can put ten or more buffers on a chain net that also feeds logic.
+        for _ in range(32):
             following = []
             for current in frontier:
                 if current == port_nets.get(f"scan_out[{chain}]"):
