@@ -206,12 +206,11 @@ Row y      Bump x (um), VDD / VSS
 
 The sign-off configuration's ``[power]`` table lists these bumps. It is
 generated from the routed DEF by ``scripts/bump_map.py``, and it must be
-generated again when the die or the grid changes. The drop has not yet
-been analysed on the layout of 3545e8a. As a reference, the run ``--only
-power,ir`` with this map on the layout of 8a3d80f, with the same M5 straps
-every 5.4 um over the cells (run record 23), read a static drop of 2.64% on
-VDD and 2.22% on VSS at 155.3 mW. Your package or top-level grid must feed
-the block at least this densely, because a sparser feed raises the drop.
+generated again when the die or the grid changes. With this map, the base
+level of the sixth release run read a static drop of 2.25% on VDD and
+2.21% on VSS at 155.5 mW on the layout of 3545e8a, which 52b82a5 rebuilt
+(run record 26). Your package or top-level grid must feed the block at
+least this densely, because a sparser feed raises the drop.
 
 Macros in the GDS
 -----------------
@@ -293,9 +292,8 @@ corner the earliest is at a register of the coder
 routed report. The models are written by the layout tool from the routed
 database, with the timer that writes the flow's report, so they follow its
 4.9 ps. The sign-off command extracts and times the layout with its own
-tools and has not yet been run on the layout of 3545e8a. On the layout of
-8a3d80f it read +17.8 ps where the flow read +5.4 ps (run record 23), so
-there the model's minimum period was the more pessimistic figure, and no
+tools, and it read +14.2 ps on the same layout (run record 26). The
+model's minimum period is the more pessimistic of the two figures, and no
 run record traces the gap between them.
 The model's minimum period of ``fab_clk`` lies well below its 2,000 ps
 period. Which path sets it, and which path sets either clock's figure at
@@ -418,9 +416,8 @@ themselves. In the functional mode the exceptions name the two clocks.
 ``make check-crossing-forms`` showed that they time the same paths between
 the clocks as the register lists that the shift mode keeps on the base
 layout of f720f6b (run record 22), and it passed again in the own checks
-of the release run of 915cfb1. It has not yet been run on the layout of
-3545e8a, and it was not run on those of 8a3d80f and f98c7da or on the
-late changes.
+of the release run of 915cfb1, and on the base layout of 3545e8a, run by
+hand (run record 26). It was not run on the late changes.
 
 ======  =============================================  ==========================================
 Mode    Exception                                      Reason

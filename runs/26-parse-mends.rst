@@ -140,3 +140,103 @@ causes. Their control draws leave 101, as the base's does, and 109
 (``rec_valid`` of the tokenizer held at 1 after a clear), a survivor
 that the base's draw does not have. The control draws pass, and no check
 was written for 109.
+
+Sixth release run
+-----------------
+
+A clean clone of 52b82a5 started ``make signoff SIGNOFF_JOBS=6`` at 20:37,
+six jobs in place of the default four, since the four cores of a level were
+its limit in the fifth release run and the database runs are held to the
+machine's memory by the command itself. It rebuilt the three revisions
+with the same DEFs and netlists as the flow runs above. Two earlier starts
+were stopped: the first at the design group, which failed on 14 bench runs
+against the limit of 12, and the second after a minute, to run six jobs.
+The base level ended after 12,689 s (3 h 31 min) with::
+
+    SIGNOFF OPEN aalst_enc (not signed off): 25 passed; open: mutants, drc,
+    goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every open item stands in ``signoff/pending``. The groups ended at these times into the level:
+
+=============  ==========  =========  ====================================
+Group          Items       Time (s)   Result
+=============  ==========  =========  ====================================
+lock           2 of 2      0          pass
+design         14 of 14    53         pass
+size           2 of 2      80         pass
+placement      4 of 4      126        pass
+structure      7 of 7      139        pass
+grid           7 of 7      244        pass
+equiv          6 of 6      1,159      pass
+crossings      10 of 10    1,721      pass
+rtl            6 of 6      2,485      pass
+bench          16 of 16    2,526      pass, the workload run included
+coverage       4 of 4      2,541      pass, 99.94% lines, 99.51% branches
+lvs            7 of 7      2,581      pass
+macros         15 of 15    3,257      pass
+electrical     13 of 13    3,578      pass
+parasitics     3 of 3      3,589      pass
+slack          36 of 36    3,597      pass
+corners        11 of 11    3,599      pass
+power          4 of 4      4,110      pass, 155.5 mW
+gatesim        24 of 24    4,438      pass
+ir             2 of 2      4,500      pass
+drc            3 of 4      5,198      listed (34 M4.S.2)
+mutants        1 of 2      5,216      listed (23 of 30; control 19 of 20)
+routing        5 of 5      12,121     pass
+exceptions     3 of 3      12,687     pass
+clocks         16 of 16    12,688     pass
+constrained    19 of 19    12,688     pass
+sdc            23 of 23    12,689     pass
+goals          5 of 7      12,689     listed (rates -0.0615 and 0.9981)
+=============  ==========  =========  ====================================
+
+Figures of the level:
+
+=============================  ====================================
+Figure                         Value
+=============================  ====================================
+setup slack, func SS           +14.2 ps (shift SS +612.6 ps)
+hold slack, FF                 +8.7 ps (func and shift)
+core_clk mean arrival, SS      396.8 ps, skew 60.7 ps
+static drop                    VDD 2.25% (15.7 mV), VSS 2.21% (15.4 mV)
+power, workload at TT          155.5 mW, 9.5 mW of it in the clocks
+DRC                            34 M4.S.2 markers at the SRAM pins;
+                               129,766 markers in rules that stock
+                               blocks break too
+cell area, routed              26,962 um2
+wire length                    2.06 m
+=============================  ====================================
+
+The level's own checks:
+
+=====================  ============================================
+Check                  Result
+=====================  ============================================
+clock tree             pass: core_clk 27,191 registers at a mean of
+                       419.9 ps, 26 macro pins within 32.0 ps
+scan shift             pass: 44 chains, at most 648 flops
+four-state reset       pass
+cells                  listed miss: starting utilization 49.5%
+routed floorplan       fail: chain 31 traced to 115 of 648 flops
+crossing forms         not run, since the failing check before it
+                       stopped the list
+bad inputs             each check failed on its bad input, also
+                       under its listed key
+=====================  ============================================
+
+The routed floorplan check follows a chain from flop to flop through
+buffers and inverters, to a depth of 8. The router's repair had put ten
+between flop 115 of chain 31 and the next flop, a net that also feeds
+logic, and the scan shift check had shifted that chain right in the same
+netlist. The tracer now searches to a depth of 32 (commit 428275d), and
+the check then passed on the routed DEFs of all three revisions, run by
+hand on the flow's databases of 3545e8a, which the release run rebuilt
+byte for byte. It traced 28,454 scan flops on the base and eco1 and
+28,455 on eco2. ``make check-crossing-forms`` was run by hand on the same
+base: both forms time the same paths between the clocks.
+
+The eco1 level started at the end of the base level and was stopped in
+its first minute, since a level does not fit the time that was left, so
+the frozen, equivalence, timing and layout groups of both late changes
+have no result on the new layouts.

@@ -1,15 +1,20 @@
 name,figure,value
+aalst_enc,bench_coder_tokens_per_cycle,0.9981
+aalst_enc,bench_first_pass_symbols_per_cycle,1.4385
 aalst_enc,bench_first_pass_worst_symbols_per_cycle,0.8129
-aalst_enc,cell_area_um2,26825.5
+aalst_enc,bench_match_lanes,3
+aalst_enc,cell_area_um2,26962.4
 aalst_enc,core_area_um2,73702.6
 aalst_enc,die_area_um2,76213.9
 aalst_enc,excepted_endpoints,476
 aalst_enc,exceptions,14
-aalst_enc,hold_slack_ns,0.00858
+aalst_enc,first_pass_sustained_margin,-0.0615
+aalst_enc,hold_slack_ns,0.008718
+aalst_enc,match_lanes_in_range,3
 aalst_enc,max_delays_ns,1
 aalst_enc,period_ns,1
-aalst_enc,power_mw,155.275
-aalst_enc,setup_slack_ns,0.017781
-aalst_enc,synth_cells,146779
-aalst_enc,timed_endpoints,149471
-aalst_enc,wire_length_um,2.09595e+06
+aalst_enc,power_mw,155.485
+aalst_enc,setup_slack_ns,0.014202
+aalst_enc,synth_cells,147820
+aalst_enc,timed_endpoints,149519
+aalst_enc,wire_length_um,2.06324e+06
