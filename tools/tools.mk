@@ -87,6 +87,12 @@ define run_bench_check
 	poppy sim -f tests/unit/bench/files.f --top bench_check_tb --timescale 1ns/1ps --threads 1
 endef
 
+# a unit testbench in the simulator (poppy): $(1) top module, $(2) sources, $(3) seed of its
+# random stalls, $(4) plusargs
+define run_unit_simulation
+	poppy sim $(2) --top $(1) --timescale 1ns/1ps --seed $(3) --threads 1 $(4)
+endef
+
 # four-state run of the reset testbench in the simulator (poppy): without --two-state every
 # register and macro word starts unknown
 define run_four_state
