@@ -20,7 +20,7 @@ export FLOW_SDC
 	check-four-state-reset-fails check-cells check-cells-fails check-floorplan-routed check-floorplan-routed-fails \
 	check-array-forms check-array-forms-fails check-axi-order check-axi-order-fails \
 	check-table-rows check-table-rows-fails check-lane-pick check-lane-pick-fails check-lane-restart check-lane-restart-fails \
-	check-head-words check-head-words-fails
+	check-head-words check-head-words-fails check-tokenizer check-tokenizer-fails
 .DELETE_ON_ERROR:
 
 all: report
@@ -474,6 +474,46 @@ check-head-words-fails:
 	$(call head_words_runs,$(patsubst rtl/head_table.sv,$(HEAD_WORDS_BAD),$(RTL_FILES)),workload groups,bad_)
 	python3 tests/heads/head_words_result.py --expect-failure $(HEAD_WORDS_BUILD)/bad_workload.log $(HEAD_WORDS_BUILD)/bad_groups.log
 
+# The tokenizer's two output handshakes: its unit bench drives random parse steps with random
+# stalls of the step input and of both outputs, and checks that every record and histogram
+# update comes once and in order, on three seeds of steps and five stall patterns. The bad copy
+# offers a record again after it was taken while the histogram side held the tokenizer, the
+# change of control mutant 109 of the late changes' draws, which survived their bench runs: a
+# stall of that kind comes in few of them, if any (once in the random run of the late change
+# eco1 in the simulator).
+TOKENIZER_BUILD := $(FLOW_BUILD)/tokenizer
+TOKENIZER_BAD := $(TOKENIZER_BUILD)/bad/tokenizer.sv
+TOKENIZER_SEEDS := 1 2 3
+TOKENIZER_STALLS := 0/0/0 30/30/30 0/70/10 0/10/70 60/0/0
+TOKENIZER_SOURCES := tests/unit/back_end/tokenizer_tb.sv rtl/lib/clock_gate.sv rtl/lib/models/ICGx1_ASAP7_75t_R.sv
+TOKENIZER_LOGS = $(foreach seed,$(TOKENIZER_SEEDS),$(foreach stalls,$(TOKENIZER_STALLS),$(TOKENIZER_BUILD)/$(1)seed$(seed)_$(subst /,_,$(stalls)).log))
+
+# $(1) the tokenizer source, $(2) a prefix of the logs
+define tokenizer_runs
+	@mkdir -p $(TOKENIZER_BUILD)
+	@for seed in $(TOKENIZER_SEEDS); do \
+		python3 tests/unit/back_end/gen_tokenizer.py $(TOKENIZER_BUILD)/steps$$seed $$seed || exit 2; \
+		for stalls in $(TOKENIZER_STALLS); do \
+			set -- $$(echo $$stalls | tr / ' '); \
+			{ $(call run_unit_simulation,tokenizer_tb,$(1) $(TOKENIZER_SOURCES),$$seed,+dir=$(TOKENIZER_BUILD)/steps$$seed \
+				+stall_step=$$1 +stall_hist=$$2 +stall_rec=$$3); echo "simulator exit $$?"; } \
+				> $(TOKENIZER_BUILD)/$(2)seed$${seed}_$$1_$$2_$$3.log 2>&1; \
+		done; \
+	done
+endef
+
+check-tokenizer:
+	$(call tokenizer_runs,rtl/tokenizer.sv,)
+	python3 tests/unit/back_end/tokenizer_result.py $(call TOKENIZER_LOGS,)
+
+check-tokenizer-fails:
+	@mkdir -p $(dir $(TOKENIZER_BAD))
+	@sed 's/^        rec_valid <= 1.b0;$$/        rec_valid <= 1'"'"'b1;/' rtl/tokenizer.sv > $(TOKENIZER_BAD)
+	@if [ "$$(diff rtl/tokenizer.sv $(TOKENIZER_BAD) | grep -c '^>')" != 1 ]; then \
+		echo "ERROR tokenizer check cannot run: the one held-record line of rtl/tokenizer.sv was not found"; exit 2; fi
+	$(call tokenizer_runs,$(TOKENIZER_BAD),bad_)
+	python3 tests/unit/back_end/tokenizer_result.py --expect-failure $(call TOKENIZER_LOGS,bad_)
+
 # The window word pick and the restart order of the match lanes: a checker of tests/lanes, bound
 # into every match lane, on four bench runs each, and on a copy of the lane where it must fail. A
 # copy takes a parameter MUTANT, which front_end sets for one lane only. The bench alone passes on
@@ -628,7 +668,7 @@ ci: signoff-ci bench-check sim check-floorplan-fails check-cells-fails check-clo
 	check-handoff-fails compare-handoff-sdc-fails check-eco-cells-fails check-array-forms check-array-forms-fails check-four-state-reset model-test \
 	listed-review check-lane-abort check-lane-abort-fails check-axi-order check-axi-order-fails check-table-rows \
 	check-table-rows-fails check-lane-pick check-lane-pick-fails check-lane-restart check-lane-restart-fails \
-	check-head-words check-head-words-fails report
+	check-head-words check-head-words-fails check-tokenizer check-tokenizer-fails report
 	$(MAKE) -k -j2 listed-equiv early listed-floorplan listed-floorplan-fails listed-cells check-workload-rate-fails
 
 clean-flow:
