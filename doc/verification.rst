@@ -1204,6 +1204,40 @@ passes there, the workload run reaching 1.4374 residuals a cycle against
 checker fails with 6 misses on ``workload`` and 2 on ``random``, as it must.
 Both targets run in ``make ci`` as well.
 
+The late changes' draws
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The draws on the patched copies of both late changes (run record 26) leave
+the seven survivors of the base's draw over all modules, and in control
+logic number 101, as the base's draw does, and number 109, which the
+sign-off command gives as "the value after 'rec_valid <= 1'b0;' stuck at 1
+in 'end else if (advance) begin'" in ``tokenizer.sv``. The reading kept
+here is the clear of the held record's valid after its take: a record that
+is taken while the histogram side holds the tokenizer is then offered
+again. The other reading, the valid at 1 in every cycle out of reset, fails
+the bench's ``stalls`` and ``groups`` runs at once in the simulator, so it
+is not the survivor. A stall of that kind is rare in the bench: a monitor
+bound into the tokenizer, not kept, counted one cycle with a record taken
+while the histogram side held it in the random run of the late change eco1
+in the simulator, and none in the other eleven runs.
+
+``make check-tokenizer`` runs the tokenizer's unit bench,
+``tests/unit/back_end/tokenizer_tb.sv``, in the simulator.
+``tests/unit/back_end/gen_tokenizer.py`` writes 60 groups of random parse
+steps with edge values, and the records and histogram updates that they
+give, for each of three seeds, and the bench runs each under five stall
+patterns of the step input, the histogram side and the record side (none;
+30% on each; 70% on the histogram side and 10% on records; the reverse;
+60% on the steps alone). It checks every record and histogram update once
+and in order, and that an offered output stays until it is taken.
+``tests/unit/back_end/tokenizer_result.py`` needs each run's summary, no
+error line and the bench's pass line, else the check cannot run or fails.
+On the RTL of 60c7b23 all 15 runs passed with 20,475 records checked.
+``make check-tokenizer-fails`` runs a copy whose held branch sets the
+record valid where it clears it after a take. It fails 9 of the 15 runs,
+every pattern that stalls an output, as it must. Both run in ``make ci``
+and are not part of the sign-off draw.
+
 Random-start runs
 ~~~~~~~~~~~~~~~~~
 
