@@ -780,7 +780,7 @@ The routed one holds fill cells, routed nets, a window macro in ``S`` and
 ``m_axi_awvalid`` on the north edge, and the check fails on both. ``make
 check-floorplan-routed`` passed in the own checks of the base and of both
 late changes on the layouts that this checkout built from b54648c (run
-record 27).
+record 27), and in the eco1 level at 0855bda (run record 28).
 
 Late changes
 ------------
@@ -808,39 +808,34 @@ it::
     ERROR late-change cones cannot be found: no revised net matches u_front_end.u_selector.near_better
     the bad points were refused, as expected
 
-Both late changes were made on two bases. On the base of f720f6b both
-passed sign-off's ``frozen`` and ``equiv`` groups (run record 21) and the
-cell check (commit 0e70ab7). On the present base of 8a3d80f only the flow's
-late-change reports were read (run record 23), and neither the cell check
-nor sign-off ran.
+Both late changes run on the layout that the base builds from the RTL of
+b54648c, with the pins of f98c7da (run record 26). The flow's figures are
+those of ``make eco1 eco2`` at 3545e8a, and the sign-off figures those of
+the eco1 level at 0855bda and of a partial run on eco2 (run record 28):
 
-======================================  ============  ============  ============  ============
-Result                                  eco1,         eco2,         eco1,         eco2,
-                                        f720f6b       f720f6b       8a3d80f       8a3d80f
-======================================  ============  ============  ============  ============
-cells added                             52            74            52            74
-cells moved                             36            45            20            0
-cells resized                           198           168           83            0
-cells removed                           10            12            10            12
-late-change cell check                  pass          pass          not run       not run
-core_clk setup, SS (ps, routed report)  +4.7          +5.2          +16.3         +16.3
-core_clk hold, FF (ps, routed report)   +5.3          +5.3          +7.9          +7.9
-sign-off frozen                         6 of 6 pass   6 of 6 pass   not run       not run
-sign-off equiv                          6 of 6 pass   6 of 6 pass   not run       not run
-======================================  ============  ============  ============  ============
+======================================  ==========================  ==========================
+Result                                  eco1                        eco2
+======================================  ==========================  ==========================
+cells added                             54                          75
+cells moved                             53                          0
+cells resized                           191                         9
+cells removed                           10                          10
+late-change cell check                  pass                        pass
+core_clk setup, SS (ps, routed report)  +14.1                       +15.2
+core_clk hold, FF (ps, routed report)   +9.0                        +9.0
+sign-off frozen                         6 of 6 pass                 6 of 6 pass
+sign-off equiv                          6 of 6 pass                 6 of 6 pass
+sign-off setup, func SS                 +22.8 ps                    +22.8 ps
+sign-off level                          OPEN, 26 groups passed,     not run
+                                        every open item listed
+======================================  ==========================  ==========================
 
-``signoff run signoff/aalst_enc_ecoN.toml --only bench`` runs the
-bench of each patched copy on the copy's own cases, with the plusargs of
-``design.json``. Neither copy's bench, coverage or mutant draw has run
-since the workload run was given ``+figures_only``. On the base of f720f6b
-every run but the workload passed for both copies, and the workload failed
-only on its rate (run record 21). The simulator runs of the copies (``make
-eco1-sim eco2-sim``) give the workload run no ``+figures_only``, so it
-fails there on its rate. At cd66198 both passed the other eleven runs, and
-the workload measured 1.4385 residuals a cycle and a coder rate of 0.9981,
-as on the base (run record 27). On the layouts that this checkout built from
-b54648c, ``make eco-own-checks`` passed for both changes but for the listed
-starting utilization, which reads 49.4% on both (run record 27).
+``signoff run signoff/aalst_enc_ecoN.toml --only bench`` runs the bench of
+each patched copy on the copy's own cases, with the plusargs of
+``design.json``, so the workload run is judged on its function. The eco1
+level passed it (16 of 16), and the copy of eco2 passed it at d438b31 (run
+record 26). ``make eco1-sim eco2-sim`` run the twelve runs of each copy in
+the simulator, the workload with ``+figures_only`` as in ``make sim``.
 
 Coverage
 --------

@@ -420,7 +420,7 @@ that the report counts at their Liberty area (14,906 um2); the row of
      - +52.9
      - +9.0 (FF)
      - 1
-     - not run
+     - 34 M4.S.2 (base level at 52b82a5)
      - 26
    * - 3545e8a, eco1 on the base
      - routed
@@ -431,8 +431,8 @@ that the report counts at their Liberty area (14,906 um2); the row of
      - +52.8
      - +9.0 (FF)
      - n/a
-     - not run
-     - 26
+     - 34 M4.S.2 (eco1 level at 0855bda)
+     - 26, 28
    * - 3545e8a, eco2 on eco1
      - routed
      - 3
