@@ -442,5 +442,5 @@ that the report counts at their Liberty area (14,906 um2); the row of
      - +52.8
      - +9.0 (FF)
      - n/a
-     - not run
-     - 26
+     - 34 M4.S.2 (eco2 level at 44f8914)
+     - 26, 29
