@@ -31,10 +31,10 @@ touch no macro and no clock-tree cell (Aalst-ENC verification, section
 Late changes). On the databases of 3545e8a the flow's late-change reports
 give 54 cells added and 53 moved for eco1 and 75 added and none moved for
 eco2 (run record 26). On those databases the late-change cell check
-passed for eco1 in its sign-off level, which ended SIGNOFF OPEN with every
-open item listed, and for eco2 run on its own (run record 28). The eco2
-level has not run. The outline, the pins, the macros and the supply grid
-are the same in all three.
+passed in the sign-off level of each, and each level ended SIGNOFF OPEN
+with every open item listed (eco1 at 0855bda, run record 28; eco2 at
+44f8914, run record 29). The outline, the pins, the macros and the supply
+grid are the same in all three.
 
 ==========  ===================================================  ==================  ======================
 Revision    Function                                             Database            Views
@@ -417,9 +417,10 @@ themselves. In the functional mode the exceptions name the two clocks.
 ``make check-crossing-forms`` showed that they time the same paths between
 the clocks as the register lists that the shift mode keeps on the base
 layout of f720f6b (run record 22), and it passed again in the own checks
-of the release run of 915cfb1, and on the base layout of 3545e8a, run by
-hand (run record 26). On the late changes it passed in the own checks of
-the eco1 level at 0855bda and on eco2 run on its own (run record 28).
+of the release run of 915cfb1, and on the base layout of 3545e8a in the
+base's own checks at 44f8914 (run record 29). On the late changes it
+passed in the own checks of the eco1 level at 0855bda (run record 28) and
+of the eco2 level at 44f8914 (run record 29).
 
 ======  =============================================  ==========================================
 Mode    Exception                                      Reason

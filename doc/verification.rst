@@ -454,6 +454,8 @@ simulation and the mutant draw slow down. Runs ``groups`` and ``firmware``
 grew with the cases of the parse mends (run record 26). The seconds in the
 table are each run's time at cd66198 (run record 27), before those cases,
 when the twelve took 32.3 s, and the core cycles are those of 52b82a5.
+The patched copy of eco2 took 50 s for its twelve runs in its level at
+44f8914, beside the level's other groups (run record 29).
 
 ==============  ==========  ===================
 Run             Seconds     Core cycles
@@ -780,7 +782,8 @@ The routed one holds fill cells, routed nets, a window macro in ``S`` and
 ``m_axi_awvalid`` on the north edge, and the check fails on both. ``make
 check-floorplan-routed`` passed in the own checks of the base and of both
 late changes on the layouts that this checkout built from b54648c (run
-record 27), and in the eco1 level at 0855bda (run record 28).
+record 27), in the eco1 level at 0855bda (run record 28), and in the
+base's own checks and the eco2 level at 44f8914 (run record 29).
 
 Late changes
 ------------
@@ -811,7 +814,8 @@ it::
 Both late changes run on the layout that the base builds from the RTL of
 b54648c, with the pins of f98c7da (run record 26). The flow's figures are
 those of ``make eco1 eco2`` at 3545e8a, and the sign-off figures those of
-the eco1 level at 0855bda and of a partial run on eco2 (run record 28):
+the eco1 level at 0855bda (run record 28) and of the eco2 level at 44f8914
+(run record 29):
 
 ======================================  ==========================  ==========================
 Result                                  eco1                        eco2
@@ -826,16 +830,16 @@ core_clk hold, FF (ps, routed report)   +9.0                        +9.0
 sign-off frozen                         6 of 6 pass                 6 of 6 pass
 sign-off equiv                          6 of 6 pass                 6 of 6 pass
 sign-off setup, func SS                 +22.8 ps                    +22.8 ps
-sign-off level                          OPEN, 26 groups passed,     not run
-                                        every open item listed
+sign-off level                          OPEN, 26 groups passed,     OPEN, 26 groups passed,
+                                        every open item listed      every open item listed
 ======================================  ==========================  ==========================
 
 ``signoff run signoff/aalst_enc_ecoN.toml --only bench`` runs the bench of
 each patched copy on the copy's own cases, with the plusargs of
 ``design.json``, so the workload run is judged on its function. The eco1
-level passed it (16 of 16), and the copy of eco2 passed it at d438b31 (run
-record 26). ``make eco1-sim eco2-sim`` run the twelve runs of each copy in
-the simulator, the workload with ``+figures_only`` as in ``make sim``.
+and eco2 levels passed it (16 of 16, run records 28 and 29). ``make
+eco1-sim eco2-sim`` run the twelve runs of each copy in the simulator, the
+workload with ``+figures_only`` as in ``make sim``.
 
 Coverage
 --------
